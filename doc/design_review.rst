@@ -1,0 +1,68 @@
+.. ----------------------------------------------------------------------------
+.. design_review.rst  Review findings and their coverage
+.. ----------------------------------------------------------------------------
+
+====================================
+Window Coaddition Engine: Review
+====================================
+
+1 Findings
+==========
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan. Each finding gives a failing case worked through
+the plan. The table below lists every finding with its severity, the fix
+taken into the specification, and the bench run or layout run that covers it.
+
+=====  ========  ========================================================  ========================================================  =========================
+Case   Severity  Failing case                                              Fix                                                       Covered by
+=====  ========  ========================================================  ========================================================  =========================
+R1     serious   Line buffer word read on port A while port B writes it    Write one cycle after the read of that word, wrappers     overlap, workload,
+                 on the same edge, undefined in silicon                    assert no A/B conflict on one word                        wrapper assertions
+R2     serious   Offsets applied as records arrive smear a frame of the    Offsets latched at the period start from the newest       tracking
+                 next period with the old offset                           complete set, period P steers P + 2
+R3     serious   A tracked star leaves the brightest-N list in a period    Slot positions reported by catalog index, list fills      tracking
+                 and its slot loses its position                           free slots only at a period start
+R4     serious   Two overlapping windows complete outputs in one sum       Output formed only where all four footprint pixels        overlap
+                 macro in one beat                                         belong to its window, OVERLAP flag
+R5     serious   Line 0 tested with the old table's row flags              Table taken at the last line end, line 0 flags            workload, edges
+                                                                           computed from it in vertical blanking
+R6     minor     16-cycle vertical blanking not derived                    Minimum derived from the pipeline (specification 4.6)     workload (vblank 4)
+R7     minor     IR-drop limit taken against 1.2 V                         None; the limit is a share of the slow corner's 1.08 V    sign-off ir check
+R8     serious   Windows partly outside the frame take sums from rows      Window in view only if its whole footprint is in the      edges
+                 that never streamed                                       frame, EDGE flag
+R9     serious   An asynchronous reset of one domain disturbs the other    Reset copies by synchronizer, synchronous resets on       reset_core, reset_lite,
+                 domain and the catalog write                              crossing and macro-control registers                      reset_both
+R10    serious   Offsets follow slots, empty and lost stars give absurd    Offsets by catalog index, validity rules, offset          tracking
+                 centroids                                                 saturation at 8 pixels
+R11    minor     A one-cycle lite strobe acts twice in the core            Lite-domain events reach the core as toggles              registers, reset_lite
+R12    minor     Memory BIST leaves a zero catalog that divides by zero    Catalog invalid after BIST, rejection before division     mbist
+R13    minor     A core reset in mid-readout joins two periods' packets    Period count in every record, cleared by core reset       reset_core
+R14    serious   Sum array had no room for halos and the clock trunk       Channels of 60 um, south strip 180 um, trunk up the       floorplan and trial tree
+                 crossed macros                                            column channel, insertion target 2.7 ns                   runs
+R15    minor     Peak power estimate below the macros' Liberty energies    Peak window during readout and scan, grid sized for       sign-off power and ir
+                                                                           87 mA a rail
+R16    minor     4 KB register space equals the catalog, and a 32-bit      Catalog reached through address and data registers,       catalog
+                 write overwrites half an entry                            upper word commits
+R17    minor     Full-size frames do not fit the bench's time budget       Runs use 64-line frames of 2048 pixels                    every run
+=====  ========  ========================================================  ========================================================  =========================
+
+2 Second Review
+===============
+
+A second reading of the plan found the cases below. Each was taken into the
+specification and the test plan as listed.
+
+=====  ========  ========================================================  ========================================================  =========================
+Case   Severity  Failing case                                              Fix                                                       Covered by
+=====  ========  ========================================================  ========================================================  =========================
+S1     serious   Offsets latched at a period start miss that period's      The settle scan in the last frame of a period settles     tracking
+                 first table, which is built during the previous period    slots and offsets before the first table is built
+S2     serious   A star outside its moved window stays invalid for ever    Slot released after MISS_LIMIT invalid records, the       tracking
+                                                                           star re-enters at zero offset
+S3     serious   A lite reset changes configuration under running core     Registers read by the other domain take a reset that      reset_lite
+                 logic between two core edges                              asserts and releases on their own clock
+S4     serious   A reset of one domain alone creates a false command       Stored toggle copies load without acting while either     reset_core, reset_lite
+                 (memory BIST start)                                       reset is seen in the core
+S5     serious   A truncated frame gives a wrong centroid marked valid     Stream errors flag the period, its records are invalid    stream
+=====  ========  ========================================================  ========================================================  =========================

@@ -1,0 +1,396 @@
+.. ----------------------------------------------------------------------------
+.. plan.rst  Specification of the window coaddition engine
+.. ----------------------------------------------------------------------------
+
+=============================================
+Window Coaddition Engine: Specification
+=============================================
+
+1 Design
+========
+
+The window coaddition engine is the star-window front end of a star-tracker
+processor. For every frame it predicts where the tracked catalog stars fall on
+the focal plane, cuts a 16 x 16 pixel window around each star from the sensor
+stream, shifts the window by the star's sub-pixel position, and adds it into
+32-bit per-pixel sums. At the end of a coaddition period of COADD_FRAMES
+frames the two sum sets swap. The centroid unit then measures every star in
+the finished set and sends one 64-bit record per slot to the attitude
+processor and to the scheduler. The block takes one beat of two pixels in
+every cycle of core_clk at 103 MHz and never stalls the sensor, so a
+2048 x 2048 frame takes 2,097,152 cycles.
+
+The ports, registers, record format and resets are given in the Window
+Coaddition Engine Interface. This document gives the function, the pipeline,
+the derived sizes and margins, the floorplan and the clocking.
+
+1.1 Units
+---------
+
+The block is one flat level named wce. Its units are listed below.
+
+===============  ==========  ==============================================================
+Unit             Module      Function
+===============  ==========  ==============================================================
+Predictor        wce_pred    Catalog scan, rotation, projection, brightest-N list, slot positions
+Scheduler        wce_sched   Slots and offsets by catalog index, window table in row order
+Cutter           wce_cut     Line and beat count, one-cycle hit test, footprint coordinates
+Shifter          wce_shift   Line buffers and bilinear weights
+Accumulator      wce_acc     Read-modify-write of the active set, clear of the idle set
+Centroid unit    wce_cent    Readout, background removal, moments, division, records
+Register port    wce_lite    AXI4-Lite slave on lite_clk
+Register bank    wce_regs    Registers, commands and status on lite_clk
+Memory BIST      wce_mbist   March C- through the macros' BIST ports
+===============  ==========  ==============================================================
+
+The wrappers wce_sram_cat, wce_sram_line and wce_sram_acc hold the SRAM
+macros, wce_clock_gate holds the clock-gate cell and wce_reset_sync holds the
+reset synchronizer. The package wce_pkg holds N_STARS, the number of slots.
+
+1.2 Number formats
+------------------
+
+The formats used throughout are given in the next table. Qm.n is a signed
+two's complement number with n fraction bits. "Sixteenths" are integers in
+units of 1/16 pixel.
+
+===================  ============  ===================================================
+Quantity             Format        Range
+===================  ============  ===================================================
+Unit vector          Q1.17         -1 to 1 - 2^-17
+Attitude coefficient Q1.17         -1 to 1 - 2^-17
+Pixel                unsigned 12   0 to 4095
+Position             sixteenths    signed 18-bit
+Offset               sixteenths    -128 to 128 (8 pixels)
+Fraction fx, fy      unsigned 4    0 to 15
+Weight               unsigned 9    0 to 256
+Output pixel         unsigned 20   0 to 1,048,320
+Sum                  unsigned 32   modulo 2^32
+===================  ============  ===================================================
+
+2 Prediction
+============
+
+2.1 Catalog scan
+----------------
+
+A COMMIT command copies the attitude matrix A into the core and starts a scan
+of catalog entries 0 to CAT_COUNT - 1. For entry i with unit vector v the
+rotated vector r is
+
+    r_j = sat18(floor((a_j0 v_0 + a_j1 v_1 + a_j2 v_2) / 2^17)),   j = 0, 1, 2
+
+where the products are exact and sat18 limits the result to -131072 to
+131071. One multiplier forms the nine products in nine cycles.
+
+An entry points into the field only if r_2 > 0. It is then projected with the
+focal length F (register FOCAL) and the optical centre (CENTER_X, CENTER_Y):
+
+    q_x = floor(16 F |r_0| / r_2),   q_y = floor(16 F |r_1| / r_2)
+
+The entry is rejected if r_2 <= 0, or if q_x or q_y is 32768 or more.
+Otherwise its predicted position in sixteenths is
+
+    p_x = CENTER_X + sign(r_0) q_x,   p_y = CENTER_Y + sign(r_1) q_y
+
+with sign(0) = +1. A shared sequential divider forms both quotients, one
+quotient bit per cycle. A scan of 512 entries takes about 30,000 cycles.
+
+2.2 Brightest-N list and slot positions
+---------------------------------------
+
+An entry that is not rejected is in view if 0 <= p_x < 32768 and
+0 <= p_y < 16 FRAME_LINES. In-view entries enter a sorted list of the
+N_STARS entries with the lowest key {magnitude class, catalog index}, so a
+lower class is brighter and a tie goes to the lower index.
+
+During the same scan the predictor compares each entry's index with the star
+index of every occupied slot. For a match it reports the slot's position
+(p_x, p_y) and marks the slot found. A slot whose star was rejected or not
+scanned is not found.
+
+3 Scheduling
+============
+
+3.1 Slots and offsets
+---------------------
+
+The scheduler holds N_STARS slots. Each slot holds a star by catalog index, the
+offset applied in the current period (cur), the offset applied in the previous
+period (prev), a count of consecutive invalid records (miss), and a flag that
+the star entered at the start of the current period (new). Offsets are in
+sixteenths.
+
+3.2 Period start: settle and fill
+---------------------------------
+
+The scan that starts during the last frame of a period, or while a swap is
+pending (section 5.3), is the settle scan. Its table is the first of the next
+period. It waits until the records of the previous period are complete, then
+settles every occupied slot from that period's record of the slot:
+
+* A slot with new = 1 keeps cur as its next offset and keeps miss.
+* A slot whose record is VALID takes next = sat(prev + (CX - 128), prev +
+  (CY - 128)) per axis, limited to -128 to 128, and miss = 0.
+* A slot whose record is not VALID keeps cur as its next offset and increments
+  miss. If MISS_LIMIT is not 0 and miss reaches MISS_LIMIT, the slot is
+  released and its offset discarded.
+
+After the scan, free slots are filled from the brightest-N list in brightness
+order. A list star that holds no slot goes into the lowest free slot with
+offset 0, miss 0 and new = 1. Slots kept through the settle get new = 0.
+
+A period P therefore steers period P + 2. The records of P are complete only
+during P + 1, and the first table of P + 2 is built during the last frame of
+P + 1.
+
+3.3 Window table
+----------------
+
+For each occupied slot s the window position in sixteenths is
+pos = p + offset, with the settled offsets for a settle scan and cur
+otherwise. Then
+
+    x0 = floor(pos_x / 16) - 8,   fx = pos_x mod 16
+    y0 = floor(pos_y / 16) - 8,   fy = pos_y mod 16
+
+The window is in view if the slot is found, x0 >= 0, x0 + 16 <= 2047,
+y0 >= 0 and y0 + 16 <= FRAME_LINES - 1. In-view windows are written to the
+shadow table sorted by y0, ties by slot number. Each entry holds slot, x0, y0,
+fx and fy. An occupied slot with no window in the table gets the EDGE flag
+for the frame in which that table is used.
+
+3.4 Table hand-over
+-------------------
+
+The cutter takes the shadow table at the end of each frame. If no table was
+completed since the last hand-over, the previous table stays in force and
+TABLE_LATE is set. At a period boundary a late table keeps the old slots and
+offsets for the whole new period: the settle is discarded, prev takes cur,
+and cur is unchanged. A settle table that is completed after its period
+boundary is discarded. When the settle table is taken, prev takes cur and cur
+takes the settled offsets.
+
+4 Pixel Path
+============
+
+4.1 Window geometry
+-------------------
+
+A window's footprint in the frame covers rows y0 to y0 + 16 and columns x0 to
+x0 + 16. Output pixel (wy, wx), 0 <= wy, wx <= 15, is
+
+    out = w00 P(y0+wy, x0+wx) + w01 P(y0+wy, x0+wx+1)
+        + w10 P(y0+wy+1, x0+wx) + w11 P(y0+wy+1, x0+wx+1)
+
+with w00 = (16 - fx)(16 - fy), w01 = fx (16 - fy), w10 = (16 - fx) fy and
+w11 = fx fy. The output is not rounded or scaled.
+
+A footprint pixel belongs to the earliest table entry whose footprint holds
+it. An output pixel is formed only if all four of its footprint pixels belong
+to its window. A window that forms fewer than 256 output pixels in a frame
+gets the OVERLAP flag.
+
+4.2 Hit test
+------------
+
+For beat k of a line (columns 2k and 2k + 1) and each table entry, d = 2k - x0.
+The even pixel lies in the footprint columns for 0 <= d <= 16 and the odd
+pixel for -1 <= d <= 15. Two row flags per entry tell whether the current line
+and the previous line lie in the footprint rows. They are computed during the
+line for the next line and change only at pix_eol, so the hit test does no
+row compare. For each pixel the earliest entry with a column hit and a row
+hit owns it, for the current row and for the previous row separately.
+
+Beat k completes up to two output pixels, A at wx = d - 1 (columns 2k - 1 and
+2k) and B at wx = d (columns 2k and 2k + 1), both in row wy = line - y0 - 1.
+Both need the even pixel, so both belong to the window that owns it, and they
+have opposite column parity.
+
+4.3 Line buffers
+----------------
+
+Each line buffer macro holds one footprint row per table entry: 16 entries of
+9 words, at address {entry[3:0], j[3:0]} with j = k - floor(x0 / 2), 0 to 8.
+The even macro holds even columns and the odd macro odd columns. In each beat
+both macros are read on port A at the address of their pixel's owner, and the
+current pixel is written on port B one cycle after the read of that word. No
+macro is ever addressed on ports A and B at the same word in one cycle, and
+each wrapper asserts this.
+
+4.4 Sum macros
+--------------
+
+An output pixel of slot s is added into the active set at address
+{s[2:0], wy[3:0], wx[3:1]} of the macro chosen by set, s[3] (star group) and
+wx[0] (column parity). Each output pixel is written once per frame, so no
+read-modify-write meets an earlier one on the same address.
+
+4.5 Pipeline
+------------
+
+A beat moves through the stages below, one stage a cycle. The sum write ends
+in the tenth cycle after the beat's arrival, inside the 11 cycles allowed.
+
+=====  ==================================================================
+Stage  Work
+=====  ==================================================================
+0      Input registers at the west pins
+1      Hit test, priority select, footprint coordinates
+2      Line buffer read on port A
+3      Line buffer data registered at the macro, weights selected, write on port B
+4      Bilinear products
+5      Sum of products
+6      Sum macro read address on port A of the active set
+7      Sum macro data registered at the macro pins
+8      32-bit add
+9      Write on port B
+=====  ==================================================================
+
+The set bit travels with each beat, so a swap takes effect exactly at the
+first beat of the next period.
+
+4.6 Blanking
+------------
+
+The cutter sees the last beat of a frame in stage 1 one cycle after its
+arrival, takes the new table in the next cycle, and registers the row flags of
+line 0 one cycle later. A beat arriving two cycles after the last beat would
+meet them in stage 1. The minimum vertical blanking is set at 4 idle cycles,
+which leaves 2 cycles of margin and stays within the limit of 12. The last sum
+write of a period ends 9 cycles after its beat, before the centroid unit reads
+the idle set. Horizontal blanking may be zero because the row flags for the
+next line are prepared during the line.
+
+5 Coaddition Period
+===================
+
+5.1 Frames and periods
+----------------------
+
+Frames are counted while CTRL.ENABLE is 1 and READY is 1. A frame counts when
+its last line ends normally. After COADD_FRAMES counted frames the period
+ends and the sets swap at that frame end. The first frame after ENABLE rises
+begins a period. While ENABLE is 0, beats are not accumulated.
+
+5.2 Period flags
+----------------
+
+For every slot the period collects EDGE (no window in some frame) and OVERLAP
+(fewer than 256 output pixels in some frame). For the whole period it
+collects STREAM (a stream error) and DROPPED (frames were dropped before the
+period began). Flags of an abandoned frame are not collected.
+
+5.3 Readout and overrun
+-----------------------
+
+After a swap the centroid unit reads the idle set slot by slot, both parity
+macros of the slot's group at once, 128 reads per slot, and clears each word
+through port B after its read. It sends each slot's record on the stream
+port and to the scheduler. cen_tready low stops the readout between records.
+
+If the idle set is not yet clear when a period ends, the swap is pending.
+Frames that end meanwhile are dropped: they add nothing, are counted in
+DROPPED, and set OVERRUN. The swap takes place at the first frame end after
+the idle set is clear, and the next period's records carry DROPPED. No sum is
+ever corrupted.
+
+5.4 Centroid
+------------
+
+For a slot with sums S(wy, wx) let T be the sum of all 256, X the sum of
+wx S, Y the sum of wy S, and B the sum over the 60 border pixels (wy or wx
+equal to 0 or 15). With the background B / 60 per pixel removed and the result
+scaled by 60,
+
+    M0 = 60 T - 256 B
+    MX = 60 X - 1920 B
+    MY = 60 Y - 1920 B
+
+LOW is set if M0 <= 60 THRESHOLD. If LOW is not set, the centroid in
+sixteenths is CX = floor(16 MX / M0), limited to 0 and 255, and CY likewise.
+OUTSIDE is set if MX < 0, MX >= 16 M0, MY < 0 or MY >= 16 M0. With LOW set,
+CX, CY and OUTSIDE are 0. MZERO is 0 for M0 <= 0 and otherwise M0 / 256
+rounded down, limited to 2^21 - 1. An EMPTY slot's record has CX, CY, MZERO,
+INDEX, EDGE, OVERLAP, LOW and OUTSIDE all 0.
+
+A star exactly on its predicted position plus offset lies at CX = CY = 128,
+so the residual of a record is (CX - 128, CY - 128).
+
+6 Memories
+==========
+
+The eleven macros, their use and their clock pins are given below.
+
+===============================  =====  ===============================  ==========
+Macro                            Count  Instances                        Clock pins
+===============================  =====  ===============================  ==========
+RM_IHPSG13_1P_512x64_c2_bm_bist  1      u_pred/u_cat_ram                 1
+RM_IHPSG13_2P_256x16_c2_bm_bist  2      u_shift/u_line_even, _odd        4
+RM_IHPSG13_2P_1024x32_c2_bm_bist 8      u_acc/u_sum_s{0,1}_g{0,1}_{even,odd}  16
+===============================  =====  ===============================  ==========
+
+Port A of a two-port macro reads and port B writes. Each BIST_CLK pin shares
+the net of its CLK pin. A_DLY and B_DLY are tied high and all bit masks are
+tied to ones. Every macro's inputs are driven from registers, and every read
+data output goes straight into a register.
+
+7 Clocks, Modes and Resets
+==========================
+
+7.1 Clocks
+----------
+
+lite_clk is core_clk divided by two outside the block, with its rising edge on
+every second rising edge of core_clk. Paths between the domains are timed as
+synchronous paths with the generated clock.
+
+===========  ============  ==================  ==================
+Mode         Case          core_clk            lite_clk
+===========  ============  ==================  ==================
+func         test_mode 0   9.708 ns (103 MHz)  19.416 ns
+shift        test_mode 1   40 ns               40 ns, in phase
+===========  ============  ==================  ==================
+
+7.2 Crossings
+-------------
+
+A lite-domain command reaches the core as a toggle, and the core acts once on
+each change. A core-domain event reaches the lite domain as a level held for
+at least two core cycles, or as a toggle. Configuration registers are read
+directly, because they change only on lite_clk edges, which are core_clk
+edges.
+
+7.3 Resets
+----------
+
+Each reset reaches the other domain through a synchronizer of its own. Only
+that copy aborts a pending handshake or selects an SLVERR response. While
+either reset is active as seen in the core, each command toggle's value is
+loaded into the core's stored copy without acting on it, so a reset of one
+domain alone never creates a command. Registers that launch a request into
+the other domain, are read by it, or drive a macro's enables or address take
+a reset that asserts and releases on their own clock. In test mode the
+synchronizers are bypassed.
+
+8 Size
+======
+
+The trial synthesis result and the choice of N_STARS are recorded here once
+the trial netlist exists.
+
+9 Floorplan
+===========
+
+The floorplan is derived in the floorplan script from the macro sizes and is
+described here once the trial placement exists.
+
+10 Clock Tree
+=============
+
+The clock tree plan is described here once the trial tree exists.
+
+11 Power Grid
+=============
+
+The power grid is described here once the trial grid exists.
