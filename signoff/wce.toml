@@ -1,0 +1,78 @@
+# ----------------------------------------------------------------------------
+# wce.toml  Sign-off configuration of the engine
+# ----------------------------------------------------------------------------
+
+include = "signoff/wce.limits.toml"
+design  = "design.json"
+
+# Flat level, both clocks from one source
+related_clocks = [["core_clk", "lite_clk"]]
+
+# ----------------------------------------------------------------------------
+# Implementation files
+# ----------------------------------------------------------------------------
+
+[files]
+synth = "build/flow/results/ihp-sg13g2/wce/base/1_2_yosys.v"
+def   = "build/flow/results/ihp-sg13g2/wce/base/6_final.def"
+gds   = "build/flow/results/ihp-sg13g2/wce/base/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/wce_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/wce_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
+
+# ----------------------------------------------------------------------------
+# Power, from the peak window of the workload run
+# ----------------------------------------------------------------------------
+
+[power]
+workload = "test=workload"
+from_ns  = "peak_start_ns"
+to_ns    = "peak_end_ns"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "lite_rst_n"]
+modes  = ["func"]
+reason = "asynchronous resets, each released through two-stage synchronizers in both domains"
+
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n", "lite_rst_n"]
+modes  = ["shift"]
+reason = "test mode bypasses the reset synchronizers, so the reset ports drive the registers directly"
+
+# ----------------------------------------------------------------------------
+# Scan, added in the layout
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
