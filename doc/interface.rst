@@ -152,7 +152,8 @@ Offset   Name          Access  Reset         Content
 
 ATT0 to ATT8 hold the coefficients a00, a01, a02, a10, ... a22 in signed
 Q1.17 in bits [17:0]. Reads return the value sign-extended to 32 bits. They
-reset to the identity matrix (0x20000 on the diagonal, zero elsewhere).
+reset to the nearest representable identity matrix, 0x1FFFF (1 - 2^-17) on the
+diagonal and zero elsewhere.
 
 Registers FRAME_LINES, COADD_FRAMES, CAT_COUNT, THRESHOLD, FOCAL, CENTER_X,
 CENTER_Y, MISS_LIMIT and CTRL are read by the core continuously. Software must
@@ -231,7 +232,8 @@ To read entry n, software writes CAT_ADDR = n and reads CAT_DATA_LO. That read
 fetches the entry from the macro, returns bits [31:0] and loads bits [63:32]
 into CAT_DATA_HI. Its read response is sent after the fetch, at most 8
 lite_clk cycles later. A read of CAT_DATA_HI returns the held word and
-increments CAT_ADDR.
+increments CAT_ADDR. Because every read of CAT_DATA_LO fetches from the macro,
+the value written to CAT_DATA_LO cannot be read back.
 
 A catalog access takes priority over the predictor's reads, which wait one
 cycle. The catalog may be written during a scan. An entry written during a
@@ -324,9 +326,10 @@ scan_out                    0 outside test mode
 ==========================  =====================================================
 
 After either reset ends, the first access may come in the first cycle of its
-clock. An AXI4-Lite access in the first lite_clk cycle after lite_rst_n is
-released is accepted as usual, and a beat in the first core_clk cycle after
-READY is taken.
+clock. An AXI4-Lite request presented in the first lite_clk cycle after
+lite_rst_n is released is held by the master, as the protocol requires, and is
+accepted when the synchronized reset ends two lite_clk cycles later. A beat in
+the first core_clk cycle after READY rises is taken.
 
 6 Test Ports
 ============
