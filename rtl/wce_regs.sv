@@ -1,0 +1,410 @@
+// ----------------------------------------------------------------------------
+// wce_regs.sv  Register bank, commands and status
+// ----------------------------------------------------------------------------
+
+module wce_regs
+  import wce_pkg::*;
+(
+  input  logic                clk,
+  input  logic                rst_a_n,
+  input  logic                rst_s_n,
+  input  logic                core_rst_seen_n,
+  input  logic                test_en,
+
+  input  logic                reg_wr,
+  input  logic [11:2]         reg_waddr,
+  input  logic [31:0]         reg_wdata,
+  input  logic [3:0]          reg_wstrb,
+  output logic                reg_wr_done,
+  output logic                reg_wr_err,
+  input  logic                reg_rd,
+  input  logic [11:2]         reg_raddr,
+  output logic                reg_rd_done,
+  output logic                reg_rd_err,
+  output logic [31:0]         reg_rdata,
+
+  output logic                cfg_enable,
+  output logic [11:0]         cfg_frame_lines,
+  output logic [7:0]          cfg_coadd_frames,
+  output logic [9:0]          cfg_cat_count,
+  output logic [31:0]         cfg_threshold,
+  output logic [11:0]         cfg_focal,
+  output logic [15:0]         cfg_center_x,
+  output logic [15:0]         cfg_center_y,
+  output logic [3:0]          cfg_miss_limit,
+  output logic [9*18-1:0]     cfg_att,
+
+  output logic                commit_tgl,
+  output logic                mbist_tgl,
+  output logic                catld_tgl,
+  output logic                cat_req_tgl,
+  output logic                cat_req_write,
+  output logic [8:0]          cat_req_addr,
+  output logic [63:0]         cat_req_wdata,
+
+  input  logic                cat_ack_tgl,
+  input  logic [63:0]         cat_rdata,
+  input  logic [5:0]          event_tgl,
+
+  input  logic                sts_ready,
+  input  logic                sts_scan_busy,
+  input  logic                sts_cat_valid,
+  input  logic                sts_mbist_busy,
+  input  logic                sts_mbist_pass,
+  input  logic                sts_swap_pending,
+  input  logic [31:0]         sts_periods,
+  input  logic [15:0]         sts_dropped,
+  input  logic [N_MACROS-1:0] sts_mbist_fail,
+  input  logic [20:0]         sts_beats,
+
+  output logic                irq
+);
+
+  // --------------------------------------------------------------------------
+  // Register map
+  // --------------------------------------------------------------------------
+
+  localparam logic [11:2] ADDR_ID           = 10'h000;
+  localparam logic [11:2] ADDR_CTRL         = 10'h001;
+  localparam logic [11:2] ADDR_CMD          = 10'h002;
+  localparam logic [11:2] ADDR_STATUS       = 10'h003;
+  localparam logic [11:2] ADDR_IRQ_EN       = 10'h004;
+  localparam logic [11:2] ADDR_FRAME_LINES  = 10'h005;
+  localparam logic [11:2] ADDR_COADD_FRAMES = 10'h006;
+  localparam logic [11:2] ADDR_CAT_COUNT    = 10'h007;
+  localparam logic [11:2] ADDR_THRESHOLD    = 10'h008;
+  localparam logic [11:2] ADDR_FOCAL        = 10'h009;
+  localparam logic [11:2] ADDR_CENTER_X     = 10'h00A;
+  localparam logic [11:2] ADDR_CENTER_Y     = 10'h00B;
+  localparam logic [11:2] ADDR_MISS_LIMIT   = 10'h00C;
+  localparam logic [11:2] ADDR_MBIST_FAIL   = 10'h00D;
+  localparam logic [11:2] ADDR_PERIODS      = 10'h00E;
+  localparam logic [11:2] ADDR_DROPPED      = 10'h00F;
+  localparam logic [11:2] ADDR_ATT0         = 10'h010;
+  localparam logic [11:2] ADDR_BEATS        = 10'h01C;
+  localparam logic [11:2] ADDR_CAT_ADDR     = 10'h020;
+  localparam logic [11:2] ADDR_CAT_DATA_LO  = 10'h021;
+  localparam logic [11:2] ADDR_CAT_DATA_HI  = 10'h022;
+
+  localparam logic [31:0] BLOCK_ID          = 32'h5743_4501;
+  localparam logic [17:0] ATT_ONE           = 18'h20000;
+  localparam int          N_ATT             = 9;
+
+  // Byte strobe merge
+  function automatic logic [31:0] merge(input logic [31:0] old_value,
+                                        input logic [31:0] new_value,
+                                        input logic [3:0]  strobe);
+    logic [31:0] result;
+    for (int b = 0; b < 4; b++) begin
+      result[8*b +: 8] = strobe[b] ? new_value[8*b +: 8] : old_value[8*b +: 8];
+    end
+    return result;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Configuration, clocked only by writes
+  // --------------------------------------------------------------------------
+
+  logic        cfg_clk;
+  logic        cfg_clk_en;
+
+  // The gate opens for every write and for the synchronous reset, which
+  // needs edges to take effect.
+  assign cfg_clk_en = reg_wr || !rst_s_n;
+
+  wce_clock_gate u_cfg_gate (
+    .clk     (clk),
+    .en      (cfg_clk_en),
+    .test_en (test_en),
+    .gclk    (cfg_clk)
+  );
+
+  logic [17:0] att [N_ATT];
+  logic [5:0]  irq_en;
+  logic [8:0]  cat_addr;
+  logic [31:0] cat_data_lo;
+  logic [31:0] cat_data_hi;
+  logic [31:0] stored_word;
+  logic [31:0] write_word;
+
+  // Stored value of the written register, for the strobe merge
+  always_comb begin
+    stored_word = 32'd0;
+    case (reg_waddr)
+      ADDR_CTRL:         stored_word = {31'd0, cfg_enable};
+      ADDR_IRQ_EN:       stored_word = {18'd0, irq_en, 8'd0};
+      ADDR_FRAME_LINES:  stored_word = {20'd0, cfg_frame_lines};
+      ADDR_COADD_FRAMES: stored_word = {24'd0, cfg_coadd_frames};
+      ADDR_CAT_COUNT:    stored_word = {22'd0, cfg_cat_count};
+      ADDR_THRESHOLD:    stored_word = cfg_threshold;
+      ADDR_FOCAL:        stored_word = {20'd0, cfg_focal};
+      ADDR_CENTER_X:     stored_word = {16'd0, cfg_center_x};
+      ADDR_CENTER_Y:     stored_word = {16'd0, cfg_center_y};
+      ADDR_MISS_LIMIT:   stored_word = {28'd0, cfg_miss_limit};
+      ADDR_CAT_ADDR:     stored_word = {23'd0, cat_addr};
+      ADDR_CAT_DATA_LO:  stored_word = cat_data_lo;
+      ADDR_CAT_DATA_HI:  stored_word = cat_data_hi;
+      default: begin
+      end
+    endcase
+    for (int i = 0; i < N_ATT; i++) begin
+      if (reg_waddr == ADDR_ATT0 + 10'(i)) begin
+        stored_word = {14'd0, att[i]};
+      end
+    end
+  end
+
+  assign write_word = merge(stored_word, reg_wdata, reg_wstrb);
+
+  always_ff @(posedge cfg_clk) begin
+    if (!rst_s_n) begin
+      cfg_enable       <= 1'b0;
+      cfg_frame_lines  <= 12'd2048;
+      cfg_coadd_frames <= 8'd1;
+      cfg_cat_count    <= 10'd0;
+      cfg_threshold    <= 32'd0;
+      cfg_focal        <= 12'd2048;
+      cfg_center_x     <= 16'h4000;
+      cfg_center_y     <= 16'h4000;
+      cfg_miss_limit   <= 4'd4;
+      for (int i = 0; i < N_ATT; i++) begin
+        att[i] <= (i % 4 == 0) ? ATT_ONE : 18'd0;
+      end
+    end else if (reg_wr) begin
+      case (reg_waddr)
+        ADDR_CTRL:         cfg_enable       <= write_word[0];
+        ADDR_FRAME_LINES:  cfg_frame_lines  <= write_word[11:0];
+        ADDR_COADD_FRAMES: cfg_coadd_frames <= write_word[7:0];
+        ADDR_CAT_COUNT:    cfg_cat_count    <= write_word[9:0];
+        ADDR_THRESHOLD:    cfg_threshold    <= write_word;
+        ADDR_FOCAL:        cfg_focal        <= write_word[11:0];
+        ADDR_CENTER_X:     cfg_center_x     <= write_word[15:0];
+        ADDR_CENTER_Y:     cfg_center_y     <= write_word[15:0];
+        ADDR_MISS_LIMIT:   cfg_miss_limit   <= write_word[3:0];
+        default: begin
+        end
+      endcase
+      for (int i = 0; i < N_ATT; i++) begin
+        if (reg_waddr == ADDR_ATT0 + 10'(i)) begin
+          att[i] <= write_word[17:0];
+        end
+      end
+    end
+  end
+
+  // Interrupt enables are not seen by the core
+  always_ff @(posedge cfg_clk or negedge rst_a_n) begin
+    if (!rst_a_n) begin
+      irq_en <= '0;
+    end else if (reg_wr && reg_waddr == ADDR_IRQ_EN) begin
+      irq_en <= write_word[13:8];
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < N_ATT; i++) begin
+      cfg_att[18*i +: 18] = att[i];
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Command toggles
+  // --------------------------------------------------------------------------
+
+  logic cmd_write;
+
+  assign cmd_write = reg_wr && reg_waddr == ADDR_CMD && reg_wstrb[0];
+
+  always_ff @(posedge clk) begin
+    if (!rst_s_n) begin
+      commit_tgl <= 1'b0;
+      mbist_tgl  <= 1'b0;
+      catld_tgl  <= 1'b0;
+    end else if (cmd_write) begin
+      commit_tgl <= commit_tgl ^ reg_wdata[0];
+      mbist_tgl  <= mbist_tgl ^ reg_wdata[1];
+      catld_tgl  <= catld_tgl ^ reg_wdata[2];
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Toggles from the core
+  // --------------------------------------------------------------------------
+
+  logic       ack_sample;
+  logic       ack_seen;
+  logic [5:0] event_sample;
+  logic [5:0] event_seen;
+  logic       core_live;
+  logic       cat_acked;
+  logic [5:0] event_hit;
+
+  // The toggles pass one extra register before the compare. A core reset
+  // clears them about one core cycle before its copy here goes low, and the
+  // extra stage keeps that change inside the masked window.
+  always_ff @(posedge clk or negedge rst_a_n) begin
+    if (!rst_a_n) begin
+      ack_sample   <= 1'b0;
+      ack_seen     <= 1'b0;
+      event_sample <= '0;
+      event_seen   <= '0;
+    end else begin
+      ack_sample   <= cat_ack_tgl;
+      ack_seen     <= ack_sample;
+      event_sample <= event_tgl;
+      event_seen   <= event_sample;
+    end
+  end
+
+  assign core_live = core_rst_seen_n && rst_s_n;
+  assign cat_acked = core_live && (ack_sample ^ ack_seen);
+  assign event_hit = {6{core_live}} & (event_sample ^ event_seen);
+
+  // --------------------------------------------------------------------------
+  // Catalog access
+  // --------------------------------------------------------------------------
+
+  logic        cat_blocked;
+  logic        cat_write_start;
+  logic        cat_read_start;
+  logic        cat_pending;
+  logic        cat_abort;
+  logic        cat_done;
+  logic        cat_hi_read;
+
+  assign cat_blocked     = !core_rst_seen_n || sts_mbist_busy;
+  assign cat_write_start = reg_wr && reg_waddr == ADDR_CAT_DATA_HI;
+  assign cat_read_start  = reg_rd && reg_raddr == ADDR_CAT_DATA_LO;
+  assign cat_hi_read     = reg_rd && reg_raddr == ADDR_CAT_DATA_HI;
+  assign cat_abort       = cat_pending && !core_rst_seen_n;
+  assign cat_done        = cat_pending && cat_acked;
+
+  always_ff @(posedge clk or negedge rst_a_n) begin
+    if (!rst_a_n) begin
+      cat_pending <= 1'b0;
+    end else if (cat_abort || cat_done) begin
+      cat_pending <= 1'b0;
+    end else if ((cat_write_start || cat_read_start) && !cat_blocked) begin
+      cat_pending <= 1'b1;
+    end
+  end
+
+  // The address and data registers are read by the core as the request, and
+  // hold still while it is pending.
+  always_ff @(posedge clk) begin
+    if (!rst_s_n) begin
+      cat_addr      <= '0;
+      cat_data_lo   <= '0;
+      cat_data_hi   <= '0;
+      cat_req_write <= 1'b0;
+      cat_req_tgl   <= 1'b0;
+    end else begin
+      if (reg_wr && reg_waddr == ADDR_CAT_ADDR) begin
+        cat_addr <= write_word[8:0];
+      end else if ((cat_done && cat_req_write) || cat_hi_read) begin
+        cat_addr <= cat_addr + 9'd1;
+      end
+
+      if (reg_wr && reg_waddr == ADDR_CAT_DATA_LO) begin
+        cat_data_lo <= write_word;
+      end
+
+      if (cat_write_start && !cat_blocked) begin
+        cat_data_hi <= write_word;
+      end else if (cat_done && !cat_req_write) begin
+        cat_data_hi <= cat_rdata[63:32];
+      end
+
+      if ((cat_write_start || cat_read_start) && !cat_blocked) begin
+        cat_req_write <= cat_write_start;
+        cat_req_tgl   <= !cat_req_tgl;
+      end
+    end
+  end
+
+  assign cat_req_addr  = cat_addr;
+  assign cat_req_wdata = {cat_data_hi, cat_data_lo};
+
+  // --------------------------------------------------------------------------
+  // Status and interrupt
+  // --------------------------------------------------------------------------
+
+  logic [5:0] sticky;
+  logic [5:0] sticky_clear;
+
+  assign sticky_clear = (reg_wr && reg_waddr == ADDR_STATUS && reg_wstrb[1]) ? reg_wdata[13:8] : 6'd0;
+
+  // An event in the cycle of its clear is kept
+  always_ff @(posedge clk or negedge rst_a_n) begin
+    if (!rst_a_n) begin
+      sticky <= '0;
+      irq    <= 1'b0;
+    end else begin
+      sticky <= (sticky & ~sticky_clear) | event_hit;
+      irq    <= |(sticky & irq_en);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Answers
+  // --------------------------------------------------------------------------
+
+  assign reg_wr_done = (reg_wr && !cat_write_start)
+                    || (cat_write_start && cat_blocked)
+                    || (cat_pending && cat_req_write && (cat_done || cat_abort));
+  assign reg_wr_err  = (cat_write_start && cat_blocked)
+                    || (cat_pending && cat_req_write && cat_abort);
+  assign reg_rd_done = (reg_rd && !cat_read_start)
+                    || (cat_read_start && cat_blocked)
+                    || (cat_pending && !cat_req_write && (cat_done || cat_abort));
+  assign reg_rd_err  = (cat_read_start && cat_blocked)
+                    || (cat_pending && !cat_req_write && cat_abort);
+
+  // --------------------------------------------------------------------------
+  // Read data
+  // --------------------------------------------------------------------------
+
+  logic [31:0] status_word;
+
+  assign status_word = {16'd0,
+                        2'b00, sticky,
+                        1'b0, sts_swap_pending, !core_rst_seen_n, sts_mbist_pass,
+                        sts_mbist_busy, sts_cat_valid, sts_scan_busy, sts_ready};
+
+  always_comb begin
+    reg_rdata = 32'd0;
+    case (reg_raddr)
+      ADDR_ID:           reg_rdata = BLOCK_ID;
+      ADDR_CTRL:         reg_rdata = {31'd0, cfg_enable};
+      ADDR_STATUS:       reg_rdata = status_word;
+      ADDR_IRQ_EN:       reg_rdata = {18'd0, irq_en, 8'd0};
+      ADDR_FRAME_LINES:  reg_rdata = {20'd0, cfg_frame_lines};
+      ADDR_COADD_FRAMES: reg_rdata = {24'd0, cfg_coadd_frames};
+      ADDR_CAT_COUNT:    reg_rdata = {22'd0, cfg_cat_count};
+      ADDR_THRESHOLD:    reg_rdata = cfg_threshold;
+      ADDR_FOCAL:        reg_rdata = {20'd0, cfg_focal};
+      ADDR_CENTER_X:     reg_rdata = {16'd0, cfg_center_x};
+      ADDR_CENTER_Y:     reg_rdata = {16'd0, cfg_center_y};
+      ADDR_MISS_LIMIT:   reg_rdata = {28'd0, cfg_miss_limit};
+      ADDR_MBIST_FAIL:   reg_rdata = {{(32-N_MACROS){1'b0}}, sts_mbist_fail};
+      ADDR_PERIODS:      reg_rdata = sts_periods;
+      ADDR_DROPPED:      reg_rdata = {16'd0, sts_dropped};
+      ADDR_BEATS:        reg_rdata = {11'd0, sts_beats};
+      ADDR_CAT_ADDR:     reg_rdata = {23'd0, cat_addr};
+      ADDR_CAT_DATA_HI:  reg_rdata = cat_data_hi;
+      default: begin
+      end
+    endcase
+    for (int i = 0; i < N_ATT; i++) begin
+      if (reg_raddr == ADDR_ATT0 + 10'(i)) begin
+        reg_rdata = {{14{att[i][17]}}, att[i]};
+      end
+    end
+
+    // The fetched word, in the cycle the fetch is answered
+    if (reg_raddr == ADDR_CAT_DATA_LO && cat_pending && cat_done) begin
+      reg_rdata = cat_rdata[31:0];
+    end
+  end
+
+endmodule
