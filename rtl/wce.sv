@@ -538,6 +538,7 @@ module wce
   wce_shift u_shift (
     .clk          (core_clk),
     .rst_a_n      (core_rst_a_n),
+    .rst_s_n      (core_rst_s_n),
     .beat_valid   (beat_valid),
     .beat_set     (beat_set),
     .beat_data    (beat_data),

@@ -84,6 +84,10 @@ module wce_mbist
   logic       elem_down;
   logic       addr_last;
   logic       begin_p;
+  logic       launch_p;
+  logic       finish;
+  logic [1:0] stage;
+  logic [3:0] guard;
 
   logic [SUM_ADDR_BITS-1:0] addr;
 
@@ -116,7 +120,7 @@ module wce_mbist
       second_op <= 1'b0;
       phase     <= 1'b0;
       issuing   <= 1'b0;
-    end else if (begin_p) begin
+    end else if (launch_p) begin
       element   <= '0;
       second_op <= 1'b0;
       phase     <= 1'b0;
@@ -166,7 +170,7 @@ module wce_mbist
       sum_rd_en  <= 1'b0;
       sum_wr_en  <= 1'b0;
     end else begin
-      if (begin_p) begin
+      if (launch_p) begin
         addr <= '0;
       end else if (issuing && phase && op_last) begin
         if (addr_last) begin
@@ -282,30 +286,63 @@ module wce_mbist
   // Busy, result and done
   // --------------------------------------------------------------------------
 
-  logic finish;
+  localparam logic [1:0] STAGE_IDLE = 2'd0;
+  localparam logic [1:0] STAGE_LEAD = 2'd1;
+  localparam logic [1:0] STAGE_TEST = 2'd2;
+  localparam logic [1:0] STAGE_TAIL = 2'd3;
 
-  assign finish = busy && !issuing && !read_wait && !read_take && !read_check;
+  assign launch_p = (stage == STAGE_LEAD) && (guard == '0);
+  assign finish   = (stage == STAGE_TEST) && !issuing && !read_wait && !read_take && !read_check;
 
+  // Guard intervals: BIST_EN rises 16 cycles after busy, so the pixel path
+  // has drained, and busy falls 4 cycles after BIST_EN, because the macros
+  // take no access in the cycles next to a BIST_EN change.
   always_ff @(posedge bist_clk) begin
     if (!rst_s_n) begin
+      stage   <= STAGE_IDLE;
+      guard   <= '0;
       busy    <= 1'b0;
       bist_en <= 1'b0;
       pass    <= 1'b0;
       fail    <= '0;
     end else if (begin_p) begin
+      stage   <= STAGE_LEAD;
+      guard   <= 4'd15;
       busy    <= 1'b1;
-      bist_en <= 1'b1;
+      bist_en <= 1'b0;
       pass    <= 1'b0;
       fail    <= '0;
     end else begin
-      if (read_check) begin
-        fail <= fail | mismatch;
-      end
-      if (finish) begin
-        busy    <= 1'b0;
-        bist_en <= 1'b0;
-        pass    <= fail == '0;
-      end
+      case (stage)
+        STAGE_LEAD: begin
+          guard <= guard - 1'b1;
+          if (launch_p) begin
+            stage   <= STAGE_TEST;
+            bist_en <= 1'b1;
+          end
+        end
+        STAGE_TEST: begin
+          if (read_check) begin
+            fail <= fail | mismatch;
+          end
+          if (finish) begin
+            stage   <= STAGE_TAIL;
+            guard   <= 4'd3;
+            bist_en <= 1'b0;
+            pass    <= fail == '0;
+          end
+        end
+        STAGE_TAIL: begin
+          guard <= guard - 1'b1;
+          if (guard == '0) begin
+            stage <= STAGE_IDLE;
+            busy  <= 1'b0;
+          end
+        end
+        default: begin
+          stage <= STAGE_IDLE;
+        end
+      endcase
     end
   end
 
@@ -313,7 +350,7 @@ module wce_mbist
     if (!rst_a_n) begin
       done_p <= 1'b0;
     end else begin
-      done_p <= finish;
+      done_p <= (stage == STAGE_TAIL) && (guard == '0);
     end
   end
 
