@@ -138,7 +138,15 @@ settles every occupied slot from that period's record of the slot:
 
 After the scan, free slots are filled from the brightest-N list in brightness
 order. A list star that holds no slot goes into the lowest free slot with
-offset 0, miss 0 and new = 1. Slots kept through the settle get new = 0.
+offset 0, miss 0 and new = 1, at the position the list gives. Slots kept
+through the settle get new = 0. A slot is released when miss reaches or
+passes MISS_LIMIT. Slots are filled only by a settle scan, so the first
+period after ENABLE rises has no occupied slot and sends EMPTY records.
+
+The settle's result (offsets, miss counts, releases and fills) takes effect
+only when its table is taken at the period boundary. A settle scan that
+blocks on an unfinished readout keeps SCAN_BUSY high, and a commit that
+arrives meanwhile is lost.
 
 A period P therefore steers period P + 2. The records of P are complete only
 during P + 1, and the first table of P + 2 is built during the last frame of
@@ -279,7 +287,9 @@ begins a period. While ENABLE is 0, beats are not accumulated.
 For every slot the period collects EDGE (no window in some frame) and OVERLAP
 (fewer than 256 output pixels in some frame). For the whole period it
 collects STREAM (a stream error) and DROPPED (frames were dropped before the
-period began). Flags of an abandoned frame are not collected.
+period began). A frame abandoned by an early pix_sof keeps the partial sums
+it added, but it is not counted, its table is not handed over, and its
+flags are not collected. Its stream error goes to the period in progress.
 
 5.3 Readout and overrun
 -----------------------
@@ -290,8 +300,9 @@ through port B after its read. It sends each slot's record on the stream
 port and to the scheduler. cen_tready low stops the readout between records.
 
 If the idle set is not yet clear when a period ends, the swap is pending.
-Frames that end meanwhile are dropped: they add nothing, are counted in
-DROPPED, and set OVERRUN. The swap takes place at the first frame end after
+Every frame that starts while the swap is pending is dropped, including the
+frame at whose end the swap takes place: it adds nothing, collects no flags,
+is counted in DROPPED, and sets OVERRUN. The swap takes place at the first frame end after
 the idle set is clear, and the next period's records carry DROPPED. No sum is
 ever corrupted.
 
