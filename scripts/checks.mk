@@ -1,0 +1,85 @@
+# ----------------------------------------------------------------------------
+# checks.mk  TopMetal2, current density and clock tree checks
+# ----------------------------------------------------------------------------
+
+CHECKS_DIR     ?= build/checks
+FINAL_DIR      ?= build/flow/orfs/results/ihp-sg13g2/wce/base
+FINAL_GDS      ?= $(FINAL_DIR)/6_final.gds
+FINAL_DEF      ?= $(FINAL_DIR)/6_final.def
+SIGNOFF_RUN    ?= build/signoff/wce
+CLOCK_MODES    ?= func shift
+CLOCK_CORNERS  ?= slow_1p08V_125C fast_1p32V_m40C typ_1p20V_25C
+CLOCK_SDC      ?= constraints/wce_%.sdc
+CHECK_PYTHON   ?= $(or $(PYTHON_EXE),python3)
+CHECK_OPENROAD ?= openroad -no_init -no_splash -threads 4 -exit
+CASES          := tests/cases
+
+.PHONY: check-tm2 check-current check-clock-tree check-scripts-fail
+
+# ---------------------------------------------------------------------------
+# TopMetal2 in the block and TM2.bR
+# ---------------------------------------------------------------------------
+
+check-tm2:
+	mkdir -p $(CHECKS_DIR)
+	$(CHECK_PYTHON) scripts/check_tm2.py --gds $(FINAL_GDS) --top wce \
+	  --markers $(CHECKS_DIR)/tm2_markers.lyrdb > $(CHECKS_DIR)/tm2.rpt; \
+	  status=$$?; cat $(CHECKS_DIR)/tm2.rpt; exit $$status
+
+# ---------------------------------------------------------------------------
+# Supply current density at 1.25 times peak power
+# ---------------------------------------------------------------------------
+
+check-current:
+	mkdir -p $(CHECKS_DIR)
+	$(CHECK_PYTHON) scripts/check_current_density.py --ir-dir $(SIGNOFF_RUN)/ir --def $(FINAL_DEF) \
+	  > $(CHECKS_DIR)/current_density.rpt; \
+	  status=$$?; cat $(CHECKS_DIR)/current_density.rpt; exit $$status
+
+# ---------------------------------------------------------------------------
+# Clock insertion, skew and slew in every mode and corner
+# ---------------------------------------------------------------------------
+
+# Each corner runs in a session of its own, because corners loaded together
+# share their clock latencies.
+check-clock-tree:
+	mkdir -p $(CHECKS_DIR)
+	status=0; \
+	for mode in $(CLOCK_MODES); do \
+	  for corner in $(CLOCK_CORNERS); do \
+	    report=$(CHECKS_DIR)/clock_tree_$${mode}_$${corner}.rpt; \
+	    CLOCK_MODE=$$mode CLOCK_CORNER=$$corner CLOCK_DEF=$(FINAL_DEF) \
+	      CLOCK_SPEF=$(SIGNOFF_RUN)/parasitics/$$corner.spef CLOCK_SDC=$(subst %,$$mode,$(CLOCK_SDC)) \
+	      $(CHECK_OPENROAD) scripts/clock_tree_report.tcl > $$report 2>&1 || status=1; \
+	    sed -n '/^clock tree\|^clock_tree_report\|^FAIL\|^Error/,$$p' $$report; \
+	  done; \
+	done; \
+	exit $$status
+
+# ---------------------------------------------------------------------------
+# Each check on its faulty case
+# ---------------------------------------------------------------------------
+
+# Every script must fail here with the message that names the fault.
+check-scripts-fail:
+	mkdir -p $(CHECKS_DIR)/cases
+	$(CHECK_PYTHON) $(CASES)/tm2_bad/make_gds.py $(CHECKS_DIR)/cases/tm2_bad.gds
+	! $(CHECK_PYTHON) scripts/check_tm2.py --gds $(CHECKS_DIR)/cases/tm2_bad.gds --top wce \
+	  > $(CHECKS_DIR)/cases/tm2_bad.log
+	grep 'FAIL drawn' $(CHECKS_DIR)/cases/tm2_bad.log
+	grep 'FAIL TM2.bR 3.000 um' $(CHECKS_DIR)/cases/tm2_bad.log
+	! $(CHECK_PYTHON) scripts/check_current_density.py --ir-dir $(CASES)/current_bad \
+	  --def $(CASES)/current_bad/tiny.def --tech-lef $(CASES)/current_bad/tech.lef --cell-lef \
+	  > $(CHECKS_DIR)/cases/current_bad.log
+	grep 'FAIL VDD Metal1: 1 segments over 70% of the limit' $(CHECKS_DIR)/cases/current_bad.log
+	grep 'line 7 is not read' $(CHECKS_DIR)/cases/current_bad.log
+	grep 'cannot read .*VSS.current.csv' $(CHECKS_DIR)/cases/current_bad.log
+	grep 'Metal2 carries supply current but has no DCCURRENTDENSITY limit' $(CHECKS_DIR)/cases/current_bad.log
+	! CLOCK_DEF=$(CASES)/clock_tree_bad/tiny.def CLOCK_SPEF=$(CASES)/clock_tree_bad/tiny.spef \
+	  CLOCK_SDC=$(CASES)/clock_tree_bad/tiny.sdc \
+	  $(CHECK_OPENROAD) scripts/clock_tree_report.tcl > $(CHECKS_DIR)/cases/clock_tree_bad.log 2>&1
+	grep 'FAIL core_clk insertion .* over 3.000 ns' $(CHECKS_DIR)/cases/clock_tree_bad.log
+	grep 'FAIL core_clk skew .* over 0.600 ns' $(CHECKS_DIR)/cases/clock_tree_bad.log
+	grep 'FAIL core_clk slew .* over the SDC clock-path limit' $(CHECKS_DIR)/cases/clock_tree_bad.log
+	grep 'FAIL found 0 macro clock pins' $(CHECKS_DIR)/cases/clock_tree_bad.log
+	@echo "check-scripts-fail: every check failed on its case"
