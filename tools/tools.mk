@@ -1,0 +1,33 @@
+# ----------------------------------------------------------------------------
+# tools.mk  Tool commands and their settings
+# ----------------------------------------------------------------------------
+
+THREADS        ?= 8
+
+# ---------------------------------------------------------------------------
+# Synthesis
+# ---------------------------------------------------------------------------
+
+SYNTH_TOOL     := gatesyn
+SYNTH_SCRIPT   := tools/synth.tcl
+SYNTH_EFFORT   ?= 2
+SYNTH_CMD       = $(SYNTH_TOOL) $(SYNTH_SCRIPT)
+
+# ---------------------------------------------------------------------------
+# Place and route
+# ---------------------------------------------------------------------------
+
+# The stock flow runs on laypnr, which takes OpenROAD's commands. Its
+# databases are its own, so every stage also writes a DEF.
+PNR_TOOL       := /usr/local/bin/laypnr
+PNR_CMD         = $(PNR_TOOL) -no_init -no_splash -threads $(THREADS) -exit
+
+export SYNTH_THREADS = $(THREADS)
+export OPENROAD_EXE  = $(PNR_TOOL)
+export NUM_CORES     = $(THREADS)
+
+# ---------------------------------------------------------------------------
+# Pictures and checks in plain OpenROAD
+# ---------------------------------------------------------------------------
+
+OPENROAD_CMD_PLAIN = openroad -no_init -no_splash -threads $(THREADS) -exit
