@@ -1,0 +1,117 @@
+# ----------------------------------------------------------------------------
+# Makefile  Build of the window coaddition engine
+# ----------------------------------------------------------------------------
+
+include tools/tools.mk
+
+DESIGN      := wce
+BUILD       := build/flow
+ROOT        := $(abspath .)
+PLATFORM_ID := ihp-sg13g2
+
+.PHONY: all synth floorplan place clean check_floorplan check_floorplan_bad
+all: place
+
+# ---------------------------------------------------------------------------
+# Synthesis
+# ---------------------------------------------------------------------------
+
+SYNTH_DIR      := $(BUILD)/synth
+RTL_FILELIST   ?= $(SYNTH_DIR)/rtl.f
+RTL_SOURCES    ?= rtl/wce_pkg.sv $(filter-out rtl/wce_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SYNTH_SDC      := constraints/wce_func.sdc
+SYNTH_NETLIST  := $(SYNTH_DIR)/wce.v
+
+SRAM_DIR       := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+PLATFORM_DIR   := $(FLOW_HOME)/platforms/$(PLATFORM_ID)
+SRAM_MACROS    := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist \
+                  RM_IHPSG13_2P_1024x32_c2_bm_bist
+
+# Synthesis sees the slow corner, the technology LEF for its wire estimate,
+# and no cell that scan or layout must own.
+synth: export SYNTH_LIBS     = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                               $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+synth: export TECH_LEF       = $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+synth: export SC_LEF         = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+synth: export MACRO_LEFS     = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(m).lef)
+synth: export MACRO_NAMES    = $(SRAM_MACROS)
+synth: export SYNTH_EFFORT  := $(SYNTH_EFFORT)
+synth: export SYNTH_DONT_USE = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 \
+                               sg13g2_dfrbpq_* sg13g2_sdf* sg13g2_dl* sg13g2_antennanp
+
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_DIR)/rtl.f: $(RTL_SOURCES) | $(SYNTH_DIR)
+	printf '%s\n' $(abspath $(RTL_SOURCES)) > $@
+
+$(SYNTH_NETLIST): $(RTL_FILELIST) $(shell cat $(RTL_FILELIST) 2>/dev/null) $(SYNTH_SCRIPT) \
+                  constraints/wce_func.sdc constraints/wce_common.sdc | $(SYNTH_DIR)
+	$(SYNTH_CMD) $(SYNTH_DIR) $(RTL_FILELIST) $(SYNTH_SDC) 2>&1 | tee $(SYNTH_DIR)/synth.log
+	tclsh scripts/cell_counts.tcl $(SYNTH_NETLIST) > $(SYNTH_DIR)/reports/unit_cells.rpt
+	cat $(SYNTH_DIR)/reports/unit_cells.rpt
+
+$(SYNTH_DIR):
+	mkdir -p $@
+
+# ---------------------------------------------------------------------------
+# Layout flow
+# ---------------------------------------------------------------------------
+
+FLOW_WORK   := $(ROOT)/$(BUILD)/orfs
+RESULTS     := $(FLOW_WORK)/results/$(PLATFORM_ID)/$(DESIGN)/base
+FLOW_MAKE    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+               DESIGN_CONFIG=$(ROOT)/flow/config.mk WORK_HOME=$(FLOW_WORK) WCE_ROOT=$(ROOT) \
+               SYNTH_NETLIST_FILES=$(ROOT)/$(SYNTH_NETLIST) \
+               -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
+
+# The netlist enters the stock flow as if its own synthesis had made it.
+$(RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST) $(wildcard constraints/*.sdc)
+	mkdir -p $(RESULTS)
+	cp -p $(SYNTH_NETLIST) $@
+	cp -p $(SYNTH_SDC) $(RESULTS)/1_2_yosys.sdc
+
+$(RESULTS)/%.def: $(RESULTS)/%.odb
+	ODB_FILE=$< DEF_FILE=$@ $(PNR_CMD) flow/write_def.tcl
+
+# Floorplan: outline, pins, macros, scan flops, rows and power grid
+floorplan: $(RESULTS)/1_2_yosys.v
+	$(FLOW_MAKE) floorplan
+	$(MAKE) --no-print-directory $(RESULTS)/2_floorplan.def
+
+# Placement: global placement, scan stitching, repair and detailed placement
+place: floorplan
+	$(FLOW_MAKE) place
+	$(MAKE) --no-print-directory $(RESULTS)/3_place.def $(PLACE_REPORT)
+	grep -E '_slack_|_tns_|^Design area' $(PLACE_REPORT)
+
+# Slack at both corners with placement parasitics, and check_setup
+PLACE_REPORT := $(BUILD)/reports/place_timing.rpt
+$(PLACE_REPORT): $(RESULTS)/3_place.odb flow/report_place.tcl
+	mkdir -p $(dir $@)
+	ODB_FILE=$< SDC_FILE=$(SYNTH_SDC) CONSTRAINTS_DIR=$(ROOT)/constraints WCE_SCAN_EN_FREE=1 \
+	  PLATFORM_DIR=$(PLATFORM_DIR) \
+	  SLOW_LIB_FILES="$(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	    $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)" \
+	  FAST_LIB_FILES="$(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+	    $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)" \
+	  $(PNR_CMD) flow/report_place.tcl > $@
+
+# ---------------------------------------------------------------------------
+# Floorplan check
+# ---------------------------------------------------------------------------
+
+check_floorplan:
+	tclsh scripts/check_floorplan.tcl -def $(RESULTS)/3_place.def -netlist $(SYNTH_NETLIST) \
+	  -config flow/config.mk
+
+# The small case below breaks every rule, so the check must fail on it.
+check_floorplan_bad:
+	! tclsh scripts/check_floorplan.tcl -def tests/cases/floorplan_bad/placed.def \
+	  -netlist tests/cases/floorplan_bad/synth.v -config tests/cases/floorplan_bad/config.mk
+
+# ---------------------------------------------------------------------------
+# Clean
+# ---------------------------------------------------------------------------
+
+clean:
+	rm -rf $(SYNTH_DIR) $(FLOW_WORK) $(BUILD)/reports

@@ -1,0 +1,65 @@
+# ----------------------------------------------------------------------------
+# report_place.tcl  Slack by corner and utilization of the placed design
+# ----------------------------------------------------------------------------
+
+define_corners slow fast
+foreach lib $::env(SLOW_LIB_FILES) { read_liberty -corner slow $lib }
+foreach lib $::env(FAST_LIB_FILES) { read_liberty -corner fast $lib }
+read_db $::env(ODB_FILE)
+read_sdc $::env(SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+# ---------------------------------------------------------------------------
+# Constraints
+# ---------------------------------------------------------------------------
+
+# Unconstrained endpoints, unclocked registers and loops stop the flow
+with_output_to_variable setup_report { check_setup -verbose }
+puts "check_setup: [expr {[string trim $setup_report] eq "" ? "clean" : $setup_report}]"
+set faults [expr {[string trim $setup_report] ne ""}]
+
+# Every supply pin on its net
+set open_supply 0
+foreach inst [[ord::get_db_block] getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} { incr open_supply }
+  }
+}
+puts "open_supply_pins $open_supply"
+if {$open_supply} { set faults 1 }
+
+# ---------------------------------------------------------------------------
+# Slack
+# ---------------------------------------------------------------------------
+
+foreach corner {slow fast} {
+  puts [format "setup_slack_%s_ns %.3f" $corner [worst_slack -max -corner $corner]]
+  puts [format "hold_slack_%s_ns %.3f"  $corner [worst_slack -min -corner $corner]]
+}
+puts [format "setup_tns_ns %.3f" [total_negative_slack -max]]
+puts [format "hold_tns_ns %.3f"  [total_negative_slack -min]]
+
+report_checks -path_delay max -corner slow -group_path_count 5 -format end
+report_checks -path_delay max -corner slow -fields {slew cap fanout}
+report_checks -path_delay min -corner fast -group_path_count 5 -format end
+
+# ---------------------------------------------------------------------------
+# Area
+# ---------------------------------------------------------------------------
+
+report_design_area
+
+# ---------------------------------------------------------------------------
+# Legal placement
+# ---------------------------------------------------------------------------
+
+if {[catch {check_placement -verbose} message]} {
+  puts "check_placement: $message"
+  set faults 1
+}
+if {$faults} {
+  puts "report_place: FAIL"
+  exit 1
+}
+puts "report_place: PASS"
