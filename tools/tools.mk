@@ -10,7 +10,7 @@ THREADS        ?= 8
 
 SYNTH_TOOL     := gatesyn
 SYNTH_SCRIPT   := tools/synth.tcl
-SYNTH_EFFORT   ?= 2
+export SYNTH_EFFORT ?= 2
 SYNTH_CMD       = $(SYNTH_TOOL) $(SYNTH_SCRIPT)
 
 # ---------------------------------------------------------------------------
