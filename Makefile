@@ -29,15 +29,17 @@ SRAM_MACROS    := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bis
 
 # Synthesis sees the slow corner, the technology LEF for its wire estimate,
 # and no cell that scan or layout must own.
-synth: export SYNTH_LIBS     = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-                               $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
-synth: export TECH_LEF       = $(PLATFORM_DIR)/lef/sg13g2_tech.lef
-synth: export SC_LEF         = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
-synth: export MACRO_LEFS     = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(m).lef)
-synth: export MACRO_NAMES    = $(SRAM_MACROS)
-synth: export SYNTH_EFFORT  := $(SYNTH_EFFORT)
-synth: export SYNTH_DONT_USE = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 \
-                               sg13g2_dfrbpq_* sg13g2_sdf* sg13g2_dl* sg13g2_antennanp
+SYNTH_LIB_FILES := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                   $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+SYNTH_NO_CELLS  := sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_dfrbpq_* \
+                   sg13g2_sdf* sg13g2_dl* sg13g2_antennanp
+
+$(SYNTH_NETLIST): export SYNTH_LIBS     = $(SYNTH_LIB_FILES)
+$(SYNTH_NETLIST): export TECH_LEF       = $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+$(SYNTH_NETLIST): export SC_LEF         = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+$(SYNTH_NETLIST): export MACRO_LEFS     = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(m).lef)
+$(SYNTH_NETLIST): export MACRO_NAMES    = $(SRAM_MACROS)
+$(SYNTH_NETLIST): export SYNTH_DONT_USE = $(SYNTH_NO_CELLS)
 
 synth: $(SYNTH_NETLIST)
 
@@ -46,7 +48,9 @@ $(SYNTH_DIR)/rtl.f: $(RTL_SOURCES) | $(SYNTH_DIR)
 
 $(SYNTH_NETLIST): $(RTL_FILELIST) $(shell cat $(RTL_FILELIST) 2>/dev/null) $(SYNTH_SCRIPT) \
                   constraints/wce_func.sdc constraints/wce_common.sdc | $(SYNTH_DIR)
-	$(SYNTH_CMD) $(SYNTH_DIR) $(RTL_FILELIST) $(SYNTH_SDC) 2>&1 | tee $(SYNTH_DIR)/synth.log
+	$(SYNTH_CMD) $(SYNTH_DIR) $(RTL_FILELIST) $(SYNTH_SDC) > $(SYNTH_DIR)/synth.log 2>&1 \
+	  || (tail -20 $(SYNTH_DIR)/synth.log; false)
+	grep -E 'FLOW-040|ERROR' $(SYNTH_DIR)/synth.log
 	tclsh scripts/cell_counts.tcl $(SYNTH_NETLIST) > $(SYNTH_DIR)/reports/unit_cells.rpt
 	cat $(SYNTH_DIR)/reports/unit_cells.rpt
 
