@@ -194,7 +194,7 @@ def test_engine_centres_a_star():
     assert len(records) == 48
     assert all(record.empty for record in records[:16])
     first = records[16]
-    assert (first.index, first.cx, first.cy, first.valid, first.period) == (0, 128, 128, True, 2)
+    assert (first.index, first.cx, first.cy, first.valid, first.period) == (0, 128, 128, True, 1)
     assert all(record.empty for record in records[17:32])
 
 

@@ -497,6 +497,7 @@ class Engine:
 
     def swap(self):
         finished = self.sums[self.active]
+        number = self.periods
         self.periods += 1
         records = []
         for slot in range(N_STARS):
@@ -504,7 +505,7 @@ class Engine:
             records.append(make_record(slot, occupied, index, finished[slot],
                                        self.config.threshold, self.edge[slot],
                                        self.overlap[slot], self.stream, self.dropped,
-                                       self.periods))
+                                       number))
         self.sums[self.active] = empty_set()
         self.active ^= 1
         self.readout = records

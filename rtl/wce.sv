@@ -326,6 +326,8 @@ module wce
   logic                        att_load_p;
   logic                        scan_start_p;
   logic                        scan_done_p;
+  logic                        pred_busy;
+  logic                        sched_busy;
   logic [N_STARS-1:0]          slot_used;
   logic [N_STARS*9-1:0]        slot_index;
   logic [N_STARS-1:0]          slot_found;
@@ -358,7 +360,7 @@ module wce
     .cat_rdata       (cat_rdata),
     .att_load_p      (att_load_p),
     .scan_start_p    (scan_start_p),
-    .scan_busy       (sts_scan_busy),
+    .scan_busy       (pred_busy),
     .scan_done_p     (scan_done_p),
     .slot_used       (slot_used),
     .slot_index      (slot_index),
@@ -412,7 +414,8 @@ module wce
     .mbist_busy      (sts_mbist_busy),
     .att_load_p      (att_load_p),
     .scan_start_p    (scan_start_p),
-    .scan_busy       (sts_scan_busy),
+    .scan_busy       (pred_busy),
+    .sched_busy      (sched_busy),
     .scan_done_p     (scan_done_p),
     .commit_lost_p   (ev_commit_lost),
     .slot_used       (slot_used),
@@ -666,6 +669,12 @@ module wce
                     ev_overrun,
                     ev_table_late,
                     ev_period_done};
+
+  // SCAN_BUSY covers the wait for a settle
+  assign sts_scan_busy = pred_busy || sched_busy;
+
+  // READY follows the accumulator's clear
+  assign sts_ready = sum_ready;
 
   // Scan chains are stitched in the layout
   assign scan_out = '0;

@@ -418,12 +418,12 @@ module wce_acc
   // The readout and its clear must stay off the set that the pipeline still
   // writes, or one of the two accesses is lost.
   no_readout_on_active_set : assert property (
-    @(posedge clk) disable iff (!rst_s_n)
+    @(posedge clk) disable iff (rst_s_n !== 1'b1)
     (sum_read & idle_read) == '0
   );
 
   no_clear_on_active_set : assert property (
-    @(posedge clk) disable iff (!rst_s_n)
+    @(posedge clk) disable iff (rst_s_n !== 1'b1)
     (read_8 & clear_hit) == '0
   );
 

@@ -639,7 +639,7 @@ module wce_cent
   // --------------------------------------------------------------------------
 
   // Ports A and B of a sum macro never meet on one word
-  read_clear_apart: assert property (@(posedge clk) disable iff (!rst_s_n)
+  read_clear_apart: assert property (@(posedge clk) disable iff (rst_s_n !== 1'b1)
     !(rd_en && clr_en && rd_group == clr_group && rd_addr == clr_addr));
 
 endmodule

@@ -20,6 +20,7 @@ module wce_sched
   output logic                        att_load_p,
   output logic                        scan_start_p,
   input  logic                        scan_busy,
+  output logic                        sched_busy,
   input  logic                        scan_done_p,
   output logic                        commit_lost_p,
   output logic [N_STARS-1:0]          slot_used,
@@ -150,6 +151,9 @@ module wce_sched
                   sum_ready && !mbist_busy;
 
   // Settle once the previous period's records are all in
+  // A settle that waits for the records counts as a running scan
+  assign sched_busy = (state != ST_IDLE);
+
   assign settle_now = (state == ST_WAIT) && idle_clear && !swap_p;
 
   assign commit_settle = swap_p && swap_settle &&

@@ -1,0 +1,2001 @@
+// ----------------------------------------------------------------------------
+// wce_tb.sv  Self-checking testbench of the engine
+// ----------------------------------------------------------------------------
+
+`timescale 1ns / 1ps
+
+module wce_tb;
+
+  import wce_pkg::*;
+
+  // --------------------------------------------------------------------------
+  // Register map
+  // --------------------------------------------------------------------------
+
+  localparam logic [11:0] ADDR_ID           = 12'h000;
+  localparam logic [11:0] ADDR_CTRL         = 12'h004;
+  localparam logic [11:0] ADDR_CMD          = 12'h008;
+  localparam logic [11:0] ADDR_STATUS       = 12'h00C;
+  localparam logic [11:0] ADDR_IRQ_EN       = 12'h010;
+  localparam logic [11:0] ADDR_FRAME_LINES  = 12'h014;
+  localparam logic [11:0] ADDR_COADD_FRAMES = 12'h018;
+  localparam logic [11:0] ADDR_CAT_COUNT    = 12'h01C;
+  localparam logic [11:0] ADDR_THRESHOLD    = 12'h020;
+  localparam logic [11:0] ADDR_FOCAL        = 12'h024;
+  localparam logic [11:0] ADDR_CENTER_X     = 12'h028;
+  localparam logic [11:0] ADDR_CENTER_Y     = 12'h02C;
+  localparam logic [11:0] ADDR_MISS_LIMIT   = 12'h030;
+  localparam logic [11:0] ADDR_MBIST_FAIL   = 12'h034;
+  localparam logic [11:0] ADDR_PERIODS      = 12'h038;
+  localparam logic [11:0] ADDR_DROPPED      = 12'h03C;
+  localparam logic [11:0] ADDR_ATT0         = 12'h040;
+  localparam logic [11:0] ADDR_BEATS        = 12'h070;
+  localparam logic [11:0] ADDR_CAT_ADDR     = 12'h080;
+  localparam logic [11:0] ADDR_CAT_DATA_LO  = 12'h084;
+  localparam logic [11:0] ADDR_CAT_DATA_HI  = 12'h088;
+
+  // STATUS bits
+  localparam int READY        = 0;
+  localparam int SCAN_BUSY    = 1;
+  localparam int CAT_VALID    = 2;
+  localparam int MBIST_BUSY   = 3;
+  localparam int MBIST_PASS   = 4;
+  localparam int CORE_RESET   = 5;
+  localparam int SWAP_PENDING = 6;
+  localparam int PERIOD_DONE  = 8;
+  localparam int TABLE_LATE   = 9;
+  localparam int OVERRUN      = 10;
+  localparam int STREAM_ERR   = 11;
+  localparam int MBIST_DONE   = 12;
+  localparam int COMMIT_LOST  = 13;
+
+  // CMD bits
+  localparam logic [31:0] CMD_COMMIT      = 32'h1;
+  localparam logic [31:0] CMD_MBIST_START = 32'h2;
+  localparam logic [31:0] CMD_CAT_LOADED  = 32'h4;
+
+  // Responses, with ABORTED for an access cut short by the lite reset
+  localparam logic [1:0] OKAY    = 2'b00;
+  localparam logic [1:0] SLVERR  = 2'b10;
+  localparam logic [1:0] ABORTED = 2'b11;
+
+  // Bench limits
+  localparam int MAX_FRAMES       = 64;
+  localparam int MAX_STARS        = 64;
+  localparam int LITE_TIMEOUT     = 4000;
+  localparam int CATALOG_LATENCY  = 8;
+  localparam int MBIST_CYCLES     = 10 * 1024 * 2;
+  localparam int CLEAR_CYCLES     = 1024;
+  localparam int MAX_ERRORS       = 20;
+
+  // --------------------------------------------------------------------------
+  // Ports
+  // --------------------------------------------------------------------------
+
+  logic        core_clk;
+  logic        core_rst_n;
+  logic        lite_clk;
+  logic        lite_rst_n;
+  logic        pix_valid;
+  logic [23:0] pix_data;
+  logic        pix_sof;
+  logic        pix_eol;
+  logic        cen_tvalid;
+  logic        cen_tready;
+  logic [63:0] cen_tdata;
+  logic        cen_tlast;
+  logic [11:0] lite_awaddr;
+  logic        lite_awvalid;
+  logic        lite_awready;
+  logic [31:0] lite_wdata;
+  logic [3:0]  lite_wstrb;
+  logic        lite_wvalid;
+  logic        lite_wready;
+  logic [1:0]  lite_bresp;
+  logic        lite_bvalid;
+  logic        lite_bready;
+  logic [11:0] lite_araddr;
+  logic        lite_arvalid;
+  logic        lite_arready;
+  logic [31:0] lite_rdata;
+  logic [1:0]  lite_rresp;
+  logic        lite_rvalid;
+  logic        lite_rready;
+  logic        lite_irq;
+  logic        test_mode;
+  logic        scan_en;
+  logic [7:0]  scan_in;
+  logic [7:0]  scan_out;
+
+  wce dut (.*);
+
+  // --------------------------------------------------------------------------
+  // Run state
+  // --------------------------------------------------------------------------
+
+  string       test_name;
+  int unsigned seed;
+  real         period_ns;
+  real         half_ns;
+  int          errors;
+  bit          checks_on;
+  longint      core_cycle;
+  longint      lite_cycle;
+  realtime     lite_sample_time;
+
+  function automatic void fail(string text);
+    errors++;
+    $display("BENCH FAIL %0d ns %s: %s", $time, test_name, text);
+    if (errors >= MAX_ERRORS) begin
+      $display("BENCH FAIL %0d errors, run stopped", errors);
+      $finish;
+    end
+  endfunction
+
+  function automatic void note(string text);
+    $display("%0d ns %s: %s", $time, test_name, text);
+  endfunction
+
+  task automatic finish_run();
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d errors", errors);
+    $finish;
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Clocks and edge monitors
+  // --------------------------------------------------------------------------
+
+  // Checks run in this process just before each rising edge, where every
+  // input and registered output holds the value that the edge samples.
+  // Drivers change inputs only at falling edges of core_clk.
+  initial begin : clock_generator
+    period_ns = 9.708;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    half_ns = period_ns / 2.0;
+    core_clk = 1'b0;
+    lite_clk = 1'b0;
+    core_cycle = 0;
+    lite_cycle = 0;
+    lite_sample_time = -1.0;
+    forever begin
+      #(half_ns);
+      core_edge_checks();
+      if (lite_clk == 1'b0)
+        lite_edge_checks();
+      core_clk = 1'b1;
+      lite_clk = ~lite_clk;
+      if (lite_clk)
+        lite_cycle++;
+      #(half_ns);
+      core_clk = 1'b0;
+      core_cycle++;
+      if (lite_clk == 1'b0)
+        lite_sample_time = $realtime;
+      stream_step();
+      sink_step();
+    end
+  end
+
+  task automatic core_wait(input int cycles);
+    repeat (cycles) @(negedge core_clk);
+  endtask
+
+  // Next falling edge of core_clk before a rising edge of lite_clk
+  task automatic lite_sample();
+    do
+      @(negedge core_clk);
+    while (lite_clk !== 1'b0);
+  endtask
+
+  task automatic lite_align();
+    if ($realtime != lite_sample_time)
+      lite_sample();
+  endtask
+
+  task automatic lite_wait(input int cycles);
+    lite_align();
+    repeat (cycles) lite_sample();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Pixel model and stream driver
+  // --------------------------------------------------------------------------
+
+  int psf [64];
+  int stream_lines;
+
+  int frame_lines      [MAX_FRAMES];
+  int frame_hblank     [MAX_FRAMES];
+  int frame_vblank     [MAX_FRAMES];
+  int frame_background [MAX_FRAMES];
+  int frame_stars      [MAX_FRAMES];
+  int star_x           [MAX_FRAMES][MAX_STARS];
+  int star_y           [MAX_FRAMES][MAX_STARS];
+  int star_amp         [MAX_FRAMES][MAX_STARS];
+
+  longint frame_first_cycle [MAX_FRAMES];
+  longint frame_last_cycle  [MAX_FRAMES];
+  int     frame_beats       [MAX_FRAMES];
+
+  int  frames_queued;
+  int  frames_started;
+  int  frames_sent;
+  bit  frame_done_pending;
+  bit  in_frame;
+  bit  stream_abort;
+  int  stream_idle;
+  int  stray_beats;
+  int  current_frame;
+  int  current_line;
+  int  current_beat;
+  int  line_pixels [2048];
+  longint beats_sent;
+
+  int  peak_frame;
+  int  peak_line;
+  int  peak_first;
+  int  peak_last;
+
+  function automatic int floor_div16(int value);
+    return value >>> 4;
+  endfunction
+
+  function automatic void compute_line(int slot, int y);
+    int dy;
+    int dx;
+    int weight_y;
+    int low;
+    int high;
+    for (int x = 0; x < 2048; x++)
+      line_pixels[x] = frame_background[slot];
+    for (int i = 0; i < frame_stars[slot]; i++) begin
+      dy = 16 * y - star_y[slot][i];
+      if (dy < 0)
+        dy = -dy;
+      if (dy < 64) begin
+        weight_y = psf[dy];
+        low  = floor_div16(star_x[slot][i] - 63);
+        high = floor_div16(star_x[slot][i] + 63) + 1;
+        if (low < 0)
+          low = 0;
+        if (high > 2047)
+          high = 2047;
+        for (int x = low; x <= high; x++) begin
+          dx = 16 * x - star_x[slot][i];
+          if (dx < 0)
+            dx = -dx;
+          if (dx < 64)
+            line_pixels[x] += (star_amp[slot][i] * psf[dx] * weight_y) >>> 16;
+        end
+      end
+    end
+    for (int x = 0; x < 2048; x++)
+      if (line_pixels[x] > 4095)
+        line_pixels[x] = 4095;
+  endfunction
+
+  function automatic int queue_frame(int background, int hblank, int vblank);
+    int slot;
+    if (frames_queued - frames_sent >= MAX_FRAMES - 2)
+      fail("frame queue overflow");
+    slot = frames_queued % MAX_FRAMES;
+    frame_lines[slot]      = stream_lines;
+    frame_hblank[slot]     = hblank;
+    frame_vblank[slot]     = vblank;
+    frame_background[slot] = background;
+    frame_stars[slot]      = 0;
+    frames_queued++;
+    return slot;
+  endfunction
+
+  function automatic bit stream_idle_now();
+    return !in_frame && !frame_done_pending && frames_started == frames_queued
+           && stray_beats == 0;
+  endfunction
+
+  // Drop the frame in progress and every queued frame
+  task automatic stream_flush();
+    @(negedge core_clk);
+    stream_abort = 1'b1;
+    @(negedge core_clk);
+  endtask
+
+  function automatic void stream_step();
+    int slot;
+    if (frame_done_pending) begin
+      frames_sent++;
+      frame_done_pending = 1'b0;
+    end
+    pix_valid = 1'b0;
+    pix_sof   = 1'b0;
+    pix_eol   = 1'b0;
+    pix_data  = '0;
+
+    if (stream_abort) begin
+      stream_abort   = 1'b0;
+      in_frame       = 1'b0;
+      stream_idle    = 4;
+      frames_started = frames_queued;
+      frames_sent    = frames_queued;
+      return;
+    end
+
+    if (stream_idle > 0) begin
+      stream_idle--;
+      return;
+    end
+
+    // Stray beat between frames
+    if (!in_frame && stray_beats > 0) begin
+      stray_beats--;
+      pix_valid = 1'b1;
+      pix_data  = 24'h123456;
+      stream_idle = 4;
+      return;
+    end
+
+    if (!in_frame) begin
+      if (frames_started == frames_queued)
+        return;
+      current_frame = frames_started % MAX_FRAMES;
+      frames_started++;
+      in_frame     = 1'b1;
+      current_line = 0;
+      current_beat = 0;
+      frame_beats[current_frame] = 0;
+      compute_line(current_frame, 0);
+    end
+
+    slot = current_frame;
+    pix_valid = 1'b1;
+    pix_data  = {line_pixels[2 * current_beat + 1][11:0], line_pixels[2 * current_beat][11:0]};
+    pix_sof   = (current_line == 0) && (current_beat == 0);
+    pix_eol   = (current_beat == LINE_BEATS - 1);
+    if (pix_sof)
+      frame_first_cycle[slot] = core_cycle;
+    frame_beats[slot]++;
+    beats_sent++;
+
+    // Peak window, timed at the rising edge that takes the beat
+    if (peak_frame == frames_started && current_line == peak_line) begin
+      if (current_beat == peak_first)
+        $display("FIGURE peak_start_ns %0d", $rtoi($realtime + half_ns + 0.5));
+      if (current_beat == peak_last)
+        $display("FIGURE peak_end_ns %0d", $rtoi($realtime + half_ns + period_ns + 0.5));
+    end
+
+    current_beat++;
+    if (current_beat == LINE_BEATS) begin
+      current_beat = 0;
+      current_line++;
+      if (current_line == frame_lines[slot]) begin
+        in_frame = 1'b0;
+        frame_done_pending = 1'b1;
+        frame_last_cycle[slot] = core_cycle;
+        stream_idle = (frame_vblank[slot] > 4) ? frame_vblank[slot] : 4;
+      end else begin
+        stream_idle = frame_hblank[slot];
+        compute_line(slot, current_line);
+      end
+    end
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Record sink and scoreboard
+  // --------------------------------------------------------------------------
+
+  int          ready_pattern;
+  bit          scoreboard_on;
+  logic [63:0] expected_records [$];
+  logic [63:0] taken_records [$];
+  int          records_compared;
+  int          expected_slot;
+  bit          have_period;
+  logic [5:0]  record_period;
+
+  function automatic void sink_step();
+    case (ready_pattern)
+      0:       cen_tready = 1'b1;
+      1:       cen_tready = 1'b0;
+      default: cen_tready = 1'($urandom_range(1, 0));
+    endcase
+  endfunction
+
+  function automatic string record_text(logic [63:0] record);
+    return $sformatf("%016h (slot %0d index %0d period %0d flags %02h mzero %0d cx %0d cy %0d)",
+                     record, record[48:45], record[57:49], record[63:58], record[23:16],
+                     record[44:24], record[7:0], record[15:8]);
+  endfunction
+
+  function automatic void compare_records();
+    while (scoreboard_on && records_compared < expected_records.size()
+           && records_compared < taken_records.size()) begin
+      if (taken_records[records_compared] !== expected_records[records_compared])
+        fail($sformatf("record %0d is %s, expected %s", records_compared,
+                       record_text(taken_records[records_compared]),
+                       record_text(expected_records[records_compared])));
+      records_compared++;
+    end
+  endfunction
+
+  function automatic void take_record(logic [63:0] record, logic last);
+    int slot;
+    bit any_flag;
+    slot = int'(record[48:45]);
+    if (last !== (slot == N_STARS - 1))
+      fail($sformatf("cen_tlast %b on slot %0d", last, slot));
+    if (slot != expected_slot)
+      fail($sformatf("record of slot %0d where slot %0d was due", slot, expected_slot));
+    expected_slot = (slot + 1) % N_STARS;
+
+    // Period count
+    if (slot == 0) begin
+      if (have_period && record[63:58] != record_period + 6'd1)
+        fail($sformatf("period count %0d after %0d", record[63:58], record_period));
+      record_period = record[63:58];
+      have_period = 1'b1;
+    end else if (have_period && record[63:58] != record_period) begin
+      fail($sformatf("period count %0d within period %0d", record[63:58], record_period));
+    end
+
+    // Field rules
+    any_flag = |record[22:17];
+    if (record[16] !== !any_flag)
+      fail($sformatf("VALID disagrees with the flags in %s", record_text(record)));
+    if (record[22] && (record[7:0] != 0 || record[15:8] != 0 || record[44:24] != 0
+                       || record[57:49] != 0 || record[17] || record[18] || record[20]
+                       || record[21]))
+      fail($sformatf("EMPTY record with fields set: %s", record_text(record)));
+
+    taken_records.push_back(record);
+    if (scoreboard_on && taken_records.size() > expected_records.size() + 64)
+      fail("records far beyond the expected queue");
+    compare_records();
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Protocol checks
+  // --------------------------------------------------------------------------
+
+  bit          core_reset_seen;
+  bit          stream_held;
+  logic [63:0] held_tdata;
+  logic        held_tlast;
+
+  function automatic void core_edge_checks();
+    if (!checks_on)
+      return;
+
+    // Outputs during core reset
+    if (core_rst_n !== 1'b1) begin
+      if (core_reset_seen && (cen_tvalid !== 1'b0 || cen_tlast !== 1'b0 || cen_tdata !== '0))
+        fail("record port not cleared during core reset");
+      core_reset_seen = 1'b1;
+      stream_held   = 1'b0;
+      expected_slot = 0;
+      have_period   = 1'b0;
+      return;
+    end
+    core_reset_seen = 1'b0;
+
+    if ($isunknown({cen_tvalid, scan_out}))
+      fail("unknown value on cen_tvalid or scan_out");
+    if (scan_out !== 8'h00)
+      fail("scan_out is not 0 outside test mode");
+
+    // Stability while valid and not ready
+    if (stream_held
+        && (cen_tvalid !== 1'b1 || cen_tdata !== held_tdata || cen_tlast !== held_tlast))
+      fail("record changed or withdrawn before it was taken");
+    stream_held = (cen_tvalid === 1'b1) && !cen_tready;
+    held_tdata  = cen_tdata;
+    held_tlast  = cen_tlast;
+
+    if (cen_tvalid === 1'b1) begin
+      if ($isunknown({cen_tlast, cen_tdata}))
+        fail("unknown value on a valid record");
+      if (cen_tready)
+        take_record(cen_tdata, cen_tlast);
+    end
+  endfunction
+
+  bit          lite_reset_seen;
+  int          writes_open;
+  int          reads_open;
+  bit          write_held;
+  bit          read_held;
+  logic [1:0]  held_bresp;
+  logic [1:0]  held_rresp;
+  logic [31:0] held_rdata;
+  bit          write_taken_last;
+
+  function automatic void lite_edge_checks();
+    bit write_accept;
+    bit read_accept;
+    if (!checks_on)
+      return;
+
+    // Outputs during lite reset
+    if (lite_rst_n !== 1'b1) begin
+      if (lite_reset_seen && {lite_awready, lite_wready, lite_arready, lite_bvalid,
+                              lite_rvalid, lite_irq} !== 6'b0)
+        fail("register port outputs not cleared during lite reset");
+      lite_reset_seen  = 1'b1;
+      writes_open      = 0;
+      reads_open       = 0;
+      write_held       = 1'b0;
+      read_held        = 1'b0;
+      write_taken_last = 1'b0;
+      return;
+    end
+    lite_reset_seen = 1'b0;
+
+    if ($isunknown({lite_awready, lite_wready, lite_arready, lite_bvalid, lite_rvalid, lite_irq}))
+      fail("unknown value on a register port control output");
+    if (lite_bvalid === 1'b1 && $isunknown(lite_bresp))
+      fail("unknown write response");
+    if (lite_rvalid === 1'b1 && $isunknown({lite_rresp, lite_rdata}))
+      fail($sformatf("unknown read response %b or data %b", lite_rresp, lite_rdata));
+
+    if (lite_awready !== lite_wready)
+      fail("lite_awready and lite_wready differ");
+    if (write_taken_last && (lite_awready === 1'b1 || lite_wready === 1'b1))
+      fail("write ready held for more than one cycle");
+
+    // Stability of responses
+    if (write_held && (lite_bvalid !== 1'b1 || lite_bresp !== held_bresp))
+      fail("write response changed before it was taken");
+    if (read_held
+        && (lite_rvalid !== 1'b1 || lite_rresp !== held_rresp || lite_rdata !== held_rdata))
+      fail("read response changed before it was taken");
+    write_held = (lite_bvalid === 1'b1) && !lite_bready;
+    read_held  = (lite_rvalid === 1'b1) && !lite_rready;
+    held_bresp = lite_bresp;
+    held_rresp = lite_rresp;
+    held_rdata = lite_rdata;
+
+    // Responses only for accepted requests
+    if (lite_bvalid === 1'b1 && writes_open == 0)
+      fail("write response without an accepted write");
+    if (lite_rvalid === 1'b1 && reads_open == 0)
+      fail("read response without an accepted read");
+    if (lite_bvalid === 1'b1 && lite_bready)
+      writes_open--;
+    if (lite_rvalid === 1'b1 && lite_rready)
+      reads_open--;
+
+    // One transaction at a time, write first
+    write_accept = lite_awvalid && lite_wvalid && lite_awready === 1'b1 && lite_wready === 1'b1;
+    read_accept  = lite_arvalid && lite_arready === 1'b1;
+    if (write_accept && read_accept)
+      fail("read and write accepted in one cycle");
+    if ((write_accept || read_accept) && (writes_open + reads_open > 0 || lite_bvalid === 1'b1
+                                          || lite_rvalid === 1'b1))
+      fail("request accepted while a response is waiting");
+    if (write_accept)
+      writes_open++;
+    if (read_accept)
+      reads_open++;
+    write_taken_last = write_accept;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // AXI4-Lite master
+  // --------------------------------------------------------------------------
+
+  bit lite_busy;
+  bit lite_random_ready;
+  int last_latency;
+
+  task automatic lite_acquire();
+    lite_align();
+    while (lite_busy)
+      lite_sample();
+    lite_busy = 1'b1;
+  endtask
+
+  function automatic logic response_ready();
+    return lite_random_ready ? 1'($urandom_range(1, 0)) : 1'b1;
+  endfunction
+
+  function automatic void lite_idle();
+    lite_awvalid = 1'b0;
+    lite_wvalid  = 1'b0;
+    lite_arvalid = 1'b0;
+    lite_bready  = 1'b1;
+    lite_rready  = 1'b1;
+  endfunction
+
+  task automatic axi_write(input logic [11:0] address, input logic [31:0] data,
+                           input logic [3:0] strobe, output logic [1:0] response);
+    int     count;
+    bit     seen;
+    longint accept_cycle;
+    lite_acquire();
+    response = ABORTED;
+    last_latency = 0;
+    if (lite_rst_n !== 1'b1) begin
+      lite_busy = 1'b0;
+      return;
+    end
+    lite_awaddr  = address;
+    lite_awvalid = 1'b1;
+    lite_wdata   = data;
+    lite_wstrb   = strobe;
+    lite_wvalid  = 1'b1;
+    lite_bready  = response_ready();
+
+    // Request
+    count = 0;
+    while (!(lite_awready === 1'b1 && lite_wready === 1'b1)) begin
+      lite_sample();
+      count++;
+      if (lite_rst_n !== 1'b1 || count > LITE_TIMEOUT) begin
+        if (lite_rst_n === 1'b1)
+          fail($sformatf("write to %03h not accepted", address));
+        lite_idle();
+        lite_busy = 1'b0;
+        return;
+      end
+    end
+    accept_cycle = lite_cycle;
+    lite_sample();
+    lite_awvalid = 1'b0;
+    lite_wvalid  = 1'b0;
+
+    // Response
+    count = 0;
+    seen  = 1'b0;
+    forever begin
+      count++;
+      if (lite_rst_n !== 1'b1 || count > LITE_TIMEOUT) begin
+        if (lite_rst_n === 1'b1)
+          fail($sformatf("no write response from %03h", address));
+        lite_idle();
+        lite_busy = 1'b0;
+        return;
+      end
+      if (lite_bvalid === 1'b1 && !seen) begin
+        seen = 1'b1;
+        last_latency = int'(lite_cycle - accept_cycle) - 1;
+      end
+      if (lite_bvalid === 1'b1 && lite_bready)
+        break;
+      lite_sample();
+      lite_bready = response_ready();
+    end
+    response = lite_bresp;
+    lite_sample();
+    lite_idle();
+    lite_busy = 1'b0;
+  endtask
+
+  task automatic axi_read(input logic [11:0] address, output logic [31:0] data,
+                          output logic [1:0] response);
+    int     count;
+    bit     seen;
+    longint accept_cycle;
+    lite_acquire();
+    response = ABORTED;
+    data = '0;
+    last_latency = 0;
+    if (lite_rst_n !== 1'b1) begin
+      lite_busy = 1'b0;
+      return;
+    end
+    lite_araddr  = address;
+    lite_arvalid = 1'b1;
+    lite_rready  = response_ready();
+
+    // Request
+    count = 0;
+    while (lite_arready !== 1'b1) begin
+      lite_sample();
+      count++;
+      if (lite_rst_n !== 1'b1 || count > LITE_TIMEOUT) begin
+        if (lite_rst_n === 1'b1)
+          fail($sformatf("read of %03h not accepted", address));
+        lite_idle();
+        lite_busy = 1'b0;
+        return;
+      end
+    end
+    accept_cycle = lite_cycle;
+    lite_sample();
+    lite_arvalid = 1'b0;
+
+    // Response
+    count = 0;
+    seen  = 1'b0;
+    forever begin
+      count++;
+      if (lite_rst_n !== 1'b1 || count > LITE_TIMEOUT) begin
+        if (lite_rst_n === 1'b1)
+          fail($sformatf("no read response from %03h", address));
+        lite_idle();
+        lite_busy = 1'b0;
+        return;
+      end
+      if (lite_rvalid === 1'b1 && !seen) begin
+        seen = 1'b1;
+        last_latency = int'(lite_cycle - accept_cycle) - 1;
+      end
+      if (lite_rvalid === 1'b1 && lite_rready)
+        break;
+      lite_sample();
+      lite_rready = response_ready();
+    end
+    response = lite_rresp;
+    data = lite_rdata;
+    lite_sample();
+    lite_idle();
+    lite_busy = 1'b0;
+  endtask
+
+  task automatic reg_write(input logic [11:0] address, input logic [31:0] data,
+                           input logic [3:0] strobe = 4'hF);
+    logic [1:0] response;
+    axi_write(address, data, strobe, response);
+    if (response !== OKAY)
+      fail($sformatf("write %08h to %03h answered %b", data, address, response));
+  endtask
+
+  task automatic reg_read(input logic [11:0] address, output logic [31:0] data);
+    logic [1:0] response;
+    axi_read(address, data, response);
+    if (response !== OKAY)
+      fail($sformatf("read of %03h answered %b", address, response));
+  endtask
+
+  task automatic reg_expect(input logic [11:0] address, input logic [31:0] expected,
+                            input logic [31:0] mask = '1, input string what = "");
+    logic [31:0] data;
+    reg_read(address, data);
+    if ((data & mask) !== (expected & mask))
+      fail($sformatf("%s read %03h gives %08h, expected %08h under mask %08h",
+                     what, address, data, expected, mask));
+  endtask
+
+  task automatic status_read(output logic [31:0] status);
+    reg_read(ADDR_STATUS, status);
+  endtask
+
+  // Poll STATUS until (STATUS & mask) == value
+  task automatic status_wait(input logic [31:0] mask, input logic [31:0] value,
+                             input int max_cycles, input string what);
+    logic [31:0] status;
+    longint start;
+    start = core_cycle;
+    forever begin
+      status_read(status);
+      if ((status & mask) == (value & mask))
+        return;
+      if (core_cycle - start > max_cycles) begin
+        fail($sformatf("%s: STATUS %08h after %0d cycles", what, status, max_cycles));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_ready(input string what = "READY");
+    status_wait(32'h1, 32'h1, 4 * CLEAR_CYCLES, what);
+  endtask
+
+  task automatic clear_sticky();
+    reg_write(ADDR_STATUS, 32'h0000_FF00);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Catalog access
+  // --------------------------------------------------------------------------
+
+  logic [63:0] catalog_shadow [512];
+
+  function automatic logic [63:0] catalog_entry(int index, int variant = 0);
+    logic [17:0] vx;
+    logic [17:0] vy;
+    logic [17:0] vz;
+    logic [9:0]  magnitude;
+    int          hash;
+    hash = (index + 1) * 40503 + variant * 9973;
+    vx = 18'(hash * 7 - 65536);
+    vy = 18'(hash * 13 + 4096);
+    vz = 18'(18'h10000 + (hash % 4096));
+    magnitude = 10'(index % 97 + variant);
+    return {magnitude, vz, vy, vx};
+  endfunction
+
+  task automatic catalog_write(input int index, input logic [63:0] entry,
+                               input string what = "catalog write");
+    logic [1:0] response;
+    reg_write(ADDR_CAT_ADDR, 32'(index));
+    reg_write(ADDR_CAT_DATA_LO, entry[31:0]);
+    axi_write(ADDR_CAT_DATA_HI, entry[63:32], 4'hF, response);
+    if (response !== OKAY)
+      fail($sformatf("%s of entry %0d answered %b", what, index, response));
+    else if (last_latency > CATALOG_LATENCY)
+      fail($sformatf("%s of entry %0d answered after %0d cycles", what, index, last_latency));
+    catalog_shadow[index] = entry;
+  endtask
+
+  task automatic catalog_read(input int index, output logic [63:0] entry,
+                              input string what = "catalog read");
+    logic [1:0] response;
+    reg_write(ADDR_CAT_ADDR, 32'(index));
+    axi_read(ADDR_CAT_DATA_LO, entry[31:0], response);
+    if (response !== OKAY)
+      fail($sformatf("%s of entry %0d answered %b", what, index, response));
+    else if (last_latency > CATALOG_LATENCY)
+      fail($sformatf("%s of entry %0d answered after %0d cycles", what, index, last_latency));
+    reg_read(ADDR_CAT_DATA_HI, entry[63:32]);
+  endtask
+
+  task automatic catalog_expect(input int index, input string what = "catalog");
+    logic [63:0] entry;
+    catalog_read(index, entry, what);
+    if (entry !== catalog_shadow[index])
+      fail($sformatf("%s entry %0d reads %016h, expected %016h", what, index, entry,
+                     catalog_shadow[index]));
+  endtask
+
+  // Successive entries through the address increment
+  task automatic catalog_load(input int count, input int variant = 0);
+    logic [1:0] response;
+    reg_write(ADDR_CAT_ADDR, 32'h0);
+    for (int i = 0; i < count; i++) begin
+      catalog_shadow[i] = catalog_entry(i, variant);
+      reg_write(ADDR_CAT_DATA_LO, catalog_shadow[i][31:0]);
+      axi_write(ADDR_CAT_DATA_HI, catalog_shadow[i][63:32], 4'hF, response);
+      if (response !== OKAY)
+        fail($sformatf("catalog load of entry %0d answered %b", i, response));
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Register model
+  // --------------------------------------------------------------------------
+
+  typedef struct {
+    logic [11:0] address;
+    logic [31:0] reset_value;
+    logic [31:0] field;
+    bit          attitude;
+  } register_t;
+
+  register_t rw_registers [21];
+
+  function automatic void build_register_table();
+    rw_registers[0]  = '{ADDR_CTRL,         32'h0000_0000, 32'h0000_0001, 1'b0};
+    rw_registers[1]  = '{ADDR_IRQ_EN,       32'h0000_0000, 32'h0000_3F00, 1'b0};
+    rw_registers[2]  = '{ADDR_FRAME_LINES,  32'h0000_0800, 32'h0000_0FFF, 1'b0};
+    rw_registers[3]  = '{ADDR_COADD_FRAMES, 32'h0000_0001, 32'h0000_00FF, 1'b0};
+    rw_registers[4]  = '{ADDR_CAT_COUNT,    32'h0000_0000, 32'h0000_03FF, 1'b0};
+    rw_registers[5]  = '{ADDR_THRESHOLD,    32'h0000_0000, 32'hFFFF_FFFF, 1'b0};
+    rw_registers[6]  = '{ADDR_FOCAL,        32'h0000_0800, 32'h0000_0FFF, 1'b0};
+    rw_registers[7]  = '{ADDR_CENTER_X,     32'h0000_4000, 32'h0000_FFFF, 1'b0};
+    rw_registers[8]  = '{ADDR_CENTER_Y,     32'h0000_4000, 32'h0000_FFFF, 1'b0};
+    rw_registers[9]  = '{ADDR_MISS_LIMIT,   32'h0000_0004, 32'h0000_000F, 1'b0};
+    rw_registers[10] = '{ADDR_CAT_ADDR,     32'h0000_0000, 32'h0000_01FF, 1'b0};
+    for (int i = 0; i < 9; i++)
+      rw_registers[11 + i] = '{ADDR_ATT0 + 12'(4 * i),
+                               (i % 4 == 0) ? 32'h0001_FFFF : 32'h0, 32'h0003_FFFF, 1'b1};
+    rw_registers[20] = '{ADDR_CAT_DATA_LO, 32'h0, 32'hFFFF_FFFF, 1'b0};
+  endfunction
+
+  // IRQ_EN bits 15 and 14 have no STATUS bit behind them and are not checked
+  function automatic logic [31:0] read_mask(int i);
+    return (rw_registers[i].address == ADDR_IRQ_EN) ? 32'hFFFF_3FFF : 32'hFFFF_FFFF;
+  endfunction
+
+  function automatic logic [31:0] read_value(int i, logic [31:0] stored);
+    logic [31:0] value;
+    value = stored & rw_registers[i].field;
+    if (rw_registers[i].attitude)
+      value = {{14{value[17]}}, value[17:0]};
+    return value;
+  endfunction
+
+  // Registers that keep their value through a core reset, with the bench's values
+  logic [31:0] kept_values [21];
+
+  task automatic registers_expect(input bit reset_values, input string what);
+    for (int i = 0; i < 20; i++)
+      if (rw_registers[i].address != ADDR_CAT_ADDR)
+        reg_expect(rw_registers[i].address,
+                   reset_values ? rw_registers[i].reset_value : read_value(i, kept_values[i]),
+                   read_mask(i), what);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Resets
+  // --------------------------------------------------------------------------
+
+  task automatic power_on_reset();
+    core_rst_n   = 1'b0;
+    lite_rst_n   = 1'b0;
+    pix_valid    = 1'b0;
+    pix_data     = '0;
+    pix_sof      = 1'b0;
+    pix_eol      = 1'b0;
+    cen_tready   = 1'b1;
+    lite_awaddr  = '0;
+    lite_wdata   = '0;
+    lite_wstrb   = '0;
+    lite_araddr  = '0;
+    test_mode    = 1'b0;
+    scan_en      = 1'b0;
+    scan_in      = '0;
+    lite_idle();
+    core_wait(4);
+    checks_on = 1'b1;
+    core_wait(12);
+    lite_rst_n = 1'b1;
+    core_rst_n = 1'b1;
+    core_wait(4);
+  endtask
+
+  task automatic core_reset(input int cycles);
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    core_wait(cycles);
+    core_rst_n = 1'b1;
+  endtask
+
+  task automatic lite_reset(input int cycles);
+    lite_align();
+    lite_rst_n = 1'b0;
+    lite_idle();
+    lite_wait(cycles);
+    lite_rst_n = 1'b1;
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Case files
+  // --------------------------------------------------------------------------
+
+  logic [31:0] script [65536];
+  int          beats_checked;
+  longint      beats_counted;
+  longint      beat_cycles;
+  bit          beats_figure;
+
+  // Block's own beat count of every frame against the beats the bench sent
+  task automatic beat_counter();
+    logic [31:0] beats;
+    int          slot;
+    forever begin
+      while (frames_sent <= beats_checked)
+        @(negedge core_clk);
+      slot = beats_checked % MAX_FRAMES;
+      while (core_cycle < frame_last_cycle[slot] + 40)
+        @(negedge core_clk);
+      reg_read(ADDR_BEATS, beats);
+      if (beats != 32'(frame_beats[slot]))
+        fail($sformatf("BEATS %0d after frame %0d, %0d beats sent", beats, beats_checked + 1,
+                       frame_beats[slot]));
+      beats_counted += longint'(beats);
+      beat_cycles   += frame_last_cycle[slot] - frame_first_cycle[slot] + 1;
+      beats_checked++;
+    end
+  endtask
+
+  task automatic run_case(input string name);
+    string       path;
+    int          pc;
+    logic [7:0]  op;
+    logic [23:0] arg;
+    logic [31:0] data;
+    logic [31:0] mask;
+    logic [31:0] word;
+    logic [1:0]  response;
+    int          slot;
+    longint      start;
+
+    path = {"tests/cases/", name, ".hex"};
+    for (int i = 0; i < 65536; i++)
+      script[i] = '1;
+    $readmemh(path, script);
+    scoreboard_on = 1'b1;
+    pc = 0;
+
+    forever begin
+      op  = script[pc][31:24];
+      arg = script[pc][23:0];
+      pc++;
+      case (op)
+        8'h00: begin
+          start = core_cycle;
+          while (!stream_idle_now() || taken_records.size() < expected_records.size()
+                 || (beats_figure && beats_checked < frames_sent))
+            @(negedge core_clk);
+          core_wait(256);
+          if (taken_records.size() != expected_records.size())
+            fail($sformatf("%0d records taken, %0d expected", taken_records.size(),
+                           expected_records.size()));
+          if (beats_figure && beat_cycles > 0)
+            $display("FIGURE beats_per_cycle %0.6f", real'(beats_counted) / real'(beat_cycles));
+          return;
+        end
+        8'h01: begin
+          reg_write(arg[11:0], script[pc]);
+          pc++;
+        end
+        8'h02: begin
+          data = script[pc];
+          mask = script[pc + 1];
+          pc += 2;
+          reg_expect(arg[11:0], data, mask, "case");
+        end
+        8'h03: core_wait(int'(arg));
+        8'h04, 8'h0E: begin
+          word = script[pc];
+          pc++;
+          slot = queue_frame(int'(word[11:0]), int'(word[23:16]), int'(word[31:24]));
+          if (op == 8'h0E) begin
+            frame_lines[slot] = int'(script[pc][11:0]);
+            pc++;
+          end
+          frame_stars[slot] = int'(arg);
+          if (arg > MAX_STARS)
+            fail("too many stars in a frame");
+          for (int i = 0; i < int'(arg) && i < MAX_STARS; i++) begin
+            star_x[slot][i]   = int'($signed(script[pc][17:0]));
+            star_y[slot][i]   = int'($signed(script[pc + 1][17:0]));
+            star_amp[slot][i] = int'(script[pc + 1][29:18]);
+            pc += 2;
+          end
+        end
+        8'h05: begin
+          for (int i = 0; i < 64; i++)
+            psf[i] = int'(script[pc + i][7:0]);
+          pc += 64;
+        end
+        8'h06: begin
+          expected_records.push_back({script[pc], script[pc + 1]});
+          pc += 2;
+          compare_records();
+        end
+        8'h07: stream_lines = int'(arg);
+        8'h08: while (taken_records.size() < int'(arg))
+                 @(negedge core_clk);
+        8'h09: begin
+          mask = script[pc];
+          data = script[pc + 1];
+          pc += 2;
+          status_wait(mask, data, 1 << 30, "case WAIT_STATUS");
+        end
+        8'h0A: begin
+          reg_write(ADDR_CAT_ADDR, 32'h0);
+          for (int i = 0; i < int'(arg); i++) begin
+            reg_write(ADDR_CAT_DATA_LO, script[pc]);
+            axi_write(ADDR_CAT_DATA_HI, script[pc + 1], 4'hF, response);
+            if (response !== OKAY)
+              fail($sformatf("case catalog entry %0d answered %b", i, response));
+            pc += 2;
+          end
+        end
+        8'h0B: wait_frames(int'(arg));
+        8'h0C: ready_pattern = int'(arg);
+        8'h0D: begin
+          peak_frame = int'(arg);
+          peak_line  = int'(script[pc][31:20]);
+          peak_first = int'(script[pc][19:10]);
+          peak_last  = int'(script[pc][9:0]);
+          pc++;
+        end
+        default: begin
+          fail($sformatf("unknown case operation %08h at word %0d of %s", script[pc - 1],
+                         pc - 1, path));
+          return;
+        end
+      endcase
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Directed runs: common set-up
+  // --------------------------------------------------------------------------
+
+  task automatic setup_stream(input int lines, input int coadd);
+    reg_write(ADDR_CTRL, 32'h0);
+    reg_write(ADDR_FRAME_LINES, 32'(lines));
+    reg_write(ADDR_COADD_FRAMES, 32'(coadd));
+    stream_lines = lines;
+    reg_write(ADDR_CTRL, 32'h1);
+  endtask
+
+  task automatic queue_frames(input int count);
+    repeat (count) void'(queue_frame(200, 0, 8));
+  endtask
+
+  task automatic wait_frames(input int count);
+    while (frames_sent < count)
+      @(negedge core_clk);
+  endtask
+
+  task automatic wait_idle();
+    while (!stream_idle_now())
+      @(negedge core_clk);
+  endtask
+
+  task automatic wait_records(input int count, input int max_cycles, input string what);
+    longint start;
+    start = core_cycle;
+    while (taken_records.size() < count) begin
+      @(negedge core_clk);
+      if (core_cycle - start > max_cycles) begin
+        fail($sformatf("%s: %0d records after %0d cycles, %0d expected", what,
+                       taken_records.size(), max_cycles, count));
+        return;
+      end
+    end
+  endtask
+
+  // A frame that must be counted by the block
+  task automatic frame_counted(input string what);
+    logic [31:0] periods;
+    logic [31:0] after;
+    int          first;
+    reg_read(ADDR_PERIODS, periods);
+    first = taken_records.size();
+    void'(queue_frame(300, 0, 8));
+    wait_idle();
+    core_wait(64);
+    reg_read(ADDR_PERIODS, after);
+    if (after != periods + 1)
+      fail($sformatf("%s: PERIODS went from %0d to %0d over one frame", what, periods, after));
+    reg_expect(ADDR_BEATS, 32'(stream_lines * LINE_BEATS), '1, what);
+    wait_records(first + N_STARS, 20000, what);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Run: registers
+  // --------------------------------------------------------------------------
+
+  task automatic sticky_expect(input int bit_index, input string what);
+    status_wait(32'(1) << bit_index, 32'(1) << bit_index, 400, what);
+  endtask
+
+  task automatic mbist_wait(input string what);
+    status_wait(32'(1) << MBIST_DONE, 32'(1) << MBIST_DONE, 2 * MBIST_CYCLES, what);
+  endtask
+
+  task automatic irq_expect(input logic level, input string what);
+    lite_wait(3);
+    if (lite_irq !== level)
+      fail($sformatf("%s: lite_irq is %b", what, lite_irq));
+  endtask
+
+  task automatic write_read_together(input logic [11:0] write_address, input logic [31:0] data,
+                                     input logic [11:0] read_address, input int bready_delay,
+                                     output logic [31:0] read_data);
+    bit     write_done;
+    bit     read_done;
+    bit     write_accepted;
+    bit     read_accepted;
+    longint write_edge;
+    longint read_edge;
+    longint response_edge;
+    int     count;
+    lite_acquire();
+    lite_awaddr  = write_address;
+    lite_wdata   = data;
+    lite_wstrb   = 4'hF;
+    lite_awvalid = 1'b1;
+    lite_wvalid  = 1'b1;
+    lite_araddr  = read_address;
+    lite_arvalid = 1'b1;
+    lite_bready  = 1'b0;
+    lite_rready  = 1'b1;
+    write_done = 0;
+    read_done = 0;
+    write_accepted = 0;
+    read_accepted = 0;
+    read_data = '0;
+    count = 0;
+    while (!(write_done && read_done) && count < 200) begin
+      if (lite_awvalid && lite_awready === 1'b1 && lite_wready === 1'b1) begin
+        write_accepted = 1'b1;
+        write_edge = lite_cycle;
+      end
+      if (lite_arvalid && lite_arready === 1'b1) begin
+        read_accepted = 1'b1;
+        read_edge = lite_cycle;
+      end
+      if (lite_bready && lite_bvalid === 1'b1) begin
+        write_done = 1'b1;
+        response_edge = lite_cycle;
+        if (lite_bresp !== OKAY)
+          fail("write of a simultaneous pair not OKAY");
+      end
+      if (lite_rready && lite_rvalid === 1'b1) begin
+        read_done = 1'b1;
+        read_data = lite_rdata;
+        if (lite_rresp !== OKAY)
+          fail("read of a simultaneous pair not OKAY");
+      end
+      lite_sample();
+      count++;
+      if (write_accepted) begin
+        lite_awvalid = 1'b0;
+        lite_wvalid  = 1'b0;
+      end
+      if (read_accepted)
+        lite_arvalid = 1'b0;
+      lite_bready = (count >= bready_delay);
+    end
+    if (!(write_done && read_done))
+      fail("simultaneous read and write did not both complete");
+    else if (!(write_edge < read_edge && response_edge < read_edge))
+      fail($sformatf("read accepted at %0d, write at %0d, write response at %0d",
+                     read_edge, write_edge, response_edge));
+    lite_idle();
+    lite_busy = 1'b0;
+  endtask
+
+  task automatic run_registers();
+    logic [31:0] data;
+    logic [31:0] expected;
+    logic [11:0] unmapped [12];
+    logic [11:0] read_only [5];
+    int          events [5];
+
+    wait_ready();
+
+    // Reset values
+    reg_expect(ADDR_ID,          32'h5743_4501, '1, "reset");
+    reg_expect(ADDR_CMD,         32'h0,         '1, "reset");
+    reg_expect(ADDR_STATUS,      32'h0000_0001, '1, "reset");
+    reg_expect(ADDR_MBIST_FAIL,  32'h0,         '1, "reset");
+    reg_expect(ADDR_PERIODS,     32'h0,         '1, "reset");
+    reg_expect(ADDR_DROPPED,     32'h0,         '1, "reset");
+    reg_expect(ADDR_BEATS,       32'h0,         '1, "reset");
+    registers_expect(1'b1, "reset");
+    reg_expect(ADDR_CAT_ADDR,    32'h0,         '1, "reset");
+    reg_expect(ADDR_CAT_DATA_HI, 32'h0,         '1, "reset");
+    reg_expect(ADDR_CAT_ADDR,    32'h1,         '1, "CAT_DATA_HI read increment");
+
+    // Read-write bits
+    for (int i = 0; i < 20; i++) begin
+      for (int j = 0; j < 5; j++) begin
+        case (j)
+          0: data = 32'hFFFF_FFFF;
+          1: data = 32'hA5A5_A5A5;
+          2: data = 32'h5A5A_5A5A;
+          3: data = 32'h0002_0000;
+          default: data = 32'h0;
+        endcase
+        reg_write(rw_registers[i].address, data);
+        reg_expect(rw_registers[i].address, read_value(i, data), read_mask(i), "read-write");
+      end
+      reg_write(rw_registers[i].address, rw_registers[i].reset_value);
+    end
+
+    // Byte strobes
+    for (int i = 0; i < 20; i++) begin
+      reg_write(rw_registers[i].address, 32'h0);
+      expected = '0;
+      for (int lane = 0; lane < 4; lane++) begin
+        reg_write(rw_registers[i].address, 32'hFFFF_FFFF, 4'(1 << lane));
+        expected[8 * lane +: 8] = 8'hFF;
+        reg_expect(rw_registers[i].address, read_value(i, expected), read_mask(i),
+                   $sformatf("strobe lane %0d", lane));
+      end
+      reg_write(rw_registers[i].address, 32'h0, 4'h0);
+      reg_expect(rw_registers[i].address, read_value(i, 32'hFFFF_FFFF), read_mask(i),
+                 "empty strobe");
+      reg_write(rw_registers[i].address, rw_registers[i].reset_value);
+    end
+
+    // Read-only and unmapped addresses
+    read_only = '{ADDR_ID, ADDR_MBIST_FAIL, ADDR_PERIODS, ADDR_DROPPED, ADDR_BEATS};
+    foreach (read_only[i]) begin
+      reg_read(read_only[i], expected);
+      reg_write(read_only[i], ~expected);
+      reg_expect(read_only[i], expected, '1, "read-only");
+    end
+    reg_write(ADDR_THRESHOLD, 32'h1357_9BDF);
+    unmapped = '{12'h064, 12'h068, 12'h06C, 12'h074, 12'h078, 12'h07C,
+                 12'h08C, 12'h090, 12'h0A0, 12'h420, 12'h820, 12'hFFC};
+    foreach (unmapped[i]) begin
+      reg_write(unmapped[i], 32'hFFFF_FFFF);
+      reg_expect(unmapped[i], 32'h0, '1, "unmapped");
+    end
+    reg_expect(ADDR_THRESHOLD, 32'h1357_9BDF, '1, "alias of an unmapped write");
+    reg_write(ADDR_STATUS, 32'h0000_00FE);
+    reg_expect(ADDR_STATUS, 32'h0000_0001, '1, "STATUS live bits written");
+
+    // CMD reads zero
+    reg_write(ADDR_CMD, CMD_CAT_LOADED);
+    reg_expect(ADDR_CMD, 32'h0, '1, "CMD");
+    reg_expect(ADDR_STATUS, 32'h0000_0005, '1, "CAT_LOADED");
+
+    // Read and write in one cycle, write first
+    write_read_together(ADDR_THRESHOLD, 32'h0BAD_F00D, ADDR_THRESHOLD, 1, data);
+    if (data !== 32'h0BAD_F00D)
+      fail($sformatf("read beside a write returned %08h", data));
+    write_read_together(ADDR_FOCAL, 32'h0000_0123, ADDR_FOCAL, 6, data);
+    if (data !== 32'h0000_0123)
+      fail($sformatf("read beside a held write response returned %08h", data));
+
+    // Sticky events: COMMIT_LOST needs an invalid catalog, so memory BIST goes first
+    reg_write(ADDR_CMD, CMD_MBIST_START);
+    mbist_wait("MBIST_DONE");
+    wait_ready("READY after memory BIST");
+    reg_write(ADDR_CMD, CMD_COMMIT);
+    sticky_expect(COMMIT_LOST, "COMMIT_LOST");
+    setup_stream(32, 1);
+    queue_frames(1);
+    wait_idle();
+    sticky_expect(TABLE_LATE, "TABLE_LATE");
+    wait_records(N_STARS, 20000, "records of an empty period");
+    sticky_expect(PERIOD_DONE, "PERIOD_DONE");
+    reg_expect(ADDR_STATUS, 32'h0, 32'(1) << STREAM_ERR, "STREAM_ERR before a stray beat");
+    stray_beats = 1;
+    sticky_expect(STREAM_ERR, "STREAM_ERR after a stray beat");
+
+    // Interrupt enables and W1C, one event at a time
+    events = '{PERIOD_DONE, TABLE_LATE, STREAM_ERR, MBIST_DONE, COMMIT_LOST};
+    reg_write(ADDR_IRQ_EN, 32'h0);
+    irq_expect(1'b0, "all enables off");
+    foreach (events[i]) begin
+      reg_write(ADDR_IRQ_EN, 32'(1) << events[i]);
+      irq_expect(1'b1, $sformatf("enable of bit %0d", events[i]));
+    end
+    reg_write(ADDR_IRQ_EN, 32'h0000_4000);
+    irq_expect(1'b0, "enable of an event not set");
+    reg_write(ADDR_IRQ_EN, 32'h0000_3F00);
+    reg_write(ADDR_STATUS, 32'h0);
+    reg_expect(ADDR_STATUS, 32'h0000_3B00, 32'h0000_3B00, "W1C of zero");
+    foreach (events[i]) begin
+      irq_expect(1'b1, $sformatf("before clear of bit %0d", events[i]));
+      reg_write(ADDR_STATUS, 32'(1) << events[i]);
+      expected = '0;
+      for (int j = i + 1; j < 5; j++)
+        expected[events[j]] = 1'b1;
+      reg_expect(ADDR_STATUS, expected, 32'h0000_FF00, $sformatf("W1C of bit %0d", events[i]));
+    end
+    irq_expect(1'b0, "all events cleared");
+    reg_write(ADDR_IRQ_EN, 32'h0);
+    reg_write(ADDR_CTRL, 32'h0);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Run: catalog
+  // --------------------------------------------------------------------------
+
+  task automatic run_catalog();
+    logic [63:0] entry;
+    logic [31:0] data;
+    logic [31:0] high;
+    logic [1:0]  response;
+
+    wait_ready();
+
+    // Auto-increment on write and read
+    catalog_load(16);
+    reg_expect(ADDR_CAT_ADDR, 32'd16, '1, "address after 16 writes");
+    reg_write(ADDR_CAT_ADDR, 32'h0);
+    for (int i = 0; i < 16; i++) begin
+      axi_read(ADDR_CAT_DATA_LO, data, response);
+      if (response !== OKAY || data !== catalog_shadow[i][31:0])
+        fail($sformatf("entry %0d low word %08h response %b", i, data, response));
+      if (last_latency > CATALOG_LATENCY)
+        fail($sformatf("catalog fetch answered after %0d cycles", last_latency));
+      reg_expect(ADDR_CAT_DATA_HI, catalog_shadow[i][63:32], '1, $sformatf("entry %0d high", i));
+    end
+    reg_expect(ADDR_CAT_ADDR, 32'd16, '1, "address after 16 reads");
+    catalog_expect(7, "random access");
+
+    // Address wraps at the last entry
+    catalog_write(511, 64'h0123_4567_89AB_CDEF);
+    reg_expect(ADDR_CAT_ADDR, 32'h0, '1, "address after entry 511");
+    catalog_expect(511, "last entry");
+    catalog_expect(0, "entry 0 after the wrap");
+
+    // Partial strobes on the low word, then on the high word
+    reg_write(ADDR_CAT_ADDR, 32'd20);
+    reg_write(ADDR_CAT_DATA_LO, 32'hAAAA_AAAA);
+    reg_write(ADDR_CAT_DATA_LO, 32'h5555_5555, 4'b0011);
+    reg_write(ADDR_CAT_DATA_HI, 32'h0123_4567);
+    catalog_shadow[20] = 64'h0123_4567_AAAA_5555;
+    catalog_expect(20, "low word strobes");
+    catalog_write(21, 64'h1111_2222_3333_4444);
+    reg_write(ADDR_CAT_ADDR, 32'd21);
+    reg_write(ADDR_CAT_DATA_HI, 32'hFFEE_DDCC, 4'b1000);
+    catalog_shadow[21] = 64'hFF11_2222_3333_4444;
+    reg_expect(ADDR_CAT_ADDR, 32'd22, '1, "address after a partial high write");
+    catalog_expect(21, "high word strobes");
+    catalog_write(22, 64'h5555_6666_7777_8888);
+    reg_write(ADDR_CAT_ADDR, 32'd22);
+    reg_write(ADDR_CAT_DATA_HI, 32'h0000_0000, 4'b0000);
+    catalog_expect(22, "empty strobes on the high word");
+
+    // Accesses during a running scan
+    catalog_load(128, 3);
+    reg_write(ADDR_CAT_COUNT, 32'd128);
+    reg_write(ADDR_CMD, CMD_CAT_LOADED);
+    reg_write(ADDR_CMD, CMD_COMMIT);
+    status_wait(32'h2, 32'h2, 200, "SCAN_BUSY after COMMIT");
+    for (int i = 0; i < 12; i++) begin
+      catalog_write(5 * i + 1, catalog_entry(5 * i + 1, 7), "write during a scan");
+      catalog_expect(9 * i + 2, "read during a scan");
+    end
+    reg_expect(ADDR_STATUS, 32'h2, 32'h2, "scan still running after the accesses");
+    reg_write(ADDR_CMD, CMD_COMMIT);
+    sticky_expect(COMMIT_LOST, "COMMIT during a scan");
+    status_wait(32'h2, 32'h0, 40000, "end of the scan");
+    for (int i = 0; i < 128; i += 3)
+      catalog_expect(i, "after the scan");
+
+    // SLVERR during core reset
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    core_wait(16);
+    reg_expect(ADDR_STATUS, 32'h20, 32'h21, "CORE_RESET during core reset");
+    reg_write(ADDR_CAT_ADDR, 32'd30);
+    axi_write(ADDR_CAT_DATA_HI, 32'hDEAD_BEEF, 4'hF, response);
+    if (response !== SLVERR)
+      fail($sformatf("catalog write during core reset answered %b", response));
+    reg_write(ADDR_CAT_ADDR, 32'd31);
+    axi_read(ADDR_CAT_DATA_LO, data, response);
+    if (response !== SLVERR)
+      fail($sformatf("catalog fetch during core reset answered %b", response));
+    reg_write(ADDR_CAT_DATA_LO, 32'h1234_5678);
+    reg_read(ADDR_CAT_DATA_HI, high);
+    reg_expect(ADDR_THRESHOLD, 32'h0, '1, "register during core reset");
+    core_wait(8);
+    core_rst_n = 1'b1;
+    lite_wait(8);
+    catalog_expect(30, "entry after a refused write");
+    catalog_expect(31, "entry after a refused fetch");
+    wait_ready("READY after core reset");
+    reg_expect(ADDR_STATUS, 32'h0000_0001, 32'h0000_00FF, "after core reset");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Run: reset_core
+  // --------------------------------------------------------------------------
+
+  bit background_on;
+
+  task automatic background_traffic();
+    logic [31:0] data;
+    logic [1:0]  response;
+    while (background_on) begin
+      axi_read(ADDR_FOCAL, data, response);
+      if (response === OKAY && data !== kept_values[6])
+        fail($sformatf("FOCAL reads %08h under traffic", data));
+      lite_wait(1);
+    end
+  endtask
+
+  task automatic program_registers();
+    kept_values[0]  = 32'h1;
+    kept_values[1]  = 32'h0000_2A00;
+    kept_values[2]  = 32'd32;
+    kept_values[3]  = 32'd1;
+    kept_values[4]  = 32'd64;
+    kept_values[5]  = 32'h0000_5000;
+    kept_values[6]  = 32'd1800;
+    kept_values[7]  = 32'h3F10;
+    kept_values[8]  = 32'h3E20;
+    kept_values[9]  = 32'd3;
+    kept_values[10] = 32'h0;
+    for (int i = 0; i < 9; i++)
+      kept_values[11 + i] = (i % 4 == 0) ? 32'h0001_FFF0 : 32'(i * 257);
+    reg_write(ADDR_CTRL, 32'h0);
+    for (int i = 1; i < 20; i++)
+      if (i != 10)
+        reg_write(rw_registers[i].address, kept_values[i]);
+    stream_lines = 32;
+    reg_write(ADDR_CTRL, kept_values[0]);
+  endtask
+
+  // Catalog fetch with the core reset asserted right after the request is accepted
+  task automatic fetch_into_reset(input int index);
+    logic [31:0] data;
+    logic [1:0]  response;
+    reg_write(ADDR_CAT_ADDR, 32'(index));
+    fork
+      axi_read(ADDR_CAT_DATA_LO, data, response);
+      begin
+        wait (lite_arvalid && lite_araddr == ADDR_CAT_DATA_LO);
+        while (!(lite_arvalid && lite_arready === 1'b1))
+          @(negedge core_clk);
+        core_wait(1);
+        core_rst_n = 1'b0;
+      end
+    join
+    if (response === OKAY) begin
+      if (data !== catalog_shadow[index][31:0])
+        fail($sformatf("fetch ended by reset returned %08h", data));
+      note("pending fetch completed before the core reset");
+    end else if (response !== SLVERR) begin
+      fail($sformatf("fetch ended by reset answered %b", response));
+    end
+  endtask
+
+  task automatic run_reset_core();
+    logic [31:0] data;
+    logic [31:0] periods;
+    logic [31:0] beats;
+    logic [1:0]  response;
+    int          records;
+
+    wait_ready();
+    catalog_load(64);
+    program_registers();
+    reg_write(ADDR_CMD, CMD_CAT_LOADED);
+    ready_pattern = 2;
+    queue_frames(4);
+    wait_frames(1);
+    core_wait(600);
+    reg_write(ADDR_CMD, CMD_COMMIT);
+
+    // Core reset in mid-traffic with a catalog fetch pending
+    background_on = 1'b1;
+    fork
+      background_traffic();
+    join_none
+    fetch_into_reset(5);
+    lite_wait(6);
+    reg_expect(ADDR_STATUS, 32'h20, 32'h21, "CORE_RESET and READY during core reset");
+    reg_write(ADDR_CAT_ADDR, 32'd6);
+    axi_write(ADDR_CAT_DATA_HI, 32'hCAFE_0006, 4'hF, response);
+    if (response !== SLVERR)
+      fail($sformatf("catalog write during core reset answered %b", response));
+    reg_write(ADDR_CAT_ADDR, 32'd7);
+    axi_read(ADDR_CAT_DATA_LO, data, response);
+    if (response !== SLVERR)
+      fail($sformatf("catalog fetch during core reset answered %b", response));
+    registers_expect(1'b0, "during core reset");
+    reg_write(ADDR_CAT_ADDR, 32'd8);
+    background_on = 1'b0;
+    lite_wait(8);
+
+    // Catalog fetch in the first lite cycle after the release
+    core_rst_n = 1'b1;
+    axi_read(ADDR_CAT_DATA_LO, data, response);
+    if (response === OKAY && data !== catalog_shadow[8][31:0])
+      fail($sformatf("fetch after core reset returned %08h", data));
+    else if (response !== OKAY && response !== SLVERR)
+      fail($sformatf("fetch after core reset answered %b", response));
+    if (response === SLVERR)
+      note("fetch in the first cycle after core reset answered SLVERR");
+
+    wait_ready("READY after core reset");
+    reg_expect(ADDR_STATUS, 32'h1, 32'hFF, "live status after core reset");
+    registers_expect(1'b0, "after core reset");
+    catalog_expect(6, "entry after a refused write");
+    reg_read(ADDR_PERIODS, periods);
+    reg_read(ADDR_BEATS, beats);
+
+    // Beats of the frame cut by the reset are ignored
+    while (in_frame)
+      @(negedge core_clk);
+    stream_flush();
+    core_wait(64);
+    reg_expect(ADDR_PERIODS, periods, '1, "frame streamed across core reset");
+    reg_expect(ADDR_BEATS, beats, '1, "frame streamed across core reset");
+
+    // Beat in the first cycle after READY is seen
+    ready_pattern = 0;
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    core_wait(8);
+    core_rst_n = 1'b1;
+    status_wait(32'h1, 32'h1, 4 * CLEAR_CYCLES, "READY after a short core reset");
+    records = taken_records.size();
+    void'(queue_frame(300, 0, 8));
+    clear_sticky();
+    wait_idle();
+    core_wait(64);
+    reg_expect(ADDR_STATUS, 32'h0, 32'(1) << STREAM_ERR, "frame right after READY");
+    reg_expect(ADDR_BEATS, 32'(32 * LINE_BEATS), '1, "frame right after READY");
+    wait_records(records + N_STARS, 20000, "records after core reset");
+
+    // No false command: COMMIT, CAT_LOADED and MBIST_START toggles all left odd
+    reg_write(ADDR_CMD, CMD_MBIST_START);
+    mbist_wait("memory BIST");
+    wait_ready("READY after memory BIST");
+    reg_write(ADDR_CMD, CMD_CAT_LOADED);
+    reg_write(ADDR_CMD, CMD_CAT_LOADED);
+    reg_expect(ADDR_STATUS, 32'h4, 32'h4, "CAT_LOADED");
+    reg_write(ADDR_CMD, CMD_COMMIT);
+    reg_write(ADDR_CMD, CMD_COMMIT);
+    status_wait(32'h2, 32'h0, 10000, "scan after memory BIST");
+    clear_sticky();
+    core_reset(8);
+    lite_wait(8);
+    for (int i = 0; i < 12; i++) begin
+      reg_expect(ADDR_STATUS, 32'h0, 32'h0000_300E, "false command after core reset");
+      lite_wait(40);
+    end
+    wait_ready("READY after the last core reset");
+    reg_expect(ADDR_STATUS, 32'h1, ~32'(1 << MBIST_PASS), "status after the last core reset");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Run: reset_lite
+  // --------------------------------------------------------------------------
+
+  task automatic run_reset_lite();
+    logic [63:0] entry;
+    logic [31:0] data;
+    logic [31:0] periods;
+    logic [1:0]  response;
+    int          records;
+
+    wait_ready();
+
+    // Toggles left at 1: MBIST_START once, CAT_LOADED once, COMMIT once
+    reg_write(ADDR_CMD, CMD_CAT_LOADED);
+    reg_write(ADDR_CMD, CMD_MBIST_START);
+    mbist_wait("memory BIST");
+    wait_ready("READY after memory BIST");
+    reg_expect(ADDR_STATUS, 32'h10, 32'h14, "catalog invalid after memory BIST");
+    catalog_load(16, 1);
+    program_registers();
+    reg_write(ADDR_CMD, CMD_COMMIT);
+    sticky_expect(COMMIT_LOST, "COMMIT with an invalid catalog");
+    irq_expect(1'b1, "interrupt before lite reset");
+
+    // Lite reset in mid-traffic with a catalog write pending
+    ready_pattern = 2;
+    queue_frames(3);
+    wait_frames(1);
+    core_wait(400);
+    reg_read(ADDR_PERIODS, periods);
+    records = taken_records.size();
+    background_on = 1'b1;
+    fork
+      background_traffic();
+    join_none
+    reg_write(ADDR_CAT_ADDR, 32'd9);
+    reg_write(ADDR_CAT_DATA_LO, 32'h0BAD_0009);
+    fork
+      axi_write(ADDR_CAT_DATA_HI, 32'h0BAD_0009, 4'hF, response);
+      begin
+        wait (lite_awvalid && lite_awaddr == ADDR_CAT_DATA_HI);
+        while (!(lite_awvalid && lite_awready === 1'b1))
+          @(negedge core_clk);
+        lite_sample();
+        lite_rst_n = 1'b0;
+      end
+    join
+    background_on = 1'b0;
+    lite_idle();
+    if (response === OKAY)
+      catalog_shadow[9] = 64'h0BAD_0009_0BAD_0009;
+    else if (response !== ABORTED)
+      fail($sformatf("catalog write cut by lite reset answered %b", response));
+    lite_wait(8);
+    lite_rst_n = 1'b1;
+
+    // Access in the first lite cycle after the release
+    lite_sample();
+    reg_expect(ADDR_FRAME_LINES, 32'd2048, '1, "first access after lite reset");
+    reg_write(ADDR_THRESHOLD, 32'h0000_0077);
+    reg_expect(ADDR_THRESHOLD, 32'h0000_0077, '1, "write after lite reset");
+    reg_write(ADDR_THRESHOLD, 32'h0);
+    registers_expect(1'b1, "after lite reset");
+    reg_expect(ADDR_CAT_ADDR, 32'h0, '1, "after lite reset");
+    reg_expect(ADDR_STATUS, 32'h11, 32'h0000_303F, "status after lite reset");
+    if (lite_irq !== 1'b0)
+      fail("interrupt after lite reset");
+
+    // The core kept running
+    reg_read(ADDR_PERIODS, data);
+    if (data < periods)
+      fail($sformatf("PERIODS went from %0d to %0d over lite reset", periods, data));
+    wait_records(((records + N_STARS - 1) / N_STARS) * N_STARS, 40000,
+                 "records in flight over lite reset");
+
+    // No false command from toggles that fell to 0
+    for (int i = 0; i < 12; i++) begin
+      reg_expect(ADDR_STATUS, 32'h0000_0011, 32'h0000_301F, "false command after lite reset");
+      lite_wait(30);
+    end
+    catalog_read(9, entry, "entry written across lite reset");
+    if (entry !== catalog_shadow[9] && entry !== 64'h0BAD_0009_0BAD_0009)
+      fail($sformatf("entry 9 is %016h after a write cut by lite reset", entry));
+    catalog_shadow[9] = entry;
+    for (int i = 0; i < 16; i++)
+      catalog_expect(i, "after lite reset");
+
+    // Set-up again and stream
+    stream_flush();
+    wait_idle();
+    ready_pattern = 0;
+    setup_stream(32, 1);
+    frame_counted("frame after lite reset");
+    frame_counted("second frame after lite reset");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Run: reset_both
+  // --------------------------------------------------------------------------
+
+  task automatic both_resets(input int first_delay, input bit core_first, input int gap);
+    core_wait(first_delay);
+    if (core_first)
+      core_rst_n = 1'b0;
+    else
+      lite_rst_n = 1'b0;
+    core_wait(gap);
+    if (core_first)
+      lite_rst_n = 1'b0;
+    else
+      core_rst_n = 1'b0;
+    core_wait(8 - gap);
+    if (core_first)
+      core_rst_n = 1'b1;
+    else
+      lite_rst_n = 1'b1;
+    core_wait(gap);
+    if (core_first)
+      lite_rst_n = 1'b1;
+    else
+      core_rst_n = 1'b1;
+  endtask
+
+  task automatic run_reset_both();
+    logic [31:0] data;
+    logic [63:0] entry;
+    logic [1:0]  response;
+    int          kind;
+    int          target;
+    bit          core_first;
+    int          gap;
+    int          index;
+    logic [63:0] fresh;
+    logic [63:0] previous;
+    int          steps;
+
+    wait_ready();
+    catalog_load(16);
+
+    // Random start state
+    steps = int'($urandom_range(6, 1));
+    for (int i = 0; i < steps; i++) begin
+      case ($urandom_range(3, 0))
+        0: reg_write(ADDR_THRESHOLD, $urandom);
+        1: reg_write(ADDR_CMD, $urandom_range(1, 0) ? CMD_CAT_LOADED : CMD_COMMIT);
+        2: catalog_expect(int'($urandom_range(15, 0)), "random start");
+        default: core_wait(int'($urandom_range(40, 1)));
+      endcase
+    end
+
+    // Sweep of the assertion cycle over each transfer between the clocks
+    for (int step = 0; step < 3 * 2 * 32; step++) begin
+      kind       = step % 3;
+      core_first = (step / 3) % 2;
+      gap        = int'($urandom_range(7, 0));
+      target     = int'($urandom_range(15, 1));
+      previous   = catalog_shadow[target];
+      fresh      = {32'(step), $urandom};
+      reg_write(ADDR_CAT_ADDR, 32'(target));
+      if (kind == 0)
+        reg_write(ADDR_CAT_DATA_LO, fresh[31:0]);
+      lite_align();
+      fork
+        case (kind)
+          0:       axi_write(ADDR_CAT_DATA_HI, fresh[63:32], 4'hF, response);
+          1:       axi_read(ADDR_CAT_DATA_LO, data, response);
+          default: axi_write(ADDR_CMD, CMD_CAT_LOADED | CMD_COMMIT, 4'hF, response);
+        endcase
+        both_resets(step / 6, core_first, gap);
+      join
+      lite_idle();
+
+      // Short register and catalog check
+      lite_wait(6);
+      if (kind == 0) begin
+        catalog_read(target, entry, "entry written across the resets");
+        if (entry !== previous && entry !== fresh)
+          fail($sformatf("entry %0d is %016h after both resets (%s first, %0d cycles in, gap %0d)",
+                         target, entry, core_first ? "core" : "lite", step / 6, gap));
+        catalog_shadow[target] = entry;
+      end
+      reg_expect(ADDR_STATUS, 32'h0, 32'h0000_3F0E, $sformatf("status after step %0d", step));
+      reg_expect(ADDR_THRESHOLD, 32'h0, '1, "THRESHOLD after both resets");
+      reg_write(ADDR_THRESHOLD, 32'(step));
+      reg_expect(ADDR_THRESHOLD, 32'(step), '1, "THRESHOLD after both resets");
+      reg_write(ADDR_THRESHOLD, 32'h0);
+      index = int'($urandom_range(15, 1));
+      catalog_write(index, catalog_entry(index, step), "catalog after both resets");
+      catalog_expect(index, "catalog after both resets");
+      catalog_expect(0, "entry 0 after both resets");
+    end
+
+    wait_ready("READY after the sweep");
+    reg_expect(ADDR_STATUS, 32'h1, '1, "status after the sweep");
+    for (int i = 0; i < 16; i++)
+      catalog_expect(i, "after the sweep");
+    registers_expect(1'b1, "after the sweep");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Run: mbist
+  // --------------------------------------------------------------------------
+
+  task automatic run_mbist();
+    logic [31:0] status;
+    logic [31:0] data;
+    logic [31:0] periods;
+    logic [1:0]  response;
+    longint      start;
+    longint      busy_end;
+    longint      ready_time;
+
+    wait_ready();
+    catalog_load(16);
+    reg_write(ADDR_CMD, CMD_CAT_LOADED);
+    setup_stream(32, 1);
+    frame_counted("frame before memory BIST");
+    reg_read(ADDR_PERIODS, periods);
+
+    // Start, busy, and the block stopped
+    reg_write(ADDR_CMD, CMD_MBIST_START);
+    start = core_cycle;
+    void'(queue_frame(300, 0, 8));
+    status_wait(32'h0000_000D, 32'h0000_0008, 100, "MBIST_BUSY");
+    reg_write(ADDR_CMD, CMD_COMMIT);
+    sticky_expect(COMMIT_LOST, "COMMIT during memory BIST");
+    reg_write(ADDR_CAT_ADDR, 32'd3);
+    axi_write(ADDR_CAT_DATA_HI, 32'h1111_1111, 4'hF, response);
+    if (response !== SLVERR)
+      fail($sformatf("catalog write during memory BIST answered %b", response));
+    axi_read(ADDR_CAT_DATA_LO, data, response);
+    if (response !== SLVERR)
+      fail($sformatf("catalog fetch during memory BIST answered %b", response));
+    core_wait(2000);
+    reg_write(ADDR_CMD, CMD_MBIST_START);
+
+    // Done, pass, no fail flag
+    forever begin
+      status_read(status);
+      if (!status[MBIST_BUSY])
+        break;
+      if (core_cycle - start > 2 * MBIST_CYCLES) begin
+        fail("memory BIST still busy");
+        break;
+      end
+      core_wait(16);
+    end
+    busy_end = core_cycle;
+    note($sformatf("memory BIST busy for about %0d cycles", busy_end - start));
+    if (busy_end - start < MBIST_CYCLES || busy_end - start > MBIST_CYCLES + 1024)
+      fail($sformatf("memory BIST took %0d cycles", busy_end - start));
+    if (!status[MBIST_PASS] || status[CAT_VALID])
+      fail($sformatf("STATUS %08h at the end of memory BIST", status));
+    sticky_expect(MBIST_DONE, "MBIST_DONE");
+    reg_expect(ADDR_MBIST_FAIL, 32'h0, '1, "fail flags");
+
+    // READY after the sum clear
+    forever begin
+      status_read(status);
+      if (status[READY])
+        break;
+      if (core_cycle - busy_end > 4 * CLEAR_CYCLES) begin
+        fail("READY did not rise after memory BIST");
+        break;
+      end
+    end
+    ready_time = core_cycle;
+    note($sformatf("READY about %0d cycles after memory BIST", ready_time - busy_end));
+    if (ready_time - busy_end < CLEAR_CYCLES - 64)
+      fail($sformatf("READY %0d cycles after memory BIST", ready_time - busy_end));
+    if (status[CAT_VALID] || status[MBIST_BUSY] || !status[MBIST_PASS])
+      fail($sformatf("STATUS %08h after memory BIST", status));
+
+    // Frames during the test were ignored
+    wait_idle();
+    core_wait(64);
+    reg_expect(ADDR_PERIODS, periods, '1, "frame during memory BIST");
+    reg_write(ADDR_CMD, CMD_COMMIT);
+    sticky_expect(COMMIT_LOST, "COMMIT with the catalog invalid");
+    frame_counted("frame after memory BIST");
+    reg_expect(ADDR_STATUS, 32'h0000_1011, 32'h0000_101F, "status at the end");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Main
+  // --------------------------------------------------------------------------
+
+  longint watchdog_cycles;
+
+  initial begin : main
+    errors            = 0;
+    checks_on         = 1'b0;
+    scoreboard_on     = 1'b0;
+    ready_pattern     = 0;
+    stream_lines      = 64;
+    frames_queued     = 0;
+    frames_started    = 0;
+    frames_sent       = 0;
+    frame_done_pending = 1'b0;
+    in_frame          = 1'b0;
+    stream_abort      = 1'b0;
+    stream_idle       = 0;
+    stray_beats       = 0;
+    beats_sent        = 0;
+    peak_frame        = 0;
+    records_compared  = 0;
+    expected_slot     = 0;
+    have_period       = 1'b0;
+    core_reset_seen   = 1'b0;
+    stream_held       = 1'b0;
+    lite_reset_seen   = 1'b0;
+    writes_open       = 0;
+    reads_open        = 0;
+    write_held        = 1'b0;
+    read_held         = 1'b0;
+    write_taken_last  = 1'b0;
+    lite_busy         = 1'b0;
+    lite_random_ready = 1'b0;
+    background_on     = 1'b0;
+    beats_checked     = 0;
+    beats_counted     = 0;
+    beat_cycles       = 0;
+    beats_figure      = 1'b0;
+    for (int i = 0; i < 64; i++)
+      psf[i] = 0;
+    for (int i = 0; i < 512; i++)
+      catalog_shadow[i] = '0;
+    build_register_table();
+
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    void'($urandom(seed));
+
+    case (test_name)
+      "registers", "catalog", "reset_core", "reset_lite", "reset_both": watchdog_cycles = 400_000;
+      "mbist": watchdog_cycles = 300_000;
+      default: watchdog_cycles = 3_000_000;
+    endcase
+    fork
+      begin
+        #1;
+        #(real'(watchdog_cycles) * period_ns);
+        fail($sformatf("watchdog after %0d cycles", watchdog_cycles));
+        finish_run();
+      end
+    join_none
+
+    power_on_reset();
+
+    case (test_name)
+      "workload": begin
+        beats_figure = 1'b1;
+        fork
+          beat_counter();
+        join_none
+        wait_ready();
+        run_case(test_name);
+      end
+      "overlap", "edges", "tracking", "backpressure", "stream": begin
+        wait_ready();
+        run_case(test_name);
+      end
+      "registers":  run_registers();
+      "catalog":    run_catalog();
+      "reset_core": run_reset_core();
+      "reset_lite": run_reset_lite();
+      "reset_both": run_reset_both();
+      "mbist":      run_mbist();
+      default:      fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    note($sformatf("%0d core cycles, %0d beats, %0d records", core_cycle, beats_sent,
+                   taken_records.size()));
+    finish_run();
+  end
+
+endmodule
