@@ -76,7 +76,8 @@ pix_eol of line FRAME_LINES - 1. Horizontal blanking may be zero cycles. At
 least 4 cycles without a beat must separate the last beat of a frame from the
 first beat of the next (section 6.2 of the specification derives this figure).
 
-The following stream errors are detected. Each sets STATUS.STREAM_ERR and the
+The stream is parsed while CTRL.ENABLE and READY are 1. The following
+stream errors are detected. Each sets STATUS.STREAM_ERR and the
 stream-error flag of the current coaddition period, so that every record of
 that period is invalid.
 
@@ -113,7 +114,8 @@ and no response is waiting. If a read and a write are both valid in the same
 cycle, the write is taken first. Responses are held until taken.
 lite_wstrb applies per byte to every read-write register. A write to a
 read-only address or an address with no register is ignored with an OKAY
-response. Reads of such addresses return zero.
+response. Reads of such addresses return zero, and bits that a register does
+not define read as zero.
 
 3 Registers
 ===========
@@ -131,7 +133,7 @@ Offset   Name          Access  Reset         Content
 0x004    CTRL          RW      0x00000000    [0] ENABLE: accept frames
 0x008    CMD           WO      0             [0] COMMIT attitude, [1] MBIST_START, [2] CAT_LOADED
 0x00C    STATUS        RO/W1C  see 3.2       Status and sticky events
-0x010    IRQ_EN        RW      0x00000000    Interrupt enables, bit for bit over STATUS[15:8]
+0x010    IRQ_EN        RW      0x00000000    [13:8] interrupt enables, bit for bit over STATUS[13:8]
 0x014    FRAME_LINES   RW      2048          [11:0] lines per frame, 32 to 2048
 0x018    COADD_FRAMES  RW      1             [7:0] frames per coaddition period, 1 to 255
 0x01C    CAT_COUNT     RW      0             [9:0] catalog entries scanned, 0 to 512
@@ -209,7 +211,7 @@ A macro's fail flag is set if any read differs from the expected word. The
 flags are numbered as follows: bit 0 catalog, bits 1 and 2 line buffers (even,
 odd), bits 3 to 10 sum macros in the order s0_g0_even, s0_g0_odd, s0_g1_even,
 s0_g1_odd, s1_g0_even, s1_g0_odd, s1_g1_even, s1_g1_odd. The test takes
-10 x 1024 x 2 cycles plus a few, bound by the sum macros. At its end the
+10 x 1024 x 2 cycles plus at most 40, bound by the sum macros. At its end the
 catalog is invalid, the accumulator clears all sum macros (1024 cycles), and
 READY rises again. Frames that arrive meanwhile are ignored.
 
@@ -240,9 +242,12 @@ cycle. The catalog may be written during a scan. An entry written during a
 scan is seen by that scan only if its address has not been read yet, so the
 order of the two is free and software must not rely on it.
 
-While the core is in reset or memory BIST runs, a write of CAT_DATA_HI or a
-read of CAT_DATA_LO is answered with SLVERR and does not touch the macro. A
-core reset that arrives while such an access is pending ends it with SLVERR.
+While the core is in reset, for 4 lite_clk cycles after core_rst_n is
+released, or while memory BIST runs, a write of CAT_DATA_HI or a read of
+CAT_DATA_LO is answered with SLVERR, does not touch the macro and leaves
+CAT_ADDR unchanged. A core reset that arrives while such an access is pending
+ends it with SLVERR, and the entry then holds either its old or its new
+value.
 
 4 Centroid Record
 =================
@@ -265,7 +270,7 @@ Bits     Field        Content
 44:24    MZERO        Scaled zeroth moment (specification section 5.4)
 48:45    SLOT         Slot number
 57:49    INDEX        Catalog index of the slot's star
-63:58    PERIOD       Period count modulo 64, cleared by a core reset
+63:58    PERIOD       Period number modulo 64, the first after a core reset being 0
 =======  ===========  ===================================================================
 
 VALID is 1 exactly when EDGE, OVERLAP, STREAM, LOW, OUTSIDE and EMPTY are all 0.
@@ -286,8 +291,9 @@ Reset            Effect
 ===============  ========================================================================
 core_rst_n       Clears the core: predictor, scheduler slots and offsets, cutter,
                  shifter, accumulator state, centroid unit, record port, period count,
-                 memory BIST and catalog valid. Sums become undefined and are cleared
-                 (1024 cycles) before READY rises. The register bank keeps its values.
+                 memory BIST, catalog valid and the counts PERIODS, DROPPED and BEATS.
+                 Sums become undefined and are cleared (1024 cycles) before READY
+                 rises. The register bank keeps its values.
                  A pending catalog access ends with SLVERR.
 lite_rst_n       Returns every register to its reset value and clears the AXI4-Lite
                  state. Pending commands are dropped. The core keeps running with the
@@ -310,7 +316,8 @@ cycles of lite_clk. Both may be asserted in any order and at any time.
 ----------------------
 
 The next table gives the response of each port while the logic behind it is in
-reset.
+reset. Outputs take these values within 4 cycles of their clock after the
+reset is asserted.
 
 ==========================  =====================================================
 Port                        While its logic is in reset
