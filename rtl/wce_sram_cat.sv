@@ -1,0 +1,48 @@
+// ----------------------------------------------------------------------------
+// wce_sram_cat.sv  Catalog SRAM wrapper
+// ----------------------------------------------------------------------------
+
+module wce_sram_cat
+  import wce_pkg::*;
+(
+  input  logic                     clk,
+
+  // Functional port
+  input  logic                     men,
+  input  logic                     wen,
+  input  logic                     ren,
+  input  logic [CAT_ADDR_BITS-1:0] addr,
+  input  logic [63:0]              din,
+  output logic [63:0]              dout,
+
+  // BIST port
+  input  logic                     bist_en,
+  input  logic                     bist_men,
+  input  logic                     bist_wen,
+  input  logic                     bist_ren,
+  input  logic [CAT_ADDR_BITS-1:0] bist_addr,
+  input  logic [63:0]              bist_din
+);
+
+  // The macro selects its BIST port internally while A_BIST_EN is high
+  RM_IHPSG13_1P_512x64_c2_bm_bist u_mem (
+    .A_CLK       (clk),
+    .A_MEN       (men),
+    .A_WEN       (wen),
+    .A_REN       (ren),
+    .A_ADDR      (addr),
+    .A_DIN       (din),
+    .A_DLY       (1'b1),
+    .A_DOUT      (dout),
+    .A_BM        ({64{1'b1}}),
+    .A_BIST_CLK  (clk),
+    .A_BIST_EN   (bist_en),
+    .A_BIST_MEN  (bist_men),
+    .A_BIST_WEN  (bist_wen),
+    .A_BIST_REN  (bist_ren),
+    .A_BIST_ADDR (bist_addr),
+    .A_BIST_DIN  (bist_din),
+    .A_BIST_BM   ({64{1'b1}})
+  );
+
+endmodule
