@@ -44,6 +44,7 @@ module wce_cent
   localparam int WORD_BITS = 7;
   localparam int WORK_BITS = 52;
   localparam int LAST_SLOT = N_STARS - 1;
+  localparam logic [4:0] START_WAIT = 5'd11;
 
   localparam int PAIR_BITS = SUM_BITS + 1;
   localparam int ROW_BITS  = SUM_BITS + 4;
@@ -152,15 +153,22 @@ module wce_cent
     end else begin
       case (state)
         ST_IDLE: begin
+          step <= '0;
           if (swap_p) begin
             state <= ST_START;
           end
         end
 
+        // The last beats of the period are still in the pixel pipeline at
+        // the swap, so the readout waits until their sum writes are done.
         ST_START: begin
-          slot  <= '0;
-          word  <= '0;
-          state <= ST_READ;
+          step <= step + 1'b1;
+          if (step == START_WAIT) begin
+            step  <= '0;
+            slot  <= '0;
+            word  <= '0;
+            state <= ST_READ;
+          end
         end
 
         ST_READ: begin
