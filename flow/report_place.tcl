@@ -6,7 +6,12 @@ define_corners slow fast
 foreach lib $::env(SLOW_LIB_FILES) { read_liberty -corner slow $lib }
 foreach lib $::env(FAST_LIB_FILES) { read_liberty -corner fast $lib }
 read_db $::env(ODB_FILE)
-read_sdc $::env(SDC_FILE)
+
+# A constraint whose object query matches nothing stops the flow
+with_output_to_variable sdc_log { read_sdc $::env(SDC_FILE) }
+set unmatched [regexp -all -line -inline {^.*(not found|matched no|no such|No such).*$} $sdc_log]
+puts "sdc_unmatched [llength $unmatched]"
+foreach line $unmatched { puts "  $line" }
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 
@@ -17,7 +22,45 @@ estimate_parasitics -placement
 # Unconstrained endpoints, unclocked registers and loops stop the flow
 with_output_to_variable setup_report { check_setup -verbose }
 puts "check_setup: [expr {[string trim $setup_report] eq "" ? "clean" : $setup_report}]"
-set faults [expr {[string trim $setup_report] ne ""}]
+set faults [expr {[string trim $setup_report] ne "" || [llength $unmatched] > 0}]
+
+# Macros fixed, inside the core, on the manufacturing grid, apart
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set grid [[[ord::get_db] getTech] getManufacturingGrid]
+set macros {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} { continue }
+  lappend macros $inst
+  set box [$inst getBBox]
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+    puts "illegal_macro $name: not fixed"
+    set faults 1
+  }
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+      [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    puts "illegal_macro $name: outside the core"
+    set faults 1
+  }
+  if {[$box xMin] % $grid || [$box yMin] % $grid} {
+    puts "illegal_macro $name: off the manufacturing grid"
+    set faults 1
+  }
+}
+foreach first $macros {
+  foreach second $macros {
+    if {[$first getName] >= [$second getName]} { continue }
+    set a [$first getBBox]
+    set b [$second getBBox]
+    if {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] &&
+        [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]} {
+      puts "illegal_macro [$first getName]: overlaps [$second getName]"
+      set faults 1
+    }
+  }
+}
+puts "macros_checked [llength $macros]"
 
 # Every supply pin on its net
 set open_supply 0

@@ -126,6 +126,8 @@ for {set index 0} {$index < $chains} {incr index} {
 
 set tie_master   [$db findMaster sg13g2_tiehi]
 set latch_master [$db findMaster sg13g2_dllrq_1]
+set gate_master  [$db findMaster sg13g2_and2_1]
+set test_mode_net [[$block findBTerm test_mode] getNet]
 set latches 0
 
 proc wce_output_net {inst pin} {
@@ -207,7 +209,17 @@ foreach chain $chain_list {
       odb::dbNet_destroy $old_net
     }
   }
-  $out_term connect $previous_net
+  # scan_out reads 0 outside test mode, so the last flop reaches the port
+  # through an AND with test_mode.
+  set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$index"]
+  [$gate findITerm A] connect $previous_net
+  [$gate findITerm B] connect $test_mode_net
+  set out_net [odb::dbNet_create $block "scan_out_$index"]
+  [$gate findITerm X] connect $out_net
+  lassign [[lindex $chain end] getLocation] x y
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+  $out_term connect $out_net
 
   puts [format "scan_stitch: chain %d has %d flops, ends on %s" $index [llength $chain] [wce_path [lindex $chain end]]]
   incr index
