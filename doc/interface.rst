@@ -10,8 +10,8 @@ Window Coaddition Engine: Interface
 ==========
 
 The window coaddition engine (wce) takes a sensor stream of two 12-bit pixels
-per beat on core_clk, adds 16 x 16 pixel windows around up to 16 tracked stars
-into per-pixel sums, and sends one 64-bit centroid record per star and
+per beat on core_clk, adds 16 x 16 pixel windows around up to 12 tracked stars
+into per-pixel sums, and sends one 64-bit centroid record per star slot and
 coaddition period on an AXI4-Stream port. Software reaches the registers and
 the star catalog through a 32-bit AXI4-Lite slave on lite_clk. This document
 gives everything seen at the ports and registers. The function behind them is
@@ -99,9 +99,11 @@ period is flagged, so no record of it can be taken as valid.
 
 The record port is an AXI4-Stream master. A record is held on cen_tdata with
 cen_tvalid high until a cycle in which cen_tready is high. cen_tvalid never
-depends on cen_tready in the same cycle. One record per slot (N_STARS records)
-is sent for every coaddition period, in slot order, and cen_tlast is high on
-the last one. cen_tready low holds the readout of the idle sum set (specification section 5.3).
+depends on cen_tready in the same cycle. The block has N_STARS = 12 slots,
+numbered 0 to 11. Every coaddition period sends N_STARS records, one per
+slot in slot order, and cen_tlast is high only on the record of slot
+N_STARS - 1. cen_tready low holds the readout of the idle sum set
+(specification section 5.3).
 
 2.4 Register port
 -----------------
@@ -268,7 +270,7 @@ Bits     Field        Content
 22       EMPTY        The slot held no star in the period
 23       DROPPED      Frames were dropped before this period began
 44:24    MZERO        Scaled zeroth moment (specification section 5.4)
-48:45    SLOT         Slot number
+48:45    SLOT         Slot number, 0 to N_STARS - 1
 57:49    INDEX        Catalog index of the slot's star
 63:58    PERIOD       Period number modulo 64, the first after a core reset being 0
 =======  ===========  ===================================================================

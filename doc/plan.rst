@@ -13,12 +13,12 @@ The window coaddition engine is the star-window front end of a star-tracker
 processor. For every frame it predicts where the tracked catalog stars fall on
 the focal plane, cuts a 16 x 16 pixel window around each star from the sensor
 stream, shifts the window by the star's sub-pixel position, and adds it into
-32-bit per-pixel sums. At the end of a coaddition period of COADD_FRAMES
-frames the two sum sets swap. The centroid unit then measures every star in
-the finished set and sends one 64-bit record per slot to the attitude
-processor and to the scheduler. The block takes one beat of two pixels in
-every cycle of core_clk at 103 MHz and never stalls the sensor, so a
-2048 x 2048 frame takes 2,097,152 cycles.
+32-bit per-pixel sums. Up to N_STARS stars are tracked, one in each slot. At
+the end of a coaddition period of COADD_FRAMES frames the two sum sets swap.
+The centroid unit then measures every star in the finished set and sends one
+64-bit record per slot to the attitude processor and to the scheduler. The
+block takes one beat of two pixels in every cycle of core_clk at 103 MHz and
+never stalls the sensor, so a 2048 x 2048 frame takes 2,097,152 cycles.
 
 The ports, registers, record format and resets are given in the Window
 Coaddition Engine Interface. This document gives the function, the pipeline,
@@ -45,7 +45,8 @@ Memory BIST      wce_mbist   March C- through the macros' BIST ports
 
 The wrappers wce_sram_cat, wce_sram_line and wce_sram_acc hold the SRAM
 macros, wce_clock_gate holds the clock-gate cell and wce_reset_sync holds the
-reset synchronizer. The package wce_pkg holds N_STARS, the number of slots.
+reset synchronizer. The package wce_pkg holds N_STARS, the number of slots,
+which is 12.
 
 1.2 Number formats
 ------------------
@@ -54,19 +55,19 @@ The formats used throughout are given in the next table. Qm.n is a signed
 two's complement number with n fraction bits. "Sixteenths" are integers in
 units of 1/16 pixel.
 
-===================  ============  ===================================================
-Quantity             Format        Range
-===================  ============  ===================================================
-Unit vector          Q1.17         -1 to 1 - 2^-17
-Attitude coefficient Q1.17         -1 to 1 - 2^-17
-Pixel                unsigned 12   0 to 4095
-Position             sixteenths    signed 18-bit
-Offset               sixteenths    -128 to 128 (8 pixels)
-Fraction fx, fy      unsigned 4    0 to 15
-Weight               unsigned 9    0 to 256
-Output pixel         unsigned 20   0 to 1,048,320
-Sum                  unsigned 32   modulo 2^32
-===================  ============  ===================================================
+=====================  ============  =================================================
+Quantity               Format        Range
+=====================  ============  =================================================
+Unit vector            Q1.17         -1 to 1 - 2^-17
+Attitude coefficient   Q1.17         -1 to 1 - 2^-17
+Pixel                  unsigned 12   0 to 4095
+Position               sixteenths    signed 18-bit
+Offset                 sixteenths    -128 to 128 (8 pixels)
+Fraction fx, fy        unsigned 4    0 to 15
+Weight                 unsigned 9    0 to 256
+Output pixel           unsigned 20   0 to 1,048,320
+Sum                    unsigned 32   modulo 2^32
+=====================  ============  =================================================
 
 2 Prediction
 ============
@@ -76,7 +77,7 @@ Sum                  unsigned 32   modulo 2^32
 
 A COMMIT command copies the attitude matrix A into the core and starts a scan
 of catalog entries 0 to CAT_COUNT - 1. For entry i with unit vector v the
-rotated vector r is
+rotated vector r is::
 
     r_j = sat18(floor((a_j0 v_0 + a_j1 v_1 + a_j2 v_2) / 2^17)),   j = 0, 1, 2
 
@@ -84,12 +85,12 @@ where the products are exact and sat18 limits the result to -131072 to
 131071. One multiplier forms the nine products in nine cycles.
 
 An entry points into the field only if r_2 > 0. It is then projected with the
-focal length F (register FOCAL) and the optical centre (CENTER_X, CENTER_Y):
+focal length F (register FOCAL) and the optical centre (CENTER_X, CENTER_Y)::
 
     q_x = floor(16 F |r_0| / r_2),   q_y = floor(16 F |r_1| / r_2)
 
 The entry is rejected if r_2 <= 0, or if q_x or q_y is 32768 or more.
-Otherwise its predicted position in sixteenths is
+Otherwise its predicted position in sixteenths is::
 
     p_x = CENTER_X + sign(r_0) q_x,   p_y = CENTER_Y + sign(r_1) q_y
 
@@ -115,11 +116,11 @@ scanned is not found.
 3.1 Slots and offsets
 ---------------------
 
-The scheduler holds N_STARS slots. Each slot holds a star by catalog index, the
-offset applied in the current period (cur), the offset applied in the previous
-period (prev), a count of consecutive invalid records (miss), and a flag that
-the star entered at the start of the current period (new). Offsets are in
-sixteenths.
+The scheduler holds N_STARS slots, numbered 0 to N_STARS - 1. Each slot holds
+a star by catalog index, the offset applied in the current period (cur), the
+offset applied in the previous period (prev), a count of consecutive invalid
+records (miss), and a flag that the star entered at the start of the current
+period (new). Offsets are in sixteenths.
 
 3.2 Period start: settle and fill
 ---------------------------------
@@ -157,7 +158,7 @@ P + 1.
 
 For each occupied slot s the window position in sixteenths is
 pos = p + offset, with the settled offsets for a settle scan and cur
-otherwise. Then
+otherwise. Then::
 
     x0 = floor(pos_x / 16) - 8,   fx = pos_x mod 16
     y0 = floor(pos_y / 16) - 8,   fy = pos_y mod 16
@@ -186,7 +187,7 @@ takes the settled offsets.
 -------------------
 
 A window's footprint in the frame covers rows y0 to y0 + 16 and columns x0 to
-x0 + 16. Output pixel (wy, wx), 0 <= wy, wx <= 15, is
+x0 + 16. Output pixel (wy, wx), 0 <= wy, wx <= 15, is::
 
     out = w00 P(y0+wy, x0+wx) + w01 P(y0+wy, x0+wx+1)
         + w10 P(y0+wy+1, x0+wx) + w11 P(y0+wy+1, x0+wx+1)
@@ -218,21 +219,23 @@ have opposite column parity.
 4.3 Line buffers
 ----------------
 
-Each line buffer macro holds one footprint row per table entry: 16 entries of
-9 words, at address {entry[3:0], j[3:0]} with j = k - floor(x0 / 2), 0 to 8.
-The even macro holds even columns and the odd macro odd columns. In each beat
-both macros are read on port A at the address of their pixel's owner, and the
-current pixel is written on port B one cycle after the read of that word. No
-macro is ever addressed on ports A and B at the same word in one cycle, and
-each wrapper asserts this.
+Each line buffer macro holds one footprint row for each of the N_STARS table
+entries. An entry takes 9 words at address {entry[3:0], j[3:0]} with
+j = k - floor(x0 / 2), 0 to 8. The even macro holds even columns and the odd
+macro odd columns. In each beat both macros are read on port A at the address
+of their pixel's owner, and the current pixel is written on port B one cycle
+after the read of that word. No macro is ever addressed on ports A and B at
+the same word in one cycle, and each wrapper asserts this.
 
 4.4 Sum macros
 --------------
 
 An output pixel of slot s is added into the active set at address
 {s[2:0], wy[3:0], wx[3:1]} of the macro chosen by set, s[3] (star group) and
-wx[0] (column parity). Each output pixel is written once per frame, so no
-read-modify-write meets an earlier one on the same address.
+wx[0] (column parity). Group 0 holds slots 0 to 7 and group 1 holds slots 8
+to N_STARS - 1, which use the lower half of the words of their macros. Each
+output pixel is written once per frame, so no read-modify-write meets an
+earlier one on the same address.
 
 4.5 Pipeline
 ------------
@@ -294,10 +297,12 @@ flags are not collected. Its stream error goes to the period in progress.
 5.3 Readout and overrun
 -----------------------
 
-After a swap the centroid unit reads the idle set slot by slot, both parity
-macros of the slot's group at once, 128 reads per slot, and clears each word
-through port B after its read. It sends each slot's record on the stream
-port and to the scheduler. cen_tready low stops the readout between records.
+After a swap the centroid unit reads the idle set slot by slot from slot 0 to
+slot N_STARS - 1, with both parity macros of the slot's group read at once. A
+slot takes 128 reads and the whole set 1,536 reads. Each word is cleared
+through port B after its read. The unit sends each slot's record on the
+stream port and to the scheduler. cen_tready low stops the readout between
+records.
 
 If the idle set is not yet clear when a period ends, the swap is pending.
 Every frame that starts while the swap is pending is dropped, including the
@@ -312,7 +317,7 @@ ever corrupted.
 For a slot with sums S(wy, wx) let T be the sum of all 256, X the sum of
 wx S, Y the sum of wy S, and B the sum over the 60 border pixels (wy or wx
 equal to 0 or 15). With the background B / 60 per pixel removed and the result
-scaled by 60,
+scaled by 60::
 
     M0 = 60 T - 256 B
     MX = 60 X - 1920 B
@@ -333,13 +338,13 @@ so the residual of a record is (CX - 128, CY - 128).
 
 The eleven macros, their use and their clock pins are given below.
 
-===============================  =====  ===============================  ==========
-Macro                            Count  Instances                        Clock pins
-===============================  =====  ===============================  ==========
-RM_IHPSG13_1P_512x64_c2_bm_bist  1      u_pred/u_cat_ram                 1
-RM_IHPSG13_2P_256x16_c2_bm_bist  2      u_shift/u_line_even, _odd        4
-RM_IHPSG13_2P_1024x32_c2_bm_bist 8      u_acc/u_sum_s{0,1}_g{0,1}_{even,odd}  16
-===============================  =====  ===============================  ==========
+================================  =====  =====================================  ==========
+Macro                             Count  Instances                              Clock pins
+================================  =====  =====================================  ==========
+RM_IHPSG13_1P_512x64_c2_bm_bist   1      u_pred/u_cat_ram                       1
+RM_IHPSG13_2P_256x16_c2_bm_bist   2      u_shift/u_line_even, u_line_odd        4
+RM_IHPSG13_2P_1024x32_c2_bm_bist  8      u_acc/u_sum_s{0,1}_g{0,1}_{even,odd}   16
+================================  =====  =====================================  ==========
 
 Port A of a two-port macro reads and port B writes. Each BIST_CLK pin shares
 the net of its CLK pin. A_DLY and B_DLY are tied high and all bit masks are
@@ -387,8 +392,36 @@ synchronizers are bypassed.
 8 Size
 ======
 
-The trial synthesis result and the choice of N_STARS are recorded here once
-the trial netlist exists.
+The trial synthesis counted the logic cells of each unit, without buffers
+and ties, at both ends of the allowed range of N_STARS. Both counts come from
+the same RTL, synthesized at 9.708 ns against the slow corner (run record
+trial_synthesis in runs/).
+
+=================  ==========  ==========  ==========
+Unit               Plan        16 slots    12 slots
+=================  ==========  ==========  ==========
+Predictor          7,500       9,586       8,278
+Scheduler          4,500       11,108      8,516
+Cutter             2,000       5,739       4,561
+Shifter            3,500       4,487       4,497
+Accumulator        5,800       2,201       2,199
+Centroid unit      3,500       5,605       5,393
+Register port      2,500       766         761
+Register bank                  1,784       1,762
+Memory BIST        1,500       1,703       1,709
+Wrappers           300         652         612
+Total              31,100      43,631      38,288
+Registers          5,500       8,793       7,641
+=================  ==========  ==========  ==========
+
+N_STARS is set to 12, the value in the range of 12 to 16 that comes nearest
+the planned 31,000 cells. The block then tracks 12 stars at unchanged
+throughput. The count is still 7,200 cells (23%) above the plan. Most of the
+excess lies in the scheduler, whose slot state, settled set, readout set,
+table and sort keys hold about 1,600 registers with their slot-wide selects,
+and in the cutter, whose per-entry row flags, owner selects for two rows and
+formed-output counters exceed the estimate. The plan's register estimate
+was also low. No function was removed and nothing was added to reach a size.
 
 9 Floorplan
 ===========

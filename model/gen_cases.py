@@ -357,9 +357,9 @@ def workload():
     rng = random.Random(1)
     psf = gaussian_psf()
 
-    # Sixteen windows side by side at y0 = 0, brightness order scrambled against x
+    # Every window side by side at y0 = 0, brightness order scrambled against x
     base_x0 = 600
-    order = [5, 12, 0, 9, 14, 3, 7, 10, 1, 15, 6, 11, 2, 13, 4, 8]
+    order = [5, 0, 9, 3, 7, 10, 1, 6, 11, 2, 4, 8]
     indices = sorted(rng.sample(range(512), N_STARS))
     chosen = {}
     for column in range(N_STARS):
@@ -402,7 +402,7 @@ def workload():
                                             peak=(5, 1, first_beat, last_beat))
     require(all(record.valid for record in records[N_STARS:]), "workload: every star record valid")
     require(len(engine.table.entries) == N_STARS and all(entry.y0 == 0 for entry in engine.table.entries),
-            "workload: sixteen windows at y0 = 0")
+            "workload: every window at y0 = 0")
     return script, engine, records
 
 
@@ -459,24 +459,20 @@ def overlap():
     rng = random.Random(2)
     psf = gaussian_psf()
 
-    # Window origins by slot (slot = brightness rank)
+    # Window origins by slot (slot = brightness rank), group 1 from slot 8
     origins = [
         (500, 25, 3, 9),     # 0 below slot 4 in the table, loses rows 25 to 31
         (300, 20, 0, 0),     # 1 shares columns 315 and 316 with slot 3
-        (100, 10, 5, 2),     # 2 owns the columns it shares with slot 5
+        (100, 10, 5, 2),     # 2 owns the columns it shares with slots 5 and 11
         (315, 20, 8, 4),     # 3
         (505, 15, 11, 6),    # 4 first in the table at y0 = 15
         (109, 10, 2, 13),    # 5 half left out behind slot 2
-        (1300, 30, 7, 7),    # 6 alone
-        (900, 30, 1, 3),     # 7 triple overlap with slots 8 and 10
+        (900, 30, 1, 3),     # 6 triple overlap with group 1 slots 8 and 10
+        (708, 12, 12, 1),    # 7 group 0 window under group 1 slot 9
         (906, 30, 15, 0),    # 8
-        (700, 5, 4, 12),     # 9 group 1 window under group 0 slot 12
+        (700, 5, 4, 12),     # 9
         (912, 31, 9, 10),    # 10
-        (1100, 20, 6, 5),    # 11 same footprint as slot 13
-        (708, 12, 12, 1),    # 12
-        (1100, 20, 6, 5),    # 13 forms no output
-        (115, 40, 3, 3),     # 14 alone in rows 40 to 56
-        (1700, 2, 10, 14),   # 15 alone
+        (100, 10, 5, 2),     # 11 same footprint as slot 2, forms no output
     ]
     targets = [(*position(*origin), 10 + slot) for slot, origin in enumerate(origins)]
     catalog = place(config, attitude, targets, rng)
@@ -491,7 +487,7 @@ def overlap():
                             commit=attitude if number < 2 else None))
     result = standard_case("overlap", config, catalog, psf, frames, attitude)
     flagged = {slot for slot in range(N_STARS) if record_of(result[2], 1, slot).overlap}
-    require(flagged == {0, 3, 5, 8, 10, 12, 13}, f"overlap: flagged slots {sorted(flagged)}")
+    require(flagged == {0, 3, 5, 7, 8, 10, 11}, f"overlap: flagged slots {sorted(flagged)}")
     return result
 
 
@@ -507,17 +503,14 @@ def edges():
 
     # Origins at zero offset and the image offset in pixels
     layout = [
-        ((0, 0, 0, 0), (0, 0)),          # top left corner
-        ((0, 17, 6, 3), (0, 0)),         # left edge
+        ((0, 0, 6, 3), (0, 0)),          # top left corner
         ((3, 34, 0, 0), (-4, 0)),        # steered to x0 = -1
         ((-1, 46, 4, 0), (0, 0)),        # one column beyond the left edge
         ((2028, 2, 0, 0), (4, 0)),       # steered to x0 = 2032
         ((2031, 30, 9, 2), (0, 0)),      # right edge
-        ((2031, 47, 0, 0), (0, 0)),      # bottom right corner
+        ((2031, 47, 12, 1), (0, 0)),     # bottom right corner
         ((2032, 16, 0, 3), (0, 0)),      # one column beyond the right edge
-        ((200, 0, 6, 0), (0, 0)),        # top edge
         ((300, -1, 2, 15), (0, 0)),      # one row above the frame
-        ((400, 47, 12, 1), (0, 0)),      # bottom edge
         ((500, 48, 0, 0), (0, 0)),       # one row below the frame
         ((800, 2, 0, 0), (0, -3)),       # steered to y0 = -1
         ((1000, 45, 0, 0), (0, 2)),      # steered to y0 = 47, still in view
@@ -539,12 +532,12 @@ def edges():
                             commit=attitude if number < 3 else None))
     result = standard_case("edges", config, catalog, psf, frames, attitude)
     records = result[2]
-    require({slot for slot in range(N_STARS) if record_of(records, 1, slot).edge} == {3, 7, 9, 11},
+    require({slot for slot in range(N_STARS) if record_of(records, 1, slot).edge} == {2, 6, 7, 8},
             "edges: windows beyond the edges at zero offset")
-    require({slot for slot in range(N_STARS) if record_of(records, 3, slot).edge} == {2, 3, 4, 7, 9, 11, 12},
+    require({slot for slot in range(N_STARS) if record_of(records, 3, slot).edge} == {1, 2, 3, 6, 7, 8, 9},
             "edges: windows steered beyond the edges")
-    require(record_of(records, 3, 13).valid and record_of(records, 3, 14).valid,
-            "edges: windows steered onto the edges")
+    require(all(record_of(records, 3, slot).valid for slot in (0, 4, 5, 10, 11)),
+            "edges: windows on the edges and steered onto them")
     return result
 
 
@@ -651,21 +644,21 @@ def tracking():
     rng = random.Random(6)
     psf = gaussian_psf()
 
-    # Main stars, all in view before the step
-    S, R, V, L, B = 0, 1, 2, 3, 16
+    # Main stars, one per slot and all in view before the step
+    S, R, V, L, B = 0, 1, 2, 3, N_STARS
     layout = {
         S: ((1000, 20), 20),
         R: ((1500, 30), 21),
         V: ((2022, 25), 33),
         L: ((700, 10), 35),
     }
-    columns = [150, 280, 420, 560, 840, 1180, 1300, 1650, 1780, 1900, 1350, 480]
-    rows    = [5, 35, 20, 44, 28, 8, 15, 40, 3, 46, 30, 22]
-    mags    = [22, 23, 24, 25, 26, 27, 28, 29, 30, 31, 32, 34]
+    columns = [150, 280, 420, 560, 840, 1180, 1350, 480]
+    rows    = [5, 35, 20, 44, 28, 8, 30, 22]
+    mags    = [22, 23, 24, 25, 26, 27, 32, 34]
     for number, (x0, y0, mag) in enumerate(zip(columns, rows, mags)):
         layout[4 + number] = ((x0, y0), mag)
     catalog = []
-    for index in range(16):
+    for index in range(N_STARS):
         (x0, y0), mag = layout[index]
         px, py = position(x0, y0, (3 * index) % 16 if index != S else 0, (7 * index) % 16 if index != S else 0)
         if index == S:
@@ -688,7 +681,7 @@ def tracking():
     assert window_of(after, B)[1]
     assert window_of(before, V)[1] and not window_of(after, V)[1]
     assert model.in_view(config, model.predict(config, after, catalog[V]))
-    assert all(window_of(before, index)[1] and (index == V or window_of(after, index)[1]) for index in range(16))
+    assert all(window_of(before, index)[1] and (index == V or window_of(after, index)[1]) for index in range(N_STARS))
 
     # Image offsets in pixels per frame (1 = first)
     def image_offset(index, number):
@@ -707,7 +700,7 @@ def tracking():
         attitude = before if number < 10 else after
         committed = after if number >= 9 else before
         stars = []
-        for index in list(range(16)) + [B]:
+        for index in list(range(N_STARS)) + [B]:
             position_now = model.predict(config, attitude, catalog[index])
             dx, dy = image_offset(index, number)
             stars.append(Star(position_now[0] + round(16 * dx), position_now[1] + round(16 * dy),
@@ -729,10 +722,12 @@ def tracking():
 
     require(track(1, 0).index == S and (track(1, 0).cx, track(1, 0).cy) == (192, 64), "tracking: S measured")
     require((track(3, 0).cx, track(3, 0).cy) == (128, 128), "tracking: S centred after steering")
-    require(L not in scan(config, after, catalog).brightest and all(track(p, 15).index == L and track(p, 15).valid
+    last, vacated = N_STARS - 1, N_STARS - 3
+    require(L not in scan(config, after, catalog).brightest and all(track(p, last).index == L and track(p, last).valid
             for p in range(1, 7)), "tracking: L keeps its slot outside the list")
-    require(track(2, 13).edge and track(4, 13).index == V and track(5, 13).index == B, "tracking: V released")
-    require(track(5, 13).valid and track(5, 13).cx == 160, "tracking: B enters at zero offset")
+    require(track(2, vacated).edge and track(4, vacated).index == V and track(5, vacated).index == B,
+            "tracking: V released")
+    require(track(5, vacated).valid and track(5, vacated).cx == 160, "tracking: B enters at zero offset")
     require(track(3, 1).low and track(5, 1).low and track(6, 1).index == R and track(6, 1).valid
             and abs(track(6, 1).cx - 96) <= 1, "tracking: R released and back at zero offset")
 

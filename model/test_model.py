@@ -106,9 +106,10 @@ def test_release_after_miss_limit():
 
 
 def test_table_order():
-    slots = [Slot(occupied=True, index=number) for number in range(3)] + [Slot() for _ in range(13)]
+    slots = [Slot(occupied=True, index=number) for number in range(3)]
+    slots += [Slot() for _ in range(model.N_STARS - 3)]
     positions = {0: (16 * 300, 16 * 30), 1: (16 * 100, 16 * 20), 2: (16 * 200, 16 * 20)}
-    table = model.build_table(CONFIG, slots, [(0, 0)] * 16, positions)
+    table = model.build_table(CONFIG, slots, [(0, 0)] * model.N_STARS, positions)
     assert [entry.slot for entry in table.entries] == [1, 2, 0]
 
 
@@ -191,11 +192,13 @@ def test_engine_centres_a_star():
         engine.run_frame(Frame(stars=[Star(16 * 1000, 16 * 30, 2000)], background=50,
                                commit=IDENTITY if number < 2 else None))
     records = engine.finish()
-    assert len(records) == 48
-    assert all(record.empty for record in records[:16])
-    first = records[16]
+    slots = model.N_STARS
+    assert len(records) == 3 * slots
+    assert all(record.empty for record in records[:slots])
+    first = records[slots]
     assert (first.index, first.cx, first.cy, first.valid, first.period) == (0, 128, 128, True, 1)
-    assert all(record.empty for record in records[17:32])
+    assert all(record.empty for record in records[slots + 1:2 * slots])
+    assert [record.slot for record in records[slots:2 * slots]] == list(range(slots))
 
 
 # ----------------------------------------------------------------------------

@@ -9,7 +9,7 @@ from dataclasses import dataclass, field
 # Sizes and limits
 # ----------------------------------------------------------------------------
 
-N_STARS      = 16
+N_STARS      = 12
 LINE_PIXELS  = 2048
 LINE_BEATS   = 1024
 WINDOW       = 16

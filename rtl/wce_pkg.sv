@@ -5,7 +5,7 @@
 package wce_pkg;
 
   // Slots
-  localparam int N_STARS     = 16;
+  localparam int N_STARS     = 12;
   localparam int SLOT_BITS   = 4;
 
   // Frame geometry
