@@ -559,12 +559,30 @@ module wce_cent
   // Record
   // --------------------------------------------------------------------------
 
-  record_t record;
-  logic    slot_used;
-  logic    m_positive;
-  logic    centroid_on;
+  record_t    record;
+  logic       slot_used;
+  logic [8:0] slot_index;
+  logic       slot_edge;
+  logic       slot_overlap;
+  logic       m_positive;
+  logic       centroid_on;
 
-  assign slot_used   = used_latched[slot];
+  // Latched state of the current slot
+  always_comb begin
+    slot_used    = 1'b0;
+    slot_index   = '0;
+    slot_edge    = 1'b0;
+    slot_overlap = 1'b0;
+    for (int s = 0; s < N_STARS; s++) begin
+      if (slot == SLOT_BITS'(s)) begin
+        slot_used    = used_latched[s];
+        slot_index   = index_latched[s*9 +: 9];
+        slot_edge    = edge_latched[s];
+        slot_overlap = overlap_latched[s];
+      end
+    end
+  end
+
   assign m_positive  = !work_m[WORK_BITS-1] && (work_m != '0);
   assign centroid_on = slot_used && !low_flag;
 
@@ -576,9 +594,9 @@ module wce_cent
     record.stream    = stream_latched;
     record.empty     = !slot_used;
     if (slot_used) begin
-      record.index     = index_latched[slot*9 +: 9];
-      record.edge_flag = edge_latched[slot];
-      record.overlap   = overlap_latched[slot];
+      record.index     = slot_index;
+      record.edge_flag = slot_edge;
+      record.overlap   = slot_overlap;
       record.low       = low_flag;
       if (m_positive) begin
         record.mzero = (|work_m[WORK_BITS-2:27]) ? '1 : work_m[26:6];

@@ -227,13 +227,27 @@ module wce_cut
   logic [SLOT_BITS:0]   walk_index;
   logic                 walk_valid;
   logic [SLOT_BITS-1:0] walk_slot;
+  logic [LINE_BITS-1:0] walk_y0;
   logic [LINE_BITS:0]   walk_offset;
+  logic                 walk_row;
   logic [N_STARS-1:0]   windowed;
   logic [N_STARS-1:0]   rows_next;
 
-  assign walk_valid  = windows[walk_index[SLOT_BITS-1:0]].valid;
-  assign walk_slot   = windows[walk_index[SLOT_BITS-1:0]].slot;
-  assign walk_offset = {1'b0, line_count} - {1'b0, windows[walk_index[SLOT_BITS-1:0]].y0};
+  always_comb begin
+    walk_valid = 1'b0;
+    walk_slot  = '0;
+    walk_y0    = '0;
+    for (int e = 0; e < N_STARS; e++) begin
+      if (walk_index == (SLOT_BITS+1)'(e)) begin
+        walk_valid = windows[e].valid;
+        walk_slot  = windows[e].slot;
+        walk_y0    = windows[e].y0;
+      end
+    end
+  end
+
+  assign walk_offset = {1'b0, line_count} - {1'b0, walk_y0};
+  assign walk_row    = walk_valid & ((walk_offset[LINE_BITS:4] == '0) | (&walk_offset));
 
   always_ff @(posedge clk or negedge rst_a_n) begin
     if (!rst_a_n) begin
@@ -245,11 +259,13 @@ module wce_cut
         walk_index <= '0;
       end else if (walk_index < (SLOT_BITS+1)'(N_STARS)) begin
         walk_index <= walk_index + 1'b1;
-        rows_next[walk_index[SLOT_BITS-1:0]] <= walk_valid
-                                              & ((walk_offset[LINE_BITS:4] == '0)
-                                              | (&walk_offset));
-        if (walk_valid) begin
-          windowed[walk_slot] <= 1'b1;
+        for (int e = 0; e < N_STARS; e++) begin
+          if (walk_index == (SLOT_BITS+1)'(e)) begin
+            rows_next[e] <= walk_row;
+          end
+          if (walk_valid & (walk_slot == SLOT_BITS'(e))) begin
+            windowed[e] <= 1'b1;
+          end
         end
       end
       if (take_now) begin
@@ -458,12 +474,20 @@ module wce_cut
 
   // A window forms at most 256 outputs a frame, so bit 8 marks a full one
   logic [N_STARS-1:0][8:0] formed;
+  logic [8:0]              formed_slot;
   logic [8:0]              formed_sum;
   logic                    formed_write;
   logic [N_STARS-1:0]      formed_full;
 
-  assign formed_write = beat_valid & (form_a | form_b) & ~formed[form_slot][8];
-  assign formed_sum   = formed[form_slot] + {8'd0, form_a} + {8'd0, form_b};
+  always_comb begin
+    formed_slot = '0;
+    for (int s = 0; s < N_STARS; s++) begin
+      formed_slot = formed_slot | ({9{form_slot == SLOT_BITS'(s)}} & formed[s]);
+    end
+  end
+
+  assign formed_write = beat_valid & (form_a | form_b) & ~formed_slot[8];
+  assign formed_sum   = formed_slot + {8'd0, form_a} + {8'd0, form_b};
 
   always_comb begin
     for (int s = 0; s < N_STARS; s++) begin
@@ -478,7 +502,11 @@ module wce_cut
     end else if (frame_start) begin
       formed <= '0;
     end else if (formed_write) begin
-      formed[form_slot] <= formed_sum;
+      for (int s = 0; s < N_STARS; s++) begin
+        if (form_slot == SLOT_BITS'(s)) begin
+          formed[s] <= formed_sum;
+        end
+      end
     end
   end
 

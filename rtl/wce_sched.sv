@@ -292,7 +292,15 @@ module wce_sched
   slot_t                free_slot;
 
   assign fill_active = (state == ST_FILL) && (step < 5'(list_count)) && (step < 5'(N_STARS));
-  assign fill_index  = list_index[step[SLOT_BITS-1:0]*9 +: 9];
+
+  always_comb begin
+    fill_index = '0;
+    for (int e = 0; e < N_STARS; e++) begin
+      if (step == 5'(e)) begin
+        fill_index = list_index[e*9 +: 9];
+      end
+    end
+  end
 
   always_comb begin
     fill_held  = 1'b0;
@@ -310,6 +318,26 @@ module wce_sched
       end
     end
   end
+
+  // Offset of the record's slot
+  offset_t rec_prev_x;
+  offset_t rec_prev_y;
+  offset_t measured_x;
+  offset_t measured_y;
+
+  always_comb begin
+    rec_prev_x = '0;
+    rec_prev_y = '0;
+    for (int s = 0; s < N_STARS; s++) begin
+      if (rec.slot == slot_t'(s)) begin
+        rec_prev_x = prev_x[s];
+        rec_prev_y = prev_y[s];
+      end
+    end
+  end
+
+  assign measured_x = add_residual(rec_prev_x, rec.cx);
+  assign measured_y = add_residual(rec_prev_y, rec.cy);
 
   always_ff @(posedge clk or negedge rst_a_n) begin
     if (!rst_a_n) begin
@@ -333,11 +361,13 @@ module wce_sched
     end else begin
 
       // Measured offset of each record
-      if (rec_valid_p) begin
-        rec_ok[rec.slot] <= rec.valid;
-        if (rec.valid) begin
-          prev_x[rec.slot] <= add_residual(prev_x[rec.slot], rec.cx);
-          prev_y[rec.slot] <= add_residual(prev_y[rec.slot], rec.cy);
+      for (int s = 0; s < N_STARS; s++) begin
+        if (rec_valid_p && rec.slot == slot_t'(s)) begin
+          rec_ok[s] <= rec.valid;
+          if (rec.valid) begin
+            prev_x[s] <= measured_x;
+            prev_y[s] <= measured_y;
+          end
         end
       end
 
@@ -413,7 +443,14 @@ module wce_sched
   logic                       pick_valid;
   logic                       pick_fill;
   logic                       pick_occupied;
+  logic                       pick_found;
   slot_t                      pick_list;
+  logic signed [POS_BITS-1:0] slot_x;
+  logic signed [POS_BITS-1:0] slot_y;
+  offset_t                    slot_ox;
+  offset_t                    slot_oy;
+  logic signed [POS_BITS-1:0] list_x;
+  logic signed [POS_BITS-1:0] list_y;
   logic signed [POS_BITS-1:0] pick_px;
   logic signed [POS_BITS-1:0] pick_py;
   offset_t                    pick_ox;
@@ -422,21 +459,55 @@ module wce_sched
   assign pick       = (state == ST_SORT) ? outer : step[SLOT_BITS-1:0];
   assign pick_valid = (state == ST_WINDOW) && (step < 5'(N_STARS));
 
-  // Source of the position and the offset of the picked slot
+  // Picked slot
+  // The window steps run past the last slot, and those picks read as empty.
   always_comb begin
-    pick_fill     = settle_mode && fill[pick];
-    pick_occupied = settle_mode ? next_used[pick] : used[pick];
-    pick_list     = fill_from[pick];
+    pick_fill     = 1'b0;
+    pick_occupied = 1'b0;
+    pick_found    = 1'b0;
+    pick_list     = '0;
+    slot_x        = '0;
+    slot_y        = '0;
+    slot_ox       = '0;
+    slot_oy       = '0;
+    for (int s = 0; s < N_STARS; s++) begin
+      if (pick == slot_t'(s)) begin
+        pick_fill     = settle_mode && fill[s];
+        pick_occupied = settle_mode ? next_used[s] : used[s];
+        pick_found    = slot_found[s];
+        pick_list     = fill_from[s];
+        slot_x        = slot_px[s*POS_BITS +: POS_BITS];
+        slot_y        = slot_py[s*POS_BITS +: POS_BITS];
+        slot_ox       = settle_mode ? settle_x[s] : cur_x[s];
+        slot_oy       = settle_mode ? settle_y[s] : cur_y[s];
+      end
+    end
+  end
+
+  // Listed star of a fill
+  always_comb begin
+    list_x = '0;
+    list_y = '0;
+    for (int e = 0; e < N_STARS; e++) begin
+      if (pick_list == slot_t'(e)) begin
+        list_x = list_px[e*POS_BITS +: POS_BITS];
+        list_y = list_py[e*POS_BITS +: POS_BITS];
+      end
+    end
+  end
+
+  // Source of the position and the offset
+  always_comb begin
     if (pick_fill) begin
-      pick_px = list_px[pick_list*POS_BITS +: POS_BITS];
-      pick_py = list_py[pick_list*POS_BITS +: POS_BITS];
+      pick_px = list_x;
+      pick_py = list_y;
       pick_ox = '0;
       pick_oy = '0;
     end else begin
-      pick_px = slot_px[pick*POS_BITS +: POS_BITS];
-      pick_py = slot_py[pick*POS_BITS +: POS_BITS];
-      pick_ox = settle_mode ? settle_x[pick] : cur_x[pick];
-      pick_oy = settle_mode ? settle_y[pick] : cur_y[pick];
+      pick_px = slot_x;
+      pick_py = slot_y;
+      pick_ox = slot_ox;
+      pick_oy = slot_oy;
     end
   end
 
@@ -459,7 +530,7 @@ module wce_sched
     end else begin
       pos_valid    <= pick_valid;
       pos_slot     <= pick;
-      pos_found    <= pick_occupied && (pick_fill || slot_found[pick]);
+      pos_found    <= pick_occupied && (pick_fill || pick_found);
       pos_occupied <= pick_occupied;
       pos_x        <= (POS_BITS+1)'(pick_px) + (POS_BITS+1)'(pick_ox);
       pos_y        <= (POS_BITS+1)'(pick_py) + (POS_BITS+1)'(pick_oy);
@@ -519,12 +590,33 @@ module wce_sched
   // ahead of it in (y0, slot) order. One pair is compared per cycle.
   logic [LINE_BITS-1:0] row_key  [N_STARS];
   logic [N_STARS-1:0]   key_view;
+  logic [LINE_BITS-1:0] inner_key;
+  logic                 inner_view;
+  logic [LINE_BITS-1:0] outer_key;
+  logic                 outer_view;
   slot_t                rank;
   logic                 ahead;
   slot_t                place;
 
-  assign ahead = key_view[inner] &&
-                 ({row_key[inner], inner} < {row_key[outer], outer});
+  // Compared pair
+  always_comb begin
+    inner_key  = '0;
+    inner_view = 1'b0;
+    outer_key  = '0;
+    outer_view = 1'b0;
+    for (int s = 0; s < N_STARS; s++) begin
+      if (inner == slot_t'(s)) begin
+        inner_key  = row_key[s];
+        inner_view = key_view[s];
+      end
+      if (outer == slot_t'(s)) begin
+        outer_key  = row_key[s];
+        outer_view = key_view[s];
+      end
+    end
+  end
+
+  assign ahead = inner_view && ({inner_key, inner} < {outer_key, outer});
   assign place = rank + slot_t'(ahead);
 
   always_ff @(posedge table_clk or negedge rst_a_n) begin
@@ -553,7 +645,7 @@ module wce_sched
         rank <= place;
         if (inner == slot_t'(LAST_SLOT)) begin
           rank <= '0;
-          if (key_view[outer]) begin
+          if (outer_view) begin
             tbl_entry[place].valid <= 1'b1;
             tbl_entry[place].slot  <= outer;
             tbl_entry[place].x0    <= win_x0;
