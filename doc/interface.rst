@@ -74,7 +74,7 @@ stalls the stream and has no ready signal. A line has exactly 1024 beats
 lines, begins with pix_sof on the first beat of line 0, and ends with the
 pix_eol of line FRAME_LINES - 1. Horizontal blanking may be zero cycles. At
 least 4 cycles without a beat must separate the last beat of a frame from the
-first beat of the next (section 6.2 of the specification derives this figure).
+first beat of the next (section 4.6 of the specification derives this figure).
 
 The stream is parsed while CTRL.ENABLE and READY are 1. The following
 stream errors are detected. Each sets STATUS.STREAM_ERR and the
@@ -148,7 +148,7 @@ Offset   Name          Access  Reset         Content
 0x038    PERIODS       RO      0             [31:0] coaddition periods completed
 0x03C    DROPPED       RO      0             [15:0] frames dropped by overrun
 0x040    ATT0..ATT8    RW      see text      Attitude matrix, row major, 0x040 to 0x060
-0x070    BEATS         RO      0             [20:0] beats taken in the last frame that ended normally
+0x070    BEATS         RO      0             [21:0] beats taken in the last frame that ended normally
 0x080    CAT_ADDR      RW      0             [8:0] catalog entry address
 0x084    CAT_DATA_LO   RW      0             Catalog entry bits [31:0]
 0x088    CAT_DATA_HI   RW      0             Catalog entry bits [63:32]; a write commits

@@ -264,14 +264,18 @@ first beat of the next period.
 4.6 Blanking
 ------------
 
-The cutter sees the last beat of a frame in stage 1 one cycle after its
-arrival, takes the new table in the next cycle, and registers the row flags of
-line 0 one cycle later. A beat arriving two cycles after the last beat would
-meet them in stage 1. The minimum vertical blanking is set at 4 idle cycles,
-which leaves 2 cycles of margin and stays within the limit of 12. The last sum
-write of a period ends 9 cycles after its beat, before the centroid unit reads
-the idle set. Horizontal blanking may be zero because the row flags for the
-next line are prepared during the line.
+The cutter registers the last beat of a frame at the pins, sees its
+pix_eol in the next cycle, and takes the new table, ends the period and
+swaps the sets three cycles after the beat reached the pins. The row flags
+of line 0 are formed from the new table on the first beat of the next
+frame. A beat arriving one cycle after the last beat of a frame is
+therefore handled correctly. The minimum vertical blanking is set at 4 idle
+cycles, which leaves 3 cycles of margin and stays within the limit of 12.
+The last sum write of a period ends 9 cycles after its beat, and the
+centroid unit starts its first read 12 cycles after the swap, so the
+readout never meets a write of the finished period. Horizontal blanking may
+be zero because the row flags for the next line are prepared during the
+line.
 
 5 Coaddition Period
 ===================

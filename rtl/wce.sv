@@ -181,7 +181,7 @@ module wce
   logic [31:0]         sts_periods;
   logic [15:0]         sts_dropped;
   logic [N_MACROS-1:0] sts_mbist_fail;
-  logic [20:0]         sts_beats;
+  logic [21:0]         sts_beats;
 
   wce_regs u_regs (
     .clk              (lite_clk),

@@ -42,7 +42,7 @@ module wce_cut
   output logic [5:0]                 period_count,
   output logic [31:0]                periods,
   output logic [15:0]                dropped,
-  output logic [20:0]                beats,
+  output logic [21:0]                beats,
   output logic                       table_late_p,
   output logic                       overrun_p,
   output logic                       stream_err_p,
@@ -514,13 +514,13 @@ module wce_cut
   // Beats per frame
   // --------------------------------------------------------------------------
 
-  logic [20:0] frame_beats;
+  logic [21:0] frame_beats;
 
   always_ff @(posedge clk or negedge rst_a_n) begin
     if (!rst_a_n) begin
       frame_beats <= '0;
     end else if (beat_taken) begin
-      frame_beats <= frame_start ? 21'd1 : frame_beats + 21'd1;
+      frame_beats <= frame_start ? 22'd1 : frame_beats + 22'd1;
     end
   end
 
@@ -528,7 +528,7 @@ module wce_cut
     if (!rst_s_n) begin
       beats <= '0;
     end else if (frame_normal) begin
-      beats <= frame_beats + 21'd1;
+      beats <= frame_beats + 22'd1;
     end
   end
 

@@ -55,7 +55,7 @@ module wce_regs
   input  logic [31:0]         sts_periods,
   input  logic [15:0]         sts_dropped,
   input  logic [N_MACROS-1:0] sts_mbist_fail,
-  input  logic [20:0]         sts_beats,
+  input  logic [21:0]         sts_beats,
 
   output logic                irq
 );
@@ -389,7 +389,7 @@ module wce_regs
       ADDR_MBIST_FAIL:   reg_rdata = {{(32-N_MACROS){1'b0}}, sts_mbist_fail};
       ADDR_PERIODS:      reg_rdata = sts_periods;
       ADDR_DROPPED:      reg_rdata = {16'd0, sts_dropped};
-      ADDR_BEATS:        reg_rdata = {11'd0, sts_beats};
+      ADDR_BEATS:        reg_rdata = {10'd0, sts_beats};
       ADDR_CAT_ADDR:     reg_rdata = {23'd0, cat_addr};
       ADDR_CAT_DATA_HI:  reg_rdata = cat_data_hi;
       default: begin
