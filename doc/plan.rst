@@ -174,9 +174,10 @@ for the frame in which that table is used.
 
 The cutter takes the shadow table at the end of each frame. If no table was
 completed since the last hand-over, the previous table stays in force and
-TABLE_LATE is set. At a period boundary a late table keeps the old slots and
-offsets for the whole new period: the settle is discarded, prev takes cur,
-and cur is unchanged. A settle table that is completed after its period
+TABLE_LATE is set. At a period boundary a late table, or an ordinary table
+taken there, keeps the old slots and offsets for the whole new period: the
+settle is discarded, prev takes cur, cur is unchanged, and no slot stays
+new. A settle table that is completed after its period
 boundary is discarded. When the settle table is taken, prev takes cur and cur
 takes the settled offsets.
 
@@ -430,15 +431,92 @@ was also low. No function was removed and nothing was added to reach a size.
 9 Floorplan
 ===========
 
-The floorplan is derived in the floorplan script from the macro sizes and is
-described here once the trial placement exists.
+9.1 Outline
+-----------
+
+The outline is sized from the frozen synthesis. The synthesized cell area,
+macros included, is 3,091,663 um2, of which the eleven macros take
+2,378,482 um2. At a starting utilization of 52% the core needs 5,945,500
+um2, which at 1.3:1 gives 2780 x 2139 um. Snapped to the site width of
+0.48 um and the row height of 3.78 um, the core is 2780.16 x 2139.48 um
+(566 rows) with a margin of about 20 um, and the die is 2820 x 2185 um
+(6,161,700 um2). The flow's settings DIE_AREA and CORE_AREA hold these
+figures.
+
+9.2 Regions
+-----------
+
+The data flow runs from west to east. The floorplan script places every
+macro by query on its master and instance path and derives the regions
+from the macro sizes, as the next table shows (core coordinates).
+
+=================  ================================  =====================================================
+Region             Place                             Contents
+=================  ================================  =====================================================
+West region        x 0 to 490 um, full height        Input registers and cutter at the west pins, line
+                                                     buffers facing each other across the shifter, scheduler
+Sum array          x 490 to 1921 um, y 180 to        Eight sum macros in four facing pairs, two pair rows
+                   2081.5 um                         (group 0 below) and two columns (even parity west)
+East region        x 1921 um to the east edge        Centroid unit and output registers at the east pins,
+                                                     predictor, catalog at the south edge (MX, pins north)
+South strip        x 490 to 1921 um, y 0 to 180 um   Register port and bank, memory BIST, clock and reset
+                                                     entry, test pins
+=================  ================================  =====================================================
+
+In each pair of the sum array, set 0 sits above in R0 with its pins facing
+down and set 1 below in MX with its pins facing up, across a corridor of
+150 um that holds both macros' datapaths. A pair is 2 x 385.37 + 150 =
+920.74 um tall and a column 685.49 um wide, so two pair rows with a 60 um
+row channel take 1901.5 um, and two columns with a 60 um column channel
+take 1431 um. Every macro has a halo of 10 um. The macros block Metal1 to
+Metal4, so the column channel is the only way north and south through the
+array, and soft placement blockages keep general logic out of both channels
+(run record global_route_channels).
+
+Signal pins sit on their own edges: pix_* on the west, cen_* on the east,
+lite_* and the test pins on the south, and the clocks and resets on the
+south edge under the column channel. The north edge carries only the supply
+taps. Signals use Metal1 to Metal5. The grid uses Metal1, Metal5 and
+TopMetal1, and TopMetal2 is left to the chip.
 
 10 Clock Tree
 =============
 
-The clock tree plan is described here once the trial tree exists.
+core_clk enters on the south edge under the column channel. A trunk of
+dont-touch buffers placed by script runs north up the column channel to the
+crossing with the row channel, the tree's centre, and the tree builder
+grows balanced branches from there along the channels and corridors under
+a skew bound of 0.2 ns and a leaf slew aim of 150 ps, with clusters of at
+most 8 sinks (the kit's fanout limit). The clock gates (sg13g2_slgcp_1 with
+scan_en on the test enable) each get a balanced branch. The 21 functional
+macro clock pins are balanced with the registers. lite_clk, whose 489
+registers sit in the south strip, gets delay buffers at its root so that
+its mean arrival meets core_clk's within 0.1 ns. Clock nets are routed
+with double spacing on Metal2 to Metal5.
+
+The trial trees and their figures are in the run record clock_tree_trial.
+On the routed layout the sign-off reads an insertion delay of 1.72 to
+2.27 ns and a skew of 0.36 ns at the slow corner, against caps of 3.0 and
+0.6 ns.
 
 11 Power Grid
 =============
 
-The power grid is described here once the trial grid exists.
+The grid has Metal1 rails, Metal5 straps running east and west, and
+TopMetal1 straps 8 um wide running north and south over the whole die in
+VDD and VSS pairs, five pairs for each fifth of the die width. Each rail
+enters only at five TopMetal1 pin shapes on the north edge, centred at one
+tenth, three tenths, half, seven tenths and nine tenths of the die width,
+where the chip's TopMetal2 straps drop in. A band of 16 rows of dense
+Metal5 straps under the north edge spreads each tap's current to every
+TopMetal1 strap of its rail. Over the macros, Metal5 straps 2 um wide at a
+pitch of 20 um cross the macros' Metal4 supply pins (VDD!, VDDARRAY!,
+VSS!) and join the TopMetal1 straps.
+
+The peak load is the workload run's peak window: all windows in one row
+band while the catalog scan and the idle-set readout run. The sign-off run
+on the routed layout read 57.6 mW in that window at the slow corner and a
+static drop of 8.1 mV (0.75%), against the limit of 1.6% at the window's
+own power, which is 2% at 1.25 times peak power. Current density at 1.25
+times peak power is checked against 70% of the technology LEF's DC limits
+by the project's own script.

@@ -3,6 +3,7 @@
 # gen_cases.py  Writes the bench case files from the model
 # ----------------------------------------------------------------------------
 
+import dataclasses
 import math
 import os
 import random
@@ -34,6 +35,9 @@ REG_PERIODS      = 0x038
 REG_DROPPED      = 0x03C
 REG_ATT          = 0x040
 REG_BEATS        = 0x070
+REG_CAT_ADDR     = 0x080
+REG_CAT_DATA_LO  = 0x084
+REG_CAT_DATA_HI  = 0x088
 
 CMD_COMMIT     = 0x1
 CMD_CAT_LOADED = 0x4
@@ -42,6 +46,7 @@ STATUS_READY        = 1 << 0
 STATUS_SCAN_BUSY    = 1 << 1
 STATUS_CAT_VALID    = 1 << 2
 STATUS_SWAP_PENDING = 1 << 6
+STATUS_TABLE_LATE   = 1 << 9
 STATUS_OVERRUN      = 1 << 10
 STATUS_STREAM_ERR   = 1 << 11
 STATUS_COMMIT_LOST  = 1 << 13
@@ -66,6 +71,7 @@ READY_ALWAYS = 0
 READY_HOLD   = 1
 
 COMMIT_DELAY = 256
+LATE_COMMIT  = 55000
 FRAME_LINES  = 64
 
 
@@ -308,15 +314,24 @@ def expect_all(script, records):
         script.expect(record.pack())
 
 
-def standard_case(name, config, catalog, psf, frames, start_attitude, hooks=None, peak=None):
-    # Hooks add operations before or after the commit of a frame (1 = first)
+def standard_case(name, config, catalog, psf, frames, start_attitude, hooks=None, peak=None, later=None):
+    # Hooks add operations before or after the commit of a frame (1 = first).
+    # A later phase changes settings with the stream stopped and plays its own frames.
+    first = dataclasses.replace(config)
     engine = Engine(config, catalog, psf)
     for frame in frames:
         engine.run_frame(frame)
+    settled = len(engine.records)
+    later_frames = []
+    if later is not None:
+        later["model"](config)
+        later_frames = later["frames"](config)
+        for frame in later_frames:
+            engine.run_frame(frame)
     records = engine.finish()
 
     script = Script(name)
-    configure(script, config, start_attitude)
+    configure(script, first, start_attitude)
     script.catalog(catalog)
     script.write(REG_CMD, CMD_CAT_LOADED)
     script.psf(psf)
@@ -339,6 +354,21 @@ def standard_case(name, config, catalog, psf, frames, start_attitude, hooks=None
             written = commit(script, frame.commit, written)
         if number in hooks and "after" in hooks[number]:
             hooks[number]["after"](script)
+
+    if later_frames:
+        script.wait_frames(len(frames))
+        script.wait_records(settled)
+        script.wait_status(STATUS_SCAN_BUSY, 0)
+        script.write(REG_CTRL, 0)
+        later["script"](script, config)
+        script.write(REG_CTRL, 1)
+        for frame in later_frames:
+            script.frame(frame)
+        for number, frame in enumerate(later_frames, start=len(frames) + 1):
+            script.wait_frames(number - 1)
+            script.wait(COMMIT_DELAY)
+            if frame.commit is not None:
+                written = commit(script, frame.commit, written)
 
     script.wait_records(len(records))
     check_status(script, engine)
@@ -461,13 +491,13 @@ def overlap():
 
     # Window origins by slot (slot = brightness rank), group 1 from slot 8
     origins = [
-        (500, 25, 3, 9),     # 0 below slot 4 in the table, loses rows 25 to 31
+        (885, 25, 3, 9),     # 0 bottom right corner inside slot 6, the next table entry
         (300, 20, 0, 0),     # 1 shares columns 315 and 316 with slot 3
         (100, 10, 5, 2),     # 2 owns the columns it shares with slots 5 and 11
         (315, 20, 8, 4),     # 3
         (505, 15, 11, 6),    # 4 first in the table at y0 = 15
         (109, 10, 2, 13),    # 5 half left out behind slot 2
-        (900, 30, 1, 3),     # 6 triple overlap with group 1 slots 8 and 10
+        (900, 30, 1, 3),     # 6 triple overlap with group 1 slots 8 and 10, loses slot 0's corner
         (708, 12, 12, 1),    # 7 group 0 window under group 1 slot 9
         (906, 30, 15, 0),    # 8
         (700, 5, 4, 12),     # 9
@@ -487,7 +517,9 @@ def overlap():
                             commit=attitude if number < 2 else None))
     result = standard_case("overlap", config, catalog, psf, frames, attitude)
     flagged = {slot for slot in range(N_STARS) if record_of(result[2], 1, slot).overlap}
-    require(flagged == {0, 3, 5, 7, 8, 10, 11}, f"overlap: flagged slots {sorted(flagged)}")
+    require(flagged == {3, 5, 6, 7, 8, 10, 11}, f"overlap: flagged slots {sorted(flagged)}")
+    table = result[1].table.entries
+    require((table[8].slot, table[9].slot) == (0, 6), "overlap: slot 0's corner pixel owned by the entry before slot 6")
     return result
 
 
@@ -530,8 +562,37 @@ def edges():
             stars.append(star_at(config, attitude, catalog[index], 16 * dx, 16 * dy, 2500 + 40 * index))
         frames.append(Frame(stars=stars, background=300 - 10 * number, hblank=1, vblank=6,
                             commit=attitude if number < 3 else None))
-    result = standard_case("edges", config, catalog, psf, frames, attitude)
+
+    # Two tall frames with the optical centre moved down, so every window lies below row 512
+    shift = 520
+
+    def move_down(settings):
+        settings.frame_lines = FRAME_LINES + shift
+        settings.center_y += 16 * shift
+
+    # A small roll puts windows of the left edge above slot 7
+    rolled = quantize(rotation(about_x=-1.5, about_y=4.0, about_z=-7.5))
+
+    def tall_frames(settings):
+        tall = []
+        for number in range(2):
+            stars = [star_at(settings, rolled, catalog[index], 16 * dx, 16 * dy, 2500 + 40 * index)
+                     for index, (_, (dx, dy)) in enumerate(layout)]
+            tall.append(Frame(stars=stars, background=250, hblank=0, vblank=5,
+                              commit=rolled if number == 0 else None))
+        return tall
+
+    def write_down(script, settings):
+        script.lines(settings.frame_lines)
+        script.write(REG_FRAME_LINES, settings.frame_lines)
+        script.write(REG_CENTER_Y, settings.center_y)
+
+    later = {"model": move_down, "frames": tall_frames, "script": write_down}
+    result = standard_case("edges", config, catalog, psf, frames, attitude, later=later)
     records = result[2]
+    tall_table = result[1].table.entries
+    require(len(tall_table) >= 8 and all(entry.y0 >= 512 for entry in tall_table)
+            and tall_table[0].slot not in (4, 7), "edges: windows of the tall frames below row 512")
     require({slot for slot in range(N_STARS) if record_of(records, 1, slot).edge} == {2, 6, 7, 8},
             "edges: windows beyond the edges at zero offset")
     require({slot for slot in range(N_STARS) if record_of(records, 3, slot).edge} == {1, 2, 3, 6, 7, 8, 9},
@@ -671,7 +732,14 @@ def tracking():
     for number in range(5):
         catalog.append(filler(config, before, rng, ("behind", "wide", "off", "dim", "off")[number],
                               900 + number))
-    config.cat_count = len(catalog)
+    first_count = len(catalog)
+
+    # Late entrant N, then padding that lengthens the scans of the last phase
+    N = len(catalog)
+    catalog.append(aim(config, after, *position(1700, 12, 5, 9), 40))
+    while len(catalog) < 512:
+        catalog.append(filler(config, after, rng, ("off", "wide")[len(catalog) % 2], 950 + len(catalog) % 64))
+    config.cat_count = first_count
 
     # Conditions the case relies on
     def window_of(attitude, index, offset=(0, 0)):
@@ -695,24 +763,52 @@ def tracking():
             return 2, 1
         return (index % 3 - 1) * 0.25, (index % 2) * 0.5
 
+    # Last phase: a plain table taken at a period boundary (frames 20 and 21),
+    # then S and R leave the catalog and are released after 14 misses (frame 39)
+    LATE_FRAME, SPLIT_FRAME, LAST_FRAME = 20, 24, 40
+    JUMP_STAR, JUMP_FRAME = 8, 27
+
+    def brightness(index, number):
+        if index == JUMP_STAR and number == JUMP_FRAME + 1:
+            return 0
+        return 700 + 100 * (index % 7)
+
     frames = []
-    for number in range(1, 20):
+    for number in range(1, LAST_FRAME + 1):
         attitude = before if number < 10 else after
         committed = after if number >= 9 else before
         stars = []
-        for index in list(range(N_STARS)) + [B]:
+        shown = list(range(N_STARS)) + [B] + ([N] if number >= LATE_FRAME else [])
+        for index in shown:
             position_now = model.predict(config, attitude, catalog[index])
             dx, dy = image_offset(index, number)
+            if index == JUMP_STAR and number >= JUMP_FRAME:
+                dx += 1
             stars.append(Star(position_now[0] + round(16 * dx), position_now[1] + round(16 * dy),
-                              700 + 100 * (index % 7)))
+                              brightness(index, number)))
         frames.append(Frame(stars=stars, background=240, hblank=0, vblank=4 + number % 3,
-                            commit=committed if number < 19 else None))
+                            commit=committed if number not in (19, LATE_FRAME + 1, LAST_FRAME) else None,
+                            late=number == LATE_FRAME))
 
-    # Model run with COADD_FRAMES = 1 from frame 17 on
-    engine = Engine(config, catalog, psf)
+    # Rejected copies of S and R
+    gone = {index: Entry(catalog[index].vx, catalog[index].vy, -catalog[index].vz, catalog[index].mag)
+            for index in (S, R)}
+
+    # Model run with COADD_FRAMES = 1 from frame 17 on, 2 from frame 20 and 1 from frame 24
+    engine = Engine(config, list(catalog), psf)
+    records_before = {}
     for number, frame in enumerate(frames, start=1):
         if number == 17:
             config.coadd_frames = 1
+        if number == LATE_FRAME:
+            config.coadd_frames = 2
+            config.cat_count = len(catalog)
+            config.miss_limit = 14
+        if number == SPLIT_FRAME:
+            config.coadd_frames = 1
+            for index, entry in gone.items():
+                engine.catalog[index] = entry
+        records_before[number] = len(engine.records)
         engine.run_frame(frame)
     records = engine.finish()
 
@@ -731,8 +827,21 @@ def tracking():
     require(track(3, 1).low and track(5, 1).low and track(6, 1).index == R and track(6, 1).valid
             and abs(track(6, 1).cx - 96) <= 1, "tracking: R released and back at zero offset")
 
+    # Last phase as intended
+    periods = len(records) // N_STARS
+    require(periods == 26, f"tracking: {periods} periods")
+    require(all(track(p, 0).index == S and track(p, 0).edge for p in range(10, 25))
+            and all(track(p, 1).index == R and track(p, 1).edge for p in range(10, 25)),
+            "tracking: S and R kept through 14 misses")
+    require(track(25, 0).index == V and track(25, 0).edge and track(25, 1).index == N and track(25, 1).valid,
+            "tracking: S and R released, V and the late entrant filled")
+    jump = JUMP_STAR - 2
+    require(track(12, jump).valid and track(12, jump).cx == 144 and track(13, jump).low
+            and all(track(p, jump).valid and track(p, jump).cx == 128 for p in range(15, 26)),
+            "tracking: star steered across its dark period")
+
     script = Script("tracking")
-    config_start = small_config(coadd_frames=4, miss_limit=2, cat_count=config.cat_count)
+    config_start = small_config(coadd_frames=4, miss_limit=2, cat_count=first_count)
     configure(script, config_start, before)
     script.catalog(catalog)
     script.write(REG_CMD, CMD_CAT_LOADED)
@@ -742,19 +851,58 @@ def tracking():
     for frame in frames[:16]:
         script.frame(frame)
 
+    # Settings change between periods, with the stream stopped
+    def restart(number, changes, last):
+        script.wait_frames(number - 1)
+        script.wait_records(records_before[number])
+        script.wait_status(STATUS_SCAN_BUSY, 0)
+        script.write(REG_CTRL, 0)
+        changes()
+        script.write(REG_CTRL, 1)
+        for later in frames[number - 1:last]:
+            script.frame(later)
+
+    def to_single():
+        script.write(REG_COADD_FRAMES, 1)
+
+    def to_pairs():
+        script.write(REG_COADD_FRAMES, 2)
+        script.write(REG_CAT_COUNT, len(catalog))
+        script.write(REG_MISS_LIMIT, 14)
+        script.write(REG_STATUS, STATUS_TABLE_LATE)
+
+    def to_misses():
+        script.write(REG_COADD_FRAMES, 1)
+        script.write(REG_CAT_ADDR, S)
+        for index in (S, R):
+            word = gone[index].pack()
+            script.write(REG_CAT_DATA_LO, word & 0xFFFFFFFF)
+            script.write(REG_CAT_DATA_HI, word >> 32)
+
     written = before
     for number, frame in enumerate(frames, start=1):
         if number == 17:
-            script.wait_frames(16)
-            script.wait_records(4 * N_STARS)
-            script.wait_status(STATUS_SCAN_BUSY, 0)
-            script.write(REG_CTRL, 0)
-            script.write(REG_COADD_FRAMES, 1)
-            script.write(REG_CTRL, 1)
-            for later in frames[16:]:
-                script.frame(later)
+            restart(number, to_single, LATE_FRAME - 1)
+        elif number == LATE_FRAME:
+            restart(number, to_pairs, SPLIT_FRAME - 1)
+        elif number == SPLIT_FRAME:
+            restart(number, to_misses, LAST_FRAME)
         elif number > 1:
             script.wait_frames(number - 1)
+
+        # The long scan of this commit ends in the next frame, which closes the period
+        if number == LATE_FRAME:
+            script.wait(LATE_COMMIT)
+            written = commit(script, frame.commit, written)
+            script.wait_frames(number)
+            script.wait(64)
+            script.read(REG_STATUS, STATUS_TABLE_LATE, STATUS_TABLE_LATE)
+            script.write(REG_STATUS, STATUS_TABLE_LATE)
+            script.wait_frames(number + 1)
+            script.wait(64)
+            script.read(REG_STATUS, 0, STATUS_TABLE_LATE)
+            continue
+
         script.wait(COMMIT_DELAY)
         if frame.commit is not None:
             written = commit(script, frame.commit, written)

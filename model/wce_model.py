@@ -406,6 +406,7 @@ class Frame:
     lines:      int = None
     commit:     list = None
     held:       bool = False
+    late:       bool = False
 
 
 # ----------------------------------------------------------------------------
@@ -430,6 +431,7 @@ class Engine:
         self.table = Table()
         self.shadow = None
         self.blocked = None
+        self.pending = None
 
         # Accumulator sets
         self.sums = [empty_set(), empty_set()]
@@ -469,13 +471,18 @@ class Engine:
         return build_table(self.config, self.slots, [slot.cur for slot in self.slots],
                            prediction.positions)
 
-    def commit(self, attitude):
+    def commit(self, attitude, late=False):
         if self.blocked is not None:
             self.commit_lost = True
             return
         prediction = scan(self.config, attitude, self.catalog)
         settling = self.swap_pending or self.frame_count == self.config.coadd_frames - 1
-        if settling and self.readout_busy:
+        if late:
+            # The table is completed only after this frame ends
+            if settling:
+                raise ValueError("a late commit is modelled only for a plain scan")
+            self.pending = self.plain_table(prediction)
+        elif settling and self.readout_busy:
             self.blocked = BlockedScan(prediction)
         elif settling:
             self.shadow = settle(self.config, self.slots, self.latest, prediction)
@@ -520,6 +527,12 @@ class Engine:
         self.next_stream = False
         self.next_dropped = False
 
+    def keep_slots(self):
+        # Slots kept over a boundary without a settle table are no longer new
+        for slot in self.slots:
+            slot.prev = slot.cur
+            slot.new = False
+
     def hand_over(self, boundary):
         if self.shadow is not None:
             table = self.shadow
@@ -530,11 +543,12 @@ class Engine:
                     slot.prev = self.slots[number].cur
                     slot.cur = table.offsets[number] if slot.occupied else (0, 0)
                 self.slots = table.slots
+            elif boundary:
+                self.keep_slots()
             return
         self.table_late = True
         if boundary:
-            for slot in self.slots:
-                slot.prev = slot.cur
+            self.keep_slots()
             if self.blocked is not None:
                 self.blocked.discard = True
 
@@ -552,7 +566,7 @@ class Engine:
         dropped = self.swap_pending
 
         if frame.commit is not None:
-            self.commit(frame.commit)
+            self.commit(frame.commit, frame.late)
 
         lines = config.frame_lines if frame.lines is None else frame.lines
         table = self.table
@@ -603,6 +617,9 @@ class Engine:
         if swapping:
             self.swap()
         self.hand_over(boundary)
+        if self.pending is not None:
+            self.shadow = self.pending
+            self.pending = None
         if swapping:
             self.snapshot = [(slot.occupied, slot.index) for slot in self.slots]
 

@@ -1958,6 +1958,7 @@ module wce_tb;
     case (test_name)
       "registers", "catalog", "reset_core", "reset_lite", "reset_both": watchdog_cycles = 400_000;
       "mbist": watchdog_cycles = 300_000;
+      "tracking": watchdog_cycles = 4_000_000;
       default: watchdog_cycles = 3_000_000;
     endcase
     fork
