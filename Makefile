@@ -3,13 +3,19 @@
 # ----------------------------------------------------------------------------
 
 include tools/tools.mk
+include scripts/checks.mk
+include scripts/ci.mk
+include scripts/netlist_sims.mk
+
+.DEFAULT_GOAL := all
 
 DESIGN      := wce
 BUILD       := build/flow
 ROOT        := $(abspath .)
 PLATFORM_ID := ihp-sg13g2
 
-.PHONY: all synth floorplan place clean check_floorplan check_floorplan_bad
+.PHONY: all synth floorplan place cts grt route finish gds picture signoff signoff_timing clean \
+        check_floorplan check_floorplan_bad
 all: place
 
 # ---------------------------------------------------------------------------
@@ -69,8 +75,11 @@ FLOW_MAKE    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
 # The netlist enters the stock flow as if its own synthesis had made it.
+# The flow is told to take that copy as old (-o), so the first stage's
+# database goes with it, or a new netlist would not reach the layout.
 $(RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST) $(wildcard constraints/*.sdc)
 	mkdir -p $(RESULTS)
+	rm -f $(RESULTS)/1_synth.odb $(RESULTS)/1_synth.sdc
 	cp -p $(SYNTH_NETLIST) $@
 	cp -p $(SYNTH_SDC) $(RESULTS)/1_2_yosys.sdc
 
@@ -101,6 +110,82 @@ $(PLACE_REPORT): $(RESULTS)/3_place.odb flow/report_place.tcl
 	  $(PNR_CMD) flow/report_place.tcl > $@
 
 # ---------------------------------------------------------------------------
+# Clock tree, routing and finish
+# ---------------------------------------------------------------------------
+
+SLOW_LIBS    := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+FAST_LIBS    := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+REPORTS      := $(BUILD)/reports
+STAGE_ENV     = SDC_FILE=$(SYNTH_SDC) CONSTRAINTS_DIR=$(ROOT)/constraints WCE_SCAN_EN_FREE=1 \
+                PLATFORM_DIR=$(PLATFORM_DIR) SLOW_LIB_FILES="$(SLOW_LIBS)" FAST_LIB_FILES="$(FAST_LIBS)"
+
+# Slack at both corners and area of a stage, and its clock tree at the
+# slow corner alone, since corners loaded together share clock latencies
+$(REPORTS)/%_timing.rpt: $(RESULTS)/%.odb flow/report_stage.tcl
+	mkdir -p $(dir $@)
+	ODB_FILE=$< $(STAGE_ENV) $(PNR_CMD) flow/report_stage.tcl > $@ 2>&1 || (tail -20 $@; false)
+	grep -E '^(setup|hold|design|util|clock)_|^Design area' $@
+
+$(REPORTS)/%_clock.rpt: $(RESULTS)/%.odb flow/report_clock.tcl
+	mkdir -p $(dir $@)
+	ODB_FILE=$< $(STAGE_ENV) CLOCK_LIB_FILES="$(SLOW_LIBS)" $(PNR_CMD) flow/report_clock.tcl > $@ 2>&1 \
+	  || (tail -20 $@; false)
+	sed -n '/^clock_sinks/,$$p' $@
+
+# Clock tree: trunk, tree below the tap, lite_clk balance, repair
+cts: place
+	$(FLOW_MAKE) cts
+	$(MAKE) --no-print-directory $(REPORTS)/4_cts_clock.rpt $(REPORTS)/4_cts_timing.rpt
+
+# Global route with its repair and antenna diodes, judged before detailed
+# routing starts
+grt: cts
+	$(FLOW_MAKE) grt
+	$(MAKE) --no-print-directory $(REPORTS)/5_1_grt_clock.rpt $(REPORTS)/5_1_grt_timing.rpt
+	grep -h -E 'overflow|Total' $(FLOW_WORK)/logs/$(PLATFORM_ID)/$(DESIGN)/base/5_1_grt.log | tail -8
+
+# Detailed route and fill cells
+route: grt
+	$(FLOW_MAKE) route
+	$(MAKE) --no-print-directory $(REPORTS)/5_route_timing.rpt
+
+# Final database, its DEF for sign-off, netlist and GDS
+finish: route
+	$(FLOW_MAKE) finish
+	$(MAKE) --no-print-directory $(REPORTS)/6_final_timing.rpt $(REPORTS)/6_final_clock.rpt
+
+gds: finish
+
+# ---------------------------------------------------------------------------
+# Layout picture
+# ---------------------------------------------------------------------------
+
+PICTURE := $(ROOT)/$(BUILD)/layout.png
+
+picture: $(PICTURE)
+	cp $(PICTURE) doc/layout.png
+
+$(PICTURE): $(RESULTS)/6_final.def flow/picture.tcl
+	DEF_FILE=$< PICTURE_FILE=$@ PLATFORM_DIR=$(PLATFORM_DIR) SRAM_LEFS="$(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(m).lef)" \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD_CMD_PLAIN) flow/picture.tcl > $(BUILD)/picture.log 2>&1 \
+	  || (tail -20 $(BUILD)/picture.log; false)
+
+# ---------------------------------------------------------------------------
+# Sign-off
+# ---------------------------------------------------------------------------
+
+SIGNOFF_OUT ?= build/signoff/wce
+
+# Timing, limits and the clock tree alone, for a quick look between layouts
+signoff_timing: finish
+	signoff run signoff/wce.toml -j $(THREADS) --only slack,electrical,clocks --out build/signoff/timing
+
+signoff: finish
+	signoff run signoff/wce.toml -j $(THREADS) --out $(SIGNOFF_OUT)
+
+# ---------------------------------------------------------------------------
 # Floorplan check
 # ---------------------------------------------------------------------------
 
@@ -118,4 +203,7 @@ check_floorplan_bad:
 # ---------------------------------------------------------------------------
 
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOW_WORK) $(BUILD)/reports
+	rm -rf $(SYNTH_DIR) $(FLOW_WORK) $(BUILD)/reports $(PICTURE)
+
+# Equivalence of the netlists with the RTL
+include tools/equiv.mk

@@ -96,6 +96,10 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL  = $(WCE_FLOW)/scan_stitch.tcl
 export WCE_SCAN_CHAINS        = 8
 
+# Soft blockages over the sum array channels, from the first global
+# placement on, so that only clock and repair buffers stand there
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(WCE_FLOW)/channel_blockage.tcl
+
 # Instances of wce_reset_sync, whose registers may not end a chain
 export WCE_SYNC_INSTANCES     ?= u_core_rst u_lite_rst u_lite_rst_core u_core_rst_lite
 
@@ -104,12 +108,67 @@ export HOLD_SLACK_MARGIN      = 0.1
 export TNS_END_PERCENT        = 100
 
 # ---------------------------------------------------------------------------
-# Clock tree and later stages
+# Clock tree
 # ---------------------------------------------------------------------------
+
+# The flow unsets SDC_FILE before the tree, so the hooks that read the
+# constraints again take them under a name of their own.
+export WCE_SDC_FILE           = $(SDC_FILE)
 
 # The kit's fanout limit of 8 binds the tree leaves too
 export CTS_CLUSTER_SIZE       = 8
-export CTS_BUF_DISTANCE       = 100
+export PRE_CTS_TCL            = $(WCE_FLOW)/clock_trunk.tcl
+export POST_CTS_TCL           = $(WCE_FLOW)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# Trunk buffers up the column channel, and the bounds of the tree below
+# the tap. The slew aim of the leaves sets the tree's depth: the builder's
+# own aim of 84 ps at the slow corner took 48 levels and 3.5 ns, and an
+# aim of 200 ps left routed leaves over the 150 ps limit at typical. A
+# bound of 0.3 ns left the routed core_clk skew 23 ps under the cap.
+export WCE_TRUNK_CELL         = sg13g2_buf_16
+export WCE_TRUNK_STEP         = 300
+export WCE_CTS_SKEW           = 0.2
+export WCE_CTS_SLEW           = 0.15
+
+# lite_clk is held back at its root until it meets core_clk within this
+export WCE_LITE_DELAY_CELL    = sg13g2_buf_4
+export WCE_CLOCK_MATCH        = 0.1
+
+# Ports that meet logic directly get this buffer after the tree
+export WCE_PORT_BUFFER        = sg13g2_buf_4
+
+# ---------------------------------------------------------------------------
+# Global route
+# ---------------------------------------------------------------------------
+
+export PRE_GLOBAL_ROUTE_TCL   = $(WCE_FLOW)/global_route.tcl
+
+# The last overflow in the column channel clears slowly, after 60 rounds
+export GLOBAL_ROUTE_ARGS      = -congestion_iterations 150 -verbose
+export POST_GLOBAL_ROUTE_TCL  = $(WCE_FLOW)/antenna.tcl
+
+# The flow's own antenna pass after global routing is left out, since
+# antenna.tcl repairs with a margin in its place.
+export MAX_REPAIR_ANTENNAS_ITER_GRT =
+export WCE_ANTENNA_CELL       = sg13g2_antennanp
+export WCE_ANTENNA_MARGIN     = 30
+
+# ---------------------------------------------------------------------------
+# Detailed route, fill and finish
+# ---------------------------------------------------------------------------
+
+# Repair on extracted wires after detailed routing
+export POST_DETAIL_ROUTE_TCL  = $(WCE_FLOW)/eco.tcl
+export WCE_ECO_SETUP_MARGIN   = 0.1
+export WCE_ECO_LIMIT_MARGIN   = 15
+
+# Fanout bound for clock loads moved by the repair; the flow unsets
+# CTS_CLUSTER_SIZE after the tree
+export WCE_CLOCK_FANOUT       = $(CTS_CLUSTER_SIZE)
 
 # Decap cells break M1.b when placed before detailed routing
 export FILL_CELLS             = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+
+# The flow's metal fill draws TopMetal2, which belongs to the chip
+export USE_FILL               = 0

@@ -13,9 +13,18 @@ related_clocks = [["core_clk", "lite_clk"]]
 # ----------------------------------------------------------------------------
 
 [files]
-synth = "build/flow/results/ihp-sg13g2/wce/base/1_2_yosys.v"
-def   = "build/flow/results/ihp-sg13g2/wce/base/6_final.def"
-gds   = "build/flow/results/ihp-sg13g2/wce/base/6_final.gds"
+synth = "build/flow/orfs/results/ihp-sg13g2/wce/base/1_2_yosys.v"
+def   = "build/flow/orfs/results/ihp-sg13g2/wce/base/6_final.def"
+gds   = "build/flow/orfs/results/ihp-sg13g2/wce/base/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Decks
+# ----------------------------------------------------------------------------
+
+# The block holds over 10,000 cells, so the kit's extra rules are left out
+# as at a release. They run on one core and would take hours on this die.
+[decks]
+extra_rules = false
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -76,3 +85,17 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latch where a scan chain passes from lite_clk to core_clk flops, open while the launching clock is low"
+
+[[allow]]
+what   = "unread_input"
+names  = ["lite_awaddr[0]", "lite_awaddr[1]", "lite_araddr[0]", "lite_araddr[1]"]
+reason = "every register is 32 bits wide and word aligned, so the byte-offset bits of the AXI4-Lite addresses are not decoded"

@@ -1,0 +1,37 @@
+# ----------------------------------------------------------------------------
+# channel_blockage.tcl  Soft placement blockages over the sum array channels
+# ----------------------------------------------------------------------------
+
+# The macros block the vertical layers, so the column channel is the only
+# way north and south through the sum array. Logic that serves all eight
+# sum macros is drawn into the channels by its wires and fills them with
+# pins, and the global routes then overflow there. Soft blockages keep that
+# logic at the corridor mouths and in the regions, while the clock trunk,
+# tree and repair buffers may still stand in the channels.
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+set sum_master $::env(SUM_MACRO)
+set sums {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $sum_master} { lappend sums [$inst getBBox] }
+}
+set x0 [tcl::mathfunc::min {*}[lmap box $sums { $box xMin }]]
+set x1 [tcl::mathfunc::max {*}[lmap box $sums { $box xMax }]]
+set y0 [tcl::mathfunc::min {*}[lmap box $sums { $box yMin }]]
+set y1 [tcl::mathfunc::max {*}[lmap box $sums { $box yMax }]]
+
+set channel [expr {int($::env(WCE_CHANNEL) * $dbu)}]
+set middle_x [expr {($x0 + $x1) / 2}]
+set middle_y [expr {($y0 + $y1) / 2}]
+
+set column [odb::dbBlockage_create $block [expr {$middle_x - $channel / 2}] $y0 \
+              [expr {$middle_x + $channel / 2}] $y1]
+$column setSoft
+set row [odb::dbBlockage_create $block $x0 [expr {$middle_y - $channel / 2}] \
+           $x1 [expr {$middle_y + $channel / 2}]]
+$row setSoft
+
+puts [format "channel_blockage: column x %.2f to %.2f, row y %.2f to %.2f um" \
+        [expr {($middle_x - $channel / 2) / double($dbu)}] [expr {($middle_x + $channel / 2) / double($dbu)}] \
+        [expr {($middle_y - $channel / 2) / double($dbu)}] [expr {($middle_y + $channel / 2) / double($dbu)}]]

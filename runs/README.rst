@@ -1,0 +1,70 @@
+.. ----------------------------------------------------------------------------
+.. README.rst  Table of the layout runs
+.. ----------------------------------------------------------------------------
+
+=================================
+Layout Runs
+=================================
+
+1. Runs
+=======
+
+Each run below was made from ``/work/main`` with the make target named, on
+eight threads. Slack is the worst at the slow corner (setup) and at the
+slow and fast corners (hold), from ``build/flow/reports/*_timing.rpt``:
+placement estimates up to the tree, global routes at the global route, and
+extraction with the flow's nominal rules after detailed routing. Placement
+hold is with ideal clocks. Netlist (b) is the 12-slot RTL as changed after
+run 8 (41,531 cells, 7,643 registers). Overflow is that of the last global
+route in tracks, DRC the detailed router's markers after its last pass, and
+area the standard-cell area without fill (the utilization counts the
+macros).
+
+=====  ============  ========  =======  ========  ==============  ========  =====  ==========  ======
+Run    Netlist       Stage     WNS      TNS       Hold slow/fast  Overflow  DRC    Cell area   Util.
+                               (ns)     (ns)      (ns)                             (um2)
+=====  ============  ========  =======  ========  ==============  ========  =====  ==========  ======
+1      16 slots      place     +0.867   0         -0.69 / -0.29                                60%
+2      16 slots      cts       +0.974   0         +0.11 / +0.10                    1,039,673   60%
+3      16 slots      grt       +0.492   0         +0.01 / -0.10   13,588           1,058,748   61%
+4      16 slots      grt       +0.496   0         -0.13 / -0.25   6,060            1,069,643   61%
+5      12 slots      grt       -0.261   -0.26     +0.16 / +0.09   45               927,284     58%
+6      12 slots      finish    -0.600   -1.05     +0.14 / +0.01   45        0      927,436     58%
+7      12 slots      finish    +0.932   0         +0.19 / +0.07   164       0      927,206     58%
+8      12 slots      finish    +1.153   0         +0.15 / +0.07   189       0      921,363     58%
+9      12 slots (b)  finish    +1.005   0         +0.13 / -0.03   85        0      932,043     58%
+10     12 slots (b)  finish    +0.843   0         +0.13 / -0.03   85        0      932,043     58%
+=====  ============  ========  =======  ========  ==============  ========  =====  ==========  ======
+
+The clock tree of each run measured as follows at the slow corner, over
+the registers and the 21 macro clock pins of both clocks.
+
+=====  ==========================  ===============  ==========
+Run    Stage                       Insertion (ns)   Skew (ns)
+=====  ==========================  ===============  ==========
+2      cts                         1.92 - 2.24      0.32
+5      cts                         1.76 - 2.08      0.32
+6      finish (extracted)          1.55 - 2.40      0.85
+7      cts                         1.98 - 2.26      0.27
+7      finish (extracted)          1.78 - 2.34      0.56
+8      cts                         1.95 - 2.25      0.29
+8      finish (extracted)          1.72 - 2.27      0.55
+9      cts                         2.03 - 2.20      0.17
+9      finish (extracted)          1.84 - 2.39      0.54
+10     finish (extracted)          1.84 - 2.19      0.35
+=====  ==========================  ===============  ==========
+
+2. Records
+==========
+
+The records below hold the runs that decided something.
+
+==============================  =====================================================
+Record                          Subject
+==============================  =====================================================
+``trial_synthesis.rst``         Slot count from the trial synthesis
+``clock_tree_trial.rst``        Trial trees, and the trunk and tree of the flow
+``global_route_channels.rst``   Overflow in the column channel (runs 3 to 5)
+``route_first.rst``             First routed layout and its timing sign-off (run 6)
+``route_eco.rst``               Repair after routing, and the whole sign-off (runs 7 to 10)
+==============================  =====================================================
