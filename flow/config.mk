@@ -52,8 +52,8 @@ export LOAD_ADDITIONAL_FILES = 0
 
 # Outline of the plan, 1.3:1 for 52% starting utilization, with a margin
 # of about 20 um that puts the core on the site and row grid
-export DIE_AREA  = 0 0 2760 2132
-export CORE_AREA = 20.16 22.68 2739.84 2109.24
+export DIE_AREA  = 0 0 2820 2185
+export CORE_AREA = 20.16 22.68 2800.32 2162.16
 
 # West region width and south strip height of the floorplan. The sum
 # array, channels and corridors follow from the macro sizes.

@@ -321,6 +321,9 @@ for {set index 0} {$index < $chains} {incr index} {
       set input D
     } elseif {[regexp {^sg13g2_(buf|dlygate)} $master]} {
       set input A
+    } elseif {!$flops && [string match sg13g2_and2* $master]} {
+      # Gate of scan_out with test_mode, ahead of the chain's last flop
+      set input A
     } else {
       break
     }
