@@ -182,8 +182,17 @@ SIGNOFF_OUT ?= build/signoff/wce
 signoff_timing: finish
 	signoff run signoff/wce.toml -j $(THREADS) --only slack,electrical,clocks --out build/signoff/timing
 
+# The command's whole run, then the project's own checks on the same
+# layout; the checks run even where the command fails, and the target fails
+# if either does.
+SIGNOFF_CHECKS := check_floorplan check-tm2 check-current check-clock-tree \
+                  sim-scan sim-xprop sim-mbist-gate
+
 signoff: finish
-	signoff run signoff/wce.toml -j $(THREADS) --out $(SIGNOFF_OUT)
+	status=0; \
+	signoff run signoff/wce.toml -j $(THREADS) --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory -k $(SIGNOFF_CHECKS) || status=1; \
+	exit $$status
 
 # ---------------------------------------------------------------------------
 # Floorplan check

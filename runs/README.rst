@@ -9,7 +9,7 @@ Layout Runs
 1. Runs
 =======
 
-Each run below was made from ``/work/main`` with the make target named, on
+Each run below was made from the project's root with the make target named, on
 eight threads. Slack is the worst at the slow corner (setup) and at the
 slow and fast corners (hold), from ``build/flow/reports/*_timing.rpt``:
 placement estimates up to the tree, global routes at the global route, and
@@ -34,6 +34,7 @@ Run    Netlist       Stage     WNS      TNS       Hold slow/fast  Overflow  DRC 
 8      12 slots      finish    +1.153   0         +0.15 / +0.07   189       0      921,363     58%
 9      12 slots (b)  finish    +1.005   0         +0.13 / -0.03   85        0      932,043     58%
 10     12 slots (b)  finish    +0.843   0         +0.13 / -0.03   85        0      932,043     58%
+11     frozen        finish    +1.064   0         +0.13 / +0.07   146       0      925,066     56%
 =====  ============  ========  =======  ========  ==============  ========  =====  ==========  ======
 
 The clock tree of each run measured as follows at the slow corner, over
@@ -52,6 +53,7 @@ Run    Stage                       Insertion (ns)   Skew (ns)
 9      cts                         2.03 - 2.20      0.17
 9      finish (extracted)          1.84 - 2.39      0.54
 10     finish (extracted)          1.84 - 2.19      0.35
+11     finish (sign-off SPEF)      2.00 - 2.32      0.32
 =====  ==========================  ===============  ==========
 
 2. Records
@@ -67,4 +69,5 @@ Record                          Subject
 ``global_route_channels.rst``   Overflow in the column channel (runs 3 to 5)
 ``route_first.rst``             First routed layout and its timing sign-off (run 6)
 ``route_eco.rst``               Repair after routing, and the whole sign-off (runs 7 to 10)
+``freeze_signoff.rst``          Frozen RTL and outline, whole sign-off passed (run 11)
 ==============================  =====================================================
