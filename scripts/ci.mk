@@ -37,7 +37,7 @@ ci-model:
 ci-bench:
 	signoff run signoff/wce.toml --only $(CI_SIGNOFF_CHECKS) -j $(THREADS) --out build/signoff/ci-bench
 
-CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants
+CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants,coverage
 
 # Constraints and taps of the placed design in every mode and corner
 ci-early: place
