@@ -434,7 +434,9 @@ was also low. No function was removed and nothing was added to reach a size.
 9.1 Outline
 -----------
 
-The outline is sized from the frozen synthesis. The synthesized cell area,
+The RTL is frozen at commit 6f16171, and from then on an RTL change needs a
+reason from a report, a review or a failing test. The outline is sized
+from the frozen synthesis. The synthesized cell area,
 macros included, is 3,091,663 um2, of which the eleven macros take
 2,378,482 um2. At a starting utilization of 52% the core needs 5,945,500
 um2, which at 1.3:1 gives 2780 x 2139 um. Snapped to the site width of
