@@ -37,7 +37,7 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
 # ---------------------------------------------------------------------------
-# Budget helper
+# Port budgets from the mean clock arrival
 # ---------------------------------------------------------------------------
 
 source /opt/signoff/sdc.tcl
