@@ -101,3 +101,9 @@ load_ff = 20.0
 [[goal]]
 figure = "bench_beats_per_cycle"
 min    = 1.0
+
+# Outline fixed at RTL freeze: die 2820 x 2185 um, 1.30:1, 52% starting
+# utilization of the frozen synthesis
+[[goal]]
+figure = "die_area_um2"
+max    = 6161700
