@@ -186,7 +186,7 @@ signoff_timing: finish
 # layout; the checks run even where the command fails, and the target fails
 # if either does.
 SIGNOFF_CHECKS := check_floorplan check-tm2 check-current check-clock-tree \
-                  sim-scan sim-xprop sim-mbist-gate
+                  sim-scan sim-xprop sim-mbist-gate sim-mbist-fault
 
 signoff: finish
 	status=0; \

@@ -2,7 +2,7 @@
 # ci.mk  Checks run on every landing
 # ----------------------------------------------------------------------------
 
-CI_TARGETS := ci-model ci-bench ci-place ci-place-bad ci-floorplan ci-early ci-equiv ci-checks
+CI_TARGETS := ci-model ci-bench ci-mbist ci-place ci-place-bad ci-floorplan ci-early ci-equiv ci-checks
 
 .PHONY: ci $(CI_TARGETS)
 
@@ -42,6 +42,11 @@ CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants,coverage
 # Constraints and taps of the placed design in every mode and corner
 ci-early: place
 	signoff run signoff/wce.toml --early $(RESULTS)/3_place.def -j $(THREADS) --out build/signoff/ci-early
+
+# Memory BIST on the RTL against a faulty macro of each kind, and its bad cases
+ci-mbist:
+	$(MAKE) --no-print-directory sim-mbist-fault-rtl
+	$(MAKE) --no-print-directory sim-mbist-fault-bad
 
 # ---------------------------------------------------------------------------
 # Layout through placement

@@ -9,7 +9,8 @@ SIM_DIR         ?= build/sims
 FLOW_RESULTS    ?= build/flow/orfs/results/ihp-sg13g2/wce/base
 CASES           := tests/cases
 
-.PHONY: sim-netlist sim-scan sim-xprop sim-xprop-rtl sim-xprop-netlist sim-mbist-gate sim-fail-cases
+.PHONY: sim-netlist sim-scan sim-xprop sim-xprop-rtl sim-xprop-netlist sim-mbist-gate sim-fail-cases \
+        sim-mbist-fault sim-mbist-fault-rtl sim-mbist-fault-gate sim-mbist-fault-bad
 
 # ---------------------------------------------------------------------------
 # Netlist
@@ -106,6 +107,84 @@ sim-mbist-gate: $(NETLIST) $(filter $(SIM_DIR)/%,$(CELL_FILES))
 	[ $$status -eq 0 ] && grep '^MBIST PASS' $(SIM_DIR)/mbist_$(SIM_RUN).log
 
 # ---------------------------------------------------------------------------
+# Memory BIST against faulty macros
+# ---------------------------------------------------------------------------
+
+# The SRAM cores of tb/faulty_sram_cores.sv replace the PDK's, and every run
+# places its fault by plusargs, so the RTL and the netlist each take one
+# file list for all runs. A run passes only if memory BIST flags exactly
+# the macro named by +expect_fail, or no macro for none.
+FAULT_DIR       := $(SIM_DIR)/mbist_fault
+FAULT_FILES     := tb/faulty_sram_cores.sv tb/mbist_fault_tb.sv
+
+FAULT_RUNS      := none cat_stuck cat_addr line_even_stuck line_even_addr line_odd_stuck line_odd_addr \
+                   s0_g0_even_stuck s0_g0_odd_addr s0_g1_even_column s0_g1_odd_addr \
+                   s1_g0_even_addr s1_g0_odd_stuck s1_g1_even_stuck s1_g1_odd_addr
+
+FAULT_none              := +expect_fail=none
+FAULT_cat_stuck         := +fault_macro=u_cat_ram        +fault_kind=stuck1 +fault_bit=63 +fault_word=511  +expect_fail=u_cat_ram
+FAULT_cat_addr          := +fault_macro=u_cat_ram        +fault_kind=addr0  +fault_bit=8                   +expect_fail=u_cat_ram
+FAULT_line_even_stuck   := +fault_macro=u_line_even      +fault_kind=stuck0 +fault_bit=0  +fault_word=0    +expect_fail=u_line_even
+FAULT_line_even_addr    := +fault_macro=u_line_even      +fault_kind=addr1  +fault_bit=0                   +expect_fail=u_line_even
+FAULT_line_odd_stuck    := +fault_macro=u_line_odd       +fault_kind=stuck1 +fault_bit=15 +fault_word=255  +expect_fail=u_line_odd
+FAULT_line_odd_addr     := +fault_macro=u_line_odd       +fault_kind=addr0  +fault_bit=7                   +expect_fail=u_line_odd
+FAULT_s0_g0_even_stuck  := +fault_macro=u_sum_s0_g0_even +fault_kind=stuck0 +fault_bit=31 +fault_word=1023 +expect_fail=u_sum_s0_g0_even
+FAULT_s0_g0_odd_addr    := +fault_macro=u_sum_s0_g0_odd  +fault_kind=addr1  +fault_bit=0                   +expect_fail=u_sum_s0_g0_odd
+FAULT_s0_g1_even_column := +fault_macro=u_sum_s0_g1_even +fault_kind=stuck1 +fault_bit=16                  +expect_fail=u_sum_s0_g1_even
+FAULT_s0_g1_odd_addr    := +fault_macro=u_sum_s0_g1_odd  +fault_kind=addr0  +fault_bit=9                   +expect_fail=u_sum_s0_g1_odd
+FAULT_s1_g0_even_addr   := +fault_macro=u_sum_s1_g0_even +fault_kind=addr1  +fault_bit=9                   +expect_fail=u_sum_s1_g0_even
+FAULT_s1_g0_odd_stuck   := +fault_macro=u_sum_s1_g0_odd  +fault_kind=stuck0 +fault_bit=7  +fault_word=512  +expect_fail=u_sum_s1_g0_odd
+FAULT_s1_g1_even_stuck  := +fault_macro=u_sum_s1_g1_even +fault_kind=stuck1 +fault_bit=0  +fault_word=0    +expect_fail=u_sum_s1_g1_even
+FAULT_s1_g1_odd_addr    := +fault_macro=u_sum_s1_g1_odd  +fault_kind=addr0  +fault_bit=4                   +expect_fail=u_sum_s1_g1_odd
+
+# Wrong expectations of a faulty sum macro, and a fault placed on no macro
+FAULT_BAD_RUNS          := wrong_macro expect_pass no_macro
+FAULT_wrong_macro       := +fault_macro=u_sum_s1_g0_odd  +fault_kind=stuck0 +fault_bit=7  +fault_word=512  +expect_fail=u_sum_s0_g0_odd
+FAULT_expect_pass       := +fault_macro=u_sum_s1_g0_odd  +fault_kind=stuck0 +fault_bit=7  +fault_word=512  +expect_fail=none
+FAULT_no_macro          := +fault_macro=u_sum_s2_g0_odd  +fault_kind=stuck0 +fault_bit=7  +fault_word=512  +expect_fail=u_sum_s0_g0_odd
+
+# The bench's RTL file list without the PDK's SRAM cores
+$(SIM_DIR)/mbist_rtl.f: tb/bench.f
+	mkdir -p $(SIM_DIR)
+	grep -v -e '^tb/' -e '_core_behavioral' $< > $@
+
+FAULT_RTL       = $(call sim_rtl,mbist_fault_tb,$(SIM_DIR)/mbist_rtl.f,$(FAULT_FILES),$(FAULT_$(1)))
+FAULT_GATE      = $(call sim_netlist,mbist_fault_tb,$(CELL_FILES) $(SRAM_MODELS) $(NETLIST) $(FAULT_FILES),$(FAULT_$(1)))
+
+# $(call fault_runs,LABEL,RUNS,COMMAND_VARIABLE)
+# Every run goes ahead after a failure, so the summary lists each miss.
+fault_runs      = mkdir -p $(FAULT_DIR); failed=""; \
+                  $(foreach run,$(2), \
+                    echo "$(1) $(run): $(strip $(FAULT_$(run)))"; \
+                    $(call $(3),$(run)) > $(FAULT_DIR)/$(1)_$(run).log 2>&1; status=$$?; \
+                    grep -E '^fault|^mbist: (STATUS|flagged|fault)|FAULT FAIL' $(FAULT_DIR)/$(1)_$(run).log; \
+                    if [ $$status -eq 0 ] && grep -q '^MBIST FAULT PASS' $(FAULT_DIR)/$(1)_$(run).log; \
+                    then echo "$(1) $(run): pass"; else echo "$(1) $(run): FAIL"; failed="$$failed $(run)"; fi;) \
+                  if [ -n "$$failed" ]; then echo "$(1) failed runs:$$failed"; false; fi
+
+sim-mbist-fault: sim-mbist-fault-rtl sim-mbist-fault-gate
+
+sim-mbist-fault-rtl: $(SIM_DIR)/mbist_rtl.f
+	@$(call fault_runs,rtl,$(FAULT_RUNS),FAULT_RTL)
+	@echo "sim-mbist-fault-rtl: memory BIST flagged every faulty macro alone"
+
+sim-mbist-fault-gate: $(NETLIST) $(filter $(SIM_DIR)/%,$(CELL_FILES))
+	@echo "netlist $(NETLIST)"
+	@$(call fault_runs,$(SIM_RUN),$(FAULT_RUNS),FAULT_GATE)
+	@echo "sim-mbist-fault-gate: memory BIST flagged every faulty macro alone"
+
+# Each bad case must fail, with the message that names its fault
+sim-mbist-fault-bad: $(SIM_DIR)/mbist_rtl.f
+	@! ( $(call fault_runs,bad,$(FAULT_BAD_RUNS),FAULT_RTL) )
+	grep 'MBIST_FAIL flags u_sum_s1_g0_odd (0x100), expected u_sum_s0_g0_odd (0x010)' $(FAULT_DIR)/bad_wrong_macro.log
+	grep 'MBIST_PASS is 0, expected 1' $(FAULT_DIR)/bad_expect_pass.log
+	grep 'MBIST_FAIL flags u_sum_s1_g0_odd (0x100), expected none (0x000)' $(FAULT_DIR)/bad_expect_pass.log
+	grep '+fault_macro=u_sum_s2_g0_odd matched 0 macros, not 1' $(FAULT_DIR)/bad_no_macro.log
+	grep 'MBIST_FAIL flags none (0x000), expected u_sum_s0_g0_odd (0x010)' $(FAULT_DIR)/bad_no_macro.log
+	! grep -h '^MBIST FAULT PASS' $(FAULT_BAD_RUNS:%=$(FAULT_DIR)/bad_%.log)
+	@echo "sim-mbist-fault-bad: every bad case failed"
+
+# ---------------------------------------------------------------------------
 # Each bench on its faulty case
 # ---------------------------------------------------------------------------
 
@@ -120,7 +199,7 @@ $(STUCK_CORE): $(SRAM_VERILOG)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 	grep -q "d1 << 5" $@
 
 # Every bench must fail here with the message that names the fault.
-sim-fail-cases: $(NETLIST) $(STUCK_CORE) $(filter $(SIM_DIR)/%,$(CELL_FILES))
+sim-fail-cases: sim-mbist-fault-bad $(NETLIST) $(STUCK_CORE) $(filter $(SIM_DIR)/%,$(CELL_FILES))
 	mkdir -p $(SIM_CASES)
 	flops=$$(grep -cE $(FLOP_PATTERN) $(CASES)/scan_broken/wce.v); \
 	! $(call sim_netlist,scan_tb,$(CELL_FILES) $(CASES)/scan_broken/wce.v tb/scan_tb.sv,+flops=$$flops +max_length=8) \
