@@ -1,0 +1,163 @@
+# ----------------------------------------------------------------------------
+# views.mk  Hand-off views of the routed block
+# ----------------------------------------------------------------------------
+
+VIEWS_DB_DIR    ?= build/flow/orfs/results/ihp-sg13g2/wce/base
+VIEWS_DIR       ?= build/views
+VIEWS_WORK      := $(VIEWS_DIR)/work
+VIEWS_CORNERS   := slow typ fast
+VIEWS_MODES     := func shift
+VIEWS_PYTHON    ?= $(or $(PYTHON_EXE),python3)
+
+# Liberty of each corner, macros' views included
+VIEWS_LIBS_slow  = $(SLOW_LIBS)
+VIEWS_LIBS_fast  = $(FAST_LIBS)
+VIEWS_LIBS_typ   = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                   $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+
+# The kit gives the flow one nominal set of extraction rules. Sign-off
+# brackets it by 12% of capacitance at the slow and fast corners, and the
+# views' parasitics do the same. The kit's minimum, nominal and maximum sets
+# for other flows give 2.7 times this capacitance on this block, so they
+# are not used.
+VIEWS_RCX_NOMINAL := $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+VIEWS_CAP_slow    := 1.12
+VIEWS_CAP_typ     := 1.00
+VIEWS_CAP_fast    := 0.88
+
+# Arcs of the timing model may differ from the routed block's own timing by
+# this much (ns). The model follows it to a few picoseconds, from rounding
+# and from reading its load axis between points, and 10 ps is a fifth of
+# the hold uncertainty.
+VIEWS_TOLERANCE   := 0.010
+
+# The resets are bounded by set_max_delay from their ports, which a timing
+# model does not hold, so their arcs are not compared.
+VIEWS_UNCOMPARED  := core_rst_n lite_rst_n
+
+VIEWS_LEF       := $(VIEWS_DIR)/lef/wce.lef
+VIEWS_LIB_FILES := $(foreach c,$(VIEWS_CORNERS),$(VIEWS_DIR)/lib/wce_$(c).lib)
+VIEWS_SPEFS     := $(foreach c,$(VIEWS_CORNERS),$(VIEWS_DIR)/spef/wce_$(c).spef)
+VIEWS_SDCS      := $(foreach m,$(VIEWS_MODES),$(foreach c,$(VIEWS_CORNERS),$(VIEWS_DIR)/sdc/wce_$(m)_$(c).sdc))
+VIEWS_ROUTED    := $(foreach c,$(VIEWS_CORNERS),$(VIEWS_WORK)/routed_$(c).tsv)
+VIEWS_ALL       := $(VIEWS_DIR)/gds/wce.gds $(VIEWS_LEF) $(VIEWS_DIR)/verilog/wce.v \
+                   $(VIEWS_DIR)/verilog/wce_pg.v $(VIEWS_LIB_FILES) $(VIEWS_SPEFS) $(VIEWS_SDCS)
+
+.PHONY: views check-views check-views-bad clean-views views-source
+
+views: $(VIEWS_ALL)
+
+# The database folder in use, rewritten only when it changes, so that
+# views made from another folder are made again
+VIEWS_SOURCE := $(VIEWS_WORK)/source
+
+$(VIEWS_SOURCE): views-source
+	mkdir -p $(dir $@)
+	echo '$(abspath $(VIEWS_DB_DIR))' | cmp -s - $@ || echo '$(abspath $(VIEWS_DB_DIR))' > $@
+
+views-source:
+
+# ---------------------------------------------------------------------------
+# GDS and netlists
+# ---------------------------------------------------------------------------
+
+$(VIEWS_DIR)/gds/wce.gds: $(VIEWS_DB_DIR)/6_final.gds $(VIEWS_SOURCE)
+	mkdir -p $(dir $@)
+	cp $< $@
+
+$(VIEWS_DIR)/verilog/wce.v: $(VIEWS_DB_DIR)/6_final.v $(VIEWS_SOURCE)
+	mkdir -p $(dir $@)
+	cp $< $@
+
+# ---------------------------------------------------------------------------
+# LEF abstract and netlist with supplies
+# ---------------------------------------------------------------------------
+
+$(VIEWS_LEF) $(VIEWS_DIR)/verilog/wce_pg.v &: $(VIEWS_DB_DIR)/6_final.odb $(VIEWS_SOURCE) \
+    flow/views_abstract.tcl
+	mkdir -p $(VIEWS_DIR)/lef $(VIEWS_DIR)/verilog $(VIEWS_WORK)
+	ODB_FILE=$< VIEWS_LEF=$(VIEWS_LEF) VIEWS_PG_NETLIST=$(VIEWS_DIR)/verilog/wce_pg.v \
+	  $(PNR_CMD) flow/views_abstract.tcl > $(VIEWS_WORK)/abstract.log 2>&1 \
+	  || (tail -20 $(VIEWS_WORK)/abstract.log; false)
+
+# ---------------------------------------------------------------------------
+# Constraints and extraction rules of the views
+# ---------------------------------------------------------------------------
+
+# Every driving cell goes, because the timing model would count the clock
+# port's driver into each arc.
+$(VIEWS_WORK)/constraints/%.sdc: constraints/%.sdc
+	mkdir -p $(dir $@)
+	sed '/^[[:space:]]*set_driving_cell/d' $< > $@
+	! grep -n '^[^#]*set_driving_cell' $@
+
+VIEWS_CONSTRAINTS := $(patsubst constraints/%,$(VIEWS_WORK)/constraints/%,$(wildcard constraints/*.sdc))
+
+VIEWS_RULES := $(foreach c,$(VIEWS_CORNERS),$(VIEWS_WORK)/rcx_$(c).rules)
+.SECONDARY: $(VIEWS_RULES)
+
+$(VIEWS_WORK)/rcx_%.rules: $(VIEWS_RCX_NOMINAL) scripts/views_rules.tcl
+	mkdir -p $(dir $@)
+	tclsh scripts/views_rules.tcl $(VIEWS_RCX_NOMINAL) $@ $(VIEWS_CAP_$*)
+
+# ---------------------------------------------------------------------------
+# Parasitics, timing model and hand-off constraints, a session each
+# ---------------------------------------------------------------------------
+
+# Each corner runs in a session of its own, because with several corners
+# loaded the fast model would get the slow clock-to-output times.
+VIEWS_SESSION = ODB_FILE=$(VIEWS_DB_DIR)/6_final.odb CONSTRAINTS_DIR=$(VIEWS_WORK)/constraints \
+                VIEWS_LIB_FILES="$(VIEWS_LIBS_$*)" VIEWS_CORNER=$*
+
+$(VIEWS_DIR)/spef/wce_%.spef $(VIEWS_DIR)/lib/wce_%.lib: $(VIEWS_DB_DIR)/6_final.odb $(VIEWS_SOURCE) \
+    $(VIEWS_WORK)/rcx_%.rules $(VIEWS_CONSTRAINTS) flow/views_corner.tcl
+	mkdir -p $(VIEWS_DIR)/spef $(VIEWS_DIR)/lib
+	$(VIEWS_SESSION) VIEWS_RCX_RULES=$(VIEWS_WORK)/rcx_$*.rules \
+	  VIEWS_SPEF=$(VIEWS_DIR)/spef/wce_$*.spef VIEWS_LIB=$(VIEWS_DIR)/lib/wce_$*.lib \
+	  SDC_FILE=$(VIEWS_WORK)/constraints/wce_func.sdc \
+	  $(PNR_CMD) flow/views_corner.tcl > $(VIEWS_WORK)/corner_$*.log 2>&1 \
+	  || (tail -20 $(VIEWS_WORK)/corner_$*.log; false)
+	grep '^worst slack' $(VIEWS_WORK)/corner_$*.log
+
+# Port budgets against the clock ports, per mode and corner
+define VIEWS_SDC_RULE
+$(VIEWS_DIR)/sdc/wce_$(1)_%.sdc: $(VIEWS_DIR)/spef/wce_%.spef $(VIEWS_CONSTRAINTS) flow/views_sdc.tcl
+	mkdir -p $(VIEWS_DIR)/sdc
+	$$(VIEWS_SESSION) VIEWS_SPEF=$$< VIEWS_MODE=$(1) VIEWS_SDC=$$@ \
+	  SDC_FILE=$(VIEWS_WORK)/constraints/wce_$(1).sdc \
+	  $$(PNR_CMD) flow/views_sdc.tcl > $(VIEWS_WORK)/sdc_$(1)_$$*.log 2>&1 \
+	  || (tail -20 $(VIEWS_WORK)/sdc_$(1)_$$*.log; false)
+endef
+$(foreach m,$(VIEWS_MODES),$(eval $(call VIEWS_SDC_RULE,$(m))))
+
+# ---------------------------------------------------------------------------
+# Checks
+# ---------------------------------------------------------------------------
+
+# The block's own port timing in functional mode, a session per corner
+$(VIEWS_WORK)/routed_%.tsv: $(VIEWS_DIR)/spef/wce_%.spef $(VIEWS_CONSTRAINTS) flow/views_reference.tcl
+	$(VIEWS_SESSION) VIEWS_SPEF=$< VIEWS_ROUTED=$@ SDC_FILE=$(VIEWS_WORK)/constraints/wce_func.sdc \
+	  $(PNR_CMD) flow/views_reference.tcl > $(VIEWS_WORK)/routed_$*.log 2>&1 \
+	  || (tail -20 $(VIEWS_WORK)/routed_$*.log; false)
+
+VIEWS_CHECK = $(VIEWS_PYTHON) scripts/check_views.py --views $(VIEWS_DIR) --final $(VIEWS_DB_DIR) \
+              --tolerance $(VIEWS_TOLERANCE) --skip $(VIEWS_UNCOMPARED)
+
+check-views: $(VIEWS_ALL) $(VIEWS_ROUTED)
+	$(VIEWS_CHECK)
+
+# A LEF that lost a VSS tap and a slow model with one setup arc 0.2 ns
+# optimistic must each fail the check for that fault.
+VIEWS_BAD := $(VIEWS_WORK)/bad
+
+check-views-bad: $(VIEWS_ALL) $(VIEWS_ROUTED) scripts/views_faults.py
+	mkdir -p $(VIEWS_BAD)
+	$(VIEWS_PYTHON) scripts/views_faults.py --lef $(VIEWS_LEF) $(VIEWS_BAD)/wce.lef \
+	  --lib $(VIEWS_DIR)/lib/wce_slow.lib $(VIEWS_BAD)/wce_slow.lib --pin 'pix_data[0]' --shift 0.2
+	! $(VIEWS_CHECK) --lef $(VIEWS_BAD)/wce.lef > $(VIEWS_BAD)/lef.rpt
+	grep -H '^FAIL VSS has 4 tap shapes' $(VIEWS_BAD)/lef.rpt
+	! $(VIEWS_CHECK) --lib slow=$(VIEWS_BAD)/wce_slow.lib > $(VIEWS_BAD)/lib.rpt
+	grep -H '^FAIL slow: setup pix_data\[0\] .* optimistic' $(VIEWS_BAD)/lib.rpt
+
+clean-views:
+	rm -rf $(VIEWS_DIR)
