@@ -60,9 +60,21 @@ S1     serious   Offsets latched at a period start miss that period's      The s
                  first table, which is built during the previous period    slots and offsets before the first table is built
 S2     serious   A star outside its moved window stays invalid for ever    Slot released after MISS_LIMIT invalid records, the       tracking
                                                                            star re-enters at zero offset
-S3     serious   A lite reset changes configuration under running core     Registers read by the other domain take a reset that      reset_lite
-                 logic between two core edges                              asserts and releases on their own clock
+S3     serious   A lite reset changes configuration under running core     Registers read by the other domain take a reset that      sign-off crossings,
+                 logic between two core edges                              asserts and releases on their own clock                   equivalence (note 1)
 S4     serious   A reset of one domain alone creates a false command       Stored toggle copies load without acting while either     reset_core, reset_lite
                  (memory BIST start)                                       reset is seen in the core
 S5     serious   A truncated frame gives a wrong centroid marked valid     Stream errors flag the period, its records are invalid    stream
 =====  ========  ========================================================  ========================================================  =========================
+
+Note 1. The hazard of S3 is asynchronous and cannot be seen in RTL
+simulation, and it is not simulated on the netlist. What holds it is the
+structure. In the RTL the configuration, status, toggle and request
+registers take the synchronized reset of their own domain, so they change
+only on a clock edge, and setup and hold between core_clk and lite_clk are
+timed. The sign-off crossing check shows that each raw reset reaches only
+its synchronizer chains, and the sign-off equivalence checks compare the
+netlist's resets with the RTL's register by register. The reset_lite run
+shows only the synchronous behaviour of interface specification section
+5.1 (registers at their reset values, pending commands dropped, the core
+running on).

@@ -217,6 +217,12 @@ s0_g1_odd, s1_g0_even, s1_g0_odd, s1_g1_even, s1_g1_odd. The test takes
 catalog is invalid, the accumulator clears all sum macros (1024 cycles), and
 READY rises again. Frames that arrive meanwhile are ignored.
 
+A readout that is in progress when MBIST_START is written runs to its end,
+but the words of every record whose sums are read after MBIST_START are
+undefined, its VALID bit included. Software must therefore start memory
+BIST only between readouts, for example with CTRL.ENABLE at 0 after the
+last record of a period.
+
 3.5 Catalog access
 ------------------
 

@@ -134,8 +134,11 @@ class Script:
     def ready(self, pattern):
         self.op(OP_READY, pattern)
 
-    def peak(self, frame_number, line, first_beat, last_beat):
-        self.op(OP_PEAK, frame_number, (line & 0xFFF) << 20 | (first_beat & 0x3FF) << 10 | last_beat & 0x3FF)
+    def peak(self, frame_number, line, first_beat, last_beat, coadd_frames, windows):
+        # One word per window of the peak frame: slot, y0 and x0
+        words = [(entry.slot & 0xF) << 24 | (entry.y0 & 0xFFF) << 12 | entry.x0 & 0xFFF for entry in windows]
+        self.op(OP_PEAK, len(windows) << 16 | (coadd_frames & 0xFF) << 8 | frame_number & 0xFF,
+                (line & 0xFFF) << 20 | (first_beat & 0x3FF) << 10 | last_beat & 0x3FF, *words)
 
     def end(self):
         self.op(OP_END, 0)
@@ -314,12 +317,22 @@ def expect_all(script, records):
         script.expect(record.pack())
 
 
+def peak_beats(table):
+    # Beats that carry every window footprint of the peak line
+    first_beat = min(entry.x0 for entry in table.entries) // 2
+    last_beat = max(entry.x0 + 16 for entry in table.entries) // 2
+    return first_beat, last_beat
+
+
 def standard_case(name, config, catalog, psf, frames, start_attitude, hooks=None, peak=None, later=None):
     # Hooks add operations before or after the commit of a frame (1 = first).
     # A later phase changes settings with the stream stopped and plays its own frames.
+    # The peak is (frame number, line), and its beats follow the windows of that frame.
     first = dataclasses.replace(config)
     engine = Engine(config, catalog, psf)
+    tables = []
     for frame in frames:
+        tables.append(engine.table)
         engine.run_frame(frame)
     settled = len(engine.records)
     later_frames = []
@@ -337,7 +350,10 @@ def standard_case(name, config, catalog, psf, frames, start_attitude, hooks=None
     script.psf(psf)
     expect_all(script, records)
     if peak is not None:
-        script.peak(*peak)
+        peak_frame, peak_line = peak
+        peak_table = tables[peak_frame - 1]
+        script.peak(peak_frame, peak_line, *peak_beats(peak_table), first.coadd_frames,
+                    peak_table.entries)
     script.write(REG_CTRL, 1)
     for frame in frames:
         script.frame(frame)
@@ -425,14 +441,17 @@ def workload():
         frames.append(Frame(stars=stars, background=180 + number, hblank=0, vblank=4 + number % 5,
                             commit=attitude if number < 5 else None))
 
-    # Peak window in the first frame of the third period, during the readout
-    first_beat = base_x0 // 2
-    last_beat = (base_x0 + 17 * (N_STARS - 1) + 16) // 2
+    # Peak window in line 1 of the first frame of the third period. The commit
+    # of that frame starts a plain scan, and the readout of the second period
+    # runs at its start.
+    peak_frame, peak_line = 5, 1
     script, engine, records = standard_case("workload", config, catalog, psf, frames, attitude,
-                                            peak=(5, 1, first_beat, last_beat))
+                                            peak=(peak_frame, peak_line))
     require(all(record.valid for record in records[N_STARS:]), "workload: every star record valid")
     require(len(engine.table.entries) == N_STARS and all(entry.y0 == 0 for entry in engine.table.entries),
             "workload: every window at y0 = 0")
+    require(frames[peak_frame - 1].commit is not None and (peak_frame - 1) % config.coadd_frames == 0,
+            "workload: a plain scan and a readout in the peak frame")
     return script, engine, records
 
 

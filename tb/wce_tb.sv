@@ -234,10 +234,13 @@ module wce_tb;
   int  line_pixels [2048];
   longint beats_sent;
 
-  int  peak_frame;
-  int  peak_line;
-  int  peak_first;
-  int  peak_last;
+  int     peak_frame;
+  int     peak_line;
+  int     peak_first;
+  int     peak_last;
+  longint peak_expected;
+  longint peak_start_cycle;
+  longint peak_end_cycle;
 
   function automatic int floor_div16(int value);
     return value >>> 4;
@@ -347,6 +350,9 @@ module wce_tb;
       current_beat = 0;
       frame_beats[current_frame] = 0;
       compute_line(current_frame, 0);
+      if (frames_started == peak_frame)
+        peak_expected = core_cycle + longint'(peak_line * (LINE_BEATS + frame_hblank[current_frame])
+                                              + peak_first);
     end
 
     slot = current_frame;
@@ -361,10 +367,14 @@ module wce_tb;
 
     // Peak window, timed at the rising edge that takes the beat
     if (peak_frame == frames_started && current_line == peak_line) begin
-      if (current_beat == peak_first)
+      if (current_beat == peak_first) begin
         $display("FIGURE peak_start_ns %0d", $rtoi($realtime + half_ns + 0.5));
-      if (current_beat == peak_last)
+        peak_start_cycle = core_cycle;
+      end
+      if (current_beat == peak_last) begin
         $display("FIGURE peak_end_ns %0d", $rtoi($realtime + half_ns + period_ns + 0.5));
+        peak_end_cycle = core_cycle + 1;
+      end
     end
 
     current_beat++;
@@ -391,6 +401,7 @@ module wce_tb;
   bit          scoreboard_on;
   logic [63:0] expected_records [$];
   logic [63:0] taken_records [$];
+  longint      taken_cycles [$];
   int          records_compared;
   int          expected_slot;
   bit          have_period;
@@ -451,6 +462,7 @@ module wce_tb;
       fail($sformatf("EMPTY record with fields set: %s", record_text(record)));
 
     taken_records.push_back(record);
+    taken_cycles.push_back(core_cycle);
     if (scoreboard_on && taken_records.size() > expected_records.size() + 64)
       fail("records far beyond the expected queue");
     compare_records();
@@ -586,9 +598,10 @@ module wce_tb;
   // AXI4-Lite master
   // --------------------------------------------------------------------------
 
-  bit lite_busy;
-  bit lite_random_ready;
-  int last_latency;
+  bit     lite_busy;
+  bit     lite_random_ready;
+  int     last_latency;
+  longint commit_cycle;
 
   task automatic lite_acquire();
     lite_align();
@@ -627,6 +640,8 @@ module wce_tb;
     lite_wstrb   = strobe;
     lite_wvalid  = 1'b1;
     lite_bready  = response_ready();
+    if (address == ADDR_CMD && data[0] && strobe[0])
+      commit_cycle = core_cycle;
 
     // Request
     count = 0;
@@ -1080,11 +1095,27 @@ module wce_tb;
         8'h0B: wait_frames(int'(arg));
         8'h0C: ready_pattern = int'(arg);
         8'h0D: begin
-          peak_frame = int'(arg);
-          peak_line  = int'(script[pc][31:20]);
-          peak_first = int'(script[pc][19:10]);
-          peak_last  = int'(script[pc][9:0]);
+          peak_frame  = int'(arg[7:0]);
+          peak_coadd  = int'(arg[15:8]);
+          peak_count  = int'(arg[23:16]);
+          peak_line   = int'(script[pc][31:20]);
+          peak_first  = int'(script[pc][19:10]);
+          peak_last   = int'(script[pc][9:0]);
           pc++;
+          for (int i = 0; i < peak_count; i++) begin
+            if (i < N_STARS) begin
+              peak_slot[i] = int'(script[pc][27:24]);
+              peak_y0[i]   = int'(script[pc][23:12]);
+              peak_x0[i]   = int'(script[pc][11:0]);
+            end
+            pc++;
+          end
+          void'($value$plusargs("peak_frame=%d", peak_frame));
+          void'($value$plusargs("peak_line=%d", peak_line));
+          peak_windows_check();
+          fork
+            peak_monitor();
+          join_none
         end
         default: begin
           fail($sformatf("unknown case operation %08h at word %0d of %s", script[pc - 1],
@@ -1094,6 +1125,115 @@ module wce_tb;
       endcase
     end
   endtask
+
+  // --------------------------------------------------------------------------
+  // Peak window
+  // --------------------------------------------------------------------------
+
+  // The case lists the windows of the peak frame from the model. The
+  // plusargs peak_frame and peak_line move the window, to see the checks fail.
+  localparam int PEAK_LEAD = 80;
+  localparam int PEAK_TAIL = 64;
+
+  int     peak_coadd;
+  int     peak_count;
+  int     peak_slot [N_STARS];
+  int     peak_x0   [N_STARS];
+  int     peak_y0   [N_STARS];
+  bit     peak_polled;
+  longint peak_poll_before;
+  longint peak_poll_after;
+
+  // Every slot has a window whose footprint holds the peak line and the line
+  // before it, inside the beats of the window
+  function automatic void peak_windows_check();
+    bit [N_STARS-1:0] listed;
+    listed = '0;
+    if (peak_count != N_STARS)
+      fail($sformatf("peak window: %0d windows in frame %0d, %0d slots", peak_count, peak_frame,
+                     N_STARS));
+    for (int i = 0; i < peak_count && i < N_STARS; i++) begin
+      if (peak_slot[i] >= N_STARS || listed[peak_slot[i]])
+        fail($sformatf("peak window: slot %0d listed twice", peak_slot[i]));
+      else
+        listed[peak_slot[i]] = 1'b1;
+      if (peak_line <= peak_y0[i] || peak_line > peak_y0[i] + 16)
+        fail($sformatf("peak window: line %0d is not in rows %0d to %0d of slot %0d's window",
+                       peak_line, peak_y0[i] + 1, peak_y0[i] + 16, peak_slot[i]));
+      if (peak_x0[i] / 2 < peak_first || (peak_x0[i] + 16) / 2 > peak_last)
+        fail($sformatf("peak window: columns %0d to %0d of slot %0d lie outside beats %0d to %0d",
+                       peak_x0[i], peak_x0[i] + 16, peak_slot[i], peak_first, peak_last));
+    end
+  endfunction
+
+  // STATUS.SCAN_BUSY is read just before the window opens and again after it
+  // closes. With no COMMIT between the two reads, one scan spans the window.
+  // The second read waits PEAK_TAIL cycles for the status synchronizer.
+  task automatic peak_monitor();
+    logic [31:0] status;
+    longint      first_poll;
+    wait (peak_expected > 0);
+    while (core_cycle < peak_expected - PEAK_LEAD)
+      @(negedge core_clk);
+    first_poll = core_cycle;
+    status_read(status);
+    peak_poll_before = core_cycle;
+    if (peak_start_cycle > 0)
+      fail($sformatf("peak window: opened at cycle %0d, before the STATUS read ended at cycle %0d",
+                     peak_start_cycle, core_cycle));
+    if (!status[SCAN_BUSY])
+      fail($sformatf("peak window: no catalog scan before the window (STATUS %08h)", status));
+    wait (peak_end_cycle > 0);
+    while (core_cycle < peak_end_cycle + PEAK_TAIL)
+      @(negedge core_clk);
+    peak_poll_after = core_cycle;
+    status_read(status);
+    if (!status[SCAN_BUSY])
+      fail($sformatf("peak window: no catalog scan after the window (STATUS %08h)", status));
+    if (commit_cycle >= first_poll)
+      fail($sformatf("peak window: COMMIT written at cycle %0d, between the STATUS reads",
+                     commit_cycle));
+    peak_polled = 1'b1;
+  endtask
+
+  // At the end of the run: a readout sent its first record before the window
+  // and its last after it, and every slot of the peak period had its windows
+  function automatic void peak_records_check();
+    int          period;
+    int          first;
+    int          spanned;
+    logic [63:0] record;
+    if (!peak_polled || peak_start_cycle == 0 || peak_end_cycle == 0) begin
+      fail($sformatf("peak window: frame %0d line %0d never streamed or was not polled", peak_frame,
+                     peak_line));
+      return;
+    end
+    spanned = -1;
+    for (int i = 0; i + N_STARS <= taken_records.size(); i++)
+      if (taken_records[i][48:45] == 0 && taken_cycles[i] <= peak_start_cycle
+          && taken_cycles[i + N_STARS - 1] >= peak_end_cycle)
+        spanned = i;
+    if (spanned < 0)
+      fail($sformatf("peak window: no readout sends records over cycles %0d to %0d",
+                     peak_start_cycle, peak_end_cycle));
+    else
+      note($sformatf("peak %0d to %0d: SCAN_BUSY at %0d and %0d, records %0d to %0d at %0d and %0d",
+                     peak_start_cycle, peak_end_cycle, peak_poll_before, peak_poll_after, spanned,
+                     spanned + N_STARS - 1, taken_cycles[spanned],
+                     taken_cycles[spanned + N_STARS - 1]));
+    period = (peak_frame - 1) / ((peak_coadd > 0) ? peak_coadd : 1);
+    first  = period * N_STARS;
+    if (first + N_STARS > taken_records.size()) begin
+      fail($sformatf("peak window: no records of period %0d", period));
+      return;
+    end
+    for (int s = 0; s < N_STARS; s++) begin
+      record = taken_records[first + s];
+      if (record[17] || record[22])
+        fail($sformatf("peak window: slot %0d had no window in period %0d: %s", s, period,
+                       record_text(record)));
+    end
+  endfunction
 
   // --------------------------------------------------------------------------
   // Directed runs: common set-up
@@ -1925,6 +2065,14 @@ module wce_tb;
     stray_beats       = 0;
     beats_sent        = 0;
     peak_frame        = 0;
+    peak_count        = 0;
+    peak_expected     = 0;
+    peak_start_cycle  = 0;
+    peak_end_cycle    = 0;
+    peak_polled       = 1'b0;
+    peak_poll_before  = 0;
+    peak_poll_after   = 0;
+    commit_cycle      = 0;
     records_compared  = 0;
     expected_slot     = 0;
     have_period       = 1'b0;
@@ -1980,6 +2128,7 @@ module wce_tb;
         join_none
         wait_ready();
         run_case(test_name);
+        peak_records_check();
       end
       "overlap", "edges", "tracking", "backpressure", "stream": begin
         wait_ready();
