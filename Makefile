@@ -186,7 +186,7 @@ signoff_timing: finish
 # The command's whole run, then the project's own checks on the same
 # layout; the checks run even where the command fails, and the target fails
 # if either does.
-SIGNOFF_CHECKS := check_floorplan check-tm2 check-current check-clock-tree \
+SIGNOFF_CHECKS := check_floorplan check-tm2 check-current check-clock-tree check-clock-routes check-clock-routes-bad \
                   sim-scan sim-xprop sim-mbist-gate sim-mbist-fault
 
 signoff: finish
@@ -204,9 +204,17 @@ check_floorplan:
 	  -config flow/config.mk
 
 # The small case below breaks every rule, so the check must fail on it.
+# The placed design with its catalog moved 50 um west must fail on the
+# passage beside the catalog.
 check_floorplan_bad:
 	! tclsh scripts/check_floorplan.tcl -def tests/cases/floorplan_bad/placed.def \
 	  -netlist tests/cases/floorplan_bad/synth.v -config tests/cases/floorplan_bad/config.mk
+	mkdir -p $(BUILD)/cases
+	awk '/^ *- u_pred.u_cat_ram.u_mem RM_/ { $$7 = $$7 - 50000 } { print }' $(RESULTS)/3_place.def \
+	  > $(BUILD)/cases/catalog_west.def
+	! tclsh scripts/check_floorplan.tcl -def $(BUILD)/cases/catalog_west.def -netlist $(SYNTH_NETLIST) \
+	  -config flow/config.mk > $(BUILD)/cases/catalog_west.log
+	grep 'FAIL passage beside the catalog is 49.8 um' $(BUILD)/cases/catalog_west.log
 
 # ---------------------------------------------------------------------------
 # Clean

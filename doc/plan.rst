@@ -455,13 +455,14 @@ from the macro sizes, as the next table shows (core coordinates).
 =================  ================================  =====================================================
 Region             Place                             Contents
 =================  ================================  =====================================================
-West region        x 0 to 490 um, full height        Input registers and cutter at the west pins, line
-                                                     buffers facing each other across the shifter, scheduler
-Sum array          x 490 to 1921 um, y 180 to        Eight sum macros in four facing pairs, two pair rows
+West region        x 0 to 465 um, full height        Input registers and cutter at the west pins, line
+                                                     buffers on the west edge facing each other across the
+                                                     shifter, scheduler
+Sum array          x 465 to 1896 um, y 180 to        Eight sum macros in four facing pairs, two pair rows
                    2081.5 um                         (group 0 below) and two columns (even parity west)
-East region        x 1921 um to the east edge        Centroid unit and output registers at the east pins,
+East region        x 1896 um to the east edge        Centroid unit and output registers at the east pins,
                                                      predictor, catalog at the south edge (MX, pins north)
-South strip        x 490 to 1921 um, y 0 to 180 um   Register port and bank, memory BIST, clock and reset
+South strip        x 465 to 1896 um, y 0 to 180 um   Register port and bank, memory BIST, clock and reset
                                                      entry, test pins
 =================  ================================  =====================================================
 
@@ -475,7 +476,20 @@ Metal4, so the column channel is the only way north and south through the
 array, and soft placement blockages keep general logic out of both channels
 (run record global_route_channels).
 
-Signal pins sit on their own edges: pix_* on the west, cen_* on the east,
+Two more ways carry north-south traffic past the macros. The line buffers
+(419.95 um wide) stand on the core's west edge, which leaves a channel of
+44.7 um between them and the sum array. The catalog (784.48 um wide) stands
+in the south-east corner, which leaves a passage of 99.8 um between it and
+the sum array, through which every wire from the south strip to the east
+region runs. A soft placement blockage keeps logic out of the passage up to
+30 um above the catalog. The west width of 465 um divides the spare width
+between the two ways. At 440 um the channel beside the line buffers
+overflowed in global routing, and at 490 um the passage did (run record
+floorplan_passages). The floorplan check requires at least 40 um for the
+channel and 90 um for the passage.
+
+Signal pins sit on their own edges: pix_* on the west, at a pitch of 5 um
+on the shifter corridor between the line buffers, cen_* on the east,
 lite_* and the test pins on the south, and the clocks and resets on the
 south edge under the column channel. The north edge carries only the supply
 taps. Signals use Metal1 to Metal5. The grid uses Metal1, Metal5 and
@@ -506,7 +520,11 @@ On the routed layout the sign-off reads an insertion delay of 1.72 to
 
 The grid has Metal1 rails, Metal5 straps running east and west, and
 TopMetal1 straps 8 um wide running north and south over the whole die in
-VDD and VSS pairs, five pairs for each fifth of the die width. Each rail
+VDD and VSS pairs, eight pairs in each fifth of the die width (a pitch of
+70.5 um). The rails reach the TopMetal1 straps through via stacks two cuts
+wide. Stacks as wide as the strap would close every Metal2 and Metal4 track
+under it, a third of the column channel, while a rail carries only a few
+microamperes to each stack. Each rail
 enters only at five TopMetal1 pin shapes on the north edge, centred at one
 tenth, three tenths, half, seven tenths and nine tenths of the die width,
 where the chip's TopMetal2 straps drop in. A band of 16 rows of dense

@@ -35,3 +35,19 @@ $row setSoft
 puts [format "channel_blockage: column x %.2f to %.2f, row y %.2f to %.2f um" \
         [expr {($middle_x - $channel / 2) / double($dbu)}] [expr {($middle_x + $channel / 2) / double($dbu)}] \
         [expr {($middle_y - $channel / 2) / double($dbu)}] [expr {($middle_y + $channel / 2) / double($dbu)}]]
+
+# The register port and memory BIST in the south strip reach the east
+# region only through the passage between the sum array and the catalog.
+# Logic placed in the passage would take the tracks that this traffic needs.
+set catalog {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $::env(CATALOG_MACRO)} { set catalog [$inst getBBox] }
+}
+if {$catalog eq ""} {
+  error "channel_blockage: no catalog macro"
+}
+set passage [odb::dbBlockage_create $block $x1 [[$block getCoreArea] yMin] [$catalog xMin] \
+               [expr {[$catalog yMax] + $channel / 2}]]
+$passage setSoft
+puts [format "channel_blockage: passage x %.2f to %.2f, y to %.2f um" [expr {$x1 / double($dbu)}] \
+        [expr {[$catalog xMin] / double($dbu)}] [expr {([$catalog yMax] + $channel / 2) / double($dbu)}]]

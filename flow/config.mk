@@ -56,8 +56,11 @@ export DIE_AREA  = 0 0 2820 2185
 export CORE_AREA = 20.16 22.68 2800.32 2162.16
 
 # West region width and south strip height of the floorplan. The sum
-# array, channels and corridors follow from the macro sizes.
-export WCE_WEST_WIDTH       = 490
+# array, channels and corridors follow from the macro sizes. The west width
+# splits the spare width between the alley beside the line buffers and the
+# passage between the sum array and the catalog, which both carry
+# north-south traffic.
+export WCE_WEST_WIDTH       = 465
 export WCE_SOUTH_HEIGHT     = 180
 export WCE_CORRIDOR         = 150
 export WCE_CHANNEL          = 60
@@ -161,11 +164,11 @@ export WCE_ANTENNA_MARGIN     = 30
 # Repair on extracted wires after detailed routing
 export POST_DETAIL_ROUTE_TCL  = $(WCE_FLOW)/eco.tcl
 export WCE_ECO_SETUP_MARGIN   = 0.1
+export WCE_ECO_HOLD_MARGIN    = $(HOLD_SLACK_MARGIN)
 export WCE_ECO_LIMIT_MARGIN   = 15
 
-# Fanout bound for clock loads moved by the repair; the flow unsets
-# CTS_CLUSTER_SIZE after the tree
-export WCE_CLOCK_FANOUT       = $(CTS_CLUSTER_SIZE)
+# The stage stops on a clock net routed longer than this many times its span
+export WCE_CLOCK_ROUTE_LIMIT  = 3
 
 # Decap cells break M1.b when placed before detailed routing
 export FILL_CELLS             = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -2,13 +2,14 @@
 # global_route.tcl  Routing capacity by layer for the router
 # ----------------------------------------------------------------------------
 
-# The sum macros block the vertical layers, so all traffic north and south
-# through the sum array takes the column channel, and the grid's via stacks
-# under the TopMetal1 pair there take a third of its tracks. The router
-# therefore keeps nearly all of Metal2 and Metal4, and leaves a fifth of
-# Metal2 for pin access. The usual IHP cuts (0.65, 0.5, 0.15) overflowed
-# the channel by 6,000 tracks. The placer keeps the flat adjustment of the
-# floorplan, which is why these are set here.
+# The macros block Metal1 to Metal4, so north-south traffic has only the
+# column channel, the channel beside the line buffers and the passage
+# beside the catalog, and east-west traffic crosses the sum array on Metal5
+# alone. The platform's flat 0.3 overflowed Metal2 by 341 and Metal4 by 431
+# tracks in those ways, and Metal5 at 0.3 overflowed by 19 at the array's
+# west edge (run record floorplan_passages). Metal3 keeps the platform's
+# value. The placer keeps the flat adjustment of the floorplan, which is why
+# these are set here.
 set_global_routing_layer_adjustment Metal2 0.20
 set_global_routing_layer_adjustment Metal3 0.30
 set_global_routing_layer_adjustment Metal4 0.00

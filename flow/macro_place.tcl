@@ -95,15 +95,18 @@ foreach group {0 1} {
 # ---------------------------------------------------------------------------
 
 # Both line buffers sit in the west region between the corridor mouths,
-# against the array's halo, facing each other across a gap as wide as a
-# corridor that holds the shifter: even below in MX, odd above in R0.
+# on the core's west edge, facing each other across a gap as wide as a
+# corridor that holds the shifter: even below in MX, odd above in R0. The
+# spare width of the region lies between them and the sum array as one
+# channel for the north-south traffic, since a channel of one halo's width
+# beside the array overflowed.
 set line_master $::env(LINE_MACRO)
 set line_even [wce_find_macro $block $line_master {u_shift/u_line_even/u_mem}]
 set line_odd  [wce_find_macro $block $line_master {u_shift/u_line_odd/u_mem}]
 lassign [wce_size $line_even] line_w line_h
 
-set line_x [expr {$array_x0 - $halo - $line_w}]
-if {$line_x < $core_x0 + $halo} {
+set line_x $core_x0
+if {$line_x + $line_w + 2 * $halo > $array_x0} {
   error "macro_place: line buffers do not fit the west region"
 }
 set shifter_y [expr {$array_y0 + $pair_h + $channel / 2.0}]

@@ -58,7 +58,10 @@ define_pdn_grid -name core_grid -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid core_grid -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core_grid -layer TopMetal1 -width $top_width -spacing $top_spacing \
   -pitch $top_pitch -offset $top_offset -extend_to_boundary
-add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}
+# Via stacks from the rails are held to two cuts across. Stacks as wide as
+# the strap closed every Metal2 and Metal4 track under it, a third of the
+# column channel, and one rail carries a few microamperes.
+add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1} -max_columns 2
 
 # The Metal5 straps run parallel to the rails, which stops the channel
 # repair of a grid that holds both, so they form a grid of their own.

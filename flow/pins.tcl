@@ -62,7 +62,11 @@ set core_mid_y [expr {($core_y0 + $core_y1) / 2.0}]
 # West: sensor stream
 # ---------------------------------------------------------------------------
 
-wce_edge_pins [wce_ports {pix_valid pix_sof pix_eol pix_data[*]}] west $core_mid_y 10.0
+# The stream enters through the shifter corridor between the line buffers
+set sum_h [expr {[$sum_master getHeight] / double($dbu)}]
+set corridor_y [expr {$core_y0 + $::env(WCE_SOUTH_HEIGHT) + 2 * $sum_h + $::env(WCE_CORRIDOR) + \
+                      $::env(WCE_CHANNEL) / 2.0}]
+wce_edge_pins [wce_ports {pix_valid pix_sof pix_eol pix_data[*]}] west $corridor_y 5.0
 
 # ---------------------------------------------------------------------------
 # East: centroid records

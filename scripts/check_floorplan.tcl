@@ -231,6 +231,40 @@ if {$keepout_faults} {
   pass "macro halos of $halo um are clear"
 }
 
+# North-south ways beside the macros, at least as wide as the
+# specification's floorplan section derives them
+set min_channel 40.0
+set min_passage 90.0
+set line_boxes {}
+set sum_boxes {}
+set catalog_box {}
+dict for {wanted name} $found {
+  switch -glob $wanted {
+    u_shift/u_line_*  { lappend line_boxes [macro_box $name] }
+    u_acc/u_sum_*     { lappend sum_boxes [macro_box $name] }
+    u_pred/u_cat_ram* { set catalog_box [macro_box $name] }
+  }
+}
+if {[llength $line_boxes] != 2 || [llength $sum_boxes] != 8 || $catalog_box eq ""} {
+  fault "north-south ways cannot be measured without both line buffers, eight sum macros and the catalog"
+} else {
+  set line_x1 [tcl::mathfunc::max {*}[lmap box $line_boxes { lindex $box 2 }]]
+  set sum_x0  [tcl::mathfunc::min {*}[lmap box $sum_boxes { lindex $box 0 }]]
+  set sum_x1  [tcl::mathfunc::max {*}[lmap box $sum_boxes { lindex $box 2 }]]
+  set channel [expr {$sum_x0 - $line_x1}]
+  set passage [expr {[lindex $catalog_box 0] - $sum_x1}]
+  if {$channel < $min_channel} {
+    fault [format "channel beside the line buffers is %.1f um, under %.0f um" $channel $min_channel]
+  } else {
+    pass [format "channel beside the line buffers %.1f um" $channel]
+  }
+  if {$passage < $min_passage} {
+    fault [format "passage beside the catalog is %.1f um, under %.0f um" $passage $min_passage]
+  } else {
+    pass [format "passage beside the catalog %.1f um" $passage]
+  }
+}
+
 # ---------------------------------------------------------------------------
 # Pins on their edges
 # ---------------------------------------------------------------------------

@@ -14,7 +14,7 @@ CHECK_PYTHON   ?= $(or $(PYTHON_EXE),python3)
 CHECK_OPENROAD ?= openroad -no_init -no_splash -threads 4 -exit
 CASES          := tests/cases
 
-.PHONY: check-tm2 check-current check-clock-tree check-scripts-fail
+.PHONY: check-tm2 check-current check-clock-tree check-clock-routes check-clock-routes-bad check-scripts-fail
 
 # ---------------------------------------------------------------------------
 # TopMetal2 in the block and TM2.bR
@@ -55,6 +55,29 @@ check-clock-tree:
 	  done; \
 	done; \
 	exit $$status
+
+# ---------------------------------------------------------------------------
+# Clock net lengths on the final database
+# ---------------------------------------------------------------------------
+
+FINAL_ODB         ?= $(FINAL_DIR)/6_final.odb
+CLOCK_ROUTE_LIMIT ?= 3
+
+check-clock-routes:
+	mkdir -p $(CHECKS_DIR)
+	ODB_FILE=$(FINAL_ODB) CLOCK_ROUTE_LIMIT=$(CLOCK_ROUTE_LIMIT) $(PNR_CMD) scripts/check_clock_routes.tcl \
+	  > $(CHECKS_DIR)/clock_routes.rpt 2>&1; \
+	  status=$$?; grep '^clock_routes' $(CHECKS_DIR)/clock_routes.rpt; \
+	  [ $$status -eq 0 ] && grep -q '^clock_routes: PASS' $(CHECKS_DIR)/clock_routes.rpt
+
+# The leaf nets of any tree are longer than their span, so a limit of one
+# must stop the check.
+check-clock-routes-bad:
+	mkdir -p $(CHECKS_DIR)/cases
+	! ODB_FILE=$(FINAL_ODB) CLOCK_ROUTE_LIMIT=1 $(PNR_CMD) scripts/check_clock_routes.tcl \
+	  > $(CHECKS_DIR)/cases/clock_routes_bad.log 2>&1
+	grep 'clock_routes: FAIL' $(CHECKS_DIR)/cases/clock_routes_bad.log
+	! grep '^clock_routes: PASS' $(CHECKS_DIR)/cases/clock_routes_bad.log
 
 # ---------------------------------------------------------------------------
 # Each check on its faulty case
