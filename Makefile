@@ -178,6 +178,7 @@ $(PICTURE): $(RESULTS)/6_final.def flow/picture.tcl
 # ---------------------------------------------------------------------------
 
 SIGNOFF_OUT ?= build/signoff/wce
+SIGNOFF_ARGS ?=
 
 # Timing, limits and the clock tree alone, for a quick look between layouts
 signoff_timing: finish
@@ -191,7 +192,7 @@ SIGNOFF_CHECKS := check_floorplan check-tm2 check-current check-clock-tree check
 
 signoff: finish
 	status=0; \
-	signoff run signoff/wce.toml -j $(THREADS) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run signoff/wce.toml -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory -k $(SIGNOFF_CHECKS) || status=1; \
 	exit $$status
 

@@ -42,6 +42,9 @@ foreach lib [glob $sram/lib/RM_IHPSG13_*_$sram_corner.lib] {
   read_liberty $lib
 }
 read_spef $spef_file
+
+# The port budgets follow the built tree's clock arrival
+set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 
