@@ -507,13 +507,18 @@ most 8 sinks (the kit's fanout limit). The clock gates (sg13g2_slgcp_1 with
 scan_en on the test enable) each get a balanced branch. The 21 functional
 macro clock pins are balanced with the registers. lite_clk, whose 489
 registers sit in the south strip, gets delay buffers at its root so that
-its mean arrival meets core_clk's within 0.1 ns. Clock nets are routed
-with double spacing on Metal2 to Metal5.
+its mean arrival after the tree meets core_clk's within 0.1 ns. Clock nets
+are routed with double spacing on Metal2 to Metal5. After routing, a check
+stops the flow on any clock net routed longer than three times its span,
+since such a detour changes the tree's balance after the tree builder.
 
 The trial trees and their figures are in the run record clock_tree_trial.
-On the routed layout the sign-off reads an insertion delay of 1.72 to
-2.27 ns and a skew of 0.36 ns at the slow corner, against caps of 3.0 and
-0.6 ns.
+On the routed layout of run 12 the project's clock check reads an
+insertion delay of 2.00 to 2.32 ns and a skew of 0.32 ns over both clocks
+at the slow corner, against caps of 3.0 and 0.6 ns, and no clock net is
+routed longer than 1.9 times its span. The sign-off of run 12 puts the mean
+arrival of lite_clk 0.115 ns after core_clk's at the slow corner, so the
+aim of 0.1 ns is not held after routing. Its timing passes.
 
 11 Power Grid
 =============
@@ -534,9 +539,11 @@ pitch of 20 um cross the macros' Metal4 supply pins (VDD!, VDDARRAY!,
 VSS!) and join the TopMetal1 straps.
 
 The peak load is the workload run's peak window: all windows in one row
-band while the catalog scan and the idle-set readout run. The sign-off run
-on the routed layout read 57.6 mW in that window at the slow corner and a
-static drop of 8.1 mV (0.75%), against the limit of 1.6% at the window's
-own power, which is 2% at 1.25 times peak power. Current density at 1.25
-times peak power is checked against 70% of the technology LEF's DC limits
-by the project's own script.
+band while the catalog scan and the idle-set readout run. The sign-off of
+run 12 read 57.2 mW in that window at the slow corner and a static drop of
+7.9 mV (0.74%) on VDD, against the limit of 1.6% at the window's own power,
+which is 2% at 1.25 times peak power. At 1.25 times peak the drop is
+0.92%. Current density at 1.25 times peak power is checked against 70% of
+the technology LEF's DC limits by the project's own script, and its worst
+in run 12 is 18.5% (Metal1). These figures rest on the SRAMs' Liberty
+energies and are estimates.
