@@ -163,15 +163,15 @@ gds: finish
 # Layout picture
 # ---------------------------------------------------------------------------
 
-PICTURE := $(ROOT)/$(BUILD)/layout.png
+PICTURE        := $(ROOT)/$(BUILD)/layout.png
+PICTURE_LEFS   := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(m).lef)
+PICTURE_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 picture: $(PICTURE)
 	cp $(PICTURE) doc/layout.png
 
-$(PICTURE): $(RESULTS)/6_final.def flow/picture.tcl
-	DEF_FILE=$< PICTURE_FILE=$@ PLATFORM_DIR=$(PLATFORM_DIR) SRAM_LEFS="$(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(m).lef)" \
-	  QT_QPA_PLATFORM=offscreen $(OPENROAD_CMD_PLAIN) flow/picture.tcl > $(BUILD)/picture.log 2>&1 \
-	  || (tail -20 $(BUILD)/picture.log; false)
+$(PICTURE): $(RESULTS)/6_final.def scripts/layout_picture.py
+	$(PICTURE_PYTHON) scripts/layout_picture.py --def $< --lef $(PICTURE_LEFS) --out $@
 
 # ---------------------------------------------------------------------------
 # Sign-off

@@ -455,16 +455,38 @@ from the macro sizes, as the next table shows (core coordinates).
 =================  ================================  =====================================================
 Region             Place                             Contents
 =================  ================================  =====================================================
-West region        x 0 to 465 um, full height        Input registers and cutter at the west pins, line
-                                                     buffers on the west edge facing each other across the
-                                                     shifter, scheduler
+West region        x 0 to 465 um, full height        Line buffers on the west edge facing each other across
+                                                     the shifter corridor, shifter, stream pins
 Sum array          x 465 to 1896 um, y 180 to        Eight sum macros in four facing pairs, two pair rows
-                   2081.5 um                         (group 0 below) and two columns (even parity west)
-East region        x 1896 um to the east edge        Centroid unit and output registers at the east pins,
-                                                     predictor, catalog at the south edge (MX, pins north)
-South strip        x 465 to 1896 um, y 0 to 180 um   Register port and bank, memory BIST, clock and reset
-                                                     entry, test pins
+                   2081.5 um                         (group 0 below) and two columns (even parity west),
+                                                     accumulator datapaths in the corridors
+East region        x 1896 um to the east edge        Predictor, scheduler, cutter, centroid unit and
+                                                     register bank, catalog at the south edge (MX, pins
+                                                     north), record pins
+South strip        x 465 to 1896 um, y 0 to 180 um   Register port, reset synchronizers, clock entry,
+                                                     AXI4-Lite and test pins
 =================  ================================  =====================================================
+
+The placer is not fenced, and the contents above are where it put each
+unit in run 12. The scheduler's window table (12 windows) reaches the
+cutter and the predictor over wide buses, so the scheduler and the cutter
+stand with the predictor in the east region, and the pixel stream (27
+wires) crosses to the cutter instead. The next table gives the cell area
+of each unit by region in run 12 (um2, fill and taps left out).
+
+=============  ========  =========  ===========  =========
+Unit           West      Sum array  South strip  East
+=============  ========  =========  ===========  =========
+Predictor      0         0          2,235        188,618
+Scheduler      0         12,238     6,127        154,605
+Cutter         3,309     23,560     11,803       56,787
+Shifter        66,939    1,624      0            2,731
+Accumulator    1,248     87,487     0            2,429
+Centroid unit  0         12,770     0            93,471
+Register bank  0         0          394          38,269
+Register port  0         0          8,179        4,984
+Memory BIST    3,068     23,426     0            13,004
+=============  ========  =========  ===========  =========
 
 In each pair of the sum array, set 0 sits above in R0 with its pins facing
 down and set 1 below in MX with its pins facing up, across a corridor of
