@@ -25,9 +25,3 @@ PNR_CMD         = $(PNR_TOOL) -no_init -no_splash -threads $(THREADS) -exit
 export SYNTH_THREADS = $(THREADS)
 export OPENROAD_EXE  = $(PNR_TOOL)
 export NUM_CORES     = $(THREADS)
-
-# ---------------------------------------------------------------------------
-# Pictures and checks in plain OpenROAD
-# ---------------------------------------------------------------------------
-
-OPENROAD_CMD_PLAIN = openroad -no_init -no_splash -threads $(THREADS) -exit
