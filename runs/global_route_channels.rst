@@ -2,9 +2,9 @@
 .. global_route_channels.rst  Global route overflow in the column channel
 .. ----------------------------------------------------------------------------
 
-=================================
+==================================
 Run: Global Route and the Channels
-=================================
+==================================
 
 1. First global route
 =====================
