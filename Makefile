@@ -6,6 +6,7 @@ include tools/tools.mk
 include scripts/checks.mk
 include scripts/ci.mk
 include scripts/netlist_sims.mk
+include scripts/power.mk
 include scripts/views.mk
 
 .DEFAULT_GOAL := all

@@ -1,0 +1,262 @@
+# ----------------------------------------------------------------------------
+# power_table.tcl  Peak-power hand-off file from the corner results
+# ----------------------------------------------------------------------------
+
+package require json
+
+proc fail {text} {
+  puts "FAIL $text"
+  exit 1
+}
+
+proc read_file {path} {
+  if {[catch {open $path} channel]} {
+    fail "cannot read $path"
+  }
+  set text [read $channel]
+  close $channel
+  return $text
+}
+
+# One line "key value" of a result file
+proc fact {text key path} {
+  if {![regexp -line "^$key\\s+(.+?)\\s*\$" $text -> value]} {
+    fail "$path has no line $key"
+  }
+  return $value
+}
+
+# Watts of one report entry as mW, with every component present
+proc milliwatts {entry path} {
+  set values [list]
+  foreach part {internal switching leakage total} {
+    if {![dict exists $entry $part] || ![string is double -strict [dict get $entry $part]]} {
+      fail "$path: no $part power in $entry"
+    }
+    lappend values [expr {[dict get $entry $part] * 1e3}]
+  }
+  return $values
+}
+
+proc row {format values} {
+  return [format $format {*}$values]
+}
+
+# Voltage and temperature in a Liberty file name
+proc condition {path} {
+  if {![regexp {_(\d+)p(\d+)V_(m?)(\d+)C\.lib$} $path -> volts decimals minus degrees]} {
+    fail "no voltage and temperature in the name of $path"
+  }
+  return [format "%s.%s V %s%s C" $volts $decimals [expr {$minus eq "m" ? "-" : ""}] $degrees]
+}
+
+# ---------------------------------------------------------------------------
+# Arguments
+# ---------------------------------------------------------------------------
+
+set corners [list]
+foreach {option value} $argv {
+  switch -- $option {
+    -corner {
+      lappend corners {*}[split $value =]
+    }
+    -window - -case - -activity - -scope - -database - -factor {
+      set options($option) $value
+    }
+    default {
+      fail "unknown option $option"
+    }
+  }
+}
+foreach option {-window -case -activity -scope -database -factor} {
+  if {![info exists options($option)]} {
+    fail "option $option is missing"
+  }
+}
+if {[llength $corners] == 0} {
+  fail "no corner given"
+}
+
+set window_text [read_file $options(-window)]
+set start [fact $window_text peak_start_ns $options(-window)]
+set end   [fact $window_text peak_end_ns $options(-window)]
+if {![file exists $options(-activity)]} {
+  fail "no activity file $options(-activity)"
+}
+
+# ---------------------------------------------------------------------------
+# Corner results
+# ---------------------------------------------------------------------------
+
+set groups {Sequential Combinational Clock Macro}
+
+foreach {corner dir} $corners {
+  set facts_path [file join $dir corner.txt]
+  set facts [read_file $facts_path]
+  set libraries [fact $facts libraries $facts_path]
+  set cell_condition($corner) [condition [lindex $libraries 0]]
+  set sram_conditions [lsort -unique [lmap lib [lrange $libraries 1 end] {condition $lib}]]
+  if {[llength $sram_conditions] != 1} {
+    fail "$facts_path: SRAM libraries at [join $sram_conditions {, }]"
+  }
+  set sram_condition($corner) [lindex $sram_conditions 0]
+  set rules($corner) [fact $facts rules $facts_path]
+  set cap_scale($corner) [fact $facts cap_scale $facts_path]
+  set spread($corner) [list]
+  foreach path [fact $facts spread_rules $facts_path] {
+    if {$path ne "none"} {
+      lappend spread($corner) [file tail $path]
+    }
+  }
+  set wire_cap($corner) [fact $facts wire_cap_pf $facts_path]
+  set pins($corner) [fact $facts annotated_pins $facts_path]
+  if {[fact $facts unannotated_pins $facts_path] != 0} {
+    fail "$facts_path: pins without activity"
+  }
+  set macro_cells [regexp -all -line -inline {^macro\s+(\S+)\s+(\S+)\s*$} $facts]
+  if {[llength $macro_cells] == 0} {
+    fail "$facts_path lists no macro"
+  }
+  foreach {line name ref} $macro_cells {
+    set macro_ref($name) $ref
+  }
+
+  set groups_path [file join $dir groups.json]
+  set report [json::json2dict [read_file $groups_path]]
+  foreach group [concat $groups Total] {
+    if {![dict exists $report $group]} {
+      fail "$groups_path has no group $group"
+    }
+    set power($corner,$group) [milliwatts [dict get $report $group] $groups_path]
+  }
+
+  set macros_path [file join $dir macros.json]
+  set instances [json::json2dict [read_file $macros_path]]
+  if {[llength $instances] != [llength $macro_cells] / 3} {
+    fail "$macros_path holds [llength $instances] macros, $facts_path lists [expr {[llength $macro_cells] / 3}]"
+  }
+  set sram_total 0.0
+  foreach entry $instances {
+    set name [dict get $entry name]
+    if {![info exists macro_ref($name)]} {
+      fail "$macros_path: $name is not a macro of $facts_path"
+    }
+    set sram($corner,$name) [milliwatts $entry $macros_path]
+    set sram_total [expr {$sram_total + [lindex $sram($corner,$name) 3]}]
+  }
+  set macro_group [lindex $power($corner,Macro) 3]
+  if {abs($sram_total - $macro_group) > 0.01 * $macro_group + 1e-6} {
+    fail "$dir: the SRAMs add up to $sram_total mW, the macro group to $macro_group mW"
+  }
+}
+
+set first_corner [lindex $corners 0]
+set peak [lindex $power($first_corner,Total) 3]
+set scaled [expr {$options(-factor) * $peak}]
+
+# ---------------------------------------------------------------------------
+# Report
+# ---------------------------------------------------------------------------
+
+puts "Peak-window power of wce"
+puts "========================"
+puts ""
+puts "The power below is that of the workload run's peak window, all windows"
+puts "in one row band while the predictor scans the catalog and the centroid"
+puts "unit reads the idle set. The activity comes from a zero-delay simulation"
+puts "of the final netlist, so glitch power is left out."
+puts ""
+puts [format "%-22s %s" "Case file" $options(-case)]
+puts [format "%-22s %s" "Bench run" "+test=[file rootname [file tail $options(-case)]]"]
+puts [format "%-22s %s ns" "Window start" $start]
+puts [format "%-22s %s ns" "Window end" $end]
+puts [format "%-22s %s ns" "Window length" [expr {$end - $start}]]
+puts [format "%-22s %s" "Activity file" $options(-activity)]
+puts [format "%-22s %s" "Activity scope" $options(-scope)]
+puts [format "%-22s %s" "Layout database" $options(-database)]
+puts ""
+
+puts "Corners"
+puts "-------"
+puts ""
+set all_rules [lsort -unique [lmap {corner dir} $corners {set rules($corner)}]]
+if {[llength $all_rules] != 1} {
+  fail "the corners were extracted with different rules: $all_rules"
+}
+puts "Every corner is extracted with the calibrated rules of the layout flow"
+puts "([lindex $all_rules 0])."
+puts "The capacitances of a corner with a scale other than 1 are scaled by the"
+puts "ratio of the kit's rule set for that corner to its nominal set, both"
+puts "extracted on this layout."
+puts ""
+set format "%-6s  %-14s  %-14s  %-55s  %9s  %13s  %14s"
+puts [format $format Corner Cells SRAMs "Scale from" "Cap scale" "Wire cap (pF)" "Annotated pins"]
+foreach {corner dir} $corners {
+  set source [expr {[llength $spread($corner)] ? [join $spread($corner) " / "] : "-"}]
+  puts [format $format $corner $cell_condition($corner) $sram_condition($corner) $source \
+    $cap_scale($corner) $wire_cap($corner) $pins($corner)]
+}
+puts ""
+
+puts "Power by corner (mW)"
+puts "--------------------"
+puts ""
+set format "%-6s  %9s  %9s  %9s  %9s  %13s  %9s"
+puts [format $format Corner Internal Switching Leakage Total "Std cells" SRAMs]
+set format "%-6s  %9.3f  %9.3f  %9.3f  %9.3f  %13.3f  %9.3f"
+foreach {corner dir} $corners {
+  set total [lindex $power($corner,Total) 3]
+  set macro [lindex $power($corner,Macro) 3]
+  puts [format $format $corner {*}$power($corner,Total) [expr {$total - $macro}] $macro]
+}
+puts ""
+
+puts "Groups at each corner (mW)"
+puts "--------------------------"
+puts ""
+puts "Macro is the SRAMs. Its switching power is that of the nets that the"
+puts "SRAM outputs drive, and the power of the nets into the SRAMs counts"
+puts "with the cells that drive them."
+puts ""
+set format "%-6s  %-13s  %9s  %9s  %9s  %9s"
+puts [format $format Corner Group Internal Switching Leakage Total]
+set format "%-6s  %-13s  %9.3f  %9.3f  %9.3f  %9.3f"
+foreach {corner dir} $corners {
+  foreach group [concat $groups Total] {
+    puts [format $format $corner $group {*}$power($corner,$group)]
+  }
+}
+puts ""
+
+puts "SRAM macros (mW)"
+puts "----------------"
+puts ""
+puts "Every SRAM figure in this file, at every corner, rests on the SRAM"
+puts "Liberty's internal power tables and leakage values alone, as there is"
+puts "no other power model of these macros. This holds for the rows below,"
+puts "the Macro group and the SRAMs column, so these figures are estimates."
+puts ""
+set format "%-6s  %-28s  %-32s  %9s  %9s  %9s  %9s"
+puts [format $format Corner Instance Macro Internal Switching Leakage Total]
+set format "%-6s  %-28s  %-32s  %9.3f  %9.3f  %9.3f  %9.3f"
+foreach {corner dir} $corners {
+  foreach name [lsort [array names macro_ref]] {
+    if {![info exists sram($corner,$name)]} {
+      fail "$dir: no power of $name"
+    }
+    puts [format $format $corner $name $macro_ref($name) {*}$sram($corner,$name)]
+  }
+}
+puts ""
+
+puts "Peak load"
+puts "---------"
+puts ""
+puts "The specification's IR-drop and current-density targets hold at"
+puts "$options(-factor) times the peak power of the $first_corner corner."
+puts ""
+set volts [lindex $cell_condition($first_corner) 0]
+puts [format "%-40s %9.3f mW" "Peak power, $first_corner corner" $peak]
+puts [format "%-40s %9.3f mW" "$options(-factor) x peak power" $scaled]
+puts [format "%-40s %9.3f mA" "Supply current at $volts V, peak" [expr {$peak / $volts}]]
+puts [format "%-40s %9.3f mA" "Supply current at $volts V, $options(-factor) x peak" [expr {$scaled / $volts}]]
