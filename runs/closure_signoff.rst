@@ -92,16 +92,23 @@ the specification's 2%.
 ==========================
 
 The repair after routing now takes the flow's hold margin of 0.1 ns and
-inserted 1,435 hold buffers (one in run 11). Run 11's record keeps only its
-worst hold figure, +0.040 ns at the fast corner in both modes. The next
-table gives run 12's hold slack in each mode and corner.
+inserted 1,435 hold buffers (one in run 11). Run 11's record kept only its
+worst hold figure, so its layout was rebuilt from commit e384263 and the
+sign-off's slack check run on it alone (``--only slack``). It gave setup
++1.0913 ns and hold +0.040463 ns, the recorded figures exactly. The next
+table gives the hold slack of both runs in each mode and corner.
 
-=====  ==============  ==============  ==============
-Mode   Slow (ns)       Typical (ns)    Fast (ns)
-=====  ==============  ==============  ==============
-func   +0.316          +0.206          +0.114
-shift  +0.316          +0.206          +0.114
-=====  ==============  ==============  ==============
+=====  =====  ==============  ==============  ==============
+Run    Mode   Slow (ns)       Typical (ns)    Fast (ns)
+=====  =====  ==============  ==============  ==============
+11     func   +0.138          +0.103          +0.040
+11     shift  +0.138          +0.103          +0.040
+12     func   +0.316          +0.206          +0.114
+12     shift  +0.316          +0.206          +0.114
+=====  =====  ==============  ==============  ==============
+
+Run 11's worst hold at the fast corner was an input of the odd line buffer
+(u_shift.odd_pixel_2[2] to B_DIN[2]), where run 12's are scan links.
 
 The worst setup fell from +1.09 to +0.67 ns, 7% of the period. The worst
 path is now in the cutter (section 4), where run 11's was in memory BIST.
