@@ -36,6 +36,7 @@ Run    Netlist       Stage     WNS      TNS       Hold slow/fast  Overflow  DRC 
 10     12 slots (b)  finish    +0.843   0         +0.13 / -0.03   85        0      932,043     58%
 11     frozen        finish    +1.064   0         +0.13 / +0.07   146       0      925,066     56%
 12     frozen        finish    +0.876   0         +0.32 / +0.13   0         0      933,122     56%
+13     frozen        finish    +0.876   0         +0.32 / +0.13   0         0      933,122     56%
 =====  ============  ========  =======  ========  ==============  ========  =====  ==========  ======
 
 The clock tree of each run measured as follows at the slow corner, over
@@ -56,6 +57,7 @@ Run    Stage                       Insertion (ns)   Skew (ns)
 10     finish (extracted)          1.84 - 2.19      0.35
 11     finish (sign-off SPEF)      2.00 - 2.32      0.32
 12     finish (sign-off SPEF)      2.00 - 2.32      0.32
+13     finish (sign-off SPEF)      2.00 - 2.32      0.32
 =====  ==========================  ===============  ==========
 
 2. Records
@@ -74,4 +76,5 @@ Record                          Subject
 ``freeze_signoff.rst``          Frozen RTL and outline, whole sign-off passed (run 11)
 ``floorplan_passages.rst``      Global route overflow cleared at the passages (run 12)
 ``closure_signoff.rst``         Whole sign-off of the closed layout (run 12)
+``release_1_0.rst``             Release 1.0 rebuilt in a fresh clone, full DRC, CI (run 13)
 ==============================  =====================================================
