@@ -41,10 +41,10 @@ modes          = ["func"]
 period_ns      = 19.416
 uncertainty_ns = [0.05, 0.3]
 
-# Scan shift at 25 MHz on both clock ports
+# Scan shift and scan capture at 25 MHz on both clock ports, from the tester
 [[timing.clock]]
 name           = ["core_clk", "lite_clk"]
-modes          = ["shift"]
+modes          = ["shift", "capture"]
 period_ns      = 40.0
 uncertainty_ns = [0.05, 0.3]
 
@@ -80,10 +80,10 @@ input_pct  = [0.0, 40.0]
 output_pct = [0.0, 40.0]
 optional   = true
 
-# Every port in scan shift
+# Every port in scan shift and scan capture
 [[timing.port]]
 name       = ["*"]
-modes      = ["shift"]
+modes      = ["shift", "capture"]
 input_pct  = [0.0, 40.0]
 output_pct = [0.0, 40.0]
 
