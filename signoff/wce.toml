@@ -2,7 +2,7 @@
 # wce.toml  Sign-off configuration of the engine
 # ----------------------------------------------------------------------------
 
-include = ["signoff/wce.limits.toml", "signoff/wce_eco_removed.toml"]
+include = "signoff/wce.limits.toml"
 design  = "design.json"
 
 # Flat level, both clocks from one source
@@ -12,22 +12,20 @@ related_clocks = [["core_clk", "lite_clk"]]
 # Implementation files
 # ----------------------------------------------------------------------------
 
-# Release 1.1 is the ECO of release 1.0's routed design, so the netlist
-# that equivalence holds the layout to is the new RTL's synthesis.
 [files]
 synth = "build/flow/synth/wce.v"
-def   = "build/flow/orfs/results/ihp-sg13g2/wce/eco/6_final.def"
-gds   = "build/flow/orfs/results/ihp-sg13g2/wce/eco/6_final.gds"
+def   = "build/flow/orfs/results/ihp-sg13g2/wce/base/6_final.def"
+gds   = "build/flow/orfs/results/ihp-sg13g2/wce/base/6_final.gds"
 
 # ----------------------------------------------------------------------------
-# ECO start
+# Footprint of release 1.1
 # ----------------------------------------------------------------------------
 
-# Release 1.0 rebuilt from its commit. The removed cells of the old cones
-# are listed in signoff/wce_eco_removed.toml.
+# Release 1.1 rebuilt from its commit (make release-1.1). The chip takes
+# release 2.0 in its place, so the outline and every pin stay.
 [frozen]
-start  = "build/base/src/build/flow/orfs/results/ihp-sg13g2/wce/base/6_final.def"
-keep   = ["ports", "outline", "pins", "pin_order", "placement", "clock_tree"]
+start  = "build/release_1_1/src/build/flow/orfs/results/ihp-sg13g2/wce/eco/6_final.def"
+keep   = ["ports", "outline", "pins", "pin_order"]
 
 # ----------------------------------------------------------------------------
 # Decks
@@ -49,6 +47,10 @@ sdc  = ["constraints/wce_func.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/wce_shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc  = ["constraints/wce_capture.sdc"]
 
 # ----------------------------------------------------------------------------
 # Macros
@@ -85,7 +87,7 @@ reason = "asynchronous resets, each released through two-stage synchronizers in 
 [[crossing]]
 scheme = "other"
 from   = ["core_rst_n", "lite_rst_n"]
-modes  = ["shift"]
+modes  = ["shift", "capture"]
 reason = "test mode bypasses the reset synchronizers, so the reset ports drive the registers directly"
 
 # ----------------------------------------------------------------------------

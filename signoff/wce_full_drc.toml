@@ -39,6 +39,10 @@ sdc  = ["constraints/wce_func.sdc"]
 name = "shift"
 sdc  = ["constraints/wce_shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc  = ["constraints/wce_capture.sdc"]
+
 # ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
@@ -74,7 +78,7 @@ reason = "asynchronous resets, each released through two-stage synchronizers in 
 [[crossing]]
 scheme = "other"
 from   = ["core_rst_n", "lite_rst_n"]
-modes  = ["shift"]
+modes  = ["shift", "capture"]
 reason = "test mode bypasses the reset synchronizers, so the reset ports drive the registers directly"
 
 # ----------------------------------------------------------------------------

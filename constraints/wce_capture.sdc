@@ -1,0 +1,10 @@
+# ----------------------------------------------------------------------------
+# wce_capture.sdc  Scan capture mode constraints
+# ----------------------------------------------------------------------------
+
+set scan_shift 0
+set constraints_dir [file dirname [file normalize [info script]]]
+if {[info exists ::env(CONSTRAINTS_DIR)]} {
+  set constraints_dir $::env(CONSTRAINTS_DIR)
+}
+source [file join $constraints_dir wce_tester.sdc]
