@@ -2,9 +2,9 @@
 # Makefile  Build of the window coaddition engine
 # ----------------------------------------------------------------------------
 
-# Release 1.1 is the ECO of release 1.0 (scripts/eco.mk). Its checks,
-# simulations and views read the ECO's layout.
-RELEASE_RESULTS := build/flow/orfs/results/ihp-sg13g2/wce/eco
+# Release 2.0 is laid out anew by the flow below. Releases 1.0 and 1.1 are
+# rebuilt from their commits (scripts/releases.mk).
+RELEASE_RESULTS := build/flow/orfs/results/ihp-sg13g2/wce/base
 FINAL_DIR       := $(RELEASE_RESULTS)
 FLOW_RESULTS    := $(RELEASE_RESULTS)
 VIEWS_DB_DIR    := $(RELEASE_RESULTS)
@@ -195,10 +195,10 @@ signoff_timing: finish
 # The command's whole run, then the project's own checks on the same
 # layout; the checks run even where the command fails, and the target fails
 # if either does.
-SIGNOFF_CHECKS := check-floorplan-release eco-checks-bad check-spares check-spares-bad check-tm2 check-current check-clock-tree check-clock-routes check-clock-routes-bad \
+SIGNOFF_CHECKS := check-floorplan-release check-spares check-spares-bad check-tm2 check-current check-clock-tree check-clock-routes check-clock-routes-bad \
                   sim-scan sim-xprop sim-mbist-gate sim-mbist-fault
 
-signoff: eco
+signoff: finish release-1.1
 	status=0; \
 	signoff run signoff/wce.toml -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory -k $(SIGNOFF_CHECKS) || status=1; \
@@ -215,11 +215,9 @@ check_floorplan:
 	tclsh scripts/check_floorplan.tcl -def $(FLOORPLAN_DEF) -netlist $(FLOORPLAN_NETLIST) \
 	  -config flow/config.mk
 
-# The ECO keeps the floorplan and placement of release 1.0, so the release
-# is judged on that placement.
 check-floorplan-release:
-	$(MAKE) --no-print-directory check_floorplan FLOORPLAN_DEF=$(BASE_RESULTS)/3_place.def \
-	  FLOORPLAN_NETLIST=$(BASE_SYNTH)
+	$(MAKE) --no-print-directory check_floorplan FLOORPLAN_DEF=$(RESULTS)/3_place.def \
+	  FLOORPLAN_NETLIST=$(SYNTH_NETLIST)
 
 # The small case below breaks every rule, so the check must fail on it.
 # The placed design with its catalog moved 50 um west must fail on the
@@ -244,6 +242,6 @@ clean:
 # Equivalence of the netlists with the RTL
 include tools/equiv.mk
 
-# Release 1.1 as an ECO of release 1.0, and its spare cells
-include scripts/eco.mk
+# Earlier releases, and the spare cells
+include scripts/releases.mk
 include scripts/spares.mk

@@ -99,9 +99,18 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL  = $(WCE_FLOW)/scan_stitch.tcl
 export WCE_SCAN_CHAINS        = 8
 
+# Clock gates to their registers' centroid before legalization, and the
+# spare clusters into the free sites after it
+export PRE_DETAIL_PLACE_TCL   = $(WCE_FLOW)/legalize_start.tcl
+export WCE_CLOCK_GATE_CELL    = sg13g2_slgcp_1
+export POST_DETAIL_PLACE_TCL  = $(WCE_FLOW)/spares.tcl
+
 # Soft blockages over the sum array channels, from the first global
 # placement on, so that only clock and repair buffers stand there
-export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(WCE_FLOW)/channel_blockage.tcl
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(WCE_FLOW)/place_start.tcl
+
+# Units that the placer must keep in the east region
+export WCE_EAST_UNITS         = u_pred u_sched u_cut u_cent u_regs
 
 # Instances of wce_reset_sync, whose registers may not end a chain
 export WCE_SYNC_INSTANCES     ?= u_core_rst u_lite_rst u_lite_rst_core u_core_rst_lite

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# eco_spares.tcl  Spare cell clusters for metal-only changes
+# spare_cells.tcl  Spare cell clusters for metal-only changes
 # ----------------------------------------------------------------------------
 
 # Master and weight of each spare in a cluster
@@ -170,7 +170,7 @@ proc wce_spare_place {block free cells target_x target_y} {
       }
       if {[llength $best]} break
       if {$reach > $limit} {
-        error "eco_spares: no gap for $name near ($target_x, $target_y)"
+        error "spare_cells: no gap for $name near ($target_x, $target_y)"
       }
       wce_spare_return free $gaps
       set reach [expr {2 * $reach}]
@@ -199,8 +199,7 @@ proc wce_spare_place {block free cells target_x target_y} {
 
 # Adds spare cells for later metal-only changes to the loaded block, in
 # clusters over the floorplan regions, and ties their inputs. The block
-# must hold the routed design with its fill cells removed and any new
-# logic already placed. fraction is the share of the logic cells that is
+# must hold the placed design, without fill cells. fraction is the share of the logic cells that is
 # added as spares, pitch the largest tile side in um (one cluster per tile
 # that holds logic), max_fanout the most inputs on one tie cell.
 proc wce_add_spares {{fraction 0.015} {pitch 350} {max_fanout 8}} {
@@ -211,14 +210,14 @@ proc wce_add_spares {{fraction 0.015} {pitch 350} {max_fanout 8}} {
   set core  [$block getCoreArea]
 
   foreach name {SUM_MACRO WCE_WEST_WIDTH WCE_SOUTH_HEIGHT} {
-    if {![info exists ::env($name)]} { error "eco_spares: the flow setting $name is not in the environment" }
+    if {![info exists ::env($name)]} { error "spare_cells: the flow setting $name is not in the environment" }
   }
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
-      error "eco_spares: remove the fill cells first ([$inst getName])"
+      error "spare_cells: remove the fill cells first ([$inst getName])"
     }
     if {[regexp {^(spare|tie_spare)_} [$inst getName]]} {
-      error "eco_spares: the block already holds spares ([$inst getName])"
+      error "spare_cells: the block already holds spares ([$inst getName])"
     }
   }
 
@@ -228,7 +227,7 @@ proc wce_add_spares {{fraction 0.015} {pitch 350} {max_fanout 8}} {
     if {[[$inst getMaster] getName] eq $::env(SUM_MACRO)} { lappend sum_x1 [[$inst getBBox] xMax] }
   }
   if {[llength $sum_x1] != 8} {
-    error "eco_spares: [llength $sum_x1] sum macros, expected 8"
+    error "spare_cells: [llength $sum_x1] sum macros, expected 8"
   }
   set array_x1 [tcl::mathfunc::max {*}$sum_x1]
   set west_x1  [expr {[$core xMin] + round($::env(WCE_WEST_WIDTH) * $dbu)}]
@@ -239,7 +238,7 @@ proc wce_add_spares {{fraction 0.015} {pitch 350} {max_fanout 8}} {
     south [list $west_x1 [$core yMin] $array_x1 $south_y1] \
     array [list $west_x1 $south_y1 $array_x1 [$core yMax]]]
   dict for {region box} $regions {
-    puts [format "eco_spares: region %-5s x %8.2f to %8.2f, y %8.2f to %8.2f um" $region \
+    puts [format "spare_cells: region %-5s x %8.2f to %8.2f, y %8.2f to %8.2f um" $region \
             {*}[lmap value [list [lindex $box 0] [lindex $box 2] [lindex $box 1] [lindex $box 3]] {
               expr {$value / double($dbu)}
             }]]
@@ -276,15 +275,15 @@ proc wce_add_spares {{fraction 0.015} {pitch 350} {max_fanout 8}} {
     }
   }
   set total [expr {round($fraction * $logic)}]
-  puts "eco_spares: $logic logic cells, fill, antenna and clock tree cells left out"
-  puts "eco_spares: $total spares aimed at ([format %.1f [expr {100.0 * $fraction}]]%), [dict size $tiles] clusters"
+  puts "spare_cells: $logic logic cells, fill, antenna and clock tree cells left out"
+  puts "spare_cells: $total spares aimed at ([format %.1f [expr {100.0 * $fraction}]]%), [dict size $tiles] clusters"
 
   set weights 0
   foreach {master weight} $wce_spare_mix { incr weights $weight }
   set lib_masters {}
   foreach {master weight} $wce_spare_mix {
     set found [$db findMaster $master]
-    if {$found eq "NULL"} { error "eco_spares: no master $master" }
+    if {$found eq "NULL"} { error "spare_cells: no master $master" }
     dict set lib_masters $master $found
   }
   foreach master {sg13g2_tielo sg13g2_tiehi} {
@@ -348,7 +347,7 @@ proc wce_add_spares {{fraction 0.015} {pitch 350} {max_fanout 8}} {
       incr placed_x [expr {([$box xMin] + [$box xMax]) / 2}]
       incr placed_y [expr {([$box yMin] + [$box yMax]) / 2}]
     }
-    puts [format "eco_spares: cluster %-5s %d %d, %5d logic cells round (%7.1f, %7.1f), %3d spares round (%7.1f, %7.1f)" \
+    puts [format "spare_cells: cluster %-5s %d %d, %5d logic cells round (%7.1f, %7.1f), %3d spares round (%7.1f, %7.1f)" \
             {*}$key $count [expr {$target_x / double($dbu)}] [expr {$target_y / double($dbu)}] [llength $cells] \
             [expr {$placed_x / double($dbu) / [llength $cells]}] [expr {$placed_y / double($dbu) / [llength $cells]}]]
   }
@@ -377,7 +376,7 @@ proc wce_add_spares {{fraction 0.015} {pitch 350} {max_fanout 8}} {
 
   # Summary by region and master
   set masters [dict keys $wce_spare_mix]
-  puts [format "eco_spares: %-16s %6s %6s %6s %6s %6s" master east west south array total]
+  puts [format "spare_cells: %-16s %6s %6s %6s %6s %6s" master east west south array total]
   set all 0
   foreach master $masters {
     set line {}
@@ -388,9 +387,9 @@ proc wce_add_spares {{fraction 0.015} {pitch 350} {max_fanout 8}} {
       incr sum $number
     }
     incr all $sum
-    puts [format "eco_spares: %-16s %6d %6d %6d %6d %6d" $master {*}$line $sum]
+    puts [format "spare_cells: %-16s %6d %6d %6d %6d %6d" $master {*}$line $sum]
   }
-  puts [format "eco_spares: %d spares (%.2f%% of %d logic cells), %d tie cells" $all \
+  puts [format "spare_cells: %d spares (%.2f%% of %d logic cells), %d tie cells" $all \
           [expr {100.0 * $all / $logic}] $logic [llength $tie_nets]]
   return $all
 }

@@ -383,12 +383,23 @@ if {[llength $lengths] == $chains && [tcl::mathfunc::min {*}$lengths] > 0} {
     pass [format "%d scan chains of %d to %d flops (%.2f%%)" $chains $shortest $longest $spread]
   }
 }
+# Spare flip-flops hold no state and join no chain
 set flop_count 0
+set spare_flops 0
 dict for {name entry} $components {
-  if {[regexp {^sg13g2_(s?dfrbp|dfrbpq)} [lindex $entry 0]]} { incr flop_count }
+  if {![regexp {^sg13g2_(s?dfrbp|dfrbpq)} [lindex $entry 0]]} continue
+  if {[string match spare_* $name]} {
+    incr spare_flops
+  } else {
+    incr flop_count
+  }
 }
-if {[llength $lengths] == $chains && [tcl::mathop::+ {*}$lengths] != $flop_count} {
-  fault "chains hold [tcl::mathop::+ {*}$lengths] of $flop_count flops"
+if {[llength $lengths] == $chains} {
+  if {[tcl::mathop::+ {*}$lengths] != $flop_count} {
+    fault "chains hold [tcl::mathop::+ {*}$lengths] of $flop_count flops"
+  } else {
+    pass "chains hold every flop but the $spare_flops spares"
+  }
 }
 
 # ---------------------------------------------------------------------------

@@ -1,8 +1,8 @@
 # ----------------------------------------------------------------------------
-# spares.mk  Spare cell check of the ECO layout
+# spares.mk  Spare cell check of the final layout
 # ----------------------------------------------------------------------------
 
-SPARES_DEF           ?= build/flow/orfs/results/ihp-sg13g2/wce/eco/6_final.def
+SPARES_DEF           ?= build/flow/orfs/results/ihp-sg13g2/wce/base/6_final.def
 SPARES_LEF           ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
 SPARES_BOUND         ?= 400
 SPARES_BLOCKED_BOUND ?= 600
