@@ -19,8 +19,18 @@ estimate_parasitics -placement
 # Constraints
 # ---------------------------------------------------------------------------
 
-# Unconstrained endpoints, unclocked registers and loops stop the flow
+# Unconstrained endpoints, unclocked registers and loops stop the flow.
+# The spare flip-flops' clock pins are tied low, so check_setup lists them
+# as unclocked, and only a list of them alone is taken out.
 with_output_to_variable setup_report { check_setup -verbose }
+if {[regexp {There are (\d+) unclocked register/latch pins\.} $setup_report -> unclocked]} {
+  set spare_pins [regexp -all -line {^\s+spare_\S+/CLK\s*$} $setup_report]
+  if {$spare_pins == $unclocked} {
+    regsub -all -line {^.*There are \d+ unclocked register/latch pins\.\s*$} $setup_report {} setup_report
+    regsub -all -line {^\s+spare_\S+/CLK\s*$} $setup_report {} setup_report
+    puts "check_setup: $spare_pins spare flip-flop clock pins tied low"
+  }
+}
 puts "check_setup: [expr {[string trim $setup_report] eq "" ? "clean" : $setup_report}]"
 set faults [expr {[string trim $setup_report] ne "" || [llength $unmatched] > 0}]
 
