@@ -115,6 +115,7 @@ module wce
   wce_lite u_lite (
     .clk          (lite_clk),
     .rst_n        (lite_rst_a_n),
+    .test_en      (scan_en),
     .awaddr       (lite_awaddr),
     .awvalid      (lite_awvalid),
     .awready      (lite_awready),
@@ -458,6 +459,7 @@ module wce
   logic                 odd_hit;
   logic [3:0]           odd_entry;
   logic [3:0]           odd_j;
+  logic                 odd_read;
   logic                 form_a;
   logic                 form_b;
   logic [SLOT_BITS-1:0] form_slot;
@@ -479,6 +481,7 @@ module wce
     .clk              (core_clk),
     .rst_a_n          (core_rst_a_n),
     .rst_s_n          (core_rst_s_n),
+    .test_en          (scan_en),
     .pix_valid        (pix_valid),
     .pix_data         (pix_data),
     .pix_sof          (pix_sof),
@@ -518,6 +521,7 @@ module wce
     .odd_hit          (odd_hit),
     .odd_entry        (odd_entry),
     .odd_j            (odd_j),
+    .odd_read         (odd_read),
     .form_a           (form_a),
     .form_b           (form_b),
     .form_slot        (form_slot),
@@ -544,6 +548,7 @@ module wce
     .clk          (core_clk),
     .rst_a_n      (core_rst_a_n),
     .rst_s_n      (core_rst_s_n),
+    .test_en      (scan_en),
     .beat_valid   (beat_valid),
     .beat_set     (beat_set),
     .beat_data    (beat_data),
@@ -553,6 +558,7 @@ module wce
     .odd_hit      (odd_hit),
     .odd_entry    (odd_entry),
     .odd_j        (odd_j),
+    .odd_read     (odd_read),
     .form_a       (form_a),
     .form_b       (form_b),
     .form_slot    (form_slot),
@@ -594,6 +600,7 @@ module wce
     .clk          (core_clk),
     .rst_a_n      (core_rst_a_n),
     .rst_s_n      (core_rst_s_n),
+    .test_en      (scan_en),
     .mbist_busy   (sts_mbist_busy),
     .sum_ready    (sum_ready),
     .active_set   (active_set),

@@ -8,6 +8,7 @@ module wce_acc
   input  logic                     clk,
   input  logic                     rst_a_n,
   input  logic                     rst_s_n,
+  input  logic                     test_en,
   input  logic                     mbist_busy,
   output logic                     sum_ready,
   input  logic                     active_set,
@@ -61,20 +62,36 @@ module wce_acc
 
   always_ff @(posedge clk) begin
     if (!rst_s_n) begin
-      sweep_on   <= 1'b1;
-      sweep_addr <= '0;
-      bist_en_q  <= 1'b0;
+      sweep_on  <= 1'b1;
+      bist_en_q <= 1'b0;
     end else begin
       bist_en_q <= bist_en;
       if (mbist_busy) begin
-        sweep_on   <= 1'b1;
-        sweep_addr <= '0;
-      end else if (sweep_write) begin
-        sweep_addr <= sweep_addr + 1'b1;
-        if (&sweep_addr) begin
-          sweep_on <= 1'b0;
-        end
+        sweep_on <= 1'b1;
+      end else if (sweep_write && &sweep_addr) begin
+        sweep_on <= 1'b0;
       end
+    end
+  end
+
+  // Sweep address
+  logic sweep_clk_en;
+  logic clk_sweep;
+
+  assign sweep_clk_en = !rst_s_n || mbist_busy || sweep_write;
+
+  wce_clock_gate u_gate_sweep (
+    .clk     (clk),
+    .en      (sweep_clk_en),
+    .test_en (test_en),
+    .gclk    (clk_sweep)
+  );
+
+  always_ff @(posedge clk_sweep) begin
+    if (!rst_s_n || mbist_busy) begin
+      sweep_addr <= '0;
+    end else begin
+      sweep_addr <= sweep_addr + 1'b1;
     end
   end
 
@@ -146,20 +163,49 @@ module wce_acc
   logic [SUM_ADDR_BITS-1:0] odd_addr_7;
   logic [OUT_BITS-1:0]      even_value_7;
   logic [OUT_BITS-1:0]      odd_value_7;
+  logic                     clk_even;
+  logic                     clk_odd;
 
   always_ff @(posedge clk or negedge rst_a_n) begin
     if (!rst_a_n) begin
-      read_7       <= '0;
-      even_addr_7  <= '0;
-      odd_addr_7   <= '0;
-      even_value_7 <= '0;
-      odd_value_7  <= '0;
+      read_7 <= '0;
     end else begin
-      read_7       <= sum_read;
+      read_7 <= sum_read;
+    end
+  end
+
+  // Each lane loads only with its pixel, since stage 8 reads it under read_7
+  wce_clock_gate u_gate_even (
+    .clk     (clk),
+    .en      (even_valid),
+    .test_en (test_en),
+    .gclk    (clk_even)
+  );
+
+  wce_clock_gate u_gate_odd (
+    .clk     (clk),
+    .en      (odd_valid),
+    .test_en (test_en),
+    .gclk    (clk_odd)
+  );
+
+  always_ff @(posedge clk_even or negedge rst_a_n) begin
+    if (!rst_a_n) begin
+      even_addr_7  <= '0;
+      even_value_7 <= '0;
+    end else begin
       even_addr_7  <= even_addr;
-      odd_addr_7   <= odd_addr;
       even_value_7 <= even_value;
-      odd_value_7  <= odd_value;
+    end
+  end
+
+  always_ff @(posedge clk_odd or negedge rst_a_n) begin
+    if (!rst_a_n) begin
+      odd_addr_7  <= '0;
+      odd_value_7 <= '0;
+    end else begin
+      odd_addr_7  <= odd_addr;
+      odd_value_7 <= odd_value;
     end
   end
 
@@ -171,19 +217,35 @@ module wce_acc
   logic [SUM_ADDR_BITS-1:0] addr_8  [N_SUMS];
   logic [OUT_BITS-1:0]      value_8 [N_SUMS];
 
-  // Lane copies at each macro
   always_ff @(posedge clk or negedge rst_a_n) begin
     if (!rst_a_n) begin
       read_8 <= '0;
-      for (int m = 0; m < N_SUMS; m++) begin
-        addr_8[m]  <= '0;
-        value_8[m] <= '0;
-      end
     end else begin
       read_8 <= read_7;
-      for (int m = 0; m < N_SUMS; m++) begin
-        addr_8[m]  <= m[0] ? odd_addr_7 : even_addr_7;
-        value_8[m] <= m[0] ? odd_value_7 : even_value_7;
+    end
+  end
+
+  // Lane copies at each macro, loaded only for a read of that macro
+  for (genvar m = 0; m < N_SUMS; m++) begin : g_lane
+    logic clk_lane;
+
+    wce_clock_gate u_gate_lane (
+      .clk     (clk),
+      .en      (read_7[m]),
+      .test_en (test_en),
+      .gclk    (clk_lane)
+    );
+
+    always_ff @(posedge clk_lane or negedge rst_a_n) begin
+      if (!rst_a_n) begin
+        addr_8[m]  <= '0;
+        value_8[m] <= '0;
+      end else if (m % 2 == 1) begin
+        addr_8[m]  <= odd_addr_7;
+        value_8[m] <= odd_value_7;
+      end else begin
+        addr_8[m]  <= even_addr_7;
+        value_8[m] <= even_value_7;
       end
     end
   end
@@ -207,37 +269,56 @@ module wce_acc
   // The sweep wins over a pixel write and a readout clear. No beat is taken
   // while it runs, and a clear that it displaces falls on a word that the
   // sweep zeroes as well.
+  logic [N_SUMS-1:0]        write_next;
   logic [N_SUMS-1:0]        port_b_en;
   logic [SUM_ADDR_BITS-1:0] port_b_addr [N_SUMS];
   logic [SUM_BITS-1:0]      port_b_data [N_SUMS];
 
-  always_ff @(posedge clk) begin
-    if (!rst_s_n) begin
-      port_b_en <= '0;
-      for (int m = 0; m < N_SUMS; m++) begin
-        port_b_addr[m] <= '0;
-      end
-    end else begin
-      for (int m = 0; m < N_SUMS; m++) begin
-        port_b_en[m] <= !mbist_busy && (sweep_write || read_8[m] || clear_hit[m]);
-        if (sweep_write) begin
-          port_b_addr[m] <= sweep_addr;
-        end else if (read_8[m]) begin
-          port_b_addr[m] <= addr_8[m];
-        end else begin
-          port_b_addr[m] <= clr_addr;
-        end
-      end
+  always_comb begin
+    for (int m = 0; m < N_SUMS; m++) begin
+      write_next[m] = !mbist_busy && (sweep_write || read_8[m] || clear_hit[m]);
     end
   end
 
-  always_ff @(posedge clk or negedge rst_a_n) begin
-    if (!rst_a_n) begin
-      for (int m = 0; m < N_SUMS; m++) begin
-        port_b_data[m] <= '0;
-      end
+  always_ff @(posedge clk) begin
+    if (!rst_s_n) begin
+      port_b_en <= '0;
     end else begin
-      for (int m = 0; m < N_SUMS; m++) begin
+      port_b_en <= write_next;
+    end
+  end
+
+  // Address and data load only for a write. The gate stays open during the
+  // synchronous reset so that the address still clears.
+  for (genvar m = 0; m < N_SUMS; m++) begin : g_write
+    logic write_clk_en;
+    logic clk_write;
+
+    assign write_clk_en = write_next[m] || !rst_s_n;
+
+    wce_clock_gate u_gate_write (
+      .clk     (clk),
+      .en      (write_clk_en),
+      .test_en (test_en),
+      .gclk    (clk_write)
+    );
+
+    always_ff @(posedge clk_write) begin
+      if (!rst_s_n) begin
+        port_b_addr[m] <= '0;
+      end else if (sweep_write) begin
+        port_b_addr[m] <= sweep_addr;
+      end else if (read_8[m]) begin
+        port_b_addr[m] <= addr_8[m];
+      end else begin
+        port_b_addr[m] <= clr_addr;
+      end
+    end
+
+    always_ff @(posedge clk_write or negedge rst_a_n) begin
+      if (!rst_a_n) begin
+        port_b_data[m] <= '0;
+      end else begin
         port_b_data[m] <= (read_8[m] && !sweep_write) ? sum_8[m] : '0;
       end
     end
@@ -250,6 +331,7 @@ module wce_acc
   wce_sram_acc u_sum_s0_g0_even (
     .clk          (clk),
     .rst_a_n      (rst_a_n),
+    .test_en      (test_en),
     .rd_en        (port_a_en[0]),
     .rd_addr      (port_a_addr[0]),
     .rd_data      (port_a_data[0]),
@@ -267,6 +349,7 @@ module wce_acc
   wce_sram_acc u_sum_s0_g0_odd (
     .clk          (clk),
     .rst_a_n      (rst_a_n),
+    .test_en      (test_en),
     .rd_en        (port_a_en[1]),
     .rd_addr      (port_a_addr[1]),
     .rd_data      (port_a_data[1]),
@@ -284,6 +367,7 @@ module wce_acc
   wce_sram_acc u_sum_s0_g1_even (
     .clk          (clk),
     .rst_a_n      (rst_a_n),
+    .test_en      (test_en),
     .rd_en        (port_a_en[2]),
     .rd_addr      (port_a_addr[2]),
     .rd_data      (port_a_data[2]),
@@ -301,6 +385,7 @@ module wce_acc
   wce_sram_acc u_sum_s0_g1_odd (
     .clk          (clk),
     .rst_a_n      (rst_a_n),
+    .test_en      (test_en),
     .rd_en        (port_a_en[3]),
     .rd_addr      (port_a_addr[3]),
     .rd_data      (port_a_data[3]),
@@ -318,6 +403,7 @@ module wce_acc
   wce_sram_acc u_sum_s1_g0_even (
     .clk          (clk),
     .rst_a_n      (rst_a_n),
+    .test_en      (test_en),
     .rd_en        (port_a_en[4]),
     .rd_addr      (port_a_addr[4]),
     .rd_data      (port_a_data[4]),
@@ -335,6 +421,7 @@ module wce_acc
   wce_sram_acc u_sum_s1_g0_odd (
     .clk          (clk),
     .rst_a_n      (rst_a_n),
+    .test_en      (test_en),
     .rd_en        (port_a_en[5]),
     .rd_addr      (port_a_addr[5]),
     .rd_data      (port_a_data[5]),
@@ -352,6 +439,7 @@ module wce_acc
   wce_sram_acc u_sum_s1_g1_even (
     .clk          (clk),
     .rst_a_n      (rst_a_n),
+    .test_en      (test_en),
     .rd_en        (port_a_en[6]),
     .rd_addr      (port_a_addr[6]),
     .rd_data      (port_a_data[6]),
@@ -369,6 +457,7 @@ module wce_acc
   wce_sram_acc u_sum_s1_g1_odd (
     .clk          (clk),
     .rst_a_n      (rst_a_n),
+    .test_en      (test_en),
     .rd_en        (port_a_en[7]),
     .rd_addr      (port_a_addr[7]),
     .rd_data      (port_a_data[7]),

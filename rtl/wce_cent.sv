@@ -93,6 +93,8 @@ module wce_cent
   logic   clock_en;
 
   // The synchronous reset needs edges, so the gate stays open while it is held.
+  // Each group gate below is clocked from clk and ANDs this enable into its
+  // own, so no flop sits behind two gates.
   assign clock_en = (state != ST_IDLE) | swap_p | cen_tvalid | rec_valid_p |
                     rec_last_p | period_done_p | !rst_s_n;
 
@@ -115,8 +117,20 @@ module wce_cent
   logic                 dropped_latched;
   logic [5:0]           period_latched;
 
+  logic period_clk_en;
+  logic clk_period;
+
+  assign period_clk_en = clock_en && (state == ST_START);
+
+  wce_clock_gate u_gate_period (
+    .clk     (clk),
+    .en      (period_clk_en),
+    .test_en (test_en),
+    .gclk    (clk_period)
+  );
+
   // The slot set changes on the swap edge itself, so it is taken one cycle later.
-  always_ff @(posedge gated_clk or negedge rst_a_n) begin
+  always_ff @(posedge clk_period or negedge rst_a_n) begin
     if (!rst_a_n) begin
       used_latched    <= '0;
       index_latched   <= '0;
@@ -125,7 +139,7 @@ module wce_cent
       stream_latched  <= 1'b0;
       dropped_latched <= 1'b0;
       period_latched  <= '0;
-    end else if (state == ST_START) begin
+    end else begin
       used_latched    <= rd_used;
       index_latched   <= rd_index;
       edge_latched    <= period_edge;
@@ -229,32 +243,100 @@ module wce_cent
   always_ff @(posedge gated_clk) begin
     if (!rst_s_n) begin
       rd_en       <= 1'b0;
-      rd_group    <= 1'b0;
-      rd_addr     <= '0;
       tag_a_valid <= 1'b0;
-      tag_a_group <= 1'b0;
-      tag_a_addr  <= '0;
       tag_b_valid <= 1'b0;
-      tag_b_group <= 1'b0;
-      tag_b_addr  <= '0;
       clr_en      <= 1'b0;
-      clr_group   <= 1'b0;
-      clr_addr    <= '0;
     end else begin
       rd_en       <= (state == ST_READ);
-      rd_group    <= slot[3];
-      rd_addr     <= {slot[2:0], word};
       tag_a_valid <= rd_en;
-      tag_a_group <= rd_group;
-      tag_a_addr  <= rd_addr;
       tag_b_valid <= tag_a_valid;
-      tag_b_group <= tag_a_group;
-      tag_b_addr  <= tag_a_addr;
 
       // Clear a word two cycles after its data returns, well clear of its read
       clr_en      <= tag_b_valid;
-      clr_group   <= tag_b_group;
-      clr_addr    <= tag_b_addr;
+    end
+  end
+
+  // Each address stage loads only with its valid bit. The gates stay open
+  // during the synchronous reset so that the stages still clear.
+  logic read_clk_en;
+  logic tag_a_clk_en;
+  logic tag_b_clk_en;
+  logic clear_clk_en;
+  logic clk_read;
+  logic clk_tag_a;
+  logic clk_tag_b;
+  logic clk_clear;
+
+  assign read_clk_en  = clock_en && ((state == ST_READ) || !rst_s_n);
+  assign tag_a_clk_en = clock_en && (rd_en || !rst_s_n);
+  assign tag_b_clk_en = clock_en && (tag_a_valid || !rst_s_n);
+  assign clear_clk_en = clock_en && (tag_b_valid || !rst_s_n);
+
+  wce_clock_gate u_gate_read (
+    .clk     (clk),
+    .en      (read_clk_en),
+    .test_en (test_en),
+    .gclk    (clk_read)
+  );
+
+  wce_clock_gate u_gate_tag_a (
+    .clk     (clk),
+    .en      (tag_a_clk_en),
+    .test_en (test_en),
+    .gclk    (clk_tag_a)
+  );
+
+  wce_clock_gate u_gate_tag_b (
+    .clk     (clk),
+    .en      (tag_b_clk_en),
+    .test_en (test_en),
+    .gclk    (clk_tag_b)
+  );
+
+  wce_clock_gate u_gate_clear (
+    .clk     (clk),
+    .en      (clear_clk_en),
+    .test_en (test_en),
+    .gclk    (clk_clear)
+  );
+
+  always_ff @(posedge clk_read) begin
+    if (!rst_s_n) begin
+      rd_group <= 1'b0;
+      rd_addr  <= '0;
+    end else begin
+      rd_group <= slot[3];
+      rd_addr  <= {slot[2:0], word};
+    end
+  end
+
+  always_ff @(posedge clk_tag_a) begin
+    if (!rst_s_n) begin
+      tag_a_group <= 1'b0;
+      tag_a_addr  <= '0;
+    end else begin
+      tag_a_group <= rd_group;
+      tag_a_addr  <= rd_addr;
+    end
+  end
+
+  always_ff @(posedge clk_tag_b) begin
+    if (!rst_s_n) begin
+      tag_b_group <= 1'b0;
+      tag_b_addr  <= '0;
+    end else begin
+      tag_b_group <= tag_a_group;
+      tag_b_addr  <= tag_a_addr;
+    end
+  end
+
+  always_ff @(posedge clk_clear) begin
+    if (!rst_s_n) begin
+      clr_group <= 1'b0;
+      clr_addr  <= '0;
+    end else begin
+      clr_group <= tag_b_group;
+      clr_addr  <= tag_b_addr;
     end
   end
 
@@ -314,43 +396,124 @@ module wce_cent
     endcase
   end
 
+  // Valid bits and short tags
   always_ff @(posedge gated_clk or negedge rst_a_n) begin
     if (!rst_a_n) begin
       in_valid   <= 1'b0;
-      in_row     <= '0;
-      in_pair    <= '0;
-      in_even    <= '0;
-      in_odd     <= '0;
       pair_valid <= 1'b0;
-      pair_row   <= '0;
-      pair_index <= '0;
-      pair_sum   <= '0;
-      pair_even  <= '0;
-      pair_odd   <= '0;
-      pair_edge  <= '0;
       acc_valid  <= 1'b0;
       acc_row    <= '0;
       acc_pair   <= '0;
       tot_valid  <= 1'b0;
       tot_row    <= '0;
       tot_pair   <= '0;
-      row_sum    <= '0;
-      odd_sum    <= '0;
-      edge_sum   <= '0;
-      total_sum  <= '0;
-      wx_sum     <= '0;
-      wy_sum     <= '0;
     end else begin
-
-      // Local copy of the read data
-      in_valid <= tag_b_valid;
-      in_row   <= tag_b_addr[6:3];
-      in_pair  <= tag_b_addr[2:0];
-      in_even  <= rd_data_even;
-      in_odd   <= rd_data_odd;
-
-      // Pair sum and border selection
+      in_valid   <= tag_b_valid;
       pair_valid <= in_valid;
+      acc_valid  <= pair_valid;
+      acc_row    <= pair_row;
+      acc_pair   <= pair_index;
+      tot_valid  <= acc_valid;
+      tot_row    <= acc_row;
+      tot_pair   <= acc_pair;
+    end
+  end
+
+  // The sums are read only in ST_CALC, so they clear in every ST_SEND cycle
+  // rather than on slot_start alone. Their gates then take no cen_tready.
+  logic sums_clear;
+
+  assign sums_clear = (state == ST_START) || (state == ST_SEND);
+
+  // Stage and sum gates
+  logic input_clk_en;
+  logic pair_clk_en;
+  logic row_clk_en;
+  logic total_clk_en;
+  logic wx_clk_en;
+  logic wy_clk_en;
+  logic clk_input;
+  logic clk_pair;
+  logic clk_row;
+  logic clk_total;
+  logic clk_wx;
+  logic clk_wy;
+
+  assign input_clk_en = clock_en && tag_b_valid;
+  assign pair_clk_en  = clock_en && in_valid;
+  assign row_clk_en   = clock_en && (sums_clear || pair_valid);
+  assign total_clk_en = clock_en && (sums_clear || (acc_valid && acc_pair == 3'd7));
+  assign wx_clk_en    = clock_en && (sums_clear || (acc_valid && acc_pair != 3'd7));
+  assign wy_clk_en    = clock_en && (sums_clear ||
+                                     (tot_valid && tot_pair == 3'd7 && tot_row != 4'd15));
+
+  wce_clock_gate u_gate_input (
+    .clk     (clk),
+    .en      (input_clk_en),
+    .test_en (test_en),
+    .gclk    (clk_input)
+  );
+
+  wce_clock_gate u_gate_pair (
+    .clk     (clk),
+    .en      (pair_clk_en),
+    .test_en (test_en),
+    .gclk    (clk_pair)
+  );
+
+  wce_clock_gate u_gate_row (
+    .clk     (clk),
+    .en      (row_clk_en),
+    .test_en (test_en),
+    .gclk    (clk_row)
+  );
+
+  wce_clock_gate u_gate_total (
+    .clk     (clk),
+    .en      (total_clk_en),
+    .test_en (test_en),
+    .gclk    (clk_total)
+  );
+
+  wce_clock_gate u_gate_wx (
+    .clk     (clk),
+    .en      (wx_clk_en),
+    .test_en (test_en),
+    .gclk    (clk_wx)
+  );
+
+  wce_clock_gate u_gate_wy (
+    .clk     (clk),
+    .en      (wy_clk_en),
+    .test_en (test_en),
+    .gclk    (clk_wy)
+  );
+
+  // Local copy of the read data
+  always_ff @(posedge clk_input or negedge rst_a_n) begin
+    if (!rst_a_n) begin
+      in_row  <= '0;
+      in_pair <= '0;
+      in_even <= '0;
+      in_odd  <= '0;
+    end else begin
+      in_row  <= tag_b_addr[6:3];
+      in_pair <= tag_b_addr[2:0];
+      in_even <= rd_data_even;
+      in_odd  <= rd_data_odd;
+    end
+  end
+
+  // Pair sum and border selection
+  always_ff @(posedge clk_pair or negedge rst_a_n) begin
+    if (!rst_a_n) begin
+      pair_row   <= '0;
+      pair_index <= '0;
+      pair_sum   <= '0;
+      pair_even  <= '0;
+      pair_odd   <= '0;
+      pair_edge  <= '0;
+    end else begin
       pair_row   <= in_row;
       pair_index <= in_pair;
       pair_sum   <= PAIR_BITS'(in_even) + PAIR_BITS'(in_odd);
@@ -365,46 +528,59 @@ module wce_cent
       end else begin
         pair_edge <= 2'd0;
       end
+    end
+  end
 
-      // Row, odd-column and border sums
-      acc_valid <= pair_valid;
-      acc_row   <= pair_row;
-      acc_pair  <= pair_index;
-      if (slot_start) begin
-        row_sum  <= '0;
-        odd_sum  <= '0;
-        edge_sum <= '0;
-      end else if (pair_valid) begin
-        if (pair_index == 3'd0) begin
-          row_sum <= ROW_BITS'(pair_sum);
-        end else begin
-          row_sum <= row_sum + ROW_BITS'(pair_sum);
-        end
-        odd_sum  <= odd_sum + ODD_BITS'(pair_odd);
-        edge_sum <= edge_sum + EDGE_BITS'(edge_add);
+  // Row, odd-column and border sums
+  always_ff @(posedge clk_row or negedge rst_a_n) begin
+    if (!rst_a_n) begin
+      row_sum  <= '0;
+      odd_sum  <= '0;
+      edge_sum <= '0;
+    end else if (sums_clear) begin
+      row_sum  <= '0;
+      odd_sum  <= '0;
+      edge_sum <= '0;
+    end else begin
+      if (pair_index == 3'd0) begin
+        row_sum <= ROW_BITS'(pair_sum);
+      end else begin
+        row_sum <= row_sum + ROW_BITS'(pair_sum);
       end
+      odd_sum  <= odd_sum + ODD_BITS'(pair_odd);
+      edge_sum <= edge_sum + EDGE_BITS'(edge_add);
+    end
+  end
 
-      // Column weights and total
-      tot_valid <= acc_valid;
-      tot_row   <= acc_row;
-      tot_pair  <= acc_pair;
-      if (slot_start) begin
-        wx_sum    <= '0;
-        total_sum <= '0;
-      end else if (acc_valid) begin
-        if (acc_pair == 3'd7) begin
-          total_sum <= total_sum + TOT_BITS'(row_sum);
-        end else begin
-          wx_sum <= wx_sum + WX_BITS'(row_sum);
-        end
-      end
+  // Column weights and total
+  always_ff @(posedge clk_total or negedge rst_a_n) begin
+    if (!rst_a_n) begin
+      total_sum <= '0;
+    end else if (sums_clear) begin
+      total_sum <= '0;
+    end else begin
+      total_sum <= total_sum + TOT_BITS'(row_sum);
+    end
+  end
 
-      // Row weights
-      if (slot_start) begin
-        wy_sum <= '0;
-      end else if (tot_valid && tot_pair == 3'd7 && tot_row != 4'd15) begin
-        wy_sum <= wy_sum + WY_BITS'(total_sum);
-      end
+  always_ff @(posedge clk_wx or negedge rst_a_n) begin
+    if (!rst_a_n) begin
+      wx_sum <= '0;
+    end else if (sums_clear) begin
+      wx_sum <= '0;
+    end else begin
+      wx_sum <= wx_sum + WX_BITS'(row_sum);
+    end
+  end
+
+  // Row weights
+  always_ff @(posedge clk_wy or negedge rst_a_n) begin
+    if (!rst_a_n) begin
+      wy_sum <= '0;
+    end else if (sums_clear) begin
+      wy_sum <= '0;
+    end else begin
+      wy_sum <= wy_sum + WY_BITS'(total_sum);
     end
   end
 
@@ -547,54 +723,171 @@ module wce_cent
   assign alu_sum = alu_a + (alu_sub ? ~alu_b : alu_b) + WORK_BITS'(alu_sub);
   assign alu_neg = alu_sum[WORK_BITS-1];
 
+  // Step decode
+  logic calc_on;
+  logic load_m;
+  logic load_x;
+  logic load_y;
+  logic load_limit;
+  logic divide_x;
+  logic divide_y;
+
+  assign calc_on = clock_en && (state == ST_CALC);
+
+  always_comb begin
+    load_m     = 1'b0;
+    load_x     = 1'b0;
+    load_y     = 1'b0;
+    load_limit = 1'b0;
+    divide_x   = 1'b0;
+    divide_y   = 1'b0;
+    case (step)
+      STEP_T15, STEP_M0: begin
+        load_m = 1'b1;
+      end
+      STEP_XY: begin
+        load_x = 1'b1;
+        load_y = 1'b1;
+      end
+      STEP_XT, STEP_XO, STEP_XW, STEP_X15: begin
+        load_x = 1'b1;
+      end
+      STEP_YW, STEP_Y15: begin
+        load_y = 1'b1;
+      end
+      STEP_THR: begin
+        load_limit = 1'b1;
+      end
+      STEP_LOW, STEP_OUTX, STEP_OUTY: begin
+      end
+      default: begin
+        if (step < STEP_DIVY) begin
+          divide_x = 1'b1;
+        end else begin
+          divide_y = 1'b1;
+        end
+      end
+    endcase
+  end
+
+  // Working register gates
+  logic clk_work_m;
+  logic clk_work_x;
+  logic clk_work_y;
+  logic clk_limit;
+  logic clk_quot_x;
+  logic clk_quot_y;
+
+  wce_clock_gate u_gate_work_m (
+    .clk     (clk),
+    .en      (calc_on && load_m),
+    .test_en (test_en),
+    .gclk    (clk_work_m)
+  );
+
+  wce_clock_gate u_gate_work_x (
+    .clk     (clk),
+    .en      (calc_on && (load_x || divide_x)),
+    .test_en (test_en),
+    .gclk    (clk_work_x)
+  );
+
+  wce_clock_gate u_gate_work_y (
+    .clk     (clk),
+    .en      (calc_on && (load_y || divide_y)),
+    .test_en (test_en),
+    .gclk    (clk_work_y)
+  );
+
+  wce_clock_gate u_gate_limit (
+    .clk     (clk),
+    .en      (calc_on && load_limit),
+    .test_en (test_en),
+    .gclk    (clk_limit)
+  );
+
+  wce_clock_gate u_gate_quotient_x (
+    .clk     (clk),
+    .en      (calc_on && divide_x),
+    .test_en (test_en),
+    .gclk    (clk_quot_x)
+  );
+
+  wce_clock_gate u_gate_quotient_y (
+    .clk     (clk),
+    .en      (calc_on && divide_y),
+    .test_en (test_en),
+    .gclk    (clk_quot_y)
+  );
+
+  always_ff @(posedge clk_work_m or negedge rst_a_n) begin
+    if (!rst_a_n) begin
+      work_m <= '0;
+    end else begin
+      work_m <= alu_sum;
+    end
+  end
+
+  always_ff @(posedge clk_work_x or negedge rst_a_n) begin
+    if (!rst_a_n) begin
+      work_x <= '0;
+    end else if (divide_x) begin
+      work_x <= alu_neg ? (work_x <<< 1) : (alu_sum <<< 1);
+    end else begin
+      work_x <= alu_sum;
+    end
+  end
+
+  always_ff @(posedge clk_work_y or negedge rst_a_n) begin
+    if (!rst_a_n) begin
+      work_y <= '0;
+    end else if (divide_y) begin
+      work_y <= alu_neg ? (work_y <<< 1) : (alu_sum <<< 1);
+    end else begin
+      work_y <= alu_sum;
+    end
+  end
+
+  always_ff @(posedge clk_limit or negedge rst_a_n) begin
+    if (!rst_a_n) begin
+      limit <= '0;
+    end else begin
+      limit <= alu_sum[35:0];
+    end
+  end
+
+  always_ff @(posedge clk_quot_x or negedge rst_a_n) begin
+    if (!rst_a_n) begin
+      quot_x <= '0;
+    end else begin
+      quot_x <= {quot_x[6:0], !alu_neg};
+    end
+  end
+
+  always_ff @(posedge clk_quot_y or negedge rst_a_n) begin
+    if (!rst_a_n) begin
+      quot_y <= '0;
+    end else begin
+      quot_y <= {quot_y[6:0], !alu_neg};
+    end
+  end
+
+  // Flags stay on the unit gate
   always_ff @(posedge gated_clk or negedge rst_a_n) begin
     if (!rst_a_n) begin
-      work_m    <= '0;
-      work_x    <= '0;
-      work_y    <= '0;
-      limit     <= '0;
       low_flag  <= 1'b0;
       outside_x <= 1'b0;
       outside_y <= 1'b0;
-      quot_x    <= '0;
-      quot_y    <= '0;
     end else if (state == ST_CALC) begin
-      case (step)
-        STEP_T15, STEP_M0: begin
-          work_m <= alu_sum;
-        end
-        STEP_XY: begin
-          work_x <= alu_sum;
-          work_y <= alu_sum;
-        end
-        STEP_XT, STEP_XO, STEP_XW, STEP_X15: begin
-          work_x <= alu_sum;
-        end
-        STEP_YW, STEP_Y15: begin
-          work_y <= alu_sum;
-        end
-        STEP_THR: begin
-          limit <= alu_sum[35:0];
-        end
-        STEP_LOW: begin
-          low_flag <= !alu_neg;
-        end
-        STEP_OUTX: begin
-          outside_x <= work_x[WORK_BITS-1] || !alu_neg;
-        end
-        STEP_OUTY: begin
-          outside_y <= work_y[WORK_BITS-1] || !alu_neg;
-        end
-        default: begin
-          if (step < STEP_DIVY) begin
-            quot_x <= {quot_x[6:0], !alu_neg};
-            work_x <= alu_neg ? (work_x <<< 1) : (alu_sum <<< 1);
-          end else begin
-            quot_y <= {quot_y[6:0], !alu_neg};
-            work_y <= alu_neg ? (work_y <<< 1) : (alu_sum <<< 1);
-          end
-        end
-      endcase
+      if (step == STEP_LOW) begin
+        low_flag <= !alu_neg;
+      end
+      if (step == STEP_OUTX) begin
+        outside_x <= work_x[WORK_BITS-1] || !alu_neg;
+      end
+      if (step == STEP_OUTY) begin
+        outside_y <= work_y[WORK_BITS-1] || !alu_neg;
+      end
     end
   end
 
@@ -681,11 +974,33 @@ module wce_cent
   assign load_record = (state == ST_SEND) && out_free;
   assign cut_p       = load_record && slot_cut;
 
+  logic record_clk_en;
+  logic clk_record;
+
+  // This enable takes cen_tready from the port. After its 4.9 ns input
+  // delay and two gate levels it still settles well ahead of the gate.
+  assign record_clk_en = clock_en && load_record;
+
+  wce_clock_gate u_gate_record (
+    .clk     (clk),
+    .en      (record_clk_en),
+    .test_en (test_en),
+    .gclk    (clk_record)
+  );
+
+  always_ff @(posedge clk_record or negedge rst_a_n) begin
+    if (!rst_a_n) begin
+      cen_tdata <= '0;
+      cen_tlast <= 1'b0;
+    end else begin
+      cen_tdata <= record;
+      cen_tlast <= (slot == SLOT_BITS'(LAST_SLOT));
+    end
+  end
+
   always_ff @(posedge gated_clk or negedge rst_a_n) begin
     if (!rst_a_n) begin
       cen_tvalid    <= 1'b0;
-      cen_tdata     <= '0;
-      cen_tlast     <= 1'b0;
       rec_valid_p   <= 1'b0;
       rec_last_p    <= 1'b0;
       period_done_p <= 1'b0;
@@ -697,8 +1012,6 @@ module wce_cent
 
       if (load_record) begin
         cen_tvalid <= 1'b1;
-        cen_tdata  <= record;
-        cen_tlast  <= (slot == SLOT_BITS'(LAST_SLOT));
       end else if (cen_tready) begin
         cen_tvalid <= 1'b0;
       end

@@ -8,6 +8,7 @@ module wce_cut
   input  logic                       clk,
   input  logic                       rst_a_n,
   input  logic                       rst_s_n,
+  input  logic                       test_en,
 
   // Sensor stream
   input  logic                       pix_valid,
@@ -57,6 +58,7 @@ module wce_cut
   output logic                       odd_hit,
   output logic [3:0]                 odd_entry,
   output logic [3:0]                 odd_j,
+  output logic                       odd_read,
   output logic                       form_a,
   output logic                       form_b,
   output logic [SLOT_BITS-1:0]       form_slot,
@@ -169,29 +171,58 @@ module wce_cut
   // without an error, because the sensor may be in mid-frame.
   always_ff @(posedge clk or negedge rst_a_n) begin
     if (!rst_a_n) begin
-      synced     <= 1'b0;
-      in_frame   <= 1'b0;
+      synced   <= 1'b0;
+      in_frame <= 1'b0;
+    end else if (!running) begin
+      synced   <= 1'b0;
+      in_frame <= 1'b0;
+    end else if (frame_beat) begin
+      synced   <= 1'b1;
+      in_frame <= ~frame_end;
+    end
+  end
+
+  // Beat position
+  logic beat_step;
+  logic clk_beat;
+
+  assign beat_step = line_end | beat_taken;
+
+  wce_clock_gate u_gate_beat (
+    .clk     (clk),
+    .en      (beat_step),
+    .test_en (test_en),
+    .gclk    (clk_beat)
+  );
+
+  always_ff @(posedge clk_beat or negedge rst_a_n) begin
+    if (!rst_a_n) begin
       line_over  <= 1'b0;
       beat_count <= '0;
+    end else begin
+      line_over  <= ~line_end & (&beat_index);
+      beat_count <= line_end ? '0 : beat_index + 10'd1;
+    end
+  end
+
+  // Line position and row flags change only at a line end or a start of frame
+  logic line_step;
+  logic clk_line;
+
+  assign line_step = line_end | frame_start;
+
+  wce_clock_gate u_gate_line (
+    .clk     (clk),
+    .en      (line_step),
+    .test_en (test_en),
+    .gclk    (clk_line)
+  );
+
+  always_ff @(posedge clk_line or negedge rst_a_n) begin
+    if (!rst_a_n) begin
       line_count <= '0;
-    end else if (!running) begin
-      synced     <= 1'b0;
-      in_frame   <= 1'b0;
-    end else if (frame_beat) begin
-      synced     <= 1'b1;
-      if (line_end) begin
-        in_frame   <= ~frame_end;
-        line_over  <= 1'b0;
-        beat_count <= '0;
-        line_count <= frame_end ? '0 : line_index + 12'd1;
-      end else begin
-        in_frame   <= 1'b1;
-        line_count <= line_index;
-        if (beat_taken) begin
-          line_over  <= &beat_index;
-          beat_count <= beat_index + 10'd1;
-        end
-      end
+    end else begin
+      line_count <= (line_end & ~frame_end) ? line_index + 12'd1 : '0;
     end
   end
 
@@ -203,14 +234,22 @@ module wce_cut
   logic [N_STARS-1:0]         window_edges;
   logic                       frame_done;
   logic                       take_now;
+  logic                       clk_table;
 
   assign take_now = frame_done & tbl_ready;
 
-  always_ff @(posedge clk or negedge rst_a_n) begin
+  wce_clock_gate u_gate_table (
+    .clk     (clk),
+    .en      (take_now),
+    .test_en (test_en),
+    .gclk    (clk_table)
+  );
+
+  always_ff @(posedge clk_table or negedge rst_a_n) begin
     if (!rst_a_n) begin
       windows      <= '0;
       window_edges <= '0;
-    end else if (take_now) begin
+    end else begin
       windows      <= tbl_entry;
       window_edges <= tbl_edge;
     end
@@ -249,7 +288,21 @@ module wce_cut
   assign walk_offset = {1'b0, line_count} - {1'b0, walk_y0};
   assign walk_row    = walk_valid & ((walk_offset[LINE_BITS:4] == '0) | (&walk_offset));
 
-  always_ff @(posedge clk or negedge rst_a_n) begin
+  // The walk keeps its per-entry multiplexers, and its gate opens only for
+  // the cycles of a walk and the events that start one.
+  logic walk_step;
+  logic clk_walk;
+
+  assign walk_step = take_now | frame_start | line_end | (walk_index < (SLOT_BITS+1)'(N_STARS));
+
+  wce_clock_gate u_gate_walk (
+    .clk     (clk),
+    .en      (walk_step),
+    .test_en (test_en),
+    .gclk    (clk_walk)
+  );
+
+  always_ff @(posedge clk_walk or negedge rst_a_n) begin
     if (!rst_a_n) begin
       walk_index <= (SLOT_BITS+1)'(N_STARS);
       windowed   <= '0;
@@ -293,18 +346,21 @@ module wce_cut
   assign rows_now   = in_sof ? rows_first : rows_now_q;
   assign rows_above = in_sof ? '0 : rows_above_q;
 
-  always_ff @(posedge clk or negedge rst_a_n) begin
+  // rows_any marks a line that some window crosses
+  logic [N_STARS-1:0] rows_now_next;
+  logic               rows_any;
+
+  assign rows_now_next = line_end ? (in_sof ? rows_second : rows_next) : rows_first;
+
+  always_ff @(posedge clk_line or negedge rst_a_n) begin
     if (!rst_a_n) begin
       rows_now_q   <= '0;
       rows_above_q <= '0;
-    end else if (frame_beat) begin
-      if (line_end) begin
-        rows_now_q   <= in_sof ? rows_second : rows_next;
-        rows_above_q <= rows_now;
-      end else begin
-        rows_now_q   <= rows_now;
-        rows_above_q <= rows_above;
-      end
+      rows_any     <= 1'b0;
+    end else begin
+      rows_now_q   <= rows_now_next;
+      rows_above_q <= line_end ? rows_now : '0;
+      rows_any     <= |rows_now_next;
     end
   end
 
@@ -363,17 +419,37 @@ module wce_cut
 
   always_ff @(posedge clk or negedge rst_a_n) begin
     if (!rst_a_n) begin
-      left_hit         <= 1'b0;
-      left_entry       <= '0;
-      left_above_hit   <= 1'b0;
-      left_above_entry <= '0;
+      left_hit       <= 1'b0;
+      left_above_hit <= 1'b0;
     end else if (line_end) begin
-      left_hit         <= 1'b0;
-      left_above_hit   <= 1'b0;
+      left_hit       <= 1'b0;
+      left_above_hit <= 1'b0;
     end else if (pixel_taken) begin
-      left_hit         <= |odd_now;
+      left_hit       <= |odd_now;
+      left_above_hit <= |odd_above;
+    end
+  end
+
+  logic left_step;
+  logic clk_left;
+
+  // The entries are read only with their hit flags, which stay low on a
+  // line that no window crosses.
+  assign left_step = pixel_taken & ~line_end & (in_sof | rows_any);
+
+  wce_clock_gate u_gate_left (
+    .clk     (clk),
+    .en      (left_step),
+    .test_en (test_en),
+    .gclk    (clk_left)
+  );
+
+  always_ff @(posedge clk_left or negedge rst_a_n) begin
+    if (!rst_a_n) begin
+      left_entry       <= '0;
+      left_above_entry <= '0;
+    end else begin
       left_entry       <= entry_number(odd_owner);
-      left_above_hit   <= |odd_above;
       left_above_entry <= entry_number(odd_above_owner);
     end
   end
@@ -422,34 +498,72 @@ module wce_cut
   // Stage 1 outputs
   // --------------------------------------------------------------------------
 
+  // The odd word of the row above is read only when its owner also owns the
+  // pixel below it, because output B or the next beat's output A needs it
+  // only then.
+  logic odd_read_next;
+
+  assign odd_read_next = |(odd_owner & odd_above_owner);
+
   // These registers drive the line buffer address and enables
   always_ff @(posedge clk) begin
     if (!rst_s_n) begin
       beat_valid <= 1'b0;
       even_hit   <= 1'b0;
-      even_entry <= '0;
-      even_j     <= '0;
       odd_hit    <= 1'b0;
-      odd_entry  <= '0;
-      odd_j      <= '0;
+      odd_read   <= 1'b0;
     end else begin
       beat_valid <= pixel_taken;
       even_hit   <= |even_now;
+      odd_hit    <= |odd_now;
+      odd_read   <= odd_read_next;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_a_n) begin
+    if (!rst_a_n) begin
+      form_a <= 1'b0;
+      form_b <= 1'b0;
+    end else begin
+      form_a <= form_a_next;
+      form_b <= form_b_next;
+    end
+  end
+
+  // Beat fields, read downstream only with a hit. A hit needs a row flag of
+  // the current line, so the fields load only on valid beats of a line that
+  // a window crosses.
+  logic stage_load;
+  logic clk_stage;
+
+  assign stage_load = (in_valid & (in_sof | rows_any)) | !rst_s_n;
+
+  wce_clock_gate u_gate_stage (
+    .clk     (clk),
+    .en      (stage_load),
+    .test_en (test_en),
+    .gclk    (clk_stage)
+  );
+
+  always_ff @(posedge clk_stage) begin
+    if (!rst_s_n) begin
+      even_entry <= '0;
+      even_j     <= '0;
+      odd_entry  <= '0;
+      odd_j      <= '0;
+    end else begin
       even_entry <= entry_number(even_owner);
       even_j     <= even_word;
-      odd_hit    <= |odd_now;
       odd_entry  <= entry_number(odd_owner);
       odd_j      <= odd_word;
     end
   end
 
   // Output A sits at wx = 2 j - x0[0] - 1 and B one column to its right
-  always_ff @(posedge clk or negedge rst_a_n) begin
+  always_ff @(posedge clk_stage or negedge rst_a_n) begin
     if (!rst_a_n) begin
       beat_set  <= 1'b0;
       beat_data <= '0;
-      form_a    <= 1'b0;
-      form_b    <= 1'b0;
       form_slot <= '0;
       form_wy   <= '0;
       form_wx   <= '0;
@@ -458,8 +572,6 @@ module wce_cut
     end else begin
       beat_set  <= active_set;
       beat_data <= in_data;
-      form_a    <= form_a_next;
-      form_b    <= form_b_next;
       form_slot <= owner_slot;
       form_wy   <= line_count[3:0] + ~owner_row;
       form_wx   <= {even_word[2:0] - 3'd1, ~owner_odd_origin};
@@ -473,11 +585,11 @@ module wce_cut
   // --------------------------------------------------------------------------
 
   // A window forms at most 256 outputs a frame, so bit 8 marks a full one
-  logic [N_STARS-1:0][8:0] formed;
-  logic [8:0]              formed_slot;
-  logic [8:0]              formed_sum;
-  logic                    formed_write;
-  logic [N_STARS-1:0]      formed_full;
+  logic [8:0]         formed [N_STARS];
+  logic [8:0]         formed_slot;
+  logic [8:0]         formed_sum;
+  logic               formed_write;
+  logic [N_STARS-1:0] formed_full;
 
   always_comb begin
     formed_slot = '0;
@@ -496,16 +608,30 @@ module wce_cut
     end
   end
 
-  always_ff @(posedge clk or negedge rst_a_n) begin
-    if (!rst_a_n) begin
-      formed <= '0;
-    end else if (frame_start) begin
-      formed <= '0;
-    end else if (formed_write) begin
-      for (int s = 0; s < N_STARS; s++) begin
-        if (form_slot == SLOT_BITS'(s)) begin
-          formed[s] <= formed_sum;
-        end
+  // A full count takes its own value back, so the gate of a slot opens on
+  // every formed beat of that slot without the full bit in its enable.
+  logic [8:0] formed_next;
+
+  assign formed_next = frame_start ? '0 : (formed_slot[8] ? formed_slot : formed_sum);
+
+  for (genvar s = 0; s < N_STARS; s++) begin : slot_counts
+    logic count_step;
+    logic clk_count;
+
+    assign count_step = frame_start | (beat_valid & (form_a | form_b) & (form_slot == SLOT_BITS'(s)));
+
+    wce_clock_gate u_gate_formed (
+      .clk     (clk),
+      .en      (count_step),
+      .test_en (test_en),
+      .gclk    (clk_count)
+    );
+
+    always_ff @(posedge clk_count or negedge rst_a_n) begin
+      if (!rst_a_n) begin
+        formed[s] <= '0;
+      end else begin
+        formed[s] <= formed_next;
       end
     end
   end
@@ -515,16 +641,38 @@ module wce_cut
   // --------------------------------------------------------------------------
 
   logic [21:0] frame_beats;
+  logic        clk_frame_beats;
 
-  always_ff @(posedge clk or negedge rst_a_n) begin
+  wce_clock_gate u_gate_frame_beats (
+    .clk     (clk),
+    .en      (beat_taken),
+    .test_en (test_en),
+    .gclk    (clk_frame_beats)
+  );
+
+  always_ff @(posedge clk_frame_beats or negedge rst_a_n) begin
     if (!rst_a_n) begin
       frame_beats <= '0;
-    end else if (beat_taken) begin
+    end else begin
       frame_beats <= frame_start ? 22'd1 : frame_beats + 22'd1;
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The frame end decode is too deep for a gate enable, so this gate opens
+  // at every line end and the register keeps its multiplexer.
+  logic beats_step;
+  logic clk_beats;
+
+  assign beats_step = line_end | !rst_s_n;
+
+  wce_clock_gate u_gate_beats (
+    .clk     (clk),
+    .en      (beats_step),
+    .test_en (test_en),
+    .gclk    (clk_beats)
+  );
+
+  always_ff @(posedge clk_beats) begin
     if (!rst_s_n) begin
       beats <= '0;
     end else if (frame_normal) begin
@@ -583,9 +731,28 @@ module wce_cut
     end
   end
 
+  logic frame_step;
+  logic clk_frame_count;
+
+  assign frame_step = (frame_done | period_start) & ~swap_pending;
+
+  wce_clock_gate u_gate_frame_count (
+    .clk     (clk),
+    .en      (frame_step),
+    .test_en (test_en),
+    .gclk    (clk_frame_count)
+  );
+
+  always_ff @(posedge clk_frame_count or negedge rst_a_n) begin
+    if (!rst_a_n) begin
+      frame_count <= '0;
+    end else begin
+      frame_count <= frame_count_next;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_a_n) begin
     if (!rst_a_n) begin
-      frame_count  <= '0;
       frame_last   <= 1'b0;
       active_set   <= 1'b0;
       tbl_take_p   <= 1'b0;
@@ -596,7 +763,6 @@ module wce_cut
       stream_err_p <= 1'b0;
       period_count <= '0;
     end else begin
-      frame_count  <= frame_count_next;
       frame_last   <= pending_next
                     | (({1'b0, frame_count_next} + 9'd1) >= {1'b0, cfg_coadd_frames});
       active_set   <= active_set ^ swap_now;
@@ -616,16 +782,52 @@ module wce_cut
   always_ff @(posedge clk) begin
     if (!rst_s_n) begin
       swap_pending <= 1'b0;
-      periods      <= '0;
-      dropped      <= '0;
     end else begin
       swap_pending <= pending_next;
-      if (swap_now) begin
-        periods <= periods + 32'd1;
-      end
-      if (drop_now & ~(&dropped)) begin
-        dropped <= dropped + 16'd1;
-      end
+    end
+  end
+
+  // A swap falls only on a frame_done cycle, whose decode is too deep for a
+  // gate enable, so the period count gates on frame_done and keeps its
+  // multiplexer.
+  logic periods_step;
+  logic clk_periods;
+
+  assign periods_step = frame_done | !rst_s_n;
+
+  wce_clock_gate u_gate_periods (
+    .clk     (clk),
+    .en      (periods_step),
+    .test_en (test_en),
+    .gclk    (clk_periods)
+  );
+
+  always_ff @(posedge clk_periods) begin
+    if (!rst_s_n) begin
+      periods <= '0;
+    end else if (swap_now) begin
+      periods <= periods + 32'd1;
+    end
+  end
+
+  // Dropped frames, saturating
+  logic dropped_step;
+  logic clk_dropped;
+
+  assign dropped_step = drop_now | !rst_s_n;
+
+  wce_clock_gate u_gate_dropped (
+    .clk     (clk),
+    .en      (dropped_step),
+    .test_en (test_en),
+    .gclk    (clk_dropped)
+  );
+
+  always_ff @(posedge clk_dropped) begin
+    if (!rst_s_n) begin
+      dropped <= '0;
+    end else begin
+      dropped <= dropped + {15'd0, ~(&dropped)};
     end
   end
 
@@ -658,11 +860,40 @@ module wce_cut
 
   always_ff @(posedge clk or negedge rst_a_n) begin
     if (!rst_a_n) begin
+      stream_flag  <= 1'b0;
+      stream_later <= 1'b0;
+      dropped_flag <= 1'b0;
+    end else if (swap_now) begin
+      stream_flag  <= stream_later | stream_error;
+      stream_later <= 1'b0;
+      dropped_flag <= drop_now;
+    end else if (period_fresh) begin
+      stream_flag  <= active_used;
+    end else begin
+      stream_flag  <= stream_flag | (stream_error & ~error_later);
+      stream_later <= stream_later | (stream_error & error_later);
+    end
+  end
+
+  // Window flags change only on a frame_done cycle or a period start. The
+  // swap inside frame_done is too deep for a gate enable, so these keep
+  // their multiplexers.
+  logic flags_step;
+  logic clk_flags;
+
+  assign flags_step = frame_done | period_start;
+
+  wce_clock_gate u_gate_flags (
+    .clk     (clk),
+    .en      (flags_step),
+    .test_en (test_en),
+    .gclk    (clk_flags)
+  );
+
+  always_ff @(posedge clk_flags or negedge rst_a_n) begin
+    if (!rst_a_n) begin
       edge_flags     <= '0;
       overlap_flags  <= '0;
-      stream_flag    <= 1'b0;
-      stream_later   <= 1'b0;
-      dropped_flag   <= 1'b0;
       period_edge    <= '0;
       period_overlap <= '0;
       period_stream  <= 1'b0;
@@ -674,20 +905,12 @@ module wce_cut
       period_dropped <= dropped_flag;
       edge_flags     <= '0;
       overlap_flags  <= '0;
-      stream_flag    <= stream_later | stream_error;
-      stream_later   <= 1'b0;
-      dropped_flag   <= drop_now;
     end else if (period_fresh) begin
       edge_flags     <= '0;
       overlap_flags  <= '0;
-      stream_flag    <= active_used;
-    end else begin
-      if (frame_counted) begin
-        edge_flags    <= edge_flags | frame_edge;
-        overlap_flags <= overlap_flags | frame_overlap;
-      end
-      stream_flag    <= stream_flag | (stream_error & ~error_later);
-      stream_later   <= stream_later | (stream_error & error_later);
+    end else if (frame_counted) begin
+      edge_flags     <= edge_flags | frame_edge;
+      overlap_flags  <= overlap_flags | frame_overlap;
     end
   end
 

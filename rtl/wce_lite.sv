@@ -5,6 +5,7 @@
 module wce_lite (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_en,
 
   // Word addresses only, the byte offset is not used
   // verilator lint_off UNUSEDSIGNAL
@@ -109,33 +110,58 @@ module wce_lite (
   // Address and data channels
   // --------------------------------------------------------------------------
 
-  // The request fields are held from acceptance until the next one, so the
-  // register bank can use them until it answers.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      awready   <= 1'b0;
-      wready    <= 1'b0;
-      arready   <= 1'b0;
-      reg_wr    <= 1'b0;
-      reg_rd    <= 1'b0;
-      reg_waddr <= '0;
-      reg_wdata <= '0;
-      reg_wstrb <= '0;
-      reg_raddr <= '0;
+      awready <= 1'b0;
+      wready  <= 1'b0;
+      arready <= 1'b0;
+      reg_wr  <= 1'b0;
+      reg_rd  <= 1'b0;
     end else begin
       awready <= take_write;
       wready  <= take_write;
       arready <= take_read;
       reg_wr  <= take_write;
       reg_rd  <= take_read;
-      if (take_write) begin
-        reg_waddr <= awaddr[11:2];
-        reg_wdata <= wdata;
-        reg_wstrb <= wstrb;
-      end
-      if (take_read) begin
-        reg_raddr <= araddr[11:2];
-      end
+    end
+  end
+
+  // The request fields are held from acceptance until the next one, so the
+  // register bank can use them until it answers.
+  logic clk_write_request;
+  logic clk_read_request;
+
+  wce_clock_gate u_gate_write_request (
+    .clk     (clk),
+    .en      (take_write),
+    .test_en (test_en),
+    .gclk    (clk_write_request)
+  );
+
+  wce_clock_gate u_gate_read_request (
+    .clk     (clk),
+    .en      (take_read),
+    .test_en (test_en),
+    .gclk    (clk_read_request)
+  );
+
+  always_ff @(posedge clk_write_request or negedge rst_n) begin
+    if (!rst_n) begin
+      reg_waddr <= '0;
+      reg_wdata <= '0;
+      reg_wstrb <= '0;
+    end else begin
+      reg_waddr <= awaddr[11:2];
+      reg_wdata <= wdata;
+      reg_wstrb <= wstrb;
+    end
+  end
+
+  always_ff @(posedge clk_read_request or negedge rst_n) begin
+    if (!rst_n) begin
+      reg_raddr <= '0;
+    end else begin
+      reg_raddr <= araddr[11:2];
     end
   end
 
@@ -143,13 +169,16 @@ module wce_lite (
   // Responses
   // --------------------------------------------------------------------------
 
+  logic read_answer;
+  logic clk_read_response;
+
+  assign read_answer = (state == READ) && reg_rd_done;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bvalid <= 1'b0;
       bresp  <= RESP_OKAY;
       rvalid <= 1'b0;
-      rresp  <= RESP_OKAY;
-      rdata  <= '0;
     end else begin
       if (state == WRITE && reg_wr_done) begin
         bvalid <= 1'b1;
@@ -158,13 +187,29 @@ module wce_lite (
         bvalid <= 1'b0;
       end
 
-      if (state == READ && reg_rd_done) begin
+      if (read_answer) begin
         rvalid <= 1'b1;
-        rresp  <= reg_rd_err ? RESP_SLVERR : RESP_OKAY;
-        rdata  <= reg_rdata;
       end else if (rready) begin
         rvalid <= 1'b0;
       end
+    end
+  end
+
+  // Read response fields
+  wce_clock_gate u_gate_read_response (
+    .clk     (clk),
+    .en      (read_answer),
+    .test_en (test_en),
+    .gclk    (clk_read_response)
+  );
+
+  always_ff @(posedge clk_read_response or negedge rst_n) begin
+    if (!rst_n) begin
+      rresp <= RESP_OKAY;
+      rdata <= '0;
+    end else begin
+      rresp <= reg_rd_err ? RESP_SLVERR : RESP_OKAY;
+      rdata <= reg_rdata;
     end
   end
 

@@ -159,9 +159,36 @@ module wce_mbist
   assign line_active = (addr >> LINE_ADDR_BITS) == '0;
   assign next_down   = (element == 3'd2) || (element == 3'd3);
 
+  // Address
+  logic address_load;
+  logic clk_address;
+
+  assign address_load = bist_clk_en && (!rst_s_n || launch_p || (issuing && phase && op_last));
+
+  wce_clock_gate u_gate_address (
+    .clk     (clk),
+    .en      (address_load),
+    .test_en (test_en),
+    .gclk    (clk_address)
+  );
+
+  always_ff @(posedge clk_address) begin
+    if (!rst_s_n) begin
+      addr <= '0;
+    end else if (launch_p) begin
+      addr <= '0;
+    end else if (addr_last) begin
+      addr <= next_down ? ADDR_TOP : '0;
+    end else if (elem_down) begin
+      addr <= addr - 1'b1;
+    end else begin
+      addr <= addr + 1'b1;
+    end
+  end
+
+  // Enables
   always_ff @(posedge bist_clk) begin
     if (!rst_s_n) begin
-      addr       <= '0;
       cat_men    <= 1'b0;
       cat_wen    <= 1'b0;
       cat_ren    <= 1'b0;
@@ -170,18 +197,6 @@ module wce_mbist
       sum_rd_en  <= 1'b0;
       sum_wr_en  <= 1'b0;
     end else begin
-      if (launch_p) begin
-        addr <= '0;
-      end else if (issuing && phase && op_last) begin
-        if (addr_last) begin
-          addr <= next_down ? ADDR_TOP : '0;
-        end else if (elem_down) begin
-          addr <= addr - 1'b1;
-        end else begin
-          addr <= addr + 1'b1;
-        end
-      end
-
       if (issuing && !phase) begin
         cat_men    <= cat_active;
         cat_wen    <= cat_active && !op_read;
@@ -259,12 +274,25 @@ module wce_mbist
     end
   end
 
-  always_ff @(posedge bist_clk or negedge rst_a_n) begin
+  // Read words
+  logic read_data_load;
+  logic clk_read_data;
+
+  assign read_data_load = bist_clk_en && read_take;
+
+  wce_clock_gate u_gate_read_data (
+    .clk     (clk),
+    .en      (read_data_load),
+    .test_en (test_en),
+    .gclk    (clk_read_data)
+  );
+
+  always_ff @(posedge clk_read_data or negedge rst_a_n) begin
     if (!rst_a_n) begin
       cat_word  <= '0;
       line_word <= '0;
       sum_word  <= '0;
-    end else if (read_take) begin
+    end else begin
       cat_word  <= cat_dout;
       line_word <= line_dout;
       sum_word  <= sum_dout;
@@ -294,6 +322,27 @@ module wce_mbist
   assign launch_p = (stage == STAGE_LEAD) && (guard == '0);
   assign finish   = (stage == STAGE_TEST) && !issuing && !read_wait && !read_take && !read_check;
 
+  // Fail flags
+  logic fail_load;
+  logic clk_fail;
+
+  assign fail_load = bist_clk_en && (!rst_s_n || begin_p || (stage == STAGE_TEST && read_check));
+
+  wce_clock_gate u_gate_fail (
+    .clk     (clk),
+    .en      (fail_load),
+    .test_en (test_en),
+    .gclk    (clk_fail)
+  );
+
+  always_ff @(posedge clk_fail) begin
+    if (!rst_s_n || begin_p) begin
+      fail <= '0;
+    end else begin
+      fail <= fail | mismatch;
+    end
+  end
+
   // Guard intervals: BIST_EN rises 16 cycles after busy, so the pixel path
   // has drained, and busy falls 4 cycles after BIST_EN, because the macros
   // take no access in the cycles next to a BIST_EN change.
@@ -304,14 +353,12 @@ module wce_mbist
       busy    <= 1'b0;
       bist_en <= 1'b0;
       pass    <= 1'b0;
-      fail    <= '0;
     end else if (begin_p) begin
       stage   <= STAGE_LEAD;
       guard   <= 4'd15;
       busy    <= 1'b1;
       bist_en <= 1'b0;
       pass    <= 1'b0;
-      fail    <= '0;
     end else begin
       case (stage)
         STAGE_LEAD: begin
@@ -322,9 +369,6 @@ module wce_mbist
           end
         end
         STAGE_TEST: begin
-          if (read_check) begin
-            fail <= fail | mismatch;
-          end
           if (finish) begin
             stage   <= STAGE_TAIL;
             guard   <= 4'd3;

@@ -105,20 +105,6 @@ module wce_regs
   // Configuration, clocked only by writes
   // --------------------------------------------------------------------------
 
-  logic        cfg_clk;
-  logic        cfg_clk_en;
-
-  // The gate opens for every write and for the synchronous reset, which
-  // needs edges to take effect.
-  assign cfg_clk_en = reg_wr || !rst_s_n;
-
-  wce_clock_gate u_cfg_gate (
-    .clk     (clk),
-    .en      (cfg_clk_en),
-    .test_en (test_en),
-    .gclk    (cfg_clk)
-  );
-
   logic [17:0] att [N_ATT];
   logic [5:0]  irq_en;
   logic [8:0]  cat_addr;
@@ -156,39 +142,189 @@ module wce_regs
 
   assign write_word = merge(stored_word, reg_wdata, reg_wstrb);
 
+  // Field gates
+  logic load_frame_lines;
+  logic load_coadd_frames;
+  logic load_cat_count;
+  logic load_threshold;
+  logic load_focal;
+  logic load_center_x;
+  logic load_center_y;
+  logic clk_frame_lines;
+  logic clk_coadd_frames;
+  logic clk_cat_count;
+  logic clk_threshold;
+  logic clk_focal;
+  logic clk_center_x;
+  logic clk_center_y;
+
+  // Each field opens its own gate on a write to its address and during the
+  // synchronous reset, which needs edges to take effect. Every term lies
+  // inside the unit gate's enable, so no further AND is needed.
+  assign load_frame_lines  = (reg_wr && reg_waddr == ADDR_FRAME_LINES)  || !rst_s_n;
+  assign load_coadd_frames = (reg_wr && reg_waddr == ADDR_COADD_FRAMES) || !rst_s_n;
+  assign load_cat_count    = (reg_wr && reg_waddr == ADDR_CAT_COUNT)    || !rst_s_n;
+  assign load_threshold    = (reg_wr && reg_waddr == ADDR_THRESHOLD)    || !rst_s_n;
+  assign load_focal        = (reg_wr && reg_waddr == ADDR_FOCAL)        || !rst_s_n;
+  assign load_center_x     = (reg_wr && reg_waddr == ADDR_CENTER_X)     || !rst_s_n;
+  assign load_center_y     = (reg_wr && reg_waddr == ADDR_CENTER_Y)     || !rst_s_n;
+
+  wce_clock_gate u_gate_frame_lines (
+    .clk     (clk),
+    .en      (load_frame_lines),
+    .test_en (test_en),
+    .gclk    (clk_frame_lines)
+  );
+
+  wce_clock_gate u_gate_coadd_frames (
+    .clk     (clk),
+    .en      (load_coadd_frames),
+    .test_en (test_en),
+    .gclk    (clk_coadd_frames)
+  );
+
+  wce_clock_gate u_gate_cat_count (
+    .clk     (clk),
+    .en      (load_cat_count),
+    .test_en (test_en),
+    .gclk    (clk_cat_count)
+  );
+
+  wce_clock_gate u_gate_threshold (
+    .clk     (clk),
+    .en      (load_threshold),
+    .test_en (test_en),
+    .gclk    (clk_threshold)
+  );
+
+  wce_clock_gate u_gate_focal (
+    .clk     (clk),
+    .en      (load_focal),
+    .test_en (test_en),
+    .gclk    (clk_focal)
+  );
+
+  wce_clock_gate u_gate_center_x (
+    .clk     (clk),
+    .en      (load_center_x),
+    .test_en (test_en),
+    .gclk    (clk_center_x)
+  );
+
+  wce_clock_gate u_gate_center_y (
+    .clk     (clk),
+    .en      (load_center_y),
+    .test_en (test_en),
+    .gclk    (clk_center_y)
+  );
+
+  // Fields
+  always_ff @(posedge clk_frame_lines) begin
+    if (!rst_s_n) begin
+      cfg_frame_lines <= 12'd2048;
+    end else begin
+      cfg_frame_lines <= write_word[11:0];
+    end
+  end
+
+  always_ff @(posedge clk_coadd_frames) begin
+    if (!rst_s_n) begin
+      cfg_coadd_frames <= 8'd1;
+    end else begin
+      cfg_coadd_frames <= write_word[7:0];
+    end
+  end
+
+  always_ff @(posedge clk_cat_count) begin
+    if (!rst_s_n) begin
+      cfg_cat_count <= 10'd0;
+    end else begin
+      cfg_cat_count <= write_word[9:0];
+    end
+  end
+
+  always_ff @(posedge clk_threshold) begin
+    if (!rst_s_n) begin
+      cfg_threshold <= 32'd0;
+    end else begin
+      cfg_threshold <= write_word;
+    end
+  end
+
+  always_ff @(posedge clk_focal) begin
+    if (!rst_s_n) begin
+      cfg_focal <= 12'd2048;
+    end else begin
+      cfg_focal <= write_word[11:0];
+    end
+  end
+
+  always_ff @(posedge clk_center_x) begin
+    if (!rst_s_n) begin
+      cfg_center_x <= 16'h4000;
+    end else begin
+      cfg_center_x <= write_word[15:0];
+    end
+  end
+
+  always_ff @(posedge clk_center_y) begin
+    if (!rst_s_n) begin
+      cfg_center_y <= 16'h4000;
+    end else begin
+      cfg_center_y <= write_word[15:0];
+    end
+  end
+
+  // Attitude coefficients, one gate each
+  for (genvar i = 0; i < N_ATT; i++) begin : gen_att
+    logic        load;
+    logic        clk_att;
+    logic [17:0] value;
+
+    assign load = (reg_wr && reg_waddr == ADDR_ATT0 + 10'(i)) || !rst_s_n;
+
+    wce_clock_gate u_gate_att (
+      .clk     (clk),
+      .en      (load),
+      .test_en (test_en),
+      .gclk    (clk_att)
+    );
+
+    always_ff @(posedge clk_att) begin
+      if (!rst_s_n) begin
+        value <= (i % 4 == 0) ? ATT_ONE : 18'd0;
+      end else begin
+        value <= write_word[17:0];
+      end
+    end
+
+    assign att[i] = value;
+  end
+
+  // Small fields under the unit gate
+  logic cfg_clk;
+  logic cfg_clk_en;
+
+  assign cfg_clk_en = reg_wr || !rst_s_n;
+
+  wce_clock_gate u_cfg_gate (
+    .clk     (clk),
+    .en      (cfg_clk_en),
+    .test_en (test_en),
+    .gclk    (cfg_clk)
+  );
+
   always_ff @(posedge cfg_clk) begin
     if (!rst_s_n) begin
-      cfg_enable       <= 1'b0;
-      cfg_frame_lines  <= 12'd2048;
-      cfg_coadd_frames <= 8'd1;
-      cfg_cat_count    <= 10'd0;
-      cfg_threshold    <= 32'd0;
-      cfg_focal        <= 12'd2048;
-      cfg_center_x     <= 16'h4000;
-      cfg_center_y     <= 16'h4000;
-      cfg_miss_limit   <= 4'd4;
-      for (int i = 0; i < N_ATT; i++) begin
-        att[i] <= (i % 4 == 0) ? ATT_ONE : 18'd0;
-      end
+      cfg_enable     <= 1'b0;
+      cfg_miss_limit <= 4'd4;
     end else if (reg_wr) begin
       case (reg_waddr)
-        ADDR_CTRL:         cfg_enable       <= write_word[0];
-        ADDR_FRAME_LINES:  cfg_frame_lines  <= write_word[11:0];
-        ADDR_COADD_FRAMES: cfg_coadd_frames <= write_word[7:0];
-        ADDR_CAT_COUNT:    cfg_cat_count    <= write_word[9:0];
-        ADDR_THRESHOLD:    cfg_threshold    <= write_word;
-        ADDR_FOCAL:        cfg_focal        <= write_word[11:0];
-        ADDR_CENTER_X:     cfg_center_x     <= write_word[15:0];
-        ADDR_CENTER_Y:     cfg_center_y     <= write_word[15:0];
-        ADDR_MISS_LIMIT:   cfg_miss_limit   <= write_word[3:0];
+        ADDR_CTRL:       cfg_enable     <= write_word[0];
+        ADDR_MISS_LIMIT: cfg_miss_limit <= write_word[3:0];
         default: begin
         end
       endcase
-      for (int i = 0; i < N_ATT; i++) begin
-        if (reg_waddr == ADDR_ATT0 + 10'(i)) begin
-          att[i] <= write_word[17:0];
-        end
-      end
     end
   end
 
@@ -291,34 +427,79 @@ module wce_regs
 
   // The address and data registers are read by the core as the request, and
   // hold still while it is pending.
+  logic load_cat_addr;
+  logic load_cat_data_lo;
+  logic load_cat_data_hi;
+  logic write_cat_addr;
+  logic write_cat_data_hi;
+  logic clk_cat_addr;
+  logic clk_cat_data_lo;
+  logic clk_cat_data_hi;
+
+  assign write_cat_addr    = reg_wr && reg_waddr == ADDR_CAT_ADDR;
+  assign write_cat_data_hi = cat_write_start && !cat_blocked;
+
+  assign load_cat_addr    = write_cat_addr || (cat_done && cat_req_write) || cat_hi_read || !rst_s_n;
+  assign load_cat_data_lo = (reg_wr && reg_waddr == ADDR_CAT_DATA_LO) || !rst_s_n;
+  assign load_cat_data_hi = write_cat_data_hi || (cat_done && !cat_req_write) || !rst_s_n;
+
+  wce_clock_gate u_gate_cat_addr (
+    .clk     (clk),
+    .en      (load_cat_addr),
+    .test_en (test_en),
+    .gclk    (clk_cat_addr)
+  );
+
+  wce_clock_gate u_gate_cat_data_lo (
+    .clk     (clk),
+    .en      (load_cat_data_lo),
+    .test_en (test_en),
+    .gclk    (clk_cat_data_lo)
+  );
+
+  wce_clock_gate u_gate_cat_data_hi (
+    .clk     (clk),
+    .en      (load_cat_data_hi),
+    .test_en (test_en),
+    .gclk    (clk_cat_data_hi)
+  );
+
+  always_ff @(posedge clk_cat_addr) begin
+    if (!rst_s_n) begin
+      cat_addr <= '0;
+    end else if (write_cat_addr) begin
+      cat_addr <= write_word[8:0];
+    end else begin
+      cat_addr <= cat_addr + 9'd1;
+    end
+  end
+
+  always_ff @(posedge clk_cat_data_lo) begin
+    if (!rst_s_n) begin
+      cat_data_lo <= '0;
+    end else begin
+      cat_data_lo <= write_word;
+    end
+  end
+
+  always_ff @(posedge clk_cat_data_hi) begin
+    if (!rst_s_n) begin
+      cat_data_hi <= '0;
+    end else if (write_cat_data_hi) begin
+      cat_data_hi <= write_word;
+    end else begin
+      cat_data_hi <= cat_rdata[63:32];
+    end
+  end
+
+  // Request flags
   always_ff @(posedge clk) begin
     if (!rst_s_n) begin
-      cat_addr      <= '0;
-      cat_data_lo   <= '0;
-      cat_data_hi   <= '0;
       cat_req_write <= 1'b0;
       cat_req_tgl   <= 1'b0;
-    end else begin
-      if (reg_wr && reg_waddr == ADDR_CAT_ADDR) begin
-        cat_addr <= write_word[8:0];
-      end else if ((cat_done && cat_req_write) || cat_hi_read) begin
-        cat_addr <= cat_addr + 9'd1;
-      end
-
-      if (reg_wr && reg_waddr == ADDR_CAT_DATA_LO) begin
-        cat_data_lo <= write_word;
-      end
-
-      if (cat_write_start && !cat_blocked) begin
-        cat_data_hi <= write_word;
-      end else if (cat_done && !cat_req_write) begin
-        cat_data_hi <= cat_rdata[63:32];
-      end
-
-      if ((cat_write_start || cat_read_start) && !cat_blocked) begin
-        cat_req_write <= cat_write_start;
-        cat_req_tgl   <= !cat_req_tgl;
-      end
+    end else if ((cat_write_start || cat_read_start) && !cat_blocked) begin
+      cat_req_write <= cat_write_start;
+      cat_req_tgl   <= !cat_req_tgl;
     end
   end
 

@@ -341,39 +341,81 @@ module wce_sched
   assign measured_x = add_residual(rec_prev_x, rec.cx);
   assign measured_y = add_residual(rec_prev_y, rec.cy);
 
+  // Record status
   always_ff @(posedge clk or negedge rst_a_n) begin
     if (!rst_a_n) begin
-      used      <= '0;
-      fresh     <= '0;
-      rec_ok    <= '0;
+      rec_ok <= '0;
+    end else begin
+      for (int s = 0; s < N_STARS; s++) begin
+        if (rec_valid_p && rec.slot == slot_t'(s)) begin
+          rec_ok[s] <= rec.valid;
+        end
+      end
+      if (swap_p) begin
+        rec_ok <= '0;
+      end
+    end
+  end
+
+  // Measured offsets, one gate a slot
+  for (genvar s = 0; s < N_STARS; s++) begin : g_previous
+    logic previous_en;
+    logic clk_previous;
+
+    assign previous_en = swap_p || (rec_valid_p && rec.valid && rec.slot == slot_t'(s));
+
+    wce_clock_gate u_gate_previous (
+      .clk     (clk),
+      .en      (previous_en),
+      .test_en (test_en),
+      .gclk    (clk_previous)
+    );
+
+    offset_t slot_prev_x;
+    offset_t slot_prev_y;
+
+    always_ff @(posedge clk_previous or negedge rst_a_n) begin
+      if (!rst_a_n) begin
+        slot_prev_x <= '0;
+        slot_prev_y <= '0;
+      end else if (swap_p) begin
+        slot_prev_x <= cur_x[s];
+        slot_prev_y <= cur_y[s];
+      end else begin
+        slot_prev_x <= measured_x;
+        slot_prev_y <= measured_y;
+      end
+    end
+
+    assign prev_x[s] = slot_prev_x;
+    assign prev_y[s] = slot_prev_y;
+  end
+
+  // Settled set of the next period
+  // The gate opens for the whole fill, because the slot that a fill writes
+  // comes from a search too deep for a gate enable. Each slot keeps its
+  // multiplexer under the gate.
+  logic next_en;
+  logic clk_next;
+
+  assign next_en = settle_now || (state == ST_FILL);
+
+  wce_clock_gate u_gate_next (
+    .clk     (clk),
+    .en      (next_en),
+    .test_en (test_en),
+    .gclk    (clk_next)
+  );
+
+  always_ff @(posedge clk_next or negedge rst_a_n) begin
+    if (!rst_a_n) begin
       next_used <= '0;
       fill      <= '0;
-      rd_used   <= '0;
-      rd_index  <= '0;
       for (int s = 0; s < N_STARS; s++) begin
-        index[s]      <= '0;
-        cur_x[s]      <= '0;
-        cur_y[s]      <= '0;
-        prev_x[s]     <= '0;
-        prev_y[s]     <= '0;
-        miss[s]       <= '0;
         next_index[s] <= '0;
         fill_from[s]  <= '0;
       end
     end else begin
-
-      // Measured offset of each record
-      for (int s = 0; s < N_STARS; s++) begin
-        if (rec_valid_p && rec.slot == slot_t'(s)) begin
-          rec_ok[s] <= rec.valid;
-          if (rec.valid) begin
-            prev_x[s] <= measured_x;
-            prev_y[s] <= measured_y;
-          end
-        end
-      end
-
-      // Settle: releases now, fills after the scan
       if (settle_now) begin
         next_used <= used & ~release_slot;
         fill      <= '0;
@@ -388,33 +430,64 @@ module wce_sched
         fill[free_slot]       <= 1'b1;
         fill_from[free_slot]  <= step[SLOT_BITS-1:0];
       end
+    end
+  end
 
-      // Period boundary
-      if (swap_p) begin
-        rd_used <= used;
-        rec_ok  <= '0;
-        for (int s = 0; s < N_STARS; s++) begin
-          rd_index[s*9 +: 9] <= index[s];
-          prev_x[s]          <= cur_x[s];
-          prev_y[s]          <= cur_y[s];
-        end
-        if (commit_settle) begin
-          used  <= next_used;
-          fresh <= fill;
-          for (int s = 0; s < N_STARS; s++) begin
-            index[s] <= next_index[s];
-            if (fill[s] || !next_used[s]) begin
-              cur_x[s] <= '0;
-              cur_y[s] <= '0;
-              miss[s]  <= '0;
-            end else begin
-              cur_x[s] <= settle_x[s];
-              cur_y[s] <= settle_y[s];
-              miss[s]  <= miss_next[s];
-            end
-          end
+  // Readout slots at the period boundary
+  logic clk_period;
+
+  wce_clock_gate u_gate_period (
+    .clk     (clk),
+    .en      (swap_p),
+    .test_en (test_en),
+    .gclk    (clk_period)
+  );
+
+  always_ff @(posedge clk_period or negedge rst_a_n) begin
+    if (!rst_a_n) begin
+      rd_used  <= '0;
+      rd_index <= '0;
+      fresh    <= '0;
+    end else begin
+      rd_used <= used;
+      fresh   <= commit_settle ? fill : '0;
+      for (int s = 0; s < N_STARS; s++) begin
+        rd_index[s*9 +: 9] <= index[s];
+      end
+    end
+  end
+
+  // Slots of the new period
+  logic clk_settle;
+
+  wce_clock_gate u_gate_settle (
+    .clk     (clk),
+    .en      (commit_settle),
+    .test_en (test_en),
+    .gclk    (clk_settle)
+  );
+
+  always_ff @(posedge clk_settle or negedge rst_a_n) begin
+    if (!rst_a_n) begin
+      used <= '0;
+      for (int s = 0; s < N_STARS; s++) begin
+        index[s] <= '0;
+        cur_x[s] <= '0;
+        cur_y[s] <= '0;
+        miss[s]  <= '0;
+      end
+    end else begin
+      used <= next_used;
+      for (int s = 0; s < N_STARS; s++) begin
+        index[s] <= next_index[s];
+        if (fill[s] || !next_used[s]) begin
+          cur_x[s] <= '0;
+          cur_y[s] <= '0;
+          miss[s]  <= '0;
         end else begin
-          fresh <= '0;
+          cur_x[s] <= settle_x[s];
+          cur_y[s] <= settle_y[s];
+          miss[s]  <= miss_next[s];
         end
       end
     end
@@ -523,14 +596,35 @@ module wce_sched
 
   always_ff @(posedge table_clk or negedge rst_a_n) begin
     if (!rst_a_n) begin
-      pos_valid    <= 1'b0;
+      pos_valid <= 1'b0;
+    end else begin
+      pos_valid <= pick_valid;
+    end
+  end
+
+  // The sort writes the table from stage B at its last inner step, so stage
+  // A also loads two steps earlier and stage B one step earlier.
+  logic position_en;
+  logic clk_position;
+
+  assign position_en = table_clock_en &&
+                       (pick_valid || (state == ST_SORT && inner == slot_t'(LAST_SLOT - 2)));
+
+  wce_clock_gate u_gate_position (
+    .clk     (clk),
+    .en      (position_en),
+    .test_en (test_en),
+    .gclk    (clk_position)
+  );
+
+  always_ff @(posedge clk_position or negedge rst_a_n) begin
+    if (!rst_a_n) begin
       pos_slot     <= '0;
       pos_found    <= 1'b0;
       pos_occupied <= 1'b0;
       pos_x        <= '0;
       pos_y        <= '0;
     end else begin
-      pos_valid    <= pick_valid;
       pos_slot     <= pick;
       pos_found    <= pick_occupied && (pick_fill || pick_found);
       pos_occupied <= pick_occupied;
@@ -564,7 +658,27 @@ module wce_sched
 
   always_ff @(posedge table_clk or negedge rst_a_n) begin
     if (!rst_a_n) begin
-      win_valid    <= 1'b0;
+      win_valid <= 1'b0;
+    end else begin
+      win_valid <= pos_valid;
+    end
+  end
+
+  logic window_en;
+  logic clk_window;
+
+  assign window_en = table_clock_en &&
+                     (pos_valid || (state == ST_SORT && inner == slot_t'(LAST_SLOT - 1)));
+
+  wce_clock_gate u_gate_window (
+    .clk     (clk),
+    .en      (window_en),
+    .test_en (test_en),
+    .gclk    (clk_window)
+  );
+
+  always_ff @(posedge clk_window or negedge rst_a_n) begin
+    if (!rst_a_n) begin
       win_slot     <= '0;
       win_view     <= 1'b0;
       win_occupied <= 1'b0;
@@ -573,7 +687,6 @@ module wce_sched
       win_fx       <= '0;
       win_fy       <= '0;
     end else begin
-      win_valid    <= pos_valid;
       win_slot     <= pos_slot;
       win_view     <= in_view;
       win_occupied <= pos_occupied;
@@ -623,40 +736,80 @@ module wce_sched
 
   always_ff @(posedge table_clk or negedge rst_a_n) begin
     if (!rst_a_n) begin
-      key_view  <= '0;
-      tbl_edge  <= '0;
-      tbl_entry <= '0;
-      rank      <= '0;
-      for (int s = 0; s < N_STARS; s++) begin
-        row_key[s] <= '0;
-      end
+      rank <= '0;
+    end else if (state == ST_SORT && inner != slot_t'(LAST_SLOT)) begin
+      rank <= place;
     end else begin
-      if (state == ST_WINDOW) begin
-        rank <= '0;
-        if (step == '0) begin
-          tbl_entry <= '0;
-        end
-        if (win_valid) begin
-          row_key[win_slot]  <= win_y0;
-          key_view[win_slot] <= win_view;
-          tbl_edge[win_slot] <= win_occupied && !win_view;
-        end
-      end
+      rank <= '0;
+    end
+  end
 
-      if (state == ST_SORT) begin
-        rank <= place;
-        if (inner == slot_t'(LAST_SLOT)) begin
-          rank <= '0;
-          if (outer_view) begin
-            tbl_entry[place].valid <= 1'b1;
-            tbl_entry[place].slot  <= outer;
-            tbl_entry[place].x0    <= win_x0;
-            tbl_entry[place].y0    <= win_y0;
-            tbl_entry[place].fx    <= win_fx;
-            tbl_entry[place].fy    <= win_fy;
-          end
-        end
+  // Row keys, one gate a slot
+  for (genvar s = 0; s < N_STARS; s++) begin : g_key
+    logic key_en;
+    logic clk_key;
+
+    assign key_en = table_clock_en && (state == ST_WINDOW) && win_valid &&
+                    (win_slot == slot_t'(s));
+
+    wce_clock_gate u_gate_key (
+      .clk     (clk),
+      .en      (key_en),
+      .test_en (test_en),
+      .gclk    (clk_key)
+    );
+
+    logic [LINE_BITS-1:0] slot_key;
+    logic                 slot_view;
+    logic                 slot_edge;
+
+    always_ff @(posedge clk_key or negedge rst_a_n) begin
+      if (!rst_a_n) begin
+        slot_key  <= '0;
+        slot_view <= 1'b0;
+        slot_edge <= 1'b0;
+      end else begin
+        slot_key  <= win_y0;
+        slot_view <= win_view;
+        slot_edge <= win_occupied && !win_view;
       end
+    end
+
+    assign row_key[s]  = slot_key;
+    assign key_view[s] = slot_view;
+    assign tbl_edge[s] = slot_edge;
+  end
+
+  // Table entries
+  // The entry that a sort step writes is a compare of two selected keys,
+  // too deep for a gate enable, so every entry opens at the last inner step
+  // and keeps its multiplexer.
+  logic table_en;
+  logic clk_table;
+
+  assign table_en = table_clock_en &&
+                    ((state == ST_WINDOW && step == '0) ||
+                     (state == ST_SORT && inner == slot_t'(LAST_SLOT)));
+
+  wce_clock_gate u_gate_table (
+    .clk     (clk),
+    .en      (table_en),
+    .test_en (test_en),
+    .gclk    (clk_table)
+  );
+
+  always_ff @(posedge clk_table or negedge rst_a_n) begin
+    if (!rst_a_n) begin
+      tbl_entry <= '0;
+    end else if (state != ST_SORT) begin
+      tbl_entry <= '0;
+    end else if (outer_view) begin
+      tbl_entry[place].valid <= 1'b1;
+      tbl_entry[place].slot  <= outer;
+      tbl_entry[place].x0    <= win_x0;
+      tbl_entry[place].y0    <= win_y0;
+      tbl_entry[place].fx    <= win_fx;
+      tbl_entry[place].fy    <= win_fy;
     end
   end
 

@@ -8,6 +8,7 @@ module wce_shift
   input  logic                      clk,
   input  logic                      rst_a_n,
   input  logic                      rst_s_n,
+  input  logic                      test_en,
 
   // Stage 1 from the cutter
   input  logic                      beat_valid,
@@ -19,6 +20,7 @@ module wce_shift
   input  logic                      odd_hit,
   input  logic [3:0]                odd_entry,
   input  logic [3:0]                odd_j,
+  input  logic                      odd_read,
   input  logic                      form_a,
   input  logic                      form_b,
   input  logic [SLOT_BITS-1:0]      form_slot,
@@ -59,12 +61,17 @@ module wce_shift
 
   logic                      even_rd_en;
   logic                      odd_rd_en;
+  logic                      even_write;
+  logic                      odd_write;
   logic [LINE_ADDR_BITS-1:0] even_rd_addr;
   logic [LINE_ADDR_BITS-1:0] odd_rd_addr;
 
-  // Read on port A straight from the stage-1 registers
-  assign even_rd_en   = beat_valid && even_hit;
-  assign odd_rd_en    = beat_valid && odd_hit;
+  // Port A reads a word of the row above only for a beat that forms an
+  // output from it, while every hit pixel is still written on port B.
+  assign even_rd_en   = beat_valid && (form_a || form_b);
+  assign odd_rd_en    = beat_valid && odd_read;
+  assign even_write   = beat_valid && even_hit;
+  assign odd_write    = beat_valid && odd_hit;
   assign even_rd_addr = {even_entry, even_j};
   assign odd_rd_addr  = {odd_entry, odd_j};
 
@@ -75,9 +82,9 @@ module wce_shift
   logic [PIX_BITS-1:0]       even_pixel_2;
   logic [PIX_BITS-1:0]       odd_pixel_2;
 
-  logic                      valid_2;
   logic                      form_a_2;
   logic                      form_b_2;
+  logic                      odd_read_2;
   logic [SLOT_BITS-1:0]      slot_2;
   logic [3:0]                wy_2;
   logic [3:0]                wx_2;
@@ -85,47 +92,113 @@ module wce_shift
   logic [3:0]                fy_2;
   logic                      set_2;
 
-  // The word read in this cycle is written with the current pixel in the
-  // next, so ports A and B never meet on one word.
+  // A pixel is written one cycle after its beat's read address, so ports A
+  // and B never meet on one word.
   always_ff @(posedge clk) begin
     if (!rst_s_n) begin
-      even_wr_en   <= 1'b0;
-      odd_wr_en    <= 1'b0;
-      even_wr_addr <= '0;
-      odd_wr_addr  <= '0;
+      even_wr_en <= 1'b0;
+      odd_wr_en  <= 1'b0;
     end else begin
-      even_wr_en   <= even_rd_en;
-      odd_wr_en    <= odd_rd_en;
-      even_wr_addr <= even_rd_addr;
-      odd_wr_addr  <= odd_rd_addr;
+      even_wr_en <= even_write;
+      odd_wr_en  <= odd_write;
     end
   end
 
   always_ff @(posedge clk or negedge rst_a_n) begin
     if (!rst_a_n) begin
+      form_a_2   <= 1'b0;
+      form_b_2   <= 1'b0;
+      odd_read_2 <= 1'b0;
+    end else begin
+      form_a_2   <= beat_valid && form_a;
+      form_b_2   <= beat_valid && form_b;
+      odd_read_2 <= odd_rd_en;
+    end
+  end
+
+  // Write address and pixel, even column
+  logic even_write_load;
+  logic clk_even_write;
+
+  assign even_write_load = even_write || !rst_s_n;
+
+  wce_clock_gate u_gate_even_write (
+    .clk     (clk),
+    .en      (even_write_load),
+    .test_en (test_en),
+    .gclk    (clk_even_write)
+  );
+
+  always_ff @(posedge clk_even_write) begin
+    if (!rst_s_n) begin
+      even_wr_addr <= '0;
+    end else begin
+      even_wr_addr <= even_rd_addr;
+    end
+  end
+
+  always_ff @(posedge clk_even_write or negedge rst_a_n) begin
+    if (!rst_a_n) begin
       even_pixel_2 <= '0;
-      odd_pixel_2  <= '0;
-      valid_2      <= 1'b0;
-      form_a_2     <= 1'b0;
-      form_b_2     <= 1'b0;
-      slot_2       <= '0;
-      wy_2         <= '0;
-      wx_2         <= '0;
-      fx_2         <= '0;
-      fy_2         <= '0;
-      set_2        <= 1'b0;
     end else begin
       even_pixel_2 <= beat_data[PIX_BITS-1:0];
-      odd_pixel_2  <= beat_data[2*PIX_BITS-1:PIX_BITS];
-      valid_2      <= beat_valid;
-      form_a_2     <= beat_valid && form_a;
-      form_b_2     <= beat_valid && form_b;
-      slot_2       <= form_slot;
-      wy_2         <= form_wy;
-      wx_2         <= form_wx;
-      fx_2         <= form_fx;
-      fy_2         <= form_fy;
-      set_2        <= beat_set;
+    end
+  end
+
+  // Write address and pixel, odd column
+  logic odd_write_load;
+  logic clk_odd_write;
+
+  assign odd_write_load = odd_write || !rst_s_n;
+
+  wce_clock_gate u_gate_odd_write (
+    .clk     (clk),
+    .en      (odd_write_load),
+    .test_en (test_en),
+    .gclk    (clk_odd_write)
+  );
+
+  always_ff @(posedge clk_odd_write) begin
+    if (!rst_s_n) begin
+      odd_wr_addr <= '0;
+    end else begin
+      odd_wr_addr <= odd_rd_addr;
+    end
+  end
+
+  always_ff @(posedge clk_odd_write or negedge rst_a_n) begin
+    if (!rst_a_n) begin
+      odd_pixel_2 <= '0;
+    end else begin
+      odd_pixel_2 <= beat_data[2*PIX_BITS-1:PIX_BITS];
+    end
+  end
+
+  // Output fields, loaded on beats that form an output
+  logic clk_form_2;
+
+  wce_clock_gate u_gate_form_2 (
+    .clk     (clk),
+    .en      (even_rd_en),
+    .test_en (test_en),
+    .gclk    (clk_form_2)
+  );
+
+  always_ff @(posedge clk_form_2 or negedge rst_a_n) begin
+    if (!rst_a_n) begin
+      slot_2 <= '0;
+      wy_2   <= '0;
+      wx_2   <= '0;
+      fx_2   <= '0;
+      fy_2   <= '0;
+      set_2  <= 1'b0;
+    end else begin
+      slot_2 <= form_slot;
+      wy_2   <= form_wy;
+      wx_2   <= form_wx;
+      fx_2   <= form_fx;
+      fy_2   <= form_fy;
+      set_2  <= beat_set;
     end
   end
 
@@ -139,6 +212,7 @@ module wce_shift
   wce_sram_line u_line_even (
     .clk          (clk),
     .rst_a_n      (rst_a_n),
+    .test_en      (test_en),
     .rd_en        (even_rd_en),
     .rd_addr      (even_rd_addr),
     .rd_data      (even_line),
@@ -156,6 +230,7 @@ module wce_shift
   wce_sram_line u_line_odd (
     .clk          (clk),
     .rst_a_n      (rst_a_n),
+    .test_en      (test_en),
     .rd_en        (odd_rd_en),
     .rd_addr      (odd_rd_addr),
     .rd_data      (odd_line),
@@ -188,9 +263,9 @@ module wce_shift
   logic [8:0]           w11;
   logic [PIX_BITS-1:0]  even_pixel_3;
   logic [PIX_BITS-1:0]  odd_pixel_3;
-  logic                 valid_3;
   logic                 form_a_3;
   logic                 form_b_3;
+  logic                 odd_read_3;
   logic [SLOT_BITS-1:0] slot_3;
   logic [3:0]           wy_3;
   logic [3:0]           wx_3;
@@ -198,15 +273,36 @@ module wce_shift
 
   always_ff @(posedge clk or negedge rst_a_n) begin
     if (!rst_a_n) begin
+      form_a_3   <= 1'b0;
+      form_b_3   <= 1'b0;
+      odd_read_3 <= 1'b0;
+    end else begin
+      form_a_3   <= form_a_2;
+      form_b_3   <= form_b_2;
+      odd_read_3 <= odd_read_2;
+    end
+  end
+
+  // Weights and fields
+  logic form_2;
+  logic clk_form_3;
+
+  assign form_2 = form_a_2 || form_b_2;
+
+  wce_clock_gate u_gate_form_3 (
+    .clk     (clk),
+    .en      (form_2),
+    .test_en (test_en),
+    .gclk    (clk_form_3)
+  );
+
+  always_ff @(posedge clk_form_3 or negedge rst_a_n) begin
+    if (!rst_a_n) begin
       w00          <= '0;
       w01          <= '0;
       w10          <= '0;
       w11          <= '0;
       even_pixel_3 <= '0;
-      odd_pixel_3  <= '0;
-      valid_3      <= 1'b0;
-      form_a_3     <= 1'b0;
-      form_b_3     <= 1'b0;
       slot_3       <= '0;
       wy_3         <= '0;
       wx_3         <= '0;
@@ -217,10 +313,6 @@ module wce_shift
       w10          <= 9'(fx_rest * {1'b0, fy_2});
       w11          <= 9'(fx_2 * fy_2);
       even_pixel_3 <= even_pixel_2;
-      odd_pixel_3  <= odd_pixel_2;
-      valid_3      <= valid_2;
-      form_a_3     <= form_a_2;
-      form_b_3     <= form_b_2;
       slot_3       <= slot_2;
       wy_3         <= wy_2;
       wx_3         <= wx_2;
@@ -228,15 +320,43 @@ module wce_shift
     end
   end
 
-  // Odd column of the previous beat for output A
+  // Odd pixel, needed with the odd word of the row above
+  logic clk_odd_3;
+
+  wce_clock_gate u_gate_odd_3 (
+    .clk     (clk),
+    .en      (odd_read_2),
+    .test_en (test_en),
+    .gclk    (clk_odd_3)
+  );
+
+  always_ff @(posedge clk_odd_3 or negedge rst_a_n) begin
+    if (!rst_a_n) begin
+      odd_pixel_3 <= '0;
+    end else begin
+      odd_pixel_3 <= odd_pixel_2;
+    end
+  end
+
+  // Odd column of the previous beat for output A. Output A of a beat needs
+  // the previous beat's odd pixel in its own window in both rows, and that
+  // beat then read its odd word, so the pair is loaded only on such beats.
   logic [PIX_BITS-1:0] held_pixel;
   logic [PIX_BITS-1:0] held_line;
+  logic                clk_held;
 
-  always_ff @(posedge clk or negedge rst_a_n) begin
+  wce_clock_gate u_gate_held (
+    .clk     (clk),
+    .en      (odd_read_3),
+    .test_en (test_en),
+    .gclk    (clk_held)
+  );
+
+  always_ff @(posedge clk_held or negedge rst_a_n) begin
     if (!rst_a_n) begin
       held_pixel <= '0;
       held_line  <= '0;
-    end else if (valid_3) begin
+    end else begin
       held_pixel <= odd_pixel_3;
       held_line  <= odd_line[PIX_BITS-1:0];
     end
@@ -263,35 +383,86 @@ module wce_shift
 
   always_ff @(posedge clk or negedge rst_a_n) begin
     if (!rst_a_n) begin
-      a00      <= '0;
-      a01      <= '0;
-      a10      <= '0;
-      a11      <= '0;
-      b00      <= '0;
-      b01      <= '0;
-      b10      <= '0;
-      b11      <= '0;
       form_a_4 <= 1'b0;
       form_b_4 <= 1'b0;
-      slot_4   <= '0;
-      wy_4     <= '0;
-      wx_4     <= '0;
-      set_4    <= 1'b0;
     end else begin
-      a00      <= weigh(w00, held_line);
-      a01      <= weigh(w01, even_line[PIX_BITS-1:0]);
-      a10      <= weigh(w10, held_pixel);
-      a11      <= weigh(w11, even_pixel_3);
-      b00      <= weigh(w00, even_line[PIX_BITS-1:0]);
-      b01      <= weigh(w01, odd_line[PIX_BITS-1:0]);
-      b10      <= weigh(w10, even_pixel_3);
-      b11      <= weigh(w11, odd_pixel_3);
       form_a_4 <= form_a_3;
       form_b_4 <= form_b_3;
-      slot_4   <= slot_3;
-      wy_4     <= wy_3;
-      wx_4     <= wx_3;
-      set_4    <= set_3;
+    end
+  end
+
+  // Products of output A
+  logic clk_products_a;
+
+  wce_clock_gate u_gate_products_a (
+    .clk     (clk),
+    .en      (form_a_3),
+    .test_en (test_en),
+    .gclk    (clk_products_a)
+  );
+
+  always_ff @(posedge clk_products_a or negedge rst_a_n) begin
+    if (!rst_a_n) begin
+      a00 <= '0;
+      a01 <= '0;
+      a10 <= '0;
+      a11 <= '0;
+    end else begin
+      a00 <= weigh(w00, held_line);
+      a01 <= weigh(w01, even_line[PIX_BITS-1:0]);
+      a10 <= weigh(w10, held_pixel);
+      a11 <= weigh(w11, even_pixel_3);
+    end
+  end
+
+  // Products of output B
+  logic clk_products_b;
+
+  wce_clock_gate u_gate_products_b (
+    .clk     (clk),
+    .en      (form_b_3),
+    .test_en (test_en),
+    .gclk    (clk_products_b)
+  );
+
+  always_ff @(posedge clk_products_b or negedge rst_a_n) begin
+    if (!rst_a_n) begin
+      b00 <= '0;
+      b01 <= '0;
+      b10 <= '0;
+      b11 <= '0;
+    end else begin
+      b00 <= weigh(w00, even_line[PIX_BITS-1:0]);
+      b01 <= weigh(w01, odd_line[PIX_BITS-1:0]);
+      b10 <= weigh(w10, even_pixel_3);
+      b11 <= weigh(w11, odd_pixel_3);
+    end
+  end
+
+  // Fields
+  logic form_3;
+  logic clk_fields_4;
+
+  assign form_3 = form_a_3 || form_b_3;
+
+  wce_clock_gate u_gate_fields_4 (
+    .clk     (clk),
+    .en      (form_3),
+    .test_en (test_en),
+    .gclk    (clk_fields_4)
+  );
+
+  always_ff @(posedge clk_fields_4 or negedge rst_a_n) begin
+    if (!rst_a_n) begin
+      slot_4 <= '0;
+      wy_4   <= '0;
+      wx_4   <= '0;
+      set_4  <= 1'b0;
+    end else begin
+      slot_4 <= slot_3;
+      wy_4   <= wy_3;
+      wx_4   <= wx_3;
+      set_4  <= set_3;
     end
   end
 
@@ -300,26 +471,84 @@ module wce_shift
   // --------------------------------------------------------------------------
 
   // These registers reach the sum macros' read port through the
-  // accumulator's decode, so they take the synchronous reset.
+  // accumulator's decode, so they take the synchronous reset, and their
+  // gates open during it.
   always_ff @(posedge clk) begin
     if (!rst_s_n) begin
-      out_a       <= '0;
-      out_b       <= '0;
       out_a_valid <= 1'b0;
       out_b_valid <= 1'b0;
-      out_slot    <= '0;
-      out_wy      <= '0;
-      out_wx      <= '0;
-      out_set     <= 1'b0;
     end else begin
-      out_a       <= a00 + a01 + a10 + a11;
-      out_b       <= b00 + b01 + b10 + b11;
       out_a_valid <= form_a_4;
       out_b_valid <= form_b_4;
-      out_slot    <= slot_4;
-      out_wy      <= wy_4;
-      out_wx      <= wx_4;
-      out_set     <= set_4;
+    end
+  end
+
+  // Sum of output A
+  logic sum_a_load;
+  logic clk_sum_a;
+
+  assign sum_a_load = form_a_4 || !rst_s_n;
+
+  wce_clock_gate u_gate_sum_a (
+    .clk     (clk),
+    .en      (sum_a_load),
+    .test_en (test_en),
+    .gclk    (clk_sum_a)
+  );
+
+  always_ff @(posedge clk_sum_a) begin
+    if (!rst_s_n) begin
+      out_a <= '0;
+    end else begin
+      out_a <= a00 + a01 + a10 + a11;
+    end
+  end
+
+  // Sum of output B
+  logic sum_b_load;
+  logic clk_sum_b;
+
+  assign sum_b_load = form_b_4 || !rst_s_n;
+
+  wce_clock_gate u_gate_sum_b (
+    .clk     (clk),
+    .en      (sum_b_load),
+    .test_en (test_en),
+    .gclk    (clk_sum_b)
+  );
+
+  always_ff @(posedge clk_sum_b) begin
+    if (!rst_s_n) begin
+      out_b <= '0;
+    end else begin
+      out_b <= b00 + b01 + b10 + b11;
+    end
+  end
+
+  // Fields
+  logic fields_5_load;
+  logic clk_fields_5;
+
+  assign fields_5_load = form_a_4 || form_b_4 || !rst_s_n;
+
+  wce_clock_gate u_gate_fields_5 (
+    .clk     (clk),
+    .en      (fields_5_load),
+    .test_en (test_en),
+    .gclk    (clk_fields_5)
+  );
+
+  always_ff @(posedge clk_fields_5) begin
+    if (!rst_s_n) begin
+      out_slot <= '0;
+      out_wy   <= '0;
+      out_wx   <= '0;
+      out_set  <= 1'b0;
+    end else begin
+      out_slot <= slot_4;
+      out_wy   <= wy_4;
+      out_wx   <= wx_4;
+      out_set  <= set_4;
     end
   end
 

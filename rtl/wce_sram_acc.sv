@@ -7,6 +7,7 @@ module wce_sram_acc
 (
   input  logic                      clk,
   input  logic                      rst_a_n,
+  input  logic                      test_en,
 
   // Read port (A)
   input  logic                      rd_en,
@@ -77,9 +78,27 @@ module wce_sram_acc
   // Read data register
   // --------------------------------------------------------------------------
 
-  // Loaded in every cycle, because an enable mux would sit between the
-  // macro output and the register.
+  // The macro holds A_DOUT between reads, so the register loads only in the
+  // cycle after a functional or BIST read and keeps the same value.
+  logic read_done;
+  logic clk_read;
+
   always_ff @(posedge clk or negedge rst_a_n) begin
+    if (!rst_a_n) begin
+      read_done <= 1'b0;
+    end else begin
+      read_done <= bist_en ? bist_rd_en : rd_en;
+    end
+  end
+
+  wce_clock_gate u_gate_read (
+    .clk     (clk),
+    .en      (read_done),
+    .test_en (test_en),
+    .gclk    (clk_read)
+  );
+
+  always_ff @(posedge clk_read or negedge rst_a_n) begin
     if (!rst_a_n) begin
       rd_data <= '0;
     end else begin

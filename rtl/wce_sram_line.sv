@@ -7,6 +7,7 @@ module wce_sram_line
 (
   input  logic                      clk,
   input  logic                      rst_a_n,
+  input  logic                      test_en,
 
   // Read port (A)
   input  logic                      rd_en,
@@ -77,9 +78,31 @@ module wce_sram_line
   // Read data register
   // --------------------------------------------------------------------------
 
-  // Loaded in every cycle, because an enable mux would sit between the
-  // macro output and the register.
+  logic port_a_on;
+  logic read_done;
+  logic clk_read;
+
+  assign port_a_on = bist_en ? bist_rd_en : rd_en;
+
   always_ff @(posedge clk or negedge rst_a_n) begin
+    if (!rst_a_n) begin
+      read_done <= 1'b0;
+    end else begin
+      read_done <= port_a_on;
+    end
+  end
+
+  // The register is loaded through a gate in the cycle after each read, so
+  // no enable multiplexer sits between the macro output and the register.
+  // The macro holds its output between reads.
+  wce_clock_gate u_gate_read (
+    .clk     (clk),
+    .en      (read_done),
+    .test_en (test_en),
+    .gclk    (clk_read)
+  );
+
+  always_ff @(posedge clk_read or negedge rst_a_n) begin
     if (!rst_a_n) begin
       rd_data <= '0;
     end else begin
@@ -93,12 +116,10 @@ module wce_sram_line
 
   // The macro has no conflict handling, so a read and a write of one word in
   // one cycle are undefined, in BIST as in functional use.
-  logic                      port_a_on;
   logic                      port_b_on;
   logic [LINE_ADDR_BITS-1:0] port_a_addr;
   logic [LINE_ADDR_BITS-1:0] port_b_addr;
 
-  assign port_a_on   = bist_en ? bist_rd_en   : rd_en;
   assign port_b_on   = bist_en ? bist_wr_en   : wr_en;
   assign port_a_addr = bist_en ? bist_rd_addr : rd_addr;
   assign port_b_addr = bist_en ? bist_wr_addr : wr_addr;
