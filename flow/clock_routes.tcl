@@ -5,7 +5,9 @@
 # Span is the half perimeter of the box round the centres of the net's
 # cells and ports. A clock net led far round a macro changes the tree's
 # balance after the tree builder has set it, so the stage stops on one.
-proc wce_clock_route_ratios {block} {
+# Pin access alone takes a few um, so a span under shortest counts as
+# shortest: a clock gate beside its first buffer has a span of 3 um.
+proc wce_clock_route_ratios {block {shortest 10.0}} {
   set dbu [$block getDbUnitsPerMicron]
   set rows {}
   foreach net [$block getNets] {
@@ -25,7 +27,7 @@ proc wce_clock_route_ratios {block} {
     set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
                      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
     set length [expr {[[$net getWire] getLength] / double($dbu)}]
-    set ratio [expr {$length / max($span, 1.0)}]
+    set ratio [expr {$length / max($span, $shortest)}]
     lappend rows [list $ratio $length $span [$net getName]]
   }
   lsort -real -decreasing -index 0 $rows

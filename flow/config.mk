@@ -110,7 +110,7 @@ export POST_DETAIL_PLACE_TCL  = $(WCE_FLOW)/spares.tcl
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(WCE_FLOW)/place_start.tcl
 
 # Units that the placer must keep in the east region
-export WCE_EAST_UNITS         = u_pred u_sched u_cut u_cent u_regs
+export WCE_EAST_UNITS         = u_pred u_sched u_cut u_cent u_regs u_lite u_bridge
 
 # Instances of wce_reset_sync, whose registers may not end a chain
 export WCE_SYNC_INSTANCES     ?= u_core_rst u_lite_rst u_lite_rst_core u_core_rst_lite
