@@ -99,7 +99,7 @@ module wce_pred
   logic        entry_end;
 
   // --------------------------------------------------------------------------
-  // Clock gate
+  // Unit clock gate
   // --------------------------------------------------------------------------
 
   logic       gclk;
@@ -119,6 +119,8 @@ module wce_pred
                   | (|req_stage)
                   | cat_ack_p;
 
+  // The group gates below take the root clock and AND their own enable with
+  // clock_en, so that no register sits behind two gates.
   wce_clock_gate u_clock_gate (
     .clk     (clk),
     .en      (clock_en),
@@ -159,28 +161,57 @@ module wce_pred
 
   always_ff @(posedge gclk) begin
     if (!rst_s_n) begin
-      mem_men  <= 1'b0;
-      mem_wen  <= 1'b0;
-      mem_ren  <= 1'b0;
-      mem_addr <= '0;
+      mem_men <= 1'b0;
+      mem_wen <= 1'b0;
+      mem_ren <= 1'b0;
     end else begin
       mem_men <= (cat_req_p | scan_grant) & !port_blocked;
       mem_wen <= cat_req_p & cat_req_write & !port_blocked;
       mem_ren <= (cat_req_p ? !cat_req_write : scan_grant) & !port_blocked;
-      if (cat_req_p) begin
-        mem_addr <= cat_req_addr;
-      end else if (scan_grant) begin
-        mem_addr <= entry_index[CAT_ADDR_BITS-1:0];
-      end
+    end
+  end
+
+  // Address
+  logic clk_address;
+  logic address_en;
+
+  assign address_en = clock_en & (!rst_s_n | cat_req_p | scan_grant);
+
+  wce_clock_gate u_gate_address (
+    .clk     (clk),
+    .en      (address_en),
+    .test_en (test_en),
+    .gclk    (clk_address)
+  );
+
+  always_ff @(posedge clk_address) begin
+    if (!rst_s_n) begin
+      mem_addr <= '0;
+    end else if (cat_req_p) begin
+      mem_addr <= cat_req_addr;
+    end else begin
+      mem_addr <= entry_index[CAT_ADDR_BITS-1:0];
     end
   end
 
   // Write data takes the synchronous reset like the enables, so a reset
   // during a commit writes either the old or the new entry, never zeros.
-  always_ff @(posedge gclk) begin
+  logic clk_write_data;
+  logic write_data_en;
+
+  assign write_data_en = clock_en & (!rst_s_n | cat_req_p);
+
+  wce_clock_gate u_gate_write_data (
+    .clk     (clk),
+    .en      (write_data_en),
+    .test_en (test_en),
+    .gclk    (clk_write_data)
+  );
+
+  always_ff @(posedge clk_write_data) begin
     if (!rst_s_n) begin
       mem_din <= '0;
-    end else if (cat_req_p) begin
+    end else begin
       mem_din <= cat_req_wdata;
     end
   end
@@ -203,8 +234,22 @@ module wce_pred
 
   assign cat_dout = mem_dout;
 
-  // Read data register at the macro pins
-  always_ff @(posedge gclk or negedge rst_a_n) begin
+  // Read data register at the macro pins. It loads only in the cycle after a
+  // macro read, because only the catalog data and entry registers read it,
+  // one cycle later.
+  logic clk_read_data;
+  logic read_data_en;
+
+  assign read_data_en = clock_en & (req_read[1] | fetch_stage[1]);
+
+  wce_clock_gate u_gate_read_data (
+    .clk     (clk),
+    .en      (read_data_en),
+    .test_en (test_en),
+    .gclk    (clk_read_data)
+  );
+
+  always_ff @(posedge clk_read_data or negedge rst_a_n) begin
     if (!rst_a_n) begin
       read_data <= '0;
     end else begin
@@ -227,10 +272,23 @@ module wce_pred
     end
   end
 
-  always_ff @(posedge gclk) begin
+  // Catalog data for the register bank
+  logic clk_catalog_data;
+  logic catalog_data_en;
+
+  assign catalog_data_en = clock_en & (!rst_s_n | req_read[2]);
+
+  wce_clock_gate u_gate_catalog_data (
+    .clk     (clk),
+    .en      (catalog_data_en),
+    .test_en (test_en),
+    .gclk    (clk_catalog_data)
+  );
+
+  always_ff @(posedge clk_catalog_data) begin
     if (!rst_s_n) begin
       cat_rdata <= '0;
-    end else if (req_read[2]) begin
+    end else begin
       cat_rdata <= read_data;
     end
   end
@@ -243,19 +301,42 @@ module wce_pred
   logic [3*VEC_BITS-1:0] vec;
   logic [9:0]            magnitude;
 
-  always_ff @(posedge gclk or negedge rst_a_n) begin
+  logic clk_attitude;
+  logic attitude_en;
+  logic clk_entry;
+  logic entry_en;
+
+  assign attitude_en = clock_en & att_load_p;
+
+  wce_clock_gate u_gate_attitude (
+    .clk     (clk),
+    .en      (attitude_en),
+    .test_en (test_en),
+    .gclk    (clk_attitude)
+  );
+
+  always_ff @(posedge clk_attitude or negedge rst_a_n) begin
     if (!rst_a_n) begin
       att <= '0;
-    end else if (att_load_p) begin
+    end else begin
       att <= cfg_att;
     end
   end
 
-  always_ff @(posedge gclk or negedge rst_a_n) begin
+  assign entry_en = clock_en & (state == SCAN_WAIT) & fetch_stage[2];
+
+  wce_clock_gate u_gate_entry (
+    .clk     (clk),
+    .en      (entry_en),
+    .test_en (test_en),
+    .gclk    (clk_entry)
+  );
+
+  always_ff @(posedge clk_entry or negedge rst_a_n) begin
     if (!rst_a_n) begin
       vec       <= '0;
       magnitude <= '0;
-    end else if (state == SCAN_WAIT && fetch_stage[2]) begin
+    end else begin
       vec       <= read_data[53:0];
       magnitude <= read_data[63:54];
     end
@@ -337,17 +418,56 @@ module wce_pred
     endcase
   end
 
-  always_ff @(posedge gclk or negedge rst_a_n) begin
+  // Operands
+  logic clk_operand;
+  logic operand_load;
+  logic operand_en;
+  logic operand_loaded;
+
+  assign operand_load = state == SCAN_CALC && mul_issue;
+  assign operand_en   = clock_en & operand_load;
+
+  wce_clock_gate u_gate_operand (
+    .clk     (clk),
+    .en      (operand_en),
+    .test_en (test_en),
+    .gclk    (clk_operand)
+  );
+
+  always_ff @(posedge clk_operand or negedge rst_a_n) begin
     if (!rst_a_n) begin
       mul_a <= '0;
       mul_b <= '0;
-    end else if (state == SCAN_CALC && mul_issue) begin
+    end else begin
       mul_a <= mul_a_next;
       mul_b <= mul_b_next;
     end
   end
 
+  // Product
+  // The product register loads only after new operands, so it always holds
+  // the product of the operand registers as an ungated register would.
+  logic clk_product;
+  logic product_en;
+
   always_ff @(posedge gclk or negedge rst_a_n) begin
+    if (!rst_a_n) begin
+      operand_loaded <= 1'b0;
+    end else begin
+      operand_loaded <= operand_load;
+    end
+  end
+
+  assign product_en = clock_en & operand_loaded;
+
+  wce_clock_gate u_gate_product (
+    .clk     (clk),
+    .en      (product_en),
+    .test_en (test_en),
+    .gclk    (clk_product)
+  );
+
+  always_ff @(posedge clk_product or negedge rst_a_n) begin
     if (!rst_a_n) begin
       product <= '0;
     end else begin
@@ -356,15 +476,29 @@ module wce_pred
   end
 
   // Accumulate the products of steps 0 to 8, three to a row
-  always_ff @(posedge gclk or negedge rst_a_n) begin
+  logic clk_accumulator;
+  logic accumulator_en;
+  logic accumulator_first;
+
+  assign accumulator_first = step == 6'd2 || step == 6'd5 || step == 6'd8;
+  assign accumulator_en    = clock_en
+                           & (state == SCAN_CALC)
+                           & (step >= 6'd2 && step <= STEP_ROTATE_LAST + 6'd2);
+
+  wce_clock_gate u_gate_accumulator (
+    .clk     (clk),
+    .en      (accumulator_en),
+    .test_en (test_en),
+    .gclk    (clk_accumulator)
+  );
+
+  always_ff @(posedge clk_accumulator or negedge rst_a_n) begin
     if (!rst_a_n) begin
       accum <= '0;
-    end else if (state == SCAN_CALC) begin
-      if (step == 6'd2 || step == 6'd5 || step == 6'd8) begin
-        accum <= {product[2*VEC_BITS-1], product};
-      end else if (step >= 6'd3 && step <= STEP_ROTATE_LAST + 6'd2) begin
-        accum <= accum + {product[2*VEC_BITS-1], product};
-      end
+    end else if (accumulator_first) begin
+      accum <= {product[2*VEC_BITS-1], product};
+    end else begin
+      accum <= accum + {product[2*VEC_BITS-1], product};
     end
   end
 
@@ -381,21 +515,60 @@ module wce_pred
     end
   end
 
-  always_ff @(posedge gclk or negedge rst_a_n) begin
+  // Rotated vector
+  logic clk_r0;
+  logic clk_r1;
+  logic clk_r2;
+  logic r0_en;
+  logic r1_en;
+  logic r2_en;
+
+  assign r0_en = clock_en & (state == SCAN_CALC) & (step == STEP_R0_LOAD);
+  assign r1_en = clock_en & (state == SCAN_CALC) & (step == STEP_R1_LOAD);
+  assign r2_en = clock_en & (state == SCAN_CALC) & (step == STEP_R2_LOAD);
+
+  wce_clock_gate u_gate_r0 (
+    .clk     (clk),
+    .en      (r0_en),
+    .test_en (test_en),
+    .gclk    (clk_r0)
+  );
+
+  wce_clock_gate u_gate_r1 (
+    .clk     (clk),
+    .en      (r1_en),
+    .test_en (test_en),
+    .gclk    (clk_r1)
+  );
+
+  wce_clock_gate u_gate_r2 (
+    .clk     (clk),
+    .en      (r2_en),
+    .test_en (test_en),
+    .gclk    (clk_r2)
+  );
+
+  always_ff @(posedge clk_r0 or negedge rst_a_n) begin
     if (!rst_a_n) begin
       r0 <= '0;
+    end else begin
+      r0 <= r_sat;
+    end
+  end
+
+  always_ff @(posedge clk_r1 or negedge rst_a_n) begin
+    if (!rst_a_n) begin
       r1 <= '0;
+    end else begin
+      r1 <= r_sat;
+    end
+  end
+
+  always_ff @(posedge clk_r2 or negedge rst_a_n) begin
+    if (!rst_a_n) begin
       r2 <= '0;
-    end else if (state == SCAN_CALC) begin
-      if (step == STEP_R2_LOAD) begin
-        r2 <= r_sat;
-      end
-      if (step == STEP_R0_LOAD) begin
-        r0 <= r_sat;
-      end
-      if (step == STEP_R1_LOAD) begin
-        r1 <= r_sat;
-      end
+    end else begin
+      r2 <= r_sat;
     end
   end
 
@@ -422,29 +595,69 @@ module wce_pred
   assign div_bit   = (step > STEP_DIV_X_TEST && step <= STEP_DIV_Y_LOAD)
                    | (step > STEP_DIV_Y_TEST && step < STEP_PY_LOAD);
 
-  always_ff @(posedge gclk or negedge rst_a_n) begin
+  logic clk_numerator;
+  logic clk_divider;
+  logic clk_quotient;
+  logic numerator_en;
+  logic divider_en;
+  logic quotient_en;
+
+  assign numerator_en = clock_en & (state == SCAN_CALC) & (step == STEP_NUM_Y_LOAD);
+  assign divider_en   = clock_en
+                      & (state == SCAN_CALC)
+                      & (step == STEP_DIV_X_LOAD || step == STEP_DIV_Y_LOAD || div_shift);
+  assign quotient_en  = clock_en & (state == SCAN_CALC) & div_bit;
+
+  wce_clock_gate u_gate_numerator (
+    .clk     (clk),
+    .en      (numerator_en),
+    .test_en (test_en),
+    .gclk    (clk_numerator)
+  );
+
+  wce_clock_gate u_gate_divider (
+    .clk     (clk),
+    .en      (divider_en),
+    .test_en (test_en),
+    .gclk    (clk_divider)
+  );
+
+  wce_clock_gate u_gate_quotient (
+    .clk     (clk),
+    .en      (quotient_en),
+    .test_en (test_en),
+    .gclk    (clk_quotient)
+  );
+
+  always_ff @(posedge clk_numerator or negedge rst_a_n) begin
     if (!rst_a_n) begin
-      numer_y   <= '0;
+      numer_y <= '0;
+    end else begin
+      numer_y <= product[28:0];
+    end
+  end
+
+  always_ff @(posedge clk_divider or negedge rst_a_n) begin
+    if (!rst_a_n) begin
       partial   <= '0;
       numer_low <= '0;
-      quotient  <= '0;
-    end else if (state == SCAN_CALC) begin
-      if (step == STEP_NUM_Y_LOAD) begin
-        numer_y <= product[28:0];
-      end
-      if (step == STEP_DIV_X_LOAD) begin
-        partial   <= product[28:11];
-        numer_low <= {product[10:0], 4'b0000};
-      end else if (step == STEP_DIV_Y_LOAD) begin
-        partial   <= numer_y[28:11];
-        numer_low <= {numer_y[10:0], 4'b0000};
-      end else if (div_shift) begin
-        partial   <= {div_rem, numer_low[14]};
-        numer_low <= {numer_low[13:0], 1'b0};
-      end
-      if (div_bit) begin
-        quotient <= {quotient[13:0], div_ge};
-      end
+    end else if (step == STEP_DIV_X_LOAD) begin
+      partial   <= product[28:11];
+      numer_low <= {product[10:0], 4'b0000};
+    end else if (step == STEP_DIV_Y_LOAD) begin
+      partial   <= numer_y[28:11];
+      numer_low <= {numer_y[10:0], 4'b0000};
+    end else begin
+      partial   <= {div_rem, numer_low[14]};
+      numer_low <= {numer_low[13:0], 1'b0};
+    end
+  end
+
+  always_ff @(posedge clk_quotient or negedge rst_a_n) begin
+    if (!rst_a_n) begin
+      quotient <= '0;
+    end else begin
+      quotient <= {quotient[13:0], div_ge};
     end
   end
 
@@ -462,23 +675,51 @@ module wce_pred
   assign offset_negative = step == STEP_PX_LOAD ? r0[VEC_BITS-1] : r1[VEC_BITS-1];
   assign offset          = offset_negative ? -{3'b000, quotient} : {3'b000, quotient};
 
+  logic clk_px;
+  logic clk_py;
+  logic px_en;
+  logic py_en;
+
+  assign px_en = clock_en & (state == SCAN_CALC) & (step == STEP_PX_LOAD);
+  assign py_en = clock_en & (state == SCAN_CALC) & (step == STEP_PY_LOAD);
+
+  wce_clock_gate u_gate_px (
+    .clk     (clk),
+    .en      (px_en),
+    .test_en (test_en),
+    .gclk    (clk_px)
+  );
+
+  wce_clock_gate u_gate_py (
+    .clk     (clk),
+    .en      (py_en),
+    .test_en (test_en),
+    .gclk    (clk_py)
+  );
+
+  always_ff @(posedge clk_px or negedge rst_a_n) begin
+    if (!rst_a_n) begin
+      px <= '0;
+    end else begin
+      px <= {2'b00, cfg_center_x} + offset;
+    end
+  end
+
+  always_ff @(posedge clk_py or negedge rst_a_n) begin
+    if (!rst_a_n) begin
+      py <= '0;
+    end else begin
+      py <= {2'b00, cfg_center_y} + offset;
+    end
+  end
+
   always_ff @(posedge gclk or negedge rst_a_n) begin
     if (!rst_a_n) begin
-      px      <= '0;
-      py      <= '0;
       in_view <= 1'b0;
-    end else if (state == SCAN_CALC) begin
-      if (step == STEP_PX_LOAD) begin
-        px <= {2'b00, cfg_center_x} + offset;
-      end
-      if (step == STEP_PY_LOAD) begin
-        py <= {2'b00, cfg_center_y} + offset;
-      end
-      if (step == STEP_SLOT_WRITE) begin
-        in_view <= px[POS_BITS-1:15] == '0
-                && !py[POS_BITS-1]
-                && py[POS_BITS-2:0] < {1'b0, cfg_frame_lines, 4'b0000};
-      end
+    end else if (state == SCAN_CALC && step == STEP_SLOT_WRITE) begin
+      in_view <= px[POS_BITS-1:15] == '0
+              && !py[POS_BITS-1]
+              && py[POS_BITS-2:0] < {1'b0, cfg_frame_lines, 4'b0000};
     end
   end
 
@@ -572,7 +813,24 @@ module wce_pred
   assign scan_clear = state == SCAN_IDLE && scan_start_p;
   assign slot_write = state == SCAN_CALC && step == STEP_SLOT_WRITE;
 
-  always_ff @(posedge gclk or negedge rst_a_n) begin
+  // Slot match and list order
+  // Both compares are read only in the step after they load, so they load
+  // in the two steps before the list write and hold otherwise.
+  logic clk_match;
+  logic match_en;
+
+  assign match_en = clock_en
+                  & (state == SCAN_CALC)
+                  & (step == STEP_PY_LOAD || step == STEP_SLOT_WRITE);
+
+  wce_clock_gate u_gate_match (
+    .clk     (clk),
+    .en      (match_en),
+    .test_en (test_en),
+    .gclk    (clk_match)
+  );
+
+  always_ff @(posedge clk_match or negedge rst_a_n) begin
     if (!rst_a_n) begin
       slot_match <= '0;
     end else begin
@@ -585,19 +843,45 @@ module wce_pred
   always_ff @(posedge gclk or negedge rst_a_n) begin
     if (!rst_a_n) begin
       slot_found <= '0;
-      slot_x     <= '0;
-      slot_y     <= '0;
     end else if (scan_clear) begin
       slot_found <= '0;
     end else if (slot_write) begin
       for (int s = 0; s < N_STARS; s++) begin
         if (slot_match[s]) begin
           slot_found[s] <= 1'b1;
-          slot_x[s]     <= px;
-          slot_y[s]     <= py;
         end
       end
     end
+  end
+
+  // Position of each slot
+  for (genvar s = 0; s < N_STARS; s++) begin : slot_store
+    logic                clk_slot;
+    logic                slot_en;
+    logic [POS_BITS-1:0] x;
+    logic [POS_BITS-1:0] y;
+
+    assign slot_en = clock_en & slot_write & slot_match[s];
+
+    wce_clock_gate u_gate_slot (
+      .clk     (clk),
+      .en      (slot_en),
+      .test_en (test_en),
+      .gclk    (clk_slot)
+    );
+
+    always_ff @(posedge clk_slot or negedge rst_a_n) begin
+      if (!rst_a_n) begin
+        x <= '0;
+        y <= '0;
+      end else begin
+        x <= px;
+        y <= py;
+      end
+    end
+
+    assign slot_x[s] = x;
+    assign slot_y[s] = y;
   end
 
   assign slot_px = slot_x;
@@ -623,7 +907,7 @@ module wce_pred
   logic                             list_write;
 
   // The new key goes ahead of every entry that is empty or has a larger key
-  always_ff @(posedge gclk or negedge rst_a_n) begin
+  always_ff @(posedge clk_match or negedge rst_a_n) begin
     if (!rst_a_n) begin
       precede <= '0;
     end else begin
@@ -649,10 +933,6 @@ module wce_pred
     if (!rst_a_n) begin
       list_count <= '0;
       list_valid <= '0;
-      list_mag   <= '0;
-      list_star  <= '0;
-      list_x     <= '0;
-      list_y     <= '0;
     end else if (scan_clear) begin
       list_count <= '0;
       list_valid <= '0;
@@ -663,19 +943,54 @@ module wce_pred
       for (int k = 0; k < N_STARS; k++) begin
         if (take_new[k]) begin
           list_valid[k] <= 1'b1;
-          list_mag[k]   <= magnitude;
-          list_star[k]  <= entry_index[8:0];
-          list_x[k]     <= px;
-          list_y[k]     <= py;
         end else if (take_prev[k]) begin
           list_valid[k] <= prev_valid[k];
-          list_mag[k]   <= prev_mag[k];
-          list_star[k]  <= prev_star[k];
-          list_x[k]     <= prev_x[k];
-          list_y[k]     <= prev_y[k];
         end
       end
     end
+  end
+
+  // Entries of the list
+  for (genvar k = 0; k < N_STARS; k++) begin : list_store
+    logic                clk_list;
+    logic                list_en;
+    logic [9:0]          mag;
+    logic [8:0]          star;
+    logic [POS_BITS-1:0] x;
+    logic [POS_BITS-1:0] y;
+
+    assign list_en = clock_en & list_write & (take_new[k] | take_prev[k]);
+
+    wce_clock_gate u_gate_list (
+      .clk     (clk),
+      .en      (list_en),
+      .test_en (test_en),
+      .gclk    (clk_list)
+    );
+
+    always_ff @(posedge clk_list or negedge rst_a_n) begin
+      if (!rst_a_n) begin
+        mag  <= '0;
+        star <= '0;
+        x    <= '0;
+        y    <= '0;
+      end else if (take_new[k]) begin
+        mag  <= magnitude;
+        star <= entry_index[8:0];
+        x    <= px;
+        y    <= py;
+      end else begin
+        mag  <= prev_mag[k];
+        star <= prev_star[k];
+        x    <= prev_x[k];
+        y    <= prev_y[k];
+      end
+    end
+
+    assign list_mag[k]  = mag;
+    assign list_star[k] = star;
+    assign list_x[k]    = x;
+    assign list_y[k]    = y;
   end
 
   assign list_index = list_star;
