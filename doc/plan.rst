@@ -366,12 +366,19 @@ lite_clk is core_clk divided by two outside the block, with its rising edge on
 every second rising edge of core_clk. Paths between the domains are timed as
 synchronous paths with the generated clock.
 
-===========  ============  ==================  ==================
-Mode         Case          core_clk            lite_clk
-===========  ============  ==================  ==================
-func         test_mode 0   9.708 ns (103 MHz)  19.416 ns
-shift        test_mode 1   40 ns               40 ns, in phase
-===========  ============  ==================  ==================
+===========  =========================  ==================  ==================
+Mode         Case                       core_clk            lite_clk
+===========  =========================  ==================  ==================
+func         test_mode 0, scan_en 0     9.708 ns (103 MHz)  19.416 ns
+shift        test_mode 1, scan_en 1     40 ns               40 ns, in phase
+capture      test_mode 1, scan_en 0     40 ns               40 ns, in phase
+===========  =========================  ==================  ==================
+
+Both test modes take the clocks from the tester, and every port is timed
+at 40% of the tester period. In shift, scan_en selects every flop's scan
+input and opens every clock gate. In capture, the flops take their
+functional inputs and the gates follow their functional enables, so the
+capture cycle is timed as a mode of its own (section 13.4).
 
 7.2 Crossings
 -------------
@@ -430,6 +437,31 @@ keys hold about 1,600 registers with their slot-wide selects, and in the
 cutter, whose per-entry row flags, owner selects for two rows and
 formed-output counters exceed the estimate. The register estimate was also
 low. No function was removed and nothing was added to reach a size.
+
+Release 2.0 removes the feedback multiplexers of the gated groups (section
+13). The next table gives the cells of its synthesis by unit beside those
+of release 1.1, both from the release synthesis script and counted without
+buffers and ties (scripts/cell_counts.tcl). The clock gates and their
+enable logic count with their unit.
+
+=================  ===========  ===========  ==========
+Unit               Release 1.1  Release 2.0  Registers
+=================  ===========  ===========  ==========
+Predictor          8,253        6,398        1,885
+Scheduler          8,522        6,974        1,636
+Cutter             4,577        3,370        905
+Shifter            4,487        4,471        396
+Accumulator        2,182        2,200        677
+Centroid unit      5,347        4,540        938
+Register port      750          557          102
+Register bank      1,771        1,085        382
+Memory BIST        1,771        966          409
+Wrappers           631          658          333
+Total              38,291       31,219       7,663
+=================  ===========  ===========  ==========
+
+The total falls by 7,072 cells (18%) and stays well within the ceiling of
+1.5 times the plan.
 
 9 Floorplan
 ===========
@@ -736,3 +768,147 @@ the layers below Via1 must match the release GDS (an empty XOR). A spare
 flip-flop that comes into use takes its clock from the nearest leaf net of
 the tree, which adds load to that leaf, so the clock tree check is run
 again.
+
+13 Release 2.0
+==============
+
+13.1 Change
+-----------
+
+Release 2.0 recovers power at release 1.1's footprint. In release 1.1 the
+7,650 registers sat behind five unit-level clock gates that were all open
+in the peak window, and most per-slot state took every clock edge through a
+feedback multiplexer while it held its value for a frame or a period,
+because the kit has no enable flop. In release 2.0 every group of at least
+8 registers that share one enable is clocked through its own
+wce_clock_gate (sg13g2_slgcp_1, scan_en on the test enable) and loses its
+multiplexer. Groups whose enables differ are gated apart, per slot and per
+field. A pipeline stage that holds across idle beats is gated by its valid
+bit. The cycle behaviour at every port and every register read is that of
+release 1.1, and the interface specification is unchanged.
+
+Every group gate takes the root clock of its domain, so no clock sink lies
+behind more than one gate. In the predictor, scheduler, centroid unit,
+register bank and memory BIST, which release 1.1 gates as a whole, a group
+enable includes the unit's enable, and the unit gate then serves only the
+unit's other registers. An enable comes from registers through a few
+levels of logic, because it must settle before the gate's own clock pin,
+which sees the edge earlier than the gate's registers by the branch under
+the gate. The sign-off gating check times it in every mode.
+
+13.2 Gated groups
+-----------------
+
+The next table gives the groups of each unit with their enable and the
+line kinds in which they open. A window line is crossed by at least one
+window, an idle line has no window, catalog scan or readout, a scan line
+falls in the catalog scan and a readout line in the readout and clear.
+Scan shift opens every gate. Groups marked kept are gated on a shallow
+condition that covers every load and keep their multiplexer, because the
+exact load condition is too deep for a gate enable.
+
+=============  =====  ====================================================  ======================
+Unit           Gates  Groups (registers) and enable                         Open in
+=============  =====  ====================================================  ======================
+Predictor      42     Catalog address (9), write data (64), read data       Scan line, catalog
+                      (64) and catalog data (64) on catalog accesses;       access, attitude load
+                      attitude (162) on the attitude load; entry (64),
+                      operands (36), product (36), accumulator (37),
+                      rotation rows (3 x 18), numerator (29), divider
+                      (33), quotient (15), projections (2 x 18) and
+                      match (24) on the steps of each entry's
+                      calculation; 12 slot positions (36 each) on a
+                      matched slot; 12 list entries (55 each) on an
+                      insertion at or above the entry
+Scheduler      30     Settled set (384) on a settled commit; period copy    Scan line, readout
+                      (132) on the table swap; 12 previous offsets (18      line, period start
+                      each) on the swap or a record of the slot; next set
+                      (180, kept) on the fill; stage A (44) and stage B
+                      (37) on valid beats and their sort steps; 12 window
+                      keys (14 each) on the slot's window step; table
+                      (432, kept) on its write steps
+Cutter         24     Window table (444) at the table hand-over; line       Every line, window
+                      state (37) at line ends; beat state (11) and frame    beats, frame end
+                      beats (22) on taken beats; walk (29, kept) for 13
+                      cycles a line; left edge (8) and stage (61) on
+                      window beats; 12 formed counts (9 each) on beats
+                      forming the slot; beats (22, kept), frame count
+                      (8), periods (32, kept), dropped count (16) and
+                      period flags (50, kept) at frame ends
+Shifter        14     Line buffer write registers (2 x 20) on hit beats;    Window line, memory
+                      forming stages (21, 61, 12, 24), products (2 x 80),   BIST (read data)
+                      fields (2 x 13) and sums (2 x 20) on forming beats;
+                      read data of each line buffer (16) after a read
+Accumulator    27     Sweep (10) after reset and BIST; even and odd input   Window line, readout
+                      (2 x 30) on hit beats; 8 read lanes (30 each) on      line, memory BIST
+                      beats for the macro; 8 write stages (42 each) on
+                      writes; read data of each sum macro (32) after a read
+Centroid unit  18     Period latch (152) at the readout start; stage tags   Readout line
+                      (4 x 11), input (71), pairs (106), rows (113),
+                      totals (40), weighted sums (43, 44), work registers
+                      (3 x 52), limits (36) and quotients (2 x 8) on their
+                      valid stages and calculation steps; record (65)
+                      when a record is loaded
+Register bank  19     16 configuration fields (8 to 32 each, the nine       Software writes
+                      attitude registers among them) on their writes;
+                      catalog address (9) and data (2 x 32) on catalog
+                      accesses
+Register port  3      Write request (46), read request (10) and read        AXI4-Lite transfers
+                      response (34) on their handshakes
+Memory BIST    3      Address (10), read data (352) and fail record (11)    Memory BIST
+=============  =====  ====================================================  ======================
+
+The share of registers behind a group gate of their own, counted in the
+synthesized netlist by scripts/gate_groups.py (make gate-groups), is given
+below. It is a figure of the design, not a target. The registers left out
+are valid and strobe bits that load every cycle, groups under 8 bits, and
+the input registers at the pixel pins, whose data changes on every beat.
+
+=============  =========  ===========  ==========  ========
+Unit           Registers  Group gate   Unit gate   Root
+=============  =========  ===========  ==========  ========
+Predictor      1,885      1,819        66          0
+Scheduler      1,636      1,593        6           37
+Cutter         905        848          0           57
+Shifter        430        416          0           14
+Accumulator    941        902          0           39
+Centroid unit  938        886          52          0
+Register bank  382        341          11          30
+Register port  121        90           0           31
+Memory BIST    409        373          36          0
+Synchronizers  16         0            0           16
+Total          7,663      7,268        171         224
+=============  =========  ===========  ==========  ========
+
+The total is 94.8% behind a group gate, with 180 group gates and the five
+unit gates. Thirteen registers are new against release 1.1: one read-done
+flag in each of the ten SRAM wrappers, one in the predictor that marks a
+loaded operand, and two in the cutter, which mark a line that a window
+crosses and a beat that reads the odd word.
+
+13.3 Memory enables
+-------------------
+
+Each SRAM's chip select and write enable are asserted only in a cycle whose
+access is used. The line buffers read the even word only on beats that form
+an output and the odd word only where the odd owner also owns the pixel
+above. The sum macros are read for beats that hit a window and for the
+readout, and written for hits, the readout clear and the sweep. The
+catalog is selected only for its scan and software accesses, as in release
+1.1. The read-data register of each wrapper loads only in the cycle after a
+read, and the macro holds its output in between. Addresses and write data
+now hold between accesses, so the macros' input pins stop toggling in idle
+cycles.
+
+13.4 Test
+---------
+
+Scan shift clocks every flop, because scan_en opens every gate, and the
+chains are stitched as before (8 chains, lockup latch between the clock
+domains). In a capture cycle (test_mode 1, scan_en 0) the gates follow
+their functional enables, so capture is constrained in
+constraints/wce_capture.sdc and timed as a third mode with both clocks at
+40 ns from the tester and every port at 40% of the period. Shift and
+capture share constraints/wce_tester.sdc and differ only in scan_en. In
+test mode the reset ports drive the registers directly in both, and their
+paths are bounded by one tester period.

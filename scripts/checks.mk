@@ -106,3 +106,28 @@ check-scripts-fail:
 	grep 'FAIL core_clk slew .* over the SDC clock-path limit' $(CHECKS_DIR)/cases/clock_tree_bad.log
 	grep 'FAIL found 0 macro clock pins' $(CHECKS_DIR)/cases/clock_tree_bad.log
 	@echo "check-scripts-fail: every check failed on its case"
+
+# ---------------------------------------------------------------------------
+# Registers behind each clock gate
+# ---------------------------------------------------------------------------
+
+GATE_GROUPS := $(SYNTH_DIR)/reports/gate_groups.rpt
+
+.PHONY: gate-groups gate-groups-bad
+
+gate-groups: $(SYNTH_NETLIST) scripts/gate_groups.py
+	mkdir -p $(dir $(GATE_GROUPS))
+	$(CHECK_PYTHON) scripts/gate_groups.py --netlist $(SYNTH_NETLIST) > $(GATE_GROUPS); \
+	  status=$$?; sed '/^$$/,$$d' $(GATE_GROUPS); exit $$status
+
+# The second gate of the netlist clocked from the first one's output must
+# fail, since its registers then lie behind two gates.
+gate-groups-bad: $(SYNTH_NETLIST)
+	mkdir -p $(CHECKS_DIR)/cases
+	awk '/sg13g2_slgcp_1/ { gate++ } \
+	     gate == 1 && /\.GCLK\(/ && first == "" { first = $$0; sub(/^.*\.GCLK\(/, "", first); sub(/\),?$$/, "", first) } \
+	     gate == 2 && /\.CLK\(/ && !done { sub(/\.CLK\([^)]*\)/, ".CLK(" first ")"); done = 1 } { print }' \
+	  $(SYNTH_NETLIST) > $(CHECKS_DIR)/cases/gate_chained.v
+	! $(CHECK_PYTHON) scripts/gate_groups.py --netlist $(CHECKS_DIR)/cases/gate_chained.v \
+	  > $(CHECKS_DIR)/cases/gate_chained.log
+	grep '^FAIL 1 clock gates lie behind another gate' $(CHECKS_DIR)/cases/gate_chained.log
