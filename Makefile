@@ -14,6 +14,7 @@ include scripts/checks.mk
 include scripts/ci.mk
 include scripts/netlist_sims.mk
 include scripts/power.mk
+include scripts/releases.mk
 include scripts/views.mk
 
 .DEFAULT_GOAL := all
@@ -242,6 +243,5 @@ clean:
 # Equivalence of the netlists with the RTL
 include tools/equiv.mk
 
-# Earlier releases, and the spare cells
-include scripts/releases.mk
+# Spare cells
 include scripts/spares.mk

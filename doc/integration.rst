@@ -441,9 +441,11 @@ netlist and timing views of such a change are handed off again.
 
 ``make views`` writes the views below into build/views from the final
 database. ``make check-views`` holds the LEF's pins and taps to the final
-DEF, the use of each LEF pin to the clocks of the hand-off constraints, the
-Liberty pins to the LEF, and each interface arc of the timing model to the
-routed block's port timing within 10 ps.
+DEF and to release 1.1's LEF (section 7.3), the use of each LEF pin to the
+clocks of the hand-off constraints, the Liberty pins to the LEF, the
+derates that the timing model states to those of the hand-off constraints,
+and each interface arc of the timing model to the routed block's port
+timing, derates included, within 10 ps.
 
 =======================  ==============================  ================  ===========
 View                     File                            Corners           Modes
@@ -454,7 +456,8 @@ Netlist                  verilog/wce.v
 Netlist with supplies    verilog/wce_pg.v
 Timing model (Liberty)   lib/wce_CORNER.lib              slow, typ, fast   func
 Parasitics (SPEF)        spef/wce_CORNER.spef            slow, typ, fast
-Constraints (SDC)        sdc/wce_MODE_CORNER.sdc         slow, typ, fast   func, shift
+Constraints (SDC)        sdc/wce_MODE_CORNER.sdc         slow, typ, fast   func, shift,
+                                                                           capture
 Peak power               wce_peak_power.rpt              slow, typ, fast   func
 Peak-window activity     wce_peak_activity.vcd                             func
 =======================  ==============================  ================  ===========
@@ -476,14 +479,56 @@ typ     1.20 V, 25 C          1.20 V, 25 C          1.00
 fast    1.32 V, -40 C         1.32 V, -55 C         0.88
 ======  ====================  ====================  =====================
 
-7.2 Caveats
+7.2 Derates in the timing model
+-------------------------------
+
+The timing model carries the block's on-chip variation derates, 0.95 early
+and 1.05 late on cells and nets, on every arc, and its library comment
+states them. The setup and hold arcs take them from the block's own timing
+as the model is written. The writer leaves them off the clock-to-output and
+clock tree arcs, which came out the same with the derates at 1.0, at
+0.95 and 1.05, and at 0.90 and 1.10. Those tables are therefore scaled
+afterwards, the early groups (the ones with an sdf_cond, and
+min_clock_tree_path) by 0.95 and the others by 1.05. Slews are not
+derated.
+
+The chip must therefore leave the wce cell out of its own cell derates,
+for example with ``set_timing_derate -cell_delay -early 1.0`` and
+``-late 1.0`` on the library cell, or the block's arcs are derated twice.
+With propagated clocks, one wce instance driving a port through
+cen_tdata[19] at 20 fF reads as given below at the slow corner.
+
+==========================================  ==========  ==========
+Chip timing of cen_tdata[19], slow corner   Late (ns)   Early (ns)
+==========================================  ==========  ==========
+Routed block, derates included              3.230       2.803
+Model, wce cell not derated by the chip     3.23        2.80
+Model, wce cell derated again by the chip   3.39        2.66
+Model as written, before scaling            3.077       2.950
+==========================================  ==========  ==========
+
+7.3 Footprint
+-------------
+
+Release 2.0 must fit release 1.1's footprint. ``make check-views``
+therefore compares the LEF, pin by pin, with the LEF that the same abstract
+script writes from release 1.1's final layout, as ``make release-1.1``
+rebuilds it. A reference layout whose final DEF is not release 1.1's, byte
+for byte, is refused.
+The size, each signal pin's direction, use, layer, shape and position, the
+five taps of each rail and the obstructions must be equal. The LEF is
+compared rather than the DEF, because the chip's floorplan and grid were
+made with release 1.1's LEF, and a change made in writing the abstract
+would not show in the DEFs. Sign-off's frozen check covers the DEFs
+already.
+
+7.4 Caveats
 -----------
 
 The views leave the following to the chip.
 
-* The timing model is written without the 5% derate on its clock-to-output
-  arcs. The chip must apply the derates of the hand-off constraints
-  (0.95 early, 1.05 late) to those arcs.
+* The timing model carries the derates (section 7.2). The chip must not
+  derate the wce cell again.
 * The set_max_delay bounds on the resets are not in the timing model. The
   chip must carry them from the hand-off constraints (section 5).
 * The hand-off output budgets can be stricter than the block's own by up
@@ -495,8 +540,8 @@ The views leave the following to the chip.
   maximum rule sets for other flows are not used for the views. The peak-
   power file scales the same nominal rules by the ratio of those sets
   measured on this layout (1.114 and 0.884), within 0.6% of the views.
-* The timing model covers functional mode alone. Scan shift is handed off
-  as constraints.
+* The timing model covers functional mode alone. Scan shift and capture are
+  handed off as constraints.
 * The fast corner takes the SRAMs' Liberty at -55 C, since the kit has none
   at -40 C.
 

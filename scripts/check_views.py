@@ -10,7 +10,6 @@ import sys
 from pathlib import Path
 
 CORNERS = ["slow", "typ", "fast"]
-MODES = ["func", "shift"]
 TAPS = 5
 TAP_LAYER = "TopMetal1"
 ROUTED_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
@@ -320,6 +319,47 @@ def check_lef(lef, design):
              f"{len(design['straps'])} {TAP_LAYER} straps, none on {', '.join(FREE_LAYERS)}")
 
 
+def shapes(pin):
+    return sorted((layer, tuple(round(value, 3) for value in rect)) for port in pin["ports"] for layer, rect in port)
+
+
+def check_footprint(lef, reference, release):
+    # The chip places this block in the footprint of the reference LEF
+    before = len(failures)
+    if lef["size"] != reference["size"]:
+        fail(f"footprint: LEF size {lef['size']} differs from release {release}'s {reference['size']}")
+    for name in sorted(set(reference["pins"]) - set(lef["pins"])):
+        fail(f"footprint: pin {name} of release {release} is missing")
+    for name in sorted(set(lef["pins"]) - set(reference["pins"])):
+        fail(f"footprint: pin {name} is not in release {release}")
+
+    signals = 0
+    taps = 0
+    for name in sorted(set(lef["pins"]) & set(reference["pins"])):
+        pin = lef["pins"][name]
+        old = reference["pins"][name]
+        for key in ("direction", "use"):
+            if pin[key] != old[key]:
+                fail(f"footprint: pin {name} is {key.upper()} {pin[key]}, {old[key]} in release {release}")
+        if shapes(pin) != shapes(old):
+            moved = [shape for shape in shapes(pin) if shape not in shapes(old)]
+            were = [shape for shape in shapes(old) if shape not in shapes(pin)]
+            fail(f"footprint: pin {name} moved, {moved[:2]} here and {were[:2]} in release {release}")
+        if pin["use"] in ("POWER", "GROUND"):
+            taps += len(shapes(pin))
+        else:
+            signals += 1
+
+    blocked = sorted((layer, tuple(round(value, 3) for value in rect)) for layer, rect in lef["obs"])
+    old_blocked = sorted((layer, tuple(round(value, 3) for value in rect)) for layer, rect in reference["obs"])
+    if blocked != old_blocked:
+        fail(f"footprint: obstructions differ from release {release}'s, "
+             f"first {[shape for shape in blocked if shape not in old_blocked][:1]}")
+    if len(failures) == before:
+        note(f"footprint: size, {signals} signal pins, {taps} supply taps and {len(blocked)} obstructions "
+             f"equal release {release}'s LEF in layer, shape and position")
+
+
 def check_pin_use(lef, clocks):
     if not clocks:
         fail("hand-off constraints define no clock on a port")
@@ -396,7 +436,7 @@ def read_liberty(path):
     for word in stream:
         if word == "{":
             break
-    _, groups = parse_group(stream)
+    library, groups = parse_group(stream)
     templates = {arguments[0]: body for kind, arguments, body, _ in groups if kind == "lu_table_template"}
     cells = [group for group in groups if group[0] == "cell"]
     if len(cells) != 1:
@@ -416,7 +456,7 @@ def read_liberty(path):
                 pg_pins[arguments[0]] = body.get("pg_type")
 
     collect(cell_groups)
-    return {"pins": pins, "pg_pins": pg_pins, "templates": templates}
+    return {"pins": pins, "pg_pins": pg_pins, "templates": templates, "comment": library.get("comment", "")}
 
 
 def numbers(text):
@@ -461,10 +501,10 @@ def table_value(arguments, attributes, templates, point):
     raise ValueError(f"table of template {arguments} is not read")
 
 
-def liberty_arcs(liberty, loads, derates):
+def liberty_arcs(liberty, loads):
     # {(kind, port, clock): ns} as the chip times the model: ideal input and
-    # clock slews, the port's own load, and its derates on delay arcs. Kinds
-    # the check does not read map to None.
+    # clock slews and the port's own load. The model carries the derates, so
+    # they are not applied again. Kinds the check does not read map to None.
     arcs = {}
     edge_delays = {}
     templates = liberty["templates"]
@@ -498,8 +538,8 @@ def liberty_arcs(liberty, loads, derates):
     for (port, clock), sides in edge_delays.items():
         late = sides.get("late") or sides.get("early")
         early = sides.get("early") or late
-        arcs[("clock_to_max", port, clock)] = max(late) * derates["late"]
-        arcs[("clock_to_min", port, clock)] = min(early) * derates["early"]
+        arcs[("clock_to_max", port, clock)] = max(late)
+        arcs[("clock_to_min", port, clock)] = min(early)
     return arcs
 
 
@@ -565,7 +605,16 @@ def check_timing(corner, liberty, lef, routed, loads, derates, tolerance, skip):
     if set(derates) != {"early", "late"}:
         fail(f"{corner}: hand-off constraints give no early and late derate")
         return
-    arcs = liberty_arcs(liberty, loads, derates)
+    stated = re.search(r"derates (\S+) early and (\S+) late", liberty["comment"])
+    if stated is None:
+        fail(f"{corner}: the timing model states no derates")
+    elif (float(stated.group(1)), float(stated.group(2))) != (derates["early"], derates["late"]):
+        fail(f"{corner}: the timing model states derates {stated.group(1)} early and {stated.group(2)} late, "
+             f"the hand-off constraints {derates['early']} and {derates['late']}")
+    else:
+        note(f"{corner}: timing model states the derates of the hand-off constraints, "
+             f"{derates['early']} early and {derates['late']} late")
+    arcs = liberty_arcs(liberty, loads)
     unknown = sorted(key for key, value in arcs.items() if value is None and key[1] not in skip)
     if unknown:
         fail(f"{corner}: arcs of a kind the check does not read: {unknown[:4]}")
@@ -646,6 +695,9 @@ def main():
     parser.add_argument("--views", required=True, type=Path)
     parser.add_argument("--final", required=True, type=Path, help="folder of the final database set")
     parser.add_argument("--lef", type=Path, help="LEF in place of the views' own")
+    parser.add_argument("--footprint", type=Path, required=True, help="LEF of the release whose footprint is kept")
+    parser.add_argument("--footprint-release", required=True, help="name of that release")
+    parser.add_argument("--modes", nargs="+", required=True, help="modes of the hand-off constraints")
     parser.add_argument("--lib", action="append", default=[], metavar="CORNER=FILE",
                         help="Liberty of a corner in place of the views' own")
     parser.add_argument("--tolerance", type=float, required=True, help="ns")
@@ -662,13 +714,14 @@ def main():
         lef = read_lef(args.lef or args.views / "lef/wce.lef")
         design = read_def(args.final / "6_final.def")
         check_lef(lef, design)
+        check_footprint(lef, read_lef(args.footprint), args.footprint_release)
         before = len(failures)
         handoff = {(mode, corner): read_handoff(args.views / f"sdc/wce_{mode}_{corner}.sdc")
-                   for mode in MODES for corner in CORNERS}
+                   for mode in args.modes for corner in CORNERS}
         if len(failures) == before:
             note(f"sdc: {len(handoff)} hand-off files with clocks and no inner reference pin")
         clocks = set()
-        for mode in MODES:
+        for mode in args.modes:
             for corner in CORNERS:
                 clocks |= clock_ports(args.views / f"sdc/wce_{mode}_{corner}.sdc")
         check_pin_use(lef, clocks)

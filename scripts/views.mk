@@ -6,7 +6,7 @@ VIEWS_DB_DIR    ?= build/flow/orfs/results/ihp-sg13g2/wce/base
 VIEWS_DIR       ?= build/views
 VIEWS_WORK      := $(VIEWS_DIR)/work
 VIEWS_CORNERS   := slow typ fast
-VIEWS_MODES     := func shift
+VIEWS_MODES     := func shift capture
 VIEWS_PYTHON    ?= $(or $(PYTHON_EXE),python3)
 
 # Liberty of each corner, macros' views included
@@ -113,15 +113,23 @@ $(VIEWS_LEF) $(VIEWS_DIR)/verilog/wce_pg.v &: $(VIEWS_DB_DIR)/6_final.odb $(VIEW
 VIEWS_SESSION = ODB_FILE=$(VIEWS_DB_DIR)/6_final.odb CONSTRAINTS_DIR=$(VIEWS_WORK)/constraints \
                 VIEWS_LIB_FILES="$(VIEWS_LIBS_$*)" VIEWS_CORNER=$*
 
+# The model writer applies the derates only to the setup and hold arcs
+# (Integration Notes, section 7.2). The clock-to-output and clock tree arcs
+# of the model as written (work/written) are scaled by the derates of
+# wce_common.sdc, which the model's comment then states.
+VIEWS_WRITTEN := $(VIEWS_WORK)/written
+
 $(VIEWS_DIR)/spef/wce_%.spef $(VIEWS_DIR)/lib/wce_%.lib: $(VIEWS_DB_DIR)/6_final.odb $(VIEWS_SOURCE) \
-    $(VIEWS_WORK)/rcx_%.rules $(VIEWS_CONSTRAINTS) flow/views_corner.tcl
-	mkdir -p $(VIEWS_DIR)/spef $(VIEWS_DIR)/lib
+    $(VIEWS_WORK)/rcx_%.rules $(VIEWS_CONSTRAINTS) flow/views_corner.tcl scripts/views_derate.tcl
+	mkdir -p $(VIEWS_DIR)/spef $(VIEWS_DIR)/lib $(VIEWS_WRITTEN)
 	$(VIEWS_SESSION) VIEWS_RCX_RULES=$(VIEWS_WORK)/rcx_$*.rules \
-	  VIEWS_SPEF=$(VIEWS_DIR)/spef/wce_$*.spef VIEWS_LIB=$(VIEWS_DIR)/lib/wce_$*.lib \
+	  VIEWS_SPEF=$(VIEWS_DIR)/spef/wce_$*.spef VIEWS_LIB=$(VIEWS_WRITTEN)/wce_$*.lib \
 	  SDC_FILE=$(VIEWS_WORK)/constraints/wce_func.sdc \
 	  $(PNR_CMD) flow/views_corner.tcl > $(VIEWS_WORK)/corner_$*.log 2>&1 \
 	  || (tail -20 $(VIEWS_WORK)/corner_$*.log; false)
 	grep '^worst slack' $(VIEWS_WORK)/corner_$*.log
+	tclsh scripts/views_derate.tcl $(VIEWS_WORK)/constraints/wce_common.sdc \
+	  $(VIEWS_WRITTEN)/wce_$*.lib $(VIEWS_DIR)/lib/wce_$*.lib
 
 # Port budgets against the clock ports, per mode and corner
 define VIEWS_SDC_RULE
@@ -135,6 +143,28 @@ endef
 $(foreach m,$(VIEWS_MODES),$(eval $(call VIEWS_SDC_RULE,$(m))))
 
 # ---------------------------------------------------------------------------
+# LEF of release 1.1
+# ---------------------------------------------------------------------------
+
+# Release 2.0 takes release 1.1's footprint, so its LEF is held to the LEF
+# that the same abstract script writes from release 1.1's rebuilt layout.
+# The chip's floorplan and grid were made with that LEF, and the DEFs that
+# sign-off compares would not show a change made in the abstract. The DEF
+# must be release 1.1's own, byte for byte.
+VIEWS_FOOTPRINT_DB  ?= $(RELEASE_1_1_RESULTS)
+VIEWS_FOOTPRINT     := $(VIEWS_WORK)/release_1_1
+VIEWS_FOOTPRINT_LEF := $(VIEWS_FOOTPRINT)/wce.lef
+
+$(VIEWS_FOOTPRINT_LEF): $(VIEWS_FOOTPRINT_DB)/6_final.def $(VIEWS_CONSTRAINTS) flow/views_abstract.tcl
+	echo "$(RELEASE_1_1_DEF_SHA256)  $<" | sha256sum -c
+	mkdir -p $(VIEWS_FOOTPRINT)
+	ODB_FILE=$(VIEWS_FOOTPRINT_DB)/6_final.odb VIEWS_LEF=$@ VIEWS_PG_NETLIST=$(VIEWS_FOOTPRINT)/wce_pg.v \
+	  VIEWS_LIB_FILES="$(VIEWS_LIBS_slow)" CONSTRAINTS_DIR=$(VIEWS_WORK)/constraints \
+	  SDC_FILE=$(VIEWS_WORK)/constraints/wce_func.sdc \
+	  $(PNR_CMD) flow/views_abstract.tcl > $(VIEWS_FOOTPRINT)/abstract.log 2>&1 \
+	  || (tail -20 $(VIEWS_FOOTPRINT)/abstract.log; false)
+
+# ---------------------------------------------------------------------------
 # Checks
 # ---------------------------------------------------------------------------
 
@@ -145,27 +175,43 @@ $(VIEWS_WORK)/routed_%.tsv: $(VIEWS_DIR)/spef/wce_%.spef $(VIEWS_CONSTRAINTS) fl
 	  || (tail -20 $(VIEWS_WORK)/routed_$*.log; false)
 
 VIEWS_CHECK = $(VIEWS_PYTHON) scripts/check_views.py --views $(VIEWS_DIR) --final $(VIEWS_DB_DIR) \
-              --tolerance $(VIEWS_TOLERANCE) --skip $(VIEWS_UNCOMPARED)
+              --modes $(VIEWS_MODES) --tolerance $(VIEWS_TOLERANCE) --skip $(VIEWS_UNCOMPARED) \
+              --footprint $(VIEWS_FOOTPRINT_LEF) --footprint-release 1.1
 
-check-views: $(VIEWS_ALL) $(VIEWS_ROUTED)
+check-views: $(VIEWS_ALL) $(VIEWS_ROUTED) $(VIEWS_FOOTPRINT_LEF)
 	$(VIEWS_CHECK)
 
-# A LEF that lost a VSS tap, a LEF with core_clk as USE SIGNAL and a slow
-# model with one setup arc 0.2 ns optimistic must each fail the check for
-# that fault.
+# Each of these must fail the check for its own fault: a LEF that lost a
+# VSS tap, a LEF with core_clk as USE SIGNAL, a slow model with one setup
+# arc 0.2 ns optimistic, a slow model whose clock-to-output arc of
+# cen_tdata[19] lost its late derate (scaled by 1/1.05), the slow model as
+# the writer left it, and a release 1.1 LEF with pix_data[0] one pin pitch
+# (5 um) further north. The moved pin must be the only fault found, since
+# the views themselves still agree with their own layout.
 VIEWS_BAD := $(VIEWS_WORK)/bad
 
-check-views-bad: $(VIEWS_ALL) $(VIEWS_ROUTED) scripts/views_faults.py
+check-views-bad: $(VIEWS_ALL) $(VIEWS_ROUTED) $(VIEWS_FOOTPRINT_LEF) scripts/views_faults.py
 	mkdir -p $(VIEWS_BAD)
 	$(VIEWS_PYTHON) scripts/views_faults.py --lef $(VIEWS_LEF) $(VIEWS_BAD)/wce.lef \
 	  --clock-lef $(VIEWS_LEF) $(VIEWS_BAD)/wce_clock.lef --clock core_clk \
-	  --lib $(VIEWS_DIR)/lib/wce_slow.lib $(VIEWS_BAD)/wce_slow.lib --pin 'pix_data[0]' --shift 0.2
+	  --lib $(VIEWS_DIR)/lib/wce_slow.lib $(VIEWS_BAD)/wce_slow.lib --pin 'pix_data[0]' --shift 0.2 \
+	  --arc-lib $(VIEWS_DIR)/lib/wce_slow.lib $(VIEWS_BAD)/wce_slow_arc.lib --arc-pin 'cen_tdata[19]' \
+	  --arc-scale 0.95238 \
+	  --moved-lef $(VIEWS_FOOTPRINT_LEF) $(VIEWS_BAD)/wce_1_1.lef --moved-pin 'pix_data[0]' --move 5.0
 	! $(VIEWS_CHECK) --lef $(VIEWS_BAD)/wce.lef > $(VIEWS_BAD)/lef.rpt
 	grep -H '^FAIL VSS has 4 tap shapes' $(VIEWS_BAD)/lef.rpt
 	! $(VIEWS_CHECK) --lef $(VIEWS_BAD)/wce_clock.lef > $(VIEWS_BAD)/clock.rpt
 	grep -H '^FAIL pin core_clk: USE SIGNAL in the LEF, not CLOCK' $(VIEWS_BAD)/clock.rpt
 	! $(VIEWS_CHECK) --lib slow=$(VIEWS_BAD)/wce_slow.lib > $(VIEWS_BAD)/lib.rpt
 	grep -H '^FAIL slow: setup pix_data\[0\] .* optimistic' $(VIEWS_BAD)/lib.rpt
+	! $(VIEWS_CHECK) --lib slow=$(VIEWS_BAD)/wce_slow_arc.lib > $(VIEWS_BAD)/arc.rpt
+	grep -H '^FAIL slow: clock_to_max cen_tdata\[19\] .* optimistic' $(VIEWS_BAD)/arc.rpt
+	! $(VIEWS_CHECK) --lib slow=$(VIEWS_WRITTEN)/wce_slow.lib > $(VIEWS_BAD)/written.rpt
+	grep -H '^FAIL slow: the timing model states no derates' $(VIEWS_BAD)/written.rpt
+	grep -Hc '^FAIL slow: clock_to_m.. .* optimistic' $(VIEWS_BAD)/written.rpt
+	! $(VIEWS_CHECK) --footprint $(VIEWS_BAD)/wce_1_1.lef > $(VIEWS_BAD)/footprint.rpt
+	grep -H '^FAIL footprint: pin pix_data\[0\] moved' $(VIEWS_BAD)/footprint.rpt
+	test "$$(grep -c '^FAIL' $(VIEWS_BAD)/footprint.rpt)" = 1
 
 clean-views:
 	rm -rf $(VIEWS_DIR)

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------------
-# views_faults.py  Faulty copies of the LEF and a Liberty
+# views_faults.py  Faulty copies of the LEFs and a Liberty
 # ----------------------------------------------------------------------------
 
 import argparse
@@ -54,6 +54,48 @@ def shift_setup(source, target, pin, shift):
     Path(target).write_text(text[:start] + "".join(timings) + text[end:])
 
 
+def scale_delay(source, target, pin, scale):
+    # The late clock-to-output tables of the pin, those without an sdf_cond,
+    # are scaled
+    text = Path(source).read_text()
+    start = text.index(f'pin("{pin}")')
+    end = text.index("\n    pin(", start + 1)
+    body = text[start:end]
+
+    def scaled(match):
+        values = re.sub(r"-?\d+\.?\d*(?:e-?\d+)?",
+                        lambda number: f"{float(number.group(0)) * scale:.5f}", match.group(2))
+        return match.group(1) + values
+
+    timings = re.split(r"(?=timing\(\) \{)", body)
+    changed = 0
+    for index, timing in enumerate(timings):
+        if "timing_type : rising_edge" in timing and "sdf_cond" not in timing:
+            timings[index], count = re.subn(r"(cell_(?:rise|fall)\([^)]*\) \{\s*values\()([^;]*)", scaled, timing)
+            changed += count
+    if not changed:
+        raise SystemExit(f"views_faults: no late clock-to-output arc on {pin}")
+    Path(target).write_text(text[:start] + "".join(timings) + text[end:])
+
+
+def move_pin(source, target, pin, distance):
+    # Every shape of the pin moves north
+    lines = Path(source).read_text().splitlines(keepends=True)
+    start = next(index for index, line in enumerate(lines) if line.strip() == f"PIN {pin}")
+    end = next(index for index in range(start, len(lines)) if lines[index].strip() == f"END {pin}")
+    moved = 0
+    for index in range(start, end):
+        words = lines[index].split()
+        if words and words[0] == "RECT":
+            x0, y0, x1, y1 = (float(value) for value in words[1:5])
+            indent = lines[index][:len(lines[index]) - len(lines[index].lstrip())]
+            lines[index] = f"{indent}RECT {x0:.3f} {y0 + distance:.3f} {x1:.3f} {y1 + distance:.3f} ;\n"
+            moved += 1
+    if not moved:
+        raise SystemExit(f"views_faults: {pin} has no shape in {source}")
+    Path(target).write_text("".join(lines))
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write faulty copies of the hand-off views.")
     parser.add_argument("--lef", nargs=2, metavar=("SOURCE", "TARGET"), required=True)
@@ -63,13 +105,22 @@ def main():
     parser.add_argument("--lib", nargs=2, metavar=("SOURCE", "TARGET"), required=True)
     parser.add_argument("--pin", required=True)
     parser.add_argument("--shift", type=float, required=True, help="ns")
+    parser.add_argument("--arc-lib", nargs=2, metavar=("SOURCE", "TARGET"), required=True)
+    parser.add_argument("--arc-pin", required=True)
+    parser.add_argument("--arc-scale", type=float, required=True)
+    parser.add_argument("--moved-lef", nargs=2, metavar=("SOURCE", "TARGET"), required=True)
+    parser.add_argument("--moved-pin", required=True)
+    parser.add_argument("--move", type=float, required=True, help="um")
     args = parser.parse_args()
 
     drop_tap(*args.lef, args.rail)
     clock_as_signal(*args.clock_lef, args.clock)
     shift_setup(*args.lib, args.pin, args.shift)
+    scale_delay(*args.arc_lib, args.arc_pin, args.arc_scale)
+    move_pin(*args.moved_lef, args.moved_pin, args.move)
     print(f"views_faults: {args.rail} lost a tap, {args.clock} made USE SIGNAL, "
-          f"setup of {args.pin} lowered by {args.shift} ns")
+          f"setup of {args.pin} lowered by {args.shift} ns, late clock-to-output of {args.arc_pin} "
+          f"scaled by {args.arc_scale}, {args.moved_pin} moved {args.move} um north")
     return 0
 
 
