@@ -13,6 +13,7 @@ set gate_cell $::env(WCE_CLOCK_GATE_CELL)
 
 set moved 0
 set longest 0.0
+set farthest ""
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $gate_cell} continue
   set net [[$inst findITerm GCLK] getNet]
@@ -38,9 +39,13 @@ foreach inst [$block getInsts] {
   set x [expr {round($sum_x / $sinks - [$box dx] / 2.0)}]
   set y [expr {round($sum_y / $sinks - [$box dy] / 2.0)}]
   set step [expr {(abs($x - [$box xMin]) + abs($y - [$box yMin])) / double($dbu)}]
-  set longest [expr {max($longest, $step)}]
+  if {$step > $longest} {
+    set longest $step
+    set farthest [$inst getName]
+  }
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
   incr moved
 }
-puts [format "clock_gates: %d gates moved to their registers' centroid, longest move %.1f um" $moved $longest]
+puts [format "clock_gates: %d gates moved to their registers' centroid, longest move %.1f um (%s)" \
+        $moved $longest $farthest]

@@ -131,3 +131,17 @@ gate-groups-bad: $(SYNTH_NETLIST)
 	! $(CHECK_PYTHON) scripts/gate_groups.py --netlist $(CHECKS_DIR)/cases/gate_chained.v \
 	  > $(CHECKS_DIR)/cases/gate_chained.log
 	grep '^FAIL 1 clock gates lie behind another gate' $(CHECKS_DIR)/cases/gate_chained.log
+
+# ---------------------------------------------------------------------------
+# Hold buffers by the pin they feed
+# ---------------------------------------------------------------------------
+
+HOLD_ODB ?= $(FINAL_ODB)
+
+.PHONY: hold-buffers
+
+hold-buffers:
+	mkdir -p $(CHECKS_DIR)
+	ODB_FILE=$(HOLD_ODB) $(PNR_CMD) scripts/hold_buffers.tcl > $(CHECKS_DIR)/hold_buffers.rpt 2>&1 \
+	  || (tail -5 $(CHECKS_DIR)/hold_buffers.rpt; false)
+	grep '^hold_buffers' $(CHECKS_DIR)/hold_buffers.rpt
