@@ -223,10 +223,12 @@ have opposite column parity.
 Each line buffer macro holds one footprint row for each of the N_STARS table
 entries. An entry takes 9 words at address {entry[3:0], j[3:0]} with
 j = k - floor(x0 / 2), 0 to 8. The even macro holds even columns and the odd
-macro odd columns. In each beat both macros are read on port A at the address
-of their pixel's owner, and the current pixel is written on port B one cycle
-after the read of that word. No macro is ever addressed on ports A and B at
-the same word in one cycle, and each wrapper asserts this.
+macro odd columns. A macro is read on port A at the address of its pixel's
+owner where a formed output needs the word (section 13.3), and the current
+pixel is written on port B one cycle after the read of that word. No macro
+is ever selected on ports A and B at the same word in one cycle, and each
+wrapper asserts this for cycles in which both ports are selected, since an
+unselected port now keeps its last address.
 
 4.4 Sum macros
 --------------
@@ -794,7 +796,10 @@ enable includes the unit's enable, and the unit gate then serves only the
 unit's other registers. An enable comes from registers through a few
 levels of logic, because it must settle before the gate's own clock pin,
 which sees the edge earlier than the gate's registers by the branch under
-the gate. The sign-off gating check times it in every mode.
+the gate. Three enables also take an input port: the record register's
+takes cen_tready, and the register port's request groups take the
+AXI4-Lite valid inputs. The sign-off gating check times every enable in
+every mode.
 
 13.2 Gated groups
 -----------------
@@ -828,13 +833,17 @@ Scheduler      30     Settled set (384) on a settled commit; period copy    Scan
                       keys (14 each) on the slot's window step; table
                       (432, kept) on its write steps
 Cutter         24     Window table (444) at the table hand-over; line       Every line, window
-                      state (37) at line ends; beat state (11) and frame    beats, frame end
-                      beats (22) on taken beats; walk (29, kept) for 13
-                      cycles a line; left edge (8) and stage (61) on
-                      window beats; 12 formed counts (9 each) on beats
-                      forming the slot; beats (22, kept), frame count
-                      (8), periods (32, kept), dropped count (16) and
-                      period flags (50, kept) at frame ends
+                      state (37) at line ends and frame starts (pix_sof     beats, frame end
+                      on any beat); beat state (11) and frame beats (22)
+                      on taken beats; walk (29, kept) for 13 cycles a
+                      line and at frame starts; left edge (8) and stage
+                      (61) on beats of a line that a window crosses (a
+                      registered flag) and on pix_sof; 12 formed counts
+                      (9 each) on beats forming the slot and at frame
+                      starts; beats (22, kept) at line ends; frame count
+                      (8) and period flags (50, kept) at frame ends and
+                      period starts; periods (32, kept) at frame ends;
+                      dropped count (16) on a dropped frame
 Shifter        14     Line buffer write registers (2 x 20) on hit beats;    Window line, memory
                       forming stages (21, 61, 12, 24), products (2 x 80),   BIST (read data)
                       fields (2 x 13) and sums (2 x 20) on forming beats;
@@ -854,7 +863,8 @@ Register bank  19     16 configuration fields (8 to 32 each, the nine       Soft
                       catalog address (9) and data (2 x 32) on catalog
                       accesses
 Register port  3      Write request (46), read request (10) and read        AXI4-Lite transfers
-                      response (34) on their handshakes
+                      response (34) on their handshakes, whose enables
+                      take the AXI4-Lite valid inputs
 Memory BIST    3      Address (10), read data (352) and fail record (11)    Memory BIST
 =============  =====  ====================================================  ======================
 
@@ -912,3 +922,56 @@ constraints/wce_capture.sdc and timed as a third mode with both clocks at
 capture share constraints/wce_tester.sdc and differ only in scan_en. In
 test mode the reset ports drive the registers directly in both, and their
 paths are bounded by one tester period.
+
+13.5 Footprint and layout
+-------------------------
+
+Release 2.0 is laid out anew by the main flow, inside release 1.1's
+footprint, so that chip integration takes it without a change to its
+floorplan, grid or pins. The outline, the signal pins, their order and the
+supply taps are those of release 1.1. Release 1.1 is rebuilt from its
+commit 33d28cc in a build folder of its own (make release-1.1), which in
+turn rebuilds release 1.0 from fc71b1c, and its final DEF must equal run
+14's (SHA-256 32df8e05...0b0a). The sign-off frozen check holds ports,
+outline, pins and pin order to that DEF, and the views check holds the
+hand-off LEF's pins and taps to release 1.1's LEF written from it. The
+macros, halos, channel blockages, grid and clock trunk are placed by the
+same scripts as before.
+
+Placement, clock tree and routing are built anew. In global placement the
+predictor, scheduler, cutter, centroid unit, register bank, register port
+and bridge are held to the east region (flow/unit_regions.tcl), because
+release 1.1's netlist left free split the cutter and scheduler between the
+south strip and the lower corridor (11.3 ns of setup at placement), and a
+free register port sat in the lower corridor's east mouth, where its read
+buses overflowed Metal3 by 1,262 tracks. The region is released before
+legalization, so that repair and clock buffers may stand anywhere. Before
+legalization each clock gate is moved to the centroid of its registers'
+clock pins (flow/clock_gates.tcl). Global placement had put some gates
+near scan_en's buffers instead, up to 1,140 um from their registers. The
+tree builder then grows a tree below each gate and balances it against the
+ungated registers and the 21 macro clock pins. After legalization the spare
+cells of release 1.1 (mix, clusters and reach as in section 12.3) are
+placed by flow/spares.tcl on free sites, before the tree is built.
+
+13.6 Power
+----------
+
+The power targets are read by the router's power engine, which follows the
+Liberty, at the slow corner (run record peak_power_reading). The sign-off
+engine also counts each flop's unconditioned clock-pin group, about 9.6 mW
+in release 1.1's peak window, and its reading stands beside each figure
+with that group given apart, for both releases. Both releases are measured
+by the same scripts (make power-lines), with the same stimulus from the
+testbench's runs and the same window rules:
+
+* the peak window: the testbench's peak window of the workload run moved
+  later by the pipeline's depth, so that every stage holds a beat of the
+  footprints in every cycle of it and the last beats' writes fall inside;
+* one line of each kind: an idle line, a window line, a catalog scan line,
+  a readout line and a line during memory BIST.
+
+The targets are a peak window at least 15% and an idle line at least 30%
+below release 1.1's. The grid is checked again at 1.25 times the higher of
+the sign-off readings of the testbench's own peak window and the moved one,
+and that figure heads the peak-power file.
