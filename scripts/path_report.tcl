@@ -102,3 +102,13 @@ foreach pattern [setting PATH_NEAR ""] {
     puts "near $pattern out: [path_line $path]"
   }
 }
+
+# Worst enables at the clock gates, one path for each gate
+set gate_pins [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name == sg13g2_slgcp_1" *] -filter "lib_pin_name == GATE"]
+if {[llength $gate_pins] > 0} {
+  puts "clock gate enables: [llength $gate_pins]"
+  foreach path [find_timing_paths -to $gate_pins -path_delay $check -group_path_count 10 -endpoint_path_count 1 \
+                  -sort_by_slack] {
+    puts "  gate [path_line $path]"
+  }
+}
