@@ -15,6 +15,7 @@ include scripts/ci.mk
 include scripts/netlist_sims.mk
 include scripts/power.mk
 include scripts/releases.mk
+include scripts/lockstep.mk
 include scripts/views.mk
 
 .DEFAULT_GOAL := all
@@ -197,7 +198,7 @@ signoff_timing: finish
 # layout; the checks run even where the command fails, and the target fails
 # if either does.
 SIGNOFF_CHECKS := check-floorplan-release gate-groups gate-groups-bad check-spares check-spares-bad check-tm2 check-current check-clock-tree check-clock-routes check-clock-routes-bad \
-                  sim-scan sim-xprop sim-mbist-gate sim-mbist-fault
+                  sim-scan sim-xprop sim-mbist-gate sim-mbist-fault sim-lockstep sim-lockstep-bad
 
 signoff: finish release-1.1
 	status=0; \
