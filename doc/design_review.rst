@@ -102,3 +102,60 @@ netlist's resets with the RTL's register by register. The reset_lite run
 shows only the synchronous behaviour of interface specification section
 5.1 (registers at their reset values, pending commands dropped, the core
 running on).
+
+4 Power Recovery Review
+=======================
+
+Release 2.0 changes the clock structure (specification section 13), so the
+plan of the change was reviewed by a reviewer who had no part in it and
+was given only the requirements, the specification and the interface
+specification. The reviewer worked the concrete cases G1 to G10 through
+the plan, and also judged four cases that a reading of the architecture
+plan had raised (P1 to P4). The table below gives each case, the fix taken
+into the specification or the design, and the check or run that covers it.
+
+=====  ========  ========================================================  ========================================================  =========================
+Case   Severity  Failing case                                              Fix                                                       Covered by
+=====  ========  ========================================================  ========================================================  =========================
+P1     serious   The peak target mixes readings: 15% of the sign-off       Every power target in the router's reading, the sign-off  power-lines, both
+                 figure is less than the flops' unconditioned clock-pin    reading with that group apart beside each figure, for     releases
+                 group that only the sign-off engine counts                both releases (specification 13.6)
+P2     minor     The bench's peak window starts at the pins, so later      Target window is the bench's moved by the pipeline's      power-lines, both
+                 stages hold older beats and the last writes fall after    depth, the same for both releases                         releases
+                 it
+P3     serious   A group gate under a unit gate gives two gate stages and  Group gates on the root clock, unit enable ANDed into the  gate-groups and its bad
+                 3.0 ns of insertion against the skew cap                  group enable                                              case, check-clock-tree
+P4     serious   Nothing rebuilds release 1.1's final DEF on a clean       make release-1.1 rebuilds it from 33d28cc (with release   release-1.1-check,
+                 checkout for the frozen check and the baseline            1.0 from fc71b1c) and checks run 14's SHA-256             sign-off frozen
+G1     serious   Groups loaded at one event miss loads at others: line 0   None in the RTL, which loads at each of these events; the  sim-lockstep directed
+                 flags at the frame start, an early pix_sof, ENABLE        group table now names every event (13.2)                  cases (a) to (e), bench
+                 dropped mid-period, formed counts per frame, a stream
+                 error in an abandoned frame
+G2     serious   A reset of one domain alone leaves a command toggle's     None: the stored copies and the unit enables are those    sim-lockstep (f),
+                 core copy stale behind a closed gate and creates a        of release 1.1, whose unit gates open while either        reset_core, reset_lite
+                 command                                                   reset is seen in the core
+G3     serious   Byte strobes lost when a field's multiplexer goes         None: the gate removes only the enable multiplexer, and   sim-lockstep (g) and its
+                                                                           the byte merge stays in the data path                     strobed writes
+G4     minor     Which registers memory BIST compares                      None: BIST compares its own read registers, loaded from   sim-mbist-fault (each
+                                                                           the macro outputs, the wrappers' registers are the       macro's fault alone),
+                                                                           functional path                                           sim-mbist-gate
+G5     serious   185 gated trees, one gate of 352 registers over the die,  Gates at their registers' centroid, tree built through    check-clock-tree (three
+                 must meet the insertion and skew caps                     the gates and balanced with the macro pins (13.5)         modes, three corners)
+G6     minor     Hold across gated branches and scan hops                  Hold repair at both corners with the 0.1 ns margin; hold  sign-off slack, sim-scan,
+                                                                           buffers counted (run record)                              hold-buffers
+G7     minor     Enables that take ports or deep cones                     The ports that reach an enable are named (13.1); every    sign-off slack (gating),
+                                                                           enable timed by the gating check in every mode            path report
+G8     minor     A spare flop taking the nearest leaf lands behind a gate  Rule changed: a spare flop takes a leaf on the root or    integration notes 6.3
+                 that opens only at rare events                            one under the gate of the registers that it joins
+G9     minor     The line-buffer conflict assertion with held addresses    Assertion holds only where both ports are selected,      wrapper assertions in
+                                                                           as the RTL writes it (4.3)                                every bench run
+G10    minor     Capture mode left untimed                                 Capture timed as a third mode in the sign-off             sign-off slack, clocks
+                                                                           configuration and the limits (7.1, 13.4)                  and check-clock-tree
+=====  ========  ========================================================  ========================================================  =========================
+
+The lockstep check (make sim-lockstep) runs release 1.1's RTL, taken from
+its commit with its modules renamed, beside release 2.0's on the same
+clocks, resets and inputs, and compares every output port before every
+core_clk edge. It runs the directed cases of G1 to G3 and twelve random
+seeds, and fails on a copy of the RTL whose formed-count gate misses the
+frame start.

@@ -767,9 +767,12 @@ pin. The change is made on the released database as follows.
 No placement, repair or fill command runs in such a change. The ECO
 sign-off holds the placement to the release through its frozen table, and
 the layers below Via1 must match the release GDS (an empty XOR). A spare
-flip-flop that comes into use takes its clock from the nearest leaf net of
-the tree, which adds load to that leaf, so the clock tree check is run
-again.
+flip-flop that comes into use takes its clock from a leaf net of the tree,
+which adds load to that leaf, so the clock tree check is run again. From
+release 2.0 on, most leaves lie behind a group gate that opens only with
+its own group, so the leaf must be one on the root of the flop's domain or
+one under the gate of the registers that the flop joins, never merely the
+nearest.
 
 13 Release 2.0
 ==============
