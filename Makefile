@@ -16,6 +16,7 @@ include scripts/netlist_sims.mk
 include scripts/power.mk
 include scripts/releases.mk
 include scripts/lockstep.mk
+include scripts/power_lines.mk
 include scripts/views.mk
 
 .DEFAULT_GOAL := all

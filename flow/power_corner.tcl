@@ -149,16 +149,46 @@ if {[llength $macros] == 0} {
 report_power -instances $macros -digits 6 -format json > [file join $out_dir macros.json]
 
 # ---------------------------------------------------------------------------
-# Registers of one type, for the hand computation
+# Every instance, for the figures by unit
+# ---------------------------------------------------------------------------
+
+# Power of each instance, with its master and whether it is a macro or
+# drives part of a clock network
+if {[info exists ::env(POWER_INSTANCES)] && $::env(POWER_INSTANCES) ne ""} {
+  report_power -instances [get_cells *] -digits 8 -format json > [file join $out_dir instances.json]
+  set macro_names [lmap cell $macros {get_full_name $cell}]
+  set table [open [file join $out_dir instances.tsv] w]
+  puts $table "instance\tmaster\tmacro\tclock"
+  foreach cell [get_cells *] {
+    set name [get_full_name $cell]
+    set in_clock 0
+    foreach pin [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+      if {[sta::is_clock $pin]} {
+        set in_clock 1
+        break
+      }
+    }
+    puts $table [format "%s\t%s\t%d\t%d" $name [get_property $cell ref_name] \
+      [expr {$name in $macro_names}] $in_clock]
+  }
+  close $table
+}
+
+# ---------------------------------------------------------------------------
+# Registers of the listed types, for the hand computation
 # ---------------------------------------------------------------------------
 
 # Their power by instance, the slews at their input pins and the load of
 # their outputs, as this session reads them
 if {[info exists ::env(POWER_REGISTER_CELL)] && $::env(POWER_REGISTER_CELL) ne ""} {
-  set registers [get_cells -filter "ref_name == $::env(POWER_REGISTER_CELL)" *]
-  if {[llength $registers] == 0} {
-    puts "FAIL no cell of type $::env(POWER_REGISTER_CELL)"
-    exit 1
+  set registers [list]
+  foreach register_cell $::env(POWER_REGISTER_CELL) {
+    set found [get_cells -quiet -filter "ref_name == $register_cell" *]
+    if {[llength $found] == 0} {
+      puts "FAIL no cell of type $register_cell"
+      exit 1
+    }
+    set registers [concat $registers $found]
   }
   report_power -instances $registers -digits 8 -format json > [file join $out_dir registers.json]
 

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------------
-# register_power.py  Internal power of one register type by hand
+# register_power.py  Internal power of register types by hand
 # ----------------------------------------------------------------------------
 
 # Each transition of a register pin in the window draws the energy of one
@@ -379,9 +379,9 @@ def router_internal(path, names):
 # ---------------------------------------------------------------------------
 
 def main():
-    parser = argparse.ArgumentParser(description="Internal power of one register type by hand.")
+    parser = argparse.ArgumentParser(description="Internal power of register types by hand.")
     parser.add_argument("--liberty", required=True)
-    parser.add_argument("--cell", required=True)
+    parser.add_argument("--cell", required=True, action="append", help="register type, once for each")
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--vcd", required=True)
     parser.add_argument("--scope", required=True, help="scope of the netlist's nets, a/b/c")
@@ -389,6 +389,7 @@ def main():
     parser.add_argument("--pins", required=True, help="router's slews and loads of the registers")
     parser.add_argument("--router", required=True, help="router's report_power of the registers (JSON)")
     parser.add_argument("--signoff", help="sign-off command's power by instance (instances.tsv)")
+    parser.add_argument("--instances", help="file for each register's power in every reading (TSV, mW)")
     args = parser.parse_args()
 
     window = Path(args.window).read_text()
@@ -396,10 +397,18 @@ def main():
     end = float(re.search(r"^peak_end_ns\s+(\S+)", window, re.M).group(1))
     length = end - start
 
-    groups, functions = read_cell(args.liberty, args.cell)
-    inputs = [pin for pin in groups if pin not in functions]
-    outputs = [pin for pin in groups if pin in functions]
-    instances = read_instances(args.netlist, args.cell)
+    cells = {}
+    instances = {}
+    cell_of = {}
+    for cell in args.cell:
+        cells[cell] = read_cell(args.liberty, cell)
+        for name, pins in read_instances(args.netlist, cell).items():
+            instances[name] = pins
+            cell_of[name] = cell
+    groups = {}
+    for cell_groups, _ in cells.values():
+        for pin in cell_groups:
+            groups.setdefault(pin, [])
     pin_data = read_pin_data(args.pins)
     wanted = {net for pins in instances.values() for net in pins.values()}
     changes = read_vcd(args.vcd, args.scope, wanted)
@@ -410,8 +419,15 @@ def main():
     uncovered = {pin: 0 for pin in groups}
     overlap = 0
     clock_rises = 0
+    by_instance = {}
+    held_unknown = set()
 
     for name, pins in instances.items():
+        cell = cell_of[name]
+        cell_groups, functions = cells[cell]
+        outputs = [pin for pin in cell_groups if pin in functions]
+        own = {reading: 0.0 for reading in READINGS}
+        by_instance[name] = own
         missing = [pin for pin in ("CLK", "D", "Q") if pin not in pins or pins[pin] not in changes]
         if missing:
             fail(f"{name}: no activity for {', '.join(missing)}")
@@ -424,15 +440,21 @@ def main():
                 series[pin] = ([start - 1.0], [constant.group(1)])
         if "Q_N" not in series:
             series["Q_N"] = (series["Q"][0], ["1" if v == "0" else "0" if v == "1" else v for v in series["Q"][1]])
-        if any(value_before(series[pin], end) == "x" for pin in series):
-            fail(f"{name}: a pin is unknown at the window's end")
+        # A pin that stays unknown through the window never switches, and its
+        # state is read as 0. One that turns unknown inside it is a fault.
+        for pin, values in series.items():
+            seen = {value_at(values, start)} | {v for t, v in zip(*values) if start < t < end}
+            if seen - {"0", "1"}:
+                if len(seen) > 1:
+                    fail(f"{name}: {pin} turns unknown inside the window")
+                held_unknown.add(name)
 
         shares = {pin: share_high(values, start, end) for pin, values in series.items()}
 
-        for pin in groups:
+        for pin in cell_groups:
             if pin not in series:
                 continue
-            weights = {group: duty(group, shares) for group in groups[pin] if group.when}
+            weights = {group: duty(group, shares) for group in cell_groups[pin] if group.when}
             for time, edge in transitions(series[pin], start, end):
                 counts[pin] += 1
                 if pin == "CLK" and edge == "rise":
@@ -450,14 +472,14 @@ def main():
                     load = pin_data[(name, pin)]["cap"] if (name, pin) in pin_data else 0.0
                     point = {"input_transition_time": pin_data[(name, related)][edge],
                              "total_output_net_capacitance": load}
-                    candidates = [group for group in groups[pin] if group.related == related]
+                    candidates = [group for group in cell_groups[pin] if group.related == related]
                 else:
                     point = {"input_transition_time": pin_data[(name, pin)][edge]}
-                    candidates = groups[pin]
+                    candidates = cell_groups[pin]
 
                 default = [group for group in candidates if group.when is None]
                 if len(default) != 1:
-                    fail(f"{args.cell} pin {pin} has {len(default)} groups without when")
+                    fail(f"{cell} pin {pin} has {len(default)} groups without when")
                 holding = [group for group in candidates if group.holds(state)]
                 if len(holding) > 1:
                     overlap += 1
@@ -466,21 +488,26 @@ def main():
                     uncovered[pin] += 1
                 base = default[0].energy(edge, point)
                 extra = holding[0].energy(edge, point) if holding else 0.0
-                energy[(pin, "conditioned")] += chosen.energy(edge, point)
-                energy[(pin, "default")] += base
-                energy[(pin, "summed")] += base + extra
                 if pin in outputs:
-                    energy[(pin, "by duty")] += chosen.energy(edge, point)
+                    by_duty = chosen.energy(edge, point)
                 else:
-                    energy[(pin, "by duty")] += base + sum(weight * group.energy(edge, point)
-                                                           for group, weight in weights.items())
+                    by_duty = base + sum(weight * group.energy(edge, point) for group, weight in weights.items())
+                for reading, value in zip(READINGS, (chosen.energy(edge, point), base, base + extra, by_duty)):
+                    energy[(pin, reading)] += value
+                    own[reading] += value
 
     # -----------------------------------------------------------------------
     # Report
     # -----------------------------------------------------------------------
 
+    if args.instances:
+        with open(args.instances, "w") as table:
+            table.write("instance\tcell\t" + "\t".join(reading.replace(" ", "_") + "_mw" for reading in READINGS) + "\n")
+            for name, own in sorted(by_instance.items()):
+                table.write(f"{name}\t{cell_of[name]}\t" + "\t".join(f"{own[r] / length:.9f}" for r in READINGS) + "\n")
+
     registers = len(instances)
-    print(f"Internal power of {args.cell} in the peak window")
+    print(f"Internal power of {', '.join(args.cell)} in the window")
     print("=" * 60)
     print()
     print(f"{'Liberty':28s} {args.liberty}")
@@ -498,9 +525,11 @@ def main():
     print("Groups of each pin")
     print("-" * 60)
     print()
-    for pin in groups:
-        for group in groups[pin]:
-            print(f"  {group.label()}")
+    for cell, (cell_groups, _) in cells.items():
+        print(f"  {cell}")
+        for pin in cell_groups:
+            for group in cell_groups[pin]:
+                print(f"    {group.label()}")
     print()
 
     print("Internal power by pin (mW)")
@@ -517,6 +546,7 @@ def main():
     print(f"{'Total':6s} {'':>12s} {'':>14s} " + " ".join(f"{totals[r]:12.3f}" for r in READINGS))
     print()
     print(f"Transitions with a pin unknown: {sum(unknown.values())}; with two conditions holding: {overlap}")
+    print(f"Registers with a pin unknown through the whole window: {len(held_unknown)}")
     print()
 
     router = router_internal(args.router, set(instances))
