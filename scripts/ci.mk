@@ -2,7 +2,8 @@
 # ci.mk  Checks run on every landing
 # ----------------------------------------------------------------------------
 
-CI_TARGETS := ci-model ci-bench ci-mbist ci-place ci-place-bad ci-floorplan ci-early ci-equiv ci-checks
+CI_TARGETS := ci-model ci-bench ci-lockstep ci-mbist ci-place ci-place-bad ci-floorplan ci-gates ci-early ci-equiv \
+              ci-checks
 
 .PHONY: ci $(CI_TARGETS)
 
@@ -43,6 +44,11 @@ CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants,coverage
 ci-early: place
 	signoff run signoff/wce.toml --early $(RESULTS)/3_place.def -j $(THREADS) --out build/signoff/ci-early
 
+# Release 2.0 against release 1.1's RTL, and the check on its bad copy
+ci-lockstep:
+	$(MAKE) --no-print-directory sim-lockstep
+	$(MAKE) --no-print-directory sim-lockstep-bad
+
 # Memory BIST on the RTL against a faulty macro of each kind, and its bad cases
 ci-mbist:
 	$(MAKE) --no-print-directory sim-mbist-fault-rtl
@@ -66,6 +72,11 @@ ci-place-bad: place
 ci-floorplan: place
 	$(MAKE) --no-print-directory check_floorplan
 	$(MAKE) --no-print-directory check_floorplan_bad
+
+# No register behind two clock gates in the synthesized netlist
+ci-gates: place
+	$(MAKE) --no-print-directory gate-groups
+	$(MAKE) --no-print-directory gate-groups-bad
 
 ci-equiv: place
 	$(MAKE) --no-print-directory equiv-place
