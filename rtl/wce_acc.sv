@@ -271,8 +271,12 @@ module wce_acc
   // sweep zeroes as well.
   logic [N_SUMS-1:0]        write_next;
   logic [N_SUMS-1:0]        port_b_en;
-  logic [SUM_ADDR_BITS-1:0] port_b_addr [N_SUMS];
   logic [SUM_BITS-1:0]      port_b_data [N_SUMS];
+
+  // Packed, since each macro's address loads on a gated clock of its own
+  // with a synchronous reset, and an unpacked array would be read as a
+  // memory with eight write clocks.
+  logic [N_SUMS-1:0][SUM_ADDR_BITS-1:0] port_b_addr;
 
   always_comb begin
     for (int m = 0; m < N_SUMS; m++) begin
