@@ -51,3 +51,24 @@ set passage [odb::dbBlockage_create $block $x1 [[$block getCoreArea] yMin] [$cat
 $passage setSoft
 puts [format "channel_blockage: passage x %.2f to %.2f, y to %.2f um" [expr {$x1 / double($dbu)}] \
         [expr {[$catalog xMin] / double($dbu)}] [expr {([$catalog yMax] + $channel / 2) / double($dbu)}]]
+
+# The channel between the line buffers and the sum array carries the
+# shifter's lanes, the line buffers' BIST data and the gated clocks north
+# and south. Shifter logic placed in it took the Metal2 tracks beside the
+# even line buffer (one track of overflow in global routing), so logic is
+# kept out of the channel over the line buffers' height.
+set line_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $::env(LINE_MACRO)} { lappend line_boxes [$inst getBBox] }
+}
+if {[llength $line_boxes] != 2} {
+  error "channel_blockage: [llength $line_boxes] line buffers, expected 2"
+}
+set line_x1 [tcl::mathfunc::max {*}[lmap box $line_boxes { $box xMax }]]
+set line_y0 [tcl::mathfunc::min {*}[lmap box $line_boxes { $box yMin }]]
+set line_y1 [tcl::mathfunc::max {*}[lmap box $line_boxes { $box yMax }]]
+set west_channel [odb::dbBlockage_create $block $line_x1 $line_y0 $x0 $line_y1]
+$west_channel setSoft
+puts [format "channel_blockage: west channel x %.2f to %.2f, y %.2f to %.2f um" \
+        [expr {$line_x1 / double($dbu)}] [expr {$x0 / double($dbu)}] \
+        [expr {$line_y0 / double($dbu)}] [expr {$line_y1 / double($dbu)}]]
