@@ -198,7 +198,7 @@ signoff_timing: finish
 # The command's whole run, then the project's own checks on the same
 # layout; the checks run even where the command fails, and the target fails
 # if either does.
-SIGNOFF_CHECKS := check-floorplan-release gate-groups gate-groups-bad check-spares check-spares-bad check-tm2 check-current check-clock-tree check-clock-routes check-clock-routes-bad \
+SIGNOFF_CHECKS := check-floorplan-release gate-groups gate-groups-bad check-spares check-spares-bad check-tm2 power-targets power-targets-bad check-current check-clock-tree check-clock-routes check-clock-routes-bad \
                   sim-scan sim-xprop sim-mbist-gate sim-mbist-fault sim-lockstep sim-lockstep-bad
 
 signoff: finish release-1.1

@@ -30,11 +30,43 @@ check-tm2:
 # Supply current density at 1.25 times peak power
 # ---------------------------------------------------------------------------
 
+# The load is 1.25 times the higher of the sign-off readings of the bench's
+# peak window and the moved one, which make power-targets gives as a scale
+# of the sign-off run's own currents.
 check-current:
 	mkdir -p $(CHECKS_DIR)
+	scale=$$(sed -n 's/^grid_scale //p' $(POWER_TARGETS)); \
+	test -n "$$scale" || { echo "FAIL no grid_scale in $(POWER_TARGETS), run make power-targets"; exit 1; }; \
 	$(CHECK_PYTHON) scripts/check_current_density.py --ir-dir $(SIGNOFF_RUN)/ir --def $(FINAL_DEF) \
-	  > $(CHECKS_DIR)/current_density.rpt; \
+	  --scale $$scale > $(CHECKS_DIR)/current_density.rpt; \
 	  status=$$?; cat $(CHECKS_DIR)/current_density.rpt; exit $$status
+
+# ---------------------------------------------------------------------------
+# Power targets against release 1.1, by the same scripts on both layouts
+# ---------------------------------------------------------------------------
+
+POWER_TARGETS          := $(CHECKS_DIR)/power_targets.rpt
+POWER_BASELINE_OUT     := build/power_lines_1_1
+POWER_TARGETS_CHECK     = $(CHECK_PYTHON) scripts/power_targets.py --signoff $(SIGNOFF_RUN)/report.json
+
+.PHONY: power-targets power-targets-bad
+
+power-targets: release-1.1
+	$(MAKE) --no-print-directory -j2 power-lines
+	$(MAKE) --no-print-directory -j2 power-lines POWER_LINES_DB=$(RELEASE_1_1_RESULTS) \
+	  POWER_LINES_OUT=$(POWER_BASELINE_OUT)
+	mkdir -p $(CHECKS_DIR)
+	$(POWER_TARGETS_CHECK) --release $(POWER_LINES_OUT)/power_lines.csv \
+	  --baseline $(POWER_BASELINE_OUT)/power_lines.csv > $(POWER_TARGETS); \
+	  status=$$?; cat $(POWER_TARGETS); exit $$status
+
+# The releases swapped must miss both targets
+power-targets-bad:
+	mkdir -p $(CHECKS_DIR)/cases
+	! $(POWER_TARGETS_CHECK) --release $(POWER_BASELINE_OUT)/power_lines.csv \
+	  --baseline $(POWER_LINES_OUT)/power_lines.csv > $(CHECKS_DIR)/cases/power_targets_swapped.log
+	grep '^FAIL peak ' $(CHECKS_DIR)/cases/power_targets_swapped.log
+	grep '^FAIL idle ' $(CHECKS_DIR)/cases/power_targets_swapped.log
 
 # ---------------------------------------------------------------------------
 # Clock insertion, skew and slew in every mode and corner
