@@ -157,14 +157,15 @@ $(POWER_REGISTERS): $(POWER_DIR)/slow/corner.txt scripts/register_power.py
 # Hand-off file
 # ---------------------------------------------------------------------------
 
-# The peak figure is the sign-off command's, from its run on the same DEF,
-# so make signoff comes first.
+# The peak figure is the higher of the sign-off command's reading, from its
+# run on the same DEF, and the moved window's, from make power-targets, so
+# make signoff comes first.
 $(POWER_REPORT): $(POWER_CORNERS:%=$(POWER_DIR)/%/corner.txt) scripts/power_table.tcl \
-                 $(wildcard $(POWER_SIGNOFF)/report.json)
+                 $(wildcard $(POWER_SIGNOFF)/report.json) $(POWER_TARGETS)
 	mkdir -p $(dir $@)
 	tclsh scripts/power_table.tcl -window $(POWER_WINDOW) -case $(POWER_CASE_FILE) \
 	  -activity $(POWER_VCD) -scope $(POWER_SCOPE) -database $(POWER_DB)/6_final.odb \
-	  -signoff $(POWER_SIGNOFF) -def $(POWER_DB)/6_final.def \
+	  -signoff $(POWER_SIGNOFF) -def $(POWER_DB)/6_final.def -targets $(POWER_TARGETS) \
 	  -factor $(POWER_PEAK_FACTOR) $(foreach c,$(POWER_CORNERS),-corner $(c)=$(POWER_DIR)/$(c)) \
 	  > $@.tmp || (cat $@.tmp; false)
 	mv $@.tmp $@
@@ -210,4 +211,11 @@ power-fail-cases: $(POWER_VCD) $(POWER_CORNERS:%=$(POWER_DIR)/%/corner.txt)
 	  -factor $(POWER_PEAK_FACTOR) $(foreach c,$(POWER_CORNERS),-corner $(c)=$(POWER_DIR)/$(c)) \
 	  > $(POWER_CASES)/signoff.out
 	grep 'FAIL .*was run on another layout' $(POWER_CASES)/signoff.out
+	printf 'grid_peak_mw 1.000 (moved window, sign-off reading)\n' > $(POWER_CASES)/targets_low.rpt
+	! tclsh scripts/power_table.tcl -window $(POWER_WINDOW) -case $(POWER_CASE_FILE) \
+	  -activity $(POWER_VCD) -scope $(POWER_SCOPE) -database $(POWER_DB)/6_final.odb \
+	  -signoff $(POWER_SIGNOFF) -def $(POWER_DB)/6_final.def -targets $(POWER_CASES)/targets_low.rpt \
+	  -factor $(POWER_PEAK_FACTOR) $(foreach c,$(POWER_CORNERS),-corner $(c)=$(POWER_DIR)/$(c)) \
+	  > $(POWER_CASES)/targets_low.out
+	grep 'FAIL .*below the sign-off' $(POWER_CASES)/targets_low.out
 	@echo "power-fail-cases: every check failed on its case"

@@ -60,7 +60,7 @@ foreach {option value} $argv {
     -corner {
       lappend corners {*}[split $value =]
     }
-    -window - -case - -activity - -scope - -database - -factor - -signoff - -def {
+    -window - -case - -activity - -scope - -database - -factor - -signoff - -def - -targets {
       set options($option) $value
     }
     default {
@@ -193,6 +193,22 @@ if {$router_peak > $signoff_peak} {
   fail "the router's power engine reads $router_peak mW, above the sign-off's $signoff_peak mW"
 }
 set peak $signoff_peak
+set peak_source "the sign-off command's reading of this window"
+
+# The power targets' report gives the higher of the sign-off readings of
+# this window and of the window moved by the pipeline's depth, which the
+# grid is checked at.
+if {[info exists options(-targets)]} {
+  set targets_text [read_file $options(-targets)]
+  if {![regexp -line {^grid_peak_mw (\S+) \((.*)\)$} $targets_text -> grid_peak grid_source]} {
+    fail "$options(-targets) has no grid_peak_mw line"
+  }
+  if {$grid_peak < $signoff_peak} {
+    fail "$options(-targets) gives $grid_peak mW, below the sign-off's $signoff_peak mW"
+  }
+  set peak $grid_peak
+  set peak_source $grid_source
+}
 set scaled [expr {$options(-factor) * $peak}]
 
 # ---------------------------------------------------------------------------
@@ -228,6 +244,8 @@ puts "$options(-factor) times the peak power of the $first_corner corner."
 puts ""
 set volts [lindex $cell_condition($first_corner) 0]
 puts [format "%-44s %9.3f mW" "Peak power, $first_corner corner" $peak]
+puts [format "%-44s %s" "Taken from" $peak_source]
+puts [format "%-44s %9.3f mW" "Sign-off command, this window" $signoff_peak]
 puts [format "%-44s %9.3f mW" "$options(-factor) x peak power" $scaled]
 puts [format "%-44s %9.3f mA" "Supply current at $volts V, peak" [expr {$peak / $volts}]]
 puts [format "%-44s %9.3f mA" "Supply current at $volts V, $options(-factor) x peak" [expr {$scaled / $volts}]]
