@@ -563,8 +563,12 @@ crossing with the row channel, the tree's centre, and the tree builder
 grows balanced branches from there along the channels and corridors under
 a skew bound of 0.2 ns and a leaf slew aim of 150 ps, with clusters of at
 most 8 sinks (the kit's fanout limit). The clock gates (sg13g2_slgcp_1 with
-scan_en on the test enable) each get a balanced branch. The 21 functional
-macro clock pins are balanced with the registers. lite_clk, whose 489
+scan_en on the test enable), 5 in release 1.1 and 185 in release 2.0, each
+get a tree of their own below them, placed at their registers' centroid
+(section 13.5), and the builder balances them with the ungated registers
+and the 21 functional macro clock pins. No sink lies behind more than one
+gate, so the plan's split of 1.5 ns for the trunk and branches, 0.9 ns for
+the leaf levels and 0.3 ns for one gate stage holds. lite_clk, whose 489
 registers sit in the south strip, gets delay buffers at its root so that
 its mean arrival after the tree meets core_clk's within 0.1 ns. Clock nets
 are routed with double spacing on Metal2 to Metal5. After routing, a check
