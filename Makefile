@@ -16,6 +16,7 @@ include scripts/netlist_sims.mk
 include scripts/power.mk
 include scripts/releases.mk
 include scripts/lockstep.mk
+include scripts/attitude.mk
 include scripts/power_lines.mk
 include scripts/views.mk
 
@@ -199,7 +200,7 @@ signoff_timing: finish
 # layout; the checks run even where the command fails, and the target fails
 # if either does.
 SIGNOFF_CHECKS := check-floorplan-release gate-groups gate-groups-bad check-spares check-spares-bad check-tm2 power-targets power-targets-bad check-current check-clock-tree check-clock-routes check-clock-routes-bad \
-                  sim-scan sim-xprop sim-mbist-gate sim-mbist-fault sim-lockstep sim-lockstep-bad
+                  sim-scan sim-xprop sim-mbist-gate sim-mbist-fault sim-lockstep sim-lockstep-bad sim-attitude sim-attitude-bad
 
 signoff: finish release-1.1
 	status=0; \

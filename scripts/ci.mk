@@ -2,7 +2,7 @@
 # ci.mk  Checks run on every landing
 # ----------------------------------------------------------------------------
 
-CI_TARGETS := ci-model ci-bench ci-lockstep ci-mbist ci-place ci-place-bad ci-floorplan ci-gates ci-early ci-equiv \
+CI_TARGETS := ci-model ci-bench ci-lockstep ci-attitude ci-mbist ci-place ci-place-bad ci-floorplan ci-gates ci-early ci-equiv \
               ci-checks
 
 .PHONY: ci $(CI_TARGETS)
@@ -48,6 +48,11 @@ ci-early: place
 ci-lockstep:
 	$(MAKE) --no-print-directory sim-lockstep
 	$(MAKE) --no-print-directory sim-lockstep-bad
+
+# Attitude write during a scan, and the bench on its bad copy
+ci-attitude:
+	$(MAKE) --no-print-directory sim-attitude
+	$(MAKE) --no-print-directory sim-attitude-bad
 
 # Memory BIST on the RTL against a faulty macro of each kind, and its bad cases
 ci-mbist:

@@ -113,3 +113,13 @@ reason = "lockup latch where a scan chain passes from core_clk to lite_clk flops
 what   = "unread_input"
 names  = ["lite_awaddr[0]", "lite_awaddr[1]", "lite_araddr[0]", "lite_araddr[1]"]
 reason = "every register is 32 bits wide and word aligned, so the byte-offset bits of the AXI4-Lite addresses are not decoded"
+
+# ----------------------------------------------------------------------------
+# Further benches
+# ----------------------------------------------------------------------------
+
+# The next attitude written while the committed one is still being scanned
+[[extra_bench]]
+top      = "attitude_tb"
+files    = ["tests/attitude/attitude_tb.sv"]
+plusargs = ["+lead_cycles=0"]
