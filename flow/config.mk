@@ -99,11 +99,9 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL  = $(WCE_FLOW)/scan_stitch.tcl
 export WCE_SCAN_CHAINS        = 8
 
-# Clock gates to their registers' centroid before legalization, and the
-# spare clusters into the free sites after it
+# Clock gates to their registers' centroid before legalization
 export PRE_DETAIL_PLACE_TCL   = $(WCE_FLOW)/legalize_start.tcl
 export WCE_CLOCK_GATE_CELL    = sg13g2_slgcp_1
-export POST_DETAIL_PLACE_TCL  = $(WCE_FLOW)/spares.tcl
 
 # Soft blockages over the sum array channels, from the first global
 # placement on, so that only clock and repair buffers stand there

@@ -80,6 +80,17 @@ detailed_placement
 check_placement -verbose
 
 # ---------------------------------------------------------------------------
+# Spare cells
+# ---------------------------------------------------------------------------
+
+# The clusters follow the logic of each tile, port and repair buffers
+# included, so they go in once the tree and its repair stand. The spare
+# procedures share their cell mix as globals.
+uplevel #0 [list source [file join [file dirname [info script]] spare_cells.tcl]]
+wce_add_spares
+check_placement -verbose
+
+# ---------------------------------------------------------------------------
 # Double spacing on every clock net
 # ---------------------------------------------------------------------------
 
