@@ -31,13 +31,15 @@ CELL_GROUPS = [
     ("clock",      "CLOCK TREE",   0x9cc2e4),
     ("scan",       "SCAN",         0xc8a8d8),
     ("top",        "TOP LOGIC",    0x909090),
-    ("eco",        "ECO 1.1",      0xff0000),
+    ("gate",       "CLOCK GATE",   0xff0000),
     ("spare",      "SPARE",        0x000000),
 ]
 LIGHT_GROUPS = {"repair", "hold", "clock", "scan", "top"}
 
-# Spare cells are drawn larger than they are, or a cluster would not show
+# Spare cells and clock gates are drawn larger than they are, or they would
+# not show
 SPARE_GROW = 3.0
+GATE_CELL  = "sg13g2_slgcp_1"
 
 UNIT_NAMES  = {"u_pred", "u_sched", "u_cut", "u_shift", "u_acc", "u_cent", "u_regs", "u_lite", "u_bridge", "u_mbist"}
 RESET_NAMES = {"u_core_rst", "u_lite_rst", "u_core_rst_lite", "u_lite_rst_core"}
@@ -46,7 +48,6 @@ RESET_NAMES = {"u_core_rst", "u_lite_rst", "u_core_rst_lite", "u_lite_rst_core"}
 #   group      name pattern
 TOP_PATTERNS = [
     ("spare",  r"(spare_|tie_spare_)"),
-    ("eco",    r"eco11_"),
     ("clock",  r"(clkbuf_|clkload|clk_trunk_|clk_lite_delay_|cts_)"),
     ("hold",   r"hold\d"),
     ("scan",   r"(scan_lockup_|scan_out_gate_|port_buffer_)"),
@@ -240,9 +241,11 @@ for name, master_name, x, y, orient in components:
     if master_name.startswith(("sg13g2_fill", "sg13g2_decap")):
         continue
 
-    # Cells by unit, or by the step that added them
+    # Clock gates, then cells by unit, or by the step that added them
     unit = re.split(r"[./]", name)[0]
-    if unit in UNIT_NAMES:
+    if master_name == GATE_CELL:
+        group = "gate"
+    elif unit in UNIT_NAMES:
         group = unit
     elif unit in RESET_NAMES:
         group = "reset"
@@ -253,7 +256,7 @@ for name, master_name, x, y, orient in components:
             continue
         if group == "skip":
             continue
-    if group == "spare":
+    if group in ("spare", "gate"):
         box = box.enlarged(round(SPARE_GROW * micron), round(SPARE_GROW * micron))
     regions[group].insert(box)
 if unknown:
