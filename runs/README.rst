@@ -64,6 +64,33 @@ Run    Stage                       Insertion (ns)   Skew (ns)
 14     eco (sign-off SPEF)         2.00 - 2.32      0.32
 =====  ==========================  ===============  ==========
 
+The runs of release 2.0 follow. Runs 16 to 19 laid out release 1.1's
+netlist with the main flow, and the later ones the gated RTL, each from
+``make finish`` (``make cts`` for runs 16 to 19). Slack is from the
+flow's own reports as above, insertion and skew from its clock report at
+the slow corner, and overflow from the last global route's congestion
+report in tracks. Runs 27 and 28 are ``make signoff`` of the release
+(run record release_2_0).
+
+=====  ============  ========  =======  ==============  ============  ========  =====
+Run    Netlist       Stage     WNS      Hold slow/fast  Insertion /   Overflow  DRC
+                               (ns)     (ns)            skew (ns)
+=====  ============  ========  =======  ==============  ============  ========  =====
+16     1.1           place     -11.296  -0.68 / -0.28
+17     1.1           place     -1.668
+18     1.1           cts       -0.181   +0.05 / -0.01   5.30 / 3.23
+19     1.1           cts       +1.044   +0.15 / +0.10   2.35 / 0.25
+20     2.0, 7 units  finish    +1.110   +0.32 / +0.13   2.46 / 0.30   1,262     0
+21     2.0, 7 units  grt                                              8
+22     2.0, 7 units  finish    +1.076   +0.28 / +0.13   2.12 / 0.31   0         0
+23     2.0           finish    +1.150   +0.33 / +0.13   2.25 / 0.33   0         0
+24     2.0           finish    +1.136   +0.29 / +0.13   2.31 / 0.36   1         0
+25     2.0           finish    +1.132   +0.33 / +0.13   2.32 / 0.49   2         0
+26     2.0           finish    +1.123   +0.34 / +0.13   2.33 / 0.49   0         0
+27     2.0           finish    +1.073   +0.29 / +0.13   2.23 / 0.30   0         0
+28     2.0           finish    +1.073   +0.29 / +0.13   2.23 / 0.30   0         0
+=====  ============  ========  =======  ==============  ============  ========  =====
+
 2. Records
 ==========
 
@@ -84,4 +111,7 @@ Record                          Subject
 ``peak_power_reading.rst``      The registers' internal power in the two power engines
 ``release_1_1.rst``             Release 1.1 as an ECO of release 1.0, spare cells (runs
                                 14 and 15)
+``line_power_release_1_1.rst``  Power by line kind of release 1.1's layout
+``release_2_0.rst``             Release 2.0, power recovery at release 1.1's footprint
+                                (runs 16 to 28)
 ==============================  =====================================================
