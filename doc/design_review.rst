@@ -117,18 +117,18 @@ into the specification or the design, and the check or run that covers it.
 =====  ========  ========================================================  ========================================================  =========================
 Case   Severity  Failing case                                              Fix                                                       Covered by
 =====  ========  ========================================================  ========================================================  =========================
-P1     serious   The peak target mixes readings: 15% of the sign-off       Every power target in the router's reading, the sign-off  power-lines, both
-                 figure is less than the flops' unconditioned clock-pin    reading with that group apart beside each figure, for     releases
+P1     serious   The peak target mixes readings: 15% of the sign-off       Every power target in the router's reading, the sign-off  power-targets (run 27)
+                 figure is less than the flops' unconditioned clock-pin    reading with that group apart beside each figure, for
                  group that only the sign-off engine counts                both releases (specification 13.6)
-P2     minor     The bench's peak window starts at the pins, so later      Target window is the bench's moved by the pipeline's      power-lines, both
-                 stages hold older beats and the last writes fall after    depth, the same for both releases                         releases
+P2     minor     The bench's peak window starts at the pins, so later      Target window is the bench's moved by the pipeline's      power-targets (run 27)
+                 stages hold older beats and the last writes fall after    depth, the same for both releases
                  it
-P3     serious   A group gate under a unit gate gives two gate stages and  Group gates on the root clock, unit enable ANDed into the  gate-groups and its bad
-                 3.0 ns of insertion against the skew cap                  group enable                                              case, check-clock-tree
+P3     serious   A group gate under a unit gate gives two gate stages and  Group gates on the root clock, unit enable ANDed into     gate-groups and its bad
+                 3.0 ns of insertion against the skew cap                  the group enable                                          case, check-clock-tree
 P4     serious   Nothing rebuilds release 1.1's final DEF on a clean       make release-1.1 rebuilds it from 33d28cc (with release   release-1.1-check,
                  checkout for the frozen check and the baseline            1.0 from fc71b1c) and checks run 14's SHA-256             sign-off frozen
-G1     serious   Groups loaded at one event miss loads at others: line 0   None in the RTL, which loads at each of these events; the  sim-lockstep directed
-                 flags at the frame start, an early pix_sof, ENABLE        group table now names every event (13.2)                  cases (a) to (e), bench
+G1     serious   Groups loaded at one event miss loads at others: line 0   None in the RTL, which loads at each of these events;     sim-lockstep directed
+                 flags at the frame start, an early pix_sof, ENABLE        the group table now names every event (13.2)              cases (a) to (e), bench
                  dropped mid-period, formed counts per frame, a stream
                  error in an abandoned frame
 G2     serious   A reset of one domain alone leaves a command toggle's     None: the stored copies and the unit enables are those    sim-lockstep (f),
@@ -137,7 +137,7 @@ G2     serious   A reset of one domain alone leaves a command toggle's     None:
 G3     serious   Byte strobes lost when a field's multiplexer goes         None: the gate removes only the enable multiplexer, and   sim-lockstep (g) and its
                                                                            the byte merge stays in the data path                     strobed writes
 G4     minor     Which registers memory BIST compares                      None: BIST compares its own read registers, loaded from   sim-mbist-fault (each
-                                                                           the macro outputs, the wrappers' registers are the       macro's fault alone),
+                                                                           the macro outputs, the wrappers' registers are the        macro's fault alone),
                                                                            functional path                                           sim-mbist-gate
 G5     serious   185 gated trees, one gate of 352 registers over the die,  Gates at their registers' centroid, tree built through    check-clock-tree (three
                  must meet the insertion and skew caps                     the gates and balanced with the macro pins (13.5)         modes, three corners)
@@ -147,7 +147,7 @@ G7     minor     Enables that take ports or deep cones                     The p
                                                                            enable timed by the gating check in every mode            path report
 G8     minor     A spare flop taking the nearest leaf lands behind a gate  Rule changed: a spare flop takes a leaf on the root or    integration notes 6.3
                  that opens only at rare events                            one under the gate of the registers that it joins
-G9     minor     The line-buffer conflict assertion with held addresses    Assertion holds only where both ports are selected,      wrapper assertions in
+G9     minor     The line-buffer conflict assertion with held addresses    Assertion holds only where both ports are selected,       wrapper assertions in
                                                                            as the RTL writes it (4.3)                                every bench run
 G10    minor     Capture mode left untimed                                 Capture timed as a third mode in the sign-off             sign-off slack, clocks
                                                                            configuration and the limits (7.1, 13.4)                  and check-clock-tree

@@ -858,7 +858,8 @@ Shifter        14     Line buffer write registers (2 x 20) on hit beats;    Wind
 Accumulator    27     Sweep (10) after reset and BIST; even and odd input   Window line, readout
                       (2 x 30) on hit beats; 8 read lanes (30 each) on      line, memory BIST
                       beats for the macro; 8 write stages (42 each) on
-                      writes; read data of each sum macro (32) after a read
+                      writes; read data of each sum macro (32) after a
+                      read
 Centroid unit  18     Period latch (152) at the readout start; stage tags   Readout line
                       (4 x 11), input (71), pairs (106), rows (113),
                       totals (40), weighted sums (43, 44), work registers
@@ -978,7 +979,37 @@ testbench's runs and the same window rules:
 * one line of each kind: an idle line, a window line, a catalog scan line,
   a readout line and a line during memory BIST.
 
-The targets are a peak window at least 15% and an idle line at least 30%
-below release 1.1's. The grid is checked again at 1.25 times the higher of
-the sign-off readings of the testbench's own peak window and the moved one,
-and that figure heads the peak-power file.
+The pipeline's depth is 9 cycles, from the edge that takes a beat into the
+cutter's input registers to the sum macro's write. The targets are a peak
+window at least 15% and an idle line at least 30% below release 1.1's.
+The grid is checked again at 1.25 times the higher of the sign-off
+readings of the testbench's own peak window and the moved one, and that
+figure heads the peak-power file.
+
+The frame that weights the line kinds is the requirements' real frame:
+2048 lines of 2048 pixels (1024 beats a line, 2,097,152 cycles), 12 stars
+whose 16-line windows fall on different lines (192 window lines), one
+catalog scan a frame (17,647 cycles, 17.2 lines), and the readout and
+clear at the end of each period (1,957 cycles, 1.9 lines) with a period of
+one frame, the reset value of COADD_FRAMES. The other 1,836.9 lines are
+idle. The blanking is left out, which weights the lines by their beats
+alone. Memory BIST is not part of the frame, because frames that arrive
+while it runs are ignored (interface specification, section 3.4). The next
+table gives both releases' figures from make power-targets (run 27), in
+mW, the router's reading before the slash and the sign-off reading after
+it.
+
+=============  ================  ================  ========  ==========
+Window         Release 1.1       Release 2.0       Change    Target
+=============  ================  ================  ========  ==========
+Moved peak     49.94 / 59.51     39.33 / 41.79     -21.2 %   <= -15 %
+Idle line      10.45 / 16.20     2.85 / 3.23       -72.8 %   <= -30 %
+Window line    10.46 / 16.19     3.14 / 3.65       -70.0 %
+Scan line      16.25 / 23.98     3.99 / 4.60       -75.4 %
+Readout        21.30 / 28.08     12.44 / 13.49     -41.6 %
+Frame average  10.51 / 16.27     2.89 / 3.29       -72.5 %
+=============  ================  ================  ========  ==========
+
+The grid is therefore checked at 1.25 x 41.79 = 52.24 mW, the moved
+window's sign-off reading, which lies above the sign-off command's 39.45
+mW for the testbench's own window.
