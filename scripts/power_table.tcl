@@ -237,10 +237,19 @@ puts ""
 puts "Peak load"
 puts "---------"
 puts ""
-puts "The peak power is the sign-off command's reading of this window on this"
-puts "layout, the figure that its static drop and current checks take. The"
-puts "specification's IR-drop and current-density targets hold at"
-puts "$options(-factor) times the peak power of the $first_corner corner."
+if {[info exists options(-targets)]} {
+  puts "The peak power is the higher of the sign-off command's reading of this"
+  puts "window on this layout and the sign-off reading of the same window moved"
+  puts "by the pipeline's depth (make power-targets), the figure that the grid's"
+  puts "static drop and current density were checked at. The specification's"
+  puts "IR-drop and current-density targets hold at $options(-factor) times the peak"
+  puts "power of the $first_corner corner."
+} else {
+  puts "The peak power is the sign-off command's reading of this window on this"
+  puts "layout, the figure that its static drop and current checks take. The"
+  puts "specification's IR-drop and current-density targets hold at"
+  puts "$options(-factor) times the peak power of the $first_corner corner."
+}
 puts ""
 set volts [lindex $cell_condition($first_corner) 0]
 puts [format "%-44s %9.3f mW" "Peak power, $first_corner corner" $peak]
