@@ -12,25 +12,36 @@ Window Coaddition Engine: Integration Notes
 The window coaddition engine (wce) is handed to chip integration as a hard
 block in IHP SG13G2. The hand-off holds the GDS, a LEF abstract with the
 supply taps and blockages, a timing model with its parasitics and
-constraints, and the peak-power figure with its stimulus. Release 1.1 is
-an ECO of release 1.0's routed layout (run 12, commit 7860d61), which keeps
-its outline, pins, taps, placement and clock tree. Sign-off's frozen check
-holds them to run 12, so the figures of sections 1 and 2.1 to 2.2 are run
-12's. Power, drop, clock arrival, port timing and scan figures come from
-run 14, the sign-off of release 1.1, which ended in SIGNOFF PASS (run
-record release_1_1). Figures that rest on the SRAMs' Liberty are marked as
-estimates. The ports are specified in the Window Coaddition Engine
-Interface, and the floorplan and clocking in the Window Coaddition Engine
-Specification.
+constraints, and the peak-power figure with its stimulus. Release 2.0 is
+current. It clocks its registers through 185 clock gates, against five in
+release 1.1, selects each SRAM only for a used access and adds a timed
+capture mode. Its ports and registers behave as release 1.1's. It is laid
+out anew inside release 1.1's footprint, with the same outline, signal
+pins, pin order and supply taps. Its sign-off is run 27 on commit 3486d8a
+(final DEF SHA-256 4c20ab84...), which ended in SIGNOFF PASS (run record
+release_2_0). The power, drop, current, clock, port timing, scan, spare
+cell and view figures are run 27's. Figures that rest on the SRAMs' Liberty
+are marked as estimates. The ports are specified in the Window Coaddition
+Engine Interface, and the floorplan and clocking in the Window Coaddition
+Engine Specification.
+
+The footprint is frozen, so sections 1.1, 1.2 and 2.1 keep the figures of
+run 12, the layout of release 1.0. Release 1.1 is an ECO of that layout and
+kept them. For release 2.0 they are held in two ways. Sign-off's frozen
+check compares the ports, outline, pins and pin order of run 27's final
+DEF with release 1.1's final DEF (run 14) and found 0 changes.
+``make check-views`` compares the hand-off LEF, pins and taps included,
+with the LEF that the same abstract script writes from release 1.1's
+layout, and found them equal on run 27's views (section 7.3).
 
 1.1 Outline and layers
 ----------------------
 
 The die of run 12 is 2820 x 2185 um (6,161,700 um2) with its origin at the
 south-west corner. The core is 2780.16 x 2139.48 um and starts at
-(20.16, 22.68) um. Signals are routed on Metal2 to Metal5 and the cells use
-Metal1. The power grid uses Metal1, Metal5 and TopMetal1. TopMetal2 is left
-to the chip.
+(20.16, 22.68) um. In run 27 signals are routed on Metal2 to Metal5, and
+the cells use Metal1. The power grid uses Metal1, Metal5 and TopMetal1.
+TopMetal2 is left to the chip.
 
 The LEF abstract blocks Metal1 to Metal5 and TopMetal1 over the whole
 outline. The chip can therefore route over the block on TopMetal2 alone,
@@ -63,11 +74,16 @@ neighbouring pins can lie up to 0.4 um off the pitch. The LEF gives the
 exact place of each pin. A signal pin is a rectangle 0.2 um wide along the
 edge and 0.72 um deep.
 
-The pins face the logic that uses them. The stream enters on the shifter
-corridor between the line buffers, the records leave at the core's
-mid-height, and the clocks and resets enter under the column channel of the
-sum array. AXI4-Lite lies west of that channel and the test ports east of
-it. The north edge carries only the supply taps.
+The pins were placed for the logic of release 1.0. The stream enters on
+the shifter corridor between the line buffers, the records leave at the
+core's mid-height, and the clocks and resets enter under the column channel
+of the sum array. AXI4-Lite lies west of that channel and the test ports
+east of it. The north edge carries only the supply taps. Release 2.0 holds
+the register port to the east region with the register bank, beside and
+above the catalog (Specification, section 13.5). The AXI4-Lite wires
+therefore run east along the south strip and north through the passage
+beside the catalog. Their port timing passes with the margins of section
+4.1.
 
 2 Power
 =======
@@ -80,6 +96,7 @@ A tap is the end of the block's TopMetal1 strap nearest one tenth, three
 tenths, half, seven tenths and nine tenths of the die width, so each VDD
 and VSS pair is centred on one of those points. Each tap is 8 um wide and
 10 um deep, from y 2175 to 2185 um. The taps of run 12 are listed below.
+Run 27's final DEF places them at the same points.
 
 ===  ==========  ==================  ==================
 Tap  Pair (um)   VDD x (um)          VSS x (um)
@@ -104,7 +121,7 @@ taps through TopVia2. The taps are the only place where the chip contacts
 the block's grid. A TopVia2 elsewhere over the block would land on its
 TopMetal1 straps, which the LEF blocks.
 
-The block draws nothing on TopMetal2. The GDS of run 14 holds no TopMetal2
+The block draws nothing on TopMetal2. The GDS of run 27 holds no TopMetal2
 shape (check-tm2). The chip must keep Metal1 to TopMetal1 off the outline
 and may run TopMetal2 anywhere over it. Note that the two taps of a pair
 are 4 um apart. Where the chip's VDD and VSS straps over a pair run side
@@ -112,103 +129,119 @@ by side for more than 50 um and either is wider than 5 um, they must keep
 5 um apart (the kit's TM2.bR). Straps centred on their taps therefore may
 be at most 7 um wide there.
 
-At 1.25 times peak power the TopMetal1 strap under the middle tap of each
-rail carries 14.9 mA, the most of any tap (run 14, check-current,
-estimate). The worst current density in the block at that load is 18.6% of
-the DC limit (VDD on Metal1, run 14, estimate), against the specification's
-70%.
+The current is checked at the grid's load of 52.24 mW, 1.25 times the
+higher peak reading of section 2.3. At that load the TopMetal1 strap just
+below the second tap of each rail (x 840 um for VDD, x 852 um for VSS)
+carries 12.8 mA on VDD and 12.7 mA on VSS, the most of any TopMetal1 strap
+(run 27, check-current, estimate). The worst current density in the block
+is 20.0% of the DC limit (VDD on Metal1, run 27, estimate), against the
+specification's 70%.
 
 2.3 Peak power
 --------------
 
 The peak load is the peak window of the workload run, in which all windows
 lie in one row band while the predictor scans the catalog and the centroid
-unit reads the idle set. The stimulus is the testbench tb/wce_tb.sv with +test=workload
-and the case file tests/cases/workload.hex, and the bench checks that the
-window holds all three loads. The window runs from 2,678,762
-to 2,679,753 ns of that run (991 ns). The sign-off of run 14 took the
-window's activity from a zero-delay simulation of the final netlist, so
-glitch power is left out, and read the power with the extracted parasitics
-at the slow corner (1.08 V, 125 C). The SRAMs' share rests on their
-Liberty, so all figures below are estimates.
+unit reads the idle set. The stimulus is the testbench tb/wce_tb.sv with
++test=workload and the case file tests/cases/workload.hex, and the bench
+checks that the window holds all three loads. The bench's window runs from
+2,678,762 to 2,679,753 ns of that run (991 ns). The stages behind the
+cutter take its beats some cycles later, so the peak is also read in the
+same window moved later by the pipeline's depth, from 2,678,847 to
+2,679,838 ns (102 cycles). In that window every stage holds a beat of the
+footprints in every cycle (Specification, section 13.6).
 
-=========================  ==========
-Group (run 14, estimate)   Power (mW)
-=========================  ==========
-SRAM macros                26.01
-Sequential cells           22.38
-Clock tree                 7.28
-Combinational cells        1.61
-Peak window, total         57.28
-1.25 times peak            71.60
-=========================  ==========
+The activity of both windows comes from a zero-delay simulation of the
+final netlist, so glitch power is left out. Power is read with the
+extracted parasitics at the slow corner (1.08 V, 125 C). The SRAMs' share
+rests on their Liberty, so all figures below are estimates. The sign-off
+command reads the bench's window on run 27's layout. The router's power
+engine reads both windows by line kind (``make power-lines``), and the
+sign-off reading of the moved window is the router's reading plus the
+flops' internal-power groups without a condition, which only the sign-off
+command counts (see below). The next table gives both windows, with the
+router's reading before the slash and the sign-off reading after it where
+they differ.
+
+=========================  ===============  ===============
+Group (run 27, estimate)   Bench window     Moved window
+                           (mW)             (mW)
+=========================  ===============  ===============
+SRAM macros                25.85            28.19
+Sequential cells           4.93 / 7.32      4.94 / 7.40
+Clock tree                 4.41             4.47
+Combinational cells        1.71             1.64
+Leakage                    0.08             0.08
+Total                      36.98 / 39.37    39.33 / 41.79
+Sign-off command           39.45
+=========================  ===============  ===============
+
+The hand reading of the bench's window (39.37 mW) agrees with the
+command's own (39.45 mW) within 0.2%. The moved window reads higher,
+because the sum macros' writes of its last beats fall inside it. The grid
+is therefore checked at 1.25 times the higher sign-off reading, 1.25 x
+41.79 = 52.24 mW, which is the load of the drop and current figures in
+sections 2.2 and 2.4.
+
+The two engines differ in the scan flops' internal power. Each flop's
+clock pin has seven internal-power groups with a ``when`` condition and one
+without. The Liberty format takes the group without a condition only in a
+state that no condition covers, which here is a clock edge that captures a
+new value. The router's engine reads the groups that way, while the
+sign-off command adds the unconditioned group to the conditioned ones on
+every edge, which nearly doubles the clock pin's energy. The run record
+peak_power_reading computes both readings by hand from the slow Liberty on
+release 1.1's layout, where the difference was 9.6 mW. Release 2.0 stops
+the clock of most flops that hold their value, so the difference falls to
+2.39 mW in the bench's window and 2.46 mW in the moved one. The chip may
+size its supply for the sign-off figure, which is the safe side.
 
 ``make views`` writes the peak-power file build/views/wce_peak_power.rpt
-with the activity file of the same window (build/views/wce_peak_activity.vcd,
-from a zero-delay run of the final netlist). Its peak figure is the sign-off
-command's power check on the same layout, which is the figure that the
-drop and current checks take, so ``make signoff`` must run first. The file
-refuses a sign-off run whose DEF differs from the final DEF. Beside it the
-file gives the router's own power engine at each corner, as the next table
-gives for run 14 (estimates).
+with the activity file of the bench's window
+(build/views/wce_peak_activity.vcd). The file is headed by the grid's
+figure, the higher of the sign-off command's reading of the bench's window
+and the moved window's sign-off reading from ``make power-targets``, here
+41.79 mW, with 1.25 times it. ``make signoff`` must therefore run first.
+The file refuses a sign-off run whose DEF differs from the final DEF, and a
+grid figure below the command's own reading. Beside it the file gives
+the router's own power engine at each corner for the bench's window, as the
+next table gives for run 27 (estimates).
 
 ======================  ==========  ==========  ==========
 Figure (mW)             Slow        Typical     Fast
 ======================  ==========  ==========  ==========
-Internal                40.69       51.82       65.70
-Switching               6.90        8.35        9.94
+Internal                32.63       41.58       53.03
+Switching               4.27        5.03        5.81
 Leakage                 0.09        0.02        0.04
-Standard cells          21.77       27.08       33.06
-SRAM macros             25.91       33.10       42.62
-Total                   47.68       60.18       75.68
+Standard cells          11.10       13.55       16.35
+SRAM macros             25.89       33.08       42.53
+Total                   36.98       46.63       58.88
 ======================  ==========  ==========  ==========
 
-The router's engine reads 9.6 mW less than the sign-off at the slow corner,
-and the difference lies in the scan flops' internal power. Each flop's
-clock pin has seven internal-power groups with a ``when`` condition and one
-without. The Liberty format takes the group without a condition only in a
-state that no condition covers, which here is a clock edge that captures a
-new value (2.4% of rising edges in the window). The router's engine reads
-the groups that way, while the sign-off command adds the unconditioned
-group to the conditioned ones on every edge, which nearly doubles the clock
-pin's energy. The internal power of the 7,529 sg13g2_sdfrbp_1 flops was
-computed by hand from the slow Liberty and the window's activity
-(``make power-registers``) on the layout of commit e7dad64, as the next
-table gives (run record peak_power_reading).
-
-=============================================  ==========
-Reading of sg13g2_sdfrbp_1 (slow corner)       Power (mW)
-=============================================  ==========
-Conditioned groups by state, Liberty rule      12.08
-Router's power engine                          12.05
-Conditioned groups by duty, plus default       21.47
-Sign-off command                               21.47
-=============================================  ==========
-
-On that layout the sign-off read 57.33 mW for the whole window and the
-router's engine 47.74 mW, and on run 14's 57.28 and 47.68 mW. The sign-off figure therefore overstates the
-peak by about 9.6 mW (20%), and the grid and its checks hold at that higher
-figure. The chip may size its supply for the sign-off figure, which is the
-safe side.
+The file gives 4.8 mW as the difference between the two engines. That
+figure sets the moved window's sign-off reading against the bench window's
+router reading, and within one window the engines differ by the amounts
+given above.
 
 2.4 Static IR drop
 ------------------
 
 The specification allows a static drop of 2% per rail at 1.25 times peak
 power, divided between the block and the chip, because their drops add. The
-sign-off computes the block's drop at the window's power with ideal
-supplies at the five taps of each rail. Static drop is linear in current,
-so the block's drop at 1.25 times peak is 1.25 times the sign-off figure,
-and the sign-off limit of 1.6% at the window's power is 2% at 1.25 times
-peak. The rest of the 2% is the chip's share, from its supply pads to the
-taps. The next table gives run 14's figures as percentages of 1.08 V. They
-rest on the peak power, so they are estimates.
+sign-off computes the block's drop at the bench window's power (39.45 mW)
+with ideal supplies at the five taps of each rail, against a limit of
+1.6%, which is 2% at 1.25 times that power. Static drop is linear in
+current, so the drop at the grid's load of 52.24 mW is the sign-off figure
+times 52.24 / 39.45 = 1.324 (``make power-targets``). Both rails stay
+below 2% at that load. The rest of the 2% is the chip's share, from its
+supply pads to the taps. The next table gives run 27's figures as
+percentages of 1.08 V. They rest on the peak power, so they are estimates.
 
 ====  ===================  ===================  ===================
-Rail  Block, peak window   Block, 1.25 x peak   Left to the chip
+Rail  Block, 39.45 mW      Block, 52.24 mW      Left to the chip
 ====  ===================  ===================  ===================
-VDD   0.74% (7.96 mV)      0.92% (9.94 mV)      1.08% (11.66 mV)
-VSS   0.73% (7.88 mV)      0.91% (9.85 mV)      1.09% (11.75 mV)
+VDD   0.59% (6.37 mV)      0.78% (8.43 mV)      1.22% (13.17 mV)
+VSS   0.84% (9.02 mV)      1.11% (11.95 mV)     0.89% (9.65 mV)
 ====  ===================  ===================  ===================
 
 3 Clocks
@@ -218,51 +251,61 @@ VSS   0.73% (7.88 mV)      0.91% (9.85 mV)      1.09% (11.75 mV)
 -------------------
 
 core_clk enters on the south edge at x 1185.60 um and lite_clk at
-x 1215.84 um, both on Metal2 under the column channel (run 12). A trunk of
-buffers carries core_clk north up the channel to the centre of its tree.
-The 489 registers of lite_clk sit in the south strip, and delay buffers at
-the root of lite_clk bring its mean arrival near that of core_clk. The
-clocks of each mode are given below.
+x 1215.84 um, both on Metal2 under the column channel. A trunk of buffers
+carries core_clk north up the channel to the centre of its tree. The 185
+clock gates (180 register-group gates and 5 unit gates) take the root clock
+of their domain, 162 on core_clk and 23 on lite_clk, and each drives a tree
+of its own, so no register lies behind more than one gate. The 492
+registers of lite_clk sit in the east region beside and above the catalog,
+apart from the eight of its reset synchronizers in the south strip. Seven
+delay buffers at the root of lite_clk, beside its pin, bring its mean
+arrival near that of core_clk. The clocks of each mode are given below.
 
-=====  ========  ======================  ========================================
-Mode   Clock     Period                  Source
-=====  ========  ======================  ========================================
-func   core_clk  9.708 ns (103 MHz)      Chip clock
-func   lite_clk  19.416 ns (51.5 MHz)    core_clk divided by 2 outside the block
-shift  core_clk  40 ns (25 MHz)          Tester
-shift  lite_clk  40 ns (25 MHz)          Tester, in phase with core_clk
-=====  ========  ======================  ========================================
+=======  ========  ======================  ========================================
+Mode     Clock     Period                  Source
+=======  ========  ======================  ========================================
+func     core_clk  9.708 ns (103 MHz)      Chip clock
+func     lite_clk  19.416 ns (51.5 MHz)    core_clk divided by 2 outside the block
+shift    core_clk  40 ns (25 MHz)          Tester
+shift    lite_clk  40 ns (25 MHz)          Tester, in phase with core_clk
+capture  core_clk  40 ns (25 MHz)          Tester
+capture  lite_clk  40 ns (25 MHz)          Tester, in phase with core_clk
+=======  ========  ======================  ========================================
 
 3.2 Insertion delay
 -------------------
 
-The insertion delay from each clock port of run 14 is given in the next
+The insertion delay from each clock port of run 27 is given in the next
 table for balancing with the sensor receiver and the attitude processor.
 Earliest and latest are the late arrivals, with the 5% derate, at the
-first and last sink (check-clock-tree). core_clk has 7,180 sinks, of which
-21 are macro clock pins, and lite_clk has 492. The 88 spare flip-flops
-have their clock tied low and are not sinks. The mean is the sign-off's
-mean arrival over the registers, taken midway between early and late
-arrival, and is the arrival from which the port budgets count (section 4).
-For lite_clk, whose sinks lie close together, the mean therefore falls
-below the earliest late arrival. Scan shift gives the same figures, since
-both modes use the same tree.
+first and last sink (check-clock-tree). core_clk has 7,193 sinks, of which
+21 are macro clock pins, and lite_clk has 492. Registers behind a clock
+gate count as sinks of their port's clock, and their arrival includes the
+gate. The 75 spare flip-flops have their clock tied low and are not sinks.
+The mean is the sign-off's mean arrival over the registers, taken midway
+between early and late arrival, and is the arrival from which the port
+budgets count (section 4). For lite_clk, whose sinks lie close together,
+the mean therefore falls below the earliest late arrival. Scan shift and
+capture give the same figures, since all modes use the same tree.
 
 =======================  ========  ============  =========  ============  =========
 Corner                   Clock     Earliest      Mean       Latest        Skew
                                    (ns)          (ns)       (ns)          (ns)
 =======================  ========  ============  =========  ============  =========
-slow, 1.08 V, 125 C      core_clk  2.002         2.039      2.319         0.318
-slow, 1.08 V, 125 C      lite_clk  2.191         2.152      2.285         0.095
-typical, 1.20 V, 25 C    core_clk  1.297         1.326      1.507         0.209
-typical, 1.20 V, 25 C    lite_clk  1.372         1.358      1.436         0.064
-fast, 1.32 V, -40 C      core_clk  0.899         0.918      1.036         0.137
-fast, 1.32 V, -40 C      lite_clk  0.933         0.931      0.994         0.060
+slow, 1.08 V, 125 C      core_clk  2.051         2.110      2.355         0.304
+slow, 1.08 V, 125 C      lite_clk  2.231         2.178      2.313         0.082
+typical, 1.20 V, 25 C    core_clk  1.330         1.365      1.527         0.197
+typical, 1.20 V, 25 C    lite_clk  1.419         1.381      1.470         0.051
+fast, 1.32 V, -40 C      core_clk  0.920         0.937      1.069         0.149
+fast, 1.32 V, -40 C      lite_clk  0.968         0.936      1.003         0.035
 =======================  ========  ============  =========  ============  =========
 
 The specification caps the insertion delay at 3.0 ns and the skew at
-0.6 ns at the slow corner. At the fast corner the SRAMs are timed with
-their Liberty at -55 C, since the kit has none at -40 C.
+0.6 ns at the slow corner. Over both clocks the slow corner spans 2.051 to
+2.355 ns, a skew of 0.304 ns. At the slow corner the mean arrival of
+lite_clk is 0.068 ns after that of core_clk, within the tree stage's aim of
+0.1 ns (Specification, section 10). At the fast corner the SRAMs are timed
+with their Liberty at -55 C, since the kit has none at -40 C.
 
 3.3 Phase of lite_clk
 ---------------------
@@ -275,8 +318,8 @@ They allow no skew between the two clock ports. The chip must therefore
 bring each lite_clk edge to its port together with the matching core_clk
 edge at its port, and any skew between them must fit in the clock
 uncertainty of the constraints (0.3 ns for setup and 50 ps for hold), which
-also holds the jitter. In shift mode both ports carry the same 25 MHz clock
-in phase.
+also holds the jitter. In scan shift and capture both ports carry the same
+25 MHz clock in phase.
 
 4 Port Budgets
 ==============
@@ -287,9 +330,9 @@ in phase.
 The port budgets are the specification's, set per interface in the
 constraints of each mode. Each budget counts from the mean clock arrival at
 the block's registers. The sign-off sets it against the register nearest
-that mean and checks that the port registers lie close to it. In run 14
-the port registers lie within 0.085 ns of the mean for core_clk and
-0.025 ns for lite_clk at the slow corner, against 0.5 and 0.58 ns. The
+that mean and checks that the port registers lie close to it. In run 27
+the port registers lie within 0.129 ns of the mean for core_clk and
+0.034 ns for lite_clk at the slow corner, against 0.5 and 0.58 ns. The
 budgets of functional mode are given in the next table.
 
 ==================  ==========================================  ========  ==============  ==============
@@ -306,8 +349,11 @@ Register reset      lite_rst_n                                  lite_clk  0.0 / 
 ==================  ==========================================  ========  ==============  ==============
 
 The test ports and the core reset take 40% of the core_clk period. In scan
-shift each port takes 0.0 ns to 16.0 ns, 40% of the 40 ns period, against
-its clock. The conditions below hold at all ports in both modes.
+shift and capture each port takes 0.0 ns to 16.0 ns, 40% of the 40 ns
+period, against its clock. Some inputs also reach the enable of a clock
+gate (cen_tready and the AXI4-Lite valid inputs), and the sign-off times
+those paths within the same budgets. The conditions below hold at all
+ports in every mode.
 
 ============================  ==============================================
 Condition                     Value
@@ -318,6 +364,20 @@ Fanout limit                  8
 Derate, cells and nets        0.95 early, 1.05 late
 Clock uncertainty             0.3 ns setup, 50 ps hold
 ============================  ==============================================
+
+The worst port slack of each interface in run 27 is given below, for setup
+in functional mode at the slow corner and for hold at the fast corner.
+Capture leaves more than 20 ns of setup slack at every port.
+
+==================  ===========  ==============================  ==========  ==============================
+Interface           Setup (ns)   Port                            Hold (ns)   Port
+==================  ===========  ==============================  ==========  ==============================
+Sensor stream in    2.360        pix_data[8]                     0.198       pix_data[1]
+Centroid in         1.673        cen_tready                      0.215       cen_tready
+Centroid out        2.111        cen_tdata[16]                   0.162       cen_tdata[54]
+AXI4-Lite in        7.472        lite_wvalid                     0.121       lite_wdata[30]
+AXI4-Lite out       8.390        lite_rdata[10]                  0.264       lite_rdata[17]
+==================  ===========  ==============================  ==========  ==============================
 
 4.2 Hand-off constraints
 ------------------------
@@ -341,12 +401,12 @@ released through a two-stage synchronizer in each clock domain. They may
 be asserted in any order and at any time, alone or together. The next
 table gives the minimum length and the bound on the path from each port.
 
-==========  ========  ===================  =========================
-Reset       Clock     Minimum low          Port bound, func / shift
-==========  ========  ===================  =========================
+==========  ========  ===================  ==========================================
+Reset       Clock     Minimum low          Port bound, func / shift and capture
+==========  ========  ===================  ==========================================
 core_rst_n  core_clk  8 core_clk cycles    9.708 ns / 40 ns
 lite_rst_n  lite_clk  4 lite_clk cycles    19.416 ns / 40 ns
-==========  ========  ===================  =========================
+==========  ========  ===================  ==========================================
 
 The two minimum lengths are equal, since a lite_clk cycle is two core_clk
 cycles. The port bound is one period of the port's clock, input delay
@@ -375,44 +435,45 @@ functional operation.
 Port        Use
 ==========  ==============================================================
 test_mode   1 throughout test, bypasses the reset synchronizers
-scan_en     1 while the chains shift
+scan_en     1 while the chains shift, which opens every clock gate, and 0
+            in a capture cycle, where the gates follow their enables
 scan_in     Input of chain i on scan_in[i]
 scan_out    Output of chain i on scan_out[i], 0 while test_mode is 0
 ==========  ==============================================================
 
-Shift runs at 25 MHz with both clocks in phase. The 7,643 flops of run 12
-are stitched by location after global placement, and the release 1.1 ECO
-put each of its seven new registers into the chain behind the nearest
-register of its clock domain, which gives the eight chains below. The scan
-shift simulation passed through all eight chains of run 14's final netlist
-(sim-scan). The spare flip-flops join no chain.
+Shift and capture run at 25 MHz with both clocks in phase, and both are
+timed modes of the sign-off. The 7,663 flops of release 2.0 are stitched by
+location after global placement, core_clk first and lite_clk last, into
+the eight chains below. The scan shift simulation passed through all eight
+chains of run 27's final netlist in 11,781 shift cycles (sim-scan). The
+spare flip-flops join no chain.
 
 =====  ======  ==================================================
 Chain  Flops   Clocks
 =====  ======  ==================================================
-0      955     core_clk
-1      955     core_clk
-2      956     core_clk
-3      959     core_clk
-4      955     core_clk
-5      956     core_clk
-6      955     core_clk
-7      959     core_clk, then 492 flops on lite_clk
+0      957     core_clk
+1      958     core_clk
+2      958     core_clk
+3      958     core_clk
+4      958     core_clk
+5      958     core_clk
+6      958     core_clk
+7      958     466 flops on core_clk, then 492 flops on lite_clk
 =====  ======  ==================================================
 
-Chain 7 passes from core_clk flops of the memory BIST to the lite_clk
-flops of the register port and bank. A lockup latch (scan_lockup_0) sits
-at that point and is open while the launching core_clk branch is low, so
-the first lite_clk flop keeps half a shift period of hold margin against
-the skew between the trees. It is the only latch in the block, and the
-sign-off allows it by name.
+Chain 7 passes from core_clk flops of the predictor to the lite_clk flops
+of the reset synchronizers, the register port and the register bank. A
+lockup latch (scan_lockup_0) sits at that point and is open while the
+launching core_clk branch is low, so the first lite_clk flop keeps half a
+shift period of hold margin against the skew between the trees. Apart from the latches inside the clock gates,
+it is the only latch in the block, and the sign-off allows it by name.
 
 6.2 Memory BIST
 ---------------
 
 The macros' BIST ports are driven by the block's memory BIST controller,
-so the chip needs no memory test port. Software starts memory BIST in functional
-operation by writing CMD.MBIST_START over AXI4-Lite. The test runs March C-
+so the chip needs no memory test port. Software starts memory BIST in
+functional operation by writing CMD.MBIST_START over AXI4-Lite. The test runs March C-
 on all eleven macros at once for 10 x 1024 x 2 cycles plus at most 40,
 then clears the sum macros (1024 cycles) and sets READY again. The result
 stands in STATUS.MBIST_PASS and in MBIST_FAIL, which holds a flag for each
@@ -420,18 +481,42 @@ macro. Frames that arrive meanwhile are ignored. A readout that meets
 MBIST_START still sends every record, with the slots whose sums the BIST
 takes cut (VALID and the six flags at 0) and STATUS.BIST_CUT set (Interface,
 section 3.4), so the chip needs no rule on when BIST may start. On run
-14's final netlist, memory BIST passed with fault-free macros and flagged a
-faulty macro of each kind alone (sim-mbist-gate, sim-mbist-fault).
+27's final netlist, memory BIST passed with fault-free macros in 20,520
+cycles and flagged each of the eleven macros alone when it was made faulty
+(sim-mbist-gate, sim-mbist-fault).
 
 6.3 Spare cells
 ---------------
 
-Release 1.1 holds 860 spare cells and 284 tie cells in 48 clusters
-(instances spare_* and tie_spare_*), with their inputs tied and their
-outputs open, so they serve no function (Specification, section 12.3). A
-later metal-only change reconnects them on Via1 to Metal5 alone and leaves
-the pins, taps and blockages of the LEF abstract as they are. The GDS,
-netlist and timing views of such a change are handed off again.
+Release 2.0 holds 726 spare cells (1.57% of the logic cells) and 258 tie
+cells in 51 clusters (instances spare_* and tie_spare_*), with their
+inputs tied and their outputs open, so they serve no function. Mix, cluster
+rules and reach follow release 1.1 (Specification, section 12.3), and the
+cells are placed at the end of the clock tree stage, after its repair. The
+next table gives the spares of each region.
+
+==============  ========  ======  =====================================
+Region          Clusters  Spares  Of which flip-flops (sg13g2_dfrbp_1)
+==============  ========  ======  =====================================
+East            21        424     41
+West            8         107     12
+South strip     4         28      4
+Sum array       18        167     18
+Total           51        726     75
+==============  ========  ======  =====================================
+
+Every kind of spare reaches all logic clear of placement blockages within
+322 um, and the cells under the blockages within 562 um, against limits of
+400 and 600 um (check-spares). A later metal-only change reconnects them on Via1 to
+Metal5 alone and leaves the pins, taps and blockages of the LEF abstract as
+they are. The GDS, netlist and timing views of such a change are handed
+off again.
+
+A spare flip-flop that comes into use must take its clock from a leaf on
+the root of its domain or from a leaf under the gate of the group that it
+joins, never merely the nearest leaf. Most leaves of release 2.0 lie behind
+a group gate that opens only for its own group. The clock tree check must
+then be run again, because the flop adds load to its leaf.
 
 7 Views
 =======
@@ -468,8 +553,11 @@ over the outline. core_clk and lite_clk, the ports on which the constraints
 define clocks, are USE CLOCK, and every other signal pin is USE SIGNAL. The
 netlist with supplies leaves out the fill cells and keeps the antenna
 diodes. The peak-power file and its activity file are described in section
-2.3. ``make check-views`` passed on the views of run 14. The corners of the views are listed
-below.
+2.3. ``make check-views`` passed on the views of run 27. Every interface
+arc of the timing model agreed with the routed block within 4.7 ps at
+every corner, and the footprint check found the size, the 223 signal pins,
+the 10 supply taps and the 6 obstructions equal to release 1.1's LEF. The
+corners of the views are listed below.
 
 ======  ====================  ====================  =====================
 Corner  Standard cells        SRAMs                 Capacitance scale
@@ -496,21 +584,22 @@ The chip must therefore leave the wce cell out of its own cell derates,
 for example with ``set_timing_derate -cell_delay -early 1.0`` and
 ``-late 1.0`` on the library cell, or the block's arcs are derated twice.
 With propagated clocks, one wce instance driving a port through
-cen_tdata[19] at 20 fF reads as given below at the slow corner.
+cen_tdata[19] at 20 fF reads as given below at the slow corner (views of
+run 27).
 
 ==========================================  ==========  ==========
 Chip timing of cen_tdata[19], slow corner   Late (ns)   Early (ns)
 ==========================================  ==========  ==========
-Routed block, derates included              3.230       2.803
-Model, wce cell not derated by the chip     3.23        2.80
-Model, wce cell derated again by the chip   3.39        2.66
-Model as written, before scaling            3.077       2.950
+Routed block, derates included              2.846       2.497
+Model, wce cell not derated by the chip     2.85        2.50
+Model, wce cell derated again by the chip   2.99        2.37
+Model as written, before scaling            2.711       2.629
 ==========================================  ==========  ==========
 
 7.3 Footprint
 -------------
 
-Release 2.0 must fit release 1.1's footprint. ``make check-views``
+Release 2.0 keeps release 1.1's footprint. ``make check-views``
 therefore compares the LEF, pin by pin, with the LEF that the same abstract
 script writes from release 1.1's final layout, as ``make release-1.1``
 rebuilds it. A reference layout whose final DEF is not release 1.1's, byte
@@ -539,7 +628,7 @@ The views leave the following to the chip.
   extraction rules by 1.12, 1.00 or 0.88. The kit's minimum, nominal and
   maximum rule sets for other flows are not used for the views. The peak-
   power file scales the same nominal rules by the ratio of those sets
-  measured on this layout (1.114 and 0.884), within 0.6% of the views.
+  measured on this layout (1.1145 and 0.8855), within 0.7% of the views.
 * The timing model covers functional mode alone. Scan shift and capture are
   handed off as constraints.
 * The fast corner takes the SRAMs' Liberty at -55 C, since the kit has none
@@ -550,19 +639,30 @@ The views leave the following to the chip.
 
 The open items of the block stand as follows.
 
-* The plan of record is the trial synthesis at 12 slots (38,288 logic
-  cells), 23% above the first estimate of 31,000, since 12 is the smallest
-  allowed slot count (Specification, section 8).
-* Four mutants survive in run 14 (run record release_1_1). None of them
-  changes a value that the interface defines, and the one in memory BIST
-  is caught by the faulty-macro bench.
-* At the slow corner the mean arrival of lite_clk is 0.113 ns later than
-  that of core_clk (2.152 against 2.039 ns, run 14), where the tree stage
-  aims at 0.1 ns (Specification, section 10). Sign-off timing passes.
-* Only functional operation and scan shift are timed. A capture cycle,
-  with test_mode at 1 and scan_en at 0, is constrained by neither mode.
-* The kit's density rules and the stricter antenna deck were not run.
+* The block tracks 12 slots, the smallest count allowed (Specification,
+  section 8). Release 2.0 synthesizes to 31,219 logic cells against the
+  plan's 38,288, because the gated groups lost their feedback
+  multiplexers.
+* Two mutants survive in run 27 (run record release_2_0). Survivor 25
+  (extra reads of one sum macro while idle) changes only the CX, CY and
+  MZERO of cut records, which hold no measurement. Survivor 104, in memory
+  BIST, is caught by the faulty-macro bench.
+* The comparison of the final netlist with the RTL is not a full proof.
+  141 of its 26,269 compare points (bits of u_pred.product among them)
+  rest on 64 random runs of 20,000 cycles, which found no difference. The
+  final netlist is proved equal to the synthesized netlist. Both
+  comparisons hold scan_en and test_mode at 0.
+* The sign-off reading of the moved peak window is formed by hand (router
+  reading plus the flops' unconditioned clock-pin groups), since the
+  sign-off command reads only the bench's own window. On that window the
+  hand reading agrees with the command's within 0.2% (section 2.3).
 * The sign-off command adds the scan flops' unconditioned clock-pin power
-  to the conditioned groups, so its peak figure is about 9.6 mW above the
+  to the conditioned groups, so its peak figure is about 2.4 mW above the
   Liberty's reading (section 2.3). The grid and the peak-power file use the
   higher figure.
+* The kit's density rules and the stricter antenna deck were not run, nor
+  were its extra DRC rules on release 2.0 (they found no marker on release
+  1.1).
+* A spare flip-flop that comes into use needs a leaf on its domain's root
+  or under its group's gate, and the clock tree check must be run again
+  (section 6.3).
