@@ -958,9 +958,11 @@ legalization each clock gate is moved to the centroid of its registers'
 clock pins (flow/clock_gates.tcl). Global placement had put some gates
 near scan_en's buffers instead, up to 1,140 um from their registers. The
 tree builder then grows a tree below each gate and balances it against the
-ungated registers and the 21 macro clock pins. After legalization the spare
-cells of release 1.1 (mix, clusters and reach as in section 12.3) are
-placed by flow/spares.tcl on free sites, before the tree is built.
+ungated registers and the 21 macro clock pins. At the end of the tree
+stage, after its repair, the spare cells of release 1.1 (mix, clusters
+and reach as in section 12.3) are placed on free sites by
+flow/post_cts.tcl, so that the clusters also serve the port and repair
+buffers that the tree stage adds.
 
 13.6 Power
 ----------

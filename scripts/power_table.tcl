@@ -261,7 +261,7 @@ puts [format "%-44s %9.3f mA" "Supply current at $volts V, $options(-factor) x p
 puts [format "%-44s %9.3f mW" "Router's power engine, $first_corner corner" $router_peak]
 puts [format "%-44s %s, ir check %s" "Sign-off verdict" [dict get $signoff verdict] $ir_status]
 puts ""
-puts "The router's power engine reads [format %.1f [expr {$peak - $router_peak}]] mW less, nearly all in the"
+puts "On this window the router's power engine reads [format %.1f [expr {$signoff_peak - $router_peak}]] mW less than the sign-off command, nearly all in the"
 puts "registers' internal power. It charges each clock edge of a flop with the"
 puts "one internal-power group that holds in the flop's state, as the Liberty"
 puts "defines them, where the sign-off command adds the group without a"
