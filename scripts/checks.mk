@@ -143,12 +143,12 @@ check-scripts-fail:
 # Registers behind each clock gate
 # ---------------------------------------------------------------------------
 
-GATE_GROUPS := $(SYNTH_DIR)/reports/gate_groups.rpt
+GATE_GROUPS := $(CHECKS_DIR)/gate_groups.rpt
 
 .PHONY: gate-groups gate-groups-bad
 
 gate-groups: $(SYNTH_NETLIST) scripts/gate_groups.py
-	mkdir -p $(dir $(GATE_GROUPS))
+	mkdir -p $(CHECKS_DIR)
 	$(CHECK_PYTHON) scripts/gate_groups.py --netlist $(SYNTH_NETLIST) > $(GATE_GROUPS); \
 	  status=$$?; sed '/^$$/,$$d' $(GATE_GROUPS); exit $$status
 
