@@ -113,7 +113,20 @@ points in the predictor's multipliers resting on 20,000 random cycles).
 4. Clean-Clone Rebuild (Run 28)
 ===============================
 
-To be completed.
+Commit 5b40907, which holds run 27's recorded figures, was cloned afresh
+and built with ``make signoff THREADS=8`` from an empty build folder and
+an empty HOME. The target synthesized and laid out the RTL, rebuilt
+release 1.1 from 33d28cc (with release 1.0 inside it) and matched run
+14's DEF hash, and ended in SIGNOFF PASS with 31 checks passed, the record
+among them (18 of 18 figures equal run 27's). Every own check passed,
+power-targets among them with the same figures as run 27. The final DEF
+is run 27's byte for byte (SHA-256 4c20ab84...b71f). The whole target took
+62 min 3 s, with ``make views`` of run 27 beside it for its first minutes.
+
+The gate-groups report of both runs was written to /reports at the file
+system's root, because its path was set before the synthesis folder was
+defined. The check itself ran on the right netlist and passed, and the
+path is fixed in the checks folder since.
 
 5. Against Run 14
 =================
