@@ -615,6 +615,10 @@ energies and are estimates.
 12 Release 1.1
 ==============
 
+The ECO scripts and files that this section names belong to release 1.1's
+commit 33d28cc, where make base and make eco ran them. In later releases
+make release-1.1 runs them in a build folder of its own.
+
 12.1 Change
 -----------
 
