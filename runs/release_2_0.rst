@@ -167,6 +167,23 @@ Spare cells                            860 (1.67 %)         726 (1.57 %)
 Wire length (mm)                       3,843                4,454
 =====================================  ===================  ===================
 
+The gating checks of the 185 enables are new, since release 1.1's five
+unit gates were not reported apart. The next table gives the worst gating
+setup and hold slack of run 27 by mode and corner (ns, path report on the
+sign-off SPEF). Shift and capture share the tester's constraints, and the
+reset ports reach the enables in test mode.
+
+=======  =======================  =======================
+Mode     Setup, slow / typ /      Hold, slow / typ /
+         fast                     fast
+=======  =======================  =======================
+func     1.205 / 2.828 / 3.400    0.830 / 0.474 / 0.280
+shift    14.203 / 18.155 /        0.830 / 0.474 / 0.280
+         20.317
+capture  14.203 / 18.155 /        0.830 / 0.474 / 0.280
+         20.317
+=======  =======================  =======================
+
 The static drop rose at a lower load because its worst point moved to a
 clock buffer of the trunk's branch in the channel beside the even line
 buffer (clkbuf_4_2__f_clk_trunk_net_017073 at 468.7, 1073.9 um), 9.02 mV
@@ -211,6 +228,29 @@ SCAN_BUSY), 1.9 readout lines (1,957 cycles, one frame a period, the reset
 value of COADD_FRAMES) and 1,836.9 idle lines of a 2,048-line frame of
 2,048 pixels. Memory BIST is left out of the frame, since frames that
 arrive while it runs are ignored (interface specification, section 3.4).
+
+The next table gives the moved peak window and the idle line by unit,
+release 1.1 before the arrow and release 2.0 after it, in the router's
+reading (mW). Clock gates count with their unit, and the clock tree row
+holds the tree's buffers and inverters.
+
+=============  ================  ================
+Unit           Moved peak        Idle line
+=============  ================  ================
+Predictor      3.89 -> 0.97      0.01 -> 0.06
+Scheduler      1.66 -> 0.12      1.65 -> 0.11
+Cutter         2.02 -> 0.78      1.72 -> 0.33
+Shifter        1.13 -> 1.16      0.74 -> 0.04
+Accumulator    2.16 -> 1.27      1.61 -> 0.10
+Centroid unit  2.54 -> 1.69      0.01 -> 0.03
+Register bank  0.09 -> 0.04      0.09 -> 0.04
+Memory BIST    0.02 -> 0.02      0.00 -> 0.01
+Register port  0.09 -> 0.01      0.09 -> 0.01
+SRAMs          28.25 -> 28.23    0.03 -> 0.03
+Clock tree     7.33 -> 4.18      4.38 -> 2.01
+Others         0.77 -> 0.85      0.12 -> 0.08
+Total          49.94 -> 39.33    10.45 -> 2.85
+=============  ================  ================
 
 By group in the moved peak window, the registers fell from 12.74 to 4.94
 mW and the clock tree from 7.34 to 4.47 mW, while the SRAMs stayed at
