@@ -9,6 +9,8 @@ RELEASE_1_0_COMMIT     := fc71b1c
 RELEASE_1_0_DEF_SHA256 := 9c033e3cfb358811db3109851f4326344aab760cc868c6d0b8d9a92f8be8c1d8
 RELEASE_1_1_COMMIT     := 33d28cc
 RELEASE_1_1_DEF_SHA256 := 32df8e05d8dd6f1f5a028a343ff1ff4c0fa4c0c5f4810f223ce0f768f2470b0a
+RELEASE_2_0_COMMIT     := 5b40907
+RELEASE_2_0_DEF_SHA256 := 4c20ab84e3c7fe1ed78bd9087e0665ed0baef8b64e23a377ca06e9944cd8b71f
 
 RELEASE_1_0_DIR        := build/release_1_0
 RELEASE_1_0_SOURCE     := $(RELEASE_1_0_DIR)/src
@@ -18,7 +20,11 @@ RELEASE_1_1_DIR        := build/release_1_1
 RELEASE_1_1_SOURCE     := $(RELEASE_1_1_DIR)/src
 RELEASE_1_1_RESULTS    := $(RELEASE_1_1_SOURCE)/build/flow/orfs/results/ihp-sg13g2/wce/eco
 
-.PHONY: release-1.0 release-1.0-check release-1.1 release-1.1-check
+RELEASE_2_0_DIR        := build/release_2_0
+RELEASE_2_0_SOURCE     := $(RELEASE_2_0_DIR)/src
+RELEASE_2_0_RESULTS    := $(RELEASE_2_0_SOURCE)/build/flow/orfs/results/ihp-sg13g2/wce/base
+
+.PHONY: release-1.0 release-1.0-check release-1.1 release-1.1-check release-2.0 release-2.0-check
 
 # ---------------------------------------------------------------------------
 # Release 1.0
@@ -63,3 +69,24 @@ release-1.1: $(RELEASE_1_1_RESULTS)/6_final.def
 
 release-1.1-check:
 	echo "$(RELEASE_1_1_DEF_SHA256)  $(RELEASE_1_1_RESULTS)/6_final.def" | sha256sum -c
+
+# ---------------------------------------------------------------------------
+# Release 2.0
+# ---------------------------------------------------------------------------
+
+# Release 2.0 is laid out by its own flow, with no earlier release inside.
+# Its final database is the start of release 2.1's metal-only change.
+$(RELEASE_2_0_SOURCE)/Makefile:
+	rm -rf $(RELEASE_2_0_SOURCE)
+	mkdir -p $(RELEASE_2_0_SOURCE)
+	git archive $(RELEASE_2_0_COMMIT) | tar -x -C $(RELEASE_2_0_SOURCE)
+
+$(RELEASE_2_0_RESULTS)/6_final.def: $(RELEASE_2_0_SOURCE)/Makefile
+	$(MAKE) --no-print-directory -C $(RELEASE_2_0_SOURCE) finish THREADS=$(THREADS) \
+	  > $(RELEASE_2_0_DIR)/finish.log 2>&1 || (tail -30 $(RELEASE_2_0_DIR)/finish.log; false)
+
+release-2.0: $(RELEASE_2_0_RESULTS)/6_final.def
+	$(MAKE) --no-print-directory release-2.0-check
+
+release-2.0-check:
+	echo "$(RELEASE_2_0_DEF_SHA256)  $(RELEASE_2_0_RESULTS)/6_final.def" | sha256sum -c
