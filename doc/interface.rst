@@ -131,7 +131,7 @@ RO read-only, W1C write one to clear, WO write-only (reads return zero).
 =======  ============  ======  ============  =================================================
 Offset   Name          Access  Reset         Content
 =======  ============  ======  ============  =================================================
-0x000    ID            RO      0x57434501    Block identifier and revision
+0x000    ID            RO      0x57434502    Block identifier and revision
 0x004    CTRL          RW      0x00000000    [0] ENABLE: accept frames
 0x008    CMD           WO      0             [0] COMMIT attitude, [1] MBIST_START, [2] CAT_LOADED
 0x00C    STATUS        RO/W1C  see 3.2       Status and sticky events
@@ -153,6 +153,25 @@ Offset   Name          Access  Reset         Content
 0x084    CAT_DATA_LO   RW      0             Catalog entry bits [31:0]
 0x088    CAT_DATA_HI   RW      0             Catalog entry bits [63:32]; a write commits
 =======  ============  ======  ============  =================================================
+
+ID holds the block identifier 0x574345 ("WCE" in ASCII) in bits [31:8] and
+the functional revision in bits [7:0]. From release 2.1 the revision
+changes with every release that software can tell from the one before it at
+the ports or registers. Releases 1.0 to 2.0 were built before that rule and
+all return revision 0x01. Releases and revisions are listed below.
+
+========  ==========  ========  ==========================================================
+Revision  ID          Releases  Behaviour at the ports and registers
+========  ==========  ========  ==========================================================
+0x01      0x57434501  1.0       A record whose sums are read after MBIST_START leaves as a
+                                measurement
+0x01      0x57434501  1.1, 2.0  Such a record leaves as a cut record and sets
+                                STATUS.BIST_CUT (section 3.4), otherwise as release 1.0
+0x02      0x57434502  2.1       As releases 1.1 and 2.0, apart from the ID read data
+========  ==========  ========  ==========================================================
+
+A driver that must know whether cut records can arrive takes revision 0x02
+or later as yes and 0x01 as unknown.
 
 ATT0 to ATT8 hold the coefficients a00, a01, a02, a10, ... a22 in signed
 Q1.17 in bits [17:0]. Reads return the value sign-extended to 32 bits. They

@@ -86,7 +86,7 @@ module wce_regs
   localparam logic [11:2] ADDR_CAT_DATA_LO  = 10'h021;
   localparam logic [11:2] ADDR_CAT_DATA_HI  = 10'h022;
 
-  localparam logic [31:0] BLOCK_ID          = 32'h5743_4501;
+  localparam logic [31:0] BLOCK_ID          = 32'h5743_4502;
   localparam logic [17:0] ATT_ONE           = 18'h1FFFF;
   localparam int          N_ATT             = 9;
 
