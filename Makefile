@@ -2,9 +2,11 @@
 # Makefile  Build of the window coaddition engine
 # ----------------------------------------------------------------------------
 
-# Release 2.0 is laid out anew by the flow below. Releases 1.0 and 1.1 are
-# rebuilt from their commits (scripts/releases.mk).
-RELEASE_RESULTS := build/flow/orfs/results/ihp-sg13g2/wce/base
+# Release 2.1 is a metal-only change of release 2.0's layout
+# (scripts/eco.mk). Releases 1.0, 1.1 and 2.0 are rebuilt from their
+# commits (scripts/releases.mk). The flow below lays out the RTL anew, for
+# CI and for the next base-layer release.
+RELEASE_RESULTS := build/flow/orfs/results/ihp-sg13g2/wce/eco
 FINAL_DIR       := $(RELEASE_RESULTS)
 FLOW_RESULTS    := $(RELEASE_RESULTS)
 VIEWS_DB_DIR    := $(RELEASE_RESULTS)
@@ -202,7 +204,7 @@ signoff_timing: finish
 SIGNOFF_CHECKS := check-floorplan-release gate-groups gate-groups-bad check-spares check-spares-bad check-tm2 power-targets power-targets-bad check-current check-clock-tree check-clock-routes check-clock-routes-bad \
                   sim-scan sim-xprop sim-mbist-gate sim-mbist-fault sim-lockstep sim-lockstep-bad sim-attitude sim-attitude-bad
 
-signoff: finish release-1.1
+signoff: eco release-1.1
 	status=0; \
 	signoff run signoff/wce.toml -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory -k $(SIGNOFF_CHECKS) || status=1; \
@@ -219,9 +221,10 @@ check_floorplan:
 	tclsh scripts/check_floorplan.tcl -def $(FLOORPLAN_DEF) -netlist $(FLOORPLAN_NETLIST) \
 	  -config flow/config.mk
 
-check-floorplan-release:
-	$(MAKE) --no-print-directory check_floorplan FLOORPLAN_DEF=$(RESULTS)/3_place.def \
-	  FLOORPLAN_NETLIST=$(SYNTH_NETLIST)
+# Release 2.1 keeps release 2.0's placement, which is checked here
+check-floorplan-release: release-2.0
+	$(MAKE) --no-print-directory check_floorplan FLOORPLAN_DEF=$(RELEASE_2_0_RESULTS)/3_place.def \
+	  FLOORPLAN_NETLIST=$(RELEASE_2_0_SOURCE)/build/flow/synth/wce.v
 
 # The small case below breaks every rule, so the check must fail on it.
 # The placed design with its catalog moved 50 um west must fail on the
@@ -248,3 +251,6 @@ include tools/equiv.mk
 
 # Spare cells
 include scripts/spares.mk
+
+# Release 2.1 as a metal-only change
+include scripts/eco.mk

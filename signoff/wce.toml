@@ -12,20 +12,22 @@ related_clocks = [["core_clk", "lite_clk"]]
 # Implementation files
 # ----------------------------------------------------------------------------
 
+# Release 2.1 is a metal-only change of release 2.0's routed layout, so the
+# netlist that equivalence holds the layout to is the new RTL's synthesis.
 [files]
 synth = "build/flow/synth/wce.v"
-def   = "build/flow/orfs/results/ihp-sg13g2/wce/base/6_final.def"
-gds   = "build/flow/orfs/results/ihp-sg13g2/wce/base/6_final.gds"
+def   = "build/flow/orfs/results/ihp-sg13g2/wce/eco/6_final.def"
+gds   = "build/flow/orfs/results/ihp-sg13g2/wce/eco/6_final.gds"
 
 # ----------------------------------------------------------------------------
-# Footprint of release 1.1
+# Start of the metal-only change
 # ----------------------------------------------------------------------------
 
-# Release 1.1 rebuilt from its commit (make release-1.1). The chip takes
-# release 2.0 in its place, so the outline and every pin stay.
+# Release 2.0 rebuilt from its commit (make release-2.0). Only metal and via
+# shapes may change, and no cell.
 [frozen]
-start  = "build/release_1_1/src/build/flow/orfs/results/ihp-sg13g2/wce/eco/6_final.def"
-keep   = ["ports", "outline", "pins", "pin_order"]
+start  = "build/release_2_0/src/build/flow/orfs/results/ihp-sg13g2/wce/base/6_final.def"
+keep   = ["ports", "outline", "pins", "pin_order", "placement", "base_layers", "clock_tree"]
 
 # ----------------------------------------------------------------------------
 # Decks
