@@ -5,6 +5,7 @@
 
 import argparse
 import collections
+import csv
 import os
 import re
 import sys
@@ -184,6 +185,7 @@ def main():
                         help="largest distance in um from a logic cell to a spare of each family")
     parser.add_argument("--blocked-bound", type=float, default=600.0,
                         help="the same for logic cells under placement blockages")
+    parser.add_argument("--used", help="CSV of the spares that a metal-only change used (column spare)")
     args = parser.parse_args()
 
     if not os.path.isfile(args.def_file) or not os.path.isfile(args.lef):
@@ -195,6 +197,17 @@ def main():
         print(f"FAIL {args.def_file} has no UNITS, COMPONENTS or NETS section")
         return 1
     placed, connections, pins_of, blockages = parsed
+
+    used = []
+    if args.used:
+        if not os.path.isfile(args.used):
+            print(f"FAIL cannot read {args.used}")
+            return 1
+        with open(args.used) as handle:
+            used = [row["spare"] for row in csv.DictReader(handle)]
+        if not used:
+            print(f"FAIL {args.used} lists no spare")
+            return 1
 
     # Cells by kind
     spares = {}
@@ -223,6 +236,29 @@ def main():
         fault("the DEF holds no spare cells (spare_<region>_<n>_<master>)")
         print(f"check_spares: FAIL, {len(faults)} faults")
         return 1
+
+    # Spares taken by a metal-only change are logic now: their inputs and
+    # outputs must be connected, and the rest of the check sees only the
+    # free spares.
+    missing = [name for name in used if name not in spares]
+    fault_list("spares listed as used are not in the DEF", missing)
+    used_open = []
+    used_idle = []
+    for name in used:
+        if name not in spares:
+            continue
+        master = spares[name][0]
+        for pin in lef[master]["inputs"]:
+            if not pins_of.get((name, pin)):
+                used_open.append(f"{name}/{pin}")
+        outputs = [net for pin in lef[master]["outputs"] for net in pins_of.get((name, pin), [])]
+        if not any(len(connections[net]) > 1 for net in outputs):
+            used_idle.append(name)
+        del spares[name]
+    fault_list("inputs of used spares are open", used_open)
+    fault_list("spares listed as used drive nothing", used_idle)
+    if used:
+        print(f"{len(used)} spares used by the metal-only change, left out of the counts below")
 
     family_of = {}
     for name, (master, region, status, centre) in spares.items():

@@ -2,7 +2,8 @@
 # spares.mk  Spare cell check of the final layout
 # ----------------------------------------------------------------------------
 
-SPARES_DEF           ?= build/flow/orfs/results/ihp-sg13g2/wce/base/6_final.def
+SPARES_DEF           ?= build/flow/orfs/results/ihp-sg13g2/wce/eco/6_final.def
+SPARES_USED          ?= build/eco/spares_used.csv
 SPARES_LEF           ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
 SPARES_BOUND         ?= 400
 SPARES_BLOCKED_BOUND ?= 600
@@ -15,18 +16,25 @@ SPARES_CHECK          = $(CHECK_PYTHON) scripts/check_spares.py --lef $(SPARES_L
 
 check-spares:
 	mkdir -p $(CHECKS_DIR)
-	$(SPARES_CHECK) --def $(SPARES_DEF) > $(CHECKS_DIR)/spares.rpt; \
+	$(SPARES_CHECK) --def $(SPARES_DEF) --used $(SPARES_USED) > $(CHECKS_DIR)/spares.rpt; \
 	  status=$$?; cat $(CHECKS_DIR)/spares.rpt; exit $$status
 
-# Two copies of the same layout must fail: one without the east region's
-# spares, which leaves the east logic out of reach, and one with the first
-# spare input that the DEF ties taken off its tie net.
+# Three copies of the same layout must fail: one without the east
+# region's spares, which leaves the east logic out of reach, one with the
+# first spare input that a tie net holds taken off it, and one read
+# without the list of the spares that the metal-only change used.
 check-spares-bad:
 	mkdir -p $(CHECKS_DIR)/cases
 	grep -v '^ *- spare_east_' $(SPARES_DEF) > $(CHECKS_DIR)/cases/spares_no_east.def
-	! $(SPARES_CHECK) --def $(CHECKS_DIR)/cases/spares_no_east.def > $(CHECKS_DIR)/cases/spares_no_east.log
+	! $(SPARES_CHECK) --def $(CHECKS_DIR)/cases/spares_no_east.def --used $(SPARES_USED) \
+	  > $(CHECKS_DIR)/cases/spares_no_east.log
 	grep '^FAIL .* spares are .* um from .*, over $(SPARES_BOUND) um' $(CHECKS_DIR)/cases/spares_no_east.log
-	sed '0,/ ( spare_[a-z]*_[0-9]*_[a-z0-9_]* A )/s///' $(SPARES_DEF) > $(CHECKS_DIR)/cases/spares_open_input.def
-	! $(SPARES_CHECK) --def $(CHECKS_DIR)/cases/spares_open_input.def > $(CHECKS_DIR)/cases/spares_open_input.log
+	sed '0,/\(- tie_spare_.*\) ( spare_[a-z]*_[0-9]*_[a-z0-9_]* A )/s//\1/' $(SPARES_DEF) \
+	  > $(CHECKS_DIR)/cases/spares_open_input.def
+	! $(SPARES_CHECK) --def $(CHECKS_DIR)/cases/spares_open_input.def --used $(SPARES_USED) \
+	  > $(CHECKS_DIR)/cases/spares_open_input.log
 	grep '^FAIL 1 spare inputs are open' $(CHECKS_DIR)/cases/spares_open_input.log
-	! grep '^check_spares: PASS' $(CHECKS_DIR)/cases/spares_no_east.log $(CHECKS_DIR)/cases/spares_open_input.log
+	! $(SPARES_CHECK) --def $(SPARES_DEF) > $(CHECKS_DIR)/cases/spares_not_listed.log
+	grep '^FAIL .* spare outputs have a load' $(CHECKS_DIR)/cases/spares_not_listed.log
+	! grep '^check_spares: PASS' $(CHECKS_DIR)/cases/spares_no_east.log $(CHECKS_DIR)/cases/spares_open_input.log \
+	  $(CHECKS_DIR)/cases/spares_not_listed.log
