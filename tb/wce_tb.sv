@@ -1558,7 +1558,7 @@ module wce_tb;
     wait_ready();
 
     // Reset values
-    reg_expect(ADDR_ID,          32'h5743_4501, '1, "reset");
+    reg_expect(ADDR_ID,          32'h5743_4502, '1, "reset");
     reg_expect(ADDR_CMD,         32'h0,         '1, "reset");
     reg_expect(ADDR_STATUS,      32'h0000_0001, '1, "reset");
     reg_expect(ADDR_MBIST_FAIL,  32'h0,         '1, "reset");
