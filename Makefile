@@ -17,6 +17,7 @@ include scripts/ci.mk
 include scripts/netlist_sims.mk
 include scripts/power.mk
 include scripts/releases.mk
+include scripts/registers.mk
 include scripts/lockstep.mk
 include scripts/attitude.mk
 include scripts/power_lines.mk
