@@ -22,6 +22,7 @@ COLUMNS = [
     ("cut_records", "CutRec"),
     ("writes", "Writes"),
     ("reads", "Reads"),
+    ("id_reads", "IdReads"),
     ("strobe_writes", "Strobed"),
     ("slverr", "SLVERR"),
     ("core_resets", "Core"),

@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------------
-// lockstep_tb.sv  Release 2.0 against release 1.1, edge by edge
+// lockstep_tb.sv  Release 2.1 against release 1.1, edge by edge
 // ----------------------------------------------------------------------------
 
 `timescale 1ns / 1ps
@@ -101,7 +101,7 @@ module lockstep_tb;
   wire outputs_t out_new;
   wire outputs_t out_old;
 
-  // Release 2.0
+  // Release 2.1
   wce u_new (
     .core_clk     (core_clk),
     .core_rst_n   (core_rst_n),
@@ -213,6 +213,7 @@ module lockstep_tb;
   longint figure_min_resets;
   longint figure_bist_runs;
   longint figure_bist_done;
+  longint figure_id_reads;
 
   function automatic void bench_error(string text);
     bench_errors++;
@@ -271,8 +272,8 @@ module lockstep_tb;
              figure_stream_errors, figure_beats);
     $display("LOCKSTEP FIGURES test %s seed %0d records %0d valid_records %0d records_with_sum %0d cut_records %0d",
              test_name, seed, figure_records, figure_records_valid, figure_records_sum, figure_records_cut);
-    $display("LOCKSTEP FIGURES test %s seed %0d writes %0d reads %0d slverr %0d strobe_writes %0d catalog_writes %0d catalog_reads %0d commits %0d",
-             test_name, seed, figure_writes, figure_reads, figure_slverr, figure_strobe_writes,
+    $display("LOCKSTEP FIGURES test %s seed %0d writes %0d reads %0d id_reads %0d slverr %0d strobe_writes %0d catalog_writes %0d catalog_reads %0d commits %0d",
+             test_name, seed, figure_writes, figure_reads, figure_id_reads, figure_slverr, figure_strobe_writes,
              figure_catalog_writes, figure_catalog_reads, figure_commits);
     $display("LOCKSTEP FIGURES test %s seed %0d core_resets %0d lite_resets %0d both_resets %0d min_length_resets %0d bist_runs %0d bist_done %0d",
              test_name, seed, figure_core_resets, figure_lite_resets, figure_both_resets,
@@ -288,7 +289,37 @@ module lockstep_tb;
     $finish;
   endtask
 
-  // Any difference fails, and so does x or z on either release. The
+  // ID read data
+  localparam logic [31:0] ID_NEW = 32'h5743_4502;
+  localparam logic [31:0] ID_OLD = 32'h5743_4501;
+
+  // lite_rdata keeps a read's data from its answer until the next answer or
+  // a lite reset, so the bench follows which read stands on it. The block
+  // decodes araddr[11:2], so any address below 0x004 reads ID.
+  bit read_taken_id;
+  bit rdata_from_id;
+  bit rvalid_before;
+
+  function automatic void follow_reads(string clock_edge);
+    if (lite_rst_n !== 1'b1) begin
+      read_taken_id = 1'b0;
+      rdata_from_id = 1'b0;
+      rvalid_before = 1'b0;
+      return;
+    end
+    if (out_new.lite_rvalid === 1'b1 && !rvalid_before) begin
+      rdata_from_id = read_taken_id;
+      if (read_taken_id)
+        figure_id_reads++;
+    end
+    rvalid_before = (out_new.lite_rvalid === 1'b1);
+    if (clock_edge == "rising" && lite_clk === 1'b0 && lite_arvalid === 1'b1
+        && out_new.lite_arready === 1'b1)
+      read_taken_id = (lite_araddr[11:2] == 10'd0);
+  endfunction
+
+  // Any difference fails, and so does x or z on either release, except
+  // lite_rdata with the ID of each release after a read of ID. The
   // power-on reset is asserted before the first compared edge. A mismatch
   // is reported when it starts or its values change, and every edge that
   // shows one is counted.
@@ -300,15 +331,18 @@ module lockstep_tb;
     logic [63:0] value_new;
     logic [63:0] value_old;
     bit          edge_bad;
+    bit          id_data;
+    follow_reads(clock_edge);
     edge_bad = 1'b0;
     for (int port = 0; port < N_PORTS; port++) begin
       value_new = port_value(out_new, port);
       value_old = port_value(out_old, port);
-      if (value_new !== value_old || $isunknown(value_new) || $isunknown(value_old)) begin
+      id_data   = port == 8 && rdata_from_id && value_new === 64'(ID_NEW) && value_old === 64'(ID_OLD);
+      if (!id_data && (value_new !== value_old || $isunknown(value_new) || $isunknown(value_old))) begin
         edge_bad = 1'b1;
         if (!shown[port] || value_new !== shown_new[port] || value_old !== shown_old[port]) begin
           mismatches++;
-          $display("LOCKSTEP MISMATCH test %s seed %0d core cycle %0d lite cycle %0d before %s edge, step %s: %s release 2.0 %h release 1.1 %h",
+          $display("LOCKSTEP MISMATCH test %s seed %0d core cycle %0d lite cycle %0d before %s edge, step %s: %s release 2.1 %h release 1.1 %h",
                    test_name, seed, core_cycle, lite_cycle, clock_edge, step, port_name(port),
                    value_new, value_old);
         end
@@ -1386,7 +1420,8 @@ module lockstep_tb;
   endtask
 
   task automatic random_test();
-    int lines;
+    int          lines;
+    logic [31:0] data;
     test_name = "random";
     step      = "setup";
     lines     = $urandom_range(40, 32);
@@ -1405,6 +1440,8 @@ module lockstep_tb;
     join_none
     software_run();
     disable fork;
+    step = "ID";
+    reg_read(ADDR_ID, data);
     finish_run();
   endtask
 
@@ -1737,6 +1774,10 @@ module lockstep_tb;
       join
       wait_ready(2000);
     end
+
+    // The one read that differs between the releases
+    step = "ID";
+    reg_read(ADDR_ID, status);
 
     finish_run();
   endtask
