@@ -30,7 +30,7 @@ BUILD       := build/flow
 ROOT        := $(abspath .)
 PLATFORM_ID := ihp-sg13g2
 
-.PHONY: all synth floorplan place cts grt route finish gds picture signoff signoff_timing clean \
+.PHONY: all synth floorplan place cts grt route finish gds picture signoff signoff_timing clean full-drc \
         check_floorplan check_floorplan_bad check-floorplan-release
 all: place
 
@@ -203,13 +203,26 @@ signoff_timing: finish
 # layout; the checks run even where the command fails, and the target fails
 # if either does.
 SIGNOFF_CHECKS := check-floorplan-release gate-groups gate-groups-bad check-spares check-spares-bad check-tm2 power-targets power-targets-bad check-current check-clock-tree check-clock-routes check-clock-routes-bad \
-                  sim-scan sim-xprop sim-mbist-gate sim-mbist-fault sim-lockstep sim-lockstep-bad sim-attitude sim-attitude-bad
+                  sim-scan sim-xprop sim-mbist-gate sim-mbist-fault sim-registers sim-registers-bad sim-lockstep sim-lockstep-bad sim-attitude sim-attitude-bad \
+                  eco-record eco-paths
 
-signoff: eco release-1.1
+signoff: synth eco release-1.1
 	status=0; \
 	signoff run signoff/wce.toml -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory -k $(SIGNOFF_CHECKS) || status=1; \
 	exit $$status
+
+# The kit's extra DRC rules, once on the released layout. They run on one
+# core for over half an hour, so they stand apart from the whole run, in a
+# folder of their own.
+FULL_DRC_DIR := build/full_drc
+
+full-drc: synth eco
+	rm -rf $(FULL_DRC_DIR)
+	mkdir -p $(FULL_DRC_DIR)
+	cp $(SYNTH_NETLIST) $(FULL_DRC_DIR)/1_2_yosys.v
+	cp $(RELEASE_RESULTS)/6_final.def $(RELEASE_RESULTS)/6_final.gds $(FULL_DRC_DIR)/
+	signoff run signoff/wce_full_drc.toml --only drc -j 2 --out build/signoff/full_drc
 
 # ---------------------------------------------------------------------------
 # Floorplan check
@@ -245,7 +258,7 @@ check_floorplan_bad:
 # ---------------------------------------------------------------------------
 
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOW_WORK) $(BUILD)/reports $(PICTURE)
+	rm -rf $(SYNTH_DIR) $(FLOW_WORK) $(BUILD)/reports $(PICTURE) build/eco
 
 # Equivalence of the netlists with the RTL
 include tools/equiv.mk

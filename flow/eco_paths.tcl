@@ -31,7 +31,7 @@ foreach name $nets {
     continue
   }
   set path [lindex $paths 0]
-  puts $report [format "%-26s %-8s %-6s %9.3f  %s" $name $::env(ECO_MODE) $corner [$path slack] \
+  puts $report [format "%-26s %-8s %-6s %9.3f  %s" $name $::env(ECO_MODE) $corner [get_property $path slack] \
                   [get_full_name [$path pin]]]
 }
 close $report
