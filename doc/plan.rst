@@ -1019,3 +1019,153 @@ Frame average  10.51 / 16.27     2.89 / 3.29       -72.5 %
 The grid is therefore checked at 1.25 x 41.79 = 52.24 mW, the moved
 window's sign-off reading, which lies above the sign-off command's 39.45
 mW for the testbench's own window.
+
+14 Release 2.1
+==============
+
+Release 2.1 sets the revision byte of ID (interface specification, section
+3.1) to 0x02, so that a driver can tell the releases that cut records
+after MBIST_START (1.1 and later) from release 1.0. The RTL changes one
+constant (BLOCK_ID in wce_regs.sv). Every other port and register read
+behaves as in release 2.0, which the lockstep check against release 1.1's
+RTL holds on every port at every edge, with the ID read data as the only
+allowed difference. The layout is a metal-only change of release 2.0's
+routed layout, so that only the metal and via masks change.
+
+14.1 Start
+----------
+
+Release 2.0 is rebuilt from its commit 5b40907 in a build folder of its
+own (make release-2.0), and its final DEF must equal that of runs 27 and
+28 (SHA-256 4c20ab84...b71f). Its final database is the start of the
+change, and release 2.0's RTL and scripts stay at that commit. The
+sign-off frozen check holds the final layout to that DEF on ports,
+outline, pins, pin order, placement, base layers and clock tree, with no
+exception. The equivalence checks hold the final netlist to the synthesis
+of the new RTL (equiv) and to the RTL itself (rtl).
+
+14.2 Logic
+----------
+
+ID is word address 0 of the register map. Its read data passes the
+register bank's read multiplexer into the read response register
+(u_lite.rdata), which the read request register's word address
+(u_lite.reg_raddr[11:2]) selects. Bit 0 of ID goes from 1 to 0 and bit 1
+from 0 to 1, and no other read changes, so the change is
+
+* new rdata[0].D = old rdata[0].D AND NOT id,
+* new rdata[1].D = old rdata[1].D OR id,
+
+where id is high for word address 0. This is exact for every address,
+because the old read data of bit 0 is 1 and that of bit 1 is 0 at
+address 0. The decode is built from twelve spares:
+
+==========================  =============  =====  ===========================================
+Function                    Spare kind     Count  Inputs
+==========================  =============  =====  ===========================================
+Pairs of address bits zero  nor2_1         2      reg_raddr[3:2], [5:4]
+Pairs of address bits zero  a21oi_1        3      reg_raddr[7:6], [9:8], [11:10], A1 and A2 joined
+Any bit set in two pairs    nand2_1        2      the pair outputs
+Bits 9 to 2 zero            nor2_1         1      the two nand2_1 outputs
+not_id                      nand2_1        1      bits 9 to 2 zero, bits 11 and 10 zero
+Bit 0                       mux2_1         1      S not_id, A1 old bit 0, A0 left on its tie low
+Bit 1                       inv_2, nand2_1 2      old bit 1 inverted, NAND with not_id
+==========================  =============  =====  ===========================================
+
+An a21oi_1 with both AND inputs on one bit is a two-input NOR, which
+leaves the cluster's nor2_1 spares for the rest of the tree.
+
+14.3 Procedure
+--------------
+
+The ECO stage (make eco, scripts/eco.mk) runs on the routed database in
+four steps, each with its own file, so that a step runs again only where
+its inputs changed.
+
+1. Connection (flow/eco_revision.tcl). The read data and address
+   registers are found by name, and for each kind of spare the free spare
+   nearest to the centre of those registers is taken. A spare is free
+   while its inputs sit on tie nets and its output drives nothing. The
+   release's wires run over the free spares' outputs, which had no net,
+   so a spare counts only where a Metal2 track over its output is free of
+   other nets' Metal2 for a via, spacing included. Each input is moved off
+   its tie net, the change is connected, and every net whose pins changed
+   loses its wires. A tie net whose loads all moved keeps its tie cell as
+   driver, without a wire, so that no cell loses a connection.
+2. Routing (flow/eco_route.tcl). The router rips up and moves wires next
+   to those that it routes, including FIXED ones. In a scratch database
+   read from the connected DEF, every net that keeps its pins is made a
+   special net with its wires as special shapes, so that the router sees
+   it as an obstacle, and only the changed nets are routed, on Metal2 to
+   Metal5 as in the main flow. The router's last pass must end without a
+   violation and the antenna check without one.
+3. Splice (scripts/eco_splice.py). The changed nets' wiring replaces their
+   entries in the connected DEF, whose pins must match. Every other line
+   of the DEF is release 2.0's.
+4. Final database, netlist, parasitics and GDS, by the flow's final
+   report and GDS steps on the spliced database (flow/eco_database.tcl),
+   with release 2.0's constraints.
+
+No cell is added, removed, moved or resized, and the fill stays. An
+antenna or a hold violation on a changed net must be fixed by its wiring
+or by another spare, never by a new cell. None occurred.
+
+14.4 Result
+-----------
+
+The frozen check found no change in any of the seven kept items, with
+cells_added, cells_removed, cells_resized and cells_moved at 0 and
+nets_rerouted at 29: 27 routed (12 new nets, the 10 address nets, the two
+old read data nets and three tie nets that lost some loads) and two tie
+nets left without loads. The changed nets carry 5,618.7 um of wire on
+Metal2 to Metal5 with vias Via1 to Via4, against 3,393.2 um before, so
+2,225.6 um were added. The wires of every other net are release 2.0's.
+The masks that change are therefore Metal1 (Via1 landing pads on the
+cells' pins only), Via1 to Via4 and Metal2 to Metal5. The spares lie 143
+to 172 um from the centre of the read data logic, all in one cluster of
+the east region (east_3, spares spare_east_29 to spare_east_49). The next
+table gives the spares left free after the change (check-spares), by kind,
+in that cluster and in all.
+
+==========  ===================  =================
+Kind        Cluster east_3       Whole block
+==========  ===================  =================
+inv_2       4 of 5               160 of 161
+nand2_1     0 of 4               130 of 134
+nor2_1      0 of 3               100 of 103
+a21oi_1     0 of 3               100 of 103
+xnor2_1     2 of 2               75 of 75
+mux2_1      1 of 2               74 of 75
+dfrbp_1     2 of 2               75 of 75
+Total       9 of 21              714 of 726
+==========  ===================  =================
+
+Every kind of free spare still reaches all logic clear of placement
+blockages within 368 um (nor2_1, from the register port's write data
+registers) and the cells under blockages within 562 um, against 400 and
+600 um.
+
+14.5 A later revision
+---------------------
+
+A later revision on the same base layers needs a spare gate for each ID
+bit that changes, fed by the net eco_not_id, which already decodes word
+address 0, and by that bit's read data net. A bit that goes from 0 to 1
+needs an OR of the two (an inv_2 and a nand2_1, as bit 1 here), and a bit
+that goes from 1 to 0 an AND with not_id (a mux2_1 with A0 on its tie low,
+as bit 0 here). Cluster east_3 has no nand2_1 left, so such a change takes
+spares of the next clusters, and must repeat the output access test of
+step 1. The spare check must then pass again on the spares left free.
+
+14.6 Next base-layer release
+----------------------------
+
+In the next release that changes the base layers, each of the eight
+revision bits comes from a tie cell of its own (sg13g2_tielo or
+sg13g2_tiehi, by the bit's value) behind a wrapper in the RTL. The wrapper
+is kept through synthesis, so that the read multiplexer takes the tie
+cell's net and not a constant, and each tie cell is placed by query next
+to the read response register bit that it feeds, with a tie cell of the
+other level beside it. A later revision then moves a Via1 or a short
+Metal1 or Metal2 wire from one tie cell to the other, with no gate and no
+long route.

@@ -2,7 +2,7 @@
 # ci.mk  Checks run on every landing
 # ----------------------------------------------------------------------------
 
-CI_TARGETS := ci-model ci-bench ci-lockstep ci-attitude ci-mbist ci-place ci-place-bad ci-floorplan ci-gates ci-early ci-equiv \
+CI_TARGETS := ci-model ci-bench ci-lockstep ci-attitude ci-mbist ci-registers ci-place ci-place-bad ci-floorplan ci-gates ci-early ci-equiv \
               ci-checks
 
 .PHONY: ci $(CI_TARGETS)
@@ -44,7 +44,7 @@ CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants,coverage
 ci-early: place
 	signoff run signoff/wce.toml --early $(RESULTS)/3_place.def -j $(THREADS) --out build/signoff/ci-early
 
-# Release 2.0 against release 1.1's RTL, and the check on its bad copy
+# The RTL against release 1.1's, and the check on its bad copies
 ci-lockstep:
 	$(MAKE) --no-print-directory sim-lockstep
 	$(MAKE) --no-print-directory sim-lockstep-bad
@@ -58,6 +58,10 @@ ci-attitude:
 ci-mbist:
 	$(MAKE) --no-print-directory sim-mbist-fault-rtl
 	$(MAKE) --no-print-directory sim-mbist-fault-bad
+
+# Register map after reset and written, on the RTL
+ci-registers:
+	$(MAKE) --no-print-directory sim-registers-rtl
 
 # ---------------------------------------------------------------------------
 # Layout through placement
