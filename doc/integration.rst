@@ -526,7 +526,7 @@ then be run again, because the flop adds load to its leaf.
 
 ``make views`` writes the views below into build/views from the final
 database. ``make check-views`` holds the LEF's pins and taps to the final
-DEF and to release 1.1's LEF (section 7.3), the use of each LEF pin to the
+DEF and to release 2.0's LEF (section 7.3), the use of each LEF pin to the
 clocks of the hand-off constraints, the Liberty pins to the LEF, the
 derates that the timing model states to those of the hand-off constraints,
 and each interface arc of the timing model to the routed block's port
@@ -599,17 +599,16 @@ Model as written, before scaling            2.711       2.629
 7.3 Footprint
 -------------
 
-Release 2.0 keeps release 1.1's footprint. ``make check-views``
-therefore compares the LEF, pin by pin, with the LEF that the same abstract
-script writes from release 1.1's final layout, as ``make release-1.1``
-rebuilds it. A reference layout whose final DEF is not release 1.1's, byte
-for byte, is refused.
+Release 2.1 keeps release 2.0's footprint, which is release 1.1's.
+``make check-views`` therefore compares the LEF, pin by pin, with the LEF
+that the same abstract script writes from release 2.0's final layout, as
+``make release-2.0`` rebuilds it. A reference layout whose final DEF is not
+release 2.0's, byte for byte, is refused.
 The size, each signal pin's direction, use, layer, shape and position, the
 five taps of each rail and the obstructions must be equal. The LEF is
 compared rather than the DEF, because the chip's floorplan and grid were
-made with release 1.1's LEF, and a change made in writing the abstract
-would not show in the DEFs. Sign-off's frozen check covers the DEFs
-already.
+made with that LEF, and a change made in writing the abstract would not
+show in the DEFs. Sign-off's frozen check covers the DEFs already.
 
 7.4 Caveats
 -----------

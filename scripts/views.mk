@@ -143,20 +143,20 @@ endef
 $(foreach m,$(VIEWS_MODES),$(eval $(call VIEWS_SDC_RULE,$(m))))
 
 # ---------------------------------------------------------------------------
-# LEF of release 1.1
+# LEF of release 2.0
 # ---------------------------------------------------------------------------
 
-# Release 2.0 takes release 1.1's footprint, so its LEF is held to the LEF
-# that the same abstract script writes from release 1.1's rebuilt layout.
-# The chip's floorplan and grid were made with that LEF, and the DEFs that
-# sign-off compares would not show a change made in the abstract. The DEF
-# must be release 1.1's own, byte for byte.
-VIEWS_FOOTPRINT_DB  ?= $(RELEASE_1_1_RESULTS)
-VIEWS_FOOTPRINT     := $(VIEWS_WORK)/release_1_1
+# Release 2.1 changes only metal inside release 2.0's footprint, so its LEF
+# is held to the LEF that the same abstract script writes from release
+# 2.0's rebuilt layout. The chip's floorplan and grid were made with that
+# LEF, and the DEFs that sign-off compares would not show a change made in
+# the abstract. The DEF must be release 2.0's own, byte for byte.
+VIEWS_FOOTPRINT_DB  ?= $(RELEASE_2_0_RESULTS)
+VIEWS_FOOTPRINT     := $(VIEWS_WORK)/release_2_0
 VIEWS_FOOTPRINT_LEF := $(VIEWS_FOOTPRINT)/wce.lef
 
 $(VIEWS_FOOTPRINT_LEF): $(VIEWS_FOOTPRINT_DB)/6_final.def $(VIEWS_CONSTRAINTS) flow/views_abstract.tcl
-	echo "$(RELEASE_1_1_DEF_SHA256)  $<" | sha256sum -c
+	echo "$(RELEASE_2_0_DEF_SHA256)  $<" | sha256sum -c
 	mkdir -p $(VIEWS_FOOTPRINT)
 	ODB_FILE=$(VIEWS_FOOTPRINT_DB)/6_final.odb VIEWS_LEF=$@ VIEWS_PG_NETLIST=$(VIEWS_FOOTPRINT)/wce_pg.v \
 	  VIEWS_LIB_FILES="$(VIEWS_LIBS_slow)" CONSTRAINTS_DIR=$(VIEWS_WORK)/constraints \
@@ -176,7 +176,7 @@ $(VIEWS_WORK)/routed_%.tsv: $(VIEWS_DIR)/spef/wce_%.spef $(VIEWS_CONSTRAINTS) fl
 
 VIEWS_CHECK = $(VIEWS_PYTHON) scripts/check_views.py --views $(VIEWS_DIR) --final $(VIEWS_DB_DIR) \
               --modes $(VIEWS_MODES) --tolerance $(VIEWS_TOLERANCE) --skip $(VIEWS_UNCOMPARED) \
-              --footprint $(VIEWS_FOOTPRINT_LEF) --footprint-release 1.1
+              --footprint $(VIEWS_FOOTPRINT_LEF) --footprint-release 2.0
 
 check-views: $(VIEWS_ALL) $(VIEWS_ROUTED) $(VIEWS_FOOTPRINT_LEF)
 	$(VIEWS_CHECK)
@@ -185,7 +185,7 @@ check-views: $(VIEWS_ALL) $(VIEWS_ROUTED) $(VIEWS_FOOTPRINT_LEF)
 # VSS tap, a LEF with core_clk as USE SIGNAL, a slow model with one setup
 # arc 0.2 ns optimistic, a slow model whose clock-to-output arc of
 # cen_tdata[19] lost its late derate (scaled by 1/1.05), the slow model as
-# the writer left it, and a release 1.1 LEF with pix_data[0] one pin pitch
+# the writer left it, and a release 2.0 LEF with pix_data[0] one pin pitch
 # (5 um) further north. The moved pin must be the only fault found, since
 # the views themselves still agree with their own layout.
 VIEWS_BAD := $(VIEWS_WORK)/bad
@@ -197,7 +197,7 @@ check-views-bad: $(VIEWS_ALL) $(VIEWS_ROUTED) $(VIEWS_FOOTPRINT_LEF) scripts/vie
 	  --lib $(VIEWS_DIR)/lib/wce_slow.lib $(VIEWS_BAD)/wce_slow.lib --pin 'pix_data[0]' --shift 0.2 \
 	  --arc-lib $(VIEWS_DIR)/lib/wce_slow.lib $(VIEWS_BAD)/wce_slow_arc.lib --arc-pin 'cen_tdata[19]' \
 	  --arc-scale 0.95238 \
-	  --moved-lef $(VIEWS_FOOTPRINT_LEF) $(VIEWS_BAD)/wce_1_1.lef --moved-pin 'pix_data[0]' --move 5.0
+	  --moved-lef $(VIEWS_FOOTPRINT_LEF) $(VIEWS_BAD)/wce_2_0.lef --moved-pin 'pix_data[0]' --move 5.0
 	! $(VIEWS_CHECK) --lef $(VIEWS_BAD)/wce.lef > $(VIEWS_BAD)/lef.rpt
 	grep -H '^FAIL VSS has 4 tap shapes' $(VIEWS_BAD)/lef.rpt
 	! $(VIEWS_CHECK) --lef $(VIEWS_BAD)/wce_clock.lef > $(VIEWS_BAD)/clock.rpt
@@ -209,7 +209,7 @@ check-views-bad: $(VIEWS_ALL) $(VIEWS_ROUTED) $(VIEWS_FOOTPRINT_LEF) scripts/vie
 	! $(VIEWS_CHECK) --lib slow=$(VIEWS_WRITTEN)/wce_slow.lib > $(VIEWS_BAD)/written.rpt
 	grep -H '^FAIL slow: the timing model states no derates' $(VIEWS_BAD)/written.rpt
 	grep -Hc '^FAIL slow: clock_to_m.. .* optimistic' $(VIEWS_BAD)/written.rpt
-	! $(VIEWS_CHECK) --footprint $(VIEWS_BAD)/wce_1_1.lef > $(VIEWS_BAD)/footprint.rpt
+	! $(VIEWS_CHECK) --footprint $(VIEWS_BAD)/wce_2_0.lef > $(VIEWS_BAD)/footprint.rpt
 	grep -H '^FAIL footprint: pin pix_data\[0\] moved' $(VIEWS_BAD)/footprint.rpt
 	test "$$(grep -c '^FAIL' $(VIEWS_BAD)/footprint.rpt)" = 1
 
