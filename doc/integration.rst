@@ -530,7 +530,8 @@ DEF and to release 2.0's LEF (section 7.3), the use of each LEF pin to the
 clocks of the hand-off constraints, the Liberty pins to the LEF, the
 derates that the timing model states to those of the hand-off constraints,
 and each interface arc of the timing model to the routed block's port
-timing, derates included, within 10 ps.
+timing, derates included, within 10 ps. ``make check-views-release`` holds
+every arc of the timing model to release 2.0's model (section 7.4).
 
 =======================  ==============================  ================  ===========
 View                     File                            Corners           Modes
@@ -610,7 +611,22 @@ compared rather than the DEF, because the chip's floorplan and grid were
 made with that LEF, and a change made in writing the abstract would not
 show in the DEFs. Sign-off's frozen check covers the DEFs already.
 
-7.4 Caveats
+7.4 Timing against release 2.0
+------------------------------
+
+Release 2.1 changes only metal, and the chip was timed with release 2.0's
+timing models. ``make check-views-release`` writes those models from
+release 2.0's rebuilt database by the views rules of this checkout, into
+build/views_2_0, and compares release 2.1's model with them at each
+corner. Both must hold the same pins with the same directions and the same
+arcs. An arc is a timing group, named by its pin, related pin, timing
+type, timing sense and sdf_cond. Each table of an arc is read at the index
+points of both releases' tables, between points as a timer reads it, and
+may change by no more than the tolerance of section 7.1. The check prints,
+for each corner, the arcs compared and the largest change with its arc,
+and fails on a missing or extra pin or arc or on a larger change.
+
+7.5 Caveats
 -----------
 
 The views leave the following to the chip.

@@ -165,6 +165,31 @@ $(VIEWS_FOOTPRINT_LEF): $(VIEWS_FOOTPRINT_DB)/6_final.def $(VIEWS_CONSTRAINTS) f
 	  || (tail -20 $(VIEWS_FOOTPRINT)/abstract.log; false)
 
 # ---------------------------------------------------------------------------
+# Timing models of release 2.0
+# ---------------------------------------------------------------------------
+
+# A second make writes release 2.0's models from its rebuilt database by
+# the rules above, into a views folder of their own. Every arc of release
+# 2.1's models must equal release 2.0's within the views' tolerance,
+# because the chip was timed with release 2.0's models.
+VIEWS_RELEASE_DB   ?= $(RELEASE_2_0_RESULTS)
+VIEWS_RELEASE_DIR  ?= build/views_2_0
+
+.PHONY: views-models views-release-models check-views-release
+
+views-models: $(VIEWS_LIB_FILES)
+
+views-release-models: $(VIEWS_RELEASE_DB)/6_final.def
+	echo "$(RELEASE_2_0_DEF_SHA256)  $<" | sha256sum -c
+	$(MAKE) --no-print-directory views-models VIEWS_DB_DIR=$(VIEWS_RELEASE_DB) VIEWS_DIR=$(VIEWS_RELEASE_DIR)
+
+VIEWS_RELEASE_CHECK = $(VIEWS_PYTHON) scripts/compare_timing_models.py --views $(VIEWS_DIR) \
+                      --release-views $(VIEWS_RELEASE_DIR) --release 2.0 --tolerance $(VIEWS_TOLERANCE)
+
+check-views-release: views-release-models $(VIEWS_LIB_FILES) scripts/compare_timing_models.py
+	$(VIEWS_RELEASE_CHECK)
+
+# ---------------------------------------------------------------------------
 # Checks
 # ---------------------------------------------------------------------------
 
