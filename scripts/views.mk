@@ -212,17 +212,22 @@ check-views: $(VIEWS_ALL) $(VIEWS_ROUTED) $(VIEWS_FOOTPRINT_LEF)
 # cen_tdata[19] lost its late derate (scaled by 1/1.05), the slow model as
 # the writer left it, and a release 2.0 LEF with pix_data[0] one pin pitch
 # (5 um) further north. The moved pin must be the only fault found, since
-# the views themselves still agree with their own layout.
+# the views themselves still agree with their own layout. A slow model
+# whose late clock-to-output arc of cen_tdata[19] is 0.2 ns slower must
+# fail the comparison with release 2.0 on that arc alone.
 VIEWS_BAD := $(VIEWS_WORK)/bad
 
-check-views-bad: $(VIEWS_ALL) $(VIEWS_ROUTED) $(VIEWS_FOOTPRINT_LEF) scripts/views_faults.py
+check-views-bad: $(VIEWS_ALL) $(VIEWS_ROUTED) $(VIEWS_FOOTPRINT_LEF) views-release-models \
+    scripts/views_faults.py scripts/compare_timing_models.py
 	mkdir -p $(VIEWS_BAD)
 	$(VIEWS_PYTHON) scripts/views_faults.py --lef $(VIEWS_LEF) $(VIEWS_BAD)/wce.lef \
 	  --clock-lef $(VIEWS_LEF) $(VIEWS_BAD)/wce_clock.lef --clock core_clk \
 	  --lib $(VIEWS_DIR)/lib/wce_slow.lib $(VIEWS_BAD)/wce_slow.lib --pin 'pix_data[0]' --shift 0.2 \
 	  --arc-lib $(VIEWS_DIR)/lib/wce_slow.lib $(VIEWS_BAD)/wce_slow_arc.lib --arc-pin 'cen_tdata[19]' \
 	  --arc-scale 0.95238 \
-	  --moved-lef $(VIEWS_FOOTPRINT_LEF) $(VIEWS_BAD)/wce_2_0.lef --moved-pin 'pix_data[0]' --move 5.0
+	  --moved-lef $(VIEWS_FOOTPRINT_LEF) $(VIEWS_BAD)/wce_2_0.lef --moved-pin 'pix_data[0]' --move 5.0 \
+	  --delay-lib $(VIEWS_DIR)/lib/wce_slow.lib $(VIEWS_BAD)/wce_slow_late.lib --delay-pin 'cen_tdata[19]' \
+	  --delay-add 0.2
 	! $(VIEWS_CHECK) --lef $(VIEWS_BAD)/wce.lef > $(VIEWS_BAD)/lef.rpt
 	grep -H '^FAIL VSS has 4 tap shapes' $(VIEWS_BAD)/lef.rpt
 	! $(VIEWS_CHECK) --lef $(VIEWS_BAD)/wce_clock.lef > $(VIEWS_BAD)/clock.rpt
@@ -237,6 +242,10 @@ check-views-bad: $(VIEWS_ALL) $(VIEWS_ROUTED) $(VIEWS_FOOTPRINT_LEF) scripts/vie
 	! $(VIEWS_CHECK) --footprint $(VIEWS_BAD)/wce_2_0.lef > $(VIEWS_BAD)/footprint.rpt
 	grep -H '^FAIL footprint: pin pix_data\[0\] moved' $(VIEWS_BAD)/footprint.rpt
 	test "$$(grep -c '^FAIL' $(VIEWS_BAD)/footprint.rpt)" = 1
+	! $(VIEWS_RELEASE_CHECK) --lib slow=$(VIEWS_BAD)/wce_slow_late.lib > $(VIEWS_BAD)/release.rpt
+	grep -HE '^FAIL slow: cell_(rise|fall) of rising_edge cen_tdata\[19\] from core_clk changed by \+(19|20)[0-9]\.' \
+	  $(VIEWS_BAD)/release.rpt
+	test "$$(grep -c '^FAIL .*cen_tdata\[19\]' $(VIEWS_BAD)/release.rpt)" = 1
 
 clean-views:
 	rm -rf $(VIEWS_DIR)

@@ -54,24 +54,25 @@ def shift_setup(source, target, pin, shift):
     Path(target).write_text(text[:start] + "".join(timings) + text[end:])
 
 
-def scale_delay(source, target, pin, scale):
-    # The late clock-to-output tables of the pin, those without an sdf_cond,
-    # are scaled
+def change_delay(source, target, pin, change):
+    # Each value of the pin's late clock-to-output tables, those without an
+    # sdf_cond, goes through change
     text = Path(source).read_text()
     start = text.index(f'pin("{pin}")')
     end = text.index("\n    pin(", start + 1)
     body = text[start:end]
 
-    def scaled(match):
+    def changed_values(match):
         values = re.sub(r"-?\d+\.?\d*(?:e-?\d+)?",
-                        lambda number: f"{float(number.group(0)) * scale:.5f}", match.group(2))
+                        lambda number: f"{change(float(number.group(0))):.5f}", match.group(2))
         return match.group(1) + values
 
     timings = re.split(r"(?=timing\(\) \{)", body)
     changed = 0
     for index, timing in enumerate(timings):
         if "timing_type : rising_edge" in timing and "sdf_cond" not in timing:
-            timings[index], count = re.subn(r"(cell_(?:rise|fall)\([^)]*\) \{\s*values\()([^;]*)", scaled, timing)
+            timings[index], count = re.subn(r"(cell_(?:rise|fall)\([^)]*\) \{\s*values\()([^;]*)",
+                                            changed_values, timing)
             changed += count
     if not changed:
         raise SystemExit(f"views_faults: no late clock-to-output arc on {pin}")
@@ -111,16 +112,21 @@ def main():
     parser.add_argument("--moved-lef", nargs=2, metavar=("SOURCE", "TARGET"), required=True)
     parser.add_argument("--moved-pin", required=True)
     parser.add_argument("--move", type=float, required=True, help="um")
+    parser.add_argument("--delay-lib", nargs=2, metavar=("SOURCE", "TARGET"), required=True)
+    parser.add_argument("--delay-pin", required=True)
+    parser.add_argument("--delay-add", type=float, required=True, help="ns")
     args = parser.parse_args()
 
     drop_tap(*args.lef, args.rail)
     clock_as_signal(*args.clock_lef, args.clock)
     shift_setup(*args.lib, args.pin, args.shift)
-    scale_delay(*args.arc_lib, args.arc_pin, args.arc_scale)
+    change_delay(*args.arc_lib, args.arc_pin, lambda value: value * args.arc_scale)
     move_pin(*args.moved_lef, args.moved_pin, args.move)
+    change_delay(*args.delay_lib, args.delay_pin, lambda value: value + args.delay_add)
     print(f"views_faults: {args.rail} lost a tap, {args.clock} made USE SIGNAL, "
           f"setup of {args.pin} lowered by {args.shift} ns, late clock-to-output of {args.arc_pin} "
-          f"scaled by {args.arc_scale}, {args.moved_pin} moved {args.move} um north")
+          f"scaled by {args.arc_scale}, {args.moved_pin} moved {args.move} um north, "
+          f"late clock-to-output of {args.delay_pin} {args.delay_add} ns slower")
     return 0
 
 
