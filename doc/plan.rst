@@ -1058,22 +1058,28 @@ from 0 to 1, and no other read changes, so the change is
 
 where id is high for word address 0. This is exact for every address,
 because the old read data of bit 0 is 1 and that of bit 1 is 0 at
-address 0. The decode is built from twelve spares:
+address 0. The decode takes the inverted address bits from the address
+registers' Q_N outputs. Synthesis left eight of them unused, so those
+bits reach the spares on new nets, and the address nets of release 2.0
+keep their wires. Bits 3 and 7 come from Q_N nets that the register bank
+already reads. The decode is built from twelve spares:
 
 ==========================  =============  =====  ===========================================
 Function                    Spare kind     Count  Inputs
 ==========================  =============  =====  ===========================================
-Pairs of address bits zero  nor2_1         2      reg_raddr[3:2], [5:4]
-Pairs of address bits zero  a21oi_1        3      reg_raddr[7:6], [9:8], [11:10], A1 and A2 joined
-Any bit set in two pairs    nand2_1        2      the pair outputs
-Bits 9 to 2 zero            nor2_1         1      the two nand2_1 outputs
-not_id                      nand2_1        1      bits 9 to 2 zero, bits 11 and 10 zero
-Bit 0                       mux2_1         1      S not_id, A1 old bit 0, A0 left on its tie low
-Bit 1                       inv_2, nand2_1 2      old bit 1 inverted, NAND with not_id
+A bit set in a pair         nand2_1        4      Q_N of reg_raddr[3:2], [5:4], [7:6], [9:8]
+A bit set in a pair         a21oi_1        1      Q_N of reg_raddr[11:10], B1 left on its tie low
+Bits 5 to 2, 9 to 6 zero    nor2_1         2      the pair outputs
+A bit from 9 to 2 set       a21oi_1        1      the two nor2_1 outputs, B1 left on its tie low
+id                          nor2_1         1      bits 9 to 2 set, bits 11 and 10 set
+Bit 0                       mux2_1         1      S id, A0 old bit 0, A1 left on its tie low
+Bit 1                       a21oi_1,       2      A1 and A2 old bit 1, B1 id, then inverted
+                            inv_2
 ==========================  =============  =====  ===========================================
 
-An a21oi_1 with both AND inputs on one bit is a two-input NOR, which
-leaves the cluster's nor2_1 spares for the rest of the tree.
+An a21oi_1 with B1 on a tie low is a two-input NAND, and one with both AND
+inputs on one net is a two-input NOR, so the cluster's three a21oi_1
+spares make up for its four nand2_1 and three nor2_1 spares.
 
 14.3 Procedure
 --------------
@@ -1086,18 +1092,22 @@ its inputs changed.
    registers are found by name, and for each kind of spare the free spare
    nearest to the centre of those registers is taken. A spare is free
    while its inputs sit on tie nets and its output drives nothing. The
-   release's wires run over the free spares' outputs, which had no net,
-   so a spare counts only where a Metal2 track over its output is free of
-   other nets' Metal2 for a via, spacing included. Each input is moved off
-   its tie net, the change is connected, and every net whose pins changed
-   loses its wires. A tie net whose loads all moved keeps its tie cell as
-   driver, without a wire, so that no cell loses a connection.
+   release's wires run over the free spares' outputs and the unused Q_N
+   outputs, which had no net, so such a pin counts only where a Metal2
+   track over it is free of other nets' Metal2 for a via, spacing
+   included. Each input is moved off its tie net and the change is
+   connected. A net that lost a pin loses its wires, which would short to
+   that pin. A net that only gained pins keeps its wires, so that its
+   neighbours keep release 2.0's coupling. A tie net whose loads all moved
+   keeps its tie cell as driver, without a wire, so that no cell loses a
+   connection.
 2. Routing (flow/eco_route.tcl). The router rips up and moves wires next
    to those that it routes, including FIXED ones. In a scratch database
    read from the connected DEF, every net that keeps its pins is made a
    special net with its wires as special shapes, so that the router sees
    it as an obstacle, and only the changed nets are routed, on Metal2 to
-   Metal5 as in the main flow. The router's last pass must end without a
+   Metal5 as in the main flow. A changed net that kept its wires is
+   extended from them. The router's last pass must end without a
    violation and the antenna check without one.
 3. Splice (scripts/eco_splice.py). The changed nets' wiring replaces their
    entries in the connected DEF, whose pins must match. Every other line
@@ -1110,22 +1120,29 @@ No cell is added, removed, moved or resized, and the fill stays. An
 antenna or a hold violation on a changed net must be fixed by its wiring
 or by another spare, never by a new cell. None occurred.
 
+A first version took the address bits from the registers' Q outputs and
+routed every changed net anew. Its timing passed, but the ten address nets
+and their neighbours moved, and the timing model's AXI4-Lite arcs moved by
+up to 43 ps at the slow corner against release 2.0's (cell_rise of
+lite_rdata[9]), from the coupling of the moved wires. The decode on Q_N
+and the kept wires bring the largest change down to 6.7 ps (14.4).
+
 14.4 Result
 -----------
 
 The frozen check found no change in any of the seven kept items, with
 cells_added, cells_removed, cells_resized and cells_moved at 0 and
-nets_rerouted at 29: 27 routed (12 new nets, the 10 address nets, the two
-old read data nets and three tie nets that lost some loads) and two tie
-nets left without loads. The changed nets carry 5,618.7 um of wire on
-Metal2 to Metal5 with vias Via1 to Via4, against 3,393.2 um before, so
-2,225.6 um were added. The wires of every other net are release 2.0's.
-The masks that change are therefore Metal1 (Via1 landing pads on the
-cells' pins only), Via1 to Via4 and Metal2 to Metal5. The spares lie 143
-to 172 um from the centre of the read data logic, all in one cluster of
-the east region (east_3, spares spare_east_29 to spare_east_49). The next
-table gives the spares left free after the change (check-spares), by kind,
-in that cluster and in all.
+nets_rerouted at 29: 28 routed (20 new nets, the two Q_N nets of bits 3
+and 7, which kept their wires, the two old read data nets and four tie
+nets that lost some loads) and one tie net left without loads. The
+changed nets carry 3,359.7 um of wire on Metal2 to Metal5 with vias Via1
+to Via4, against 665.9 um before, so 2,693.8 um were added. The wires of
+every other net are release 2.0's. The masks that change are therefore
+Metal1 (Via1 landing pads on the cells' pins only), Via1 to Via4 and
+Metal2 to Metal5. The spares lie 143 to 172 um from the centre of the
+read data logic, all in one cluster of the east region (east_3, spares
+spare_east_29 to spare_east_49). The next table gives the spares left
+free after the change (check-spares), by kind, in that cluster and in all.
 
 ==========  ===================  =================
 Kind        Cluster east_3       Whole block
@@ -1149,13 +1166,15 @@ registers) and the cells under blockages within 562 um, against 400 and
 ---------------------
 
 A later revision on the same base layers needs a spare gate for each ID
-bit that changes, fed by the net eco_not_id, which already decodes word
+bit that changes, fed by the net eco_id, which already decodes word
 address 0, and by that bit's read data net. A bit that goes from 0 to 1
-needs an OR of the two (an inv_2 and a nand2_1, as bit 1 here), and a bit
-that goes from 1 to 0 an AND with not_id (a mux2_1 with A0 on its tie low,
-as bit 0 here). Cluster east_3 has no nand2_1 left, so such a change takes
-spares of the next clusters, and must repeat the output access test of
-step 1. The spare check must then pass again on the spares left free.
+needs an OR of the two (a NOR and an inverter, as bit 1 here), and a bit
+that goes from 1 to 0 an AND with the inverted decode (a mux2_1 with one
+input on its tie low, as bit 0 here). Cluster east_3 has no nand2_1,
+nor2_1 or a21oi_1 left, so such a change takes spares of the next
+clusters, and must repeat the access test of step 1. The timing model
+must again be compared with the release before, and the spare check must
+pass on the spares left free.
 
 14.6 Next base-layer release
 ----------------------------

@@ -26,9 +26,11 @@ proc eco_net_name {net} {
 # ---------------------------------------------------------------------------
 
 # The read response register takes the register bank's read data in the
-# cycle a read is answered. ID is word address 0, so the decode is the NOR
-# of the ten word address bits held by the read request register. The
-# database keeps the brackets of bus bits escaped.
+# cycle a read is answered. ID is word address 0, so the decode is the AND
+# of the ten inverted word address bits of the read request register. They
+# are taken from the registers' unused Q_N outputs, so that the address
+# nets keep their wires and only new nets run to the spares. The database
+# keeps the brackets of bus bits escaped.
 set read_bits {}
 set address_bits {}
 foreach inst [$block getInsts] {
@@ -51,13 +53,12 @@ foreach bit {0 1} {
   dict set read_data $bit $net
   puts "eco: read data bit $bit, [$inst getName]/D on [$net getName]"
 }
-set address {}
+set address_pins {}
 foreach bit [lsort -integer [dict keys $address_bits]] {
   set inst [dict get $address_bits $bit]
-  set net [[$inst findITerm Q] getNet]
-  if {$net eq "NULL"} { error "eco: [$inst getName]/Q is open" }
-  lappend address $net
-  puts "eco: word address bit $bit, [$inst getName]/Q on [$net getName]"
+  set iterm [$inst findITerm Q_N]
+  lappend address_pins $iterm
+  puts "eco: inverted word address bit $bit, [$inst getName]/Q_N on [eco_net_name [$iterm getNet]]"
 }
 if {[lsort [dict keys $address_bits]] ne [lsort {2 3 4 5 6 7 8 9 10 11}]} {
   error "eco: address registers [lsort -integer [dict keys $address_bits]], expected 2 to 11"
@@ -137,30 +138,41 @@ foreach net [$block getNets] {
   }
 }
 
-proc eco_output_reachable {inst} {
+proc eco_pin_reachable {iterm} {
   set clear [expr {$::pad / 2 + $::spacing}]
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isOutputSignal]} continue
-    set pin [$iterm getBBox]
-    foreach x $::tracks {
-      if {$x < [$pin xMin] || $x > [$pin xMax]} continue
-      set taken {}
-      foreach box $::blocking {
-        lassign $box bx0 by0 bx1 by1
-        if {$bx1 <= $x - $clear || $bx0 >= $x + $clear} continue
-        if {$by1 <= [$pin yMin] - $clear || $by0 >= [$pin yMax] + $clear} continue
-        lappend taken [list [expr {$by0 - $clear}] [expr {$by1 + $clear}]]
-      }
-      set y [$pin yMin]
-      foreach interval [lsort -integer -index 0 $taken] {
-        lassign $interval y0 y1
-        if {$y0 - $y >= $::pad} { return 1 }
-        set y [expr {max($y, $y1)}]
-      }
-      if {[$pin yMax] - $y >= $::pad} { return 1 }
+  set pin [$iterm getBBox]
+  foreach x $::tracks {
+    if {$x < [$pin xMin] || $x > [$pin xMax]} continue
+    set taken {}
+    foreach box $::blocking {
+      lassign $box bx0 by0 bx1 by1
+      if {$bx1 <= $x - $clear || $bx0 >= $x + $clear} continue
+      if {$by1 <= [$pin yMin] - $clear || $by0 >= [$pin yMax] + $clear} continue
+      lappend taken [list [expr {$by0 - $clear}] [expr {$by1 + $clear}]]
     }
+    set y [$pin yMin]
+    foreach interval [lsort -integer -index 0 $taken] {
+      lassign $interval y0 y1
+      if {$y0 - $y >= $::pad} { return 1 }
+      set y [expr {max($y, $y1)}]
+    }
+    if {[$pin yMax] - $y >= $::pad} { return 1 }
   }
   return 0
+}
+
+proc eco_output_reachable {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && ![eco_pin_reachable $iterm]} { return 0 }
+  }
+  return 1
+}
+
+# An address register's unused Q_N output had no net either
+foreach iterm $address_pins {
+  if {[$iterm getNet] eq "NULL" && ![eco_pin_reachable $iterm]} {
+    error "eco: [[$iterm getInst] getName]/Q_N has no free Metal2 track"
+  }
 }
 
 set free_spares {}
@@ -204,6 +216,7 @@ proc eco_take_spare {master} {
 set eco_used {}
 set changed_nets {}
 set new_nets {}
+set lost_pins {}
 
 proc eco_mark {net} {
   if {$net ne "NULL" && [lsearch -exact $::changed_nets $net] < 0} { lappend ::changed_nets $net }
@@ -221,6 +234,7 @@ proc eco_connect {inst pin net} {
   }
   foreach {item state} $held { $item setDoNotTouch 0 }
   eco_mark $old
+  if {$old ne "NULL"} { dict set ::lost_pins [$old getName] 1 }
   $iterm disconnect
   $iterm connect $net
   eco_mark $net
@@ -235,74 +249,84 @@ proc eco_output {inst pin name} {
   return $net
 }
 
-lassign $address a2 a3 a4 a5 a6 a7 a8 a9 a10 a11
+# Inverted address bits from the Q_N outputs, on new nets where synthesis
+# left Q_N unused and on its own net where the register bank reads it
+set address_n {}
+foreach iterm $address_pins bit {2 3 4 5 6 7 8 9 10 11} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block eco_raddr_n_$bit]
+    lappend new_nets [$net getName]
+    $iterm connect $net
+    eco_mark $net
+    puts "eco: [[$iterm getInst] getName]/Q_N on [$net getName]"
+  }
+  lappend address_n $net
+}
+lassign $address_n n2 n3 n4 n5 n6 n7 n8 n9 n10 n11
 
-# Pairs of address bits, NOR: high when both bits are zero. An a21oi with
-# both AND inputs on one bit is a two-input NOR, which saves the nor2
-# spares of the cluster for the rest of the tree.
+# Pairs of address bits, NAND of the inverted bits: high when either bit
+# is set. An a21oi with B1 left on its tie low is a two-input NAND, which
+# makes up the cluster's four nand2 spares.
+set set_pairs {}
+foreach {low high} [list $n2 $n3 $n4 $n5 $n6 $n7 $n8 $n9] name {3_2 5_4 7_6 9_8} {
+  set nand [eco_take_spare sg13g2_nand2_1]
+  eco_connect $nand A $low
+  eco_connect $nand B $high
+  lappend set_pairs [eco_output $nand Y eco_id_set_$name]
+}
+lassign $set_pairs set_3_2 set_5_4 set_7_6 set_9_8
+
+set aoi_a [eco_take_spare sg13g2_a21oi_1]
+eco_connect $aoi_a A1 $n10
+eco_connect $aoi_a A2 $n11
+set set_11_10 [eco_output $aoi_a Y eco_id_set_11_10]
+
+# Bits 5 to 2 and 9 to 6 zero, NOR of the pairs
 set nor_a [eco_take_spare sg13g2_nor2_1]
-eco_connect $nor_a A $a2
-eco_connect $nor_a B $a3
-set zero_3_2 [eco_output $nor_a Y eco_id_zero_3_2]
+eco_connect $nor_a A $set_3_2
+eco_connect $nor_a B $set_5_4
+set zero_5_2 [eco_output $nor_a Y eco_id_zero_5_2]
 
 set nor_b [eco_take_spare sg13g2_nor2_1]
-eco_connect $nor_b A $a4
-eco_connect $nor_b B $a5
-set zero_5_4 [eco_output $nor_b Y eco_id_zero_5_4]
+eco_connect $nor_b A $set_7_6
+eco_connect $nor_b B $set_9_8
+set zero_9_6 [eco_output $nor_b Y eco_id_zero_9_6]
 
-set zero_pairs [list $zero_3_2 $zero_5_4]
-foreach {low high} [list $a6 $a7 $a8 $a9 $a10 $a11] name {7_6 9_8 11_10} {
-  set aoi [eco_take_spare sg13g2_a21oi_1]
-  eco_connect $aoi A1 $low
-  eco_connect $aoi A2 $low
-  eco_connect $aoi B1 $high
-  lappend zero_pairs [eco_output $aoi Y eco_id_zero_$name]
-}
-lassign $zero_pairs zero_3_2 zero_5_4 zero_7_6 zero_9_8 zero_11_10
+# Any bit from 2 to 9 set, a21oi as NAND again
+set aoi_b [eco_take_spare sg13g2_a21oi_1]
+eco_connect $aoi_b A1 $zero_5_2
+eco_connect $aoi_b A2 $zero_9_6
+set set_9_2 [eco_output $aoi_b Y eco_id_set_9_2]
 
-# AND of the five pairs: low_set is low while every bit from 2 to 9 is zero
-set nand_a [eco_take_spare sg13g2_nand2_1]
-eco_connect $nand_a A $zero_3_2
-eco_connect $nand_a B $zero_5_4
-set set_5_2 [eco_output $nand_a Y eco_id_set_5_2]
-
-set nand_b [eco_take_spare sg13g2_nand2_1]
-eco_connect $nand_b A $zero_7_6
-eco_connect $nand_b B $zero_9_8
-set set_9_6 [eco_output $nand_b Y eco_id_set_9_6]
-
+# id is high only for word address 0
 set nor_c [eco_take_spare sg13g2_nor2_1]
-eco_connect $nor_c A $set_5_2
-eco_connect $nor_c B $set_9_6
-set zero_9_2 [eco_output $nor_c Y eco_id_zero_9_2]
-
-# not_id is low only for word address 0
-set nand_c [eco_take_spare sg13g2_nand2_1]
-eco_connect $nand_c A $zero_9_2
-eco_connect $nand_c B $zero_11_10
-set not_id [eco_output $nand_c Y eco_not_id]
+eco_connect $nor_c A $set_9_2
+eco_connect $nor_c B $set_11_10
+set id [eco_output $nor_c Y eco_id]
 
 # Bit 0 of ID goes from 1 to 0: the old read data passes unless the
-# address is ID, where the multiplexer's A0 input keeps its tie to 0.
+# address is ID, where the multiplexer's A1 input keeps its tie to 0.
 set read_0_old [dict get $read_data 0]
 set mux [eco_take_spare sg13g2_mux2_1]
-eco_connect $mux S $not_id
-eco_connect $mux A1 $read_0_old
+eco_connect $mux S $id
+eco_connect $mux A0 $read_0_old
 set read_0_register [dict get $read_bits 0]
 set read_0_new [eco_output $mux X eco_rdata_0]
 eco_connect $read_0_register D $read_0_new
 
-# Bit 1 of ID goes from 0 to 1: NAND of the inverted old read data and
-# not_id is the old value ORed with the ID decode.
+# Bit 1 of ID goes from 0 to 1: the old read data ORed with id, as a NOR
+# (a21oi with both AND inputs on the old bit) and an inverter.
 set read_1_old [dict get $read_data 1]
+set aoi_c [eco_take_spare sg13g2_a21oi_1]
+eco_connect $aoi_c A1 $read_1_old
+eco_connect $aoi_c A2 $read_1_old
+eco_connect $aoi_c B1 $id
+set read_1_inverted [eco_output $aoi_c Y eco_rdata_1_n]
 set inv [eco_take_spare sg13g2_inv_2]
-eco_connect $inv A $read_1_old
-set read_1_inverted [eco_output $inv Y eco_rdata_1_n]
-set nand_d [eco_take_spare sg13g2_nand2_1]
-eco_connect $nand_d A $read_1_inverted
-eco_connect $nand_d B $not_id
+eco_connect $inv A $read_1_inverted
 set read_1_register [dict get $read_bits 1]
-set read_1_new [eco_output $nand_d Y eco_rdata_1]
+set read_1_new [eco_output $inv Y eco_rdata_1]
 eco_connect $read_1_register D $read_1_new
 
 # A tie net whose loads all moved keeps its tie cell as the driver, with
@@ -343,15 +367,25 @@ foreach used $eco_used {
 close $report
 puts "eco: [llength $eco_used] spare cells used, [llength $new_nets] nets added"
 
-# Every net whose pins changed is routed again, with nothing else
+# Every net whose pins changed is routed again, with nothing else. A net
+# that lost a pin loses its wires, which would short to that pin. A net
+# that only gained pins keeps them, and the router adds the branches to
+# the new pins, so that its neighbours keep the coupling of release 2.0.
 set report [open $report_dir/changed_nets.txt w]
+set kept 0
 foreach net $changed_nets {
   puts $report [$net getName]
   set wire [$net getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  if {$wire eq "NULL"} continue
+  if {[dict exists $lost_pins [$net getName]]} {
+    odb::dbWire_destroy $wire
+  } else {
+    incr kept
+    puts "eco: [$net getName] gains pins and keeps its wires"
+  }
 }
 close $report
-puts "eco: [llength $changed_nets] nets to route"
+puts "eco: [llength $changed_nets] nets to route, $kept of them from their own wires"
 
 write_db $::env(ECO_PATCHED_ODB)
 write_def $::env(ECO_PATCHED_DEF)

@@ -5,8 +5,9 @@
 # The router rips up and moves wires beside the nets that it routes, also
 # those marked FIXED. Every net that keeps its pins is therefore turned
 # into a special net here, with its wires as special shapes, so that the
-# router sees it as an obstacle and routes only the changed nets. This is a
-# scratch database: only the changed nets' wiring leaves it.
+# router sees it as an obstacle and routes only the changed nets. A changed
+# net that kept its wires is extended from them. This is a scratch
+# database: only the changed nets' wiring leaves it.
 
 foreach lef $::env(ECO_LEFS) { read_lef $lef }
 read_def $::env(ECO_PATCHED_DEF)
@@ -50,7 +51,6 @@ set routed 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   if {[dict exists $changed [$net getName]]} {
-    if {[$net getWire] ne "NULL"} { error "eco: changed net [$net getName] still has wires" }
     incr routed
     continue
   }

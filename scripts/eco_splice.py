@@ -72,8 +72,6 @@ def main():
         old_text = "".join(patched[first:after])
         first, after = routed_nets[routed_keys[key(name)]]
         new_text = "".join(routed[first:after])
-        if "+ ROUTED" in old_text:
-            raise ValueError(f"net {name} still has wires in {args.patched}")
         if "+ ROUTED" not in new_text:
             raise ValueError(f"net {name} has no wires in {args.routed}")
         if pins(old_text) != pins(new_text):
