@@ -185,8 +185,10 @@ PICTURE_PYTHON ?= $(or $(PYTHON_EXE),python3)
 picture: $(PICTURE)
 	cp $(PICTURE) doc/layout.png
 
+# The spares that release 2.1's change used are marked
 $(PICTURE): $(RELEASE_RESULTS)/6_final.def scripts/layout_picture.py
-	$(PICTURE_PYTHON) scripts/layout_picture.py --def $< --lef $(PICTURE_LEFS) --out $@
+	$(PICTURE_PYTHON) scripts/layout_picture.py --def $< --lef $(PICTURE_LEFS) --used build/eco/spares_used.csv \
+	  --out $@
 
 # ---------------------------------------------------------------------------
 # Sign-off

@@ -4,6 +4,7 @@
 # ----------------------------------------------------------------------------
 
 import argparse
+import csv
 import re
 import sys
 
@@ -33,12 +34,14 @@ CELL_GROUPS = [
     ("top",        "TOP LOGIC",    0x909090),
     ("gate",       "CLOCK GATE",   0xff0000),
     ("spare",      "SPARE",        0x000000),
+    ("eco",        "ECO SPARE",    0x00e000),
 ]
 LIGHT_GROUPS = {"repair", "hold", "clock", "scan", "top"}
 
 # Spare cells and clock gates are drawn larger than they are, or they would
 # not show
 SPARE_GROW = 3.0
+ECO_GROW   = 10.0
 GATE_CELL  = "sg13g2_slgcp_1"
 
 UNIT_NAMES  = {"u_pred", "u_sched", "u_cut", "u_shift", "u_acc", "u_cent", "u_regs", "u_lite", "u_bridge", "u_mbist"}
@@ -122,7 +125,18 @@ parser = argparse.ArgumentParser(description="Placement picture of a final DEF b
 parser.add_argument("--def", dest="def_file", required=True)
 parser.add_argument("--lef", nargs="+", required=True)
 parser.add_argument("--out", required=True)
+parser.add_argument("--used", help="CSV of the spares that a metal-only change used (column spare)")
 options = parser.parse_args()
+
+used_spares = set()
+if options.used:
+    try:
+        with open(options.used) as handle:
+            used_spares = {row["spare"] for row in csv.DictReader(handle)}
+    except (OSError, KeyError) as error:
+        fail(f"cannot read the spares used from {options.used}: {error}")
+    if not used_spares:
+        fail(f"{options.used} lists no spare")
 
 # ---------------------------------------------------------------------------
 # Master sizes and classes
@@ -256,7 +270,10 @@ for name, master_name, x, y, orient in components:
             continue
         if group == "skip":
             continue
-    if group in ("spare", "gate"):
+    if name in used_spares:
+        group = "eco"
+        box = box.enlarged(round(ECO_GROW * micron), round(ECO_GROW * micron))
+    elif group in ("spare", "gate"):
         box = box.enlarged(round(SPARE_GROW * micron), round(SPARE_GROW * micron))
     regions[group].insert(box)
 if unknown:
