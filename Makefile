@@ -20,6 +20,7 @@ include scripts/releases.mk
 include scripts/registers.mk
 include scripts/lockstep.mk
 include scripts/attitude.mk
+include scripts/enables.mk
 include scripts/power_lines.mk
 include scripts/views.mk
 
