@@ -21,6 +21,7 @@ include scripts/registers.mk
 include scripts/lockstep.mk
 include scripts/attitude.mk
 include scripts/enables.mk
+include scripts/mbist_force.mk
 include scripts/power_lines.mk
 include scripts/views.mk
 
