@@ -125,3 +125,13 @@ reason = "every register is 32 bits wide and word aligned, so the byte-offset bi
 top      = "attitude_tb"
 files    = ["tests/attitude/attitude_tb.sv"]
 plusargs = ["+lead_cycles=0"]
+
+# No macro enable high in idle cycles and idle lines
+[[extra_bench]]
+top   = "enables_tb"
+files = ["tests/enables/enables_tb.sv"]
+
+# Memory BIST flags exactly the macro whose read data bit is forced
+[[extra_bench]]
+top   = "mbist_force_tb"
+files = ["tests/mbist_force/mbist_force_tb.sv"]
