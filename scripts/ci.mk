@@ -2,7 +2,7 @@
 # ci.mk  Checks run on every landing
 # ----------------------------------------------------------------------------
 
-CI_TARGETS := ci-model ci-bench ci-lockstep ci-attitude ci-mbist ci-registers ci-place ci-place-bad ci-floorplan ci-gates ci-early ci-equiv \
+CI_TARGETS := ci-model ci-bench ci-lockstep ci-attitude ci-enables ci-mbist ci-registers ci-place ci-place-bad ci-floorplan ci-gates ci-early ci-equiv \
               ci-checks
 
 .PHONY: ci $(CI_TARGETS)
@@ -54,10 +54,18 @@ ci-attitude:
 	$(MAKE) --no-print-directory sim-attitude
 	$(MAKE) --no-print-directory sim-attitude-bad
 
-# Memory BIST on the RTL against a faulty macro of each kind, and its bad cases
+# Macro enables in idle cycles, and the bench on its bad copy
+ci-enables:
+	$(MAKE) --no-print-directory sim-enables
+	$(MAKE) --no-print-directory sim-enables-bad
+
+# Memory BIST on the RTL against a faulty macro of each kind and against
+# forced read bits, and their bad cases
 ci-mbist:
 	$(MAKE) --no-print-directory sim-mbist-fault-rtl
 	$(MAKE) --no-print-directory sim-mbist-fault-bad
+	$(MAKE) --no-print-directory sim-mbist-force
+	$(MAKE) --no-print-directory sim-mbist-force-bad
 
 # Register map after reset and written, on the RTL
 ci-registers:
