@@ -661,7 +661,9 @@ The open items of the block stand as follows.
 * Two mutants survive in run 27 (run record release_2_0). Survivor 25
   (extra reads of one sum macro while idle) changes only the CX, CY and
   MZERO of cut records, which hold no measurement. Survivor 104, in memory
-  BIST, is caught by the faulty-macro bench.
+  BIST, is caught by the faulty-macro bench. Both are now caught by extra
+  benches of the sign-off's mutant check (tests/enables and
+  tests/mbist_force), which a release run leaves out.
 * The comparison of the final netlist with the RTL is not a full proof.
   141 of its 26,269 compare points (bits of u_pred.product among them)
   rest on 64 random runs of 20,000 cycles, which found no difference. The
