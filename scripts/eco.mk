@@ -86,14 +86,19 @@ eco-record: $(ECO_RESULTS)/6_final.def scripts/eco_record.py
 	  --unloaded $(ECO_DIR)/unloaded_nets.txt > $(ECO_DIR)/record.rpt || (cat $(ECO_DIR)/record.rpt; false)
 	cat $(ECO_DIR)/record.rpt
 
-# Worst path through each net routed again, at the slow and fast corners
-# with the sign-off parasitics, in every mode
+# Worst paths through each net routed again and worst gating slack, at
+# each corner with the sign-off parasitics, in every mode
 ECO_PARASITICS ?= $(SIGNOFF_OUT)/parasitics
+ECO_LIBS_typ    = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                  $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
 
 eco-paths: $(ECO_RESULTS)/6_final.odb flow/eco_paths.tcl
-	for mode in func shift capture; do for corner in slow fast; do \
-	  if [ $$corner = slow ]; then libs="$(SLOW_LIBS)"; spef=slow_1p08V_125C; \
-	  else libs="$(FAST_LIBS)"; spef=fast_1p32V_m40C; fi; \
+	for mode in func shift capture; do for corner in slow typ fast; do \
+	  case $$corner in \
+	    slow) libs="$(SLOW_LIBS)"; spef=slow_1p08V_125C ;; \
+	    typ)  libs="$(ECO_LIBS_typ)"; spef=typ_1p20V_25C ;; \
+	    fast) libs="$(FAST_LIBS)"; spef=fast_1p32V_m40C ;; \
+	  esac; \
 	  ODB_FILE=$(ECO_RESULTS)/6_final.odb ECO_MODE=$$mode ECO_CORNER=$$corner ECO_LIB_FILES="$$libs" \
 	    ECO_SPEF=$(ECO_PARASITICS)/$$spef.spef ECO_NETS=$(ECO_DIR)/changed_nets.txt \
 	    ECO_REPORT=$(ECO_DIR)/paths_$${mode}_$$corner.rpt CONSTRAINTS_DIR=$(ROOT)/constraints \
