@@ -209,7 +209,7 @@ signoff_timing: finish
 SIGNOFF_CHECKS := check-floorplan-release gate-groups gate-groups-bad check-spares check-spares-bad check-tm2 power-targets power-targets-bad check-current check-clock-tree check-clock-routes check-clock-routes-bad \
                   sim-scan sim-xprop sim-mbist-gate sim-mbist-fault sim-registers sim-registers-bad sim-lockstep sim-lockstep-bad sim-attitude sim-attitude-bad \
                   sim-enables sim-enables-bad sim-mbist-force sim-mbist-force-bad \
-                  eco-record eco-paths
+                  eco-record eco-paths eco-route-bad eco-masks eco-masks-bad
 
 signoff: synth eco release-1.1
 	status=0; \

@@ -94,6 +94,14 @@ proc eco_tie_net {net} {
   return 0
 }
 
+proc eco_tie_master {net} {
+  foreach iterm [$net getITerms] {
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[$iterm isOutputSignal] && $master in {sg13g2_tielo sg13g2_tiehi}} { return $master }
+  }
+  return ""
+}
+
 proc eco_free_spare {inst} {
   foreach iterm [$inst getITerms] {
     if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
@@ -328,6 +336,20 @@ eco_connect $inv A $read_1_inverted
 set read_1_register [dict get $read_bits 1]
 set read_1_new [eco_output $inv Y eco_rdata_1]
 eco_connect $read_1_register D $read_1_new
+
+# Bit 0's multiplexer and the a21oi_1 used as NAND gates need the inputs
+# that stay on their ties to be low
+foreach used $eco_used {
+  set inst [lindex $used 0]
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || ![eco_tie_net [$iterm getNet]]} continue
+    set tie [eco_tie_master [$iterm getNet]]
+    if {$tie ne "sg13g2_tielo"} {
+      error "eco: [$inst getName]/[[$iterm getMTerm] getName] is left on $tie, expected sg13g2_tielo"
+    }
+    puts "eco: [$inst getName]/[[$iterm getMTerm] getName] stays on its tie low"
+  }
+}
 
 # A tie net whose loads all moved keeps its tie cell as the driver, with
 # no wire, so that every cell keeps its connections. It needs no routing.

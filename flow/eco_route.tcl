@@ -12,6 +12,7 @@
 foreach lef $::env(ECO_LEFS) { read_lef $lef }
 read_def $::env(ECO_PATCHED_DEF)
 set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
 set report_dir $::env(ECO_REPORTS)
 
 set changed {}
@@ -22,6 +23,53 @@ close $list_file
 # ---------------------------------------------------------------------------
 # Held nets
 # ---------------------------------------------------------------------------
+
+# Routing-layer boxes of a wire shape, a via's in each of its layers
+proc eco_shape_boxes {shape} {
+  if {![$shape isVia]} {
+    set box [$shape getBox]
+    return [list [list [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
+  }
+  lassign [$shape getViaXY] x y
+  set via [$shape getTechVia]
+  if {$via eq "NULL"} { set via [$shape getVia] }
+  set boxes {}
+  foreach box [$via getBoxes] {
+    set layer [$box getTechLayer]
+    if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} continue
+    lappend boxes [list $layer [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+                     [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+  }
+  return $boxes
+}
+
+# The clock nets' non-default rule asks for more spacing than the layers'
+# own, which the router keeps only to nets it routes. Each held shape of
+# such a net therefore gets an obstruction grown by the difference, and is
+# kept for the spacing check after routing. ECO_CLOCK_KEEP_OUT = 0 leaves
+# the obstructions out, for the check's bad case.
+set clock_shapes {}
+set obstructions 0
+proc eco_keep_out {net shape} {
+  global clock_shapes obstructions block
+  set rule [$net getNonDefaultRule]
+  if {$rule eq "NULL"} return
+  set keep_out [expr {$::env(ECO_CLOCK_KEEP_OUT) != 0}]
+  foreach box [eco_shape_boxes $shape] {
+    lassign $box layer x0 y0 x1 y1
+    set layer_rule [$rule getLayerRule $layer]
+    if {$layer_rule eq "NULL"} continue
+    set spacing [$layer_rule getSpacing]
+    set grow [expr {$spacing - [$layer getSpacing]}]
+    if {$grow <= 0} continue
+    if {$keep_out} {
+      odb::dbObstruction_create $block $layer [expr {$x0 - $grow}] [expr {$y0 - $grow}] \
+        [expr {$x1 + $grow}] [expr {$y1 + $grow}]
+      incr obstructions
+    }
+    lappend clock_shapes [list [$net getName] [$layer getName] $x0 $y0 $x1 $y1 $spacing]
+  }
+}
 
 proc eco_hold_net {net} {
   set wire [$net getWire]
@@ -40,6 +88,7 @@ proc eco_hold_net {net} {
         set box [$shape getBox]
         odb::dbSBox_create $swire [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
       }
+      eco_keep_out $net $shape
     }
     odb::dbWire_destroy $wire
   }
@@ -61,6 +110,7 @@ if {$routed != [dict size $changed]} {
   error "eco: $routed of [dict size $changed] changed nets found in the database"
 }
 puts "eco: $held nets held as obstacles, $routed nets to route"
+puts "eco: $obstructions keep-outs for the clock nets' spacing rule"
 
 # ---------------------------------------------------------------------------
 # Routing
@@ -72,6 +122,66 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 global_route -congestion_report_file $report_dir/congestion.rpt -verbose
 detailed_route -output_drc $report_dir/route_drc.rpt -verbose 1
 check_antennas -report_file $report_dir/antennas.log
+
+# ---------------------------------------------------------------------------
+# Checks of the changed nets
+# ---------------------------------------------------------------------------
+
+# The router's last count also holds the keep-outs against the held shapes
+# that they surround, which are no fault. A violation counts where one of
+# its sources is a changed net.
+set report [open $report_dir/route_drc.rpt]
+set faults 0
+foreach line [split [read $report] "\n"] {
+  if {![regexp {^\s*srcs:} $line]} continue
+  foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
+    if {[dict exists $changed [string map {\\ {}} $name]]} {
+      incr faults
+      puts "eco: violation on [string map {\\ {}} $name]: [string trim $line]"
+      break
+    }
+  }
+}
+close $report
+puts "eco: $faults router violations on the changed nets"
+
+# Spacing of the changed nets' wires to the clock nets, measured apart
+set bucket [expr {20 * $dbu}]
+set index {}
+foreach entry $clock_shapes {
+  lassign $entry name layer x0 y0 x1 y1 spacing
+  for {set bx [expr {($x0 - $spacing) / $bucket}]} {$bx <= ($x1 + $spacing) / $bucket} {incr bx} {
+    for {set by [expr {($y0 - $spacing) / $bucket}]} {$by <= ($y1 + $spacing) / $bucket} {incr by} {
+      dict lappend index [list $layer $bx $by] $entry
+    }
+  }
+}
+set close {}
+foreach name [dict keys $changed] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
+  set shapes [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  $shapes begin [$net getWire]
+  while {[$shapes next $shape]} {
+    foreach box [eco_shape_boxes $shape] {
+      lassign $box layer x0 y0 x1 y1
+      set layer [$layer getName]
+      for {set bx [expr {$x0 / $bucket}]} {$bx <= $x1 / $bucket} {incr bx} {
+        for {set by [expr {$y0 / $bucket}]} {$by <= $y1 / $bucket} {incr by} {
+          if {![dict exists $index [list $layer $bx $by]]} continue
+          foreach entry [dict get $index [list $layer $bx $by]] {
+            lassign $entry clock - cx0 cy0 cx1 cy1 spacing
+            set gap [expr {hypot(max(0, max($cx0 - $x1, $x0 - $cx1)), max(0, max($cy0 - $y1, $y0 - $cy1)))}]
+            if {$gap < $spacing} { dict set close "$name $clock $layer" [expr {$gap / double($dbu)}] }
+          }
+        }
+      }
+    }
+  }
+}
+dict for {key gap} $close { puts "eco: $key [format %.3f $gap] um" }
+puts "eco: [dict size $close] changed nets closer to a clock net than its rule's spacing"
 
 # Only the changed nets leave this database. The held nets' shapes are
 # dropped first, since DEF writes no special wire of odd width, as the

@@ -15,7 +15,7 @@ ECO_LEFS      = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_s
 
 eco_setting   = $(shell sed -n 's/^export $(1) *= *//p' flow/config.mk)
 
-.PHONY: eco eco-record eco-paths
+.PHONY: eco eco-record eco-paths eco-route-bad eco-masks eco-masks-bad
 
 # ---------------------------------------------------------------------------
 # Connections
@@ -33,18 +33,33 @@ $(ECO_DIR)/patched.def: $(RELEASE_2_0_RESULTS)/6_final.def flow/eco_revision.tcl
 # Routing of the changed nets
 # ---------------------------------------------------------------------------
 
-# The router's last pass must end with no violation and the antenna check
-# with none.
+# The changed nets must end with no router violation, no antenna
+# violation and no wire closer to a clock net than the clock rule's
+# spacing.
+ECO_ROUTE_ENV = ECO_LEFS="$(ECO_LEFS)" ECO_CHANGED_NETS=$(ECO_DIR)/changed_nets.txt \
+                MIN_ROUTING_LAYER=$(call eco_setting,MIN_ROUTING_LAYER) \
+                MAX_ROUTING_LAYER=$(call eco_setting,MAX_ROUTING_LAYER)
+
 $(ECO_DIR)/routed.def: $(ECO_DIR)/patched.def flow/eco_route.tcl
-	ECO_LEFS="$(ECO_LEFS)" ECO_PATCHED_DEF=$< ECO_REPORTS=$(ECO_DIR) \
-	  ECO_CHANGED_NETS=$(ECO_DIR)/changed_nets.txt ECO_ROUTED_DEF=$@ \
-	  MIN_ROUTING_LAYER=$(call eco_setting,MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(call eco_setting,MAX_ROUTING_LAYER) \
+	$(ECO_ROUTE_ENV) ECO_PATCHED_DEF=$< ECO_REPORTS=$(ECO_DIR) ECO_ROUTED_DEF=$@ ECO_CLOCK_KEEP_OUT=1 \
 	  $(PNR_CMD) flow/eco_route.tcl > $(ECO_DIR)/route.log 2>&1 || (tail -20 $(ECO_DIR)/route.log; rm -f $@; false)
 	grep -E '^eco: [0-9]' $(ECO_DIR)/route.log
-	grep 'Number of violations' $(ECO_DIR)/route.log | tail -1 | grep -q ' = 0\.$$' \
+	grep -q '^eco: 0 router violations on the changed nets' $(ECO_DIR)/route.log \
 	  || (echo "eco: the router left violations, see $(ECO_DIR)/route_drc.rpt"; rm -f $@; false)
 	grep -q 'ANT-0002\] Found 0 net violations' $(ECO_DIR)/route.log \
 	  || (echo "eco: antenna violations, see $(ECO_DIR)/antennas.log"; rm -f $@; false)
+	grep -q '^eco: 0 changed nets closer to a clock net' $(ECO_DIR)/route.log \
+	  || (echo "eco: changed nets too close to clock nets, see $(ECO_DIR)/route.log"; rm -f $@; false)
+
+# Without the keep-outs the router holds only the layers' spacing to the
+# clock nets, and the spacing check must find the wires that came closer
+eco-route-bad: $(ECO_DIR)/patched.def flow/eco_route.tcl
+	mkdir -p $(ECO_DIR)/bad
+	$(ECO_ROUTE_ENV) ECO_PATCHED_DEF=$< ECO_REPORTS=$(ECO_DIR)/bad ECO_ROUTED_DEF=$(ECO_DIR)/bad/routed.def \
+	  ECO_CLOCK_KEEP_OUT=0 $(PNR_CMD) flow/eco_route.tcl > $(ECO_DIR)/bad/route.log 2>&1 \
+	  || (tail -20 $(ECO_DIR)/bad/route.log; false)
+	grep -E '^eco: [0-9]+ changed nets closer' $(ECO_DIR)/bad/route.log
+	! grep -q '^eco: 0 changed nets closer' $(ECO_DIR)/bad/route.log
 
 $(ECO_DIR)/eco.def: $(ECO_DIR)/routed.def scripts/eco_splice.py
 	python3 scripts/eco_splice.py --patched $(ECO_DIR)/patched.def --routed $< \
@@ -73,6 +88,30 @@ $(REPORTS)/eco_timing.rpt: $(ECO_RESULTS)/6_final.odb flow/report_stage.tcl
 	mkdir -p $(dir $@)
 	ODB_FILE=$< $(STAGE_ENV) $(PNR_CMD) flow/report_stage.tcl > $@ 2>&1 || (tail -20 $@; false)
 	grep -E '^(setup|hold|design|util|clock)_|^Design area' $@
+
+# ---------------------------------------------------------------------------
+# Masks
+# ---------------------------------------------------------------------------
+
+# Layer by layer, the final GDS against release 2.0's: only the via and
+# metal layers that the router draws on may differ. Metal1 must stay, since
+# a new Via1's landing pad must lie inside the cell pin that it reaches.
+ECO_MASKS      := Via1 Metal2 Via2 Metal3 Via3 Metal4 Via4 Metal5
+ECO_MASK_CHECK  = $(or $(PYTHON_EXE),python3) scripts/mask_diff.py --layers $(PLATFORM_DIR)/sg13g2.lyp \
+                  --allow $(ECO_MASKS)
+
+eco-masks: $(ECO_RESULTS)/6_final.def scripts/mask_diff.py
+	$(ECO_MASK_CHECK) --start $(ECO_START)/6_final.gds --final $(ECO_RESULTS)/6_final.gds \
+	  > $(ECO_DIR)/masks.rpt; status=$$?; cat $(ECO_DIR)/masks.rpt; exit $$status
+
+# Release 1.1's GDS against release 2.0's, which was placed anew, must
+# fail on the front-end layers
+eco-masks-bad: scripts/mask_diff.py
+	$(MAKE) --no-print-directory release-1.1-check release-2.0-check
+	mkdir -p $(ECO_DIR)/bad
+	! $(ECO_MASK_CHECK) --start $(RELEASE_1_1_RESULTS)/6_final.gds --final $(ECO_START)/6_final.gds \
+	  > $(ECO_DIR)/bad/masks.rpt
+	grep -E '^(Activ|GatPoly|Cont)\.drawing .* FAIL changed' $(ECO_DIR)/bad/masks.rpt
 
 # ---------------------------------------------------------------------------
 # Record
