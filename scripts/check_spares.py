@@ -27,7 +27,9 @@ REGIONS = ["east", "west", "south", "array"]
 SPARE = re.compile(r"^spare_(" + "|".join(REGIONS) + r")_\d+_\w+$")
 TIE_OUTPUT = {"sg13g2_tielo": "L_LO", "sg13g2_tiehi": "L_HI"}
 
-# Flip-flop pins that must sit on one tie level: reset inactive, clock low
+# Every spare input sits on a tie low, but the flip-flop's reset, which is
+# held inactive. A metal-only change relies on the levels of the inputs
+# that it leaves tied.
 FLOP_TIES = {"RESET_B": "sg13g2_tiehi", "CLK": "sg13g2_tielo"}
 
 BIN = 25.0
@@ -327,8 +329,10 @@ def main():
                        if inst in placed and TIE_OUTPUT.get(placed[inst][0]) == term]
             if not drivers:
                 untied.append(f"{name}/{pin}")
-            elif re.fullmatch(r"sg13g2_dfrbp_\d+", master) and pin in FLOP_TIES \
-                    and drivers[0] != FLOP_TIES[pin]:
+            elif re.fullmatch(r"sg13g2_dfrbp_\d+", master) and pin in FLOP_TIES:
+                if drivers[0] != FLOP_TIES[pin]:
+                    wrong_level.append(f"{name}/{pin} on {drivers[0]}")
+            elif drivers[0] != "sg13g2_tielo":
                 wrong_level.append(f"{name}/{pin} on {drivers[0]}")
         for pin in cell["outputs"]:
             for net in pins_of.get((name, pin), []):
@@ -343,7 +347,7 @@ def main():
     fault_list("spares lie under a placement blockage", under)
     fault_list("spare inputs are open", open_inputs)
     fault_list("spare inputs are not tied to a tie cell", untied)
-    fault_list("flip-flop spares have the reset active or the clock high", wrong_level)
+    fault_list("spare inputs sit on the wrong tie level (low, a flip-flop's reset high)", wrong_level)
     fault_list("spare outputs have a load", loaded)
     if not (loose or under or open_inputs or untied or wrong_level or loaded):
         print("placement and ties: every spare is fixed clear of blockages, its inputs tied, its outputs open")

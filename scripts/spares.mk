@@ -19,10 +19,11 @@ check-spares:
 	$(SPARES_CHECK) --def $(SPARES_DEF) --used $(SPARES_USED) > $(CHECKS_DIR)/spares.rpt; \
 	  status=$$?; cat $(CHECKS_DIR)/spares.rpt; exit $$status
 
-# Three copies of the same layout must fail: one without the east
-# region's spares, which leaves the east logic out of reach, one with the
-# first spare input that a tie net holds taken off it, and one read
-# without the list of the spares that the metal-only change used.
+# Four copies of the same layout must fail: one without the east region's
+# spares, which leaves the east logic out of reach, one with the first
+# spare input that a tie net holds taken off it, one read without the list
+# of the spares that the metal-only change used, and one with a nand2_1
+# input moved from its tie low to a tie high.
 check-spares-bad:
 	mkdir -p $(CHECKS_DIR)/cases
 	grep -v '^ *- spare_east_' $(SPARES_DEF) > $(CHECKS_DIR)/cases/spares_no_east.def
@@ -36,5 +37,12 @@ check-spares-bad:
 	grep '^FAIL 1 spare inputs are open' $(CHECKS_DIR)/cases/spares_open_input.log
 	! $(SPARES_CHECK) --def $(SPARES_DEF) > $(CHECKS_DIR)/cases/spares_not_listed.log
 	grep '^FAIL .* spare outputs have a load' $(CHECKS_DIR)/cases/spares_not_listed.log
+	pin=$$(grep -m1 '^ *- tie_spare_[a-z]*_[0-9]*_lo_net .*( spare_[a-z]*_[0-9]*_nand2_1 A )' $(SPARES_DEF) \
+	  | grep -o '( spare_[a-z]*_[0-9]*_nand2_1 A )' | head -1); \
+	test -n "$$pin" && sed -e "0,/$$pin/s///" -e "0,/\( L_HI )\)/s//\1 $$pin/" $(SPARES_DEF) \
+	  > $(CHECKS_DIR)/cases/spares_tied_high.def
+	! $(SPARES_CHECK) --def $(CHECKS_DIR)/cases/spares_tied_high.def --used $(SPARES_USED) \
+	  > $(CHECKS_DIR)/cases/spares_tied_high.log
+	grep '^FAIL 1 spare inputs sit on the wrong tie level' $(CHECKS_DIR)/cases/spares_tied_high.log
 	! grep '^check_spares: PASS' $(CHECKS_DIR)/cases/spares_no_east.log $(CHECKS_DIR)/cases/spares_open_input.log \
-	  $(CHECKS_DIR)/cases/spares_not_listed.log
+	  $(CHECKS_DIR)/cases/spares_not_listed.log $(CHECKS_DIR)/cases/spares_tied_high.log
