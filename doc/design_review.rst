@@ -159,3 +159,49 @@ clocks, resets and inputs, and compares every output port before every
 core_clk edge. It runs the directed cases of G1 to G3 and twelve random
 seeds, and fails on a copy of the RTL whose formed-count gate misses the
 frame start.
+
+5 Metal-Only Change Review
+==========================
+
+Release 2.1 changes the ID register's revision byte as a metal-only change
+of release 2.0's layout (specification section 14). The plan of the change
+was reviewed by a reviewer who had no part in it and was given only the
+requirements, the specification and the interface specification. The
+reviewer worked the decode for all 1,024 word addresses, which gave
+0x57434502 at word 0 and the old read data everywhere else, and found the
+faults M1 to M11 below. The table gives each case, the fix taken, and the
+check or run that covers it.
+
+=====  ========  ========================================================  ========================================================  =========================
+Case   Severity  Failing case                                              Fix                                                       Covered by
+=====  ========  ========================================================  ========================================================  =========================
+M1     medium    Metal1 is both kept (the layers below Via1 must XOR       Metal1 is a kept mask: a new Via1's landing pad must lie  eco-masks and its bad
+                 empty) and listed among the changed masks                 inside the cell pin; the GDS is compared layer by layer   case (run 35)
+                                                                           with release 2.0's, and only Via1 to Via4 and Metal2 to
+                                                                           Metal5 may differ (14.4)
+M2     medium    The base layers are held to a DEF, which holds no mask    The GDS is streamed from that DEF and the kit's cell      eco-masks (run 35)
+                 shapes                                                    views, and eco-masks compares the masks of release
+                                                                           2.0's rebuilt GDS with the final GDS
+M3     medium    No list of the checks and of the hand-off views that      Result list and a table of the views, what changed and    run record release_2_1
+                 change, and test patterns made on release 2.0 no longer   what the chip must run again, test patterns included
+                 match the capture of rdata[1:0]                           (14.4, integration notes section 8)
+M4     minor     The purpose says 0x02 tells 1.1 and later from 1.0,       Text: 0x02 marks release 2.1 and later, 0x01 any of 1.0   interface 3.1
+                 while 1.1 and 2.0 still read 0x01                         to 2.0
+M5     minor     The tie level of spare inputs is not given, and the       Every spare input is tied low but the flip-flops' reset;  check-spares and its bad
+                 decode relies on B1 and A1 staying low                    check-spares holds the levels, and the ECO stops if an    case (tie high), ECO
+                                                                           input left tied is not on a tie low (12.3)                connection step
+M6     minor     The lockstep check's allowed difference is not defined    The difference is allowed only on lite_rdata while it     sim-lockstep-bad (ID
+                 in time: rdata holds the ID read between responses        holds the data of a read of ID, from that response to     0x57434503)
+                                                                           the next one or a lite reset (14)
+M7     minor     Reads at 0x001 to 0x003 return ID, which the interface    Text: address bits [1:0] are ignored (interface 2.4)      bench registers test,
+                 does not state                                                                                                      lockstep
+M8     minor     The timing model comparison has no stated limit, and the  The limit is the views' tolerance of 10 ps on every arc   check-views-release
+                 decode net has two names                                  of every corner (14.4); the net is eco_id throughout      (run 35)
+M9     minor     A later revision is said to need new gates where          Text: bits 0 and 1 are changed again by moving a tied     none (text, 14.5)
+                 re-tying serves                                           input to the other level; new gates only for bits 2 to 7
+M10    minor     Clock nets are double spaced, and as special shapes in    Each held clock shape gets a keep-out grown by the rule's  eco-route-bad (15 wires
+                 the scratch database the router keeps only the layer's    extra spacing, and a check measures the changed nets'     closer without the
+                 spacing to them                                           spacing to every clock net                                keep-outs), run 35
+M11    minor     The procedure of release 1.1 (12.3) lets the router move  12.3 refers to the procedure of 14.3                       none (text)
+                 neighbouring wires, which 14.3 prevents
+=====  ========  ========================================================  ========================================================  =========================

@@ -12,27 +12,32 @@ Window Coaddition Engine: Integration Notes
 The window coaddition engine (wce) is handed to chip integration as a hard
 block in IHP SG13G2. The hand-off holds the GDS, a LEF abstract with the
 supply taps and blockages, a timing model with its parasitics and
-constraints, and the peak-power figure with its stimulus. Release 2.0 is
-current. It clocks its registers through 185 clock gates, against five in
+constraints, and the peak-power figure with its stimulus. Release 2.1 is
+current. It is release 2.0 with the revision byte of ID at 0x02
+(interface specification, section 3.1), made as a metal-only change of
+release 2.0's routed layout with twelve of its spare cells (section 8).
+Release 2.0 clocks its registers through 185 clock gates, against five in
 release 1.1, selects each SRAM only for a used access and adds a timed
-capture mode. Its ports and registers behave as release 1.1's. It is laid
-out anew inside release 1.1's footprint, with the same outline, signal
-pins, pin order and supply taps. Its sign-off is run 27 on commit 3486d8a
-(final DEF SHA-256 4c20ab84...), which ended in SIGNOFF PASS (run record
-release_2_0). The power, drop, current, clock, port timing, scan, spare
-cell and view figures are run 27's. Figures that rest on the SRAMs' Liberty
-are marked as estimates. The ports are specified in the Window Coaddition
-Engine Interface, and the floorplan and clocking in the Window Coaddition
-Engine Specification.
+capture mode, and its ports and registers behave as release 1.1's. Release
+2.0 was laid out anew inside release 1.1's footprint, with the same
+outline, signal pins, pin order and supply taps, and release 2.1 keeps
+every cell of release 2.0 where it is. The sign-off of release 2.1 is run
+33 on commit 5d5ca28 (final DEF SHA-256 85a4ca3c...), which ended in
+SIGNOFF PASS (run record release_2_1). The power, drop, current, clock,
+port timing, scan, spare cell and view figures are run 33's. Figures that
+rest on the SRAMs' Liberty are marked as estimates. The ports are
+specified in the Window Coaddition Engine Interface, and the floorplan and
+clocking in the Window Coaddition Engine Specification.
 
 The footprint is frozen, so sections 1.1, 1.2 and 2.1 keep the figures of
 run 12, the layout of release 1.0. Release 1.1 is an ECO of that layout and
-kept them. For release 2.0 they are held in two ways. Sign-off's frozen
-check compares the ports, outline, pins and pin order of run 27's final
-DEF with release 1.1's final DEF (run 14) and found 0 changes.
-``make check-views`` compares the hand-off LEF, pins and taps included,
-with the LEF that the same abstract script writes from release 1.1's
-layout, and found them equal on run 27's views (section 7.3).
+kept them, and release 2.0 was held to release 1.1's. For release 2.1
+they are held in two ways. Sign-off's frozen check compares run 33's
+final DEF with release 2.0's final DEF (runs 27 and 28) on ports,
+outline, pins, pin order, placement, base layers and clock tree, and found
+0 changes. ``make check-views`` compares the hand-off LEF, pins and taps
+included, with the LEF that the same abstract script writes from release
+2.0's layout, and found them equal on run 33's views (section 7.3).
 
 1.1 Outline and layers
 ----------------------
@@ -649,7 +654,50 @@ The views leave the following to the chip.
 * The fast corner takes the SRAMs' Liberty at -55 C, since the kit has none
   at -40 C.
 
-8 Open Items
+8 Metal-Only Change of Release 2.1
+==================================
+
+Release 2.1 changes the metal and via layers of release 2.0 alone. Twelve
+spare cells of one cluster in the east region (specification, section
+14) form the decode of word address 0 and change bits 0 and 1 of ID's
+read data. They take their inputs from the read request register's
+unused Q_N outputs, and 29 nets changed: 20 new nets, two address nets
+and two read data nets that gained or lost pins, and five tie nets. The
+changed nets carry 3,382 um of wire on Metal2 to Metal5, 2,716 um more
+than before, and every other net keeps release 2.0's wires. The final GDS,
+compared layer by layer with release 2.0's (make eco-masks), differs on
+Via1 to Via4 and Metal2 to Metal5 alone, so only those eight masks
+change. Metal1, on which the new vias land inside the cells' pins, the
+layers below it, the cells, fill and taps, the TopVia1 and TopMetal1 grid
+and the LEF abstract are release 2.0's.
+
+For the chip this means the following.
+
+* The floorplan, the grid and the TopMetal2 straps stay. The LEF is equal
+  to release 2.0's (section 7.3).
+* The GDS, the netlists, the parasitics, the timing models and the
+  peak-power file are handed off again. The chip's GDS merge, DRC and LVS
+  must be run with the new GDS and netlist.
+* Every arc of the timing models lies within 3.0 ps of release 2.0's at
+  every corner (section 7.4), so the chip's timing changes by no more than
+  that at the block's ports. It should still be timed again with the new
+  models.
+* Scan chains and their order stay, but in a capture cycle at word
+  address 0 the read response register takes the new ID bits, so test
+  patterns made on release 2.0's netlist must be made again on release
+  2.1's.
+* Software reads ID as 0x57434502. Every other register and every port
+  behaves as in release 2.0.
+
+A later revision on the same base layers follows the same procedure
+(specification, section 14.5). It needs a spare gate or two for each ID
+bit that changes, from clusters next to the one used here, and new metal
+and via masks, views and chip checks as above. In the next release that
+changes the base layers, each revision bit comes from a tie cell of its
+own placed beside the read response register (specification, section
+14.6), so that a later revision moves one via or a short wire.
+
+9 Open Items
 ============
 
 The open items of the block stand as follows.
@@ -658,12 +706,13 @@ The open items of the block stand as follows.
   section 8). Release 2.0 synthesizes to 31,219 logic cells against the
   plan's 38,288, because the gated groups lost their feedback
   multiplexers.
-* Two mutants survive in run 27 (run record release_2_0). Survivor 25
-  (extra reads of one sum macro while idle) changes only the CX, CY and
-  MZERO of cut records, which hold no measurement. Survivor 104, in memory
-  BIST, is caught by the faulty-macro bench. Both are now caught by extra
-  benches of the sign-off's mutant check (tests/enables and
-  tests/mbist_force), which a release run leaves out.
+* With the design's own bench alone, which binds at a release, two
+  mutants survive (run record release_2_1). Survivor 25 gives extra reads
+  of one sum macro while idle and changes only the CX, CY and MZERO of
+  cut records, which hold no measurement. Survivor 104 weakens memory
+  BIST's line-buffer compare. Both are caught by extra benches of the
+  sign-off's mutant check (tests/enables and tests/mbist_force), and 104
+  also by the faulty-macro bench.
 * The comparison of the final netlist with the RTL is not a full proof.
   141 of its 26,269 compare points (bits of u_pred.product among them)
   rest on 64 random runs of 20,000 cycles, which found no difference. The
@@ -677,9 +726,8 @@ The open items of the block stand as follows.
   to the conditioned groups, so its peak figure is about 2.4 mW above the
   Liberty's reading (section 2.3). The grid and the peak-power file use the
   higher figure.
-* The kit's density rules and the stricter antenna deck were not run, nor
-  were its extra DRC rules on release 2.0 (they found no marker on release
-  1.1).
+* The kit's density rules and the stricter antenna deck were not run. The
+  extra DRC rules ran once on release 2.1's GDS (run record release_2_1).
 * A spare flip-flop that comes into use needs a leaf on its domain's root
   or under its group's gate, and the clock tree check must be run again
   (section 6.3).

@@ -117,7 +117,8 @@ cycle, the write is taken first. Responses are held until taken.
 lite_wstrb applies per byte to every read-write register. A write to a
 read-only address or an address with no register is ignored with an OKAY
 response. Reads of such addresses return zero, and bits that a register does
-not define read as zero.
+not define read as zero. Address bits [1:0] are ignored, so a read or write
+at 0x001 to 0x003 acts on the register at 0x000, and so on for every word.
 
 3 Registers
 ===========

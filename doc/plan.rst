@@ -690,9 +690,10 @@ placed on free sites after the patch cells, before routing, so no start
 cell moves. Each spare is fixed, marked dont-touch and named
 spare_REGION_N_CELL. Its inputs are tied through tie cells
 (tie_spare_REGION_N_lo or _hi), each of which drives at most eight inputs,
-the fanout limit of the constraints, and its outputs are left open. The
-flip-flops have the reset tied inactive and the clock tied low, so the
-clock tree is untouched and they join no scan chain.
+the fanout limit of the constraints, and its outputs are left open. Every
+input is tied low, but the flip-flops' reset, which is tied inactive
+(high), so the clock tree is untouched and the flip-flops join no scan
+chain. check-spares holds every free spare's inputs to these levels.
 
 The spares aim at 1.5% of the 51,542 standard cells of the patched layout,
 not counting fill cells, antenna diodes and clock tree cells. Every cluster
@@ -759,7 +760,10 @@ cells included. The front-end layers up to and including the contacts
 therefore stay, and so do TopVia1 and TopMetal1, which carry only the
 grid. The router draws signal wires from Metal2 up, so a change alters Via1
 to Metal5, and Metal1 only where a new via's enclosure reaches past a cell
-pin. The change is made on the released database as follows.
+pin, which the change of release 2.1 does not allow (section 14.4). Release 1.1 planned the change on the released database as follows. The
+procedure used in release 2.1 (section 14.3) replaces it, because in
+step 5 the router moves wires next to the changed nets, which changes
+their neighbours' coupling and the hand-off timing model.
 
 1. global_route -start_incremental is run before any edit.
 2. The dont-touch mark is cleared on the chosen spares and their tie nets,
@@ -1024,13 +1028,16 @@ mW for the testbench's own window.
 ==============
 
 Release 2.1 sets the revision byte of ID (interface specification, section
-3.1) to 0x02, so that a driver can tell the releases that cut records
-after MBIST_START (1.1 and later) from release 1.0. The RTL changes one
-constant (BLOCK_ID in wce_regs.sv). Every other port and register read
-behaves as in release 2.0, which the lockstep check against release 1.1's
-RTL holds on every port at every edge, with the ID read data as the only
-allowed difference. The layout is a metal-only change of release 2.0's
-routed layout, so that only the metal and via masks change.
+3.1) to 0x02. Revision 0x02 marks release 2.1 and later, which cut records
+after MBIST_START, and 0x01 any of releases 1.0 to 2.0, of which only 1.0
+sends such records as measurements. The RTL changes one constant (BLOCK_ID
+in wce_regs.sv). Every other port and register read behaves as in release
+2.0. The lockstep check against release 1.1's RTL holds this on every port
+at every edge. It allows a difference only on lite_rdata while that holds
+the data of a read of ID, from the response that carries it to the next
+response or a lite reset, and there only 0x57434502 against 0x57434501.
+The layout is a metal-only change of release 2.0's routed layout, so that
+only the metal and via masks change.
 
 14.1 Start
 ----------
@@ -1071,7 +1078,7 @@ A bit set in a pair         nand2_1        4      Q_N of reg_raddr[3:2], [5:4], 
 A bit set in a pair         a21oi_1        1      Q_N of reg_raddr[11:10], B1 left on its tie low
 Bits 5 to 2, 9 to 6 zero    nor2_1         2      the pair outputs
 A bit from 9 to 2 set       a21oi_1        1      the two nor2_1 outputs, B1 left on its tie low
-id                          nor2_1         1      bits 9 to 2 set, bits 11 and 10 set
+id (net eco_id)             nor2_1         1      bits 9 to 2 set, bits 11 and 10 set
 Bit 0                       mux2_1         1      S id, A0 old bit 0, A1 left on its tie low
 Bit 1                       a21oi_1,       2      A1 and A2 old bit 1, B1 id, then inverted
                             inv_2
@@ -1096,7 +1103,9 @@ its inputs changed.
    outputs, which had no net, so such a pin counts only where a Metal2
    track over it is free of other nets' Metal2 for a via, spacing
    included. Each input is moved off its tie net and the change is
-   connected. A net that lost a pin loses its wires, which would short to
+   connected. The inputs that stay tied (A1 of the mux2_1 and B1 of the
+   two a21oi_1 used as NAND gates) must sit on a tie low, which the step
+   checks. A net that lost a pin loses its wires, which would short to
    that pin. A net that only gained pins keeps its wires, so that its
    neighbours keep release 2.0's coupling. A tie net whose loads all moved
    keeps its tie cell as driver, without a wire, so that no cell loses a
@@ -1107,8 +1116,11 @@ its inputs changed.
    special net with its wires as special shapes, so that the router sees
    it as an obstacle, and only the changed nets are routed, on Metal2 to
    Metal5 as in the main flow. A changed net that kept its wires is
-   extended from them. The router's last pass must end without a
-   violation and the antenna check without one.
+   extended from them. The clock nets' rule of double spacing (section 10)
+   binds only the nets that the router routes, so each held clock shape
+   gets a routing obstruction grown by the rule's extra spacing. The
+   changed nets must end with no router violation and no antenna
+   violation, and a check measures their spacing to every clock net.
 3. Splice (scripts/eco_splice.py). The changed nets' wiring replaces their
    entries in the connected DEF, whose pins must match. Every other line
    of the DEF is release 2.0's.
@@ -1125,7 +1137,9 @@ routed every changed net anew. Its timing passed, but the ten address nets
 and their neighbours moved, and the timing model's AXI4-Lite arcs moved by
 up to 43 ps at the slow corner against release 2.0's (cell_rise of
 lite_rdata[9]), from the coupling of the moved wires. The decode on Q_N
-and the kept wires bring the largest change down to 6.7 ps (14.4).
+and the kept wires bring the largest change within the views' tolerance
+(14.4). Without the clock keep-outs, 15 wires of the changed nets came
+within 0.22 to 0.28 um of a clock net, against the rule's double spacing.
 
 14.4 Result
 -----------
@@ -1135,14 +1149,17 @@ cells_added, cells_removed, cells_resized and cells_moved at 0 and
 nets_rerouted at 29: 28 routed (20 new nets, the two Q_N nets of bits 3
 and 7, which kept their wires, the two old read data nets and four tie
 nets that lost some loads) and one tie net left without loads. The
-changed nets carry 3,359.7 um of wire on Metal2 to Metal5 with vias Via1
-to Via4, against 665.9 um before, so 2,693.8 um were added. The wires of
-every other net are release 2.0's. The masks that change are therefore
-Metal1 (Via1 landing pads on the cells' pins only), Via1 to Via4 and
-Metal2 to Metal5. The spares lie 143 to 172 um from the centre of the
-read data logic, all in one cluster of the east region (east_3, spares
-spare_east_29 to spare_east_49). The next table gives the spares left
-free after the change (check-spares), by kind, in that cluster and in all.
+changed nets carry 3,382.3 um of wire on Metal2 to Metal5, against 665.9
+um before, so 2,716.4 um were added. The wires of every other net are
+release 2.0's. The final GDS is compared with release 2.0's, streamed from
+the DEF of the hash above and the kit's cell views, layer by layer
+(make eco-masks). Only Via1 to Via4 and Metal2 to Metal5 differ. Metal1,
+on which the new Via1 landing pads lie inside the cells' pins, and every
+layer below it, TopVia1 and TopMetal1 are equal, so the masks that change
+are those eight. The spares lie 143 to 172 um from the centre of the read
+data logic, all in one cluster of the east region (east_3, spares
+spare_east_29 to spare_east_49). The next table gives the spares left free
+after the change (check-spares), by kind, in that cluster and in all.
 
 ==========  ===================  =================
 Kind        Cluster east_3       Whole block
@@ -1162,19 +1179,51 @@ blockages within 368 um (nor2_1, from the register port's write data
 registers) and the cells under blockages within 562 um, against 400 and
 600 um.
 
+The changed layout is signed off as a whole: timing in func, shift and
+capture at every corner with the sign-off parasitics, the limits,
+crossings, equivalence with the new synthesis and the RTL, DRC (and the
+kit's extra rules once), LVS, antennas, the grid, power and IR drop, the
+bench, coverage and mutants, and the project's own checks, scan shift,
+memory BIST with its faulty-macro bench, the four-state reset check and
+a read of every register on the final netlist among them (run record
+release_2_1). The paths through the changed nets are listed at each
+corner by make eco-paths. Every arc of the timing model is compared with
+release 2.0's at each corner and may change by at most the views'
+tolerance of 10 ps (make check-views-release).
+
+The hand-off views change as the next table gives.
+
+=======================  ================================  ==================================================
+View                     Change                            The chip runs again
+=======================  ================================  ==================================================
+LEF abstract             None (check-views)                Nothing
+GDS                      Via1 to Via4, Metal2 to Metal5    The GDS merge, DRC and LVS
+Netlists                 12 spares connected, 29 nets      LVS, and the gate-level runs that take the
+                                                           block's netlist
+Timing models, SPEF      Arcs within the 10 ps tolerance   Timing with the new models
+Constraints              None                              Nothing
+Peak-power file          Renewed from the sign-off run     The grid check, if the figure moved
+Scan chains              Same order, but the capture of    Test patterns, regenerated on the new netlist
+                         u_lite.rdata[1:0] at address 0
+=======================  ================================  ==================================================
+
 14.5 A later revision
 ---------------------
 
-A later revision on the same base layers needs a spare gate for each ID
-bit that changes, fed by the net eco_id, which already decodes word
-address 0, and by that bit's read data net. A bit that goes from 0 to 1
-needs an OR of the two (a NOR and an inverter, as bit 1 here), and a bit
-that goes from 1 to 0 an AND with the inverted decode (a mux2_1 with one
-input on its tie low, as bit 0 here). Cluster east_3 has no nand2_1,
-nor2_1 or a21oi_1 left, so such a change takes spares of the next
-clusters, and must repeat the access test of step 1. The timing model
-must again be compared with the release before, and the spare check must
-pass on the spares left free.
+A later revision on the same base layers first changes bits 0 and 1 again
+by moving an input that stays tied to the other level: A1 of bit 0's
+mux2_1 to a tie high sets bit 0 at address 0 (revision 0x03), and B1 of
+bit 1's a21oi_1 back to a tie low clears bit 1 there. A tie high lies in
+cluster east_3, on the reset of its free flip-flops, and takes up to eight
+loads. Bits 2 to 7 need a new gate each, fed by the net eco_id, which
+already decodes word address 0, and by that bit's read data net: a bit
+that goes from 0 to 1 needs an OR of the two, and a bit that goes from 1
+to 0 an AND with the inverted decode. A free mux2_1 with one input tied
+serves either. Cluster east_3 has no nand2_1, nor2_1 or a21oi_1 left, so
+such a gate comes from the next clusters, and the access test of step 1
+must be repeated. The timing model must again be compared with the
+release before, the masks checked and the spare check passed on the
+spares left free.
 
 14.6 Next base-layer release
 ----------------------------
