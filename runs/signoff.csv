@@ -10,8 +10,8 @@ wce,exceptions,9
 wce,hold_slack_ns,0.108946
 wce,max_delays_ns,69.124
 wce,period_ns,9.708
-wce,power_mw,39.4502
+wce,power_mw,39.4509
 wce,setup_slack_ns,1.05899
-wce,synth_cells,33205
+wce,synth_cells,33201
 wce,timed_endpoints,70821
-wce,wire_length_um,4.45378e+06
+wce,wire_length_um,4.45649e+06
