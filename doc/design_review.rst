@@ -199,9 +199,9 @@ M8     minor     The timing model comparison has no stated limit, and the  The l
                  decode net has two names                                  of every corner (14.4); the net is eco_id throughout      (run 35)
 M9     minor     A later revision is said to need new gates where          Text: bits 0 and 1 are changed again by moving a tied     none (text, 14.5)
                  re-tying serves                                           input to the other level; new gates only for bits 2 to 7
-M10    minor     Clock nets are double spaced, and as special shapes in    Each held clock shape gets a keep-out grown by the rule's  eco-route-bad (15 wires
-                 the scratch database the router keeps only the layer's    extra spacing, and a check measures the changed nets'     closer without the
-                 spacing to them                                           spacing to every clock net                                keep-outs), run 35
+M10    minor     Clock nets are double spaced, and as special shapes in    Each held clock shape gets a keep-out grown by the        eco-route-bad (15 wires
+                 the scratch database the router keeps only the layer's    rule's extra spacing, and a check measures the changed    closer without the
+                 spacing to them                                           nets' spacing to every clock net                          keep-outs), run 35
 M11    minor     The procedure of release 1.1 (12.3) lets the router move  12.3 refers to the procedure of 14.3                       none (text)
                  neighbouring wires, which 14.3 prevents
 =====  ========  ========================================================  ========================================================  =========================

@@ -22,9 +22,9 @@ capture mode, and its ports and registers behave as release 1.1's. Release
 2.0 was laid out anew inside release 1.1's footprint, with the same
 outline, signal pins, pin order and supply taps, and release 2.1 keeps
 every cell of release 2.0 where it is. The sign-off of release 2.1 is run
-33 on commit 5d5ca28 (final DEF SHA-256 85a4ca3c...), which ended in
+35 on commit a2ecd20 (final DEF SHA-256 49d13263...), which ended in
 SIGNOFF PASS (run record release_2_1). The power, drop, current, clock,
-port timing, scan, spare cell and view figures are run 33's. Figures that
+port timing, scan, spare cell and view figures are run 35's. Figures that
 rest on the SRAMs' Liberty are marked as estimates. The ports are
 specified in the Window Coaddition Engine Interface, and the floorplan and
 clocking in the Window Coaddition Engine Specification.
@@ -32,19 +32,19 @@ clocking in the Window Coaddition Engine Specification.
 The footprint is frozen, so sections 1.1, 1.2 and 2.1 keep the figures of
 run 12, the layout of release 1.0. Release 1.1 is an ECO of that layout and
 kept them, and release 2.0 was held to release 1.1's. For release 2.1
-they are held in two ways. Sign-off's frozen check compares run 33's
+they are held in two ways. Sign-off's frozen check compares run 35's
 final DEF with release 2.0's final DEF (runs 27 and 28) on ports,
 outline, pins, pin order, placement, base layers and clock tree, and found
 0 changes. ``make check-views`` compares the hand-off LEF, pins and taps
 included, with the LEF that the same abstract script writes from release
-2.0's layout, and found them equal on run 33's views (section 7.3).
+2.0's layout, and found them equal on run 35's views (section 7.3).
 
 1.1 Outline and layers
 ----------------------
 
 The die of run 12 is 2820 x 2185 um (6,161,700 um2) with its origin at the
 south-west corner. The core is 2780.16 x 2139.48 um and starts at
-(20.16, 22.68) um. In run 27 signals are routed on Metal2 to Metal5, and
+(20.16, 22.68) um. In run 35 signals are routed on Metal2 to Metal5, and
 the cells use Metal1. The power grid uses Metal1, Metal5 and TopMetal1.
 TopMetal2 is left to the chip.
 
@@ -101,7 +101,7 @@ A tap is the end of the block's TopMetal1 strap nearest one tenth, three
 tenths, half, seven tenths and nine tenths of the die width, so each VDD
 and VSS pair is centred on one of those points. Each tap is 8 um wide and
 10 um deep, from y 2175 to 2185 um. The taps of run 12 are listed below.
-Run 27's final DEF places them at the same points.
+Run 35's final DEF places them at the same points.
 
 ===  ==========  ==================  ==================
 Tap  Pair (um)   VDD x (um)          VSS x (um)
@@ -126,7 +126,7 @@ taps through TopVia2. The taps are the only place where the chip contacts
 the block's grid. A TopVia2 elsewhere over the block would land on its
 TopMetal1 straps, which the LEF blocks.
 
-The block draws nothing on TopMetal2. The GDS of run 27 holds no TopMetal2
+The block draws nothing on TopMetal2. The GDS of run 35 holds no TopMetal2
 shape (check-tm2). The chip must keep Metal1 to TopMetal1 off the outline
 and may run TopMetal2 anywhere over it. Note that the two taps of a pair
 are 4 um apart. Where the chip's VDD and VSS straps over a pair run side
@@ -138,8 +138,8 @@ The current is checked at the grid's load of 52.24 mW, 1.25 times the
 higher peak reading of section 2.3. At that load the TopMetal1 strap just
 below the second tap of each rail (x 840 um for VDD, x 852 um for VSS)
 carries 12.8 mA on VDD and 12.7 mA on VSS, the most of any TopMetal1 strap
-(run 27, check-current, estimate). The worst current density in the block
-is 20.0% of the DC limit (VDD on Metal1, run 27, estimate), against the
+(run 35, check-current, estimate). The worst current density in the block
+is 20.0% of the DC limit (VDD on Metal1, run 35, estimate), against the
 specification's 70%.
 
 2.3 Peak power
@@ -160,7 +160,7 @@ The activity of both windows comes from a zero-delay simulation of the
 final netlist, so glitch power is left out. Power is read with the
 extracted parasitics at the slow corner (1.08 V, 125 C). The SRAMs' share
 rests on their Liberty, so all figures below are estimates. The sign-off
-command reads the bench's window on run 27's layout. The router's power
+command reads the bench's window on run 35's layout. The router's power
 engine reads both windows by line kind (``make power-lines``), and the
 sign-off reading of the moved window is the router's reading plus the
 flops' internal-power groups without a condition, which only the sign-off
@@ -180,6 +180,11 @@ Leakage                    0.08             0.08
 Total                      36.98 / 39.37    39.33 / 41.79
 Sign-off command           39.45
 =========================  ===============  ===============
+
+The groups are those of run 27, release 2.0's layout. On run 35's layout
+the totals read 36.99 / 39.38 mW in the bench window and 39.33 / 41.79 mW
+in the moved one, and the sign-off command reads 39.45 mW, so the change
+moved them by at most 0.01 mW.
 
 The hand reading of the bench's window (39.37 mW) agrees with the
 command's own (39.45 mW) within 0.2%. The moved window reads higher,
@@ -210,7 +215,7 @@ and the moved window's sign-off reading from ``make power-targets``, here
 The file refuses a sign-off run whose DEF differs from the final DEF, and a
 grid figure below the command's own reading. Beside it the file gives
 the router's own power engine at each corner for the bench's window, as the
-next table gives for run 27 (estimates).
+next table gives for run 35 (estimates).
 
 ======================  ==========  ==========  ==========
 Figure (mW)             Slow        Typical     Fast
@@ -220,7 +225,7 @@ Switching               4.27        5.03        5.81
 Leakage                 0.09        0.02        0.04
 Standard cells          11.10       13.55       16.35
 SRAM macros             25.89       33.08       42.53
-Total                   36.98       46.63       58.88
+Total                   36.99       46.63       58.88
 ======================  ==========  ==========  ==========
 
 The file gives 4.8 mW as the difference between the two engines. That
@@ -239,7 +244,7 @@ with ideal supplies at the five taps of each rail, against a limit of
 current, so the drop at the grid's load of 52.24 mW is the sign-off figure
 times 52.24 / 39.45 = 1.324 (``make power-targets``). Both rails stay
 below 2% at that load. The rest of the 2% is the chip's share, from its
-supply pads to the taps. The next table gives run 27's figures as
+supply pads to the taps. The next table gives run 35's figures as
 percentages of 1.08 V. They rest on the peak power, so they are estimates.
 
 ====  ===================  ===================  ===================
@@ -280,7 +285,7 @@ capture  lite_clk  40 ns (25 MHz)          Tester, in phase with core_clk
 3.2 Insertion delay
 -------------------
 
-The insertion delay from each clock port of run 27 is given in the next
+The insertion delay from each clock port of run 35 is given in the next
 table for balancing with the sensor receiver and the attitude processor.
 Earliest and latest are the late arrivals, with the 5% derate, at the
 first and last sink (check-clock-tree). core_clk has 7,193 sinks, of which
@@ -335,7 +340,7 @@ also holds the jitter. In scan shift and capture both ports carry the same
 The port budgets are the specification's, set per interface in the
 constraints of each mode. Each budget counts from the mean clock arrival at
 the block's registers. The sign-off sets it against the register nearest
-that mean and checks that the port registers lie close to it. In run 27
+that mean and checks that the port registers lie close to it. In run 35
 the port registers lie within 0.129 ns of the mean for core_clk and
 0.034 ns for lite_clk at the slow corner, against 0.5 and 0.58 ns. The
 budgets of functional mode are given in the next table.
@@ -370,7 +375,7 @@ Derate, cells and nets        0.95 early, 1.05 late
 Clock uncertainty             0.3 ns setup, 50 ps hold
 ============================  ==============================================
 
-The worst port slack of each interface in run 27 is given below, for setup
+The worst port slack of each interface in run 35 is given below, for setup
 in functional mode at the slow corner and for hold at the fast corner.
 Capture leaves more than 20 ns of setup slack at every port.
 
@@ -378,7 +383,7 @@ Capture leaves more than 20 ns of setup slack at every port.
 Interface           Setup (ns)   Port                            Hold (ns)   Port
 ==================  ===========  ==============================  ==========  ==============================
 Sensor stream in    2.360        pix_data[8]                     0.198       pix_data[1]
-Centroid in         1.673        cen_tready                      0.215       cen_tready
+Centroid in         1.672        cen_tready                      0.215       cen_tready
 Centroid out        2.111        cen_tdata[16]                   0.162       cen_tdata[54]
 AXI4-Lite in        7.472        lite_wvalid                     0.121       lite_wdata[30]
 AXI4-Lite out       8.390        lite_rdata[10]                  0.264       lite_rdata[17]
@@ -450,7 +455,7 @@ Shift and capture run at 25 MHz with both clocks in phase, and both are
 timed modes of the sign-off. The 7,663 flops of release 2.0 are stitched by
 location after global placement, core_clk first and lite_clk last, into
 the eight chains below. The scan shift simulation passed through all eight
-chains of run 27's final netlist in 11,781 shift cycles (sim-scan). The
+chains of run 35's final netlist in 11,781 shift cycles (sim-scan). The
 spare flip-flops join no chain.
 
 =====  ======  ==================================================
@@ -559,10 +564,13 @@ over the outline. core_clk and lite_clk, the ports on which the constraints
 define clocks, are USE CLOCK, and every other signal pin is USE SIGNAL. The
 netlist with supplies leaves out the fill cells and keeps the antenna
 diodes. The peak-power file and its activity file are described in section
-2.3. ``make check-views`` passed on the views of run 27. Every interface
+2.3. ``make check-views`` passed on the views of run 35. Every interface
 arc of the timing model agreed with the routed block within 4.7 ps at
 every corner, and the footprint check found the size, the 223 signal pins,
-the 10 supply taps and the 6 obstructions equal to release 1.1's LEF. The
+the 10 supply taps and the 6 obstructions equal to release 2.0's LEF.
+``make check-views-release`` compared 421 arcs at each corner with release
+2.0's models, and the largest change was +2.99 ps at the slow corner (setup
+of lite_araddr[2]), +1.92 ps at the typical and +1.04 ps at the fast. The
 corners of the views are listed below.
 
 ======  ====================  ====================  =====================
