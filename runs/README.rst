@@ -91,6 +91,28 @@ Run    Netlist       Stage     WNS      Hold slow/fast  Insertion /   Overflow  
 28     2.0           finish    +1.073   +0.29 / +0.13   2.23 / 0.30   0         0
 =====  ============  ========  =======  ==============  ============  ========  =====
 
+The runs of release 2.1 follow, each ``make eco`` on release 2.0 rebuilt
+from its commit (runs 29 to 34) or ``make signoff`` (runs 33, 35 and 36).
+No cell moves, so the clock tree and the stage reports keep run 27's
+figures, and the table gives the change's own figures: nets routed again,
+their wire, router violations on them and the largest change of a timing
+model arc against release 2.0's at the slow corner (run record
+release_2_1).
+
+=====  ============================  ======  ==========  =====  ===========
+Run    Change                        Nets    Wire after  DRC    Arc change
+                                             (um)               (ps)
+=====  ============================  ======  ==========  =====  ===========
+29     Decode from Q, all anew       27      5,619       0
+30     Tie nets kept                 29      5,619       0      -42.96
+31     Decode from Q_N               29      3,361       0      -51.81
+32     Gaining nets keep wires       29      3,360       0      -6.72
+33     make signoff of run 32        29      3,360       0      -6.72
+34     Clock keep-outs               29      3,382       0      +2.99
+35     make signoff --record         29      3,382       0      +2.99
+36     Clean-clone rebuild           29      3,382       0      +2.99
+=====  ============================  ======  ==========  =====  ===========
+
 2. Records
 ==========
 
@@ -114,4 +136,6 @@ Record                          Subject
 ``line_power_release_1_1.rst``  Power by line kind of release 1.1's layout
 ``release_2_0.rst``             Release 2.0, power recovery at release 1.1's footprint
                                 (runs 16 to 28)
+``release_2_1.rst``             Release 2.1, ID revision by a metal-only change of
+                                release 2.0 (runs 29 to 36)
 ==============================  =====================================================

@@ -109,12 +109,203 @@ The same run holds the tie level of every spare input (M5) and compares
 the GDS with release 2.0's layer by layer (M1, M2). Metal1 came out
 equal, since the new Via1 landing pads lie inside the cells' pins.
 
-3. Sign-off (Run 33)
+3. Sign-off (Run 35)
 ====================
 
-RUN33
+Run 35 is ``make clean`` and ``make signoff THREADS=8 SIGNOFF_ARGS=--record``
+on commit a2ecd20, with the extra DRC rules of run 34's GDS and a CI run
+beside it for its first half, in 75 min 5 s. The target synthesized the
+RTL, matched release 2.0's rebuilt DEF to its hash, ran the ECO stage,
+rebuilt release 1.1 for the power targets, ran the whole sign-off and then
+every own check. The sign-off ended as below, and every own check passed.
+The final DEF is run 34's byte for byte (SHA-256 49d13263...f077).
 
-4. Clean-Clone Rebuild (Run 34)
+::
+
+  PASS  frozen       7 of 7 items passed, 210 s
+  PASS  equiv        6 of 6 items passed
+  PASS  rtl          7 of 7 items passed, 1518 s
+  PASS  slack        57 of 57 items passed
+  PASS  drc          3 of 3 items passed
+  PASS  lvs          12 of 12 items passed
+  PASS  mutants      2 of 2 items passed
+  SIGNOFF PASS wce: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The frozen check compared the final DEF with release 2.0's and found no
+change in ports, outline, pins, pin order, placement, base layers or clock
+tree. Its figures are below.
+
+=============================  ========
+Figure                         Run 35
+=============================  ========
+cells_added                    0
+cells_removed                  0
+cells_resized                  0
+cells_moved                    0
+nets_rerouted                  29
+=============================  ========
+
+The twelve spares used (make eco-record) all lie in cluster east_3, 143 to
+172 um from the centre of the read data logic.
+
+=========================  ==============  ==================  ===========
+Spare                      Kind            Place (um)          To logic
+=========================  ==============  ==================  ===========
+spare_east_34_nand2_1      nand2_1         2068.80, 476.28     145.1
+spare_east_37_nand2_1      nand2_1         2059.20, 487.62     146.9
+spare_east_36_nand2_1      nand2_1         2070.72, 498.96     169.7
+spare_east_35_nand2_1      nand2_1         2078.40, 491.40     169.8
+spare_east_41_a21oi_1      a21oi_1         2066.40, 476.28     143.0
+spare_east_43_a21oi_1      a21oi_1         2068.32, 498.96     167.6
+spare_east_42_a21oi_1      a21oi_1         2080.32, 491.40     172.0
+spare_east_40_nor2_1       nor2_1          2070.72, 472.50     143.3
+spare_east_38_nor2_1       nor2_1          2074.56, 476.28     150.9
+spare_east_39_nor2_1       nor2_1          2083.20, 487.62     170.9
+spare_east_47_mux2_1       mux2_1          2076.48, 476.28     154.2
+spare_east_29_inv_2        inv_2           2070.72, 476.28     147.0
+=========================  ==============  ==================  ===========
+
+The 29 changed nets are 20 new nets (eco_raddr_n_2 to _11 without 3 and
+7, and the spares' outputs), the Q_N nets of bits 3 and 7 (_2915_ and
+_2881_, which kept their wires), the old read data nets (net22626 and
+net22616, 4.8 and 4.9 um before, now 221 and 263 um to the cluster and
+back), four tie nets that lost some loads and tie_spare_east_13_lo_net,
+which lost all of them. They carry 3,382.3 um of wire against 665.9 um
+before (+2,716.4 um), with 280 vias on the whole nets. The layer-by-layer comparison of the
+GDS (make eco-masks) gave the following, every other layer equal.
+
+::
+
+  Metal2.drawing    402 XOR polygons     32.60 um2  changed, allowed
+  Via1.drawing       96                   1.45
+  Via2.drawing      125                   3.21
+  Metal3.drawing    400                  36.69
+  Via3.drawing       62                   2.24
+  Metal4.drawing    203                 212.57
+  Via4.drawing       71                   2.56
+  Metal5.drawing    134                 380.91
+  mask_diff: PASS, only Via1 Metal2 Via2 Metal3 Via3 Metal4 Via4 Metal5 may differ
+
+Its bad case, release 1.1's GDS against release 2.0's, failed on Activ,
+GatPoly and Cont as it must. The spacing check of the route step found no
+changed wire closer to a clock net than the clock rule, and 15 without the
+keep-outs (make eco-route-bad).
+
+The worst paths through the changed nets (make eco-paths, sign-off
+parasitics and derates) are given below in ns. The read data paths start
+at the register bank's state on core_clk and end at u_lite.rdata on
+lite_clk. Shift and capture share the tester's constraints.
+
+=======  ==========================  ==========================
+Mode     Setup, slow                 Hold, fast
+=======  ==========================  ==========================
+func     +3.415 (net22616, bit 1)    +0.377 (eco_id, bit 1)
+shift    +13.612 (net22616)          +0.377 (eco_id)
+capture  +13.612 (net22616)          +0.377 (eco_id)
+=======  ==========================  ==========================
+
+The decode itself (eco_raddr_n_* to eco_id) has +16.5 ns of setup at the
+slow corner, since the address is held for a whole lite_clk cycle before
+the read is answered.
+
+The own checks on the final netlist passed: scan shift through the 8
+chains of 957 to 958 flops in 11,781 cycles, the four-state reset check,
+memory BIST, memory BIST against a faulty macro of each kind on the RTL
+and the netlist, and the register bench (51 reads, 0 errors, and 1 error,
+ID, on release 2.0's netlist). The lockstep check ran 16.9 million cycles
+in 13 runs with no mismatch and failed on both bad copies.
+
+4. Clean-Clone Rebuild (Run 36)
 ===============================
 
-RUN34
+RUN36
+
+5. Against Run 27
+=================
+
+The next table compares run 27 (release 2.0) with run 35. Slack is in ns,
+clock figures from check-clock-tree at the slow corner over both clocks,
+gating slack from make eco-paths (run 27's from the path report on its
+sign-off SPEF).
+
+=====================================  ===================  ===================
+Figure                                 Run 27               Run 35
+=====================================  ===================  ===================
+Setup, func, slow / typ / fast         1.059 / 2.746 /      1.059 / 2.746 /
+                                       3.358                3.358
+Setup, shift and capture, slow / typ   13.280 / 17.585 /    13.280 / 17.585 /
+/ fast                                 19.243               19.243
+Hold, every mode, slow / typ / fast    0.282 / 0.193 /      0.282 / 0.193 /
+                                       0.109                0.109
+Gating setup, func, slow / typ / fast  1.205 / 2.828 /      1.205 / 2.850 /
+                                       3.400                3.408
+Gating setup, shift and capture, slow  14.203                14.209
+Gating hold, every mode, slow / typ /  0.830 / 0.474 /      0.829 / 0.474 /
+fast                                   0.280                0.280
+Port skew, slow, core_clk              0.129                0.129
+Mean arrival, slow, core / lite        2.110 / 2.178        2.110 / 2.179
+Insertion, slow (ns)                   2.05 to 2.36         2.05 to 2.36
+Skew, slow / typ / fast (ns)           0.30 / 0.20 / 0.15   0.30 / 0.20 / 0.15
+Peak power, sign-off command (mW)      39.45                39.45
+Moved window, router / sign-off (mW)   39.33 / 41.79        39.33 / 41.79
+Grid load, 1.25 x the higher peak      52.24                52.24
+Static drop at the grid load           1.11 % (VSS)         1.11 % (VSS)
+Current density at the grid load       20.0 % (Metal1)      20.0 % (Metal1)
+Cell area (um2)                        902,042              902,042
+Logic cells at synthesis               31,219               31,243
+Spare cells free                       726                  714
+Wire length (mm)                       4,454                4,456
+Timing model, largest arc change       -                    +2.99 ps
+=====================================  ===================  ===================
+
+The changed nets add 2.7 mm of wire and twelve gates on the register
+port's read path, which carries no peak activity, so power, drop and
+current density are unchanged at the shown precision (39.451 against
+39.450 mW in the sign-off command). Synthesis of the new RTL gives 24 more
+logic cells than release 2.0's, but the layout keeps release 2.0's cells;
+equivalence holds its netlist to the new synthesis and to the RTL.
+
+6. Mutants, Coverage and Views
+==============================
+
+With the enables and forced-read benches (tests/enables,
+tests/mbist_force) as extra benches, the mutant check caught 30 of 30
+mutants and 20 of 20 in control logic (2 and 1 proved equivalent). The
+design's own bench alone catches 93.3% and 95.0%, as in release 2.0;
+survivor 25 falls to the enables bench (u_acc.u_sum_s0_g0_odd A_MEN high
+at cycle 1052 of the idle after reset) and survivor 104 to the
+forced-read bench (MBIST_PASS stays 1 with a line buffer bit forced).
+Coverage is 99.3% of lines and 98.1% of branches.
+
+``make views check-views check-views-bad check-views-release`` then ran on
+run 35's database in 7 min 8 s, and passed. The footprint check found the
+size, the 223 signal pins, the 10 supply taps and the 6 obstructions equal
+to release 2.0's LEF. Each of the 410 interface arcs of each corner agreed
+with the routed block within 4.7 ps (slow, lite_rdata[10]), and the
+comparison with release 2.0's models gave the following, every bad case
+failing as it must.
+
+::
+
+  slow: 223 pins and 421 arcs compared with release 2.0, tolerance 10 ps, largest change +2.99 ps
+        in rise_constraint of setup_rising lite_araddr[2] from lite_clk
+  typ:  largest change +1.92 ps in rise_constraint of setup_rising lite_wdata[12] from lite_clk
+  fast: largest change +1.04 ps in rise_constraint of setup_rising lite_wdata[12] from lite_clk
+  compare_timing_models: PASS
+
+The peak-power file is headed by 41.794 mW (the moved window's sign-off
+reading), 52.242 mW at 1.25 times, against 41.79 mW in run 27.
+
+7. Extra DRC Rules
+==================
+
+FULLDRC
+
+8. Not Run
+==========
+
+The kit's density rules and the stricter antenna deck were not run. The
+sign-off command's routing check holds the clock nets to the technology's
+spacing and not to their rule, so the rule is checked on the changed nets
+alone, by the ECO's own check. The enables bench watches idle cycles and
+idle lines, not the enables during window lines.
