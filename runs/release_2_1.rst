@@ -299,7 +299,20 @@ reading), 52.242 mW at 1.25 times, against 41.79 mW in run 27.
 7. Extra DRC Rules
 ==================
 
-FULLDRC
+``make full-drc`` ran the kit's extra DRC rules (signoff/wce_full_drc.toml,
+its own output folder) on run 34's GDS, beside run 35, in 87 min 46 s.
+The run-34 DEF is run 35's byte for byte, and the two GDS files differ
+only in the time stamps of their cell headers (KLayout's layout
+comparison found them identical). The check ran 862 KLayout rules and
+found no marker::
+
+  PASS  drc          3 of 3 items passed, 5259 s
+        note: black boxes, not checked inside: RM_IHPSG13_1P_512x64_c2_bm_bist,
+              RM_IHPSG13_2P_1024x32_c2_bm_bist, RM_IHPSG13_2P_256x16_c2_bm_bist (the kit's)
+        note: density was not checked
+
+The first run of the extra rules, on run 32's GDS (79 min), also found no
+marker.
 
 8. Not Run
 ==========
