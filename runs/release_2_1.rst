@@ -218,7 +218,21 @@ in 13 runs with no mismatch and failed on both bad copies.
 4. Clean-Clone Rebuild (Run 36)
 ===============================
 
-RUN36
+Commit e118790, which holds run 35's recorded figures, was cloned afresh
+and built with ``make signoff THREADS=8`` from an empty build folder and
+an empty HOME, beside a CI run on six threads. The target synthesized the
+RTL, rebuilt release 2.0 from 5b40907 and matched its DEF hash, ran the
+ECO stage, rebuilt release 1.1 (with release 1.0 inside it) and matched
+run 14's hash, and ended in SIGNOFF PASS with 31 checks passed, the record
+among them (18 of 18 figures equal run 35's). Every own check passed. The
+final DEF is run 35's byte for byte (SHA-256 49d13263...f077), so the
+spares, nets, wires and masks are run 35's, and eco-masks compared its GDS
+with the rebuilt release 2.0's again and passed. The whole target took
+96 min 15 s.
+
+CI ran in a fresh clone of e118790 with an empty HOME (``.ci/run``) and
+ended in "ci: 14 passed, 0 failed" in 17 min 26 s on six threads, beside
+run 36.
 
 5. Against Run 27
 =================
