@@ -4,8 +4,7 @@
 
 package wce_pkg;
 
-  // Slots
-  localparam int N_STARS     = 12;
+  // Slot number width, enough for 16 slots
   localparam int SLOT_BITS   = 4;
 
   // Frame geometry

@@ -4,7 +4,9 @@
 
 module wce_pred
   import wce_pkg::*;
-(
+#(
+  parameter int N_STARS = 12
+) (
   input  logic                        clk,
   input  logic                        rst_a_n,
   input  logic                        rst_s_n,

@@ -4,7 +4,9 @@
 
 module wce_regs
   import wce_pkg::*;
-(
+#(
+  parameter int N_STARS = 12
+) (
   input  logic                clk,
   input  logic                rst_a_n,
   input  logic                rst_s_n,
@@ -82,13 +84,19 @@ module wce_regs
   localparam logic [11:2] ADDR_DROPPED      = 10'h00F;
   localparam logic [11:2] ADDR_ATT0         = 10'h010;
   localparam logic [11:2] ADDR_BEATS        = 10'h01C;
+  localparam logic [11:2] ADDR_CONFIG       = 10'h01D;
   localparam logic [11:2] ADDR_CAT_ADDR     = 10'h020;
   localparam logic [11:2] ADDR_CAT_DATA_LO  = 10'h021;
   localparam logic [11:2] ADDR_CAT_DATA_HI  = 10'h022;
 
-  localparam logic [31:0] BLOCK_ID          = 32'h5743_4502;
+  localparam logic [23:0] BLOCK_ID          = 24'h574345;
   localparam logic [17:0] ATT_ONE           = 18'h1FFFF;
   localparam int          N_ATT             = 9;
+
+  // Build figures of CONFIG
+  localparam logic [4:0]  CONFIG_SLOTS      = 5'(N_STARS);
+  localparam logic [7:0]  CONFIG_WINDOW     = 8'd16;
+  localparam logic [9:0]  CONFIG_ENTRIES    = 10'(2 ** CAT_ADDR_BITS);
 
   // Byte strobe merge
   function automatic logic [31:0] merge(input logic [31:0] old_value,
@@ -543,20 +551,40 @@ module wce_regs
                     || (cat_pending && !cat_req_write && cat_abort);
 
   // --------------------------------------------------------------------------
+  // Revision
+  // --------------------------------------------------------------------------
+
+  // Each revision bit is driven by a tie cell of its own and read as a wire,
+  // so that a later revision is a change of the metal connections alone.
+  logic [7:0] revision;
+
+  wce_rev_tie #(.VALUE (1'b1)) u_revision_0 (.level (revision[0]));
+  wce_rev_tie #(.VALUE (1'b1)) u_revision_1 (.level (revision[1]));
+  wce_rev_tie #(.VALUE (1'b0)) u_revision_2 (.level (revision[2]));
+  wce_rev_tie #(.VALUE (1'b0)) u_revision_3 (.level (revision[3]));
+  wce_rev_tie #(.VALUE (1'b0)) u_revision_4 (.level (revision[4]));
+  wce_rev_tie #(.VALUE (1'b0)) u_revision_5 (.level (revision[5]));
+  wce_rev_tie #(.VALUE (1'b0)) u_revision_6 (.level (revision[6]));
+  wce_rev_tie #(.VALUE (1'b0)) u_revision_7 (.level (revision[7]));
+
+  // --------------------------------------------------------------------------
   // Read data
   // --------------------------------------------------------------------------
 
   logic [31:0] status_word;
+  logic [31:0] config_word;
 
   assign status_word = {16'd0,
                         1'b0, sticky,
                         1'b0, sts_swap_pending, !core_rst_seen_n, sts_mbist_pass,
                         sts_mbist_busy, sts_cat_valid, sts_scan_busy, sts_ready};
 
+  assign config_word = {6'd0, CONFIG_ENTRIES, CONFIG_WINDOW, 3'd0, CONFIG_SLOTS};
+
   always_comb begin
     reg_rdata = 32'd0;
     case (reg_raddr)
-      ADDR_ID:           reg_rdata = BLOCK_ID;
+      ADDR_ID:           reg_rdata = {BLOCK_ID, revision};
       ADDR_CTRL:         reg_rdata = {31'd0, cfg_enable};
       ADDR_STATUS:       reg_rdata = status_word;
       ADDR_IRQ_EN:       reg_rdata = {18'd0, irq_en, 8'd0};
@@ -572,6 +600,7 @@ module wce_regs
       ADDR_PERIODS:      reg_rdata = sts_periods;
       ADDR_DROPPED:      reg_rdata = {16'd0, sts_dropped};
       ADDR_BEATS:        reg_rdata = {10'd0, sts_beats};
+      ADDR_CONFIG:       reg_rdata = config_word;
       ADDR_CAT_ADDR:     reg_rdata = {23'd0, cat_addr};
       ADDR_CAT_DATA_HI:  reg_rdata = cat_data_hi;
       default: begin

@@ -4,7 +4,9 @@
 
 module wce_sched
   import wce_pkg::*;
-(
+#(
+  parameter int N_STARS = 12
+) (
   input  logic                        clk,
   input  logic                        rst_a_n,
   /* verilator lint_off UNUSEDSIGNAL */
@@ -535,7 +537,8 @@ module wce_sched
   assign pick_valid = (state == ST_WINDOW) && (step < 5'(N_STARS));
 
   // Picked slot
-  // The window steps run past the last slot, and those picks read as empty.
+  // The window steps run two past the last slot to drain stages A and B.
+  // Those picks are never valid, and at 16 slots they alias slots 0 and 1.
   always_comb begin
     pick_fill     = 1'b0;
     pick_occupied = 1'b0;
