@@ -132,7 +132,7 @@ RO read-only, W1C write one to clear, WO write-only (reads return zero).
 =======  ============  ======  ============  =================================================
 Offset   Name          Access  Reset         Content
 =======  ============  ======  ============  =================================================
-0x000    ID            RO      0x57434502    Block identifier and revision
+0x000    ID            RO      0x57434503    Block identifier and revision
 0x004    CTRL          RW      0x00000000    [0] ENABLE: accept frames
 0x008    CMD           WO      0             [0] COMMIT attitude, [1] MBIST_START, [2] CAT_LOADED
 0x00C    STATUS        RO/W1C  see 3.2       Status and sticky events
@@ -150,6 +150,7 @@ Offset   Name          Access  Reset         Content
 0x03C    DROPPED       RO      0             [15:0] frames dropped by overrun
 0x040    ATT0..ATT8    RW      see text      Attitude matrix, row major, 0x040 to 0x060
 0x070    BEATS         RO      0             [21:0] beats taken in the last frame that ended normally
+0x074    CONFIG        RO      see text      [4:0] SLOTS, [15:8] WINDOW, [25:16] CAT_ENTRIES
 0x080    CAT_ADDR      RW      0             [8:0] catalog entry address
 0x084    CAT_DATA_LO   RW      0             Catalog entry bits [31:0]
 0x088    CAT_DATA_HI   RW      0             Catalog entry bits [63:32]; a write commits
@@ -169,10 +170,25 @@ Revision  ID          Releases  Behaviour at the ports and registers
 0x01      0x57434501  1.1, 2.0  Such a record leaves as a cut record and sets
                                 STATUS.BIST_CUT (section 3.4), otherwise as release 1.0
 0x02      0x57434502  2.1       As releases 1.1 and 2.0, apart from the ID read data
+0x03      0x57434503  3.0       As release 2.1 in both wce and wce_s16, apart from the ID
+                                read data and the read data of CONFIG. wce_s16 also sends
+                                16 records a period, with slot numbers 12 to 15
 ========  ==========  ========  ==========================================================
 
 A driver that must know whether cut records can arrive takes revision 0x02
 or later as yes and 0x01 as unknown.
+
+CONFIG gives the build figures of the level in the fields below. It reads
+0x0200100C in wce and 0x02001010 in wce_s16. Before revision 0x03 the
+address holds no register and reads zero.
+
+=======  ===========  ===  =======  ============================================
+Bits     Field        wce  wce_s16  Content
+=======  ===========  ===  =======  ============================================
+4:0      SLOTS        12   16       Star slots (N_STARS), records a period
+15:8     WINDOW       16   16       Output window side in pixels
+25:16    CAT_ENTRIES  512  512      Catalog capacity in entries
+=======  ===========  ===  =======  ============================================
 
 ATT0 to ATT8 hold the coefficients a00, a01, a02, a10, ... a22 in signed
 Q1.17 in bits [17:0]. Reads return the value sign-extended to 32 bits. They
