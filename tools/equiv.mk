@@ -6,7 +6,7 @@
 
 # eqcheck refuses a path through a symbolic link, so the work goes to the
 # real folder behind build.
-EQUIV_DIR     ?= $(or $(realpath build),$(abspath build))/equiv
+EQUIV_DIR     ?= $(or $(realpath build),$(abspath build))/$(LEVEL)/equiv
 EQUIV_THREADS ?= 4
 EQUIV_CPUS    ?= 0-3
 EQUIV_BUDGET  ?= 900
@@ -49,7 +49,7 @@ define equiv_prepare
 	cp $(EQUIV_REF).boxes $(EQUIV_DIR)/$(1)/in/ref.v.boxes
 	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/$(1)/in/stages
 	sed -e "s|@LIBERTY_FILES@|$(EQUIV_LIBERTY)|" -e 's|@THREADS@|$(EQUIV_THREADS)|' \
-	  -e 's|@BUDGET@|$(EQUIV_BUDGET)|' $(EQUIV_JOB) > $(EQUIV_DIR)/$(1)/wce.job
+	  -e 's|@BUDGET@|$(EQUIV_BUDGET)|' -e 's|@TOP@|$(DESIGN)|' $(EQUIV_JOB) > $(EQUIV_DIR)/$(1)/wce.job
 endef
 
 define equiv_run

@@ -1,11 +1,13 @@
 # ----------------------------------------------------------------------------
-# synth.tcl  Synthesis of wce with gatesyn
+# synth.tcl  Synthesis of either level with gatesyn
 # ----------------------------------------------------------------------------
 #
 # gatesyn tools/synth.tcl OUT_DIR FILELIST SDC
-# The Liberty and LEF paths come from the environment that tools.mk sets.
+# The Liberty and LEF paths and the level's top module come from the
+# environment that the Makefile sets.
 
 lassign $argv out_dir file_list sdc_file
+set top $::env(SYNTH_TOP)
 
 set_thread_count $::env(SYNTH_THREADS)
 
@@ -51,8 +53,8 @@ set_keep_hierarchy -all -across
 foreach macro $::env(MACRO_NAMES) {
   read_rtl -blackbox $macro
 }
-read_rtl -top wce {*}$sources
-link_design wce
+read_rtl -top $top {*}$sources
+link_design $top
 
 read_sdc -read_dir /opt/signoff $sdc_file
 
@@ -69,4 +71,4 @@ report_design_area              > $out_dir/reports/area.rpt
 report_checks -path_count 20    > $out_dir/reports/checks.rpt
 report_wns                      > $out_dir/reports/wns.rpt
 
-write_netlist -flat -paths $out_dir/wce.v
+write_netlist -flat -paths $out_dir/$top.v
