@@ -2,14 +2,26 @@
 # Makefile  Build of the window coaddition engine
 # ----------------------------------------------------------------------------
 
-# Release 2.1 is a metal-only change of release 2.0's layout
-# (scripts/eco.mk). Releases 1.0, 1.1 and 2.0 are rebuilt from their
-# commits (scripts/releases.mk). The flow below lays out the RTL anew, for
-# CI and for the next base-layer release.
-RELEASE_RESULTS := build/flow/orfs/results/ihp-sg13g2/wce/eco
-FINAL_DIR       := $(RELEASE_RESULTS)
-FLOW_RESULTS    := $(RELEASE_RESULTS)
-VIEWS_DB_DIR    := $(RELEASE_RESULTS)
+# One RTL and one flow build two levels with the same ports and outline:
+# wce at 12 slots and wce_s16 at 16. LEVEL picks the level of a target, and
+# make signoff builds and signs off both. Releases 1.0 to 2.1 are rebuilt
+# from their commits (scripts/releases.mk).
+LEVELS := wce wce_s16
+LEVEL  ?= wce
+
+ifeq ($(filter $(LEVEL),$(LEVELS)),)
+$(error LEVEL must be one of $(LEVELS))
+endif
+
+BUILD           := build/$(LEVEL)
+ROOT            := $(abspath .)
+PLATFORM_ID     := ihp-sg13g2
+FLOW_WORK       := $(ROOT)/$(BUILD)/orfs
+RESULTS         := $(FLOW_WORK)/results/$(PLATFORM_ID)/$(LEVEL)/base
+RELEASE_RESULTS := $(RESULTS)
+FINAL_DIR       := $(RESULTS)
+FLOW_RESULTS    := $(RESULTS)
+VIEWS_DB_DIR    := $(RESULTS)
 
 include tools/tools.mk
 include scripts/checks.mk
@@ -27,13 +39,10 @@ include scripts/views.mk
 
 .DEFAULT_GOAL := all
 
-DESIGN      := wce
-BUILD       := build/flow
-ROOT        := $(abspath .)
-PLATFORM_ID := ihp-sg13g2
+DESIGN      := $(LEVEL)
 
 .PHONY: all synth floorplan place cts grt route finish gds picture signoff signoff_timing clean full-drc \
-        check_floorplan check_floorplan_bad check-floorplan-release
+        check_floorplan check_floorplan_bad
 all: place
 
 # ---------------------------------------------------------------------------
@@ -42,9 +51,11 @@ all: place
 
 SYNTH_DIR      := $(BUILD)/synth
 RTL_FILELIST   ?= $(SYNTH_DIR)/rtl.f
-RTL_SOURCES    ?= rtl/wce_pkg.sv $(filter-out rtl/wce_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+RTL_TOPS       := $(LEVELS:%=rtl/%.sv)
+RTL_SOURCES    ?= rtl/wce_pkg.sv \
+                  $(filter-out rtl/wce_pkg.sv $(filter-out rtl/$(LEVEL).sv,$(RTL_TOPS)),$(sort $(wildcard rtl/*.sv)))
 SYNTH_SDC      := constraints/wce_func.sdc
-SYNTH_NETLIST  := $(SYNTH_DIR)/wce.v
+SYNTH_NETLIST  := $(SYNTH_DIR)/$(LEVEL).v
 
 SRAM_DIR       := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 PLATFORM_DIR   := $(FLOW_HOME)/platforms/$(PLATFORM_ID)
@@ -64,6 +75,7 @@ $(SYNTH_NETLIST): export SC_LEF         = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 $(SYNTH_NETLIST): export MACRO_LEFS     = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(m).lef)
 $(SYNTH_NETLIST): export MACRO_NAMES    = $(SRAM_MACROS)
 $(SYNTH_NETLIST): export SYNTH_DONT_USE = $(SYNTH_NO_CELLS)
+$(SYNTH_NETLIST): export SYNTH_TOP      = $(LEVEL)
 
 synth: $(SYNTH_NETLIST)
 
@@ -75,20 +87,23 @@ $(SYNTH_NETLIST): $(RTL_FILELIST) $(shell cat $(RTL_FILELIST) 2>/dev/null) $(SYN
 	$(SYNTH_CMD) $(SYNTH_DIR) $(RTL_FILELIST) $(SYNTH_SDC) > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || (tail -20 $(SYNTH_DIR)/synth.log; false)
 	grep -E 'FLOW-040|ERROR' $(SYNTH_DIR)/synth.log
-	tclsh scripts/cell_counts.tcl $(SYNTH_NETLIST) > $(SYNTH_DIR)/reports/unit_cells.rpt
+	tclsh scripts/cell_counts.tcl $(SYNTH_NETLIST) $(CORE_AREA_UM2) $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	  $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(m).lef) > $(SYNTH_DIR)/reports/unit_cells.rpt
 	cat $(SYNTH_DIR)/reports/unit_cells.rpt
 
 $(SYNTH_DIR):
 	mkdir -p $@
 
+# Core area of the outline, from the flow's CORE_AREA
+CORE_AREA_UM2 := $(shell sed -n 's/^export CORE_AREA *= *//p' flow/config.mk | \
+                   awk '{ printf "%.2f", ($$3 - $$1) * ($$4 - $$2) }')
+
 # ---------------------------------------------------------------------------
 # Layout flow
 # ---------------------------------------------------------------------------
 
-FLOW_WORK   := $(ROOT)/$(BUILD)/orfs
-RESULTS     := $(FLOW_WORK)/results/$(PLATFORM_ID)/$(DESIGN)/base
 FLOW_MAKE    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-               DESIGN_CONFIG=$(ROOT)/flow/config.mk WORK_HOME=$(FLOW_WORK) WCE_ROOT=$(ROOT) \
+               DESIGN_CONFIG=$(ROOT)/flow/config.mk WORK_HOME=$(FLOW_WORK) WCE_ROOT=$(ROOT) WCE_LEVEL=$(LEVEL) \
                SYNTH_NETLIST_FILES=$(ROOT)/$(SYNTH_NETLIST) \
                -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
@@ -185,49 +200,88 @@ PICTURE_LEFS   := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach m,$(SRAM_MACR
 PICTURE_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 picture: $(PICTURE)
-	cp $(PICTURE) doc/layout.png
+	cp $(PICTURE) doc/layout_$(LEVEL).png
 
-# The spares that release 2.1's change used are marked
-$(PICTURE): $(RELEASE_RESULTS)/6_final.def scripts/layout_picture.py
-	$(PICTURE_PYTHON) scripts/layout_picture.py --def $< --lef $(PICTURE_LEFS) --used build/eco/spares_used.csv \
-	  --out $@
+$(PICTURE): $(RESULTS)/6_final.def scripts/layout_picture.py
+	$(PICTURE_PYTHON) scripts/layout_picture.py --def $< --lef $(PICTURE_LEFS) --out $@
 
 # ---------------------------------------------------------------------------
 # Sign-off
 # ---------------------------------------------------------------------------
 
-SIGNOFF_OUT ?= build/signoff/wce
+SIGNOFF_OUT  ?= build/signoff/$(LEVEL)
 SIGNOFF_ARGS ?=
+SIGNOFF_LOGS := build/signoff_logs
+
+# The two levels' sign-off runs go side by side, so each takes half the
+# machine. The layouts are built one after the other at THREADS, which
+# fixes their result.
+SIGNOFF_JOBS ?= 7
 
 # Timing, limits and the clock tree alone, for a quick look between layouts
 signoff_timing: finish
-	signoff run signoff/wce.toml -j $(THREADS) --only slack,electrical,clocks --out build/signoff/timing
+	signoff run signoff/$(LEVEL).toml -j $(THREADS) --only slack,electrical,clocks --out build/signoff/$(LEVEL)-timing
 
-# The command's whole run, then the project's own checks on the same
-# layout; the checks run even where the command fails, and the target fails
-# if either does.
-SIGNOFF_CHECKS := check-floorplan-release gate-groups gate-groups-bad check-spares check-spares-bad check-tm2 power-targets power-targets-bad check-current check-clock-tree check-clock-routes check-clock-routes-bad \
-                  sim-scan sim-xprop sim-mbist-gate sim-mbist-fault sim-registers sim-registers-bad sim-lockstep sim-lockstep-bad sim-attitude sim-attitude-bad \
-                  sim-enables sim-enables-bad sim-mbist-force sim-mbist-force-bad \
-                  eco-record eco-paths eco-route-bad eco-masks eco-masks-bad
+# The project's own checks of one level, on its final layout
+SIGNOFF_CHECKS := check_floorplan check_floorplan_bad gate-groups gate-groups-bad check-spares check-spares-bad \
+                  check-tm2 check-current check-clock-tree check-clock-routes check-clock-routes-bad \
+                  check-clock-spacing check-clock-spacing-bad check-revision-ties check-revision-ties-bad \
+                  hold-buffers sim-scan sim-xprop sim-mbist-gate sim-mbist-fault sim-registers sim-registers-bad \
+                  sim-attitude sim-attitude-bad sim-enables sim-enables-bad sim-mbist-force sim-mbist-force-bad \
+                  $(if $(filter wce,$(LEVEL)),power-targets power-targets-bad sim-lockstep sim-lockstep-bad)
 
-signoff: synth eco release-1.1
+# Checks that read both levels
+SHARED_CHECKS  := peak-power check-level-pins check-level-pins-bad
+
+.PHONY: signoff signoff-layouts signoff-level signoff-checks
+
+signoff-layouts:
+	for level in $(LEVELS); do \
+	  $(MAKE) --no-print-directory LEVEL=$$level synth gds || exit 1; \
+	done
+	$(MAKE) --no-print-directory release-2.1
+
+# The command's run of one level
+signoff-level: synth gds release-2.1
+	signoff run signoff/$(LEVEL).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)
+
+signoff-checks:
+	$(MAKE) --no-print-directory -k $(SIGNOFF_CHECKS)
+
+# Both levels' runs side by side, then the shared checks and each level's
+# own checks. The checks run even where a run fails, and the target fails
+# if any step does.
+signoff: signoff-layouts
+	mkdir -p $(SIGNOFF_LOGS)
 	status=0; \
-	signoff run signoff/wce.toml -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory -k $(SIGNOFF_CHECKS) || status=1; \
+	for level in $(LEVELS); do \
+	  ( $(MAKE) --no-print-directory LEVEL=$$level signoff-level > $(SIGNOFF_LOGS)/$$level.log 2>&1; \
+	    echo $$? > $(SIGNOFF_LOGS)/$$level.status ) & \
+	done; \
+	wait; \
+	for level in $(LEVELS); do \
+	  tail -3 $(SIGNOFF_LOGS)/$$level.log; \
+	  [ "$$(cat $(SIGNOFF_LOGS)/$$level.status)" = 0 ] || status=1; \
+	done; \
+	$(MAKE) --no-print-directory -k $(SHARED_CHECKS) || status=1; \
+	for level in $(LEVELS); do \
+	  $(MAKE) --no-print-directory LEVEL=$$level signoff-checks > $(SIGNOFF_LOGS)/$$level.checks.log 2>&1 \
+	    || { status=1; echo "own checks of $$level: FAIL"; }; \
+	  grep -E '^(FAIL|make: \*\*\*)' $(SIGNOFF_LOGS)/$$level.checks.log; \
+	done; \
 	exit $$status
 
-# The kit's extra DRC rules, once on the released layout. They run on one
-# core for over half an hour, so they stand apart from the whole run, in a
+# The kit's extra DRC rules, once on each level's released layout. They run
+# on one core for over an hour, so they stand apart from the whole run, in a
 # folder of their own.
-FULL_DRC_DIR := build/full_drc
+FULL_DRC_DIR := $(BUILD)/full_drc
 
-full-drc: synth eco
+full-drc: synth gds
 	rm -rf $(FULL_DRC_DIR)
 	mkdir -p $(FULL_DRC_DIR)
 	cp $(SYNTH_NETLIST) $(FULL_DRC_DIR)/1_2_yosys.v
-	cp $(RELEASE_RESULTS)/6_final.def $(RELEASE_RESULTS)/6_final.gds $(FULL_DRC_DIR)/
-	signoff run signoff/wce_full_drc.toml --only drc -j 2 --out build/signoff/full_drc
+	cp $(RESULTS)/6_final.def $(RESULTS)/6_final.gds $(FULL_DRC_DIR)/
+	signoff run signoff/$(LEVEL)_full_drc.toml --only drc -j 2 --out build/signoff/$(LEVEL)-full_drc
 
 # ---------------------------------------------------------------------------
 # Floorplan check
@@ -239,11 +293,6 @@ FLOORPLAN_NETLIST ?= $(SYNTH_NETLIST)
 check_floorplan:
 	tclsh scripts/check_floorplan.tcl -def $(FLOORPLAN_DEF) -netlist $(FLOORPLAN_NETLIST) \
 	  -config flow/config.mk
-
-# Release 2.1 keeps release 2.0's placement, which is checked here
-check-floorplan-release: release-2.0
-	$(MAKE) --no-print-directory check_floorplan FLOORPLAN_DEF=$(RELEASE_2_0_RESULTS)/3_place.def \
-	  FLOORPLAN_NETLIST=$(RELEASE_2_0_SOURCE)/build/flow/synth/wce.v
 
 # The small case below breaks every rule, so the check must fail on it.
 # The placed design with its catalog moved 50 um west must fail on the
@@ -263,13 +312,10 @@ check_floorplan_bad:
 # ---------------------------------------------------------------------------
 
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOW_WORK) $(BUILD)/reports $(PICTURE) build/eco
+	rm -rf $(BUILD)
 
 # Equivalence of the netlists with the RTL
 include tools/equiv.mk
 
 # Spare cells
 include scripts/spares.mk
-
-# Release 2.1 as a metal-only change
-include scripts/eco.mk

@@ -1,9 +1,12 @@
 # ----------------------------------------------------------------------------
-# config.mk  Layout flow settings for wce
+# config.mk  Layout flow settings of both levels
 # ----------------------------------------------------------------------------
 
-export DESIGN_NAME     = wce
-export DESIGN_NICKNAME = wce
+# The level (wce or wce_s16) names the top module, the cell and the folders.
+WCE_LEVEL     ?= wce
+
+export DESIGN_NAME     = $(WCE_LEVEL)
+export DESIGN_NICKNAME = $(WCE_LEVEL)
 export PLATFORM        = ihp-sg13g2
 
 WCE_ROOT      ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
@@ -15,7 +18,7 @@ SRAM_DIR      := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 # ---------------------------------------------------------------------------
 
 # The netlist comes from the project's own synthesis step (see tools/).
-export SYNTH_NETLIST_FILES ?= $(WCE_ROOT)/build/flow/synth/wce.v
+export SYNTH_NETLIST_FILES ?= $(WCE_ROOT)/build/$(WCE_LEVEL)/synth/$(WCE_LEVEL).v
 export SDC_FILE            = $(WCE_ROOT)/constraints/wce_func.sdc
 export CONSTRAINTS_DIR     = $(WCE_ROOT)/constraints
 
@@ -108,10 +111,10 @@ export WCE_CLOCK_GATE_CELL    = sg13g2_slgcp_1
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(WCE_FLOW)/place_start.tcl
 
 # Units that the placer must keep in the east region
-export WCE_EAST_UNITS         = u_pred u_sched u_cut u_cent u_regs u_lite u_bridge
+export WCE_EAST_UNITS         = $(addprefix u_core.,u_pred u_sched u_cut u_cent u_regs u_lite u_bridge)
 
 # Instances of wce_reset_sync, whose registers may not end a chain
-export WCE_SYNC_INSTANCES     ?= u_core_rst u_lite_rst u_lite_rst_core u_core_rst_lite
+export WCE_SYNC_INSTANCES     ?= $(addprefix u_core/,u_core_rst u_lite_rst u_lite_rst_core u_core_rst_lite)
 
 # Hold into the SRAM inputs needs extra margin at the fast corner
 export HOLD_SLACK_MARGIN      = 0.1

@@ -44,7 +44,8 @@ set ::env(CAP_MARGIN)  $::env(WCE_ECO_LIMIT_MARGIN)
 repair_design_helper
 # The flow's stage settings end before routing, so the hold margin of the
 # earlier repairs is given here again.
-repair_timing_helper -setup_margin $::env(WCE_ECO_SETUP_MARGIN) -hold_margin $::env(WCE_ECO_HOLD_MARGIN)
+repair_timing_helper -setup_margin $::env(WCE_ECO_SETUP_MARGIN) -hold_margin $::env(WCE_ECO_HOLD_MARGIN) \
+  {*}$::env(WCE_HOLD_REPAIR_ARGS)
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 

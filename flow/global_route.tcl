@@ -18,3 +18,12 @@ set_global_routing_layer_adjustment Metal3 0.25
 set_global_routing_layer_adjustment Metal4 0.00
 set_global_routing_layer_adjustment Metal5 0.05
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# The stock repair after global routing takes the same hold settings as the
+# project's own repairs.
+if {[info procs ::wce_stock_repair_timing] eq ""} {
+  rename ::repair_timing_helper ::wce_stock_repair_timing
+  proc ::repair_timing_helper {args} {
+    ::wce_stock_repair_timing {*}$args {*}$::env(WCE_HOLD_REPAIR_ARGS)
+  }
+}

@@ -68,7 +68,7 @@ proc wce_place {inst x y orientation} {
 # west, odd east). In each pair set 0 sits above in R0 with its pins facing
 # down, and set 1 below in MX with its pins facing up, across the corridor.
 set sum_master $::env(SUM_MACRO)
-lassign [wce_size [wce_find_macro $block $sum_master {u_acc/u_sum_s0_g0_even/u_mem}]] sum_w sum_h
+lassign [wce_size [wce_find_macro $block $sum_master {u_core/u_acc/u_sum_s0_g0_even/u_mem}]] sum_w sum_h
 
 set array_x0 [expr {$core_x0 + $west_width}]
 set array_y0 [expr {$core_y0 + $south_height}]
@@ -83,8 +83,8 @@ foreach group {0 1} {
   set pair_y [expr {$array_y0 + $group * ($pair_h + $channel)}]
   foreach parity {even odd} column {0 1} {
     set x [expr {$array_x0 + $column * ($sum_w + $channel)}]
-    set set1 [wce_find_macro $block $sum_master "u_acc/u_sum_s1_g${group}_${parity}/u_mem"]
-    set set0 [wce_find_macro $block $sum_master "u_acc/u_sum_s0_g${group}_${parity}/u_mem"]
+    set set1 [wce_find_macro $block $sum_master "u_core/u_acc/u_sum_s1_g${group}_${parity}/u_mem"]
+    set set0 [wce_find_macro $block $sum_master "u_core/u_acc/u_sum_s0_g${group}_${parity}/u_mem"]
     wce_place $set1 $x $pair_y MX
     wce_place $set0 $x [expr {$pair_y + $sum_h + $corridor}] R0
   }
@@ -101,8 +101,8 @@ foreach group {0 1} {
 # channel for the north-south traffic, since a channel of one halo's width
 # beside the array overflowed.
 set line_master $::env(LINE_MACRO)
-set line_even [wce_find_macro $block $line_master {u_shift/u_line_even/u_mem}]
-set line_odd  [wce_find_macro $block $line_master {u_shift/u_line_odd/u_mem}]
+set line_even [wce_find_macro $block $line_master {u_core/u_shift/u_line_even/u_mem}]
+set line_odd  [wce_find_macro $block $line_master {u_core/u_shift/u_line_odd/u_mem}]
 lassign [wce_size $line_even] line_w line_h
 
 set line_x $core_x0
@@ -119,7 +119,7 @@ wce_place $line_odd  $line_x [expr {$shifter_y + $corridor / 2.0}] R0
 
 # South edge of the east region, pins facing north
 set catalog_master $::env(CATALOG_MACRO)
-set catalog [wce_find_macro $block $catalog_master {u_pred/u_cat_ram/u_mem}]
+set catalog [wce_find_macro $block $catalog_master {u_core/u_pred/u_cat_ram/u_mem}]
 lassign [wce_size $catalog] catalog_w catalog_h
 set catalog_x [expr {$core_x1 - $catalog_w}]
 if {$catalog_x < $array_x1} {

@@ -75,7 +75,7 @@ detailed_placement
 # ---------------------------------------------------------------------------
 
 estimate_parasitics -placement
-repair_timing_helper
+repair_timing_helper {*}$::env(WCE_HOLD_REPAIR_ARGS)
 detailed_placement
 check_placement -verbose
 

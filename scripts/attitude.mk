@@ -2,7 +2,7 @@
 # attitude.mk  Attitude write during a scan, and its bad copy
 # ----------------------------------------------------------------------------
 
-ATTITUDE_DIR     ?= build/attitude
+ATTITUDE_DIR     ?= $(BUILD)/attitude
 ATTITUDE_TB      := tests/attitude/attitude_tb.sv
 ATTITUDE_ARGS    := +lead_cycles=0 +period_ns=9.708
 

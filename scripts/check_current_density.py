@@ -62,7 +62,7 @@ def tiles(box):
 parser = argparse.ArgumentParser(description="Supply current density of the sign-off IR run")
 parser.add_argument("--ir-dir", default="build/signoff/wce/ir")
 parser.add_argument("--nets", nargs="+", default=["VDD", "VSS"])
-parser.add_argument("--def", dest="def_file", default="build/flow/orfs/results/ihp-sg13g2/wce/base/6_final.def")
+parser.add_argument("--def", dest="def_file", default="build/wce/orfs/results/ihp-sg13g2/wce/base/6_final.def")
 parser.add_argument("--tech-lef", default=os.path.join(PLATFORM_LEF, "sg13g2_tech.lef"))
 parser.add_argument("--cell-lef", nargs="*",
                     default=[os.path.join(PLATFORM_LEF, "sg13g2_stdcell.lef"), os.path.join(SRAM_LEF, "*.lef")])

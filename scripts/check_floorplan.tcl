@@ -163,12 +163,12 @@ if {abs($util - $target_util) > 3.0} {
 # ---------------------------------------------------------------------------
 
 set plan {
-  {u_acc/u_sum_s0_g0_even/u_mem N}  {u_acc/u_sum_s1_g0_even/u_mem FS}
-  {u_acc/u_sum_s0_g0_odd/u_mem N}   {u_acc/u_sum_s1_g0_odd/u_mem FS}
-  {u_acc/u_sum_s0_g1_even/u_mem N}  {u_acc/u_sum_s1_g1_even/u_mem FS}
-  {u_acc/u_sum_s0_g1_odd/u_mem N}   {u_acc/u_sum_s1_g1_odd/u_mem FS}
-  {u_shift/u_line_even/u_mem FS}    {u_shift/u_line_odd/u_mem N}
-  {u_pred/u_cat_ram/u_mem FS}
+  {u_core/u_acc/u_sum_s0_g0_even/u_mem N}  {u_core/u_acc/u_sum_s1_g0_even/u_mem FS}
+  {u_core/u_acc/u_sum_s0_g0_odd/u_mem N}   {u_core/u_acc/u_sum_s1_g0_odd/u_mem FS}
+  {u_core/u_acc/u_sum_s0_g1_even/u_mem N}  {u_core/u_acc/u_sum_s1_g1_even/u_mem FS}
+  {u_core/u_acc/u_sum_s0_g1_odd/u_mem N}   {u_core/u_acc/u_sum_s1_g1_odd/u_mem FS}
+  {u_core/u_shift/u_line_even/u_mem FS}    {u_core/u_shift/u_line_odd/u_mem N}
+  {u_core/u_pred/u_cat_ram/u_mem FS}
 }
 set found {}
 dict for {name entry} $macros { dict set found [path $name] $name }
@@ -191,19 +191,19 @@ proc centre {wanted} {
 }
 foreach s {0 1} {
   foreach p {even odd} {
-    if {[lindex [centre u_acc/u_sum_s${s}_g0_${p}/u_mem] 1] >= [lindex [centre u_acc/u_sum_s${s}_g1_${p}/u_mem] 1]} {
+    if {[lindex [centre u_core/u_acc/u_sum_s${s}_g0_${p}/u_mem] 1] >= [lindex [centre u_core/u_acc/u_sum_s${s}_g1_${p}/u_mem] 1]} {
       fault "u_sum_s${s}_*_${p}: group 0 is not below group 1"
     }
   }
   foreach g {0 1} {
-    if {[lindex [centre u_acc/u_sum_s${s}_g${g}_even/u_mem] 0] >= [lindex [centre u_acc/u_sum_s${s}_g${g}_odd/u_mem] 0]} {
+    if {[lindex [centre u_core/u_acc/u_sum_s${s}_g${g}_even/u_mem] 0] >= [lindex [centre u_core/u_acc/u_sum_s${s}_g${g}_odd/u_mem] 0]} {
       fault "u_sum_s${s}_g${g}: even parity is not west of odd"
     }
   }
 }
 foreach g {0 1} {
   foreach p {even odd} {
-    if {[lindex [centre u_acc/u_sum_s0_g${g}_${p}/u_mem] 1] <= [lindex [centre u_acc/u_sum_s1_g${g}_${p}/u_mem] 1]} {
+    if {[lindex [centre u_core/u_acc/u_sum_s0_g${g}_${p}/u_mem] 1] <= [lindex [centre u_core/u_acc/u_sum_s1_g${g}_${p}/u_mem] 1]} {
       fault "u_sum_*_g${g}_${p}: set 0 is not above set 1"
     }
   }
@@ -240,9 +240,9 @@ set sum_boxes {}
 set catalog_box {}
 dict for {wanted name} $found {
   switch -glob $wanted {
-    u_shift/u_line_*  { lappend line_boxes [macro_box $name] }
-    u_acc/u_sum_*     { lappend sum_boxes [macro_box $name] }
-    u_pred/u_cat_ram* { set catalog_box [macro_box $name] }
+    u_core/u_shift/u_line_*  { lappend line_boxes [macro_box $name] }
+    u_core/u_acc/u_sum_*     { lappend sum_boxes [macro_box $name] }
+    u_core/u_pred/u_cat_ram* { set catalog_box [macro_box $name] }
   }
 }
 if {[llength $line_boxes] != 2 || [llength $sum_boxes] != 8 || $catalog_box eq ""} {
@@ -272,9 +272,9 @@ if {[llength $line_boxes] != 2 || [llength $sum_boxes] != 8 || $catalog_box eq "
 set edge_faults 0
 set eps 0.5
 set channel_x0 0; set channel_x1 0
-if {[dict exists $found u_acc/u_sum_s0_g0_even/u_mem] && [dict exists $found u_acc/u_sum_s0_g0_odd/u_mem]} {
-  set channel_x0 [lindex [macro_box [dict get $found u_acc/u_sum_s0_g0_even/u_mem]] 2]
-  set channel_x1 [lindex [macro_box [dict get $found u_acc/u_sum_s0_g0_odd/u_mem]] 0]
+if {[dict exists $found u_core/u_acc/u_sum_s0_g0_even/u_mem] && [dict exists $found u_core/u_acc/u_sum_s0_g0_odd/u_mem]} {
+  set channel_x0 [lindex [macro_box [dict get $found u_core/u_acc/u_sum_s0_g0_even/u_mem]] 2]
+  set channel_x1 [lindex [macro_box [dict get $found u_core/u_acc/u_sum_s0_g0_odd/u_mem]] 0]
 }
 dict for {name shapes} $pins {
   foreach shape $shapes {

@@ -29,7 +29,7 @@ def fail(text):
 # ---------------------------------------------------------------------------
 
 parser = argparse.ArgumentParser(description="TopMetal2 presence and TM2.bR spacing of a block GDS")
-parser.add_argument("--gds", default="build/flow/orfs/results/ihp-sg13g2/wce/base/6_final.gds")
+parser.add_argument("--gds", default="build/wce/orfs/results/ihp-sg13g2/wce/base/6_final.gds")
 parser.add_argument("--top", default="wce")
 parser.add_argument("--layers", default=os.path.join(PDK_TECH, "sg13g2.lyp"))
 parser.add_argument("--rules", default=os.path.join(PDK_TECH, "drc", "rule_decks", "sg13g2_tech_default.json"))

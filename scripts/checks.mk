@@ -2,11 +2,11 @@
 # checks.mk  TopMetal2, current density and clock tree checks
 # ----------------------------------------------------------------------------
 
-CHECKS_DIR     ?= build/checks
-FINAL_DIR      ?= build/flow/orfs/results/ihp-sg13g2/wce/base
+CHECKS_DIR     ?= $(BUILD)/checks
+FINAL_DIR      ?= $(RESULTS)
 FINAL_GDS      ?= $(FINAL_DIR)/6_final.gds
 FINAL_DEF      ?= $(FINAL_DIR)/6_final.def
-SIGNOFF_RUN    ?= build/signoff/wce
+SIGNOFF_RUN    ?= build/signoff/$(LEVEL)
 CLOCK_MODES    ?= func shift capture
 CLOCK_CORNERS  ?= slow_1p08V_125C fast_1p32V_m40C typ_1p20V_25C
 CLOCK_SDC      ?= constraints/wce_%.sdc
@@ -22,7 +22,7 @@ CASES          := tests/cases
 
 check-tm2:
 	mkdir -p $(CHECKS_DIR)
-	$(CHECK_PYTHON) scripts/check_tm2.py --gds $(FINAL_GDS) --top wce \
+	$(CHECK_PYTHON) scripts/check_tm2.py --gds $(FINAL_GDS) --top $(LEVEL) \
 	  --markers $(CHECKS_DIR)/tm2_markers.lyrdb > $(CHECKS_DIR)/tm2.rpt; \
 	  status=$$?; cat $(CHECKS_DIR)/tm2.rpt; exit $$status
 
@@ -119,7 +119,7 @@ check-clock-routes-bad:
 check-scripts-fail:
 	mkdir -p $(CHECKS_DIR)/cases
 	$(CHECK_PYTHON) $(CASES)/tm2_bad/make_gds.py $(CHECKS_DIR)/cases/tm2_bad.gds
-	! $(CHECK_PYTHON) scripts/check_tm2.py --gds $(CHECKS_DIR)/cases/tm2_bad.gds --top wce \
+	! $(CHECK_PYTHON) scripts/check_tm2.py --gds $(CHECKS_DIR)/cases/tm2_bad.gds --top $(LEVEL) \
 	  > $(CHECKS_DIR)/cases/tm2_bad.log
 	grep 'FAIL drawn' $(CHECKS_DIR)/cases/tm2_bad.log
 	grep 'FAIL TM2.bR 3.000 um' $(CHECKS_DIR)/cases/tm2_bad.log

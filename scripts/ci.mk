@@ -28,8 +28,8 @@ ci:
 # The self-test must pass, and fail when one hand value is wrong
 ci-model:
 	python3 model/test_model.py
-	mkdir -p build/ci
-	! python3 model/test_model.py --wrong > build/ci/model_wrong.log 2>&1
+	mkdir -p $(BUILD)/ci
+	! python3 model/test_model.py --wrong > $(BUILD)/ci/model_wrong.log 2>&1
 
 # ---------------------------------------------------------------------------
 # Specification checks of the sign-off command
@@ -81,10 +81,10 @@ ci-place: place
 
 # The same report must fail on constraints that name a missing port
 ci-place-bad: place
-	mkdir -p build/ci
+	mkdir -p $(BUILD)/ci
 	! env ODB_FILE=$(RESULTS)/3_place.odb $(STAGE_ENV) SDC_FILE=tests/cases/place_bad/wce_bad.sdc \
-	  $(PNR_CMD) flow/report_place.tcl > build/ci/place_bad.log 2>&1
-	grep -q 'pix_missing' build/ci/place_bad.log
+	  $(PNR_CMD) flow/report_place.tcl > $(BUILD)/ci/place_bad.log 2>&1
+	grep -q 'pix_missing' $(BUILD)/ci/place_bad.log
 
 ci-floorplan: place
 	$(MAKE) --no-print-directory check_floorplan

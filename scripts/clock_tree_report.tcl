@@ -9,7 +9,7 @@ proc setting {name default} {
 
 set platform      $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram          $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-set results       build/flow/orfs/results/ihp-sg13g2/wce/base
+set results       build/wce/orfs/results/ihp-sg13g2/wce/base
 set mode          [setting CLOCK_MODE func]
 set corner        [setting CLOCK_CORNER slow_1p08V_125C]
 set def_file      [setting CLOCK_DEF $results/6_final.def]

@@ -2,7 +2,7 @@
 # enables.mk  Macro enables in idle cycles, and its bad copy
 # ----------------------------------------------------------------------------
 
-ENABLES_DIR      ?= build/enables
+ENABLES_DIR      ?= $(BUILD)/enables
 ENABLES_TB       := tests/enables/enables_tb.sv
 ENABLES_ARGS     := +period_ns=9.708
 

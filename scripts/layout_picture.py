@@ -55,7 +55,7 @@ TOP_PATTERNS = [
     ("hold",   r"hold\d"),
     ("scan",   r"(scan_lockup_|scan_out_gate_|port_buffer_)"),
     ("repair", r"(rebuffer|fanout|load_slew|max_cap|max_length|split|wire|remap|input|output|ANTENNA_)\d"),
-    ("top",    r"_\d+_$"),
+    ("top",    r"(u_core\.)?_\d+_$"),
     ("skip",   r"(FILLER_|TAP_|PHY_|WELLTAP_)"),
 ]
 
@@ -256,7 +256,8 @@ for name, master_name, x, y, orient in components:
         continue
 
     # Clock gates, then cells by unit, or by the step that added them
-    unit = re.split(r"[./]", name)[0]
+    parts = re.split(r"[./]", name)
+    unit = parts[1] if parts[0] == "u_core" and len(parts) > 1 else parts[0]
     if master_name == GATE_CELL:
         group = "gate"
     elif unit in UNIT_NAMES:

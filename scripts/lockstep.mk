@@ -2,7 +2,7 @@
 # lockstep.mk  Release 2.1 against release 1.1 in lockstep
 # ----------------------------------------------------------------------------
 
-LOCKSTEP_DIR     ?= build/lockstep
+LOCKSTEP_DIR     ?= $(BUILD)/lockstep
 LOCKSTEP_SEEDS   ?= 1 2 3 4 5 6 7 8 9 10 11 12
 LOCKSTEP_CYCLES  ?= 1200000
 LOCKSTEP_JOBS    ?= 4

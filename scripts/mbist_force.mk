@@ -2,7 +2,7 @@
 # mbist_force.mk  Memory BIST against forced read bits, and its bad copy
 # ----------------------------------------------------------------------------
 
-MBIST_FORCE_DIR  ?= build/mbist_force
+MBIST_FORCE_DIR  ?= $(BUILD)/mbist_force
 MBIST_FORCE_TB   := tests/mbist_force/mbist_force_tb.sv
 MBIST_FORCE_ARGS := +period_ns=9.708
 

@@ -5,8 +5,8 @@
 include tools/sims.mk
 
 PDK_ROOT        ?= /opt/pdk
-SIM_DIR         ?= build/sims
-FLOW_RESULTS    ?= build/flow/orfs/results/ihp-sg13g2/wce/base
+SIM_DIR         ?= $(BUILD)/sims
+FLOW_RESULTS    ?= $(RESULTS)
 CASES           := tests/cases
 
 .PHONY: sim-netlist sim-scan sim-xprop sim-xprop-rtl sim-xprop-netlist sim-mbist-gate sim-fail-cases \

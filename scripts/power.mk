@@ -3,8 +3,8 @@
 # ----------------------------------------------------------------------------
 
 POWER_DB        ?= $(FLOW_RESULTS)
-POWER_DIR       ?= build/power
-POWER_VIEWS     ?= build/views
+POWER_DIR       ?= $(BUILD)/power
+POWER_VIEWS     ?= $(BUILD)/views
 POWER_VCD       ?= $(POWER_VIEWS)/wce_peak_activity.vcd
 POWER_REPORT    ?= $(POWER_VIEWS)/wce_peak_power.rpt
 POWER_THREADS   ?= 2

@@ -5,7 +5,7 @@
 # Layout to read, and the folder for the runs and the table. The layout
 # folder holds 6_final.odb, 6_final.def and 6_final.sdc, and is only read.
 POWER_LINES_DB      ?= $(FLOW_RESULTS)
-POWER_LINES_OUT     ?= build/power_lines
+POWER_LINES_OUT     ?= $(BUILD)/power_lines
 POWER_LINES_THREADS ?= 2
 
 # Pipeline depth in cycles, from the edge that takes a beat into the input

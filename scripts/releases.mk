@@ -11,6 +11,8 @@ RELEASE_1_1_COMMIT     := 33d28cc
 RELEASE_1_1_DEF_SHA256 := 32df8e05d8dd6f1f5a028a343ff1ff4c0fa4c0c5f4810f223ce0f768f2470b0a
 RELEASE_2_0_COMMIT     := 5b40907
 RELEASE_2_0_DEF_SHA256 := 4c20ab84e3c7fe1ed78bd9087e0665ed0baef8b64e23a377ca06e9944cd8b71f
+RELEASE_2_1_COMMIT     := e118790
+RELEASE_2_1_DEF_SHA256 := 49d1326327ccde5ae3b97c554b2549e9869377a15f16e96fc270231f581ff077
 
 RELEASE_1_0_DIR        := build/release_1_0
 RELEASE_1_0_SOURCE     := $(RELEASE_1_0_DIR)/src
@@ -24,7 +26,12 @@ RELEASE_2_0_DIR        := build/release_2_0
 RELEASE_2_0_SOURCE     := $(RELEASE_2_0_DIR)/src
 RELEASE_2_0_RESULTS    := $(RELEASE_2_0_SOURCE)/build/flow/orfs/results/ihp-sg13g2/wce/base
 
-.PHONY: release-1.0 release-1.0-check release-1.1 release-1.1-check release-2.0 release-2.0-check
+RELEASE_2_1_DIR        := build/release_2_1
+RELEASE_2_1_SOURCE     := $(RELEASE_2_1_DIR)/src
+RELEASE_2_1_RESULTS    := $(RELEASE_2_1_SOURCE)/build/flow/orfs/results/ihp-sg13g2/wce/eco
+
+.PHONY: release-1.0 release-1.0-check release-1.1 release-1.1-check release-2.0 release-2.0-check \
+        release-2.1 release-2.1-check
 
 # ---------------------------------------------------------------------------
 # Release 1.0
@@ -90,3 +97,28 @@ release-2.0: $(RELEASE_2_0_RESULTS)/6_final.def
 
 release-2.0-check:
 	echo "$(RELEASE_2_0_DEF_SHA256)  $(RELEASE_2_0_RESULTS)/6_final.def" | sha256sum -c
+
+# ---------------------------------------------------------------------------
+# Release 2.1
+# ---------------------------------------------------------------------------
+
+# Release 2.1 is the metal-only change of release 2.0 and takes release
+# 2.0's source from git, which its extracted copy is not. Its copy of
+# release 2.0 is therefore extracted here first.
+RELEASE_2_1_BASE := $(RELEASE_2_1_SOURCE)/build/release_2_0/src
+
+$(RELEASE_2_1_SOURCE)/Makefile:
+	rm -rf $(RELEASE_2_1_SOURCE)
+	mkdir -p $(RELEASE_2_1_SOURCE) $(RELEASE_2_1_BASE)
+	git archive $(RELEASE_2_0_COMMIT) | tar -x -C $(RELEASE_2_1_BASE)
+	git archive $(RELEASE_2_1_COMMIT) | tar -x -C $(RELEASE_2_1_SOURCE)
+
+$(RELEASE_2_1_RESULTS)/6_final.def: $(RELEASE_2_1_SOURCE)/Makefile
+	$(MAKE) --no-print-directory -C $(RELEASE_2_1_SOURCE) eco THREADS=$(THREADS) \
+	  > $(RELEASE_2_1_DIR)/eco.log 2>&1 || (tail -30 $(RELEASE_2_1_DIR)/eco.log; false)
+
+release-2.1: $(RELEASE_2_1_RESULTS)/6_final.def
+	$(MAKE) --no-print-directory release-2.1-check
+
+release-2.1-check:
+	echo "$(RELEASE_2_1_DEF_SHA256)  $(RELEASE_2_1_RESULTS)/6_final.def" | sha256sum -c

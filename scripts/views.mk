@@ -2,8 +2,8 @@
 # views.mk  Hand-off views of the routed block
 # ----------------------------------------------------------------------------
 
-VIEWS_DB_DIR    ?= build/flow/orfs/results/ihp-sg13g2/wce/base
-VIEWS_DIR       ?= build/views
+VIEWS_DB_DIR    ?= $(RESULTS)
+VIEWS_DIR       ?= $(BUILD)/views
 VIEWS_WORK      := $(VIEWS_DIR)/work
 VIEWS_CORNERS   := slow typ fast
 VIEWS_MODES     := func shift capture

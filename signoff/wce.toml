@@ -1,9 +1,9 @@
 # ----------------------------------------------------------------------------
-# wce.toml  Sign-off configuration of the engine
+# wce.toml  Sign-off configuration of the 12-slot level
 # ----------------------------------------------------------------------------
 
 include = "signoff/wce.limits.toml"
-design  = "design.json"
+design  = "designs/wce.json"
 
 # Flat level, both clocks from one source
 related_clocks = [["core_clk", "lite_clk"]]
@@ -12,22 +12,21 @@ related_clocks = [["core_clk", "lite_clk"]]
 # Implementation files
 # ----------------------------------------------------------------------------
 
-# Release 2.1 is a metal-only change of release 2.0's routed layout, so the
-# netlist that equivalence holds the layout to is the new RTL's synthesis.
 [files]
-synth = "build/flow/synth/wce.v"
-def   = "build/flow/orfs/results/ihp-sg13g2/wce/eco/6_final.def"
-gds   = "build/flow/orfs/results/ihp-sg13g2/wce/eco/6_final.gds"
+synth = "build/wce/synth/wce.v"
+def   = "build/wce/orfs/results/ihp-sg13g2/wce/base/6_final.def"
+gds   = "build/wce/orfs/results/ihp-sg13g2/wce/base/6_final.gds"
 
 # ----------------------------------------------------------------------------
-# Start of the metal-only change
+# Footprint of release 2.1
 # ----------------------------------------------------------------------------
 
-# Release 2.0 rebuilt from its commit (make release-2.0). Only metal and via
-# shapes may change, and no cell.
+# Release 2.1 rebuilt from its commit (make release-2.1, hash checked). Both
+# levels keep its ports, outline, pins and pin order, so a chip takes
+# either level with no change to its floorplan.
 [frozen]
-start  = "build/release_2_0/src/build/flow/orfs/results/ihp-sg13g2/wce/base/6_final.def"
-keep   = ["ports", "outline", "pins", "pin_order", "placement", "base_layers", "clock_tree"]
+start = "build/release_2_1/src/build/flow/orfs/results/ihp-sg13g2/wce/eco/6_final.def"
+keep  = ["ports", "outline", "pins", "pin_order"]
 
 # ----------------------------------------------------------------------------
 # Decks

@@ -3,10 +3,10 @@
 # ----------------------------------------------------------------------------
 
 # Run once on a copy of the released layout, with its own output folder:
-#   signoff run signoff/wce_full_drc.toml --only drc --out build/signoff/full_drc
+#   signoff run signoff/wce_full_drc.toml --only drc --out build/signoff/wce-full_drc
 
 include = "signoff/wce.limits.toml"
-design  = "design.json"
+design  = "designs/wce.json"
 
 # Flat level, both clocks from one source
 related_clocks = [["core_clk", "lite_clk"]]
@@ -16,9 +16,9 @@ related_clocks = [["core_clk", "lite_clk"]]
 # ----------------------------------------------------------------------------
 
 [files]
-synth = "build/full_drc/1_2_yosys.v"
-def   = "build/full_drc/6_final.def"
-gds   = "build/full_drc/6_final.gds"
+synth = "build/wce/full_drc/1_2_yosys.v"
+def   = "build/wce/full_drc/6_final.def"
+gds   = "build/wce/full_drc/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Decks
