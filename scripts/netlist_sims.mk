@@ -9,6 +9,10 @@ SIM_DIR         ?= $(BUILD)/sims
 FLOW_RESULTS    ?= $(RESULTS)
 CASES           := tests/cases
 
+# Benches instantiate wce_s16 under the define WCE_S16, and wce without it
+LEVEL_DEFINE    := $(if $(filter wce_s16,$(LEVEL)),-DWCE_S16)
+LEVEL_SLOTS     := $(if $(filter wce_s16,$(LEVEL)),16,12)
+
 .PHONY: sim-netlist sim-scan sim-xprop sim-xprop-rtl sim-xprop-netlist sim-mbist-gate sim-fail-cases \
         sim-mbist-fault sim-mbist-fault-rtl sim-mbist-fault-gate sim-mbist-fault-bad
 
@@ -21,16 +25,17 @@ NETLIST_STAGES  := 6_final 5_route 4_cts 3_place
 ifndef STAGE
 STAGE           := $(or $(basename $(notdir $(firstword $(wildcard $(NETLIST_STAGES:%=$(FLOW_RESULTS)/%.odb))))),6_final)
 endif
-NETLIST         ?= $(SIM_DIR)/wce_$(STAGE).v
+NETLIST         ?= $(SIM_DIR)/$(LEVEL)_$(STAGE).v
 SIM_RUN         := $(basename $(notdir $(NETLIST)))
 
 sim-netlist: $(NETLIST)
 	@echo "sim-netlist: $(NETLIST)"
 
-$(SIM_DIR)/wce_%.v: $(FLOW_RESULTS)/%.odb scripts/write_netlist.tcl
+$(SIM_DIR)/$(LEVEL)_%.v: $(FLOW_RESULTS)/%.odb scripts/write_netlist.tcl
 	mkdir -p $(SIM_DIR)
-	ODB_FILE=$< NETLIST_FILE=$@ $(NETLIST_CMD) scripts/write_netlist.tcl > $(SIM_DIR)/wce_$*.log 2>&1 \
-	  || (tail -20 $(SIM_DIR)/wce_$*.log; false)
+	ODB_FILE=$< NETLIST_FILE=$@ $(NETLIST_CMD) scripts/write_netlist.tcl > $(SIM_DIR)/$(LEVEL)_$*.log 2>&1 \
+	  || (tail -20 $(SIM_DIR)/$(LEVEL)_$*.log; false)
+	grep -q '^module $(LEVEL) ' $@ || (echo "$@ holds no module $(LEVEL)"; rm -f $@; false)
 
 # ---------------------------------------------------------------------------
 # Models
@@ -58,7 +63,7 @@ $(SIM_DIR)/cells/sg13g2_stdcell_liberty.v: $(CELL_LIBERTY)
 	mkdir -p $(dir $@)
 	yosys -q -p "read_liberty -ignore_miss_func -ignore_miss_dir $<; write_verilog -noattr $@"
 
-NETLIST_FILES   = $(CELL_FILES) $(SRAM_CORES) $(SRAM_MODELS) $(NETLIST)
+NETLIST_FILES   = $(LEVEL_DEFINE) $(CELL_FILES) $(SRAM_CORES) $(SRAM_MODELS) $(NETLIST)
 
 # Registers in the netlist, which the chains must hold between them
 FLOP_PATTERN    := '^ *sg13g2_s?df[a-z]*_[0-9]+ '
@@ -83,13 +88,18 @@ sim-scan: $(NETLIST) $(filter $(SIM_DIR)/%,$(CELL_FILES))
 
 sim-xprop: sim-xprop-rtl sim-xprop-netlist
 
-# The RTL file list is the testbench's, without the testbench
+# The RTL file list of a level is the testbench's, without the testbench
+# and with the level's own top in place of wce.
+# $(call level_rtl_list,RTL_FOLDER)
+level_rtl_list  = grep -v '^tb/' tb/bench.f | sed -e 's|^rtl/wce\.sv$$|rtl/$(LEVEL).sv|' -e 's|^rtl/|$(1)/|'
+
 $(SIM_DIR)/rtl.f: tb/bench.f
 	mkdir -p $(SIM_DIR)
-	grep -v '^tb/' $< > $@
+	$(call level_rtl_list,rtl) > $@
+	test $$(grep -c -E '^rtl/wce(_s16)?\.sv$$' $@) -eq 1 && grep -q '^rtl/$(LEVEL)\.sv$$' $@
 
 sim-xprop-rtl: $(SIM_DIR)/rtl.f
-	$(call sim_rtl,xprop_tb,$(SIM_DIR)/rtl.f,tb/xprop_tb.sv,) > $(SIM_DIR)/xprop_rtl.log 2>&1; \
+	$(call sim_rtl,xprop_tb,$(SIM_DIR)/rtl.f,$(LEVEL_DEFINE) tb/xprop_tb.sv,) > $(SIM_DIR)/xprop_rtl.log 2>&1; \
 	status=$$?; grep -E '^xprop|FAIL' $(SIM_DIR)/xprop_rtl.log; \
 	[ $$status -eq 0 ] && grep '^XPROP PASS' $(SIM_DIR)/xprop_rtl.log
 
@@ -145,12 +155,11 @@ FAULT_expect_pass       := +fault_macro=u_sum_s1_g0_odd  +fault_kind=stuck0 +fau
 FAULT_no_macro          := +fault_macro=u_sum_s2_g0_odd  +fault_kind=stuck0 +fault_bit=7  +fault_word=512  +expect_fail=u_sum_s0_g0_odd
 
 # The bench's RTL file list without the PDK's SRAM cores
-$(SIM_DIR)/mbist_rtl.f: tb/bench.f
-	mkdir -p $(SIM_DIR)
-	grep -v -e '^tb/' -e '_core_behavioral' $< > $@
+$(SIM_DIR)/mbist_rtl.f: $(SIM_DIR)/rtl.f
+	grep -v '_core_behavioral' $< > $@
 
-FAULT_RTL       = $(call sim_rtl,mbist_fault_tb,$(SIM_DIR)/mbist_rtl.f,$(FAULT_FILES),$(FAULT_$(1)))
-FAULT_GATE      = $(call sim_netlist,mbist_fault_tb,$(CELL_FILES) $(SRAM_MODELS) $(NETLIST) $(FAULT_FILES),$(FAULT_$(1)))
+FAULT_RTL       = $(call sim_rtl,mbist_fault_tb,$(SIM_DIR)/mbist_rtl.f,$(LEVEL_DEFINE) $(FAULT_FILES),$(FAULT_$(1)))
+FAULT_GATE      = $(call sim_netlist,mbist_fault_tb,$(LEVEL_DEFINE) $(CELL_FILES) $(SRAM_MODELS) $(NETLIST) $(FAULT_FILES),$(FAULT_$(1)))
 
 # $(call fault_runs,LABEL,RUNS,COMMAND_VARIABLE)
 # Every run goes ahead after a failure, so the summary lists each miss.
@@ -199,21 +208,38 @@ $(STUCK_CORE): $(SRAM_VERILOG)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 	sed 's/^assign A_DOUT= *dr_r;/assign A_DOUT= dr_r \& ~(64'"'"'d1 << 5);/' $< > $@
 	grep -q "d1 << 5" $@
 
-# Every bench must fail here with the message that names the fault.
-sim-fail-cases: sim-mbist-fault-bad $(NETLIST) $(STUCK_CORE) $(filter $(SIM_DIR)/%,$(CELL_FILES))
+# The small cases declare module wce, so the 16-slot level's benches take
+# copies renamed to its own top.
+CASE_SCAN_NETLIST := $(SIM_CASES)/scan_broken_$(LEVEL).v
+CASE_XPROP_RTL    := $(SIM_CASES)/xprop_undriven_$(LEVEL).sv
+
+$(SIM_CASES)/scan_broken_$(LEVEL).v: $(CASES)/scan_broken/wce.v
 	mkdir -p $(SIM_CASES)
-	flops=$$(grep -cE $(FLOP_PATTERN) $(CASES)/scan_broken/wce.v); \
-	! $(call sim_netlist,scan_tb,$(CELL_FILES) $(CASES)/scan_broken/wce.v tb/scan_tb.sv,+flops=$$flops +max_length=8) \
+	sed 's/^module wce (/module $(LEVEL) (/' $< > $@
+	grep -q '^module $(LEVEL) (' $@
+
+$(SIM_CASES)/xprop_undriven_$(LEVEL).sv: $(CASES)/xprop_undriven/wce.sv
+	mkdir -p $(SIM_CASES)
+	sed 's/^module wce (/module $(LEVEL) (/' $< > $@
+	grep -q '^module $(LEVEL) (' $@
+
+# Every bench must fail here with the message that names the fault.
+sim-fail-cases: sim-mbist-fault-bad $(NETLIST) $(STUCK_CORE) $(CASE_SCAN_NETLIST) $(CASE_XPROP_RTL) \
+                $(filter $(SIM_DIR)/%,$(CELL_FILES))
+	mkdir -p $(SIM_CASES)
+	flops=$$(grep -cE $(FLOP_PATTERN) $(CASE_SCAN_NETLIST)); \
+	! $(call sim_netlist,scan_tb,$(LEVEL_DEFINE) $(CELL_FILES) $(CASE_SCAN_NETLIST) tb/scan_tb.sv,+flops=$$flops +max_length=8) \
 	  > $(SIM_CASES)/scan_broken.log 2>&1
 	grep 'scan chain 4: 3 flops' $(SIM_CASES)/scan_broken.log
 	grep 'chain 5: the marker did not arrive within 9 cycles' $(SIM_CASES)/scan_broken.log
 	grep '21 flops on the chains, 24 flops in the netlist' $(SIM_CASES)/scan_broken.log
-	! $(call sim_rtl,xprop_tb,,$(CASES)/xprop_undriven/wce.sv tb/xprop_tb.sv,) \
+	! $(call sim_rtl,xprop_tb,,$(LEVEL_DEFINE) $(CASE_XPROP_RTL) tb/xprop_tb.sv,) \
 	  > $(SIM_CASES)/xprop_undriven.log 2>&1
 	grep 'lite_irq is x' $(SIM_CASES)/xprop_undriven.log
 	grep 'cen_tlast is x' $(SIM_CASES)/xprop_undriven.log
 	! grep 'XPROP PASS' $(SIM_CASES)/xprop_undriven.log
-	! $(call sim_netlist,mbist_gate_tb,$(CELL_FILES) $(STUCK_CORE) $(filter-out %/RM_IHPSG13_1P_core_behavioral_bm_bist.v,$(SRAM_CORES)) \
+	! $(call sim_netlist,mbist_gate_tb,$(LEVEL_DEFINE) $(CELL_FILES) $(STUCK_CORE) \
+	  $(filter-out %/RM_IHPSG13_1P_core_behavioral_bm_bist.v,$(SRAM_CORES)) \
 	  $(SRAM_MODELS) $(NETLIST) tb/mbist_gate_tb.sv,) > $(SIM_CASES)/mbist_stuck.log 2>&1
 	grep 'MBIST_PASS is 0' $(SIM_CASES)/mbist_stuck.log
 	grep 'MBIST_FAIL is 0x001' $(SIM_CASES)/mbist_stuck.log

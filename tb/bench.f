@@ -22,6 +22,7 @@ rtl/wce_sram_cat.sv
 rtl/wce_sram_line.sv
 rtl/wce_sram_acc.sv
 rtl/wce_lite.sv
+rtl/wce_rev_tie.sv
 rtl/wce_regs.sv
 rtl/wce_bridge.sv
 rtl/wce_mbist.sv
@@ -31,6 +32,9 @@ rtl/wce_cut.sv
 rtl/wce_shift.sv
 rtl/wce_acc.sv
 rtl/wce_cent.sv
+rtl/wce_core.sv
+
+// Top of the 12-slot level, replaced by rtl/wce_s16.sv for the 16-slot level
 rtl/wce.sv
 
 // Testbench

@@ -26,7 +26,7 @@ module mbist_gate_tb;
   localparam int MBIST_DONE = 12;
 
   localparam logic [31:0] CMD_MBIST_START = 32'h2;
-  localparam logic [31:0] BLOCK_ID        = 32'h5743_4502;
+  localparam logic [31:0] BLOCK_ID        = 32'h5743_4503;
 
   // --------------------------------------------------------------------------
   // Ports
@@ -67,7 +67,12 @@ module mbist_gate_tb;
   logic [7:0]  scan_in;
   logic [7:0]  scan_out;
 
+  // Top of the level
+`ifdef WCE_S16
+  wce_s16 dut (.*);
+`else
   wce dut (.*);
+`endif
 
   // --------------------------------------------------------------------------
   // Clocks

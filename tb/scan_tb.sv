@@ -50,7 +50,12 @@ module scan_tb;
   logic [7:0]  scan_in;
   logic [7:0]  scan_out;
 
+  // Top of the level
+`ifdef WCE_S16
+  wce_s16 dut (.*);
+`else
   wce dut (.*);
+`endif
 
   // --------------------------------------------------------------------------
   // Shift clocks, both at 25 MHz in phase
