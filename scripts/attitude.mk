@@ -12,10 +12,10 @@ ATTITUDE_ARGS    := +lead_cycles=0 +period_ns=9.708
 # ends the simulation normally.
 $(ATTITUDE_DIR)/good/rtl.f: tb/bench.f
 	mkdir -p $(dir $@)
-	grep -v '^tb/' $< > $@
+	$(call level_rtl_list,rtl) > $@
 
 sim-attitude: $(ATTITUDE_DIR)/good/rtl.f
-	$(call sim_rtl,attitude_tb,$<,$(ATTITUDE_TB),$(ATTITUDE_ARGS)) > $(ATTITUDE_DIR)/good/run.log 2>&1; \
+	$(call sim_rtl,attitude_tb,$<,$(LEVEL_DEFINE) $(ATTITUDE_TB),$(ATTITUDE_ARGS)) > $(ATTITUDE_DIR)/good/run.log 2>&1; \
 	  echo "exit $$?" >> $(ATTITUDE_DIR)/good/run.log
 	grep -E '^(BENCH|reference)' $(ATTITUDE_DIR)/good/run.log
 	tail -2 $(ATTITUDE_DIR)/good/run.log | grep -qx 'BENCH PASS'
@@ -32,11 +32,11 @@ $(ATTITUDE_DIR)/bad/rtl.f: tb/bench.f $(wildcard rtl/*.sv)
 	sed -i 's/assign attitude_en = clock_en & att_load_p;/assign attitude_en = clock_en \& !att_load_p;/' \
 	  $(ATTITUDE_BAD_RTL)/wce_pred.sv
 	! cmp -s rtl/wce_pred.sv $(ATTITUDE_BAD_RTL)/wce_pred.sv
-	grep -v '^tb/' $< | sed 's#^rtl/#$(ATTITUDE_BAD_RTL)/#' > $@
+	$(call level_rtl_list,$(ATTITUDE_BAD_RTL)) > $@
 
 sim-attitude-bad: $(ATTITUDE_DIR)/bad/rtl.f
-	$(call sim_rtl,attitude_tb,$<,$(ATTITUDE_TB),$(ATTITUDE_ARGS)) > $(ATTITUDE_DIR)/bad/run.log 2>&1; \
+	$(call sim_rtl,attitude_tb,$<,$(LEVEL_DEFINE) $(ATTITUDE_TB),$(ATTITUDE_ARGS)) > $(ATTITUDE_DIR)/bad/run.log 2>&1; \
 	  echo "exit $$?" >> $(ATTITUDE_DIR)/bad/run.log
-	grep -m 1 'BENCH FAIL .*next attitude during the scan: record 12 is' $(ATTITUDE_DIR)/bad/run.log
+	grep -m 1 'BENCH FAIL .*next attitude during the scan: record $(LEVEL_SLOTS) is' $(ATTITUDE_DIR)/bad/run.log
 	! grep -q '^BENCH PASS' $(ATTITUDE_DIR)/bad/run.log
 	@echo "sim-attitude-bad: the bench fails on the bad copy"

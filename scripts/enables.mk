@@ -12,10 +12,10 @@ ENABLES_ARGS     := +period_ns=9.708
 # ends the simulation normally.
 $(ENABLES_DIR)/good/rtl.f: tb/bench.f
 	mkdir -p $(dir $@)
-	grep -v '^tb/' $< > $@
+	$(call level_rtl_list,rtl) > $@
 
 sim-enables: $(ENABLES_DIR)/good/rtl.f
-	$(call sim_rtl,enables_tb,$<,$(ENABLES_TB),$(ENABLES_ARGS)) > $(ENABLES_DIR)/good/run.log 2>&1; \
+	$(call sim_rtl,enables_tb,$<,$(LEVEL_DEFINE) $(ENABLES_TB),$(ENABLES_ARGS)) > $(ENABLES_DIR)/good/run.log 2>&1; \
 	  echo "exit $$?" >> $(ENABLES_DIR)/good/run.log
 	grep -E '^(BENCH|enables)' $(ENABLES_DIR)/good/run.log
 	tail -2 $(ENABLES_DIR)/good/run.log | grep -qx 'BENCH PASS'
@@ -32,10 +32,10 @@ $(ENABLES_DIR)/bad/rtl.f: tb/bench.f $(wildcard rtl/*.sv)
 	sed -i 's/port_a_en\[m\]   = sum_read\[m\] || idle_read\[m\];/port_a_en[m]   = sum_read[m] || idle_read[m] || m == 1;/' \
 	  $(ENABLES_BAD_RTL)/wce_acc.sv
 	! cmp -s rtl/wce_acc.sv $(ENABLES_BAD_RTL)/wce_acc.sv
-	grep -v '^tb/' $< | sed 's#^rtl/#$(ENABLES_BAD_RTL)/#' > $@
+	$(call level_rtl_list,$(ENABLES_BAD_RTL)) > $@
 
 sim-enables-bad: $(ENABLES_DIR)/bad/rtl.f
-	$(call sim_rtl,enables_tb,$<,$(ENABLES_TB),$(ENABLES_ARGS)) > $(ENABLES_DIR)/bad/run.log 2>&1; \
+	$(call sim_rtl,enables_tb,$<,$(LEVEL_DEFINE) $(ENABLES_TB),$(ENABLES_ARGS)) > $(ENABLES_DIR)/bad/run.log 2>&1; \
 	  echo "exit $$?" >> $(ENABLES_DIR)/bad/run.log
 	grep -m 1 'BENCH FAIL .* idle after reset: u_acc.u_sum_s0_g0_odd A_MEN is 1' $(ENABLES_DIR)/bad/run.log
 	! grep -q '^BENCH PASS' $(ENABLES_DIR)/bad/run.log

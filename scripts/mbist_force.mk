@@ -12,10 +12,10 @@ MBIST_FORCE_ARGS := +period_ns=9.708
 # ends the simulation normally.
 $(MBIST_FORCE_DIR)/good/rtl.f: tb/bench.f
 	mkdir -p $(dir $@)
-	grep -v '^tb/' $< > $@
+	$(call level_rtl_list,rtl) > $@
 
 sim-mbist-force: $(MBIST_FORCE_DIR)/good/rtl.f
-	$(call sim_rtl,mbist_force_tb,$<,$(MBIST_FORCE_TB),$(MBIST_FORCE_ARGS)) > $(MBIST_FORCE_DIR)/good/run.log 2>&1; \
+	$(call sim_rtl,mbist_force_tb,$<,$(LEVEL_DEFINE) $(MBIST_FORCE_TB),$(MBIST_FORCE_ARGS)) > $(MBIST_FORCE_DIR)/good/run.log 2>&1; \
 	  echo "exit $$?" >> $(MBIST_FORCE_DIR)/good/run.log
 	grep -E '^(BENCH|mbist_force)' $(MBIST_FORCE_DIR)/good/run.log
 	tail -2 $(MBIST_FORCE_DIR)/good/run.log | grep -qx 'BENCH PASS'
@@ -34,10 +34,10 @@ $(MBIST_FORCE_DIR)/bad/rtl.f: tb/bench.f $(wildcard rtl/*.sv)
 	  $(MBIST_FORCE_BAD_RTL)/wce_mbist.sv
 	grep -q 'if (!sum_rd_en) expect_line\[0\] <= line_rd_en;' $(MBIST_FORCE_BAD_RTL)/wce_mbist.sv
 	test $$(grep -c 'expect_line\[0\]' $(MBIST_FORCE_BAD_RTL)/wce_mbist.sv) -eq 1
-	grep -v '^tb/' $< | sed 's#^rtl/#$(MBIST_FORCE_BAD_RTL)/#' > $@
+	$(call level_rtl_list,$(MBIST_FORCE_BAD_RTL)) > $@
 
 sim-mbist-force-bad: $(MBIST_FORCE_DIR)/bad/rtl.f
-	$(call sim_rtl,mbist_force_tb,$<,$(MBIST_FORCE_TB),$(MBIST_FORCE_ARGS)) > $(MBIST_FORCE_DIR)/bad/run.log 2>&1; \
+	$(call sim_rtl,mbist_force_tb,$<,$(LEVEL_DEFINE) $(MBIST_FORCE_TB),$(MBIST_FORCE_ARGS)) > $(MBIST_FORCE_DIR)/bad/run.log 2>&1; \
 	  echo "exit $$?" >> $(MBIST_FORCE_DIR)/bad/run.log
 	grep -m 1 'BENCH FAIL .* line buffer fault: MBIST_PASS is 1, expected 0' $(MBIST_FORCE_DIR)/bad/run.log
 	grep -m 1 'BENCH FAIL .* line buffer fault: MBIST_FAIL flags none (0x000), expected u_line_odd (0x004)' \

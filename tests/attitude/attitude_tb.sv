@@ -39,6 +39,13 @@ module attitude_tb;
   // Scene
   // --------------------------------------------------------------------------
 
+  // Star slots of the level, one record each a period
+`ifdef WCE_S16
+  localparam int N_STARS       = 16;
+`else
+  localparam int N_STARS       = 12;
+`endif
+
   localparam int FRAME_LINES   = 32;
   localparam int FRAMES        = 2;
   localparam int CAT_COUNT     = 64;
@@ -118,7 +125,12 @@ module attitude_tb;
   logic [7:0]  scan_in;
   logic [7:0]  scan_out;
 
+  // Top of the level
+`ifdef WCE_S16
+  wce_s16 dut (.*);
+`else
   wce dut (.*);
+`endif
 
   // --------------------------------------------------------------------------
   // Run state

@@ -39,6 +39,13 @@ module enables_tb;
   // Scene
   // --------------------------------------------------------------------------
 
+  // Star slots of the level, one record each a period
+`ifdef WCE_S16
+  localparam int N_STARS       = 16;
+`else
+  localparam int N_STARS       = 12;
+`endif
+
   localparam int FRAME_LINES   = 48;
   localparam int FRAMES        = 2;
   localparam int STARS         = 3;
@@ -120,7 +127,12 @@ module enables_tb;
   logic [7:0]  scan_in;
   logic [7:0]  scan_out;
 
+  // Top of the level
+`ifdef WCE_S16
+  wce_s16 dut (.*);
+`else
   wce dut (.*);
+`endif
 
   // --------------------------------------------------------------------------
   // Run state
@@ -478,7 +490,7 @@ module enables_watch #(
   };
 
   localparam int    REPORT_LIMIT = 4;
-  localparam string HEAD         = "enables_tb.dut.";
+  localparam string HEAD         = "enables_tb.dut.u_core.";
   localparam string TAIL         = ".u_mem.u_watch";
 
   // The path is taken outside any block, because a block that declares a

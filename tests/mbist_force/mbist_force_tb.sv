@@ -86,7 +86,12 @@ module mbist_force_tb;
   logic [7:0]  scan_in;
   logic [7:0]  scan_out;
 
+  // Top of the level
+`ifdef WCE_S16
+  wce_s16 dut (.*);
+`else
   wce dut (.*);
+`endif
 
   // --------------------------------------------------------------------------
   // Run state
@@ -254,7 +259,7 @@ module mbist_force_tb;
     logic [N_MACROS-1:0] expected;
 
     run_name      = name;
-    fault_path    = (macro == "") ? "" : {"mbist_force_tb.dut.", macro, ".u_mem.u_fault"};
+    fault_path    = (macro == "") ? "" : {"mbist_force_tb.dut.u_core.", macro, ".u_mem.u_fault"};
     faults_placed = 0;
     expected      = (flag < 0) ? '0 : N_MACROS'(1) << flag;
 
