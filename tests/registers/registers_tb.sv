@@ -25,6 +25,14 @@ module registers_tb;
   localparam logic [31:0] CAT_WORD_LO      = 32'h89AB_CDEF;
   localparam logic [31:0] CAT_WORD_HI      = 32'h0123_4567;
 
+  // CONFIG of the level: 512 catalog entries, 16-pixel windows, and 12 or
+  // 16 slots
+`ifdef WCE_S16
+  localparam logic [31:0] CONFIG_VALUE     = 32'h0200_1010;
+`else
+  localparam logic [31:0] CONFIG_VALUE     = 32'h0200_100C;
+`endif
+
   // --------------------------------------------------------------------------
   // Register map
   // --------------------------------------------------------------------------
@@ -52,7 +60,7 @@ module registers_tb;
 
   // STATUS after the sum clear holds READY alone
   function automatic void build_map();
-    add("ID",           12'h000, RO, 32'h5743_4502, 32'h0000_0000);
+    add("ID",           12'h000, RO, 32'h5743_4503, 32'h0000_0000);
     add("CTRL",         12'h004, RW, 32'h0000_0000, 32'h0000_0001);
     add("CMD",          12'h008, WO, 32'h0000_0000, 32'h0000_0000);
     add("STATUS",       12'h00C, RO, 32'h0000_0001, 32'h0000_0000);
@@ -72,6 +80,7 @@ module registers_tb;
       add($sformatf("ATT%0d", i), 12'h040 + 12'(4 * i), RW,
           (i % 4 == 0) ? 32'h0001_FFFF : 32'h0000_0000, 32'h0003_FFFF, 1'b1);
     add("BEATS",        12'h070, RO, 32'h0000_0000, 32'h0000_0000);
+    add("CONFIG",       12'h074, RO, CONFIG_VALUE,  32'h0000_0000);
     add("CAT_ADDR",     12'h080, RW, 32'h0000_0000, 32'h0000_01FF);
     add("CAT_DATA_HI",  12'h088, RW, 32'h0000_0000, 32'hFFFF_FFFF);
   endfunction
@@ -124,7 +133,12 @@ module registers_tb;
   logic [7:0]  scan_in;
   logic [7:0]  scan_out;
 
+  // Top of the level
+`ifdef WCE_S16
+  wce_s16 dut (.*);
+`else
   wce dut (.*);
+`endif
 
   // --------------------------------------------------------------------------
   // Clocks
