@@ -23,6 +23,7 @@ COLUMNS = [
     ("writes", "Writes"),
     ("reads", "Reads"),
     ("id_reads", "IdReads"),
+    ("config_reads", "CfgReads"),
     ("strobe_writes", "Strobed"),
     ("slverr", "SLVERR"),
     ("core_resets", "Core"),

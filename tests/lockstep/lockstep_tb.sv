@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------------
-// lockstep_tb.sv  Release 2.1 against release 1.1, edge by edge
+// lockstep_tb.sv  Release 3.0 against release 2.1, edge by edge
 // ----------------------------------------------------------------------------
 
 `timescale 1ns / 1ps
@@ -30,6 +30,7 @@ module lockstep_tb;
   localparam logic [11:0] ADDR_DROPPED      = 12'h03C;
   localparam logic [11:0] ADDR_ATT0         = 12'h040;
   localparam logic [11:0] ADDR_BEATS        = 12'h070;
+  localparam logic [11:0] ADDR_CONFIG       = 12'h074;
   localparam logic [11:0] ADDR_CAT_ADDR     = 12'h080;
   localparam logic [11:0] ADDR_CAT_DATA_LO  = 12'h084;
   localparam logic [11:0] ADDR_CAT_DATA_HI  = 12'h088;
@@ -101,7 +102,7 @@ module lockstep_tb;
   wire outputs_t out_new;
   wire outputs_t out_old;
 
-  // Release 2.1
+  // Release 3.0, 12 slots
   wce u_new (
     .core_clk     (core_clk),
     .core_rst_n   (core_rst_n),
@@ -139,8 +140,8 @@ module lockstep_tb;
     .scan_out     (out_new.scan_out)
   );
 
-  // Release 1.1
-  r11_wce u_old (
+  // Release 2.1
+  r21_wce u_old (
     .core_clk     (core_clk),
     .core_rst_n   (core_rst_n),
     .lite_clk     (lite_clk),
@@ -214,6 +215,7 @@ module lockstep_tb;
   longint figure_bist_runs;
   longint figure_bist_done;
   longint figure_id_reads;
+  longint figure_config_reads;
 
   function automatic void bench_error(string text);
     bench_errors++;
@@ -272,8 +274,9 @@ module lockstep_tb;
              figure_stream_errors, figure_beats);
     $display("LOCKSTEP FIGURES test %s seed %0d records %0d valid_records %0d records_with_sum %0d cut_records %0d",
              test_name, seed, figure_records, figure_records_valid, figure_records_sum, figure_records_cut);
-    $display("LOCKSTEP FIGURES test %s seed %0d writes %0d reads %0d id_reads %0d slverr %0d strobe_writes %0d catalog_writes %0d catalog_reads %0d commits %0d",
-             test_name, seed, figure_writes, figure_reads, figure_id_reads, figure_slverr, figure_strobe_writes,
+    $display("LOCKSTEP FIGURES test %s seed %0d writes %0d reads %0d id_reads %0d config_reads %0d slverr %0d strobe_writes %0d catalog_writes %0d catalog_reads %0d commits %0d",
+             test_name, seed, figure_writes, figure_reads, figure_id_reads, figure_config_reads, figure_slverr,
+             figure_strobe_writes,
              figure_catalog_writes, figure_catalog_reads, figure_commits);
     $display("LOCKSTEP FIGURES test %s seed %0d core_resets %0d lite_resets %0d both_resets %0d min_length_resets %0d bist_runs %0d bist_done %0d",
              test_name, seed, figure_core_resets, figure_lite_resets, figure_both_resets,
@@ -289,37 +292,50 @@ module lockstep_tb;
     $finish;
   endtask
 
-  // ID read data
-  localparam logic [31:0] ID_NEW = 32'h5743_4502;
-  localparam logic [31:0] ID_OLD = 32'h5743_4501;
+  // Read data that differs between the releases. Release 2.1 holds no
+  // register at CONFIG and reads zero there.
+  localparam logic [31:0] ID_NEW     = 32'h5743_4503;
+  localparam logic [31:0] ID_OLD     = 32'h5743_4502;
+  localparam logic [31:0] CONFIG_NEW = 32'h0200_100C;
+  localparam logic [31:0] CONFIG_OLD = 32'h0000_0000;
 
   // lite_rdata keeps a read's data from its answer until the next answer or
   // a lite reset, so the bench follows which read stands on it. The block
-  // decodes araddr[11:2], so any address below 0x004 reads ID.
+  // decodes araddr[11:2], so any address below 0x004 reads ID and any from
+  // 0x074 to 0x077 reads CONFIG.
   bit read_taken_id;
+  bit read_taken_config;
   bit rdata_from_id;
+  bit rdata_from_config;
   bit rvalid_before;
 
   function automatic void follow_reads(string clock_edge);
     if (lite_rst_n !== 1'b1) begin
-      read_taken_id = 1'b0;
-      rdata_from_id = 1'b0;
-      rvalid_before = 1'b0;
+      read_taken_id     = 1'b0;
+      read_taken_config = 1'b0;
+      rdata_from_id     = 1'b0;
+      rdata_from_config = 1'b0;
+      rvalid_before     = 1'b0;
       return;
     end
     if (out_new.lite_rvalid === 1'b1 && !rvalid_before) begin
-      rdata_from_id = read_taken_id;
+      rdata_from_id     = read_taken_id;
+      rdata_from_config = read_taken_config;
       if (read_taken_id)
         figure_id_reads++;
+      if (read_taken_config)
+        figure_config_reads++;
     end
     rvalid_before = (out_new.lite_rvalid === 1'b1);
     if (clock_edge == "rising" && lite_clk === 1'b0 && lite_arvalid === 1'b1
-        && out_new.lite_arready === 1'b1)
-      read_taken_id = (lite_araddr[11:2] == 10'd0);
+        && out_new.lite_arready === 1'b1) begin
+      read_taken_id     = (lite_araddr[11:2] == ADDR_ID[11:2]);
+      read_taken_config = (lite_araddr[11:2] == ADDR_CONFIG[11:2]);
+    end
   endfunction
 
   // Any difference fails, and so does x or z on either release, except
-  // lite_rdata with the ID of each release after a read of ID. The
+  // lite_rdata with the ID or CONFIG of each release after a read of it. The
   // power-on reset is asserted before the first compared edge. A mismatch
   // is reported when it starts or its values change, and every edge that
   // shows one is counted.
@@ -332,17 +348,20 @@ module lockstep_tb;
     logic [63:0] value_old;
     bit          edge_bad;
     bit          id_data;
+    bit          config_data;
     follow_reads(clock_edge);
     edge_bad = 1'b0;
     for (int port = 0; port < N_PORTS; port++) begin
       value_new = port_value(out_new, port);
       value_old = port_value(out_old, port);
-      id_data   = port == 8 && rdata_from_id && value_new === 64'(ID_NEW) && value_old === 64'(ID_OLD);
-      if (!id_data && (value_new !== value_old || $isunknown(value_new) || $isunknown(value_old))) begin
+      id_data     = port == 8 && rdata_from_id && value_new === 64'(ID_NEW) && value_old === 64'(ID_OLD);
+      config_data = port == 8 && rdata_from_config && value_new === 64'(CONFIG_NEW)
+                    && value_old === 64'(CONFIG_OLD);
+      if (!id_data && !config_data && (value_new !== value_old || $isunknown(value_new) || $isunknown(value_old))) begin
         edge_bad = 1'b1;
         if (!shown[port] || value_new !== shown_new[port] || value_old !== shown_old[port]) begin
           mismatches++;
-          $display("LOCKSTEP MISMATCH test %s seed %0d core cycle %0d lite cycle %0d before %s edge, step %s: %s release 2.1 %h release 1.1 %h",
+          $display("LOCKSTEP MISMATCH test %s seed %0d core cycle %0d lite cycle %0d before %s edge, step %s: %s release 3.0 %h release 2.1 %h",
                    test_name, seed, core_cycle, lite_cycle, clock_edge, step, port_name(port),
                    value_new, value_old);
         end
@@ -1284,7 +1303,8 @@ module lockstep_tb;
       else
         catalog_write($urandom_range(511, 0), {$urandom, $urandom});
     end else if (pick < 71) begin
-      address = chance(50) ? (chance(50) ? ADDR_ID : 12'($urandom_range(13, 12) * 4 + 12'h34))
+      address = chance(50) ? (chance(50) ? (chance(50) ? ADDR_ID : ADDR_CONFIG)
+                                         : 12'($urandom_range(13, 12) * 4 + 12'h34))
                            : 12'($urandom_range(1023, 36) * 4);
       reg_write(address, $urandom, 4'($urandom));
     end else if (pick < 76) begin
@@ -1440,8 +1460,9 @@ module lockstep_tb;
     join_none
     software_run();
     disable fork;
-    step = "ID";
+    step = "ID and CONFIG";
     reg_read(ADDR_ID, data);
+    reg_read(ADDR_CONFIG, data);
     finish_run();
   endtask
 
@@ -1775,9 +1796,10 @@ module lockstep_tb;
       wait_ready(2000);
     end
 
-    // The one read that differs between the releases
-    step = "ID";
+    // The two reads that differ between the releases
+    step = "ID and CONFIG";
     reg_read(ADDR_ID, status);
+    reg_read(ADDR_CONFIG, status);
 
     finish_run();
   endtask
@@ -1794,33 +1816,33 @@ module lockstep_tb;
     logic [63:0] word;
     for (int i = 0; i < 512; i++) begin
       word = {$urandom, $urandom};
-      u_new.u_pred.u_cat_ram.u_mem.i_SRAM_1P_behavioral_bm_bist.memory[i] = word;
+      u_new.u_core.u_pred.u_cat_ram.u_mem.i_SRAM_1P_behavioral_bm_bist.memory[i] = word;
       u_old.u_pred.u_cat_ram.u_mem.i_SRAM_1P_behavioral_bm_bist.memory[i] = word;
     end
     for (int i = 0; i < 256; i++) begin
       word = {$urandom, $urandom};
-      u_new.u_shift.u_line_even.u_mem.i_SRAM_2P_behavioral_bm_bist.mem_arr[i] = word[15:0];
+      u_new.u_core.u_shift.u_line_even.u_mem.i_SRAM_2P_behavioral_bm_bist.mem_arr[i] = word[15:0];
       u_old.u_shift.u_line_even.u_mem.i_SRAM_2P_behavioral_bm_bist.mem_arr[i] = word[15:0];
-      u_new.u_shift.u_line_odd.u_mem.i_SRAM_2P_behavioral_bm_bist.mem_arr[i]  = word[31:16];
+      u_new.u_core.u_shift.u_line_odd.u_mem.i_SRAM_2P_behavioral_bm_bist.mem_arr[i]  = word[31:16];
       u_old.u_shift.u_line_odd.u_mem.i_SRAM_2P_behavioral_bm_bist.mem_arr[i]  = word[31:16];
     end
     for (int i = 0; i < 1024; i++) begin
       word = {$urandom, $urandom};
-      u_new.u_acc.u_sum_s0_g0_even.u_mem.i_SRAM_2P_behavioral_bm_bist.mem_arr[i] = word[31:0];
+      u_new.u_core.u_acc.u_sum_s0_g0_even.u_mem.i_SRAM_2P_behavioral_bm_bist.mem_arr[i] = word[31:0];
       u_old.u_acc.u_sum_s0_g0_even.u_mem.i_SRAM_2P_behavioral_bm_bist.mem_arr[i] = word[31:0];
-      u_new.u_acc.u_sum_s0_g0_odd.u_mem.i_SRAM_2P_behavioral_bm_bist.mem_arr[i] = word[63:32];
+      u_new.u_core.u_acc.u_sum_s0_g0_odd.u_mem.i_SRAM_2P_behavioral_bm_bist.mem_arr[i] = word[63:32];
       u_old.u_acc.u_sum_s0_g0_odd.u_mem.i_SRAM_2P_behavioral_bm_bist.mem_arr[i] = word[63:32];
-      u_new.u_acc.u_sum_s0_g1_even.u_mem.i_SRAM_2P_behavioral_bm_bist.mem_arr[i] = word[31:0];
+      u_new.u_core.u_acc.u_sum_s0_g1_even.u_mem.i_SRAM_2P_behavioral_bm_bist.mem_arr[i] = word[31:0];
       u_old.u_acc.u_sum_s0_g1_even.u_mem.i_SRAM_2P_behavioral_bm_bist.mem_arr[i] = word[31:0];
-      u_new.u_acc.u_sum_s0_g1_odd.u_mem.i_SRAM_2P_behavioral_bm_bist.mem_arr[i] = word[63:32];
+      u_new.u_core.u_acc.u_sum_s0_g1_odd.u_mem.i_SRAM_2P_behavioral_bm_bist.mem_arr[i] = word[63:32];
       u_old.u_acc.u_sum_s0_g1_odd.u_mem.i_SRAM_2P_behavioral_bm_bist.mem_arr[i] = word[63:32];
-      u_new.u_acc.u_sum_s1_g0_even.u_mem.i_SRAM_2P_behavioral_bm_bist.mem_arr[i] = word[31:0];
+      u_new.u_core.u_acc.u_sum_s1_g0_even.u_mem.i_SRAM_2P_behavioral_bm_bist.mem_arr[i] = word[31:0];
       u_old.u_acc.u_sum_s1_g0_even.u_mem.i_SRAM_2P_behavioral_bm_bist.mem_arr[i] = word[31:0];
-      u_new.u_acc.u_sum_s1_g0_odd.u_mem.i_SRAM_2P_behavioral_bm_bist.mem_arr[i] = word[63:32];
+      u_new.u_core.u_acc.u_sum_s1_g0_odd.u_mem.i_SRAM_2P_behavioral_bm_bist.mem_arr[i] = word[63:32];
       u_old.u_acc.u_sum_s1_g0_odd.u_mem.i_SRAM_2P_behavioral_bm_bist.mem_arr[i] = word[63:32];
-      u_new.u_acc.u_sum_s1_g1_even.u_mem.i_SRAM_2P_behavioral_bm_bist.mem_arr[i] = word[31:0];
+      u_new.u_core.u_acc.u_sum_s1_g1_even.u_mem.i_SRAM_2P_behavioral_bm_bist.mem_arr[i] = word[31:0];
       u_old.u_acc.u_sum_s1_g1_even.u_mem.i_SRAM_2P_behavioral_bm_bist.mem_arr[i] = word[31:0];
-      u_new.u_acc.u_sum_s1_g1_odd.u_mem.i_SRAM_2P_behavioral_bm_bist.mem_arr[i] = word[63:32];
+      u_new.u_core.u_acc.u_sum_s1_g1_odd.u_mem.i_SRAM_2P_behavioral_bm_bist.mem_arr[i] = word[63:32];
       u_old.u_acc.u_sum_s1_g1_odd.u_mem.i_SRAM_2P_behavioral_bm_bist.mem_arr[i] = word[63:32];
     end
   endtask
