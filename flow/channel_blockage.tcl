@@ -72,3 +72,16 @@ $west_channel setSoft
 puts [format "channel_blockage: west channel x %.2f to %.2f, y %.2f to %.2f um" \
         [expr {$line_x1 / double($dbu)}] [expr {$x0 / double($dbu)}] \
         [expr {$line_y0 / double($dbu)}] [expr {$line_y1 / double($dbu)}]]
+
+# The first gcells of the east region beside the sum array carry the
+# north-south wires of the east units along the array's edge, and the
+# units' own pins there took the last Metal2 track (one track over at x
+# 1930 um at 16 slots, at x 1901 um at 12). Logic is kept off a strip
+# along that edge, over the array's height.
+set east_strip [expr {int($::env(WCE_EAST_STRIP) * $dbu)}]
+set east_x0 [expr {$x1 + int($::env(WCE_HALO) * $dbu)}]
+set east_edge [odb::dbBlockage_create $block $east_x0 $y0 [expr {$east_x0 + $east_strip}] $y1]
+$east_edge setSoft
+puts [format "channel_blockage: east edge x %.2f to %.2f, y %.2f to %.2f um" \
+        [expr {$east_x0 / double($dbu)}] [expr {($east_x0 + $east_strip) / double($dbu)}] \
+        [expr {$y0 / double($dbu)}] [expr {$y1 / double($dbu)}]]

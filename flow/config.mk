@@ -68,8 +68,13 @@ export WCE_SOUTH_HEIGHT     = 180
 export WCE_CORRIDOR         = 150
 export WCE_CHANNEL          = 60
 export WCE_HALO             = 10
+
+# Strip along the sum array's east edge that logic keeps off, for the
+# east units' north-south wires
+export WCE_EAST_STRIP       = 20
 export MACRO_PLACE_HALO     = $(WCE_HALO) $(WCE_HALO)
 
+export PRE_FLOORPLAN_TCL    = $(WCE_FLOW)/floorplan_start.tcl
 export MAKE_TRACKS          = $(WCE_FLOW)/tracks.tcl
 export FASTROUTE_TCL        = $(WCE_FLOW)/fastroute.tcl
 export FOOTPRINT_TCL        = $(WCE_FLOW)/pins.tcl
@@ -143,6 +148,14 @@ export WCE_TRUNK_CELL         = sg13g2_buf_16
 export WCE_TRUNK_STEP         = 300
 export WCE_CTS_SKEW           = 0.2
 export WCE_CTS_SLEW           = 0.15
+
+# Scan chains are ordered again once the tree stands, by leaf net and gate
+export WCE_SCAN_REORDER      ?= 1
+
+# Macro clock pins lead the registers' mean by this aim at the slow corner,
+# never by more than the limit of the clock plan (0 leaves them balanced)
+export WCE_MACRO_LEAD        ?= 0.2
+export WCE_MACRO_LEAD_LIMIT  ?= 0.3
 
 # lite_clk is held back at its root until it meets core_clk within this
 export WCE_LITE_DELAY_CELL    = sg13g2_buf_4

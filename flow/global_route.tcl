@@ -20,10 +20,12 @@ set_global_routing_layer_adjustment Metal5 0.05
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # The stock repair after global routing takes the same hold settings as the
-# project's own repairs.
+# project's own repairs. The routed database before it is kept for the hold
+# classes.
 if {[info procs ::wce_stock_repair_timing] eq ""} {
   rename ::repair_timing_helper ::wce_stock_repair_timing
   proc ::repair_timing_helper {args} {
+    write_db $::env(RESULTS_DIR)/5_1_grt_routes.odb
     ::wce_stock_repair_timing {*}$args {*}$::env(WCE_HOLD_REPAIR_ARGS)
   }
 }

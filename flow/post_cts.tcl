@@ -14,6 +14,16 @@ proc wce_read_constraints {} {
 wce_read_constraints
 
 # ---------------------------------------------------------------------------
+# Scan chains ordered by clock branch
+# ---------------------------------------------------------------------------
+
+if {$::env(WCE_SCAN_REORDER)} {
+  source [file join [file dirname [info script]] scan_reorder.tcl]
+  wce_scan_reorder $::env(WCE_SCAN_CHAINS)
+  estimate_parasitics -placement
+}
+
+# ---------------------------------------------------------------------------
 # lite_clk delayed to the core tree
 # ---------------------------------------------------------------------------
 
@@ -63,6 +73,15 @@ puts [format "post_cts: %d delay buffers on lite_clk, gap now %.3f ns" $::wce_li
 wce_read_constraints
 
 # ---------------------------------------------------------------------------
+# Macro clock pins ahead of the registers
+# ---------------------------------------------------------------------------
+
+if {$::env(WCE_MACRO_LEAD) > 0} {
+  source [file join [file dirname [info script]] macro_clock_lead.tcl]
+  wce_lead_macro_clocks $::env(WCE_MACRO_LEAD) $::env(WCE_MACRO_LEAD_LIMIT)
+}
+
+# ---------------------------------------------------------------------------
 # Buffers at the scan ports
 # ---------------------------------------------------------------------------
 
@@ -73,6 +92,9 @@ detailed_placement
 # ---------------------------------------------------------------------------
 # Setup and hold repair at both corners
 # ---------------------------------------------------------------------------
+
+# The tree before repair is kept for the hold classes (make hold-classes)
+write_db $::env(RESULTS_DIR)/4_1_tree.odb
 
 estimate_parasitics -placement
 repair_timing_helper {*}$::env(WCE_HOLD_REPAIR_ARGS)
@@ -88,6 +110,14 @@ check_placement -verbose
 # procedures share their cell mix as globals.
 uplevel #0 [list source [file join [file dirname [info script]] spare_cells.tcl]]
 wce_add_spares
+check_placement -verbose
+
+# ---------------------------------------------------------------------------
+# Revision tie cells
+# ---------------------------------------------------------------------------
+
+uplevel #0 [list source [file join [file dirname [info script]] revision_ties.tcl]]
+wce_place_revision_ties
 check_placement -verbose
 
 # ---------------------------------------------------------------------------

@@ -170,10 +170,33 @@ gate-groups-bad: $(SYNTH_NETLIST)
 
 HOLD_ODB ?= $(FINAL_ODB)
 
-.PHONY: hold-buffers
+.PHONY: hold-buffers hold-classes
 
+HOLD_LOGS = $(FLOW_WORK)/logs/$(PLATFORM_ID)/$(LEVEL)/base
+HOLD_STAGES := 2_1_floorplan 4_1_cts 5_1_grt 5_2_route
+
+# Count by the pin that each buffer feeds, and by the stage that added it
 hold-buffers:
 	mkdir -p $(CHECKS_DIR)
 	ODB_FILE=$(HOLD_ODB) $(PNR_CMD) scripts/hold_buffers.tcl > $(CHECKS_DIR)/hold_buffers.rpt 2>&1 \
 	  || (tail -5 $(CHECKS_DIR)/hold_buffers.rpt; false)
+	for stage in $(HOLD_STAGES); do \
+	  count=$$(sed -n 's/^\[INFO RSZ-0032\] Inserted \([0-9]*\) hold buffers.*/\1/p' $(HOLD_LOGS)/$$stage.log \
+	    | awk '{ total += $$1 } END { print total + 0 }'); \
+	  test -f $(HOLD_LOGS)/$$stage.log || { echo "FAIL no log of $$stage"; exit 1; }; \
+	  printf 'hold_buffers: stage %-14s %6d\n' $$stage $$count >> $(CHECKS_DIR)/hold_buffers.rpt; \
+	done
 	grep '^hold_buffers' $(CHECKS_DIR)/hold_buffers.rpt
+
+# Ends under the hold margin before the repairs of the tree and of global
+# routing, by class
+hold-classes:
+	mkdir -p $(CHECKS_DIR)
+	for stage in 4_1_tree 5_1_grt_routes; do \
+	  ODB_FILE=$(RESULTS)/$$stage.odb $(STAGE_ENV) HOLD_MARGIN=$(HOLD_CLASS_MARGIN) $(PNR_CMD) \
+	    scripts/hold_classes.tcl > $(CHECKS_DIR)/hold_classes_$$stage.rpt 2>&1 \
+	    || { tail -5 $(CHECKS_DIR)/hold_classes_$$stage.rpt; exit 1; }; \
+	  echo "== $$stage"; grep '^hold_classes' $(CHECKS_DIR)/hold_classes_$$stage.rpt; \
+	done
+
+HOLD_CLASS_MARGIN ?= $(shell sed -n 's/^export HOLD_SLACK_MARGIN *= *//p' flow/config.mk)

@@ -50,7 +50,7 @@ RESET_NAMES = {"u_core_rst", "u_lite_rst", "u_core_rst_lite", "u_lite_rst_core"}
 # Top-level cells by the instance names that repair, clock tree and scan give
 #   group      name pattern
 TOP_PATTERNS = [
-    ("spare",  r"(spare_|tie_spare_)"),
+    ("spare",  r"(spare_|tie_spare_|revision_spare_)"),
     ("clock",  r"(clkbuf_|clkload|clk_trunk_|clk_lite_delay_|cts_)"),
     ("hold",   r"hold\d"),
     ("scan",   r"(scan_lockup_|scan_out_gate_|port_buffer_)"),

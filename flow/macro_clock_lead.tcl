@@ -1,0 +1,98 @@
+# ----------------------------------------------------------------------------
+# macro_clock_lead.tcl  Macro clock pins ahead of the registers' mean
+# ----------------------------------------------------------------------------
+
+# The SRAM inputs need 0.3 to 0.85 ns of hold after the clock edge, which
+# repair would meet with chains of hold buffers. Each macro clock pin is
+# moved up its branch, one buffer at a time, until it leads the registers'
+# mean arrival at the slow corner by the aim, and never by more than the
+# limit, which the skew cap allows. The read paths gain the same time. The
+# tree builder can leave a macro behind a weak buffer on a long net (0.9 ns
+# on one sum macro at 16 slots), which is sized up before any move.
+
+proc wce_pin_arrival {pin corner} {
+  set head "(core_clk ^) r "
+  foreach scene [sta::scenes] {
+    if {[$scene name] ne $corner} continue
+    with_output_to_variable text [list report_arrival -scene $corner -digits 6 [get_pins $pin]]
+    set at [string first $head $text]
+    if {$at >= 0 && [scan [string range $text $at+[string length $head] end] %f:%f early late] == 2} {
+      return [expr {($early + $late) / 2}]
+    }
+  }
+  error "macro_clock_lead: no core_clk arrival at $pin ($corner)"
+}
+
+proc wce_lead_macro_clocks {aim limit} {
+  set block [ord::get_db_block]
+  set pins {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach name {CLK A_CLK B_CLK} {
+      set iterm [$inst findITerm $name]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} { lappend pins $iterm }
+    }
+  }
+
+  set mean [mean_clock_arrival core_clk slow]
+  set moves 0
+  set resized 0
+  set leads {}
+  foreach iterm $pins {
+    set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    set lead [expr {$mean - [wce_pin_arrival $pin slow]}]
+
+    # A weak leaf driver on a long net comes first: it is sized up while
+    # that gains time
+    set net [$iterm getNet]
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} { set driver [$other getInst] }
+    }
+    if {$driver ne "" && [regexp {^sg13g2_buf_([0-9]+)$} [[$driver getMaster] getName] -> drive]} {
+      foreach stronger {2 4 8 16} {
+        if {$lead >= $aim || $stronger <= $drive} continue
+        set old_master [$driver getMaster]
+        $driver swapMaster [[ord::get_db] findMaster sg13g2_buf_$stronger]
+        estimate_parasitics -placement
+        set sized [expr {$mean - [wce_pin_arrival $pin slow]}]
+        if {$sized <= $lead + 0.005 || $sized > $limit} {
+          $driver swapMaster $old_master
+          estimate_parasitics -placement
+          break
+        }
+        set lead $sized
+        incr resized
+      }
+    }
+
+    while {$lead < $aim} {
+      set net [$iterm getNet]
+      set driver ""
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} { set driver [$other getInst] }
+      }
+      if {$driver eq "" || ![regexp {^sg13g2_buf_} [[$driver getMaster] getName]]} break
+      set parent [[$driver findITerm A] getNet]
+      if {$parent eq "NULL" || [llength [$parent getBTerms]] > 0} break
+
+      $iterm disconnect
+      $iterm connect $parent
+      estimate_parasitics -placement
+      set moved [expr {$mean - [wce_pin_arrival $pin slow]}]
+      if {$moved > $limit} {
+        $iterm disconnect
+        $iterm connect $net
+        estimate_parasitics -placement
+        break
+      }
+      set lead $moved
+      incr moves
+    }
+    lappend leads $lead
+    puts [format "macro_clock_lead: %-48s leads by %.3f ns" $pin $lead]
+  }
+  puts [format "macro_clock_lead: %d pins, %d drivers sized up, %d moves, lead %.3f to %.3f ns at the slow corner" \
+          [llength $pins] $resized $moves \
+          [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads]]
+}
