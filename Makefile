@@ -319,3 +319,4 @@ include tools/equiv.mk
 
 # Spare cells
 include scripts/spares.mk
+include scripts/layout_checks.mk
