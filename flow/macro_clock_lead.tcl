@@ -38,33 +38,38 @@ proc wce_lead_macro_clocks {aim limit} {
   set moves 0
   set resized 0
   set leads {}
+
+  # Weak drivers of macro clock nets are sized up first, while the latest
+  # macro pin on the net gains time and none leads by more than the limit
+  set drivers {}
+  foreach iterm $pins {
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal]} { dict lappend drivers [$other getInst] $iterm }
+    }
+  }
+  dict for {driver loads} $drivers {
+    if {![regexp {^sg13g2_buf_([0-9]+)$} [[$driver getMaster] getName] -> drive]} continue
+    set names [lmap iterm $loads { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]
+    set worst [tcl::mathfunc::min {*}[lmap name $names { expr {$mean - [wce_pin_arrival $name slow]} }]]
+    foreach stronger {2 4 8 16} {
+      if {$stronger <= $drive || $worst >= $aim} continue
+      set old_master [$driver getMaster]
+      $driver swapMaster [[ord::get_db] findMaster sg13g2_buf_$stronger]
+      estimate_parasitics -placement
+      set sized [lmap name $names { expr {$mean - [wce_pin_arrival $name slow]} }]
+      if {[tcl::mathfunc::min {*}$sized] <= $worst + 0.005 || [tcl::mathfunc::max {*}$sized] > $limit} {
+        $driver swapMaster $old_master
+        estimate_parasitics -placement
+        break
+      }
+      set worst [tcl::mathfunc::min {*}$sized]
+      incr resized
+    }
+  }
+
   foreach iterm $pins {
     set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     set lead [expr {$mean - [wce_pin_arrival $pin slow]}]
-
-    # A weak leaf driver on a long net comes first: it is sized up while
-    # that gains time
-    set net [$iterm getNet]
-    set driver ""
-    foreach other [$net getITerms] {
-      if {[$other isOutputSignal]} { set driver [$other getInst] }
-    }
-    if {$driver ne "" && [regexp {^sg13g2_buf_([0-9]+)$} [[$driver getMaster] getName] -> drive]} {
-      foreach stronger {2 4 8 16} {
-        if {$lead >= $aim || $stronger <= $drive} continue
-        set old_master [$driver getMaster]
-        $driver swapMaster [[ord::get_db] findMaster sg13g2_buf_$stronger]
-        estimate_parasitics -placement
-        set sized [expr {$mean - [wce_pin_arrival $pin slow]}]
-        if {$sized <= $lead + 0.005 || $sized > $limit} {
-          $driver swapMaster $old_master
-          estimate_parasitics -placement
-          break
-        }
-        set lead $sized
-        incr resized
-      }
-    }
 
     while {$lead < $aim} {
       set net [$iterm getNet]

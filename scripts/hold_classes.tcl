@@ -4,7 +4,8 @@
 
 # Reads a database after the tree and before hold repair, and sorts every
 # end under the hold margin at the fast corner into the classes that get
-# their own measure: scan inputs, register inputs between differently gated
+# their own measure (worst corner of each end): scan inputs, register inputs
+# between differently gated
 # branches, register inputs within one branch, SRAM inputs, ports and the
 # rest. Each class gives its count and its launch-to-capture skew.
 
@@ -54,8 +55,25 @@ proc wce_inst_of {pin} {
   return [[ord::get_db_block] findInst [file dirname [string map {/ /} $name]]]
 }
 
-set paths [find_timing_paths -path_delay min -corner fast -group_path_count 1000000 -endpoint_path_count 1 \
-             -slack_max [expr {$margin * 1e-9}]]
+# The worst end of each corner: the fast corner binds most hold checks,
+# and the slow one the SRAM inputs, whose hold time grows there
+set ends {}
+foreach corner {fast slow} {
+  foreach path [find_timing_paths -path_delay min -corner $corner -group_path_count 1000000 -endpoint_path_count 1 \
+                  -slack_max [expr {$margin * 1e-9}]] {
+    set name [get_full_name [$path pin]]
+    if {![dict exists $ends $name] || [$path slack] < [[lindex [dict get $ends $name] 0] slack]} {
+      dict set ends $name [list $path $corner]
+    }
+  }
+}
+set paths {}
+set corner_of {}
+dict for {name entry} $ends {
+  lassign $entry path corner
+  lappend paths $path
+  dict incr corner_of $corner
+}
 set counts {}
 set skews {}
 set pairs {}
@@ -106,7 +124,9 @@ foreach path $paths {
   dict lappend shortfall $class [expr {$margin - $slack}]
 }
 
-puts [format "hold_classes: %d ends under %.3f ns at the fast corner" [llength $paths] $margin]
+puts [format "hold_classes: %d ends under %.3f ns, worst at the fast corner %d, at the slow corner %d" \
+        [llength $paths] $margin [expr {[dict exists $corner_of fast] ? [dict get $corner_of fast] : 0}] \
+        [expr {[dict exists $corner_of slow] ? [dict get $corner_of slow] : 0}]]
 puts [format "hold_classes: %-24s %6s %10s %10s %12s" class ends mean_skew max_skew mean_short]
 foreach class [lsort [dict keys $counts]] {
   set list [dict get $skews $class]
