@@ -23,24 +23,9 @@ proc wce_pin_arrival {pin corner} {
   error "macro_clock_lead: no core_clk arrival at $pin ($corner)"
 }
 
-proc wce_lead_macro_clocks {aim limit} {
-  set block [ord::get_db_block]
-  set pins {}
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    foreach name {CLK A_CLK B_CLK} {
-      set iterm [$inst findITerm $name]
-      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} { lappend pins $iterm }
-    }
-  }
-
-  set mean [mean_clock_arrival core_clk slow]
-  set moves 0
-  set resized 0
-  set leads {}
-
-  # Weak drivers of macro clock nets are sized up first, while the latest
-  # macro pin on the net gains time and none leads by more than the limit
+# Weak drivers of macro clock nets are sized up while the latest macro pin
+# on the net gains time and none leads by more than the limit
+proc wce_size_macro_clock_drivers {pins mean aim limit} {
   set drivers {}
   foreach iterm $pins {
     foreach other [[$iterm getNet] getITerms] {
@@ -63,9 +48,29 @@ proc wce_lead_macro_clocks {aim limit} {
         break
       }
       set worst [tcl::mathfunc::min {*}$sized]
-      incr resized
+      incr ::wce_macro_resized
     }
   }
+
+}
+
+proc wce_lead_macro_clocks {aim limit} {
+  set block [ord::get_db_block]
+  set pins {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach name {CLK A_CLK B_CLK} {
+      set iterm [$inst findITerm $name]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} { lappend pins $iterm }
+    }
+  }
+
+  set mean [mean_clock_arrival core_clk slow]
+  set moves 0
+  set ::wce_macro_resized 0
+  set leads {}
+
+  wce_size_macro_clock_drivers $pins $mean $aim $limit
 
   foreach iterm $pins {
     set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
@@ -85,7 +90,7 @@ proc wce_lead_macro_clocks {aim limit} {
       $iterm connect $parent
       estimate_parasitics -placement
       set moved [expr {$mean - [wce_pin_arrival $pin slow]}]
-      if {$moved > $limit} {
+      if {$moved > $limit || $moved < $lead + 0.005} {
         $iterm disconnect
         $iterm connect $net
         estimate_parasitics -placement
@@ -94,10 +99,17 @@ proc wce_lead_macro_clocks {aim limit} {
       set lead $moved
       incr moves
     }
+  }
+
+  # Moves put pins on new nets, whose drivers are sized in turn
+  wce_size_macro_clock_drivers $pins $mean $aim $limit
+  foreach iterm $pins {
+    set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    set lead [expr {$mean - [wce_pin_arrival $pin slow]}]
     lappend leads $lead
     puts [format "macro_clock_lead: %-48s leads by %.3f ns" $pin $lead]
   }
   puts [format "macro_clock_lead: %d pins, %d drivers sized up, %d moves, lead %.3f to %.3f ns at the slow corner" \
-          [llength $pins] $resized $moves \
+          [llength $pins] $::wce_macro_resized $moves \
           [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads]]
 }

@@ -200,3 +200,14 @@ hold-classes:
 	done
 
 HOLD_CLASS_MARGIN ?= $(shell sed -n 's/^export HOLD_SLACK_MARGIN *= *//p' flow/config.mk)
+
+# ---------------------------------------------------------------------------
+# Stage-1 hit test
+# ---------------------------------------------------------------------------
+
+.PHONY: hit-test-paths
+
+hit-test-paths:
+	mkdir -p $(CHECKS_DIR)
+	HIT_LEVEL=$(LEVEL) $(CHECK_OPENROAD) scripts/hit_test_paths.tcl > $(CHECKS_DIR)/hit_test_paths.rpt 2>&1; \
+	  status=$$?; sed -n '/^hit_test_paths/,/^hit_test_paths: worst/p' $(CHECKS_DIR)/hit_test_paths.rpt; exit $$status
