@@ -301,7 +301,7 @@ check_floorplan_bad:
 	! tclsh scripts/check_floorplan.tcl -def tests/cases/floorplan_bad/placed.def \
 	  -netlist tests/cases/floorplan_bad/synth.v -config tests/cases/floorplan_bad/config.mk
 	mkdir -p $(BUILD)/cases
-	awk '/^ *- u_pred.u_cat_ram.u_mem RM_/ { $$7 = $$7 - 50000 } { print }' $(RESULTS)/3_place.def \
+	awk '/^ *- u_core.u_pred.u_cat_ram.u_mem RM_/ { $$7 = $$7 - 50000 } { print }' $(RESULTS)/3_place.def \
 	  > $(BUILD)/cases/catalog_west.def
 	! tclsh scripts/check_floorplan.tcl -def $(BUILD)/cases/catalog_west.def -netlist $(SYNTH_NETLIST) \
 	  -config flow/config.mk > $(BUILD)/cases/catalog_west.log

@@ -2,20 +2,25 @@
 # ci.mk  Checks run on every landing
 # ----------------------------------------------------------------------------
 
-CI_TARGETS := ci-model ci-bench ci-lockstep ci-attitude ci-enables ci-mbist ci-registers ci-place ci-place-bad ci-floorplan ci-gates ci-early ci-equiv \
-              ci-checks
+# Each check of a level runs as NAME@LEVEL. The 16-slot level's whole set
+# runs first, then the 12-slot level's, which shares the bench and the flow.
+CI_LEVEL_TARGETS := ci-place ci-floorplan ci-gates ci-early ci-equiv ci-attitude ci-enables ci-mbist ci-registers
+CI_TARGETS       := ci-model ci-bench $(CI_LEVEL_TARGETS:%=%@wce_s16) ci-place-bad ci-lockstep \
+                    $(CI_LEVEL_TARGETS:%=%@wce) ci-checks
 
-.PHONY: ci $(CI_TARGETS)
+.PHONY: ci ci-model ci-bench ci-place-bad ci-lockstep ci-checks $(CI_LEVEL_TARGETS)
 
 # Every check runs, and the summary counts the ones that failed
 ci:
 	@passed=0; failed=0; \
-	for target in $(CI_TARGETS); do \
-	  echo "=== $$target"; \
-	  if $(MAKE) --no-print-directory $$target; then \
-	    passed=$$((passed + 1)); echo "=== $$target: pass"; \
+	for entry in $(CI_TARGETS); do \
+	  target=$${entry%@*}; level=$${entry#*@}; \
+	  [ "$$level" = "$$entry" ] && level=$(LEVEL); \
+	  echo "=== $$entry"; \
+	  if $(MAKE) --no-print-directory LEVEL=$$level $$target; then \
+	    passed=$$((passed + 1)); echo "=== $$entry: pass"; \
 	  else \
-	    failed=$$((failed + 1)); echo "=== $$target: FAIL"; \
+	    failed=$$((failed + 1)); echo "=== $$entry: FAIL"; \
 	  fi; \
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
@@ -28,26 +33,40 @@ ci:
 # The self-test must pass, and fail when one hand value is wrong
 ci-model:
 	python3 model/test_model.py
-	mkdir -p $(BUILD)/ci
-	! python3 model/test_model.py --wrong > $(BUILD)/ci/model_wrong.log 2>&1
+	mkdir -p build/ci
+	! python3 model/test_model.py --wrong > build/ci/model_wrong.log 2>&1
 
 # ---------------------------------------------------------------------------
 # Specification checks of the sign-off command
 # ---------------------------------------------------------------------------
 
-ci-bench:
-	signoff run signoff/wce.toml --only $(CI_SIGNOFF_CHECKS) -j $(THREADS) --out build/signoff/ci-bench
-
+# Both levels side by side, each on half the machine
 CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants,coverage
+CI_SIGNOFF_JOBS   ?= 7
+
+ci-bench:
+	mkdir -p build/ci
+	status=0; \
+	for level in $(LEVELS); do \
+	  ( signoff run signoff/$$level.toml --only $(CI_SIGNOFF_CHECKS) -j $(CI_SIGNOFF_JOBS) \
+	      --out build/signoff/ci-bench-$$level > build/ci/bench_$$level.log 2>&1; \
+	    echo $$? > build/ci/bench_$$level.status ) & \
+	done; \
+	wait; \
+	for level in $(LEVELS); do \
+	  echo "--- $$level"; tail -4 build/ci/bench_$$level.log; \
+	  [ "$$(cat build/ci/bench_$$level.status)" = 0 ] || status=1; \
+	done; \
+	exit $$status
 
 # Constraints and taps of the placed design in every mode and corner
 ci-early: place
-	signoff run signoff/wce.toml --early $(RESULTS)/3_place.def -j $(THREADS) --out build/signoff/ci-early
+	signoff run signoff/$(LEVEL).toml --early $(RESULTS)/3_place.def -j $(THREADS) --out build/signoff/ci-early-$(LEVEL)
 
-# The RTL against release 1.1's, and the check on its bad copies
+# The RTL against release 2.1's, and the check on its bad copies
 ci-lockstep:
-	$(MAKE) --no-print-directory sim-lockstep
-	$(MAKE) --no-print-directory sim-lockstep-bad
+	$(MAKE) --no-print-directory LEVEL=wce sim-lockstep
+	$(MAKE) --no-print-directory LEVEL=wce sim-lockstep-bad
 
 # Attitude write during a scan, and the bench on its bad copy
 ci-attitude:
@@ -80,11 +99,12 @@ ci-registers:
 ci-place: place
 
 # The same report must fail on constraints that name a missing port
-ci-place-bad: place
-	mkdir -p $(BUILD)/ci
-	! env ODB_FILE=$(RESULTS)/3_place.odb $(STAGE_ENV) SDC_FILE=tests/cases/place_bad/wce_bad.sdc \
-	  $(PNR_CMD) flow/report_place.tcl > $(BUILD)/ci/place_bad.log 2>&1
-	grep -q 'pix_missing' $(BUILD)/ci/place_bad.log
+ci-place-bad:
+	$(MAKE) --no-print-directory LEVEL=wce_s16 place
+	mkdir -p build/ci
+	! env ODB_FILE=build/wce_s16/orfs/results/$(PLATFORM_ID)/wce_s16/base/3_place.odb $(STAGE_ENV) \
+	  SDC_FILE=tests/cases/place_bad/wce_bad.sdc $(PNR_CMD) flow/report_place.tcl > build/ci/place_bad.log 2>&1
+	grep -q 'pix_missing' build/ci/place_bad.log
 
 ci-floorplan: place
 	$(MAKE) --no-print-directory check_floorplan
