@@ -3,6 +3,7 @@
 # test_model.py  Hand-computed checks of the reference model
 # ----------------------------------------------------------------------------
 
+import inspect
 import os
 import sys
 
@@ -65,12 +66,21 @@ def test_projection_rejects():
     assert model.project(CONFIG, (0, 0, 7)) == (16384, 512)
 
 
-def test_brightest_list_ties_on_index():
+def test_brightest_list_ties_on_index(slots):
     catalog = [Entry(0, 0, ONE, 9), Entry(4, 0, ONE, 5), Entry(8, 0, ONE, 5), Entry(0, 0, -ONE, 1)]
     config = Config(frame_lines=64, cat_count=4, center_x=16384, center_y=512)
-    prediction = model.scan(config, IDENTITY, catalog)
+    prediction = model.scan(config, IDENTITY, catalog, slots)
     assert prediction.brightest == [1, 2, 0]
     assert 3 not in prediction.positions
+
+
+def test_brightest_list_length(slots):
+    # Two entries more than slots, magnitude falling with index, the dimmest two left out
+    catalog = [Entry(40 * index, 0, ONE, 100 - index) for index in range(slots + 2)]
+    config = Config(frame_lines=64, cat_count=slots + 2, center_x=16384, center_y=512)
+    prediction = model.scan(config, IDENTITY, catalog, slots)
+    assert prediction.brightest == list(range(slots + 1, 1, -1)), f"brightest {prediction.brightest}"
+    assert len(prediction.positions) == slots + 2
 
 
 # ----------------------------------------------------------------------------
@@ -85,32 +95,34 @@ def test_window_limits():
     assert model.window(CONFIG, (16 * 8 - 1, 16 * 30), (0, 0)) == ((-1, 22, 15, 0), False)
 
 
-def test_residual_saturates():
+def test_residual_saturates(count):
     slots = [Slot(occupied=True, index=0, cur=(20, 20), prev=(100, -100))]
-    slots += [Slot() for _ in range(model.N_STARS - 1)]
-    records = [Record(valid=True, cx=255, cy=0)] + [Record(empty=True)] * (model.N_STARS - 1)
+    slots += [Slot() for _ in range(count - 1)]
+    records = [Record(valid=True, cx=255, cy=0)] + [Record(empty=True)] * (count - 1)
     prediction = model.Prediction({0: (16 * 1000, 16 * 30)}, [])
     table = model.settle(CONFIG, slots, records, prediction)
     assert table.offsets[0] == (128, -128)
     assert table.slots[0].miss == 0
 
 
-def test_release_after_miss_limit():
+def test_release_after_miss_limit(count):
     slots = [Slot(occupied=True, index=7, cur=(16, 0), prev=(16, 0), miss=1)]
-    slots += [Slot() for _ in range(model.N_STARS - 1)]
-    records = [Record(low=True)] + [Record(empty=True)] * (model.N_STARS - 1)
+    slots += [Slot() for _ in range(count - 1)]
+    records = [Record(low=True)] + [Record(empty=True)] * (count - 1)
     prediction = model.Prediction({7: (16 * 500, 16 * 30)}, [7])
     table = model.settle(CONFIG, slots, records, prediction)
     slot = table.slots[0]
     assert (slot.occupied, slot.index, slot.new, table.offsets[0]) == (True, 7, True, (0, 0))
 
 
-def test_table_order():
+def test_table_order(count):
+    # The last slot shares a row with slot 1 and follows it
     slots = [Slot(occupied=True, index=number) for number in range(3)]
-    slots += [Slot() for _ in range(model.N_STARS - 3)]
-    positions = {0: (16 * 300, 16 * 30), 1: (16 * 100, 16 * 20), 2: (16 * 200, 16 * 20)}
-    table = model.build_table(CONFIG, slots, [(0, 0)] * model.N_STARS, positions)
-    assert [entry.slot for entry in table.entries] == [1, 2, 0]
+    slots += [Slot() for _ in range(count - 4)]
+    slots += [Slot(occupied=True, index=9)]
+    positions = {0: (16 * 300, 16 * 30), 1: (16 * 100, 16 * 20), 2: (16 * 200, 16 * 21), 9: (16 * 50, 16 * 20)}
+    table = model.build_table(CONFIG, slots, [(0, 0)] * count, positions)
+    assert [entry.slot for entry in table.entries] == [1, count - 1, 2, 0]
 
 
 # ----------------------------------------------------------------------------
@@ -124,19 +136,20 @@ def test_bilinear():
     assert model.bilinear(15, 15, 4095, 4095, 4095, 4095) == 1048320
 
 
-def test_overlap_ownership():
-    table = Table([TableEntry(2, 100, 10, 0, 0), TableEntry(5, 109, 10, 0, 0)], {2, 5})
+def test_overlap_ownership(count):
+    last = count - 1
+    table = Table([TableEntry(2, 100, 10, 0, 0), TableEntry(last, 109, 10, 0, 0)], {2, last})
     pixels = [[1] * model.LINE_PIXELS for _ in range(64)]
-    sums = model.empty_set()
+    sums = model.empty_set(count)
     formed = model.accumulate(table, pixels, 64, sums)
-    assert formed == {2: 256, 5: 128}
-    assert sums[5][0][7] == 0 and sums[5][0][8] == 256
+    assert formed == {2: 256, last: 128}
+    assert sums[last][0][7] == 0 and sums[last][0][8] == 256
 
 
 def test_sum_wraps():
     table = Table([TableEntry(0, 0, 0, 0, 0)], {0})
     pixels = [[4095] * model.LINE_PIXELS for _ in range(64)]
-    sums = model.empty_set()
+    sums = model.empty_set(12)
     sums[0][0][0] = 0xFFFFFFFF
     model.accumulate(table, pixels, 64, sums)
     assert sums[0][0][0] == 4095 * 256 - 1
@@ -176,6 +189,8 @@ def test_record_packing():
     record = Record(cx=0x12, cy=0x34, valid=True, mzero=0x1ABCDE, slot=0xA, index=0x155, period=0x2A)
     assert record.pack() == 0xAAAB5ABCDE013412
     assert model.unpack(record.pack()) == record
+    last = Record(empty=True, slot=15, period=0x3F)
+    assert last.pack() == 0xFC01_E000_0040_0000, f"slot 15 record {last.pack():016x}"
 
 
 def test_cut_record_code():
@@ -189,10 +204,10 @@ def test_cut_record_code():
     assert not any(record.cut for record in flagged)
 
 
-def test_cut_readout_suffix():
-    records = [Record(valid=True, cx=100 + slot, slot=slot, index=slot) for slot in range(model.N_STARS)]
+def test_cut_readout_suffix(count):
+    records = [Record(valid=True, cx=100 + slot, slot=slot, index=slot) for slot in range(count)]
     assert model.cut_readout(records, None) == records
-    assert model.cut_readout(records, model.N_STARS) == records
+    assert model.cut_readout(records, count) == records
     cut = model.cut_readout(records, 5)
     assert cut[:5] == records[:5]
     assert all(record.cut and record.index == slot and record.cx == 0 for slot, record in enumerate(cut) if slot >= 5)
@@ -202,27 +217,27 @@ def test_cut_readout_suffix():
 # Scheduler after memory BIST
 # ----------------------------------------------------------------------------
 
-def cut_settle(first):
+def cut_settle(first, count):
     # Slot 0 valid, slot 1 low with one miss, slot 2 valid but cut at first = 2
     slots = [Slot(occupied=True, index=number, cur=(16, -16), prev=(16, -16), miss=1) for number in range(3)]
-    slots += [Slot() for _ in range(model.N_STARS - 3)]
+    slots += [Slot() for _ in range(count - 3)]
     records = [Record(valid=True, cx=160, cy=120, slot=0, index=0),
                Record(low=True, slot=1, index=1),
                Record(valid=True, cx=96, cy=144, slot=2, index=2)]
-    records += [Record(empty=True, slot=slot) for slot in range(3, model.N_STARS)]
+    records += [Record(empty=True, slot=slot) for slot in range(3, count)]
     prediction = model.Prediction({number: (16 * (300 + 100 * number), 16 * 30) for number in range(3)}, [])
     return model.settle(CONFIG, slots, model.cut_readout(records, first), prediction)
 
 
-def test_cut_keeps_offsets_and_misses():
-    table = cut_settle(2)
+def test_cut_keeps_offsets_and_misses(count):
+    table = cut_settle(2, count)
     assert table.offsets[:3] == [(48, -24), (16, -16), (16, -16)]
     assert [(slot.occupied, slot.miss) for slot in table.slots[:3]] == [(True, 0), (True, 1), (True, 1)]
 
 
-def test_uncut_readout_counts_misses():
+def test_uncut_readout_counts_misses(count):
     # MISS_LIMIT = 2: the second miss of slot 1 releases it
-    table = cut_settle(None)
+    table = cut_settle(None, count)
     assert table.offsets[:3] == [(48, -24), (0, 0), (-16, 0)]
     assert [(slot.occupied, slot.miss) for slot in table.slots[:3]] == [(True, 0), (False, 0), (True, 0)]
 
@@ -231,17 +246,16 @@ def test_uncut_readout_counts_misses():
 # Frames and periods
 # ----------------------------------------------------------------------------
 
-def test_engine_centres_a_star():
+def test_engine_centres_a_star(slots):
     config = Config(frame_lines=64, coadd_frames=1, cat_count=1, threshold=100, focal=2048,
                     center_x=16 * 1000, center_y=16 * 30, miss_limit=4)
     catalog = [Entry(0, 0, ONE, 3)]
     psf = [255 - 6 * d if d < 40 else 0 for d in range(64)]
-    engine = Engine(config, catalog, psf)
+    engine = Engine(config, catalog, psf, slots)
     for number in range(3):
         engine.run_frame(Frame(stars=[Star(16 * 1000, 16 * 30, 2000)], background=50,
                                commit=IDENTITY if number < 2 else None))
     records = engine.finish()
-    slots = model.N_STARS
     assert len(records) == 3 * slots
     assert all(record.empty for record in records[:slots])
     first = records[slots]
@@ -250,15 +264,14 @@ def test_engine_centres_a_star():
     assert [record.slot for record in records[slots:2 * slots]] == list(range(slots))
 
 
-def test_engine_bist_cut():
+def test_engine_bist_cut(slots):
     config = Config(frame_lines=64, coadd_frames=1, cat_count=1, threshold=100, focal=2048,
                     center_x=16 * 1000, center_y=16 * 30, miss_limit=1)
     catalog = [Entry(0, 0, ONE, 3)]
     psf = [255 - 6 * d if d < 40 else 0 for d in range(64)]
-    slots = model.N_STARS
 
     def run(first_cut):
-        engine = Engine(config, catalog, psf)
+        engine = Engine(config, catalog, psf, slots)
         for number in range(4):
             engine.run_frame(Frame(stars=[Star(16 * 1002, 16 * 30, 2000 if number < 3 else 0)],
                                    background=50, commit=IDENTITY))
@@ -291,16 +304,24 @@ def main(arguments):
     global BILINEAR_EXPECTED
     if "--wrong" in arguments:
         BILINEAR_EXPECTED = 57601
+    # A test that takes the slot count runs once for each level
+    runs = []
+    for name, test in sorted(globals().items()):
+        if not name.startswith("test_"):
+            continue
+        if inspect.signature(test).parameters:
+            runs += [(f"{name}[{count}]", test, (count,)) for count in model.LEVELS.values()]
+        else:
+            runs.append((name, test, ()))
     failed = 0
-    tests = [(name, value) for name, value in sorted(globals().items()) if name.startswith("test_")]
-    for name, test in tests:
+    for name, test, values in runs:
         try:
-            test()
+            test(*values)
             print(f"PASS {name}")
         except AssertionError as error:
             failed += 1
             print(f"FAIL {name}: {error}")
-    print(f"{len(tests) - failed} passed, {failed} failed")
+    print(f"{len(runs) - failed} passed, {failed} failed")
     return 1 if failed else 0
 
 

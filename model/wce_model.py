@@ -9,7 +9,9 @@ from dataclasses import dataclass, field
 # Sizes and limits
 # ----------------------------------------------------------------------------
 
-N_STARS      = 12
+# Slot count of each level
+LEVELS = {"wce": 12, "wce_s16": 16}
+
 LINE_PIXELS  = 2048
 LINE_BEATS   = 1024
 WINDOW       = 16
@@ -105,7 +107,7 @@ class Prediction:
     brightest: list
 
 
-def scan(config, attitude, catalog):
+def scan(config, attitude, catalog, slots):
     positions = {}
     candidates = []
     for index in range(min(config.cat_count, len(catalog))):
@@ -117,7 +119,7 @@ def scan(config, attitude, catalog):
         if in_view(config, position):
             candidates.append((entry.mag, index))
     candidates.sort()
-    return Prediction(positions, [index for _, index in candidates[:N_STARS]])
+    return Prediction(positions, [index for _, index in candidates[:slots]])
 
 
 # ----------------------------------------------------------------------------
@@ -302,8 +304,8 @@ def accumulate(table, pixels, lines_sent, sums):
     return formed
 
 
-def empty_set():
-    return [[[0] * WINDOW for _ in range(WINDOW)] for _ in range(N_STARS)]
+def empty_set(slots):
+    return [[[0] * WINDOW for _ in range(WINDOW)] for _ in range(slots)]
 
 
 # ----------------------------------------------------------------------------
@@ -442,20 +444,21 @@ class BlockedScan:
 
 class Engine:
 
-    def __init__(self, config, catalog, psf):
+    def __init__(self, config, catalog, psf, slot_count):
         self.config = config
         self.catalog = catalog
         self.psf = psf
+        self.slot_count = slot_count
 
         # Scheduler and cutter
-        self.slots = [Slot() for _ in range(N_STARS)]
+        self.slots = [Slot() for _ in range(slot_count)]
         self.table = Table()
         self.shadow = None
         self.blocked = None
         self.pending = None
 
         # Accumulator sets
-        self.sums = [empty_set(), empty_set()]
+        self.sums = [empty_set(slot_count), empty_set(slot_count)]
         self.active = 0
 
         # Period state
@@ -465,9 +468,9 @@ class Engine:
         self.readout = None
         self.readout_first = 0
         self.latest = None
-        self.snapshot = [(False, 0)] * N_STARS
-        self.edge = [False] * N_STARS
-        self.overlap = [False] * N_STARS
+        self.snapshot = [(False, 0)] * slot_count
+        self.edge = [False] * slot_count
+        self.overlap = [False] * slot_count
         self.stream = False
         self.dropped = False
         self.next_dropped = False
@@ -499,7 +502,7 @@ class Engine:
         if self.blocked is not None or not self.catalog_valid:
             self.commit_lost = True
             return
-        prediction = scan(self.config, attitude, self.catalog)
+        prediction = scan(self.config, attitude, self.catalog, self.slot_count)
         settling = self.swap_pending or self.frame_count == self.config.coadd_frames - 1
         if late:
             # The table is completed only after this frame ends
@@ -531,13 +534,13 @@ class Engine:
         number = self.periods
         self.periods += 1
         records = []
-        for slot in range(N_STARS):
+        for slot in range(self.slot_count):
             occupied, index = self.snapshot[slot]
             records.append(make_record(slot, occupied, index, finished[slot],
                                        self.config.threshold, self.edge[slot],
                                        self.overlap[slot], self.stream, self.dropped,
                                        number))
-        self.sums[self.active] = empty_set()
+        self.sums[self.active] = empty_set(self.slot_count)
         self.active ^= 1
         self.readout = records
         self.readout_busy = True
@@ -545,8 +548,8 @@ class Engine:
         self.records.extend(records)
 
         # Next period flags
-        self.edge = [False] * N_STARS
-        self.overlap = [False] * N_STARS
+        self.edge = [False] * self.slot_count
+        self.overlap = [False] * self.slot_count
         self.stream = self.next_stream
         self.dropped = self.next_dropped
         self.next_stream = False
@@ -584,11 +587,11 @@ class Engine:
     def bist(self, first_cut=None):
         # Memory BIST between frames. first_cut is the first slot of the
         # readout in progress whose sums the BIST takes, None if it takes none.
-        if self.readout_busy and first_cut is not None and first_cut < N_STARS:
+        if self.readout_busy and first_cut is not None and first_cut < self.slot_count:
             self.readout = cut_readout(self.readout, first_cut)
             self.records[self.readout_first:] = self.readout
             self.bist_cut = True
-        self.sums = [empty_set(), empty_set()]
+        self.sums = [empty_set(self.slot_count), empty_set(self.slot_count)]
         self.catalog_valid = False
 
     def catalog_loaded(self):
