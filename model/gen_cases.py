@@ -13,7 +13,7 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import wce_model as model
-from wce_model import Config, Engine, Entry, Frame, Star, N_STARS, scan
+from wce_model import Config, Engine, Entry, Frame, Star, scan
 
 CASE_DIR = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
 
@@ -339,12 +339,12 @@ def peak_beats(table):
     return first_beat, last_beat
 
 
-def standard_case(name, config, catalog, psf, frames, start_attitude, hooks=None, peak=None, later=None):
+def standard_case(name, slots, config, catalog, psf, frames, start_attitude, hooks=None, peak=None, later=None):
     # Hooks add operations before or after the commit of a frame (1 = first).
     # A later phase changes settings with the stream stopped and plays its own frames.
     # The peak is (frame number, line), and its beats follow the windows of that frame.
     first = dataclasses.replace(config)
-    engine = Engine(config, catalog, psf)
+    engine = Engine(config, catalog, psf, slots)
     tables = []
     for frame in frames:
         tables.append(engine.table)
@@ -358,7 +358,7 @@ def standard_case(name, config, catalog, psf, frames, start_attitude, hooks=None
             engine.run_frame(frame)
     records = engine.finish()
 
-    script = Script(name)
+    script = Script(case_name(name, slots))
     configure(script, first, start_attitude)
     script.catalog(catalog)
     script.write(REG_CMD, CMD_CAT_LOADED)
@@ -411,7 +411,7 @@ def standard_case(name, config, catalog, psf, frames, start_attitude, hooks=None
 # Workload
 # ----------------------------------------------------------------------------
 
-def workload():
+def workload(slots):
     config = Config(frame_lines=FRAME_LINES, coadd_frames=2, cat_count=512, threshold=1000,
                     focal=2048, center_x=16 * 1024, center_y=16 * 32, miss_limit=4)
     attitude = quantize(rotation(about_x=3.0, about_y=-2.0, about_z=20.0))
@@ -420,10 +420,11 @@ def workload():
 
     # Every window side by side at y0 = 0, brightness order scrambled against x
     base_x0 = 600
-    order = [5, 0, 9, 3, 7, 10, 1, 6, 11, 2, 4, 8]
-    indices = sorted(rng.sample(range(512), N_STARS))
+    order = {12: [5, 0, 9, 3, 7, 10, 1, 6, 11, 2, 4, 8],
+             16: [5, 0, 13, 9, 3, 15, 7, 10, 1, 14, 6, 11, 2, 12, 4, 8]}[slots]
+    indices = sorted(rng.sample(range(512), slots))
     chosen = {}
-    for column in range(N_STARS):
+    for column in range(slots):
         x0 = base_x0 + 17 * column
         px = 16 * (x0 + 8) + (5 * column) % 16
         py = 16 * 8 + (3 * column + 1) % 16
@@ -460,10 +461,10 @@ def workload():
     # of that frame starts a plain scan, and the readout of the second period
     # runs at its start.
     peak_frame, peak_line = 5, 1
-    script, engine, records = standard_case("workload", config, catalog, psf, frames, attitude,
+    script, engine, records = standard_case("workload", slots, config, catalog, psf, frames, attitude,
                                             peak=(peak_frame, peak_line))
-    require(all(record.valid for record in records[N_STARS:]), "workload: every star record valid")
-    require(len(engine.table.entries) == N_STARS and all(entry.y0 == 0 for entry in engine.table.entries),
+    require(all(record.valid for record in records[slots:]), "workload: every star record valid")
+    require(len(engine.table.entries) == slots and all(entry.y0 == 0 for entry in engine.table.entries),
             "workload: every window at y0 = 0")
     require(frames[peak_frame - 1].commit is not None and (peak_frame - 1) % config.coadd_frames == 0,
             "workload: a plain scan and a readout in the peak frame")
@@ -474,13 +475,18 @@ def workload():
 # Shared pieces of the smaller cases
 # ----------------------------------------------------------------------------
 
+def case_name(name, slots):
+    # Cases of the 12-slot level keep their names, the others carry their level
+    return name if slots == model.LEVELS["wce"] else f"{name}_s{slots}"
+
+
 def require(condition, message):
     if not condition:
         raise AssertionError(message)
 
 
-def record_of(records, period, slot):
-    return records[N_STARS * period + slot]
+def record_of(records, slots, period, slot):
+    return records[slots * period + slot]
 
 
 def small_config(**changes):
@@ -517,7 +523,7 @@ def star_at(config, attitude, entry, dx, dy, amp):
 # Overlap
 # ----------------------------------------------------------------------------
 
-def overlap():
+def overlap(slots):
     config = small_config(miss_limit=4)
     attitude = IDENTITY
     rng = random.Random(2)
@@ -538,22 +544,32 @@ def overlap():
         (912, 31, 9, 10),    # 10
         (100, 10, 5, 2),     # 11 same footprint as slot 2, forms no output
     ]
+    if slots == 16:
+        origins += [
+            (1400, 12, 7, 5),    # 12 owns the corner it shares with slot 13
+            (1410, 14, 3, 11),   # 13
+            (1600, 38, 10, 2),   # 14 owns the columns it shares with the last table entry
+            (1612, 41, 4, 8),    # 15 last table entry, group 1
+        ]
     targets = [(*position(*origin), 10 + slot) for slot, origin in enumerate(origins)]
     catalog = place(config, attitude, targets, rng)
 
     frames = []
     for number in range(3):
         stars = []
-        for slot, entry in enumerate(catalog[:N_STARS]):
+        for slot, entry in enumerate(catalog[:slots]):
             stars.append(star_at(config, attitude, entry, (slot % 3 - 1) * 5 + number, (slot % 4 - 2) * 4,
                                  1800 + 120 * slot))
         frames.append(Frame(stars=stars, background=150, hblank=number * 3, vblank=4 + 2 * number,
                             commit=attitude if number < 2 else None))
-    result = standard_case("overlap", config, catalog, psf, frames, attitude)
-    flagged = {slot for slot in range(N_STARS) if record_of(result[2], 1, slot).overlap}
-    require(flagged == {3, 5, 6, 7, 8, 10, 11}, f"overlap: flagged slots {sorted(flagged)}")
+    result = standard_case("overlap", slots, config, catalog, psf, frames, attitude)
+    flagged = {slot for slot in range(slots) if record_of(result[2], slots, 1, slot).overlap}
+    expected = {3, 5, 6, 7, 8, 10, 11} | ({13, 15} if slots == 16 else set())
+    require(flagged == expected, f"overlap: flagged slots {sorted(flagged)}")
     table = result[1].table.entries
-    require((table[8].slot, table[9].slot) == (0, 6), "overlap: slot 0's corner pixel owned by the entry before slot 6")
+    corner = [entry.slot for entry in table].index(0)
+    require(table[corner + 1].slot == 6, "overlap: slot 0's corner pixel owned by the entry before slot 6")
+    require(slots == 12 or table[15].slot == 15, "overlap: slot 15 is the last table entry")
     return result
 
 
@@ -561,7 +577,7 @@ def overlap():
 # Edges
 # ----------------------------------------------------------------------------
 
-def edges():
+def edges(slots):
     config = small_config(miss_limit=0)
     attitude = quantize(rotation(about_x=-1.5, about_y=4.0, about_z=-7.0))
     rng = random.Random(3)
@@ -582,6 +598,13 @@ def edges():
         ((1000, 45, 0, 0), (0, 2)),      # steered to y0 = 47, still in view
         ((1600, 3, 0, 0), (0, -3)),      # steered to y0 = 0, still in view
     ]
+    if slots == 16:
+        layout += [
+            ((0, 47, 3, 0), (0, 0)),         # bottom left corner
+            ((1800, 0, 0, 5), (0, 0)),       # top edge
+            ((1400, 45, 0, 0), (0, 3)),      # steered to y0 = 48
+            ((-2, 20, 0, 0), (0, 0)),        # two columns beyond the left edge
+        ]
     targets = [(*position(*origin), 30 + number) for number, (origin, _) in enumerate(layout)]
 
     # Predicted just outside the frame, never in the list
@@ -622,16 +645,17 @@ def edges():
         script.write(REG_CENTER_Y, settings.center_y)
 
     later = {"model": move_down, "frames": tall_frames, "script": write_down}
-    result = standard_case("edges", config, catalog, psf, frames, attitude, later=later)
+    result = standard_case("edges", slots, config, catalog, psf, frames, attitude, later=later)
     records = result[2]
     tall_table = result[1].table.entries
     require(len(tall_table) >= 8 and all(entry.y0 >= 512 for entry in tall_table)
             and tall_table[0].slot not in (4, 7), "edges: windows of the tall frames below row 512")
-    require({slot for slot in range(N_STARS) if record_of(records, 1, slot).edge} == {2, 6, 7, 8},
-            "edges: windows beyond the edges at zero offset")
-    require({slot for slot in range(N_STARS) if record_of(records, 3, slot).edge} == {1, 2, 3, 6, 7, 8, 9},
-            "edges: windows steered beyond the edges")
-    require(all(record_of(records, 3, slot).valid for slot in (0, 4, 5, 10, 11)),
+    wide = slots == 16
+    require({slot for slot in range(slots) if record_of(records, slots, 1, slot).edge}
+            == {2, 6, 7, 8} | ({15} if wide else set()), "edges: windows beyond the edges at zero offset")
+    require({slot for slot in range(slots) if record_of(records, slots, 3, slot).edge}
+            == {1, 2, 3, 6, 7, 8, 9} | ({14, 15} if wide else set()), "edges: windows steered beyond the edges")
+    require(all(record_of(records, slots, 3, slot).valid for slot in (0, 4, 5, 10, 11) + ((12, 13) if wide else ())),
             "edges: windows on the edges and steered onto them")
     return result
 
@@ -640,7 +664,7 @@ def edges():
 # Back-pressure
 # ----------------------------------------------------------------------------
 
-def backpressure():
+def backpressure(slots):
     config = small_config(miss_limit=4)
     attitude = IDENTITY
     rng = random.Random(4)
@@ -663,20 +687,20 @@ def backpressure():
                             commit=attitude if number in (1, 2, 3, 5) else None, held=number in held))
 
     def hold(script):
-        script.wait_records(N_STARS)
+        script.wait_records(slots)
         script.ready(READY_HOLD)
 
     def release(script):
         script.ready(READY_ALWAYS)
-        script.wait_records(2 * N_STARS)
+        script.wait_records(2 * slots)
 
     hooks = {2: {"after": hold}, 5: {"before": release}}
-    result = standard_case("backpressure", config, catalog, psf, frames, attitude, hooks)
+    result = standard_case("backpressure", slots, config, catalog, psf, frames, attitude, hooks)
     engine, records = result[1], result[2]
     require(engine.dropped_frames == 2 and engine.overrun, "backpressure: two frames dropped")
-    require(all(record.dropped for record in records[3 * N_STARS:]), "backpressure: DROPPED on the next period")
-    require(not any(record.dropped for record in records[:3 * N_STARS]), "backpressure: DROPPED only once")
-    require(abs(record_of(records, 3, 1).cx - 128) <= 6, "backpressure: star steered across the overrun")
+    require(all(record.dropped for record in records[3 * slots:]), "backpressure: DROPPED on the next period")
+    require(not any(record.dropped for record in records[:3 * slots]), "backpressure: DROPPED only once")
+    require(abs(record_of(records, slots, 3, 1).cx - 128) <= 6, "backpressure: star steered across the overrun")
     return result
 
 
@@ -684,7 +708,7 @@ def backpressure():
 # Stream error
 # ----------------------------------------------------------------------------
 
-def stream():
+def stream(slots):
     config = small_config(miss_limit=4)
     attitude = quantize(rotation(about_x=0.8, about_y=-0.5, about_z=2.0))
     rng = random.Random(5)
@@ -703,11 +727,11 @@ def stream():
         frames.append(Frame(stars=stars, background=260, hblank=2, vblank=4,
                             lines=cut if number == 3 else None,
                             commit=attitude if number < 5 else None))
-    result = standard_case("stream", config, catalog, psf, frames, attitude)
+    result = standard_case("stream", slots, config, catalog, psf, frames, attitude)
     records = result[2]
-    require(all(record.stream and not record.valid for record in records[2 * N_STARS:3 * N_STARS]),
+    require(all(record.stream and not record.valid for record in records[2 * slots:3 * slots]),
             "stream: the truncated period is flagged")
-    require(not any(record.stream for record in records[3 * N_STARS:]), "stream: the next period is clean")
+    require(not any(record.stream for record in records[3 * slots:]), "stream: the next period is clean")
     return result
 
 
@@ -732,7 +756,7 @@ def aim_twice(config, first, second, px, py, mag):
     raise ValueError("no vector on whole pixels under both attitudes")
 
 
-def tracking():
+def tracking(slots):
     config = small_config(coadd_frames=4, miss_limit=2)
     before = IDENTITY
     after = quantize(rotation(about_y=0.336))
@@ -740,7 +764,7 @@ def tracking():
     psf = gaussian_psf()
 
     # Main stars, one per slot and all in view before the step
-    S, R, V, L, B = 0, 1, 2, 3, N_STARS
+    S, R, V, L, B = 0, 1, 2, 3, slots
     layout = {
         S: ((1000, 20), 20),
         R: ((1500, 30), 21),
@@ -752,8 +776,14 @@ def tracking():
     mags    = [22, 23, 24, 25, 26, 27, 32, 34]
     for number, (x0, y0, mag) in enumerate(zip(columns, rows, mags)):
         layout[4 + number] = ((x0, y0), mag)
+
+    # Four more at 16 slots, ranked between magnitudes 27 and 32, so that V
+    # and L again hold the third last and the last slot
+    if slots == 16:
+        for number, (x0, y0, mag) in enumerate(zip([1100, 1800, 620, 1250], [40, 38, 30, 46], [28, 29, 30, 31])):
+            layout[12 + number] = ((x0, y0), mag)
     catalog = []
-    for index in range(N_STARS):
+    for index in range(slots):
         (x0, y0), mag = layout[index]
         px, py = position(x0, y0, (3 * index) % 16 if index != S else 0, (7 * index) % 16 if index != S else 0)
         if index == S:
@@ -783,7 +813,7 @@ def tracking():
     assert window_of(after, B)[1]
     assert window_of(before, V)[1] and not window_of(after, V)[1]
     assert model.in_view(config, model.predict(config, after, catalog[V]))
-    assert all(window_of(before, index)[1] and (index == V or window_of(after, index)[1]) for index in range(N_STARS))
+    assert all(window_of(before, index)[1] and (index == V or window_of(after, index)[1]) for index in range(slots))
 
     # Image offsets in pixels per frame (1 = first)
     def image_offset(index, number):
@@ -812,7 +842,7 @@ def tracking():
         attitude = before if number < 10 else after
         committed = after if number >= 9 else before
         stars = []
-        shown = list(range(N_STARS)) + [B] + ([N] if number >= LATE_FRAME else [])
+        shown = list(range(slots)) + [B] + ([N] if number >= LATE_FRAME else [])
         for index in shown:
             position_now = model.predict(config, attitude, catalog[index])
             dx, dy = image_offset(index, number)
@@ -829,7 +859,7 @@ def tracking():
             for index in (S, R)}
 
     # Model run with COADD_FRAMES = 1 from frame 17 on, 2 from frame 20 and 1 from frame 24
-    engine = Engine(config, list(catalog), psf)
+    engine = Engine(config, list(catalog), psf, slots)
     records_before = {}
     for number, frame in enumerate(frames, start=1):
         if number == 17:
@@ -848,12 +878,12 @@ def tracking():
 
     # Steering, release and entry as intended
     def track(period, slot):
-        return record_of(records, period, slot)
+        return record_of(records, slots, period, slot)
 
     require(track(1, 0).index == S and (track(1, 0).cx, track(1, 0).cy) == (192, 64), "tracking: S measured")
     require((track(3, 0).cx, track(3, 0).cy) == (128, 128), "tracking: S centred after steering")
-    last, vacated = N_STARS - 1, N_STARS - 3
-    require(L not in scan(config, after, catalog).brightest and all(track(p, last).index == L and track(p, last).valid
+    last, vacated = slots - 1, slots - 3
+    require(L not in scan(config, after, catalog, slots).brightest and all(track(p, last).index == L and track(p, last).valid
             for p in range(1, 7)), "tracking: L keeps its slot outside the list")
     require(track(2, vacated).edge and track(4, vacated).index == V and track(5, vacated).index == B,
             "tracking: V released")
@@ -862,7 +892,7 @@ def tracking():
             and abs(track(6, 1).cx - 96) <= 1, "tracking: R released and back at zero offset")
 
     # Last phase as intended
-    periods = len(records) // N_STARS
+    periods = len(records) // slots
     require(periods == 26, f"tracking: {periods} periods")
     require(all(track(p, 0).index == S and track(p, 0).edge for p in range(10, 25))
             and all(track(p, 1).index == R and track(p, 1).edge for p in range(10, 25)),
@@ -874,7 +904,7 @@ def tracking():
             and all(track(p, jump).valid and track(p, jump).cx == 128 for p in range(15, 26)),
             "tracking: star steered across its dark period")
 
-    script = Script("tracking")
+    script = Script(case_name("tracking", slots))
     config_start = small_config(coadd_frames=4, miss_limit=2, cat_count=first_count)
     configure(script, config_start, before)
     script.catalog(catalog)
@@ -951,14 +981,15 @@ def tracking():
 # Memory BIST during a readout
 # ----------------------------------------------------------------------------
 
-def bist_cut():
+def bist_cut(slots):
     config = small_config(frame_lines=32, center_y=16 * 16, miss_limit=1)
     attitude = IDENTITY
     rng = random.Random(7)
     psf = gaussian_psf()
 
     # One star per slot, slot order by brightness
-    origins = [(60 + 165 * slot, 3 + (5 * slot) % 11, (3 * slot) % 16, (7 * slot) % 16) for slot in range(N_STARS)]
+    spacing = 165 if slots == 12 else 120
+    origins = [(60 + spacing * slot, 3 + (5 * slot) % 11, (3 * slot) % 16, (7 * slot) % 16) for slot in range(slots)]
     targets = [(*position(*origin), 20 + slot) for slot, origin in enumerate(origins)]
     catalog = place(config, attitude, targets, rng)
 
@@ -976,7 +1007,7 @@ def bist_cut():
 
     def frame(number, commit):
         stars = []
-        for slot in range(N_STARS):
+        for slot in range(slots):
             dx, dy = offset(slot)
             if number >= period + 1:
                 dx += step(slot)[0]
@@ -988,37 +1019,37 @@ def bist_cut():
     before = [frame(number, True) for number in range(1, period + 2)]
     after = [frame(number, number == period + 2) for number in range(period + 2, period + 4)]
 
-    engine = Engine(config, list(catalog), psf)
+    engine = Engine(config, list(catalog), psf, slots)
     for item in before:
         engine.run_frame(item)
-    require(engine.readout_busy and len(engine.records) == N_STARS * (period + 1),
+    require(engine.readout_busy and len(engine.records) == slots * (period + 1),
             "bist_cut: readout of the last frame in progress")
 
     # One branch per first cut slot, the last without a cut
     branches = []
-    for first in range(N_STARS + 1):
+    for first in range(slots + 1):
         branch = copy.deepcopy(engine)
-        branch.bist(first if first < N_STARS else None)
+        branch.bist(first if first < slots else None)
         branch.catalog_loaded()
         for item in after:
             branch.run_frame(item)
         records = branch.finish()
-        branches.append(records[N_STARS * period:])
+        branches.append(records[slots * period:])
     engine = branch
     records = engine.records
-    uncut = branches[N_STARS]
+    uncut = branches[slots]
 
     # Conditions the case relies on
-    require(all(record_of(records, p, slot).valid for p in (1, 2) for slot in range(N_STARS)),
+    require(all(record_of(records, slots, p, slot).valid for p in (1, 2) for slot in range(slots)),
             "bist_cut: every star measured before the cut readout")
-    require(all(record_of(records, period, slot).low == (slot in dark)
-                and record_of(records, period, slot).valid == (slot not in dark) for slot in range(N_STARS)),
+    require(all(record_of(records, slots, period, slot).low == (slot in dark)
+                and record_of(records, slots, period, slot).valid == (slot not in dark) for slot in range(slots)),
             "bist_cut: only the dark stars are invalid in the cut readout")
     require(all(branch[slot].cut == (slot >= first) for first, branch in enumerate(branches)
-                for slot in range(N_STARS)), "bist_cut: cut suffixes")
-    steered = 2 * N_STARS
-    for first, branch in enumerate(branches[:N_STARS]):
-        for slot in range(N_STARS):
+                for slot in range(slots)), "bist_cut: cut suffixes")
+    steered = 2 * slots
+    for first, branch in enumerate(branches[:slots]):
+        for slot in range(slots):
             # Next windows differ from the uncut readout where the cut kept an offset or a slot
             if slot >= first or slot in dark:
                 require(branch[steered + slot] != uncut[steered + slot],
@@ -1026,17 +1057,17 @@ def bist_cut():
             else:
                 require(branch[steered + slot] == uncut[steered + slot],
                         f"bist_cut: cut at {first} changes slot {slot}, read before the cut")
-    require(all(uncut[steered + slot].cx == 128 for slot in range(N_STARS) if slot not in dark),
+    require(all(uncut[steered + slot].cx == 128 for slot in range(slots) if slot not in dark),
             "bist_cut: measured steps steer the windows onto the stars")
-    require(all(uncut[steered + slot].index == slot for slot in range(N_STARS)),
+    require(all(uncut[steered + slot].index == slot for slot in range(slots)),
             "bist_cut: released stars refill their own slots")
 
-    script = Script("bist_cut")
+    script = Script(case_name("bist_cut", slots))
     configure(script, config, attitude)
     script.catalog(catalog)
     script.write(REG_CMD, CMD_CAT_LOADED)
     script.psf(psf)
-    expect_all(script, records[:N_STARS * period])
+    expect_all(script, records[:slots * period])
     script.write(REG_CTRL, 1)
     for item in before:
         script.frame(item)
@@ -1078,11 +1109,13 @@ CASES = {
 
 def main(names):
     os.makedirs(CASE_DIR, exist_ok=True)
-    for name in names or CASES:
-        script, engine, records = CASES[name]()
-        path = script.save()
-        valid = sum(record.valid for record in records)
-        print(f"{name:14s} {len(script.words):6d} words  {len(records):3d} records  {valid:3d} valid  {os.path.relpath(path)}")
+    for slots in model.LEVELS.values():
+        for name in names or CASES:
+            script, engine, records = CASES[name](slots)
+            path = script.save()
+            valid = sum(record.valid for record in records)
+            print(f"{script.name:18s} {len(script.words):6d} words  {len(records):3d} records  {valid:3d} valid  "
+                  f"{os.path.relpath(path)}")
 
 
 if __name__ == "__main__":
