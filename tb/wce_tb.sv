@@ -6,7 +6,25 @@
 
 module wce_tb;
 
-  import wce_pkg::*;
+  // --------------------------------------------------------------------------
+  // Level
+  // --------------------------------------------------------------------------
+
+  // The 16-slot level is built with WCE_S16 defined, and its cases carry the
+  // suffix _s16.
+`ifdef WCE_S16
+  localparam int    N_STARS     = 16;
+  localparam string CASE_SUFFIX = "_s16";
+`else
+  localparam int    N_STARS     = 12;
+  localparam string CASE_SUFFIX = "";
+`endif
+
+  localparam int LINE_BEATS = 1024;
+
+  // Identification
+  localparam logic [31:0] ID_VALUE     = 32'h5743_4503;
+  localparam logic [31:0] CONFIG_VALUE = {6'd0, 10'd512, 8'd16, 3'd0, 5'(N_STARS)};
 
   // --------------------------------------------------------------------------
   // Register map
@@ -30,6 +48,7 @@ module wce_tb;
   localparam logic [11:0] ADDR_DROPPED      = 12'h03C;
   localparam logic [11:0] ADDR_ATT0         = 12'h040;
   localparam logic [11:0] ADDR_BEATS        = 12'h070;
+  localparam logic [11:0] ADDR_CONFIG       = 12'h074;
   localparam logic [11:0] ADDR_CAT_ADDR     = 12'h080;
   localparam logic [11:0] ADDR_CAT_DATA_LO  = 12'h084;
   localparam logic [11:0] ADDR_CAT_DATA_HI  = 12'h088;
@@ -113,7 +132,11 @@ module wce_tb;
   logic [7:0]  scan_in;
   logic [7:0]  scan_out;
 
+`ifdef WCE_S16
+  wce_s16 dut (.*);
+`else
   wce dut (.*);
+`endif
 
   // --------------------------------------------------------------------------
   // Run state
@@ -1040,7 +1063,7 @@ module wce_tb;
     int          slot;
     longint      start;
 
-    path = {"tests/cases/", name, ".hex"};
+    path = {"tests/cases/", name, CASE_SUFFIX, ".hex"};
     for (int i = 0; i < 65536; i++)
       script[i] = '1;
     $readmemh(path, script);
@@ -1552,13 +1575,14 @@ module wce_tb;
     logic [31:0] data;
     logic [31:0] expected;
     logic [11:0] unmapped [12];
-    logic [11:0] read_only [5];
+    logic [11:0] read_only [6];
     int          events [5];
 
     wait_ready();
 
     // Reset values
-    reg_expect(ADDR_ID,          32'h5743_4502, '1, "reset");
+    reg_expect(ADDR_ID,          ID_VALUE,      '1, "reset");
+    reg_expect(ADDR_CONFIG,      CONFIG_VALUE,  '1, "reset");
     reg_expect(ADDR_CMD,         32'h0,         '1, "reset");
     reg_expect(ADDR_STATUS,      32'h0000_0001, '1, "reset");
     reg_expect(ADDR_MBIST_FAIL,  32'h0,         '1, "reset");
@@ -1603,14 +1627,14 @@ module wce_tb;
     end
 
     // Read-only and unmapped addresses
-    read_only = '{ADDR_ID, ADDR_MBIST_FAIL, ADDR_PERIODS, ADDR_DROPPED, ADDR_BEATS};
+    read_only = '{ADDR_ID, ADDR_MBIST_FAIL, ADDR_PERIODS, ADDR_DROPPED, ADDR_BEATS, ADDR_CONFIG};
     foreach (read_only[i]) begin
       reg_read(read_only[i], expected);
       reg_write(read_only[i], ~expected);
       reg_expect(read_only[i], expected, '1, "read-only");
     end
     reg_write(ADDR_THRESHOLD, 32'h1357_9BDF);
-    unmapped = '{12'h064, 12'h068, 12'h06C, 12'h074, 12'h078, 12'h07C,
+    unmapped = '{12'h064, 12'h068, 12'h06C, 12'h078, 12'h07C, 12'h094,
                  12'h08C, 12'h090, 12'h0A0, 12'h420, 12'h820, 12'hFFC};
     foreach (unmapped[i]) begin
       reg_write(unmapped[i], 32'hFFFF_FFFF);
@@ -2234,6 +2258,24 @@ module wce_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Level identification
+  // --------------------------------------------------------------------------
+
+  // Every run first reads ID and CONFIG, so a block of the wrong level or
+  // revision fails whichever run it is given.
+  task automatic identity_check();
+    logic [31:0] data;
+    reg_read(ADDR_ID, data);
+    if (data !== ID_VALUE)
+      fail($sformatf("ID reads %08h, expected %08h", data, ID_VALUE));
+    reg_read(ADDR_CONFIG, data);
+    if (data[4:0] !== 5'(N_STARS))
+      fail($sformatf("CONFIG.SLOTS reads %0d, the bench is built for %0d slots", data[4:0], N_STARS));
+    if (data !== CONFIG_VALUE)
+      fail($sformatf("CONFIG reads %08h, expected %08h", data, CONFIG_VALUE));
+  endtask
+
+  // --------------------------------------------------------------------------
   // Main
   // --------------------------------------------------------------------------
 
@@ -2333,6 +2375,7 @@ module wce_tb;
     join_none
 
     power_on_reset();
+    identity_check();
 
     case (test_name)
       "workload": begin
