@@ -17,6 +17,8 @@
     "rtl/wce_shift.sv",
     "rtl/wce_acc.sv",
     "rtl/wce_cent.sv",
+    "rtl/wce_rev_tie.sv",
+    "rtl/wce_core.sv",
     "rtl/wce.sv"
   ],
   "inc": [],
@@ -30,6 +32,7 @@
     "top": "wce_tb",
     "files": ["tb/wce_tb.sv"],
     "inc": [],
+    "defines": [],
     "data": ["tests/cases"],
     "seconds": 40,
     "plusargs": [
