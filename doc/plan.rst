@@ -27,7 +27,10 @@ the derived sizes and margins, the floorplan and the clocking.
 1.1 Units
 ---------
 
-The block is one flat level named wce. Its units are listed below.
+The block is built in two levels from one RTL: wce with 12 slots and
+wce_s16 with 16 (section 15). Each level's top module holds the core
+wce_core as u_core and sets its parameter N_STARS, the number of slots,
+which the core passes to the units. The units are listed below.
 
 ===============  ==========  ==============================================================
 Unit             Module      Function
@@ -45,8 +48,9 @@ Memory BIST      wce_mbist   March C- through the macros' BIST ports
 
 The wrappers wce_sram_cat, wce_sram_line and wce_sram_acc hold the SRAM
 macros, wce_clock_gate holds the clock-gate cell and wce_reset_sync holds the
-reset synchronizer. The package wce_pkg holds N_STARS, the number of slots,
-which is 12.
+reset synchronizer. The package wce_pkg holds the sizes and types that do
+not depend on the slot count. Slot numbers are four bits wide in both
+levels.
 
 1.2 Number formats
 ------------------
@@ -236,7 +240,8 @@ unselected port now keeps its last address.
 An output pixel of slot s is added into the active set at address
 {s[2:0], wy[3:0], wx[3:1]} of the macro chosen by set, s[3] (star group) and
 wx[0] (column parity). Group 0 holds slots 0 to 7 and group 1 holds slots 8
-to N_STARS - 1, which use the lower half of the words of their macros. Each
+to N_STARS - 1. At 12 slots group 1 uses the lower half of the words of
+its macros, and at 16 slots every word of every sum macro is in use. Each
 output pixel is written once per frame, so no read-modify-write meets an
 earlier one on the same address.
 
@@ -306,10 +311,10 @@ flags are not collected. Its stream error goes to the period in progress.
 
 After a swap the centroid unit reads the idle set slot by slot from slot 0 to
 slot N_STARS - 1, with both parity macros of the slot's group read at once. A
-slot takes 128 reads and the whole set 1,536 reads. Each word is cleared
-through port B after its read. The unit sends each slot's record on the
-stream port and to the scheduler. cen_tready low stops the readout between
-records.
+slot takes 128 reads and the whole set N_STARS x 128 reads (1,536 at 12
+slots and 2,048 at 16). Each word is cleared through port B after its
+read. The unit sends each slot's record on the stream port and to the
+scheduler. cen_tready low stops the readout between records.
 
 If the idle set is not yet clear when a period ends, the swap is pending.
 Every frame that starts while the swap is pending is dropped, including the
@@ -343,7 +348,8 @@ so the residual of a record is (CX - 128, CY - 128).
 6 Memories
 ==========
 
-The eleven macros, their use and their clock pins are given below.
+The eleven macros, their use and their clock pins are given below. The
+instance paths lie under the core instance u_core.
 
 ================================  =====  =====================================  ==========
 Macro                             Count  Instances                              Clock pins
@@ -432,8 +438,9 @@ Registers          7,641       5,500           8,793
 
 The first estimate was about 31,000 cells. N_STARS is set to 12, the low
 end of its allowed range of 12 to 16 and the value nearest that estimate,
-and the block then tracks 12 stars at unchanged throughput. The plan still
-lies 7,200 cells (23%) above the first estimate. Most of the excess lies in
+and the block then tracks 12 stars at unchanged throughput. Release 3.0
+adds a level with 16 slots (section 15). The plan still lies 7,200 cells
+(23%) above the first estimate. Most of the excess lies in
 the scheduler, whose slot state, settled set, readout set, table and sort
 keys hold about 1,600 registers with their slot-wide selects, and in the
 cutter, whose per-entry row flags, owner selects for two rows and
@@ -1039,6 +1046,10 @@ response or a lite reset, and there only 0x57434502 against 0x57434501.
 The layout is a metal-only change of release 2.0's routed layout, so that
 only the metal and via masks change.
 
+The ECO scripts and files that this section names belong to release 2.1's
+commit e118790, where make eco ran them. From release 3.0 on, make
+release-2.1 runs them in a build folder of its own.
+
 14.1 Start
 ----------
 
@@ -1237,3 +1248,216 @@ to the read response register bit that it feeds, with a tie cell of the
 other level beside it. A later revision then moves a Via1 or a short
 Metal1 or Metal2 wire from one tie cell to the other, with no gate and no
 long route.
+
+15 Release 3.0
+==============
+
+Release 3.0 builds the block in two levels from one RTL and one flow, on
+new base layers. wce keeps 12 slots, and wce_s16 has the 16 slots that the
+requirements plan, at the same throughput. Both levels keep release 2.1's
+ports, outline (2820 x 2185 um), macro places, signal pins, pin order and
+five supply taps, so a chip takes either level without a change to its
+floorplan, grid or constraints. Three findings of release 2.0 are answered
+in the same base layers. A read-only register gives the slot count, each
+revision bit of ID comes from a tie cell of its own, and each class of hold
+buffer gets a measure of its own. ID reads 0x57434503 (revision 0x03) in
+both levels, and every other port and register read behaves as in release
+2.1 apart from CONFIG and the slot count (interface specification, section
+2.5).
+
+15.1 Levels
+-----------
+
+The slot count is set in the two top modules alone, as the next table
+gives. Each top has the ports of the interface specification and holds
+wce_core #(N_STARS) as u_core. A package constant cannot differ between
+two tops compiled into one library, so wce_pkg keeps only the sizes and
+types that do not depend on the count.
+
+=======  ==============  =======  =============  ====================  ====================
+Level    Top file        N_STARS  Build folder   Sign-off              Design description
+=======  ==============  =======  =============  ====================  ====================
+wce      rtl/wce.sv      12       build/wce      signoff/wce.toml      designs/wce.json
+wce_s16  rtl/wce_s16.sv  16       build/wce_s16  signoff/wce_s16.toml  designs/wce_s16.json
+=======  ==============  =======  =============  ====================  ====================
+
+make takes LEVEL=wce or LEVEL=wce_s16 (wce if none is given), and make
+signoff builds and signs off both. The testbench selects the 16-slot level
+by the define WCE_S16. Every hand-off view carries the level's name in its
+GDS and LEF cell, Liberty cell and file, netlist module, SDC and SPEF
+files, so the two levels cannot be mixed up in a chip's library.
+
+At 16 slots the design grows but does not change its structure. The hit
+test of stage 1 compares each beat with 16 table entries and selects the
+earliest in one cycle (make hit-test-paths lists its paths at the slow
+corner by register). Slot numbers and table entries run from 0 to 15, and
+a period sends 16 records. The sum address of section 4.4 uses every slot
+bit, and the line buffers already held 16 entries, so no memory changes.
+The centroid readout takes 16 x 128 read cycles a period plus the
+per-slot overhead, which fits in one frame of the testbench's 64 lines
+(65,536 cycles).
+
+15.2 Size
+---------
+
+Both levels were synthesized for a trial before any layout. The next
+table gives their figures from the cell count report of make synth. Cell
+area is taken before the scan swap, the macros' area from their LEF, and
+utilization is cell and macro area over the core of 5,948,097 um2
+(section 9.1).
+
+=======================  ==========  ==========
+Figure                   wce         wce_s16
+=======================  ==========  ==========
+Logic cells              31,273      35,222
+Registers                7,663       8,815
+Clock gates              185         205
+Cell area (um2)          646,281     736,271
+Macro area (um2)         2,378,482   2,378,482
+Starting utilization     50.9%       52.4%
+=======================  ==========  ==========
+
+Both levels lie within 3 points of the floorplan check's 52%, which
+measures the same area from the netlist and the LEF sizes. The four extra
+slots fall almost wholly on the east units. The predictor, scheduler, cutter,
+centroid unit, register bank and register port grow from 481,471 to
+571,474 um2 (+18.7%) and from 5,848 to 7,000 registers. The shifter,
+accumulator, memory BIST and wrappers change by less than 0.3%.
+
+The east region (section 9.2) holds about 1.72 mm2 outside the catalog and
+its halo. The scan swap puts sg13g2_sdfrbp_1 (68.9 um2) in place of every
+sg13g2_dfrbp_1 (52.6 um2), which adds 16.3 um2 a register. The east units
+then take 481,471 + 5,848 x 16.3 = about 577,000 um2 (34%) at 12 slots and
+571,474 + 7,000 x 16.3 = about 686,000 um2 (40%) at 16 slots.
+
+15.3 Floorplan and footprint
+----------------------------
+
+The regions are those of release 2.0 (section 13.5). The east region
+starts at the sum array's east edge plus the halo, and the east units are
+held to it in global placement and released before legalization, at
+both slot counts.
+
+New in both levels is a strip 20 um wide along the sum array's east edge,
+over the array's height, which logic keeps off (a soft blockage,
+WCE_EAST_STRIP in flow/channel_blockage.tcl, x 1925.7 to 1945.7 um in die
+coordinates). The first gcells of the east region carry the east units'
+north and south wires along that edge, and the units' own pins there took
+the last Metal2 track of the gcell column, so global routing at 16 slots
+ended one track over at x 1930 um. With the strip, global routing at 16
+slots ended without overflow. The run record release_3_0 gives both
+levels' global and detailed routing.
+
+Each level's sign-off configuration holds a frozen check against release
+2.1's final DEF, rebuilt from commit e118790 by make release-2.1 with its
+SHA-256 checked (49d13263...f077). It keeps ports, outline, pins and
+pin_order, with no exception. Each level's LEF pins and taps are compared
+with release 2.1's LEF, written by the same abstract script from that
+rebuilt layout, and with the other level's LEF (make check-level-pins, and
+check-level-pins-bad, in which one pin moved by a pitch must fail). The
+comparison of the timing model with release 2.0's models no longer
+applies, because the base layers are new.
+
+15.4 Hold buffers
+-----------------
+
+The repair margin of release 2.0 (0.1 ns, HOLD_SLACK_MARGIN) and the hold
+uncertainty of 0.05 ns are kept. A hold buffer is meant only for a miss
+whose cause cannot be removed upstream, so each class of miss has its own
+measure, as the next table gives.
+
+=============================  ==============================================  ==========================
+Class                          Measure                                         Where
+=============================  ==============================================  ==========================
+Every end                      Repair pads only the ends that miss the margin  Repair settings
+Scan inputs                    Chains ordered again after the tree             flow/scan_reorder.tcl
+SRAM inputs                    Macro clock pins lead the registers' mean       flow/macro_clock_lead.tcl
+Register inputs, ports, rest   Classified by worst corner before the repairs   scripts/hold_classes.tcl
+=============================  ==============================================  ==========================
+
+1. Missed ends only. The router's hold repair also padded ends that
+   already met the margin. On release 2.0's routed database, 46 failing
+   ends took 1,886 buffers that way, and 54 once the repair was limited to
+   the ends that miss the margin.
+2. Scan order. The chains are stitched by location after global
+   placement, before the tree exists, so consecutive flops often hang on
+   different leaf buffers or behind different gates. After the tree,
+   within each run of one clock domain the first and last flops stay, so
+   chain lengths, the lockup latch and the scan ports are unchanged. From
+   the first flop on, the next is the nearest flop on the same leaf net,
+   else the nearest behind the same gate, else the nearest of the rest.
+   Shift pairs across clock branches fell from 5,151 to 378 at 12 slots
+   and from 5,765 to 426 at 16.
+3. Macro clock lead. The SRAM inputs need 0.3 to 0.85 ns of hold. Each
+   macro clock pin is moved up its branch until it leads the registers'
+   mean arrival at the slow corner by the aim of 0.2 ns, and never by more
+   than 0.3 ns, within the skew cap of 0.6 ns. A pin moves only where that
+   gains time. Weak drivers of macro clock nets are sized up first,
+   because the tree builder can leave a macro behind a weak buffer on a
+   long net. The macros' read paths gain the same time for setup.
+4. Classes. make hold-classes reads the database after the tree and
+   before its repair, and the one after global routing and before its
+   repair. It sorts every end under the margin by its worst corner into
+   scan inputs, register inputs across differently gated branches (with
+   the branch pairs), register inputs within one branch, SRAM inputs,
+   ports and the rest. The SRAM inputs bind at the slow corner, where
+   their hold time grows, and were about 0.7 ns short on average before
+   repair at 16 slots. The lead and the repair then cover them.
+
+The target is at most 2,900 hold buffers at 12 slots, and at 16 slots that
+number scaled by the register count, 2,900 x 8,815 / 7,663 = 3,336. make
+hold-buffers counts them by stage. The counts by class and stage, the
+targets and the results stand in the run record release_3_0.
+
+15.5 Revision tie cells
+-----------------------
+
+Each bit K of ID[7:0] is driven by a tie cell of its own, wce_rev_tie in
+the register bank, which is sg13g2_tiehi for a bit at 1 and sg13g2_tielo
+for a bit at 0 (u_core.u_regs.u_revision_K.g_high.u_cell or
+.g_low.u_cell). The cells are kept through synthesis, so that the read
+multiplexer takes the tie's net and not a constant. The floorplan's tie
+repair gives every tie load a new cell of its own, named after the load,
+so these eight are marked dont-touch before it, and the floorplan stops
+unless it finds exactly eight (flow/floorplan_start.tcl).
+
+After the spare cells at the end of the tree stage, each revision tie is
+placed onto the one read-data input that it drives in u_core.u_lite, which
+feeds the read response register u_core.u_lite.rdata[K]. A free tie of the
+other level, named revision_spare_K, is placed beside it, and both are
+marked dont-touch (flow/revision_ties.tcl).
+
+make check-revision-ties (scripts/check_revision_ties.py) lists the ties
+by query on the final DEF against REVISION (0x03) and REVISION_REACH
+(20 um). It fails where a bit's tie is missing or of the wrong level for
+the byte, where a bit is folded into logic so that its net does not reach
+rdata[K] through logic cells alone, and where the nearest free tie of the
+other level lies beyond the reach. check-revision-ties-bad must fail on a
+folded bit, a free tie moved out of reach and the byte 0x02. On the first
+layouts each tie lay 1.5 to 3.7 um from its load and 1.9 to 4.0 um from
+its free tie.
+
+15.6 A later revision
+---------------------
+
+A later revision is a metal-only change. For each bit that changes, the
+load pin in u_core.u_lite moves from its tie's net to the output of
+revision_spare_K, by the Metal1 and Metal2 wiring and vias at that spot.
+The old tie is left free beside it, so the bit can change back in the
+same way. No cell is added, removed or moved. The check is then run with
+the new byte (REVISION). Note that it finds each bit's tie by its instance
+name, so for a changed bit it must first be taught to take the tie that
+drives the load (revision_spare_K) instead.
+
+15.7 Power
+----------
+
+A chip that sized its straps and its share of the drop for one level can
+take the other through the same taps. Both levels therefore hand off one
+peak figure, the higher of the two levels' readings (bench window and
+moved window, section 13.6), and both grids are checked at 1.25 times it
+for static drop (2%) and current density (70% of the DC limit). Each
+level's peak-power file gives its own figure and stimulus beside the
+shared one. The 12-slot level is still held to release 2.0's power
+targets against release 1.1. The figures stand in the peak-power files and
+the run record release_3_0.
