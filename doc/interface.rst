@@ -9,10 +9,12 @@ Window Coaddition Engine: Interface
 1 Overview
 ==========
 
-The window coaddition engine (wce) takes a sensor stream of two 12-bit pixels
-per beat on core_clk, adds 16 x 16 pixel windows around up to 12 tracked stars
-into per-pixel sums, and sends one 64-bit centroid record per star slot and
-coaddition period on an AXI4-Stream port. Software reaches the registers and
+The window coaddition engine takes a sensor stream of two 12-bit pixels per
+beat on core_clk, adds 16 x 16 pixel windows around up to N_STARS tracked
+stars into per-pixel sums, and sends one 64-bit centroid record per star slot
+and coaddition period on an AXI4-Stream port. It is built in two levels, wce
+with N_STARS = 12 and wce_s16 with N_STARS = 16, which have the same ports
+and registers (section 2.5). Software reaches the registers and
 the star catalog through a 32-bit AXI4-Lite slave on lite_clk. This document
 gives everything seen at the ports and registers. The function behind them is
 specified in the Window Coaddition Engine Specification.
@@ -99,11 +101,12 @@ period is flagged, so no record of it can be taken as valid.
 
 The record port is an AXI4-Stream master. A record is held on cen_tdata with
 cen_tvalid high until a cycle in which cen_tready is high. cen_tvalid never
-depends on cen_tready in the same cycle. The block has N_STARS = 12 slots,
-numbered 0 to 11. Every coaddition period sends N_STARS records, one per
-slot in slot order, and cen_tlast is high only on the record of slot
-N_STARS - 1. cen_tready low holds the readout of the idle sum set
-(specification section 5.3).
+depends on cen_tready in the same cycle. The block has N_STARS slots,
+numbered 0 to N_STARS - 1, which is 12 in wce and 16 in wce_s16 (section
+2.5). Every coaddition period sends N_STARS records, one per slot in slot
+order, and cen_tlast is high only on the record of slot N_STARS - 1.
+cen_tready low holds the readout of the idle sum set (specification
+section 5.3).
 
 2.4 Register port
 -----------------
@@ -119,6 +122,28 @@ read-only address or an address with no register is ignored with an OKAY
 response. Reads of such addresses return zero, and bits that a register does
 not define read as zero. Address bits [1:0] are ignored, so a read or write
 at 0x001 to 0x003 acts on the register at 0x000, and so on for every word.
+
+2.5 Levels
+----------
+
+The two levels differ only in N_STARS. Their ports, widths, timing and
+register map are the same, and so is every pin of the block. The next
+table gives what the slot count changes at the ports.
+
+=============================  ==========  ==========
+Item                           wce         wce_s16
+=============================  ==========  ==========
+N_STARS                        12          16
+Records a period               12          16
+SLOT field of a record         0 to 11     0 to 15
+Slot of the record with TLAST  11          15
+CONFIG.SLOTS                   12          16
+CONFIG read value              0x0200100C  0x02001010
+ID read value                  0x57434503  0x57434503
+=============================  ==========  ==========
+
+The SLOT field is four bits wide in both levels. ID is the same in both,
+so a driver tells the levels apart by CONFIG.SLOTS (section 3.1).
 
 3 Registers
 ===========
