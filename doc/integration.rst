@@ -9,13 +9,18 @@ Window Coaddition Engine: Integration Notes
 1 Outline and Pins
 ==================
 
-The window coaddition engine (wce) is handed to chip integration as a hard
+The window coaddition engine is handed to chip integration as a hard
 block in IHP SG13G2. The hand-off holds the GDS, a LEF abstract with the
 supply taps and blockages, a timing model with its parasitics and
-constraints, and the peak-power figure with its stimulus. Release 2.1 is
-current. It is release 2.0 with the revision byte of ID at 0x02
-(interface specification, section 3.1), made as a metal-only change of
-release 2.0's routed layout with twelve of its spare cells (section 8).
+constraints, and the peak-power figure with its stimulus. Release 3.0 is
+current. It comes in two levels from one RTL and one flow, wce with 12
+star slots and wce_s16 with 16, which have the same ports, outline, signal
+pins, pin order and supply taps as release 2.1, so a chip takes either
+level without a change to its floorplan, grid or constraints (section 9).
+Both levels are laid out anew on new base layers. Release 2.1 is release
+2.0 with the revision byte of ID at 0x02 (interface specification,
+section 3.1), made as a metal-only change of release 2.0's routed layout
+with twelve of its spare cells (section 8).
 Release 2.0 clocks its registers through 185 clock gates, against five in
 release 1.1, selects each SRAM only for a used access and adds a timed
 capture mode, and its ports and registers behave as release 1.1's. Release
@@ -24,7 +29,10 @@ outline, signal pins, pin order and supply taps, and release 2.1 keeps
 every cell of release 2.0 where it is. The sign-off of release 2.1 is run
 35 on commit a2ecd20 (final DEF SHA-256 49d13263...), which ended in
 SIGNOFF PASS (run record release_2_1). The power, drop, current, clock,
-port timing, scan, spare cell and view figures are run 35's. Figures that
+port timing, scan, spare cell and view figures in sections 2 to 7 are run
+35's, the 12-slot layout of release 2.1. Each level of release 3.0 has a
+layout of its own, so these figures move, and each level's own figures
+stand in the run record release_3_0 and in its peak-power file. Figures that
 rest on the SRAMs' Liberty are marked as estimates. The ports are
 specified in the Window Coaddition Engine Interface, and the floorplan and
 clocking in the Window Coaddition Engine Specification.
@@ -37,7 +45,9 @@ final DEF with release 2.0's final DEF (runs 27 and 28) on ports,
 outline, pins, pin order, placement, base layers and clock tree, and found
 0 changes. ``make check-views`` compares the hand-off LEF, pins and taps
 included, with the LEF that the same abstract script writes from release
-2.0's layout, and found them equal on run 35's views (section 7.3).
+2.0's layout, and found them equal on run 35's views (section 7.3). Both
+levels of release 3.0 are held to release 2.1 in the same two ways
+(section 9.2).
 
 1.1 Outline and layers
 ----------------------
@@ -140,7 +150,8 @@ below the second tap of each rail (x 840 um for VDD, x 852 um for VSS)
 carries 12.8 mA on VDD and 12.7 mA on VSS, the most of any TopMetal1 strap
 (run 35, check-current, estimate). The worst current density in the block
 is 20.0% of the DC limit (VDD on Metal1, run 35, estimate), against the
-specification's 70%.
+specification's 70%. From release 3.0 on, both levels' grids are checked
+at 1.25 times the peak figure that the two levels share (section 9.3).
 
 2.3 Peak power
 --------------
@@ -206,12 +217,15 @@ the clock of most flops that hold their value, so the difference falls to
 2.39 mW in the bench's window and 2.46 mW in the moved one. The chip may
 size its supply for the sign-off figure, which is the safe side.
 
-``make views`` writes the peak-power file build/views/wce_peak_power.rpt
-with the activity file of the bench's window
-(build/views/wce_peak_activity.vcd). The file is headed by the grid's
+``make views`` writes the peak-power file
+build/LEVEL/views/LEVEL_peak_power.rpt with the activity file of the
+bench's window (build/LEVEL/views/LEVEL_peak_activity.vcd), where LEVEL
+is wce or wce_s16. In release 2.1 the file was headed by the grid's
 figure, the higher of the sign-off command's reading of the bench's window
 and the moved window's sign-off reading from ``make power-targets``, here
-41.79 mW, with 1.25 times it. ``make signoff`` must therefore run first.
+41.79 mW, with 1.25 times it. In release 3.0 it is headed by the figure
+shared by both levels, with the level's own figure beside it (section
+9.3). ``make signoff`` must therefore run first.
 The file refuses a sign-off run whose DEF differs from the final DEF, and a
 grid figure below the command's own reading. Beside it the file gives
 the router's own power engine at each corner for the bench's window, as the
@@ -394,8 +408,9 @@ AXI4-Lite out       8.390        lite_rdata[10]                  0.264       lit
 
 The chip sees the clock at the block's clock ports and not at its
 registers. The hand-off constraints, one file for each mode and corner
-(build/views/sdc/wce_MODE_CORNER.sdc), therefore move each budget onto the
-clock port by the clock arrival of the reference register at that corner.
+(build/LEVEL/views/sdc/LEVEL_MODE_CORNER.sdc), therefore move each budget
+onto the clock port by the clock arrival of the reference register at that
+corner.
 An input delay grows by that arrival, early for the minimum and late for
 the maximum. An output delay shrinks by it, late for the minimum and early
 for the maximum. Each file holds the mode's clocks, uncertainty, derates,
@@ -456,7 +471,11 @@ timed modes of the sign-off. The 7,663 flops of release 2.0 are stitched by
 location after global placement, core_clk first and lite_clk last, into
 the eight chains below. The scan shift simulation passed through all eight
 chains of run 35's final netlist in 11,781 shift cycles (sim-scan). The
-spare flip-flops join no chain.
+spare flip-flops join no chain. From release 3.0 on, the chains of each
+level are ordered again after the clock tree, within each run of one
+clock domain (specification, section 15.4). Their lengths, the lockup
+latch and the scan ports stay as stitched, but the order is the level's
+own, so test patterns are made on each level's final netlist.
 
 =====  ======  ==================================================
 Chain  Flops   Clocks
@@ -534,28 +553,30 @@ then be run again, because the flop adds load to its leaf.
 7.1 Files
 ---------
 
-``make views`` writes the views below into build/views from the final
-database. ``make check-views`` holds the LEF's pins and taps to the final
-DEF and to release 2.0's LEF (section 7.3), the use of each LEF pin to the
-clocks of the hand-off constraints, the Liberty pins to the LEF, the
-derates that the timing model states to those of the hand-off constraints,
-and each interface arc of the timing model to the routed block's port
-timing, derates included, within 10 ps. ``make check-views-release`` holds
-every arc of the timing model to release 2.0's model (section 7.4).
+``make views`` writes the views below into build/LEVEL/views from the
+level's final database, and every file and cell carries the level's name
+(LEVEL is wce or wce_s16). ``make check-views`` holds the LEF's pins and
+taps to the final DEF and to the footprint reference (section 7.3), the
+use of each LEF pin to the clocks of the hand-off constraints, the Liberty
+pins to the LEF, the derates that the timing model states to those of the
+hand-off constraints, and each interface arc of the timing model to the
+routed block's port timing, derates included, within 10 ps. In release
+2.1, ``make check-views-release`` also held every arc of the timing model
+to release 2.0's model (section 7.4).
 
 =======================  ==============================  ================  ===========
 View                     File                            Corners           Modes
 =======================  ==============================  ================  ===========
-GDS                      gds/wce.gds
-LEF abstract             lef/wce.lef
-Netlist                  verilog/wce.v
-Netlist with supplies    verilog/wce_pg.v
-Timing model (Liberty)   lib/wce_CORNER.lib              slow, typ, fast   func
-Parasitics (SPEF)        spef/wce_CORNER.spef            slow, typ, fast
-Constraints (SDC)        sdc/wce_MODE_CORNER.sdc         slow, typ, fast   func, shift,
+GDS                      gds/LEVEL.gds
+LEF abstract             lef/LEVEL.lef
+Netlist                  verilog/LEVEL.v
+Netlist with supplies    verilog/LEVEL_pg.v
+Timing model (Liberty)   lib/LEVEL_CORNER.lib            slow, typ, fast   func
+Parasitics (SPEF)        spef/LEVEL_CORNER.spef          slow, typ, fast
+Constraints (SDC)        sdc/LEVEL_MODE_CORNER.sdc       slow, typ, fast   func, shift,
                                                                            capture
-Peak power               wce_peak_power.rpt              slow, typ, fast   func
-Peak-window activity     wce_peak_activity.vcd                             func
+Peak power               LEVEL_peak_power.rpt            slow, typ, fast   func
+Peak-window activity     LEVEL_peak_activity.vcd                           func
 =======================  ==============================  ================  ===========
 
 The LEF gives the signal pins with their antenna areas, VDD and VSS as five
@@ -594,7 +615,8 @@ afterwards, the early groups (the ones with an sdf_cond, and
 min_clock_tree_path) by 0.95 and the others by 1.05. Slews are not
 derated.
 
-The chip must therefore leave the wce cell out of its own cell derates,
+The chip must therefore leave the block's cell (wce or wce_s16) out of
+its own cell derates,
 for example with ``set_timing_derate -cell_delay -early 1.0`` and
 ``-late 1.0`` on the library cell, or the block's arcs are derated twice.
 With propagated clocks, one wce instance driving a port through
@@ -613,11 +635,13 @@ Model as written, before scaling            2.711       2.629
 7.3 Footprint
 -------------
 
-Release 2.1 keeps release 2.0's footprint, which is release 1.1's.
-``make check-views`` therefore compares the LEF, pin by pin, with the LEF
-that the same abstract script writes from release 2.0's final layout, as
-``make release-2.0`` rebuilds it. A reference layout whose final DEF is not
-release 2.0's, byte for byte, is refused.
+Release 2.1 keeps release 2.0's footprint, which is release 1.1's, and
+both levels of release 3.0 keep release 2.1's. ``make check-views``
+therefore compares each level's LEF, pin by pin, with the LEF that the
+same abstract script writes from release 2.1's final layout, as ``make
+release-2.1`` rebuilds it (in release 2.1 the reference was release
+2.0's layout, rebuilt by ``make release-2.0``). A reference layout whose
+final DEF is not that release's, byte for byte, is refused.
 The size, each signal pin's direction, use, layer, shape and position, the
 five taps of each rail and the obstructions must be equal. The LEF is
 compared rather than the DEF, because the chip's floorplan and grid were
@@ -626,6 +650,10 @@ show in the DEFs. Sign-off's frozen check covers the DEFs already.
 
 7.4 Timing against release 2.0
 ------------------------------
+
+This check belongs to release 2.1. Release 3.0 has new base layers, so
+the comparison with release 2.0's models no longer applies, and the chip
+times each level with that level's own models.
 
 Release 2.1 changes only metal, and the chip was timed with release 2.0's
 timing models. ``make check-views-release`` writes those models from
@@ -645,7 +673,7 @@ and fails on a missing or extra pin or arc or on a larger change.
 The views leave the following to the chip.
 
 * The timing model carries the derates (section 7.2). The chip must not
-  derate the wce cell again.
+  derate the block's cell again.
 * The set_max_delay bounds on the resets are not in the timing model. The
   chip must carry them from the hand-off constraints (section 5).
 * The hand-off output budgets can be stricter than the block's own by up
@@ -700,20 +728,111 @@ For the chip this means the following.
 A later revision on the same base layers follows the same procedure
 (specification, section 14.5). It needs a spare gate or two for each ID
 bit that changes, from clusters next to the one used here, and new metal
-and via masks, views and chip checks as above. In the next release that
-changes the base layers, each revision bit comes from a tie cell of its
-own placed beside the read response register (specification, section
-14.6), so that a later revision moves one via or a short wire.
+and via masks, views and chip checks as above. Release 3.0, which
+changes the base layers, drives each revision bit from a tie cell of its
+own placed on its read-data input, with a free tie of the other level
+beside it (specification, section 15.5), so that a later revision of
+either level moves one short wire or via for each bit that changes.
 
-9 Open Items
-============
+9 Levels of Release 3.0
+=======================
+
+9.1 Choosing a level
+--------------------
+
+Release 3.0 is built in two levels from one RTL and one flow. They differ
+only in the number of star slots, and both take one beat in every cycle
+of core_clk. The next table gives what tells them apart.
+
+=======================  =====================  =====================
+Item                     wce                    wce_s16
+=======================  =====================  =====================
+Star slots (N_STARS)     12                     16
+Records a period         12                     16
+CONFIG read value        0x0200100C             0x02001010
+ID read value            0x57434503             0x57434503
+Cell and module name     wce                    wce_s16
+Views                    build/wce/views        build/wce_s16/views
+Sign-off configuration   signoff/wce.toml       signoff/wce_s16.toml
+=======================  =====================  =====================
+
+A chip that tracks more than 12 stars takes wce_s16. Its attitude
+processor then receives 16 records a period, slots 0 to 15, and the
+centroid readout takes 16 x 128 read cycles a period plus the per-slot
+overhead (specification, section 15.1). Software tells the levels apart by
+CONFIG.SLOTS, because ID is the same in both (interface specification,
+section 2.5). The chip instantiates the cell of its level and reads that
+level's views. The two levels' views cannot be exchanged, although their
+pins match.
+
+9.2 Pin compatibility
+---------------------
+
+Both levels sit on release 2.1's footprint: the outline of 2820 x 2185
+um, every signal pin with its layer, shape and position, the pin order and
+the five taps of each rail. The chip's floorplan, grid, TopMetal2 straps
+and constraints therefore take either level. Three checks hold this:
+
+* Each level's sign-off configuration holds a frozen check against release
+  2.1's final DEF, rebuilt from commit e118790 by ``make release-2.1`` with
+  its SHA-256 checked (49d13263...f077). It keeps ports, outline, pins and
+  pin order, with no exception.
+* ``make check-views`` compares each level's LEF pins and taps with
+  release 2.1's LEF (section 7.3).
+* ``make check-level-pins`` compares the two levels' LEFs with each other,
+  pin by pin (name, layer, shape, position, direction and use) and tap by
+  tap. ``make check-level-pins-bad`` moves one pin of one level's LEF by a
+  pitch and must fail on that pin alone.
+
+The timing models, parasitics and netlists are each level's own. The
+check against release 2.0's timing models (section 7.4) no longer applies,
+because the base layers are new.
+
+9.3 Shared peak figure
+----------------------
+
+A chip that sized its straps and its share of the drop from one level
+draws more through the same taps from the other. Both levels therefore
+hand off one peak figure, the higher of the two levels' readings (the
+bench's window and the moved window of section 2.3), and both grids are
+checked at 1.25 times that figure for static drop (2%) and current density
+(70% of the DC limit). ``make peak-power`` forms the shared figure from
+both levels and fails when a level's figure or its source is missing.
+
+The figure heads each level's peak-power file
+(build/LEVEL/views/LEVEL_peak_power.rpt), which gives the level's own
+figure and stimulus beside it. The stimulus is the workload run of the
+testbench, with the define WCE_S16 and tests/cases/workload_s16.hex for
+wce_s16 and tests/cases/workload.hex for wce. The chip should size its
+supply and its share of the drop from the shared figure in the
+peak-power file of the release, whichever level it takes.
+
+9.4 Changes for the chip
+------------------------
+
+Against release 2.1 a chip sees the following.
+
+* The floorplan, grid, TopMetal2 straps, pins and taps stay (section 9.2).
+* The block's GDS, netlists, parasitics, timing models, hand-off
+  constraints and peak-power file are new and carry the level's name. The chip's GDS merge, DRC, LVS
+  and timing must be run with the level's views.
+* Test patterns are made on the level's own netlist (section 6.1).
+* Software reads ID as 0x57434503 and CONFIG as the level's value. Every
+  other register and every port behaves as in release 2.1, apart from the
+  slot count.
+
+10 Open Items
+=============
 
 The open items of the block stand as follows.
 
-* The block tracks 12 slots, the smallest count allowed (Specification,
-  section 8). Release 2.0 synthesizes to 31,219 logic cells against the
-  plan's 38,288, because the gated groups lost their feedback
-  multiplexers.
+* The measured figures of sections 2 to 7 are those of release 2.1 (run
+  35). Both levels' figures of release 3.0 stand in the run record
+  release_3_0 and in their peak-power files.
+* The revision tie check finds each bit's tie by its instance name, so it
+  must be taught to follow a bit that a later revision has moved to its
+  free tie before it can check such a layout (specification, section
+  15.6).
 * With the design's own bench alone, which binds at a release, two
   mutants survive (run record release_2_1). Survivor 25 gives extra reads
   of one sum macro while idle and changes only the CX, CY and MZERO of
