@@ -205,3 +205,54 @@ M10    minor     Clock nets are double spaced, and as special shapes in    Each 
 M11    minor     The procedure of release 1.1 (12.3) lets the router move  12.3 refers to the procedure of 14.3                       none (text)
                  neighbouring wires, which 14.3 prevents
 =====  ========  ========================================================  ========================================================  =========================
+
+6 Sixteen-Slot Review
+=====================
+
+Release 3.0 adds a 16-slot level and new base layers (specification
+section 15), so its plan was read against the requirements and the locked
+limits. The reading recomputed the cell count at 16 slots (about 36,000),
+the sum and line-buffer capacity for 16 windows, the centroid readout
+(2,048 read cycles and the overhead in a 65,536-cycle bench frame), the
+depth of the 16-way hit test and the grid's 87 mA a rail, and found no
+fault there. It showed the five faults D1 to D5 below,
+none serious. The table gives each case, the fix taken into the
+specification and the build, and the check or run that covers it.
+
+=====  ========  ========================================================  ========================================================  =========================
+Case   Severity  Failing case                                              Fix                                                       Covered by
+=====  ========  ========================================================  ========================================================  =========================
+D1     medium    The hold-buffer target of 2,900 against release 2.0's     Each class gets a measure (15.4): repair pads only the    hold-classes,
+                 3,896 had a measure for the scan inputs alone, whose      ends that miss the margin, chains ordered again after     hold-buffers, run record
+                 1,085 buffers would have had to fall to about 89          the tree, macro clock pins lead the registers' mean,      release_3_0
+                                                                           every end under the margin classified by its worst
+                                                                           corner before the repairs. The target stays, 3,336 at 16
+                                                                           slots by the register count
+D2     medium    No configuration named the frozen reference, so a pin     Each level's frozen check keeps ports, outline, pins and  release-2.1, sign-off
+                 moved in either new layout would pass sign-off and show   pin order of release 2.1's final DEF, rebuilt from        frozen at both levels,
+                 only when a chip takes the other level                    e118790 with its hash checked. LEF pins and taps are      check-views,
+                                                                           compared with release 2.1's and with the other level's    check-level-pins and
+                                                                           (15.3)                                                    check-level-pins-bad
+D3     minor     A chip that sized its straps and its share of the drop    One peak figure for both levels, the higher of their      peak-power and
+                 from wce's peak figure draws more through the same taps   readings, and both grids checked at 1.25 times it. Each   peak-power-bad,
+                 with wce_s16                                              peak-power file also gives the level's own figure (15.7)  check-current and
+                                                                                                                                     sign-off ir at both
+                                                                                                                                     levels, run record
+                                                                                                                                     release_3_0
+D4     minor     Utilization was estimated from the cell count, while the  Trial synthesis of both levels before any layout, and     synth (cell count
+                 extra slots add scan flops and clock gates, which are     starting utilization by area: 50.9% at 12 slots and       report), check_floorplan
+                 large cells                                               52.4% at 16 (15.2)                                        at both levels
+D5     minor     N_STARS as a package constant cannot differ between two   The count is a parameter of wce_core, set in the tops     ID and CONFIG read in
+                 tops compiled into one library, so CONFIG would read one  wce and wce_s16 alone. The package keeps the sizes and    every bench run at both
+                 value in both levels                                      types (15.1)                                              levels, sim-registers and
+                                                                                                                                     sim-registers-bad,
+                                                                                                                                     sim-lockstep-bad (13
+                                                                                                                                     slots)
+=====  ========  ========================================================  ========================================================  =========================
+
+The fix of D1 also named a bound on the skew between gated branches at the
+fast corner. It is not built as a measure of its own. The ends across
+gated branches are classified with their branch pairs (make hold-classes),
+and the repair covers them. The frozen table of D2 belongs to each level's
+sign-off configuration and not to the locked limits, because its path
+follows the build.
