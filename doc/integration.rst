@@ -829,10 +829,6 @@ The open items of the block stand as follows.
 * The measured figures of sections 2 to 7 are those of release 2.1 (run
   35). Both levels' figures of release 3.0 stand in the run record
   release_3_0 and in their peak-power files.
-* The revision tie check finds each bit's tie by its instance name, so it
-  must be taught to follow a bit that a later revision has moved to its
-  free tie before it can check such a layout (specification, section
-  15.6).
 * With the design's own bench alone, which binds at a release, two
   mutants survive (run record release_2_1). Survivor 25 gives extra reads
   of one sum macro while idle and changes only the CX, CY and MZERO of

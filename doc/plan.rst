@@ -1445,9 +1445,10 @@ load pin in u_core.u_lite moves from its tie's net to the output of
 revision_spare_K, by the Metal1 and Metal2 wiring and vias at that spot.
 The old tie is left free beside it, so the bit can change back in the
 same way. No cell is added, removed or moved. The check is then run with
-the new byte (REVISION). Note that it finds each bit's tie by its instance
-name, so for a changed bit it must first be taught to take the tie that
-drives the load (revision_spare_K) instead.
+the new byte (REVISION). It takes as a bit's tie whichever of the pair
+drives the read data, so a changed bit is checked from revision_spare_K.
+Its bad cases include a copy of the final layout with bit 2 moved to its
+free tie in this way, which must pass as revision 0x07 and fail as 0x03.
 
 15.7 Power
 ----------

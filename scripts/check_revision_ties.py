@@ -16,6 +16,7 @@ import layout_db
 TIE_OUTPUT = {"sg13g2_tiehi": "L_HI", "sg13g2_tielo": "L_LO"}
 TIE_LEVEL = {"sg13g2_tiehi": 1, "sg13g2_tielo": 0}
 TIE_NAME = r"u_core\.u_regs\.u_revision_{bit}\.g_(high|low)\.u_cell"
+SPARE_NAME = r"revision_spare_{bit}"
 REGISTER_NAME = r"u_core\.u_lite\.rdata\[{bit}\](\$.*|_reg.*)?"
 REGISTER_PIN = "D"
 
@@ -196,8 +197,20 @@ def main():
     for bit in range(8):
         expected = (revision >> bit) & 1
         expected_master = "sg13g2_tiehi" if expected else "sg13g2_tielo"
-        tie_pattern = re.compile("^" + TIE_NAME.format(bit=bit) + "$")
-        ties = [names[name] for name in names if tie_pattern.match(name)]
+        # The bit's tie is whichever of its pair drives the read data: the
+        # cell from synthesis, or after a later metal-only revision the
+        # free tie of the other level beside it
+        tie_pattern = re.compile("^(" + TIE_NAME.format(bit=bit) + "|" + SPARE_NAME.format(bit=bit) + ")$")
+        pair = [names[name] for name in names if tie_pattern.match(name)]
+        ties = []
+        for candidate in pair:
+            master_of = layout.components[candidate]["master"]
+            if master_of in TIE_OUTPUT:
+                candidate_net = netlist.net_of.get((candidate, TIE_OUTPUT[master_of]))
+                if candidate_net and netlist.loads(candidate_net, (candidate, TIE_OUTPUT[master_of])):
+                    ties.append(candidate)
+        if not ties and len(pair) == 1 and re.match("^" + TIE_NAME.format(bit=bit) + "$", plain(pair[0])):
+            ties = pair
         register_pattern = re.compile("^" + REGISTER_NAME.format(bit=bit) + "$")
         registers = [names[name] for name in names
                      if register_pattern.match(name) and layout.components[names[name]]["master"] not in logic]
@@ -211,9 +224,10 @@ def main():
         # Tie of the bit, and a folded bit when it has none
         if len(ties) != 1:
             if not ties:
-                fault(f"bit {bit}: tie cell missing, no instance u_core.u_regs.u_revision_{bit}.g_*.u_cell")
+                fault(f"bit {bit}: tie cell missing, no instance u_core.u_regs.u_revision_{bit}.g_*.u_cell "
+                      f"or revision_spare_{bit} drives the read data")
             else:
-                fault(f"bit {bit}: {len(ties)} tie cells u_core.u_regs.u_revision_{bit}.g_*.u_cell")
+                fault(f"bit {bit}: {len(ties)} tie cells of the pair drive the read data")
             if register is not None:
                 data_net = netlist.net_of.get((register, REGISTER_PIN))
                 cone = backward_ties(netlist, logic, data_net) if data_net else set()

@@ -21,6 +21,7 @@ LAYOUT_CASES   := $(CHECKS_DIR)/cases
 # that tie must lie within a short wire of the bit's own.
 REVISION       ?= 0x03
 REVISION_REACH ?= 20
+REVISION_LATER ?= 0x07
 REVISION_CHECK  = $(CHECK_PYTHON) scripts/check_revision_ties.py --lef $(LAYOUT_LEFS) \
                   --liberty $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib --reach $(REVISION_REACH)
 
@@ -31,7 +32,9 @@ check-revision-ties:
 
 # Three cases must fail: bit 2 folded (its tie removed and its load put on
 # the net of the gate's other input), the only free tie in reach of a bit
-# moved 200 um, and the layout held to revision 0x02.
+# moved 200 um, and the layout held to revision 0x02. A copy with bit 2
+# moved onto its free tie, as a later metal-only revision would, must pass
+# as revision 0x07 and fail as 0x03.
 check-revision-ties-bad:
 	mkdir -p $(LAYOUT_CASES)
 	$(CHECK_PYTHON) $(CASES)/revision_ties_bad/make_def.py folded $(FINAL_DEF) \
@@ -52,6 +55,15 @@ check-revision-ties-bad:
 	! grep -q '^check_revision_ties: PASS' $(LAYOUT_CASES)/revision_folded.log \
 	  $(LAYOUT_CASES)/revision_moved.log $(LAYOUT_CASES)/revision_0x02.log
 	@echo "check-revision-ties-bad: every case failed on its fault"
+	$(CHECK_PYTHON) $(CASES)/revision_ties_bad/make_def.py revised $(FINAL_DEF) \
+	  $(LAYOUT_CASES)/revision_revised.def --lef $(LAYOUT_LEFS) --bit 2
+	$(REVISION_CHECK) --def $(LAYOUT_CASES)/revision_revised.def --revision $(REVISION_LATER) \
+	  > $(LAYOUT_CASES)/revision_revised.log
+	grep '^check_revision_ties: PASS' $(LAYOUT_CASES)/revision_revised.log
+	! $(REVISION_CHECK) --def $(LAYOUT_CASES)/revision_revised.def --revision $(REVISION) \
+	  > $(LAYOUT_CASES)/revision_revised_old.log
+	grep '^FAIL bit 2: .* revision $(REVISION) needs sg13g2_tielo' $(LAYOUT_CASES)/revision_revised_old.log
+	@echo "check-revision-ties-bad: bit 2 revised on the metal alone passes as revision $(REVISION_LATER)"
 
 # ---------------------------------------------------------------------------
 # Double spacing of clock nets on Metal2 to Metal5

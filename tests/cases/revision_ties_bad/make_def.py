@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------------
-# make_def.py  Final DEF with a folded or stranded revision bit
+# make_def.py  Final DEF with a revision bit folded, stranded or revised
 # ----------------------------------------------------------------------------
 
 import argparse
@@ -16,12 +16,12 @@ TIE_OUTPUT = {"sg13g2_tiehi": "L_HI", "sg13g2_tielo": "L_LO"}
 MOVE = 200000
 
 parser = argparse.ArgumentParser()
-parser.add_argument("fault", choices=["folded", "moved"])
+parser.add_argument("fault", choices=["folded", "moved", "revised"])
 parser.add_argument("source")
 parser.add_argument("target")
 parser.add_argument("--lef", nargs="+", required=True)
 parser.add_argument("--reach", type=float, default=20.0)
-parser.add_argument("--bit", type=int, default=2, help="bit to fold")
+parser.add_argument("--bit", type=int, default=2, help="bit to fold or to revise")
 args = parser.parse_args()
 
 lef = layout_db.read_lef(args.lef)
@@ -78,6 +78,35 @@ if args.fault == "folded":
     text = text[:match.start()] + text[match.end():]
     text = re.sub(r"\n    - " + re.escape(tie) + r" [^;]*;", "", text, 1)
     print(f"bit {args.bit}: {tie} removed, {instance} {pin} moved onto {logic}")
+
+# ---------------------------------------------------------------------------
+# Revised: a later revision's metal-only change of one bit, its load taken
+# from the bit's tie onto the free tie of the other level beside it
+# ---------------------------------------------------------------------------
+
+elif args.fault == "revised":
+    tie = ties.get(args.bit)
+    spare = f"revision_spare_{args.bit}"
+    if tie is None or spare not in layout.components:
+        sys.exit(f"bit {args.bit} has no tie or no {spare}")
+    master = layout.components[tie]["master"]
+    net = net_of.get((tie, TIE_OUTPUT[master]))
+    loads = [term for term in layout.nets[net]["terms"] if term[0] != tie] if net else []
+    if len(loads) != 1:
+        sys.exit(f"revision tie of bit {args.bit} drives {len(loads)} inputs, not 1")
+    instance, pin = loads[0]
+    match = net_statement(net)
+    statement = match.group(0).replace(f" ( {instance} {pin} )", "", 1)
+    if statement == match.group(0):
+        sys.exit(f"cannot take {instance} {pin} off {net}")
+    text = text[:match.start()] + statement + text[match.end():]
+    spare_pin = TIE_OUTPUT[layout.components[spare]["master"]]
+    added = f"\n    - {spare}_net ( {spare} {spare_pin} ) ( {instance} {pin} ) + USE SIGNAL ;"
+    text, count = re.subn(r"\nEND NETS", added + "\nEND NETS", text, 1)
+    text, header = re.subn(r"\nNETS (\d+) ;", lambda found: f"\nNETS {int(found.group(1)) + 1} ;", text, 1)
+    if count != 1 or header != 1:
+        sys.exit("cannot add the revised net")
+    print(f"bit {args.bit}: {instance} {pin} moved from {tie} onto {spare}")
 
 # ---------------------------------------------------------------------------
 # Moved: the only free tie of the other level in reach of a bit, 200 um away
