@@ -1370,9 +1370,13 @@ measure, as the next table gives.
 Class                          Measure                                         Where
 =============================  ==============================================  ==========================
 Every end                      Repair pads only the ends that miss the margin  Repair settings
+Every end                      Hold repaired on extracted wires, not on        flow/global_route.tcl,
+                               global routes                                   flow/eco.tcl
 Scan inputs                    Chains ordered again after the tree             flow/scan_reorder.tcl
 SRAM inputs                    Macro clock pins lead the registers' mean       flow/macro_clock_lead.tcl
-Register inputs, ports, rest   Classified by worst corner before the repairs   scripts/hold_classes.tcl
+Register inputs across gates   Launch-to-capture skew read and bounded at the  scripts/hold_classes.tcl
+                               fast corner
+Ports and the rest             Classified by worst corner before the repairs   scripts/hold_classes.tcl
 =============================  ==============================================  ==========================
 
 1. Missed ends only. The router's hold repair also padded ends that
@@ -1395,7 +1399,20 @@ Register inputs, ports, rest   Classified by worst corner before the repairs   s
    gains time. Weak drivers of macro clock nets are sized up first,
    because the tree builder can leave a macro behind a weak buffer on a
    long net. The macros' read paths gain the same time for setup.
-4. Classes. make hold-classes reads the database after the tree and
+4. Repair after global routing. The repair on global routes takes the
+   wires to come as somewhat worse than their estimate. At 12 slots it
+   counted 788 ends under the margin where the estimate itself put one,
+   and placed 607 hold buffers. That stage now repairs setup alone, and
+   hold is repaired after detailed routing on extracted wires with the
+   same margin, where 38 buffers were needed on the same database.
+5. Skew across gates. For the failing register paths between differently
+   gated branches, make hold-classes reads the skew between the launch and
+   capture branches at the fast corner and fails above a bound of
+   0.45 ns. The tree itself is not rebuilt from that reading, since the
+   worst pair at 16 slots (the cutter's stage gate to one of the shifter's
+   form gates) read 0.42 ns after global routing and its ends needed a
+   few buffers only.
+6. Classes. make hold-classes reads the database after the tree and
    before its repair, and the one after global routing and before its
    repair. It sorts every end under the margin by its worst corner into
    scan inputs, register inputs across differently gated branches (with
@@ -1405,8 +1422,9 @@ Register inputs, ports, rest   Classified by worst corner before the repairs   s
    repair at 16 slots. The lead and the repair then cover them.
 
 The target is at most 2,900 hold buffers at 12 slots, and at 16 slots that
-number scaled by the register count, 2,900 x 8,815 / 7,663 = 3,336. make
-hold-buffers counts them by stage. The counts by class and stage, the
+number scaled by the register count, 2,900 x 8,815 / 7,663, or 3,335
+rounded down. make hold-buffers counts them by the pin they feed and by
+stage, and fails above the target. The counts by class and stage, the
 targets and the results stand in the run record release_3_0.
 
 15.5 Revision tie cells

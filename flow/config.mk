@@ -170,6 +170,19 @@ export WCE_PORT_BUFFER        = sg13g2_buf_4
 
 export PRE_GLOBAL_ROUTE_TCL   = $(WCE_FLOW)/global_route.tcl
 
+# The repair after global routing takes the wires to come as somewhat
+# worse than their estimate, and on 788 ends, of which the estimate put one
+# under the hold margin, it placed 607 hold buffers (12 slots). Only setup
+# is repaired there, and hold is repaired on extracted wires after detailed
+# routing with the same margin (eco.tcl), where 38 were needed.
+export WCE_GRT_HOLD_REPAIR   ?= 0
+
+# Clock nets take Metal3 and up. With double spacing each clock net takes
+# two Metal2 tracks, and one crossing the pin escapes under a sum macro,
+# beside the tie cells of its mask pins, left one track over in global
+# routing (12 slots, x 1354 um).
+export WCE_MIN_CLOCK_LAYER   ?= Metal3
+
 # The last overflow in the column channel clears slowly, after 60 rounds
 export GLOBAL_ROUTE_ARGS      = -congestion_iterations 150 -verbose
 export POST_GLOBAL_ROUTE_TCL  = $(WCE_FLOW)/antenna.tcl

@@ -17,7 +17,12 @@ set_global_routing_layer_adjustment Metal2 0.20
 set_global_routing_layer_adjustment Metal3 0.25
 set_global_routing_layer_adjustment Metal4 0.00
 set_global_routing_layer_adjustment Metal5 0.05
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+if {$::env(WCE_MIN_CLOCK_LAYER) ne ""} {
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(WCE_MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
+} else {
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+}
 
 # The stock repair after global routing takes the same hold settings as the
 # project's own repairs. The routed database before it is kept for the hold
@@ -26,6 +31,7 @@ if {[info procs ::wce_stock_repair_timing] eq ""} {
   rename ::repair_timing_helper ::wce_stock_repair_timing
   proc ::repair_timing_helper {args} {
     write_db $::env(RESULTS_DIR)/5_1_grt_routes.odb
+    if {!$::env(WCE_GRT_HOLD_REPAIR)} { lappend args -setup }
     ::wce_stock_repair_timing {*}$args {*}$::env(WCE_HOLD_REPAIR_ARGS)
   }
 }

@@ -170,9 +170,12 @@ gate-groups-bad: $(SYNTH_NETLIST)
 
 HOLD_ODB ?= $(FINAL_ODB)
 
-.PHONY: hold-buffers hold-classes
+.PHONY: hold-buffers hold-buffers-bad hold-classes hold-classes-bad
 
 HOLD_LOGS = $(FLOW_WORK)/logs/$(PLATFORM_ID)/$(LEVEL)/base
+
+# At most 2,900 at 12 slots, scaled by the register count at 16
+HOLD_BUFFER_TARGET ?= 2900
 HOLD_STAGES := 2_1_floorplan 4_1_cts 5_1_grt 5_2_route
 
 # Count by the pin that each buffer feeds, and by the stage that added it
@@ -187,19 +190,44 @@ hold-buffers:
 	  printf 'hold_buffers: stage %-14s %6d\n' $$stage $$count >> $(CHECKS_DIR)/hold_buffers.rpt; \
 	done
 	grep '^hold_buffers' $(CHECKS_DIR)/hold_buffers.rpt
+	total=$$(sed -n 's/^hold_buffers: \([0-9]*\)$$/\1/p' $(CHECKS_DIR)/hold_buffers.rpt); \
+	registers=$$(awk '$$1 == "total" { print $$3 }' build/$(LEVEL)/synth/reports/unit_cells.rpt); \
+	base=$$(awk '$$1 == "total" { print $$3 }' build/wce/synth/reports/unit_cells.rpt); \
+	test -n "$$total" -a -n "$$registers" -a -n "$$base" || { echo "FAIL hold buffer count or register counts missing"; exit 1; }; \
+	limit=$$(( $(HOLD_BUFFER_TARGET) * registers / base )); \
+	echo "hold_buffers: $$total against a target of $$limit ($(HOLD_BUFFER_TARGET) x $$registers / $$base registers)"; \
+	test $$total -le $$limit || { echo "FAIL $$total hold buffers, over $$limit"; exit 1; }
+
+# A target of 1,000 at 12 slots must fail on the same count
+hold-buffers-bad:
+	! $(MAKE) --no-print-directory hold-buffers HOLD_BUFFER_TARGET=1000 CHECKS_DIR=$(CHECKS_DIR)/cases \
+	  > $(CHECKS_DIR)/hold_buffers_bad.log 2>&1
+	grep '^FAIL .* hold buffers, over ' $(CHECKS_DIR)/hold_buffers_bad.log
 
 # Ends under the hold margin before the repairs of the tree and of global
 # routing, by class
 hold-classes:
 	mkdir -p $(CHECKS_DIR)
 	for stage in 4_1_tree 5_1_grt_routes; do \
-	  ODB_FILE=$(RESULTS)/$$stage.odb $(STAGE_ENV) HOLD_MARGIN=$(HOLD_CLASS_MARGIN) $(PNR_CMD) \
+	  ODB_FILE=$(RESULTS)/$$stage.odb $(STAGE_ENV) HOLD_MARGIN=$(HOLD_CLASS_MARGIN) \
+	    HOLD_SKEW_BOUND=$(HOLD_SKEW_BOUND) $(PNR_CMD) \
 	    scripts/hold_classes.tcl > $(CHECKS_DIR)/hold_classes_$$stage.rpt 2>&1 \
 	    || { tail -5 $(CHECKS_DIR)/hold_classes_$$stage.rpt; exit 1; }; \
 	  echo "== $$stage"; grep '^hold_classes' $(CHECKS_DIR)/hold_classes_$$stage.rpt; \
 	done
 
 HOLD_CLASS_MARGIN ?= $(shell sed -n 's/^export HOLD_SLACK_MARGIN *= *//p' flow/config.mk)
+
+# Skew between the launch and capture branches of the failing register
+# paths across gates, at the fast corner
+HOLD_SKEW_BOUND ?= 0.45
+
+# A bound of 0.1 ns must fail on the tree's own skew
+hold-classes-bad:
+	mkdir -p $(CHECKS_DIR)/cases
+	! ODB_FILE=$(RESULTS)/4_1_tree.odb $(STAGE_ENV) HOLD_MARGIN=$(HOLD_CLASS_MARGIN) HOLD_SKEW_BOUND=0.1 \
+	  $(PNR_CMD) scripts/hold_classes.tcl > $(CHECKS_DIR)/cases/hold_classes_bound.log 2>&1
+	grep '^hold_classes: FAIL skew across gates .* over the bound of 0.100 ns' $(CHECKS_DIR)/cases/hold_classes_bound.log
 
 # ---------------------------------------------------------------------------
 # Stage-1 hit test

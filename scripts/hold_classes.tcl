@@ -144,3 +144,19 @@ foreach {pair count} [lrange $ranked 0 29] {
   puts [format "hold_classes: pair %5d ends, skew %7.3f ns, %s" $count \
           [expr {[tcl::mathop::+ {*}$list] / [llength $list]}] $pair]
 }
+
+# The tree bounds the skew between a register path's launch and capture
+# branches across gates at the fast corner, where hold binds
+if {[info exists ::env(HOLD_SKEW_BOUND)] && $::env(HOLD_SKEW_BOUND) ne ""} {
+  set bound $::env(HOLD_SKEW_BOUND)
+  set worst 0.0
+  foreach class {register_across_gates scan_across_gates} {
+    if {![dict exists $skews $class]} continue
+    foreach skew [dict get $skews $class] { set worst [expr {max($worst, abs($skew))}] }
+  }
+  if {$worst > $bound} {
+    puts [format "hold_classes: FAIL skew across gates %.3f ns, over the bound of %.3f ns" $worst $bound]
+    exit 1
+  }
+  puts [format "hold_classes: skew across gates at most %.3f ns, bound %.3f ns" $worst $bound]
+}
