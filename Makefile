@@ -184,10 +184,12 @@ route: grt
 	$(FLOW_MAKE) route
 	$(MAKE) --no-print-directory $(REPORTS)/5_route_timing.rpt
 
-# Final database, its DEF for sign-off, netlist and GDS
+# Final database, its DEF for sign-off, netlist and GDS. A slew,
+# capacitance or fanout limit broken on the final database stops here.
 finish: route
 	$(FLOW_MAKE) finish
 	$(MAKE) --no-print-directory $(REPORTS)/6_final_timing.rpt $(REPORTS)/6_final_clock.rpt
+	! grep -B4 'VIOLATED' $(REPORTS)/6_final_timing.rpt
 
 gds: finish
 

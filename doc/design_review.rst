@@ -226,7 +226,7 @@ D1     medium    The hold-buffer target of 2,900 against release 2.0's     Each 
                  3,896 had a measure for the scan inputs alone, whose      ends that miss the margin, chains ordered again after     hold-buffers, run record
                  1,085 buffers would have had to fall to about 89          the tree, macro clock pins lead the registers' mean,      release_3_0
                                                                            every end under the margin classified by its worst
-                                                                           corner before the repairs. The target stays, 3,336 at 16
+                                                                           corner before the repairs. The target stays, 3,335 at 16
                                                                            slots by the register count
 D2     medium    No configuration named the frozen reference, so a pin     Each level's frozen check keeps ports, outline, pins and  release-2.1, sign-off
                  moved in either new layout would pass sign-off and show   pin order of release 2.1's final DEF, rebuilt from        frozen at both levels,

@@ -156,6 +156,7 @@ export WCE_SCAN_REORDER      ?= 1
 # never by more than the limit of the clock plan (0 leaves them balanced)
 export WCE_MACRO_LEAD        ?= 0.2
 export WCE_MACRO_LEAD_LIMIT  ?= 0.3
+export WCE_MAX_FANOUT        ?= 8
 
 # lite_clk is held back at its root until it meets core_clk within this
 export WCE_LITE_DELAY_CELL    = sg13g2_buf_4

@@ -8,7 +8,8 @@
 # mean arrival at the slow corner by the aim, and never by more than the
 # limit, which the skew cap allows. The read paths gain the same time. The
 # tree builder can leave a macro behind a weak buffer on a long net (0.9 ns
-# on one sum macro at 16 slots), which is sized up before any move.
+# on one sum macro at 16 slots), which is sized up before any move. No move
+# takes a net over the kit's fanout limit.
 
 proc wce_pin_arrival {pin corner} {
   set head "(core_clk ^) r "
@@ -54,7 +55,7 @@ proc wce_size_macro_clock_drivers {pins mean aim limit} {
 
 }
 
-proc wce_lead_macro_clocks {aim limit} {
+proc wce_lead_macro_clocks {aim limit max_fanout} {
   set block [ord::get_db_block]
   set pins {}
   foreach inst [$block getInsts] {
@@ -85,6 +86,11 @@ proc wce_lead_macro_clocks {aim limit} {
       if {$driver eq "" || ![regexp {^sg13g2_buf_} [[$driver getMaster] getName]]} break
       set parent [[$driver findITerm A] getNet]
       if {$parent eq "NULL" || [llength [$parent getBTerms]] > 0} break
+      set fanout 0
+      foreach other [$parent getITerms] {
+        if {[$other getIoType] eq "INPUT"} { incr fanout }
+      }
+      if {$fanout >= $max_fanout} break
 
       $iterm disconnect
       $iterm connect $parent

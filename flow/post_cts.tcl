@@ -78,7 +78,7 @@ wce_read_constraints
 
 if {$::env(WCE_MACRO_LEAD) > 0} {
   source [file join [file dirname [info script]] macro_clock_lead.tcl]
-  wce_lead_macro_clocks $::env(WCE_MACRO_LEAD) $::env(WCE_MACRO_LEAD_LIMIT)
+  wce_lead_macro_clocks $::env(WCE_MACRO_LEAD) $::env(WCE_MACRO_LEAD_LIMIT) $::env(WCE_MAX_FANOUT)
 }
 
 # ---------------------------------------------------------------------------
