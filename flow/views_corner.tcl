@@ -28,4 +28,5 @@ set_propagated_clock [all_clocks]
 
 report_worst_slack -max
 report_worst_slack -min
-write_timing_model -library_name wce_$::env(VIEWS_CORNER) -cell_name wce $::env(VIEWS_LIB)
+write_timing_model -library_name $::env(VIEWS_CELL)_$::env(VIEWS_CORNER) -cell_name $::env(VIEWS_CELL) \
+  $::env(VIEWS_LIB)

@@ -52,7 +52,7 @@ while {[gets $in line] >= 0} {
 close $in
 
 set out [open $::env(VIEWS_SDC) w]
-puts $out "# wce $::env(VIEWS_MODE) mode at the $::env(VIEWS_CORNER) corner, port delays against the clock ports"
+puts $out "# $::env(VIEWS_CELL) $::env(VIEWS_MODE) mode at the $::env(VIEWS_CORNER) corner, port delays against the clock ports"
 puts $out "# Driving cells are left out, since the chip drives the ports with its own cells."
 puts $out [join $lines \n]
 close $out

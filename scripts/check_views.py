@@ -9,6 +9,8 @@ import re
 import sys
 from pathlib import Path
 
+import klayout.db as db
+
 CORNERS = ["slow", "typ", "fast"]
 TAPS = 5
 TAP_LAYER = "TopMetal1"
@@ -39,7 +41,7 @@ def note(message):
 # ---------------------------------------------------------------------------
 
 def read_lef(path):
-    macro = {"pins": {}, "obs": [], "size": None}
+    macro = {"name": None, "pins": {}, "obs": [], "size": None}
     pin = None
     port = None
     in_obs = False
@@ -49,7 +51,9 @@ def read_lef(path):
         if not words or words[0].startswith("#"):
             continue
         key = words[0]
-        if key == "SIZE":
+        if key == "MACRO":
+            macro["name"] = words[1]
+        elif key == "SIZE":
             macro["size"] = (float(words[1]), float(words[3]))
         elif key == "PIN":
             pin = {"direction": None, "use": None, "ports": [], "antenna": set()}
@@ -235,7 +239,9 @@ def union_area(rects):
     return area
 
 
-def check_lef(lef, design):
+def check_lef(lef, design, cell):
+    if lef["name"] != cell:
+        fail(f"LEF cell is {lef['name']}, not {cell}")
     width, height = design["die"][2] - design["die"][0], design["die"][3] - design["die"][1]
     if lef["size"] != (width, height):
         fail(f"LEF size {lef['size']} differs from the die {width} x {height}")
@@ -431,8 +437,9 @@ def parse_group(stream):
 
 def read_liberty(path):
     stream = tokens(Path(path).read_text())
-    if next(stream) != "library":
+    if next(stream) != "library" or next(stream) != "(":
         raise ValueError(f"{path}: does not start with a library group")
+    name = next(stream)
     for word in stream:
         if word == "{":
             break
@@ -456,7 +463,8 @@ def read_liberty(path):
                 pg_pins[arguments[0]] = body.get("pg_type")
 
     collect(cell_groups)
-    return {"pins": pins, "pg_pins": pg_pins, "templates": templates, "comment": library.get("comment", "")}
+    return {"library": name, "cell": cells[0][1][0], "pins": pins, "pg_pins": pg_pins, "templates": templates,
+            "comment": library.get("comment", "")}
 
 
 def numbers(text):
@@ -587,8 +595,11 @@ def read_routed(path):
 OPTIMISTIC_ABOVE = {"clock_to_min"}
 
 
-def check_timing(corner, liberty, lef, routed, loads, derates, tolerance, skip):
-    # Pins and supplies
+def check_timing(corner, liberty, lef, routed, loads, derates, tolerance, skip, cell):
+    # Names, pins and supplies
+    if (liberty["library"], liberty["cell"]) != (f"{cell}_{corner}", cell):
+        fail(f"{corner}: Liberty library {liberty['library']} with cell {liberty['cell']}, "
+             f"not {cell}_{corner} with {cell}")
     lef_pins = {name: pin["direction"] for name, pin in lef["pins"].items()
                 if pin["use"] not in ("POWER", "GROUND")}
     lib_pins = {name: attributes.get("direction", "").upper()
@@ -669,31 +680,43 @@ def sha256(path):
     return digest.hexdigest()
 
 
-def check_files(views, final):
+def gds_top_cells(path):
+    layout = db.Layout()
+    layout.read(str(path))
+    return sorted(layout.cell(index).name for index in layout.each_top_cell())
+
+
+def check_files(views, final, cell):
     before = len(failures)
-    gds = views / "gds/wce.gds"
+    gds = views / f"gds/{cell}.gds"
     if not gds.is_file() or sha256(gds) != sha256(final / "6_final.gds"):
         fail(f"{gds} is not a copy of the final GDS")
-    netlist = views / "verilog/wce.v"
+    elif gds_top_cells(gds) != [cell]:
+        fail(f"{gds} has top cells {gds_top_cells(gds)}, not {cell}")
+    netlist = views / f"verilog/{cell}.v"
     if not netlist.is_file() or netlist.read_bytes() != (final / "6_final.v").read_bytes():
         fail(f"{netlist} is not a copy of the final netlist")
-    supplied = views / "verilog/wce_pg.v"
+    elif not re.search(rf"^module {re.escape(cell)} ", netlist.read_text(), re.M):
+        fail(f"{netlist} has no module {cell}")
+    supplied = views / f"verilog/{cell}_pg.v"
     text = supplied.read_text() if supplied.is_file() else ""
-    if not re.search(r"^module wce ", text, re.M) or not all(
+    if not re.search(rf"^module {re.escape(cell)} ", text, re.M) or not all(
             re.search(rf"^\s*inout {rail};", text, re.M) for rail in ("VDD", "VSS")):
-        fail(f"{supplied} has no module wce with VDD and VSS ports")
+        fail(f"{supplied} has no module {cell} with VDD and VSS ports")
     for corner in CORNERS:
-        spef = views / f"spef/wce_{corner}.spef"
-        if not spef.is_file() or '*DESIGN "wce"' not in spef.read_text(errors="replace")[:2000]:
+        spef = views / f"spef/{cell}_{corner}.spef"
+        if not spef.is_file() or f'*DESIGN "{cell}"' not in spef.read_text(errors="replace")[:2000]:
             fail(f"{spef} is missing or not the block's")
     if len(failures) == before:
-        note("files: GDS and netlist are the final copies, netlist with supplies and SPEF of each corner present")
+        note(f"files: GDS with top cell {cell} and netlist are the final copies, netlist with supplies "
+             f"and SPEF of each corner present, all named {cell}")
 
 
 def main():
     parser = argparse.ArgumentParser(description="Check the hand-off views against the routed block.")
     parser.add_argument("--views", required=True, type=Path)
     parser.add_argument("--final", required=True, type=Path, help="folder of the final database set")
+    parser.add_argument("--cell", required=True, help="name of the level's cell in every view")
     parser.add_argument("--lef", type=Path, help="LEF in place of the views' own")
     parser.add_argument("--footprint", type=Path, required=True, help="LEF of the release whose footprint is kept")
     parser.add_argument("--footprint-release", required=True, help="name of that release")
@@ -704,32 +727,32 @@ def main():
     parser.add_argument("--skip", nargs="*", default=[], help="ports whose arcs are not compared")
     args = parser.parse_args()
 
-    libs = {corner: args.views / f"lib/wce_{corner}.lib" for corner in CORNERS}
+    libs = {corner: args.views / f"lib/{args.cell}_{corner}.lib" for corner in CORNERS}
     for entry in args.lib:
         corner, _, path = entry.partition("=")
         libs[corner] = Path(path)
 
     try:
-        check_files(args.views, args.final)
-        lef = read_lef(args.lef or args.views / "lef/wce.lef")
+        check_files(args.views, args.final, args.cell)
+        lef = read_lef(args.lef or args.views / f"lef/{args.cell}.lef")
         design = read_def(args.final / "6_final.def")
-        check_lef(lef, design)
+        check_lef(lef, design, args.cell)
         check_footprint(lef, read_lef(args.footprint), args.footprint_release)
         before = len(failures)
-        handoff = {(mode, corner): read_handoff(args.views / f"sdc/wce_{mode}_{corner}.sdc")
+        handoff = {(mode, corner): read_handoff(args.views / f"sdc/{args.cell}_{mode}_{corner}.sdc")
                    for mode in args.modes for corner in CORNERS}
         if len(failures) == before:
             note(f"sdc: {len(handoff)} hand-off files with clocks and no inner reference pin")
         clocks = set()
         for mode in args.modes:
             for corner in CORNERS:
-                clocks |= clock_ports(args.views / f"sdc/wce_{mode}_{corner}.sdc")
+                clocks |= clock_ports(args.views / f"sdc/{args.cell}_{mode}_{corner}.sdc")
         check_pin_use(lef, clocks)
         for corner in CORNERS:
             loads, derates = handoff[("func", corner)]
             routed = read_routed(args.views / f"work/routed_{corner}.tsv")
             check_timing(corner, read_liberty(libs[corner]), lef, routed, loads, derates,
-                         args.tolerance, set(args.skip))
+                         args.tolerance, set(args.skip), args.cell)
     except Exception as error:
         fail(f"check could not run: {error!r}")
 

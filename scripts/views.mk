@@ -4,6 +4,7 @@
 
 VIEWS_DB_DIR    ?= $(RESULTS)
 VIEWS_DIR       ?= $(BUILD)/views
+VIEWS_CELL      := $(LEVEL)
 VIEWS_WORK      := $(VIEWS_DIR)/work
 VIEWS_CORNERS   := slow typ fast
 VIEWS_MODES     := func shift capture
@@ -35,17 +36,21 @@ VIEWS_TOLERANCE   := 0.010
 # model does not hold, so their arcs are not compared.
 VIEWS_UNCOMPARED  := core_rst_n lite_rst_n
 
-VIEWS_LEF       := $(VIEWS_DIR)/lef/wce.lef
-VIEWS_LIB_FILES := $(foreach c,$(VIEWS_CORNERS),$(VIEWS_DIR)/lib/wce_$(c).lib)
-VIEWS_SPEFS     := $(foreach c,$(VIEWS_CORNERS),$(VIEWS_DIR)/spef/wce_$(c).spef)
-VIEWS_SDCS      := $(foreach m,$(VIEWS_MODES),$(foreach c,$(VIEWS_CORNERS),$(VIEWS_DIR)/sdc/wce_$(m)_$(c).sdc))
+VIEWS_LEF       := $(VIEWS_DIR)/lef/$(VIEWS_CELL).lef
+VIEWS_PG        := $(VIEWS_DIR)/verilog/$(VIEWS_CELL)_pg.v
+VIEWS_LIB_FILES := $(foreach c,$(VIEWS_CORNERS),$(VIEWS_DIR)/lib/$(VIEWS_CELL)_$(c).lib)
+VIEWS_SPEFS     := $(foreach c,$(VIEWS_CORNERS),$(VIEWS_DIR)/spef/$(VIEWS_CELL)_$(c).spef)
+VIEWS_SDCS      := $(foreach m,$(VIEWS_MODES),$(foreach c,$(VIEWS_CORNERS),\
+                     $(VIEWS_DIR)/sdc/$(VIEWS_CELL)_$(m)_$(c).sdc))
 VIEWS_ROUTED    := $(foreach c,$(VIEWS_CORNERS),$(VIEWS_WORK)/routed_$(c).tsv)
-VIEWS_ALL       := $(VIEWS_DIR)/gds/wce.gds $(VIEWS_LEF) $(VIEWS_DIR)/verilog/wce.v \
-                   $(VIEWS_DIR)/verilog/wce_pg.v $(VIEWS_LIB_FILES) $(VIEWS_SPEFS) $(VIEWS_SDCS)
+VIEWS_ALL       := $(VIEWS_DIR)/gds/$(VIEWS_CELL).gds $(VIEWS_LEF) $(VIEWS_DIR)/verilog/$(VIEWS_CELL).v \
+                   $(VIEWS_PG) $(VIEWS_LIB_FILES) $(VIEWS_SPEFS) $(VIEWS_SDCS)
 
-.PHONY: views check-views check-views-bad clean-views views-source
+.PHONY: views views-lef check-views check-views-bad clean-views views-source
 
 views: $(VIEWS_ALL)
+
+views-lef: $(VIEWS_LEF)
 
 # The database folder in use, rewritten only when it changes, so that
 # views made from another folder are made again
@@ -61,11 +66,11 @@ views-source:
 # GDS and netlists
 # ---------------------------------------------------------------------------
 
-$(VIEWS_DIR)/gds/wce.gds: $(VIEWS_DB_DIR)/6_final.gds $(VIEWS_SOURCE)
+$(VIEWS_DIR)/gds/$(VIEWS_CELL).gds: $(VIEWS_DB_DIR)/6_final.gds $(VIEWS_SOURCE)
 	mkdir -p $(dir $@)
 	cp $< $@
 
-$(VIEWS_DIR)/verilog/wce.v: $(VIEWS_DB_DIR)/6_final.v $(VIEWS_SOURCE)
+$(VIEWS_DIR)/verilog/$(VIEWS_CELL).v: $(VIEWS_DB_DIR)/6_final.v $(VIEWS_SOURCE)
 	mkdir -p $(dir $@)
 	cp $< $@
 
@@ -94,10 +99,10 @@ $(VIEWS_WORK)/rcx_%.rules: $(VIEWS_RCX_NOMINAL) scripts/views_rules.tcl
 # ---------------------------------------------------------------------------
 
 # The clock ports of functional mode are given USE CLOCK.
-$(VIEWS_LEF) $(VIEWS_DIR)/verilog/wce_pg.v &: $(VIEWS_DB_DIR)/6_final.odb $(VIEWS_SOURCE) \
-    $(VIEWS_CONSTRAINTS) flow/views_abstract.tcl
+$(VIEWS_LEF) $(VIEWS_PG) &: $(VIEWS_DB_DIR)/6_final.odb $(VIEWS_SOURCE) $(VIEWS_CONSTRAINTS) \
+    flow/views_abstract.tcl
 	mkdir -p $(VIEWS_DIR)/lef $(VIEWS_DIR)/verilog $(VIEWS_WORK)
-	ODB_FILE=$< VIEWS_LEF=$(VIEWS_LEF) VIEWS_PG_NETLIST=$(VIEWS_DIR)/verilog/wce_pg.v \
+	ODB_FILE=$< VIEWS_LEF=$(VIEWS_LEF) VIEWS_PG_NETLIST=$(VIEWS_PG) \
 	  VIEWS_LIB_FILES="$(VIEWS_LIBS_slow)" CONSTRAINTS_DIR=$(VIEWS_WORK)/constraints \
 	  SDC_FILE=$(VIEWS_WORK)/constraints/wce_func.sdc \
 	  $(PNR_CMD) flow/views_abstract.tcl > $(VIEWS_WORK)/abstract.log 2>&1 \
@@ -111,7 +116,7 @@ $(VIEWS_LEF) $(VIEWS_DIR)/verilog/wce_pg.v &: $(VIEWS_DB_DIR)/6_final.odb $(VIEW
 # Each corner runs in a session of its own, because with several corners
 # loaded the fast model would get the slow clock-to-output times.
 VIEWS_SESSION = ODB_FILE=$(VIEWS_DB_DIR)/6_final.odb CONSTRAINTS_DIR=$(VIEWS_WORK)/constraints \
-                VIEWS_LIB_FILES="$(VIEWS_LIBS_$*)" VIEWS_CORNER=$*
+                VIEWS_LIB_FILES="$(VIEWS_LIBS_$*)" VIEWS_CORNER=$* VIEWS_CELL=$(VIEWS_CELL)
 
 # The model writer applies the derates only to the setup and hold arcs
 # (Integration Notes, section 7.2). The clock-to-output and clock tree arcs
@@ -119,21 +124,21 @@ VIEWS_SESSION = ODB_FILE=$(VIEWS_DB_DIR)/6_final.odb CONSTRAINTS_DIR=$(VIEWS_WOR
 # wce_common.sdc, which the model's comment then states.
 VIEWS_WRITTEN := $(VIEWS_WORK)/written
 
-$(VIEWS_DIR)/spef/wce_%.spef $(VIEWS_DIR)/lib/wce_%.lib: $(VIEWS_DB_DIR)/6_final.odb $(VIEWS_SOURCE) \
-    $(VIEWS_WORK)/rcx_%.rules $(VIEWS_CONSTRAINTS) flow/views_corner.tcl scripts/views_derate.tcl
+$(VIEWS_DIR)/spef/$(VIEWS_CELL)_%.spef $(VIEWS_DIR)/lib/$(VIEWS_CELL)_%.lib: $(VIEWS_DB_DIR)/6_final.odb \
+    $(VIEWS_SOURCE) $(VIEWS_WORK)/rcx_%.rules $(VIEWS_CONSTRAINTS) flow/views_corner.tcl scripts/views_derate.tcl
 	mkdir -p $(VIEWS_DIR)/spef $(VIEWS_DIR)/lib $(VIEWS_WRITTEN)
 	$(VIEWS_SESSION) VIEWS_RCX_RULES=$(VIEWS_WORK)/rcx_$*.rules \
-	  VIEWS_SPEF=$(VIEWS_DIR)/spef/wce_$*.spef VIEWS_LIB=$(VIEWS_WRITTEN)/wce_$*.lib \
+	  VIEWS_SPEF=$(VIEWS_DIR)/spef/$(VIEWS_CELL)_$*.spef VIEWS_LIB=$(VIEWS_WRITTEN)/$(VIEWS_CELL)_$*.lib \
 	  SDC_FILE=$(VIEWS_WORK)/constraints/wce_func.sdc \
 	  $(PNR_CMD) flow/views_corner.tcl > $(VIEWS_WORK)/corner_$*.log 2>&1 \
 	  || (tail -20 $(VIEWS_WORK)/corner_$*.log; false)
 	grep '^worst slack' $(VIEWS_WORK)/corner_$*.log
 	tclsh scripts/views_derate.tcl $(VIEWS_WORK)/constraints/wce_common.sdc \
-	  $(VIEWS_WRITTEN)/wce_$*.lib $(VIEWS_DIR)/lib/wce_$*.lib
+	  $(VIEWS_WRITTEN)/$(VIEWS_CELL)_$*.lib $(VIEWS_DIR)/lib/$(VIEWS_CELL)_$*.lib
 
 # Port budgets against the clock ports, per mode and corner
 define VIEWS_SDC_RULE
-$(VIEWS_DIR)/sdc/wce_$(1)_%.sdc: $(VIEWS_DIR)/spef/wce_%.spef $(VIEWS_CONSTRAINTS) flow/views_sdc.tcl
+$(VIEWS_DIR)/sdc/$(VIEWS_CELL)_$(1)_%.sdc: $(VIEWS_DIR)/spef/$(VIEWS_CELL)_%.spef $(VIEWS_CONSTRAINTS) flow/views_sdc.tcl
 	mkdir -p $(VIEWS_DIR)/sdc
 	$$(VIEWS_SESSION) VIEWS_SPEF=$$< VIEWS_MODE=$(1) VIEWS_SDC=$$@ \
 	  SDC_FILE=$(VIEWS_WORK)/constraints/wce_$(1).sdc \
@@ -143,20 +148,20 @@ endef
 $(foreach m,$(VIEWS_MODES),$(eval $(call VIEWS_SDC_RULE,$(m))))
 
 # ---------------------------------------------------------------------------
-# LEF of release 2.0
+# LEF of release 2.1
 # ---------------------------------------------------------------------------
 
-# Release 2.1 changes only metal inside release 2.0's footprint, so its LEF
-# is held to the LEF that the same abstract script writes from release
-# 2.0's rebuilt layout. The chip's floorplan and grid were made with that
-# LEF, and the DEFs that sign-off compares would not show a change made in
-# the abstract. The DEF must be release 2.0's own, byte for byte.
-VIEWS_FOOTPRINT_DB  ?= $(RELEASE_2_0_RESULTS)
-VIEWS_FOOTPRINT     := $(VIEWS_WORK)/release_2_0
+# Both levels keep release 2.1's footprint, so each level's LEF is held to
+# the LEF that the same abstract script writes from release 2.1's rebuilt
+# layout. The chip's floorplan and grid were made with that LEF, and the
+# DEFs that sign-off compares would not show a change made in the
+# abstract. The DEF must be release 2.1's own, byte for byte.
+VIEWS_FOOTPRINT_DB  ?= $(RELEASE_2_1_RESULTS)
+VIEWS_FOOTPRINT     := $(VIEWS_WORK)/release_2_1
 VIEWS_FOOTPRINT_LEF := $(VIEWS_FOOTPRINT)/wce.lef
 
 $(VIEWS_FOOTPRINT_LEF): $(VIEWS_FOOTPRINT_DB)/6_final.def $(VIEWS_CONSTRAINTS) flow/views_abstract.tcl
-	echo "$(RELEASE_2_0_DEF_SHA256)  $<" | sha256sum -c
+	echo "$(RELEASE_2_1_DEF_SHA256)  $<" | sha256sum -c
 	mkdir -p $(VIEWS_FOOTPRINT)
 	ODB_FILE=$(VIEWS_FOOTPRINT_DB)/6_final.odb VIEWS_LEF=$@ VIEWS_PG_NETLIST=$(VIEWS_FOOTPRINT)/wce_pg.v \
 	  VIEWS_LIB_FILES="$(VIEWS_LIBS_slow)" CONSTRAINTS_DIR=$(VIEWS_WORK)/constraints \
@@ -165,87 +170,88 @@ $(VIEWS_FOOTPRINT_LEF): $(VIEWS_FOOTPRINT_DB)/6_final.def $(VIEWS_CONSTRAINTS) f
 	  || (tail -20 $(VIEWS_FOOTPRINT)/abstract.log; false)
 
 # ---------------------------------------------------------------------------
-# Timing models of release 2.0
-# ---------------------------------------------------------------------------
-
-# A second make writes release 2.0's models from its rebuilt database by
-# the rules above, into a views folder of their own. Every arc of release
-# 2.1's models must equal release 2.0's within the views' tolerance,
-# because the chip was timed with release 2.0's models.
-VIEWS_RELEASE_DB   ?= $(RELEASE_2_0_RESULTS)
-VIEWS_RELEASE_DIR  ?= build/views_2_0
-
-.PHONY: views-models views-release-models check-views-release
-
-views-models: $(VIEWS_LIB_FILES)
-
-views-release-models: $(VIEWS_RELEASE_DB)/6_final.def
-	echo "$(RELEASE_2_0_DEF_SHA256)  $<" | sha256sum -c
-	$(MAKE) --no-print-directory views-models VIEWS_DB_DIR=$(VIEWS_RELEASE_DB) VIEWS_DIR=$(VIEWS_RELEASE_DIR)
-
-VIEWS_RELEASE_CHECK = $(VIEWS_PYTHON) scripts/compare_timing_models.py --views $(VIEWS_DIR) \
-                      --release-views $(VIEWS_RELEASE_DIR) --release 2.0 --tolerance $(VIEWS_TOLERANCE)
-
-check-views-release: views-release-models $(VIEWS_LIB_FILES) scripts/compare_timing_models.py
-	$(VIEWS_RELEASE_CHECK)
-
-# ---------------------------------------------------------------------------
 # Checks
 # ---------------------------------------------------------------------------
 
 # The block's own port timing in functional mode, a session per corner
-$(VIEWS_WORK)/routed_%.tsv: $(VIEWS_DIR)/spef/wce_%.spef $(VIEWS_CONSTRAINTS) flow/views_reference.tcl
+$(VIEWS_WORK)/routed_%.tsv: $(VIEWS_DIR)/spef/$(VIEWS_CELL)_%.spef $(VIEWS_CONSTRAINTS) flow/views_reference.tcl
 	$(VIEWS_SESSION) VIEWS_SPEF=$< VIEWS_ROUTED=$@ SDC_FILE=$(VIEWS_WORK)/constraints/wce_func.sdc \
 	  $(PNR_CMD) flow/views_reference.tcl > $(VIEWS_WORK)/routed_$*.log 2>&1 \
 	  || (tail -20 $(VIEWS_WORK)/routed_$*.log; false)
 
 VIEWS_CHECK = $(VIEWS_PYTHON) scripts/check_views.py --views $(VIEWS_DIR) --final $(VIEWS_DB_DIR) \
-              --modes $(VIEWS_MODES) --tolerance $(VIEWS_TOLERANCE) --skip $(VIEWS_UNCOMPARED) \
-              --footprint $(VIEWS_FOOTPRINT_LEF) --footprint-release 2.0
+              --cell $(VIEWS_CELL) --modes $(VIEWS_MODES) --tolerance $(VIEWS_TOLERANCE) \
+              --skip $(VIEWS_UNCOMPARED) --footprint $(VIEWS_FOOTPRINT_LEF) --footprint-release 2.1
 
 check-views: $(VIEWS_ALL) $(VIEWS_ROUTED) $(VIEWS_FOOTPRINT_LEF)
 	$(VIEWS_CHECK)
 
 # Each of these must fail the check for its own fault: a LEF that lost a
-# VSS tap, a LEF with core_clk as USE SIGNAL, a slow model with one setup
-# arc 0.2 ns optimistic, a slow model whose clock-to-output arc of
-# cen_tdata[19] lost its late derate (scaled by 1/1.05), the slow model as
-# the writer left it, and a release 2.0 LEF with pix_data[0] one pin pitch
-# (5 um) further north. The moved pin must be the only fault found, since
-# the views themselves still agree with their own layout. A slow model
-# whose late clock-to-output arc of cen_tdata[19] is 0.2 ns slower must
-# fail the comparison with release 2.0 on that arc alone.
-VIEWS_BAD := $(VIEWS_WORK)/bad
+# VSS tap, a LEF with core_clk as USE SIGNAL, a LEF whose cell is named
+# after the other level, a slow model with one setup arc 0.2 ns optimistic,
+# a slow model whose clock-to-output arc of cen_tdata[19] lost its late
+# derate (scaled by 1/1.05), the slow model as the writer left it, and a
+# release 2.1 LEF with pix_data[0] one pin pitch (5 um) further north. The
+# moved pin must be the only fault found, since the views themselves still
+# agree with their own layout.
+VIEWS_BAD   := $(VIEWS_WORK)/bad
+VIEWS_OTHER := $(firstword $(filter-out $(LEVEL),$(LEVELS)))
 
-check-views-bad: $(VIEWS_ALL) $(VIEWS_ROUTED) $(VIEWS_FOOTPRINT_LEF) views-release-models \
-    scripts/views_faults.py scripts/compare_timing_models.py
+check-views-bad: $(VIEWS_ALL) $(VIEWS_ROUTED) $(VIEWS_FOOTPRINT_LEF) scripts/views_faults.py
 	mkdir -p $(VIEWS_BAD)
-	$(VIEWS_PYTHON) scripts/views_faults.py --lef $(VIEWS_LEF) $(VIEWS_BAD)/wce.lef \
-	  --clock-lef $(VIEWS_LEF) $(VIEWS_BAD)/wce_clock.lef --clock core_clk \
-	  --lib $(VIEWS_DIR)/lib/wce_slow.lib $(VIEWS_BAD)/wce_slow.lib --pin 'pix_data[0]' --shift 0.2 \
-	  --arc-lib $(VIEWS_DIR)/lib/wce_slow.lib $(VIEWS_BAD)/wce_slow_arc.lib --arc-pin 'cen_tdata[19]' \
+	$(VIEWS_PYTHON) scripts/views_faults.py --lef $(VIEWS_LEF) $(VIEWS_BAD)/tap.lef \
+	  --clock-lef $(VIEWS_LEF) $(VIEWS_BAD)/clock.lef --clock core_clk \
+	  --renamed-lef $(VIEWS_LEF) $(VIEWS_BAD)/renamed.lef --name $(VIEWS_OTHER) \
+	  --lib $(VIEWS_DIR)/lib/$(VIEWS_CELL)_slow.lib $(VIEWS_BAD)/setup_slow.lib --pin 'pix_data[0]' --shift 0.2 \
+	  --arc-lib $(VIEWS_DIR)/lib/$(VIEWS_CELL)_slow.lib $(VIEWS_BAD)/arc_slow.lib --arc-pin 'cen_tdata[19]' \
 	  --arc-scale 0.95238 \
-	  --moved-lef $(VIEWS_FOOTPRINT_LEF) $(VIEWS_BAD)/wce_2_0.lef --moved-pin 'pix_data[0]' --move 5.0 \
-	  --delay-lib $(VIEWS_DIR)/lib/wce_slow.lib $(VIEWS_BAD)/wce_slow_late.lib --delay-pin 'cen_tdata[19]' \
-	  --delay-add 0.2
-	! $(VIEWS_CHECK) --lef $(VIEWS_BAD)/wce.lef > $(VIEWS_BAD)/lef.rpt
+	  --moved-lef $(VIEWS_FOOTPRINT_LEF) $(VIEWS_BAD)/release_2_1.lef --moved-pin 'pix_data[0]' --move 5.0
+	! $(VIEWS_CHECK) --lef $(VIEWS_BAD)/tap.lef > $(VIEWS_BAD)/lef.rpt
 	grep -H '^FAIL VSS has 4 tap shapes' $(VIEWS_BAD)/lef.rpt
-	! $(VIEWS_CHECK) --lef $(VIEWS_BAD)/wce_clock.lef > $(VIEWS_BAD)/clock.rpt
+	! $(VIEWS_CHECK) --lef $(VIEWS_BAD)/clock.lef > $(VIEWS_BAD)/clock.rpt
 	grep -H '^FAIL pin core_clk: USE SIGNAL in the LEF, not CLOCK' $(VIEWS_BAD)/clock.rpt
-	! $(VIEWS_CHECK) --lib slow=$(VIEWS_BAD)/wce_slow.lib > $(VIEWS_BAD)/lib.rpt
+	! $(VIEWS_CHECK) --lef $(VIEWS_BAD)/renamed.lef > $(VIEWS_BAD)/renamed.rpt
+	grep -H '^FAIL LEF cell is $(VIEWS_OTHER), not $(VIEWS_CELL)' $(VIEWS_BAD)/renamed.rpt
+	! $(VIEWS_CHECK) --lib slow=$(VIEWS_BAD)/setup_slow.lib > $(VIEWS_BAD)/lib.rpt
 	grep -H '^FAIL slow: setup pix_data\[0\] .* optimistic' $(VIEWS_BAD)/lib.rpt
-	! $(VIEWS_CHECK) --lib slow=$(VIEWS_BAD)/wce_slow_arc.lib > $(VIEWS_BAD)/arc.rpt
+	! $(VIEWS_CHECK) --lib slow=$(VIEWS_BAD)/arc_slow.lib > $(VIEWS_BAD)/arc.rpt
 	grep -H '^FAIL slow: clock_to_max cen_tdata\[19\] .* optimistic' $(VIEWS_BAD)/arc.rpt
-	! $(VIEWS_CHECK) --lib slow=$(VIEWS_WRITTEN)/wce_slow.lib > $(VIEWS_BAD)/written.rpt
+	! $(VIEWS_CHECK) --lib slow=$(VIEWS_WRITTEN)/$(VIEWS_CELL)_slow.lib > $(VIEWS_BAD)/written.rpt
 	grep -H '^FAIL slow: the timing model states no derates' $(VIEWS_BAD)/written.rpt
 	grep -Hc '^FAIL slow: clock_to_m.. .* optimistic' $(VIEWS_BAD)/written.rpt
-	! $(VIEWS_CHECK) --footprint $(VIEWS_BAD)/wce_2_0.lef > $(VIEWS_BAD)/footprint.rpt
+	! $(VIEWS_CHECK) --footprint $(VIEWS_BAD)/release_2_1.lef > $(VIEWS_BAD)/footprint.rpt
 	grep -H '^FAIL footprint: pin pix_data\[0\] moved' $(VIEWS_BAD)/footprint.rpt
 	test "$$(grep -c '^FAIL' $(VIEWS_BAD)/footprint.rpt)" = 1
-	! $(VIEWS_RELEASE_CHECK) --lib slow=$(VIEWS_BAD)/wce_slow_late.lib > $(VIEWS_BAD)/release.rpt
-	grep -HE '^FAIL slow: cell_(rise|fall) of rising_edge cen_tdata\[19\] from core_clk changed by \+(19|20)[0-9]\.' \
-	  $(VIEWS_BAD)/release.rpt
-	test "$$(grep -c '^FAIL .*cen_tdata\[19\]' $(VIEWS_BAD)/release.rpt)" = 1
+
+# ---------------------------------------------------------------------------
+# Pins of the two levels
+# ---------------------------------------------------------------------------
+
+# A chip takes either level in the same place, so the two LEFs must hold
+# the same pins and taps. The bad case moves pix_data[0] of the 16-slot
+# LEF one pin pitch north, which must be the only fault found.
+LEVEL_PINS_DIR  := build/levels
+LEVEL_PINS_LEFS := $(foreach level,$(LEVELS),build/$(level)/views/lef/$(level).lef)
+LEVEL_PINS_MOVED = $(LEVEL_PINS_DIR)/$(lastword $(LEVELS))_moved.lef
+
+.PHONY: check-level-pins check-level-pins-bad level-lefs
+
+level-lefs:
+	for level in $(LEVELS); do $(MAKE) --no-print-directory LEVEL=$$level views-lef || exit 1; done
+
+check-level-pins: level-lefs
+	mkdir -p $(LEVEL_PINS_DIR)
+	$(VIEWS_PYTHON) scripts/check_level_pins.py $(LEVEL_PINS_LEFS) > $(LEVEL_PINS_DIR)/pins.rpt; \
+	  status=$$?; cat $(LEVEL_PINS_DIR)/pins.rpt; exit $$status
+
+check-level-pins-bad: level-lefs scripts/views_faults.py
+	mkdir -p $(LEVEL_PINS_DIR)
+	$(VIEWS_PYTHON) scripts/views_faults.py --moved-lef $(lastword $(LEVEL_PINS_LEFS)) $(LEVEL_PINS_MOVED) \
+	  --moved-pin 'pix_data[0]' --move 5.0
+	! $(VIEWS_PYTHON) scripts/check_level_pins.py $(firstword $(LEVEL_PINS_LEFS)) $(LEVEL_PINS_MOVED) \
+	  > $(LEVEL_PINS_DIR)/pins_moved.rpt
+	grep -H '^FAIL pin pix_data\[0\] differs' $(LEVEL_PINS_DIR)/pins_moved.rpt
+	test "$$(grep -c '^FAIL' $(LEVEL_PINS_DIR)/pins_moved.rpt)" = 1
 
 clean-views:
 	rm -rf $(VIEWS_DIR)

@@ -97,36 +97,68 @@ def move_pin(source, target, pin, distance):
     Path(target).write_text("".join(lines))
 
 
+def rename_cell(source, target, name):
+    # MACRO line and its END
+    text = Path(source).read_text()
+    found = re.search(r"^MACRO (\S+)\s*$", text, re.M)
+    if found is None:
+        raise SystemExit(f"views_faults: no MACRO in {source}")
+    old = found.group(1)
+    text = re.sub(rf"^MACRO {re.escape(old)}\s*$", f"MACRO {name}", text, flags=re.M)
+    text = re.sub(rf"^END {re.escape(old)}\s*$", f"END {name}", text, flags=re.M)
+    Path(target).write_text(text)
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write faulty copies of the hand-off views.")
-    parser.add_argument("--lef", nargs=2, metavar=("SOURCE", "TARGET"), required=True)
+    parser.add_argument("--lef", nargs=2, metavar=("SOURCE", "TARGET"))
     parser.add_argument("--rail", default="VSS")
-    parser.add_argument("--clock-lef", nargs=2, metavar=("SOURCE", "TARGET"), required=True)
+    parser.add_argument("--clock-lef", nargs=2, metavar=("SOURCE", "TARGET"))
     parser.add_argument("--clock", default="core_clk")
-    parser.add_argument("--lib", nargs=2, metavar=("SOURCE", "TARGET"), required=True)
-    parser.add_argument("--pin", required=True)
-    parser.add_argument("--shift", type=float, required=True, help="ns")
-    parser.add_argument("--arc-lib", nargs=2, metavar=("SOURCE", "TARGET"), required=True)
-    parser.add_argument("--arc-pin", required=True)
-    parser.add_argument("--arc-scale", type=float, required=True)
-    parser.add_argument("--moved-lef", nargs=2, metavar=("SOURCE", "TARGET"), required=True)
-    parser.add_argument("--moved-pin", required=True)
-    parser.add_argument("--move", type=float, required=True, help="um")
-    parser.add_argument("--delay-lib", nargs=2, metavar=("SOURCE", "TARGET"), required=True)
-    parser.add_argument("--delay-pin", required=True)
-    parser.add_argument("--delay-add", type=float, required=True, help="ns")
+    parser.add_argument("--renamed-lef", nargs=2, metavar=("SOURCE", "TARGET"))
+    parser.add_argument("--name", help="cell name of the renamed LEF")
+    parser.add_argument("--lib", nargs=2, metavar=("SOURCE", "TARGET"))
+    parser.add_argument("--pin")
+    parser.add_argument("--shift", type=float, help="ns")
+    parser.add_argument("--arc-lib", nargs=2, metavar=("SOURCE", "TARGET"))
+    parser.add_argument("--arc-pin")
+    parser.add_argument("--arc-scale", type=float)
+    parser.add_argument("--moved-lef", nargs=2, metavar=("SOURCE", "TARGET"))
+    parser.add_argument("--moved-pin")
+    parser.add_argument("--move", type=float, help="um")
     args = parser.parse_args()
 
-    drop_tap(*args.lef, args.rail)
-    clock_as_signal(*args.clock_lef, args.clock)
-    shift_setup(*args.lib, args.pin, args.shift)
-    change_delay(*args.arc_lib, args.arc_pin, lambda value: value * args.arc_scale)
-    move_pin(*args.moved_lef, args.moved_pin, args.move)
-    change_delay(*args.delay_lib, args.delay_pin, lambda value: value + args.delay_add)
-    print(f"views_faults: {args.rail} lost a tap, {args.clock} made USE SIGNAL, "
-          f"setup of {args.pin} lowered by {args.shift} ns, late clock-to-output of {args.arc_pin} "
-          f"scaled by {args.arc_scale}, {args.moved_pin} moved {args.move} um north, "
-          f"late clock-to-output of {args.delay_pin} {args.delay_add} ns slower")
+    # Each copy needs its own options
+    needs = {"lef": [], "clock_lef": [], "renamed_lef": ["name"], "lib": ["pin", "shift"],
+             "arc_lib": ["arc_pin", "arc_scale"], "moved_lef": ["moved_pin", "move"]}
+    for copy, options in needs.items():
+        if getattr(args, copy) is not None:
+            for option in options:
+                if getattr(args, option) is None:
+                    parser.error(f"--{copy.replace('_', '-')} needs --{option.replace('_', '-')}")
+    if all(getattr(args, copy) is None for copy in needs):
+        parser.error("no faulty copy asked for")
+
+    done = []
+    if args.lef:
+        drop_tap(*args.lef, args.rail)
+        done.append(f"{args.rail} lost a tap")
+    if args.clock_lef:
+        clock_as_signal(*args.clock_lef, args.clock)
+        done.append(f"{args.clock} made USE SIGNAL")
+    if args.renamed_lef:
+        rename_cell(*args.renamed_lef, args.name)
+        done.append(f"LEF cell renamed {args.name}")
+    if args.lib:
+        shift_setup(*args.lib, args.pin, args.shift)
+        done.append(f"setup of {args.pin} lowered by {args.shift} ns")
+    if args.arc_lib:
+        change_delay(*args.arc_lib, args.arc_pin, lambda value: value * args.arc_scale)
+        done.append(f"late clock-to-output of {args.arc_pin} scaled by {args.arc_scale}")
+    if args.moved_lef:
+        move_pin(*args.moved_lef, args.moved_pin, args.move)
+        done.append(f"{args.moved_pin} moved {args.move} um north")
+    print("views_faults: " + ", ".join(done))
     return 0
 
 
