@@ -233,7 +233,7 @@ SIGNOFF_CHECKS := check_floorplan check_floorplan_bad gate-groups gate-groups-ba
                   $(if $(filter wce,$(LEVEL)),power-targets power-targets-bad sim-lockstep sim-lockstep-bad)
 
 # Checks that read both levels
-SHARED_CHECKS  := peak-power check-level-pins check-level-pins-bad
+SHARED_CHECKS  := peak-power peak-power-bad check-level-pins check-level-pins-bad
 
 .PHONY: signoff signoff-layouts signoff-level signoff-checks
 

@@ -27,41 +27,103 @@ check-tm2:
 	  status=$$?; cat $(CHECKS_DIR)/tm2.rpt; exit $$status
 
 # ---------------------------------------------------------------------------
-# Supply current density at 1.25 times peak power
+# Peak power shared by both levels
 # ---------------------------------------------------------------------------
 
-# The load is 1.25 times the higher of the sign-off readings of the bench's
-# peak window and the moved one, which make power-targets gives as a scale
-# of the sign-off run's own currents.
+# A chip may take either level through the same taps, so both grids are
+# checked at the higher of the two levels' figures. A level's figure is the
+# higher of its sign-off run's reading of the bench's peak window and the
+# sign-off reading of the moved window from make power-lines. The report is
+# kept only when the check passes, so nothing reads a figure that failed.
+PEAK_POWER_DIR    := build/levels
+PEAK_POWER        := $(PEAK_POWER_DIR)/peak_power.rpt
+PEAK_POWER_LOG    := $(PEAK_POWER_DIR)/peak_power.log
+PEAK_POWER_LIMIT  := 2.0
+peak_power_level   = --level $(1) build/signoff/$(1) build/$(1)/power_lines \
+                     build/$(1)/orfs/results/$(PLATFORM_ID)/$(1)/base/6_final.def
+PEAK_POWER_CHECK   = $(CHECK_PYTHON) scripts/peak_power.py --levels $(LEVELS) --factor $(POWER_PEAK_FACTOR) \
+                     --drop-limit $(PEAK_POWER_LIMIT)
+
+.PHONY: peak-power peak-power-figure peak-power-bad
+
+peak-power:
+	for level in $(LEVELS); do $(MAKE) --no-print-directory -j2 LEVEL=$$level power-lines || exit 1; done
+	$(MAKE) --no-print-directory peak-power-figure
+
+peak-power-figure:
+	mkdir -p $(PEAK_POWER_DIR)
+	rm -f $(PEAK_POWER)
+	$(PEAK_POWER_CHECK) $(foreach level,$(LEVELS),$(call peak_power_level,$(level))) > $(PEAK_POWER_LOG); \
+	  status=$$?; cat $(PEAK_POWER_LOG); [ $$status -eq 0 ] && cp $(PEAK_POWER_LOG) $(PEAK_POWER)
+
+$(PEAK_POWER):
+	@echo "FAIL no $(PEAK_POWER), run make peak-power"; false
+
+# A level without its power lines or its sign-off run must fail by name,
+# and a drop over the limit at the shared load must fail on that level.
+PEAK_POWER_CASES := $(PEAK_POWER_DIR)/cases
+
+peak-power-bad:
+	rm -rf $(PEAK_POWER_CASES)
+	mkdir -p $(PEAK_POWER_CASES)/signoff
+	! $(PEAK_POWER_CHECK) $(call peak_power_level,wce) --level wce_s16 build/signoff/wce_s16 \
+	  $(PEAK_POWER_CASES)/absent build/wce_s16/orfs/results/$(PLATFORM_ID)/wce_s16/base/6_final.def \
+	  > $(PEAK_POWER_CASES)/lines.out
+	grep '^FAIL wce_s16: cannot read .*absent/power_lines.csv' $(PEAK_POWER_CASES)/lines.out
+	! $(PEAK_POWER_CHECK) --level wce $(PEAK_POWER_CASES)/absent build/wce/power_lines \
+	  build/wce/orfs/results/$(PLATFORM_ID)/wce/base/6_final.def $(call peak_power_level,wce_s16) \
+	  > $(PEAK_POWER_CASES)/signoff.out
+	grep '^FAIL wce: cannot read .*absent/report.json' $(PEAK_POWER_CASES)/signoff.out
+	! $(PEAK_POWER_CHECK) $(call peak_power_level,wce) > $(PEAK_POWER_CASES)/one.out
+	grep '^FAIL levels wce_s16 have no figure' $(PEAK_POWER_CASES)/one.out
+	sed 's/"ir_drop_pct": [0-9][0-9.e-]*/"ir_drop_pct": 1.9/' build/signoff/wce_s16/report.json \
+	  > $(PEAK_POWER_CASES)/signoff/report.json
+	! $(PEAK_POWER_CHECK) $(call peak_power_level,wce) --level wce_s16 $(PEAK_POWER_CASES)/signoff \
+	  build/wce_s16/power_lines build/wce_s16/orfs/results/$(PLATFORM_ID)/wce_s16/base/6_final.def \
+	  > $(PEAK_POWER_CASES)/drop.out
+	grep '^FAIL wce_s16: static drop .* over 2.0%' $(PEAK_POWER_CASES)/drop.out
+	@echo "peak-power-bad: every case failed on its fault"
+
+# ---------------------------------------------------------------------------
+# Supply current density at 1.25 times the shared peak power
+# ---------------------------------------------------------------------------
+
+# The sign-off run's currents are those of the level's own bench window, so
+# make peak-power gives each level's scale from them to the shared load.
 check-current:
 	mkdir -p $(CHECKS_DIR)
-	scale=$$(sed -n 's/^grid_scale //p' $(POWER_TARGETS)); \
-	test -n "$$scale" || { echo "FAIL no grid_scale in $(POWER_TARGETS), run make power-targets"; exit 1; }; \
+	scale=$$(sed -n 's/^grid_scale_$(LEVEL) //p' $(PEAK_POWER) 2>/dev/null); \
+	test -n "$$scale" || { echo "FAIL no grid_scale_$(LEVEL) in $(PEAK_POWER), run make peak-power"; exit 1; }; \
 	$(CHECK_PYTHON) scripts/check_current_density.py --ir-dir $(SIGNOFF_RUN)/ir --def $(FINAL_DEF) \
 	  --scale $$scale > $(CHECKS_DIR)/current_density.rpt; \
 	  status=$$?; cat $(CHECKS_DIR)/current_density.rpt; exit $$status
 
 # ---------------------------------------------------------------------------
-# Power targets against release 1.1, by the same scripts on both layouts
+# Power targets of the 12-slot level against release 1.1
 # ---------------------------------------------------------------------------
 
 POWER_TARGETS          := $(CHECKS_DIR)/power_targets.rpt
 POWER_BASELINE_OUT     := build/power_lines_1_1
 POWER_TARGETS_CHECK     = $(CHECK_PYTHON) scripts/power_targets.py --signoff $(SIGNOFF_RUN)/report.json
 
-.PHONY: power-targets power-targets-bad
+.PHONY: power-targets power-targets-bad power-targets-level
 
-power-targets: release-1.1
+# Release 2.0's targets stay with the 12-slot level, which has release
+# 1.1's slot count.
+power-targets-level:
+	test "$(LEVEL)" = wce || { echo "FAIL power-targets holds only wce to release 1.1, not $(LEVEL)"; exit 1; }
+
+power-targets: power-targets-level release-1.1
 	$(MAKE) --no-print-directory -j2 power-lines
 	$(MAKE) --no-print-directory -j2 power-lines POWER_LINES_DB=$(RELEASE_1_1_RESULTS) \
-	  POWER_LINES_OUT=$(POWER_BASELINE_OUT)
+	  POWER_LINES_OUT=$(POWER_BASELINE_OUT) POWER_LINES_UNITS=$(subst u_core.,,$(POWER_LINES_UNITS))
 	mkdir -p $(CHECKS_DIR)
 	$(POWER_TARGETS_CHECK) --release $(POWER_LINES_OUT)/power_lines.csv \
 	  --baseline $(POWER_BASELINE_OUT)/power_lines.csv > $(POWER_TARGETS); \
 	  status=$$?; cat $(POWER_TARGETS); exit $$status
 
 # The releases swapped must miss both targets
-power-targets-bad:
+power-targets-bad: power-targets-level
 	mkdir -p $(CHECKS_DIR)/cases
 	! $(POWER_TARGETS_CHECK) --release $(POWER_BASELINE_OUT)/power_lines.csv \
 	  --baseline $(POWER_LINES_OUT)/power_lines.csv > $(CHECKS_DIR)/cases/power_targets_swapped.log

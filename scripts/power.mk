@@ -5,8 +5,8 @@
 POWER_DB        ?= $(FLOW_RESULTS)
 POWER_DIR       ?= $(BUILD)/power
 POWER_VIEWS     ?= $(BUILD)/views
-POWER_VCD       ?= $(POWER_VIEWS)/wce_peak_activity.vcd
-POWER_REPORT    ?= $(POWER_VIEWS)/wce_peak_power.rpt
+POWER_VCD       ?= $(POWER_VIEWS)/$(LEVEL)_peak_activity.vcd
+POWER_REPORT    ?= $(POWER_VIEWS)/$(LEVEL)_peak_power.rpt
 POWER_THREADS   ?= 2
 
 # The netlist run on two simulator threads took six times as long as on one
@@ -16,7 +16,7 @@ POWER_SIM_THREADS ?= 1
 POWER_CASE      := workload
 POWER_CASE_FILE := tests/cases/$(POWER_CASE).hex
 POWER_SCOPE     := power_dump/bench/dut
-POWER_NETLIST   := $(POWER_DIR)/wce_final.v
+POWER_NETLIST   := $(POWER_DIR)/$(LEVEL)_final.v
 POWER_CORNERS   := slow typ fast
 
 # The specification's IR-drop and current-density targets hold at this
@@ -56,10 +56,10 @@ POWER_RTL_LOG   := $(POWER_DIR)/$(POWER_CASE)_rtl.log
 POWER_GATE_LOG  := $(POWER_DIR)/$(POWER_CASE)_netlist.log
 POWER_WINDOW    := $(POWER_DIR)/window.txt
 
-$(POWER_DIR)/window_rtl.txt: tb/bench.f tb/wce_tb.sv $(wildcard rtl/*.sv) $(POWER_CASE_FILE) \
+$(POWER_DIR)/window_rtl.txt: $(SIM_DIR)/rtl.f tb/wce_tb.sv $(wildcard rtl/*.sv) $(POWER_CASE_FILE) \
                              scripts/power_window.tcl
 	mkdir -p $(POWER_DIR)
-	$(call sim_rtl,wce_tb,tb/bench.f,,+test=$(POWER_CASE)) > $(POWER_RTL_LOG) 2>&1 \
+	$(call sim_rtl,wce_tb,$(SIM_DIR)/rtl.f,$(LEVEL_DEFINE) tb/wce_tb.sv,+test=$(POWER_CASE)) > $(POWER_RTL_LOG) 2>&1 \
 	  || (tail -20 $(POWER_RTL_LOG); false)
 	tclsh scripts/power_window.tcl $(POWER_RTL_LOG) > $@.tmp || (cat $@.tmp; false)
 	mv $@.tmp $@
@@ -68,7 +68,7 @@ $(POWER_DIR)/window_rtl.txt: tb/bench.f tb/wce_tb.sv $(wildcard rtl/*.sv) $(POWE
 # Activity of the window on the netlist
 # ---------------------------------------------------------------------------
 
-POWER_SIM_FILES  = $(CELL_FILES) $(SRAM_CORES) $(SRAM_MODELS) $(POWER_NETLIST) \
+POWER_SIM_FILES  = $(LEVEL_DEFINE) $(CELL_FILES) $(SRAM_CORES) $(SRAM_MODELS) $(POWER_NETLIST) \
                    rtl/wce_pkg.sv tb/wce_tb.sv tb/power_dump.sv
 
 # The workload runs on the netlist in zero delay up to the window's end,
@@ -157,17 +157,20 @@ $(POWER_REGISTERS): $(POWER_DIR)/slow/corner.txt scripts/register_power.py
 # Hand-off file
 # ---------------------------------------------------------------------------
 
-# The peak figure is the higher of the sign-off command's reading, from its
-# run on the same DEF, and the moved window's, from make power-targets, so
-# make signoff comes first.
+# The file gives the level's own peak figure and the figure shared by both
+# levels (make peak-power), so both levels' sign-off runs and power lines
+# come first. The sign-off run names its DEF as the flow's relative path.
+POWER_DEF := $(patsubst $(ROOT)/%,%,$(POWER_DB))/6_final.def
+
+POWER_TABLE = tclsh scripts/power_table.tcl -level $(LEVEL) -window $(POWER_WINDOW) -case $(POWER_CASE_FILE) \
+              -activity $(POWER_VCD) -scope $(POWER_SCOPE) -database $(POWER_DB)/6_final.odb \
+              -def $(POWER_DEF) -factor $(POWER_PEAK_FACTOR)
+
 $(POWER_REPORT): $(POWER_CORNERS:%=$(POWER_DIR)/%/corner.txt) scripts/power_table.tcl \
-                 $(wildcard $(POWER_SIGNOFF)/report.json) $(POWER_TARGETS)
+                 $(wildcard $(POWER_SIGNOFF)/report.json) $(PEAK_POWER)
 	mkdir -p $(dir $@)
-	tclsh scripts/power_table.tcl -window $(POWER_WINDOW) -case $(POWER_CASE_FILE) \
-	  -activity $(POWER_VCD) -scope $(POWER_SCOPE) -database $(POWER_DB)/6_final.odb \
-	  -signoff $(POWER_SIGNOFF) -def $(POWER_DB)/6_final.def -targets $(POWER_TARGETS) \
-	  -factor $(POWER_PEAK_FACTOR) $(foreach c,$(POWER_CORNERS),-corner $(c)=$(POWER_DIR)/$(c)) \
-	  > $@.tmp || (cat $@.tmp; false)
+	$(POWER_TABLE) -signoff $(POWER_SIGNOFF) -peak $(PEAK_POWER) \
+	  $(foreach c,$(POWER_CORNERS),-corner $(c)=$(POWER_DIR)/$(c)) > $@.tmp || (cat $@.tmp; false)
 	mv $@.tmp $@
 
 # ---------------------------------------------------------------------------
@@ -179,7 +182,7 @@ POWER_CASES := $(POWER_DIR)/cases
 # The faulty logs are the netlist run's own with one fact changed. Every
 # check must fail with the message that names the fault.
 power-fail-cases: THREADS = $(POWER_THREADS)
-power-fail-cases: $(POWER_VCD) $(POWER_CORNERS:%=$(POWER_DIR)/%/corner.txt)
+power-fail-cases: $(POWER_VCD) $(POWER_CORNERS:%=$(POWER_DIR)/%/corner.txt) $(PEAK_POWER)
 	mkdir -p $(POWER_CASES)
 	sed 's/^FIGURE peak_start_ns .*/FIGURE peak_start_ns 2/' $(POWER_GATE_LOG) > $(POWER_CASES)/moved.log
 	! tclsh scripts/power_window.tcl $(POWER_RTL_LOG) $(POWER_CASES)/moved.log > $(POWER_CASES)/moved.out
@@ -197,25 +200,18 @@ power-fail-cases: $(POWER_VCD) $(POWER_CORNERS:%=$(POWER_DIR)/%/corner.txt)
 	  WINDOW_TO_NS=$$(sed -n 's/^peak_end_ns *//p' $(POWER_WINDOW)) \
 	  $(PNR_CMD) flow/power_corner.tcl > $(POWER_CASES)/scope.log 2>&1
 	grep 'FAIL [0-9]* pins have no activity' $(POWER_CASES)/scope.log
-	! tclsh scripts/power_table.tcl -window $(POWER_WINDOW) -case $(POWER_CASE_FILE) \
-	  -activity $(POWER_VCD) -scope $(POWER_SCOPE) -database $(POWER_DB)/6_final.odb \
-	  -signoff $(POWER_SIGNOFF) -def $(POWER_DB)/6_final.def \
-	  -factor $(POWER_PEAK_FACTOR) -corner slow=$(POWER_CASES)/scope > $(POWER_CASES)/table.out
+	! $(POWER_TABLE) -signoff $(POWER_SIGNOFF) -peak $(PEAK_POWER) -corner slow=$(POWER_CASES)/scope \
+	  > $(POWER_CASES)/table.out
 	grep 'FAIL cannot read .*scope/corner.txt' $(POWER_CASES)/table.out
 	mkdir -p $(POWER_CASES)/signoff
 	sed 's/"\([^"]*6_final\.def\)": "[0-9a-f]*"/"\1": "0"/' $(POWER_SIGNOFF)/report.json \
 	  > $(POWER_CASES)/signoff/report.json
-	! tclsh scripts/power_table.tcl -window $(POWER_WINDOW) -case $(POWER_CASE_FILE) \
-	  -activity $(POWER_VCD) -scope $(POWER_SCOPE) -database $(POWER_DB)/6_final.odb \
-	  -signoff $(POWER_CASES)/signoff -def $(POWER_DB)/6_final.def \
-	  -factor $(POWER_PEAK_FACTOR) $(foreach c,$(POWER_CORNERS),-corner $(c)=$(POWER_DIR)/$(c)) \
-	  > $(POWER_CASES)/signoff.out
+	! $(POWER_TABLE) -signoff $(POWER_CASES)/signoff -peak $(PEAK_POWER) \
+	  $(foreach c,$(POWER_CORNERS),-corner $(c)=$(POWER_DIR)/$(c)) > $(POWER_CASES)/signoff.out
 	grep 'FAIL .*was run on another layout' $(POWER_CASES)/signoff.out
-	printf 'grid_peak_mw 1.000 (moved window, sign-off reading)\n' > $(POWER_CASES)/targets_low.rpt
-	! tclsh scripts/power_table.tcl -window $(POWER_WINDOW) -case $(POWER_CASE_FILE) \
-	  -activity $(POWER_VCD) -scope $(POWER_SCOPE) -database $(POWER_DB)/6_final.odb \
-	  -signoff $(POWER_SIGNOFF) -def $(POWER_DB)/6_final.def -targets $(POWER_CASES)/targets_low.rpt \
-	  -factor $(POWER_PEAK_FACTOR) $(foreach c,$(POWER_CORNERS),-corner $(c)=$(POWER_DIR)/$(c)) \
-	  > $(POWER_CASES)/targets_low.out
-	grep 'FAIL .*below the sign-off' $(POWER_CASES)/targets_low.out
+	sed 's/^grid_peak_mw .*/grid_peak_mw 1.000 (wce, moved window, sign-off reading)/' $(PEAK_POWER) \
+	  > $(POWER_CASES)/peak_low.rpt
+	! $(POWER_TABLE) -signoff $(POWER_SIGNOFF) -peak $(POWER_CASES)/peak_low.rpt \
+	  $(foreach c,$(POWER_CORNERS),-corner $(c)=$(POWER_DIR)/$(c)) > $(POWER_CASES)/peak_low.out
+	grep 'FAIL .*below the sign-off' $(POWER_CASES)/peak_low.out
 	@echo "power-fail-cases: every check failed on its case"

@@ -31,13 +31,13 @@ power_lines_case     = $(firstword $(subst :, ,$(lastword $(subst =, ,$(filter $
 # is COADD_FRAMES frames, 1 at reset (Window Coaddition Engine: Interface,
 # section 3.1). Memory BIST has no place in the frame, because frames that
 # arrive while it runs are ignored (same document, section 3.4).
-POWER_LINES_FRAME   := --lines 2048 --stars 12 --window-rows 16 --coadd 1
-POWER_LINES_UNITS   := u_pred,u_sched,u_cut,u_shift,u_acc,u_cent,u_regs,u_mbist,u_lite
+POWER_LINES_FRAME   := --lines 2048 --stars $(LEVEL_SLOTS) --window-rows 16 --coadd 1
+POWER_LINES_UNITS   := u_core.u_pred,u_core.u_sched,u_core.u_cut,u_core.u_shift,u_core.u_acc,u_core.u_cent,u_core.u_regs,u_core.u_mbist,u_core.u_lite
 
 # Every scan flop type of the netlist, for the sign-off reading
 POWER_LINES_FLOPS   := sg13g2_sdfrbp_1 sg13g2_sdfrbp_2
 
-POWER_LINES_NETLIST := $(POWER_LINES_OUT)/wce_final.v
+POWER_LINES_NETLIST := $(POWER_LINES_OUT)/$(LEVEL)_final.v
 POWER_LINES_WINDOWS := $(POWER_LINES_OUT)/windows.txt
 POWER_LINES_TABLE   := $(POWER_LINES_OUT)/power_lines.rst
 
@@ -62,9 +62,10 @@ $(POWER_LINES_NETLIST): $(POWER_LINES_DB)/6_final.odb scripts/write_netlist.tcl
 
 # Each bench run is dumped whole at the top level of the RTL, which shows
 # the beats, the hit test, the catalog scan and the readout.
-$(POWER_LINES_OUT)/rtl/%.vcd: tb/bench.f tb/wce_tb.sv tb/power_dump.sv $(wildcard rtl/*.sv) tests/cases/%.hex
+$(POWER_LINES_OUT)/rtl/%.vcd: $(SIM_DIR)/rtl.f tb/wce_tb.sv tb/power_dump.sv $(wildcard rtl/*.sv) tests/cases/%.hex
 	mkdir -p $(dir $@)
-	$(call sim_rtl,power_dump,tb/bench.f,tb/power_dump.sv,+test=$* +dump_from_ns=0 +dump_to_ns=1e12 \
+	$(call sim_rtl,power_dump,$(SIM_DIR)/rtl.f,$(LEVEL_DEFINE) tb/wce_tb.sv tb/power_dump.sv,+test=$* \
+	  +dump_from_ns=0 +dump_to_ns=1e12 \
 	  +dump_file=$@.tmp) > $(POWER_LINES_OUT)/rtl/$*.log 2>&1 || (tail -20 $(POWER_LINES_OUT)/rtl/$*.log; false)
 	mv $@.tmp $@
 
@@ -86,7 +87,7 @@ $(POWER_LINES_WINDOWS): $(POWER_LINES_CASES:%=$(POWER_LINES_OUT)/rtl/%.vcd) $(PO
 # Activity of each window on the netlist
 # ---------------------------------------------------------------------------
 
-POWER_LINES_SIM_FILES = $(CELL_FILES) $(SRAM_CORES) $(SRAM_MODELS) $(POWER_LINES_NETLIST) \
+POWER_LINES_SIM_FILES = $(LEVEL_DEFINE) $(CELL_FILES) $(SRAM_CORES) $(SRAM_MODELS) $(POWER_LINES_NETLIST) \
                         rtl/wce_pkg.sv tb/wce_tb.sv tb/power_dump.sv
 
 power_lines_window = $$(awk '$$1 == "window" && $$2 == "$(1)" {print $$$(2)}' $(POWER_LINES_WINDOWS))

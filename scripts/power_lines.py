@@ -8,10 +8,10 @@ import re
 import sys
 from pathlib import Path
 
-SCOPE = "power_dump/bench/dut"
+SCOPE = "power_dump/bench/dut/u_core"
 LINE_BEATS = 1024
 
-# Top-level nets of the RTL that tell the line kinds apart
+# Nets of the shared core in the RTL that tell the line kinds apart
 NETS = ("core_clk", "pix_valid", "pix_sof", "pix_eol", "cfg_enable", "sts_ready", "pred_busy", "sched_busy",
         "even_hit", "odd_hit", "form_a", "form_b", "form_slot", "rd_en", "clr_en", "sts_mbist_busy")
 

@@ -68,9 +68,12 @@ def window_power(folder, units, flops):
         macro, clock = kinds.get(name, (False, False))
         if macro:
             return "SRAMs"
-        head = name.split(".")[0].split("/")[0]
-        if head in units:
-            return head
+        # The units sit under the core, so the longest matching prefix wins
+        parts = re.split(r"[./]", name)
+        for depth in range(len(parts) - 1, 0, -1):
+            head = ".".join(parts[:depth])
+            if head in units:
+                return head
         return "clock tree" if clock else "others"
 
     # A flop type that is not read by hand must draw no internal power (the

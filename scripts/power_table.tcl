@@ -60,7 +60,7 @@ foreach {option value} $argv {
     -corner {
       lappend corners {*}[split $value =]
     }
-    -window - -case - -activity - -scope - -database - -factor - -signoff - -def - -targets {
+    -level - -window - -case - -activity - -scope - -database - -factor - -signoff - -def - -peak {
       set options($option) $value
     }
     default {
@@ -68,7 +68,7 @@ foreach {option value} $argv {
     }
   }
 }
-foreach option {-window -case -activity -scope -database -factor -signoff -def} {
+foreach option {-level -window -case -activity -scope -database -factor -signoff -def} {
   if {![info exists options($option)]} {
     fail "option $option is missing"
   }
@@ -195,16 +195,29 @@ if {$router_peak > $signoff_peak} {
 set peak $signoff_peak
 set peak_source "the sign-off command's reading of this window"
 
-# The power targets' report gives the higher of the sign-off readings of
-# this window and of the window moved by the pipeline's depth, which the
-# grid is checked at.
-if {[info exists options(-targets)]} {
-  set targets_text [read_file $options(-targets)]
-  if {![regexp -line {^grid_peak_mw (\S+) \((.*)\)$} $targets_text -> grid_peak grid_source]} {
-    fail "$options(-targets) has no grid_peak_mw line"
+# The shared peak-power file gives this level's figure, the higher of the
+# sign-off readings of this window and of the window moved by the
+# pipeline's depth, and the higher of both levels' figures, which both
+# grids are checked at.
+set level $options(-level)
+set own_peak $signoff_peak
+set own_source "the sign-off command's reading of this window"
+if {[info exists options(-peak)]} {
+  set peak_text [read_file $options(-peak)]
+  if {![regexp -line {^grid_peak_mw (\S+) \((.*)\)$} $peak_text -> grid_peak grid_source]} {
+    fail "$options(-peak) has no grid_peak_mw line"
   }
-  if {$grid_peak < $signoff_peak} {
-    fail "$options(-targets) gives $grid_peak mW, below the sign-off's $signoff_peak mW"
+  if {![regexp -line "^peak_mw_$level (\\S+) \\((.*)\\)\$" $peak_text -> own_peak own_source]} {
+    fail "$options(-peak) has no figure of $level"
+  }
+  if {![regexp -line "^moved_window_$level (\\S+) (\\S+) (\\S+)\$" $peak_text -> moved_case moved_start moved_end]} {
+    fail "$options(-peak) has no moved window of $level"
+  }
+  if {$grid_peak < $signoff_peak || $own_peak < $signoff_peak} {
+    fail "$options(-peak) gives $grid_peak mW shared and $own_peak mW for $level, below the sign-off's $signoff_peak mW"
+  }
+  if {$grid_peak < $own_peak} {
+    fail "$options(-peak) gives $grid_peak mW shared, below $level's own $own_peak mW"
   }
   set peak $grid_peak
   set peak_source $grid_source
@@ -215,8 +228,9 @@ set scaled [expr {$options(-factor) * $peak}]
 # Report
 # ---------------------------------------------------------------------------
 
-puts "Peak-window power of wce"
-puts "========================"
+set title "Peak-window power of $level"
+puts $title
+puts [string repeat = [string length $title]]
 puts ""
 puts "The power below is that of the workload run's peak window, all windows"
 puts "in one row band while the predictor scans the catalog and the centroid"
@@ -237,13 +251,14 @@ puts ""
 puts "Peak load"
 puts "---------"
 puts ""
-if {[info exists options(-targets)]} {
-  puts "The peak power is the higher of the sign-off command's reading of this"
-  puts "window on this layout and the sign-off reading of the same window moved"
-  puts "by the pipeline's depth (make power-targets), the figure that the grid's"
-  puts "static drop and current density were checked at. The specification's"
-  puts "IR-drop and current-density targets hold at $options(-factor) times the peak"
-  puts "power of the $first_corner corner."
+if {[info exists options(-peak)]} {
+  puts "A chip may take either level through the same taps, so both levels"
+  puts "hand off one peak power, the higher of the two levels' figures (make"
+  puts "peak-power). A level's figure is the higher of the sign-off command's"
+  puts "reading of this window on this layout and the sign-off reading of the"
+  puts "same window moved by the pipeline's depth (make power-lines). Both grids"
+  puts "are checked for static drop and current density at $options(-factor) times the"
+  puts "shared figure at the $first_corner corner."
 } else {
   puts "The peak power is the sign-off command's reading of this window on this"
   puts "layout, the figure that its static drop and current checks take. The"
@@ -252,10 +267,15 @@ if {[info exists options(-targets)]} {
 }
 puts ""
 set volts [lindex $cell_condition($first_corner) 0]
-puts [format "%-44s %9.3f mW" "Peak power, $first_corner corner" $peak]
+puts [format "%-44s %9.3f mW" "Peak power of both levels, $first_corner corner" $peak]
 puts [format "%-44s %s" "Taken from" $peak_source]
+puts [format "%-44s %9.3f mW" "Peak power of $level" $own_peak]
+puts [format "%-44s %s" "Taken from" $own_source]
 puts [format "%-44s %9.3f mW" "Sign-off command, this window" $signoff_peak]
-puts [format "%-44s %9.3f mW" "$options(-factor) x peak power" $scaled]
+if {[info exists options(-peak)]} {
+  puts [format "%-44s +test=%s, %s to %s ns" "Moved window of $level" $moved_case $moved_start $moved_end]
+}
+puts [format "%-44s %9.3f mW" "$options(-factor) x peak power of both levels" $scaled]
 puts [format "%-44s %9.3f mA" "Supply current at $volts V, peak" [expr {$peak / $volts}]]
 puts [format "%-44s %9.3f mA" "Supply current at $volts V, $options(-factor) x peak" [expr {$scaled / $volts}]]
 puts [format "%-44s %9.3f mW" "Router's power engine, $first_corner corner" $router_peak]

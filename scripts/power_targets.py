@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------------
-# power_targets.py  Release power against the baseline's, and the grid load
+# power_targets.py  Release power against the baseline's
 # ----------------------------------------------------------------------------
 
 import argparse
@@ -34,11 +34,10 @@ def read_totals(path):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Check the power targets and give the grid's load.")
+    parser = argparse.ArgumentParser(description="Check the power targets against the baseline.")
     parser.add_argument("--release", required=True, help="power_lines.csv of the release")
     parser.add_argument("--baseline", required=True, help="power_lines.csv of the earlier release")
     parser.add_argument("--signoff", required=True, help="report.json of the release's sign-off run")
-    parser.add_argument("--factor", type=float, default=1.25)
     args = parser.parse_args()
 
     release = read_totals(args.release)
@@ -46,10 +45,9 @@ def main():
     try:
         report = json.load(open(args.signoff))
         signoff_mw = float(report["figures"]["power_mw"])
-        ir_pct = float(report["figures"]["ir_drop_pct"])
         power_status = report["checks"]["power"]["status"]
     except (OSError, KeyError, TypeError, ValueError) as error:
-        fail(f"cannot read the power and drop of {args.signoff}: {error}")
+        fail(f"cannot read the power of {args.signoff}: {error}")
     if power_status != "pass":
         fail(f"{args.signoff}: the power check did not pass")
 
@@ -78,14 +76,6 @@ def main():
         print(f"FAIL the sign-off reading of the bench's window is {hand_mw:.2f} mW by hand and "
               f"{signoff_mw:.2f} mW in {args.signoff}")
 
-    # The grid carries the higher sign-off reading of the two peak windows
-    grid_mw = max(signoff_mw, release["peak"][1])
-    source = "sign-off run, bench window" if grid_mw == signoff_mw else "moved window, sign-off reading"
-    scale = args.factor * grid_mw / signoff_mw
-    print(f"grid_peak_mw {grid_mw:.3f} ({source})")
-    print(f"grid_load_mw {args.factor * grid_mw:.3f}")
-    print(f"grid_scale {scale:.4f}")
-    print(f"ir_drop_pct_at_load {ir_pct * scale:.3f}")
     if faults:
         fail(f"{faults} faults")
     print("power_targets: PASS")
