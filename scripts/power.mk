@@ -13,8 +13,10 @@ POWER_THREADS   ?= 2
 # while the machine was busy.
 POWER_SIM_THREADS ?= 1
 
-POWER_CASE      := workload
-POWER_CASE_FILE := tests/cases/$(POWER_CASE).hex
+# The 16-slot level's bench reads the cases with the suffix _s16
+POWER_CASE        := workload
+POWER_CASE_SUFFIX := $(if $(filter wce_s16,$(LEVEL)),_s16)
+POWER_CASE_FILE   := tests/cases/$(POWER_CASE)$(POWER_CASE_SUFFIX).hex
 POWER_SCOPE     := power_dump/bench/dut
 POWER_NETLIST   := $(POWER_DIR)/$(LEVEL)_final.v
 POWER_CORNERS   := slow typ fast
@@ -162,9 +164,10 @@ $(POWER_REGISTERS): $(POWER_DIR)/slow/corner.txt scripts/register_power.py
 # come first. The sign-off run names its DEF as the flow's relative path.
 POWER_DEF := $(patsubst $(ROOT)/%,%,$(POWER_DB))/6_final.def
 
-POWER_TABLE = tclsh scripts/power_table.tcl -level $(LEVEL) -window $(POWER_WINDOW) -case $(POWER_CASE_FILE) \
-              -activity $(POWER_VCD) -scope $(POWER_SCOPE) -database $(POWER_DB)/6_final.odb \
-              -def $(POWER_DEF) -factor $(POWER_PEAK_FACTOR)
+POWER_BENCH = +test=$(POWER_CASE)$(if $(LEVEL_DEFINE), with $(LEVEL_DEFINE:-D%=%) defined)
+POWER_TABLE = tclsh scripts/power_table.tcl -level $(LEVEL) -bench "$(POWER_BENCH)" -window $(POWER_WINDOW) \
+              -case $(POWER_CASE_FILE) -activity $(POWER_VCD) -scope $(POWER_SCOPE) \
+              -database $(POWER_DB)/6_final.odb -def $(POWER_DEF) -factor $(POWER_PEAK_FACTOR)
 
 $(POWER_REPORT): $(POWER_CORNERS:%=$(POWER_DIR)/%/corner.txt) scripts/power_table.tcl \
                  $(wildcard $(POWER_SIGNOFF)/report.json) $(PEAK_POWER)

@@ -62,7 +62,8 @@ $(POWER_LINES_NETLIST): $(POWER_LINES_DB)/6_final.odb scripts/write_netlist.tcl
 
 # Each bench run is dumped whole at the top level of the RTL, which shows
 # the beats, the hit test, the catalog scan and the readout.
-$(POWER_LINES_OUT)/rtl/%.vcd: $(SIM_DIR)/rtl.f tb/wce_tb.sv tb/power_dump.sv $(wildcard rtl/*.sv) tests/cases/%.hex
+$(POWER_LINES_OUT)/rtl/%.vcd: $(SIM_DIR)/rtl.f tb/wce_tb.sv tb/power_dump.sv $(wildcard rtl/*.sv) \
+                              tests/cases/%$(POWER_CASE_SUFFIX).hex
 	mkdir -p $(dir $@)
 	$(call sim_rtl,power_dump,$(SIM_DIR)/rtl.f,$(LEVEL_DEFINE) tb/wce_tb.sv tb/power_dump.sv,+test=$* \
 	  +dump_from_ns=0 +dump_to_ns=1e12 \

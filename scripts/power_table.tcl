@@ -60,7 +60,7 @@ foreach {option value} $argv {
     -corner {
       lappend corners {*}[split $value =]
     }
-    -level - -window - -case - -activity - -scope - -database - -factor - -signoff - -def - -peak {
+    -level - -bench - -window - -case - -activity - -scope - -database - -factor - -signoff - -def - -peak {
       set options($option) $value
     }
     default {
@@ -68,7 +68,7 @@ foreach {option value} $argv {
     }
   }
 }
-foreach option {-level -window -case -activity -scope -database -factor -signoff -def} {
+foreach option {-level -bench -window -case -activity -scope -database -factor -signoff -def} {
   if {![info exists options($option)]} {
     fail "option $option is missing"
   }
@@ -238,7 +238,7 @@ puts "unit reads the idle set. The activity comes from a zero-delay simulation"
 puts "of the final netlist, so glitch power is left out."
 puts ""
 puts [format "%-22s %s" "Case file" $options(-case)]
-puts [format "%-22s %s" "Bench run" "+test=[file rootname [file tail $options(-case)]]"]
+puts [format "%-22s %s" "Bench run" $options(-bench)]
 puts [format "%-22s %s ns" "Window start" $start]
 puts [format "%-22s %s ns" "Window end" $end]
 puts [format "%-22s %s ns" "Window length" [expr {$end - $start}]]
