@@ -116,7 +116,8 @@ power-targets-level:
 power-targets: power-targets-level release-1.1
 	$(MAKE) --no-print-directory -j2 power-lines
 	$(MAKE) --no-print-directory -j2 power-lines POWER_LINES_DB=$(RELEASE_1_1_RESULTS) \
-	  POWER_LINES_OUT=$(POWER_BASELINE_OUT) POWER_LINES_UNITS=$(subst u_core.,,$(POWER_LINES_UNITS))
+	  POWER_LINES_OUT=$(POWER_BASELINE_OUT) POWER_LINES_UNITS=$(subst u_core.,,$(POWER_LINES_UNITS)) \
+	  POWER_LINES_BENCH="$(RELEASE_1_1_SOURCE)/rtl/wce_pkg.sv $(RELEASE_1_1_SOURCE)/tb/wce_tb.sv"
 	mkdir -p $(CHECKS_DIR)
 	$(POWER_TARGETS_CHECK) --release $(POWER_LINES_OUT)/power_lines.csv \
 	  --baseline $(POWER_BASELINE_OUT)/power_lines.csv > $(POWER_TARGETS); \

@@ -88,15 +88,18 @@ $(POWER_LINES_WINDOWS): $(POWER_LINES_CASES:%=$(POWER_LINES_OUT)/rtl/%.vcd) $(PO
 # Activity of each window on the netlist
 # ---------------------------------------------------------------------------
 
+# An earlier release's netlist runs with its own package and testbench,
+# since today's bench first reads registers that the release lacks.
+POWER_LINES_BENCH    ?= rtl/wce_pkg.sv tb/wce_tb.sv
 POWER_LINES_SIM_FILES = $(LEVEL_DEFINE) $(CELL_FILES) $(SRAM_CORES) $(SRAM_MODELS) $(POWER_LINES_NETLIST) \
-                        rtl/wce_pkg.sv tb/wce_tb.sv tb/power_dump.sv
+                        $(POWER_LINES_BENCH) tb/power_dump.sv
 
 power_lines_window = $$(awk '$$1 == "window" && $$2 == "$(1)" {print $$$(2)}' $(POWER_LINES_WINDOWS))
 
 # The run stops at the window's end, and the bench's checks up to there
 # must pass.
 $(POWER_LINES_OUT)/%/activity.vcd: SIM_THREADS = $(POWER_SIM_THREADS)
-$(POWER_LINES_OUT)/%/activity.vcd: $(POWER_LINES_WINDOWS) $(POWER_LINES_NETLIST) tb/power_dump.sv tb/wce_tb.sv \
+$(POWER_LINES_OUT)/%/activity.vcd: $(POWER_LINES_WINDOWS) $(POWER_LINES_NETLIST) tb/power_dump.sv $(POWER_LINES_BENCH) \
                                    scripts/power_lines.py $(filter $(SIM_DIR)/%,$(CELL_FILES))
 	mkdir -p $(dir $@)
 	rm -f $(dir $@)window.txt
