@@ -60,12 +60,13 @@ $(POWER_LINES_NETLIST): $(POWER_LINES_DB)/6_final.odb scripts/write_netlist.tcl
 # RTL runs and the line of each kind
 # ---------------------------------------------------------------------------
 
-# Each bench run is dumped whole at the top level of the RTL, which shows
-# the beats, the hit test, the catalog scan and the readout.
+# Each bench run is dumped whole at the top level of the RTL and of its
+# shared core, which shows the beats, the hit test, the catalog scan and
+# the readout.
 $(POWER_LINES_OUT)/rtl/%.vcd: $(SIM_DIR)/rtl.f tb/wce_tb.sv tb/power_dump.sv $(wildcard rtl/*.sv) \
                               tests/cases/%$(POWER_CASE_SUFFIX).hex
 	mkdir -p $(dir $@)
-	$(call sim_rtl,power_dump,$(SIM_DIR)/rtl.f,$(LEVEL_DEFINE) tb/wce_tb.sv tb/power_dump.sv,+test=$* \
+	$(call sim_rtl,power_dump,$(SIM_DIR)/rtl.f,$(LEVEL_DEFINE) -DPOWER_DUMP_CORE tb/wce_tb.sv tb/power_dump.sv,+test=$* \
 	  +dump_from_ns=0 +dump_to_ns=1e12 \
 	  +dump_file=$@.tmp) > $(POWER_LINES_OUT)/rtl/$*.log 2>&1 || (tail -20 $(POWER_LINES_OUT)/rtl/$*.log; false)
 	mv $@.tmp $@

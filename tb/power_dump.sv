@@ -26,6 +26,10 @@ module power_dump;
     #(from_ns);
     $dumpfile(dump_file);
     $dumpvars(1, bench.dut);
+`ifdef POWER_DUMP_CORE
+    // The RTL keeps the shared core's nets one level down
+    $dumpvars(1, bench.dut.u_core);
+`endif
     $display("POWER DUMP from %0.3f ns", $realtime);
 
     // The run ends with the window. Once the dump has started, the
