@@ -230,6 +230,7 @@ SIGNOFF_CHECKS := check_floorplan check_floorplan_bad gate-groups gate-groups-ba
                   check-clock-spacing check-clock-spacing-bad check-revision-ties check-revision-ties-bad \
                   hold-buffers hold-buffers-bad hold-classes hold-classes-bad hit-test-paths sim-scan sim-xprop sim-mbist-gate sim-mbist-fault sim-registers sim-registers-bad \
                   sim-attitude sim-attitude-bad sim-enables sim-enables-bad sim-mbist-force sim-mbist-force-bad \
+                  views check-views check-views-bad power-fail-cases \
                   $(if $(filter wce,$(LEVEL)),power-targets power-targets-bad sim-lockstep sim-lockstep-bad)
 
 # Checks that read both levels
@@ -250,9 +251,9 @@ signoff-level: synth gds release-2.1
 signoff-checks:
 	$(MAKE) --no-print-directory -k $(SIGNOFF_CHECKS)
 
-# Both levels' runs side by side, then the shared checks and each level's
-# own checks. The checks run even where a run fails, and the target fails
-# if any step does.
+# Both levels' runs side by side, then the shared checks, then each level's
+# own checks, the two levels side by side. The checks run even where a run
+# fails, and the target fails if any step does.
 signoff: signoff-layouts
 	mkdir -p $(SIGNOFF_LOGS)
 	status=0; \
@@ -267,9 +268,17 @@ signoff: signoff-layouts
 	done; \
 	$(MAKE) --no-print-directory -k $(SHARED_CHECKS) || status=1; \
 	for level in $(LEVELS); do \
-	  $(MAKE) --no-print-directory LEVEL=$$level signoff-checks > $(SIGNOFF_LOGS)/$$level.checks.log 2>&1 \
-	    || { status=1; echo "own checks of $$level: FAIL"; }; \
+	  ( $(MAKE) --no-print-directory LEVEL=$$level signoff-checks > $(SIGNOFF_LOGS)/$$level.checks.log 2>&1; \
+	    echo $$? > $(SIGNOFF_LOGS)/$$level.checks.status ) & \
+	done; \
+	wait; \
+	for level in $(LEVELS); do \
 	  grep -E '^(FAIL|make: \*\*\*)' $(SIGNOFF_LOGS)/$$level.checks.log; \
+	  if [ "$$(cat $(SIGNOFF_LOGS)/$$level.checks.status)" = 0 ]; then \
+	    echo "own checks of $$level: PASS"; \
+	  else \
+	    status=1; echo "own checks of $$level: FAIL"; \
+	  fi; \
 	done; \
 	exit $$status
 
