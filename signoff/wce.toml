@@ -8,6 +8,10 @@ design  = "designs/wce.json"
 # Flat level, both clocks from one source
 related_clocks = [["core_clk", "lite_clk"]]
 
+# The two levels' runs share the machine, which about triples the longest
+# bench run on the final netlist (tracking took over 20 minutes)
+patience = 3
+
 # ----------------------------------------------------------------------------
 # Implementation files
 # ----------------------------------------------------------------------------
