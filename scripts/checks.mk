@@ -46,8 +46,18 @@ PEAK_POWER_CHECK   = $(CHECK_PYTHON) scripts/peak_power.py --levels $(LEVELS) --
 
 .PHONY: peak-power peak-power-figure peak-power-bad
 
+# The levels' power lines run side by side
 peak-power:
-	for level in $(LEVELS); do $(MAKE) --no-print-directory -j2 LEVEL=$$level power-lines || exit 1; done
+	mkdir -p $(PEAK_POWER_DIR)
+	for level in $(LEVELS); do \
+	  ( $(MAKE) --no-print-directory -j2 LEVEL=$$level power-lines > $(PEAK_POWER_DIR)/power_lines_$$level.log 2>&1; \
+	    echo $$? > $(PEAK_POWER_DIR)/power_lines_$$level.status ) & \
+	done; \
+	wait; \
+	for level in $(LEVELS); do \
+	  [ "$$(cat $(PEAK_POWER_DIR)/power_lines_$$level.status)" = 0 ] \
+	    || { tail -20 $(PEAK_POWER_DIR)/power_lines_$$level.log; echo "FAIL power lines of $$level"; exit 1; }; \
+	done
 	$(MAKE) --no-print-directory peak-power-figure
 
 peak-power-figure:

@@ -40,15 +40,19 @@ ci-model:
 # Specification checks of the sign-off command
 # ---------------------------------------------------------------------------
 
-# Both levels side by side, each on half the machine
-CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants,coverage
-CI_SIGNOFF_JOBS   ?= 7
+# Both levels side by side, each on half the machine. In CI the mutants
+# and coverage run on the 16-slot level alone, and make signoff runs them on
+# both.
+CI_SIGNOFF_CHECKS_wce     ?= lock,design,bench
+CI_SIGNOFF_CHECKS_wce_s16 ?= lock,design,bench,mutants,coverage
+CI_SIGNOFF_JOBS           ?= 7
 
 ci-bench:
 	mkdir -p build/ci
 	status=0; \
 	for level in $(LEVELS); do \
-	  ( signoff run signoff/$$level.toml --only $(CI_SIGNOFF_CHECKS) -j $(CI_SIGNOFF_JOBS) \
+	  checks=$(CI_SIGNOFF_CHECKS_wce); [ $$level = wce_s16 ] && checks=$(CI_SIGNOFF_CHECKS_wce_s16); \
+	  ( signoff run signoff/$$level.toml --only $$checks -j $(CI_SIGNOFF_JOBS) \
 	      --out build/signoff/ci-bench-$$level > build/ci/bench_$$level.log 2>&1; \
 	    echo $$? > build/ci/bench_$$level.status ) & \
 	done; \
