@@ -34,6 +34,7 @@ include scripts/lockstep.mk
 include scripts/attitude.mk
 include scripts/enables.mk
 include scripts/mbist_force.mk
+include scripts/handover.mk
 include scripts/power_lines.mk
 include scripts/views.mk
 
@@ -229,7 +230,7 @@ SIGNOFF_CHECKS := check_floorplan check_floorplan_bad gate-groups gate-groups-ba
                   check-tm2 check-current check-clock-tree check-clock-routes check-clock-routes-bad \
                   check-clock-spacing check-clock-spacing-bad check-revision-ties check-revision-ties-bad \
                   hold-buffers hold-buffers-bad hold-classes hold-classes-bad hit-test-paths sim-scan sim-xprop sim-mbist-gate sim-mbist-fault sim-registers sim-registers-bad \
-                  sim-attitude sim-attitude-bad sim-enables sim-enables-bad sim-mbist-force sim-mbist-force-bad \
+                  sim-attitude sim-attitude-bad sim-enables sim-enables-bad sim-mbist-force sim-mbist-force-bad sim-handover sim-handover-bad \
                   views check-views check-views-bad power-fail-cases \
                   $(if $(filter wce,$(LEVEL)),power-targets power-targets-bad sim-lockstep sim-lockstep-bad)
 

@@ -4,7 +4,7 @@
 
 # Each check of a level runs as NAME@LEVEL. The 16-slot level's whole set
 # runs first, then the 12-slot level's, which shares the bench and the flow.
-CI_LEVEL_TARGETS := ci-place ci-floorplan ci-gates ci-early ci-equiv ci-attitude ci-enables ci-mbist ci-registers
+CI_LEVEL_TARGETS := ci-place ci-floorplan ci-gates ci-early ci-equiv ci-attitude ci-enables ci-handover ci-mbist ci-registers
 CI_TARGETS       := ci-model ci-bench $(CI_LEVEL_TARGETS:%=%@wce_s16) ci-place-bad ci-lockstep \
                     $(CI_LEVEL_TARGETS:%=%@wce) ci-checks
 
@@ -81,6 +81,11 @@ ci-attitude:
 ci-enables:
 	$(MAKE) --no-print-directory sim-enables
 	$(MAKE) --no-print-directory sim-enables-bad
+
+# Table hand-over at a period boundary, and the bench on its bad copy
+ci-handover:
+	$(MAKE) --no-print-directory sim-handover
+	$(MAKE) --no-print-directory sim-handover-bad
 
 # Memory BIST on the RTL against a faulty macro of each kind and against
 # forced read bits, and their bad cases

@@ -138,3 +138,8 @@ files = ["tests/enables/enables_tb.sv"]
 [[extra_bench]]
 top   = "mbist_force_tb"
 files = ["tests/mbist_force/mbist_force_tb.sv"]
+
+# An ordinary table completed in the cycle of a period boundary's hand-over
+[[extra_bench]]
+top   = "handover_tb"
+files = ["tests/handover/handover_tb.sv"]

@@ -143,3 +143,9 @@ defines = ["WCE_S16"]
 top     = "mbist_force_tb"
 files   = ["tests/mbist_force/mbist_force_tb.sv"]
 defines = ["WCE_S16"]
+
+# An ordinary table completed in the cycle of a period boundary's hand-over
+[[extra_bench]]
+top     = "handover_tb"
+files   = ["tests/handover/handover_tb.sv"]
+defines = ["WCE_S16"]
