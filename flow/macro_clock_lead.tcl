@@ -70,6 +70,7 @@ proc wce_lead_macro_clocks {aim limit max_fanout} {
   set moves 0
   set ::wce_macro_resized 0
   set leads {}
+  set left {}
 
   wce_size_macro_clock_drivers $pins $mean $aim $limit
 
@@ -104,8 +105,33 @@ proc wce_lead_macro_clocks {aim limit max_fanout} {
       }
       set lead $moved
       incr moves
+      lappend left [$net getName]
     }
   }
+
+  # A clock buffer whose every load moved up is taken out, and so on up
+  # the branch
+  set removed 0
+  set emptied [lsort -unique $left]
+  while {[llength $emptied]} {
+    set emptied [lassign $emptied name]
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    set loads 0
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other getIoType] eq "INPUT"} { incr loads } elseif {[$other isOutputSignal]} { set driver [$other getInst] }
+    }
+    if {$loads > 0 || [llength [$net getBTerms]] > 0 || $driver eq "" ||
+        ![regexp {^sg13g2_buf_} [[$driver getMaster] getName]]} continue
+    set parent [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    incr removed
+    if {$parent ne "NULL"} { lappend emptied [$parent getName] }
+  }
+  if {$removed > 0} { estimate_parasitics -placement }
+  puts "macro_clock_lead: $removed clock buffers left without a load removed"
 
   # Moves put pins on new nets, whose drivers are sized in turn
   wce_size_macro_clock_drivers $pins $mean $aim $limit
