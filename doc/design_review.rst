@@ -222,12 +222,14 @@ specification and the build, and the check or run that covers it.
 =====  ========  ========================================================  ========================================================  =========================
 Case   Severity  Failing case                                              Fix                                                       Covered by
 =====  ========  ========================================================  ========================================================  =========================
-D1     medium    The hold-buffer target of 2,900 against release 2.0's     Each class gets a measure (15.4): repair pads only the    hold-classes,
-                 3,896 had a measure for the scan inputs alone, whose      ends that miss the margin, chains ordered again after     hold-buffers, run record
-                 1,085 buffers would have had to fall to about 89          the tree, macro clock pins lead the registers' mean,      release_3_0
-                                                                           every end under the margin classified by its worst
-                                                                           corner before the repairs. The target stays, 3,335 at 16
-                                                                           slots by the register count
+D1     medium    The hold-buffer target of 2,900 against release 2.0's     Each class gets a measure (15.4): repair pads only the    hold-classes and its
+                 3,896 had a measure for the scan inputs alone, whose      ends that miss the margin, hold is repaired on extracted  bad case, hold-buffers
+                 1,085 buffers would have had to fall to about 89          wires after detailed routing, chains ordered again after  and its bad case, run
+                                                                           the tree, macro clock pins lead the registers' mean, the  record release_3_0
+                                                                           skew across gates is read at the fast corner and bounded
+                                                                           at 0.45 ns, and every end under the margin is classified
+                                                                           by its worst corner before the repairs. The target
+                                                                           stays, 3,335 at 16 slots by the register count
 D2     medium    No configuration named the frozen reference, so a pin     Each level's frozen check keeps ports, outline, pins and  release-2.1, sign-off
                  moved in either new layout would pass sign-off and show   pin order of release 2.1's final DEF, rebuilt from        frozen at both levels,
                  only when a chip takes the other level                    e118790 with its hash checked. LEF pins and taps are      check-views,
@@ -250,9 +252,9 @@ D5     minor     N_STARS as a package constant cannot differ between two   The c
                                                                                                                                      slots)
 =====  ========  ========================================================  ========================================================  =========================
 
-The fix of D1 also named a bound on the skew between gated branches at the
-fast corner. It is not built as a measure of its own. The ends across
-gated branches are classified with their branch pairs (make hold-classes),
-and the repair covers them. The frozen table of D2 belongs to each level's
+The bound of D1 on the skew between gated branches at the fast corner is
+held by make hold-classes, which fails above 0.45 ns, and not by a step
+of the tree builder, since the worst pair read 0.42 ns and needed few
+buffers. The frozen table of D2 belongs to each level's
 sign-off configuration and not to the locked limits, because its path
 follows the build.
