@@ -229,6 +229,7 @@ signoff_timing: finish
 SIGNOFF_CHECKS := check_floorplan check_floorplan_bad gate-groups gate-groups-bad check-spares check-spares-bad \
                   check-tm2 check-current check-clock-tree check-clock-routes check-clock-routes-bad \
                   check-clock-spacing check-clock-spacing-bad check-revision-ties check-revision-ties-bad \
+                  check-net-connected check-net-connected-bad \
                   hold-buffers hold-buffers-bad hold-classes hold-classes-bad hit-test-paths sim-scan sim-xprop sim-mbist-gate sim-mbist-fault sim-registers sim-registers-bad \
                   sim-attitude sim-attitude-bad sim-enables sim-enables-bad sim-mbist-force sim-mbist-force-bad sim-handover sim-handover-bad \
                   views check-views check-views-bad power-fail-cases \
