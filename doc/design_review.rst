@@ -254,7 +254,7 @@ D5     minor     N_STARS as a package constant cannot differ between two   The c
 
 The bound of D1 on the skew between gated branches at the fast corner is
 held by make hold-classes, which fails above 0.45 ns, and not by a step
-of the tree builder, since the worst pair read 0.42 ns and needed few
+of the tree builder, since the worst pair read 0.38 ns in run 44 and needed few
 buffers. The frozen table of D2 belongs to each level's
 sign-off configuration and not to the locked limits, because its path
 follows the build.

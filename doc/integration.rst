@@ -807,6 +807,25 @@ wce_s16 and tests/cases/workload.hex for wce. The chip should size its
 supply and its share of the drop from the shared figure in the
 peak-power file of the release, whichever level it takes.
 
+The figures of the release run (run 44) are given below. They are the
+sign-off readings at the slow corner and rest on the SRAMs' Liberty
+energies, so they are estimates.
+
+==================================  ===============  ===============
+Figure                              wce              wce_s16
+==================================  ===============  ===============
+Bench window (mW)                   39.284           39.542
+Moved window (mW)                   41.628           41.104
+Shared peak figure (mW)             41.628           41.628
+Load of the grid check, 1.25 x      52.035 mW        52.035 mW
+Static drop at that load            1.134%           0.672%
+Current density at that load        27.0% (Metal1)   18.6% (Metal1)
+==================================  ===============  ===============
+
+The shared figure comes from the 12-slot level. The 16-slot level's
+windows are longer (136 beats against 102 in the bench's window), so its
+mean power over them is lower.
+
 9.4 Changes for the chip
 ------------------------
 

@@ -1409,9 +1409,9 @@ Ports and the rest             Classified by worst corner before the repairs   s
    gated branches, make hold-classes reads the skew between the launch and
    capture branches at the fast corner and fails above a bound of
    0.45 ns. The tree itself is not rebuilt from that reading, since the
-   worst pair at 16 slots (the cutter's stage gate to one of the shifter's
-   form gates) read 0.42 ns after global routing and its ends needed a
-   few buffers only.
+   worst pair at 16 slots read 0.38 ns after global routing in the
+   release run (0.42 ns in the layout runs, the cutter's stage gate to one
+   of the shifter's form gates) and its ends needed a few buffers only.
 6. Classes. make hold-classes reads the database after the tree and
    before its repair, and the one after global routing and before its
    repair. It sorts every end under the margin by its worst corner into

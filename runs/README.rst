@@ -113,6 +113,33 @@ Run    Change                        Nets    Wire after  DRC    Arc change
 36     Clean-clone rebuild           29      3,382       0      +2.99
 =====  ============================  ======  ==========  =====  ===========
 
+The runs of release 3.0 follow, each ``make gds`` at each level (runs 37
+to 42) or the sign-off of both levels (runs 43 and 44). Slack and hold
+are from the flow's final report, insertion and skew from its clock report
+at the slow corner, overflow from the last global route, and hold buffers
+count what the repair stages inserted. Runs 43 and 44 give sign-off's
+slack, check-clock-tree at the slow corner and make hold-buffers (run
+record release_3_0).
+
+=====  ========  ========  =======  ==============  ============  ========  =====  =======
+Run    Level     Stage     WNS      Hold slow/fast  Insertion /   Overflow  DRC    Hold
+                           (ns)     (ns)            skew (ns)                      buffers
+=====  ========  ========  =======  ==============  ============  ========  =====  =======
+37     wce       finish    +1.097   +0.14 / +0.10   2.40 / 0.31   1         0      1,671
+37     wce_s16   finish    +1.086   +0.20 / +0.05                 1         0      1,908
+38     wce       finish    +1.090   +0.13 / +0.10                 1         0      2,439
+39     wce       finish    +1.277   +0.21 / +0.10   2.15 / 0.42   0         0      1,951
+39     wce_s16   finish    +0.677   +0.20 / +0.09   2.29 / 0.46   0         0      1,855
+40     wce       finish    +1.061   +0.21 / +0.10   2.16 / 0.44   1         0      1,932
+40     wce_s16   finish    +1.282   +0.21 / +0.09   2.30 / 0.51   0         0      1,414
+42     wce       finish    +1.336   +0.21 / +0.10   2.15 / 0.44   0         0      1,389
+42     wce_s16   finish    +1.276   +0.21 / +0.09   2.28 / 0.50   0         0      1,319
+43     wce       signoff   +1.333   +0.20 / +0.05   2.26 / 0.43   0         0      1,373
+43     wce_s16   signoff   +1.240   +0.20 / +0.05   2.45 / 0.50   0         0      1,293
+44     wce       signoff   +1.043   +0.20 / +0.06   2.28 / 0.44   0         0      1,360
+44     wce_s16   signoff   +1.273   +0.20 / +0.04   2.44 / 0.49   0         0      1,302
+=====  ========  ========  =======  ==============  ============  ========  =====  =======
+
 2. Records
 ==========
 
@@ -138,4 +165,6 @@ Record                          Subject
                                 (runs 16 to 28)
 ``release_2_1.rst``             Release 2.1, ID revision by a metal-only change of
                                 release 2.0 (runs 29 to 36)
+``release_3_0.rst``             Release 3.0, the 12-slot and 16-slot levels on new
+                                base layers (runs 37 to 44)
 ==============================  =====================================================

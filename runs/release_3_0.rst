@@ -84,7 +84,7 @@ Run    Level     Change                                        WNS      Hold slo
 40     wce       Macro drivers sized, pins moved only where    +1.061   +0.21/+0.10   1         1,932
                  that gains time (eba244c)
 40     wce_s16   as above                                      +1.282   +0.21/+0.09   0         1,414
-41     both      ``signoff run`` of run 40 at both levels      see text
+41     both      ``signoff run`` of run 40 at both levels      -
 42     wce       Hold repaired after detailed routing, clock   +1.336   +0.21/+0.10   0         1,389
                  nets from Metal3, no move onto a net at the
                  fanout limit (four threads)
@@ -167,3 +167,175 @@ there and ended with hold at +0.101 ns at the fast corner, as before.
 That trial still ended one track over at x 1354 um, and with the clock
 nets held to Metal3 and up, which leaves Metal2 to the pin escapes, the
 overflow was gone with no detailed-route violation.
+
+Run 43 ran ``signoff-layouts`` and both levels' sign-off runs with
+--record on commit 31527f9, side by side. Both failed gatesim on the
+tracking run of the final netlist, which gave no verdict within 20
+minutes while the two runs and the extra DRC rules shared the machine,
+and the 16-slot level's frozen check stopped because it loads the start
+DEF under the level's top, wce_s16, while release 2.1's DEF names wce.
+Both configurations now set patience to 3, and the 16-slot level's start
+is a copy of release 2.1's final DEF with its DESIGN statement alone named
+wce_s16, made by ``make release-2.1-start`` after the hash check (the
+frozen check then passed, 4 of 4 items). Every other check of the command
+passed at both levels. The own checks on run 43's layouts then failed
+only check-clock-tree, on leaf nets without a load: the macro clock lead
+had moved every load of three leaf buffers at 12 slots and one at 16 up
+their branch. The lead now takes such buffers out (commit 7620d70).
+
+The mutant check of run 43 left five survivors at 12 slots and four at
+16. The new bench tests/handover catches the first (the scheduler's
+hand-over at a period boundary, wce_sched.sv:203), at both levels, and
+fails on that mutant by its bad case. The other four were judged
+equivalent from the RTL and from cycle-by-cycle trace comparisons of a
+mutated copy against the RTL at both levels, which showed no output
+difference: wce_sched.sv:272 (discard, whose effect every reader masks by
+tbl_ready), wce_shift.sv:384 and wce_sched.sv:769 (registers never reset
+whose readers reset two cycles later, or whose value every scan writes
+before it is read) and wce_sram_acc.sv:86 (read_done stuck at 1, which
+changes the read register only between a reset and the memory's first
+read). They are not proved and stay listed as open (README).
+
+5. Sign-off (Run 44)
+====================
+
+Commit 7620d70 was cloned afresh and built with ``make signoff THREADS=8
+SIGNOFF_ARGS=--record`` from an empty build folder and an empty HOME. The
+target synthesized and laid out both levels, whose final DEFs equalled
+those of the same flow at four threads (wce 12d7efd1..., wce_s16
+e06e35e4...), rebuilt release 2.1 from e118790 (with release 2.0 inside)
+and matched its DEF hash, and ran both levels' sign-off runs side by
+side (``-j 7`` each), which wrote both levels' figures to runs/signoff.csv.
+
+* wce: SIGNOFF PASS, 30 checks passed (rebuilt, levels, faults and record
+  not applicable), 70 min to its last check.
+* wce_s16: SIGNOFF FAIL on parasitics alone, 29 passed, 73 min. The
+  extraction left tie_spare_west_20_lo_net in two pieces: its RC network
+  runs from the tie cell's output to a Metal3 jog of 0.42 um and stops,
+  and the rest of the net forms a second network, where the DEF has the
+  jog's end on the next Metal3 run's end. The command's own routing check
+  (no open, no short) and LVS passed on the same layout, and the project's
+  check-net-connected, which builds the net from its wire, via and pin
+  shapes, found it in one piece (79 shapes, 9 pins) and failed on a copy
+  with the Metal3 run after the jog taken out. The item now stands in
+  signoff/pending as a fault of the command, so the level reads SIGNOFF
+  OPEN. The net is a spare tie net and carries no timing.
+
+The sign-off figures of both levels follow (slack in ns, slow corner for
+setup, fast corner for hold unless named).
+
+==============================  ==================  ==================
+Figure                          wce                 wce_s16
+==============================  ==================  ==================
+Setup, func                     +1.043              +1.273
+Setup, shift and capture        +11.920             +13.546
+Hold, fast                      +0.059              +0.037
+Hold, typical                   +0.128              +0.137
+Hold, slow                      +0.195              +0.202
+Power, bench window (mW)        39.284              39.542
+Static drop at that power       0.856% (9.24 mV)    0.510% (5.51 mV)
+Logic cells                     31,273              35,222
+Placed cells                    45,591              50,163
+Cell area (um2)                 889,072             993,527
+Utilization, macros included    54.9%               56.7%
+Wire (m)                        4.27                4.55
+Router violations, DRC          0, 0                0, 0
+Coverage, lines / branches      99.3% / 98.1%       99.3% / 98.1%
+Mutants, all / control          90.0% / 95.0%       93.3% / 95.0%
+==============================  ==================  ==================
+
+The mutant figures count the extra benches. The design's own bench alone
+caught 83.3% and 85.0% at 12 slots and 86.7% and 85.0% at 16, which a
+release run of the command binds. The survivors at 12 slots are
+wce_sched.sv:272, wce_shift.sv:384 and wce_sched.sv:769 of the whole draw
+and wce_sram_acc.sv:86 of the control draw, and at 16 slots the first two
+and wce_sram_acc.sv:86, all judged equivalent above and not proved.
+
+6. Hold Buffers of the Release
+==============================
+
+The next table counts the hold buffers of each final database by the pin
+they feed (make hold-buffers, a buffer that feeds another counting as a
+chain link), against release 2.0's.
+
+====================  ===========  ========  ========
+Fed pin               Release 2.0  wce       wce_s16
+====================  ===========  ========  ========
+SRAM inputs           484          462       452
+Register scan input   1,085        29        45
+Register D            1,004        345       384
+Register scan enable  3            0         2
+Chain links           1,438        504       397
+Logic                 57           32        35
+Buffers               3,896        1,360     1,302
+Target                2,900        2,900     3,335
+====================  ===========  ========  ========
+
+The stages inserted them as follows.
+
+================================  ===========  ========  ========
+Stage                             Release 2.0  wce       wce_s16
+================================  ===========  ========  ========
+Floorplan                         16           16        19
+Tree                              1,539        1,314     1,233
+Global route (setup repair only)  471          11        17
+After detailed routing            1,886        35        52
+================================  ===========  ========  ========
+
+Each count is under its target with every hold slack positive (+0.059
+and +0.037 ns at the fast corner). The scan inputs fell by 97%, from the
+scan order after the tree, the register inputs by two thirds, and the
+later stages by 98%, from repairing only the ends under the margin and
+repairing hold on extracted wires. The SRAM inputs kept almost all of
+theirs: their hold time binds at the slow corner, where the lead of up to
+0.29 ns covers only a part of it.
+
+7. Own Checks (Run 44)
+======================
+
+The same target then ran the shared checks and each level's own checks
+on run 44's layouts. The shared checks passed: peak-power and its bad
+cases, and check-level-pins (223 signal pins and 10 tap shapes equal at
+both levels) with its bad case. The disk of the build machine filled
+while they ran, which stopped release 1.1's rebuild for the power targets
+and one of the power file's bad cases. Once space was freed those three
+targets were run again in the same clone and passed (power-fail-cases at
+16 slots, power-targets and power-targets-bad at 12). Every other own
+check passed at the first attempt, each bad case failing on its fault.
+
+================================  ========================  ========================
+Own check                         wce                       wce_s16
+================================  ========================  ========================
+Peak figure, bench / moved (mW)   39.284 / 41.628           39.542 / 41.104
+Shared figure, load at 1.25 x     41.628 mW, 52.035 mW      41.628 mW, 52.035 mW
+Static drop at that load          1.134%                    0.672%
+Current density at that load      27.0% (VSS Metal1)        18.6% (VSS Metal1)
+Clock insertion, latest (ns)      2.28                      2.44
+Clock skew, worst mode/corner     0.44 ns                   0.49 ns
+Clock nets at double spacing      1,843, none closer        2,222, none closer
+Hit test, worst setup (slow)      +2.376 ns                 +1.585 ns
+Hold skew across gates (fast)     0.30 ns, bound 0.45 ns    0.38 ns, bound 0.45 ns
+Revision ties, free tie           1.9 to 3.8 um             1.9 to 3.8 um
+Spare cells, reach clear          739 (1.66%), 312 um       812 (1.66%), 302 um
+Registers on the final netlist    52 reads, 0 errors        52 reads, 0 errors
+Scan chains                       8 of 957 to 958 flops     8 of 1,101 to 1,102
+Lockstep against release 2.1      16.9 M cycles, none       not a target
+================================  ========================  ========================
+
+The shared peak figure comes from the 12-slot level's moved window, not
+from the 16-slot level as the plan expected: the 16-slot level's bench
+window is 136 beats long against 102, so its mean power over the window is
+lower, and its moved window as well. The 16-slot level's worst hit-test
+path, +1.585 ns at the slow corner, runs from the beat's start-of-frame
+register through the 16-entry compare and priority select to an odd-word
+register of stage 1. Every stage-1 register is listed with its slack in
+the check's report (build/wce_s16/checks/hit_test_paths.rpt).
+
+8. Not Run
+==========
+
+The kit's density rules and the stricter antenna deck were not run. The
+rebuild of the release commit itself, which adds run 44's records, the
+pending row, the net check and the documents to 7620d70, was not run
+again: the layouts and the sign-off command's inputs are those of run
+44.
