@@ -1345,8 +1345,14 @@ coordinates). The first gcells of the east region carry the east units'
 north and south wires along that edge, and the units' own pins there took
 the last Metal2 track of the gcell column, so global routing at 16 slots
 ended one track over at x 1930 um. With the strip, global routing at 16
-slots ended without overflow. The run record release_3_0 gives both
-levels' global and detailed routing.
+slots ended without overflow. At 12 slots one track stayed over at x
+1354 um under sum macro u_sum_s0_g0_odd, where an accumulator gate's
+clock net crossed the pin escapes beside the tie cells of the macro's mask
+pins. The clock nets, which take two Metal2 tracks each at double spacing,
+are therefore routed on Metal3 and up (WCE_MIN_CLOCK_LAYER in
+flow/config.mk), and both levels then ended global routing without
+overflow. The run record release_3_0 gives both levels' global and
+detailed routing.
 
 Each level's sign-off configuration holds a frozen check against release
 2.1's final DEF, rebuilt from commit e118790 by make release-2.1 with its
