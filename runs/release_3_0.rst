@@ -202,7 +202,7 @@ read). They are not proved and stay listed as open (README).
 Commit 7620d70 was cloned afresh and built with ``make signoff THREADS=8
 SIGNOFF_ARGS=--record`` from an empty build folder and an empty HOME. The
 target synthesized and laid out both levels, whose final DEFs equalled
-those of the same flow at four threads (wce 12d7efd1..., wce_s16
+those of the same flow at four and six threads (wce 12d7efd1..., wce_s16
 e06e35e4...), rebuilt release 2.1 from e118790 (with release 2.0 inside)
 and matched its DEF hash, and ran both levels' sign-off runs side by
 side (``-j 7`` each), which wrote both levels' figures to runs/signoff.csv.
@@ -330,6 +330,12 @@ path, +1.585 ns at the slow corner, runs from the beat's start-of-frame
 register through the 16-entry compare and priority select to an odd-word
 register of stage 1. Every stage-1 register is listed with its slack in
 the check's report (build/wce_s16/checks/hit_test_paths.rpt).
+
+The kit's extra DRC rules ran once on each level's final GDS, copies of
+run 44's (the recipe of ``make full-drc``, signoff/LEVEL_full_drc.toml with
+its own output folder), beside run 44: drc passed 3 of 3 items at both
+levels, and the maximum rule set found 0 errors in each (120 min at 12
+slots, 124 min at 16).
 
 8. Not Run
 ==========
