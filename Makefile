@@ -18,10 +18,11 @@ ROOT            := $(abspath .)
 PLATFORM_ID     := ihp-sg13g2
 FLOW_WORK       := $(ROOT)/$(BUILD)/orfs
 RESULTS         := $(FLOW_WORK)/results/$(PLATFORM_ID)/$(LEVEL)/base
+JOINT_RESULTS   := $(FLOW_WORK)/results/$(PLATFORM_ID)/$(LEVEL)/joints
 RELEASE_RESULTS := $(RESULTS)
-FINAL_DIR       := $(RESULTS)
-FLOW_RESULTS    := $(RESULTS)
-VIEWS_DB_DIR    := $(RESULTS)
+FINAL_DIR       := $(JOINT_RESULTS)
+FLOW_RESULTS    := $(JOINT_RESULTS)
+VIEWS_DB_DIR    := $(JOINT_RESULTS)
 
 include tools/tools.mk
 include scripts/checks.mk
@@ -37,6 +38,7 @@ include scripts/mbist_force.mk
 include scripts/handover.mk
 include scripts/power_lines.mk
 include scripts/views.mk
+include scripts/joints.mk
 
 .DEFAULT_GOAL := all
 
@@ -192,7 +194,17 @@ finish: route
 	$(MAKE) --no-print-directory $(REPORTS)/6_final_timing.rpt $(REPORTS)/6_final_clock.rpt
 	! grep -B4 'VIOLATED' $(REPORTS)/6_final_timing.rpt
 
+# Nets that extraction reads open, routed again on the metal alone
+# (scripts/joints.mk). Its result is the layout that sign-off and the
+# hand-off views read.
 gds: finish
+	$(MAKE) --no-print-directory joints $(REPORTS)/joints_timing.rpt
+	! grep -B4 'VIOLATED' $(REPORTS)/joints_timing.rpt
+
+$(REPORTS)/joints_timing.rpt: $(JOINT_RESULTS)/6_final.odb flow/report_stage.tcl
+	mkdir -p $(dir $@)
+	ODB_FILE=$< $(STAGE_ENV) $(PNR_CMD) flow/report_stage.tcl > $@ 2>&1 || (tail -20 $@; false)
+	grep -E '^(setup|hold|design|util|clock)_|^Design area' $@
 
 # ---------------------------------------------------------------------------
 # Layout picture
@@ -205,7 +217,7 @@ PICTURE_PYTHON ?= $(or $(PYTHON_EXE),python3)
 picture: $(PICTURE)
 	cp $(PICTURE) doc/layout_$(LEVEL).png
 
-$(PICTURE): $(RESULTS)/6_final.def scripts/layout_picture.py
+$(PICTURE): $(FINAL_DIR)/6_final.def scripts/layout_picture.py
 	$(PICTURE_PYTHON) scripts/layout_picture.py --def $< --lef $(PICTURE_LEFS) --out $@
 
 # ---------------------------------------------------------------------------
@@ -229,7 +241,7 @@ signoff_timing: finish
 SIGNOFF_CHECKS := check_floorplan check_floorplan_bad gate-groups gate-groups-bad check-spares check-spares-bad \
                   check-tm2 check-current check-clock-tree check-clock-routes check-clock-routes-bad \
                   check-clock-spacing check-clock-spacing-bad check-revision-ties check-revision-ties-bad \
-                  check-net-connected check-net-connected-bad \
+                  joints-list-bad joints-pieces-bad \
                   hold-buffers hold-buffers-bad hold-classes hold-classes-bad hit-test-paths sim-scan sim-xprop sim-mbist-gate sim-mbist-fault sim-registers sim-registers-bad \
                   sim-attitude sim-attitude-bad sim-enables sim-enables-bad sim-mbist-force sim-mbist-force-bad sim-handover sim-handover-bad \
                   views check-views check-views-bad power-fail-cases \
@@ -245,10 +257,10 @@ signoff-layouts:
 	  $(MAKE) --no-print-directory LEVEL=$$level synth gds || exit 1; \
 	done
 	$(MAKE) --no-print-directory release-2.1
-	$(MAKE) --no-print-directory LEVEL=wce_s16 release-2.1-start
+	$(MAKE) --no-print-directory LEVEL=wce_s16 release-3.0-start
 
 # The command's run of one level
-signoff-level: synth gds release-2.1 release-2.1-start
+signoff-level: synth gds release-2.1 $(if $(filter wce_s16,$(LEVEL)),release-3.0-start)
 	signoff run signoff/$(LEVEL).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)
 
 signoff-checks:
@@ -294,7 +306,7 @@ full-drc: synth gds
 	rm -rf $(FULL_DRC_DIR)
 	mkdir -p $(FULL_DRC_DIR)
 	cp $(SYNTH_NETLIST) $(FULL_DRC_DIR)/1_2_yosys.v
-	cp $(RESULTS)/6_final.def $(RESULTS)/6_final.gds $(FULL_DRC_DIR)/
+	cp $(FINAL_DIR)/6_final.def $(FINAL_DIR)/6_final.gds $(FULL_DRC_DIR)/
 	signoff run signoff/$(LEVEL)_full_drc.toml --only drc -j 2 --out build/signoff/$(LEVEL)-full_drc
 
 # ---------------------------------------------------------------------------

@@ -310,5 +310,5 @@ hold-classes-bad:
 
 hit-test-paths:
 	mkdir -p $(CHECKS_DIR)
-	HIT_LEVEL=$(LEVEL) $(CHECK_OPENROAD) scripts/hit_test_paths.tcl > $(CHECKS_DIR)/hit_test_paths.rpt 2>&1; \
+	HIT_LEVEL=$(LEVEL) HIT_DEF=$(FINAL_DEF) $(CHECK_OPENROAD) scripts/hit_test_paths.tcl > $(CHECKS_DIR)/hit_test_paths.rpt 2>&1; \
 	  status=$$?; sed -n '/^hit_test_paths/,/^hit_test_paths: worst/p' $(CHECKS_DIR)/hit_test_paths.rpt; exit $$status

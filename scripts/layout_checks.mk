@@ -85,34 +85,3 @@ check-clock-spacing-bad:
 	grep '^FAIL Metal3 .* to clock_spacing_probe: 0.210 um' $(LAYOUT_CASES)/clock_spacing_probe.log
 	! grep -q '^check_clock_spacing: PASS' $(LAYOUT_CASES)/clock_spacing_probe.log
 	@echo "check-clock-spacing-bad: the probe wire failed"
-
-# ---------------------------------------------------------------------------
-# Nets in one piece
-# ---------------------------------------------------------------------------
-
-# The sign-off extraction split one routed net of the 16-slot level in two
-# at a wrong-way Metal3 jog that the router joins end to end. This check
-# holds each named net's wires, vias and pins to one piece by their shapes.
-CONNECTED_NETS_wce     ?=
-CONNECTED_NETS_wce_s16 ?= tie_spare_west_20_lo_net
-CONNECTED_CHECK         = $(CHECK_PYTHON) scripts/check_net_connected.py --lef $(LAYOUT_LEFS)
-
-.PHONY: check-net-connected check-net-connected-bad
-
-check-net-connected:
-	mkdir -p $(CHECKS_DIR)
-	@test -n "$(CONNECTED_NETS_$(LEVEL))" || { echo "check-net-connected: no net named for $(LEVEL)"; exit 0; }
-	$(CONNECTED_CHECK) --def $(FINAL_DEF) --net $(CONNECTED_NETS_$(LEVEL)) > $(CHECKS_DIR)/net_connected.rpt; \
-	  status=$$?; cat $(CHECKS_DIR)/net_connected.rpt; exit $$status
-
-# The first net with its Metal3 run after the jog taken out must fail
-check-net-connected-bad:
-	mkdir -p $(LAYOUT_CASES)
-	@test -n "$(CONNECTED_NETS_$(LEVEL))" || { echo "check-net-connected-bad: no net named for $(LEVEL)"; exit 0; }
-	net=$(firstword $(CONNECTED_NETS_$(LEVEL))); \
-	awk -v net="$$net" '$$1 == "-" && $$2 == net { inside = 1 } \
-	  inside && !cut && /NEW Metal3/ { cut = 1; next } \
-	  inside && /;$$/ { inside = 0 } { print }' $(FINAL_DEF) > $(LAYOUT_CASES)/net_cut.def
-	! $(CONNECTED_CHECK) --def $(LAYOUT_CASES)/net_cut.def --net $(firstword $(CONNECTED_NETS_$(LEVEL))) \
-	  > $(LAYOUT_CASES)/net_cut.log
-	grep '^FAIL $(firstword $(CONNECTED_NETS_$(LEVEL))): [0-9]* pieces' $(LAYOUT_CASES)/net_cut.log

@@ -123,18 +123,30 @@ release-2.1: $(RELEASE_2_1_RESULTS)/6_final.def
 release-2.1-check:
 	echo "$(RELEASE_2_1_DEF_SHA256)  $(RELEASE_2_1_RESULTS)/6_final.def" | sha256sum -c
 
-# The frozen check loads its start under the level's top, so the 16-slot
-# level's start is release 2.1's final DEF with only its DESIGN statement
-# named wce_s16. The copy must differ from the checked DEF in that line
-# alone.
-RELEASE_2_1_START_S16 := $(RELEASE_2_1_DIR)/wce_s16_start.def
+# ---------------------------------------------------------------------------
+# Release 3.0
+# ---------------------------------------------------------------------------
 
-$(RELEASE_2_1_START_S16): $(RELEASE_2_1_RESULTS)/6_final.def
-	$(MAKE) --no-print-directory release-2.1-check
-	sed 's/^DESIGN wce ;$$/DESIGN wce_s16 ;/' $< > $@.tmp
-	test "$$(diff $< $@.tmp | grep -c '^[<>]')" = 2
-	grep -q '^DESIGN wce_s16 ;$$' $@.tmp
+# Release 3.0's layouts are the main flow's final files, which the flow
+# still builds unchanged (run 44's hashes). The joints stage starts from
+# them, and a level whose nets it reroutes is frozen against its own
+# release 3.0 DEF.
+RELEASE_3_0_COMMIT            := 495f459
+RELEASE_3_0_DEF_SHA256_wce     := 12d7efd167baf159abdb053127140e5aaec43a3207e198b985e1a792e1154c9c
+RELEASE_3_0_DEF_SHA256_wce_s16 := e06e35e4d68ee0dda74a478b7d95fe6549697f022dcf0856f59ab08afab90a69
+RELEASE_3_0_DIR               := build/release_3_0
+RELEASE_3_0_START             := $(RELEASE_3_0_DIR)/$(LEVEL)_final.def
+
+.PHONY: release-3.0-check release-3.0-start
+
+release-3.0-check: $(RESULTS)/6_final.def
+	echo "$(RELEASE_3_0_DEF_SHA256_$(LEVEL))  $(RESULTS)/6_final.def" | sha256sum -c
+
+$(RELEASE_3_0_START): $(RESULTS)/6_final.def
+	$(MAKE) --no-print-directory release-3.0-check
+	mkdir -p $(RELEASE_3_0_DIR)
+	cp $< $@.tmp
+	echo "$(RELEASE_3_0_DEF_SHA256_$(LEVEL))  $@.tmp" | sha256sum -c
 	mv $@.tmp $@
 
-release-2.1-start: $(if $(filter wce_s16,$(LEVEL)),$(RELEASE_2_1_START_S16))
-.PHONY: release-2.1-start
+release-3.0-start: $(RELEASE_3_0_START)

@@ -183,17 +183,30 @@ VIEWS_CHECK = $(VIEWS_PYTHON) scripts/check_views.py --views $(VIEWS_DIR) --fina
               --cell $(VIEWS_CELL) --modes $(VIEWS_MODES) --tolerance $(VIEWS_TOLERANCE) \
               --skip $(VIEWS_UNCOMPARED) --footprint $(VIEWS_FOOTPRINT_LEF) --footprint-release 2.1
 
-check-views: $(VIEWS_ALL) $(VIEWS_ROUTED) $(VIEWS_FOOTPRINT_LEF)
+check-views: $(VIEWS_ALL) $(VIEWS_ROUTED) $(VIEWS_FOOTPRINT_LEF) scripts/check_annotation.tcl
 	$(VIEWS_CHECK)
+	for corner in $(VIEWS_CORNERS); do \
+	  $(call VIEWS_ANNOTATION,$$corner,$(VIEWS_DIR)/spef/$(VIEWS_CELL)_$$corner.spef) \
+	    > $(VIEWS_WORK)/annotation_$$corner.log 2>&1 || { grep -E '^FAIL' $(VIEWS_WORK)/annotation_$$corner.log; exit 1; }; \
+	  grep '^annotation:' $(VIEWS_WORK)/annotation_$$corner.log; \
+	done
+
+# The hand-off parasitics read back in the timing tool with the hand-off
+# netlist, a corner at a time: every loaded net must be annotated whole.
+VIEWS_ANNOTATION = ANNOTATION_LIBS="$(VIEWS_LIBS_$(1))" ANNOTATION_NETLIST=$(VIEWS_DIR)/verilog/$(VIEWS_CELL).v \
+                   ANNOTATION_CELL=$(VIEWS_CELL) ANNOTATION_SPEF=$(2) ANNOTATION_REPORT=$(VIEWS_WORK)/annotation_$(1).rpt \
+                   $(VIEWS_STA) scripts/check_annotation.tcl
+VIEWS_STA ?= sta -no_init -exit
 
 # Each of these must fail the check for its own fault: a LEF that lost a
 # VSS tap, a LEF with core_clk as USE SIGNAL, a LEF whose cell is named
 # after the other level, a slow model with one setup arc 0.2 ns optimistic,
 # a slow model whose clock-to-output arc of cen_tdata[19] lost its late
-# derate (scaled by 1/1.05), the slow model as the writer left it, and a
-# release 2.1 LEF with pix_data[0] one pin pitch (5 um) further north. The
-# moved pin must be the only fault found, since the views themselves still
-# agree with their own layout.
+# derate (scaled by 1/1.05), the slow model as the writer left it, a
+# release 2.1 LEF with pix_data[0] one pin pitch (5 um) further north, and
+# a slow SPEF with one resistor of a net taken out. The moved pin must be
+# the only fault found, since the views themselves still agree with their
+# own layout.
 VIEWS_BAD   := $(VIEWS_WORK)/bad
 VIEWS_OTHER := $(firstword $(filter-out $(LEVEL),$(LEVELS)))
 
@@ -205,7 +218,8 @@ check-views-bad: $(VIEWS_ALL) $(VIEWS_ROUTED) $(VIEWS_FOOTPRINT_LEF) scripts/vie
 	  --lib $(VIEWS_DIR)/lib/$(VIEWS_CELL)_slow.lib $(VIEWS_BAD)/setup_slow.lib --pin 'pix_data[0]' --shift 0.2 \
 	  --arc-lib $(VIEWS_DIR)/lib/$(VIEWS_CELL)_slow.lib $(VIEWS_BAD)/arc_slow.lib --arc-pin 'cen_tdata[19]' \
 	  --arc-scale 0.95238 \
-	  --moved-lef $(VIEWS_FOOTPRINT_LEF) $(VIEWS_BAD)/release_2_1.lef --moved-pin 'pix_data[0]' --move 5.0
+	  --moved-lef $(VIEWS_FOOTPRINT_LEF) $(VIEWS_BAD)/release_2_1.lef --moved-pin 'pix_data[0]' --move 5.0 \
+	  --cut-spef $(VIEWS_DIR)/spef/$(VIEWS_CELL)_slow.spef $(VIEWS_BAD)/cut_slow.spef
 	! $(VIEWS_CHECK) --lef $(VIEWS_BAD)/tap.lef > $(VIEWS_BAD)/lef.rpt
 	grep -H '^FAIL VSS has 4 tap shapes' $(VIEWS_BAD)/lef.rpt
 	! $(VIEWS_CHECK) --lef $(VIEWS_BAD)/clock.lef > $(VIEWS_BAD)/clock.rpt
@@ -222,6 +236,8 @@ check-views-bad: $(VIEWS_ALL) $(VIEWS_ROUTED) $(VIEWS_FOOTPRINT_LEF) scripts/vie
 	! $(VIEWS_CHECK) --footprint $(VIEWS_BAD)/release_2_1.lef > $(VIEWS_BAD)/footprint.rpt
 	grep -H '^FAIL footprint: pin pix_data\[0\] moved' $(VIEWS_BAD)/footprint.rpt
 	test "$$(grep -c '^FAIL' $(VIEWS_BAD)/footprint.rpt)" = 1
+	! $(call VIEWS_ANNOTATION,slow,$(VIEWS_BAD)/cut_slow.spef) > $(VIEWS_BAD)/annotation.log 2>&1
+	grep -H '^FAIL partly annotated: ' $(VIEWS_BAD)/annotation.log
 
 # ---------------------------------------------------------------------------
 # Pins of the two levels

@@ -109,6 +109,26 @@ def rename_cell(source, target, name):
     Path(target).write_text(text)
 
 
+def cut_segment(source, target):
+    # First resistor of the first net with three or more pins
+    lines = Path(source).read_text().splitlines(keepends=True)
+    pins = 0
+    section = None
+    for index, line in enumerate(lines):
+        if line.startswith("*D_NET"):
+            pins = 0
+            section = None
+        elif line.startswith(("*CONN", "*CAP", "*RES")):
+            section = line.split()[0]
+        elif section == "*CONN" and line.startswith(("*I", "*P")):
+            pins += 1
+        elif section == "*RES" and pins >= 3 and line.split()[:1] and line.split()[0].isdigit():
+            del lines[index]
+            Path(target).write_text("".join(lines))
+            return line.split()[1]
+    raise SystemExit(f"views_faults: no net of three pins in {source}")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write faulty copies of the hand-off views.")
     parser.add_argument("--lef", nargs=2, metavar=("SOURCE", "TARGET"))
@@ -126,11 +146,12 @@ def main():
     parser.add_argument("--moved-lef", nargs=2, metavar=("SOURCE", "TARGET"))
     parser.add_argument("--moved-pin")
     parser.add_argument("--move", type=float, help="um")
+    parser.add_argument("--cut-spef", nargs=2, metavar=("SOURCE", "TARGET"))
     args = parser.parse_args()
 
     # Each copy needs its own options
     needs = {"lef": [], "clock_lef": [], "renamed_lef": ["name"], "lib": ["pin", "shift"],
-             "arc_lib": ["arc_pin", "arc_scale"], "moved_lef": ["moved_pin", "move"]}
+             "arc_lib": ["arc_pin", "arc_scale"], "moved_lef": ["moved_pin", "move"], "cut_spef": []}
     for copy, options in needs.items():
         if getattr(args, copy) is not None:
             for option in options:
@@ -158,6 +179,9 @@ def main():
     if args.moved_lef:
         move_pin(*args.moved_lef, args.moved_pin, args.move)
         done.append(f"{args.moved_pin} moved {args.move} um north")
+    if args.cut_spef:
+        node = cut_segment(*args.cut_spef)
+        done.append(f"segment from {node} taken out")
     print("views_faults: " + ", ".join(done))
     return 0
 

@@ -18,21 +18,26 @@ patience = 3
 
 [files]
 synth = "build/wce_s16/synth/wce_s16.v"
-def   = "build/wce_s16/orfs/results/ihp-sg13g2/wce_s16/base/6_final.def"
-gds   = "build/wce_s16/orfs/results/ihp-sg13g2/wce_s16/base/6_final.gds"
+def   = "build/wce_s16/orfs/results/ihp-sg13g2/wce_s16/joints/6_final.def"
+gds   = "build/wce_s16/orfs/results/ihp-sg13g2/wce_s16/joints/6_final.gds"
 
 # ----------------------------------------------------------------------------
-# Footprint of release 2.1
+# Release 3.0's layout
 # ----------------------------------------------------------------------------
 
-# Release 2.1 rebuilt from its commit (make release-2.1, hash checked). Both
-# levels keep its ports, outline, pins and pin order, so a chip takes
-# either level with no change to its floorplan. The check loads the start
-# under this level's top, so the start is release 2.1's final DEF with its
-# DESIGN statement alone named wce_s16 (make release-2.1-start).
+# The joints stage routes one net again on the metal alone, so the layout
+# is frozen against release 3.0's final DEF of this level (make
+# release-3.0-start, hash checked). Every routing and cut layer must stay
+# as it was, but for the rerouted net. The footprint against release 2.1
+# rests on that hash and on check-views, which compares the LEF with
+# release 2.1's.
 [frozen]
-start = "build/release_2_1/wce_s16_start.def"
-keep  = ["ports", "outline", "pins", "pin_order"]
+start  = "build/release_3_0/wce_s16_final.def"
+keep   = ["ports", "outline", "pins", "pin_order", "netlist", "placement", "base_layers", "clock_tree"]
+layers = ["Cont", "Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5",
+          "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+except = ["tie_spare_west_20_lo_net"]
+reason = "spare tie net routed again by the joints stage, because the extraction read it in two pieces at a Metal2 joint above the pin A1 of spare_west_64_a21oi_1"
 
 # ----------------------------------------------------------------------------
 # Decks
