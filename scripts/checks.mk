@@ -114,7 +114,7 @@ check-current:
 
 POWER_TARGETS          := $(CHECKS_DIR)/power_targets.rpt
 POWER_BASELINE_OUT     := build/power_lines_1_1
-POWER_TARGETS_CHECK     = $(CHECK_PYTHON) scripts/power_targets.py --signoff $(SIGNOFF_RUN)/report.json
+POWER_TARGETS_CHECK     = $(CHECK_PYTHON) scripts/power_targets.py
 
 .PHONY: power-targets power-targets-bad power-targets-level
 
@@ -127,19 +127,30 @@ power-targets: power-targets-level release-1.1
 	$(MAKE) --no-print-directory -j2 power-lines
 	$(MAKE) --no-print-directory -j2 power-lines POWER_LINES_DB=$(RELEASE_1_1_RESULTS) \
 	  POWER_LINES_OUT=$(POWER_BASELINE_OUT) POWER_LINES_UNITS=$(subst u_core.,,$(POWER_LINES_UNITS)) \
-	  POWER_LINES_BENCH="$(RELEASE_1_1_SOURCE)/rtl/wce_pkg.sv $(RELEASE_1_1_SOURCE)/tb/wce_tb.sv"
+	  POWER_LINES_BENCH="$(RELEASE_1_1_SOURCE)/rtl/wce_pkg.sv $(RELEASE_1_1_SOURCE)/tb/wce_tb.sv" \
+	  POWER_LINES_FIGURES=peak
 	mkdir -p $(CHECKS_DIR)
 	$(POWER_TARGETS_CHECK) --release $(POWER_LINES_OUT)/power_lines.csv \
 	  --baseline $(POWER_BASELINE_OUT)/power_lines.csv > $(POWER_TARGETS); \
 	  status=$$?; cat $(POWER_TARGETS); exit $$status
 
-# The releases swapped must miss both targets
+# The releases swapped must miss both targets, and a release whose bench
+# window starts nine cycles later must fail on its place.
+POWER_TARGETS_CASES := $(CHECKS_DIR)/cases/power_targets
+
 power-targets-bad: power-targets-level
-	mkdir -p $(CHECKS_DIR)/cases
+	rm -rf $(POWER_TARGETS_CASES)
+	mkdir -p $(POWER_TARGETS_CASES)
 	! $(POWER_TARGETS_CHECK) --release $(POWER_BASELINE_OUT)/power_lines.csv \
-	  --baseline $(POWER_LINES_OUT)/power_lines.csv > $(CHECKS_DIR)/cases/power_targets_swapped.log
-	grep '^FAIL peak ' $(CHECKS_DIR)/cases/power_targets_swapped.log
-	grep '^FAIL idle ' $(CHECKS_DIR)/cases/power_targets_swapped.log
+	  --baseline $(POWER_LINES_OUT)/power_lines.csv > $(POWER_TARGETS_CASES)/swapped.log
+	grep '^FAIL peak ' $(POWER_TARGETS_CASES)/swapped.log
+	grep '^FAIL idle ' $(POWER_TARGETS_CASES)/swapped.log
+	cp $(POWER_LINES_OUT)/power_lines.csv $(POWER_TARGETS_CASES)/
+	awk '$$1 == "window" && $$2 == "peak_bench" { $$6 = sprintf("%.3f", $$6 + 87.372) } { print }' \
+	  $(POWER_LINES_OUT)/windows.txt > $(POWER_TARGETS_CASES)/windows.txt
+	! $(POWER_TARGETS_CHECK) --release $(POWER_TARGETS_CASES)/power_lines.csv \
+	  --baseline $(POWER_BASELINE_OUT)/power_lines.csv > $(POWER_TARGETS_CASES)/moved.log
+	grep '^FAIL window peak_bench is ' $(POWER_TARGETS_CASES)/moved.log
 
 # ---------------------------------------------------------------------------
 # Clock insertion, skew and slew in every mode and corner

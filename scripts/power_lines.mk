@@ -21,6 +21,13 @@ POWER_LINES_DEPTH   := 9
 # its kind, with the lines before and after it of the same kind.
 POWER_LINES_PICKS   := peak_bench=workload peak=workload idle=workload:2:40 window=stream:3:48 \
                        scan=workload:1:8 readout=overlap:2
+
+# The peak windows are the band window of releases 1.1 to 3.0, on which
+# release 2.0's power targets were set. This testbench prints it as
+# band_start_ns and band_end_ns, release 1.1's as peak_start_ns and
+# peak_end_ns.
+POWER_LINES_FIGURES ?= band
+
 POWER_LINES_NAMES   := $(foreach pick,$(POWER_LINES_PICKS),$(firstword $(subst =, ,$(pick))))
 POWER_LINES_CASES   := $(sort $(foreach pick,$(POWER_LINES_PICKS),$(firstword $(subst :, ,$(lastword $(subst =, ,$(pick)))))))
 power_lines_case     = $(firstword $(subst :, ,$(lastword $(subst =, ,$(filter $(1)=%,$(POWER_LINES_PICKS))))))
@@ -75,13 +82,14 @@ $(POWER_LINES_OUT)/rtl/%.vcd: $(SIM_DIR)/rtl.f tb/wce_tb.sv tb/power_dump.sv $(w
 # pick finds its window again.
 $(POWER_LINES_OUT)/picks.txt: power-lines-force
 	mkdir -p $(dir $@)
-	echo $(POWER_LINES_DEPTH) $(POWER_LINES_PICKS) > $@.tmp
+	echo $(POWER_LINES_DEPTH) $(POWER_LINES_FIGURES) $(POWER_LINES_PICKS) > $@.tmp
 	cmp -s $@.tmp $@ && rm $@.tmp || mv $@.tmp $@
 
 $(POWER_LINES_WINDOWS): $(POWER_LINES_CASES:%=$(POWER_LINES_OUT)/rtl/%.vcd) $(POWER_LINES_OUT)/picks.txt \
                         scripts/power_lines.py
 	$(POWER_PYTHON) scripts/power_lines.py windows --rtl-dir $(POWER_LINES_OUT)/rtl --depth $(POWER_LINES_DEPTH) \
-	  $(addprefix --pick ,$(POWER_LINES_PICKS)) --out $@.tmp --report $(POWER_LINES_OUT)/lines.txt \
+	  $(addprefix --pick ,$(POWER_LINES_PICKS)) --figures $(POWER_LINES_FIGURES) --out $@.tmp \
+	  --report $(POWER_LINES_OUT)/lines.txt \
 	  || (rm -f $@.tmp; false)
 	mv $@.tmp $@
 
@@ -111,7 +119,8 @@ $(POWER_LINES_OUT)/%/activity.vcd: $(POWER_LINES_WINDOWS) $(POWER_LINES_NETLIST)
 	  +dump_to_ns=$$(awk "BEGIN {printf \"%.3f\", $$end + $(POWER_MARGIN_NS)}") \
 	  +dump_file=$@.tmp) > $(dir $@)netlist_run.log 2>&1 || (tail -20 $(dir $@)netlist_run.log; false)
 	$(POWER_PYTHON) scripts/power_lines.py check --windows $(POWER_LINES_WINDOWS) --name $* \
-	  --rtl-log $(POWER_LINES_OUT)/rtl/$(call power_lines_case,$*).log --netlist-log $(dir $@)netlist_run.log
+	  --figures $(POWER_LINES_FIGURES) --rtl-log $(POWER_LINES_OUT)/rtl/$(call power_lines_case,$*).log \
+	  --netlist-log $(dir $@)netlist_run.log
 	printf 'peak_start_ns %s\npeak_end_ns   %s\n' $(call power_lines_window,$*,6) $(call power_lines_window,$*,7) \
 	  > $(dir $@)window.txt
 	mv $@.tmp $@
@@ -158,10 +167,12 @@ $(POWER_LINES_TABLE): $(POWER_LINES_NAMES:%=$(POWER_LINES_OUT)/%/registers.tsv) 
 
 POWER_LINES_CASES_DIR := $(POWER_LINES_OUT)/cases
 power_lines_windows    = $(POWER_PYTHON) scripts/power_lines.py windows --rtl-dir $(1) --depth $(POWER_LINES_DEPTH) \
-                         $(addprefix --pick ,$(2)) --out $(POWER_LINES_CASES_DIR)/windows.out \
+                         $(addprefix --pick ,$(2)) --figures $(POWER_LINES_FIGURES) \
+                         --out $(POWER_LINES_CASES_DIR)/windows.out \
                          --report $(POWER_LINES_CASES_DIR)/lines.out
 power_lines_check      = $(POWER_PYTHON) scripts/power_lines.py check --windows $(POWER_LINES_WINDOWS) --name $(1) \
-                         --rtl-log $(POWER_LINES_OUT)/rtl/$(call power_lines_case,$(1)).log --netlist-log $(2)
+                         --figures $(POWER_LINES_FIGURES) --rtl-log $(POWER_LINES_OUT)/rtl/$(call power_lines_case,$(1)).log \
+                         --netlist-log $(2)
 power_lines_table      = $(POWER_PYTHON) scripts/power_lines_table.py --windows $(1) --dir $(2) \
                          --units $(POWER_LINES_UNITS) $(POWER_LINES_FRAME) --flops "$(3)" \
                          --csv $(POWER_LINES_CASES_DIR)/table.csv --rst $(POWER_LINES_CASES_DIR)/table.rst
@@ -199,7 +210,7 @@ power-lines-fail-cases: $(POWER_LINES_TABLE)
 	! $(call power_lines_windows,$(POWER_LINES_OUT)/rtl,readout=overlap:9) > $(POWER_LINES_CASES_DIR)/frames.out
 	grep "FAIL readout: the overlap run has no frame 9" $(POWER_LINES_CASES_DIR)/frames.out
 	! $(call power_lines_windows,$(POWER_LINES_OUT)/rtl,peak=stream) > $(POWER_LINES_CASES_DIR)/figure.out
-	grep "FAIL .*stream.log holds 0 lines FIGURE peak_start_ns, not one" $(POWER_LINES_CASES_DIR)/figure.out
+	grep "FAIL .*stream.log holds 0 lines FIGURE $(POWER_LINES_FIGURES)_start_ns, not one" $(POWER_LINES_CASES_DIR)/figure.out
 	! $(call power_lines_windows,$(POWER_LINES_OUT)/rtl,idle=edges:2:40) > $(POWER_LINES_CASES_DIR)/absent.out
 	grep "FAIL cannot read .*edges.log" $(POWER_LINES_CASES_DIR)/absent.out
 	! $(MAKE) --no-print-directory $(POWER_LINES_OUT)/absent/activity.vcd > $(POWER_LINES_CASES_DIR)/absent_make.out 2>&1
@@ -218,7 +229,8 @@ power-lines-fail-cases: $(POWER_LINES_TABLE)
 	sed 's/ pred_busy \$$end/ pred_held $$end/' $(POWER_LINES_OUT)/rtl/overlap.vcd > $(POWER_LINES_CASES_DIR)/rtl/overlap.vcd
 	! $(call power_lines_windows,$(POWER_LINES_CASES_DIR)/rtl,readout=overlap:2) > $(POWER_LINES_CASES_DIR)/net.out
 	grep "FAIL .*overlap.vcd: no net pred_busy" $(POWER_LINES_CASES_DIR)/net.out
-	sed 's/^FIGURE peak_start_ns .*/FIGURE peak_start_ns 5/' $(POWER_LINES_OUT)/rtl/workload.log \
+	sed 's/^FIGURE $(POWER_LINES_FIGURES)_start_ns .*/FIGURE $(POWER_LINES_FIGURES)_start_ns 5/' \
+	  $(POWER_LINES_OUT)/rtl/workload.log \
 	  > $(POWER_LINES_CASES_DIR)/rtl/workload.log
 	ln -sf $(abspath $(POWER_LINES_OUT)/rtl/workload.vcd) $(POWER_LINES_CASES_DIR)/rtl/workload.vcd
 	! $(call power_lines_windows,$(POWER_LINES_CASES_DIR)/rtl,peak=workload) > $(POWER_LINES_CASES_DIR)/peak.out
@@ -232,10 +244,11 @@ power-lines-fail-cases: $(POWER_LINES_TABLE)
 	  > $(POWER_LINES_CASES_DIR)/late.log
 	! $(call power_lines_check,idle,$(POWER_LINES_CASES_DIR)/late.log) > $(POWER_LINES_CASES_DIR)/late.out
 	grep "FAIL .*late.log: the dump from 9999999.000 to .* does not hold window idle" $(POWER_LINES_CASES_DIR)/late.out
-	sed 's/^FIGURE peak_end_ns .*/FIGURE peak_end_ns 2/' $(POWER_LINES_OUT)/peak/netlist_run.log \
+	sed 's/^FIGURE $(POWER_LINES_FIGURES)_end_ns .*/FIGURE $(POWER_LINES_FIGURES)_end_ns 2/' \
+	  $(POWER_LINES_OUT)/peak/netlist_run.log \
 	  > $(POWER_LINES_CASES_DIR)/moved.log
 	! $(call power_lines_check,peak,$(POWER_LINES_CASES_DIR)/moved.log) > $(POWER_LINES_CASES_DIR)/moved.out
-	grep "FAIL FIGURE peak_end_ns is 2.0 in .*moved.log" $(POWER_LINES_CASES_DIR)/moved.out
+	grep "FAIL FIGURE $(POWER_LINES_FIGURES)_end_ns is 2.0 in .*moved.log" $(POWER_LINES_CASES_DIR)/moved.out
 	grep -v '^POWER DUMP to' $(POWER_LINES_OUT)/idle/netlist_run.log > $(POWER_LINES_CASES_DIR)/open.log
 	! $(call power_lines_check,idle,$(POWER_LINES_CASES_DIR)/open.log) > $(POWER_LINES_CASES_DIR)/open.out
 	grep "FAIL .*open.log: the dump did not open and close" $(POWER_LINES_CASES_DIR)/open.out

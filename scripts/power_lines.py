@@ -250,8 +250,8 @@ def windows(args):
             return edges[edge]
 
         if name in ("peak_bench", "peak"):
-            start_ns = figure(run["log"], "peak_start_ns", run["log_path"])
-            end_ns = figure(run["log"], "peak_end_ns", run["log_path"])
+            start_ns = figure(run["log"], f"{args.figures}_start_ns", run["log_path"])
+            end_ns = figure(run["log"], f"{args.figures}_end_ns", run["log_path"])
             first = min(range(len(edges)), key=lambda k: abs(edges[k] - start_ns * 1e3))
             after = min(range(len(edges)), key=lambda k: abs(edges[k] - end_ns * 1e3))
             line = next((l for l in lines if l["first"] <= first <= l["last"]), None)
@@ -389,7 +389,7 @@ def check(args):
              f"window {args.name} from {window['start']} to {window['end']} ns")
     names = set(re.findall(r"^FIGURE (\w+) ", gate, re.M))
     if args.name.startswith("peak"):
-        names |= {"peak_start_ns", "peak_end_ns"}
+        names |= {f"{args.figures}_start_ns", f"{args.figures}_end_ns"}
     for name in sorted(names):
         gate_value = figure(gate, name, args.netlist_log)
         rtl_value = figure(rtl, name, args.rtl_log)
@@ -408,12 +408,14 @@ def main():
     pick.add_argument("--pick", action="append", required=True, help="NAME=CASE[:FRAME[:LINE]]")
     pick.add_argument("--out", required=True)
     pick.add_argument("--report", required=True, help="file for the line kinds of every run")
+    pick.add_argument("--figures", default="peak", help="bench figures NAME_start_ns and NAME_end_ns of the peak")
 
     verify = commands.add_parser("check", help="check the netlist run of one window")
     verify.add_argument("--windows", required=True)
     verify.add_argument("--name", required=True)
     verify.add_argument("--rtl-log", required=True)
     verify.add_argument("--netlist-log", required=True)
+    verify.add_argument("--figures", default="peak", help="bench figures NAME_start_ns and NAME_end_ns of the peak")
 
     args = parser.parse_args()
     {"windows": windows, "check": check}[args.command](args)

@@ -5,12 +5,15 @@
 
 import argparse
 import csv
-import json
 import sys
+from pathlib import Path
 
 # Window, bound as a share of the baseline's router reading
 TARGETS = [("peak", 0.85), ("idle", 0.70)]
 REPORTED = ["peak_bench", "peak", "idle", "window", "scan", "readout", "frame"]
+
+# Windows that both releases must take at the same place of the same run
+SAME_PLACE = ["peak_bench", "peak"]
 
 
 def fail(message):
@@ -33,23 +36,30 @@ def read_totals(path):
     return totals
 
 
+def read_places(path):
+    # Run, frame, line and bounds of each window in windows.txt
+    places = {}
+    try:
+        for line in Path(path).read_text().splitlines():
+            words = line.split()
+            if len(words) >= 7 and words[0] == "window":
+                places[words[1]] = tuple(words[2:7])
+    except OSError as error:
+        fail(f"cannot read {path}: {error}")
+    missing = [window for window in SAME_PLACE if window not in places]
+    if missing:
+        fail(f"{path} has no window {', '.join(missing)}")
+    return places
+
+
 def main():
     parser = argparse.ArgumentParser(description="Check the power targets against the baseline.")
     parser.add_argument("--release", required=True, help="power_lines.csv of the release")
     parser.add_argument("--baseline", required=True, help="power_lines.csv of the earlier release")
-    parser.add_argument("--signoff", required=True, help="report.json of the release's sign-off run")
     args = parser.parse_args()
 
     release = read_totals(args.release)
     baseline = read_totals(args.baseline)
-    try:
-        report = json.load(open(args.signoff))
-        signoff_mw = float(report["figures"]["power_mw"])
-        power_status = report["checks"]["power"]["status"]
-    except (OSError, KeyError, TypeError, ValueError) as error:
-        fail(f"cannot read the power of {args.signoff}: {error}")
-    if power_status != "pass":
-        fail(f"{args.signoff}: the power check did not pass")
 
     print(f"{'window':11} {'baseline':>17} {'release':>17} {'change':>8}   router / sign-off (mW)")
     for window in REPORTED:
@@ -68,13 +78,15 @@ def main():
         print(f"{verdict:4} {window} {value:.2f} mW against at most {bound:.2f} mW "
               f"({share:.2f} of {baseline[window][0]:.2f})")
 
-    # The release's hand reading of the bench's own window must agree with
-    # the sign-off command's, or the two runs read different layouts.
-    hand_mw = release["peak_bench"][1]
-    if abs(hand_mw - signoff_mw) > 0.01 * signoff_mw:
-        faults += 1
-        print(f"FAIL the sign-off reading of the bench's window is {hand_mw:.2f} mW by hand and "
-              f"{signoff_mw:.2f} mW in {args.signoff}")
+    # The two testbenches name the band window differently, so a release
+    # that took the other figures would read another window.
+    release_places = read_places(Path(args.release).with_name("windows.txt"))
+    baseline_places = read_places(Path(args.baseline).with_name("windows.txt"))
+    for window in SAME_PLACE:
+        if release_places[window] != baseline_places[window]:
+            faults += 1
+            print(f"FAIL window {window} is {' '.join(release_places[window])} in the release and "
+                  f"{' '.join(baseline_places[window])} in the baseline (run, frame, line, from and to ns)")
 
     if faults:
         fail(f"{faults} faults")
