@@ -31,75 +31,88 @@ check-tm2:
 # ---------------------------------------------------------------------------
 
 # A chip may take either level through the same taps, so both grids are
-# checked at the higher of the two levels' figures. A level's figure is the
-# higher of its sign-off run's reading of the bench's peak window and the
-# sign-off reading of the moved window from make power-lines. The report is
-# kept only when the check passes, so nothing reads a figure that failed.
+# checked at the higher of the two levels' sign-off readings of the peak
+# window. The report is kept only when the check passes, so nothing reads a
+# figure that failed.
 PEAK_POWER_DIR    := build/levels
 PEAK_POWER        := $(PEAK_POWER_DIR)/peak_power.rpt
 PEAK_POWER_LOG    := $(PEAK_POWER_DIR)/peak_power.log
 PEAK_POWER_LIMIT  := 2.0
-peak_power_level   = --level $(1) build/signoff/$(1) build/$(1)/power_lines \
-                     build/$(1)/orfs/results/$(PLATFORM_ID)/$(1)/base/6_final.def
+CURRENT_LIMIT     := 0.70
 PEAK_POWER_CHECK   = $(CHECK_PYTHON) scripts/peak_power.py --levels $(LEVELS) --factor $(POWER_PEAK_FACTOR) \
-                     --drop-limit $(PEAK_POWER_LIMIT)
+                     --drop-limit $(PEAK_POWER_LIMIT) --current-limit $(CURRENT_LIMIT)
 
-.PHONY: peak-power peak-power-figure peak-power-bad
+# Each level's sign-off run and final DEF come from its own settings, or a
+# faulty case's run in place of its own. The DEF is named by its path from
+# the checkout, as the sign-off run names it.
+peak_power_inputs  = $(shell MAKEFLAGS= $(MAKE) -s --no-print-directory LEVEL=$(1) peak-power-inputs)
+peak_power_level   = --level $(1) $(if $(2),$(2) $(word 2,$(call peak_power_inputs,$(1))),$(call peak_power_inputs,$(1)))
 
-# The levels' power lines run side by side
+.PHONY: peak-power peak-power-inputs peak-power-bad
+
+peak-power-inputs:
+	@echo $(SIGNOFF_RUN) $(patsubst $(ROOT)/%,%,$(abspath $(FINAL_DEF)))
+
 peak-power:
 	mkdir -p $(PEAK_POWER_DIR)
-	for level in $(LEVELS); do \
-	  ( $(MAKE) --no-print-directory -j2 LEVEL=$$level power-lines > $(PEAK_POWER_DIR)/power_lines_$$level.log 2>&1; \
-	    echo $$? > $(PEAK_POWER_DIR)/power_lines_$$level.status ) & \
-	done; \
-	wait; \
-	for level in $(LEVELS); do \
-	  [ "$$(cat $(PEAK_POWER_DIR)/power_lines_$$level.status)" = 0 ] \
-	    || { tail -20 $(PEAK_POWER_DIR)/power_lines_$$level.log; echo "FAIL power lines of $$level"; exit 1; }; \
-	done
-	$(MAKE) --no-print-directory peak-power-figure
-
-peak-power-figure:
-	mkdir -p $(PEAK_POWER_DIR)
 	rm -f $(PEAK_POWER)
-	$(PEAK_POWER_CHECK) $(foreach level,$(LEVELS),$(call peak_power_level,$(level))) > $(PEAK_POWER_LOG); \
+	$(PEAK_POWER_CHECK) --current-dir $(PEAK_POWER_DIR) $(foreach level,$(LEVELS),$(call peak_power_level,$(level))) \
+	  > $(PEAK_POWER_LOG); \
 	  status=$$?; cat $(PEAK_POWER_LOG); [ $$status -eq 0 ] && cp $(PEAK_POWER_LOG) $(PEAK_POWER)
 
 $(PEAK_POWER):
 	@echo "FAIL no $(PEAK_POWER), run make peak-power"; false
 
-# A level without its power lines or its sign-off run must fail by name,
-# and a drop over the limit at the shared load must fail on that level.
+# Every faulty case is a copy of a sign-off report with one fact changed,
+# and must fail on that fault by name.
 PEAK_POWER_CASES := $(PEAK_POWER_DIR)/cases
+peak_power_run    = $(word 1,$(call peak_power_inputs,$(1)))
+
+# A level read at 5 mW with a small drop carries about ten times its own
+# currents at the shared load, so its current check fails while its drop
+# passes.
+PEAK_POWER_LIGHT := 's/"power_mw": [0-9][0-9.e-]*/"power_mw": 5.0/; s/"ir_drop_pct": [0-9][0-9.e-]*/"ir_drop_pct": 0.05/'
+
+peak_power_case   = sed $(2) $(call peak_power_run,$(1))/report.json > $(PEAK_POWER_CASES)/$(3)/report.json && \
+                    ln -sfn $(abspath $(call peak_power_run,$(1)))/ir $(PEAK_POWER_CASES)/$(3)/ir
 
 peak-power-bad:
 	rm -rf $(PEAK_POWER_CASES)
-	mkdir -p $(PEAK_POWER_CASES)/signoff
-	! $(PEAK_POWER_CHECK) $(call peak_power_level,wce) --level wce_s16 build/signoff/wce_s16 \
-	  $(PEAK_POWER_CASES)/absent build/wce_s16/orfs/results/$(PLATFORM_ID)/wce_s16/base/6_final.def \
-	  > $(PEAK_POWER_CASES)/lines.out
-	grep '^FAIL wce_s16: cannot read .*absent/power_lines.csv' $(PEAK_POWER_CASES)/lines.out
-	! $(PEAK_POWER_CHECK) --level wce $(PEAK_POWER_CASES)/absent build/wce/power_lines \
-	  build/wce/orfs/results/$(PLATFORM_ID)/wce/base/6_final.def $(call peak_power_level,wce_s16) \
-	  > $(PEAK_POWER_CASES)/signoff.out
+	mkdir -p $(addprefix $(PEAK_POWER_CASES)/,layout drop length current)
+	@echo "--- a level without its sign-off run, a level left out"
+	! $(PEAK_POWER_CHECK) --current-dir $(PEAK_POWER_CASES) $(call peak_power_level,wce,$(PEAK_POWER_CASES)/absent) \
+	  $(call peak_power_level,wce_s16) > $(PEAK_POWER_CASES)/signoff.out
 	grep '^FAIL wce: cannot read .*absent/report.json' $(PEAK_POWER_CASES)/signoff.out
-	! $(PEAK_POWER_CHECK) $(call peak_power_level,wce) > $(PEAK_POWER_CASES)/one.out
+	! $(PEAK_POWER_CHECK) --current-dir $(PEAK_POWER_CASES) $(call peak_power_level,wce) > $(PEAK_POWER_CASES)/one.out
 	grep '^FAIL levels wce_s16 have no figure' $(PEAK_POWER_CASES)/one.out
-	sed 's/"ir_drop_pct": [0-9][0-9.e-]*/"ir_drop_pct": 1.9/' build/signoff/wce_s16/report.json \
-	  > $(PEAK_POWER_CASES)/signoff/report.json
-	! $(PEAK_POWER_CHECK) $(call peak_power_level,wce) --level wce_s16 $(PEAK_POWER_CASES)/signoff \
-	  build/wce_s16/power_lines build/wce_s16/orfs/results/$(PLATFORM_ID)/wce_s16/base/6_final.def \
-	  > $(PEAK_POWER_CASES)/drop.out
+	@echo "--- a run on another layout, a window of another length"
+	$(call peak_power_case,wce,'s/"\([^"]*6_final\.def\)": "[0-9a-f]*"/"\1": "0"/',layout)
+	! $(PEAK_POWER_CHECK) --current-dir $(PEAK_POWER_CASES) $(call peak_power_level,wce,$(PEAK_POWER_CASES)/layout) \
+	  $(call peak_power_level,wce_s16) > $(PEAK_POWER_CASES)/layout.out
+	grep '^FAIL wce: .*layout/report.json was run on another layout' $(PEAK_POWER_CASES)/layout.out
+	$(call peak_power_case,wce_s16,'s/"bench_peak_cycles": \([0-9][0-9]*\)[.0-9]*/"bench_peak_cycles": 1\1/',length)
+	! $(PEAK_POWER_CHECK) --current-dir $(PEAK_POWER_CASES)/length $(call peak_power_level,wce) \
+	  $(call peak_power_level,wce_s16,$(PEAK_POWER_CASES)/length) > $(PEAK_POWER_CASES)/length.out
+	grep '^FAIL the peak windows differ in length' $(PEAK_POWER_CASES)/length.out
+	@echo "--- a drop over the limit, currents over the limit at the shared load"
+	$(call peak_power_case,wce_s16,'s/"ir_drop_pct": [0-9][0-9.e-]*/"ir_drop_pct": 1.9/',drop)
+	! $(PEAK_POWER_CHECK) --current-dir $(PEAK_POWER_CASES)/drop $(call peak_power_level,wce) \
+	  $(call peak_power_level,wce_s16,$(PEAK_POWER_CASES)/drop) > $(PEAK_POWER_CASES)/drop.out
 	grep '^FAIL wce_s16: static drop .* over 2.0%' $(PEAK_POWER_CASES)/drop.out
+	$(call peak_power_case,wce_s16,$(PEAK_POWER_LIGHT),current)
+	! $(PEAK_POWER_CHECK) --current-dir $(PEAK_POWER_CASES)/current $(call peak_power_level,wce) \
+	  $(call peak_power_level,wce_s16,$(PEAK_POWER_CASES)/current) > $(PEAK_POWER_CASES)/current.out
+	grep '^FAIL wce_s16: current density: .* over 70% of the limit' $(PEAK_POWER_CASES)/current.out
+	! grep '^FAIL wce_s16: static drop' $(PEAK_POWER_CASES)/current.out
 	@echo "peak-power-bad: every case failed on its fault"
 
 # ---------------------------------------------------------------------------
 # Supply current density at 1.25 times the shared peak power
 # ---------------------------------------------------------------------------
 
-# The sign-off run's currents are those of the level's own bench window, so
-# make peak-power gives each level's scale from them to the shared load.
+# The sign-off run's currents are those of the level's own reading of the
+# peak window, so make peak-power gives each level's scale from them to the
+# shared load.
 check-current:
 	mkdir -p $(CHECKS_DIR)
 	scale=$$(sed -n 's/^grid_scale_$(LEVEL) //p' $(PEAK_POWER) 2>/dev/null); \

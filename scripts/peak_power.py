@@ -4,11 +4,15 @@
 # ----------------------------------------------------------------------------
 
 import argparse
-import csv
 import hashlib
 import json
+import re
+import subprocess
 import sys
 from pathlib import Path
+
+CURRENT_CHECK = Path(__file__).with_name("check_current_density.py")
+WINDOW_FIGURES = ("bench_peak_start_ns", "bench_peak_end_ns", "bench_peak_cycles")
 
 faults = []
 
@@ -27,12 +31,13 @@ def sha256(path):
 
 
 def read_signoff(level, folder, def_file):
-    # Bench window's reading, drop and currents of the level's own layout
+    # Power, drop and window of the level's own layout
     path = Path(folder) / "report.json"
     try:
         report = json.loads(path.read_text())
-        power_mw = float(report["figures"]["power_mw"])
-        drop_pct = float(report["figures"]["ir_drop_pct"])
+        figures = report["figures"]
+        power_mw = float(figures["power_mw"])
+        drop_pct = float(figures["ir_drop_pct"])
         statuses = {check: report["checks"][check]["status"] for check in ("power", "ir")}
         hashes = report["inputs"]
     except (OSError, KeyError, TypeError, ValueError) as error:
@@ -42,6 +47,11 @@ def read_signoff(level, folder, def_file):
         if status != "pass":
             fail(f"{level}: the {check} check of {path} did not pass ({status})")
             return None
+    missing = [name for name in WINDOW_FIGURES if name not in figures]
+    if missing:
+        fail(f"{level}: {path} has no {', '.join(missing)}, so its power is not known to be the peak window's")
+        return None
+    window = tuple(float(figures[name]) for name in WINDOW_FIGURES)
     if def_file not in hashes:
         fail(f"{level}: {path} does not name {def_file}")
         return None
@@ -52,73 +62,33 @@ def read_signoff(level, folder, def_file):
     except OSError as error:
         fail(f"{level}: cannot hash {def_file}: {error}")
         return None
-    return power_mw, drop_pct
+    return {"power": power_mw, "drop": drop_pct, "window": window, "signoff": Path(folder), "def": def_file}
 
 
-def read_lines(level, folder):
-    # Sign-off readings of the bench window and the moved one, by hand
-    path = Path(folder) / "power_lines.csv"
-    totals = {}
-    try:
-        with open(path, newline="") as handle:
-            for row in csv.DictReader(handle):
-                if row.get("breakdown") == "total" and row.get("item") == "total":
-                    totals[row["window"]] = float(row["signoff_mw"])
-    except (OSError, KeyError, ValueError) as error:
-        fail(f"{level}: cannot read {path}: {error!r}")
+def worst_share(text):
+    # Highest share of the limit in the check's table, and where
+    rows = re.findall(r"^(\S+)\s+(\S+)\s+\d+\s+\d+\s+[\d.]+\s+[\d.]+\s+([\d.]+)%", text, re.M)
+    if not rows:
         return None
-    missing = [window for window in ("peak_bench", "peak") if window not in totals]
-    if missing:
-        fail(f"{level}: {path} has no total for {', '.join(missing)}")
-        return None
-
-    # Place of the moved window in the run, for the stimulus
-    windows = Path(folder) / "windows.txt"
-    moved = None
-    try:
-        for line in windows.read_text().splitlines():
-            words = line.split()
-            if len(words) >= 7 and words[:2] == ["window", "peak"]:
-                moved = (words[2], words[5], words[6])
-    except OSError as error:
-        fail(f"{level}: cannot read {windows}: {error}")
-        return None
-    if moved is None:
-        fail(f"{level}: {windows} has no peak window")
-        return None
-    return totals["peak_bench"], totals["peak"], moved
+    net, layer, share = max(rows, key=lambda row: float(row[2]))
+    return float(share), f"{net} {layer}"
 
 
 def main():
     parser = argparse.ArgumentParser(description="Give the peak power shared by both levels.")
     parser.add_argument("--levels", nargs="+", required=True, help="every level that must give a figure")
-    parser.add_argument("--level", nargs=4, action="append", default=[],
-                        metavar=("NAME", "SIGNOFF_RUN", "POWER_LINES", "DEF"))
+    parser.add_argument("--level", nargs=3, action="append", default=[], metavar=("NAME", "SIGNOFF_RUN", "DEF"))
     parser.add_argument("--factor", type=float, required=True)
     parser.add_argument("--drop-limit", type=float, required=True, help="percent of the supply")
+    parser.add_argument("--current-limit", type=float, required=True, help="share of the DC limit")
+    parser.add_argument("--current-dir", required=True, help="folder for each level's current density report")
     args = parser.parse_args()
 
     figures = {}
-    for name, signoff, lines, def_file in args.level:
-        signoff_figures = read_signoff(name, signoff, def_file)
-        line_figures = read_lines(name, lines)
-        if signoff_figures is None or line_figures is None:
-            continue
-        bench_mw, drop_pct = signoff_figures
-        hand_mw, moved_mw, moved = line_figures
-
-        # The hand reading of the bench's window must agree with the sign-off
-        # command's, or the two read different layouts or activities.
-        if abs(hand_mw - bench_mw) > 0.01 * bench_mw:
-            fail(f"{name}: the sign-off reading of the bench's window is {hand_mw:.2f} mW by hand and "
-                 f"{bench_mw:.2f} mW in {signoff}")
-            continue
-        if moved_mw > bench_mw:
-            figure, source = moved_mw, "moved window, sign-off reading"
-        else:
-            figure, source = bench_mw, "sign-off run, bench window"
-        figures[name] = {"bench": bench_mw, "moved": moved_mw, "figure": figure, "source": source,
-                         "drop": drop_pct, "stimulus": moved}
+    for name, signoff, def_file in args.level:
+        level = read_signoff(name, signoff, def_file)
+        if level is not None:
+            figures[name] = level
 
     missing = [name for name in args.levels if name not in figures]
     if missing:
@@ -126,30 +96,62 @@ def main():
         print(f"peak_power: FAIL, {len(faults)} faults")
         return 1
 
-    shared_level = max(figures, key=lambda name: figures[name]["figure"])
-    shared_mw = figures[shared_level]["figure"]
+    # The window is defined once in cycles, so the readings compare
+    lengths = {name: level["window"][2] for name, level in figures.items()}
+    if len(set(lengths.values())) > 1:
+        fail("the peak windows differ in length: " +
+             ", ".join(f"{name} {cycles:.0f} cycles" for name, cycles in lengths.items()))
+
+    shared_level = max(figures, key=lambda name: figures[name]["power"])
+    shared_mw = figures[shared_level]["power"]
     load_mw = args.factor * shared_mw
 
-    print(f"{'level':9} {'bench window':>13} {'moved window':>13} {'figure':>9}   source (mW, slow corner)")
+    print(f"{'level':9} {'power (mW)':>10} {'from (ns)':>12} {'to (ns)':>12} {'cycles':>7} {'drop (%)':>9}"
+          f"   sign-off run, slow corner")
     for name, level in figures.items():
-        print(f"{name:9} {level['bench']:13.3f} {level['moved']:13.3f} {level['figure']:9.3f}   {level['source']}")
+        start, end, cycles = level["window"]
+        print(f"{name:9} {level['power']:10.3f} {start:12.0f} {end:12.0f} {cycles:7.0f} {level['drop']:9.3f}"
+              f"   {level['signoff']}")
     print()
     for name, level in figures.items():
-        case, start, end = level["stimulus"]
-        print(f"peak_mw_{name} {level['figure']:.3f} ({level['source']})")
-        print(f"moved_window_{name} {case} {start} {end}")
-    print(f"grid_peak_mw {shared_mw:.3f} ({shared_level}, {figures[shared_level]['source']})")
+        start, end, cycles = level["window"]
+        print(f"peak_mw_{name} {level['power']:.3f}")
+        print(f"peak_window_{name} {start:.0f} {end:.0f} {cycles:.0f}")
+    print(f"grid_peak_mw {shared_mw:.3f} ({shared_level})")
     print(f"grid_load_mw {load_mw:.3f}")
 
     # Drop and currents scale linearly from each sign-off run's own load
+    scales = {}
     for name, level in figures.items():
-        scale = load_mw / level["bench"]
-        drop = level["drop"] * scale
-        print(f"grid_scale_{name} {scale:.4f}")
+        scales[name] = load_mw / level["power"]
+        drop = level["drop"] * scales[name]
+        print(f"grid_scale_{name} {scales[name]:.4f}")
         print(f"ir_drop_pct_at_load_{name} {drop:.3f}")
         if drop > args.drop_limit:
             fail(f"{name}: static drop {drop:.3f}% at {load_mw:.2f} mW, over {args.drop_limit}%")
 
+    # Both levels' current checks run side by side
+    Path(args.current_dir).mkdir(parents=True, exist_ok=True)
+    runs = {}
+    for name, level in figures.items():
+        report = Path(args.current_dir) / f"current_density_{name}.rpt"
+        command = [sys.executable, str(CURRENT_CHECK), "--ir-dir", str(level["signoff"] / "ir"),
+                   "--def", level["def"], "--scale", f"{scales[name]:.4f}", "--fraction", str(args.current_limit)]
+        handle = open(report, "w")
+        runs[name] = (report, handle, subprocess.Popen(command, stdout=handle, stderr=subprocess.STDOUT))
+    for name, (report, handle, process) in runs.items():
+        status = process.wait()
+        handle.close()
+        text = report.read_text()
+        worst = worst_share(text)
+        if worst:
+            print(f"current_pct_at_load_{name} {worst[0]:.1f} ({worst[1]})")
+        for line in re.findall(r"^(?:FAIL|check_current_density: ERROR) (.*)$", text, re.M):
+            fail(f"{name}: current density: {line}")
+        if status != 0 or worst is None or not re.search(r"^check_current_density: PASS$", text, re.M):
+            fail(f"{name}: the current density check did not pass (exit {status}, {report})")
+
+    print(f"shared figure set by {shared_level}")
     if faults:
         print(f"peak_power: FAIL, {len(faults)} faults")
         return 1

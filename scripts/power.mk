@@ -160,8 +160,10 @@ $(POWER_REGISTERS): $(POWER_DIR)/slow/corner.txt scripts/register_power.py
 # ---------------------------------------------------------------------------
 
 # The file gives the level's own peak figure and the figure shared by both
-# levels (make peak-power), so both levels' sign-off runs and power lines
-# come first. The sign-off run names its DEF as the flow's relative path.
+# levels (make peak-power), so both levels' sign-off runs come first. The
+# sign-off run names its DEF as the flow's relative path. Where make
+# power-lines has run, the file also gives the router's reading of the band
+# window.
 POWER_DEF := $(patsubst $(ROOT)/%,%,$(POWER_DB))/6_final.def
 
 POWER_BENCH = +test=$(POWER_CASE)$(if $(LEVEL_DEFINE), with $(LEVEL_DEFINE:-D%=%) defined)
@@ -173,6 +175,7 @@ $(POWER_REPORT): $(POWER_CORNERS:%=$(POWER_DIR)/%/corner.txt) scripts/power_tabl
                  $(wildcard $(POWER_SIGNOFF)/report.json) $(PEAK_POWER)
 	mkdir -p $(dir $@)
 	$(POWER_TABLE) -signoff $(POWER_SIGNOFF) -peak $(PEAK_POWER) \
+	  $(if $(wildcard $(POWER_LINES_OUT)/power_lines.csv),-band $(POWER_LINES_OUT)) \
 	  $(foreach c,$(POWER_CORNERS),-corner $(c)=$(POWER_DIR)/$(c)) > $@.tmp || (cat $@.tmp; false)
 	mv $@.tmp $@
 
@@ -182,11 +185,13 @@ $(POWER_REPORT): $(POWER_CORNERS:%=$(POWER_DIR)/%/corner.txt) scripts/power_tabl
 
 POWER_CASES := $(POWER_DIR)/cases
 
-# The faulty logs are the netlist run's own with one fact changed. Every
-# check must fail with the message that names the fault.
+# Every faulty input is a copy of a good one with one fact changed, and
+# every check must fail with the message that names the fault.
 power-fail-cases: THREADS = $(POWER_THREADS)
 power-fail-cases: $(POWER_VCD) $(POWER_CORNERS:%=$(POWER_DIR)/%/corner.txt) $(PEAK_POWER)
-	mkdir -p $(POWER_CASES)
+	rm -rf $(POWER_CASES)
+	mkdir -p $(addprefix $(POWER_CASES)/,layout window band)
+	@echo "--- a moved window, a failed netlist run, a dump after the window, no cycle count"
 	sed 's/^FIGURE peak_start_ns .*/FIGURE peak_start_ns 2/' $(POWER_GATE_LOG) > $(POWER_CASES)/moved.log
 	! tclsh scripts/power_window.tcl $(POWER_RTL_LOG) $(POWER_CASES)/moved.log > $(POWER_CASES)/moved.out
 	grep 'FAIL peak_start_ns is 2 in ' $(POWER_CASES)/moved.out
@@ -196,6 +201,10 @@ power-fail-cases: $(POWER_VCD) $(POWER_CORNERS:%=$(POWER_DIR)/%/corner.txt) $(PE
 	sed 's/^POWER DUMP from .*/POWER DUMP from 9999999.000 ns/' $(POWER_GATE_LOG) > $(POWER_CASES)/late.log
 	! tclsh scripts/power_window.tcl $(POWER_RTL_LOG) $(POWER_CASES)/late.log > $(POWER_CASES)/late.out
 	grep 'FAIL .*does not hold the window' $(POWER_CASES)/late.out
+	sed '/^FIGURE peak_cycles /d' $(POWER_RTL_LOG) > $(POWER_CASES)/cycles.log
+	! tclsh scripts/power_window.tcl $(POWER_CASES)/cycles.log > $(POWER_CASES)/cycles.out
+	grep 'FAIL .*cycles.log holds 0 lines FIGURE peak_cycles' $(POWER_CASES)/cycles.out
+	@echo "--- a dump of another scope, whose pins get no activity"
 	! POWER_OUT=$(POWER_CASES)/scope POWER_LIBS="$(POWER_LIBS_typ)" RCX_RULES=$(POWER_RULES) \
 	  ODB_FILE=$(POWER_DB)/6_final.odb SDC_FILE=$(POWER_SDC) CONSTRAINTS_DIR=$(ROOT)/constraints \
 	  VCD_FILE=$(POWER_VCD) VCD_SCOPE=power_dump/bench \
@@ -206,15 +215,28 @@ power-fail-cases: $(POWER_VCD) $(POWER_CORNERS:%=$(POWER_DIR)/%/corner.txt) $(PE
 	! $(POWER_TABLE) -signoff $(POWER_SIGNOFF) -peak $(PEAK_POWER) -corner slow=$(POWER_CASES)/scope \
 	  > $(POWER_CASES)/table.out
 	grep 'FAIL cannot read .*scope/corner.txt' $(POWER_CASES)/table.out
-	mkdir -p $(POWER_CASES)/signoff
+	@echo "--- a sign-off run on another layout or window, a shared figure below the level's"
 	sed 's/"\([^"]*6_final\.def\)": "[0-9a-f]*"/"\1": "0"/' $(POWER_SIGNOFF)/report.json \
-	  > $(POWER_CASES)/signoff/report.json
-	! $(POWER_TABLE) -signoff $(POWER_CASES)/signoff -peak $(PEAK_POWER) \
-	  $(foreach c,$(POWER_CORNERS),-corner $(c)=$(POWER_DIR)/$(c)) > $(POWER_CASES)/signoff.out
-	grep 'FAIL .*was run on another layout' $(POWER_CASES)/signoff.out
-	sed 's/^grid_peak_mw .*/grid_peak_mw 1.000 (wce, moved window, sign-off reading)/' $(PEAK_POWER) \
-	  > $(POWER_CASES)/peak_low.rpt
+	  > $(POWER_CASES)/layout/report.json
+	! $(POWER_TABLE) -signoff $(POWER_CASES)/layout -peak $(PEAK_POWER) \
+	  $(foreach c,$(POWER_CORNERS),-corner $(c)=$(POWER_DIR)/$(c)) > $(POWER_CASES)/layout.out
+	grep 'FAIL .*was run on another layout' $(POWER_CASES)/layout.out
+	sed 's/"bench_peak_end_ns": [0-9][0-9.e+]*/"bench_peak_end_ns": 5/' $(POWER_SIGNOFF)/report.json \
+	  > $(POWER_CASES)/window/report.json
+	! $(POWER_TABLE) -signoff $(POWER_CASES)/window -peak $(PEAK_POWER) \
+	  $(foreach c,$(POWER_CORNERS),-corner $(c)=$(POWER_DIR)/$(c)) > $(POWER_CASES)/window.out
+	grep 'FAIL .*read its power with peak_end_ns 5' $(POWER_CASES)/window.out
+	sed 's/^grid_peak_mw [^ ]*/grid_peak_mw 1.000/' $(PEAK_POWER) > $(POWER_CASES)/peak_low.rpt
 	! $(POWER_TABLE) -signoff $(POWER_SIGNOFF) -peak $(POWER_CASES)/peak_low.rpt \
 	  $(foreach c,$(POWER_CORNERS),-corner $(c)=$(POWER_DIR)/$(c)) > $(POWER_CASES)/peak_low.out
-	grep 'FAIL .*below the sign-off' $(POWER_CASES)/peak_low.out
+	grep "FAIL .*gives 1.000 mW shared, below $(LEVEL)'s own" $(POWER_CASES)/peak_low.out
+	@echo "--- power lines of a band window that starts nine cycles late"
+	awk '$$1 == "band_start_ns" { start = $$2 + 87.372 } $$1 == "band_end_ns" { end = $$2 } \
+	  END { printf "window peak_bench workload 4 1 %.3f %.3f 93 0 0 peak_beats\n", start, end }' \
+	  $(POWER_WINDOW) > $(POWER_CASES)/band/windows.txt
+	printf 'window,breakdown,item,router_mw,signoff_mw\npeak_bench,total,total,30.0,30.0\n' \
+	  > $(POWER_CASES)/band/power_lines.csv
+	! $(POWER_TABLE) -signoff $(POWER_SIGNOFF) -peak $(PEAK_POWER) -band $(POWER_CASES)/band \
+	  $(foreach c,$(POWER_CORNERS),-corner $(c)=$(POWER_DIR)/$(c)) > $(POWER_CASES)/band.out
+	grep 'FAIL .*band/windows.txt reads .* the band window is ' $(POWER_CASES)/band.out
 	@echo "power-fail-cases: every check failed on its case"

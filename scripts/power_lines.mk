@@ -154,6 +154,10 @@ $(POWER_LINES_OUT)/%/registers.tsv: $(POWER_LINES_OUT)/%/slow/corner.txt scripts
 # Table
 # ---------------------------------------------------------------------------
 
+# The level's peak-power file gives the band window's router reading where
+# the table has been made
+$(POWER_REPORT): $(wildcard $(POWER_LINES_OUT)/power_lines.csv)
+
 $(POWER_LINES_TABLE): $(POWER_LINES_NAMES:%=$(POWER_LINES_OUT)/%/registers.tsv) scripts/power_lines_table.py
 	$(POWER_PYTHON) scripts/power_lines_table.py --windows $(POWER_LINES_WINDOWS) --dir $(POWER_LINES_OUT) \
 	  --units $(POWER_LINES_UNITS) $(POWER_LINES_FRAME) --flops "$(POWER_LINES_FLOPS)" \

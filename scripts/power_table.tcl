@@ -60,7 +60,7 @@ foreach {option value} $argv {
     -corner {
       lappend corners {*}[split $value =]
     }
-    -level - -bench - -window - -case - -activity - -scope - -database - -factor - -signoff - -def - -peak {
+    -level - -bench - -window - -case - -activity - -scope - -database - -factor - -signoff - -def - -peak - -band {
       set options($option) $value
     }
     default {
@@ -78,8 +78,9 @@ if {[llength $corners] == 0} {
 }
 
 set window_text [read_file $options(-window)]
-set start [fact $window_text peak_start_ns $options(-window)]
-set end   [fact $window_text peak_end_ns $options(-window)]
+set start  [fact $window_text peak_start_ns $options(-window)]
+set end    [fact $window_text peak_end_ns $options(-window)]
+set cycles [fact $window_text peak_cycles $options(-window)]
 if {![file exists $options(-activity)]} {
   fail "no activity file $options(-activity)"
 }
@@ -187,40 +188,77 @@ if {[dict exists $signoff checks ir status]} {
   set ir_status [dict get $signoff checks ir status]
 }
 
+# The command's reading must be of the window that the corners read
+foreach name {peak_start_ns peak_end_ns peak_cycles} value [list $start $end $cycles] {
+  if {![dict exists $signoff figures bench_$name]} {
+    fail "$signoff_path has no bench_$name"
+  }
+  if {[dict get $signoff figures bench_$name] != $value} {
+    fail "$signoff_path read its power with $name [dict get $signoff figures bench_$name],\
+      the corners with $value ($options(-window))"
+  }
+}
+if {![dict exists $signoff figures period_core_clk_ns]} {
+  fail "$signoff_path has no period_core_clk_ns"
+}
+set period [dict get $signoff figures period_core_clk_ns]
+if {abs($end - $start - $cycles * $period) > $period / 2} {
+  fail "the window from $start to $end ns is not $cycles cycles of $period ns"
+}
+
 set first_corner [lindex $corners 0]
 set router_peak [lindex $power($first_corner,Total) 3]
 if {$router_peak > $signoff_peak} {
   fail "the router's power engine reads $router_peak mW, above the sign-off's $signoff_peak mW"
 }
 set peak $signoff_peak
-set peak_source "the sign-off command's reading of this window"
+set peak_level $options(-level)
 
-# The shared peak-power file gives this level's figure, the higher of the
-# sign-off readings of this window and of the window moved by the
-# pipeline's depth, and the higher of both levels' figures, which both
-# grids are checked at.
+# The shared peak-power file gives both levels' sign-off readings and the
+# higher of them, which both grids are checked at.
 set level $options(-level)
-set own_peak $signoff_peak
-set own_source "the sign-off command's reading of this window"
 if {[info exists options(-peak)]} {
   set peak_text [read_file $options(-peak)]
-  if {![regexp -line {^grid_peak_mw (\S+) \((.*)\)$} $peak_text -> grid_peak grid_source]} {
+  if {![regexp -line {^grid_peak_mw (\S+) \((\S+)\)$} $peak_text -> grid_peak peak_level]} {
     fail "$options(-peak) has no grid_peak_mw line"
   }
-  if {![regexp -line "^peak_mw_$level (\\S+) \\((.*)\\)\$" $peak_text -> own_peak own_source]} {
+  if {![regexp -line "^peak_mw_$level (\\S+)\$" $peak_text -> own_peak]} {
     fail "$options(-peak) has no figure of $level"
   }
-  if {![regexp -line "^moved_window_$level (\\S+) (\\S+) (\\S+)\$" $peak_text -> moved_case moved_start moved_end]} {
-    fail "$options(-peak) has no moved window of $level"
+  if {![regexp -line "^peak_window_$level (\\S+) (\\S+) (\\S+)\$" $peak_text -> own_start own_end own_cycles]} {
+    fail "$options(-peak) has no peak window of $level"
   }
-  if {$grid_peak < $signoff_peak || $own_peak < $signoff_peak} {
-    fail "$options(-peak) gives $grid_peak mW shared and $own_peak mW for $level, below the sign-off's $signoff_peak mW"
+  if {abs($own_peak - $signoff_peak) > 0.001} {
+    fail "$options(-peak) gives $own_peak mW for $level, the sign-off run $signoff_peak mW"
+  }
+  if {$own_start != $start || $own_end != $end || $own_cycles != $cycles} {
+    fail "$options(-peak) gives $level the window $own_start to $own_end ns ($own_cycles cycles),\
+      the corners $start to $end ns ($cycles cycles)"
   }
   if {$grid_peak < $own_peak} {
     fail "$options(-peak) gives $grid_peak mW shared, below $level's own $own_peak mW"
   }
   set peak $grid_peak
-  set peak_source $grid_source
+}
+
+# Router's reading of release 3.0's window, where make power-lines has run
+if {[info exists options(-band)]} {
+  foreach name {band_start_ns band_end_ns} {
+    set band($name) [fact $window_text $name $options(-window)]
+  }
+  set band_windows [file join $options(-band) windows.txt]
+  if {![regexp -line {^window peak_bench (\S+) \S+ \S+ (\S+) (\S+) (\S+) } [read_file $band_windows] \
+      -> band_case band_from band_to band_cycles]} {
+    fail "$band_windows has no window peak_bench"
+  }
+  if {$band_from != $band(band_start_ns) || $band_to != $band(band_end_ns)} {
+    fail "$band_windows reads $band_from to $band_to ns, the band window is\
+      $band(band_start_ns) to $band(band_end_ns) ns ($options(-window))"
+  }
+  set band_table [file join $options(-band) power_lines.csv]
+  if {![regexp -line {^peak_bench,total,total,([^,]+),} [read_file $band_table] -> band_router]} {
+    fail "$band_table has no total of window peak_bench"
+  }
 }
 set scaled [expr {$options(-factor) * $peak}]
 
@@ -232,16 +270,20 @@ set title "Peak-window power of $level"
 puts $title
 puts [string repeat = [string length $title]]
 puts ""
-puts "The power below is that of the workload run's peak window, all windows"
-puts "in one row band while the predictor scans the catalog and the centroid"
-puts "unit reads the idle set. The activity comes from a zero-delay simulation"
-puts "of the final netlist, so glitch power is left out."
+puts "The power below is that of the workload run's peak window, $cycles core_clk"
+puts "cycles in which every stage from the cutter to the accumulator holds a"
+puts "beat of the windows' footprints in one row band, while the predictor"
+puts "scans the catalog and the centroid unit reads the idle set. The"
+puts "testbench prints the window's bounds, and the sign-off command reads its"
+puts "power in the same window. The activity comes from a zero-delay"
+puts "simulation of the final netlist, so glitch power is left out."
 puts ""
 puts [format "%-22s %s" "Case file" $options(-case)]
 puts [format "%-22s %s" "Bench run" $options(-bench)]
 puts [format "%-22s %s ns" "Window start" $start]
 puts [format "%-22s %s ns" "Window end" $end]
 puts [format "%-22s %s ns" "Window length" [expr {$end - $start}]]
+puts [format "%-22s %s" "Window cycles" $cycles]
 puts [format "%-22s %s" "Activity file" $options(-activity)]
 puts [format "%-22s %s" "Activity scope" $options(-scope)]
 puts [format "%-22s %s" "Layout database" $options(-database)]
@@ -253,12 +295,10 @@ puts "---------"
 puts ""
 if {[info exists options(-peak)]} {
   puts "A chip may take either level through the same taps, so both levels"
-  puts "hand off one peak power, the higher of the two levels' figures (make"
-  puts "peak-power). A level's figure is the higher of the sign-off command's"
-  puts "reading of this window on this layout and the sign-off reading of the"
-  puts "same window moved by the pipeline's depth (make power-lines). Both grids"
-  puts "are checked for static drop and current density at $options(-factor) times the"
-  puts "shared figure at the $first_corner corner."
+  puts "hand off one peak power, the higher of the two levels' sign-off readings"
+  puts "of this window (make peak-power). Both grids are checked for static"
+  puts "drop and current density at $options(-factor) times the shared figure at the"
+  puts "$first_corner corner."
 } else {
   puts "The peak power is the sign-off command's reading of this window on this"
   puts "layout, the figure that its static drop and current checks take. The"
@@ -268,13 +308,8 @@ if {[info exists options(-peak)]} {
 puts ""
 set volts [lindex $cell_condition($first_corner) 0]
 puts [format "%-44s %9.3f mW" "Peak power of both levels, $first_corner corner" $peak]
-puts [format "%-44s %s" "Taken from" $peak_source]
-puts [format "%-44s %9.3f mW" "Peak power of $level" $own_peak]
-puts [format "%-44s %s" "Taken from" $own_source]
-puts [format "%-44s %9.3f mW" "Sign-off command, this window" $signoff_peak]
-if {[info exists options(-peak)]} {
-  puts [format "%-44s +test=%s, %s to %s ns" "Moved window of $level" $moved_case $moved_start $moved_end]
-}
+puts [format "%-44s %s" "Taken from" "sign-off run of $peak_level"]
+puts [format "%-44s %9.3f mW" "Sign-off command, $level, this window" $signoff_peak]
 puts [format "%-44s %9.3f mW" "$options(-factor) x peak power of both levels" $scaled]
 puts [format "%-44s %9.3f mA" "Supply current at $volts V, peak" [expr {$peak / $volts}]]
 puts [format "%-44s %9.3f mA" "Supply current at $volts V, $options(-factor) x peak" [expr {$scaled / $volts}]]
@@ -287,6 +322,21 @@ puts "one internal-power group that holds in the flop's state, as the Liberty"
 puts "defines them, where the sign-off command adds the group without a"
 puts "condition to the conditioned ones (run record peak_power_reading)."
 puts ""
+
+if {[info exists options(-band)]} {
+  puts "Release 3.0's window"
+  puts "--------------------"
+  puts ""
+  puts "Release 3.0 took its peak power in the band window, which the testbench"
+  puts "also prints (band_start_ns, band_end_ns). The router's reading of that"
+  puts "window on this layout (make power-lines) is kept for comparison with"
+  puts "release 3.0's figures."
+  puts ""
+  puts [format "%-44s +test=%s, %s to %s ns" "Band window" $band_case $band_from $band_to]
+  puts [format "%-44s %s" "Band window cycles" $band_cycles]
+  puts [format "%-44s %9.3f mW" "Router's power engine, slow corner" $band_router]
+  puts ""
+}
 
 puts "Corners"
 puts "-------"
