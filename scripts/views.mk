@@ -185,11 +185,9 @@ VIEWS_CHECK = $(VIEWS_PYTHON) scripts/check_views.py --views $(VIEWS_DIR) --fina
 
 check-views: $(VIEWS_ALL) $(VIEWS_ROUTED) $(VIEWS_FOOTPRINT_LEF) scripts/check_annotation.tcl
 	$(VIEWS_CHECK)
-	for corner in $(VIEWS_CORNERS); do \
-	  $(call VIEWS_ANNOTATION,$$corner,$(VIEWS_DIR)/spef/$(VIEWS_CELL)_$$corner.spef) \
-	    > $(VIEWS_WORK)/annotation_$$corner.log 2>&1 || { grep -E '^FAIL' $(VIEWS_WORK)/annotation_$$corner.log; exit 1; }; \
-	  grep '^annotation:' $(VIEWS_WORK)/annotation_$$corner.log; \
-	done
+	$(foreach c,$(VIEWS_CORNERS),$(call VIEWS_ANNOTATION,$(c),$(VIEWS_DIR)/spef/$(VIEWS_CELL)_$(c).spef) \
+	  > $(VIEWS_WORK)/annotation_$(c).log 2>&1 || { grep -E '^FAIL' $(VIEWS_WORK)/annotation_$(c).log; exit 1; }; \
+	  grep '^annotation:' $(VIEWS_WORK)/annotation_$(c).log;)
 
 # The hand-off parasitics read back in the timing tool with the hand-off
 # netlist, a corner at a time: every loaded net must be annotated whole.
