@@ -2,17 +2,25 @@
 # ci.mk  Checks run on every landing
 # ----------------------------------------------------------------------------
 
-# Each check of a level runs as NAME@LEVEL. The 16-slot level's whole set
-# runs first, then the 12-slot level's, which shares the bench and the flow.
+# Each check of a level runs as NAME@LEVEL. The sign-off command's bench,
+# mutant and coverage checks (ci-bench) take the longest and run beside
+# the rest from the start: the 16-slot level's set, then the 12-slot
+# level's, which shares the bench and the flow. The lockstep check against
+# release 2.1's RTL runs in make signoff alone (sim-lockstep and its bad
+# case at 12 slots), which keeps CI near 20 minutes.
 CI_LEVEL_TARGETS := ci-place ci-floorplan ci-gates ci-early ci-equiv ci-attitude ci-enables ci-handover ci-mbist ci-registers
-CI_TARGETS       := ci-model ci-bench $(CI_LEVEL_TARGETS:%=%@wce_s16) ci-place-bad ci-lockstep \
+CI_TARGETS       := ci-model $(CI_LEVEL_TARGETS:%=%@wce_s16) ci-place-bad \
                     $(CI_LEVEL_TARGETS:%=%@wce) ci-checks
+CI_LOG           := build/ci
 
 .PHONY: ci ci-model ci-bench ci-place-bad ci-lockstep ci-checks $(CI_LEVEL_TARGETS)
 
 # Every check runs, and the summary counts the ones that failed
 ci:
-	@passed=0; failed=0; \
+	@mkdir -p $(CI_LOG); \
+	start=$$(date +%s); \
+	( $(MAKE) --no-print-directory ci-bench > $(CI_LOG)/ci-bench.log 2>&1; echo $$? > $(CI_LOG)/ci-bench.status ) & \
+	passed=0; failed=0; \
 	for entry in $(CI_TARGETS); do \
 	  target=$${entry%@*}; level=$${entry#*@}; \
 	  [ "$$level" = "$$entry" ] && level=$(LEVEL); \
@@ -23,7 +31,14 @@ ci:
 	    failed=$$((failed + 1)); echo "=== $$entry: FAIL"; \
 	  fi; \
 	done; \
-	echo "ci: $$passed passed, $$failed failed"; \
+	wait; \
+	echo "=== ci-bench"; cat $(CI_LOG)/ci-bench.log; \
+	if [ "$$(cat $(CI_LOG)/ci-bench.status)" = 0 ]; then \
+	  passed=$$((passed + 1)); echo "=== ci-bench: pass"; \
+	else \
+	  failed=$$((failed + 1)); echo "=== ci-bench: FAIL"; \
+	fi; \
+	echo "ci: $$passed passed, $$failed failed in $$(( $$(date +%s) - start )) s"; \
 	test $$failed -eq 0
 
 # ---------------------------------------------------------------------------
