@@ -258,3 +258,40 @@ of the tree builder, since the worst pair read 0.38 ns in run 44 and needed few
 buffers. The frozen table of D2 belongs to each level's
 sign-off configuration and not to the locked limits, because its path
 follows the build.
+
+7 Hand-off Review
+=================
+
+Release 3.1 changes the layout of one level on the metal alone, the
+testbench and the power window (specification, section 16), so its plan
+was read against the requirements, the release 3.0 records and the
+sign-off command's frozen, power and mutant rules. The reading showed the
+four serious faults H1 to H4 and the group of minor ones H5. The table
+gives each case, the fix and the check or run that covers it.
+
+=====  ========  ========================================================  ========================================================  =========================
+Case   Severity  Failing case                                              Fix                                                       Covered by
+=====  ========  ========================================================  ========================================================  =========================
+H1     serious   A level that the stage leaves unchanged cannot be frozen  A level with no rerouted net keeps its frozen check       joints-check (final DEF
+                 against its own release 3.0 DEF, since the start would    against release 2.1 and release 3.0's DEF hash. Only a    equal to the start),
+                 be the final layout, and the signed-off 12-slot level     level whose nets are rerouted takes its own release 3.0   sign-off frozen at both
+                 would fail its frozen check                               DEF as the start (16.2)                                   levels
+H2     serious   Naming only the changed layers under the frozen layers    Every routing and cut layer is named, and exactly the     sign-off frozen at 16
+                 fails the check on the rerouted net, and naming the       rerouted nets are listed under except, which joints-      slots (23 items),
+                 others leaves the rerouted layers unchecked               check holds to the stage's own list (16.2)                joints-check
+H3     serious   A listing of the DEF's shapes is not the extraction's     The stage takes its nets from an extraction that reads    joints-check,
+                 view, and the same router with the same guides can draw   the DEF as sign-off does, keeps the joining shape out     joints-pieces-bad,
+                 the same joint again, so the first sign of a failure      for each rerouted net, extracts again and stops the flow  joints-list-bad, run
+                 would be the sign-off run in the clean clone              if a net is still in pieces (16.1)                        record release_3_1
+H4     serious   The release run could not pass: without the extra         The extra benches' stimulus joins the design's own        sign-off mutants at
+                 benches the own bench caught 25 of 30 drawn mutants at    bench inside its twelve runs, survivors are caught or     both levels, prove-
+                 12 slots against a bar of 26, and a release run cannot    proved, a recording run's runs/signoff.csv is committed   survivors, the release
+                 record while the new window moves the power figures       first and the release run is made in a clean clone of     run (run record
+                                                                           that commit (16.4, 16.5)                                  release_3_1)
+H5     minor     The peak window's length and place were loose, the old    One window of a fixed number of cycles for both levels,   sign-off power,
+                 window's figures and power targets had no stated home,    printed by the bench and read by the command; the old     peak-power and its bad
+                 the files read by the configuration and views were not    window under other names; power targets keep release      cases, power-targets,
+                 named, and the stale pending row and its stand-in check   2.0's windows; the configuration, views and peak-power    check-views, README
+                 would outlive the fix                                     guard read the stage's output; the pending row and
+                                                                           check-net-connected are retired (16.3)
+=====  ========  ========================================================  ========================================================  =========================

@@ -1486,3 +1486,64 @@ level's peak-power file gives its own figure and stimulus beside the
 shared one. The 12-slot level is still held to release 2.0's power
 targets against release 1.1. The figures stand in the peak-power files and
 the run record release_3_0.
+
+16 Release 3.1
+==============
+
+Release 3.1 hands off both levels of release 3.0 through the sign-off
+command's release run. The RTL, the placement, the clock tree and every
+cell are release 3.0's. The 16-slot level changes the wiring of one net,
+and the 12-slot level keeps release 3.0's layout byte for byte. The
+testbench takes over the extra benches' stimulus and prints a peak window
+that the sign-off command's power check reads itself.
+
+16.1 Joints stage
+-----------------
+
+A chip's extraction of the hand-off layout reads the DEF afresh, and a net
+whose connection rests on a router patch or on a joint that its wiring
+does not state can read as open there. A metal-only stage after the main
+flow (make joints) therefore reads the routed DEF as sign-off does. It
+routes again every loaded net that the extraction reads in more than one
+piece, and every net whose pins are joined only by a patch, by a path end
+inside another path or by overlapping wires, as a listing by query of the
+database finds them. The shape that joins the net is kept out for the new
+route, and every other wire is held. The stage then extracts and lists
+the result again, and stops if a net is still in pieces, if a cell, pin or
+supply wire changed, or if the rerouted nets differ from the frozen
+exceptions of the level's sign-off configuration. No cell is added,
+removed, moved or resized. A level with no such net keeps the main flow's
+final files. The stage's result is the layout that sign-off, the hand-off
+views and the peak-power files read.
+
+=======  ==============================  ========================================
+Level    Rerouted net                    Kept out
+=======  ==============================  ========================================
+wce      none                            -
+wce_s16  tie_spare_west_20_lo_net        Metal2 tracks north and south of the
+                                         joint at (343.20, 777.00) um
+=======  ==============================  ========================================
+
+16.2 Frozen references
+----------------------
+
+A level whose nets the stage reroutes is frozen against its own release
+3.0 final DEF, which the main flow still builds and make release-3.0-start
+checks by its hash. Ports, outline, pins, pin order, netlist, placement,
+base layers and clock tree are kept, every routing and cut layer is held,
+and the rerouted nets alone are excepted. Its footprint against release
+2.1 then rests on that hash, on release 3.0's frozen check against release
+2.1, and on check-views, which still compares its LEF with release 2.1's.
+A level with no rerouted net keeps its frozen check against release 2.1's
+final DEF, since a start equal to the final layout cannot be compared.
+
+=======  ======================================  ==============================
+Level    Frozen start                            Kept
+=======  ======================================  ==============================
+wce      release 2.1 final DEF (49d13263...)     ports, outline, pins, pin order
+wce_s16  release 3.0 final DEF (e06e35e4...)     all, every layer but one net
+=======  ======================================  ==============================
+
+Every hand-off SPEF is read back in the timing tool with the hand-off
+netlist, one corner at a time, and check-views fails where a loaded net is
+not annotated whole.
