@@ -39,6 +39,7 @@ include scripts/handover.mk
 include scripts/power_lines.mk
 include scripts/views.mk
 include scripts/joints.mk
+include scripts/proofs.mk
 
 .DEFAULT_GOAL := all
 
