@@ -31,9 +31,17 @@ proof_job_slot_key_12  := slot_key rtl/wce_sched.sv wce_sched N_STARS=12 rst_a_n
 proof_job_slot_key_16  := slot_key rtl/wce_sched.sv wce_sched N_STARS=16 rst_a_n - $(PROOF_SCHED)
 proof_job_form_b_4     := form_b_4 rtl/wce_shift.sv survivor_shift - core_rst_n test_en=0 $(PROOF_SHIFT)
 proof_job_read_done    := read_done rtl/wce_sram_acc.sv wce_sram_acc - rst_a_n - $(PROOF_ACC)
-proof_job_discard_bad  := discard_1 rtl/wce_sched.sv wce_sched N_STARS=12 rst_a_n - $(PROOF_SCHED)
+proof_job_discard_reader_12 := $(proof_job_discard_12)
+proof_job_discard_reader_16 := $(proof_job_discard_16)
+proof_job_scan_bad     := frame_last_0 rtl/wce_sched.sv wce_sched N_STARS=12 rst_a_n - $(PROOF_SCHED)
 
 PROOF_SURVIVORS := discard_12 discard_16 form_b_4 slot_key_12 slot_key_16 read_done
+
+# The cutter reads tbl_settle only together with tbl_ready, so these jobs
+# compare it only while tbl_ready is high. They show that the reader
+# masks the change and are no proof of the survivor.
+proof_compare_discard_reader_12 := --qualified tbl_settle=tbl_ready
+proof_compare_discard_reader_16 := --qualified tbl_settle=tbl_ready
 
 proof_word = $(word $(2),$(proof_job_$(1)))
 proof_rest = $(wordlist 7,99,$(proof_job_$(1)))
@@ -78,7 +86,7 @@ proof-%:
 	$(call proof_copy,$*,gold,$(call proof_word,$*,2))
 	$(call proof_copy,$*,gate,$(PROOF_DIR)/$*/mutant.sv)
 	python3 tests/proofs/proof_top.py --ports $(PROOF_DIR)/$*/gold.json --module gold \
-	  $(call proof_hold,$*) -o $(PROOF_DIR)/$*/top.sv
+	  $(call proof_hold,$*) $(proof_compare_$*) -o $(PROOF_DIR)/$*/top.sv
 	cd $(PROOF_DIR)/$* && TMPDIR=/tmp yosys -q -l miter.log -s $(ROOT)/tests/proofs/miter.ys > /dev/null 2>&1
 	cd $(PROOF_DIR)/$* && start=$$(date +%s); \
 	  timeout $(PROOF_TIMEOUT) yosys-abc -c "read_aiger miter.aig; fold; orpos; scorr; print_stats; pdr; iprove" \
@@ -91,11 +99,15 @@ proof-%:
 # All survivors, and a change that must fail
 # ---------------------------------------------------------------------------
 
-.PHONY: prove-survivors prove-survivors-bad
+.PHONY: prove-survivors prove-survivors-bad prove-discard-reader
 
 prove-survivors:
 	$(MAKE) --no-print-directory -k -j $(PROOF_JOBS) $(PROOF_SURVIVORS:%=proof-%)
 
-# Discard stuck at 1 clears every settled table, so the proof must fail
+# With frame_last stuck at 0 a settling commit starts its scan at once,
+# one cycle after the commit, so the proof must fail
 prove-survivors-bad:
-	! $(MAKE) --no-print-directory proof-discard_bad
+	! $(MAKE) --no-print-directory proof-scan_bad
+
+prove-discard-reader:
+	$(MAKE) --no-print-directory -k -j $(PROOF_JOBS) proof-discard_reader_12 proof-discard_reader_16

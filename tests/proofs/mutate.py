@@ -73,9 +73,9 @@ MUTANTS = {
         "            tbl_settle     <= settle_mode && !discard && !swap_p;\n",
         "            tbl_settle     <= settle_mode && !1'b0 && !swap_p;\n",
     )],
-    "discard_1": [(
-        "            tbl_settle     <= settle_mode && !discard && !swap_p;\n",
-        "            tbl_settle     <= settle_mode && !1'b1 && !swap_p;\n",
+    "frame_last_0": [(
+        "      scan_start_p  <= (accept && !frame_last) || settle_now;\n",
+        "      scan_start_p  <= (accept && !1'b0) || settle_now;\n",
     )],
     "form_b_4": [(FORM_4_RESET, FORM_4_UNRESET)],
     "slot_key": [(SLOT_KEY_RESET, SLOT_KEY_UNRESET)],

@@ -10,6 +10,8 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--ports", required=True, help="JSON netlist of the original module")
 parser.add_argument("--module", required=True)
 parser.add_argument("--hold", action="append", default=[], help="NAME=VALUE with its reason")
+parser.add_argument("--qualified", action="append", default=[],
+                    help="OUTPUT=VALID: the output is compared only while VALID is high")
 parser.add_argument("-o", "--output", required=True)
 args = parser.parse_args()
 
@@ -25,10 +27,15 @@ for item in args.hold:
     name, value = item.split("=")
     held[name] = value
 
+qualified = dict(item.split("=") for item in args.qualified)
+
 names = [name for name, _ in inputs]
 for name in held:
     if name not in names:
         raise SystemExit(f"proof_top: no input {name} on {args.module}")
+for name, valid in qualified.items():
+    if name not in dict(outputs) or valid not in dict(outputs):
+        raise SystemExit(f"proof_top: no outputs {name} and {valid} on {args.module}")
 
 def vector(width):
     return f"[{width - 1}:0] " if width > 1 else ""
@@ -79,7 +86,11 @@ lines.append("")
 # Every output in every step
 lines.append("  always @* begin")
 for name, _ in outputs:
-    lines.append(f"    assert (gold_{name} == gate_{name});")
+    if name in qualified:
+        valid = qualified[name]
+        lines.append(f"    assert ((gold_{name} & gold_{valid}) == (gate_{name} & gate_{valid}));")
+    else:
+        lines.append(f"    assert (gold_{name} == gate_{name});")
 lines.append("  end")
 lines.append("")
 lines.append("endmodule")
