@@ -167,4 +167,6 @@ Record                          Subject
                                 release 2.0 (runs 29 to 36)
 ``release_3_0.rst``             Release 3.0, the 12-slot and 16-slot levels on new
                                 base layers (runs 37 to 44)
+``survivor_proofs.rst``         Equivalence proofs of the mutant survivors of release
+                                3.0
 ==============================  =====================================================
