@@ -46,17 +46,19 @@ no relation closed), so the proofs run on Yosys and ABC.
 ==========
 
 The table gives each job's verdict and the time of the model checker
-alone. The whole target took 15 min 19 s on four threads, bounded by the
-slot_key job at 16 slots, which ran out of its 900-second limit.
+alone. The whole target took 7 min 34 s on four threads. A first run with
+a limit of 900 seconds a job took 15 min 19 s, and the slot_key job at 16
+slots ran out of that limit while three other jobs shared the machine, so
+the limit is now 1800 seconds.
 
 ===========================  =====  ==================  ==========  ======================
 Survivor                     Slots  Verdict             Time (s)    Counterexample
 ===========================  =====  ==================  ==========  ======================
-wce_sched.sv:272 discard     12     not equivalent      34          cycle 174, tbl_settle
-wce_sched.sv:272 discard     16     not equivalent      62          cycle 294, tbl_settle
+wce_sched.sv:272 discard     12     not equivalent      38          cycle 174, tbl_settle
+wce_sched.sv:272 discard     16     not equivalent      55          cycle 294, tbl_settle
 wce_shift.sv:384 form_b_4    any    not equivalent      4           cycle 6, out_b_valid
-wce_sched.sv:769 slot_key    12     proved              250
-wce_sched.sv:769 slot_key    16     no answer           900
+wce_sched.sv:769 slot_key    12     proved              280
+wce_sched.sv:769 slot_key    16     proved              414
 wce_sram_acc.sv:86 read_done any    not equivalent      under 1     cycle 1, rd_data
 ===========================  =====  ==================  ==========  ======================
 
@@ -68,7 +70,7 @@ scan_start_p high one cycle after a commit in a frame's last line (51 s).
 ============
 
 slot_key (wce_sched.sv:769) is proved at 12 slots, the level that drew
-it. Every window pass writes all row keys before the sort reads them, and
+it, and at 16. Every window pass writes all row keys before the sort reads them, and
 the key gate stays shut in reset.
 
 discard (wce_sched.sv:272) differs at the scheduler's tbl_settle. A swap
@@ -110,6 +112,6 @@ and reset timing inside a cycle are not covered. Unknown constants that
 Yosys leaves in the elaborated RTL are set to 0 in both copies. The SRAM
 model keeps no memory contents, which can only add counterexamples. Each
 proof ends at the module's ports. The target fails today, since three
-survivors are not equivalent at their module and the 16-slot slot_key job
-gives no answer in its limit. It takes over 10 minutes, so it is not among
-the level's sign-off checks.
+survivors are not equivalent at their module. Its time ranges from under
+8 to over 15 minutes with the load of the machine, so it is not among the
+level's sign-off checks.

@@ -6,7 +6,7 @@
 # reset, with every output compared in every cycle. A job passes only when
 # the model checker reports the property proved.
 PROOF_DIR      := build/proofs
-PROOF_TIMEOUT  ?= 900
+PROOF_TIMEOUT  ?= 1800
 PROOF_JOBS     ?= 4
 PROOF_SRAM_LIB  = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 PROOF_LIBS      = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
