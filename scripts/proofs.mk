@@ -105,9 +105,11 @@ prove-survivors:
 	$(MAKE) --no-print-directory -k -j $(PROOF_JOBS) $(PROOF_SURVIVORS:%=proof-%)
 
 # With frame_last stuck at 0 a settling commit starts its scan at once,
-# one cycle after the commit, so the proof must fail
+# one cycle after the commit, so the proof must fail with a counterexample.
+# A run that fails in any other way fails this target as well.
 prove-survivors-bad:
 	! $(MAKE) --no-print-directory proof-scan_bad
+	grep -q 'was asserted' $(PROOF_DIR)/scan_bad/prove.log
 
 prove-discard-reader:
 	$(MAKE) --no-print-directory -k -j $(PROOF_JOBS) proof-discard_reader_12 proof-discard_reader_16
