@@ -263,13 +263,24 @@ module wce_tb;
   int  line_pixels [2048];
   longint beats_sent;
 
+  // Peak window: PEAK_CYCLES cycles from the sum write of the band's first
+  // footprint beat, which enters PEAK_FILL cycles earlier. The band of the
+  // 12-slot level spans 102 beats, so its pipeline holds footprint beats
+  // for 93 cycles at most.
+  localparam int PEAK_FILL   = 9;
+  localparam int PEAK_CYCLES = 90;
+
   int     peak_frame;
   int     peak_line;
   int     peak_first;
   int     peak_last;
   longint peak_expected;
+  longint band_start_cycle;
+  longint band_end_cycle;
   longint peak_start_cycle;
   longint peak_end_cycle;
+  int     peak_beats_seen;
+  bit     peak_ready_low;
 
   function automatic int floor_div16(int value);
     return value >>> 4;
@@ -335,6 +346,26 @@ module wce_tb;
     @(negedge core_clk);
   endtask
 
+  // A beat of the peak line that enters in [start - fill, end) must carry
+  // two footprint pixels, one cycle after the beat before it
+  function automatic void peak_beat_check(int beat);
+    bit covered [2];
+    for (int p = 0; p < 2; p++) begin
+      covered[p] = 1'b0;
+      for (int i = 0; i < peak_count && i < N_STARS; i++)
+        if (2 * beat + p >= peak_x0[i] && 2 * beat + p <= peak_x0[i] + 16
+            && peak_line >= peak_y0[i] && peak_line <= peak_y0[i] + 16)
+          covered[p] = 1'b1;
+    end
+    if (!covered[0] || !covered[1])
+      fail($sformatf("peak window: beat %0d of line %0d in cycle %0d carries a pixel outside every footprint",
+                     beat, peak_line, core_cycle));
+    if (core_cycle - band_start_cycle != longint'(beat - peak_first))
+      fail($sformatf("peak window: beat %0d entered in cycle %0d, %0d cycles after beat %0d",
+                     beat, core_cycle, core_cycle - band_start_cycle, peak_first));
+    peak_beats_seen++;
+  endfunction
+
   function automatic void stream_step();
     int slot;
     if (frame_done_pending) begin
@@ -394,16 +425,27 @@ module wce_tb;
     frame_beats[slot]++;
     beats_sent++;
 
-    // Peak window, timed at the rising edge that takes the beat
+    // Band and peak windows, timed at the rising edge that takes the beat
     if (peak_frame == frames_started && current_line == peak_line) begin
       if (current_beat == peak_first) begin
-        $display("FIGURE peak_start_ns %0d", $rtoi($realtime + half_ns + 0.5));
-        peak_start_cycle = core_cycle;
+        $display("FIGURE band_start_ns %0d", $rtoi($realtime + half_ns + 0.5));
+        band_start_cycle = core_cycle;
       end
       if (current_beat == peak_last) begin
+        $display("FIGURE band_end_ns %0d", $rtoi($realtime + half_ns + period_ns + 0.5));
+        band_end_cycle = core_cycle + 1;
+      end
+      if (current_beat == peak_first + PEAK_FILL) begin
+        $display("FIGURE peak_start_ns %0d", $rtoi($realtime + half_ns + 0.5));
+        $display("FIGURE peak_cycles %0d", PEAK_CYCLES);
+        peak_start_cycle = core_cycle;
+      end
+      if (current_beat == peak_first + PEAK_FILL + PEAK_CYCLES - 1) begin
         $display("FIGURE peak_end_ns %0d", $rtoi($realtime + half_ns + period_ns + 0.5));
         peak_end_cycle = core_cycle + 1;
       end
+      if (current_beat >= peak_first && current_beat < peak_first + PEAK_FILL + PEAK_CYCLES)
+        peak_beat_check(current_beat);
     end
 
     current_beat++;
@@ -553,6 +595,10 @@ module wce_tb;
     stream_held = (cen_tvalid === 1'b1) && !cen_tready;
     held_tdata  = cen_tdata;
     held_tlast  = cen_tlast;
+
+    if (peak_start_cycle > 0 && core_cycle >= peak_start_cycle
+        && (peak_end_cycle == 0 || core_cycle < peak_end_cycle) && cen_tready !== 1'b1)
+      peak_ready_low = 1'b1;
 
     if (cen_tvalid === 1'b1) begin
       if ($isunknown({cen_tlast, cen_tdata}))
@@ -1230,6 +1276,22 @@ module wce_tb;
         fail($sformatf("peak window: columns %0d to %0d of slot %0d lie outside beats %0d to %0d",
                        peak_x0[i], peak_x0[i] + 16, peak_slot[i], peak_first, peak_last));
     end
+    if (peak_first + PEAK_FILL + PEAK_CYCLES - 1 > peak_last)
+      fail($sformatf("peak window: %0d cycles after a fill of %0d do not fit in beats %0d to %0d",
+                     PEAK_CYCLES, PEAK_FILL, peak_first, peak_last));
+  endfunction
+
+  // Slots whose sums the window writes: beats peak_first to
+  // peak_first + PEAK_CYCLES - 1 reach the sum write inside it
+  function automatic string peak_slots_text();
+    string text;
+    int    last_column;
+    text = "";
+    last_column = 2 * (peak_first + PEAK_CYCLES - 1) + 1;
+    for (int i = 0; i < peak_count && i < N_STARS; i++)
+      if (peak_x0[i] <= last_column)
+        text = {text, $sformatf(" %0d", peak_slot[i])};
+    return text;
   endfunction
 
   // STATUS.SCAN_BUSY is read just before the window opens and again after it
@@ -1274,19 +1336,34 @@ module wce_tb;
                      peak_line));
       return;
     end
+    if (peak_end_cycle - peak_start_cycle != PEAK_CYCLES
+        || peak_start_cycle - band_start_cycle != PEAK_FILL
+        || peak_beats_seen != PEAK_FILL + PEAK_CYCLES)
+      fail($sformatf("peak window: cycles %0d to %0d after a band start at %0d, %0d beats checked",
+                     peak_start_cycle, peak_end_cycle, band_start_cycle, peak_beats_seen));
+    if (peak_ready_low)
+      fail("peak window: cen_tready low inside the window, so the readout may have paused");
     spanned = -1;
     for (int i = 0; i + N_STARS <= taken_records.size(); i++)
       if (taken_records[i][48:45] == 0 && taken_cycles[i] <= peak_start_cycle
           && taken_cycles[i + N_STARS - 1] >= peak_end_cycle)
         spanned = i;
-    if (spanned < 0)
+    if (spanned < 0) begin
       fail($sformatf("peak window: no readout sends records over cycles %0d to %0d",
                      peak_start_cycle, peak_end_cycle));
-    else
+    end else begin
       note($sformatf("peak %0d to %0d: SCAN_BUSY at %0d and %0d, records %0d to %0d at %0d and %0d",
                      peak_start_cycle, peak_end_cycle, peak_poll_before, peak_poll_after, spanned,
                      spanned + N_STARS - 1, taken_cycles[spanned],
                      taken_cycles[spanned + N_STARS - 1]));
+      for (int s = 0; s + 1 < N_STARS; s++)
+        if (taken_cycles[spanned + s] <= peak_start_cycle
+            && taken_cycles[spanned + s + 1] > peak_start_cycle)
+          note($sformatf("peak window: records of slots %0d and %0d taken at %0d and %0d",
+                         s, s + 1, taken_cycles[spanned + s], taken_cycles[spanned + s + 1]));
+    end
+    note($sformatf("peak window: band %0d to %0d, sum writes of slots%s", band_start_cycle,
+                   band_end_cycle, peak_slots_text()));
     period = (peak_frame - 1) / ((peak_coadd > 0) ? peak_coadd : 1);
     first  = period * N_STARS;
     if (first + N_STARS > taken_records.size()) begin
@@ -2311,8 +2388,12 @@ module wce_tb;
     peak_first        = 0;
     peak_last         = 0;
     peak_expected     = 0;
+    band_start_cycle  = 0;
+    band_end_cycle    = 0;
     peak_start_cycle  = 0;
     peak_end_cycle    = 0;
+    peak_beats_seen   = 0;
+    peak_ready_low    = 1'b0;
     peak_polled       = 1'b0;
     peak_poll_before  = 0;
     peak_poll_after   = 0;
