@@ -239,6 +239,7 @@ module wce_tb;
   int frame_lines      [MAX_FRAMES];
   int frame_hblank     [MAX_FRAMES];
   int frame_vblank     [MAX_FRAMES];
+  int frame_short      [MAX_FRAMES];
   int frame_background [MAX_FRAMES];
   int frame_stars      [MAX_FRAMES];
   int star_x           [MAX_FRAMES][MAX_STARS];
@@ -328,10 +329,19 @@ module wce_tb;
     frame_lines[slot]      = stream_lines;
     frame_hblank[slot]     = hblank;
     frame_vblank[slot]     = vblank;
+    frame_short[slot]      = 0;
     frame_background[slot] = background;
     frame_stars[slot]      = 0;
     frames_queued++;
     return slot;
+  endfunction
+
+  // Beats of a line. A frame with short lines ends every line but the last
+  // early with pix_eol, a stream error whose outcome is defined.
+  function automatic int line_beats(int slot, int line);
+    if (frame_short[slot] > 0 && line < frame_lines[slot] - 1)
+      return frame_short[slot];
+    return LINE_BEATS;
   endfunction
 
   function automatic bit stream_idle_now();
@@ -419,7 +429,7 @@ module wce_tb;
     pix_valid = 1'b1;
     pix_data  = {line_pixels[2 * current_beat + 1][11:0], line_pixels[2 * current_beat][11:0]};
     pix_sof   = (current_line == 0) && (current_beat == 0);
-    pix_eol   = (current_beat == LINE_BEATS - 1);
+    pix_eol   = (current_beat == line_beats(slot, current_line) - 1);
     if (pix_sof)
       frame_first_cycle[slot] = core_cycle;
     frame_beats[slot]++;
@@ -449,7 +459,7 @@ module wce_tb;
     end
 
     current_beat++;
-    if (current_beat == LINE_BEATS) begin
+    if (current_beat == line_beats(slot, current_line)) begin
       current_beat = 0;
       current_line++;
       if (current_line == frame_lines[slot]) begin
@@ -1867,6 +1877,143 @@ module wce_tb;
     catalog_expect(31, "entry after a refused fetch");
     wait_ready("READY after core reset");
     reg_expect(ADDR_STATUS, 32'h0000_0001, 32'h0000_00FF, "after core reset");
+
+    run_handover();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Run: catalog, table hand-over at a period boundary
+  // --------------------------------------------------------------------------
+
+  // Two frames a period of 32 lines, every line but the last cut to two
+  // beats, so that a frame ends while one scan of 64 entries still runs.
+  // The offsets are counted from the end of the COMMIT write to the last
+  // beat of the boundary frame, and the scan ends between the two bounds.
+  localparam int HANDOVER_LINES   = 32;
+  localparam int HANDOVER_SHORT   = 2;
+  localparam int HANDOVER_BEATS   = (HANDOVER_LINES - 1) * HANDOVER_SHORT + LINE_BEATS;
+  localparam int HANDOVER_VBLANK  = 16;
+  localparam int HANDOVER_ENTRIES = 64;
+  localparam int HANDOVER_FIRST   = 2600;
+  localparam int HANDOVER_LAST    = 6700;
+  localparam int HANDOVER_SETTLE  = 8;
+
+  task automatic handover_frame();
+    int slot;
+    slot = queue_frame(100, 0, HANDOVER_VBLANK);
+    frame_short[slot] = HANDOVER_SHORT;
+    wait_idle();
+    core_wait(HANDOVER_VBLANK);
+  endtask
+
+  task automatic table_late_take(output bit late);
+    logic [31:0] status;
+    status_read(status);
+    late = status[TABLE_LATE];
+    clear_sticky();
+  endtask
+
+  // An ordinary scan is committed in the first frame of a period, and the
+  // boundary frame's last beat falls offset cycles after the COMMIT write.
+  // The scan's table must be taken at exactly one of the boundary and the
+  // next frame end.
+  task automatic handover_trial(input int offset, output bit late_boundary);
+    logic [31:0] status;
+    bit          late_next;
+    bit          late_first;
+    longint      commit_end;
+    longint      boundary_start;
+    string       outcome;
+
+    reg_write(ADDR_CMD, CMD_COMMIT);
+    commit_end = core_cycle;
+
+    // First frame, ended while the scan runs
+    handover_frame();
+    status_read(status);
+    if (status[COMMIT_LOST] || !status[SCAN_BUSY])
+      fail($sformatf("hand-over at offset %0d: STATUS %08h after the first frame", offset, status));
+    table_late_take(late_first);
+
+    // Boundary frame, timed from the commit
+    boundary_start = commit_end + longint'(offset) - longint'(HANDOVER_BEATS);
+    if (core_cycle >= boundary_start) begin
+      fail($sformatf("hand-over at offset %0d: boundary frame due at cycle %0d, now %0d", offset,
+                     boundary_start, core_cycle));
+      late_boundary = 1'b1;
+      return;
+    end
+    while (core_cycle < boundary_start)
+      @(negedge core_clk);
+    handover_frame();
+    core_wait(HANDOVER_SETTLE);
+    table_late_take(late_boundary);
+    status_wait(32'(1) << PERIOD_DONE, 32'(1) << PERIOD_DONE, 20000, "readout after the boundary");
+    status_wait(32'(1) << SCAN_BUSY, 32'h0, 20000, "end of the hand-over scan");
+    clear_sticky();
+
+    // Next frame end, in mid-period
+    handover_frame();
+    core_wait(HANDOVER_SETTLE);
+    table_late_take(late_next);
+    if (late_boundary + late_next != 1) begin
+      if (late_boundary)
+        outcome = "so the completed table was lost";
+      else
+        outcome = "although no table was completed after the boundary";
+      fail($sformatf("hand-over at offset %0d: TABLE_LATE %0d at the boundary and %0d at the next frame end, %s",
+                     offset, late_boundary, late_next, outcome));
+    end
+
+    // Last frame of the period, then its readout
+    handover_frame();
+    status_wait(32'(1) << PERIOD_DONE, 32'(1) << PERIOD_DONE, 20000, "readout of the next period");
+    clear_sticky();
+  endtask
+
+  // Halving the bracket down to one cycle leaves the last trial that is late
+  // at the boundary, whose table is completed in the cycle of the hand-over.
+  task automatic run_handover();
+    logic [63:0] entry;
+    bit          late;
+    int          early;
+    int          taken;
+    int          middle;
+    int          trials;
+
+    reg_write(ADDR_CTRL, 32'h0);
+    reg_write(ADDR_CAT_COUNT, 32'(HANDOVER_ENTRIES));
+    entry = {10'd20, 18'h1FFFF, 18'd0, 18'd0};
+    reg_write(ADDR_CAT_ADDR, 32'h0);
+    for (int i = 0; i < HANDOVER_ENTRIES; i++) begin
+      reg_write(ADDR_CAT_DATA_LO, entry[31:0]);
+      reg_write(ADDR_CAT_DATA_HI, entry[63:32]);
+    end
+    reg_write(ADDR_CMD, CMD_CAT_LOADED);
+    setup_stream(HANDOVER_LINES, 2);
+    clear_sticky();
+
+    early = HANDOVER_FIRST;
+    taken = HANDOVER_LAST;
+    trials = 2;
+    handover_trial(early, late);
+    if (!late)
+      fail($sformatf("hand-over: table ready at the boundary already at offset %0d", early));
+    handover_trial(taken, late);
+    if (late)
+      fail($sformatf("hand-over: table still late at the boundary at offset %0d", taken));
+    while (errors == 0 && taken - early > 1) begin
+      middle = (early + taken) / 2;
+      handover_trial(middle, late);
+      trials++;
+      if (late)
+        early = middle;
+      else
+        taken = middle;
+    end
+    note($sformatf("hand-over: %0d trials, table late at the boundary up to offset %0d, taken from %0d",
+                   trials, early, taken));
+    reg_write(ADDR_CTRL, 32'h0);
   endtask
 
   // --------------------------------------------------------------------------
@@ -2441,7 +2588,8 @@ module wce_tb;
     void'($urandom(seed));
 
     case (test_name)
-      "registers", "catalog", "reset_core", "reset_lite", "reset_both": watchdog_cycles = 400_000;
+      "registers", "reset_core", "reset_lite", "reset_both": watchdog_cycles = 400_000;
+      "catalog": watchdog_cycles = 1_000_000;
       "mbist": watchdog_cycles = 1_300_000;
       "tracking": watchdog_cycles = 4_000_000;
       default: watchdog_cycles = 3_000_000;
