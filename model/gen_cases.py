@@ -830,6 +830,7 @@ def tracking(slots):
     # Last phase: a plain table taken at a period boundary (frames 20 and 21),
     # then S and R leave the catalog and are released after 14 misses (frame 39)
     LATE_FRAME, SPLIT_FRAME, LAST_FRAME = 20, 24, 40
+    STAGED_FRAME = 8
     JUMP_STAR, JUMP_FRAME = 8, 27
 
     def brightness(index, number):
@@ -970,6 +971,13 @@ def tracking(slots):
         script.wait(COMMIT_DELAY)
         if frame.commit is not None:
             written = commit(script, frame.commit, written)
+
+        # The attitude of the step is written while the last scan before it
+        # runs, which must still rotate by the committed one
+        if number == STAGED_FRAME:
+            write_attitude(script, after)
+            script.read(REG_STATUS, STATUS_SCAN_BUSY, STATUS_SCAN_BUSY)
+            written = after
 
     script.wait_records(len(records))
     check_status(script, engine)
