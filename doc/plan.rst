@@ -1479,8 +1479,9 @@ free tie in this way, which must pass as revision 0x07 and fail as 0x03.
 
 A chip that sized its straps and its share of the drop for one level can
 take the other through the same taps. Both levels therefore hand off one
-peak figure, the higher of the two levels' readings (bench window and
-moved window, section 13.6), and both grids are checked at 1.25 times it
+peak figure, the higher of the two levels' readings (in release 3.0 of the
+bench window and the moved window of section 13.6, from release 3.1 of the
+peak window of section 16.3), and both grids are checked at 1.25 times it
 for static drop (2%) and current density (70% of the DC limit). Each
 level's peak-power file gives its own figure and stimulus beside the
 shared one. The 12-slot level is still held to release 2.0's power
@@ -1547,3 +1548,68 @@ wce_s16  release 3.0 final DEF (e06e35e4...)     all, every layer but one net
 Every hand-off SPEF is read back in the timing tool with the hand-off
 netlist, one corner at a time, and check-views fails where a loaded net is
 not annotated whole.
+
+16.3 Peak window
+----------------
+
+The peak window is defined once for both levels as 90 core_clk cycles of
+the testbench's workload run (+test=workload). It opens at the edge on
+which the first footprint beat of the band row reaches its sum write, 9
+cycles (the pipeline's fill from the cutter's input registers to the sum
+macro's write) after that beat entered, so that every stage from the
+cutter to the accumulator holds a footprint beat in each of its cycles.
+At 12 slots the band spans 102 beats, which leaves 93 cycles with every
+stage full, and 90 is the largest round number under that span at both
+levels. The same row band of the workload's stimulus is used at both
+levels, so the window opens at the same time.
+
+=======  ==================  ==================  ================================
+Level    Band (beats)        Window (ns)         Sums written in the window
+=======  ==================  ==================  ================================
+wce      102                 2,678,850 to        slots 0 to 7 and 9 to 11
+                             2,679,724
+wce_s16  136                 2,678,850 to        slots 0, 1, 3, 5 to 7, 9, 10 and
+                             2,679,724           13 to 15
+=======  ==================  ==================  ================================
+
+At both levels the window writes 11 slots of both star groups in both
+column parities, so it loads the four sum macros of the set being
+written, while the other four are read by the centroid unit. The testbench
+checks the three loads of the requirements' peak case in the window
+through its ports and fails otherwise: every beat that enters in the fill
+and the window carries two footprint pixels in consecutive cycles, STATUS
+reads SCAN_BUSY before and after the window with no COMMIT between, and
+one readout sends its first record before the window and its last after
+it with cen_tready held high. It prints the bounds as FIGURE peak_start_ns,
+FIGURE peak_end_ns and FIGURE peak_cycles, which the sign-off
+configuration's power window names, so the command's power check reads
+the window itself. Release 3.0's window, the whole band as it enters, is
+still printed as FIGURE band_start_ns and band_end_ns, and the power lines
+and release 2.0's power targets against release 1.1 read it under those
+names.
+
+The shared peak figure is the higher of the two levels' sign-off power
+readings of this window, and make peak-power checks both grids at 1.25
+times it for static drop (2%) and current density (70% of the DC limit).
+
+16.4 Testbench
+--------------
+
+The design's own testbench takes over the stimulus that only the extra
+benches held before, inside its twelve runs, since the release run does
+not count the extra benches. The catalog run completes an ordinary table
+in the cycle of a period boundary's hand-over, and the tracking case
+writes the next attitude while the last scan before it still runs, which
+must still rotate by the committed attitude. The extra benches stay as the
+project's own checks with their bad cases.
+
+16.5 Release
+------------
+
+Release 3.1 is judged by the sign-off command's release run at both
+levels, in which no pending item may stand and the extra benches do not
+count towards the mutant bars. A recording run of the final layouts writes
+runs/signoff.csv first, since a release run compares its figures with the
+record and cannot record, and the release run is then made in a clean
+clone of the commit that holds the record (make signoff
+SIGNOFF_ARGS=--release).

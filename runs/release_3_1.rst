@@ -171,3 +171,43 @@ sign-off run of the 16-slot layout gave::
 Metal1 changed under the except because one of the net's Via1 landings
 moved from (346.92, 772.87) to (347.04, 772.80) on the pin A1 of
 spare_west_65_a21oi_1.
+
+4. Testbench
+============
+
+4.1 Own bench and the mutant bars
+---------------------------------
+
+In run 44 the design's own bench caught 25 of the 30 mutants of the full
+draw at 12 slots and 26 at 16, against a bar of 26 that a release run
+binds without the extra benches. Two of the draw were caught by an extra
+bench alone at both levels: tbl_settle stuck at 1 in wce_sched.sv:203
+(the hand-over bench) and the catalog macro's BIST read enable stuck at 1
+(wce_sram_cat.sv:28, the enable bench). In the control draw the extra
+benches alone caught the BIST read enable of the sum macros stuck at 0
+(wce_mbist.sv:200, the forced-read bench) and the centroid unit's clock
+enable in reset (wce_cent.sv:101, the enable bench).
+
+The own bench takes over the hand-over stimulus in its catalog run: an
+ordinary table is completed in the cycle of a period boundary's
+hand-over, found by halving the boundary frame's offset down to one
+cycle, and must be taken at the next frame end. Its stream driver gains
+frames with short lines for it. The tracking case writes the attitude of a
+step while the last scan before it still runs, and that scan must still
+rotate by the committed attitude. The stimulus of the enable bench and of
+the forced-read bench looks at macro pins inside the design or forces a
+macro's read data, which the bench's rule against reaching inside the
+design forbids, so they stay in the extra benches alone.
+
+4.2 Survivors
+-------------
+
+The four survivors of release 3.0 were taken to proofs (make
+prove-survivors, run record survivor_proofs). slot_key never reset
+(wce_sched.sv:769) is proved equivalent at 12 and 16 slots. discard stuck
+at 0 (wce_sched.sv:272), form_b_4 never reset (wce_shift.sv:384) and
+read_done stuck at 1 (wce_sram_acc.sv:86) are not equivalent at their
+module's ports, each with a counterexample that a reset or a swap in
+mid-traffic reaches from the top. Whether they change an output of the
+block is not proved, so they stay listed. make prove-survivors fails for
+that reason and is not among the sign-off checks.
