@@ -140,6 +140,25 @@ Run    Level     Stage     WNS      Hold slow/fast  Insertion /   Overflow  DRC 
 44     wce_s16   signoff   +1.273   +0.20 / +0.04   2.44 / 0.49   0         0      1,302
 =====  ========  ========  =======  ==============  ============  ========  =====  =======
 
+The runs of release 3.1 follow. Runs 45 to 47 are the joints stage on the
+16-slot level with three keep-outs for the rerouted net (run 46 by hand
+on a scratch copy), and run 47 is make joints at both levels. Run 48 is
+the recording run, made as two partial runs with --record at each level,
+and run 49 the release run, make signoff SIGNOFF_ARGS=--release in a clean
+clone (run record release_3_1).
+
+=====  ========  ===================================  ======  ==========  ==========  ===========
+Run    Level     Change                               Nets    Router      Pieces      Sign-off
+                                                              violations  after
+=====  ========  ===================================  ======  ==========  ==========  ===========
+45     wce_s16   Keep-out over the joint              1       2                       stopped
+46     wce_s16   Keep-out between the cell's pins     1       4                       stopped
+47     wce_s16   Keep-out north and south of joint    1       0           0           frozen, parasitics, routing, antenna pass
+47     wce       make joints, no net found            0       0           0           final DEF as release 3.0
+48     wce       --record, new peak window            0       0           0           26 of 26 run passed
+48     wce_s16   --record, new peak window            1       0           0           26 of 26 run passed
+=====  ========  ===================================  ======  ==========  ==========  ===========
+
 2. Records
 ==========
 
@@ -169,4 +188,6 @@ Record                          Subject
                                 base layers (runs 37 to 44)
 ``survivor_proofs.rst``         Equivalence proofs of the mutant survivors of release
                                 3.0
+``release_3_1.rst``             Release 3.1, joints stage, new peak window and the
+                                release run (runs 45 to 49)
 ==============================  =====================================================

@@ -211,3 +211,50 @@ module's ports, each with a counterexample that a reset or a swap in
 mid-traffic reaches from the top. Whether they change an output of the
 block is not proved, so they stay listed. make prove-survivors fails for
 that reason and is not among the sign-off checks.
+
+5. Peak Window and Power
+========================
+
+The testbench's new peak window (specification, section 16.3) is 90
+cycles at both levels, from 2,678,850 to 2,679,724 ns of the workload
+run, and the sign-off command's power check reads it through the FIGURE
+lines that the configuration's power window names. Run 48 read it as
+follows at the slow corner (power/instances.tsv of each level, summed by
+unit and macro).
+
+==================================  ==========  ==========
+Reading (mW)                        wce         wce_s16
+==================================  ==========  ==========
+Sum macros of set s0, star group 0  7.79        4.27
+Sum macros of set s0, star group 1  1.27        3.42
+Sum macros of set s1, star group 1  15.06       15.06
+Other sum macros and the catalog    0.03        0.03
+Line buffers                        5.61        5.61
+Clock tree buffers                  4.27        4.23
+Centroid unit                       2.22        2.20
+Accumulator logic                   1.96        1.92
+Shifter logic                       1.72        1.75
+Predictor                           1.23        1.27
+Cutter                              1.07        1.13
+Scheduler                           0.18        0.21
+Other logic                         0.99        1.07
+Total (power_mw)                    43.40       42.15
+==================================  ==========  ==========
+
+Both levels write 11 slots in the window into set s0 while the centroid
+unit reads the idle set s1, whose star group 1 macros take 7.53 mW each
+at both levels. The logic units agree within 0.1 mW, slightly higher at
+16 slots. The order of the two levels comes from the written set alone.
+At 12 slots eight of the eleven windows written lie in star group 0 (slots
+0 to 7) and three in group 1, and at 16 slots six lie in group 0 and five
+in group 1. The write power of set s0 was 9.06 mW at 12 slots against
+7.69 mW at 16. The number of writes per macro in the window was not
+counted, so the reason why the same number of slots costs more at 12
+slots is not measured. The shared figure is therefore wce's 43.40 mW,
+up from release 3.0's 41.63 mW, the by-hand reading of wce's moved window.
+Static drop and current density at 1.25 times it are in section 6.
+
+The old window is printed as band_start_ns and band_end_ns. The power
+lines and the power targets against release 1.1 keep release 2.0's
+windows and method on it, and power-targets compares both releases at the
+same run, line and bounds (make power-targets).
