@@ -12,50 +12,64 @@ Window Coaddition Engine: Integration Notes
 The window coaddition engine is handed to chip integration as a hard
 block in IHP SG13G2. The hand-off holds the GDS, a LEF abstract with the
 supply taps and blockages, a timing model with its parasitics and
-constraints, and the peak-power figure with its stimulus. Release 3.0 is
+constraints, and the peak-power figure with its stimulus. Release 3.1 is
 current. It comes in two levels from one RTL and one flow, wce with 12
 star slots and wce_s16 with 16, which have the same ports, outline, signal
 pins, pin order and supply taps as release 2.1, so a chip takes either
 level without a change to its floorplan, grid or constraints (section 9).
-Both levels are laid out anew on new base layers. Release 2.1 is release
-2.0 with the revision byte of ID at 0x02 (interface specification,
-section 3.1), made as a metal-only change of release 2.0's routed layout
-with twelve of its spare cells (section 8).
-Release 2.0 clocks its registers through 185 clock gates, against five in
-release 1.1, selects each SRAM only for a used access and adds a timed
-capture mode, and its ports and registers behave as release 1.1's. Release
-2.0 was laid out anew inside release 1.1's footprint, with the same
-outline, signal pins, pin order and supply taps, and release 2.1 keeps
-every cell of release 2.0 where it is. The sign-off of release 2.1 is run
-35 on commit a2ecd20 (final DEF SHA-256 49d13263...), which ended in
-SIGNOFF PASS (run record release_2_1). The power, drop, current, clock,
-port timing, scan, spare cell and view figures in sections 2 to 7 are run
-35's, the 12-slot layout of release 2.1. Each level of release 3.0 has a
-layout of its own, so these figures move, and each level's own figures
-stand in the run record release_3_0 and in its peak-power file. Figures that
-rest on the SRAMs' Liberty are marked as estimates. The ports are
-specified in the Window Coaddition Engine Interface, and the floorplan and
-clocking in the Window Coaddition Engine Specification.
+The layouts are those of release 3.0. At wce_s16 one spare tie net is
+routed again on the metal by the joints stage (section 8), and wce keeps
+release 3.0's final DEF byte for byte. The testbench gives a new peak
+window, so the power figures differ from release 3.0's (section 2.3).
+
+The sign-off of release 3.1 is run 48, a recording run of both levels on
+the layouts of section 8 (run record release_3_1). It was made in two parts
+at each level, the layout, logic and timing checks and then the bench,
+power and drop on the new peak window, and passed every check that it ran.
+The sign-off figures of sections 2 to 9 are run 48's, and where the levels
+differ both are given. The figures of the project's own checks (clock tree,
+spare cells, scan, memory BIST, views and TopMetal2) are run 44's, which
+the release run repeats. At wce that is the same layout byte for byte, and
+at wce_s16 it is release 3.0's layout, one net before the joints stage. The
+current density is run 48's drop reading put through the project's own
+check (section 2.2). Figures that rest on the SRAMs' Liberty are marked as
+estimates. The ports are specified in the Window Coaddition Engine
+Interface, and the floorplan and clocking in the Window Coaddition Engine
+Specification.
+
+Earlier releases stand in their run records. Release 2.0 gated the
+registers' clocks, selected each SRAM only for a used access and added a
+timed capture mode inside release 1.1's footprint. Release 2.1 set the
+revision byte of ID to 0x02 by a metal-only change of release 2.0 and was
+signed off in run 35 (final DEF SHA-256 49d13263...). Release 3.0 built
+both levels on new base layers and was signed off in run 44, where wce
+passed and wce_s16 stopped on the extraction of one net, which release 3.1
+routes again.
 
 The footprint is frozen, so sections 1.1, 1.2 and 2.1 keep the figures of
 run 12, the layout of release 1.0. Release 1.1 is an ECO of that layout and
-kept them, and release 2.0 was held to release 1.1's. For release 2.1
-they are held in two ways. Sign-off's frozen check compares run 35's
-final DEF with release 2.0's final DEF (runs 27 and 28) on ports,
-outline, pins, pin order, placement, base layers and clock tree, and found
-0 changes. ``make check-views`` compares the hand-off LEF, pins and taps
-included, with the LEF that the same abstract script writes from release
-2.0's layout, and found them equal on run 35's views (section 7.3). Both
-levels of release 3.0 are held to release 2.1 in the same two ways
-(section 9.2).
+kept them, release 2.0 was held to release 1.1's, and release 2.1 to
+release 2.0's. Both levels of release 3.1 are held to release 2.1 in two
+ways. The first is sign-off's frozen check. At wce it compares the final
+DEF with release 2.1's final DEF (49d13263...) on ports, outline, pins and
+pin order, and found 0 changes in run 48. The footprint of wce_s16 rests on
+a chain of hashes instead, since its frozen check holds the level to its
+own release 3.0 layout. Release 3.0's wce_s16 was frozen against release
+2.1 in run 44 and found 0 changes. Release 3.1's wce_s16 is frozen against
+its release 3.0 final DEF (e06e35e4...), whose hash the build checks, with
+every layer kept but the rerouted net (23 of 23 items passed in run 48).
+The second is ``make check-views``, which compares each level's hand-off
+LEF, pins and taps included, with the LEF that the same abstract script
+writes from release 2.1's layout, and found them equal on both levels'
+views of run 44 (section 7.3).
 
 1.1 Outline and layers
 ----------------------
 
 The die of run 12 is 2820 x 2185 um (6,161,700 um2) with its origin at the
-south-west corner. The core is 2780.16 x 2139.48 um and starts at
-(20.16, 22.68) um. In run 35 signals are routed on Metal2 to Metal5, and
-the cells use Metal1. The power grid uses Metal1, Metal5 and TopMetal1.
+south-west corner. The core is 2780.16 x 2139.48 um and starts at (20.16,
+22.68) um. In run 48 signals are routed on Metal2 to Metal5 at both levels,
+and the cells use Metal1. The power grid uses Metal1, Metal5 and TopMetal1.
 TopMetal2 is left to the chip.
 
 The LEF abstract blocks Metal1 to Metal5 and TopMetal1 over the whole
@@ -106,12 +120,13 @@ beside the catalog. Their port timing passes with the margins of section
 2.1 Taps
 --------
 
-Each rail enters the block only at five TopMetal1 taps on the north edge.
-A tap is the end of the block's TopMetal1 strap nearest one tenth, three
+Each rail enters the block only at five TopMetal1 taps on the north edge. A
+tap is the end of the block's TopMetal1 strap nearest one tenth, three
 tenths, half, seven tenths and nine tenths of the die width, so each VDD
 and VSS pair is centred on one of those points. Each tap is 8 um wide and
 10 um deep, from y 2175 to 2185 um. The taps of run 12 are listed below.
-Run 35's final DEF places them at the same points.
+Both levels' final layouts place them at the same points (check-views of
+run 44).
 
 ===  ==========  ==================  ==================
 Tap  Pair (um)   VDD x (um)          VSS x (um)
@@ -136,137 +151,152 @@ taps through TopVia2. The taps are the only place where the chip contacts
 the block's grid. A TopVia2 elsewhere over the block would land on its
 TopMetal1 straps, which the LEF blocks.
 
-The block draws nothing on TopMetal2. The GDS of run 35 holds no TopMetal2
-shape (check-tm2). The chip must keep Metal1 to TopMetal1 off the outline
-and may run TopMetal2 anywhere over it. Note that the two taps of a pair
-are 4 um apart. Where the chip's VDD and VSS straps over a pair run side
-by side for more than 50 um and either is wider than 5 um, they must keep
-5 um apart (the kit's TM2.bR). Straps centred on their taps therefore may
-be at most 7 um wide there.
+The block draws nothing on TopMetal2. Neither level's GDS of run 44 holds a
+TopMetal2 shape (check-tm2). The chip must keep Metal1 to TopMetal1 off the
+outline and may run TopMetal2 anywhere over it. Note that the two taps of a
+pair are 4 um apart. Where the chip's VDD and VSS straps over a pair run
+side by side for more than 50 um and either is wider than 5 um, they must
+keep 5 um apart (the kit's TM2.bR). Straps centred on their taps therefore
+may be at most 7 um wide there.
 
-The current is checked at the grid's load of 52.24 mW, 1.25 times the
-higher peak reading of section 2.3. At that load the TopMetal1 strap just
-below the second tap of each rail (x 840 um for VDD, x 852 um for VSS)
-carries 12.8 mA on VDD and 12.7 mA on VSS, the most of any TopMetal1 strap
-(run 35, check-current, estimate). The worst current density in the block
-is 20.0% of the DC limit (VDD on Metal1, run 35, estimate), against the
-specification's 70%. From release 3.0 on, both levels' grids are checked
-at 1.25 times the peak figure that the two levels share (section 9.3).
+Both levels' grids are checked at the grid's load of 54.25 mW, 1.25 times
+the peak figure that the two levels share (section 2.3). The TopMetal1
+strap just below the second tap of each rail (x 840 um for VDD, x 852 um
+for VSS) carries the most current of any TopMetal1 strap, and it is the
+current that the chip's strap on that tap delivers. The next table gives
+those currents and the worst current density at that load, from
+check-current on each level's drop reading of run 48, against the
+specification's 70% of the DC limit.
+
+================================  ==================  ==================
+Figure (run 48, estimate)         wce                 wce_s16
+================================  ==================  ==================
+TopMetal1 strap under tap 2, VDD  13.4 mA             13.6 mA
+TopMetal1 strap under tap 2, VSS  13.3 mA             13.5 mA
+Worst current density             25.9% (VSS Metal1)  23.3% (VDD Metal1)
+================================  ==================  ==================
 
 2.3 Peak power
 --------------
 
-The peak load is the peak window of the workload run, in which all windows
-lie in one row band while the predictor scans the catalog and the centroid
+The peak load is the peak window of the workload run. In it every stage
+from the cutter to the accumulator holds a beat of the windows' footprints
+in one row band, while the predictor scans the catalog and the centroid
 unit reads the idle set. The stimulus is the testbench tb/wce_tb.sv with
-+test=workload and the case file tests/cases/workload.hex, and the bench
-checks that the window holds all three loads. The bench's window runs from
-2,678,762 to 2,679,753 ns of that run (991 ns). The stages behind the
-cutter take its beats some cycles later, so the peak is also read in the
-same window moved later by the pipeline's depth, from 2,678,847 to
-2,679,838 ns (102 cycles). In that window every stage holds a beat of the
-footprints in every cycle (Specification, section 13.6).
++test=workload and the case file tests/cases/workload.hex for wce, or with
+the define WCE_S16 and tests/cases/workload_s16.hex for wce_s16. The bench
+checks all three loads over the window and fails if one is missing.
 
-The activity of both windows comes from a zero-delay simulation of the
-final netlist, so glitch power is left out. Power is read with the
-extracted parasitics at the slow corner (1.08 V, 125 C). The SRAMs' share
-rests on their Liberty, so all figures below are estimates. The sign-off
-command reads the bench's window on run 35's layout. The router's power
-engine reads both windows by line kind (``make power-lines``), and the
-sign-off reading of the moved window is the router's reading plus the
-flops' internal-power groups without a condition, which only the sign-off
-command counts (see below). The next table gives both windows, with the
-router's reading before the slash and the sign-off reading after it where
-they differ.
+The window is 90 core_clk cycles long at both levels, so the two levels'
+readings compare. It opens in the cycle in which the band's first footprint
+beat reaches the sum macros' write, 9 cycles after that beat entered the
+cutter, and it closes before the band's last beat has entered. At both
+levels the window writes the four sum macros of one set while the centroid
+unit reads the other four (Specification, section 16.3). The bench prints
+its bounds in the workload run (FIGURE peak_start_ns, peak_end_ns and
+peak_cycles), and the sign-off command reads the power in that window
+itself. The windows of run 48 are given below.
 
-=========================  ===============  ===============
-Group (run 27, estimate)   Bench window     Moved window
-                           (mW)             (mW)
-=========================  ===============  ===============
-SRAM macros                25.85            28.19
-Sequential cells           4.93 / 7.32      4.94 / 7.40
-Clock tree                 4.41             4.47
-Combinational cells        1.71             1.64
-Leakage                    0.08             0.08
-Total                      36.98 / 39.37    39.33 / 41.79
-Sign-off command           39.45
-=========================  ===============  ===============
+=======  ==========  =========  ======  ===========
+Level    Start (ns)  End (ns)   Cycles  Length (ns)
+=======  ==========  =========  ======  ===========
+wce      2,678,850   2,679,724  90      874
+wce_s16  2,678,850   2,679,724  90      874
+=======  ==========  =========  ======  ===========
 
-The groups are those of run 27, release 2.0's layout. On run 35's layout
-the totals read 36.99 / 39.38 mW in the bench window and 39.33 / 41.79 mW
-in the moved one, and the sign-off command reads 39.45 mW, so the change
-moved them by at most 0.01 mW.
+The activity comes from a zero-delay simulation of the final netlist, so
+glitch power is left out. Power is read with the extracted parasitics at
+the slow corner (1.08 V, 125 C). The SRAMs' share rests on their Liberty,
+so all figures below are estimates. The next table gives the sign-off
+command's reading of each level by group.
 
-The hand reading of the bench's window (39.37 mW) agrees with the
-command's own (39.45 mW) within 0.2%. The moved window reads higher,
-because the sum macros' writes of its last beats fall inside it. The grid
-is therefore checked at 1.25 times the higher sign-off reading, 1.25 x
-41.79 = 52.24 mW, which is the load of the drop and current figures in
-sections 2.2 and 2.4.
+========================  ========  ============
+Group (run 48, estimate)  wce (mW)  wce_s16 (mW)
+========================  ========  ============
+SRAM macros               29.760    28.394
+Sequential cells          7.464     7.468
+Clock tree                4.564     4.549
+Combinational cells       1.608     1.741
+Total                     43.396    42.152
+Of which internal         39.073    37.440
+Of which switching        4.239     4.622
+Of which leakage          0.084     0.089
+========================  ========  ============
 
-The two engines differ in the scan flops' internal power. Each flop's
-clock pin has seven internal-power groups with a ``when`` condition and one
-without. The Liberty format takes the group without a condition only in a
-state that no condition covers, which here is a clock edge that captures a
-new value. The router's engine reads the groups that way, while the
-sign-off command adds the unconditioned group to the conditioned ones on
-every edge, which nearly doubles the clock pin's energy. The run record
-peak_power_reading computes both readings by hand from the slow Liberty on
-release 1.1's layout, where the difference was 9.6 mW. Release 2.0 stops
-the clock of most flops that hold their value, so the difference falls to
-2.39 mW in the bench's window and 2.46 mW in the moved one. The chip may
-size its supply for the sign-off figure, which is the safe side.
+The shared peak figure is the higher of the two levels' sign-off readings,
+here 43.396 mW from wce. Both grids are checked at 1.25 times it, 54.245
+mW, for static drop (2%) and current density (70% of the DC limit), which
+are the load of sections 2.2 and 2.4.
+
+In release 3.0 the shared figure was 41.628 mW, the sign-off reading of
+the 12-slot level's band window moved later by the pipeline's depth. That
+reading was formed by hand, and the two levels' windows were 102 and 136
+beats long. The new window lies inside the old moved window, all of its
+cycles carry footprint beats at every stage, and the command reads it
+directly. The next table sets the two releases side by side, so that a
+chip can check its TopMetal2 straps again.
+
+=====================================  =============================  =============================
+Figure (estimate)                      Release 3.0 (run 44)           Release 3.1 (run 48)
+=====================================  =============================  =============================
+Shared peak figure (mW)                41.628                         43.396
+Taken from                             wce, moved window              wce, peak window
+Window (cycles)                        102 (wce), 136 (wce_s16)       90 at both levels
+Load of the grid check (mW)            52.035                         54.245
+Supply current at that load (mA)       48.18                          50.23
+TopMetal1 strap under tap 2, VDD (mA)  12.68 / 12.93 (wce / wce_s16)  13.40 / 13.58 (wce / wce_s16)
+=====================================  =============================  =============================
+
+The shared figure moved by +1.768 mW (+4.2%), and the load of the grid
+check with it. A chip that sized its straps on each tap for release 3.0's
+load must check them for the current given above.
+
+The router's power engine reads less than the sign-off command in the same
+window, nearly all in the scan flops' internal power. Each flop's clock pin
+has seven internal-power groups with a ``when`` condition and one without.
+The Liberty format takes the group without a condition only in a state that
+no condition covers, which here is a clock edge that captures a new value.
+The router's engine reads the groups that way, while the sign-off command
+adds the unconditioned group to the conditioned ones on every edge. The run
+record peak_power_reading computes both readings by hand. The chip may size
+its supply for the sign-off figure, which is the safe side.
 
 ``make views`` writes the peak-power file
-build/LEVEL/views/LEVEL_peak_power.rpt with the activity file of the
-bench's window (build/LEVEL/views/LEVEL_peak_activity.vcd), where LEVEL
-is wce or wce_s16. In release 2.1 the file was headed by the grid's
-figure, the higher of the sign-off command's reading of the bench's window
-and the moved window's sign-off reading from ``make power-targets``, here
-41.79 mW, with 1.25 times it. In release 3.0 it is headed by the figure
-shared by both levels, with the level's own figure beside it (section
-9.3). ``make signoff`` must therefore run first.
-The file refuses a sign-off run whose DEF differs from the final DEF, and a
-grid figure below the command's own reading. Beside it the file gives
-the router's own power engine at each corner for the bench's window, as the
-next table gives for run 35 (estimates).
-
-======================  ==========  ==========  ==========
-Figure (mW)             Slow        Typical     Fast
-======================  ==========  ==========  ==========
-Internal                32.63       41.58       53.03
-Switching               4.27        5.03        5.81
-Leakage                 0.09        0.02        0.04
-Standard cells          11.10       13.55       16.35
-SRAM macros             25.89       33.08       42.53
-Total                   36.99       46.63       58.88
-======================  ==========  ==========  ==========
-
-The file gives 4.8 mW as the difference between the two engines. That
-figure sets the moved window's sign-off reading against the bench window's
-router reading, and within one window the engines differ by the amounts
-given above.
+build/LEVEL/views/LEVEL_peak_power.rpt with the activity file of the window
+(build/LEVEL/views/LEVEL_peak_activity.vcd), where LEVEL is wce or wce_s16.
+The file is headed by the shared figure and the level that sets it, with
+the level's own figure and stimulus beside it, so ``make signoff`` must run
+first. It refuses a sign-off run whose DEF differs from the final DEF, and
+a sign-off run of another window. Beside it the file gives the router's own
+power engine at each corner. Those readings of the new window were not
+measured in run 48, and they stand in each level's peak-power file of the
+release.
 
 2.4 Static IR drop
 ------------------
 
 The specification allows a static drop of 2% per rail at 1.25 times peak
 power, divided between the block and the chip, because their drops add. The
-sign-off computes the block's drop at the bench window's power (39.45 mW)
-with ideal supplies at the five taps of each rail, against a limit of
-1.6%, which is 2% at 1.25 times that power. Static drop is linear in
-current, so the drop at the grid's load of 52.24 mW is the sign-off figure
-times 52.24 / 39.45 = 1.324 (``make power-targets``). Both rails stay
+sign-off computes each level's drop at that level's own reading of the peak
+window (43.396 mW for wce, 42.152 mW for wce_s16) with ideal supplies at
+the five taps of each rail, against a limit of 1.6%, which is 2% at 1.25
+times that power. Static drop is linear in current, so the drop at the
+grid's load of 54.245 mW is the sign-off figure times the ratio of the two
+powers (1.2500 for wce, 1.2869 for wce_s16). Both rails of both levels stay
 below 2% at that load. The rest of the 2% is the chip's share, from its
-supply pads to the taps. The next table gives run 35's figures as
+supply pads to the taps. The next table gives run 48's figures as
 percentages of 1.08 V. They rest on the peak power, so they are estimates.
 
-====  ===================  ===================  ===================
-Rail  Block, 39.45 mW      Block, 52.24 mW      Left to the chip
-====  ===================  ===================  ===================
-VDD   0.59% (6.37 mV)      0.78% (8.43 mV)      1.22% (13.17 mV)
-VSS   0.84% (9.02 mV)      1.11% (11.95 mV)     0.89% (9.65 mV)
-====  ===================  ===================  ===================
+============================  ================  ================
+Rail (estimate)               wce               wce_s16
+============================  ================  ================
+VDD at the level's own power  0.66% (7.16 mV)   0.53% (5.73 mV)
+VDD at the grid's load        0.83% (8.95 mV)   0.68% (7.38 mV)
+VDD left to the chip          1.17% (12.65 mV)  1.32% (14.22 mV)
+VSS at the level's own power  0.89% (9.62 mV)   0.52% (5.58 mV)
+VSS at the grid's load        1.11% (12.02 mV)  0.67% (7.19 mV)
+VSS left to the chip          0.89% (9.58 mV)   1.33% (14.41 mV)
+============================  ================  ================
 
 3 Clocks
 ========
@@ -274,16 +304,17 @@ VSS   0.84% (9.02 mV)      1.11% (11.95 mV)     0.89% (9.65 mV)
 3.1 Entry and modes
 -------------------
 
-core_clk enters on the south edge at x 1185.60 um and lite_clk at
-x 1215.84 um, both on Metal2 under the column channel. A trunk of buffers
-carries core_clk north up the channel to the centre of its tree. The 185
-clock gates (180 register-group gates and 5 unit gates) take the root clock
-of their domain, 162 on core_clk and 23 on lite_clk, and each drives a tree
-of its own, so no register lies behind more than one gate. The 492
-registers of lite_clk sit in the east region beside and above the catalog,
-apart from the eight of its reset synchronizers in the south strip. Seven
-delay buffers at the root of lite_clk, beside its pin, bring its mean
-arrival near that of core_clk. The clocks of each mode are given below.
+core_clk enters on the south edge at x 1185.60 um and lite_clk at x 1215.84
+um, both on Metal2 under the column channel. A trunk of buffers carries
+core_clk north up the channel to the centre of its tree. The clock gates,
+185 at wce and 205 at wce_s16, take the root clock of their domain, and
+each drives a tree of its own, so no register lies behind more than one
+gate. At each level 23 of them are on lite_clk. The 492 registers of
+lite_clk sit in the east region beside and above the catalog, apart from
+the eight of its reset synchronizers in the south strip. Delay buffers at
+the root of lite_clk, beside its pin, bring its mean arrival near that of
+core_clk (7 at wce and 8 at wce_s16). The clocks of each mode are given
+below.
 
 =======  ========  ======================  ========================================
 Mode     Clock     Period                  Source
@@ -299,37 +330,44 @@ capture  lite_clk  40 ns (25 MHz)          Tester, in phase with core_clk
 3.2 Insertion delay
 -------------------
 
-The insertion delay from each clock port of run 35 is given in the next
+The insertion delay from each clock port of run 44 is given in the next
 table for balancing with the sensor receiver and the attitude processor.
-Earliest and latest are the late arrivals, with the 5% derate, at the
-first and last sink (check-clock-tree). core_clk has 7,193 sinks, of which
-21 are macro clock pins, and lite_clk has 492. Registers behind a clock
-gate count as sinks of their port's clock, and their arrival includes the
-gate. The 75 spare flip-flops have their clock tied low and are not sinks.
-The mean is the sign-off's mean arrival over the registers, taken midway
-between early and late arrival, and is the arrival from which the port
-budgets count (section 4). For lite_clk, whose sinks lie close together,
-the mean therefore falls below the earliest late arrival. Scan shift and
-capture give the same figures, since all modes use the same tree.
+Earliest and latest are the late arrivals, with the 5% derate, at the first
+and last sink (check-clock-tree). core_clk has 7,193 sinks at wce and 8,345
+at wce_s16, of which 21 are macro clock pins, and lite_clk has 492 at both
+levels. Registers behind a clock gate count as sinks of their port's clock,
+and their arrival includes the gate. The spare flip-flops (75 at wce, 84 at
+wce_s16) have their clock tied low and are not sinks. The mean is the
+sign-off's mean arrival over the registers, taken midway between early and
+late arrival, and is the arrival from which the port budgets count (section
+4). For lite_clk, whose sinks lie close together, the mean therefore falls
+below the earliest late arrival. Scan shift and capture give the same
+figures, since all modes use the same tree.
 
-=======================  ========  ============  =========  ============  =========
-Corner                   Clock     Earliest      Mean       Latest        Skew
-                                   (ns)          (ns)       (ns)          (ns)
-=======================  ========  ============  =========  ============  =========
-slow, 1.08 V, 125 C      core_clk  2.051         2.110      2.355         0.304
-slow, 1.08 V, 125 C      lite_clk  2.231         2.178      2.313         0.082
-typical, 1.20 V, 25 C    core_clk  1.330         1.365      1.527         0.197
-typical, 1.20 V, 25 C    lite_clk  1.419         1.381      1.470         0.051
-fast, 1.32 V, -40 C      core_clk  0.920         0.937      1.069         0.149
-fast, 1.32 V, -40 C      lite_clk  0.968         0.936      1.003         0.035
-=======================  ========  ============  =========  ============  =========
+=======  =======  ========  =============  =========  ===========  =========
+Corner   Level    Clock     Earliest (ns)  Mean (ns)  Latest (ns)  Skew (ns)
+=======  =======  ========  =============  =========  ===========  =========
+slow     wce      core_clk  1.842          2.041      2.282        0.440
+slow     wce      lite_clk  2.107          2.035      2.178        0.071
+slow     wce_s16  core_clk  1.954          2.135      2.439        0.485
+slow     wce_s16  lite_clk  2.230          2.140      2.276        0.045
+typical  wce      core_clk  1.180          1.314      1.455        0.275
+typical  wce      lite_clk  1.327          1.295      1.384        0.057
+typical  wce_s16  core_clk  1.260          1.369      1.520        0.260
+typical  wce_s16  lite_clk  1.397          1.351      1.445        0.048
+fast     wce      core_clk  0.803          0.898      1.015        0.212
+fast     wce      lite_clk  0.907          0.889      0.955        0.049
+fast     wce_s16  core_clk  0.854          0.934      1.060        0.206
+fast     wce_s16  lite_clk  0.950          0.925      0.991        0.041
+=======  =======  ========  =============  =========  ===========  =========
 
-The specification caps the insertion delay at 3.0 ns and the skew at
-0.6 ns at the slow corner. Over both clocks the slow corner spans 2.051 to
-2.355 ns, a skew of 0.304 ns. At the slow corner the mean arrival of
-lite_clk is 0.068 ns after that of core_clk, within the tree stage's aim of
-0.1 ns (Specification, section 10). At the fast corner the SRAMs are timed
-with their Liberty at -55 C, since the kit has none at -40 C.
+The specification caps the insertion delay at 3.0 ns and the skew at 0.6 ns
+at the slow corner. Over both clocks the slow corner spans 1.842 to 2.282
+ns at wce and 1.954 to 2.439 ns at wce_s16. At the slow corner the mean
+arrival of lite_clk lies 0.006 ns before that of core_clk at wce and 0.005
+ns after it at wce_s16, within the tree stage's aim of 0.1 ns
+(Specification, section 10). At the fast corner the SRAMs are timed with
+their Liberty at -55 C, since the kit has none at -40 C.
 
 3.3 Phase of lite_clk
 ---------------------
@@ -354,10 +392,11 @@ also holds the jitter. In scan shift and capture both ports carry the same
 The port budgets are the specification's, set per interface in the
 constraints of each mode. Each budget counts from the mean clock arrival at
 the block's registers. The sign-off sets it against the register nearest
-that mean and checks that the port registers lie close to it. In run 35
-the port registers lie within 0.129 ns of the mean for core_clk and
-0.034 ns for lite_clk at the slow corner, against 0.5 and 0.58 ns. The
-budgets of functional mode are given in the next table.
+that mean and checks that the port registers lie close to it. In run 48 the
+port registers lie within 0.064 ns (wce) and 0.092 ns (wce_s16) of the mean
+for core_clk, and within 0.020 and 0.028 ns for lite_clk, at the slow
+corner against 0.5 and 0.58 ns. The budgets of functional mode are given in
+the next table.
 
 ==================  ==========================================  ========  ==============  ==============
 Interface           Ports                                       Clock     Input (ns)      Output (ns)
@@ -389,19 +428,29 @@ Derate, cells and nets        0.95 early, 1.05 late
 Clock uncertainty             0.3 ns setup, 50 ps hold
 ============================  ==============================================
 
-The worst port slack of each interface in run 35 is given below, for setup
-in functional mode at the slow corner and for hold at the fast corner.
-Capture leaves more than 20 ns of setup slack at every port.
+The worst port slack of each interface in run 48 is given below, for setup
+in functional mode at the slow corner and for hold at the fast corner. The
+figures come from the sign-off's endpoint table, which keeps the worst path
+into each register and output. Each is the lowest slack of the kept paths
+that start at an input of the interface or end at one of its outputs. The
+resets are bounded apart (section 5). In capture the lowest such setup
+slack is 20.908 ns at wce (scan_out[0]) and 20.789 ns at wce_s16
+(pix_valid).
 
-==================  ===========  ==============================  ==========  ==============================
-Interface           Setup (ns)   Port                            Hold (ns)   Port
-==================  ===========  ==============================  ==========  ==============================
-Sensor stream in    2.360        pix_data[8]                     0.198       pix_data[1]
-Centroid in         1.672        cen_tready                      0.215       cen_tready
-Centroid out        2.111        cen_tdata[16]                   0.162       cen_tdata[54]
-AXI4-Lite in        7.472        lite_wvalid                     0.121       lite_wdata[30]
-AXI4-Lite out       8.390        lite_rdata[10]                  0.264       lite_rdata[17]
-==================  ===========  ==============================  ==========  ==============================
+================  =======  ==========  ==============  =========  ===============
+Interface         Level    Setup (ns)  Port            Hold (ns)  Port
+================  =======  ==========  ==============  =========  ===============
+Sensor stream in  wce      2.831       pix_data[23]    0.214      pix_data[11]
+Sensor stream in  wce_s16  2.597       pix_valid       0.288      pix_data[6]
+Centroid in       wce      1.735       cen_tready      0.260      cen_tready
+Centroid in       wce_s16  1.790       cen_tready      0.218      cen_tready
+Centroid out      wce      2.306       cen_tdata[12]   0.163      cen_tdata[52]
+Centroid out      wce_s16  2.227       cen_tdata[30]   0.135      cen_tdata[56]
+AXI4-Lite in      wce      8.001       lite_arvalid    0.125      lite_awaddr[11]
+AXI4-Lite in      wce_s16  8.085       lite_arvalid    0.128      lite_wdata[25]
+AXI4-Lite out     wce      8.419       lite_rdata[4]   0.274      lite_rdata[21]
+AXI4-Lite out     wce_s16  8.543       lite_rdata[15]  0.271      lite_rdata[27]
+================  =======  ==========  ==============  =========  ===============
 
 4.2 Hand-off constraints
 ------------------------
@@ -467,85 +516,88 @@ scan_out    Output of chain i on scan_out[i], 0 while test_mode is 0
 ==========  ==============================================================
 
 Shift and capture run at 25 MHz with both clocks in phase, and both are
-timed modes of the sign-off. The 7,663 flops of release 2.0 are stitched by
-location after global placement, core_clk first and lite_clk last, into
-the eight chains below. The scan shift simulation passed through all eight
-chains of run 35's final netlist in 11,781 shift cycles (sim-scan). The
-spare flip-flops join no chain. From release 3.0 on, the chains of each
-level are ordered again after the clock tree, within each run of one
-clock domain (specification, section 15.4). Their lengths, the lockup
-latch and the scan ports stay as stitched, but the order is the level's
-own, so test patterns are made on each level's final netlist.
+timed modes of the sign-off. The flops (7,663 at wce, 8,815 at wce_s16) are
+stitched by location after global placement, core_clk first and lite_clk
+last, into the eight chains below. After the clock tree the chains are
+ordered again within each run of one clock domain (specification, section
+15.4). Their lengths, the lockup latch and the scan ports stay as stitched,
+but the order is each level's own, so test patterns are made on the level's
+final netlist. The scan shift simulation passed through all eight chains of
+run 44's final netlists, in 11,781 shift cycles at wce and 12,933 at
+wce_s16 (sim-scan). The spare flip-flops join no chain. The chains are
+listed below.
 
-=====  ======  ==================================================
-Chain  Flops   Clocks
-=====  ======  ==================================================
-0      957     core_clk
-1      958     core_clk
-2      958     core_clk
-3      958     core_clk
-4      958     core_clk
-5      958     core_clk
-6      958     core_clk
-7      958     466 flops on core_clk, then 492 flops on lite_clk
-=====  ======  ==================================================
+=====  =========  =============  ============================================================
+Chain  wce flops  wce_s16 flops  Clocks
+=====  =========  =============  ============================================================
+0      957        1,101          core_clk
+1      958        1,102          core_clk
+2      958        1,102          core_clk
+3      958        1,102          core_clk
+4      958        1,102          core_clk
+5      958        1,102          core_clk
+6      958        1,102          core_clk
+7      958        1,102          466 (wce) or 610 (wce_s16) on core_clk, then 492 on lite_clk
+=====  =========  =============  ============================================================
 
 Chain 7 passes from core_clk flops of the predictor to the lite_clk flops
 of the reset synchronizers, the register port and the register bank. A
 lockup latch (scan_lockup_0) sits at that point and is open while the
 launching core_clk branch is low, so the first lite_clk flop keeps half a
-shift period of hold margin against the skew between the trees. Apart from the latches inside the clock gates,
-it is the only latch in the block, and the sign-off allows it by name.
+shift period of hold margin against the skew between the trees. Apart from
+the latches inside the clock gates, it is the only latch in the block, and
+the sign-off allows it by name.
 
 6.2 Memory BIST
 ---------------
 
-The macros' BIST ports are driven by the block's memory BIST controller,
-so the chip needs no memory test port. Software starts memory BIST in
-functional operation by writing CMD.MBIST_START over AXI4-Lite. The test runs March C-
-on all eleven macros at once for 10 x 1024 x 2 cycles plus at most 40,
-then clears the sum macros (1024 cycles) and sets READY again. The result
-stands in STATUS.MBIST_PASS and in MBIST_FAIL, which holds a flag for each
-macro. Frames that arrive meanwhile are ignored. A readout that meets
-MBIST_START still sends every record, with the slots whose sums the BIST
-takes cut (VALID and the six flags at 0) and STATUS.BIST_CUT set (Interface,
-section 3.4), so the chip needs no rule on when BIST may start. On run
-27's final netlist, memory BIST passed with fault-free macros in 20,520
-cycles and flagged each of the eleven macros alone when it was made faulty
-(sim-mbist-gate, sim-mbist-fault).
+The macros' BIST ports are driven by the block's memory BIST controller, so
+the chip needs no memory test port. Software starts memory BIST in
+functional operation by writing CMD.MBIST_START over AXI4-Lite. The test
+runs March C- on all eleven macros at once for 10 x 1024 x 2 cycles plus at
+most 40, then clears the sum macros (1024 cycles) and sets READY again. The
+result stands in STATUS.MBIST_PASS and in MBIST_FAIL, which holds a flag
+for each macro. Frames that arrive meanwhile are ignored. A readout that
+meets MBIST_START still sends every record, with the slots whose sums the
+BIST takes cut (VALID and the six flags at 0) and STATUS.BIST_CUT set
+(Interface, section 3.4), so the chip needs no rule on when BIST may start.
+On run 44's final netlists, memory BIST passed with fault-free macros in
+20,520 cycles at both levels, and flagged each of the eleven macros alone
+when it was made faulty (sim-mbist-gate, sim-mbist-fault).
 
 6.3 Spare cells
 ---------------
 
-Release 2.0 holds 726 spare cells (1.57% of the logic cells) and 258 tie
-cells in 51 clusters (instances spare_* and tie_spare_*), with their
-inputs tied and their outputs open, so they serve no function. Mix, cluster
-rules and reach follow release 1.1 (Specification, section 12.3), and the
-cells are placed at the end of the clock tree stage, after its repair. The
-next table gives the spares of each region.
+The spare cells (739 at wce and 812 at wce_s16, 1.66% of the logic cells at
+each level) and their tie cells sit in clusters (instances spare_* and
+tie_spare_*), with their inputs tied and their outputs open, so they serve
+no function. Mix, cluster rules and reach follow release 1.1
+(Specification, section 12.3), and the cells are placed at the end of the
+clock tree stage, after its repair. The next table gives the spares of each
+region, the flip-flops being sg13g2_dfrbp_1.
 
-==============  ========  ======  =====================================
-Region          Clusters  Spares  Of which flip-flops (sg13g2_dfrbp_1)
-==============  ========  ======  =====================================
-East            21        424     41
-West            8         107     12
-South strip     4         28      4
-Sum array       18        167     18
-Total           51        726     75
-==============  ========  ======  =====================================
+===========  ============  ======  ==========  ================  ======  ==========
+Region       wce clusters  spares  flip-flops  wce_s16 clusters  spares  flip-flops
+===========  ============  ======  ==========  ================  ======  ==========
+East         21            427     40          21                491     47
+West         9             110     12          8                 105     12
+South strip  5             35      5           4                 28      4
+Sum array    18            167     18          21                188     21
+Total        53            739     75          54                812     84
+===========  ============  ======  ==========  ================  ======  ==========
 
 Every kind of spare reaches all logic clear of placement blockages within
-322 um, and the cells under the blockages within 562 um, against limits of
-400 and 600 um (check-spares). A later metal-only change reconnects them on Via1 to
-Metal5 alone and leaves the pins, taps and blockages of the LEF abstract as
-they are. The GDS, netlist and timing views of such a change are handed
-off again.
+312 um at wce and 302 um at wce_s16, and the cells under the blockages
+within 582 and 585 um, against limits of 400 and 600 um (check-spares). A
+later metal-only change reconnects them on Via1 to Metal5 alone and leaves
+the pins, taps and blockages of the LEF abstract as they are. The GDS,
+netlist and timing views of such a change are handed off again.
 
 A spare flip-flop that comes into use must take its clock from a leaf on
 the root of its domain or from a leaf under the gate of the group that it
-joins, never merely the nearest leaf. Most leaves of release 2.0 lie behind
-a group gate that opens only for its own group. The clock tree check must
-then be run again, because the flop adds load to its leaf.
+joins, never merely the nearest leaf. Most leaves lie behind a group gate
+that opens only for its own group. The clock tree check must then be run
+again, because the flop adds load to its leaf.
 
 7 Views
 =======
@@ -560,9 +612,9 @@ taps to the final DEF and to the footprint reference (section 7.3), the
 use of each LEF pin to the clocks of the hand-off constraints, the Liberty
 pins to the LEF, the derates that the timing model states to those of the
 hand-off constraints, and each interface arc of the timing model to the
-routed block's port timing, derates included, within 10 ps. In release
-2.1, ``make check-views-release`` also held every arc of the timing model
-to release 2.0's model (section 7.4).
+routed block's port timing, derates included, within 10 ps. It also reads
+each corner's SPEF back with the hand-off netlist, one corner at a time,
+and fails where a loaded net is not annotated whole.
 
 =======================  ==============================  ================  ===========
 View                     File                            Corners           Modes
@@ -585,14 +637,12 @@ over the outline. core_clk and lite_clk, the ports on which the constraints
 define clocks, are USE CLOCK, and every other signal pin is USE SIGNAL. The
 netlist with supplies leaves out the fill cells and keeps the antenna
 diodes. The peak-power file and its activity file are described in section
-2.3. ``make check-views`` passed on the views of run 35. Every interface
-arc of the timing model agreed with the routed block within 4.7 ps at
-every corner, and the footprint check found the size, the 223 signal pins,
-the 10 supply taps and the 6 obstructions equal to release 2.0's LEF.
-``make check-views-release`` compared 421 arcs at each corner with release
-2.0's models, and the largest change was +2.99 ps at the slow corner (setup
-of lite_araddr[2]), +1.92 ps at the typical and +1.04 ps at the fast. The
-corners of the views are listed below.
+2.3. ``make check-views`` passed on both levels' views of run 44. Every
+interface arc of the timing model agreed with the routed block within 2.32
+ps at wce and 2.33 ps at wce_s16 at every corner (410 arcs a corner). The
+footprint check found the size, the 223 signal pins, the 10 supply taps and
+the 6 obstructions equal to release 2.1's LEF at both levels. The corners
+of the views are listed below.
 
 ======  ====================  ====================  =====================
 Corner  Standard cells        SRAMs                 Capacitance scale
@@ -616,58 +666,33 @@ min_clock_tree_path) by 0.95 and the others by 1.05. Slews are not
 derated.
 
 The chip must therefore leave the block's cell (wce or wce_s16) out of
-its own cell derates,
-for example with ``set_timing_derate -cell_delay -early 1.0`` and
-``-late 1.0`` on the library cell, or the block's arcs are derated twice.
-With propagated clocks, one wce instance driving a port through
-cen_tdata[19] at 20 fF reads as given below at the slow corner (views of
-run 27).
-
-==========================================  ==========  ==========
-Chip timing of cen_tdata[19], slow corner   Late (ns)   Early (ns)
-==========================================  ==========  ==========
-Routed block, derates included              2.846       2.497
-Model, wce cell not derated by the chip     2.85        2.50
-Model, wce cell derated again by the chip   2.99        2.37
-Model as written, before scaling            2.711       2.629
-==========================================  ==========  ==========
+its own cell derates, for example with ``set_timing_derate -cell_delay
+-early 1.0`` and ``-late 1.0`` on the library cell, or the block's arcs
+are derated twice. A chip-level reading of a port through the model, with
+and without the chip's own derate on the cell, was not made on release
+3.1's views.
 
 7.3 Footprint
 -------------
 
-Release 2.1 keeps release 2.0's footprint, which is release 1.1's, and
-both levels of release 3.0 keep release 2.1's. ``make check-views``
-therefore compares each level's LEF, pin by pin, with the LEF that the
-same abstract script writes from release 2.1's final layout, as ``make
-release-2.1`` rebuilds it (in release 2.1 the reference was release
-2.0's layout, rebuilt by ``make release-2.0``). A reference layout whose
-final DEF is not that release's, byte for byte, is refused.
-The size, each signal pin's direction, use, layer, shape and position, the
-five taps of each rail and the obstructions must be equal. The LEF is
-compared rather than the DEF, because the chip's floorplan and grid were
-made with that LEF, and a change made in writing the abstract would not
-show in the DEFs. Sign-off's frozen check covers the DEFs already.
+Both levels keep release 2.1's footprint, which is release 1.1's. ``make
+check-views`` therefore compares each level's LEF, pin by pin, with the
+LEF that the same abstract script writes from release 2.1's final layout,
+as ``make release-2.1`` rebuilds it. A reference layout whose final DEF is
+not that release's, byte for byte, is refused. The size, each signal pin's
+direction, use, layer, shape and position, the five taps of each rail and
+the obstructions must be equal. The LEF is compared rather than the DEF,
+because the chip's floorplan and grid were made with that LEF, and a
+change made in writing the abstract would not show in the DEFs.
+Sign-off's frozen check covers the DEFs already, against release 2.1 at
+wce and against release 3.0 at wce_s16 (section 1).
 
-7.4 Timing against release 2.0
-------------------------------
+The comparison of the timing models with release 2.0's (``make
+check-views-release``) belonged to release 2.1's metal-only change. It
+does not apply to releases 3.0 and 3.1, whose base layers are new, so
+the chip times each level with that level's own models.
 
-This check belongs to release 2.1. Release 3.0 has new base layers, so
-the comparison with release 2.0's models no longer applies, and the chip
-times each level with that level's own models.
-
-Release 2.1 changes only metal, and the chip was timed with release 2.0's
-timing models. ``make check-views-release`` writes those models from
-release 2.0's rebuilt database by the views rules of this checkout, into
-build/views_2_0, and compares release 2.1's model with them at each
-corner. Both must hold the same pins with the same directions and the same
-arcs. An arc is a timing group, named by its pin, related pin, timing
-type, timing sense and sdf_cond. Each table of an arc is read at the index
-points of both releases' tables, between points as a timer reads it, and
-may change by no more than the tolerance of section 7.1. The check prints,
-for each corner, the arcs compared and the largest change with its arc,
-and fails on a missing or extra pin or arc or on a larger change.
-
-7.5 Caveats
+7.4 Caveats
 -----------
 
 The views leave the following to the chip.
@@ -676,71 +701,86 @@ The views leave the following to the chip.
   derate the block's cell again.
 * The set_max_delay bounds on the resets are not in the timing model. The
   chip must carry them from the hand-off constraints (section 5).
-* The hand-off output budgets can be stricter than the block's own by up
-  to the reference register's spread between early and late clock arrival,
+* The hand-off output budgets can be stricter than the block's own by up to
+  the reference register's spread between early and late clock arrival,
   because the block's own timing credits the clock path that a port
   register shares with the reference.
 * The SPEF of each corner scales the capacitance of the platform's nominal
   extraction rules by 1.12, 1.00 or 0.88. The kit's minimum, nominal and
   maximum rule sets for other flows are not used for the views. The peak-
   power file scales the same nominal rules by the ratio of those sets
-  measured on this layout (1.1145 and 0.8855), within 0.7% of the views.
+  measured on each level's layout in run 44 (1.1146 and 0.8862 at wce,
+  1.1145 and 0.8858 at wce_s16), within 0.7% of the views.
 * The timing model covers functional mode alone. Scan shift and capture are
   handed off as constraints.
 * The fast corner takes the SRAMs' Liberty at -55 C, since the kit has none
   at -40 C.
 
-8 Metal-Only Change of Release 2.1
+8 Metal-Only Change of Release 3.1
 ==================================
 
-Release 2.1 changes the metal and via layers of release 2.0 alone. Twelve
-spare cells of one cluster in the east region (specification, section
-14) form the decode of word address 0 and change bits 0 and 1 of ID's
-read data. They take their inputs from the read request register's
-unused Q_N outputs, and 29 nets changed: 20 new nets, two address nets
-and two read data nets that gained or lost pins, and five tie nets. The
-changed nets carry 3,382 um of wire on Metal2 to Metal5, 2,716 um more
-than before, and every other net keeps release 2.0's wires. The final GDS,
-compared layer by layer with release 2.0's (make eco-masks), differs on
-Via1 to Via4 and Metal2 to Metal5 alone, so only those eight masks
-change. Metal1, on which the new vias land inside the cells' pins, the
-layers below it, the cells, fill and taps, the TopVia1 and TopMetal1 grid
-and the LEF abstract are release 2.0's.
+Release 3.1 changes the wiring of one net of wce_s16 and nothing else of
+either layout. A chip's extraction of the hand-off layout reads the DEF
+afresh, and a net whose connection rests on a router patch, or on a joint
+that its wiring does not state, can read as open there. The joints stage
+after the main flow therefore reads each level's routed DEF as sign-off
+does. It routes again every loaded net that the extraction reads in more
+than one piece, and every net whose pins are joined only by a patch, by a
+path end inside another path or by overlapping wires, with the shape that
+joins the net kept out and every other wire held (Specification, section
+16). No cell is added, removed, moved or resized. The stage's result is the
+layout that sign-off, the views and the peak-power files read. Its result
+in run 48 is given below.
+
+===============================  ===========  ========================
+Figure                           wce          wce_s16
+===============================  ===========  ========================
+Nets routed again                none         tie_spare_west_20_lo_net
+Nets of two or more pins listed  48,923       53,884
+Nets joined by a patch, after    0            0
+Loaded nets in pieces, after     0            0
+Final DEF (SHA-256)              12d7efd1...  47ee49b4...
+===============================  ===========  ========================
+
+The rerouted net ties the inputs of four spare cells low and carries no
+timing. Its old wiring met at a pin via where the same cell's other pins on
+the net were tied through short Metal2 runs, and the extraction did not
+join the pieces there, although the routing check and LVS found the net
+whole. The stage kept Metal2 out north and south of that joint for the new
+route, which extracts in one piece. Sign-off's frozen check of run 48 found
+the net changed on Metal1 to Metal5 and Via1 to Via4, each change allowed
+by the exception for that net, and nothing else changed. Every other net,
+every cell, pin and supply wire, and the LEF abstract are release 3.0's.
+wce's final DEF is release 3.0's (12d7efd1...), and wce_s16's release 3.0
+final DEF was e06e35e4...
 
 For the chip this means the following.
 
-* The floorplan, the grid and the TopMetal2 straps stay. The LEF is equal
-  to release 2.0's (section 7.3).
-* The GDS, the netlists, the parasitics, the timing models and the
-  peak-power file are handed off again. The chip's GDS merge, DRC and LVS
-  must be run with the new GDS and netlist.
-* Every arc of the timing models lies within 3.0 ps of release 2.0's at
-  every corner (section 7.4), so the chip's timing changes by no more than
-  that at the block's ports. It should still be timed again with the new
-  models.
-* Scan chains and their order stay, but in a capture cycle at word
-  address 0 the read response register takes the new ID bits, so test
-  patterns made on release 2.0's netlist must be made again on release
-  2.1's.
-* Software reads ID as 0x57434502. Every other register and every port
-  behaves as in release 2.0.
+* The floorplan, the grid, the TopMetal2 straps, the pins and the taps
+  stay at both levels (section 9.2).
+* wce_s16's GDS and parasitics change in that net alone, and all its views
+  are handed off again. The chip's GDS merge, DRC and LVS must be run with
+  the new GDS.
+* wce's GDS is release 3.0's. Its views are written again from the same
+  layout, and its peak-power file changes with the new window.
+* Software sees no change. ID reads 0x57434503 at both levels.
 
-A later revision on the same base layers follows the same procedure
-(specification, section 14.5). It needs a spare gate or two for each ID
-bit that changes, from clusters next to the one used here, and new metal
-and via masks, views and chip checks as above. Release 3.0, which
-changes the base layers, drives each revision bit from a tie cell of its
-own placed on its read-data input, with a free tie of the other level
-beside it (specification, section 15.5), so that a later revision of
-either level moves one short wire or via for each bit that changes.
+Release 2.1 was a metal-only change of release 2.0, which reconnected
+twelve spare cells on Via1 to Metal5 to set the revision byte of ID to
+0x02 (run record release_2_1). Release 3.0 drives each revision bit from a
+tie cell of its own placed on its read-data input, with a free tie of the
+other level beside it (specification, section 15.5), so that a later
+revision of either level moves one short wire or via for each bit that
+changes (specification, section 15.6). The chip then receives new metal
+and via masks and new views as above.
 
-9 Levels of Release 3.0
+9 Levels of Release 3.1
 =======================
 
 9.1 Choosing a level
 --------------------
 
-Release 3.0 is built in two levels from one RTL and one flow. They differ
+Release 3.1 is built in two levels from one RTL and one flow. They differ
 only in the number of star slots, and both take one beat in every cycle
 of core_clk. The next table gives what tells them apart.
 
@@ -771,12 +811,19 @@ pins match.
 Both levels sit on release 2.1's footprint: the outline of 2820 x 2185
 um, every signal pin with its layer, shape and position, the pin order and
 the five taps of each rail. The chip's floorplan, grid, TopMetal2 straps
-and constraints therefore take either level. Three checks hold this:
+and constraints therefore take either level. The following checks hold
+this.
 
-* Each level's sign-off configuration holds a frozen check against release
-  2.1's final DEF, rebuilt from commit e118790 by ``make release-2.1`` with
-  its SHA-256 checked (49d13263...f077). It keeps ports, outline, pins and
-  pin order, with no exception.
+* wce's sign-off configuration holds a frozen check against release 2.1's
+  final DEF, rebuilt from commit e118790 by ``make release-2.1`` with its
+  SHA-256 checked (49d13263...f077). It keeps ports, outline, pins and pin
+  order, with no exception.
+* wce_s16's sign-off configuration holds a frozen check against its own
+  release 3.0 final DEF, rebuilt by the main flow with its SHA-256 checked
+  (e06e35e4...), which run 44 held to release 2.1 in the same way as wce.
+  It keeps ports, outline, pins, pin order, netlist, placement, base
+  layers and clock tree, and every routing and cut layer but the rerouted
+  net.
 * ``make check-views`` compares each level's LEF pins and taps with
   release 2.1's LEF (section 7.3).
 * ``make check-level-pins`` compares the two levels' LEFs with each other,
@@ -784,57 +831,54 @@ and constraints therefore take either level. Three checks hold this:
   tap. ``make check-level-pins-bad`` moves one pin of one level's LEF by a
   pitch and must fail on that pin alone.
 
-The timing models, parasitics and netlists are each level's own. The
-check against release 2.0's timing models (section 7.4) no longer applies,
-because the base layers are new.
+The timing models, parasitics and netlists are each level's own.
 
 9.3 Shared peak figure
 ----------------------
 
 A chip that sized its straps and its share of the drop from one level
 draws more through the same taps from the other. Both levels therefore
-hand off one peak figure, the higher of the two levels' readings (the
-bench's window and the moved window of section 2.3), and both grids are
-checked at 1.25 times that figure for static drop (2%) and current density
-(70% of the DC limit). ``make peak-power`` forms the shared figure from
-both levels and fails when a level's figure or its source is missing.
+hand off one peak figure, the higher of the two levels' sign-off readings
+of the peak window (section 2.3), and both grids are checked at 1.25 times
+that figure for static drop (2%) and current density (70% of the DC
+limit). ``make peak-power`` forms the shared figure from both levels'
+sign-off runs, names the level that sets it, and fails when a level's
+figure or run is missing, when a run was made on another layout, or when
+the two windows differ in length.
 
 The figure heads each level's peak-power file
 (build/LEVEL/views/LEVEL_peak_power.rpt), which gives the level's own
-figure and stimulus beside it. The stimulus is the workload run of the
-testbench, with the define WCE_S16 and tests/cases/workload_s16.hex for
-wce_s16 and tests/cases/workload.hex for wce. The chip should size its
-supply and its share of the drop from the shared figure in the
-peak-power file of the release, whichever level it takes.
+figure and stimulus beside it. The chip should size its supply and its
+share of the drop from the shared figure in the peak-power file of the
+release, whichever level it takes. The figures of run 48 are given below.
+They are sign-off readings at the slow corner and rest on the SRAMs'
+Liberty energies, so they are estimates.
 
-The figures of the release run (run 44) are given below. They are the
-sign-off readings at the slow corner and rest on the SRAMs' Liberty
-energies, so they are estimates.
+======================================  ==============  ==============
+Figure (run 48, estimate)               wce             wce_s16
+======================================  ==============  ==============
+Sign-off power in the peak window (mW)  43.396          42.152
+Shared peak figure (mW)                 43.396          43.396
+Load of the grid check, 1.25 x (mW)     54.245          54.245
+Static drop at that load                1.113%          0.683%
+Current density at that load            25.9% (Metal1)  23.3% (Metal1)
+======================================  ==============  ==============
 
-==================================  ===============  ===============
-Figure                              wce              wce_s16
-==================================  ===============  ===============
-Bench window (mW)                   39.284           39.542
-Moved window (mW)                   41.628           41.104
-Shared peak figure (mW)             41.628           41.628
-Load of the grid check, 1.25 x      52.035 mW        52.035 mW
-Static drop at that load            1.134%           0.672%
-Current density at that load        27.0% (Metal1)   18.6% (Metal1)
-==================================  ===============  ===============
-
-The shared figure comes from the 12-slot level. The 16-slot level's
-windows are longer (136 beats against 102 in the bench's window), so its
-mean power over them is lower.
+The shared figure comes from wce, whose reading lies 1.245 mW above that of
+wce_s16 in a window of the same length.
 
 9.4 Changes for the chip
 ------------------------
 
-Against release 2.1 a chip sees the following.
+Against release 3.0 a chip sees the changes of section 8 and a new shared
+peak figure (43.396 mW against 41.628 mW, section 2.3). Against release 2.1
+it sees the following.
 
 * The floorplan, grid, TopMetal2 straps, pins and taps stay (section 9.2).
 * The block's GDS, netlists, parasitics, timing models, hand-off
-  constraints and peak-power file are new and carry the level's name. The chip's GDS merge, DRC, LVS
-  and timing must be run with the level's views.
+  constraints and peak-power file are new and carry the level's name. The
+  chip's GDS merge, DRC, LVS and timing must be run with the level's
+  views.
 * Test patterns are made on the level's own netlist (section 6.1).
 * Software reads ID as 0x57434503 and CONFIG as the level's value. Every
   other register and every port behaves as in release 2.1, apart from the
@@ -845,31 +889,27 @@ Against release 2.1 a chip sees the following.
 
 The open items of the block stand as follows.
 
-* The measured figures of sections 2 to 7 are those of release 2.1 (run
-  35). Both levels' figures of release 3.0 stand in the run record
-  release_3_0 and in their peak-power files.
-* With the design's own bench alone, which binds at a release, two
-  mutants survive (run record release_2_1). Survivor 25 gives extra reads
-  of one sum macro while idle and changes only the CX, CY and MZERO of
-  cut records, which hold no measurement. Survivor 104 weakens memory
-  BIST's line-buffer compare. Both are caught by extra benches of the
-  sign-off's mutant check (tests/enables and tests/mbist_force), and 104
-  also by the faulty-macro bench.
-* The comparison of the final netlist with the RTL is not a full proof.
-  141 of its 26,269 compare points (bits of u_pred.product among them)
-  rest on 64 random runs of 20,000 cycles, which found no difference. The
-  final netlist is proved equal to the synthesized netlist. Both
-  comparisons hold scan_en and test_mode at 0.
-* The sign-off reading of the moved peak window is formed by hand (router
-  reading plus the flops' unconditioned clock-pin groups), since the
-  sign-off command reads only the bench's own window. On that window the
-  hand reading agrees with the command's within 0.2% (section 2.3).
+* Run 44's mutant check left four survivors at 12 slots and three at 16,
+  which the proofs of the run record survivor_proofs take up.
+  wce_sched.sv:769 is proved equivalent at both levels. wce_sched.sv:272,
+  wce_shift.sv:384 and wce_sram_acc.sv:86 are not equivalent at their
+  module's ports, and whether they change an output of the block is not
+  proved, so they stay listed. Run 48 did not run the mutant check, and the
+  release run judges the design's own bench against the bars.
+* The comparison of the final netlist with the RTL is not a full proof. In
+  run 48, 141 of 26,269 compare points at wce and 140 of 29,725 compare
+  points at wce_s16 rest on random runs of 20,000 cycles (bits of
+  u_pred.product among them), which found no difference. The final netlist
+  is proved equal to the synthesized netlist. Both comparisons hold scan_en
+  and test_mode at 0.
 * The sign-off command adds the scan flops' unconditioned clock-pin power
-  to the conditioned groups, so its peak figure is about 2.4 mW above the
-  Liberty's reading (section 2.3). The grid and the peak-power file use the
-  higher figure.
+  to the conditioned groups, so its peak figure lies above the Liberty's
+  reading (by 2.5 mW in release 3.0's window, run 44, section 2.3). The
+  grid and the peak-power file use the higher figure.
 * The kit's density rules and the stricter antenna deck were not run. The
-  extra DRC rules ran once on release 2.1's GDS (run record release_2_1).
+  extra DRC rules ran once on both levels' GDS of run 44 and found 0
+  errors. wce's GDS is unchanged since then, and the rules found 0 errors
+  on release 3.1's GDS of wce_s16 as well (862 rules).
 * A spare flip-flop that comes into use needs a leaf on its domain's root
   or under its group's gate, and the clock tree check must be run again
   (section 6.3).
