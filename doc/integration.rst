@@ -26,16 +26,14 @@ The sign-off of release 3.1 is run 48, a recording run of both levels on
 the layouts of section 8 (run record release_3_1). It was made in two parts
 at each level, the layout, logic and timing checks and then the bench,
 power and drop on the new peak window, and passed every check that it ran.
+The release run of the same layouts, run 49, made in a clean clone of the
+commit that holds run 48's record, ended in SIGNOFF PASS at both levels.
 The sign-off figures of sections 2 to 9 are run 48's, and where the levels
-differ both are given. The figures of the project's own checks (clock tree,
-spare cells, scan, memory BIST, views and TopMetal2) are run 44's, which
-the release run repeats. At wce that is the same layout byte for byte, and
-at wce_s16 it is release 3.0's layout, one net before the joints stage. The
-current density is run 48's drop reading put through the project's own
-check (section 2.2). Figures that rest on the SRAMs' Liberty are marked as
-estimates. The ports are specified in the Window Coaddition Engine
-Interface, and the floorplan and clocking in the Window Coaddition Engine
-Specification.
+differ both are given. The figures of the project's own checks are those of
+the release run, run 49, on the same layouts. Figures that rest on the
+SRAMs' Liberty are marked as estimates. The ports are specified in the
+Window Coaddition Engine Interface, and the floorplan and clocking in the
+Window Coaddition Engine Specification.
 
 Earlier releases stand in their run records. Release 2.0 gated the
 registers' clocks, selected each SRAM only for a used access and added a
@@ -61,7 +59,7 @@ every layer kept but the rerouted net (23 of 23 items passed in run 48).
 The second is ``make check-views``, which compares each level's hand-off
 LEF, pins and taps included, with the LEF that the same abstract script
 writes from release 2.1's layout, and found them equal on both levels'
-views of run 44 (section 7.3).
+views of run 49 (section 7.3).
 
 1.1 Outline and layers
 ----------------------
@@ -126,7 +124,7 @@ tenths, half, seven tenths and nine tenths of the die width, so each VDD
 and VSS pair is centred on one of those points. Each tap is 8 um wide and
 10 um deep, from y 2175 to 2185 um. The taps of run 12 are listed below.
 Both levels' final layouts place them at the same points (check-views of
-run 44).
+run 49).
 
 ===  ==========  ==================  ==================
 Tap  Pair (um)   VDD x (um)          VSS x (um)
@@ -151,7 +149,7 @@ taps through TopVia2. The taps are the only place where the chip contacts
 the block's grid. A TopVia2 elsewhere over the block would land on its
 TopMetal1 straps, which the LEF blocks.
 
-The block draws nothing on TopMetal2. Neither level's GDS of run 44 holds a
+The block draws nothing on TopMetal2. Neither level's GDS of run 49 holds a
 TopMetal2 shape (check-tm2). The chip must keep Metal1 to TopMetal1 off the
 outline and may run TopMetal2 anywhere over it. Note that the two taps of a
 pair are 4 um apart. Where the chip's VDD and VSS straps over a pair run
@@ -159,17 +157,17 @@ side by side for more than 50 um and either is wider than 5 um, they must
 keep 5 um apart (the kit's TM2.bR). Straps centred on their taps therefore
 may be at most 7 um wide there.
 
-Both levels' grids are checked at the grid's load of 54.25 mW, 1.25 times
+Both levels' grids are checked at the grid's load of 54.245 mW, 1.25 times
 the peak figure that the two levels share (section 2.3). The TopMetal1
 strap just below the second tap of each rail (x 840 um for VDD, x 852 um
 for VSS) carries the most current of any TopMetal1 strap, and it is the
 current that the chip's strap on that tap delivers. The next table gives
 those currents and the worst current density at that load, from
-check-current on each level's drop reading of run 48, against the
-specification's 70% of the DC limit.
+check-current of run 49, which scales that run's drop reading of the
+window, against the specification's 70% of the DC limit.
 
 ================================  ==================  ==================
-Figure (run 48, estimate)         wce                 wce_s16
+Figure (run 49, estimate)         wce                 wce_s16
 ================================  ==================  ==================
 TopMetal1 strap under tap 2, VDD  13.4 mA             13.6 mA
 TopMetal1 strap under tap 2, VSS  13.3 mA             13.5 mA
@@ -237,7 +235,7 @@ directly. The next table sets the two releases side by side, so that a
 chip can check its TopMetal2 straps again.
 
 =====================================  =============================  =============================
-Figure (estimate)                      Release 3.0 (run 44)           Release 3.1 (run 48)
+Figure (estimate)                      Release 3.0 (run 44)           Release 3.1 (runs 48 and 49)
 =====================================  =============================  =============================
 Shared peak figure (mW)                41.628                         43.396
 Taken from                             wce, moved window              wce, peak window
@@ -247,19 +245,20 @@ Supply current at that load (mA)       48.18                          50.23
 TopMetal1 strap under tap 2, VDD (mA)  12.68 / 12.93 (wce / wce_s16)  13.40 / 13.58 (wce / wce_s16)
 =====================================  =============================  =============================
 
-The shared figure moved by +1.768 mW (+4.2%), and the load of the grid
-check with it. A chip that sized its straps on each tap for release 3.0's
-load must check them for the current given above.
+The shared figure rose by 1.768 mW (4.2%), and the load of the grid check
+with it. A chip that sized its straps on each tap for release 3.0's load
+must check them for the current given above.
 
-The router's power engine reads less than the sign-off command in the same
-window, nearly all in the scan flops' internal power. Each flop's clock pin
-has seven internal-power groups with a ``when`` condition and one without.
-The Liberty format takes the group without a condition only in a state that
-no condition covers, which here is a clock edge that captures a new value.
-The router's engine reads the groups that way, while the sign-off command
-adds the unconditioned group to the conditioned ones on every edge. The run
-record peak_power_reading computes both readings by hand. The chip may size
-its supply for the sign-off figure, which is the safe side.
+At both levels the router's power engine reads 2.5 mW less than the
+sign-off command in the same window, nearly all in the scan flops' internal
+power (peak-power file). Each flop's clock pin has seven internal-power
+groups with a ``when`` condition and one without. The Liberty format takes
+the group without a condition only in a state that no condition covers,
+which here is a clock edge that captures a new value. The router's engine
+reads the groups that way, while the sign-off command adds the
+unconditioned group to the conditioned ones on every edge. The run record
+peak_power_reading computes both readings by hand. The chip may size its
+supply for the sign-off figure, which is the safe side.
 
 ``make views`` writes the peak-power file
 build/LEVEL/views/LEVEL_peak_power.rpt with the activity file of the window
@@ -268,9 +267,19 @@ The file is headed by the shared figure and the level that sets it, with
 the level's own figure and stimulus beside it, so ``make signoff`` must run
 first. It refuses a sign-off run whose DEF differs from the final DEF, and
 a sign-off run of another window. Beside it the file gives the router's own
-power engine at each corner. Those readings of the new window were not
-measured in run 48, and they stand in each level's peak-power file of the
-release.
+power engine at each corner, as the next table gives for run 49
+(estimates).
+
+==============  ========  =====  =====  ============  =====  =====
+Figure (mW)     wce slow  typ    fast   wce_s16 slow  typ    fast
+==============  ========  =====  =====  ============  =====  =====
+Internal        36.58     46.73  59.65  34.91         44.56  56.90
+Switching       4.28      5.03   5.82   4.66          5.51   6.41
+Leakage         0.08      0.02   0.04   0.09          0.02   0.04
+Standard cells  11.17     13.65  16.49  11.26         13.75  16.60
+SRAM macros     29.77     38.13  49.02  28.40         36.34  46.74
+Total           40.94     51.78  65.51  39.66         50.09  63.34
+==============  ========  =====  =====  ============  =====  =====
 
 2.4 Static IR drop
 ------------------
@@ -330,7 +339,7 @@ capture  lite_clk  40 ns (25 MHz)          Tester, in phase with core_clk
 3.2 Insertion delay
 -------------------
 
-The insertion delay from each clock port of run 44 is given in the next
+The insertion delay from each clock port of run 49 is given in the next
 table for balancing with the sensor receiver and the attitude processor.
 Earliest and latest are the late arrivals, with the 5% derate, at the first
 and last sink (check-clock-tree). core_clk has 7,193 sinks at wce and 8,345
@@ -523,7 +532,7 @@ ordered again within each run of one clock domain (specification, section
 15.4). Their lengths, the lockup latch and the scan ports stay as stitched,
 but the order is each level's own, so test patterns are made on the level's
 final netlist. The scan shift simulation passed through all eight chains of
-run 44's final netlists, in 11,781 shift cycles at wce and 12,933 at
+run 49's final netlists, in 11,781 shift cycles at wce and 12,933 at
 wce_s16 (sim-scan). The spare flip-flops join no chain. The chains are
 listed below.
 
@@ -561,7 +570,7 @@ for each macro. Frames that arrive meanwhile are ignored. A readout that
 meets MBIST_START still sends every record, with the slots whose sums the
 BIST takes cut (VALID and the six flags at 0) and STATUS.BIST_CUT set
 (Interface, section 3.4), so the chip needs no rule on when BIST may start.
-On run 44's final netlists, memory BIST passed with fault-free macros in
+On run 49's final netlists, memory BIST passed with fault-free macros in
 20,520 cycles at both levels, and flagged each of the eleven macros alone
 when it was made faulty (sim-mbist-gate, sim-mbist-fault).
 
@@ -637,12 +646,13 @@ over the outline. core_clk and lite_clk, the ports on which the constraints
 define clocks, are USE CLOCK, and every other signal pin is USE SIGNAL. The
 netlist with supplies leaves out the fill cells and keeps the antenna
 diodes. The peak-power file and its activity file are described in section
-2.3. ``make check-views`` passed on both levels' views of run 44. Every
+2.3. ``make check-views`` passed on both levels' views of run 49. Every
 interface arc of the timing model agreed with the routed block within 2.32
 ps at wce and 2.33 ps at wce_s16 at every corner (410 arcs a corner). The
 footprint check found the size, the 223 signal pins, the 10 supply taps and
-the 6 obstructions equal to release 2.1's LEF at both levels. The corners
-of the views are listed below.
+the 6 obstructions equal to release 2.1's LEF at both levels. The read-back
+of the 6 SPEF files found every loaded net annotated whole. The corners of
+the views are listed below.
 
 ======  ====================  ====================  =====================
 Corner  Standard cells        SRAMs                 Capacitance scale
@@ -709,7 +719,7 @@ The views leave the following to the chip.
   extraction rules by 1.12, 1.00 or 0.88. The kit's minimum, nominal and
   maximum rule sets for other flows are not used for the views. The peak-
   power file scales the same nominal rules by the ratio of those sets
-  measured on each level's layout in run 44 (1.1146 and 0.8862 at wce,
+  measured on each level's layout in run 49 (1.1146 and 0.8862 at wce,
   1.1145 and 0.8858 at wce_s16), within 0.7% of the views.
 * The timing model covers functional mode alone. Scan shift and capture are
   handed off as constraints.
@@ -850,12 +860,13 @@ The figure heads each level's peak-power file
 (build/LEVEL/views/LEVEL_peak_power.rpt), which gives the level's own
 figure and stimulus beside it. The chip should size its supply and its
 share of the drop from the shared figure in the peak-power file of the
-release, whichever level it takes. The figures of run 48 are given below.
-They are sign-off readings at the slow corner and rest on the SRAMs'
-Liberty energies, so they are estimates.
+release, whichever level it takes. The figures of run 48 are given below,
+with the current density of check-current in run 49. They are sign-off
+readings at the slow corner and rest on the SRAMs' Liberty energies, so
+they are estimates.
 
 ======================================  ==============  ==============
-Figure (run 48, estimate)               wce             wce_s16
+Figure (estimate)                       wce             wce_s16
 ======================================  ==============  ==============
 Sign-off power in the peak window (mW)  43.396          42.152
 Shared peak figure (mW)                 43.396          43.396
@@ -889,13 +900,18 @@ it sees the following.
 
 The open items of the block stand as follows.
 
-* Run 44's mutant check left four survivors at 12 slots and three at 16,
-  which the proofs of the run record survivor_proofs take up.
-  wce_sched.sv:769 is proved equivalent at both levels. wce_sched.sv:272,
-  wce_shift.sv:384 and wce_sram_acc.sv:86 are not equivalent at their
-  module's ports, and whether they change an output of the block is not
-  proved, so they stay listed. Run 48 did not run the mutant check, and the
-  release run judges the design's own bench against the bars.
+* In release run 49, where the extra benches do not count, the design's own
+  bench caught 26 of 30 (86.7%, bar 85%) of the whole draw and 17 of 20
+  (85.0%, bar 70%) of the control draw at wce, and 27 of 30 (90.0%, bar
+  85%) and 17 of 20 (85.0%, bar 70%) at wce_s16. The survivors are
+  wce_cent.sv:101, wce_mbist.sv:200, wce_sched.sv:272, wce_shift.sv:384,
+  wce_sram_acc.sv:86 and wce_sram_cat.sv:28 at both levels, and
+  wce_sched.sv:769 at wce. The extra benches caught wce_sram_cat.sv:28,
+  wce_mbist.sv:200 and wce_cent.sv:101 in run 44, with stimulus that the
+  bench's rules keep out of the design's own bench. The run record
+  survivor_proofs proves wce_sched.sv:769 equivalent, and finds
+  wce_sched.sv:272, wce_shift.sv:384 and wce_sram_acc.sv:86 not equivalent
+  at their module's ports, so they stay listed.
 * The comparison of the final netlist with the RTL is not a full proof. In
   run 48, 141 of 26,269 compare points at wce and 140 of 29,725 compare
   points at wce_s16 rest on random runs of 20,000 cycles (bits of
@@ -904,8 +920,8 @@ The open items of the block stand as follows.
   and test_mode at 0.
 * The sign-off command adds the scan flops' unconditioned clock-pin power
   to the conditioned groups, so its peak figure lies above the Liberty's
-  reading (by 2.5 mW in release 3.0's window, run 44, section 2.3). The
-  grid and the peak-power file use the higher figure.
+  reading (by about 2.5 mW, section 2.3). The grid and the peak-power file
+  use the higher figure.
 * The kit's density rules and the stricter antenna deck were not run. The
   extra DRC rules ran once on both levels' GDS of run 44 and found 0
   errors. wce's GDS is unchanged since then, and the rules found 0 errors
