@@ -1585,8 +1585,9 @@ FIGURE peak_end_ns and FIGURE peak_cycles, which the sign-off
 configuration's power window names, so the command's power check reads
 the window itself. Release 3.0's window, the whole band as it enters, is
 still printed as FIGURE band_start_ns and band_end_ns, and the power lines
-and release 2.0's power targets against release 1.1 read it under those
-names.
+and release 2.0's power targets against release 1.1 are to read it under
+those names (in release 3.1's release run the release 1.1 side still read
+the new window's names and failed, run record release_3_1).
 
 The shared peak figure is the higher of the two levels' sign-off power
 readings of this window, and make peak-power checks both grids at 1.25

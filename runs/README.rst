@@ -157,6 +157,8 @@ Run    Level     Change                               Nets    Router      Pieces
 47     wce       make joints, no net found            0       0           0           final DEF as release 3.0
 48     wce       --record, new peak window            0       0           0           26 of 26 run passed
 48     wce_s16   --record, new peak window            1       0           0           26 of 26 run passed
+49     wce       make signoff --release, clean clone  0       0           0           SIGNOFF PASS, 31
+49     wce_s16   make signoff --release, clean clone  1       0           0           SIGNOFF PASS, 31
 =====  ========  ===================================  ======  ==========  ==========  ===========
 
 2. Records

@@ -192,12 +192,35 @@ The own bench takes over the hand-over stimulus in its catalog run: an
 ordinary table is completed in the cycle of a period boundary's
 hand-over, found by halving the boundary frame's offset down to one
 cycle, and must be taken at the next frame end. Its stream driver gains
-frames with short lines for it. The tracking case writes the attitude of a
-step while the last scan before it still runs, and that scan must still
-rotate by the committed attitude. The stimulus of the enable bench and of
-the forced-read bench looks at macro pins inside the design or forces a
-macro's read data, which the bench's rule against reaching inside the
-design forbids, so they stay in the extra benches alone.
+frames with short lines for it. Fourteen trials halve the boundary
+frame's offset from the commit between 2,600 and 6,700 cycles down to one
+cycle, and the table is late up to an offset of 3,488 cycles and taken
+from 3,489 at 12 slots (3,604 and 3,605 at 16). The hand-over bench's bad
+copy, which is the drawn mutant, fails the catalog run at both levels. The
+tracking case writes the attitude of a step while the last scan before it
+still runs, and that scan must still rotate by the committed attitude. The
+attitude bench's bad copy fails the tracking run.
+
+The enable bench watches the macros' enable pins through a bind into the
+macro models, and the forced-read bench forces a read data bit inside a
+macro. The bench's rule against reaching inside the design forbids both,
+so they stay in the extra benches alone. No port or register shows an
+enable in an idle cycle, and the kit's macro models never fail, so no test
+at the ports can make memory BIST see a mismatch. The mutants that only
+these two benches caught (wce_sram_cat.sv:28, wce_mbist.sv:200 and
+wce_cent.sv:101) were read through the RTL and the kit's models, and none
+was found to reach a port. The catalog read enable adds a write-through to
+A_DOUT in BIST write cycles, which BIST takes before the write lands, and
+the centroid unit's clock enable keeps stale stage registers after a core
+reset until a swap that reads a period holding no slot.
+
+The bench's twelve runs took 95 s in all at each level in run 48 (78 s in
+run 44), against the command's advice of 40 s, which was exceeded before
+this release too. The catalog run grew by about 141,000 cycles to 152,564
+(172,076 at 16 slots) with the hand-over trials. A later change of the
+bench, which declares the peak frame's window lists ahead of their first
+use because the four-state simulator warned of it, came after the release
+commit and is not in release 3.1.
 
 4.2 Survivors
 -------------
@@ -255,6 +278,163 @@ up from release 3.0's 41.63 mW, the by-hand reading of wce's moved window.
 Static drop and current density at 1.25 times it are in section 6.
 
 The old window is printed as band_start_ns and band_end_ns. The power
-lines and the power targets against release 1.1 keep release 2.0's
-windows and method on it, and power-targets compares both releases at the
-same run, line and bounds (make power-targets).
+lines and the power targets against release 1.1 are meant to keep release
+2.0's windows and method on it, with power-targets comparing both
+releases at the same run, line and bounds. In run 49 it failed on
+release 1.1's side (section 6.2).
+
+6. Sign-off
+===========
+
+6.1 Recording run (run 48)
+--------------------------
+
+A release run compares its figures with runs/signoff.csv and cannot
+record, so run 48 recorded the final layouts first, in this checkout. It
+was made as two partial runs at each level with --record, the two levels
+side by side on seven and six threads each: the lock, design, size, logic,
+layout, timing and deck checks at commit 2235cc5 (23 passed at each level,
+27 minutes), then the bench, power and drop on the new window at db6e190,
+which added the testbench changes (3 passed at each level, 17 minutes). The first left runs/signoff.csv as run 44 had written it, since
+the layouts and their figures did not move. The second wrote the new
+window's bounds and power (commit b62dfd8)::
+
+    wce      power_mw=43.396  bench_peak_start_ns=2.6788e+06  bench_peak_cycles=90
+    wce_s16  power_mw=42.152  bench_peak_start_ns=2.6788e+06  bench_peak_cycles=90
+
+6.2 Release run (run 49)
+------------------------
+
+Run 49 is ``make signoff THREADS=8 SIGNOFF_ARGS=--release`` in a fresh
+clone of b62dfd8 with an empty build folder and an empty HOME. It
+synthesized and laid out both levels (10 minutes), ran the joints stage at
+each, rebuilt release 2.1 from e118790 (hash checked) and checked release
+3.0's 16-slot DEF by its hash, and then ran the two sign-off runs side by
+side, which took 76 and 81 minutes::
+
+    PASS  frozen       23 of 23 items passed
+    PASS  parasitics   3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  record       21 of 21 items passed
+    SIGNOFF PASS wce: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS wce_s16: 31 passed; not applicable: rebuilt, levels, faults
+
+Both final DEFs equal run 48's byte for byte (wce 12d7efd1..., wce_s16
+47ee49b4...). The mutant check, in which the extra benches do not count,
+gave the following.
+
+=======  ===================  ===================  ==========================================
+Level    Full draw            Control draw         Survivors
+=======  ===================  ===================  ==========================================
+wce      26 of 30 (86.7 %)    17 of 20 (85.0 %)    wce_sram_cat.sv:28, wce_sched.sv:272,
+                                                   wce_shift.sv:384, wce_sched.sv:769;
+                                                   wce_sram_acc.sv:86, wce_mbist.sv:200,
+                                                   wce_cent.sv:101
+wce_s16  27 of 30 (90.0 %)    17 of 20 (85.0 %)    wce_sram_cat.sv:28, wce_sched.sv:272,
+                                                   wce_shift.sv:384; wce_sram_acc.sv:86,
+                                                   wce_mbist.sv:200, wce_cent.sv:101
+=======  ===================  ===================  ==========================================
+
+The shared peak-power check read both levels' sign-off runs::
+
+    grid_peak_mw 43.396 (wce)
+    grid_load_mw 54.245
+    ir_drop_pct_at_load_wce 1.113
+    ir_drop_pct_at_load_wce_s16 0.683
+    current_pct_at_load_wce 25.9 (VSS Metal1)
+    current_pct_at_load_wce_s16 23.3 (VDD Metal1)
+    peak_power: PASS
+
+The shared checks passed with their bad cases (peak-power, peak-power-bad,
+check-level-pins, check-level-pins-bad). Each level's own checks ran
+after them, the two levels side by side. At 16 slots every own check
+passed, among them the clock tree at every mode and corner (insertion
+2.44 ns, skew 0.49 ns at the slow corner), the clock spacing, TopMetal2,
+spare (812) and revision tie checks on the new final layout, the joints
+bad cases, hold buffers (1,302), the hit test (+1.585 ns), the netlist
+simulations, the views with the SPEF read back at three corners, and the
+power fault cases. At 12 slots every own check passed but two. make
+power-targets and power-targets-bad failed::
+
+    python3 scripts/power_lines.py check --windows build/power_lines_1_1/windows.txt
+      --name peak_bench --figures peak --rtl-log build/power_lines_1_1/rtl/workload.log
+    FAIL build/power_lines_1_1/peak_bench/netlist_run.log holds 0 lines FIGURE peak_end_ns, not one
+    FAIL FIGURE peak_end_ns is 2679753.0 in build/power_lines_1_1/peak/netlist_run.log
+         and 2679724.0 in build/power_lines_1_1/rtl/workload.log
+
+Release 1.1's power lines simulate its netlist under this tree's
+testbench, but power-targets told them to read release 1.1's windows under
+the figure names peak_start_ns and peak_end_ns, which this testbench now
+gives to the new window. Both releases must read the band window's names.
+The fix was not made and run before the session closed, so the power
+targets against release 1.1 were not measured in release 3.1 (release
+3.0 met them on the same layout under the old bench).
+
+6.3 Extra DRC rules
+-------------------
+
+The kit's extra rules ran once on the 16-slot level's new final GDS, by
+the make full-drc recipe with its own output folder, on two threads::
+
+    PASS  drc          3 of 3 items passed, 7742 s
+          deck pass ran 862 KLayout rules
+
+The 12-slot level's final DEF is release 3.0's, whose GDS passed the same
+rules in release 3.0, and they were not run on it again. Density was not
+checked, and the macros are black boxes to the deck.
+
+7. CI
+=====
+
+CI took 28 min 11 s on 67553eb with every check in sequence (ci: 25
+passed, 0 failed), the sign-off command's bench, mutant and coverage
+checks alone 16 min 18 s and the lockstep check 4 min 17 s. The sign-off
+command's checks now run beside the others from the start, and the
+lockstep check against release 2.1's RTL moved out of CI to make signoff,
+where sim-lockstep and its bad case already ran at 12 slots. ci-handover
+runs at both levels. On 4cb4da0, in a fresh clone with an empty HOME and run beside the
+release run's own checks, CI gave "ci: 24 passed, 0 failed in 1052 s"
+(17 min 32 s).
+
+8. Before and After
+===================
+
+The table gives the figures of release 3.0 (run 44) and release 3.1 (runs
+48 and 49) that moved or that this release decides.
+
+=======================================  ====================  ====================
+Figure                                   Release 3.0 (run 44)  Release 3.1 (run 49)
+=======================================  ====================  ====================
+wce sign-off verdict                     PASS                  PASS (release run)
+wce_s16 sign-off verdict                 FAIL (parasitics)     PASS (release run)
+wce_s16 loaded nets in pieces            1                     0
+wce_s16 nets rerouted                    -                     1
+wce final DEF                            12d7efd1...           12d7efd1...
+wce_s16 final DEF                        e06e35e4...           47ee49b4...
+Own bench mutants, wce (all / control)   25/30, 17/20          26/30, 17/20
+Own bench mutants, wce_s16               26/30, 17/20          27/30, 17/20
+Peak window                              102 / 136 beats       90 cycles, both
+wce peak power (sign-off)                39.28 mW (band)       43.40 mW
+wce_s16 peak power (sign-off)            39.54 mW (band)       42.15 mW
+Shared peak figure                       41.63 mW (by hand)    43.40 mW (wce)
+Static drop at 1.25 x shared, wce        1.13 %                1.11 %
+Static drop at 1.25 x shared, wce_s16    0.67 %                0.68 %
+Current density, wce / wce_s16           27.0 % / 18.6 %       25.9 % / 23.3 %
+Setup slack func, wce / wce_s16          +1.043 / +1.273 ns    +1.043 / +1.273 ns
+Hold slack fast, wce / wce_s16           +0.059 / +0.037 ns    +0.059 / +0.037 ns
+Pending rows                             1                     0
+=======================================  ====================  ====================
+
+9. Not Run and Open
+===================
+
+The density rules and the stricter antenna deck were not run. The extra
+DRC rules were not run again on the 12-slot level, whose DEF is release
+3.0's. make prove-survivors fails on three survivors and is not a
+sign-off check. The number of sum writes per macro in the peak window was
+not counted. The keep-out of a split at a stated point was tried on one
+net only. At a level with no rerouted net the joints stage copies the
+main flow's files with their dates, so its final DEF is older than the
+stage's net list and make runs the copy and its check again at every
+call; the result is the same files. The testbench's runs take about 95 s
+in all, over the command's advice of 40 s.
