@@ -368,7 +368,10 @@ the figure names peak_start_ns and peak_end_ns, which this testbench now
 gives to the new window. Both releases must read the band window's names.
 The fix was not made and run before the session closed, so the power
 targets against release 1.1 were not measured in release 3.1 (release
-3.0 met them on the same layout under the old bench).
+3.0 met them on the same layout under the old bench). The lockstep check
+at 12 slots passed (13 runs, 16,900,518 cycles, no mismatch) with its bad
+copies failing. make signoff took 145 minutes in all and ended in an error
+for these two targets alone.
 
 6.3 Extra DRC rules
 -------------------
