@@ -141,15 +141,29 @@ power-targets: power-targets-level release-1.1
 	$(MAKE) --no-print-directory -j2 power-lines POWER_LINES_DB=$(RELEASE_1_1_RESULTS) \
 	  POWER_LINES_OUT=$(POWER_BASELINE_OUT) POWER_LINES_UNITS=$(subst u_core.,,$(POWER_LINES_UNITS)) \
 	  POWER_LINES_BENCH="$(RELEASE_1_1_SOURCE)/rtl/wce_pkg.sv $(RELEASE_1_1_SOURCE)/tb/wce_tb.sv" \
-	  POWER_LINES_FIGURES=peak
+	  POWER_LINES_NETLIST_FIGURES=peak
 	mkdir -p $(CHECKS_DIR)
 	$(POWER_TARGETS_CHECK) --release $(POWER_LINES_OUT)/power_lines.csv \
 	  --baseline $(POWER_BASELINE_OUT)/power_lines.csv > $(POWER_TARGETS); \
 	  status=$$?; cat $(POWER_TARGETS); exit $$status
 
-# The releases swapped must miss both targets, and a release whose bench
-# window starts nine cycles later must fail on its place.
-POWER_TARGETS_CASES := $(CHECKS_DIR)/cases/power_targets
+# Both releases take their windows from this tree's RTL workload run, which
+# prints the band window as band_start_ns and band_end_ns (and gives peak_*
+# to the 90-cycle window). Release 1.1's netlist runs under its own bench,
+# which prints the band window as peak_start_ns and peak_end_ns: the check
+# of each netlist run holds those against the RTL run's band_* by name, and
+# this tree's band_* against band_*.
+#
+# The releases swapped must miss both targets; a release whose bench window
+# starts nine cycles later must fail on its place; release 1.1's netlist run
+# with its band start one cycle later, with its start line missing, or read
+# against the RTL run's 90-cycle window must each fail its window check,
+# which the same-place check (both files come from one RTL run) cannot see.
+POWER_TARGETS_CASES    := $(CHECKS_DIR)/cases/power_targets
+POWER_TARGETS_CYCLE_NS := 9.708
+power_targets_window    = $(POWER_PYTHON) scripts/power_lines.py check --windows $(POWER_BASELINE_OUT)/windows.txt \
+                          --name peak_bench --figures $(1) --netlist-figures peak \
+                          --rtl-log $(POWER_BASELINE_OUT)/rtl/workload.log --netlist-log $(2)
 
 power-targets-bad: power-targets-level
 	rm -rf $(POWER_TARGETS_CASES)
@@ -164,6 +178,19 @@ power-targets-bad: power-targets-level
 	! $(POWER_TARGETS_CHECK) --release $(POWER_TARGETS_CASES)/power_lines.csv \
 	  --baseline $(POWER_BASELINE_OUT)/power_lines.csv > $(POWER_TARGETS_CASES)/moved.log
 	grep '^FAIL window peak_bench is ' $(POWER_TARGETS_CASES)/moved.log
+	$(call power_targets_window,band,$(POWER_BASELINE_OUT)/peak_bench/netlist_run.log) \
+	  > $(POWER_TARGETS_CASES)/good.log
+	awk '$$1 == "FIGURE" && $$2 == "peak_start_ns" { $$3 = sprintf("%.3f", $$3 + $(POWER_TARGETS_CYCLE_NS)) } { print }' \
+	  $(POWER_BASELINE_OUT)/peak_bench/netlist_run.log > $(POWER_TARGETS_CASES)/late.log
+	! $(call power_targets_window,band,$(POWER_TARGETS_CASES)/late.log) > $(POWER_TARGETS_CASES)/late.out
+	grep '^FAIL FIGURE peak_start_ns (the RTL run.s band_start_ns) is ' $(POWER_TARGETS_CASES)/late.out
+	grep -v '^FIGURE peak_start_ns ' $(POWER_BASELINE_OUT)/peak_bench/netlist_run.log > $(POWER_TARGETS_CASES)/lines.log
+	! $(call power_targets_window,band,$(POWER_TARGETS_CASES)/lines.log) > $(POWER_TARGETS_CASES)/lines.out
+	grep '^FAIL .*lines.log holds 0 lines FIGURE peak_start_ns, not one' $(POWER_TARGETS_CASES)/lines.out
+	! $(call power_targets_window,peak,$(POWER_BASELINE_OUT)/peak_bench/netlist_run.log) \
+	  > $(POWER_TARGETS_CASES)/other.out
+	grep -E '^FAIL FIGURE peak_(start|end)_ns is ' $(POWER_TARGETS_CASES)/other.out
+	@echo "power-targets-bad: every case failed for its reason"
 
 # ---------------------------------------------------------------------------
 # Clock insertion, skew and slew in every mode and corner

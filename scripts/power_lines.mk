@@ -28,6 +28,10 @@ POWER_LINES_PICKS   := peak_bench=workload peak=workload idle=workload:2:40 wind
 # peak_end_ns.
 POWER_LINES_FIGURES ?= band
 
+# The names under which the netlist run's bench prints that same window:
+# release 1.1's bench gives power-targets peak (scripts/checks.mk).
+POWER_LINES_NETLIST_FIGURES ?= $(POWER_LINES_FIGURES)
+
 POWER_LINES_NAMES   := $(foreach pick,$(POWER_LINES_PICKS),$(firstword $(subst =, ,$(pick))))
 POWER_LINES_CASES   := $(sort $(foreach pick,$(POWER_LINES_PICKS),$(firstword $(subst :, ,$(lastword $(subst =, ,$(pick)))))))
 power_lines_case     = $(firstword $(subst :, ,$(lastword $(subst =, ,$(filter $(1)=%,$(POWER_LINES_PICKS))))))
@@ -82,7 +86,7 @@ $(POWER_LINES_OUT)/rtl/%.vcd: $(SIM_DIR)/rtl.f tb/wce_tb.sv tb/power_dump.sv $(w
 # pick finds its window again.
 $(POWER_LINES_OUT)/picks.txt: power-lines-force
 	mkdir -p $(dir $@)
-	echo $(POWER_LINES_DEPTH) $(POWER_LINES_FIGURES) $(POWER_LINES_PICKS) > $@.tmp
+	echo $(POWER_LINES_DEPTH) $(POWER_LINES_FIGURES) $(POWER_LINES_NETLIST_FIGURES) $(POWER_LINES_PICKS) > $@.tmp
 	cmp -s $@.tmp $@ && rm $@.tmp || mv $@.tmp $@
 
 $(POWER_LINES_WINDOWS): $(POWER_LINES_CASES:%=$(POWER_LINES_OUT)/rtl/%.vcd) $(POWER_LINES_OUT)/picks.txt \
@@ -119,8 +123,8 @@ $(POWER_LINES_OUT)/%/activity.vcd: $(POWER_LINES_WINDOWS) $(POWER_LINES_NETLIST)
 	  +dump_to_ns=$$(awk "BEGIN {printf \"%.3f\", $$end + $(POWER_MARGIN_NS)}") \
 	  +dump_file=$@.tmp) > $(dir $@)netlist_run.log 2>&1 || (tail -20 $(dir $@)netlist_run.log; false)
 	$(POWER_PYTHON) scripts/power_lines.py check --windows $(POWER_LINES_WINDOWS) --name $* \
-	  --figures $(POWER_LINES_FIGURES) --rtl-log $(POWER_LINES_OUT)/rtl/$(call power_lines_case,$*).log \
-	  --netlist-log $(dir $@)netlist_run.log
+	  --figures $(POWER_LINES_FIGURES) --netlist-figures $(POWER_LINES_NETLIST_FIGURES) \
+	  --rtl-log $(POWER_LINES_OUT)/rtl/$(call power_lines_case,$*).log --netlist-log $(dir $@)netlist_run.log
 	printf 'peak_start_ns %s\npeak_end_ns   %s\n' $(call power_lines_window,$*,6) $(call power_lines_window,$*,7) \
 	  > $(dir $@)window.txt
 	mv $@.tmp $@

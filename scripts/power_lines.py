@@ -387,14 +387,26 @@ def check(args):
     if float(opened.group(1)) >= window["start"] or float(closed.group(1)) <= window["end"]:
         fail(f"{args.netlist_log}: the dump from {opened.group(1)} to {closed.group(1)} ns does not hold "
              f"window {args.name} from {window['start']} to {window['end']} ns")
-    names = set(re.findall(r"^FIGURE (\w+) ", gate, re.M))
+    # The netlist's bench may print the window under other names than the
+    # RTL run's (release 1.1's bench prints the band window as peak_*): each
+    # of its names is held to the RTL run's name of the same window, and a
+    # name that the RTL run gives to another window is never read.
+    own = args.netlist_figures or args.figures
+    names = {}
+    for name in set(re.findall(r"^FIGURE (\w+) ", gate, re.M)):
+        if own != args.figures and name.startswith(f"{args.figures}_"):
+            fail(f"{args.netlist_log} prints FIGURE {name}, a name that its bench does not give the window "
+                 f"{own}_start_ns to {own}_end_ns")
+        names[name] = args.figures + name[len(own):] if name.startswith(f"{own}_") else name
     if args.name.startswith("peak"):
-        names |= {f"{args.figures}_start_ns", f"{args.figures}_end_ns"}
+        for end in ("start_ns", "end_ns"):
+            names[f"{own}_{end}"] = f"{args.figures}_{end}"
     for name in sorted(names):
         gate_value = figure(gate, name, args.netlist_log)
-        rtl_value = figure(rtl, name, args.rtl_log)
+        rtl_value = figure(rtl, names[name], args.rtl_log)
         if gate_value != rtl_value:
-            fail(f"FIGURE {name} is {gate_value} in {args.netlist_log} and {rtl_value} in {args.rtl_log}")
+            shown = name if names[name] == name else f"{name} (the RTL run's {names[name]})"
+            fail(f"FIGURE {shown} is {gate_value} in {args.netlist_log} and {rtl_value} in {args.rtl_log}")
     print(f"window {args.name} {window['start']:.3f} {window['end']:.3f} ns dumped by {args.netlist_log}")
 
 
@@ -416,6 +428,8 @@ def main():
     verify.add_argument("--rtl-log", required=True)
     verify.add_argument("--netlist-log", required=True)
     verify.add_argument("--figures", default="peak", help="bench figures NAME_start_ns and NAME_end_ns of the peak")
+    verify.add_argument("--netlist-figures", default=None,
+                        help="NAME under which the netlist's bench prints that window (default: --figures)")
 
     args = parser.parse_args()
     {"windows": windows, "check": check}[args.command](args)
