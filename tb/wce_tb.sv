@@ -282,6 +282,11 @@ module wce_tb;
   longint peak_end_cycle;
   int     peak_beats_seen;
   bit     peak_ready_low;
+  int     peak_coadd;
+  int     peak_count;
+  int     peak_slot [N_STARS];
+  int     peak_x0   [N_STARS];
+  int     peak_y0   [N_STARS];
 
   function automatic int floor_div16(int value);
     return value >>> 4;
@@ -627,6 +632,7 @@ module wce_tb;
   logic [1:0]  held_rresp;
   logic [31:0] held_rdata;
   bit          write_taken_last;
+  longint      mbist_write_cycle;
 
   function automatic void lite_edge_checks();
     bit write_accept;
@@ -708,7 +714,6 @@ module wce_tb;
   bit     lite_random_ready;
   int     last_latency;
   longint commit_cycle;
-  longint mbist_write_cycle;
 
   task automatic lite_acquire();
     lite_align();
@@ -1257,11 +1262,6 @@ module wce_tb;
   localparam int PEAK_LEAD = 80;
   localparam int PEAK_TAIL = 64;
 
-  int     peak_coadd;
-  int     peak_count;
-  int     peak_slot [N_STARS];
-  int     peak_x0   [N_STARS];
-  int     peak_y0   [N_STARS];
   bit     peak_polled;
   longint peak_poll_before;
   longint peak_poll_after;
