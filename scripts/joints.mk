@@ -100,7 +100,7 @@ $(JOINT_RESULTS)/6_final.def: $(JOINT_DIR)/nets.txt $(RESULTS)/6_final.def flow/
 	mkdir -p $(JOINT_RESULTS) $(FLOW_WORK)/logs/$(PLATFORM_ID)/$(LEVEL)/joints
 	if [ ! -s $(JOINT_DIR)/nets.txt ]; then \
 	  for file in $(JOINT_FINAL_FILES); do \
-	    [ -f $(RESULTS)/$$file ] && cp -p $(RESULTS)/$$file $(JOINT_RESULTS)/; \
+	    [ -f $(RESULTS)/$$file ] && cp $(RESULTS)/$$file $(JOINT_RESULTS)/; \
 	  done; \
 	  echo "joints: no net to route again, final files of the main flow kept"; \
 	else \
