@@ -45,7 +45,7 @@ include scripts/proofs.mk
 
 DESIGN      := $(LEVEL)
 
-.PHONY: all synth floorplan place cts grt route finish gds picture signoff signoff_timing clean full-drc \
+.PHONY: all synth floorplan place cts grt route finish gds picture signoff signoff_timing clean full-drc density antenna-strict antenna-strict-bad \
         check_floorplan check_floorplan_bad
 all: place
 
@@ -309,6 +309,88 @@ full-drc: synth gds
 	cp $(SYNTH_NETLIST) $(FULL_DRC_DIR)/1_2_yosys.v
 	cp $(FINAL_DIR)/6_final.def $(FINAL_DIR)/6_final.gds $(FULL_DRC_DIR)/
 	signoff run signoff/$(LEVEL)_full_drc.toml --only drc -j 2 --out build/signoff/$(LEVEL)-full_drc
+
+# The kit's density rules, once on each level's released layout, in a
+# configuration and folder of their own. The block has no metal fill, so a
+# window under a layer's minimum is the block's to fix, like one over its
+# maximum. Each miss is listed in the README and none is waived.
+#
+# Both decks take a copy of the final files, so they can run beside a whole
+# run once its layouts are done, from another checkout: DECK_SOURCE and
+# DECK_NETLIST then name that run's files. Run make gds first.
+DECK_SOURCE  ?= $(FINAL_DIR)
+DECK_NETLIST ?= $(SYNTH_NETLIST)
+DENSITY_DIR  := $(BUILD)/density
+
+density:
+	rm -rf $(DENSITY_DIR)
+	mkdir -p $(DENSITY_DIR)
+	cp $(DECK_NETLIST) $(DENSITY_DIR)/1_2_yosys.v
+	cp $(DECK_SOURCE)/6_final.def $(DECK_SOURCE)/6_final.gds $(DENSITY_DIR)/
+	sha256sum $(DENSITY_DIR)/6_final.gds | tee $(DENSITY_DIR)/gds.sha256
+	signoff run signoff/$(LEVEL)_density.toml --only drc -j 2 --out build/signoff/$(LEVEL)-density
+
+# The stricter antenna deck, once on each level's released layout: a copy of
+# the kit's antenna rules, made here at run time and never committed, that
+# also counts a gate whose driver is joined to it only through a higher
+# metal (the kit's deck takes any diffusion on the finished net as a
+# protection diode). scripts/antenna_markers.py lists each marker with its
+# rule, place, cell and the cell's nets, and fails on any marker or on a
+# report that it cannot read.
+ANTENNA_DIR  := $(BUILD)/antenna_strict
+ANTENNA_DECK := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+
+define antenna_strict_deck
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	  -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECK)'|" $(ANTENNA_DECK)/antenna.drc > $(1)
+	@test $$(diff $(ANTENNA_DECK)/antenna.drc $(1) | grep -c '^>') = 4 || \
+	  { echo "antenna-strict: the deck copy did not take its four edits"; exit 1; }
+endef
+
+antenna-strict:
+	rm -rf $(ANTENNA_DIR)
+	mkdir -p $(ANTENNA_DIR)
+	cp $(DECK_SOURCE)/6_final.def $(DECK_SOURCE)/6_final.gds $(ANTENNA_DIR)/
+	sha256sum $(ANTENNA_DIR)/6_final.gds | tee $(ANTENNA_DIR)/gds.sha256
+	$(call antenna_strict_deck,$(ANTENNA_DIR)/strict.drc)
+	cd $(ANTENNA_DIR) && /usr/bin/time -f '%e s elapsed' klayout -b -r strict.drc -rd input=6_final.gds \
+	  -rd topcell=$(LEVEL) -rd report=antenna.lyrdb -rd threads=2 > klayout.log 2>&1 || \
+	  { tail -20 klayout.log; exit 1; }
+	tail -1 $(ANTENNA_DIR)/klayout.log
+	$(CHECK_PYTHON) scripts/antenna_markers.py --report $(ANTENNA_DIR)/antenna.lyrdb \
+	  --def $(ANTENNA_DIR)/6_final.def $(addprefix --lef ,$(JOINT_LEFS)) --out $(ANTENNA_DIR)/markers.txt
+
+# A gate whose diode is joined only on Metal2 must break Ant.b_Metal1 in
+# the stricter copy, where the kit's deck passes it. A marker put on the
+# first placed cell must be listed with that cell and fail the listing, and
+# so must a report cut short.
+ANTENNA_CASES := $(ANTENNA_DIR)/cases
+
+antenna-strict-bad:
+	rm -rf $(ANTENNA_CASES)
+	mkdir -p $(ANTENNA_CASES)
+	$(call antenna_strict_deck,$(ANTENNA_CASES)/strict.drc)
+	cd $(ANTENNA_CASES) && $(CHECK_PYTHON) $(ROOT)/scripts/antenna_gds_case.py diode.gds diode_case && \
+	  klayout -b -r strict.drc -rd input=diode.gds -rd topcell=diode_case -rd report=strict.lyrdb -rd threads=1 \
+	    > strict.log 2>&1 && \
+	  klayout -b -r $(ANTENNA_DECK)/antenna.drc -rd input=diode.gds -rd topcell=diode_case -rd report=kit.lyrdb \
+	    -rd threads=1 > kit.log 2>&1
+	grep -q "<category>'Ant.b_Metal1'</category>" $(ANTENNA_CASES)/strict.lyrdb
+	grep -q '<items>' $(ANTENNA_CASES)/kit.lyrdb && ! grep -q '<item>' $(ANTENNA_CASES)/kit.lyrdb
+	test -s $(ANTENNA_DIR)/antenna.lyrdb
+	$(CHECK_PYTHON) scripts/antenna_case.py --report $(ANTENNA_DIR)/antenna.lyrdb --def $(ANTENNA_DIR)/6_final.def \
+	  --out $(ANTENNA_CASES)/marked.lyrdb > $(ANTENNA_CASES)/cell.txt
+	! $(CHECK_PYTHON) scripts/antenna_markers.py --report $(ANTENNA_CASES)/marked.lyrdb \
+	  --def $(ANTENNA_DIR)/6_final.def $(addprefix --lef ,$(JOINT_LEFS)) --out $(ANTENNA_CASES)/marked.txt \
+	  > $(ANTENNA_CASES)/marked.out
+	grep -q "^Ant.b_Metal2 at .*: $$(cat $(ANTENNA_CASES)/cell.txt) " $(ANTENNA_CASES)/marked.out
+	grep -q '^FAIL [0-9]* antenna markers' $(ANTENNA_CASES)/marked.out
+	head -c 2000 $(ANTENNA_DIR)/antenna.lyrdb > $(ANTENNA_CASES)/cut.lyrdb
+	! $(CHECK_PYTHON) scripts/antenna_markers.py --report $(ANTENNA_CASES)/cut.lyrdb \
+	  --def $(ANTENNA_DIR)/6_final.def $(addprefix --lef ,$(JOINT_LEFS)) --out $(ANTENNA_CASES)/cut.txt \
+	  > $(ANTENNA_CASES)/cut.out
+	grep -q '^FAIL cannot read ' $(ANTENNA_CASES)/cut.out
+	@echo "antenna-strict-bad: the stricter deck broke Ant.b_Metal1 where the kit's passed, and both listings failed"
 
 # ---------------------------------------------------------------------------
 # Floorplan check
