@@ -328,7 +328,12 @@ density:
 	cp $(DECK_NETLIST) $(DENSITY_DIR)/1_2_yosys.v
 	cp $(DECK_SOURCE)/6_final.def $(DECK_SOURCE)/6_final.gds $(DENSITY_DIR)/
 	sha256sum $(DENSITY_DIR)/6_final.gds | tee $(DENSITY_DIR)/gds.sha256
-	signoff run signoff/$(LEVEL)_density.toml --only drc -j 2 --out build/signoff/$(LEVEL)-density
+	signoff run signoff/$(LEVEL)_density.toml --only drc -j 2 --out build/signoff/$(LEVEL)-density; \
+	  status=$$?; \
+	  $(CHECK_PYTHON) scripts/density_windows.py build/signoff/$(LEVEL)-density/drc/density.lyrdb \
+	    | tee $(DENSITY_DIR)/windows.txt; \
+	  grep 'Density %' build/signoff/$(LEVEL)-density/drc/density.log | sed 's/.*: //' | tee $(DENSITY_DIR)/layers.txt; \
+	  exit $$status
 
 # The stricter antenna deck, once on each level's released layout: a copy of
 # the kit's antenna rules, made here at run time and never committed, that
