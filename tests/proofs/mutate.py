@@ -5,7 +5,7 @@
 
 import sys
 
-# Survivors of the mutant check, and one change that is not equivalent
+# Survivors of the mutant check, and changes that must fail
 SLOT_KEY_RESET = """    always_ff @(posedge clk_key or negedge rst_a_n) begin
       if (!rst_a_n) begin
         slot_key  <= '0;
@@ -69,6 +69,15 @@ FORM_4_UNRESET = """  always_ff @(posedge clk or negedge rst_a_n) begin
 """
 
 MUTANTS = {
+    "none": [],
+    "settle_unready": [(
+        "      swap_settle  <= swap_now & take_now & tbl_settle;\n",
+        "      swap_settle  <= swap_now & frame_done & tbl_settle;\n",
+    )],
+    "rmw_unread": [(
+        "        port_b_data[m] <= (read_8[m] && !sweep_write) ? sum_8[m] : '0;\n",
+        "        port_b_data[m] <= sum_8[m];\n",
+    )],
     "discard_0": [(
         "            tbl_settle     <= settle_mode && !discard && !swap_p;\n",
         "            tbl_settle     <= settle_mode && !1'b0 && !swap_p;\n",
@@ -85,10 +94,11 @@ MUTANTS = {
     )],
 }
 
-name, source, target = sys.argv[1:4]
+names, source, target = sys.argv[1:4]
 text = open(source).read()
-for old, new in MUTANTS[name]:
-    if text.count(old) != 1:
-        sys.exit(f"mutate: the text of {name} is not found once in {source}")
-    text = text.replace(old, new)
+for name in names.split(","):
+    for old, new in MUTANTS[name]:
+        if text.count(old) != 1:
+            sys.exit(f"mutate: the text of {name} is not found once in {source}")
+        text = text.replace(old, new)
 open(target, "w").write(text)

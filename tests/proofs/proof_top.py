@@ -12,6 +12,8 @@ parser.add_argument("--module", required=True)
 parser.add_argument("--hold", action="append", default=[], help="NAME=VALUE with its reason")
 parser.add_argument("--qualified", action="append", default=[],
                     help="OUTPUT=VALID: the output is compared only while VALID is high")
+parser.add_argument("--split", action="append", default=[],
+                    help="INPUT=VALID: each copy gets its own INPUT, assumed equal while input VALID is high")
 parser.add_argument("-o", "--output", required=True)
 args = parser.parse_args()
 
@@ -28,11 +30,15 @@ for item in args.hold:
     held[name] = value
 
 qualified = dict(item.split("=") for item in args.qualified)
+split = dict(item.split("=") for item in args.split)
 
 names = [name for name, _ in inputs]
 for name in held:
     if name not in names:
         raise SystemExit(f"proof_top: no input {name} on {args.module}")
+for name, valid in split.items():
+    if name not in names or valid not in names or valid in split or valid in held:
+        raise SystemExit(f"proof_top: no inputs {name} and {valid} on {args.module}")
 for name, valid in qualified.items():
     if name not in dict(outputs) or valid not in dict(outputs):
         raise SystemExit(f"proof_top: no outputs {name} and {valid} on {args.module}")
@@ -47,7 +53,13 @@ lines.append("// " + "-" * 76)
 lines.append("// Written by tests/proofs/proof_top.py")
 lines.append("")
 lines.append("module proof_top (")
-ports = [f"  input wire {vector(width)}{name}" for name, width in inputs if name not in held]
+ports = []
+for name, width in inputs:
+    if name in split:
+        ports.append(f"  input wire {vector(width)}gold_in_{name}")
+        ports.append(f"  input wire {vector(width)}gate_in_{name}")
+    elif name not in held:
+        ports.append(f"  input wire {vector(width)}{name}")
 lines.append(",\n".join(ports))
 lines.append(");")
 lines.append("")
@@ -68,6 +80,8 @@ def connections(prefix):
     for name, _ in inputs:
         if name in held:
             pins.append(f"    .{name}(held_{name})")
+        elif name in split:
+            pins.append(f"    .{name}({prefix}_in_{name})")
         else:
             pins.append(f"    .{name}({name})")
     for name, _ in outputs:
@@ -82,6 +96,14 @@ lines.append("  gate u_gate (")
 lines.append(connections("gate"))
 lines.append("  );")
 lines.append("")
+
+# Split inputs agree while their valid input is high
+if split:
+    lines.append("  always @* begin")
+    for name, valid in split.items():
+        lines.append(f"    assume (!{valid} || gold_in_{name} == gate_in_{name});")
+    lines.append("  end")
+    lines.append("")
 
 # Every output in every step
 lines.append("  always @* begin")
