@@ -218,3 +218,45 @@ prove-survivors-bad:
 prove-discard-reader:
 	$(MAKE) --no-print-directory -k -j $(PROOF_JOBS) proof-discard_reader_12 proof-discard_reader_16
 
+# ---------------------------------------------------------------------------
+# Replay of read_done in the testbench
+# ---------------------------------------------------------------------------
+
+# The original and the mutated RTL run the replay run of a testbench copy,
+# and every record taken on cen_* must be equal. The case is one whose last
+# readout leaves a nonzero word in the set 0 group 1 macros at each level.
+# The bad case adds an accumulator that writes back its read data on every
+# write, which changes the records.
+REPLAY_DIR      := $(PROOF_DIR)/replay_read_done_$(LEVEL)
+REPLAY_READER   ?=
+REPLAY_CASE     ?= $(if $(filter wce_s16,$(LEVEL)),overlap,edges)
+
+.PHONY: replay-read-done replay-read-done-bad
+
+replay-read-done:
+	rm -rf $(REPLAY_DIR)
+	mkdir -p $(REPLAY_DIR)/mutant/rtl
+	cp rtl/*.sv $(REPLAY_DIR)/mutant/rtl/
+	python3 tests/proofs/mutate.py read_done rtl/wce_sram_acc.sv $(REPLAY_DIR)/mutant/rtl/wce_sram_acc.sv
+	$(if $(REPLAY_READER),python3 tests/proofs/mutate.py $(REPLAY_READER) rtl/wce_acc.sv $(REPLAY_DIR)/mutant/rtl/wce_acc.sv)
+	$(call level_rtl_list,rtl) > $(REPLAY_DIR)/original.f
+	$(call level_rtl_list,$(REPLAY_DIR)/mutant/rtl) > $(REPLAY_DIR)/mutant.f
+	python3 tests/proofs/replay_read_done.py tb/wce_tb.sv $(REPLAY_DIR)/wce_tb_replay.sv
+	for copy in original mutant; do \
+	  $(call sim_rtl,wce_tb --top replay_records,$(REPLAY_DIR)/$$copy.f,$(LEVEL_DEFINE) \
+	    $(REPLAY_DIR)/wce_tb_replay.sv tests/proofs/replay_records.sv,+test=replay_read_done +replay_case=$(REPLAY_CASE)) \
+	    > $(REPLAY_DIR)/$$copy.log 2>&1; \
+	  grep '^RECORD' $(REPLAY_DIR)/$$copy.log | cut -d' ' -f3 > $(REPLAY_DIR)/$$copy.records; \
+	  echo "$$copy: $$(grep -E '^(REPLAY|BENCH (PASS|FAIL [0-9]+ errors))' $(REPLAY_DIR)/$$copy.log | tr '\n' ' ')"; \
+	  echo "$$copy: $$(wc -l < $(REPLAY_DIR)/$$copy.records) records"; \
+	done
+	grep -q '^BENCH PASS' $(REPLAY_DIR)/original.log
+	! grep -q '^BENCH FAIL' $(REPLAY_DIR)/original.log
+	test -s $(REPLAY_DIR)/original.records
+	cmp $(REPLAY_DIR)/original.records $(REPLAY_DIR)/mutant.records
+	@echo "replay-read-done: every record of the mutant equals the original's"
+
+replay-read-done-bad:
+	! $(MAKE) --no-print-directory replay-read-done REPLAY_READER=rmw_unread
+	! cmp -s $(REPLAY_DIR)/original.records $(REPLAY_DIR)/mutant.records
+	@echo "replay-read-done-bad: the records differ, as they must"
