@@ -260,3 +260,39 @@ replay-read-done-bad:
 	! $(MAKE) --no-print-directory replay-read-done REPLAY_READER=rmw_unread
 	! cmp -s $(REPLAY_DIR)/original.records $(REPLAY_DIR)/mutant.records
 	@echo "replay-read-done-bad: the records differ, as they must"
+
+# ---------------------------------------------------------------------------
+# Counterexample of the read_done composition in simulation
+# ---------------------------------------------------------------------------
+
+# The composition of sum_readers, original and mutant side by side with the
+# kit's macro models, and a readout started during the clear after a core
+# reset, which free inputs allow. The mutant's copy takes module names of
+# its own. The target passes when a record differs, and its bad case,
+# with the original in both copies, must find none.
+SUM_SIM_DIR      := $(PROOF_DIR)/sum_readers_sim
+SUM_SIM_MUTATION ?= read_done
+
+.PHONY: sim-sum-readers sim-sum-readers-bad
+
+sim-sum-readers:
+	rm -rf $(SUM_SIM_DIR)
+	mkdir -p $(SUM_SIM_DIR)
+	python3 tests/proofs/mutate.py $(SUM_SIM_MUTATION) rtl/wce_sram_acc.sv $(SUM_SIM_DIR)/sram_acc.sv
+	sed -i 's/^module wce_sram_acc$$/module wce_sram_acc_mutant/' $(SUM_SIM_DIR)/sram_acc.sv
+	sed -e 's/^module wce_acc$$/module wce_acc_mutant/' -e 's/^  wce_sram_acc u_sum/  wce_sram_acc_mutant u_sum/' \
+	  rtl/wce_acc.sv > $(SUM_SIM_DIR)/acc.sv
+	sed -e 's/^module survivor_sum_readers$$/module survivor_sum_readers_mutant/' -e 's/^  wce_acc u_acc/  wce_acc_mutant u_acc/' \
+	  tests/proofs/survivor_sum_readers.sv > $(SUM_SIM_DIR)/readers.sv
+	test $$(grep -c 'wce_sram_acc_mutant u_sum' $(SUM_SIM_DIR)/acc.sv) -eq 8
+	grep -E '^(-D|-v|\$$PDK_ROOT)' tb/bench.f > $(SUM_SIM_DIR)/models.f
+	$(call sim_rtl,sum_readers_tb,$(SUM_SIM_DIR)/models.f,$(PROOF_READERS) rtl/wce_sram_acc.sv \
+	  tests/proofs/survivor_sum_readers.sv $(SUM_SIM_DIR)/sram_acc.sv $(SUM_SIM_DIR)/acc.sv \
+	  $(SUM_SIM_DIR)/readers.sv tests/proofs/sum_readers_tb.sv) > $(SUM_SIM_DIR)/run.log 2>&1
+	grep -E '^(RECORD|SIM)' $(SUM_SIM_DIR)/run.log | awk '$$1 == "SIM" || $$5 != $$7'
+	grep -q '^SIM held words 00000064 000000c8' $(SUM_SIM_DIR)/run.log
+	grep -q '^SIM [1-9][0-9]* cycles with a record that differs' $(SUM_SIM_DIR)/run.log
+
+sim-sum-readers-bad:
+	! $(MAKE) --no-print-directory sim-sum-readers SUM_SIM_MUTATION=none
+	grep -q '^SIM 0 cycles with a record that differs' $(SUM_SIM_DIR)/run.log
