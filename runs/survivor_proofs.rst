@@ -115,6 +115,9 @@ The target's own verdict lines read::
     SURVIVOR wce_sram_acc.sv:86 read_done 16 slots: undecided (sum_readers_16: ...)
     prove-survivors: 1986 s on 6 jobs
 
+The target gives the model checker's verdicts only. read_done's
+counterexample comes from the simulation of section 4.1.
+
 The bounded check takes up to its 120 seconds on every job that holds no
 shallow counterexample, so discard_reader and slot_key took about 120
 seconds longer than in release 3.1 (33 s, 67 s, 280 s and 414 s). The
@@ -177,38 +180,73 @@ loads the macro's output register, which the original's read register
 hides until the next read, but that rests on the macro's behaviour beyond
 the compared pins and is not proved.
 
-read_done (wce_sram_acc.sv:86) is undecided. Its composition ran into
-the limit of 1800 seconds at both slot counts, with PDR at frame 15 on
-the 3,803 registers that signal correspondence left of 5,084, and the
-bounded check found no counterexample within 24 cycles. The
-difference starts at the sum wrapper's rd_data after every reset, until
-that macro's first read. Inside the composition it cannot reach port B,
-because the accumulator adds rd_data only two cycles after its own read,
-nor memory BIST, which compares only words that it has read itself. The
-centroid unit takes rd_data two cycles after each readout read, and the
-accumulator drops that read during memory BIST and during the clear that
-follows a reset or memory BIST. Such a slot is then cut, and a cut record
-of a slot that holds a star still carries CX, CY and MZERO, which the
-specification leaves without a measurement and the testbench masks. If
-every read of a slot is dropped, the slot's words are one constant per
-column parity, for which the background removal gives M = 15 T - 64 B = 0
-exactly (T = 128 (e + o), B = 30 (e + o), in sums wide enough for any
-32-bit word), so both copies send the same record. A slot can differ only
-where its first words are stale and its later words fresh: with free
-inputs, when swap_p starts a readout during the clear after a reset, and
-in the block, when a slot that holds a star belongs to a group whose
-macros have not been read since a core reset, memory BIST drops its reads,
-and BIST's own first reads refresh rd_data in both copies before the
-slot's reads end. Even then only CX, CY and MZERO of a cut record can
-differ, so no test written from the specification can tell the mutant
-apart. The survivor stays listed.
+read_done (wce_sram_acc.sv:86) is not equivalent at the composition, by
+a counterexample in simulation that the model checker did not reach. Its
+proof ran into the limit of 1800 seconds at both slot counts, with PDR at
+frame 15 on the 3,803 registers that signal correspondence left of
+5,084, and the bounded check found no counterexample within 24 cycles.
+The difference starts at the sum wrapper's rd_data after every reset,
+until that macro's first read. Inside the composition it cannot reach
+port B, because the accumulator adds rd_data only two cycles after its
+own read, nor memory BIST, which compares only words that it has read
+itself. The centroid unit takes rd_data two cycles after each readout
+read, and the accumulator drops that read during memory BIST and during
+the clear that follows a reset or memory BIST. Such a slot is then cut,
+and a cut record of a slot that holds a star still carries CX, CY and
+MZERO, which the specification leaves without a measurement and the
+testbench masks. If every read of a slot is dropped, the slot's words are
+one constant per column parity, for which the background removal gives
+M = 15 T - 64 B = 0 exactly (T = 128 (e + o), B = 30 (e + o), in sums wide
+enough for any 32-bit word), so both copies send the same record. A slot
+can differ only where its first words are stale and its later words
+fresh, and then only in CX, CY and MZERO of a cut record:
+
+* With free inputs, when swap_p starts a readout during the clear after a
+  core reset. ``make sim-sum-readers`` shows this (section 4). Read from
+  the RTL, the cutter cannot do it in the block, since it is reset with
+  the core and its frame_done needs a beat taken while sum_ready is high.
+  That is not proved.
+* In the block, when a slot that holds a star belongs to a group whose
+  macros have not been read since a core reset, a readout during memory
+  BIST drops its reads, and BIST's own first reads, about 2,050 cycles
+  after MBIST_START, refresh rd_data in both copies before the slot's
+  reads end. Backpressure on cen_tready can place that point in any slot.
+  This case was not built.
+
+No test written from the specification can tell the mutant apart, since
+CX, CY and MZERO of a cut record hold no measurement. The survivor stays
+listed with this counterexample.
 
 4. Replay in Simulation
 =======================
 
-The first case of the analysis, a readout cut by memory BIST after a core
-reset while a sum macro still holds a word of the last readout, was run
-on the real block from reset. ``make replay-read-done`` writes a copy of
+4.1 The composition
+-------------------
+
+``make sim-sum-readers`` runs the composition of sum_readers at 12 slots,
+original and mutant side by side (tests/proofs/sum_readers_tb.sv, the
+mutant's modules renamed in build/), with the kit's behavioural macro
+models instead of the proof's read-word model. One pixel pair writes 100
+and 200 into the last word of slot 7 in set 0, a readout of set 0 leaves
+those words on the group 0 macros, a core reset follows, and swap_p
+starts the next readout 124 words before the clear ends. Every slot holds
+a star. Slot 0's first words are then stale in the mutant and zero in the
+original, and its cut record differs::
+
+    SIM held words 00000064 000000c8
+    RECORD cycle 4756 original 0000000000000000 mutant 000000066200237c
+    SIM 1 cycles with a record that differs
+
+Only MZERO (0x662), CY (0x23) and CX (0x7c) differ. Its bad case, the
+original in both copies, finds no record that differs. The swap inside
+the clear comes from a free input, and the bench watches the clear inside
+the original copy to time it.
+
+4.2 The block
+-------------
+
+A readout cut by memory BIST after a core reset, while a sum macro still
+holds a word of the last readout, was run on the real block from reset. ``make replay-read-done`` writes a copy of
 the testbench with one more run (tests/proofs/replay_read_done.py): a
 case of the testbench, a core reset of 8 cycles, one frame without
 windows, and MBIST_START as soon as slot 0's record shows, so that slots 1
@@ -234,11 +272,11 @@ longer than BIST's first write pass, and BIST's reads refresh both copies'
 read registers before it ends. ``make replay-read-done-bad`` adds to the
 mutant an accumulator that writes back its read data on every write, and
 its records differ from record 13 on, as they must. The second case of
-the analysis (a slot that holds a star, no read of its group since the
+section 3 (a slot that holds a star, no read of its group since the
 reset, and BIST's first reads inside that slot's reads) was not built, so
-a difference at the port is neither reproduced nor excluded. No test is
-added to the testbench, because the fields that could differ are those
-that the specification leaves without a measurement.
+a difference at the block's port is neither reproduced nor excluded. No
+test is added to the testbench, because the fields that could differ are
+those that the specification leaves without a measurement.
 
 5. Limits
 =========
@@ -250,17 +288,20 @@ in the elaborated RTL are set to 0 in both copies. The SRAM model keeps no
 memory contents, which can only add counterexamples. The scheduler's jobs
 leave scan_en free, and all others hold it low. The reader property and
 the scheduler's qualified proof are joined by the argument of section
-1.2, not by one model checker run. The replay covers one schedule of the
-cut with empty slots, so it proves nothing beyond that case.
+1.2, not by one model checker run. The replay on the block covers one
+schedule of the cut with empty slots, so it proves nothing beyond that
+case. The simulated counterexample of read_done rests on the kit's
+behavioural macro model and on a swap that only a free input gives.
 
 ``make prove-survivors`` fails today, on form_b_4 and read_done, and took
 33 minutes on six jobs, most of it the two read_done compositions up to
 their limit of 1800 seconds, so it is not among the level's sign-off
 checks. Neither of the two can pass under the rules of section 1:
 form_b_4 differs at a macro pin, which stays compared, and read_done's
-composition, by the analysis of section 3, differs with free inputs in
-CX, CY and MZERO of a cut record once the clear of 1,024 cycles after a
-reset has ended, a depth that the checker has not reached. The jobs of slot_key and discard
+composition differs with free inputs in CX, CY and MZERO of a cut record
+only after the clear of 1,024 cycles, a depth that the checker has not
+reached.
+The jobs of slot_key and discard
 alone pass in about 9 minutes on six jobs (slot_key at 16 slots, 541 s,
 sets the time), or about 7 minutes without the bounded check, which
 finds nothing on them.
