@@ -223,22 +223,24 @@ listed with this counterexample.
 4.1 The composition
 -------------------
 
-``make sim-sum-readers`` runs the composition of sum_readers at 12 slots,
-original and mutant side by side (tests/proofs/sum_readers_tb.sv, the
-mutant's modules renamed in build/), with the kit's behavioural macro
-models instead of the proof's read-word model. One pixel pair writes 100
-and 200 into the last word of slot 7 in set 0, a readout of set 0 leaves
-those words on the group 0 macros, a core reset follows, and swap_p
-starts the next readout 124 words before the clear ends. Every slot holds
-a star. Slot 0's first words are then stale in the mutant and zero in the
-original, and its cut record differs::
+``make sim-sum-readers`` runs the composition of sum_readers at the
+level's slot count, original and mutant side by side
+(tests/proofs/sum_readers_tb.sv, the mutant's modules renamed in build/),
+with the kit's behavioural macro models instead of the proof's read-word
+model. One pixel pair writes 100 and 200 into the last word of slot 7 in
+set 0, a readout of set 0 leaves those words on the group 0 macros, a core
+reset follows, and swap_p starts the next readout 124 words before the
+clear ends. Every slot holds a star. Slot 0's first words are then stale
+in the mutant and zero in the original, and its cut record differs, with
+the same lines at 12 and 16 slots::
 
     SIM held words 00000064 000000c8
-    RECORD cycle 4756 original 0000000000000000 mutant 000000066200237c
+    RECORD cycle 5356 original 0000000000000000 mutant 000000066200237c
     SIM 1 cycles with a record that differs
 
-Only MZERO (0x662), CY (0x23) and CX (0x7c) differ. Its bad case, the
-original in both copies, finds no record that differs. The swap inside
+Only MZERO (0x662), CY (0x23) and CX (0x7c) differ, and the other 23
+records (31 at 16 slots) are equal. Its bad case, the original in both
+copies, finds no record that differs at either slot count. The swap inside
 the clear comes from a free input, and the bench watches the clear inside
 the original copy to time it.
 
@@ -246,16 +248,16 @@ the original copy to time it.
 -------------
 
 A readout cut by memory BIST after a core reset, while a sum macro still
-holds a word of the last readout, was run on the real block from reset. ``make replay-read-done`` writes a copy of
-the testbench with one more run (tests/proofs/replay_read_done.py): a
-case of the testbench, a core reset of 8 cycles, one frame without
-windows, and MBIST_START as soon as slot 0's record shows, so that slots 1
-to N_STARS - 1 are cut and the group 1 macros of set 0 are not read by the
-readout after the reset. The stimulus uses the ports alone. The original
-and the mutated RTL run the same copy, and every record taken on cen_* is
-compared. The copy is written in build/ and not committed. The table
-gives the word that the macro held at the reset, the read registers after
-the cut readout, and the records.
+holds a word of the last readout, was run on the real block from reset.
+``make replay-read-done`` writes a copy of the testbench with one more run
+(tests/proofs/replay_read_done.py): a case of the testbench, a core reset
+of 8 cycles, one frame without windows, and MBIST_START as soon as slot
+0's record shows, so that slots 1 to N_STARS - 1 are cut and the group 1
+macros of set 0 are not read by the readout after the reset. The stimulus
+uses the ports alone. The original and the mutated RTL run the same copy,
+and every record taken on cen_* is compared. The copy is written in build/
+and not committed. The table gives the word that the macro held at the
+reset, the read registers after the cut readout, and the records.
 
 ======  =======  ==================  ==========================  ===============
 Slots   Case     Held word (s0_g1)   Read registers after cut    Records

@@ -265,13 +265,15 @@ replay-read-done-bad:
 # Counterexample of the read_done composition in simulation
 # ---------------------------------------------------------------------------
 
-# The composition of sum_readers, original and mutant side by side with the
-# kit's macro models, and a readout started during the clear after a core
-# reset, which free inputs allow. The mutant's copy takes module names of
-# its own. The target passes when a record differs, and its bad case,
-# with the original in both copies, must find none.
+# The composition of sum_readers at the level's slot count, original and
+# mutant side by side with the kit's macro models, and a readout started
+# during the clear after a core reset, which free inputs allow. The
+# mutant's copy takes module names of its own. The target passes when a
+# record differs, and its bad case, with the original in both copies, must
+# find none.
 SUM_SIM_DIR      := $(PROOF_DIR)/sum_readers_sim
 SUM_SIM_MUTATION ?= read_done
+SUM_SIM_SLOTS    ?= $(if $(filter wce_s16,$(LEVEL)),16,12)
 
 .PHONY: sim-sum-readers sim-sum-readers-bad
 
@@ -288,7 +290,7 @@ sim-sum-readers:
 	grep -E '^(-D|-v|\$$PDK_ROOT)' tb/bench.f > $(SUM_SIM_DIR)/models.f
 	$(call sim_rtl,sum_readers_tb,$(SUM_SIM_DIR)/models.f,$(PROOF_READERS) rtl/wce_sram_acc.sv \
 	  tests/proofs/survivor_sum_readers.sv $(SUM_SIM_DIR)/sram_acc.sv $(SUM_SIM_DIR)/acc.sv \
-	  $(SUM_SIM_DIR)/readers.sv tests/proofs/sum_readers_tb.sv) > $(SUM_SIM_DIR)/run.log 2>&1
+	  $(SUM_SIM_DIR)/readers.sv tests/proofs/sum_readers_tb.sv,-G N_STARS=$(SUM_SIM_SLOTS)) > $(SUM_SIM_DIR)/run.log 2>&1
 	grep -E '^(RECORD|SIM)' $(SUM_SIM_DIR)/run.log | awk '$$1 == "SIM" || $$5 != $$7'
 	grep -q '^SIM held words 00000064 000000c8' $(SUM_SIM_DIR)/run.log
 	grep -q '^SIM [1-9][0-9]* cycles with a record that differs' $(SUM_SIM_DIR)/run.log

@@ -2,10 +2,10 @@
 // sum_readers_tb.sv  Original and mutant sum readers side by side
 // ----------------------------------------------------------------------------
 
-module sum_readers_tb;
+module sum_readers_tb #(
+  parameter int N_STARS = 12
+);
   import wce_pkg::*;
-
-  localparam int N_STARS = 12;
 
   logic                 clk = 1'b0;
   logic                 core_rst_n = 1'b0;
@@ -105,7 +105,7 @@ module sum_readers_tb;
     swap_p     = 1'b1;
     @(negedge clk);
     swap_p = 1'b0;
-    wait_cycles(2600);
+    wait_cycles(3200);
     $display("SIM held words %h %h", u_original.u_acc.u_sum_s0_g0_even.dout,
              u_original.u_acc.u_sum_s0_g0_odd.dout);
 
@@ -118,7 +118,7 @@ module sum_readers_tb;
     swap_p = 1'b1;
     @(negedge clk);
     swap_p = 1'b0;
-    wait_cycles(2600);
+    wait_cycles(3200);
     $display("SIM %0d cycles with a record that differs", differences);
     $finish;
   end
