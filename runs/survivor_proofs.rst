@@ -82,7 +82,7 @@ run on Yosys and ABC.
 ==========
 
 The table gives each job of ``make prove-survivors`` with the proof jobs
-of commit 5e654a5 on the RTL of 8c5d6c1, which they leave unchanged, with
+of commit 5e0cc77 on the RTL of 8c5d6c1, which they leave unchanged, with
 its verdict and the time of the model checker (bounded check included). The whole target took 33 min 6 s on six jobs
 (``PROOF_JOBS=6``), while another clone's sign-off run shared the machine.
 
