@@ -295,3 +295,44 @@ H5     minor     The peak window's length and place were loose, the old    One w
                  would outlive the fix                                     guard read the stage's output; the pending row and
                                                                            check-net-connected are retired (16.3)
 =====  ========  ========================================================  ========================================================  =========================
+
+
+8 Clean Rebuild Review
+======================
+
+Release 3.2 changes no layout (specification, section 17). Its plan was
+read against the requirements, the release 3.1 records, the power-line
+and survivor-proof scripts, and the sign-off command's deck and release
+rules. The reading showed the three serious faults J1 to J3 and the two
+of medium weight J4 and J5. The table gives each case, the fix and the
+check or run that covers it.
+
+=====  ========  ========================================================  ========================================================  =========================
+Case   Severity  Failing case                                              Fix                                                       Covered by
+=====  ========  ========================================================  ========================================================  =========================
+J1     serious   Release 1.1's netlist runs under its own bench, which     Both releases take the band window of this tree's RTL     power-targets and
+                 prints the band window as peak_*, so reading band_* for   run, and each netlist run is held to it by name:          power-targets-bad
+                 both fails on its log, and keeping peak_* takes its       release 1.1's peak_* against band_*, this tree's band_*   (runs 50 and 56)
+                 windows from the 90-cycle window. The same-place check    against band_*. A bad case moves release 1.1's band
+                 compares two files of one RTL run and cannot fail         start by one cycle (17.1)
+J2     serious   An antenna fix by wiring would break the joints stage's   No layout changes in release 3.2. Antenna markers are     final DEFs equal to
+                 check, which holds the frozen exceptions to the nets      listed, and their fix is a later release laid out and     release 3.1's (run 56),
+                 that it rerouted, and the decks would describe a GDS      signed off again (17.3)                                   antenna-strict (run 57)
+                 that the fix replaced
+J3     serious   Leaving density under the minimum to the chip's fill      A density miss of either kind is the block's, listed      density (runs 51, 53
+                 contradicts the hand-off views, since the LEF obstructs   with its windows and cause and whether the macros'        and 57), integration
+                 Metal1 to TopMetal1 over the outline and fill in the      metal was counted. Fill inside the block, with its        notes
+                 GDS alone would add capacitance that sign-off never saw   extraction and timing signed off again, is a later
+                                                                           release (17.3)
+J4     medium    The decks were to run on a GDS that a fix could then      The decks run on the release run's final GDS, whose       density, antenna-strict
+                 replace                                                   SHA-256 is recorded (17.3)                                (run 57)
+J5     medium    The survivor compositions missed a reader and the macro   Compose at the accumulator with all eight sum wrappers,   prove-survivors, run
+                 model's condition: rd_data is also read by the            the adder and port B, the centroid unit and memory BIST,  record survivor_proofs
+                 accumulator's own read-modify-write, the shared read-     with every macro input compared. A counterexample at an
+                 word model is sound only while every macro input is       internal point keeps the survivor listed, and one at a
+                 compared, and a counterexample at a block port from       block port is replayed from reset before a test is
+                 free inputs may be unreachable                            added (17.2)
+=====  ========  ========================================================  ========================================================  =========================
+
+The pending row of power-targets was removed in the release commit,
+before the release run.

@@ -12,8 +12,10 @@ Window Coaddition Engine: Integration Notes
 The window coaddition engine is handed to chip integration as a hard
 block in IHP SG13G2. The hand-off holds the GDS, a LEF abstract with the
 supply taps and blockages, a timing model with its parasitics and
-constraints, and the peak-power figure with its stimulus. Release 3.1 is
-current. It comes in two levels from one RTL and one flow, wce with 12
+constraints, and the peak-power figure with its stimulus. Release 3.2 is
+current. It hands off release 3.1's layouts unchanged, signed off at both
+levels by one clean rebuild (run 56), with the density and antenna
+results of section 1.3. It comes in two levels from one RTL and one flow, wce with 12
 star slots and wce_s16 with 16, which have the same ports, outline, signal
 pins, pin order and supply taps as release 2.1, so a chip takes either
 level without a change to its floorplan, grid or constraints (section 9).
@@ -33,7 +35,10 @@ differ both are given. The figures of the project's own checks are those of
 the release run, run 49, on the same layouts. Figures that rest on the
 SRAMs' Liberty are marked as estimates. The ports are specified in the
 Window Coaddition Engine Interface, and the floorplan and clocking in the
-Window Coaddition Engine Specification.
+Window Coaddition Engine Specification. Release 3.2's release run, run
+56, rebuilt both final DEFs byte for byte in a clean clone and ended in
+SIGNOFF PASS at both levels with every own check passing, and its
+figures equal those given here where it made them.
 
 Earlier releases stand in their run records. Release 2.0 gated the
 registers' clocks, selected each SRAM only for a used access and added a
@@ -111,6 +116,64 @@ above the catalog (Specification, section 13.5). The AXI4-Lite wires
 therefore run east along the south strip and north through the passage
 beside the catalog. Their port timing passes with the margins of section
 4.1.
+
+1.3 Metal density and fill
+--------------------------
+
+The block has no metal or active fill. Its LEF abstract obstructs Metal1
+to TopMetal1 over the whole outline, so a chip's fill cannot enter the
+block, and the chip must not fill inside the outline on Activ, GatPoly or
+any metal up to TopMetal1. Fill drawn there would also add capacitance that the signed
+parasitics and hold slack never saw. TopMetal2 is left to the chip and
+can be filled over the block like the rest of the die.
+
+The kit's density rules were run on each level's final GDS
+of release 3.1 (run 51) and of run 52 (run 53), with equal results; their run on the release run's GDS (run 57) follows run 56 (make density, with the macros' own layouts merged
+into the GDS and counted). The next table gives the global density of
+each layer over the die.
+
+===========  ============  ============  ==================
+Layer        wce (%)       wce_s16 (%)   Kit's limits (%)
+===========  ============  ============  ==================
+Activ        32.78         33.00         35 to 55
+GatPoly      23.88         23.52         at least 15
+Metal1       25.01         25.52         35 to 60
+Metal2       18.71         18.86         35 to 60
+Metal3       22.09         22.55         35 to 60
+Metal4       21.91         22.05         35 to 60
+Metal5       16.90         17.08         35 to 60
+TopMetal1    22.21         22.21         25 to 70
+TopMetal2    0.00          0.00          25 to 70
+===========  ============  ============  ==================
+
+Every layer from Activ to TopMetal1 but GatPoly lies under its global
+minimum, and the 800 x 800 um windows (stepped by 400 um, 35 windows on
+the die) miss their 25 % minimum as listed below. No window and no layer
+lies above a maximum. The misses are the block's to fix, since no chip
+fill can reach them. They come from the flow, which places no fill
+shapes, so each layer holds only the cells' and macros' own shapes, the
+routes and the power grid. The lowest Metal2 coverage, 6.1 to 7.6 % at
+wce, lies in the eight windows east of the sum array (x from 2000 um),
+and Metal5 misses in every window. TopMetal2's miss is the chip's, since the block leaves that
+layer to it.
+
+==========  ===================  ===================  ==========================
+Rule        wce windows          wce_s16 windows      Lowest coverage (%)
+==========  ===================  ===================  ==========================
+M1Fil.h     12 of 35             9 of 35              18.50 / 18.52
+M2Fil.h     23 of 35             23 of 35             6.08 / 6.96
+M3Fil.h     20 of 35             19 of 35             9.39 / 10.38
+M4Fil.h     20 of 35             20 of 35             7.80 / 8.14
+M5Fil.h     35 of 35             35 of 35             12.03 / 12.03
+==========  ===================  ===================  ==========================
+
+Fill inside the block on Metal1 to TopMetal1 and Activ, with its effect on
+the extraction and the timing signed off again, is left to a later
+release.
+
+The stricter antenna deck, the kit's antenna rules counting a gate whose
+driver is joined to it only through a higher metal, found no marker on
+either level's final GDS in runs 51 and 53 (make antenna-strict).
 
 2 Power
 =======
@@ -900,8 +963,8 @@ it sees the following.
 
 The open items of the block stand as follows.
 
-* In release run 49, where the extra benches do not count, the design's own
-  bench caught 26 of 30 (86.7%, bar 85%) of the whole draw and 17 of 20
+* In release runs 49 and 56, where the extra benches do not count, the
+  design's own bench caught 26 of 30 (86.7%, bar 85%) of the whole draw and 17 of 20
   (85.0%, bar 70%) of the control draw at wce, and 27 of 30 (90.0%, bar
   85%) and 17 of 20 (85.0%, bar 70%) at wce_s16. The survivors are
   wce_cent.sv:101, wce_mbist.sv:200, wce_sched.sv:272, wce_shift.sv:384,
@@ -909,9 +972,13 @@ The open items of the block stand as follows.
   wce_sched.sv:769 at wce. The extra benches caught wce_sram_cat.sv:28,
   wce_mbist.sv:200 and wce_cent.sv:101 in run 44, with stimulus that the
   bench's rules keep out of the design's own bench. The run record
-  survivor_proofs proves wce_sched.sv:769 equivalent, and finds
-  wce_sched.sv:272, wce_shift.sv:384 and wce_sram_acc.sv:86 not equivalent
-  at their module's ports, so they stay listed.
+  survivor_proofs proves wce_sched.sv:769 equivalent, and
+  wce_sched.sv:272 equivalent through its one reader, the cutter, at both
+  slot counts. wce_shift.sv:384 differs at a sum macro's port A enables
+  inside a core reset, and wce_sram_acc.sv:86 in CX, CY and MZERO of a cut
+  record, which hold no measurement, in a simulation of its readers with a
+  free swap input (its proof stopped undecided, and a replay on the block
+  from reset gave equal records), so both stay listed.
 * The comparison of the final netlist with the RTL is not a full proof. In
   run 48, 141 of 26,269 compare points at wce and 140 of 29,725 compare
   points at wce_s16 rest on random runs of 20,000 cycles (bits of
@@ -922,10 +989,16 @@ The open items of the block stand as follows.
   to the conditioned groups, so its peak figure lies above the Liberty's
   reading (by about 2.5 mW, section 2.3). The grid and the peak-power file
   use the higher figure.
-* The kit's density rules and the stricter antenna deck were not run. The
-  extra DRC rules ran once on both levels' GDS of run 44 and found 0
-  errors. wce's GDS is unchanged since then, and the rules found 0 errors
-  on release 3.1's GDS of wce_s16 as well (862 rules).
+* The kit's density rules fail at both levels (runs 51 and 53, section 1.3): 13
+  rules, every layer from Activ to TopMetal1 but GatPoly under its global
+  minimum and 9 to 35 of the 35 windows per metal layer under 25 %. The
+  block has no fill and the chip cannot fill inside it, so the fix is the
+  block's, in a later release that fills Metal1 to TopMetal1 and Activ
+  and signs off its extraction and timing again. The stricter antenna deck
+  found no marker. The extra DRC rules ran once on both levels' GDS of run
+  44 and found 0 errors. wce's layout is unchanged since then, and the
+  rules found 0 errors on release 3.1's GDS of wce_s16 as well (862
+  rules).
 * A spare flip-flop that comes into use needs a leaf on its domain's root
   or under its group's gate, and the clock tree check must be run again
   (section 6.3).

@@ -1586,8 +1586,8 @@ configuration's power window names, so the command's power check reads
 the window itself. Release 3.0's window, the whole band as it enters, is
 still printed as FIGURE band_start_ns and band_end_ns, and the power lines
 and release 2.0's power targets against release 1.1 are to read it under
-those names (in release 3.1's release run the release 1.1 side still read
-the new window's names and failed, run record release_3_1).
+those names (section 17.1 gives how each release's netlist run is held
+to it).
 
 The shared peak figure is the higher of the two levels' sign-off power
 readings of this window, and make peak-power checks both grids at 1.25
@@ -1614,3 +1614,78 @@ runs/signoff.csv first, since a release run compares its figures with the
 record and cannot record, and the release run is then made in a clean
 clone of the commit that holds the record (make signoff
 SIGNOFF_ARGS=--release).
+
+
+17 Release 3.2
+==============
+
+Release 3.2 signs off both levels of release 3.1 by one clean rebuild. The
+RTL, the placement, the clock tree, the routing and every cell stay
+release 3.1's, and both final DEFs are rebuilt byte for byte (wce
+12d7efd1..., wce_s16 47ee49b4...). The release holds the power targets
+to the band window by name, follows three mutant survivors to the modules
+that read them, and runs the kit's density rules and a stricter antenna
+deck on both final GDS files. What the decks find is listed for a later
+release, which is laid out and signed off again.
+
+17.1 Power targets
+------------------
+
+Both releases' power lines take their windows from this tree's RTL
+workload run, with release 2.0's method unchanged. Each release's netlist
+runs under its own testbench, and the two benches name the band window
+differently, so every netlist run is held to the RTL run's band window by
+name. No name of one window is compared with the other.
+
+=============  ============================  ============================
+Release        Netlist bench prints          Held to the RTL run's
+=============  ============================  ============================
+1.1            peak_start_ns, peak_end_ns    band_start_ns, band_end_ns
+3.2 (wce)      band_start_ns, band_end_ns    band_start_ns, band_end_ns
+=============  ============================  ============================
+
+Since both releases' windows come from one RTL run, the check that both
+take the same place guards nothing alone. make power-targets-bad therefore
+also moves release 1.1's band start in its netlist run by one cycle,
+removes that line, and reads the run against the 90-cycle window's names,
+and each must fail beside the releases swapped and the window moved.
+
+17.2 Survivors
+--------------
+
+Each survivor that is not equivalent at its module's ports is followed to
+every module that reads the differing output: tbl_settle to the cutter,
+out_b_valid to the accumulator, and rd_data and sum_dout to the
+accumulator's own read-modify-write, the centroid unit and memory BIST. A
+proof either composes the mutated module with its readers, with every
+macro input pin compared in every cycle, or proves on the unmutated reader
+from reset the property that the module's proof assumes, and only then
+assumes it. A finished proof takes the survivor off the open list. A
+counterexample at an internal point, a macro pin among them, keeps it
+listed. One at a port of the block is replayed in simulation from reset,
+and if it reproduces, a test in a run that the power lines do not pick
+answers it.
+
+17.3 Density and antennas
+-------------------------
+
+The block has no metal fill, and its hand-off LEF obstructs Metal1 to
+TopMetal1 over the whole outline, so a chip's fill cannot enter it. A
+density rule broken below its minimum is therefore the block's to fix,
+like one broken above its maximum. The kit's density rules run in a
+configuration of their own (make density), and a copy of the kit's
+antenna rules that also counts a gate whose driver is joined to it only
+through a higher metal runs beside them (make antenna-strict). The copy is
+made at run time in build/. Both run once on each level's final GDS of
+the release run, whose SHA-256 is recorded. Fill inside the block, with
+its extraction and timing signed off again, is a later release.
+
+17.4 Release
+------------
+
+Release 3.2 is judged by make signoff with the release run in one clean
+clone of the release commit, with an empty build folder and an empty HOME.
+It must end in SIGNOFF PASS at both levels with every own check passing
+and make exiting 0. No figure of runs/signoff.csv moves, so no recording
+run comes first.
+

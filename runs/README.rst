@@ -161,6 +161,25 @@ Run    Level     Change                               Nets    Router      Pieces
 49     wce_s16   make signoff --release, clean clone  1       0           0           SIGNOFF PASS, 31
 =====  ========  ===================================  ======  ==========  ==========  ===========
 
+The runs of release 3.2 follow; none changed a layout (run record
+release_3_2). Runs 54 and 55 were cut off when their machine was shut
+down, and their results were lost.
+
+=====  ========  ==============================================  ==========================================
+Run    Level     What                                            Result
+=====  ========  ==============================================  ==========================================
+50     wce       make power-targets power-targets-bad, run 49's  PASS, bad cases fail for their reasons
+                 build
+51     both      density and stricter antenna decks, run 49's    13 density rules under minimum each,
+                 GDS                                             0 antenna markers
+52     both      make signoff --release, clean clone             wce FAIL (mutants 25/30), stopped
+53     both      decks on run 52's GDS                           as run 51
+54     both      make signoff --release, clean clone             cut off, lost
+55     both      decks on run 54's GDS                           cut off, lost
+56     both      make signoff --release, clean clone             running
+57     both      decks on run 56's GDS                           not yet run
+=====  ========  ==============================================  ==========================================
+
 2. Records
 ==========
 
@@ -192,4 +211,7 @@ Record                          Subject
                                 3.0
 ``release_3_1.rst``             Release 3.1, joints stage, new peak window and the
                                 release run (runs 45 to 49)
+``release_3_2.rst``             Release 3.2, power targets by window name, survivors
+                                with their readers, density and antenna decks, the
+                                release run (runs 50 to 57)
 ==============================  =====================================================

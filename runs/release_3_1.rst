@@ -366,6 +366,11 @@ Release 1.1's power lines simulate its netlist under this tree's
 testbench, but power-targets told them to read release 1.1's windows under
 the figure names peak_start_ns and peak_end_ns, which this testbench now
 gives to the new window. Both releases must read the band window's names.
+(Correction from release 3.2, run record release_3_2, section 2: that
+account is wrong. Release 1.1's netlist runs under its own testbench,
+which prints the band window as peak_start_ns and peak_end_ns, and both
+releases take their windows from this tree's RTL run, which prints it as
+band_*. Reading band_* for both would fail on release 1.1's log.)
 The fix was not made and run before the session closed, so the power
 targets against release 1.1 were not measured in release 3.1 (release
 3.0 met them on the same layout under the old bench). The lockstep check
