@@ -9,13 +9,13 @@ Window Coaddition Engine: Integration Notes
 1 Outline and Pins
 ==================
 
-The window coaddition engine is handed to chip integration as a hard
-block in IHP SG13G2. The hand-off holds the GDS, a LEF abstract with the
-supply taps and blockages, a timing model with its parasitics and
-constraints, and the peak-power figure with its stimulus. Release 3.2 is
-current. It hands off release 3.1's layouts unchanged, signed off at both
-levels by one clean rebuild (run 56), with the density and antenna
-results of section 1.3. It comes in two levels from one RTL and one flow, wce with 12
+The window coaddition engine is handed to chip integration as a hard block
+in IHP SG13G2. The hand-off holds the GDS, a LEF abstract with the supply
+taps and blockages, a timing model with its parasitics and constraints,
+and the peak-power figure with its stimulus. Release 3.2 is current. It
+hands off release 3.1's layouts unchanged, signed off at both levels by
+one clean rebuild (run 56), with the density and antenna results of
+section 1.3. It comes in two levels from one RTL and one flow, wce with 12
 star slots and wce_s16 with 16, which have the same ports, outline, signal
 pins, pin order and supply taps as release 2.1, so a chip takes either
 level without a change to its floorplan, grid or constraints (section 9).
@@ -123,14 +123,15 @@ beside the catalog. Their port timing passes with the margins of section
 The block has no metal or active fill. Its LEF abstract obstructs Metal1
 to TopMetal1 over the whole outline, so a chip's fill cannot enter the
 block, and the chip must not fill inside the outline on Activ, GatPoly or
-any metal up to TopMetal1. Fill drawn there would also add capacitance that the signed
-parasitics and hold slack never saw. TopMetal2 is left to the chip and
-can be filled over the block like the rest of the die.
+any metal up to TopMetal1. Fill drawn there would also add capacitance
+that the signed parasitics and hold slack never saw. TopMetal2 is left to
+the chip and can be filled over the block like the rest of the die.
 
-The kit's density rules were run on each level's final GDS
-of release 3.1 (run 51) and of run 52 (run 53), with equal results; their run on the release run's GDS (run 57) follows run 56 (make density, with the macros' own layouts merged
-into the GDS and counted). The next table gives the global density of
-each layer over the die.
+The kit's density rules were run on each level's final GDS of the release
+run (run 57, on run 56's GDS), as on release 3.1's (run 51) and run 52's
+(run 53), with equal results (make density, with the macros' own layouts
+merged into the GDS and counted). The next table gives the global density
+of each layer over the die.
 
 ===========  ============  ============  ==================
 Layer        wce (%)       wce_s16 (%)   Kit's limits (%)
@@ -150,12 +151,12 @@ Every layer from Activ to TopMetal1 but GatPoly lies under its global
 minimum, and the 800 x 800 um windows (stepped by 400 um, 35 windows on
 the die) miss their 25 % minimum as listed below. No window and no layer
 lies above a maximum. The misses are the block's to fix, since no chip
-fill can reach them. They come from the flow, which places no fill
-shapes, so each layer holds only the cells' and macros' own shapes, the
-routes and the power grid. The lowest Metal2 coverage, 6.1 to 7.6 % at
-wce, lies in the eight windows east of the sum array (x from 2000 um),
-and Metal5 misses in every window. TopMetal2's miss is the chip's, since the block leaves that
-layer to it.
+fill can reach them. They come from the flow, which places no fill shapes,
+so each layer holds only the cells' and macros' own shapes, the routes and
+the power grid. The lowest Metal2 coverage, 6.1 to 7.6 % at wce, lies in
+the eight windows east of the sum array (x from 2000 um), and Metal5
+misses in every window. TopMetal2's miss is the chip's, since the block
+leaves that layer to it.
 
 ==========  ===================  ===================  ==========================
 Rule        wce windows          wce_s16 windows      Lowest coverage (%)
@@ -173,7 +174,7 @@ release.
 
 The stricter antenna deck, the kit's antenna rules counting a gate whose
 driver is joined to it only through a higher metal, found no marker on
-either level's final GDS in runs 51 and 53 (make antenna-strict).
+either level's final GDS in runs 51, 53 and 57 (make antenna-strict).
 
 2 Power
 =======
@@ -964,15 +965,15 @@ it sees the following.
 The open items of the block stand as follows.
 
 * In release runs 49 and 56, where the extra benches do not count, the
-  design's own bench caught 26 of 30 (86.7%, bar 85%) of the whole draw and 17 of 20
-  (85.0%, bar 70%) of the control draw at wce, and 27 of 30 (90.0%, bar
-  85%) and 17 of 20 (85.0%, bar 70%) at wce_s16. The survivors are
-  wce_cent.sv:101, wce_mbist.sv:200, wce_sched.sv:272, wce_shift.sv:384,
-  wce_sram_acc.sv:86 and wce_sram_cat.sv:28 at both levels, and
-  wce_sched.sv:769 at wce. The extra benches caught wce_sram_cat.sv:28,
-  wce_mbist.sv:200 and wce_cent.sv:101 in run 44, with stimulus that the
-  bench's rules keep out of the design's own bench. The run record
-  survivor_proofs proves wce_sched.sv:769 equivalent, and
+  design's own bench caught 26 of 30 (86.7%, bar 85%) of the whole draw
+  and 17 of 20 (85.0%, bar 70%) of the control draw at wce, and 27 of 30
+  (90.0%, bar 85%) and 17 of 20 (85.0%, bar 70%) at wce_s16. The survivors
+  are wce_cent.sv:101, wce_mbist.sv:200, wce_sched.sv:272,
+  wce_shift.sv:384, wce_sram_acc.sv:86 and wce_sram_cat.sv:28 at both
+  levels, and wce_sched.sv:769 at wce. The extra benches caught
+  wce_sram_cat.sv:28, wce_mbist.sv:200 and wce_cent.sv:101 in run 44, with
+  stimulus that the bench's rules keep out of the design's own bench. The
+  run record survivor_proofs proves wce_sched.sv:769 equivalent, and
   wce_sched.sv:272 equivalent through its one reader, the cutter, at both
   slot counts. wce_shift.sv:384 differs at a sum macro's port A enables
   inside a core reset, and wce_sram_acc.sv:86 in CX, CY and MZERO of a cut
@@ -989,7 +990,7 @@ The open items of the block stand as follows.
   to the conditioned groups, so its peak figure lies above the Liberty's
   reading (by about 2.5 mW, section 2.3). The grid and the peak-power file
   use the higher figure.
-* The kit's density rules fail at both levels (runs 51 and 53, section 1.3): 13
+* The kit's density rules fail at both levels (run 57, section 1.3): 13
   rules, every layer from Activ to TopMetal1 but GatPoly under its global
   minimum and 9 to 35 of the 35 windows per metal layer under 25 %. The
   block has no fill and the chip cannot fill inside it, so the fix is the

@@ -317,11 +317,11 @@ read. The unit sends each slot's record on the stream port and to the
 scheduler. cen_tready low stops the readout between records.
 
 If the idle set is not yet clear when a period ends, the swap is pending.
-Every frame that starts while the swap is pending is dropped, including the
-frame at whose end the swap takes place: it adds nothing, collects no flags,
-is counted in DROPPED, and sets OVERRUN. The swap takes place at the first frame end after
-the idle set is clear, and the next period's records carry DROPPED. No sum is
-ever corrupted.
+Every frame that starts while the swap is pending is dropped, including
+the frame at whose end the swap takes place: it adds nothing, collects no
+flags, is counted in DROPPED, and sets OVERRUN. The swap takes place at
+the first frame end after the idle set is clear, and the next period's
+records carry DROPPED. No sum is ever corrupted.
 
 5.4 Centroid
 ------------
@@ -723,8 +723,8 @@ Most logic fixes invert, gate or extend a condition, so inverters and
 two-input NAND and NOR gates make up most of the mix. The flip-flop is the
 form of the design's registers (sg13g2_sdfrbp_1) without scan, with an
 asynchronous reset, so a bit that a later change adds stays out of the
-scan chains. The inverter is of size 2 so that it can also drive a reconnected net, and the
-other cells are of size 1.
+scan chains. The inverter is of size 2 so that it can also drive a
+reconnected net, and the other cells are of size 1.
 
 Each region of section 9.2 is cut into tiles of at most 350 um a side, and
 every tile that holds logic gets one cluster. A cluster is sized in
@@ -732,7 +732,8 @@ proportion to the tile's logic cells and packed round their centre on the
 nearest free sites. Free sites lie clear of the macros, their halos, the
 soft blockages over the channels and the passage, and existing cells. The
 region bounds come from the flow's west width and south height and from
-the east edge of the sum macros. The clusters lie as the next table gives (run 14).
+the east edge of the sum macros. The clusters lie as the next table gives
+(run 14).
 
 =============  ===========================  ========  ======  =========  ==============================================
 Region         Logic served                 Clusters  Spares  Tie cells  Place
@@ -765,12 +766,13 @@ of blockages within 315 um, and the buffers under the blockages within
 A later change that needs metal alone keeps every cell as released, fill
 cells included. The front-end layers up to and including the contacts
 therefore stay, and so do TopVia1 and TopMetal1, which carry only the
-grid. The router draws signal wires from Metal2 up, so a change alters Via1
-to Metal5, and Metal1 only where a new via's enclosure reaches past a cell
-pin, which the change of release 2.1 does not allow (section 14.4). Release 1.1 planned the change on the released database as follows. The
-procedure used in release 2.1 (section 14.3) replaces it, because in
-step 5 the router moves wires next to the changed nets, which changes
-their neighbours' coupling and the hand-off timing model.
+grid. The router draws signal wires from Metal2 up, so a change alters
+Via1 to Metal5, and Metal1 only where a new via's enclosure reaches past a
+cell pin, which the change of release 2.1 does not allow (section 14.4).
+Release 1.1 planned the change on the released database as follows. The
+procedure used in release 2.1 (section 14.3) replaces it, because in step
+5 the router moves wires next to the changed nets, which changes their
+neighbours' coupling and the hand-off timing model.
 
 1. global_route -start_incremental is run before any edit.
 2. The dont-touch mark is cleared on the chosen spares and their tie nets,

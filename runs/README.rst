@@ -176,8 +176,8 @@ Run    Level     What                                            Result
 53     both      decks on run 52's GDS                           as run 51
 54     both      make signoff --release, clean clone             cut off, lost
 55     both      decks on run 54's GDS                           cut off, lost
-56     both      make signoff --release, clean clone             running
-57     both      decks on run 56's GDS                           not yet run
+56     both      make signoff --release, clean clone             SIGNOFF PASS, 31 each, own checks pass, exit 0
+57     both      decks on run 56's GDS                           as run 51
 =====  ========  ==============================================  ==========================================
 
 2. Records

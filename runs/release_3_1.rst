@@ -400,9 +400,9 @@ checks alone 16 min 18 s and the lockstep check 4 min 17 s. The sign-off
 command's checks now run beside the others from the start, and the
 lockstep check against release 2.1's RTL moved out of CI to make signoff,
 where sim-lockstep and its bad case already ran at 12 slots. ci-handover
-runs at both levels. On 4cb4da0, in a fresh clone with an empty HOME and run beside the
-release run's own checks, CI gave "ci: 24 passed, 0 failed in 1052 s"
-(17 min 32 s).
+runs at both levels. On 4cb4da0, in a fresh clone with an empty HOME and
+run beside the release run's own checks, CI gave "ci: 24 passed, 0 failed
+in 1052 s" (17 min 32 s).
 
 8. Before and After
 ===================

@@ -36,7 +36,7 @@ Run    What                                                 Where
 56     release run: make signoff THREADS=8                  fresh clone of 1bbc625 on the
        SIGNOFF_ARGS=--release                               replacing machine, empty build
                                                             folder and HOME
-57     make density and make antenna-strict on run 56's     commit -, DECK_SOURCE
+57     make density and make antenna-strict on run 56's     commit 056eb26, DECK_SOURCE
        final GDS of both levels                             naming run 56's files
 =====  ==================================================  ==============================
 
@@ -181,14 +181,31 @@ Run    Level    GDS SHA-256                   Density (s), result  Stricter ante
 51     wce_s16  42d6803fc41f... (run 49)      2,334, 13 rules      1,421, 0 markers
 53     wce      d85005204f3d... (run 52)      3,553, 13 rules      2,176, 0 markers
 53     wce_s16  3f70e87a33ef... (run 52)      4,069, 13 rules      2,035, 0 markers
-57     wce      (run 56 running)              not yet run          not yet run
-57     wce_s16  (run 56 running)              not yet run          not yet run
+57     wce      3f7ac1da9cc3... (run 56)      2,302, 13 rules      1,221, 0 markers
+57     wce_s16  ad5cbd1394f7... (run 56)      2,307, 13 rules      1,300, 0 markers
 =====  =======  ============================  ===================  ======================
 
 The final DEFs of runs 49, 52 and 56 are equal byte for byte (wce
 12d7efd1..., wce_s16 47ee49b4...), and the GDS files differ in their
 SHA-256 from run to run, since the GDS carries the time at which it was
-written. The deck results of runs 51, 53 and 57 are equal line for line.
+written. Run 57 gave the figures of runs 51 and 53, rule by rule and
+layer by layer (sections 4.2 and 4.3). The decks of run 57 read these
+files, whose SHA-256 equals that of the release run's final GDS::
+
+    3f7ac1da9cc33ee4f0527ce09364a8a634fac69c0207ed4cba8b6d88f5d5cc37  wce
+    ad5cbd1394f7c5ae3a6db1b895f00ac367657e582363c1c1fca55de856b896fe  wce_s16
+
+The commands were, from the project's root, for LEVEL wce and wce_s16 and
+with R the release run's build folder::
+
+    make density LEVEL=$LEVEL \
+      DECK_SOURCE=$R/$LEVEL/orfs/results/ihp-sg13g2/$LEVEL/joints \
+      DECK_NETLIST=$R/$LEVEL/synth/$LEVEL.v
+    make antenna-strict LEVEL=$LEVEL \
+      DECK_SOURCE=$R/$LEVEL/orfs/results/ihp-sg13g2/$LEVEL/joints
+
+make density exits 2 at both levels, since the deck fails, and
+make antenna-strict exits 0.
 
 4.2 Density
 -----------
@@ -299,16 +316,52 @@ Run 56 repeated run 54 on the machine that replaced it: a fresh clone of
 1bbc625, an empty build folder and an empty HOME, ``make signoff
 THREADS=8 SIGNOFF_ARGS=--release``, with nothing else on the machine
 while its two sign-off runs ran (the decks of run 57 and CI started after
-them). It took (running) and make exited (running)::
+them). It took 2 h 3 min 27 s (11:49 to 13:52) and make exited 0::
 
-    (run 56 under way)
+    PASS  mutants      2 of 2 items passed, 3931 s
+          note: all: set aside by rule, without proof, and redrawn: 12, 21.
+          ...
+    SIGNOFF PASS wce: 31 passed; not applicable: rebuilt, levels, faults
+    PASS  mutants      2 of 2 items passed, 4159 s
+    SIGNOFF PASS wce_s16: 31 passed; not applicable: rebuilt, levels, faults
+    ...
+    own checks of wce: PASS
+    own checks of wce_s16: PASS
 
-Run 56 had not ended when this was written.
+The layouts and release 2.1's rebuild took 12 minutes, the two sign-off
+runs 66 and 70 minutes side by side (12:01 to 13:11), and the own checks
+41 and 18 minutes, beside the decks of run 57 and CI. Both final DEFs are
+run 49's byte for byte (wce 12d7efd1...4c9c, wce_s16 47ee49b4...02c9),
+and the joints stage rerouted tie_spare_west_20_lo_net at 16 slots and no
+net at 12. The GDS files are 3f7ac1da...5cc37 (wce) and ad5cbd13...96fe
+(wce_s16). The command set mutants 12 and 21 of the whole draw and 99
+and 105 of the control draw aside by its rule (idle RAM pins, unused
+reads), and the own bench caught 26 of 30 and 17 of 20 at 12 slots (bars
+85 % and 70 %, 86.7 % and 85.0 %), and 27 of 30 and 17 of 20 at 16, as in
+run 49, with the same survivors. Every sign-off figure equals run 49's:
+setup slack +1.043 / +1.273 ns (func, slow), hold slack +0.059 / +0.037
+ns (fast), peak power 43.40 / 42.15 mW, logic cells 31,273 / 35,222,
+coverage 99.3 % of lines and 98.1 % of branches at both. The bench's
+twelve runs took 79 s and 89 s. The own checks gave run 49's figures as
+well: hit test +2.38 / +1.58 ns, hold buffers 1,360 / 1,302, clock
+insertion 2.28 / 2.44 ns and skew 0.44 / 0.49 ns at the slow corner.
+power-targets passed at 12 slots in the clean clone with run 50's
+figures (build/wce/checks/power_targets.rpt)::
+
+    window               baseline           release   change   router / sign-off (mW)
+    peak_bench    47.68 /   57.23   36.82 /   39.22   -22.8%
+    peak          49.94 /   59.51   39.16 /   41.63   -21.6%
+    idle          10.45 /   16.20    2.71 /    3.09   -74.1%
+    ok   peak 39.16 mW against at most 42.45 mW (0.85 of 49.94)
+    ok   idle 2.71 mW against at most 7.32 mW (0.70 of 10.45)
+    power_targets: PASS
 
 7. CI
 =====
 
-CI of 1bbc625 runs after run 56's sign-off runs.
+CI ran in a fresh clone of 1bbc625 with an empty HOME (.ci/run), beside
+run 56's own checks and run 57's decks, and ended with "ci: 24 passed, 0
+failed in 979 s" (16 min 19 s).
 
 8. Before and After
 ===================
@@ -320,22 +373,22 @@ that this release decides.
 =======================================  ======================  ======================
 Figure                                   Release 3.1 (run 49)    Release 3.2 (run 56)
 =======================================  ======================  ======================
-wce sign-off verdict                     PASS (release run)      run 56 running
-wce_s16 sign-off verdict                 PASS (release run)      run 56 running
-make signoff exit status                 2 (power-targets)       (running)
-wce own checks                           power-targets and its   run 56 running
+wce sign-off verdict                     PASS (release run)      SIGNOFF PASS    
+wce_s16 sign-off verdict                 PASS (release run)      SIGNOFF PASS    
+make signoff exit status                 not 0 (power-targets)   0
+wce own checks                           power-targets and its   all pass, exit 0
                                          bad case failed
-wce_s16 own checks                       all passed              run 56 running
+wce_s16 own checks                       all passed              all pass, exit 0
 Pending rows                             1 (power-targets)       0
-Peak power against 1.1, router reading   not measured            39.16 mW (run 50)
-Idle power against 1.1, router reading   not measured            2.71 mW (run 50)
-wce final DEF                            12d7efd1...             run 56 running
-wce_s16 final DEF                        47ee49b4...             run 56 running
-Own bench mutants, wce (all / control)   26/30, 17/20            run 56 running
-Own bench mutants, wce_s16               27/30, 17/20            run 56 running
-Setup slack func, wce / wce_s16          +1.043 / +1.273 ns      run 56 running
-Hold slack fast, wce / wce_s16           +0.059 / +0.037 ns      run 56 running
-Peak power (sign-off), wce / wce_s16     43.40 / 42.15 mW        run 56 running
+Peak power against 1.1, router reading   not measured            39.16 mW (<= 42.45)
+Idle power against 1.1, router reading   not measured            2.71 mW (<= 7.32)
+wce final DEF                            12d7efd1...             12d7efd1... (equal)
+wce_s16 final DEF                        47ee49b4...             47ee49b4... (equal)
+Own bench mutants, wce (all / control)   26/30, 17/20            26/30, 17/20
+Own bench mutants, wce_s16               27/30, 17/20            27/30, 17/20
+Setup slack func, wce / wce_s16          +1.043 / +1.273 ns      +1.043 / +1.273 ns
+Hold slack fast, wce / wce_s16           +0.059 / +0.037 ns      +0.059 / +0.037 ns
+Peak power (sign-off), wce / wce_s16     43.40 / 42.15 mW        43.40 / 42.15 mW
 Simulator warnings, testbench            12                      0
 Survivors proved with their readers      none                    wce_sched.sv:272
 Density rules, wce / wce_s16             not run                 13 / 13 under minimum
@@ -363,8 +416,8 @@ Open, each also in the README:
   CPU-time limit of 20 s that it missed when other runs shared the
   machine (run 52). A release run must therefore have the machine to
   itself while its sign-off runs run.
-* The testbench's twelve runs take about 95 s in all (run 56: running),
-  against the command's advice of 40 s.
+* The testbench's twelve runs took 79 s and 89 s in run 56 (92 s and 101 s
+  in run 49), against the command's advice of 40 s.
 * The replay and the simulation of read_done read signals inside the
   design, which the design's own bench may not do.
 * The GDS is not reproducible byte for byte, as it carries the time at
