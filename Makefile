@@ -45,7 +45,7 @@ include scripts/proofs.mk
 
 DESIGN      := $(LEVEL)
 
-.PHONY: all synth floorplan place cts grt route finish gds picture signoff signoff_timing clean full-drc density antenna-strict antenna-strict-bad \
+.PHONY: all synth floorplan place cts grt route finish gds picture signoff signoff_timing clean full-drc full-drc-copy density antenna-strict antenna-strict-bad \
         check_floorplan check_floorplan_bad
 all: place
 
@@ -304,10 +304,16 @@ signoff: signoff-layouts
 FULL_DRC_DIR := $(BUILD)/full_drc
 
 full-drc: synth gds
+	$(MAKE) --no-print-directory full-drc-copy
+
+# The same on another run's final files (DECK_SOURCE and DECK_NETLIST, below),
+# without building the layout here.
+full-drc-copy:
 	rm -rf $(FULL_DRC_DIR)
 	mkdir -p $(FULL_DRC_DIR)
-	cp $(SYNTH_NETLIST) $(FULL_DRC_DIR)/1_2_yosys.v
-	cp $(FINAL_DIR)/6_final.def $(FINAL_DIR)/6_final.gds $(FULL_DRC_DIR)/
+	cp $(DECK_NETLIST) $(FULL_DRC_DIR)/1_2_yosys.v
+	cp $(DECK_SOURCE)/6_final.def $(DECK_SOURCE)/6_final.gds $(FULL_DRC_DIR)/
+	sha256sum $(FULL_DRC_DIR)/6_final.gds | tee $(FULL_DRC_DIR)/gds.sha256
 	signoff run signoff/$(LEVEL)_full_drc.toml --only drc -j 2 --out build/signoff/$(LEVEL)-full_drc
 
 # The kit's density rules, once on each level's released layout, in a
