@@ -996,10 +996,9 @@ The open items of the block stand as follows.
   block has no fill and the chip cannot fill inside it, so the fix is the
   block's, in a later release that fills Metal1 to TopMetal1 and Activ
   and signs off its extraction and timing again. The stricter antenna deck
-  found no marker. The extra DRC rules ran once on both levels' GDS of run
-  44 and found 0 errors. wce's layout is unchanged since then, and the
-  rules found 0 errors on release 3.1's GDS of wce_s16 as well (862
-  rules).
+  found no marker. The kit's extra DRC rules (862) found 0 errors on both
+  levels' GDS of the release run of release 3.2 (run 58), as on run 44's
+  and on release 3.1's GDS of wce_s16.
 * A spare flip-flop that comes into use needs a leaf on its domain's root
   or under its group's gate, and the clock tree check must be run again
   (section 6.3).

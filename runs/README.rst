@@ -178,6 +178,7 @@ Run    Level     What                                            Result
 55     both      decks on run 54's GDS                           cut off, lost
 56     both      make signoff --release, clean clone             SIGNOFF PASS, 31 each, own checks pass, exit 0
 57     both      decks on run 56's GDS                           as run 51
+58     both      extra DRC rules on run 56's GDS                 862 rules, 0 markers each
 =====  ========  ==============================================  ==========================================
 
 2. Records
@@ -213,5 +214,5 @@ Record                          Subject
                                 release run (runs 45 to 49)
 ``release_3_2.rst``             Release 3.2, power targets by window name, survivors
                                 with their readers, density and antenna decks, the
-                                release run (runs 50 to 57)
+                                release run (runs 50 to 58)
 ==============================  =====================================================

@@ -3,7 +3,7 @@
 .. ----------------------------------------------------------------------------
 
 ==================================================
-Run Record: Release 3.2 (Runs 50 to 57)
+Run Record: Release 3.2 (Runs 50 to 58)
 ==================================================
 
 1. Change
@@ -38,6 +38,8 @@ Run    What                                                 Where
                                                             folder and HOME
 57     make density and make antenna-strict on run 56's     commit 056eb26, DECK_SOURCE
        final GDS of both levels                             naming run 56's files
+58     make full-drc-copy (the kit's extra DRC rules) on    commit 9b492ec, DECK_SOURCE
+       run 56's final GDS of both levels                    naming run 56's files
 =====  ==================================================  ==============================
 
 2. Power Targets
@@ -253,6 +255,25 @@ breaks Ant.b_Metal1 to Ant.b_TopMetal2 on it, where the kit's deck gives
 no marker, and the marker listing fails on a marker planted on the first
 placed cell (named with its cell and net) and on a report cut short.
 
+4.4 Extra DRC rules
+-------------------
+
+Run 58 ran the kit's extra DRC rules (signoff/LEVEL_full_drc.toml, --only
+drc, own --out) on the same copies of run 56's final GDS, beside run 57's
+last deck and CI, the two levels side by side on two threads each, with
+``make full-drc-copy LEVEL=$LEVEL DECK_SOURCE=... DECK_NETLIST=...`` as
+in section 4.1. Both GDS files had the SHA-256 of section 4.1::
+
+    wce      PASS  drc  3 of 3 items passed, 5192 s
+             ran 862 KLayout rules; 0 shapes of the database are missing
+             from the GDS; 0 cells differ between the GDS and the database
+    wce_s16  PASS  drc  3 of 3 items passed, 5505 s (862 rules, 0 markers)
+
+The deck leaves the kit's SRAM macros as black boxes and does not check
+density (make density does, section 4.2). The 12-slot level's GDS of this
+release had not been checked with these rules before; its DEF is release
+3.0's, which passed them in run 44.
+
 5. Testbench and Joints Stage
 =============================
 
@@ -361,7 +382,10 @@ figures (build/wce/checks/power_targets.rpt)::
 
 CI ran in a fresh clone of 1bbc625 with an empty HOME (.ci/run), beside
 run 56's own checks and run 57's decks, and ended with "ci: 24 passed, 0
-failed in 979 s" (16 min 19 s).
+failed in 979 s" (16 min 19 s). The same in fresh clones of bbcf9cb and
+9b492ec, the commits that recorded run 56 and added make full-drc-copy,
+gave "ci: 24 passed, 0 failed" in 820 s and 710 s, the second beside run
+58.
 
 8. Before and After
 ===================
@@ -393,14 +417,14 @@ Simulator warnings, testbench            12                      0
 Survivors proved with their readers      none                    wce_sched.sv:272
 Density rules, wce / wce_s16             not run                 13 / 13 under minimum
 Stricter antenna markers                 not run                 0 / 0
+Extra DRC rules on release GDS, markers  wce_s16 only, 0         0 / 0 (862 rules)
 =======================================  ======================  ======================
 
 
 9. Not Run and Open
 ===================
 
-Not run: the extra DRC rules on the 12-slot level's GDS of this release
-(they ran on release 3.0's, whose DEF is this one, run 44); a second
+Not run: a second
 route by which read_done's difference might reach a port (memory BIST's
 first reads in a slot whose group was not read since a reset); the
 number of sum writes per macro in the peak window.
