@@ -44,7 +44,13 @@ def main():
             return 1
     start = time.time()
     lef = layout_db.read_lef(args.lef)
-    layout = layout_db.read_def(args.def_file, routing=True)
+    try:
+        layout = layout_db.read_def(args.def_file, routing=True)
+        fills = layout_db.fill_shapes(layout, lef)
+    except ValueError as error:
+        print(f"FAIL {args.def_file}: {error}")
+        print("check_clock_spacing: FAIL")
+        return 1
     layers = set(args.layers)
     dbu = float(layout.dbu)
 
@@ -94,6 +100,14 @@ def main():
         for layer, x1, y1, x2, y2 in layout_db.pin_shapes(statement, layout):
             if layer in layers:
                 shapes[layer].append((net, x1, y1, x2, y2))
+
+    # Fill is a neighbour like any other shape, because the fill stage must
+    # keep the clock nets' double spacing too
+    fill_count = collections.Counter()
+    for layer, x1, y1, x2, y2 in fills:
+        if layer in layers:
+            shapes[layer].append(("fill", x1, y1, x2, y2))
+            fill_count[layer] += 1
     masters_with_shapes = {name for name, macro in lef.macros.items()
                            if any(rect[0] in layers for rect in macro["obstructions"])
                            or any(rect[0] in layers for pin in macro["pins"].values() for rect in pin["rects"])}
@@ -113,6 +127,7 @@ def main():
         print(f"FAIL no LEF macro for {', '.join(sorted(unknown))}")
         print("check_clock_spacing: FAIL")
         return 1
+    print(f"fill shapes: {len(fills)}, " + ", ".join(f"{layer} {fill_count[layer]}" for layer in args.layers))
     print(f"read in {time.time() - start:.1f} s")
     print()
 

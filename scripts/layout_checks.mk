@@ -66,7 +66,7 @@ check-revision-ties-bad:
 	@echo "check-revision-ties-bad: bit 2 revised on the metal alone passes as revision $(REVISION_LATER)"
 
 # ---------------------------------------------------------------------------
-# Double spacing of clock nets on Metal2 to Metal5
+# Double spacing of clock nets on Metal2 to Metal5, fill included
 # ---------------------------------------------------------------------------
 
 CLOCK_SPACING_CHECK = $(CHECK_PYTHON) scripts/check_clock_spacing.py --lef $(LAYOUT_LEFS) \
@@ -77,7 +77,8 @@ check-clock-spacing:
 	$(CLOCK_SPACING_CHECK) --def $(FINAL_DEF) > $(CHECKS_DIR)/clock_spacing.rpt; \
 	  status=$$?; cat $(CHECKS_DIR)/clock_spacing.rpt; exit $$status
 
-# A signal wire added at single spacing beside a clock wire must fail
+# A signal wire added at single spacing beside a clock wire must fail, and
+# so must a fill square planted there
 check-clock-spacing-bad:
 	mkdir -p $(LAYOUT_CASES)
 	$(CHECK_PYTHON) $(CASES)/clock_spacing_bad/make_def.py $(FINAL_DEF) $(LAYOUT_CASES)/clock_spacing_probe.def
@@ -85,3 +86,8 @@ check-clock-spacing-bad:
 	grep '^FAIL Metal3 .* to clock_spacing_probe: 0.210 um' $(LAYOUT_CASES)/clock_spacing_probe.log
 	! grep -q '^check_clock_spacing: PASS' $(LAYOUT_CASES)/clock_spacing_probe.log
 	@echo "check-clock-spacing-bad: the probe wire failed"
+	$(CHECK_PYTHON) $(CASES)/clock_spacing_bad/make_def.py --fill $(FINAL_DEF) $(LAYOUT_CASES)/clock_spacing_fill.def
+	! $(CLOCK_SPACING_CHECK) --def $(LAYOUT_CASES)/clock_spacing_fill.def > $(LAYOUT_CASES)/clock_spacing_fill.log
+	grep '^FAIL Metal3 .* to fill: 0.210 um' $(LAYOUT_CASES)/clock_spacing_fill.log
+	! grep -q '^check_clock_spacing: PASS' $(LAYOUT_CASES)/clock_spacing_fill.log
+	@echo "check-clock-spacing-bad: the fill square failed"

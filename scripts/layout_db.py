@@ -190,6 +190,7 @@ class Def:
         self.pins = {}
         self.nets = {}
         self.special = {}
+        self.fills = []
 
 
 def _statements(lines):
@@ -315,6 +316,9 @@ def read_def(path, routing=False):
             elif key == "PINS":
                 for statement in _statements(_section_lines(handle, line)):
                     layout.pins[statement[1]] = statement
+            elif key == "FILLS":
+                for statement in _statements(_section_lines(handle, line)):
+                    layout.fills.extend(_fill(statement))
             elif key == "SPECIALNETS":
                 for statement in _statements(_section_lines(handle, line)):
                     layout.special[statement[1]] = statement if routing else None
@@ -336,6 +340,86 @@ def read_def(path, routing=False):
                     layout.nets[name] = {"terms": terms, "rule": rule, "use": use,
                                          "words": statement[index:] if routing else None}
     return layout
+
+
+def _fill(statement):
+    """Entries of one FILLS statement: ("LAYER", layer, "RECT" or "POLYGON",
+    points) for each shape, or ("VIA", name, None, points)."""
+    if len(statement) < 3 or statement[0] != "-" or statement[1] not in ("LAYER", "VIA"):
+        raise ValueError(f"FILLS statement not read: {' '.join(statement[:12])}")
+    kind, name = statement[1], statement[2]
+    entries = []
+    shape = None
+    points = []
+    index = 3
+    while index < len(statement):
+        word = statement[index]
+        if word == "+" and index + 1 < len(statement) and statement[index + 1] == "OPC":
+            index += 2
+        elif word == "+" and index + 2 < len(statement) and statement[index + 1] == "MASK":
+            index += 3
+        elif word in ("RECT", "POLYGON") and kind == "LAYER":
+            if shape:
+                entries.append((kind, name, shape, points))
+            shape, points = word, []
+            index += 1
+        elif word == "(" and index + 3 < len(statement) and statement[index + 3] == ")" \
+                and (shape or kind == "VIA"):
+            points.append((int(statement[index + 1]), int(statement[index + 2])))
+            index += 4
+        else:
+            raise ValueError(f"FILLS statement not read at '{word}': {' '.join(statement[:12])}")
+    if kind == "VIA":
+        shape = None
+    elif not shape:
+        raise ValueError(f"FILLS statement without a shape: {' '.join(statement[:12])}")
+    if shape and len(points) < (2 if shape == "RECT" else 3) or kind == "VIA" and not points:
+        raise ValueError(f"FILLS statement with too few points: {' '.join(statement[:12])}")
+    entries.append((kind, name, shape, points))
+    return entries
+
+
+def polygon_rects(points):
+    """Rectangles that cover a polygon, by horizontal slabs. A slab crossed by
+    a slanted edge is covered to the edge's outer end, which can only make
+    the shape larger."""
+    levels = sorted({y for _, y in points})
+    edges = list(zip(points, points[1:] + points[:1]))
+    rects = []
+    for bottom, top in zip(levels, levels[1:]):
+        middle = (bottom + top) / 2
+        crossings = []
+        for (x1, y1), (x2, y2) in edges:
+            if min(y1, y2) <= middle < max(y1, y2):
+                if x1 == x2:
+                    crossings.append((x1, x1))
+                else:
+                    low = x1 + (x2 - x1) * (bottom - y1) / (y2 - y1)
+                    high = x1 + (x2 - x1) * (top - y1) / (y2 - y1)
+                    crossings.append((min(low, high), max(low, high)))
+        crossings.sort(key=lambda crossing: (crossing[0] + crossing[1]) / 2)
+        for (left, _), (_, right) in zip(crossings[0::2], crossings[1::2]):
+            rects.append((int(left), bottom, -int(-right), top))
+    return rects
+
+
+def fill_shapes(layout, lef=None):
+    """Rectangles (layer, x1, y1, x2, y2) of every FILLS shape in DEF units.
+    Via fill needs the LEF for vias that the DEF does not define."""
+    shapes = []
+    for kind, name, shape, points in layout.fills:
+        if kind == "VIA":
+            rects = via_rects(layout, lef, name) if lef else layout.vias.get(name)
+            if rects is None:
+                raise ValueError(f"FILLS via {name} is not defined")
+            for x, y in points:
+                shapes.extend((layer, x + x1, y + y1, x + x2, y + y2) for layer, x1, y1, x2, y2 in rects)
+        elif shape == "RECT":
+            (x1, y1), (x2, y2) = points[:2]
+            shapes.append((name, min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2)))
+        else:
+            shapes.extend((name,) + rect for rect in polygon_rects(points))
+    return shapes
 
 
 # ---------------------------------------------------------------------------
