@@ -113,9 +113,32 @@ $(VIEWS_LEF) $(VIEWS_PG) &: $(VIEWS_DB_DIR)/6_final.odb $(VIEWS_SOURCE) $(VIEWS_
 # Parasitics, timing model and hand-off constraints, a session each
 # ---------------------------------------------------------------------------
 
+# The extraction passes over fill shapes, so each corner takes the fill's
+# bound that is worse for the chip. The slow and typical corners are
+# extracted with the fill redrawn as grounded metal, which sets the chip's
+# setup and the nominal delay and load of a filled block. The fast corner
+# is extracted without fill, so that the chip's hold at the ports sees the
+# block's fastest paths.
+VIEWS_UNFILLED_DB ?= $(JOINT_RESULTS)
+VIEWS_GROUNDED    := $(VIEWS_WORK)/grounded.odb
+VIEWS_LAYOUT_slow := $(VIEWS_GROUNDED)
+VIEWS_LAYOUT_typ  := $(VIEWS_GROUNDED)
+VIEWS_LAYOUT_fast := $(VIEWS_UNFILLED_DB)/6_final.odb
+
+$(VIEWS_GROUNDED): $(VIEWS_DB_DIR)/6_final.odb $(VIEWS_SOURCE) flow/fill_bound_database.tcl flow/fill_bound_ground.tcl
+	mkdir -p $(VIEWS_WORK)
+	ODB_FILE=$< FILL_BOUND_ODB=$@.tmp $(PNR_CMD) flow/fill_bound_database.tcl > $(VIEWS_WORK)/grounded.log 2>&1 \
+	  || (tail -20 $(VIEWS_WORK)/grounded.log; false)
+	grep '^fill_grounded' $(VIEWS_WORK)/grounded.log
+	mv $@.tmp $@
+
+# Each corner's layout under one name, so that the rules below can name it
+$(foreach c,$(VIEWS_CORNERS),$(eval $(VIEWS_WORK)/layout_$(c).odb: $(VIEWS_LAYOUT_$(c)) ; \
+  mkdir -p $$(@D) && ln -sfn $$(abspath $$<) $$@))
+
 # Each corner runs in a session of its own, because with several corners
 # loaded the fast model would get the slow clock-to-output times.
-VIEWS_SESSION = ODB_FILE=$(VIEWS_DB_DIR)/6_final.odb CONSTRAINTS_DIR=$(VIEWS_WORK)/constraints \
+VIEWS_SESSION = ODB_FILE=$(VIEWS_WORK)/layout_$*.odb CONSTRAINTS_DIR=$(VIEWS_WORK)/constraints \
                 VIEWS_LIB_FILES="$(VIEWS_LIBS_$*)" VIEWS_CORNER=$* VIEWS_CELL=$(VIEWS_CELL)
 
 # The model writer applies the derates only to the setup and hold arcs
@@ -124,7 +147,7 @@ VIEWS_SESSION = ODB_FILE=$(VIEWS_DB_DIR)/6_final.odb CONSTRAINTS_DIR=$(VIEWS_WOR
 # wce_common.sdc, which the model's comment then states.
 VIEWS_WRITTEN := $(VIEWS_WORK)/written
 
-$(VIEWS_DIR)/spef/$(VIEWS_CELL)_%.spef $(VIEWS_DIR)/lib/$(VIEWS_CELL)_%.lib: $(VIEWS_DB_DIR)/6_final.odb \
+$(VIEWS_DIR)/spef/$(VIEWS_CELL)_%.spef $(VIEWS_DIR)/lib/$(VIEWS_CELL)_%.lib: $(VIEWS_WORK)/layout_%.odb \
     $(VIEWS_SOURCE) $(VIEWS_WORK)/rcx_%.rules $(VIEWS_CONSTRAINTS) flow/views_corner.tcl scripts/views_derate.tcl
 	mkdir -p $(VIEWS_DIR)/spef $(VIEWS_DIR)/lib $(VIEWS_WRITTEN)
 	$(VIEWS_SESSION) VIEWS_RCX_RULES=$(VIEWS_WORK)/rcx_$*.rules \
@@ -138,7 +161,8 @@ $(VIEWS_DIR)/spef/$(VIEWS_CELL)_%.spef $(VIEWS_DIR)/lib/$(VIEWS_CELL)_%.lib: $(V
 
 # Port budgets against the clock ports, per mode and corner
 define VIEWS_SDC_RULE
-$(VIEWS_DIR)/sdc/$(VIEWS_CELL)_$(1)_%.sdc: $(VIEWS_DIR)/spef/$(VIEWS_CELL)_%.spef $(VIEWS_CONSTRAINTS) flow/views_sdc.tcl
+$(VIEWS_DIR)/sdc/$(VIEWS_CELL)_$(1)_%.sdc: $(VIEWS_DIR)/spef/$(VIEWS_CELL)_%.spef $(VIEWS_WORK)/layout_%.odb \
+    $(VIEWS_CONSTRAINTS) flow/views_sdc.tcl
 	mkdir -p $(VIEWS_DIR)/sdc
 	$$(VIEWS_SESSION) VIEWS_SPEF=$$< VIEWS_MODE=$(1) VIEWS_SDC=$$@ \
 	  SDC_FILE=$(VIEWS_WORK)/constraints/wce_$(1).sdc \
@@ -174,7 +198,9 @@ $(VIEWS_FOOTPRINT_LEF): $(VIEWS_FOOTPRINT_DB)/6_final.def $(VIEWS_CONSTRAINTS) f
 # ---------------------------------------------------------------------------
 
 # The block's own port timing in functional mode, a session per corner
-$(VIEWS_WORK)/routed_%.tsv: $(VIEWS_DIR)/spef/$(VIEWS_CELL)_%.spef $(VIEWS_CONSTRAINTS) flow/views_reference.tcl
+# Each corner's model is held to the timing of its own parasitics.
+$(VIEWS_WORK)/routed_%.tsv: $(VIEWS_DIR)/spef/$(VIEWS_CELL)_%.spef $(VIEWS_WORK)/layout_%.odb $(VIEWS_CONSTRAINTS) \
+    flow/views_reference.tcl
 	$(VIEWS_SESSION) VIEWS_SPEF=$< VIEWS_ROUTED=$@ SDC_FILE=$(VIEWS_WORK)/constraints/wce_func.sdc \
 	  $(PNR_CMD) flow/views_reference.tcl > $(VIEWS_WORK)/routed_$*.log 2>&1 \
 	  || (tail -20 $(VIEWS_WORK)/routed_$*.log; false)
