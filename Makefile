@@ -20,9 +20,10 @@ FLOW_WORK       := $(ROOT)/$(BUILD)/orfs
 RESULTS         := $(FLOW_WORK)/results/$(PLATFORM_ID)/$(LEVEL)/base
 JOINT_RESULTS   := $(FLOW_WORK)/results/$(PLATFORM_ID)/$(LEVEL)/joints
 RELEASE_RESULTS := $(RESULTS)
-FINAL_DIR       := $(JOINT_RESULTS)
+FILL_RESULTS    := $(FLOW_WORK)/results/$(PLATFORM_ID)/$(LEVEL)/fill
+FINAL_DIR       := $(FILL_RESULTS)
 FLOW_RESULTS    := $(JOINT_RESULTS)
-VIEWS_DB_DIR    := $(JOINT_RESULTS)
+VIEWS_DB_DIR    := $(FILL_RESULTS)
 
 include tools/tools.mk
 include scripts/checks.mk
@@ -40,6 +41,9 @@ include scripts/power_lines.mk
 include scripts/views.mk
 include scripts/joints.mk
 include scripts/proofs.mk
+include scripts/fill.mk
+include scripts/fill_checks.mk
+include scripts/fill_timing.mk
 
 .DEFAULT_GOAL := all
 
@@ -196,11 +200,12 @@ finish: route
 	! grep -B4 'VIOLATED' $(REPORTS)/6_final_timing.rpt
 
 # Nets that extraction reads open, routed again on the metal alone
-# (scripts/joints.mk). Its result is the layout that sign-off and the
-# hand-off views read.
+# (scripts/joints.mk), then the fill (scripts/fill.mk). The filled layout
+# is the one that sign-off and the hand-off views read.
 gds: finish
 	$(MAKE) --no-print-directory joints $(REPORTS)/joints_timing.rpt
 	! grep -B4 'VIOLATED' $(REPORTS)/joints_timing.rpt
+	$(MAKE) --no-print-directory fill
 
 $(REPORTS)/joints_timing.rpt: $(JOINT_RESULTS)/6_final.odb flow/report_stage.tcl
 	mkdir -p $(dir $@)
@@ -246,6 +251,8 @@ SIGNOFF_CHECKS := check_floorplan check_floorplan_bad gate-groups gate-groups-ba
                   hold-buffers hold-buffers-bad hold-classes hold-classes-bad hit-test-paths sim-scan sim-xprop sim-mbist-gate sim-mbist-fault sim-registers sim-registers-bad \
                   sim-attitude sim-attitude-bad sim-enables sim-enables-bad sim-mbist-force sim-mbist-force-bad sim-handover sim-handover-bad \
                   views check-views check-views-bad power-fail-cases \
+                  check-fill-def check-fill-def-bad check-base-layers check-base-layers-bad check-fill-lef check-fill-lef-bad \
+                  fill-timing fill-timing-bad fill-power fill-power-bad \
                   $(if $(filter wce,$(LEVEL)),power-targets power-targets-bad sim-lockstep sim-lockstep-bad)
 
 # Checks that read both levels
@@ -268,8 +275,8 @@ signoff-checks:
 	$(MAKE) --no-print-directory -k $(SIGNOFF_CHECKS)
 
 # Both levels' runs side by side, then the shared checks, then each level's
-# own checks, the two levels side by side. The checks run even where a run
-# fails, and the target fails if any step does.
+# own checks and its density rules, all four side by side. The checks run
+# even where a run fails, and the target fails if any step does.
 signoff: signoff-layouts
 	mkdir -p $(SIGNOFF_LOGS)
 	status=0; \
@@ -286,6 +293,8 @@ signoff: signoff-layouts
 	for level in $(LEVELS); do \
 	  ( $(MAKE) --no-print-directory LEVEL=$$level signoff-checks > $(SIGNOFF_LOGS)/$$level.checks.log 2>&1; \
 	    echo $$? > $(SIGNOFF_LOGS)/$$level.checks.status ) & \
+	  ( $(MAKE) --no-print-directory LEVEL=$$level density > $(SIGNOFF_LOGS)/$$level.density.log 2>&1; \
+	    echo $$? > $(SIGNOFF_LOGS)/$$level.density.status ) & \
 	done; \
 	wait; \
 	for level in $(LEVELS); do \
@@ -294,6 +303,12 @@ signoff: signoff-layouts
 	    echo "own checks of $$level: PASS"; \
 	  else \
 	    status=1; echo "own checks of $$level: FAIL"; \
+	  fi; \
+	  grep -E '^SIGNOFF' $(SIGNOFF_LOGS)/$$level.density.log; \
+	  if [ "$$(cat $(SIGNOFF_LOGS)/$$level.density.status)" = 0 ]; then \
+	    echo "density rules of $$level: exit 0"; \
+	  else \
+	    status=1; echo "density rules of $$level: exit $$(cat $(SIGNOFF_LOGS)/$$level.density.status)"; \
 	  fi; \
 	done; \
 	exit $$status
@@ -316,10 +331,10 @@ full-drc-copy:
 	sha256sum $(FULL_DRC_DIR)/6_final.gds | tee $(FULL_DRC_DIR)/gds.sha256
 	signoff run signoff/$(LEVEL)_full_drc.toml --only drc -j 2 --out build/signoff/$(LEVEL)-full_drc
 
-# The kit's density rules, once on each level's released layout, in a
-# configuration and folder of their own. The block has no metal fill, so a
-# window under a layer's minimum is the block's to fix, like one over its
-# maximum. Each miss is listed in the README and none is waived.
+# The kit's density rules on each level's final filled layout, in a
+# configuration and folder of their own. make signoff runs them beside the
+# own checks and takes the command's exit status. TopMetal2's global rule
+# is the one pending row, since the chip fills that layer over the block.
 #
 # Both decks take a copy of the final files, so they can run beside a whole
 # run once its layouts are done, from another checkout: DECK_SOURCE and

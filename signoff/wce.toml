@@ -18,8 +18,8 @@ patience = 3
 
 [files]
 synth = "build/wce/synth/wce.v"
-def   = "build/wce/orfs/results/ihp-sg13g2/wce/joints/6_final.def"
-gds   = "build/wce/orfs/results/ihp-sg13g2/wce/joints/6_final.gds"
+def   = "build/wce/orfs/results/ihp-sg13g2/wce/fill/6_final.def"
+gds   = "build/wce/orfs/results/ihp-sg13g2/wce/fill/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Footprint of release 2.1

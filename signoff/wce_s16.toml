@@ -18,8 +18,8 @@ patience = 3
 
 [files]
 synth = "build/wce_s16/synth/wce_s16.v"
-def   = "build/wce_s16/orfs/results/ihp-sg13g2/wce_s16/joints/6_final.def"
-gds   = "build/wce_s16/orfs/results/ihp-sg13g2/wce_s16/joints/6_final.gds"
+def   = "build/wce_s16/orfs/results/ihp-sg13g2/wce_s16/fill/6_final.def"
+gds   = "build/wce_s16/orfs/results/ihp-sg13g2/wce_s16/fill/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Release 3.0's layout

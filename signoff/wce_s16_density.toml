@@ -1,10 +1,12 @@
 # ----------------------------------------------------------------------------
-# wce_s16_density.toml  the kit's density rules on the released layout
+# wce_s16_density.toml  the kit's density rules on the final layout
 # ----------------------------------------------------------------------------
 
-# Run once on a copy of the released layout, with its own output folder
-# (make density LEVEL=wce_s16):
+# Run by make signoff on a copy of each level's final filled layout, in an
+# output folder of its own (make density LEVEL=wce_s16):
 #   signoff run signoff/wce_s16_density.toml --only drc --out build/signoff/wce_s16-density
+# TopMetal2's global rule (TM2.c) is the one pending row: that layer is the
+# chip's.
 
 include = "signoff/wce_s16.limits.toml"
 design  = "designs/wce_s16.json"
