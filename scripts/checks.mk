@@ -239,11 +239,32 @@ check-clock-routes-bad:
 # Each check on its faulty case
 # ---------------------------------------------------------------------------
 
-# Every script must fail here with the message that names the fault.
+# Every script must fail here with the message that names the fault. The
+# fill checks each pass on their good case first, so that a failure comes
+# from the fault alone.
+CASES_OUT         := $(CHECKS_DIR)/cases
+CASE_LEFS          = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+FILL_DEF_CASE      = $(CHECK_PYTHON) scripts/check_fill_def.py --reference $(CASES)/fill_def_bad/unfilled.def
+
+# Tiles of 10 um, since the check stops on a layout that fits in one tile
+BASE_LAYERS_CASE   = $(CHECK_PYTHON) scripts/check_base_layers.py --reference $(CASES_OUT)/base_layers_bad/reference.gds \
+                     --extra $(CASES_OUT)/base_layers_bad/activ_fill.txt --top tiny --threads 1 --tile 10
+
+FILL_TIMING_CASE   = $(CHECK_PYTHON) scripts/fill_timing.py --config $(CASES)/fill_timing_bad/modes.toml --root $(ROOT) \
+                     --def $(CASES)/fill_timing_bad/tiny.def --lefs $(CASE_LEFS) --lower $(CASES)/fill_timing_bad/lower.spef \
+                     --corner slow $(VIEWS_CAP_slow) $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                     --macro-count 0 --max-insertion $(FILL_MAX_INSERTION) --max-skew $(FILL_MAX_SKEW) \
+                     --openroad "$(FILL_OPENROAD)" --jobs 2
+FILL_POWER_CASE    = $(CHECK_PYTHON) scripts/fill_timing_power.py --level wce --lower $(CASES)/fill_timing_bad/power/lower \
+                     --peak $(CASES)/fill_timing_bad/power/peak_power.rpt --def $(CASES)/fill_timing_bad/power/tiny.def \
+                     --drop-limit $(PEAK_POWER_LIMIT) --current-limit $(CURRENT_LIMIT)
+
 check-scripts-fail:
 	mkdir -p $(CHECKS_DIR)/cases
+	rm -rf $(addprefix $(CASES_OUT)/,fill_def_bad base_layers_bad clock_spacing_fill fill_timing_bad)
+	mkdir -p $(addprefix $(CASES_OUT)/,fill_def_bad clock_spacing_fill fill_timing_bad/tripled fill_timing_bad/signoff)
 	$(CHECK_PYTHON) $(CASES)/tm2_bad/make_gds.py $(CHECKS_DIR)/cases/tm2_bad.gds
-	! $(CHECK_PYTHON) scripts/check_tm2.py --gds $(CHECKS_DIR)/cases/tm2_bad.gds --top $(LEVEL) \
+	! $(CHECK_PYTHON) scripts/check_tm2.py --gds $(CHECKS_DIR)/cases/tm2_bad.gds --top wce \
 	  > $(CHECKS_DIR)/cases/tm2_bad.log
 	grep 'FAIL drawn' $(CHECKS_DIR)/cases/tm2_bad.log
 	grep 'FAIL TM2.bR 3.000 um' $(CHECKS_DIR)/cases/tm2_bad.log
@@ -261,6 +282,59 @@ check-scripts-fail:
 	grep 'FAIL core_clk skew .* over 0.600 ns' $(CHECKS_DIR)/cases/clock_tree_bad.log
 	grep 'FAIL core_clk slew .* over the SDC clock-path limit' $(CHECKS_DIR)/cases/clock_tree_bad.log
 	grep 'FAIL found 0 macro clock pins' $(CHECKS_DIR)/cases/clock_tree_bad.log
+	@echo "--- filled DEF: a wire moved, a fill square on TopMetal2"
+	$(FILL_DEF_CASE) --def $(CASES)/fill_def_bad/filled.def > $(CASES_OUT)/fill_def_bad/filled.log
+	grep '^check_fill_def: PASS' $(CASES_OUT)/fill_def_bad/filled.log
+	sed 's/NEW Metal3 ( 11040 12180 )/NEW Metal3 ( 11040 13180 )/' $(CASES)/fill_def_bad/filled.def \
+	  > $(CASES_OUT)/fill_def_bad/moved.def
+	! $(FILL_DEF_CASE) --def $(CASES_OUT)/fill_def_bad/moved.def > $(CASES_OUT)/fill_def_bad/moved.log
+	grep -A2 '^FAIL NETS data: line [0-9]* differs' $(CASES_OUT)/fill_def_bad/moved.log
+	grep '^FAIL 1 lines outside the FILLS section differ' $(CASES_OUT)/fill_def_bad/moved.log
+	awk '/^FILLS [0-9]+ ;/ { print "FILLS " $$2 + 1 " ;"; \
+	       print "    - LAYER TopMetal2 RECT ( 20000 20000 ) ( 25000 25000 ) ;"; next } { print }' \
+	  $(CASES)/fill_def_bad/filled.def > $(CASES_OUT)/fill_def_bad/tm2.def
+	! $(FILL_DEF_CASE) --def $(CASES_OUT)/fill_def_bad/tm2.def > $(CASES_OUT)/fill_def_bad/tm2.log
+	grep '^FAIL fill on TopMetal2' $(CASES_OUT)/fill_def_bad/tm2.log
+	! grep 'lines outside the FILLS section differ' $(CASES_OUT)/fill_def_bad/tm2.log
+	@echo "--- base layers: an Activ fill square moved, a GatPoly square added"
+	$(CHECK_PYTHON) $(CASES)/base_layers_bad/make_gds.py $(CASES_OUT)/base_layers_bad
+	$(BASE_LAYERS_CASE) --gds $(CASES_OUT)/base_layers_bad/filled.gds > $(CASES_OUT)/base_layers_bad/filled.log
+	grep '^check_base_layers: PASS' $(CASES_OUT)/base_layers_bad/filled.log
+	! $(BASE_LAYERS_CASE) --gds $(CASES_OUT)/base_layers_bad/moved.gds > $(CASES_OUT)/base_layers_bad/moved.log
+	grep '^FAIL Activ.filler (1/22) differs' $(CASES_OUT)/base_layers_bad/moved.log
+	! $(BASE_LAYERS_CASE) --gds $(CASES_OUT)/base_layers_bad/gatpoly.gds > $(CASES_OUT)/base_layers_bad/gatpoly.log
+	grep '^FAIL GatPoly.drawing (5/0) differs: 1 polygons, 1.000 um2' $(CASES_OUT)/base_layers_bad/gatpoly.log
+	@echo "--- clock spacing: a fill square at single spacing to a clock wire"
+	sed 's/RECT ( 26000 15430 ) ( 28000 17430 )/RECT ( 26000 15640 ) ( 28000 17640 )/' \
+	  $(CASES)/clock_spacing_fill/tiny.def > $(CASES_OUT)/clock_spacing_fill/double.def
+	$(CLOCK_SPACING_CHECK) --def $(CASES_OUT)/clock_spacing_fill/double.def > $(CASES_OUT)/clock_spacing_fill/double.log
+	grep '^check_clock_spacing: PASS' $(CASES_OUT)/clock_spacing_fill/double.log
+	! $(CLOCK_SPACING_CHECK) --def $(CASES)/clock_spacing_fill/tiny.def > $(CASES_OUT)/clock_spacing_fill/single.log
+	grep '^FAIL Metal3 clk_leaf to fill: 0.210 um' $(CASES_OUT)/clock_spacing_fill/single.log
+	@echo "--- fill timing: a clock branch and a data net loaded by fill"
+	$(FILL_TIMING_CASE) --upper $(CASES)/fill_timing_bad/lower.spef --out $(CASES_OUT)/fill_timing_bad/equal \
+	  > $(CASES_OUT)/fill_timing_bad/equal.log 2>&1
+	grep '^fill_timing: PASS' $(CASES_OUT)/fill_timing_bad/equal.log
+	! $(FILL_TIMING_CASE) --upper $(CASES)/fill_timing_bad/upper.spef --out $(CASES_OUT)/fill_timing_bad/loaded \
+	  > $(CASES_OUT)/fill_timing_bad/loaded.log 2>&1
+	grep -E '^FAIL func slow: \S+ skew .* over 0.600 ns' $(CASES_OUT)/fill_timing_bad/loaded.log
+	grep -E '^FAIL func slow clock upper, data lower: hold slack -' $(CASES_OUT)/fill_timing_bad/loaded.log
+	! grep 'upper bound: hold' $(CASES_OUT)/fill_timing_bad/loaded.log
+	@echo "--- fill power: power tripled with fill, a sign-off drop figure missing"
+	$(FILL_POWER_CASE) --upper $(CASES)/fill_timing_bad/power/upper --signoff $(CASES)/fill_timing_bad/power/signoff \
+	  --out $(CASES_OUT)/fill_timing_bad/current.rpt > $(CASES_OUT)/fill_timing_bad/power.log
+	grep '^fill_power: PASS' $(CASES_OUT)/fill_timing_bad/power.log
+	$(CHECK_PYTHON) -c 'import json, sys; groups = json.load(open(sys.argv[1])); \
+	  groups["Total"]["total"] *= 3; json.dump(groups, open(sys.argv[2], "w"))' \
+	  $(CASES)/fill_timing_bad/power/lower/groups.json $(CASES_OUT)/fill_timing_bad/tripled/groups.json
+	! $(FILL_POWER_CASE) --upper $(CASES_OUT)/fill_timing_bad/tripled --signoff $(CASES)/fill_timing_bad/power/signoff \
+	  --out $(CASES_OUT)/fill_timing_bad/tripled.rpt > $(CASES_OUT)/fill_timing_bad/tripled.log
+	grep '^FAIL static drop .* over $(PEAK_POWER_LIMIT)%' $(CASES_OUT)/fill_timing_bad/tripled.log
+	sed 's/"ir_drop_pct"/"ir_drop_gone"/' $(CASES)/fill_timing_bad/power/signoff/report.json \
+	  > $(CASES_OUT)/fill_timing_bad/signoff/report.json
+	! $(FILL_POWER_CASE) --upper $(CASES)/fill_timing_bad/power/upper --signoff $(CASES_OUT)/fill_timing_bad/signoff \
+	  --out $(CASES_OUT)/fill_timing_bad/signoff.rpt > $(CASES_OUT)/fill_timing_bad/signoff.log
+	grep "^FAIL cannot read the power readings: KeyError('ir_drop_pct')" $(CASES_OUT)/fill_timing_bad/signoff.log
 	@echo "check-scripts-fail: every check failed on its case"
 
 # ---------------------------------------------------------------------------

@@ -1,0 +1,1 @@
+{"Total": {"total": 0.040}}
