@@ -107,12 +107,15 @@ def compare(args):
     except (OSError, ValueError, tomllib.TOMLDecodeError) as error:
         return fail(str(error))
 
+    # The fill stage's shapes stand in the same list under the name fill
+    exceptions = [name for name in frozen.get("except", []) if name != "fill"]
+
     status = 0
     if not rerouted:
         if sha256(args.start) != sha256(args.final):
             status = fail("no net was routed again, but the final DEF differs from the start")
-        if frozen.get("except"):
-            status = fail(f"{args.config} lists frozen exceptions {frozen['except']}, but no net changed")
+        if exceptions:
+            status = fail(f"{args.config} lists frozen exceptions {exceptions}, but no net changed")
         print(f"joints: final DEF equal to the start ({sha256(args.final)[:16]})")
         return status
 
@@ -124,7 +127,7 @@ def compare(args):
     changed = sorted(name for name in start_nets if start_nets[name] != final_nets.get(name))
     if changed != rerouted:
         status = fail(f"nets changed {changed[:5]}, nets rerouted {rerouted[:5]}")
-    excepted = sorted(frozen.get("except", []))
+    excepted = sorted(exceptions)
     if excepted != rerouted:
         status = fail(f"{args.config} lists frozen exceptions {excepted}, the stage rerouted {rerouted}")
     print(f"joints: {len(changed)} nets changed, every cell, pin and supply wire as at the start")

@@ -36,8 +36,8 @@ start  = "build/release_3_0/wce_s16_final.def"
 keep   = ["ports", "outline", "pins", "pin_order", "netlist", "placement", "base_layers", "clock_tree"]
 layers = ["Cont", "Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5",
           "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-except = ["tie_spare_west_20_lo_net"]
-reason = "spare tie net routed again by the joints stage, because the extraction read it in two pieces at a Metal2 joint above the pin A1 of spare_west_64_a21oi_1"
+except = ["tie_spare_west_20_lo_net", "fill"]
+reason = "spare tie net routed again by the joints stage, because the extraction read it in two pieces at a Metal2 joint above the pin A1 of spare_west_64_a21oi_1; and the fill that the fill stage draws on Metal1 to TopMetal1, beside which check-fill-def holds every other line of the filled DEF to the unfilled one"
 
 # ----------------------------------------------------------------------------
 # Decks
