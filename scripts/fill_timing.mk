@@ -76,20 +76,22 @@ fill-timing: $(FILL_LOWER_SPEF) $(FILL_UPPER_SPEF) scripts/fill_timing.py script
 fill-bounds: fill-timing
 	cat $(FILL_TIMING_DIR)/bounds.rpt
 
-# One clock leaf net of functional mode raised by 150 fF at the upper bound
-# must break the skew across the bounds and the hold of the mixed case, in
-# a run of functional mode at the slow corner alone.
+# The clock net of the latest register sink of functional mode, raised by
+# 1 pF at the upper bound, must break the skew across the bounds and the
+# hold of the mixed case, in a run of functional mode at the slow corner
+# alone. A net chosen by name alone can feed only sinks that the skew
+# leaves out, such as spare flip-flops.
 FILL_TIMING_CASES := $(FILL_TIMING_DIR)/cases
 
 fill-timing-bad: $(FILL_LOWER_SPEF) $(FILL_UPPER_SPEF)
 	test -s $(FILL_TIMING_DIR)/sessions/func_slow_upper.tsv || { echo "FAIL run make fill-timing first"; exit 1; }
 	rm -rf $(FILL_TIMING_CASES)
 	mkdir -p $(FILL_TIMING_CASES)
-	net=$$(awk -F'\t' '$$1 == "clock_net" && $$2 ~ /^clknet_leaf_/ { print $$2; exit }' \
-	  $(FILL_TIMING_DIR)/sessions/func_slow_upper.tsv); \
-	test -n "$$net" || { echo "FAIL no leaf clock net listed"; exit 1; }; \
+	net=$$($(FILL_PYTHON) scripts/fill_timing_case.py $(FILL_TIMING_DIR)/sessions/func_slow_upper.tsv \
+	  $(FILL_RESULTS)/6_final.v); \
+	test -n "$$net" || { echo "FAIL no clock net of the latest sink"; exit 1; }; \
 	echo "raised $$net"; \
-	! $(FILL_TIMING) --upper $(FILL_UPPER_SPEF) --modes func --corner-only slow --raise-net $$net 150 \
+	! $(FILL_TIMING) --upper $(FILL_UPPER_SPEF) --modes func --corner-only slow --raise-net $$net 1000 \
 	  --out $(FILL_TIMING_CASES)/raised > $(FILL_TIMING_CASES)/raised.log 2>&1
 	grep -E '^FAIL func slow: \S+ skew .* over 0.600 ns' $(FILL_TIMING_CASES)/raised.log
 	grep -E '^FAIL func slow clock upper, data lower: hold slack -' $(FILL_TIMING_CASES)/raised.log
