@@ -104,8 +104,14 @@ signoff`` alone.
 2 Target Figures
 ================
 
-The README's table of targets (section 1) takes each figure of release 3.2
-from the check below, in the run that the README names.
+The README's table of targets (section 1) takes each figure from the
+check below, in the run that the README names. Rows that the README no
+longer shows keep release 3.2's figures, which release 3.3 did not move
+(throughput 1.000 at both levels, hit test slack +2.376 / +1.585 ns,
+revision ties within 1.9 to 3.8 um, spares 739 / 812 with a reach of 312
+/ 302 um, scan chains of 957 to 958 and 1,101 to 1,102 flops, footprint
+frozen against release 2.1, hold buffers 1,360 / 1,302, clock insertion
+2.28 / 2.44 ns and skew 0.44 / 0.49 ns without fill).
 
 ==============================  ==============================================
 Row                             Check
@@ -122,7 +128,11 @@ Nets in pieces                  ``make joints-check``, sign-off parasitics
 Peak power                      Sign-off power
 IR drop, current density        ``make peak-power``
 Peak, idle power against 1.1    ``make power-targets``
-Density, lowest window          ``make density``
+Density, lowest window          ``make density``, scripts/density_lowest.py
+Setup, hold, skew with fill     ``make fill-timing``
+Power, drop, current with fill  ``make fill-power``
+Filled DEF, base layers, LEF    ``make check-fill-def``, ``make check-base-layers``,
+                                ``make check-fill-lef``
 Extra DRC, stricter antenna     ``make full-drc-copy``, ``make antenna-strict``
 TopMetal2 in the block          ``make check-tm2``
 Frozen footprint                Sign-off frozen check
@@ -137,8 +147,8 @@ Mutants, all / control          Sign-off mutants, caught by the own bench alone
 Coverage, logic cells           Sign-off coverage and size
 ==============================  ==============================================
 
-The rows with fill take release 3.3's own timing run at the fill's bounds.
-Release 3.2 has no fill, so these rows have no figure for it.
+The rows with fill take release 3.3's own timing run at the fill's
+bounds, since the sign-off command's extraction does not see fill.
 
 3 Releases
 ==========

@@ -336,3 +336,43 @@ J5     medium    The survivor compositions missed a reader and the macro   Compo
 
 The pending row of power-targets was removed in the release commit,
 before the release run.
+
+9 Fill Review
+=============
+
+Release 3.3 adds fill inside the block (specification, section 18). Its
+plan was read against the requirements, the release 3.2 records, the
+sign-off command's extraction and deck rules, and the kit's fill rules.
+The reading showed five serious faults, K1 to K5. The table gives each
+case, the fix and the check or run that covers it.
+
+=====  ========  ========================================================  ========================================================  =========================
+Case   Severity  Failing case                                              Fix                                                       Covered by
+=====  ========  ========================================================  ========================================================  =========================
+K1     serious   Hold and skew judged at two extremes of fill miss the     Hold is timed with the clock nets at the grounded-fill    fill-timing and
+                 worst case: a hold path's capture clock at full fill      bound and the data nets at none, and again with every     fill-timing-bad
+                 and its data at none, and fill on the layers next to a    late arrival at the bound and every early one at none.    (runs 61 and the
+                 double-spaced clock wire still loads it                   Skew is the latest clock pin with fill less the           release run)
+                                                                           earliest without (18.2)
+K2     serious   Views from the grounded-fill extraction give fast-corner  Slow and typical views from the grounded-fill             check-views and
+                 delays slower than the silicon, so the chip's hold at     extraction, fast views from the unfilled one, each        check-views-bad
+                 the ports looks better than it is                         compared with its own parasitics (18.2)                   (release run)
+K3     serious   Decap cells in place of Activ fill change the             No decap fallback. Activ squares in the core margin and   check-fill-def,
+                 components, so the fill-only DEF check fails, can break   the macro halos, with every cell outline kept 1.1 um      check-base-layers,
+                 M1.b when placed after routing, and change LVS devices    clear; a shortfall would be a later release laid out      density (runs 59, 61)
+                 and power                                                 again (18.1)
+K4     serious   Running the fill stage again after a metal-only change    The Activ fill is drawn once and committed per level,     check-base-layers and
+                 redraws the Activ fill, a base layer, and a hold fix      and an XOR check holds the base layers of a GDS to a      check-base-layers-bad;
+                 inside this release needs cells                           reference. Timing misses are cured by keep-outs alone,    fill-timing (18.3)
+                                                                           and one they do not cure is a later release (18.3)
+K5     serious   A gate on the GDS's SHA-256 fails a correct rebuild       No time stamp in any record. Hashes and tool versions     fill stage (GDS written
+                 under another tool version, and removing the library      are recorded side by side and gate nothing (18.1)         twice, equal hashes);
+                 header's time alone leaves every cell record's                                                                      run record
+=====  ========  ========================================================  ========================================================  =========================
+
+Of medium weight: power, drop and current density stay on the command's
+extraction, and since it does not see fill the peak power is read again
+at the grounded-fill bound and the drop and current density are scaled
+by its ratio (make fill-power). The extraction probe is the command's own
+timing run on the filled layout (run 60). The density configurations run
+with --only drc, so their verdict is SIGNOFF PARTIAL with TM2.c open.

@@ -120,61 +120,55 @@ beside the catalog. Their port timing passes with the margins of section
 1.3 Metal density and fill
 --------------------------
 
-The block has no metal or active fill. Its LEF abstract obstructs Metal1
-to TopMetal1 over the whole outline, so a chip's fill cannot enter the
-block, and the chip must not fill inside the outline on Activ, GatPoly or
-any metal up to TopMetal1. Fill drawn there would also add capacitance
-that the signed parasitics and hold slack never saw. TopMetal2 is left to
-the chip and can be filled over the block like the rest of the die.
+The block is filled on Activ and on Metal1 to Metal5 and TopMetal1
+(specification, section 18). Its LEF abstract obstructs Metal1 to
+TopMetal1 over the whole outline, as before, so the chip must not fill
+inside the outline on Activ, GatPoly or any metal up to TopMetal1. The
+chip fills TopMetal2 over the block like the rest of the die, since the
+block draws nothing on that layer. Every fill shape keeps its layer's
+spacing to non-fill from the outline (0.42 um on Metal1 to Metal5, 3.0 um
+on TopMetal1 and 1.1 um on Activ), so a chip shape that abuts the outline
+stays clear of it.
 
-The kit's density rules were run on each level's final GDS of the release
-run (run 57, on run 56's GDS), as on release 3.1's (run 51) and run 52's
-(run 53), with equal results (make density, with the macros' own layouts
-merged into the GDS and counted). The next table gives the global density
-of each layer over the die.
+Metal fill lies in the DEF (FILLS section) and the GDS, on datatype 22.
+Activ fill lies in the GDS alone, in the top cell, also on datatype 22. The
+fill is not in the hand-off SPEF as metal of its own: the slow and typical
+corners' SPEF and timing model were extracted with the fill as grounded
+metal, and the fast corner's without fill (section 7.1).
+
+The kit's density rules ran on each level's final GDS (run 61, make
+density), with the macros' own layouts merged and counted. Every rule on
+Activ to TopMetal1 passed, globally and in every 800 um window (35 windows
+stepped by 400 um). TopMetal2's global rule (TM2.c) is the one open item,
+and it is the chip's. The next table gives the global density of each
+layer over the die.
 
 ===========  ============  ============  ==================
 Layer        wce (%)       wce_s16 (%)   Kit's limits (%)
 ===========  ============  ============  ==================
-Activ        32.78         33.00         35 to 55
+Activ        35.69         35.89         35 to 55
 GatPoly      23.88         23.52         at least 15
-Metal1       25.01         25.52         35 to 60
-Metal2       18.71         18.86         35 to 60
-Metal3       22.09         22.55         35 to 60
-Metal4       21.91         22.05         35 to 60
-Metal5       16.90         17.08         35 to 60
-TopMetal1    22.21         22.21         25 to 70
-TopMetal2    0.00          0.00          25 to 70
+Metal1       46.09         45.61         35 to 60
+Metal2       39.82         39.42         35 to 60
+Metal3       41.14         40.60         35 to 60
+Metal4       42.64         42.31         35 to 60
+Metal5       42.10         41.94         35 to 60
+TopMetal1    46.78         46.57         25 to 70
+TopMetal2    0.00          0.00          25 to 70, the chip's
 ===========  ============  ============  ==================
 
-Every layer from Activ to TopMetal1 but GatPoly lies under its global
-minimum, and the 800 x 800 um windows (stepped by 400 um, 35 windows on
-the die) miss their 25 % minimum as listed below. No window and no layer
-lies above a maximum. The misses are the block's to fix, since no chip
-fill can reach them. They come from the flow, which places no fill shapes,
-so each layer holds only the cells' and macros' own shapes, the routes and
-the power grid. The lowest Metal2 coverage, 6.1 to 7.6 % at wce, lies in
-the eight windows east of the sum array (x from 2000 um), and Metal5
-misses in every window. TopMetal2's miss is the chip's, since the block
-leaves that layer to it.
-
-==========  ===================  ===================  ==========================
-Rule        wce windows          wce_s16 windows      Lowest coverage (%)
-==========  ===================  ===================  ==========================
-M1Fil.h     12 of 35             9 of 35              18.50 / 18.52
-M2Fil.h     23 of 35             23 of 35             6.08 / 6.96
-M3Fil.h     20 of 35             19 of 35             9.39 / 10.38
-M4Fil.h     20 of 35             20 of 35             7.80 / 8.14
-M5Fil.h     35 of 35             35 of 35             12.03 / 12.03
-==========  ===================  ===================  ==========================
-
-Fill inside the block on Metal1 to TopMetal1 and Activ, with its effect on
-the extraction and the timing signed off again, is left to a later
-release.
+The kit's deck reports only the windows that break a rule. The lowest
+window of each layer, measured by scripts/density_lowest.py on the same
+GDS (run 62), is given in the run record of release 3.3. The east logic
+(x from 2000 um) holds the lowest windows on Metal2 to Metal4, which the
+thin bars and small squares of the fill stage raise above 25 %.
 
 The stricter antenna deck, the kit's antenna rules counting a gate whose
 driver is joined to it only through a higher metal, found no marker on
-either level's final GDS in runs 51, 53 and 57 (make antenna-strict).
+either level's final GDS in runs 51, 53 and 57 (make antenna-strict), nor
+on the filled GDS of release 3.3 (run 62). The kit's extra DRC rules,
+the fill rules among them, found no error on the filled GDS of either
+level (run 62, make full-drc-copy).
 
 2 Power
 =======
@@ -718,13 +712,21 @@ the 6 obstructions equal to release 2.1's LEF at both levels. The read-back
 of the 6 SPEF files found every loaded net annotated whole. The corners of
 the views are listed below.
 
-======  ====================  ====================  =====================
-Corner  Standard cells        SRAMs                 Capacitance scale
-======  ====================  ====================  =====================
-slow    1.08 V, 125 C         1.08 V, 125 C         1.12
-typ     1.20 V, 25 C          1.20 V, 25 C          1.00
-fast    1.32 V, -40 C         1.32 V, -55 C         0.88
-======  ====================  ====================  =====================
+======  ====================  ====================  ==================  ==================
+Corner  Standard cells        SRAMs                 Capacitance scale   Fill in extraction
+======  ====================  ====================  ==================  ==================
+slow    1.08 V, 125 C         1.08 V, 125 C         1.12                grounded metal
+typ     1.20 V, 25 C          1.20 V, 25 C          1.00                grounded metal
+fast    1.32 V, -40 C         1.32 V, -55 C         0.88                none
+======  ====================  ====================  ==================  ==================
+
+From release 3.3 the GDS and the DEF of the views carry the fill, and the
+LEF equals release 3.2's byte for byte (make check-fill-lef). The
+extraction of the sign-off command does not see fill, so the views take
+each corner's worse bound instead: fill as grounded metal at the slow and
+typical corners, for the chip's setup, and no fill at the fast corner, for
+its hold at the ports. check-views compares each corner's timing model
+with the block timed on that corner's own SPEF.
 
 7.2 Derates in the timing model
 -------------------------------
@@ -990,15 +992,16 @@ The open items of the block stand as follows.
   to the conditioned groups, so its peak figure lies above the Liberty's
   reading (by about 2.5 mW, section 2.3). The grid and the peak-power file
   use the higher figure.
-* The kit's density rules fail at both levels (run 57, section 1.3): 13
-  rules, every layer from Activ to TopMetal1 but GatPoly under its global
-  minimum and 9 to 35 of the 35 windows per metal layer under 25 %. The
-  block has no fill and the chip cannot fill inside it, so the fix is the
-  block's, in a later release that fills Metal1 to TopMetal1 and Activ
-  and signs off its extraction and timing again. The stricter antenna deck
-  found no marker. The kit's extra DRC rules (862) found 0 errors on both
-  levels' GDS of the release run of release 3.2 (run 58), as on run 44's
-  and on release 3.1's GDS of wce_s16.
+* From release 3.3 the block is filled and the kit's density rules pass
+  on Activ to TopMetal1 at both levels (run 61, section 1.3). TopMetal2's
+  global rule (TM2.c) is the chip's, which fills that layer over the
+  block.
+* The sign-off command's extraction does not see fill, so the timing,
+  power and views with fill rest on the project's own bounds (fill
+  grounded, no fill). The lowest hold margin between them is +0.013 ns at
+  wce_s16 at the fast corner, and the clock keep-out of the fill covers
+  the one path whose skew missed 0.6 ns with fill everywhere (run record,
+  release 3.3).
 * A spare flip-flop that comes into use needs a leaf on its domain's root
   or under its group's gate, and the clock tree check must be run again
   (section 6.3).

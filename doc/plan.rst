@@ -1691,3 +1691,139 @@ It must end in SIGNOFF PASS at both levels with every own check passing
 and make exiting 0. No figure of runs/signoff.csv moves, so no recording
 run comes first.
 
+
+18 Release 3.3
+==============
+
+Release 3.3 fills the block on Activ, Metal1 to Metal5 and TopMetal1 and
+signs off its timing with the fill in place. Every cell, wire and via of
+release 3.2's final DEF stays (wce 12d7efd1..., wce_s16 47ee49b4...), and
+the filled DEF differs from it only by fill. TopMetal2 stays empty, since
+it belongs to the chip (section 9.2).
+
+18.1 Fill stage
+---------------
+
+The fill stage is the last stage of the flow (make fill, run by make gds).
+It reads the joints stage's database, DEF and GDS and writes the filled
+database, DEF and GDS. Metal fill is drawn into the database as fill
+shapes, so the DEF carries it in its FILLS section and the sign-off
+routing trace checks it against every net. Activ fill is a base layer and
+goes into the GDS alone, in the top cell.
+
+The shapes, spacings and datatype come from the project's rules file
+(flow/fill_rules.toml), which types in the kit's fill rules. The table
+gives what is drawn on each layer.
+
+===============  ================  ==========  ==================  ==========
+Layer            Shapes (um)       Gap (um)    Space to metal      Datatype
+===============  ================  ==========  ==================  ==========
+Activ            4.6, then 1.6     0.6         1.1 to any cell     22
+Metal1           4.0 x 2.4, then   0.6         0.42                22
+                 1.2 x 2.4
+Metal2 to 5      4.0, then 1.6     1.2, 0.6    0.42                22
+TopMetal1        6.0               3.0         3.0                 22
+===============  ================  ==========  ==================  ==========
+
+Squares lie on a grid tied to the die's origin, and the Metal1 bars on
+the row pitch between the rails, so a later run on the same layout draws
+the same shapes. A square is drawn only where it touches no keep-out:
+
+* every shape on its layer, grown by the space to metal;
+* every clock wire, grown by twice that space, so that the clock nets'
+  double spacing holds with fill as a neighbour;
+* every macro outline on Metal1 to Metal4, which covers the macros'
+  obstructions and pins, grown by the space to metal (Metal5 and
+  TopMetal1 are filled over the macros, between the straps);
+* the band along the outline as wide as the layer's space to metal, so
+  that a chip shape at the outline stays clear;
+* on Metal1, every cell other than a filler cell, since cells keep their
+  own Metal1 as characterized;
+* on the clock paths listed in the rules file, 2 um on the wire's own
+  layer and 1 um on the layers next to it (section 18.3).
+
+The Activ fill is drawn once, from release 3.3's cell outlines, into
+flow/activ_fill_wce.txt and flow/activ_fill_wce_s16.txt (make
+activ-fill-draw), and committed. Every cell outline keeps 1.1 um, the
+largest of the kit's Activ fill spacings, so no square lies over a cell,
+and the squares fill the core margin and the macro halos where no row
+lies. No decap cell stands in for fill: placed after routing it would
+change the cells, the devices that LVS compares, the power, and the
+Metal1 spacing that the router's checker does not hold. A later
+metal-only change runs on the unfilled database and the fill stage draws
+the metal fill again around it, while the Activ fill file stays as it is.
+make check-base-layers compares the base layers (Activ, GatPoly and every
+layer below Metal1) of a GDS with a reference by XOR, and in this release
+holds the final GDS to the unfilled GDS plus the Activ fill file.
+
+The GDS is written with no time stamp in any record, so that two clean
+rebuilds with the same tools give the same file. Its SHA-256 is recorded
+with the tool versions and gates nothing.
+
+18.2 Extraction and bounds
+--------------------------
+
+The sign-off command's extraction does not see fill drawn in the
+database: on the filled layout it gives the same parasitics as on the
+unfilled one (run record, release 3.3). An own timing run therefore stands
+in (make fill-timing). The fill turned into grounded metal in a scratch
+copy bounds each net's capacitance from above, and no fill bounds it from
+below. Every mode is timed at the slow and fast corners with the committed
+constraints and the command's extraction rules and corner scaling.
+
+================================  =====================================
+Figure                            Parasitics
+================================  =====================================
+Setup, limits                     grounded fill on every net
+Hold                              clock nets grounded fill, data nets
+                                  none
+Hold, early and late split        late arrivals grounded fill, early
+                                  arrivals none
+Skew                              latest clock pin with grounded fill
+                                  less the earliest with none, <= 0.6 ns
+Insertion, clock pin slew         grounded fill, <= 3.0 ns
+================================  =====================================
+
+Hold with the clock at the upper bound and the data at the lower is the
+worst mix for a path whose launch and capture share the tree, and the
+split reading, which takes every early arrival without fill and every
+late one with it, bounds the rest. Peak power is read again on the
+grounded-fill database (make fill-power), and the static drop and current
+density of the sign-off run are scaled by its ratio, against 2% and 70% at
+1.25 times the shared peak.
+
+The hand-off views follow the bounds. The slow and typical corners' SPEF
+and timing model come from the grounded-fill extraction and the fast
+corner's from the unfilled one, so that the chip's setup and hold both
+see the block's worse case, and check-views compares each corner with its
+own parasitics. The LEF stays release 3.2's.
+
+18.3 Keep-outs for timing
+-------------------------
+
+A miss at the bounds is fixed by keeping fill away from the nets on the
+failing path, on their own layer and the layers next to it, and by no cell
+change. At 16 slots the skew with fill everywhere else read 0.602 ns, from
+the line buffers' clock pins without fill to u_core.u_mbist.line_rd_en and
+line_wr_en with it. The 14 nets from core_clk to those two registers are
+kept clear. A miss that keep-outs do not cure stays listed for a later
+release, which needs cells and a change configuration of its own.
+
+18.4 Density
+------------
+
+The kit's density rules run in make signoff on each level's final GDS, in
+the density configuration of the level, and make takes the command's exit
+status. Every rule on Activ to TopMetal1 must pass, globally and in every
+window of 800 um. TopMetal2's global rule (TM2.c) is the one pending row of
+the density configurations, because the chip fills that layer over the
+block. The chip must not fill inside the outline below TopMetal2.
+
+18.5 Release
+------------
+
+Release 3.3 is judged by make signoff with the release run in one clean
+clone of the release commit, with an empty build folder and an empty HOME:
+SIGNOFF PASS at both levels with nothing pending in the main
+configurations, the density configurations with only TM2.c open, every
+own check passing and make exiting 0.

@@ -163,7 +163,8 @@ Run    Level     Change                               Nets    Router      Pieces
 
 The runs of release 3.2 follow; none changed a layout (run record
 release_3_2). Runs 54 and 55 were cut off when their machine was shut
-down, and their results were lost.
+down, and their results were lost. No figure of runs/signoff.csv moved,
+so it still holds those of recording run 48.
 
 =====  ========  ==============================================  ==========================================
 Run    Level     What                                            Result
@@ -179,6 +180,25 @@ Run    Level     What                                            Result
 56     both      make signoff --release, clean clone             SIGNOFF PASS, 31 each, own checks pass, exit 0
 57     both      decks on run 56's GDS                           as run 51
 58     both      extra DRC rules on run 56's GDS                 862 rules, 0 markers each
+=====  ========  ==============================================  ==========================================
+
+Release 3.3 (runs 59 to 64, run record release_3_3) adds the fill stage.
+Its sign-off figures equal release 3.2's, since the command's extraction
+does not see fill, so no recording run came first.
+
+=====  ========  ==============================================  ==========================================
+Run    Level     What                                            Result
+=====  ========  ==============================================  ==========================================
+59     both      make density, first fill                        global rules pass, 7 to 8 windows each on
+                                                                 Metal2 to Metal4 under 25 %
+60     wce       sign-off parasitics and slack on the filled     SPEF equal to run 56's but the date,
+                 layout (probe), routing, lvs, clocks            every check run passes
+61     both      final fill: make density, fill-timing, fill-    density PARTIAL with TM2.c open; every
+                 power, views, fill checks, own checks           fill check passes
+62     both      extra DRC rules, stricter antenna, lowest       @@R62@@
+                 windows on run 61's GDS
+63     both      make signoff --release, clean clone             @@R63@@
+64     both      CI, fresh clone                                 @@R64@@
 =====  ========  ==============================================  ==========================================
 
 2. Records
@@ -215,4 +235,6 @@ Record                          Subject
 ``release_3_2.rst``             Release 3.2, power targets by window name, survivors
                                 with their readers, density and antenna decks, the
                                 release run (runs 50 to 58)
+``release_3_3.rst``             Release 3.3, fill inside the block, timing at the
+                                fill's bounds, the release run (runs 59 to 64)
 ==============================  =====================================================

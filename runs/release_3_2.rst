@@ -385,7 +385,8 @@ run 56's own checks and run 57's decks, and ended with "ci: 24 passed, 0
 failed in 979 s" (16 min 19 s). The same in fresh clones of bbcf9cb and
 9b492ec, the commits that recorded run 56 and added make full-drc-copy,
 gave "ci: 24 passed, 0 failed" in 820 s and 710 s, the second beside run
-58.
+58. 9b492ec is the release's last commit that changed a file that CI
+runs.
 
 8. Before and After
 ===================
