@@ -182,7 +182,7 @@ Run    Level     What                                            Result
 58     both      extra DRC rules on run 56's GDS                 862 rules, 0 markers each
 =====  ========  ==============================================  ==========================================
 
-Release 3.3 (runs 59 to 64, run record release_3_3) adds the fill stage.
+Release 3.3 (runs 59 to 65, run record release_3_3) adds the fill stage.
 Its sign-off figures equal release 3.2's, since the command's extraction
 does not see fill, so no recording run came first.
 
@@ -195,10 +195,13 @@ Run    Level     What                                            Result
                  layout (probe), routing, lvs, clocks            every check run passes
 61     both      final fill: make density, fill-timing, fill-    density PARTIAL with TM2.c open; every
                  power, views, fill checks, own checks           fill check passes
-62     both      extra DRC rules, stricter antenna, lowest       @@R62@@
+62     both      extra DRC rules, stricter antenna, lowest       0 errors, 0 markers each
                  windows on run 61's GDS
-63     both      make signoff --release, clean clone             @@R63@@
-64     both      CI, fresh clone                                 @@R64@@
+63     both      make signoff --release, clean clone             stopped: a bad case did not fail
+64     both      make signoff --release, clean clone             wce_s16 SIGNOFF PASS, wce run killed
+                                                                 (memory), make exit 2
+65     wce       signoff run --release again in run 64's clone,  SIGNOFF PASS, 31 passed; reruns pass on
+                 then the checks that read peak power            44ae82d
 =====  ========  ==============================================  ==========================================
 
 2. Records

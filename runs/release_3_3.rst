@@ -325,14 +325,29 @@ aside by the command's rule::
 
 The density configurations, run by make signoff beside the own checks,
 gave SIGNOFF PARTIAL with only TM2.c open and exit 0 at both levels, with
-run 61's figures. Once run 65 had written the 12-slot report, the shared
-checks (peak-power, check-level-pins and their bad cases) and the own
-checks that read the peak-power file (check-current, views, check-views,
-check-views-bad, power-fail-cases, fill-power, fill-power-bad) were run
-again in the same clone at both levels; section 9 gives how far they got
-when the session closed. The release therefore does not meet its own
-rule of one clean make signoff ending in exit 0: make signoff of run 64
-could not exit 0, since its 12-slot sign-off run was killed.
+run 61's figures. Every own check of run 64 passed at both levels (at
+wce power-targets and its bad case, and sim-lockstep in 13 runs, among
+them) except those that read the shared peak-power file, which make could
+not write without the 12-slot report (check-current, views, check-views,
+check-views-bad, power-fail-cases, fill-power, fill-power-bad). make
+signoff ended at 21:48 with exit 2.
+
+Once run 65 had written the 12-slot report, make peak-power, peak-power-bad,
+check-level-pins and check-level-pins-bad passed in the same clone. The
+level checks above then failed at both levels in the views' peak-power
+table::
+
+    FAIL build/signoff/wce/report.json does not name
+      build/wce/orfs/results/ihp-sg13g2/wce/joints/6_final.def among its DEF files
+
+The power readings still read the unfilled database, while sign-off reads
+the filled DEF. 44ae82d points them at the filled database, and with it,
+pulled into the same clone, those seven checks passed at both levels
+(21:44 to 21:48): peak power with fill 41.347 and 40.071 mW (ratio 1.0100
+and 1.0103), check_views PASS, and every bad case failing for its reason.
+The release thus has both levels in SIGNOFF PASS and every own check
+passing, but in three steps (runs 64 and 65 and the reruns) on two
+commits (abe2d28 and 44ae82d), not in one make signoff ending in exit 0.
 
 7. CI
 =====
@@ -391,7 +406,8 @@ Extra DRC rules, stricter antenna        0 / 0 each                0 / 0 each (f
 * Release run 64's 12-slot sign-off run was killed for want of memory
   while the extra DRC rules ran beside it, and run 65 repeated it in the
   same clone. make signoff of run 64 therefore did not exit 0, and the
-  reruns of the checks that read the peak-power file are in section 6.2.
-  A release run must have the machine to itself: the decks take about
-  7 GB each.
+  checks that read the peak-power file passed only in reruns, the last
+  on 44ae82d (section 6.2). One clean release run of 44ae82d or later on
+  an idle machine is still to come. The decks take about 7 GB each and
+  must not run beside it.
 * The deck's GDS reader warned of a record over 32 kB; it was not traced.
