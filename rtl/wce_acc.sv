@@ -95,8 +95,8 @@ module wce_acc
     end
   end
 
-  always_ff @(posedge clk or negedge rst_a_n) begin
-    if (!rst_a_n) begin
+  always_ff @(posedge clk) begin
+    if (!rst_s_n) begin
       swept <= 1'b0;
     end else begin
       swept <= !sweep_on && !mbist_busy;

@@ -83,13 +83,26 @@ module wce_bridge (
   // Response and event toggles
   // --------------------------------------------------------------------------
 
+  // The lite domain samples the toggles once in two core cycles, so a toggle
+  // changes at most once in two cycles. An event in the cycle after a change
+  // waits one cycle and changes it then.
+  logic [6:0] event_held;
+  logic [6:0] event_flip;
+  logic [6:0] event_flipped;
+
+  assign event_flip = (event_p | event_held) & ~event_flipped;
+
   always_ff @(posedge clk) begin
     if (!rst_s_n) begin
-      cat_ack_tgl <= 1'b0;
-      event_tgl   <= '0;
+      cat_ack_tgl   <= 1'b0;
+      event_tgl     <= '0;
+      event_held    <= '0;
+      event_flipped <= '0;
     end else begin
-      cat_ack_tgl <= cat_ack_tgl ^ cat_ack_p;
-      event_tgl   <= event_tgl ^ event_p;
+      cat_ack_tgl   <= cat_ack_tgl ^ cat_ack_p;
+      event_tgl     <= event_tgl ^ event_flip;
+      event_held    <= (event_p | event_held) & event_flipped;
+      event_flipped <= event_flip;
     end
   end
 

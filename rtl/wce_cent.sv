@@ -15,6 +15,7 @@ module wce_cent
   input  logic                     mbist_start_p,
   input  logic                     sum_ready,
   input  logic                     swap_p,
+  input  logic                     swap_pending,
   input  logic [N_STARS-1:0]       period_edge,
   input  logic [N_STARS-1:0]       period_overlap,
   input  logic                     period_stream,
@@ -595,12 +596,25 @@ module wce_cent
   // readout ends are not the period's. A slot is cut if its reads are not
   // done when that happens, and so is every later slot of the readout.
   // readout_cut marks a readout that sent a cut record, and holds until the
-  // next readout begins, so that the scheduler's settle still sees it.
+  // next readout begins, so that the scheduler's settle still sees it. A
+  // period that has ended and waits for its swap when the BIST starts has
+  // lost its sums too, and its whole readout is cut when it comes.
   logic bist_seen;
+  logic bist_waiting;
   logic bist_in_readout;
   logic slot_cut;
 
   assign bist_seen = mbist_start_p || !sum_ready;
+
+  always_ff @(posedge clk or negedge rst_a_n) begin
+    if (!rst_a_n) begin
+      bist_waiting <= 1'b0;
+    end else if (state == ST_IDLE && swap_p) begin
+      bist_waiting <= 1'b0;
+    end else if (swap_pending && bist_seen) begin
+      bist_waiting <= 1'b1;
+    end
+  end
 
   always_ff @(posedge gated_clk or negedge rst_a_n) begin
     if (!rst_a_n) begin
@@ -610,7 +624,7 @@ module wce_cent
     end else begin
       if (state == ST_IDLE) begin
         if (swap_p) begin
-          bist_in_readout <= 1'b0;
+          bist_in_readout <= bist_waiting;
           readout_cut     <= 1'b0;
         end
       end else begin

@@ -117,6 +117,7 @@ module wce_core
   wce_lite u_lite (
     .clk          (lite_clk),
     .rst_n        (lite_rst_a_n),
+    .bank_ready   (lite_rst_s_n),
     .test_en      (scan_en),
     .awaddr       (lite_awaddr),
     .awvalid      (lite_awvalid),
@@ -657,6 +658,7 @@ module wce_core
     .mbist_start_p  (mbist_start_p),
     .sum_ready      (sum_ready),
     .swap_p         (swap_p),
+    .swap_pending   (sts_swap_pending),
     .period_edge    (period_edge),
     .period_overlap (period_overlap),
     .period_stream  (period_stream),

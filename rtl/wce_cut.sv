@@ -753,8 +753,10 @@ module wce_cut
     end
   end
 
-  always_ff @(posedge clk or negedge rst_a_n) begin
-    if (!rst_a_n) begin
+  // The active set selects the sum macros' port A enables, so this group
+  // takes the synchronous reset.
+  always_ff @(posedge clk) begin
+    if (!rst_s_n) begin
       frame_last   <= 1'b0;
       active_set   <= 1'b0;
       tbl_take_p   <= 1'b0;

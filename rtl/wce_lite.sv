@@ -5,6 +5,7 @@
 module wce_lite (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        bank_ready,
   input  logic        test_en,
 
   // Word addresses only, the byte offset is not used
@@ -59,9 +60,11 @@ module wce_lite (
   logic take_write;
   logic take_read;
 
-  // Write first, and never while a response waits
-  assign take_write = (state == IDLE) && awvalid && wvalid;
-  assign take_read  = (state == IDLE) && arvalid && !(awvalid && wvalid);
+  // Write first, and never while a response waits. The register bank leaves
+  // its synchronous reset two cycles after this port, and no request is
+  // taken before then.
+  assign take_write = (state == IDLE) && bank_ready && awvalid && wvalid;
+  assign take_read  = (state == IDLE) && bank_ready && arvalid && !(awvalid && wvalid);
 
   // --------------------------------------------------------------------------
   // Transaction state

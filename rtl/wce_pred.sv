@@ -274,11 +274,13 @@ module wce_pred
     end
   end
 
-  // Catalog data for the register bank
+  // Catalog data for the register bank. It takes no reset: a core reset
+  // that follows the acknowledge must not change the word that the register
+  // bank is about to return.
   logic clk_catalog_data;
   logic catalog_data_en;
 
-  assign catalog_data_en = clock_en & (!rst_s_n | req_read[2]);
+  assign catalog_data_en = clock_en & req_read[2];
 
   wce_clock_gate u_gate_catalog_data (
     .clk     (clk),
@@ -288,11 +290,7 @@ module wce_pred
   );
 
   always_ff @(posedge clk_catalog_data) begin
-    if (!rst_s_n) begin
-      cat_rdata <= '0;
-    end else begin
-      cat_rdata <= read_data;
-    end
+    cat_rdata <= read_data;
   end
 
   // --------------------------------------------------------------------------

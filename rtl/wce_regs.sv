@@ -355,9 +355,15 @@ module wce_regs
   // Command toggles
   // --------------------------------------------------------------------------
 
+  // A command written while the core is in reset is refused, since the core
+  // takes in its toggles without acting until its reset ends.
+  logic cmd_access;
+  logic cmd_refused;
   logic cmd_write;
 
-  assign cmd_write = reg_wr && reg_waddr == ADDR_CMD && reg_wstrb[0];
+  assign cmd_access  = reg_wr && reg_waddr == ADDR_CMD;
+  assign cmd_refused = cmd_access && !core_rst_seen_n;
+  assign cmd_write   = cmd_access && core_rst_seen_n && reg_wstrb[0];
 
   always_ff @(posedge clk) begin
     if (!rst_s_n) begin
@@ -543,7 +549,8 @@ module wce_regs
                     || (cat_write_start && cat_blocked)
                     || (cat_pending && cat_req_write && (cat_done || cat_abort));
   assign reg_wr_err  = (cat_write_start && cat_blocked)
-                    || (cat_pending && cat_req_write && cat_abort);
+                    || (cat_pending && cat_req_write && cat_abort)
+                    || cmd_refused;
   assign reg_rd_done = (reg_rd && !cat_read_start)
                     || (cat_read_start && cat_blocked)
                     || (cat_pending && !cat_req_write && (cat_done || cat_abort));
@@ -558,9 +565,9 @@ module wce_regs
   // so that a later revision is a change of the metal connections alone.
   logic [7:0] revision;
 
-  wce_rev_tie #(.VALUE (1'b1)) u_revision_0 (.level (revision[0]));
-  wce_rev_tie #(.VALUE (1'b1)) u_revision_1 (.level (revision[1]));
-  wce_rev_tie #(.VALUE (1'b0)) u_revision_2 (.level (revision[2]));
+  wce_rev_tie #(.VALUE (1'b0)) u_revision_0 (.level (revision[0]));
+  wce_rev_tie #(.VALUE (1'b0)) u_revision_1 (.level (revision[1]));
+  wce_rev_tie #(.VALUE (1'b1)) u_revision_2 (.level (revision[2]));
   wce_rev_tie #(.VALUE (1'b0)) u_revision_3 (.level (revision[3]));
   wce_rev_tie #(.VALUE (1'b0)) u_revision_4 (.level (revision[4]));
   wce_rev_tie #(.VALUE (1'b0)) u_revision_5 (.level (revision[5]));

@@ -9,9 +9,7 @@ module wce_sched
 ) (
   input  logic                        clk,
   input  logic                        rst_a_n,
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic                        rst_s_n,
-  /* verilator lint_on UNUSEDSIGNAL */
   input  logic                        test_en,
   input  logic [LINE_BITS-1:0]        cfg_frame_lines,
   input  logic [3:0]                  cfg_miss_limit,
@@ -172,8 +170,10 @@ module wce_sched
   slot_t                inner;
   logic                 table_clock_en;
 
-  always_ff @(posedge clk or negedge rst_a_n) begin
-    if (!rst_a_n) begin
+  // The sequencer is read as SCAN_BUSY in the lite domain, so it takes the
+  // synchronous reset.
+  always_ff @(posedge clk) begin
+    if (!rst_s_n) begin
       state          <= ST_IDLE;
       settle_mode    <= 1'b0;
       discard        <= 1'b0;
