@@ -150,12 +150,12 @@ joints-list-bad: $(RESULTS)/6_final.def flow/joint_list.tcl scripts/joints.py
 	  grep -F "joints: $$(cat $(JOINT_CASES)/$$kind.net), pins in 2 groups" $(JOINT_CASES)/$$kind.log || exit 1; \
 	done
 
-# The check of the result must fail on release 3.0's 16-slot layout, which
-# the sign-off extraction reads in pieces
-joints-pieces-bad: scripts/spef_pieces.py
+# The check of the result must fail on the spare tie net of release 3.0's
+# 16-slot layout, which the sign-off extraction read in two pieces. The
+# case holds that net alone, cut from the extraction by spef_excerpt.py.
+joints-pieces-bad: scripts/spef_pieces.py tests/cases/pieces_bad.spef
 	mkdir -p $(JOINT_CASES)
-	$(MAKE) --no-print-directory LEVEL=wce_s16 build/wce_s16/joints/start_pieces.txt
-	! $(JOINT_PYTHON) scripts/spef_pieces.py build/wce_s16/joints/start.spef \
+	! $(JOINT_PYTHON) scripts/spef_pieces.py tests/cases/pieces_bad.spef \
 	  --out $(JOINT_CASES)/pieces_bad.txt --fail > $(JOINT_CASES)/pieces_bad.log
 	grep '^pieces: tie_spare_west_20_lo_net 2 ' $(JOINT_CASES)/pieces_bad.log
 

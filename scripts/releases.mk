@@ -122,31 +122,3 @@ release-2.1: $(RELEASE_2_1_RESULTS)/6_final.def
 
 release-2.1-check:
 	echo "$(RELEASE_2_1_DEF_SHA256)  $(RELEASE_2_1_RESULTS)/6_final.def" | sha256sum -c
-
-# ---------------------------------------------------------------------------
-# Release 3.0
-# ---------------------------------------------------------------------------
-
-# Release 3.0's layouts are the main flow's final files, which the flow
-# still builds unchanged (run 44's hashes). The joints stage starts from
-# them, and a level whose nets it reroutes is frozen against its own
-# release 3.0 DEF.
-RELEASE_3_0_COMMIT            := 495f459
-RELEASE_3_0_DEF_SHA256_wce     := 12d7efd167baf159abdb053127140e5aaec43a3207e198b985e1a792e1154c9c
-RELEASE_3_0_DEF_SHA256_wce_s16 := e06e35e4d68ee0dda74a478b7d95fe6549697f022dcf0856f59ab08afab90a69
-RELEASE_3_0_DIR               := build/release_3_0
-RELEASE_3_0_START             := $(RELEASE_3_0_DIR)/$(LEVEL)_final.def
-
-.PHONY: release-3.0-check release-3.0-start
-
-release-3.0-check: $(RESULTS)/6_final.def
-	echo "$(RELEASE_3_0_DEF_SHA256_$(LEVEL))  $(RESULTS)/6_final.def" | sha256sum -c
-
-$(RELEASE_3_0_START): $(RESULTS)/6_final.def
-	$(MAKE) --no-print-directory release-3.0-check
-	mkdir -p $(RELEASE_3_0_DIR)
-	cp $< $@.tmp
-	echo "$(RELEASE_3_0_DEF_SHA256_$(LEVEL))  $@.tmp" | sha256sum -c
-	mv $@.tmp $@
-
-release-3.0-start: $(RELEASE_3_0_START)

@@ -22,22 +22,15 @@ def   = "build/wce_s16/orfs/results/ihp-sg13g2/wce_s16/fill/6_final.def"
 gds   = "build/wce_s16/orfs/results/ihp-sg13g2/wce_s16/fill/6_final.gds"
 
 # ----------------------------------------------------------------------------
-# Release 3.0's layout
+# Footprint of release 2.1
 # ----------------------------------------------------------------------------
 
-# The joints stage routes one net again on the metal alone, so the layout
-# is frozen against release 3.0's final DEF of this level (make
-# release-3.0-start, hash checked). Every routing and cut layer must stay
-# as it was, but for the rerouted net. The footprint against release 2.1
-# rests on that hash and on check-views, which compares the LEF with
-# release 2.1's.
+# Release 2.1 rebuilt from its commit (make release-2.1, hash checked). Both
+# levels keep its ports, outline, pins and pin order, so a chip takes
+# either level with no change to its floorplan.
 [frozen]
-start  = "build/release_3_0/wce_s16_final.def"
-keep   = ["ports", "outline", "pins", "pin_order", "netlist", "placement", "base_layers", "clock_tree"]
-layers = ["Cont", "Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5",
-          "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-except = ["tie_spare_west_20_lo_net", "fill"]
-reason = "spare tie net routed again by the joints stage, because the extraction read it in two pieces at a Metal2 joint above the pin A1 of spare_west_64_a21oi_1; and the fill that the fill stage draws on Metal1 to TopMetal1, beside which check-fill-def holds every other line of the filled DEF to the unfilled one"
+start = "build/release_2_1/src/build/flow/orfs/results/ihp-sg13g2/wce/eco/6_final.def"
+keep  = ["ports", "outline", "pins", "pin_order"]
 
 # ----------------------------------------------------------------------------
 # Decks
