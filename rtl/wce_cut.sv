@@ -522,8 +522,10 @@ module wce_cut
     end
   end
 
-  always_ff @(posedge clk or negedge rst_a_n) begin
-    if (!rst_a_n) begin
+  // These registers drive the line buffer enables too, so their reset
+  // asserts and releases on clk.
+  always_ff @(posedge clk) begin
+    if (!rst_s_n) begin
       form_a <= 1'b0;
       form_b <= 1'b0;
     end else begin
