@@ -44,6 +44,7 @@ include scripts/proofs.mk
 include scripts/fill.mk
 include scripts/fill_checks.mk
 include scripts/fill_timing.mk
+include scripts/raw_resets.mk
 
 .DEFAULT_GOAL := all
 
@@ -247,6 +248,7 @@ signoff_timing: finish
 SIGNOFF_CHECKS := check_floorplan check_floorplan_bad gate-groups gate-groups-bad check-spares check-spares-bad \
                   check-tm2 check-current check-clock-tree check-clock-routes check-clock-routes-bad \
                   check-clock-spacing check-clock-spacing-bad check-revision-ties check-revision-ties-bad \
+                  check-raw-resets check-raw-resets-bad \
                   joints-list-bad joints-pieces-bad \
                   hold-buffers hold-buffers-bad hold-classes hold-classes-bad hit-test-paths sim-scan sim-xprop sim-mbist-gate sim-mbist-fault sim-registers sim-registers-bad \
                   sim-attitude sim-attitude-bad sim-enables sim-enables-bad sim-mbist-force sim-mbist-force-bad sim-handover sim-handover-bad \

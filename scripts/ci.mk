@@ -138,9 +138,11 @@ ci-floorplan: place
 ci-gates: place
 	$(MAKE) --no-print-directory gate-groups
 	$(MAKE) --no-print-directory gate-groups-bad
+	$(MAKE) --no-print-directory check-raw-resets
 
 ci-equiv: place
 	$(MAKE) --no-print-directory equiv-place
 
 ci-checks:
 	$(MAKE) --no-print-directory check-scripts-fail
+	$(MAKE) --no-print-directory check-raw-resets-bad
