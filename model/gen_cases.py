@@ -69,6 +69,7 @@ OP_READY        = 0x0C
 OP_PEAK         = 0x0D
 OP_TRUNC        = 0x0E
 OP_BIST_CUT     = 0x0F
+OP_BIST_SWAP    = 0x10
 
 READY_ALWAYS = 0
 READY_HOLD   = 1
@@ -143,7 +144,7 @@ class Script:
         self.op(OP_PEAK, len(windows) << 16 | (coadd_frames & 0xFF) << 8 | frame_number & 0xFF,
                 (line & 0xFFF) << 20 | (first_beat & 0x3FF) << 10 | last_beat & 0x3FF, *words)
 
-    def bist_cut(self, period, branches):
+    def bist_cut(self, period, branches, code=OP_BIST_CUT):
         # Memory BIST during the readout of a period, with the expected records
         # from that period on for a cut at each slot and for no cut
         count = len(branches[0])
@@ -153,7 +154,11 @@ class Script:
                 word = record.pack()
                 data.append(word >> 32)
                 data.append(word & 0xFFFFFFFF)
-        self.op(OP_BIST_CUT, count << 8 | period, *data)
+        self.op(code, count << 8 | period, *data)
+
+    def bist_swap(self, period, branches):
+        # As bist_cut, with the next period waiting for its swap
+        self.bist_cut(period, branches, OP_BIST_SWAP)
 
     def end(self):
         self.op(OP_END, 0)
@@ -1104,6 +1109,106 @@ def bist_cut(slots):
     return script, engine, records
 
 
+# ----------------------------------------------------------------------------
+# Memory BIST while a period waits for its swap
+# ----------------------------------------------------------------------------
+
+def bist_swap(slots):
+    config = small_config(frame_lines=32, center_y=16 * 16, miss_limit=4)
+    attitude = IDENTITY
+    rng = random.Random(8)
+    psf = gaussian_psf()
+
+    # One star per slot, each imaged off its prediction
+    spacing = 165 if slots == 12 else 120
+    origins = [(60 + spacing * slot, 3 + (5 * slot) % 11, (3 * slot) % 16, (7 * slot) % 16) for slot in range(slots)]
+    targets = [(*position(*origin), 20 + slot) for slot, origin in enumerate(origins)]
+    catalog = place(config, attitude, targets, rng)
+
+    def frame(commit, held=False):
+        stars = [star_at(config, attitude, catalog[slot], 24 + 4 * (slot % 3), -20 + 8 * (slot % 4), 1800 + 60 * slot)
+                 for slot in range(slots)]
+        return Frame(stars=stars, background=230, hblank=0, vblank=6, commit=attitude if commit else None,
+                     held=held)
+
+    # Two periods with commits, then two frames without: the readout of
+    # period 2 is held on the port, so period 3 ends with its swap pending
+    period = 2
+    before = [frame(True), frame(True), frame(False), frame(False, held=True)]
+    after = [frame(True) for _ in range(3)]
+
+    engine = Engine(config, list(catalog), psf, slots)
+    for item in before:
+        engine.run_frame(item)
+    require(engine.swap_pending and engine.readout_busy and len(engine.records) == slots * (period + 1),
+            "bist_swap: period 3 waits for its swap behind the held readout")
+    first_records = engine.records[:slots * period]
+
+    # One branch per first cut slot of period 2, the last without a cut.
+    # MISS_LIMIT 1 after the BIST would release every slot at one counted miss.
+    branches = []
+    engines = []
+    for first in range(slots + 1):
+        branch = copy.deepcopy(engine)
+        branch.bist(first if first < slots else None)
+        branch.catalog_loaded()
+        branch.config.miss_limit = 1
+        for item in after:
+            branch.run_frame(item)
+        records = branch.finish()
+        branches.append(records[slots * period:])
+        engines.append(branch)
+    engine = engines[3]
+    records = engine.records
+
+    # Conditions the case relies on
+    require(all(record_of(records, slots, 1, slot).valid for slot in range(slots)),
+            "bist_swap: every star measured before the held readout")
+    require(all(branch[slots + slot].cut for branch in branches for slot in range(slots)),
+            "bist_swap: the waiting period is cut in every branch")
+    require(engine.dropped_frames == 1 and all(record.dropped for record in records[4 * slots:5 * slots]),
+            "bist_swap: the frame that ends the wait is dropped")
+    require(all(record_of(records, slots, 5, slot).valid and record_of(records, slots, 5, slot).index == slot
+                for slot in range(slots)), "bist_swap: every slot tracked after the BIST")
+    require(all((record_of(records, slots, 5, slot).cx == 128) == (slot < 3) for slot in range(slots)),
+            "bist_swap: the slots measured before the cut are steered onto their stars")
+
+    script = Script(case_name("bist_swap", slots))
+    configure(script, config, attitude)
+    script.catalog(catalog)
+    script.write(REG_CMD, CMD_CAT_LOADED)
+    script.psf(psf)
+    expect_all(script, first_records)
+    script.write(REG_CTRL, 1)
+    for item in before:
+        script.frame(item)
+    written = attitude
+    for number, item in enumerate(before, start=1):
+        if item.commit is None:
+            continue
+        if number > 1:
+            script.wait_frames(number - 1)
+        script.wait(COMMIT_DELAY)
+        written = commit(script, item.commit, written)
+
+    # The catalog is invalid after memory BIST and is loaded again
+    script.bist_swap(period, branches)
+    script.write(REG_MISS_LIMIT, 1)
+    script.catalog(catalog)
+    script.write(REG_CMD, CMD_CAT_LOADED)
+    for item in after:
+        script.frame(item)
+    for number, item in enumerate(after, start=len(before) + 1):
+        script.wait_frames(number - 1)
+        script.wait(COMMIT_DELAY)
+        written = commit(script, item.commit, written)
+    script.wait_records(len(records))
+    check_status(script, engine)
+    script.read(REG_STATUS, STATUS_BIST_CUT, STATUS_BIST_CUT)
+    script.end()
+    return script, engine, records
+
+
 CASES = {
     "workload": workload,
     "overlap": overlap,
@@ -1112,6 +1217,7 @@ CASES = {
     "backpressure": backpressure,
     "stream": stream,
     "bist_cut": bist_cut,
+    "bist_swap": bist_swap,
 }
 
 

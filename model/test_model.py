@@ -296,6 +296,36 @@ def test_engine_bist_cut(slots):
     assert records[5 * slots].valid and records[5 * slots].cx == 160
 
 
+def test_engine_bist_swap_pending(slots):
+    config = Config(frame_lines=64, coadd_frames=1, cat_count=1, threshold=100, focal=2048,
+                    center_x=16 * 1000, center_y=16 * 30, miss_limit=1)
+    catalog = [Entry(0, 0, ONE, 3)]
+    psf = [255 - 6 * d if d < 40 else 0 for d in range(64)]
+
+    def star_frame(held=False, commit=IDENTITY):
+        return Frame(stars=[Star(16 * 1002, 16 * 30, 2000)], background=50, commit=commit, held=held)
+
+    # Period 2 is held on the port, period 3 waits for its swap at the BIST
+    engine = Engine(config, catalog, psf, slots)
+    for number in range(2):
+        engine.run_frame(star_frame())
+    engine.run_frame(star_frame(commit=None))
+    engine.run_frame(star_frame(held=True, commit=None))
+    assert engine.swap_pending and engine.readout_busy
+    engine.bist(1)
+    engine.catalog_loaded()
+    for number in range(3):
+        engine.run_frame(star_frame())
+    records = engine.finish()
+
+    # Period 3 leaves cut after the dropped frame, and counts no miss
+    assert engine.bist_cut and engine.dropped_frames == 1
+    assert records[2 * slots].valid and all(record.cut for record in records[2 * slots + 1:3 * slots])
+    assert all(record.cut for record in records[3 * slots:4 * slots])
+    assert records[4 * slots].dropped and records[4 * slots].valid
+    assert records[5 * slots].valid and records[5 * slots].cx == 128 and engine.slots[0].occupied
+
+
 # ----------------------------------------------------------------------------
 # Runner
 # ----------------------------------------------------------------------------

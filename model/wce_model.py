@@ -485,6 +485,7 @@ class Engine:
         self.stream_err = False
         self.commit_lost = False
         self.bist_cut = False
+        self.swap_cut = False
         self.catalog_valid = True
 
         self.records = []
@@ -540,6 +541,10 @@ class Engine:
                                        self.config.threshold, self.edge[slot],
                                        self.overlap[slot], self.stream, self.dropped,
                                        number))
+        if self.swap_cut:
+            records = cut_readout(records, 0)
+            self.bist_cut = True
+            self.swap_cut = False
         self.sums[self.active] = empty_set(self.slot_count)
         self.active ^= 1
         self.readout = records
@@ -591,6 +596,10 @@ class Engine:
             self.readout = cut_readout(self.readout, first_cut)
             self.records[self.readout_first:] = self.readout
             self.bist_cut = True
+        # A period that waits for its swap loses its sums as well, so its
+        # readout after the BIST is cut in every slot
+        if self.swap_pending:
+            self.swap_cut = True
         self.sums = [empty_set(self.slot_count), empty_set(self.slot_count)]
         self.catalog_valid = False
 

@@ -23,7 +23,7 @@ module wce_tb;
   localparam int LINE_BEATS = 1024;
 
   // Identification
-  localparam logic [31:0] ID_VALUE     = 32'h5743_4503;
+  localparam logic [31:0] ID_VALUE     = 32'h5743_4504;
   localparam logic [31:0] CONFIG_VALUE = {6'd0, 10'd512, 8'd16, 3'd0, 5'(N_STARS)};
 
   // --------------------------------------------------------------------------
@@ -88,7 +88,7 @@ module wce_tb;
   localparam int CLEAR_CYCLES     = 1024;
   localparam int MAX_ERRORS       = 20;
   localparam int SLOT_READS       = 128;
-  localparam int MAX_BRANCH       = 48;
+  localparam int MAX_BRANCH       = 64;
 
   // A cut record carries no measurement in CX, CY and MZERO
   localparam logic [63:0] CUT_MASK = 64'hFFFF_E000_00FF_0000;
@@ -240,6 +240,7 @@ module wce_tb;
   int frame_hblank     [MAX_FRAMES];
   int frame_vblank     [MAX_FRAMES];
   int frame_short      [MAX_FRAMES];
+  int frame_no_eol     [MAX_FRAMES];
   int frame_background [MAX_FRAMES];
   int frame_stars      [MAX_FRAMES];
   int star_x           [MAX_FRAMES][MAX_STARS];
@@ -258,6 +259,9 @@ module wce_tb;
   bit  stream_abort;
   int  stream_idle;
   int  stray_beats;
+  int  stray_gap;
+  longint stray_cycle;
+  bit  stray_rising;
   int  current_frame;
   int  current_line;
   int  current_beat;
@@ -335,6 +339,7 @@ module wce_tb;
     frame_hblank[slot]     = hblank;
     frame_vblank[slot]     = vblank;
     frame_short[slot]      = 0;
+    frame_no_eol[slot]     = -1;
     frame_background[slot] = background;
     frame_stars[slot]      = 0;
     frames_queued++;
@@ -342,8 +347,12 @@ module wce_tb;
   endfunction
 
   // Beats of a line. A frame with short lines ends every line but the last
-  // early with pix_eol, a stream error whose outcome is defined.
+  // early with pix_eol, a stream error whose outcome is defined. A line sent
+  // without its pix_eol runs on for a second 1024 beats, every one of them a
+  // stream error, and the pix_eol of the last one ends it.
   function automatic int line_beats(int slot, int line);
+    if (line == frame_no_eol[slot])
+      return 2 * LINE_BEATS;
     if (frame_short[slot] > 0 && line < frame_lines[slot] - 1)
       return frame_short[slot];
     return LINE_BEATS;
@@ -411,7 +420,11 @@ module wce_tb;
       stray_beats--;
       pix_valid = 1'b1;
       pix_data  = 24'h123456;
-      stream_idle = 4;
+      stream_idle = stray_gap;
+      if (stray_cycle == 0) begin
+        stray_cycle  = core_cycle;
+        stray_rising = (lite_clk == 1'b0);
+      end
       return;
     end
 
@@ -432,7 +445,8 @@ module wce_tb;
 
     slot = current_frame;
     pix_valid = 1'b1;
-    pix_data  = {line_pixels[2 * current_beat + 1][11:0], line_pixels[2 * current_beat][11:0]};
+    pix_data  = {line_pixels[2 * (current_beat % LINE_BEATS) + 1][11:0],
+                 line_pixels[2 * (current_beat % LINE_BEATS)][11:0]};
     pix_sof   = (current_line == 0) && (current_beat == 0);
     pix_eol   = (current_beat == line_beats(slot, current_line) - 1);
     if (pix_sof)
@@ -633,6 +647,10 @@ module wce_tb;
   logic [31:0] held_rdata;
   bit          write_taken_last;
   longint      mbist_write_cycle;
+  longint      write_accept_cycle;
+  longint      write_accept_lite;
+  longint      read_accept_cycle;
+  longint      awready_lite;
 
   function automatic void lite_edge_checks();
     bit write_accept;
@@ -699,10 +717,17 @@ module wce_tb;
       fail("request accepted while a response is waiting");
     if (write_accept && lite_awaddr == ADDR_CMD && lite_wstrb[0] && lite_wdata[1])
       mbist_write_cycle = core_cycle;
-    if (write_accept)
+    if (write_accept) begin
       writes_open++;
-    if (read_accept)
+      write_accept_cycle = core_cycle;
+      write_accept_lite  = lite_cycle;
+    end
+    if (awready_lite < 0 && lite_awready === 1'b1)
+      awready_lite = lite_cycle;
+    if (read_accept) begin
       reads_open++;
+      read_accept_cycle = core_cycle;
+    end
     write_taken_last = write_accept;
   endfunction
 
@@ -1232,7 +1257,7 @@ module wce_tb;
             peak_monitor();
           join_none
         end
-        8'h0F: begin
+        8'h0F, 8'h10: begin
           branch_count = int'(arg[23:8]);
           if (branch_count > MAX_BRANCH)
             fail($sformatf("%0d records in a memory BIST branch", branch_count));
@@ -1242,7 +1267,10 @@ module wce_tb;
                 branch_records[c][i] = {script[pc], script[pc + 1]};
               pc += 2;
             end
-          bist_cut_readout(int'(arg[7:0]));
+          if (op == 8'h0F)
+            bist_cut_readout(int'(arg[7:0]));
+          else
+            bist_swap_readout(int'(arg[7:0]));
         end
         default: begin
           fail($sformatf("unknown case operation %08h at word %0d of %s", script[pc - 1],
@@ -1518,6 +1546,85 @@ module wce_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Memory BIST while a period waits for its swap
+  // --------------------------------------------------------------------------
+
+  // The readout of the given period is held from its first record, and the
+  // next period ends behind it. MBIST_START is written 500 cycles after the
+  // last beat and cen_tready rises 3000 cycles later. Slot 0's record waits
+  // on cen_* and is never cut, and the unit reads at most the two slots
+  // after it, so the first cut slot is 1 to 3. The waiting period is left
+  // to the case, whose records from this period on follow the cut.
+  localparam int SWAP_BIST_DELAY   = 500;
+  localparam int SWAP_READY_DELAY  = 3000;
+  localparam int SWAP_CUT_LAST     = 3;
+
+  task automatic bist_swap_readout(input int period);
+    int          first;
+    int          cut;
+    longint      last_beat;
+    longint      start;
+    logic [31:0] status;
+
+    first = N_STARS * period;
+    ready_hold_at = first;
+    cut_expected = 1'b1;
+
+    // Period waiting for its swap
+    while (!stream_idle_now())
+      @(negedge core_clk);
+    last_beat = frame_last_cycle[(frames_sent - 1) % MAX_FRAMES];
+    while (core_cycle < last_beat + SWAP_BIST_DELAY)
+      @(negedge core_clk);
+    status_read(status);
+    if ((status & 32'h0000_007F) != 32'h0000_0045)
+      fail($sformatf("STATUS %08h before memory BIST, expected READY, CAT_VALID and SWAP_PENDING alone",
+                     status));
+    if (taken_records.size() != first || cen_tvalid !== 1'b1)
+      fail($sformatf("%0d records taken before memory BIST, cen_tvalid %b; slot 0 of period %0d should wait",
+                     taken_records.size(), cen_tvalid, period));
+    reg_write(ADDR_CMD, CMD_MBIST_START);
+    start = core_cycle;
+    status_wait(32'(1) << MBIST_BUSY, 32'(1) << MBIST_BUSY, 400, "MBIST_BUSY with a swap pending");
+
+    // Held readout
+    while (core_cycle < start + SWAP_READY_DELAY)
+      @(negedge core_clk);
+    ready_hold_at = -1;
+    wait_records(first + N_STARS, 20000, "records of the readout held over memory BIST");
+    if (taken_records.size() < first + N_STARS)
+      return;
+    cut = N_STARS;
+    for (int s = 0; s < N_STARS; s++)
+      if (cut_code(taken_records[first + s])) begin
+        if (cut == N_STARS)
+          cut = s;
+      end else if (cut < N_STARS) begin
+        fail($sformatf("slot %0d sent as measured after slot %0d was cut: %s", s, cut,
+                       record_text(taken_records[first + s])));
+      end
+    note($sformatf("held readout of period %0d: first cut slot %0d", period, cut));
+    if (cut < 1 || cut > SWAP_CUT_LAST)
+      fail($sformatf("held readout of period %0d cut from slot %0d, expected slot 1 to %0d", period, cut,
+                     SWAP_CUT_LAST));
+    for (int i = 0; i < branch_count && i < MAX_BRANCH; i++)
+      expected_records.push_back(branch_records[cut][i]);
+    compare_records();
+
+    // BIST_CUT of the held readout, cleared so the waiting period must set it again
+    lite_wait(8);
+    reg_expect(ADDR_STATUS, 32'(cut < N_STARS) << BIST_CUT, 32'(1) << BIST_CUT,
+               "BIST_CUT after the held readout");
+    reg_write(ADDR_STATUS, 32'(1) << BIST_CUT);
+
+    // Swap still pending after the BIST
+    mbist_wait("MBIST_DONE with a swap pending");
+    wait_ready("READY after memory BIST with a swap pending");
+    reg_expect(ADDR_STATUS, 32'h0000_1051, 32'h0000_505F, "STATUS after memory BIST with a swap pending");
+    reg_write(ADDR_STATUS, 32'(1) << MBIST_DONE);
+  endtask
+
+  // --------------------------------------------------------------------------
   // Directed runs: common set-up
   // --------------------------------------------------------------------------
 
@@ -1571,6 +1678,83 @@ module wce_tb;
       fail($sformatf("%s: PERIODS went from %0d to %0d over one frame", what, periods, after));
     reg_expect(ADDR_BEATS, 32'(stream_lines * LINE_BEATS), '1, what);
     wait_records(first + N_STARS, 20000, what);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Run: stream, errors in consecutive cycles
+  // --------------------------------------------------------------------------
+
+  // Two beats without pix_sof in consecutive cycles follow each frame after
+  // an idle gap, which grows by one cycle from frame to frame. The first two
+  // frames also carry a line without its pix_eol. The start delays put the
+  // pairs at four cycles modulo 4 and those lines at both phases of lite_clk.
+  localparam int ERROR_GAP_FIRST = 40;
+  localparam int ERROR_FRAMES    = 4;
+  localparam int NO_EOL_LINE     = 5;
+
+  function automatic int error_frame_delay(int frame);
+    case (frame)
+      1:       return 1;
+      2:       return 3;
+      default: return 0;
+    endcase
+  endfunction
+
+  task automatic stream_error_expect(input string what);
+    logic [31:0] status;
+    lite_wait(4);
+    status_read(status);
+    if (!status[STREAM_ERR])
+      fail($sformatf("%s: STATUS %08h, STREAM_ERR clear", what, status));
+    irq_expect(1'b1, what);
+    reg_write(ADDR_STATUS, 32'(1) << STREAM_ERR);
+    reg_expect(ADDR_STATUS, 32'h0, 32'(1) << STREAM_ERR, {what, ", cleared"});
+    irq_expect(1'b0, {what, ", cleared"});
+  endtask
+
+  task automatic run_stream_errors();
+    int    slot;
+    int    gap;
+    int    delay;
+    string what;
+
+    scoreboard_on = 1'b0;
+    setup_stream(32, 1);
+    reg_write(ADDR_IRQ_EN, 32'(1) << STREAM_ERR);
+    clear_sticky();
+    irq_expect(1'b0, "STREAM_ERR enabled alone");
+
+    for (int frame = 0; frame < ERROR_FRAMES; frame++) begin
+      gap   = ERROR_GAP_FIRST + frame;
+      delay = error_frame_delay(frame);
+      lite_align();
+      core_wait(delay);
+      slot = queue_frame(200, 0, gap);
+      if (frame < 2)
+        frame_no_eol[slot] = NO_EOL_LINE;
+      while (!in_frame)
+        @(negedge core_clk);
+
+      // Line without its pix_eol
+      if (frame < 2) begin
+        while (current_line <= NO_EOL_LINE)
+          @(negedge core_clk);
+        stream_error_expect($sformatf("line %0d sent without its pix_eol, first beat of the frame at a %s edge of lite_clk",
+                                      NO_EOL_LINE, (delay % 2 == 1) ? "rising" : "falling"));
+      end
+
+      // Beat pair after the gap
+      stray_cycle = 0;
+      stray_gap   = 0;
+      stray_beats = 2;
+      wait_idle();
+      stray_gap = 4;
+      what = $sformatf("beats without pix_sof in cycles %0d and %0d, %0d cycles after a frame, the %s at a rising edge of lite_clk",
+                       stray_cycle, stray_cycle + 1, gap, stray_rising ? "first" : "second");
+      note(what);
+      stream_error_expect(what);
+    end
+    reg_write(ADDR_IRQ_EN, 32'h0);
   endtask
 
   // --------------------------------------------------------------------------
@@ -1878,7 +2062,73 @@ module wce_tb;
     wait_ready("READY after core reset");
     reg_expect(ADDR_STATUS, 32'h0000_0001, 32'h0000_00FF, "after core reset");
 
+    run_fetch_resets();
+    wait_ready("READY after the fetch resets");
     run_handover();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Run: catalog, fetch met by a core reset
+  // --------------------------------------------------------------------------
+
+  // core_rst_n falls 1 to FETCH_DELAYS core cycles after the address
+  // handshake of a CAT_DATA_LO read, either 1 ps after a rising edge of
+  // core_clk or half a cycle before it, and is held for 9 cycles.
+  localparam int FETCH_DELAYS       = 14;
+  localparam int FETCH_RESET_CYCLES = 9;
+  localparam int FETCH_INDEX        = 45;
+
+  task automatic fetch_reset_trial(input int delay, input bit mid_cycle, output logic [1:0] response);
+    logic [31:0] data;
+    longint      handshake;
+    string       where;
+
+    reg_write(ADDR_CAT_ADDR, 32'(FETCH_INDEX));
+    handshake = read_accept_cycle;
+    fork
+      axi_read(ADDR_CAT_DATA_LO, data, response);
+      begin
+        wait (read_accept_cycle != handshake);
+        if (mid_cycle)
+          #((real'(delay) - 0.5) * period_ns);
+        else
+          #(real'(delay) * period_ns + 0.001);
+        core_rst_n = 1'b0;
+        #(real'(FETCH_RESET_CYCLES) * period_ns);
+        core_rst_n = 1'b1;
+      end
+    join
+    lite_wait(8);
+
+    where = mid_cycle ? "in mid-cycle" : "at a rising edge";
+    if (response === OKAY && data !== catalog_shadow[FETCH_INDEX][31:0])
+      fail($sformatf("fetch with a core reset %0d cycles after its handshake, %s: OKAY with %08h, entry %0d holds %08h",
+                     delay, where, data, FETCH_INDEX, catalog_shadow[FETCH_INDEX][31:0]));
+    else if (response !== OKAY && response !== SLVERR)
+      fail($sformatf("fetch with a core reset %0d cycles after its handshake, %s: answered %b",
+                     delay, where, response));
+  endtask
+
+  task automatic run_fetch_resets();
+    logic [1:0] response;
+    string      outcome;
+    int         first_okay;
+
+    catalog_write(FETCH_INDEX, 64'h0246_8ACE_1357_9BDF);
+    for (int mid_cycle = 0; mid_cycle < 2; mid_cycle++) begin
+      outcome = "";
+      first_okay = 0;
+      for (int delay = 1; delay <= FETCH_DELAYS; delay++) begin
+        fetch_reset_trial(delay, mid_cycle[0], response);
+        outcome = {outcome, (response === OKAY) ? "O" : (response === SLVERR) ? "S" : "?"};
+        if (response === OKAY && first_okay == 0)
+          first_okay = delay;
+      end
+      note($sformatf("fetch with a core reset %s, 1 to %0d cycles after the handshake: %s, first OKAY at %0d",
+                     (mid_cycle != 0) ? "in mid-cycle" : "at a rising edge", FETCH_DELAYS, outcome,
+                     first_okay));
+    end
+    catalog_expect(FETCH_INDEX, "entry after the fetch resets");
   endtask
 
   // --------------------------------------------------------------------------
@@ -2177,6 +2427,196 @@ module wce_tb;
     end
     wait_ready("READY after the last core reset");
     reg_expect(ADDR_STATUS, 32'h1, ~32'(1 << MBIST_PASS), "status after the last core reset");
+
+    run_command_resets();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Run: reset_core, CMD writes across a core reset
+  // --------------------------------------------------------------------------
+
+  // core_rst_n is held low for 14 core cycles. An offset counts core cycles
+  // from the first rising edge of core_clk that sees core_rst_n low to the
+  // handshake of an access, so the first edge after the release is at
+  // offset 14. A STATUS read at each offset gives CORE_RESET there.
+  localparam int CMD_RESET_CYCLES = 14;
+  localparam int CMD_OFFSET_FIRST = -6;
+  localparam int CMD_OFFSET_LAST  = CMD_RESET_CYCLES + 10;
+  localparam int CMD_OFFSETS      = CMD_OFFSET_LAST - CMD_OFFSET_FIRST + 1;
+
+  int write_lead;
+  int read_lead;
+  bit offset_in_reset [CMD_OFFSETS];
+
+  // Core reset with one access whose handshake falls at the given offset
+  task automatic reset_access(input int offset, input bit is_write, input logic [31:0] command,
+                              output int actual, output logic [1:0] response,
+                              output logic [31:0] data);
+    int     lead;
+    int     lite_delay;
+    int     core_delay;
+    longint fall;
+    longint accepted;
+
+    lead       = is_write ? write_lead : read_lead;
+    lite_delay = (offset > lead) ? (offset - lead + 1) / 2 : 0;
+    core_delay = 2 * lite_delay + lead - offset;
+    data       = '0;
+    lite_align();
+    accepted = is_write ? write_accept_cycle : read_accept_cycle;
+    fork
+      begin
+        core_wait(core_delay);
+        core_rst_n = 1'b0;
+        fall = core_cycle;
+        core_wait(CMD_RESET_CYCLES);
+        core_rst_n = 1'b1;
+      end
+      begin
+        lite_wait(lite_delay);
+        if (is_write)
+          axi_write(ADDR_CMD, command, 4'hF, response);
+        else
+          axi_read(ADDR_STATUS, data, response);
+      end
+    join
+    if ((is_write ? write_accept_cycle : read_accept_cycle) == accepted)
+      actual = CMD_OFFSET_LAST + 1;
+    else
+      actual = int'((is_write ? write_accept_cycle : read_accept_cycle) - fall);
+    lite_wait(8);
+  endtask
+
+  function automatic string command_name(logic [31:0] command);
+    case (command)
+      CMD_COMMIT:      return "COMMIT";
+      CMD_MBIST_START: return "MBIST_START";
+      default:         return "CAT_LOADED";
+    endcase
+  endfunction
+
+  // A CMD write at one offset and its effect once READY is back: COMMIT sets
+  // COMMIT_LOST, since READY is 0, CAT_LOADED leaves CAT_VALID set, and
+  // MBIST_START runs memory BIST. Before the release a write answered OKAY
+  // may be ended by the reset, but a write while CORE_RESET reads 1 must be
+  // refused with SLVERR, and a refused write must have no effect.
+  task automatic command_reset_trial(input logic [31:0] command, input int offset,
+                                     output logic [1:0] response);
+    logic [31:0] status;
+    logic [31:0] data;
+    int          actual;
+    bit          effect;
+    bit          in_reset;
+    longint      start;
+    string       what;
+
+    clear_sticky();
+    reset_access(offset, 1'b1, command, actual, response, data);
+    what = $sformatf("CMD %s with its handshake at offset %0d", command_name(command), actual);
+    if (actual < CMD_OFFSET_FIRST || actual > CMD_OFFSET_LAST) begin
+      fail($sformatf("CMD %s aimed at offset %0d: handshake outside the swept offsets",
+                     command_name(command), offset));
+      return;
+    end
+    in_reset = offset_in_reset[actual - CMD_OFFSET_FIRST];
+
+    // Effect
+    start = core_cycle;
+    forever begin
+      status_read(status);
+      if (status[READY] || status[MBIST_BUSY] || core_cycle - start > 4 * CLEAR_CYCLES)
+        break;
+    end
+    if (status[MBIST_BUSY]) begin
+      effect = (command == CMD_MBIST_START);
+      mbist_wait({what, ", memory BIST"});
+      wait_ready({what, ", READY after memory BIST"});
+    end else begin
+      if (!status[READY])
+        fail($sformatf("%s: no READY after the core reset, STATUS %08h", what, status));
+      core_wait(64);
+      status_read(status);
+      case (command)
+        CMD_COMMIT:      effect = status[COMMIT_LOST];
+        CMD_CAT_LOADED:  effect = status[CAT_VALID];
+        default:         effect = status[MBIST_BUSY] || status[MBIST_DONE];
+      endcase
+    end
+
+    if (in_reset && response !== SLVERR)
+      fail($sformatf("%s, while CORE_RESET reads 1: answered %b, %s", what, response,
+                     effect ? "took effect" : "no effect"));
+    else if (response === SLVERR && effect)
+      fail($sformatf("%s: answered SLVERR but took effect", what));
+    else if (response === OKAY && !effect && actual >= CMD_RESET_CYCLES)
+      fail($sformatf("%s, after the release: answered OKAY with no effect", what));
+    else if (response !== OKAY && response !== SLVERR)
+      fail($sformatf("%s: answered %b", what, response));
+  endtask
+
+  function automatic string offset_text(string marks);
+    return $sformatf("offsets %0d to %0d: %s", CMD_OFFSET_FIRST, CMD_OFFSET_LAST, marks);
+  endfunction
+
+  task automatic run_command_resets();
+    logic [31:0]  data;
+    logic [1:0]   response;
+    logic [31:0]  commands [2];
+    longint       start;
+    int           actual;
+    int           last_in_reset;
+    int           offsets [$];
+    string        marks;
+
+    // Handshake lead of a write and of a read presented at a sampling point
+    lite_align();
+    start = core_cycle;
+    axi_write(ADDR_CMD, 32'h0, 4'hF, response);
+    write_lead = int'(write_accept_cycle - start);
+    lite_align();
+    start = core_cycle;
+    axi_read(ADDR_STATUS, data, response);
+    read_lead = int'(read_accept_cycle - start);
+
+    // CORE_RESET at each offset
+    marks = "";
+    last_in_reset = CMD_OFFSET_FIRST - 1;
+    for (int offset = CMD_OFFSET_FIRST; offset <= CMD_OFFSET_LAST; offset++) begin
+      reset_access(offset, 1'b0, 32'h0, actual, response, data);
+      if (actual != offset || response !== OKAY)
+        fail($sformatf("STATUS read aimed at offset %0d: handshake at offset %0d, answered %b",
+                       offset, actual, response));
+      offset_in_reset[offset - CMD_OFFSET_FIRST] = data[CORE_RESET];
+      marks = {marks, data[CORE_RESET] ? "1" : "0"};
+      if (data[CORE_RESET])
+        last_in_reset = offset;
+    end
+    note($sformatf("CORE_RESET around a core reset of %0d cycles, %s", CMD_RESET_CYCLES,
+                   offset_text(marks)));
+    wait_ready("READY after the CORE_RESET reads");
+
+    // COMMIT and CAT_LOADED at every offset
+    commands = '{CMD_COMMIT, CMD_CAT_LOADED};
+    foreach (commands[i]) begin
+      marks = "";
+      for (int offset = CMD_OFFSET_FIRST; offset <= CMD_OFFSET_LAST; offset++) begin
+        command_reset_trial(commands[i], offset, response);
+        marks = {marks, (response === OKAY) ? "O" : (response === SLVERR) ? "S" : "?"};
+      end
+      note($sformatf("CMD %s responses, %s", command_name(commands[i]), offset_text(marks)));
+    end
+
+    // MBIST_START around the end of CORE_RESET and just after the release
+    offsets = '{last_in_reset, last_in_reset + 1, last_in_reset + 2};
+    if (last_in_reset > CMD_RESET_CYCLES + 2 || last_in_reset < CMD_RESET_CYCLES)
+      offsets = '{last_in_reset, last_in_reset + 1, last_in_reset + 2, CMD_RESET_CYCLES,
+                  CMD_RESET_CYCLES + 2};
+    foreach (offsets[i])
+      if (offsets[i] >= CMD_OFFSET_FIRST && offsets[i] <= CMD_OFFSET_LAST) begin
+        command_reset_trial(CMD_MBIST_START, offsets[i], response);
+        note($sformatf("CMD MBIST_START at offset %0d answered %b", offsets[i], response));
+      end
+    wait_ready("READY after the CMD resets");
   endtask
 
   // --------------------------------------------------------------------------
@@ -2274,6 +2714,86 @@ module wce_tb;
     setup_stream(32, 1);
     frame_counted("frame after lite reset");
     frame_counted("second frame after lite reset");
+
+    run_release_writes();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Run: reset_lite, writes right after the release
+  // --------------------------------------------------------------------------
+
+  // lite_rst_n is held for 4 lite_clk cycles and released half a core cycle
+  // after a rising edge of lite_clk. A THRESHOLD write is presented from
+  // the first to the sixth rising edge after the release, counted from 1,
+  // and held until it is accepted.
+  localparam int RELEASE_WRITES = 6;
+
+  task automatic release_write_trial(input int first_edge);
+    logic [31:0] value;
+    logic [31:0] data;
+    logic [1:0]  response;
+    longint      release_cycle;
+    longint      accepted;
+    int          count;
+    int          ready_edge;
+    int          accept_edge;
+
+    value = $urandom | 32'h1;
+    lite_acquire();
+    lite_rst_n = 1'b0;
+    lite_idle();
+    lite_wait(4);
+    @(negedge core_clk);
+    lite_rst_n    = 1'b1;
+    release_cycle = lite_cycle;
+    awready_lite  = -1;
+    accepted      = write_accept_cycle;
+
+    // Request from the chosen edge
+    lite_awaddr = ADDR_THRESHOLD;
+    lite_wdata  = value;
+    lite_wstrb  = 4'hF;
+    repeat (first_edge)
+      lite_sample();
+    lite_awvalid = 1'b1;
+    lite_wvalid  = 1'b1;
+    count = 0;
+    while (write_accept_cycle == accepted && count < LITE_TIMEOUT) begin
+      lite_sample();
+      count++;
+    end
+    lite_awvalid = 1'b0;
+    lite_wvalid  = 1'b0;
+    ready_edge  = (awready_lite < 0) ? -1 : int'(awready_lite - release_cycle) + 1;
+    accept_edge = int'(write_accept_lite - release_cycle) + 1;
+
+    // Response
+    response = ABORTED;
+    count = 0;
+    while (lite_bvalid !== 1'b1 && count < LITE_TIMEOUT) begin
+      lite_sample();
+      count++;
+    end
+    response = lite_bresp;
+    lite_sample();
+    lite_idle();
+    lite_busy = 1'b0;
+
+    reg_read(ADDR_THRESHOLD, data);
+    note($sformatf("THRESHOLD write from edge %0d after the lite reset: lite_awready first high at edge %0d, handshake at edge %0d, response %b, reads %08h",
+                   first_edge, ready_edge, accept_edge, response, data));
+    if (write_accept_cycle == accepted)
+      fail($sformatf("THRESHOLD write from edge %0d after the lite reset not accepted", first_edge));
+    else if (response !== OKAY)
+      fail($sformatf("THRESHOLD write from edge %0d after the lite reset answered %b", first_edge, response));
+    else if (data !== value)
+      fail($sformatf("THRESHOLD write from edge %0d after the lite reset, accepted at edge %0d: reads %08h, written %08h",
+                     first_edge, accept_edge, data, value));
+  endtask
+
+  task automatic run_release_writes();
+    for (int first_edge = 1; first_edge <= RELEASE_WRITES; first_edge++)
+      release_write_trial(first_edge);
   endtask
 
   // --------------------------------------------------------------------------
@@ -2481,6 +3001,16 @@ module wce_tb;
     end
   endtask
 
+  task automatic run_bist_swap();
+    lite_align();
+    bench_clear();
+    note("power-on reset, then memory BIST with a period waiting for its swap");
+    power_on_reset();
+    wait_ready();
+    run_case("bist_swap");
+    cut_expected = 1'b0;
+  endtask
+
   // --------------------------------------------------------------------------
   // Level identification
   // --------------------------------------------------------------------------
@@ -2514,6 +3044,10 @@ module wce_tb;
     cut_expected      = 1'b0;
     shown_cycle       = 0;
     mbist_write_cycle = 0;
+    write_accept_cycle = 0;
+    write_accept_lite = 0;
+    read_accept_cycle = 0;
+    awready_lite      = 0;
     branch_count      = 0;
     stream_lines      = 64;
     frames_queued     = 0;
@@ -2524,6 +3058,9 @@ module wce_tb;
     stream_abort      = 1'b0;
     stream_idle       = 0;
     stray_beats       = 0;
+    stray_gap         = 4;
+    stray_cycle       = 0;
+    stray_rising      = 1'b0;
     current_frame     = 0;
     current_line      = 0;
     current_beat      = 0;
@@ -2619,6 +3156,8 @@ module wce_tb;
       "overlap", "edges", "tracking", "backpressure", "stream": begin
         wait_ready();
         run_case(test_name);
+        if (test_name == "stream")
+          run_stream_errors();
       end
       "bist_cut": begin
         if (!$value$plusargs("cut_at=%s", cut_at))
@@ -2634,6 +3173,7 @@ module wce_tb;
       "mbist": begin
         run_mbist();
         run_bist_cuts();
+        run_bist_swap();
       end
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
