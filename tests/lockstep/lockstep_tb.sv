@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------------
-// lockstep_tb.sv  Release 3.0 against release 2.1, edge by edge
+// lockstep_tb.sv  Release 3.4 against release 2.1, edge by edge
 // ----------------------------------------------------------------------------
 
 `timescale 1ns / 1ps
@@ -38,6 +38,7 @@ module lockstep_tb;
   localparam int READY        = 0;
   localparam int SCAN_BUSY    = 1;
   localparam int MBIST_BUSY   = 3;
+  localparam int SWAP_PENDING = 6;
   localparam int MBIST_DONE   = 12;
 
   localparam logic [31:0] CMD_COMMIT      = 32'h1;
@@ -56,6 +57,8 @@ module lockstep_tb;
   localparam int     MAX_EDGES      = 4000;
   localparam int     MAX_STARS      = 64;
   localparam int     Q17_ONE        = 131072;
+  localparam int     PORT_EDGE      = 7;
+  localparam int     CAT_EARLY      = 4;
 
   // --------------------------------------------------------------------------
   // Ports
@@ -102,7 +105,7 @@ module lockstep_tb;
   wire outputs_t out_new;
   wire outputs_t out_old;
 
-  // Release 3.0, 12 slots
+  // Release 3.4, 12 slots
   wce u_new (
     .core_clk     (core_clk),
     .core_rst_n   (core_rst_n),
@@ -294,7 +297,7 @@ module lockstep_tb;
 
   // Read data that differs between the releases. Release 2.1 holds no
   // register at CONFIG and reads zero there.
-  localparam logic [31:0] ID_NEW     = 32'h5743_4503;
+  localparam logic [31:0] ID_NEW     = 32'h5743_4504;
   localparam logic [31:0] ID_OLD     = 32'h5743_4502;
   localparam logic [31:0] CONFIG_NEW = 32'h0200_100C;
   localparam logic [31:0] CONFIG_OLD = 32'h0000_0000;
@@ -361,7 +364,7 @@ module lockstep_tb;
         edge_bad = 1'b1;
         if (!shown[port] || value_new !== shown_new[port] || value_old !== shown_old[port]) begin
           mismatches++;
-          $display("LOCKSTEP MISMATCH test %s seed %0d core cycle %0d lite cycle %0d before %s edge, step %s: %s release 3.0 %h release 2.1 %h",
+          $display("LOCKSTEP MISMATCH test %s seed %0d core cycle %0d lite cycle %0d before %s edge, step %s: %s release 3.4 %h release 2.1 %h",
                    test_name, seed, core_cycle, lite_cycle, clock_edge, step, port_name(port),
                    value_new, value_old);
         end
@@ -457,10 +460,44 @@ module lockstep_tb;
   int core_resets_seen;
   int lite_resets_seen;
 
+  // Rising edges of lite_clk since each reset was released
+  int lite_release_edges;
+  int core_release_edges;
+
+  always @(posedge lite_clk or negedge lite_rst_n) begin
+    if (!lite_rst_n)
+      lite_release_edges <= 0;
+    else if (lite_release_edges < 1000)
+      lite_release_edges <= lite_release_edges + 1;
+  end
+
+  always @(posedge lite_clk or negedge core_rst_n) begin
+    if (!core_rst_n)
+      core_release_edges <= 0;
+    else if (core_release_edges < 1000)
+      core_release_edges <= core_release_edges + 1;
+  end
+
+  // Register accesses that a core reset must not meet
+  bit     cmd_write_open;
+  bit     cat_read_open;
+  longint cat_read_taken;
+
+  // Release 2.1 answers a CMD write OKAY during a core reset and can answer a
+  // catalog read OKAY with zero when the reset comes late in it, where
+  // release 3.4 gives SLVERR and the entry. A core reset therefore waits
+  // until no CMD write is open and no catalog read is past its early cycles.
+  task automatic core_reset_clear();
+    while (cmd_write_open || (cat_read_open && core_cycle - cat_read_taken >= CAT_EARLY))
+      @(negedge core_clk);
+  endtask
+
   // Assertion at a falling edge in either lite phase, release after the
   // given number of core cycles
   task automatic reset_pulse(input bit core, input bit lite, input int cycles);
     @(negedge core_clk);
+    if (core)
+      core_reset_clear();
     if (trace)
       note($sformatf("reset core %b lite %b for %0d cycles", core, lite, cycles));
     if (core)
@@ -509,8 +546,10 @@ module lockstep_tb;
                      core_start, core_length, lite_start, lite_length));
     for (int cycle = 0; cycle <= last; cycle++) begin
       @(negedge core_clk);
-      if (cycle == core_start)
+      if (cycle == core_start) begin
+        core_reset_clear();
         core_rst_n = 1'b0;
+      end
       if (cycle == lite_start)
         lite_rst_n = 1'b0;
       if (cycle == core_start + core_length)
@@ -556,6 +595,20 @@ module lockstep_tb;
     return random_ready ? 1'($urandom_range(1, 0)) : 1'b1;
   endfunction
 
+  // Release 2.1 takes requests from the third lite_clk edge after a lite
+  // reset and loses writes, which release 3.4 refuses until its register
+  // bank leaves reset, so no request is presented before edge PORT_EDGE.
+  task automatic port_settle(output bit cut);
+    cut = 1'b0;
+    while (lite_release_edges < PORT_EDGE - 1) begin
+      lite_tick();
+      if (lite_rst_n !== 1'b1) begin
+        cut = 1'b1;
+        return;
+      end
+    end
+  endtask
+
   task automatic axi_write(input logic [11:0] address, input logic [31:0] data,
                            input logic [3:0] strobe, output logic [1:0] response);
     int count;
@@ -563,9 +616,13 @@ module lockstep_tb;
     int data_delay;
     bit address_done;
     bit data_done;
+    bit cut;
     response = ABORTED;
     lite_tick();
     if (lite_rst_n !== 1'b1)
+      return;
+    port_settle(cut);
+    if (cut)
       return;
 
     // Address and data may lead each other
@@ -648,10 +705,16 @@ module lockstep_tb;
     int count;
     int address_delay;
     bit address_done;
+    bit cut;
+    bit catalog;
     response = ABORTED;
     data     = 'x;
+    catalog  = (address[11:2] == ADDR_CAT_DATA_LO[11:2]);
     lite_tick();
     if (lite_rst_n !== 1'b1)
+      return;
+    port_settle(cut);
+    if (cut)
       return;
 
     address_delay = chance(15) ? $urandom_range(3, 1) : 0;
@@ -661,12 +724,18 @@ module lockstep_tb;
     forever begin
       lite_arvalid = (count >= address_delay);
       lite_araddr  = lite_arvalid ? address : 12'($urandom);
-      if (lite_arvalid && out_new.lite_arready === 1'b1)
+      if (lite_arvalid && out_new.lite_arready === 1'b1) begin
         address_done = 1'b1;
+        if (catalog) begin
+          cat_read_open  = 1'b1;
+          cat_read_taken = core_cycle;
+        end
+      end
       lite_tick();
       count++;
       if (lite_rst_n !== 1'b1) begin
         read_idle();
+        cat_read_open = 1'b0;
         return;
       end
       if (address_done) begin
@@ -691,14 +760,17 @@ module lockstep_tb;
       count++;
       lite_rready = response_ready();
       if (lite_rst_n !== 1'b1) begin
-        lite_rready = 1'b1;
+        lite_rready   = 1'b1;
+        cat_read_open = 1'b0;
         return;
       end
       if (count > LITE_TIMEOUT) begin
         bench_error($sformatf("no read response from %03h", address));
+        cat_read_open = 1'b0;
         return;
       end
     end
+    cat_read_open = 1'b0;
     figure_reads++;
     if (response == SLVERR)
       figure_slverr++;
@@ -788,9 +860,20 @@ module lockstep_tb;
   task automatic reg_write(input logic [11:0] address, input logic [31:0] data,
                            input logic [3:0] strobe = 4'hF);
     logic [1:0] response;
+    bit         command;
     if (setup_guard && setup_lite_resets != lite_resets_seen)
       return;
+
+    // A CMD write waits until CORE_RESET reads 0 in both releases, and a
+    // core reset waits for it in turn (core_reset_clear).
+    command = (address[11:2] == ADDR_CMD[11:2]);
+    if (command) begin
+      while (core_rst_n !== 1'b1 || core_release_edges < PORT_EDGE - 1)
+        @(negedge core_clk);
+      cmd_write_open = 1'b1;
+    end
     axi_write(address, data, strobe, response);
+    cmd_write_open = 1'b0;
     if (response == OKAY)
       shadow_write(address, data, strobe);
     if (address == ADDR_CAT_DATA_HI && response != ABORTED)
@@ -991,7 +1074,14 @@ module lockstep_tb;
   bit          next_kind_set;
   bit          marker_noise;
 
-  task automatic stream_cycle(input logic valid, input logic sof, input logic eol, input logic [23:0] data);
+  // Stream position, so that memory BIST can start away from a period end
+  int     stream_line = -1;
+  int     stream_lines;
+  longint stream_end_cycle;
+  bit     frame_restarted;
+  bit     error_sent;
+
+  task automatic stream_drive(input logic valid, input logic sof, input logic eol, input logic [23:0] data);
     @(negedge core_clk);
     pix_valid = valid;
     pix_sof   = valid ? sof : (marker_noise && chance(5));
@@ -1000,6 +1090,17 @@ module lockstep_tb;
     scan_in   = 8'($urandom);
     if (valid)
       figure_beats++;
+  endtask
+
+  // Release 2.1 can lose one of two stream errors on consecutive core
+  // cycles, which release 3.4 keeps, so an error beat never directly
+  // follows another.
+  task automatic stream_cycle(input logic valid, input logic sof, input logic eol, input logic [23:0] data,
+                              input bit error = 1'b0);
+    if (valid && error && error_sent)
+      stream_drive(1'b0, 1'b0, 1'b0, '0);
+    stream_drive(valid, sof, eol, data);
+    error_sent = valid && error;
   endtask
 
   task automatic stream_idle(input int cycles);
@@ -1059,7 +1160,9 @@ module lockstep_tb;
     if (kind != FRAME_NORMAL)
       figure_stream_errors++;
 
+    stream_lines = lines;
     for (int line = 0; line < lines; line++) begin
+      stream_line = line;
       compute_line(line);
       beats    = LINE_BEATS;
       eol_beat = LINE_BEATS - 1;
@@ -1075,7 +1178,8 @@ module lockstep_tb;
         if ((kind == FRAME_EARLY_SOF || kind == FRAME_EOL_THEN_SOF) && line == sof_line && beat == sof_beat
             && !(line == 0 && beat == 0)) begin
           figure_frames_cut++;
-          restart = 1'b1;
+          frame_restarted = 1'b1;
+          restart         = 1'b1;
           return;
         end
         while (gap_percent > 0 && chance(gap_percent))
@@ -1084,17 +1188,22 @@ module lockstep_tb;
           data = {12'(line_pixels[2 * beat + 1]), 12'(line_pixels[2 * beat])};
         else
           data = 24'($urandom);
-        stream_cycle(1'b1, line == 0 && beat == 0, beat == eol_beat, data);
+        stream_cycle(1'b1, line == 0 && beat == 0, beat == eol_beat, data,
+                     (line == 0 && beat == 0 && frame_restarted) || beat >= LINE_BEATS
+                     || (beat == eol_beat && eol_beat < LINE_BEATS - 1));
+        frame_restarted = 1'b0;
       end
       if (line < lines - 1)
         stream_idle(hblank);
     end
+    stream_line      = -1;
+    stream_end_cycle = core_cycle;
     figure_frames_full++;
 
     if (kind == FRAME_STRAY_BEATS) begin
       stream_idle(4);
       repeat ($urandom_range(3, 1)) begin
-        stream_cycle(1'b1, 1'b0, chance(50), 24'($urandom));
+        stream_cycle(1'b1, 1'b0, chance(50), 24'($urandom), 1'b1);
         stream_idle($urandom_range(3, 0));
       end
     end
@@ -1258,9 +1367,35 @@ module lockstep_tb;
     status_wait(32'h1 << READY, 32'h1 << READY, limit);
   endtask
 
+  // No period can end within the next two lines of the stream
+  function automatic bit period_end_far();
+    if (core_cycle - stream_end_cycle < 200)
+      return 1'b0;
+    return stream_line < 0 || stream_line < stream_lines - 2;
+  endfunction
+
+  // Release 2.1 sends measurements of cleared sums for a period that waits
+  // for its swap when memory BIST starts, which release 3.4 cuts, so
+  // MBIST_START is written only after SWAP_PENDING reads 0 with no period
+  // end near.
+  task automatic swap_clear();
+    logic [31:0] status;
+    logic [1:0]  response;
+    for (int i = 0; i < 4000; i++) begin
+      while (!period_end_far())
+        @(negedge core_clk);
+      axi_read(ADDR_STATUS, status, response);
+      if (response == OKAY && status[SWAP_PENDING] === 1'b0 && period_end_far())
+        return;
+      lite_wait($urandom_range(200, 20));
+    end
+    bench_error("SWAP_PENDING never read 0 away from a period end");
+  endtask
+
   // Memory BIST to its end, with MBIST_DONE read and cleared
   task automatic bist_run(input logic [31:0] other_commands, input int accesses = 0);
     logic [31:0] status;
+    swap_clear();
     reg_write(ADDR_CMD, CMD_MBIST_START | other_commands, 4'h1);
     repeat (accesses)
       random_access();
@@ -1578,6 +1713,7 @@ module lockstep_tb;
   task automatic directed_test();
     logic [31:0] status;
     bit          restart;
+    longint      cut_before;
     test_name = "directed";
     shadow_reset();
     for (int i = 0; i < 9; i++)
@@ -1668,7 +1804,9 @@ module lockstep_tb;
     frames_with_commits(3);
 
     // Memory BIST while the readout is held by the receiver, so that
-    // the later slots are cut; commits and catalog accesses meanwhile
+    // the later slots are cut; commits and catalog accesses meanwhile. The
+    // BIST starts early in the next frame, before that period can end and
+    // wait for its swap.
     for (int hold = 0; hold < 3; hold++) begin
       step = "memory BIST in a readout";
       directed_setup(1);
@@ -1676,16 +1814,26 @@ module lockstep_tb;
       reg_write(ADDR_CMD, CMD_CAT_LOADED, 4'h1);
       reg_write(ADDR_CTRL, 32'h1);
       frames_with_commits(3);
-      sink_hold = 1'b1;
-      frames_with_commits(1);
-      core_wait(40 + 400 * hold);
+      sink_hold  = 1'b1;
+      cut_before = figure_records_cut;
+      next_frame(FRAME_NORMAL, 0, 0, 0, 0, 4);
       fork
-        bist_run(0, 12);
+        send_frame(32, restart);
         begin
-          core_wait(100 + 300 * hold);
-          sink_hold = 1'b0;
+          lite_wait($urandom_range(300, 20));
+          reg_write(ADDR_CMD, CMD_COMMIT, 4'h1);
+          core_wait(2000 + 400 * hold);
+          fork
+            bist_run(0, 12);
+            begin
+              core_wait(100 + 300 * hold);
+              sink_hold = 1'b0;
+            end
+          join
         end
       join
+      if (figure_records_cut == cut_before)
+        bench_error("memory BIST cut no record of the held readout");
     end
 
     // Records held over two period ends, so that the swap waits and
@@ -1747,7 +1895,9 @@ module lockstep_tb;
       reg_read(ADDR_STATUS, status);
     end
 
-    // Each reset in each core cycle of a catalog access and a register write
+    // Each reset in each core cycle of a catalog access and a register write.
+    // A core reset due late in a catalog read comes after its response
+    // instead (core_reset_clear).
     step = "resets across transfers";
     directed_setup(1);
     directed_catalog(10);
@@ -1779,7 +1929,8 @@ module lockstep_tb;
       end
     end
 
-    // Accesses in the first cycle after each reset
+    // Accesses in the first cycle after each reset. After a lite reset the
+    // master holds them until edge PORT_EDGE (port_settle).
     step = "first cycle after reset";
     for (int i = 0; i < 9; i++) begin
       fork
