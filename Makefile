@@ -267,9 +267,10 @@ signoff-layouts:
 	  $(MAKE) --no-print-directory LEVEL=$$level synth gds || exit 1; \
 	done
 	$(MAKE) --no-print-directory release-2.1
+	$(MAKE) --no-print-directory LEVEL=wce_s16 release-2.1-start
 
 # The command's run of one level
-signoff-level: synth gds release-2.1
+signoff-level: synth gds release-2.1 release-2.1-start
 	signoff run signoff/$(LEVEL).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)
 
 signoff-checks:

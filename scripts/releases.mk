@@ -122,3 +122,19 @@ release-2.1: $(RELEASE_2_1_RESULTS)/6_final.def
 
 release-2.1-check:
 	echo "$(RELEASE_2_1_DEF_SHA256)  $(RELEASE_2_1_RESULTS)/6_final.def" | sha256sum -c
+
+# The frozen check loads its start under the level's top, so the 16-slot
+# level's start is release 2.1's final DEF with only its DESIGN statement
+# named wce_s16. The copy must differ from the checked DEF in that line
+# alone.
+RELEASE_2_1_START_S16 := $(RELEASE_2_1_DIR)/wce_s16_start.def
+
+$(RELEASE_2_1_START_S16): $(RELEASE_2_1_RESULTS)/6_final.def
+	$(MAKE) --no-print-directory release-2.1-check
+	sed 's/^DESIGN wce ;$$/DESIGN wce_s16 ;/' $< > $@.tmp
+	test "$$(diff $< $@.tmp | grep -c '^[<>]')" = 2
+	grep -q '^DESIGN wce_s16 ;$$' $@.tmp
+	mv $@.tmp $@
+
+release-2.1-start: $(if $(filter wce_s16,$(LEVEL)),$(RELEASE_2_1_START_S16))
+.PHONY: release-2.1-start

@@ -27,9 +27,11 @@ gds   = "build/wce_s16/orfs/results/ihp-sg13g2/wce_s16/fill/6_final.gds"
 
 # Release 2.1 rebuilt from its commit (make release-2.1, hash checked). Both
 # levels keep its ports, outline, pins and pin order, so a chip takes
-# either level with no change to its floorplan.
+# either level with no change to its floorplan. The check loads the start
+# under this level's top, so the start is release 2.1's final DEF with its
+# DESIGN statement alone named wce_s16 (make release-2.1-start).
 [frozen]
-start = "build/release_2_1/src/build/flow/orfs/results/ihp-sg13g2/wce/eco/6_final.def"
+start = "build/release_2_1/wce_s16_start.def"
 keep  = ["ports", "outline", "pins", "pin_order"]
 
 # ----------------------------------------------------------------------------
