@@ -60,8 +60,9 @@ S1     serious   Offsets latched at a period start miss that period's      The s
                  first table, which is built during the previous period    slots and offsets before the first table is built
 S2     serious   A star outside its moved window stays invalid for ever    Slot released after MISS_LIMIT invalid records, the       tracking
                                                                            star re-enters at zero offset
-S3     serious   A lite reset changes configuration under running core     Registers read by the other domain take a reset that      sign-off crossings,
-                 logic between two core edges                              asserts and releases on their own clock                   equivalence (note 1)
+S3     serious   A lite reset changes configuration under running core     Registers read by the other domain or driving a macro's   check-raw-resets
+                 logic between two core edges                              enable or address take a reset that asserts and           (note 1)
+                                                                           releases on their own clock
 S4     serious   A reset of one domain alone creates a false command       Stored toggle copies load without acting while either     reset_core, reset_lite
                  (memory BIST start)                                       reset is seen in the core
 S5     serious   A truncated frame gives a wrong centroid marked valid     Stream errors flag the period, its records are invalid    stream
@@ -93,15 +94,16 @@ which a deferral in the register bank cannot see. Cutting covers both.
 
 Note 1. The hazard of S3 is asynchronous and cannot be seen in RTL
 simulation, and it is not simulated on the netlist. What holds it is the
-structure. In the RTL the configuration, status, toggle and request
-registers take the synchronized reset of their own domain, so they change
-only on a clock edge, and setup and hold between core_clk and lite_clk are
-timed. The sign-off crossing check shows that each raw reset reaches only
-its synchronizer chains, and the sign-off equivalence checks compare the
-netlist's resets with the RTL's register by register. The reset_lite run
-shows only the synchronous behaviour of interface specification section
-5.1 (registers at their reset values, pending commands dropped, the core
-running on).
+structure. In the RTL every register whose value the other domain reads,
+STATUS.READY and SCAN_BUSY among them, and every register that drives a
+macro's enable or address takes the synchronous reset of its own domain, so
+it changes only on a clock edge, and setup and hold between core_clk and
+lite_clk are timed. make check-raw-resets lists every register on a raw,
+asynchronously asserted reset whose output reaches the other domain or a
+macro's enable or address pin, and fails on any. The sign-off crossing
+check does not judge reset crossings. The reset_lite run shows only the
+synchronous behaviour of interface specification section 5.1 (registers at
+their reset values, pending commands dropped, the core running on).
 
 4 Power Recovery Review
 =======================
@@ -376,3 +378,37 @@ at the grounded-fill bound and the drop and current density are scaled
 by its ratio (make fill-power). The extraction probe is the command's own
 timing run on the filled layout (run 60). The density configurations run
 with --only drc, so their verdict is SIGNOFF PARTIAL with TM2.c open.
+
+10 Fault Review of Release 3.3
+==============================
+
+Release 3.3's RTL was read against the requirements and the interface
+specification cycle by cycle, at both levels. The reading showed six
+faults, F1 to F6, each with an input that shows it, except F6, which no
+simulation can show. Release 3.4 mends them (specification, section 19).
+The table gives each case, the fix and the test or check that failed on
+release 3.3's RTL and passes on release 3.4's.
+
+=====  ========  ========================================================  ========================================================  =========================
+Case   Severity  Failing case                                              Fix                                                       Covered by
+=====  ========  ========================================================  ========================================================  =========================
+F1     serious   Two core events in consecutive core cycles flip the       Each event toggle changes at most once in two core        stream
+                 event toggle twice between two lite_clk samples, so       cycles, and an event in the cycle after a change is
+                 STATUS.STREAM_ERR can stay clear                          held for one cycle (7.2)
+F2     serious   A core reset late in a CAT_DATA_LO read clears the read   The read data register takes no reset and loads only      catalog
+                 data after the acknowledge left, and the read ends OKAY   for the catalog's read (interface 3.5)
+                 with zero
+F3     serious   Writes in the first three lite_clk cycles after           The port takes a request only once the register bank's    reset_lite
+                 lite_rst_n is released are accepted while the register    synchronous reset has ended (interface 5.3)
+                 bank is in reset and lost
+F4     serious   A CMD write while the core is in reset is answered OKAY   Refused with SLVERR while STATUS.CORE_RESET reads 1       reset_core
+                 and does nothing, so software waiting for MBIST_DONE      (interface 3.3)
+                 hangs
+F5     serious   Memory BIST while a period waits for its swap: its        The waiting period is marked when BIST starts and its     mbist (case bist_swap)
+                 records leave as measurements of cleared sums and count   readout is cut (interface 3.4)
+                 misses
+F6     serious   STATUS.READY and SCAN_BUSY and the sum macros' port A     Every such register on the synchronous reset of its own   check-raw-resets
+                 enables come from registers on the raw core reset, so a   clock (7.3)
+                 reset between two edges of the reading clock can make
+                 them metastable
+=====  ========  ========================================================  ========================================================  =========================

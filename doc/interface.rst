@@ -78,23 +78,33 @@ pix_eol of line FRAME_LINES - 1. Horizontal blanking may be zero cycles. At
 least 4 cycles without a beat must separate the last beat of a frame from the
 first beat of the next (section 4.6 of the specification derives this figure).
 
-The stream is parsed while CTRL.ENABLE and READY are 1. The following
-stream errors are detected. Each sets STATUS.STREAM_ERR and the
+The stream is parsed while CTRL.ENABLE and READY are 1. When parsing
+starts because ENABLE or READY rises, also after memory BIST and after a
+core reset, beats are ignored up to the next pix_sof without a stream error.
+The stream errors below are detected. Each sets STATUS.STREAM_ERR and the
 stream-error flag of the current coaddition period, so that every record of
-that period is invalid.
+that period is invalid. An error that comes after the last frame of a
+period has ended, whether between frames or in a frame dropped while the
+swap is pending (specification section 5.3), flags the next period instead.
 
 ==========================================  ==================================================
 Error                                       Outcome
 ==========================================  ==================================================
-pix_sof on a beat that is not the first     The frame in progress is abandoned and not
-beat of the expected frame                  counted. The beat starts a new frame at line 0.
+pix_sof on a beat that is not the first     The frame in progress is abandoned. The beat
+beat of the expected frame                  starts a new frame at line 0.
 pix_eol on a beat other than beat 1023      The line ends there and the line count advances.
-A beat 1024 or later of a line              The beat is ignored.
+                                            On the last line of a frame the frame is
+                                            abandoned.
+A beat 1024 or later of a line              The beat is ignored, but its pix_eol ends the
+                                            line and its pix_sof abandons the frame and
+                                            starts a new one, as in the rows above.
 A beat between frames without pix_sof       The beat is ignored.
 ==========================================  ==================================================
 
-A frame that was abandoned leaves in the sums whatever it had added. Its
-period is flagged, so no record of it can be taken as valid.
+An abandoned frame is not counted, neither in its period nor in DROPPED.
+Its window table is not handed over, and it sets neither TABLE_LATE nor
+OVERRUN. It leaves in the sums whatever it had added, and its period is
+flagged, so no record of it can be taken as valid.
 
 2.3 Centroid records
 --------------------
@@ -117,11 +127,13 @@ lite_awready and lite_wready are then high together for one cycle. A read is
 accepted when lite_arvalid is high, no write is being accepted in that cycle
 and no response is waiting. If a read and a write are both valid in the same
 cycle, the write is taken first. Responses are held until taken.
-lite_wstrb applies per byte to every read-write register. A write to a
-read-only address or an address with no register is ignored with an OKAY
-response. Reads of such addresses return zero, and bits that a register does
-not define read as zero. Address bits [1:0] are ignored, so a read or write
-at 0x001 to 0x003 acts on the register at 0x000, and so on for every word.
+lite_wstrb applies per byte to every read-write register. A write to CMD
+acts only if lite_wstrb[0] is set, and a write to STATUS clears sticky bits
+only if lite_wstrb[1] is set. A write to a read-only address or an address
+with no register is ignored with an OKAY response. Reads of such addresses
+return zero, and bits that a register does not define read as zero. Address
+bits [1:0] are ignored, so a read or write at 0x001 to 0x003 acts on the
+register at 0x000, and so on for every word.
 
 2.5 Levels
 ----------
@@ -139,7 +151,7 @@ SLOT field of a record         0 to 11     0 to 15
 Slot of the record with TLAST  11          15
 CONFIG.SLOTS                   12          16
 CONFIG read value              0x0200100C  0x02001010
-ID read value                  0x57434503  0x57434503
+ID read value                  0x57434504  0x57434504
 =============================  ==========  ==========
 
 The SLOT field is four bits wide in both levels. ID is the same in both,
@@ -157,7 +169,7 @@ RO read-only, W1C write one to clear, WO write-only (reads return zero).
 =======  ============  ======  ============  =================================================
 Offset   Name          Access  Reset         Content
 =======  ============  ======  ============  =================================================
-0x000    ID            RO      0x57434503    Block identifier and revision
+0x000    ID            RO      0x57434504    Block identifier and revision
 0x004    CTRL          RW      0x00000000    [0] ENABLE: accept frames
 0x008    CMD           WO      0             [0] COMMIT attitude, [1] MBIST_START, [2] CAT_LOADED
 0x00C    STATUS        RO/W1C  see 3.2       Status and sticky events
@@ -165,7 +177,7 @@ Offset   Name          Access  Reset         Content
 0x014    FRAME_LINES   RW      2048          [11:0] lines per frame, 32 to 2048
 0x018    COADD_FRAMES  RW      1             [7:0] frames per coaddition period, 1 to 255
 0x01C    CAT_COUNT     RW      0             [9:0] catalog entries scanned, 0 to 512
-0x020    THRESHOLD     RW      0             [31:0] zeroth-moment threshold
+0x020    THRESHOLD     RW      0             [31:0] zeroth-moment threshold, unsigned
 0x024    FOCAL         RW      2048          [11:0] focal length in pixels
 0x028    CENTER_X      RW      0x4000        [15:0] optical centre x, unsigned, 4 fraction bits
 0x02C    CENTER_Y      RW      0x4000        [15:0] optical centre y, unsigned, 4 fraction bits
@@ -187,18 +199,26 @@ changes with every release that software can tell from the one before it at
 the ports or registers. Releases 1.0 to 2.0 were built before that rule and
 all return revision 0x01. Releases and revisions are listed below.
 
-========  ==========  ========  ==========================================================
-Revision  ID          Releases  Behaviour at the ports and registers
-========  ==========  ========  ==========================================================
-0x01      0x57434501  1.0       A record whose sums are read after MBIST_START leaves as a
-                                measurement
-0x01      0x57434501  1.1, 2.0  Such a record leaves as a cut record and sets
-                                STATUS.BIST_CUT (section 3.4), otherwise as release 1.0
-0x02      0x57434502  2.1       As releases 1.1 and 2.0, apart from the ID read data
-0x03      0x57434503  3.0       As release 2.1 in both wce and wce_s16, apart from the ID
-                                read data and the read data of CONFIG. wce_s16 also sends
-                                16 records a period, with slot numbers 12 to 15
-========  ==========  ========  ==========================================================
+========  ==========  ==========  ==========================================================
+Revision  ID          Releases    Behaviour at the ports and registers
+========  ==========  ==========  ==========================================================
+0x01      0x57434501  1.0         A record whose sums are read after MBIST_START leaves as a
+                                  measurement
+0x01      0x57434501  1.1, 2.0    Such a record leaves as a cut record and sets
+                                  STATUS.BIST_CUT (section 3.4), otherwise as release 1.0
+0x02      0x57434502  2.1         As releases 1.1 and 2.0, apart from the ID read data
+0x03      0x57434503  3.0 to 3.3  As release 2.1 in both wce and wce_s16, apart from the ID
+                                  read data and the read data of CONFIG. wce_s16 also sends
+                                  16 records a period, with slot numbers 12 to 15
+0x04      0x57434504  3.4         As release 3.0 in both wce and wce_s16, apart from the ID
+                                  read data and these changes: no event is lost (section
+                                  3.2), a core reset late in a catalog read leaves it OKAY
+                                  with the entry's bits (section 3.5), writes right after a
+                                  lite reset are stored (section 5.3), a CMD write during a
+                                  core reset is refused with SLVERR (section 3.3), and a
+                                  period that waits for its swap at MBIST_START sends cut
+                                  records (section 3.4)
+========  ==========  ==========  ==========================================================
 
 A driver that must know whether cut records can arrive takes revision 0x02
 or later as yes and 0x01 as unknown.
@@ -223,15 +243,17 @@ diagonal and zero elsewhere.
 Registers FRAME_LINES, COADD_FRAMES, CAT_COUNT, THRESHOLD, FOCAL, CENTER_X,
 CENTER_Y, MISS_LIMIT and CTRL are read by the core continuously. Software must
 change them only while CTRL.ENABLE is 0 and no scan is running, except
-THRESHOLD and MISS_LIMIT, which may change at any time. A value outside the
-stated range is stored as written and gives no defined behaviour.
+THRESHOLD and MISS_LIMIT, which may change at any time, and CTRL.ENABLE,
+which may be cleared at any time. A value outside the stated range is stored
+as written and gives no defined behaviour.
 
 3.2 STATUS
 ----------
 
 The STATUS register holds live state in bits [7:0] and sticky events in bits
-[15:8]. A sticky bit is set by its event and cleared by writing 1. lite_irq is
-high while any sticky bit in [13:8] is set whose IRQ_EN bit is set. BIST_CUT
+[15:8]. A sticky bit is set by its event and cleared by writing 1. Every
+event sets its bit, even one in the cycle of its clear. lite_irq is high
+while any sticky bit in [13:8] is set whose IRQ_EN bit is set. BIST_CUT
 has no interrupt enable, because MBIST_DONE always follows it.
 
 ====  ===============  ======  =================================================================
@@ -245,7 +267,7 @@ Bit   Name             Access  Meaning
 5     CORE_RESET       RO      The core is in reset
 6     SWAP_PENDING     RO      A period has ended and waits for the idle set (overrun)
 8     PERIOD_DONE      W1C     All records of a period were sent
-9     TABLE_LATE       W1C     A frame began with the previous window table
+9     TABLE_LATE       W1C     A frame end found no new window table (specification 3.4)
 10    OVERRUN          W1C     Frames were dropped because the idle set was not clear
 11    STREAM_ERR       W1C     A stream error was detected (section 2.2)
 12    MBIST_DONE       W1C     Memory BIST finished
@@ -253,19 +275,27 @@ Bit   Name             Access  Meaning
 14    BIST_CUT         W1C     A record was cut by memory BIST (section 3.4)
 ====  ===============  ======  =================================================================
 
+CORE_RESET reads 1 from the second rising edge of lite_clk after core_rst_n
+falls until the fourth after core_rst_n is released. MBIST_PASS reads 0
+while memory BIST runs, and from a core reset until a memory BIST ends with
+no fail flag.
+
 3.3 Commands
 ------------
 
 Writing 1 to a CMD bit issues that command once. Writing 0 has no effect.
 Bits may be combined in one write and act in the order CAT_LOADED, MBIST_START,
-COMMIT.
+COMMIT. A write to CMD while STATUS.CORE_RESET reads 1 is answered with SLVERR
+and has no effect. A command answered with OKAY takes effect unless a core
+reset arrives before it has done so, because a core reset ends whatever the
+core was doing.
 
 * COMMIT copies ATT0 to ATT8 into the core and starts a catalog scan for the
   next frame. It is ignored, setting COMMIT_LOST, while a scan runs, while the
   catalog is invalid, while memory BIST runs, or before READY.
 * MBIST_START starts memory BIST (section 3.4) unless it is already running.
   Functional operation stops until it ends.
-* CAT_LOADED marks the catalog valid.
+* CAT_LOADED marks the catalog valid. It is ignored while memory BIST runs.
 
 3.4 Memory BIST
 ---------------
@@ -280,18 +310,26 @@ s0_g1_odd, s1_g0_even, s1_g0_odd, s1_g1_even, s1_g1_odd. The test takes
 catalog is invalid, the accumulator clears all sum macros (1024 cycles), and
 READY rises again. Frames that arrive meanwhile are ignored.
 
+MBIST_START stops a running catalog scan, and SCAN_BUSY falls. A window
+table that was completed and waits for its frame end is kept, and it is
+taken at the first frame end after the BIST. A period that is still taking
+frames starts again, on cleared sums, with the first frame after READY
+rises.
+
 A readout that is in progress when memory BIST starts, or that begins while
 it runs, still sends all N_STARS records of its period with TLAST on the last
 one, in slot order, as section 2.3 requires. The sum macros belong to the BIST
 from the core clock cycle in which MBIST_START takes effect, and the
 accumulator clears them after it. A slot is cut if the read data of all its sums
 has not returned to the centroid unit by that cycle, and so is every later
-slot of the same readout. A cut record
-has VALID, EDGE, OVERLAP, STREAM, LOW, OUTSIDE and EMPTY at 0, which no other
-record has, so each cut record can be told from the stream alone. Its PERIOD,
-SLOT, INDEX and DROPPED fields are those of the period; CX, CY and MZERO hold
-no measurement, and INDEX is 0 for a slot that held no star. Each cut record
-sets STATUS.BIST_CUT.
+slot of the same readout. A period that has ended and waits for its swap
+(STATUS.SWAP_PENDING 1) when MBIST_START takes effect loses its sums to the
+BIST as well. Its readout follows after the BIST, and every record of it is
+cut. A cut record has VALID, EDGE, OVERLAP, STREAM, LOW, OUTSIDE and EMPTY
+at 0, which no other record has, so each cut record can be told from the
+stream alone. Its PERIOD, SLOT, INDEX and DROPPED fields are those of the
+period; CX, CY and MZERO hold no measurement, and INDEX is 0 for a slot that
+held no star. Each cut record sets STATUS.BIST_CUT.
 
 Records whose sums were read before MBIST_START took effect are sent as
 measured. A record that has already left, or that is waiting on cen_* when
@@ -329,12 +367,14 @@ cycle. The catalog may be written during a scan. An entry written during a
 scan is seen by that scan only if its address has not been read yet, so the
 order of the two is free and software must not rely on it.
 
-While the core is in reset, for 4 lite_clk cycles after core_rst_n is
-released, or while memory BIST runs, a write of CAT_DATA_HI or a read of
-CAT_DATA_LO is answered with SLVERR, does not touch the macro and leaves
-CAT_ADDR unchanged. A core reset that arrives while such an access is pending
-ends it with SLVERR, and the entry then holds either its old or its new
-value.
+While STATUS.CORE_RESET reads 1 or memory BIST runs, a write of CAT_DATA_HI
+or a read of CAT_DATA_LO is answered with SLVERR, does not touch the macro
+and leaves CAT_ADDR unchanged. A core reset that arrives while such an access
+is pending ends it with SLVERR, and the entry then holds either its old or
+its new value. For a read of CAT_DATA_LO this holds only for a core reset
+that arrives before the sixth rising edge of core_clk after its address
+handshake. A core reset that arrives after that edge leaves the read OKAY,
+and the read returns the entry's bits.
 
 4 Centroid Record
 =================
@@ -364,6 +404,10 @@ VALID is 1 exactly when EDGE, OVERLAP, STREAM, LOW, OUTSIDE and EMPTY are all 0,
 except in a record cut by memory BIST (section 3.4), which has all seven at 0.
 For an EMPTY slot the fields CX, CY, MZERO and INDEX are zero.
 
+STREAM is also set in every record of a period that follows a period cut
+short by CTRL.ENABLE falling (specification section 5.1). This does not set
+STATUS.STREAM_ERR.
+
 5 Resets
 ========
 
@@ -381,18 +425,20 @@ core_rst_n       Clears the core: predictor, scheduler slots and offsets, cutter
                  shifter, accumulator state, centroid unit, record port, period count,
                  memory BIST, catalog valid and the counts PERIODS, DROPPED and BEATS.
                  Sums become undefined and are cleared (1024 cycles) before READY
-                 rises. The register bank keeps its values.
-                 A pending catalog access ends with SLVERR.
+                 rises. The register bank keeps its values. CMD writes and
+                 catalog accesses are answered as sections 3.3 and 3.5 give.
 lite_rst_n       Returns every register to its reset value and clears the AXI4-Lite
-                 state. Pending commands are dropped. The core keeps running with the
-                 reset register values, so software must set CTRL.ENABLE again.
+                 state. Pending commands are dropped, but a catalog write that the
+                 core has already taken is still made. The core keeps running with
+                 the reset register values, so software must set CTRL.ENABLE again.
 ===============  ========================================================================
 
 Registers whose value is read in the other clock domain (configuration,
-status, command toggles and catalog request and response) take a reset that
-asserts and releases on their own clock, so a reset never changes such a
-value between two edges of the reading clock. Command toggles are handled so
-that a reset of either domain creates no command (specification section 7.3).
+every status bit, command toggles and catalog request and response) take a
+reset that asserts and releases on their own clock, so a reset never changes
+such a value between two edges of the reading clock. Command toggles are
+handled so that a reset of either domain creates no command (specification
+section 7.3).
 
 5.2 Minimum length
 ------------------
@@ -420,11 +466,14 @@ lite_irq                    0 during lite reset
 scan_out                    0 outside test mode
 ==========================  =====================================================
 
-After either reset ends, the first access may come in the first cycle of its
-clock. An AXI4-Lite request presented in the first lite_clk cycle after
-lite_rst_n is released is held by the master, as the protocol requires, and is
-accepted when the synchronized reset ends two lite_clk cycles later. A beat in
-the first core_clk cycle after READY rises is taken.
+The register port accepts no request while the register bank is in reset.
+An AXI4-Lite request presented from the first lite_clk cycle after
+lite_rst_n is released is held by the master, as the protocol requires, and
+is accepted at the sixth rising edge of lite_clk after the release.
+Every write that is accepted is stored. Across a core reset the register
+port keeps working, but CMD writes and catalog accesses are answered with
+SLVERR until STATUS.CORE_RESET reads 0 (sections 3.3 and 3.5). A beat with
+pix_sof in the first core_clk cycle after READY rises starts a frame.
 
 6 Test Ports
 ============

@@ -99,7 +99,8 @@ Otherwise its predicted position in sixteenths is::
     p_x = CENTER_X + sign(r_0) q_x,   p_y = CENTER_Y + sign(r_1) q_y
 
 with sign(0) = +1. A shared sequential divider forms both quotients, one
-quotient bit per cycle. A scan of 512 entries takes about 30,000 cycles.
+quotient bit per cycle. A scan of 512 entries takes at most 30,000 cycles,
+plus one cycle for each catalog access made during the scan.
 
 2.2 Brightest-N list and slot positions
 ---------------------------------------
@@ -178,6 +179,9 @@ for the frame in which that table is used.
 
 The cutter takes the shadow table at the end of each frame. If no table was
 completed since the last hand-over, the previous table stays in force and
+TABLE_LATE is set. A scan that starts after a table was completed, and
+before the frame end that takes it, replaces that table. If the scan has
+not finished by that frame end, the previous table stays in force and
 TABLE_LATE is set. At a period boundary a late table, or an ordinary table
 taken there, keeps the old slots and offsets for the whole new period: the
 settle is discarded, prev takes cur, cur is unchanged, and no slot stays
@@ -291,20 +295,35 @@ line.
 5.1 Frames and periods
 ----------------------
 
-Frames are counted while CTRL.ENABLE is 1 and READY is 1. A frame counts when
-its last line ends normally. After COADD_FRAMES counted frames the period
-ends and the sets swap at that frame end. The first frame after ENABLE rises
-begins a period. While ENABLE is 0, beats are not accumulated.
+Frames are counted while CTRL.ENABLE is 1 and READY is 1. A frame counts
+when its last line ends normally, with pix_eol on beat 1023. A frame whose
+last line ends on another beat, or that an early pix_sof cuts, is abandoned
+(section 5.2). After COADD_FRAMES counted frames the period ends and the
+sets swap at that frame end. Unless a period waits for its swap, the first
+frame after ENABLE rises begins a period. While ENABLE is 0, beats are not
+accumulated.
+
+When ENABLE falls, the frame in progress ends without a stream error, and
+the sums of the period so far stay in the active set. If the active set
+holds such sums when ENABLE rises, every record of the new period has
+STREAM set. Otherwise the new period begins with a clear stream flag, even
+if stray beats flagged it before ENABLE fell.
+
+A period that waits for its swap when ENABLE falls is kept. Frames after
+ENABLE rises are dropped as in an overrun, and the swap takes place at the
+first frame end after the idle set is clear (section 5.3).
 
 5.2 Period flags
 ----------------
 
-For every slot the period collects EDGE (no window in some frame) and OVERLAP
-(fewer than 256 output pixels in some frame). For the whole period it
-collects STREAM (a stream error) and DROPPED (frames were dropped before the
-period began). A frame abandoned by an early pix_sof keeps the partial sums
-it added, but it is not counted, its table is not handed over, and its
-flags are not collected. Its stream error goes to the period in progress.
+For every slot the period collects EDGE (no window in some frame) and
+OVERLAP (fewer than 256 output pixels in some frame). For the whole period
+it collects STREAM (a stream error) and DROPPED (frames were dropped before
+the period began). A frame abandoned by an early pix_sof, or by pix_eol on a
+beat other than 1023 of its last line, keeps the partial sums it added. It
+is not counted, its table is not handed over, TABLE_LATE is not set, and its
+flags are not collected. A stream error flags the period in progress, or the
+next period once the last frame of the period in progress has ended.
 
 5.3 Readout and overrun
 -----------------------
@@ -314,14 +333,18 @@ slot N_STARS - 1, with both parity macros of the slot's group read at once. A
 slot takes 128 reads and the whole set N_STARS x 128 reads (1,536 at 12
 slots and 2,048 at 16). Each word is cleared through port B after its
 read. The unit sends each slot's record on the stream port and to the
-scheduler. cen_tready low stops the readout between records.
+scheduler. cen_tready low holds the readout, and while a record waits on
+the port the unit reads at most the two slots after it.
 
 If the idle set is not yet clear when a period ends, the swap is pending.
-Every frame that starts while the swap is pending is dropped, including
-the frame at whose end the swap takes place: it adds nothing, collects no
-flags, is counted in DROPPED, and sets OVERRUN. The swap takes place at
-the first frame end after the idle set is clear, and the next period's
-records carry DROPPED. No sum is ever corrupted.
+Every frame that starts while the swap is pending is dropped, including the
+frame at whose end the swap takes place: it adds nothing, collects no flags,
+and, unless it is abandoned, is counted in DROPPED and sets OVERRUN. The end
+of a dropped frame still takes a completed table, sets TABLE_LATE if there
+is none, and loads BEATS. The swap takes place at the first frame end after
+the idle set is clear, and the next period's records carry DROPPED. The idle
+set of a readout that memory BIST cut is clear only once its last record has
+been sent. No sum is ever corrupted.
 
 5.4 Centroid
 ------------
@@ -392,10 +415,13 @@ capture cycle is timed as a mode of its own (section 13.4).
 -------------
 
 A lite-domain command reaches the core as a toggle, and the core acts once on
-each change. A core-domain event reaches the lite domain as a level held for
-at least two core cycles, or as a toggle. Configuration registers are read
-directly, because they change only on lite_clk edges, which are core_clk
-edges.
+each change. A core-domain event (PERIOD_DONE, TABLE_LATE, OVERRUN,
+STREAM_ERR, MBIST_DONE, COMMIT_LOST, BIST_CUT) reaches the lite domain as a
+toggle that changes at most once in two core cycles, so every lite_clk
+sample sees every change. An event in the core cycle after a change is held
+for one cycle and changes the toggle then. Every event therefore sets its
+sticky bit. Configuration registers are read directly, because they change
+only on lite_clk edges, which are core_clk edges.
 
 7.3 Resets
 ----------
@@ -404,10 +430,14 @@ Each reset reaches the other domain through a synchronizer of its own. Only
 that copy aborts a pending handshake or selects an SLVERR response. While
 either reset is active as seen in the core, each command toggle's value is
 loaded into the core's stored copy without acting on it, so a reset of one
-domain alone never creates a command. Registers that launch a request into
-the other domain, are read by it, or drive a macro's enables or address take
-a reset that asserts and releases on their own clock. In test mode the
-synchronizers are bypassed.
+domain alone never creates a command. Every register that launches a
+request into the other domain or is read by it (STATUS.READY and SCAN_BUSY
+among them), and every register that drives a macro's enable or address,
+takes the synchronous reset, which asserts and releases on its own clock.
+make check-raw-resets lists every register on a raw reset, asserted
+asynchronously, whose output reaches the other domain or a macro's enable
+or address pin, and fails if it finds one. In test mode the synchronizers
+are bypassed.
 
 8 Size
 ======
@@ -1453,28 +1483,29 @@ feeds the read response register u_core.u_lite.rdata[K]. A free tie of the
 other level, named revision_spare_K, is placed beside it, and both are
 marked dont-touch (flow/revision_ties.tcl).
 
-make check-revision-ties (scripts/check_revision_ties.py) lists the ties
-by query on the final DEF against REVISION (0x03) and REVISION_REACH
-(20 um). It fails where a bit's tie is missing or of the wrong level for
-the byte, where a bit is folded into logic so that its net does not reach
-rdata[K] through logic cells alone, and where the nearest free tie of the
-other level lies beyond the reach. check-revision-ties-bad must fail on a
-folded bit, a free tie moved out of reach and the byte 0x02. On the first
-layouts each tie lay 1.5 to 3.7 um from its load and 1.9 to 4.0 um from
-its free tie.
+make check-revision-ties (scripts/check_revision_ties.py) lists the ties by
+query on the final DEF against REVISION (0x04, the ID register's revision
+since release 3.4) and REVISION_REACH (20 um). It fails where a bit's tie
+is missing or of the wrong level for the byte, where a bit is folded into
+logic so that its net does not reach rdata[K] through logic cells alone,
+and where the nearest free tie of the other level lies beyond the reach.
+check-revision-ties-bad must fail on a folded bit, a free tie moved out of
+reach and the byte 0x02. On the first layouts each tie lay 1.5 to 3.7 um
+from its load and 1.9 to 4.0 um from its free tie.
 
 15.6 A later revision
 ---------------------
 
-A later revision is a metal-only change. For each bit that changes, the
-load pin in u_core.u_lite moves from its tie's net to the output of
-revision_spare_K, by the Metal1 and Metal2 wiring and vias at that spot.
-The old tie is left free beside it, so the bit can change back in the
-same way. No cell is added, removed or moved. The check is then run with
-the new byte (REVISION). It takes as a bit's tie whichever of the pair
-drives the read data, so a changed bit is checked from revision_spare_K.
-Its bad cases include a copy of the final layout with bit 2 moved to its
-free tie in this way, which must pass as revision 0x07 and fail as 0x03.
+A later revision that changes no other logic is a metal-only change. For
+each bit that changes, the load pin in u_core.u_lite moves from its tie's
+net to the output of revision_spare_K, by the Metal1 and Metal2 wiring and
+vias at that spot. The old tie is left free beside it, so the bit can
+change back in the same way. No cell is added, removed or moved. The check
+is then run with the new byte (REVISION). It takes as a bit's tie whichever
+of the pair drives the read data, so a changed bit is checked from
+revision_spare_K. Its bad cases include a copy of the final layout with bit
+0 moved to its free tie in this way, which must pass as revision 0x05 and
+fail as 0x04.
 
 15.7 Power
 ----------
@@ -1530,22 +1561,13 @@ wce_s16  tie_spare_west_20_lo_net        Metal2 tracks north and south of the
 16.2 Frozen references
 ----------------------
 
-A level whose nets the stage reroutes is frozen against its own release
-3.0 final DEF, which the main flow still builds and make release-3.0-start
-checks by its hash. Ports, outline, pins, pin order, netlist, placement,
-base layers and clock tree are kept, every routing and cut layer is held,
-and the rerouted nets alone are excepted. Its footprint against release
-2.1 then rests on that hash, on release 3.0's frozen check against release
-2.1, and on check-views, which still compares its LEF with release 2.1's.
-A level with no rerouted net keeps its frozen check against release 2.1's
-final DEF, since a start equal to the final layout cannot be compared.
-
-=======  ======================================  ==============================
-Level    Frozen start                            Kept
-=======  ======================================  ==============================
-wce      release 2.1 final DEF (49d13263...)     ports, outline, pins, pin order
-wce_s16  release 3.0 final DEF (e06e35e4...)     all, every layer but one net
-=======  ======================================  ==============================
+Each level is frozen against release 2.1's final DEF, which make
+release-2.1 rebuilds from its commit and checks by its hash: ports,
+outline, pins and pin order are kept. A level whose nets the stage
+reroutes keeps that check, and its sign-off configuration lists the
+rerouted nets as its frozen exceptions, which the stage compares with its
+own list. check-views compares each level's LEF with release 2.1's. Since
+release 3.4 the stage reroutes no net at either level.
 
 Every hand-off SPEF is read back in the timing tool with the hand-off
 netlist, one corner at a time, and check-views fails where a loaded net is
@@ -1827,3 +1849,73 @@ clone of the release commit, with an empty build folder and an empty HOME:
 SIGNOFF PASS at both levels with nothing pending in the main
 configurations, the density configurations with only TM2.c open, every
 own check passing and make exiting 0.
+
+
+19 Release 3.4
+==============
+
+Release 3.4 mends six faults of release 3.3's RTL at both levels and lays
+both levels out anew with release 3.3's flow, fill included. The ports,
+outline, pins, pin order and supply taps stay those of release 2.1
+(section 16.2), and ID reads 0x57434504 (interface specification, section
+3.1).
+
+19.1 Mends
+----------
+
+==========================  ==============================================
+Fault                       Mend
+==========================  ==============================================
+Two core events in          wce_bridge: each event toggle changes at most
+consecutive cycles cancel   once in two core cycles, and an event in the
+                            cycle after a change is held for one cycle
+                            (section 7.2)
+A core reset late in a      wce_pred: the catalog read data register takes
+catalog read gives zero     no reset, and loads only for the catalog's own
+                            read
+Writes just after a lite    wce_lite: the port takes a request only once
+reset are lost              the register bank's synchronous reset has
+                            ended (bank_ready)
+A CMD write during a core   wce_regs: a CMD write while STATUS.CORE_RESET
+reset does nothing          reads 1 is answered with SLVERR and issues no
+                            command
+Memory BIST while a period  wce_cent: a period that waits for its swap
+waits for its swap          when memory BIST starts is marked
+                            (bist_waiting), and its readout is cut
+Status and macro enables    wce_acc swept, wce_sched state, wce_cut's
+on the raw core reset       period registers and form_a, form_b: the
+                            synchronous core reset (section 7.3)
+==========================  ==============================================
+
+The testbench has a test of each fault that fails on release 3.3's RTL
+and passes on release 3.4's (stream, catalog, reset_lite, reset_core and
+mbist). make check-raw-resets reads the synthesized netlist and lists
+every register on a raw reset whose output reaches the other clock domain
+or an SRAM macro's enable, address or mask pin. The lockstep check against
+release 2.1 keeps its stimulus clear of the changed behaviours: no core
+reset meets a pending CMD write or a catalog read past its fourth cycle,
+and no request is presented before the seventh lite_clk edge after a lite
+reset.
+
+19.2 Layout
+-----------
+
+Both levels are laid out by the main flow from synthesis to fill. The
+joints stage finds no net in pieces at either level, so the fill stage
+reads the main flow's final files. The Activ fill is drawn again for the
+new cell outlines (make activ-fill-draw) and committed per level.
+
+With no clock keep-out, make fill-timing read a core_clk skew across the
+fill's bounds of 0.634 ns at wce and 0.613 ns at wce_s16, over 0.6 ns at
+the slow corner, from the accumulator's read and port B registers and the
+sum wrappers. The fill adds up to 0.048 pF to the trunk nets on their
+path. Every clock net on the paths from core_clk to 25 or more of the
+sinks that read over 0.58 ns is kept clear of fill as in section 18.3: 26
+nets at wce and 31 at wce_s16 (flow/fill_rules.toml). No cell changed.
+
+19.3 Release
+------------
+
+Release 3.4 is judged as release 3.3 (section 18.5), by make signoff in one
+clean clone of the release commit, after a recording run of the new
+layouts has renewed runs/signoff.csv.
