@@ -31,7 +31,7 @@ Target                          Result
                                 patch, routed again on the metal alone
 ``make fill``                   Metal fill into the database, DEF and GDS, and the
                                 committed Activ fill into the GDS
-``make activ-fill-draw``        The Activ fill file, drawn once for release 3.3
+``make activ-fill-draw``        The Activ fill file, drawn for each release laid out anew
 ``make fill-timing``            Every mode at the fill's bounds, slow and fast corners
 ``make fill-power``             Peak power with the fill grounded, drop and current
                                 density scaled
@@ -39,7 +39,7 @@ Target                          Result
 ``make check-base-layers``      Base layers of the GDS by XOR against a reference
 ``make check-fill-lef``         LEF of the filled layout against the unfilled one's
 ``make picture``                doc/layout_LEVEL.png
-``make signoff``                Release 3.3: both levels' sign-off runs, density rules
+``make signoff``                Release 3.4: both levels' sign-off runs, density rules
                                 and own checks
 ``make prove-survivors``        Sequential equivalence of the surviving mutants, with
                                 their readers, a verdict per survivor and slot count
@@ -63,6 +63,8 @@ Target                          Result
                                 routing's repairs, by class, and the skew across gates
 ``make hit-test-paths``         Setup of the stage-1 hit test by register, slow corner
 ``make check-revision-ties``    Revision tie cells of ID, their loads and free ties
+``make check-raw-resets``       Registers on a raw reset that reach the other clock
+                                domain or a macro's enable, address or mask pin
 ``make check-clock-spacing``    Double spacing of the clock nets on the final layout
 ``make gate-groups``            Registers behind each clock gate
 ``make check-spares``           Free spare cells by type and region, their reach and ties
@@ -93,10 +95,11 @@ CI runs ``make ci`` through ``.ci/run``. It runs the model's self-test and
 then, for the 16-slot level and then the 12-slot one, the flow through
 placement with its constraint and macro checks, the floorplan check, the
 gate-groups check, the early sign-off on the placed design, the
-equivalence check of the placed netlist, and the attitude, enables,
+equivalence check of the placed netlist, the raw-reset check of the
+synthesized netlist, and the attitude, enables,
 hand-over, forced-read BIST, faulty-macro BIST and register benches on the
 RTL, each with its bad case, and the failure cases of the project's own
-checks. Beside these from the start it runs the sign-off command's lock,
+checks, the raw-reset check's among them. Beside these from the start it runs the sign-off command's lock,
 design and bench checks at both levels and its mutant and coverage checks
 at 16 slots. The lockstep check against release 2.1's RTL runs in ``make
 signoff`` alone.
@@ -106,12 +109,8 @@ signoff`` alone.
 
 The README's table of targets (section 1) takes each figure from the
 check below, in the run that the README names. Rows that the README no
-longer shows keep release 3.2's figures, which release 3.3 did not move
-(throughput 1.000 at both levels, hit test slack +2.376 / +1.585 ns,
-revision ties within 1.9 to 3.8 um, spares 739 / 812 with a reach of 312
-/ 302 um, scan chains of 957 to 958 and 1,101 to 1,102 flops, footprint
-frozen against release 2.1, hold buffers 1,360 / 1,302, clock insertion
-2.28 / 2.44 ns and skew 0.44 / 0.49 ns without fill).
+longer shows are judged by the same checks in release 3.4's release run,
+whose own checks all pass or are listed in the README.
 
 ==============================  ==============================================
 Row                             Check
@@ -136,7 +135,7 @@ Filled DEF, base layers, LEF    ``make check-fill-def``, ``make check-base-layer
 Extra DRC, stricter antenna     ``make full-drc-copy``, ``make antenna-strict``
 TopMetal2 in the block          ``make check-tm2``
 Frozen footprint                Sign-off frozen check
-Frozen layout of release 3.0    ``make joints-check``, sign-off frozen check
+Raw resets across domains       ``make check-raw-resets``
 LEF pins and taps, SPEF nets    ``make check-views``, ``make check-level-pins``
 Revision tie cells              ``make check-revision-ties``
 Registers, final netlist        ``make sim-registers``
@@ -147,15 +146,16 @@ Mutants, all / control          Sign-off mutants, caught by the own bench alone
 Coverage, logic cells           Sign-off coverage and size
 ==============================  ==============================================
 
-The rows with fill take release 3.3's own timing run at the fill's
+The rows with fill take the project's own timing run at the fill's
 bounds, since the sign-off command's extraction does not see fill.
 
 3 Releases
 ==========
 
 Each release is built from a clean clone, which must hold the commits
-named here (the build takes them by ``git archive``). Release 3.3's
-release commit is named in the README. Releases 3.2 (commit 1bbc625, run
+named here (the build takes them by ``git archive``). Release 3.4's
+release commit is named in the README. Releases 3.3 (commit 44ae82d, run
+record release_3_3), 3.2 (commit 1bbc625, run
 record release_3_2), 3.0 (commit 495f459, run record release_3_0), 2.1
 (e118790), 2.0 (5b40907), 1.1 (33d28cc) and 1.0 (fc71b1c) stay buildable
 from their commits. The table gives the target that builds each release.
@@ -163,20 +163,22 @@ from their commits. The table gives the target that builds each release.
 ==========  ==============================  ============================================================
 Release     Target                          Build
 ==========  ==============================  ============================================================
-3.3         ``make signoff``                Both levels synthesized, laid out and taken through the
-                                            joints and fill stages, release 2.1 rebuilt (below) and
-                                            release 3.0's 16-slot DEF checked by its hash, the sign-off
+3.4         ``make signoff``                Both levels synthesized, laid out and taken through the
+                                            joints and fill stages, release 2.1 rebuilt (below) with
+                                            the 16-slot frozen start named wce_s16, the sign-off
                                             run of each level side by side, the shared peak power and
                                             level pin checks, then each level's own checks and hand-off
                                             views beside its density rules. ``SIGNOFF_ARGS=--release``
                                             makes it the release run. ``make full-drc`` and ``make
                                             antenna-strict`` (each with ``LEVEL=...``) need the layouts
+3.3         ``make signoff`` in a clone of  Commit 44ae82d, release 3.3's RTL and layouts with fill
+            44ae82d                         (run record release_3_3)
 3.2         ``make signoff`` in a clone of  Commit 1bbc625, the same layouts without fill (run record
             1bbc625                         release_3_2)
 3.1         ``make signoff`` in a clone of  Commit b62dfd8, the same layouts, with the power targets
             b62dfd8                         against release 1.1 failing (run record release_3_1)
-3.0         ``make release-3.0-check``      Commit 495f459: its layouts are the main flow's final files,
-                                            which the flow still builds, checked against run 44
+3.0         ``make signoff`` in a clone of  Commit 495f459, final DEFs checked against run 44 (run
+            495f459                         record release_3_0)
 2.1         ``make release-2.1``            Commit e118790 in build/release_2_1, which rebuilds release
                                             2.0 inside it and runs its metal-only change, final DEF
                                             checked against runs 34 to 36

@@ -192,8 +192,8 @@ M4     minor     The purpose says 0x02 tells 1.1 and later from 1.0,       Text:
 M5     minor     The tie level of spare inputs is not given, and the       Every spare input is tied low but the flip-flops' reset;  check-spares and its bad
                  decode relies on B1 and A1 staying low                    check-spares holds the levels, and the ECO stops if an    case (tie high), ECO
                                                                            input left tied is not on a tie low (12.3)                connection step
-M6     minor     The lockstep check's allowed difference is not defined    The difference is allowed only on lite_rdata while it     sim-lockstep-bad (ID
-                 in time: rdata holds the ID read between responses        holds the data of a read of ID, from that response to     0x57434503)
+M6     minor     The lockstep check's allowed difference is not defined    The difference is allowed only on lite_rdata while it     sim-lockstep-bad (a 
+                 in time: rdata holds the ID read between responses        holds the data of a read of ID, from that response to     wrong ID) 
                                                                            the next one or a lite reset (14)
 M7     minor     Reads at 0x001 to 0x003 return ID, which the interface    Text: address bits [1:0] are ignored (interface 2.4)      bench registers test,
                  does not state                                                                                                      lockstep

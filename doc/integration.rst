@@ -12,20 +12,20 @@ Window Coaddition Engine: Integration Notes
 The window coaddition engine is handed to chip integration as a hard block
 in IHP SG13G2. The hand-off holds the GDS, a LEF abstract with the supply
 taps and blockages, a timing model with its parasitics and constraints,
-and the peak-power figure with its stimulus. Release 3.2 is current. It
-hands off release 3.1's layouts unchanged, signed off at both levels by
-one clean rebuild (run 56), with the density and antenna results of
-section 1.3. It comes in two levels from one RTL and one flow, wce with 12
-star slots and wce_s16 with 16, which have the same ports, outline, signal
-pins, pin order and supply taps as release 2.1, so a chip takes either
-level without a change to its floorplan, grid or constraints (section 9).
-The layouts are those of release 3.0. At wce_s16 one spare tie net is
-routed again on the metal by the joints stage (section 8), and wce keeps
-release 3.0's final DEF byte for byte. The testbench gives a new peak
-window, so the power figures differ from release 3.0's (section 2.3).
+and the peak-power figure with its stimulus. Release 3.4 is current. It
+mends six faults of release 3.3's RTL (ID 0x57434504, interface
+specification, section 3.1) and lays out both levels anew with release
+3.3's flow, fill included. It comes in two levels from one RTL and one
+flow, wce with 12 star slots and wce_s16 with 16, which have the same
+ports, outline, signal pins, pin order and supply taps as release 2.1, so
+a chip takes either level without a change to its floorplan, grid or
+constraints (section 9). Section 8 gives what changes for the chip and
+release 3.4's figures. Sections 1.3 to 7 and 9.3 give the figures of
+releases 3.1 to 3.3, each with the run that made it, and where section 8
+gives a figure anew, section 8 holds.
 
 The sign-off of release 3.1 is run 48, a recording run of both levels on
-the layouts of section 8 (run record release_3_1). It was made in two parts
+the layouts of section 8.3 (run record release_3_1). It was made in two parts
 at each level, the layout, logic and timing checks and then the bench,
 power and drop on the new peak window, and passed every check that it ran.
 The release run of the same layouts, run 49, made in a clean clone of the
@@ -557,9 +557,9 @@ must take them from the hand-off constraints.
 
 After core_rst_n is released, the block clears its sums (1024 cycles) and
 then sets STATUS.READY. Beats that arrive before READY are ignored. An
-AXI4-Lite request presented in the first lite_clk cycle after lite_rst_n
-is released is accepted two cycles later, when the synchronized reset
-ends. The effect of each reset is given in the Window Coaddition Engine
+AXI4-Lite request presented from the first lite_clk cycle after
+lite_rst_n is released is accepted at the sixth rising edge of lite_clk
+after the release, once the register bank has left reset. The effect of each reset is given in the Window Coaddition Engine
 Interface, section 5. In test mode the synchronizers are bypassed, and the
 reset ports drive the registers directly.
 
@@ -792,8 +792,69 @@ The views leave the following to the chip.
 * The fast corner takes the SRAMs' Liberty at -55 C, since the kit has none
   at -40 C.
 
-8 Metal-Only Change of Release 3.1
-==================================
+8 Release 3.4
+=============
+
+8.1 Changes for the chip
+------------------------
+
+Release 3.4 changes the RTL at both levels, so both layouts are new: every
+cell, wire, via and fill shape may differ from release 3.3's. The outline,
+signal pins, pin order, taps, TopMetal1 straps and the LEF abstract stay
+(section 9.2). For the chip this means the following.
+
+* The GDS, netlists, parasitics, timing models, hand-off constraints and
+  peak-power file of both levels are new. The chip's GDS merge, DRC, LVS,
+  timing and test patterns must be run again with them.
+* The chip's straps must be checked against the new shared peak figure
+  (section 8.2).
+* Software reads ID 0x57434504 and sees the changes of revision 0x04
+  (interface specification, section 3.1): no event is lost, a core reset
+  late in a CAT_DATA_LO read leaves it OKAY with the entry's bits, a
+  register request right after a lite reset is held until the register
+  bank leaves reset and then stored, a CMD write while STATUS.CORE_RESET
+  reads 1 is answered with SLVERR, and a period that waits for its swap
+  when memory BIST starts sends cut records. A driver that waits for
+  MBIST_DONE after a core reset must check the CMD write's response.
+* The chip's reset timing is unchanged: the resets' bounds in the hand-off
+  constraints stay (section 5).
+
+8.2 Figures
+-----------
+
+The figures below are those of release 3.4's release run (run 73, a clean
+clone of 30f2a06), whose layouts equal run 71's byte for byte (GDS
+SHA-256 4ba68534... at wce, 1be2c25b... at wce_s16), and of run 71 for the
+fill's bounds and the density. Power, drop and current rest on the SRAMs'
+Liberty, so they are estimates.
+
+=========================================  ===================  ===================
+Figure                                     wce                  wce_s16
+=========================================  ===================  ===================
+Sign-off power in the peak window (mW)     43.532               42.105
+Shared peak figure (mW)                    43.532               43.532
+Load of the grid check, 1.25 x (mW)        54.416               54.416
+Static drop at that load, no fill          0.896%               0.804%
+Current density at that load, no fill      21.6% (VSS Metal1)   21.5% (VDD Metal1)
+TopMetal1 strap under tap 2, VSS (mA)      13.35                13.47
+Setup slack func, sign-off (ns)            +1.103               +1.130
+Hold slack func, sign-off, fast (ns)       +0.047               +0.071
+Setup slack func with fill (ns)            +0.991               +1.038
+Hold with fill, lowest, fast (ns)          +0.042               +0.061
+Clock skew with fill (ns)                  0.550                0.524
+Clock insertion with fill (ns)             2.666                2.521
+Density, Activ / Metal1 to 5 / TopMetal1   35.66 / 39.87 to     35.93 / 39.50 to
+(%)                                        46.07 / 46.51        45.64 / 46.39
+=========================================  ===================  ===================
+
+The peak window is the same 90 cycles as before (2,678,830 to 2,679,704
+ns), and the shared figure rises from 43.396 to 43.532 mW, so the grid's
+load rises from 54.245 to 54.416 mW. Fill is kept off 26 clock nets at wce
+and 31 at wce_s16 (specification, section 19.2), so the chip must not
+fill inside the outline below TopMetal2, as before.
+
+8.3 Metal-Only Change of Release 3.1
+------------------------------------
 
 Release 3.1 changes the wiring of one net of wce_s16 and nothing else of
 either layout. A chip's extraction of the hand-off layout reads the DEF
@@ -839,7 +900,7 @@ For the chip this means the following.
   the new GDS.
 * wce's GDS is release 3.0's. Its views are written again from the same
   layout, and its peak-power file changes with the new window.
-* Software sees no change. ID reads 0x57434503 at both levels.
+* Software saw no change. ID read 0x57434503 at both levels.
 
 Release 2.1 was a metal-only change of release 2.0, which reconnected
 twelve spare cells on Via1 to Metal5 to set the revision byte of ID to
@@ -866,7 +927,7 @@ Item                     wce                    wce_s16
 Star slots (N_STARS)     12                     16
 Records a period         12                     16
 CONFIG read value        0x0200100C             0x02001010
-ID read value            0x57434503             0x57434503
+ID read value            0x57434504             0x57434504
 Cell and module name     wce                    wce_s16
 Views                    build/wce/views        build/wce_s16/views
 Sign-off configuration   signoff/wce.toml       signoff/wce_s16.toml
@@ -894,12 +955,10 @@ this.
   final DEF, rebuilt from commit e118790 by ``make release-2.1`` with its
   SHA-256 checked (49d13263...f077). It keeps ports, outline, pins and pin
   order, with no exception.
-* wce_s16's sign-off configuration holds a frozen check against its own
-  release 3.0 final DEF, rebuilt by the main flow with its SHA-256 checked
-  (e06e35e4...), which run 44 held to release 2.1 in the same way as wce.
-  It keeps ports, outline, pins, pin order, netlist, placement, base
-  layers and clock tree, and every routing and cut layer but the rerouted
-  net.
+* wce_s16's sign-off configuration holds the same frozen check against a
+  copy of that DEF whose DESIGN statement alone is named wce_s16 (make
+  release-2.1-start), since the check loads the start under the level's
+  top.
 * ``make check-views`` compares each level's LEF pins and taps with
   release 2.1's LEF (section 7.3).
 * ``make check-level-pins`` compares the two levels' LEFs with each other,
@@ -947,9 +1006,8 @@ wce_s16 in a window of the same length.
 9.4 Changes for the chip
 ------------------------
 
-Against release 3.0 a chip sees the changes of section 8 and a new shared
-peak figure (43.396 mW against 41.628 mW, section 2.3). Against release 2.1
-it sees the following.
+Against release 3.3 a chip sees the changes of section 8.1. Against
+release 2.1 it sees the following.
 
 * The floorplan, grid, TopMetal2 straps, pins and taps stay (section 9.2).
 * The block's GDS, netlists, parasitics, timing models, hand-off
@@ -957,9 +1015,9 @@ it sees the following.
   chip's GDS merge, DRC, LVS and timing must be run with the level's
   views.
 * Test patterns are made on the level's own netlist (section 6.1).
-* Software reads ID as 0x57434503 and CONFIG as the level's value. Every
+* Software reads ID as 0x57434504 and CONFIG as the level's value. Every
   other register and every port behaves as in release 2.1, apart from the
-  slot count.
+  slot count and the changes of revision 0x04 (section 8.1).
 
 10 Open Items
 =============

@@ -1292,8 +1292,8 @@ five supply taps, so a chip takes either level without a change to its
 floorplan, grid or constraints. Three findings of release 2.0 are answered
 in the same base layers. A read-only register gives the slot count, each
 revision bit of ID comes from a tie cell of its own, and each class of hold
-buffer gets a measure of its own. ID reads 0x57434503 (revision 0x03) in
-both levels, and every other port and register read behaves as in release
+buffer gets a measure of its own. ID read 0x57434503 (revision 0x03) in
+both levels, and every other port and register read behaved as in release
 2.1 apart from CONFIG and the slot count (interface specification, section
 2.5).
 

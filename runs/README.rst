@@ -202,6 +202,20 @@ Run    Level     What                                            Result
                                                                  (memory), make exit 2
 65     wce       signoff run --release again in run 64's clone,  SIGNOFF PASS, 31 passed; reruns pass on
                  then the checks that read peak power            44ae82d
+66     both      new tests and raw-reset check on 09df6e3 and    each test fails on 09df6e3; check: 14
+                 7f46350, scratch copies                         findings, then 2 (form_a, form_b)
+67     both      make synth gds of 7f46350, fill-timing          superseded; skew 0.687 / 0.632 ns
+68     both      signoff run --only lock,design,bench, 3144fa5   bench 16 of 16 at both levels
+69     both      make synth gds of 3144fa5, fill-timing, own     skew 0.634 / 0.613 ns with no keep-out;
+                 layout checks, sim-lockstep                     other checks pass, lockstep no mismatch
+70     both      signoff run --record, all but coverage,         wce 27 passed; wce_s16 frozen failed
+                 mutants, gatesim, faults                        (start's top), then passed
+71     both      Activ fill drawn again, clock keep-outs, fill,  skew 0.550 / 0.524 ns, PASS; density
+                                                                 PARTIAL, TM2.c open
+                 fill-timing, fill checks, density
+72     both      .ci/run in a fresh clone of 734edb2             24 passed, 0 failed in 981 s
+73     both      make signoff --release, clean clone of          SIGNOFF PASS both; own checks pass but
+                 30f2a06                                         power-targets at wce; make exit 2
 =====  ========  ==============================================  ==========================================
 
 2. Records
@@ -240,4 +254,6 @@ Record                          Subject
                                 release run (runs 50 to 58)
 ``release_3_3.rst``             Release 3.3, fill inside the block, timing at the
                                 fill's bounds, the release run (runs 59 to 64)
+``release_3_4.rst``             Release 3.4, six RTL faults mended, both levels laid
+                                out anew, the release run (runs 66 to 73)
 ==============================  =====================================================
