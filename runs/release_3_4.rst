@@ -237,8 +237,14 @@ workload run. With release 3.4's RTL and bench that run ends the band two
 core cycles (20 ns) earlier than release 1.1's bench does on its netlist,
 and the check refuses a netlist window that differs from the RTL run's,
 so release 1.1's power was not read; power-targets-bad reads its output.
-The cause of the shift was not traced (the record of release 3.3 read
-this tree's band end as 2.67975e6 ns). make signoff ended at 19:10 with
+Probes after run 73, each a workload run at wce on a scratch copy, traced
+the shift to the mend at the register port: release 3.3's bench on
+release 3.3's RTL and release 3.4's bench on release 3.3's RTL end the
+band at 2,679,753 ns; release 3.3's bench on release 3.4's RTL ends it at
+2,679,733 ns, and at 2,679,753 ns once wce_lite.sv and wce_core.sv are
+those of 09df6e3 (reverting wce_acc, wce_sched, wce_bridge or wce_cut
+alone left 2,679,733 ns). The check must take release 1.1's windows from
+release 1.1's own bench, which was not done in this release. make signoff ended at 19:10 with
 exit 2 after 149 minutes.
 
 7. Before and After
