@@ -238,8 +238,9 @@ core cycles (20 ns) earlier than release 1.1's bench does on its netlist,
 and the check refuses a netlist window that differs from the RTL run's,
 so release 1.1's power was not read; power-targets-bad reads its output.
 Probes after run 73, each a workload run at wce on a scratch copy, traced
-the shift to the mend at the register port: release 3.3's bench on
-release 3.3's RTL and release 3.4's bench on release 3.3's RTL end the
+the shift to the mend at the register port (release 3.3's bench ran with
+its expected ID set to 0x57434504): release 3.3's bench on release 3.3's
+RTL and release 3.4's bench on release 3.3's RTL end the
 band at 2,679,753 ns; release 3.3's bench on release 3.4's RTL ends it at
 2,679,733 ns, and at 2,679,753 ns once wce_lite.sv and wce_core.sv are
 those of 09df6e3 (reverting wce_acc, wce_sched, wce_bridge or wce_cut
