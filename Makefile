@@ -255,7 +255,7 @@ SIGNOFF_CHECKS := check_floorplan check_floorplan_bad gate-groups gate-groups-ba
                   views check-views check-views-bad power-fail-cases \
                   check-fill-def check-fill-def-bad check-base-layers check-base-layers-bad check-fill-lef check-fill-lef-bad \
                   fill-timing fill-timing-bad fill-power fill-power-bad \
-                  $(if $(filter wce,$(LEVEL)),power-targets power-targets-bad sim-lockstep sim-lockstep-bad)
+                  $(if $(filter wce,$(LEVEL)),power-targets power-targets-bad power-lines-fail-cases sim-lockstep sim-lockstep-bad)
 
 # Checks that read both levels
 SHARED_CHECKS  := peak-power peak-power-bad check-level-pins check-level-pins-bad

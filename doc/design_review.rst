@@ -412,3 +412,10 @@ F6     serious   STATUS.READY and SCAN_BUSY and the sum macros' port A     Every
                  reset between two edges of the reading clock can make
                  them metastable
 =====  ========  ========================================================  ========================================================  =========================
+
+F3's mend starts the workload run's lines two core cycles earlier than
+release 1.1's RTL under its own bench does, so J1's fix (section 8), which
+took both releases' windows from this tree's RTL run, no longer held
+release 1.1's netlist run to its own window. Release 1.1's windows now
+come from its own RTL runs (specification, sections 17.1 and 19.4), and
+power-targets-bad fails on the cases of J1 against them.

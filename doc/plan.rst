@@ -1655,24 +1655,27 @@ release, which is laid out and signed off again.
 17.1 Power targets
 ------------------
 
-Both releases' power lines take their windows from this tree's RTL
-workload run, with release 2.0's method unchanged. Each release's netlist
-runs under its own testbench, and the two benches name the band window
-differently, so every netlist run is held to the RTL run's band window by
-name. No name of one window is compared with the other.
+Each release's power lines take their windows from its own RTL runs under
+its own testbench, with release 2.0's method unchanged, and each netlist
+run is held by name to the RTL run of its own bench. The two benches name
+the band window differently, so each release reads its own names, and no
+name of one window is compared with the other.
 
 =============  ============================  ============================
-Release        Netlist bench prints          Held to the RTL run's
+Release        Bench prints the band window  RTL runs
 =============  ============================  ============================
-1.1            peak_start_ns, peak_end_ns    band_start_ns, band_end_ns
-3.2 (wce)      band_start_ns, band_end_ns    band_start_ns, band_end_ns
+1.1            peak_start_ns, peak_end_ns    release 1.1's RTL and bench
+3.4 (wce)      band_start_ns, band_end_ns    this tree's RTL and bench
 =============  ============================  ============================
 
-Since both releases' windows come from one RTL run, the check that both
-take the same place guards nothing alone. make power-targets-bad therefore
-also moves release 1.1's band start in its netlist run by one cycle,
-removes that line, and reads the run against the 90-cycle window's names,
-and each must fail beside the releases swapped and the window moved.
+The peak windows and the idle line must lie in both releases on the same
+frame and line of the same run, with the same cycles and the same bounds
+in clock cycles from the edge that takes the line's first beat, since the
+two RTL runs need not start their lines in the same cycle (section 19.4).
+make power-targets-bad also moves release 1.1's band start in its netlist
+run by one cycle, removes that line, and reads the run against this tree's
+RTL run, whose peak_* is the 90-cycle window, and each must fail beside
+the releases swapped and the window moved by nine cycles.
 
 17.2 Survivors
 --------------
@@ -1919,3 +1922,14 @@ nets at wce and 31 at wce_s16 (flow/fill_rules.toml). No cell changed.
 Release 3.4 is judged as release 3.3 (section 18.5), by make signoff in one
 clean clone of the release commit, after a recording run of the new
 layouts has renewed runs/signoff.csv.
+
+19.4 Power targets
+------------------
+
+On release 3.4's RTL the workload run's lines start two core cycles
+earlier than on release 1.1's RTL under its own bench, and probe runs with
+release 3.3's wce_lite and wce_core put them back, so the shift comes with
+the register port's mend. Windows placed by one release's RTL run are
+therefore not those of the other's netlist run, and power targets place
+release 1.1's windows by release 1.1's own RTL under its own bench
+(section 17.1).

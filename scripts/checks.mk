@@ -136,34 +136,47 @@ POWER_TARGETS_CHECK     = $(CHECK_PYTHON) scripts/power_targets.py
 power-targets-level:
 	test "$(LEVEL)" = wce || { echo "FAIL power-targets holds only wce to release 1.1, not $(LEVEL)"; exit 1; }
 
-power-targets: power-targets-level release-1.1
+# Release 1.1's windows are placed by its own RTL under its own testbench,
+# which prints the band window as peak_start_ns and peak_end_ns, and its
+# netlist runs under that same bench. This tree's RTL starts the workload
+# run's lines two core cycles earlier (Window Coaddition Engine:
+# Specification, section 19.4), so windows of one release's runs do not fit
+# the other's.
+POWER_BASELINE_RTL := $(POWER_BASELINE_OUT)/rtl.f
+
+$(POWER_BASELINE_RTL): release-1.1
+	mkdir -p $(dir $@)
+	grep -v '^tb/' $(RELEASE_1_1_SOURCE)/tb/bench.f | sed 's|^rtl/|$(RELEASE_1_1_SOURCE)/rtl/|' > $@.tmp
+	test $$(grep -c '^$(RELEASE_1_1_SOURCE)/rtl/wce\.sv$$' $@.tmp) -eq 1
+	cmp -s $@.tmp $@ && rm $@.tmp || mv $@.tmp $@
+
+power-targets: power-targets-level release-1.1 $(POWER_BASELINE_RTL)
 	$(MAKE) --no-print-directory -j2 power-lines
 	$(MAKE) --no-print-directory -j2 power-lines POWER_LINES_DB=$(RELEASE_1_1_RESULTS) \
 	  POWER_LINES_OUT=$(POWER_BASELINE_OUT) POWER_LINES_UNITS=$(subst u_core.,,$(POWER_LINES_UNITS)) \
 	  POWER_LINES_BENCH="$(RELEASE_1_1_SOURCE)/rtl/wce_pkg.sv $(RELEASE_1_1_SOURCE)/tb/wce_tb.sv" \
-	  POWER_LINES_NETLIST_FIGURES=peak
+	  POWER_LINES_RTL_LIST=$(POWER_BASELINE_RTL) POWER_LINES_RTL_BENCH=$(RELEASE_1_1_SOURCE)/tb/wce_tb.sv \
+	  POWER_LINES_RTL_DEPS=$(RELEASE_1_1_SOURCE)/tb/wce_tb.sv \
+	  POWER_LINES_SCOPE=power_dump/bench/dut POWER_LINES_FIGURES=peak
 	mkdir -p $(CHECKS_DIR)
 	$(POWER_TARGETS_CHECK) --release $(POWER_LINES_OUT)/power_lines.csv \
 	  --baseline $(POWER_BASELINE_OUT)/power_lines.csv > $(POWER_TARGETS); \
 	  status=$$?; cat $(POWER_TARGETS); exit $$status
 
-# Both releases take their windows from this tree's RTL workload run, which
-# prints the band window as band_start_ns and band_end_ns (and gives peak_*
-# to the 90-cycle window). Release 1.1's netlist runs under its own bench,
-# which prints the band window as peak_start_ns and peak_end_ns: the check
-# of each netlist run holds those against the RTL run's band_* by name, and
-# this tree's band_* against band_*.
+# Each release's windows come from its own RTL runs, and each netlist run is
+# held to the RTL run of its own bench. The targets' windows must lie on the
+# same frame and line of the same run, with the same cycles and the same
+# offsets from the line's first beat, in both releases.
 #
 # The releases swapped must miss both targets; a release whose bench window
 # starts nine cycles later must fail on its place; release 1.1's netlist run
 # with its band start one cycle later, with its start line missing, or read
-# against the RTL run's 90-cycle window must each fail its window check,
-# which the same-place check (both files come from one RTL run) cannot see.
+# against this tree's RTL run, where peak_* is the 90-cycle window, must
+# each fail its window check.
 POWER_TARGETS_CASES    := $(CHECKS_DIR)/cases/power_targets
 POWER_TARGETS_CYCLE_NS := 9.708
 power_targets_window    = $(POWER_PYTHON) scripts/power_lines.py check --windows $(POWER_BASELINE_OUT)/windows.txt \
-                          --name peak_bench --figures $(1) --netlist-figures peak \
-                          --rtl-log $(POWER_BASELINE_OUT)/rtl/workload.log --netlist-log $(2)
+                          --name peak_bench --figures peak --rtl-log $(1)/rtl/workload.log --netlist-log $(2)
 
 power-targets-bad: power-targets-level
 	rm -rf $(POWER_TARGETS_CASES)
@@ -178,16 +191,16 @@ power-targets-bad: power-targets-level
 	! $(POWER_TARGETS_CHECK) --release $(POWER_TARGETS_CASES)/power_lines.csv \
 	  --baseline $(POWER_BASELINE_OUT)/power_lines.csv > $(POWER_TARGETS_CASES)/moved.log
 	grep '^FAIL window peak_bench is ' $(POWER_TARGETS_CASES)/moved.log
-	$(call power_targets_window,band,$(POWER_BASELINE_OUT)/peak_bench/netlist_run.log) \
+	$(call power_targets_window,$(POWER_BASELINE_OUT),$(POWER_BASELINE_OUT)/peak_bench/netlist_run.log) \
 	  > $(POWER_TARGETS_CASES)/good.log
 	awk '$$1 == "FIGURE" && $$2 == "peak_start_ns" { $$3 = sprintf("%.3f", $$3 + $(POWER_TARGETS_CYCLE_NS)) } { print }' \
 	  $(POWER_BASELINE_OUT)/peak_bench/netlist_run.log > $(POWER_TARGETS_CASES)/late.log
-	! $(call power_targets_window,band,$(POWER_TARGETS_CASES)/late.log) > $(POWER_TARGETS_CASES)/late.out
-	grep '^FAIL FIGURE peak_start_ns (the RTL run.s band_start_ns) is ' $(POWER_TARGETS_CASES)/late.out
+	! $(call power_targets_window,$(POWER_BASELINE_OUT),$(POWER_TARGETS_CASES)/late.log) > $(POWER_TARGETS_CASES)/late.out
+	grep '^FAIL FIGURE peak_start_ns is ' $(POWER_TARGETS_CASES)/late.out
 	grep -v '^FIGURE peak_start_ns ' $(POWER_BASELINE_OUT)/peak_bench/netlist_run.log > $(POWER_TARGETS_CASES)/lines.log
-	! $(call power_targets_window,band,$(POWER_TARGETS_CASES)/lines.log) > $(POWER_TARGETS_CASES)/lines.out
+	! $(call power_targets_window,$(POWER_BASELINE_OUT),$(POWER_TARGETS_CASES)/lines.log) > $(POWER_TARGETS_CASES)/lines.out
 	grep '^FAIL .*lines.log holds 0 lines FIGURE peak_start_ns, not one' $(POWER_TARGETS_CASES)/lines.out
-	! $(call power_targets_window,peak,$(POWER_BASELINE_OUT)/peak_bench/netlist_run.log) \
+	! $(call power_targets_window,$(POWER_LINES_OUT),$(POWER_BASELINE_OUT)/peak_bench/netlist_run.log) \
 	  > $(POWER_TARGETS_CASES)/other.out
 	grep -E '^FAIL FIGURE peak_(start|end)_ns is ' $(POWER_TARGETS_CASES)/other.out
 	@echo "power-targets-bad: every case failed for its reason"

@@ -28,9 +28,15 @@ POWER_LINES_PICKS   := peak_bench=workload peak=workload idle=workload:2:40 wind
 # peak_end_ns.
 POWER_LINES_FIGURES ?= band
 
-# The names under which the netlist run's bench prints that same window:
-# release 1.1's bench gives power-targets peak (scripts/checks.mk).
-POWER_LINES_NETLIST_FIGURES ?= $(POWER_LINES_FIGURES)
+# The RTL runs that place the windows, and the scope of their nets in the
+# dump: this tree's RTL under this tree's testbench, whose nets are in the
+# shared core. An earlier release's netlist is read in windows placed by its
+# own RTL under its own testbench (power-targets, scripts/checks.mk), so that
+# both runs of a window come from one bench.
+POWER_LINES_RTL_LIST  ?= $(SIM_DIR)/rtl.f
+POWER_LINES_RTL_BENCH ?= $(LEVEL_DEFINE) -DPOWER_DUMP_CORE tb/wce_tb.sv
+POWER_LINES_RTL_DEPS  ?= tb/wce_tb.sv $(wildcard rtl/*.sv)
+POWER_LINES_SCOPE     ?= power_dump/bench/dut/u_core
 
 POWER_LINES_NAMES   := $(foreach pick,$(POWER_LINES_PICKS),$(firstword $(subst =, ,$(pick))))
 POWER_LINES_CASES   := $(sort $(foreach pick,$(POWER_LINES_PICKS),$(firstword $(subst :, ,$(lastword $(subst =, ,$(pick)))))))
@@ -74,25 +80,32 @@ $(POWER_LINES_NETLIST): $(POWER_LINES_DB)/6_final.odb scripts/write_netlist.tcl
 # Each bench run is dumped whole at the top level of the RTL and of its
 # shared core, which shows the beats, the hit test, the catalog scan and
 # the readout.
-$(POWER_LINES_OUT)/rtl/%.vcd: $(SIM_DIR)/rtl.f tb/wce_tb.sv tb/power_dump.sv $(wildcard rtl/*.sv) \
-                              tests/cases/%$(POWER_CASE_SUFFIX).hex
+$(POWER_LINES_OUT)/rtl/%.vcd: $(POWER_LINES_RTL_LIST) $(POWER_LINES_RTL_DEPS) tb/power_dump.sv \
+                              tests/cases/%$(POWER_CASE_SUFFIX).hex $(POWER_LINES_OUT)/rtl_inputs.txt
 	mkdir -p $(dir $@)
-	$(call sim_rtl,power_dump,$(SIM_DIR)/rtl.f,$(LEVEL_DEFINE) -DPOWER_DUMP_CORE tb/wce_tb.sv tb/power_dump.sv,+test=$* \
+	$(call sim_rtl,power_dump,$(POWER_LINES_RTL_LIST),$(POWER_LINES_RTL_BENCH) tb/power_dump.sv,+test=$* \
 	  +dump_from_ns=0 +dump_to_ns=1e12 \
 	  +dump_file=$@.tmp) > $(POWER_LINES_OUT)/rtl/$*.log 2>&1 || (tail -20 $(POWER_LINES_OUT)/rtl/$*.log; false)
 	mv $@.tmp $@
 
-# The picks are kept in a file that changes only with them, so that a new
+# The RTL runs' inputs and the picks are kept in files that change only
+# with them, so that runs of another RTL or bench are made again and a new
 # pick finds its window again.
+$(POWER_LINES_OUT)/rtl_inputs.txt: power-lines-force
+	mkdir -p $(dir $@)
+	echo $(POWER_LINES_RTL_LIST) $(POWER_LINES_RTL_BENCH) > $@.tmp
+	cmp -s $@.tmp $@ && rm $@.tmp || mv $@.tmp $@
+
 $(POWER_LINES_OUT)/picks.txt: power-lines-force
 	mkdir -p $(dir $@)
-	echo $(POWER_LINES_DEPTH) $(POWER_LINES_FIGURES) $(POWER_LINES_NETLIST_FIGURES) $(POWER_LINES_PICKS) > $@.tmp
+	echo $(POWER_LINES_DEPTH) $(POWER_LINES_FIGURES) $(POWER_LINES_SCOPE) $(POWER_LINES_PICKS) > $@.tmp
 	cmp -s $@.tmp $@ && rm $@.tmp || mv $@.tmp $@
 
 $(POWER_LINES_WINDOWS): $(POWER_LINES_CASES:%=$(POWER_LINES_OUT)/rtl/%.vcd) $(POWER_LINES_OUT)/picks.txt \
                         scripts/power_lines.py
 	$(POWER_PYTHON) scripts/power_lines.py windows --rtl-dir $(POWER_LINES_OUT)/rtl --depth $(POWER_LINES_DEPTH) \
-	  $(addprefix --pick ,$(POWER_LINES_PICKS)) --figures $(POWER_LINES_FIGURES) --out $@.tmp \
+	  $(addprefix --pick ,$(POWER_LINES_PICKS)) --figures $(POWER_LINES_FIGURES) --scope $(POWER_LINES_SCOPE) \
+	  --out $@.tmp \
 	  --report $(POWER_LINES_OUT)/lines.txt \
 	  || (rm -f $@.tmp; false)
 	mv $@.tmp $@
@@ -101,8 +114,8 @@ $(POWER_LINES_WINDOWS): $(POWER_LINES_CASES:%=$(POWER_LINES_OUT)/rtl/%.vcd) $(PO
 # Activity of each window on the netlist
 # ---------------------------------------------------------------------------
 
-# An earlier release's netlist runs with its own package and testbench,
-# since today's bench first reads registers that the release lacks.
+# An earlier release's netlist runs with its own package and testbench, the
+# bench of its RTL runs.
 POWER_LINES_BENCH    ?= rtl/wce_pkg.sv tb/wce_tb.sv
 POWER_LINES_SIM_FILES = $(LEVEL_DEFINE) $(CELL_FILES) $(SRAM_CORES) $(SRAM_MODELS) $(POWER_LINES_NETLIST) \
                         $(POWER_LINES_BENCH) tb/power_dump.sv
@@ -123,7 +136,7 @@ $(POWER_LINES_OUT)/%/activity.vcd: $(POWER_LINES_WINDOWS) $(POWER_LINES_NETLIST)
 	  +dump_to_ns=$$(awk "BEGIN {printf \"%.3f\", $$end + $(POWER_MARGIN_NS)}") \
 	  +dump_file=$@.tmp) > $(dir $@)netlist_run.log 2>&1 || (tail -20 $(dir $@)netlist_run.log; false)
 	$(POWER_PYTHON) scripts/power_lines.py check --windows $(POWER_LINES_WINDOWS) --name $* \
-	  --figures $(POWER_LINES_FIGURES) --netlist-figures $(POWER_LINES_NETLIST_FIGURES) \
+	  --figures $(POWER_LINES_FIGURES) \
 	  --rtl-log $(POWER_LINES_OUT)/rtl/$(call power_lines_case,$*).log --netlist-log $(dir $@)netlist_run.log
 	printf 'peak_start_ns %s\npeak_end_ns   %s\n' $(call power_lines_window,$*,6) $(call power_lines_window,$*,7) \
 	  > $(dir $@)window.txt
@@ -175,7 +188,7 @@ $(POWER_LINES_TABLE): $(POWER_LINES_NAMES:%=$(POWER_LINES_OUT)/%/registers.tsv) 
 
 POWER_LINES_CASES_DIR := $(POWER_LINES_OUT)/cases
 power_lines_windows    = $(POWER_PYTHON) scripts/power_lines.py windows --rtl-dir $(1) --depth $(POWER_LINES_DEPTH) \
-                         $(addprefix --pick ,$(2)) --figures $(POWER_LINES_FIGURES) \
+                         $(addprefix --pick ,$(2)) --figures $(POWER_LINES_FIGURES) --scope $(POWER_LINES_SCOPE) \
                          --out $(POWER_LINES_CASES_DIR)/windows.out \
                          --report $(POWER_LINES_CASES_DIR)/lines.out
 power_lines_check      = $(POWER_PYTHON) scripts/power_lines.py check --windows $(POWER_LINES_WINDOWS) --name $(1) \

@@ -8,10 +8,10 @@ import re
 import sys
 from pathlib import Path
 
-SCOPE = "power_dump/bench/dut/u_core"
 LINE_BEATS = 1024
 
-# Nets of the shared core in the RTL that tell the line kinds apart
+# Nets of the RTL that tell the line kinds apart, in the scope that --scope
+# names: the shared core of this tree's RTL, the top of an earlier release's
 NETS = ("core_clk", "pix_valid", "pix_sof", "pix_eol", "cfg_enable", "sts_ready", "pred_busy", "sched_busy",
         "even_hit", "odd_hit", "form_a", "form_b", "form_slot", "rd_en", "clr_en", "sts_mbist_busy")
 
@@ -35,7 +35,7 @@ def read_text(path):
 # RTL dump, sampled at each rising edge of core_clk
 # ---------------------------------------------------------------------------
 
-def read_dump(path):
+def read_dump(path, scope_name):
     codes = {}
     scope = []
     step_ps = None
@@ -61,13 +61,13 @@ def read_dump(path):
                 scope.append(words[2])
             elif words[0] == "$upscope":
                 scope.pop()
-            elif words[0] == "$var" and "/".join(scope) == SCOPE and words[4] in NETS:
+            elif words[0] == "$var" and "/".join(scope) == scope_name and words[4] in NETS:
                 codes.setdefault(words[3], []).append(words[4])
             elif words[0] == "$enddefinitions":
                 break
         missing = sorted(set(NETS) - {net for names in codes.values() for net in names})
         if missing:
-            fail(f"{path}: no net {', '.join(missing)} in {SCOPE}")
+            fail(f"{path}: no net {', '.join(missing)} in {scope_name}")
 
         state = {net: "x" for net in NETS}
         time = 0
@@ -229,7 +229,7 @@ def windows(args):
         log_path = Path(args.rtl_dir) / f"{case}.log"
         log = read_text(log_path)
         bench_passed(log, log_path)
-        edges, samples, slots = read_dump(Path(args.rtl_dir) / f"{case}.vcd")
+        edges, samples, slots = read_dump(Path(args.rtl_dir) / f"{case}.vcd", args.scope)
         lines = find_lines(samples)
         for line in lines:
             line.update(describe(samples, slots, line, args.depth))
@@ -387,26 +387,18 @@ def check(args):
     if float(opened.group(1)) >= window["start"] or float(closed.group(1)) <= window["end"]:
         fail(f"{args.netlist_log}: the dump from {opened.group(1)} to {closed.group(1)} ns does not hold "
              f"window {args.name} from {window['start']} to {window['end']} ns")
-    # The netlist's bench may print the window under other names than the
-    # RTL run's (release 1.1's bench prints the band window as peak_*): each
-    # of its names is held to the RTL run's name of the same window, and a
-    # name that the RTL run gives to another window is never read.
-    own = args.netlist_figures or args.figures
-    names = {}
-    for name in set(re.findall(r"^FIGURE (\w+) ", gate, re.M)):
-        if own != args.figures and name.startswith(f"{args.figures}_"):
-            fail(f"{args.netlist_log} prints FIGURE {name}, a name that its bench does not give the window "
-                 f"{own}_start_ns to {own}_end_ns")
-        names[name] = args.figures + name[len(own):] if name.startswith(f"{own}_") else name
+    # The netlist run and the RTL run that placed the window come from one
+    # testbench, so every figure that the netlist run prints is held to the
+    # RTL run's of the same name, and the peak windows' own figures must be
+    # there.
+    names = set(re.findall(r"^FIGURE (\w+) ", gate, re.M))
     if args.name.startswith("peak"):
-        for end in ("start_ns", "end_ns"):
-            names[f"{own}_{end}"] = f"{args.figures}_{end}"
+        names |= {f"{args.figures}_start_ns", f"{args.figures}_end_ns"}
     for name in sorted(names):
         gate_value = figure(gate, name, args.netlist_log)
-        rtl_value = figure(rtl, names[name], args.rtl_log)
+        rtl_value = figure(rtl, name, args.rtl_log)
         if gate_value != rtl_value:
-            shown = name if names[name] == name else f"{name} (the RTL run's {names[name]})"
-            fail(f"FIGURE {shown} is {gate_value} in {args.netlist_log} and {rtl_value} in {args.rtl_log}")
+            fail(f"FIGURE {name} is {gate_value} in {args.netlist_log} and {rtl_value} in {args.rtl_log}")
     print(f"window {args.name} {window['start']:.3f} {window['end']:.3f} ns dumped by {args.netlist_log}")
 
 
@@ -421,6 +413,7 @@ def main():
     pick.add_argument("--out", required=True)
     pick.add_argument("--report", required=True, help="file for the line kinds of every run")
     pick.add_argument("--figures", default="peak", help="bench figures NAME_start_ns and NAME_end_ns of the peak")
+    pick.add_argument("--scope", default="power_dump/bench/dut/u_core", help="dump scope of the nets")
 
     verify = commands.add_parser("check", help="check the netlist run of one window")
     verify.add_argument("--windows", required=True)
@@ -428,8 +421,6 @@ def main():
     verify.add_argument("--rtl-log", required=True)
     verify.add_argument("--netlist-log", required=True)
     verify.add_argument("--figures", default="peak", help="bench figures NAME_start_ns and NAME_end_ns of the peak")
-    verify.add_argument("--netlist-figures", default=None,
-                        help="NAME under which the netlist's bench prints that window (default: --figures)")
 
     args = parser.parse_args()
     {"windows": windows, "check": check}[args.command](args)

@@ -12,8 +12,13 @@ from pathlib import Path
 TARGETS = [("peak", 0.85), ("idle", 0.70)]
 REPORTED = ["peak_bench", "peak", "idle", "window", "scan", "readout", "frame"]
 
-# Windows that both releases must take at the same place of the same run
-SAME_PLACE = ["peak_bench", "peak"]
+# Windows that both releases must take at the same place of the same run.
+# Each release's runs come from its own RTL and testbench, whose lines may
+# start some cycles apart, so a place is the run, frame and line, the
+# window's cycles and its bounds in clock cycles from the edge that takes
+# the line's first beat, to the nearest edge (a bench prints its window in
+# whole ns).
+SAME_PLACE = ["peak_bench", "peak", "idle"]
 
 
 def fail(message):
@@ -37,14 +42,25 @@ def read_totals(path):
 
 
 def read_places(path):
-    # Run, frame, line and bounds of each window in windows.txt
+    # windows.txt: period_ns, then lines "window NAME RUN FRAME LINE FROM TO
+    # CYCLES LINE_FROM LINE_TO KIND" with times in ns
     places = {}
+    period = None
     try:
         for line in Path(path).read_text().splitlines():
             words = line.split()
-            if len(words) >= 7 and words[0] == "window":
-                places[words[1]] = tuple(words[2:7])
-    except OSError as error:
+            if words[:1] == ["period_ns"]:
+                period = float(words[1])
+            if words[:1] != ["window"]:
+                continue
+            if len(words) != 11:
+                fail(f"{path}: cannot read '{line}'")
+            if not period:
+                fail(f"{path}: no period_ns before '{line}'")
+            start, end, line_start = float(words[5]), float(words[6]), float(words[8])
+            places[words[1]] = (words[2], words[3], words[4], words[7], str(round((start - line_start) / period)),
+                                str(round((end - line_start) / period)))
+    except (OSError, ValueError, IndexError) as error:
         fail(f"cannot read {path}: {error}")
     missing = [window for window in SAME_PLACE if window not in places]
     if missing:
@@ -86,7 +102,8 @@ def main():
         if release_places[window] != baseline_places[window]:
             faults += 1
             print(f"FAIL window {window} is {' '.join(release_places[window])} in the release and "
-                  f"{' '.join(baseline_places[window])} in the baseline (run, frame, line, from and to ns)")
+                  f"{' '.join(baseline_places[window])} in the baseline (run, frame, line, cycles, from and to "
+                  f"in cycles from the line's first beat)")
 
     if faults:
         fail(f"{faults} faults")
