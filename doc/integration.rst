@@ -20,25 +20,19 @@ flow, wce with 12 star slots and wce_s16 with 16, which have the same
 ports, outline, signal pins, pin order and supply taps as release 2.1, so
 a chip takes either level without a change to its floorplan, grid or
 constraints (section 9). Section 8 gives what changes for the chip and
-release 3.4's figures. Sections 1.3 to 7 and 9.3 give the figures of
-releases 3.1 to 3.3, each with the run that made it, and where section 8
-gives a figure anew, section 8 holds.
+release 3.4's main figures, and the other sections point to it rather than
+repeat them.
 
-The sign-off of release 3.1 is run 48, a recording run of both levels on
-the layouts of section 8.3 (run record release_3_1). It was made in two parts
-at each level, the layout, logic and timing checks and then the bench,
-power and drop on the new peak window, and passed every check that it ran.
-The release run of the same layouts, run 49, made in a clean clone of the
-commit that holds run 48's record, ended in SIGNOFF PASS at both levels.
-The sign-off figures of sections 2 to 9 are run 48's, and where the levels
-differ both are given. The figures of the project's own checks are those of
-the release run, run 49, on the same layouts. Figures that rest on the
-SRAMs' Liberty are marked as estimates. The ports are specified in the
-Window Coaddition Engine Interface, and the floorplan and clocking in the
-Window Coaddition Engine Specification. Release 3.2's release run, run
-56, rebuilt both final DEFs byte for byte in a clean clone and ended in
-SIGNOFF PASS at both levels with every own check passing, and its
-figures equal those given here where it made them.
+Unless a figure names another run, the figures of sections 1.3 to 10 are
+those of release 3.4's release run, run 73, made by ``make signoff`` in a
+clean clone of 30f2a06 (run record release_3_4). It ended in SIGNOFF PASS
+at both levels, and its layouts equal those of run 71 byte for byte. The
+sign-off command's figures and those of the project's own checks come from
+the same run, and the text names the check behind them. The lowest density
+windows were measured on run 71's GDS. Where the levels differ both are
+given. Figures that rest on the SRAMs' Liberty are marked as estimates. The
+ports are specified in the Window Coaddition Engine Interface, and the
+floorplan and clocking in the Window Coaddition Engine Specification.
 
 Earlier releases stand in their run records. Release 2.0 gated the
 registers' clocks, selected each SRAM only for a used access and added a
@@ -52,26 +46,21 @@ routes again.
 The footprint is frozen, so sections 1.1, 1.2 and 2.1 keep the figures of
 run 12, the layout of release 1.0. Release 1.1 is an ECO of that layout and
 kept them, release 2.0 was held to release 1.1's, and release 2.1 to
-release 2.0's. Both levels of release 3.1 are held to release 2.1 in two
-ways. The first is sign-off's frozen check. At wce it compares the final
-DEF with release 2.1's final DEF (49d13263...) on ports, outline, pins and
-pin order, and found 0 changes in run 48. The footprint of wce_s16 rests on
-a chain of hashes instead, since its frozen check holds the level to its
-own release 3.0 layout. Release 3.0's wce_s16 was frozen against release
-2.1 in run 44 and found 0 changes. Release 3.1's wce_s16 is frozen against
-its release 3.0 final DEF (e06e35e4...), whose hash the build checks, with
-every layer kept but the rerouted net (23 of 23 items passed in run 48).
-The second is ``make check-views``, which compares each level's hand-off
-LEF, pins and taps included, with the LEF that the same abstract script
-writes from release 2.1's layout, and found them equal on both levels'
-views of run 49 (section 7.3).
+release 2.0's. Both levels of release 3.4 are held to release 2.1 in two
+ways. The first is sign-off's frozen check, which compares each level's
+final DEF with release 2.1's final DEF (49d13263...) on ports, outline,
+pins and pin order (section 9.2). It found 0 changes at both levels in
+run 73. The second is ``make check-views``, which compares each level's
+hand-off LEF, pins and taps included, with the LEF that the same abstract
+script writes from release 2.1's layout, and found them equal on both
+levels' views of run 73 (section 7.3).
 
 1.1 Outline and layers
 ----------------------
 
 The die of run 12 is 2820 x 2185 um (6,161,700 um2) with its origin at the
 south-west corner. The core is 2780.16 x 2139.48 um and starts at (20.16,
-22.68) um. In run 48 signals are routed on Metal2 to Metal5 at both levels,
+22.68) um. In run 73 signals are routed on Metal2 to Metal5 at both levels,
 and the cells use Metal1. The power grid uses Metal1, Metal5 and TopMetal1.
 TopMetal2 is left to the chip.
 
@@ -136,32 +125,37 @@ fill is not in the hand-off SPEF as metal of its own: the slow and typical
 corners' SPEF and timing model were extracted with the fill as grounded
 metal, and the fast corner's without fill (section 7.1).
 
-The kit's density rules ran on each level's final GDS (run 61, make
-density), with the macros' own layouts merged and counted. Every rule on
-Activ to TopMetal1 passed, globally and in every 800 um window (35 windows
-stepped by 400 um). TopMetal2's global rule (TM2.c) is the one open item,
-and it is the chip's. The next table gives the global density of each
-layer over the die.
+The kit's density rules ran on each level's final GDS in run 73 (the
+density configurations of ``make signoff``), with the macros' own layouts
+merged and counted. Every rule on Activ to TopMetal1 passed, globally and
+in every 800 um window (35 windows stepped by 400 um). TopMetal2's global
+rule (TM2.c) is the one open item, and it is the chip's. Section 8.2 gives
+the global density of Activ, Metal1 to Metal5 and TopMetal1. GatPoly
+reads 23.90 % at wce and 23.52 % at wce_s16 against a minimum of 15 %, and
+TopMetal2 reads 0.00 % at both levels.
 
-===========  ============  ============  ==================
-Layer        wce (%)       wce_s16 (%)   Kit's limits (%)
-===========  ============  ============  ==================
-Activ        35.69         35.89         35 to 55
-GatPoly      23.88         23.52         at least 15
-Metal1       46.09         45.61         35 to 60
-Metal2       39.82         39.42         35 to 60
-Metal3       41.14         40.60         35 to 60
-Metal4       42.64         42.31         35 to 60
-Metal5       42.10         41.94         35 to 60
-TopMetal1    46.78         46.57         25 to 70
-TopMetal2    0.00          0.00          25 to 70, the chip's
-===========  ============  ============  ==================
+The kit's deck reports only the windows that break a rule. The lowest and
+highest window of each layer were measured by scripts/density_lowest.py on
+run 71's GDS, which run 73 rebuilt byte for byte, and are given in the next
+table.
 
-The kit's deck reports only the windows that break a rule. The lowest
-window of each layer, measured by scripts/density_lowest.py on the same
-GDS (run 62), is given in the run record of release 3.3. The east logic
-(x from 2000 um) holds the lowest windows on Metal2 to Metal4, which the
-thin bars and small squares of the fill stage raise above 25 %.
+===========  ==========================  ============================
+Layer        wce lowest / highest (%)    wce_s16 lowest / highest (%)
+===========  ==========================  ============================
+Activ        33.35 / 37.73               33.35 / 37.82
+GatPoly      19.25 / 27.35               19.07 / 27.30
+Metal1       39.30 / 54.46               39.31 / 54.34
+Metal2       28.56 / 50.48               27.27 / 50.18
+Metal3       28.42 / 51.87               26.91 / 51.66
+Metal4       26.98 / 52.15               25.56 / 52.07
+Metal5       31.00 / 49.85               29.34 / 49.40
+TopMetal1    45.91 / 47.18               45.59 / 46.98
+===========  ==========================  ============================
+
+The east logic (x from 2000 um) holds the lowest windows on Metal2 to
+Metal5, which the thin bars and small squares of the fill stage raise
+above 25 %. The lowest of all is the Metal4 window centred at (2400, 1200)
+um, at 25.56 % in wce_s16, so the east edge has little margin left.
 
 The stricter antenna deck, the kit's antenna rules counting a gate whose
 driver is joined to it only through a higher metal, found no marker on
@@ -182,7 +176,7 @@ tenths, half, seven tenths and nine tenths of the die width, so each VDD
 and VSS pair is centred on one of those points. Each tap is 8 um wide and
 10 um deep, from y 2175 to 2185 um. The taps of run 12 are listed below.
 Both levels' final layouts place them at the same points (check-views of
-run 49).
+run 73).
 
 ===  ==========  ==================  ==================
 Tap  Pair (um)   VDD x (um)          VSS x (um)
@@ -207,7 +201,7 @@ taps through TopVia2. The taps are the only place where the chip contacts
 the block's grid. A TopVia2 elsewhere over the block would land on its
 TopMetal1 straps, which the LEF blocks.
 
-The block draws nothing on TopMetal2. Neither level's GDS of run 49 holds a
+The block draws nothing on TopMetal2. Neither level's GDS of run 73 holds a
 TopMetal2 shape (check-tm2). The chip must keep Metal1 to TopMetal1 off the
 outline and may run TopMetal2 anywhere over it. Note that the two taps of a
 pair are 4 um apart. Where the chip's VDD and VSS straps over a pair run
@@ -215,22 +209,29 @@ side by side for more than 50 um and either is wider than 5 um, they must
 keep 5 um apart (the kit's TM2.bR). Straps centred on their taps therefore
 may be at most 7 um wide there.
 
-Both levels' grids are checked at the grid's load of 54.245 mW, 1.25 times
-the peak figure that the two levels share (section 2.3). The TopMetal1
+Both levels' grids are checked at the grid's load, 1.25 times the peak
+figure that the two levels share (sections 2.3 and 8.2). The TopMetal1
 strap just below the second tap of each rail (x 840 um for VDD, x 852 um
 for VSS) carries the most current of any TopMetal1 strap, and it is the
-current that the chip's strap on that tap delivers. The next table gives
-those currents and the worst current density at that load, from
-check-current of run 49, which scales that run's drop reading of the
-window, against the specification's 70% of the DC limit.
+current that the chip's strap on that tap delivers. check-current scales
+the sign-off command's drop reading of the peak window to that load and
+holds the current density of every layer against the specification's 70%
+of the DC limit. Section 8.2 gives the VSS strap's current and the worst
+current density without fill. The next table gives the other figures of
+run 73 at that load, with fill at its upper bound from make fill-power.
 
-================================  ==================  ==================
-Figure (run 49, estimate)         wce                 wce_s16
-================================  ==================  ==================
-TopMetal1 strap under tap 2, VDD  13.4 mA             13.6 mA
-TopMetal1 strap under tap 2, VSS  13.3 mA             13.5 mA
-Worst current density             25.9% (VSS Metal1)  23.3% (VDD Metal1)
-================================  ==================  ==================
+=========================================  ===================  ===================
+Figure (run 73, estimate)                  wce                  wce_s16
+=========================================  ===================  ===================
+TopMetal1 strap under tap 2, VDD           13.45 mA             13.57 mA
+Worst current density, fill upper bound    21.7% (VSS Metal1)   21.6% (VDD Metal1)
+=========================================  ===================  ===================
+
+Releases 3.1 to 3.3 kept the same layouts, apart from release 3.3's fill,
+and the same sign-off power. In them the VDD strap under tap 2 carried
+13.40 mA at wce and 13.58 mA at wce_s16 at the grid's load (run 49). A
+chip that sized its straps for those currents must check them for the
+figures above.
 
 2.3 Peak power
 --------------
@@ -251,72 +252,47 @@ levels the window writes the four sum macros of one set while the centroid
 unit reads the other four (Specification, section 16.3). The bench prints
 its bounds in the workload run (FIGURE peak_start_ns, peak_end_ns and
 peak_cycles), and the sign-off command reads the power in that window
-itself. The windows of run 48 are given below.
-
-=======  ==========  =========  ======  ===========
-Level    Start (ns)  End (ns)   Cycles  Length (ns)
-=======  ==========  =========  ======  ===========
-wce      2,678,850   2,679,724  90      874
-wce_s16  2,678,850   2,679,724  90      874
-=======  ==========  =========  ======  ===========
+itself. In run 73 the window is the same at both levels, as section 8.2
+gives it.
 
 The activity comes from a zero-delay simulation of the final netlist, so
 glitch power is left out. Power is read with the extracted parasitics at
 the slow corner (1.08 V, 125 C). The SRAMs' share rests on their Liberty,
 so all figures below are estimates. The next table gives the sign-off
-command's reading of each level by group.
+command's reading of each level by group in run 73. The groups add up to
+the sign-off power of section 8.2.
 
-========================  ========  ============
-Group (run 48, estimate)  wce (mW)  wce_s16 (mW)
-========================  ========  ============
-SRAM macros               29.760    28.394
-Sequential cells          7.464     7.468
-Clock tree                4.564     4.549
-Combinational cells       1.608     1.741
-Total                     43.396    42.152
-Of which internal         39.073    37.440
-Of which switching        4.239     4.622
-Of which leakage          0.084     0.089
-========================  ========  ============
+===========================  ========  ============
+Group (run 73, estimate)     wce (mW)  wce_s16 (mW)
+===========================  ========  ============
+SRAM macros                  29.739    28.371
+Sequential cells             7.558     7.475
+Clock tree                   4.662     4.592
+Combinational cells          1.573     1.667
+All groups, internal         39.269    37.828
+All groups, switching        4.180     4.188
+All groups, leakage          0.084     0.090
+===========================  ========  ============
 
 The shared peak figure is the higher of the two levels' sign-off readings,
-here 43.396 mW from wce. Both grids are checked at 1.25 times it, 54.245
-mW, for static drop (2%) and current density (70% of the DC limit), which
-are the load of sections 2.2 and 2.4.
+which in run 73 is that of wce (section 8.2). Both grids are checked at
+1.25 times it for static drop (2%) and current density (70% of the DC
+limit), which are the load of sections 2.2 and 2.4. Section 8.2 gives
+the rise of the shared figure from releases 3.1 to 3.3. At the new load
+the block draws 50.384 mA from its taps at 1.08 V (run 73, peak-power
+file), against 50.23 mA in releases 3.1 to 3.3 (run 49).
 
-In release 3.0 the shared figure was 41.628 mW, the sign-off reading of
-the 12-slot level's band window moved later by the pipeline's depth. That
-reading was formed by hand, and the two levels' windows were 102 and 136
-beats long. The new window lies inside the old moved window, all of its
-cycles carry footprint beats at every stage, and the command reads it
-directly. The next table sets the two releases side by side, so that a
-chip can check its TopMetal2 straps again.
-
-=====================================  =============================  =============================
-Figure (estimate)                      Release 3.0 (run 44)           Release 3.1 (runs 48 and 49)
-=====================================  =============================  =============================
-Shared peak figure (mW)                41.628                         43.396
-Taken from                             wce, moved window              wce, peak window
-Window (cycles)                        102 (wce), 136 (wce_s16)       90 at both levels
-Load of the grid check (mW)            52.035                         54.245
-Supply current at that load (mA)       48.18                          50.23
-TopMetal1 strap under tap 2, VDD (mA)  12.68 / 12.93 (wce / wce_s16)  13.40 / 13.58 (wce / wce_s16)
-=====================================  =============================  =============================
-
-The shared figure rose by 1.768 mW (4.2%), and the load of the grid check
-with it. A chip that sized its straps on each tap for release 3.0's load
-must check them for the current given above.
-
-At both levels the router's power engine reads 2.5 mW less than the
-sign-off command in the same window, nearly all in the scan flops' internal
-power (peak-power file). Each flop's clock pin has seven internal-power
-groups with a ``when`` condition and one without. The Liberty format takes
-the group without a condition only in a state that no condition covers,
-which here is a clock edge that captures a new value. The router's engine
-reads the groups that way, while the sign-off command adds the
-unconditioned group to the conditioned ones on every edge. The run record
-peak_power_reading computes both readings by hand. The chip may size its
-supply for the sign-off figure, which is the safe side.
+At both levels the router's power engine reads less than the sign-off
+command in the same window, 2.3 mW at wce and 2.4 mW at wce_s16 in run 73,
+nearly all in the scan flops' internal power (peak-power file). Each flop's
+clock pin has seven internal-power groups with a ``when`` condition and one
+without. The Liberty format takes the group without a condition only in a
+state that no condition covers, which here is a clock edge that captures a
+new value. The router's engine reads the groups that way, while the
+sign-off command adds the unconditioned group to the conditioned ones on
+every edge. The run record peak_power_reading computes both readings by
+hand. The chip may size its supply for the sign-off figure, which is the
+safe side.
 
 ``make views`` writes the peak-power file
 build/LEVEL/views/LEVEL_peak_power.rpt with the activity file of the window
@@ -325,19 +301,19 @@ The file is headed by the shared figure and the level that sets it, with
 the level's own figure and stimulus beside it, so ``make signoff`` must run
 first. It refuses a sign-off run whose DEF differs from the final DEF, and
 a sign-off run of another window. Beside it the file gives the router's own
-power engine at each corner, as the next table gives for run 49
+power engine at each corner, as the next table gives for run 73
 (estimates).
 
-==============  ========  =====  =====  ============  =====  =====
-Figure (mW)     wce slow  typ    fast   wce_s16 slow  typ    fast
-==============  ========  =====  =====  ============  =====  =====
-Internal        36.58     46.73  59.65  34.91         44.56  56.90
-Switching       4.28      5.03   5.82   4.66          5.51   6.41
-Leakage         0.08      0.02   0.04   0.09          0.02   0.04
-Standard cells  11.17     13.65  16.49  11.26         13.75  16.60
-SRAM macros     29.77     38.13  49.02  28.40         36.34  46.74
-Total           40.94     51.78  65.51  39.66         50.09  63.34
-==============  ========  =====  =====  ============  =====  =====
+==============  ========  ======  ======  ============  ======  ======
+Figure (mW)     wce slow  typ     fast    wce_s16 slow  typ     fast
+==============  ========  ======  ======  ============  ======  ======
+Internal        36.758    46.954  59.919  35.286        45.037  57.499
+Switching       4.374     5.141   5.939   4.379         5.148   5.947
+Leakage         0.084     0.017   0.041   0.089         0.018   0.044
+Standard cells  11.467    14.005  16.909  11.373        13.892  16.785
+SRAM macros     29.749    38.106  48.989  28.381        36.311  46.704
+Total           41.216    52.111  65.898  39.754        50.203  63.489
+==============  ========  ======  ======  ============  ======  ======
 
 2.4 Static IR drop
 ------------------
@@ -345,25 +321,25 @@ Total           40.94     51.78  65.51  39.66         50.09  63.34
 The specification allows a static drop of 2% per rail at 1.25 times peak
 power, divided between the block and the chip, because their drops add. The
 sign-off computes each level's drop at that level's own reading of the peak
-window (43.396 mW for wce, 42.152 mW for wce_s16) with ideal supplies at
-the five taps of each rail, against a limit of 1.6%, which is 2% at 1.25
-times that power. Static drop is linear in current, so the drop at the
-grid's load of 54.245 mW is the sign-off figure times the ratio of the two
-powers (1.2500 for wce, 1.2869 for wce_s16). Both rails of both levels stay
-below 2% at that load. The rest of the 2% is the chip's share, from its
-supply pads to the taps. The next table gives run 48's figures as
-percentages of 1.08 V. They rest on the peak power, so they are estimates.
+window (section 8.2) with ideal supplies at the five taps of each rail,
+against a limit of 1.6%, which is 2% at 1.25 times that power. Static drop
+is linear in current, so the drop at the grid's load is the sign-off figure
+times the ratio of the two powers (1.2500 for wce, 1.2924 for wce_s16, make
+peak-power in run 73). Section 8.2 gives the drop of the worse rail at that
+load, and both rails of both levels stay below 2% there. The rest of the
+2% is the chip's share, from its supply pads to the taps. The next table
+gives run 73's sign-off figures at each level's own power as percentages
+of 1.08 V. They rest on the peak power, so they are estimates.
 
 ============================  ================  ================
-Rail (estimate)               wce               wce_s16
+Rail (run 73, estimate)       wce               wce_s16
 ============================  ================  ================
-VDD at the level's own power  0.66% (7.16 mV)   0.53% (5.73 mV)
-VDD at the grid's load        0.83% (8.95 mV)   0.68% (7.38 mV)
-VDD left to the chip          1.17% (12.65 mV)  1.32% (14.22 mV)
-VSS at the level's own power  0.89% (9.62 mV)   0.52% (5.58 mV)
-VSS at the grid's load        1.11% (12.02 mV)  0.67% (7.19 mV)
-VSS left to the chip          0.89% (9.58 mV)   1.33% (14.41 mV)
+VDD at the level's own power  0.72% (7.74 mV)   0.62% (6.72 mV)
+VSS at the level's own power  0.54% (5.87 mV)   0.62% (6.68 mV)
 ============================  ================  ================
+
+With fill at its upper bound the drop at the grid's load reads 0.900% at
+wce and 0.808% at wce_s16 (make fill-power in run 73).
 
 3 Clocks
 ========
@@ -374,14 +350,14 @@ VSS left to the chip          0.89% (9.58 mV)   1.33% (14.41 mV)
 core_clk enters on the south edge at x 1185.60 um and lite_clk at x 1215.84
 um, both on Metal2 under the column channel. A trunk of buffers carries
 core_clk north up the channel to the centre of its tree. The clock gates,
-185 at wce and 205 at wce_s16, take the root clock of their domain, and
-each drives a tree of its own, so no register lies behind more than one
-gate. At each level 23 of them are on lite_clk. The 492 registers of
-lite_clk sit in the east region beside and above the catalog, apart from
-the eight of its reset synchronizers in the south strip. Delay buffers at
-the root of lite_clk, beside its pin, bring its mean arrival near that of
-core_clk (7 at wce and 8 at wce_s16). The clocks of each mode are given
-below.
+185 at wce and 205 at wce_s16 in run 73 (gate-groups), take the root clock
+of their domain, and each drives a tree of its own, so no register lies
+behind more than one gate. At each level 23 of them are on lite_clk. The
+492 registers of lite_clk sit in the east region beside and above the
+catalog, apart from the eight of its reset synchronizers in the south
+strip. Delay buffers at the root of lite_clk, beside its pin, bring its
+mean arrival near that of core_clk (8 at wce and 9 at wce_s16, clock tree
+stage of run 73). The clocks of each mode are given below.
 
 =======  ========  ======================  ========================================
 Mode     Clock     Period                  Source
@@ -397,44 +373,47 @@ capture  lite_clk  40 ns (25 MHz)          Tester, in phase with core_clk
 3.2 Insertion delay
 -------------------
 
-The insertion delay from each clock port of run 49 is given in the next
+The insertion delay from each clock port of run 73 is given in the next
 table for balancing with the sensor receiver and the attitude processor.
 Earliest and latest are the late arrivals, with the 5% derate, at the first
-and last sink (check-clock-tree). core_clk has 7,193 sinks at wce and 8,345
+and last sink (check-clock-tree). core_clk has 7,208 sinks at wce and 8,360
 at wce_s16, of which 21 are macro clock pins, and lite_clk has 492 at both
 levels. Registers behind a clock gate count as sinks of their port's clock,
-and their arrival includes the gate. The spare flip-flops (75 at wce, 84 at
+and their arrival includes the gate. The spare flip-flops (76 at wce, 81 at
 wce_s16) have their clock tied low and are not sinks. The mean is the
 sign-off's mean arrival over the registers, taken midway between early and
 late arrival, and is the arrival from which the port budgets count (section
 4). For lite_clk, whose sinks lie close together, the mean therefore falls
 below the earliest late arrival. Scan shift and capture give the same
-figures, since all modes use the same tree.
+figures, since all modes use the same tree. The figures are read on the
+sign-off command's parasitics, which hold no fill. Section 8.2 gives the
+slow corner's insertion and skew across the fill's bounds (make
+fill-timing).
 
 =======  =======  ========  =============  =========  ===========  =========
 Corner   Level    Clock     Earliest (ns)  Mean (ns)  Latest (ns)  Skew (ns)
 =======  =======  ========  =============  =========  ===========  =========
-slow     wce      core_clk  1.842          2.041      2.282        0.440
-slow     wce      lite_clk  2.107          2.035      2.178        0.071
-slow     wce_s16  core_clk  1.954          2.135      2.439        0.485
-slow     wce_s16  lite_clk  2.230          2.140      2.276        0.045
-typical  wce      core_clk  1.180          1.314      1.455        0.275
-typical  wce      lite_clk  1.327          1.295      1.384        0.057
-typical  wce_s16  core_clk  1.260          1.369      1.520        0.260
-typical  wce_s16  lite_clk  1.397          1.351      1.445        0.048
-fast     wce      core_clk  0.803          0.898      1.015        0.212
-fast     wce      lite_clk  0.907          0.889      0.955        0.049
-fast     wce_s16  core_clk  0.854          0.934      1.060        0.206
-fast     wce_s16  lite_clk  0.950          0.925      0.991        0.041
+slow     wce      core_clk  2.117          2.361      2.614        0.498
+slow     wce      lite_clk  2.488          2.401      2.553        0.065
+slow     wce_s16  core_clk  1.997          2.258      2.472        0.475
+slow     wce_s16  lite_clk  2.384          2.300      2.438        0.054
+typical  wce      core_clk  1.347          1.509      1.679        0.332
+typical  wce      lite_clk  1.557          1.505      1.601        0.044
+typical  wce_s16  core_clk  1.279          1.435      1.594        0.315
+typical  wce_s16  lite_clk  1.508          1.460      1.552        0.044
+fast     wce      core_clk  0.909          1.021      1.145        0.236
+fast     wce      lite_clk  1.046          1.012      1.077        0.032
+fast     wce_s16  core_clk  0.878          0.972      1.103        0.225
+fast     wce_s16  lite_clk  1.032          1.000      1.066        0.034
 =======  =======  ========  =============  =========  ===========  =========
 
 The specification caps the insertion delay at 3.0 ns and the skew at 0.6 ns
-at the slow corner. Over both clocks the slow corner spans 1.842 to 2.282
-ns at wce and 1.954 to 2.439 ns at wce_s16. At the slow corner the mean
-arrival of lite_clk lies 0.006 ns before that of core_clk at wce and 0.005
-ns after it at wce_s16, within the tree stage's aim of 0.1 ns
-(Specification, section 10). At the fast corner the SRAMs are timed with
-their Liberty at -55 C, since the kit has none at -40 C.
+at the slow corner. Over both clocks the slow corner spans 2.117 to 2.614
+ns at wce and 1.997 to 2.472 ns at wce_s16. At the slow corner the mean
+arrival of lite_clk lies after that of core_clk at both levels, within the
+tree stage's aim of 0.1 ns (Specification, section 10). At the fast corner
+the SRAMs are timed with their Liberty at -55 C, since the kit has none at
+-40 C.
 
 3.3 Phase of lite_clk
 ---------------------
@@ -459,9 +438,9 @@ also holds the jitter. In scan shift and capture both ports carry the same
 The port budgets are the specification's, set per interface in the
 constraints of each mode. Each budget counts from the mean clock arrival at
 the block's registers. The sign-off sets it against the register nearest
-that mean and checks that the port registers lie close to it. In run 48 the
-port registers lie within 0.064 ns (wce) and 0.092 ns (wce_s16) of the mean
-for core_clk, and within 0.020 and 0.028 ns for lite_clk, at the slow
+that mean and checks that the port registers lie close to it. In run 73 the
+port registers lie within 0.096 ns (wce) and 0.057 ns (wce_s16) of the mean
+for core_clk, and within 0.025 and 0.030 ns for lite_clk, at the slow
 corner against 0.5 and 0.58 ns. The budgets of functional mode are given in
 the next table.
 
@@ -495,28 +474,28 @@ Derate, cells and nets        0.95 early, 1.05 late
 Clock uncertainty             0.3 ns setup, 50 ps hold
 ============================  ==============================================
 
-The worst port slack of each interface in run 48 is given below, for setup
+The worst port slack of each interface in run 73 is given below, for setup
 in functional mode at the slow corner and for hold at the fast corner. The
 figures come from the sign-off's endpoint table, which keeps the worst path
 into each register and output. Each is the lowest slack of the kept paths
 that start at an input of the interface or end at one of its outputs. The
 resets are bounded apart (section 5). In capture the lowest such setup
-slack is 20.908 ns at wce (scan_out[0]) and 20.789 ns at wce_s16
-(pix_valid).
+slack is 20.638 ns at wce (pix_data[15]) and 20.474 ns at wce_s16
+(scan_out[5]).
 
 ================  =======  ==========  ==============  =========  ===============
 Interface         Level    Setup (ns)  Port            Hold (ns)  Port
 ================  =======  ==========  ==============  =========  ===============
-Sensor stream in  wce      2.831       pix_data[23]    0.214      pix_data[11]
-Sensor stream in  wce_s16  2.597       pix_valid       0.288      pix_data[6]
-Centroid in       wce      1.735       cen_tready      0.260      cen_tready
-Centroid in       wce_s16  1.790       cen_tready      0.218      cen_tready
-Centroid out      wce      2.306       cen_tdata[12]   0.163      cen_tdata[52]
-Centroid out      wce_s16  2.227       cen_tdata[30]   0.135      cen_tdata[56]
-AXI4-Lite in      wce      8.001       lite_arvalid    0.125      lite_awaddr[11]
-AXI4-Lite in      wce_s16  8.085       lite_arvalid    0.128      lite_wdata[25]
-AXI4-Lite out     wce      8.419       lite_rdata[4]   0.274      lite_rdata[21]
-AXI4-Lite out     wce_s16  8.543       lite_rdata[15]  0.271      lite_rdata[27]
+Sensor stream in  wce      2.446       pix_data[15]    0.145      pix_data[1]
+Sensor stream in  wce_s16  2.341       pix_data[18]    0.121      pix_data[1]
+Centroid in       wce      1.607       cen_tready      0.500      cen_tready
+Centroid in       wce_s16  1.892       cen_tready      0.120      cen_tready
+Centroid out      wce      1.739       cen_tdata[1]    0.170      cen_tdata[49]
+Centroid out      wce_s16  2.073       cen_tdata[5]    0.169      cen_tdata[57]
+AXI4-Lite in      wce      7.977       lite_awvalid    0.105      lite_awaddr[8]
+AXI4-Lite in      wce_s16  7.744       lite_awvalid    0.104      lite_araddr[8]
+AXI4-Lite out     wce      8.483       lite_rdata[9]   0.283      lite_rdata[17]
+AXI4-Lite out     wce_s16  8.466       lite_rdata[9]   0.274      lite_bresp[0]
 ================  =======  ==========  ==============  =========  ===============
 
 4.2 Hand-off constraints
@@ -583,28 +562,28 @@ scan_out    Output of chain i on scan_out[i], 0 while test_mode is 0
 ==========  ==============================================================
 
 Shift and capture run at 25 MHz with both clocks in phase, and both are
-timed modes of the sign-off. The flops (7,663 at wce, 8,815 at wce_s16) are
+timed modes of the sign-off. The flops (7,678 at wce, 8,830 at wce_s16) are
 stitched by location after global placement, core_clk first and lite_clk
 last, into the eight chains below. After the clock tree the chains are
 ordered again within each run of one clock domain (specification, section
 15.4). Their lengths, the lockup latch and the scan ports stay as stitched,
 but the order is each level's own, so test patterns are made on the level's
 final netlist. The scan shift simulation passed through all eight chains of
-run 49's final netlists, in 11,781 shift cycles at wce and 12,933 at
-wce_s16 (sim-scan). The spare flip-flops join no chain. The chains are
-listed below.
+run 73's final netlists, in 11,797 shift cycles at wce and 12,949 at
+wce_s16 (sim-scan). The spare flip-flops join no chain. The chains of run
+73 are listed below.
 
 =====  =========  =============  ============================================================
 Chain  wce flops  wce_s16 flops  Clocks
 =====  =========  =============  ============================================================
-0      957        1,101          core_clk
-1      958        1,102          core_clk
-2      958        1,102          core_clk
-3      958        1,102          core_clk
-4      958        1,102          core_clk
-5      958        1,102          core_clk
-6      958        1,102          core_clk
-7      958        1,102          466 (wce) or 610 (wce_s16) on core_clk, then 492 on lite_clk
+0      959        1,103          core_clk
+1      960        1,104          core_clk
+2      960        1,104          core_clk
+3      960        1,104          core_clk
+4      959        1,103          core_clk
+5      960        1,104          core_clk
+6      960        1,104          core_clk
+7      960        1,104          core_clk, then the 492 flops of lite_clk
 =====  =========  =============  ============================================================
 
 Chain 7 passes from core_clk flops of the predictor to the lite_clk flops
@@ -628,37 +607,39 @@ for each macro. Frames that arrive meanwhile are ignored. A readout that
 meets MBIST_START still sends every record, with the slots whose sums the
 BIST takes cut (VALID and the six flags at 0) and STATUS.BIST_CUT set
 (Interface, section 3.4), so the chip needs no rule on when BIST may start.
-On run 49's final netlists, memory BIST passed with fault-free macros in
+On run 73's final netlists, memory BIST passed with fault-free macros in
 20,520 cycles at both levels, and flagged each of the eleven macros alone
 when it was made faulty (sim-mbist-gate, sim-mbist-fault).
 
 6.3 Spare cells
 ---------------
 
-The spare cells (739 at wce and 812 at wce_s16, 1.66% of the logic cells at
-each level) and their tie cells sit in clusters (instances spare_* and
-tie_spare_*), with their inputs tied and their outputs open, so they serve
-no function. Mix, cluster rules and reach follow release 1.1
+The spare cells (721 at wce and 793 at wce_s16 in run 73, 1.65% and 1.63%
+of the logic cells) and their tie cells sit in clusters (instances spare_*
+and tie_spare_*), with their inputs tied and their outputs open, so they
+serve no function. Mix, cluster rules and reach follow release 1.1
 (Specification, section 12.3), and the cells are placed at the end of the
 clock tree stage, after its repair. The next table gives the spares of each
-region, the flip-flops being sg13g2_dfrbp_1.
+region (check-spares, with the clusters from the clock tree stage's log),
+the flip-flops being sg13g2_dfrbp_1.
 
 ===========  ============  ======  ==========  ================  ======  ==========
 Region       wce clusters  spares  flip-flops  wce_s16 clusters  spares  flip-flops
 ===========  ============  ======  ==========  ================  ======  ==========
-East         21            427     40          21                491     47
-West         9             110     12          8                 105     12
-South strip  5             35      5           4                 28      4
-Sum array    18            167     18          21                188     21
-Total        53            739     75          54                812     84
+East         21            427     41          21                492     47
+West         8             111     13          8                 112     13
+South strip  4             28      4           4                 28      4
+Sum array    18            155     18          17                161     17
+Total        51            721     76          50                793     81
 ===========  ============  ======  ==========  ================  ======  ==========
 
 Every kind of spare reaches all logic clear of placement blockages within
-312 um at wce and 302 um at wce_s16, and the cells under the blockages
-within 582 and 585 um, against limits of 400 and 600 um (check-spares). A
-later metal-only change reconnects them on Via1 to Metal5 alone and leaves
-the pins, taps and blockages of the LEF abstract as they are. The GDS,
-netlist and timing views of such a change are handed off again.
+319.3 um at wce and 328.6 um at wce_s16, and the cells under the blockages
+within 572.3 and 548.2 um, against limits of 400 and 600 um
+(check-spares). A later metal-only change reconnects them on Via1 to
+Metal5 alone and leaves the pins, taps and blockages of the LEF abstract as
+they are. The GDS, netlist and timing views of such a change are handed
+off again.
 
 A spare flip-flop that comes into use must take its clock from a leaf on
 the root of its domain or from a leaf under the gate of the group that it
@@ -704,9 +685,9 @@ over the outline. core_clk and lite_clk, the ports on which the constraints
 define clocks, are USE CLOCK, and every other signal pin is USE SIGNAL. The
 netlist with supplies leaves out the fill cells and keeps the antenna
 diodes. The peak-power file and its activity file are described in section
-2.3. ``make check-views`` passed on both levels' views of run 49. Every
-interface arc of the timing model agreed with the routed block within 2.32
-ps at wce and 2.33 ps at wce_s16 at every corner (410 arcs a corner). The
+2.3. ``make check-views`` passed on both levels' views of run 73. Every
+interface arc of the timing model agreed with the routed block within 5.94
+ps at wce and 4.39 ps at wce_s16 at every corner (410 arcs a corner). The
 footprint check found the size, the 223 signal pins, the 10 supply taps and
 the 6 obstructions equal to release 2.1's LEF at both levels. The read-back
 of the 6 SPEF files found every loaded net annotated whole. The corners of
@@ -721,12 +702,13 @@ fast    1.32 V, -40 C         1.32 V, -55 C         0.88                none
 ======  ====================  ====================  ==================  ==================
 
 From release 3.3 the GDS and the DEF of the views carry the fill, and the
-LEF equals release 3.2's byte for byte (make check-fill-lef). The
-extraction of the sign-off command does not see fill, so the views take
-each corner's worse bound instead: fill as grounded metal at the slow and
-typical corners, for the chip's setup, and no fill at the fast corner, for
-its hold at the ports. check-views compares each corner's timing model
-with the block timed on that corner's own SPEF.
+LEF of the filled layout equals that of the unfilled one byte for byte
+(make check-fill-lef in run 73). The extraction of the sign-off command
+does not see fill, so the views take each corner's worse bound instead:
+fill as grounded metal at the slow and typical corners, for the chip's
+setup, and no fill at the fast corner, for its hold at the ports.
+check-views compares each corner's timing model with the block timed on
+that corner's own SPEF.
 
 7.2 Derates in the timing model
 -------------------------------
@@ -746,7 +728,7 @@ its own cell derates, for example with ``set_timing_derate -cell_delay
 -early 1.0`` and ``-late 1.0`` on the library cell, or the block's arcs
 are derated twice. A chip-level reading of a port through the model, with
 and without the chip's own derate on the cell, was not made on release
-3.1's views.
+3.4's views.
 
 7.3 Footprint
 -------------
@@ -761,12 +743,12 @@ the obstructions must be equal. The LEF is compared rather than the DEF,
 because the chip's floorplan and grid were made with that LEF, and a
 change made in writing the abstract would not show in the DEFs.
 Sign-off's frozen check covers the DEFs already, against release 2.1 at
-wce and against release 3.0 at wce_s16 (section 1).
+both levels (sections 1 and 9.2).
 
 The comparison of the timing models with release 2.0's (``make
 check-views-release``) belonged to release 2.1's metal-only change. It
-does not apply to releases 3.0 and 3.1, whose base layers are new, so
-the chip times each level with that level's own models.
+does not apply to releases 3.0 to 3.4, whose base layers differ from
+release 2.0's, so the chip times each level with that level's own models.
 
 7.4 Caveats
 -----------
@@ -785,8 +767,8 @@ The views leave the following to the chip.
   extraction rules by 1.12, 1.00 or 0.88. The kit's minimum, nominal and
   maximum rule sets for other flows are not used for the views. The peak-
   power file scales the same nominal rules by the ratio of those sets
-  measured on each level's layout in run 49 (1.1146 and 0.8862 at wce,
-  1.1145 and 0.8858 at wce_s16), within 0.7% of the views.
+  measured on each level's layout in run 73 (1.1172 and 0.8845 at wce,
+  1.1171 and 0.8840 at wce_s16), beside the views' 1.12 and 0.88.
 * The timing model covers functional mode alone. Scan shift and capture are
   handed off as constraints.
 * The fast corner takes the SRAMs' Liberty at -55 C, since the kit has none
@@ -800,8 +782,8 @@ The views leave the following to the chip.
 
 Release 3.4 changes the RTL at both levels, so both layouts are new: every
 cell, wire, via and fill shape may differ from release 3.3's. The outline,
-signal pins, pin order, taps, TopMetal1 straps and the LEF abstract stay
-(section 9.2). For the chip this means the following.
+signal pins, pin order, taps, TopMetal1 straps and the LEF abstract's
+size, pins, taps and obstructions stay (sections 7.3 and 9.2). For the chip this means the following.
 
 * The GDS, netlists, parasitics, timing models, hand-off constraints and
   peak-power file of both levels are new. The chip's GDS merge, DRC, LVS,
@@ -911,13 +893,13 @@ revision of either level moves one short wire or via for each bit that
 changes (specification, section 15.6). The chip then receives new metal
 and via masks and new views as above.
 
-9 Levels of Release 3.1
+9 Levels of Release 3.4
 =======================
 
 9.1 Choosing a level
 --------------------
 
-Release 3.1 is built in two levels from one RTL and one flow. They differ
+Release 3.4 is built in two levels from one RTL and one flow. They differ
 only in the number of star slots, and both take one beat in every cycle
 of core_clk. The next table gives what tells them apart.
 
@@ -985,23 +967,11 @@ The figure heads each level's peak-power file
 (build/LEVEL/views/LEVEL_peak_power.rpt), which gives the level's own
 figure and stimulus beside it. The chip should size its supply and its
 share of the drop from the shared figure in the peak-power file of the
-release, whichever level it takes. The figures of run 48 are given below,
-with the current density of check-current in run 49. They are sign-off
-readings at the slow corner and rest on the SRAMs' Liberty energies, so
-they are estimates.
-
-======================================  ==============  ==============
-Figure (estimate)                       wce             wce_s16
-======================================  ==============  ==============
-Sign-off power in the peak window (mW)  43.396          42.152
-Shared peak figure (mW)                 43.396          43.396
-Load of the grid check, 1.25 x (mW)     54.245          54.245
-Static drop at that load                1.113%          0.683%
-Current density at that load            25.9% (Metal1)  23.3% (Metal1)
-======================================  ==============  ==============
-
-The shared figure comes from wce, whose reading lies 1.245 mW above that of
-wce_s16 in a window of the same length.
+release, whichever level it takes. Release 3.4's figures are those of
+section 8.2, from make peak-power and check-current in run 73. They are
+sign-off readings at the slow corner and rest on the SRAMs' Liberty
+energies, so they are estimates. The shared figure comes from wce, whose
+reading lies above that of wce_s16 in a window of the same length.
 
 9.4 Changes for the chip
 ------------------------
@@ -1024,42 +994,35 @@ release 2.1 it sees the following.
 
 The open items of the block stand as follows.
 
-* In release runs 49 and 56, where the extra benches do not count, the
-  design's own bench caught 26 of 30 (86.7%, bar 85%) of the whole draw
-  and 17 of 20 (85.0%, bar 70%) of the control draw at wce, and 27 of 30
-  (90.0%, bar 85%) and 17 of 20 (85.0%, bar 70%) at wce_s16. The survivors
-  are wce_cent.sv:101, wce_mbist.sv:200, wce_sched.sv:272,
-  wce_shift.sv:384, wce_sram_acc.sv:86 and wce_sram_cat.sv:28 at both
-  levels, and wce_sched.sv:769 at wce. The extra benches caught
-  wce_sram_cat.sv:28, wce_mbist.sv:200 and wce_cent.sv:101 in run 44, with
-  stimulus that the bench's rules keep out of the design's own bench. The
-  run record survivor_proofs proves wce_sched.sv:769 equivalent, and
-  wce_sched.sv:272 equivalent through its one reader, the cutter, at both
-  slot counts. wce_shift.sv:384 differs at a sum macro's port A enables
-  inside a core reset, and wce_sram_acc.sv:86 in CX, CY and MZERO of a cut
-  record, which hold no measurement, in a simulation of its readers with a
-  free swap input (its proof stopped undecided, and a replay on the block
-  from reset gave equal records), so both stay listed.
+* In release run 73 the design's own bench caught 27 of 30 (90.0%, bar
+  85%) of the whole draw and 17 of 20 (85.0%, bar 70%) of the control draw
+  at both levels. The survivors of the whole draw are wce_sram_cat.sv:28
+  and wce_shift.sv:384 at both levels, with wce_sched.sv:769 at wce and
+  wce_sram_line.sv:87 at wce_s16. Those of the control draw are
+  wce_sram_acc.sv:86, wce_mbist.sv:200 and wce_cent.sv:102 at both levels.
+  The proofs of the run record survivor_proofs were made on release 3.0's
+  RTL and were not run again on release 3.4's, so every survivor stays
+  listed.
 * The comparison of the final netlist with the RTL is not a full proof. In
-  run 48, 141 of 26,269 compare points at wce and 140 of 29,725 compare
-  points at wce_s16 rest on random runs of 20,000 cycles (bits of
+  run 73, 140 of 26,314 compare points at wce and 140 of 29,770 compare
+  points at wce_s16 rest on 64 random runs of 20,000 cycles (bits of
   u_pred.product among them), which found no difference. The final netlist
   is proved equal to the synthesized netlist. Both comparisons hold scan_en
   and test_mode at 0.
 * The sign-off command adds the scan flops' unconditioned clock-pin power
   to the conditioned groups, so its peak figure lies above the Liberty's
-  reading (by about 2.5 mW, section 2.3). The grid and the peak-power file
-  use the higher figure.
+  reading (section 2.3). The grid and the peak-power file use the higher
+  figure.
 * From release 3.3 the block is filled and the kit's density rules pass
-  on Activ to TopMetal1 at both levels (run 61, section 1.3). TopMetal2's
+  on Activ to TopMetal1 at both levels (run 73, section 1.3). TopMetal2's
   global rule (TM2.c) is the chip's, which fills that layer over the
   block.
 * The sign-off command's extraction does not see fill, so the timing,
   power and views with fill rest on the project's own bounds (fill
-  grounded, no fill). The lowest hold margin between them is +0.013 ns at
-  wce_s16 at the fast corner, and the clock keep-out of the fill covers
-  the one path whose skew missed 0.6 ns with fill everywhere (run record,
-  release 3.3).
+  grounded, no fill). Section 8.2 gives the lowest hold margin and the
+  skew across them. The skew met 0.6 ns only with fill kept off the clock
+  nets that section 8.2 counts, chosen on the paths to the sinks that read
+  over 0.58 ns with fill everywhere (run record release_3_4, section 3).
 * A spare flip-flop that comes into use needs a leaf on its domain's root
   or under its group's gate, and the clock tree check must be run again
   (section 6.3).
