@@ -25,7 +25,7 @@ PROOF_LIBS         = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 # other sources. The shifter's job holds test_en low, since in shift mode
 # its line buffers' read registers load in every cycle and the chains,
 # not the function, are in use.
-PROOF_SCHED    := rtl/wce_pkg.sv rtl/wce_clock_gate.sv
+PROOF_SCHED    := rtl/wce_pkg.sv rtl/wce_clock_gate.sv rtl/wce_reset_sync.sv tests/proofs/survivor_sched.sv
 PROOF_CUT      := rtl/wce_pkg.sv rtl/wce_clock_gate.sv rtl/wce_reset_sync.sv tests/proofs/survivor_cut.sv
 PROOF_SHIFT    := rtl/wce_pkg.sv rtl/wce_clock_gate.sv rtl/wce_reset_sync.sv rtl/wce_sram_line.sv \
                   tests/proofs/survivor_shift.sv
@@ -37,15 +37,15 @@ PROOF_PIXELS   := $(PROOF_READERS) rtl/wce_sram_line.sv rtl/wce_sram_acc.sv \
                   tests/proofs/survivor_shift_readers.sv
 
 # Module against its mutant, at the module's ports
-proof_job_discard_12   := discard_0 rtl/wce_sched.sv wce_sched N_STARS=12 rst_a_n - $(PROOF_SCHED)
-proof_job_discard_16   := discard_0 rtl/wce_sched.sv wce_sched N_STARS=16 rst_a_n - $(PROOF_SCHED)
-proof_job_slot_key_12  := slot_key rtl/wce_sched.sv wce_sched N_STARS=12 rst_a_n - $(PROOF_SCHED)
-proof_job_slot_key_16  := slot_key rtl/wce_sched.sv wce_sched N_STARS=16 rst_a_n - $(PROOF_SCHED)
+proof_job_discard_12   := discard_0 rtl/wce_sched.sv survivor_sched N_STARS=12 core_rst_n - $(PROOF_SCHED)
+proof_job_discard_16   := discard_0 rtl/wce_sched.sv survivor_sched N_STARS=16 core_rst_n - $(PROOF_SCHED)
+proof_job_slot_key_12  := slot_key rtl/wce_sched.sv survivor_sched N_STARS=12 core_rst_n - $(PROOF_SCHED)
+proof_job_slot_key_16  := slot_key rtl/wce_sched.sv survivor_sched N_STARS=16 core_rst_n - $(PROOF_SCHED)
 proof_job_form_b_4     := form_b_4 rtl/wce_shift.sv survivor_shift - core_rst_n test_en=0 $(PROOF_SHIFT)
 proof_job_read_done    := read_done rtl/wce_sram_acc.sv wce_sram_acc - rst_a_n - $(PROOF_ACC)
 proof_job_discard_reader_12 := $(proof_job_discard_12)
 proof_job_discard_reader_16 := $(proof_job_discard_16)
-proof_job_scan_bad     := frame_last_0 rtl/wce_sched.sv wce_sched N_STARS=12 rst_a_n - $(PROOF_SCHED)
+proof_job_scan_bad     := frame_last_0 rtl/wce_sched.sv survivor_sched N_STARS=12 core_rst_n - $(PROOF_SCHED)
 
 # The unmutated cutter against itself, with tbl_settle free in each copy
 # while tbl_ready is low. Together with discard_reader this closes the
