@@ -27,6 +27,8 @@ Unless a figure names another run, the figures of sections 1.3 to 10 are
 those of release 3.4's release run, run 73, made by ``make signoff`` in a
 clean clone of 30f2a06 (run record release_3_4). It ended in SIGNOFF PASS
 at both levels, and its layouts equal those of run 71 byte for byte. The
+final release run, run 75 in a clean clone of 892fb35, rebuilt the same
+layouts, gave the same sign-off figures and passed every own check. The
 sign-off command's figures and those of the project's own checks come from
 the same run, and the text names the check behind them. The lowest density
 windows were measured on run 71's GDS. Where the levels differ both are
@@ -159,10 +161,10 @@ um, at 25.56 % in wce_s16, so the east edge has little margin left.
 
 The stricter antenna deck, the kit's antenna rules counting a gate whose
 driver is joined to it only through a higher metal, found no marker on
-either level's final GDS in runs 51, 53 and 57 (make antenna-strict), nor
-on the filled GDS of release 3.3 (run 62). The kit's extra DRC rules,
-the fill rules among them, found no error on the filled GDS of either
-level (run 62, make full-drc-copy).
+either level's filled GDS of release 3.4 (run 76, make antenna-strict),
+as on the earlier releases' GDS. The kit's extra DRC rules, the fill
+rules among them, found no error on the filled GDS of either level of
+release 3.4 (run 77, make full-drc-copy).
 
 2 Power
 =======
@@ -804,10 +806,11 @@ size, pins, taps and obstructions stay (sections 7.3 and 9.2). For the chip this
 8.2 Figures
 -----------
 
-The figures below are those of release 3.4's release run (run 73, a clean
-clone of 30f2a06), whose layouts equal run 71's byte for byte (GDS
-SHA-256 4ba68534... at wce, 1be2c25b... at wce_s16), and of run 71 for the
-fill's bounds and the density. Power, drop and current rest on the SRAMs'
+The figures below are those of release 3.4's release runs (run 73, a
+clean clone of 30f2a06, and run 75, a clean clone of 892fb35, with equal
+figures), whose layouts equal run 71's byte for byte (GDS SHA-256
+4ba68534... at wce, 1be2c25b... at wce_s16), and of run 71 for the fill's
+bounds and the density. Power, drop and current rest on the SRAMs'
 Liberty, so they are estimates.
 
 =========================================  ===================  ===================
@@ -1000,9 +1003,12 @@ The open items of the block stand as follows.
   and wce_shift.sv:384 at both levels, with wce_sched.sv:769 at wce and
   wce_sram_line.sv:87 at wce_s16. Those of the control draw are
   wce_sram_acc.sv:86, wce_mbist.sv:200 and wce_cent.sv:102 at both levels.
-  The proofs of the run record survivor_proofs were made on release 3.0's
-  RTL and were not run again on release 3.4's, so every survivor stays
-  listed.
+  In release run 75 the command set wce_sram_line.sv:87 aside by its rule
+  at wce_s16, so 28 of 30 were caught there. On release 3.4's RTL the
+  survivor proofs left slot_key (wce_sched.sv:769) and read_done
+  (wce_sram_acc.sv:86) undecided and found form_b_4 (wce_shift.sv:384)
+  not equivalent at a sum macro's port A enable (run 79, run record
+  release_3_4), so every survivor stays listed.
 * The comparison of the final netlist with the RTL is not a full proof. In
   run 73, 140 of 26,314 compare points at wce and 140 of 29,770 compare
   points at wce_s16 rest on 64 random runs of 20,000 cycles (bits of

@@ -211,11 +211,21 @@ Run    Level     What                                            Result
 70     both      signoff run --record, all but coverage,         wce 27 passed; wce_s16 frozen failed
                  mutants, gatesim, faults                        (start's top), then passed
 71     both      Activ fill drawn again, clock keep-outs, fill,  skew 0.550 / 0.524 ns, PASS; density
-                                                                 PARTIAL, TM2.c open
-                 fill-timing, fill checks, density
+                 fill-timing, fill checks, density               PARTIAL, TM2.c open
 72     both      .ci/run in a fresh clone of 734edb2             24 passed, 0 failed in 981 s
 73     both      make signoff --release, clean clone of          SIGNOFF PASS both; own checks pass but
                  30f2a06                                         power-targets at wce; make exit 2
+74     wce       power-targets with release 1.1's own RTL runs,  PASS, peak 39.48 and idle 2.86 mW; bad
+                 bad cases, power-lines-fail-cases, run 73's     cases fail for their reasons
+                 build
+75     both      make signoff --release, clean clone of          SIGNOFF PASS both, own checks pass,
+                 892fb35                                         density PARTIAL (TM2.c); make exit 0
+76     both      stricter antenna deck on run 73's GDS           0 markers each
+77     both      extra DRC rules on run 75's GDS                 0 errors each (3 of 3 items)
+78     both      .ci/run in a fresh clone of 7b8a836             24 passed, 0 failed in 705 s
+79     both      make prove-survivors, prove-survivors-bad on    scheduler harness mended; discard
+                 release 3.4's RTL                               proved, slot_key and read_done
+                                                                 undecided, form_b_4 not equivalent
 =====  ========  ==============================================  ==========================================
 
 2. Records
@@ -255,5 +265,6 @@ Record                          Subject
 ``release_3_3.rst``             Release 3.3, fill inside the block, timing at the
                                 fill's bounds, the release run (runs 59 to 64)
 ``release_3_4.rst``             Release 3.4, six RTL faults mended, both levels laid
-                                out anew, the release run (runs 66 to 73)
+                                out anew, power targets from each release's own RTL
+                                runs, survivor proofs, the release runs (runs 66 to 79)
 ==============================  =====================================================

@@ -3,7 +3,7 @@
 .. ----------------------------------------------------------------------------
 
 ==================================================
-Run Record: Release 3.4 (Runs 66 to 73)
+Run Record: Release 3.4 (Runs 66 to 79)
 ==================================================
 
 1. Change
@@ -36,6 +36,19 @@ Run    What                                                 Where
        empty build folder and HOME
 73     release run: make signoff THREADS=8                  clean clone of 30f2a06,
        SIGNOFF_ARGS=--release                               empty build folder and HOME
+74     power-targets with release 1.1's windows from its    run 73's clone and build, with
+       own RTL runs, its bad cases and the power lines'     the change of 892fb35 applied
+       fail cases
+75     release run: make signoff THREADS=8                  clean clone of 892fb35,
+       SIGNOFF_ARGS=--release                               empty build folder and HOME
+76     stricter antenna deck (make antenna-strict) on the   working checkout, copies of
+       filled GDS of both levels                            run 73's final files
+77     the kit's extra DRC rules (make full-drc-copy) on    working checkout, copies of
+       the filled GDS of both levels                        run 75's final files
+78     CI (.ci/run, make ci) in a fresh clone with an       clone of 7b8a836
+       empty build folder and HOME
+79     survivor proofs (make prove-survivors, 4 jobs, and   working checkout
+       prove-survivors-bad) on release 3.4's RTL
 =====  ==================================================  ==============================
 
 2. Faults and Tests (runs 66 and 68)
@@ -244,23 +257,180 @@ RTL and release 3.4's bench on release 3.3's RTL end the
 band at 2,679,753 ns; release 3.3's bench on release 3.4's RTL ends it at
 2,679,733 ns, and at 2,679,753 ns once wce_lite.sv and wce_core.sv are
 those of 09df6e3 (reverting wce_acc, wce_sched, wce_bridge or wce_cut
-alone left 2,679,733 ns). The check must take release 1.1's windows from
-release 1.1's own bench, which was not done in this release. make signoff ended at 19:10 with
-exit 2 after 149 minutes.
+alone left 2,679,733 ns). make signoff ended at 19:10 with exit 2 after
+149 minutes. Section 7 gives the mend of the check, and section 8 the
+release run after it.
 
-7. Before and After
-===================
+7. Power Targets (run 74)
+=========================
+
+power-targets placed both releases' windows by this tree's RTL workload
+run and held release 1.1's netlist run, under release 1.1's own bench, to
+it by name. On release 3.4's RTL the workload run's lines start two core
+cycles earlier than on release 1.1's RTL under its own bench (line 1 of
+frame 4 at 2,675,830.602 ns against 2,675,850.018 ns), so release 1.1's
+netlist run no longer fitted the windows (section 6). 892fb35 places
+release 1.1's windows by release 1.1's own RTL, taken from its commit,
+under its own bench (dump scope bench/dut, figures peak_*), and holds each
+netlist run to the RTL run of its own bench. The targets' windows must lie
+in both releases on the same run, frame and line, with the same cycles
+and the same bounds in cycles from the line's first beat. A release run
+prints its band window in whole ns, so the bounds are compared in cycles.
+
+Run 74 ran make LEVEL=wce THREADS=8 power-targets power-targets-bad and
+then power-lines-fail-cases in run 73's clone with the change applied, on
+run 73's build (its netlist runs of this tree's windows again, since the
+windows' script changed, and release 1.1's RTL and netlist runs anew). A
+first reading compared the bounds in ns from the line's first beat and
+failed on rounding alone::
+
+    FAIL window peak_bench is workload 4 1 102 2912.398 3902.398 in the
+      release and workload 4 1 102 2911.982 3902.982 in the baseline
+
+With the bounds in cycles (the committed form) the check read::
+
+    peak_bench    47.68 /   57.23   37.10 /   39.51   -22.2%
+    peak          49.94 /   59.51   39.48 /   41.97   -21.0%
+    idle          10.45 /   16.20    2.86 /    3.27   -72.6%
+    ok   peak 39.48 mW against at most 42.45 mW (0.85 of 49.94)
+    ok   idle 2.86 mW against at most 7.32 mW (0.70 of 10.45)
+    power_targets: PASS
+
+Release 1.1's figures of every window equal those of run 27
+(specification, section 13.6), so its own RTL runs place on its netlist
+the windows that release 2.0's targets were set on. Every
+bad case failed for its reason, the moved window among them::
+
+    FAIL window peak_bench is workload 4 1 102 309 402 in the release and
+      workload 4 1 102 300 402 in the baseline (run, frame, line, cycles,
+      from and to in cycles from the line's first beat)
+    FAIL FIGURE peak_start_ns is 2678771.708 in .../late.log and 2678762.0
+      in build/power_lines_1_1/rtl/workload.log
+    FAIL .../lines.log holds 0 lines FIGURE peak_start_ns, not one
+    FAIL FIGURE peak_end_ns is 2679753.0 in
+      build/power_lines_1_1/peak_bench/netlist_run.log and 2679704.0 in
+      build/wce/power_lines/rtl/workload.log
+
+make power-lines-fail-cases, which no release run had run before, passed
+(every check failed on its case) and joins the own checks at wce.
+
+8. Release Run (run 75)
+=======================
+
+Run 75 started at 19:57 in a fresh clone of 892fb35 with an empty build
+folder and an empty HOME: ``make signoff THREADS=8 SIGNOFF_ARGS=--release``.
+It ended at 22:19 with exit 0 after 141 minutes::
+
+    SIGNOFF PASS wce: 30 passed; not applicable: lock, rebuilt, levels, faults
+    SIGNOFF PASS wce_s16: 30 passed; not applicable: lock, rebuilt, levels, faults
+    own checks of wce: PASS
+    SIGNOFF PARTIAL wce_density (not signed off): 0 passed; open: drc; ...
+    density rules of wce: exit 0
+    own checks of wce_s16: PASS
+    SIGNOFF PARTIAL wce_s16_density (not signed off): 0 passed; open: drc; ...
+    density rules of wce_s16: exit 0
+
+Both levels rebuilt run 71's and run 73's files byte for byte (filled GDS
+4ba68534... and 1be2c25b..., filled DEF e585924d... and 576c74df...), and
+every sign-off figure equals run 73's: setup +1.1029 and +1.1296 ns, hold
++0.0473 and +0.0710 ns, peak power 43.532 and 42.105 mW, coverage
+99.274% of lines and 98.15% of branches, the shared figure 43.532 mW with
+a drop of 0.896% and 0.804% and a current density of 21.6% and 21.5% at
+1.25 times it. The density configurations left only TM2.c open, as in
+run 73. make fill-timing and fill-power read the figures of run 71 (skew
+0.550 and 0.524 ns, hold at the split +0.042 and +0.061 ns, peak power
+with fill 41.410 and 39.935 mW). sim-lockstep ran 13 runs, 16,866,176
+cycles, with no mismatch. power-targets passed with run 74's figures,
+peak 39.48 mW and idle 2.86 mW against at most 42.45 and 7.32 mW, and
+power-targets-bad and power-lines-fail-cases failed every case for its
+reason.
+
+The own bench caught 27 of 30 mutants of the whole draw at wce, as in run
+73, and 28 of 30 at wce_s16, where run 73 had 27. With the same RTL,
+bench and draw, the sign-off command set mutant 12 (wce_sram_line.sv:87,
+read_done never reset) aside by its rule and drew another in run 75 at
+wce_s16, as it did at wce in both runs, while it counted that mutant as a
+survivor at wce_s16 in run 73. The survivors of run 75 are
+wce_sram_cat.sv:28 and wce_shift.sv:384 at both levels and
+wce_sched.sv:769 at wce (whole draw), and wce_sram_acc.sv:86,
+wce_mbist.sv:200 and wce_cent.sv:102 at both levels (control draw, 17 of
+20). The bench's runs took 65 s (wce) and 82 s (wce_s16).
+
+9. Antenna and Extra DRC Rules (runs 76 and 77)
+===============================================
+
+Run 76 ran make antenna-strict (2 threads, nice 19) on copies of run 73's
+final files, beside the layouts of run 75, which rebuilt the same GDS.
+Run 77 ran make full-drc-copy (-j 2 each, nice 19) on copies of run 75's
+final files after its sign-off runs had ended.
+
+=======  ====================  ==============================  ==============================
+Level    Filled GDS SHA-256    Stricter antenna (run 76)       Extra DRC rules (run 77)
+=======  ====================  ==============================  ==============================
+wce      4ba685341d3c6887...   0 markers, 933 s                0 errors, 3 of 3 items, 4,799 s
+wce_s16  1be2c25b6f16216c...   0 markers, 909 s                0 errors, 3 of 3 items, 5,091 s
+=======  ====================  ==============================  ==============================
+
+10. CI (run 78)
+===============
+
+Run 78 ran .ci/run (make ci) in a fresh clone of 7b8a836 with an empty
+build folder and an empty HOME, from 22:22 to 22:34, beside the extra DRC
+rules of run 77: 24 targets passed and none failed in 705 s.
+
+11. Survivor Proofs on Release 3.4's RTL (run 79)
+=================================================
+
+Run 79 ran make prove-survivors (4 jobs) and prove-survivors-bad on
+release 3.4's RTL in the working checkout, beside runs 77 and 78. The
+scheduler's jobs of run record survivor_proofs reset the scheduler with
+rst_a_n alone. Release 3.4 puts the scheduler's sequencer on the
+synchronous reset (fault F6), so each copy started from a free state and
+every scheduler job failed in cycle 0 (counterexample at att_load_p), a
+fault of the harness, not of the design. The scheduler jobs now run it
+behind the core's reset synchronizer (tests/proofs/survivor_sched.sv, as
+the cutter's jobs do) and were run again:
+
+====================  =====  ==============================================
+Job                   Slots  Verdict on release 3.4's RTL (run 79)
+====================  =====  ==============================================
+discard_reader        12     proved, 138 s
+discard_reader        16     proved, 156 s
+settle_reader         12/16  proved, 16 s / 10 s
+slot_key              12/16  undecided, stopped after 1,800 s (proved in
+                             432 and 541 s on release 3.0's RTL)
+shift_readers         12/16  counterexample in cycle 6 at a sum macro's
+                             A_MEN, as on release 3.0's RTL
+sum_readers           12/16  undecided, stopped after 1,800 s, as before
+scan_bad              12     counterexample in cycle 5 at scan_start_p
+                             (must fail, and did)
+settle_reader_bad     12     counterexample in cycle 2,068 (must fail)
+sum_readers_bad       12     counterexample in cycle 4 at B_DIN (must fail)
+====================  =====  ==============================================
+
+wce_sched.sv:272 (discard) is not a survivor of release 3.4's draw. The
+survivors wce_sched.sv:769 (slot_key), wce_shift.sv:384 (form_b_4) and
+wce_sram_acc.sv:86 (read_done) therefore stay listed, as do
+wce_sram_cat.sv:28, wce_mbist.sv:200 and wce_cent.sv:102, which have no
+proof job. The summary lines of the first prove-survivors run mix the
+old and new scheduler verdicts, since the rerun wrote into the same
+folders, so the table gives each job's own verdict.
+
+
+12. Before and After
+====================
 
 The table gives release 3.3's figures (runs 64 and 65, run 61 for the
-density and the bounds) and release 3.4's (run 73, run 71 for the density
-and the bounds, on the same GDS). Pairs are wce / wce_s16.
+density and the bounds) and release 3.4's (run 75, which rebuilt the GDS
+of runs 71 and 73, with run 71 for the density and the bounds). Pairs are
+wce / wce_s16.
 
 =======================================  ========================  ========================
-Figure                                   Release 3.3               Release 3.4 (run 73)
+Figure                                   Release 3.3               Release 3.4 (run 75)
 =======================================  ========================  ========================
 ID read value                            0x57434503                0x57434504
 Sign-off verdicts                        PASS / PASS (run 65, 64)  PASS / PASS
-make signoff exit status                 not 0 (wce run killed)    2 (power-targets at wce)
+make signoff exit status                 not 0 (wce run killed)    0
 Density configurations                   PARTIAL, TM2.c open       PARTIAL, TM2.c open
 Synthesized cells                        33,274 / 37,605           33,191 / 37,488
 Cell area (um2)                          889,072 / 993,527         883,517 / 995,882
@@ -274,16 +444,19 @@ Insertion with fill (ns)                 2.398 / 2.485             2.666 / 2.521
 Clock nets kept clear of fill            0 / 14                    26 / 31
 Peak power, sign-off (mW)                43.40 / 42.15             43.53 / 42.11
 Drop at 1.25 x shared peak, no fill      1.11 / 0.68 %             0.896 / 0.804 %
+Peak, idle power against release 1.1     39.16 / 2.71 mW (wce,     39.48 / 2.86 mW (wce)
+(router's reading)                       release 3.2's run 56)
 Density Activ (%)                        35.69 / 35.89             35.66 / 35.93
 Density Metal4 (%)                       42.64 / 42.31             42.60 / 42.30
-Own bench mutants, all                   26/30 / 27/30             27/30 / 27/30
+Own bench mutants, all                   26/30 / 27/30             27/30 / 28/30
 Own bench mutants, control               17/20 / 17/20             17/20 / 17/20
 Coverage, lines / branches (%)           99.3 / 98.1               99.274 / 98.15
-Bench time (s)                           79 / 89                   85 / 108
+Bench time (s)                           79 / 89                   65 / 82
+Stricter antenna, extra DRC rules        0, 0 / 0, 0 (run 62)      0, 0 / 0, 0 (runs 76, 77)
 =======================================  ========================  ========================
 
-8. Not Run and Open
-===================
+13. Not Run and Open
+====================
 
 * TopMetal2's global density (TM2.c) is the chip's, pending in both
   density configurations.
@@ -291,20 +464,22 @@ Bench time (s)                           79 / 89                   85 / 108
   views with fill rest on the project's own bounds. Skew across them met
   0.6 ns only with fill kept off 26 and 31 clock nets, chosen from the
   sinks over 0.58 ns (section 3).
-* The kit's extra DRC rules (make full-drc-copy) and the stricter antenna
-  deck (make antenna-strict) were not run on release 3.4's GDS.
 * The density deck reports only failing windows. The lowest 800 um window
   of each layer, measured by scripts/density_lowest.py on run 71's GDS
   (equal to run 73's), is 26.98% at wce and 25.56% at wce_s16, both on
   Metal4 at x 2400 um, against 25%: the east logic holds little margin.
-* The survivor proofs (run record survivor_proofs) were made on release
-  3.0's RTL and were not run again on release 3.4's.
+* On release 3.4's RTL the survivor proofs left slot_key and read_done
+  undecided and form_b_4 not equivalent at a sum macro's port A enable
+  (section 11), so every survivor stays listed.
 * The lockstep check keeps clear of the behaviours that revision 0x04
   changes, so those rest on the bench tests alone. The raw-reset check
   reads the synthesized netlist, not the final one.
-* The bench's runs take 85 s and 108 s, against the command's advice of
-  40 s.
+* The bench's runs took 65 s and 82 s in run 75 (85 s and 108 s in run
+  73), against the command's advice of 40 s.
 * Fault F6 has no simulation test; its check is make check-raw-resets.
-* power-targets failed at wce in run 73 (section 6): release 1.1's power
-  was not read, so the 12-slot level's peak and idle power against
-  release 1.1's limits are unjudged for release 3.4.
+* The sign-off command counted mutant 12 of the whole draw at wce_s16 as
+  a survivor in run 73 and set it aside by its rule in run 75, with the
+  same RTL, bench and draw (section 8).
+* The peak-power file of the views gives the grid's load as 54.415 mW
+  and make peak-power as 54.416 mW, from the same peak figure rounded at
+  different steps.
