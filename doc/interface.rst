@@ -371,10 +371,10 @@ While STATUS.CORE_RESET reads 1 or memory BIST runs, a write of CAT_DATA_HI
 or a read of CAT_DATA_LO is answered with SLVERR, does not touch the macro
 and leaves CAT_ADDR unchanged. A core reset that arrives while such an access
 is pending ends it with SLVERR, and the entry then holds either its old or
-its new value. For a read of CAT_DATA_LO this holds only for a core reset
-that arrives before the sixth rising edge of core_clk after its address
-handshake. A core reset that arrives after that edge leaves the read OKAY,
-and the read returns the entry's bits.
+its new value. This holds only for a core reset that arrives before the
+sixth rising edge of core_clk after the access's address handshake. A core
+reset that arrives after that edge leaves the access OKAY, a write having
+written the entry and a read returning the entry's bits.
 
 4 Centroid Record
 =================

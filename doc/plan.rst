@@ -339,12 +339,12 @@ the port the unit reads at most the two slots after it.
 If the idle set is not yet clear when a period ends, the swap is pending.
 Every frame that starts while the swap is pending is dropped, including the
 frame at whose end the swap takes place: it adds nothing, collects no flags,
-and, unless it is abandoned, is counted in DROPPED and sets OVERRUN. The end
-of a dropped frame still takes a completed table, sets TABLE_LATE if there
-is none, and loads BEATS. The swap takes place at the first frame end after
-the idle set is clear, and the next period's records carry DROPPED. The idle
-set of a readout that memory BIST cut is clear only once its last record has
-been sent. No sum is ever corrupted.
+and, unless it is abandoned or cut by memory BIST, is counted in DROPPED and
+sets OVERRUN. The end of a dropped frame still takes a completed table, sets
+TABLE_LATE if there is none, and loads BEATS. The swap takes place at the
+first frame end after the idle set is clear, and the next period's records
+carry DROPPED. The idle set of a readout that memory BIST cut is clear only
+once its last record has been sent. No sum is ever corrupted.
 
 5.4 Centroid
 ------------
