@@ -151,7 +151,7 @@ SLOT field of a record         0 to 11     0 to 15
 Slot of the record with TLAST  11          15
 CONFIG.SLOTS                   12          16
 CONFIG read value              0x0200100C  0x02001010
-ID read value                  0x57434504  0x57434504
+ID read value                  0x57434505  0x57434505
 =============================  ==========  ==========
 
 The SLOT field is four bits wide in both levels. ID is the same in both,
@@ -169,7 +169,7 @@ RO read-only, W1C write one to clear, WO write-only (reads return zero).
 =======  ============  ======  ============  =================================================
 Offset   Name          Access  Reset         Content
 =======  ============  ======  ============  =================================================
-0x000    ID            RO      0x57434504    Block identifier and revision
+0x000    ID            RO      0x57434505    Block identifier and revision
 0x004    CTRL          RW      0x00000000    [0] ENABLE: accept frames
 0x008    CMD           WO      0             [0] COMMIT attitude, [1] MBIST_START, [2] CAT_LOADED
 0x00C    STATUS        RO/W1C  see 3.2       Status and sticky events
@@ -218,6 +218,10 @@ Revision  ID          Releases    Behaviour at the ports and registers
                                   core reset is refused with SLVERR (section 3.3), and a
                                   period that waits for its swap at MBIST_START sends cut
                                   records (section 3.4)
+0x05      0x57434505  3.5         As release 3.4 in both wce and wce_s16, apart from the ID
+                                  read data and this change: a stream error on the pix_sof
+                                  beat that begins a period sets that period's stream-error
+                                  flag (section 2.2)
 ========  ==========  ==========  ==========================================================
 
 A driver that must know whether cut records can arrive takes revision 0x02

@@ -874,7 +874,7 @@ module wce_cut
       stream_later <= 1'b0;
       dropped_flag <= drop_now;
     end else if (period_fresh) begin
-      stream_flag  <= active_used;
+      stream_flag  <= active_used | stream_error;
     end else begin
       stream_flag  <= stream_flag | (stream_error & ~error_later);
       stream_later <= stream_later | (stream_error & error_later);

@@ -565,7 +565,7 @@ module wce_regs
   // so that a later revision is a change of the metal connections alone.
   logic [7:0] revision;
 
-  wce_rev_tie #(.VALUE (1'b0)) u_revision_0 (.level (revision[0]));
+  wce_rev_tie #(.VALUE (1'b1)) u_revision_0 (.level (revision[0]));
   wce_rev_tie #(.VALUE (1'b0)) u_revision_1 (.level (revision[1]));
   wce_rev_tie #(.VALUE (1'b1)) u_revision_2 (.level (revision[2]));
   wce_rev_tie #(.VALUE (1'b0)) u_revision_3 (.level (revision[3]));

@@ -19,9 +19,9 @@ LAYOUT_CASES   := $(CHECKS_DIR)/cases
 
 # A later revision reconnects a bit's load to the free tie beside it, so
 # that tie must lie within a short wire of the bit's own.
-REVISION       ?= 0x04
+REVISION       ?= 0x05
 REVISION_REACH ?= 20
-REVISION_LATER ?= 0x05
+REVISION_LATER ?= 0x07
 REVISION_CHECK  = $(CHECK_PYTHON) scripts/check_revision_ties.py --lef $(LAYOUT_LEFS) \
                   --liberty $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib --reach $(REVISION_REACH)
 
@@ -32,9 +32,9 @@ check-revision-ties:
 
 # Three cases must fail: bit 2 folded (its tie removed and its load put on
 # the net of the gate's other input), the only free tie in reach of a bit
-# moved 200 um, and the layout held to revision 0x02. A copy with bit 0
+# moved 200 um, and the layout held to revision 0x02. A copy with bit 1
 # moved onto its free tie, as a later metal-only revision would, must pass
-# as revision 0x05 and fail as 0x04.
+# as revision 0x07 and fail as 0x05.
 check-revision-ties-bad:
 	mkdir -p $(LAYOUT_CASES)
 	$(CHECK_PYTHON) $(CASES)/revision_ties_bad/make_def.py folded $(FINAL_DEF) \
@@ -56,14 +56,14 @@ check-revision-ties-bad:
 	  $(LAYOUT_CASES)/revision_moved.log $(LAYOUT_CASES)/revision_0x02.log
 	@echo "check-revision-ties-bad: every case failed on its fault"
 	$(CHECK_PYTHON) $(CASES)/revision_ties_bad/make_def.py revised $(FINAL_DEF) \
-	  $(LAYOUT_CASES)/revision_revised.def --lef $(LAYOUT_LEFS) --bit 0
+	  $(LAYOUT_CASES)/revision_revised.def --lef $(LAYOUT_LEFS) --bit 1
 	$(REVISION_CHECK) --def $(LAYOUT_CASES)/revision_revised.def --revision $(REVISION_LATER) \
 	  > $(LAYOUT_CASES)/revision_revised.log
 	grep '^check_revision_ties: PASS' $(LAYOUT_CASES)/revision_revised.log
 	! $(REVISION_CHECK) --def $(LAYOUT_CASES)/revision_revised.def --revision $(REVISION) \
 	  > $(LAYOUT_CASES)/revision_revised_old.log
-	grep '^FAIL bit 0: .* revision $(REVISION) needs sg13g2_tielo' $(LAYOUT_CASES)/revision_revised_old.log
-	@echo "check-revision-ties-bad: bit 0 revised on the metal alone passes as revision $(REVISION_LATER)"
+	grep '^FAIL bit 1: .* revision $(REVISION) needs sg13g2_tielo' $(LAYOUT_CASES)/revision_revised_old.log
+	@echo "check-revision-ties-bad: bit 1 revised on the metal alone passes as revision $(REVISION_LATER)"
 
 # ---------------------------------------------------------------------------
 # Double spacing of clock nets on Metal2 to Metal5, fill included

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# lockstep.mk  Release 3.4 against release 2.1 in lockstep
+# lockstep.mk  Release 3.5 against release 2.1 in lockstep
 # ----------------------------------------------------------------------------
 
 LOCKSTEP_DIR     ?= $(BUILD)/lockstep
@@ -36,13 +36,13 @@ $(LOCKSTEP_R21)/files.f: scripts/prefix_modules.py
 	python3 scripts/prefix_modules.py --prefix r21_ --out $(LOCKSTEP_R21) --list $@ \
 	  $(LOCKSTEP_R21)/src/rtl/*.sv
 
-# Release 3.4 with the models of the testbench's file list
+# Release 3.5 with the models of the testbench's file list
 $(LOCKSTEP_DIR)/good/rtl.f: tb/bench.f
 	$(lockstep_level)
 	mkdir -p $(dir $@)
 	$(call level_rtl_list,rtl) > $@
 
-# A copy of release 3.4 whose formed-count gates no longer open at the
+# A copy of release 3.5 whose formed-count gates no longer open at the
 # frame start, so that a slot's count is not cleared between frames
 LOCKSTEP_BAD_RTL := $(LOCKSTEP_DIR)/bad/rtl
 
@@ -55,7 +55,7 @@ $(LOCKSTEP_DIR)/bad/rtl.f: tb/bench.f $(wildcard rtl/*.sv)
 	! cmp -s rtl/wce_cut.sv $(LOCKSTEP_BAD_RTL)/wce_cut.sv
 	$(call level_rtl_list,$(LOCKSTEP_BAD_RTL)) > $@
 
-# A copy whose revision bit 0 is tied high, so that ID reads 0x57434505, a
+# A copy whose revision bit 1 is tied high, so that ID reads 0x57434507, a
 # difference that the check must not take for the revision change
 LOCKSTEP_BAD_ID_RTL := $(LOCKSTEP_DIR)/bad_id/rtl
 
@@ -64,12 +64,12 @@ $(LOCKSTEP_DIR)/bad_id/rtl.f: tb/bench.f $(wildcard rtl/*.sv)
 	rm -rf $(LOCKSTEP_BAD_ID_RTL)
 	mkdir -p $(LOCKSTEP_BAD_ID_RTL)
 	cp rtl/*.sv $(LOCKSTEP_BAD_ID_RTL)/
-	sed -i 's/wce_rev_tie #(.VALUE (1'"'"'b0)) u_revision_0 /wce_rev_tie #(.VALUE (1'"'"'b1)) u_revision_0 /' \
+	sed -i 's/wce_rev_tie #(.VALUE (1'"'"'b0)) u_revision_1 /wce_rev_tie #(.VALUE (1'"'"'b1)) u_revision_1 /' \
 	  $(LOCKSTEP_BAD_ID_RTL)/wce_regs.sv
-	grep -q "wce_rev_tie #(.VALUE (1'b1)) u_revision_0 " $(LOCKSTEP_BAD_ID_RTL)/wce_regs.sv
+	grep -q "wce_rev_tie #(.VALUE (1'b1)) u_revision_1 " $(LOCKSTEP_BAD_ID_RTL)/wce_regs.sv
 	$(call level_rtl_list,$(LOCKSTEP_BAD_ID_RTL)) > $@
 
-# A copy of release 3.4 whose CONFIG gives 13 slots (0x0200100D)
+# A copy of release 3.5 whose CONFIG gives 13 slots (0x0200100D)
 LOCKSTEP_BAD_CONFIG_RTL := $(LOCKSTEP_DIR)/bad_config/rtl
 
 $(LOCKSTEP_DIR)/bad_config/rtl.f: tb/bench.f $(wildcard rtl/*.sv)
@@ -113,8 +113,8 @@ sim-lockstep: $(LOCKSTEP_R21)/files.f $(LOCKSTEP_DIR)/good/rtl.f
 # Passes only if every copy fails every run with a reported mismatch: the
 # weakened gate on the records, the wrong ID and the wrong CONFIG on
 # lite_rdata alone
-LOCKSTEP_BAD_ID_LINE     := lite_rdata release 3.4 0000000057434505 release 2.1 0000000057434502
-LOCKSTEP_BAD_CONFIG_LINE := lite_rdata release 3.4 000000000200100d release 2.1 0000000000000000
+LOCKSTEP_BAD_ID_LINE     := lite_rdata release 3.5 0000000057434507 release 2.1 0000000057434502
+LOCKSTEP_BAD_CONFIG_LINE := lite_rdata release 3.5 000000000200100d release 2.1 0000000000000000
 
 # $(call lockstep_only_line,LOGS,LINE)
 lockstep_only_line = for log in $(1); do \
@@ -129,7 +129,7 @@ sim-lockstep-bad: $(LOCKSTEP_R21)/files.f $(LOCKSTEP_DIR)/bad/rtl.f $(LOCKSTEP_D
 	$(MAKE) --no-print-directory -j $(LOCKSTEP_JOBS) $(LOCKSTEP_BAD_LOGS) $(LOCKSTEP_BAD_ID_LOGS) \
 	  $(LOCKSTEP_BAD_CONFIG_LOGS)
 	python3 scripts/lockstep_summary.py --expect-mismatch $(LOCKSTEP_BAD_LOGS)
-	grep -h -m 1 'LOCKSTEP MISMATCH .*: cen_tdata release 3.4' $(LOCKSTEP_BAD_LOGS)
+	grep -h -m 1 'LOCKSTEP MISMATCH .*: cen_tdata release 3.5' $(LOCKSTEP_BAD_LOGS)
 	python3 scripts/lockstep_summary.py --expect-mismatch $(LOCKSTEP_BAD_ID_LOGS)
 	$(call lockstep_only_line,$(LOCKSTEP_BAD_ID_LOGS),$(LOCKSTEP_BAD_ID_LINE))
 	python3 scripts/lockstep_summary.py --expect-mismatch $(LOCKSTEP_BAD_CONFIG_LOGS)

@@ -53,7 +53,7 @@ sim-registers-bad: $(REGISTERS_OLD_NETLIST) $(filter $(SIM_DIR)/%,$(CELL_FILES))
 	! $(call sim_netlist,registers_tb,$(LEVEL_DEFINE) $(CELL_FILES) $(SRAM_CORES) $(SRAM_MODELS) \
 	  $(REGISTERS_OLD_NETLIST) $(REGISTERS_TB),) > $(REGISTERS_OLD_LOG) 2>&1
 	grep -E '^registers|REGISTERS FAIL' $(REGISTERS_OLD_LOG)
-	grep -q 'REGISTERS FAIL ID after reset: expected 0x57434504, read 0x57434502' $(REGISTERS_OLD_LOG)
+	grep -q 'REGISTERS FAIL ID after reset: expected 0x57434505, read 0x57434502' $(REGISTERS_OLD_LOG)
 	grep -q 'REGISTERS FAIL CONFIG after reset: expected $(REGISTERS_OLD_CONFIG), read 0x00000000' $(REGISTERS_OLD_LOG)
 	grep -q 'REGISTERS FAIL 2 errors' $(REGISTERS_OLD_LOG)
 	! grep -q '^REGISTERS PASS' $(REGISTERS_OLD_LOG)

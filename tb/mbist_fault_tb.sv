@@ -29,7 +29,7 @@ module mbist_fault_tb;
   localparam int MBIST_DONE = 12;
 
   localparam logic [31:0] CMD_MBIST_START = 32'h2;
-  localparam logic [31:0] BLOCK_ID        = 32'h5743_4504;
+  localparam logic [31:0] BLOCK_ID        = 32'h5743_4505;
 
   // Macro instances in the order of the MBIST_FAIL bits
   localparam string MACRO_NAMES [N_MACROS] = '{

@@ -23,7 +23,7 @@ module wce_tb;
   localparam int LINE_BEATS = 1024;
 
   // Identification
-  localparam logic [31:0] ID_VALUE     = 32'h5743_4504;
+  localparam logic [31:0] ID_VALUE     = 32'h5743_4505;
   localparam logic [31:0] CONFIG_VALUE = {6'd0, 10'd512, 8'd16, 3'd0, 5'(N_STARS)};
 
   // --------------------------------------------------------------------------

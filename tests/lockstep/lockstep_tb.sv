@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------------
-// lockstep_tb.sv  Release 3.4 against release 2.1, edge by edge
+// lockstep_tb.sv  Release 3.5 against release 2.1, edge by edge
 // ----------------------------------------------------------------------------
 
 `timescale 1ns / 1ps
@@ -105,7 +105,7 @@ module lockstep_tb;
   wire outputs_t out_new;
   wire outputs_t out_old;
 
-  // Release 3.4, 12 slots
+  // Release 3.5, 12 slots
   wce u_new (
     .core_clk     (core_clk),
     .core_rst_n   (core_rst_n),
@@ -297,7 +297,7 @@ module lockstep_tb;
 
   // Read data that differs between the releases. Release 2.1 holds no
   // register at CONFIG and reads zero there.
-  localparam logic [31:0] ID_NEW     = 32'h5743_4504;
+  localparam logic [31:0] ID_NEW     = 32'h5743_4505;
   localparam logic [31:0] ID_OLD     = 32'h5743_4502;
   localparam logic [31:0] CONFIG_NEW = 32'h0200_100C;
   localparam logic [31:0] CONFIG_OLD = 32'h0000_0000;
@@ -364,7 +364,7 @@ module lockstep_tb;
         edge_bad = 1'b1;
         if (!shown[port] || value_new !== shown_new[port] || value_old !== shown_old[port]) begin
           mismatches++;
-          $display("LOCKSTEP MISMATCH test %s seed %0d core cycle %0d lite cycle %0d before %s edge, step %s: %s release 3.4 %h release 2.1 %h",
+          $display("LOCKSTEP MISMATCH test %s seed %0d core cycle %0d lite cycle %0d before %s edge, step %s: %s release 3.5 %h release 2.1 %h",
                    test_name, seed, core_cycle, lite_cycle, clock_edge, step, port_name(port),
                    value_new, value_old);
         end
@@ -485,7 +485,7 @@ module lockstep_tb;
 
   // Release 2.1 answers a CMD write OKAY during a core reset and can answer a
   // catalog read OKAY with zero when the reset comes late in it, where
-  // release 3.4 gives SLVERR and the entry. A core reset therefore waits
+  // release 3.5 gives SLVERR and the entry. A core reset therefore waits
   // until no CMD write is open and no catalog read is past its early cycles.
   task automatic core_reset_clear();
     while (cmd_write_open || (cat_read_open && core_cycle - cat_read_taken >= CAT_EARLY))
@@ -596,7 +596,7 @@ module lockstep_tb;
   endfunction
 
   // Release 2.1 takes requests from the third lite_clk edge after a lite
-  // reset and loses writes, which release 3.4 refuses until its register
+  // reset and loses writes, which release 3.5 refuses until its register
   // bank leaves reset, so no request is presented before edge PORT_EDGE.
   task automatic port_settle(output bit cut);
     cut = 1'b0;
@@ -1093,7 +1093,7 @@ module lockstep_tb;
   endtask
 
   // Release 2.1 can lose one of two stream errors on consecutive core
-  // cycles, which release 3.4 keeps, so an error beat never directly
+  // cycles, which release 3.5 keeps, so an error beat never directly
   // follows another.
   task automatic stream_cycle(input logic valid, input logic sof, input logic eol, input logic [23:0] data,
                               input bit error = 1'b0);
@@ -1375,7 +1375,7 @@ module lockstep_tb;
   endfunction
 
   // Release 2.1 sends measurements of cleared sums for a period that waits
-  // for its swap when memory BIST starts, which release 3.4 cuts, so
+  // for its swap when memory BIST starts, which release 3.5 cuts, so
   // MBIST_START is written only after SWAP_PENDING reads 0 with no period
   // end near.
   task automatic swap_clear();

@@ -60,7 +60,7 @@ module registers_tb;
 
   // STATUS after the sum clear holds READY alone
   function automatic void build_map();
-    add("ID",           12'h000, RO, 32'h5743_4504, 32'h0000_0000);
+    add("ID",           12'h000, RO, 32'h5743_4505, 32'h0000_0000);
     add("CTRL",         12'h004, RW, 32'h0000_0000, 32'h0000_0001);
     add("CMD",          12'h008, WO, 32'h0000_0000, 32'h0000_0000);
     add("STATUS",       12'h00C, RO, 32'h0000_0001, 32'h0000_0000);
