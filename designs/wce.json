@@ -47,7 +47,8 @@
       "+test=reset_core",
       "+test=reset_lite",
       "+test=reset_both +seed=3",
-      "+test=mbist"
+      "+test=mbist",
+      "+test=stream_start"
     ]
   },
   "spec": "doc/plan.rst",

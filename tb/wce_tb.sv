@@ -241,6 +241,7 @@ module wce_tb;
   int frame_vblank     [MAX_FRAMES];
   int frame_short      [MAX_FRAMES];
   int frame_no_eol     [MAX_FRAMES];
+  int frame_top_beats  [MAX_FRAMES];
   int frame_background [MAX_FRAMES];
   int frame_stars      [MAX_FRAMES];
   int star_x           [MAX_FRAMES][MAX_STARS];
@@ -340,6 +341,7 @@ module wce_tb;
     frame_vblank[slot]     = vblank;
     frame_short[slot]      = 0;
     frame_no_eol[slot]     = -1;
+    frame_top_beats[slot]  = 0;
     frame_background[slot] = background;
     frame_stars[slot]      = 0;
     frames_queued++;
@@ -349,10 +351,13 @@ module wce_tb;
   // Beats of a line. A frame with short lines ends every line but the last
   // early with pix_eol, a stream error whose outcome is defined. A line sent
   // without its pix_eol runs on for a second 1024 beats, every one of them a
-  // stream error, and the pix_eol of the last one ends it.
+  // stream error, and the pix_eol of the last one ends it. A frame_top_beats
+  // above 0 ends line 0 after that many beats.
   function automatic int line_beats(int slot, int line);
     if (line == frame_no_eol[slot])
       return 2 * LINE_BEATS;
+    if (line == 0 && frame_top_beats[slot] > 0)
+      return frame_top_beats[slot];
     if (frame_short[slot] > 0 && line < frame_lines[slot] - 1)
       return frame_short[slot];
     return LINE_BEATS;
@@ -1755,6 +1760,221 @@ module wce_tb;
       stream_error_expect(what);
     end
     reg_write(ADDR_IRQ_EN, 32'h0);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Run: stream_start, stream error on the first beat after a restart
+  // --------------------------------------------------------------------------
+
+  // After each restart the first frame carries pix_sof and pix_eol on one
+  // beat. The error then falls in the cycle that begins the period, and every
+  // record of that period must carry STREAM.
+  localparam int START_LINES  = 32;
+  localparam int START_COADD  = 2;
+  localparam int START_GAP    = 40;
+  localparam int START_STRAYS = 3;
+  localparam int START_AMP    = 2400;
+
+  // Star positions in sixteenths of a pixel, one per slot, 120 pixels apart
+  function automatic int start_x(int star);
+    return 16 * (48 + 120 * star) + 5;
+  endfunction
+
+  function automatic int start_y(int star);
+    return 16 * (12 + star % 3) + 7;
+  endfunction
+
+  // The reset attitude maps each positive component v to v - 1. With vz = 0.5
+  // and the optical centre at 0 a star lands at half of vx and vy, so each is
+  // twice the position plus one.
+  function automatic logic [63:0] start_entry(int star);
+    logic [17:0] vx;
+    logic [17:0] vy;
+    logic [17:0] vz;
+    vx = 18'(2 * start_x(star) + 1);
+    vy = 18'(2 * start_y(star) + 1);
+    vz = 18'h10000;
+    return {10'(10 + star), vz, vy, vx};
+  endfunction
+
+  task automatic start_catalog(input string what);
+    for (int i = 0; i < N_STARS; i++)
+      catalog_write(i, start_entry(i), what);
+    reg_write(ADDR_CMD, CMD_CAT_LOADED);
+  endtask
+
+  function automatic void start_frame(bit top_error);
+    int slot;
+    slot = queue_frame(200, 0, START_GAP);
+    if (top_error)
+      frame_top_beats[slot] = 1;
+    frame_stars[slot] = N_STARS;
+    for (int i = 0; i < N_STARS; i++) begin
+      star_x[slot][i]   = start_x(i);
+      star_y[slot][i]   = start_y(i);
+      star_amp[slot][i] = START_AMP;
+    end
+  endfunction
+
+  // COMMIT in line 1 of every frame. It runs beside the checks, which can
+  // hold the register port past line 1 while a readout drains.
+  task automatic start_commits();
+    int committed;
+    committed = frames_started;
+    forever begin
+      while (!(in_frame && current_line == 1 && frames_started > committed))
+        @(negedge core_clk);
+      committed = frames_started;
+      reg_write(ADDR_CMD, CMD_COMMIT);
+    end
+  endtask
+
+  // A flagged period has STREAM 1 and VALID 0 in every slot, a clean one
+  // STREAM 0, and VALID 1 as well where its slots hold measured stars. Each
+  // field gets one failure that lists its slots, so a run shows every restart.
+  task automatic start_records_check(input int first, input bit flagged, input bit measured,
+                                     input logic [5:0] period, input string what);
+    logic [63:0] record;
+    logic [63:0] example [3];
+    string       slots [3];
+    for (int i = 0; i < N_STARS; i++) begin
+      record = taken_records[first + i];
+      if (record[63:58] !== period) begin
+        if (slots[0] == "")
+          example[0] = record;
+        slots[0] = {slots[0], $sformatf(" %0d", record[48:45])};
+      end
+      if (record[19] !== flagged) begin
+        if (slots[1] == "")
+          example[1] = record;
+        slots[1] = {slots[1], $sformatf(" %0d", record[48:45])};
+      end
+      if ((flagged || measured) && record[16] !== measured) begin
+        if (slots[2] == "")
+          example[2] = record;
+        slots[2] = {slots[2], $sformatf(" %0d", record[48:45])};
+      end
+    end
+    if (slots[0] != "")
+      fail($sformatf("%s: PERIOD is not %0d in slots%s, first %s", what, period, slots[0],
+                     record_text(example[0])));
+    if (slots[1] != "")
+      fail($sformatf("%s: STREAM %b in slots%s, first %s", what, !flagged, slots[1],
+                     record_text(example[1])));
+    if (slots[2] != "")
+      fail($sformatf("%s: VALID %b in slots%s, first %s", what, !measured, slots[2],
+                     record_text(example[2])));
+  endtask
+
+  // Stray beats, then the error frame and clean frames with a COMMIT in each.
+  // The error frame and the next one form the flagged period. With
+  // next_period set, two more frames close a clean period, otherwise the
+  // last frame leaves a period one frame in.
+  task automatic start_period(input string restart, input bit next_period);
+    logic [31:0] periods;
+    int          first;
+    int          number;
+    int          frames;
+    logic [31:0] events;
+
+    // Beats before the first pix_sof
+    clear_sticky();
+    stray_gap   = 0;
+    stray_beats = START_STRAYS;
+    wait_idle();
+    stray_gap = 4;
+    lite_wait(4);
+    reg_expect(ADDR_STATUS, 32'h0, 32'(1) << STREAM_ERR, {restart, ", beats before pix_sof"});
+
+    reg_read(ADDR_PERIODS, periods);
+    first  = taken_records.size();
+    number = frames_queued;
+    frames = next_period ? 4 : 3;
+    start_frame(1'b1);
+    for (int i = 1; i < frames; i++)
+      start_frame(1'b0);
+
+    // Error frame
+    wait_frames(number + 1);
+    lite_wait(4);
+    events = (32'(1) << STREAM_ERR) | (32'(1) << COMMIT_LOST);
+    reg_expect(ADDR_STATUS, 32'(1) << STREAM_ERR, events,
+               {restart, ", frame with pix_sof and pix_eol on beat 0"});
+    reg_expect(ADDR_BEATS, 32'(1 + (START_LINES - 1) * LINE_BEATS), '1,
+               {restart, ", frame with a one-beat line 0"});
+    reg_expect(ADDR_PERIODS, periods, '1, {restart, ", period open after the error frame"});
+    reg_write(ADDR_STATUS, 32'(1) << STREAM_ERR);
+
+    // Flagged period
+    wait_frames(number + 2);
+    lite_wait(4);
+    reg_expect(ADDR_PERIODS, periods + 1, '1, {restart, ", period closed by the next frame"});
+    wait_records(first + N_STARS, 20000, {restart, ", flagged period"});
+    if (taken_records.size() >= first + N_STARS)
+      start_records_check(first, 1'b1, 1'b0, periods[5:0], {restart, ", flagged period"});
+
+    // Next period
+    wait_frames(number + frames);
+    if (!next_period)
+      return;
+    wait_records(first + 2 * N_STARS, 20000, {restart, ", next period"});
+    if (taken_records.size() >= first + 2 * N_STARS)
+      start_records_check(first + N_STARS, 1'b0, 1'b1, periods[5:0] + 6'd1,
+                          {restart, ", next period"});
+    reg_expect(ADDR_STATUS, 32'h0, events, {restart, ", next period"});
+  endtask
+
+  task automatic run_stream_start();
+    int first;
+
+    // Settings and catalog. MISS_LIMIT 0 keeps every slot through the
+    // flagged periods.
+    for (int d = 0; d < 64; d++)
+      psf[d] = (d < 40) ? $rtoi(255.0 * $exp(-real'(d * d) / (2.0 * 12.8 * 12.8)) + 0.5) : 0;
+    reg_write(ADDR_CAT_COUNT, 32'(N_STARS));
+    reg_write(ADDR_THRESHOLD, 32'd1000);
+    reg_write(ADDR_FOCAL, 32'd2048);
+    reg_write(ADDR_CENTER_X, 32'h0);
+    reg_write(ADDR_CENTER_Y, 32'h0);
+    reg_write(ADDR_MISS_LIMIT, 32'h0);
+    start_catalog("catalog");
+    setup_stream(START_LINES, START_COADD);
+    fork
+      start_commits();
+    join_none
+
+    // Clean period
+    first = taken_records.size();
+    start_frame(1'b0);
+    start_frame(1'b0);
+    wait_frames(2);
+    wait_records(first + N_STARS, 20000, "first period");
+    if (taken_records.size() >= first + N_STARS)
+      start_records_check(first, 1'b0, 1'b0, 6'd0, "first period");
+    reg_expect(ADDR_STATUS, 32'h0, 32'(1) << STREAM_ERR, "first period");
+
+    // ENABLE restart
+    reg_write(ADDR_CTRL, 32'h0);
+    core_wait(100);
+    reg_write(ADDR_CTRL, 32'h1);
+    start_period("ENABLE restart", 1'b1);
+
+    // Core resets. The register bank keeps CTRL and the settings, and only
+    // the catalog valid flag must be set again.
+    for (int cycles = 8; cycles <= 11; cycles++) begin
+      core_reset(cycles);
+      status_wait((32'(1) << CORE_RESET) | (32'(1) << READY), 32'(1) << READY, 4 * CLEAR_CYCLES,
+                  $sformatf("READY after a core reset of %0d cycles", cycles));
+      reg_write(ADDR_CMD, CMD_CAT_LOADED);
+      start_period($sformatf("core reset of %0d cycles", cycles), cycles == 8);
+    end
+
+    // Memory BIST, started one frame into a period
+    reg_write(ADDR_CMD, CMD_MBIST_START);
+    mbist_wait("memory BIST restart");
+    wait_ready("READY after memory BIST");
+    start_catalog("catalog after memory BIST");
+    start_period("memory BIST restart", 1'b1);
   endtask
 
   // --------------------------------------------------------------------------
@@ -3164,6 +3384,10 @@ module wce_tb;
           cut_at = "mid";
         wait_ready();
         run_case(test_name);
+      end
+      "stream_start": begin
+        wait_ready();
+        run_stream_start();
       end
       "registers":  run_registers();
       "catalog":    run_catalog();
