@@ -10,6 +10,11 @@
 # tree builder can leave a macro behind a weak buffer on a long net (0.9 ns
 # on one sum macro at 16 slots), which is sized up before any move. No move
 # takes a net over the kit's fanout limit.
+#
+# A pin moved up loads its new net with the wire to the macro, which slows
+# every register below that net. A move that makes the latest register
+# later is undone, since that register sets the skew against the leading
+# macros (0.22 ns on one branch at 16 slots).
 
 proc wce_pin_arrival {pin corner} {
   set head "(core_clk ^) r "
@@ -55,6 +60,36 @@ proc wce_size_macro_clock_drivers {pins mean aim limit} {
 
 }
 
+# Register clock pins of core_clk, without clock gates and macros
+proc wce_register_clock_pins {} {
+  set drivers {}
+  foreach db_net [sta::find_clk_nets [get_clocks core_clk]] {
+    foreach pin [get_pins -quiet -of_objects [get_nets [$db_net getName]]] {
+      if {[get_property $pin direction] eq "output"} {
+        dict set drivers [get_full_name [get_cells -of_objects $pin]] 1
+      }
+    }
+  }
+  set pins {}
+  foreach pin [all_registers -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    set inst [[ord::get_db_block] findInst [get_full_name $cell]]
+    if {[dict exists $drivers [get_full_name $cell]] || ($inst ne "NULL" && [[$inst getMaster] isBlock])} continue
+    if {"core_clk" ni [lmap clock [get_property $pin clocks] { get_name $clock }]} continue
+    lappend pins $pin
+  }
+  return $pins
+}
+
+proc wce_latest_register {pins} {
+  set latest 0.0
+  foreach pin $pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival > $latest} { set latest $arrival }
+  }
+  return $latest
+}
+
 proc wce_lead_macro_clocks {aim limit max_fanout} {
   set block [ord::get_db_block]
   set pins {}
@@ -73,6 +108,9 @@ proc wce_lead_macro_clocks {aim limit max_fanout} {
   set left {}
 
   wce_size_macro_clock_drivers $pins $mean $aim $limit
+  set registers [wce_register_clock_pins]
+  set latest [wce_latest_register $registers]
+  set undone 0
 
   foreach iterm $pins {
     set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
@@ -97,10 +135,12 @@ proc wce_lead_macro_clocks {aim limit max_fanout} {
       $iterm connect $parent
       estimate_parasitics -placement
       set moved [expr {$mean - [wce_pin_arrival $pin slow]}]
-      if {$moved > $limit || $moved < $lead + 0.005} {
+      set later [expr {[wce_latest_register $registers] > $latest + 0.005}]
+      if {$moved > $limit || $moved < $lead + 0.005 || $later} {
         $iterm disconnect
         $iterm connect $net
         estimate_parasitics -placement
+        incr undone $later
         break
       }
       set lead $moved
@@ -144,4 +184,6 @@ proc wce_lead_macro_clocks {aim limit max_fanout} {
   puts [format "macro_clock_lead: %d pins, %d drivers sized up, %d moves, lead %.3f to %.3f ns at the slow corner" \
           [llength $pins] $::wce_macro_resized $moves \
           [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads]]
+  puts [format "macro_clock_lead: %d moves undone for a later register, latest register %.3f ns before, %.3f ns after" \
+          $undone $latest [wce_latest_register $registers]]
 }
