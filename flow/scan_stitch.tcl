@@ -126,7 +126,10 @@ for {set index 0} {$index < $chains} {incr index} {
 
 set tie_master   [$db findMaster sg13g2_tiehi]
 set latch_master [$db findMaster sg13g2_dllrq_1]
-set gate_master  [$db findMaster sg13g2_and2_1]
+# The output gate sits at the chain's last flop and drives the wire to its
+# port buffer across the die, up to 0.31 pF with fill at 12 slots: the
+# stronger gate has twice the load limit.
+set gate_master  [$db findMaster sg13g2_and2_2]
 set test_mode_net [[$block findBTerm test_mode] getNet]
 set latches 0
 
