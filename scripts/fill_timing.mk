@@ -24,7 +24,7 @@ FILL_MAX_INSERTION := 3.0
 FILL_MAX_SKEW      := 0.6
 FILL_MACRO_PINS    := 21
 
-.PHONY: fill-bounds fill-timing fill-timing-bad fill-power fill-power-bad
+.PHONY: fill-bounds fill-timing fill-timing-bad fill-power fill-power-bad clock-keep-out
 
 # ---------------------------------------------------------------------------
 # Extraction at both bounds
@@ -75,6 +75,20 @@ fill-timing: $(FILL_LOWER_SPEF) $(FILL_UPPER_SPEF) scripts/fill_timing.py script
 
 fill-bounds: fill-timing
 	cat $(FILL_TIMING_DIR)/bounds.rpt
+
+# The clock keep-out list of flow/fill_rules.toml, from a fill-timing run
+# with the level's list empty: every clock net on the paths from core_clk
+# to the given number of sinks or more that read over the margin across
+# the bounds at the slow corner. Run for each release laid out anew.
+CLOCK_KEEP_OUT_MARGIN ?= 0.58
+CLOCK_KEEP_OUT_SINKS  ?= 25
+
+clock-keep-out:
+	test -s $(FILL_TIMING_DIR)/sessions/func_slow_upper.tsv || { echo "FAIL run make fill-timing first"; exit 1; }
+	$(FILL_TIMING_PYTHON) scripts/clock_keep_out.py --upper $(FILL_TIMING_DIR)/sessions/func_slow_upper.tsv \
+	  --lower $(FILL_TIMING_DIR)/sessions/func_slow_lower.tsv --netlist $(FILL_RESULTS)/6_final.v \
+	  --liberty $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+	  --margin $(CLOCK_KEEP_OUT_MARGIN) --sinks $(CLOCK_KEEP_OUT_SINKS)
 
 # The clock net of the latest register sink of functional mode, raised by
 # 1 pF at the upper bound, must break the skew across the bounds and the
