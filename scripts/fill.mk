@@ -59,8 +59,8 @@ $(FILL_RESULTS)/6_final.gds: $(FILL_RESULTS)/6_final.def $(ACTIV_FILL) $(JOINT_R
 # Activ fill, drawn once
 # ---------------------------------------------------------------------------
 
-# Run for each release laid out anew (last for release 3.4) and committed.
+# Run for each release laid out anew (last for release 3.5) and committed.
 # A metal-only change keeps the file, so its base layers stay those of the
 # release that it changes (check-base-layers).
 activ-fill-draw: $(JOINT_RESULTS)/6_final.gds
-	$(FILL_PYTHON) scripts/fill_activ.py --gds $< --rules $(FILL_RULES) --release "release 3.4" --out $(ACTIV_FILL)
+	$(FILL_PYTHON) scripts/fill_activ.py --gds $< --rules $(FILL_RULES) --release "release 3.5" --out $(ACTIV_FILL)
