@@ -47,8 +47,7 @@
       "+test=reset_core",
       "+test=reset_lite",
       "+test=reset_both +seed=3",
-      "+test=mbist",
-      "+test=stream_start"
+      "+test=mbist"
     ]
   },
   "spec": "doc/plan.rst",

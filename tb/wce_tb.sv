@@ -1763,7 +1763,7 @@ module wce_tb;
   endtask
 
   // --------------------------------------------------------------------------
-  // Run: stream_start, stream error on the first beat after a restart
+  // Run: stream, stream error on the first beat after a restart
   // --------------------------------------------------------------------------
 
   // After each restart the first frame carries pix_sof and pix_eol on one
@@ -1975,6 +1975,18 @@ module wce_tb;
     wait_ready("READY after memory BIST");
     start_catalog("catalog after memory BIST");
     start_period("memory BIST restart", 1'b1);
+  endtask
+
+  // The stream run goes on with these checks from a power-on reset of both
+  // domains and a cleared bench, because they count frames and periods from
+  // zero and rely on the reset attitude. The error count is kept.
+  task automatic restart_stream_start();
+    lite_align();
+    bench_clear();
+    test_name = "stream_start";
+    note("power-on reset, then a stream error after each restart");
+    power_on_reset();
+    wait_ready();
   endtask
 
   // --------------------------------------------------------------------------
@@ -3376,8 +3388,11 @@ module wce_tb;
       "overlap", "edges", "tracking", "backpressure", "stream": begin
         wait_ready();
         run_case(test_name);
-        if (test_name == "stream")
+        if (test_name == "stream") begin
           run_stream_errors();
+          restart_stream_start();
+          run_stream_start();
+        end
       end
       "bist_cut": begin
         if (!$value$plusargs("cut_at=%s", cut_at))
