@@ -33,13 +33,15 @@ Target                          Result
                                 committed Activ fill into the GDS
 ``make activ-fill-draw``        The Activ fill file, drawn for each release laid out anew
 ``make fill-timing``            Every mode at the fill's bounds, slow and fast corners
+``make clock-keep-out``         Clock nets to keep clear of fill, from a fill-timing run
+                                with the level's list empty
 ``make fill-power``             Peak power with the fill grounded, drop and current
                                 density scaled
 ``make check-fill-def``         Filled DEF against the unfilled one, line by line
 ``make check-base-layers``      Base layers of the GDS by XOR against a reference
 ``make check-fill-lef``         LEF of the filled layout against the unfilled one's
 ``make picture``                doc/layout_LEVEL.png
-``make signoff``                Release 3.4: both levels' sign-off runs, density rules
+``make signoff``                Release 3.5: both levels' sign-off runs, density rules
                                 and own checks
 ``make prove-survivors``        Sequential equivalence of the surviving mutants, with
                                 their readers, a verdict per survivor and slot count
@@ -109,7 +111,7 @@ signoff`` alone.
 
 The README's table of targets (section 1) takes each figure from the
 check below, in the run that the README names. Rows that the README no
-longer shows are judged by the same checks in release 3.4's release run,
+longer shows are judged by the same checks in release 3.5's release run,
 whose own checks all pass or are listed in the README.
 
 ==============================  ==============================================
@@ -153,8 +155,9 @@ bounds, since the sign-off command's extraction does not see fill.
 ==========
 
 Each release is built from a clean clone, which must hold the commits
-named here (the build takes them by ``git archive``). Release 3.4's
-release commit is named in the README. Releases 3.3 (commit 44ae82d, run
+named here (the build takes them by ``git archive``). Release 3.5's
+release commit is named in the README. Releases 3.4 (commit 892fb35, run
+record release_3_4), 3.3 (commit 44ae82d, run
 record release_3_3), 3.2 (commit 1bbc625, run
 record release_3_2), 3.0 (commit 495f459, run record release_3_0), 2.1
 (e118790), 2.0 (5b40907), 1.1 (33d28cc) and 1.0 (fc71b1c) stay buildable
@@ -163,7 +166,7 @@ from their commits. The table gives the target that builds each release.
 ==========  ==============================  ============================================================
 Release     Target                          Build
 ==========  ==============================  ============================================================
-3.4         ``make signoff``                Both levels synthesized, laid out and taken through the
+3.5         ``make signoff``                Both levels synthesized, laid out and taken through the
                                             joints and fill stages, release 2.1 rebuilt (below) with
                                             the 16-slot frozen start named wce_s16, the sign-off
                                             run of each level side by side, the shared peak power and
@@ -171,6 +174,8 @@ Release     Target                          Build
                                             views beside its density rules. ``SIGNOFF_ARGS=--release``
                                             makes it the release run. ``make full-drc`` and ``make
                                             antenna-strict`` (each with ``LEVEL=...``) need the layouts
+3.4         ``make signoff`` in a clone of  Commit 892fb35, release 3.4's RTL and layouts with fill
+            892fb35                         (run record release_3_4)
 3.3         ``make signoff`` in a clone of  Commit 44ae82d, release 3.3's RTL and layouts with fill
             44ae82d                         (run record release_3_3)
 3.2         ``make signoff`` in a clone of  Commit 1bbc625, the same layouts without fill (run record

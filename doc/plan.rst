@@ -1436,7 +1436,11 @@ Ports and the rest             Classified by worst corner before the repairs   s
    than 0.3 ns, within the skew cap of 0.6 ns. A pin moves only where that
    gains time. Weak drivers of macro clock nets are sized up first,
    because the tree builder can leave a macro behind a weak buffer on a
-   long net. The macros' read paths gain the same time for setup.
+   long net. A move is undone where it makes the latest register clock
+   arrival later by more than 5 ps, because the wire to the macro loads
+   the new net and slows every register below it, and the latest register
+   sets the skew against the leading macros. The macros' read paths gain
+   the same time for setup.
 4. Repair after global routing. The repair on global routes takes the
    wires to come as somewhat worse than their estimate. At 12 slots it
    counted 788 ends under the margin where the estimate itself put one,
@@ -1913,8 +1917,8 @@ fill's bounds of 0.634 ns at wce and 0.613 ns at wce_s16, over 0.6 ns at
 the slow corner, from the accumulator's read and port B registers and the
 sum wrappers. The fill adds up to 0.048 pF to the trunk nets on their
 path. Every clock net on the paths from core_clk to 25 or more of the
-sinks that read over 0.58 ns is kept clear of fill as in section 18.3: 26
-nets at wce and 31 at wce_s16 (flow/fill_rules.toml). No cell changed.
+sinks that read over 0.58 ns was kept clear of fill as in section 18.3: 26
+nets at wce and 31 at wce_s16. No cell changed.
 
 19.3 Release
 ------------
@@ -1933,3 +1937,64 @@ the register port's mend. Windows placed by one release's RTL run are
 therefore not those of the other's netlist run, and power targets place
 release 1.1's windows by release 1.1's own RTL under its own bench
 (section 17.1).
+
+
+20 Release 3.5
+==============
+
+Release 3.5 mends one fault of release 3.4's RTL at both levels and lays
+both levels out anew from synthesis, with two changes to the flow (section
+20.2). The ports, outline, pins, pin order and supply taps stay those of
+release 2.1 (section 16.2), and ID reads 0x57434505 (interface
+specification, section 3.1).
+
+20.1 Mend
+---------
+
+The mend is given in the table below.
+
+==========================  ==============================================
+Fault                       Mend
+==========================  ==============================================
+A stream error on the       wce_cut: in the cycle of period_fresh the
+pix_sof beat that begins a  period's stream-error flag takes that beat's
+period after parsing        stream error (its own early pix_eol) as well
+starts is lost from the     as active_used
+period's records
+==========================  ==============================================
+
+No other period flag has the cause. The window flags change on
+frame_done, one cycle after a frame's last beat, and never on the beat
+that begins a period. The testbench's stream run goes on, after its
+stream-error checks and a power-on reset, with a one-beat line 0 (pix_sof
+and pix_eol together) in the first frame after ENABLE rises, after core
+resets of 8 to 11 cycles and after memory BIST. Every record of the
+period that this frame begins must have STREAM 1 and VALID 0. These checks
+fail on release 3.4's RTL and pass on release 3.5's at both levels.
+
+20.2 Layout
+-----------
+
+Both levels are laid out by the main flow from synthesis to fill, and the
+joints stage finds no net in pieces at either level. Two rules of the flow
+are new:
+
+* Macro clock lead (section 15.4, item 3). A move that makes the latest
+  register later is undone.
+* Scan chains. The output gate at each chain's last flop is sg13g2_and2_2,
+  because its wire to the port buffer crosses the die and can carry over
+  the 0.3 pF limit of the one-drive gate with fill at the upper bound.
+
+make clock-keep-out lists the clock nets of section 18.3 from a
+fill-timing run with the level's list empty. With the new layouts no sink
+reads over 0.58 ns with fill everywhere (0.566 ns at wce, 0.551 ns at
+wce_s16), so no clock net is kept clear of fill (flow/fill_rules.toml).
+The Activ fill is drawn again for the new cell outlines and committed per
+level.
+
+20.3 Release
+------------
+
+Release 3.5 is judged as release 3.3 (section 18.5), by make signoff in
+one clean clone of the release commit, after a recording run of the new
+layouts has renewed runs/signoff.csv.

@@ -226,6 +226,20 @@ Run    Level     What                                            Result
 79     both      make prove-survivors, prove-survivors-bad on    scheduler harness mended; discard
                  release 3.4's RTL                               proved, slot_key and read_done
                                                                  undecided, form_b_4 not equivalent
+80     both      stream_start test on 50de9a1 and 5e3c42a,       9 errors each on 50de9a1; pass on
+                 scratch copies                                  5e3c42a
+81     both      make synth gds of 5e3c42a, fill-timing          superseded; skew 0.669 / 0.798 ns
+82     both      from the tree, macro clock lead rule,           superseded; wce max_capacitance at a
+                 fill-timing                                     scan gate, wce_s16 skew 0.667 ns
+83     both      from placement, scan gate and2_2, Activ fill,   skew 0.566 / 0.551 ns with no keep-out,
+                 fill, fill-timing, sign-off timing              PASS; slack, electrical, clocks pass
+84     both      CI of the landing at d80ce10                    ci-bench failed: 13 bench runs, at most 12
+85     both      stream checks folded into the stream run,       9 errors each on 50de9a1; 12 of 12 runs
+                 12 runs, design check                           pass on the mend, design 14 of 14
+86     wce       sim-lockstep, sim-lockstep-bad, c08f8ca         no mismatch in 13 runs; bad copies fail
+87     both      signoff run --record, all but coverage,         27 passed at each level
+                 mutants, gatesim, faults
+88     both      stricter antenna deck on run 83's GDS           0 markers each
 =====  ========  ==============================================  ==========================================
 
 2. Records
@@ -267,4 +281,7 @@ Record                          Subject
 ``release_3_4.rst``             Release 3.4, six RTL faults mended, both levels laid
                                 out anew, power targets from each release's own RTL
                                 runs, survivor proofs, the release runs (runs 66 to 79)
+``release_3_5.rst``             Release 3.5, a stream error on a period's first beat
+                                mended, both levels laid out anew, the release run
+                                (runs 80 to 88)
 ==============================  =====================================================
