@@ -240,6 +240,12 @@ Run    Level     What                                            Result
 87     both      signoff run --record, all but coverage,         27 passed at each level
                  mutants, gatesim, faults
 88     both      stricter antenna deck on run 83's GDS           0 markers each
+89     both      make signoff --release, clean clone of 193e605  wce run killed (memory, run 90 beside
+                                                                 it), stopped
+90     both      extra DRC rules on run 83's files               stopped, no result
+91     both      make signoff --release, clean clone of 193e605  SIGNOFF PASS both, own checks pass,
+                                                                 density PARTIAL (TM2.c); make exit 0
+92     both      lowest density windows on run 91's GDS          27.46 % (Metal4) / 26.22 % (Metal3)
 =====  ========  ==============================================  ==========================================
 
 2. Records
@@ -283,5 +289,5 @@ Record                          Subject
                                 runs, survivor proofs, the release runs (runs 66 to 79)
 ``release_3_5.rst``             Release 3.5, a stream error on a period's first beat
                                 mended, both levels laid out anew, the release run
-                                (runs 80 to 88)
+                                (runs 80 to 92)
 ==============================  =====================================================

@@ -3,7 +3,7 @@
 .. ----------------------------------------------------------------------------
 
 ==================================================
-Run Record: Release 3.5 (Runs 80 to 88)
+Run Record: Release 3.5 (Runs 80 to 92)
 ==================================================
 
 1. Change
@@ -37,6 +37,14 @@ Run    What                                                 Where
        faults, --record)
 88     stricter antenna deck (make antenna-strict) on the   working checkout, run 83's
        filled GDS of both levels                            final files
+89     release run: make signoff THREADS=8                  clean clone of 193e605,
+       SIGNOFF_ARGS=--release, killed                       empty build folder and HOME
+90     the kit's extra DRC rules (make full-drc-copy) on    working checkout, run 83's
+       run 83's files, stopped                              final files
+91     release run: make signoff THREADS=8                  clean clone of 193e605,
+       SIGNOFF_ARGS=--release                               empty build folder and HOME
+92     lowest and highest density windows                   run 91's filled GDS
+       (scripts/density_lowest.py, 800 um, step 400 um)
 =====  ==================================================  ==============================
 
 2. Fault and Test (runs 80 and 85)
@@ -194,3 +202,83 @@ Wire length (um)           4,282,400        4,612,800        4,352,120        4,
 Run 88 ran make antenna-strict (2 threads each, both levels side by side)
 on copies of run 83's filled GDS: 0 markers at wce in 836 s and at
 wce_s16 in 927 s (GDS SHA-256 f25f18a2... and 3acbd99d...).
+
+7. Release Run Killed (runs 89 and 90)
+======================================
+
+Run 89 started at 15:08 in a fresh clone of 193e605 with an empty build
+folder and an empty HOME: ``make signoff THREADS=8 SIGNOFF_ARGS=--release``.
+Both levels rebuilt run 83's files byte for byte (filled GDS f25f18a2...
+at wce and 3acbd99d... at wce_s16, filled DEF dcfe1413... and
+eff9f7af...). Run 90, the kit's extra DRC rules at -j 2 for each level
+under nice 19, was started beside it at 15:09 on copies of run 83's final
+files. Each level's deck took 7 to 8 GB, the machine (47 GB) ran out of
+memory, and the kernel killed the wce sign-off run's main process (11.7 GB
+resident), so the wce run ended with ``signoff-level Killed`` after its
+routing check. Both runs were then stopped at 16:30. The wce_s16
+sign-off run had passed every check up to then; its gatesim check
+reported a fail on the memory BIST runs, which had exited with signal 15
+from that stop. Run 90 gave no result. Run 91 is the release run again,
+with nothing else beside it.
+
+8. Release Run (run 91)
+=======================
+
+Run 91 started at 16:30 in a fresh clone of 193e605 with an empty build
+folder and an empty HOME: ``make signoff THREADS=8 SIGNOFF_ARGS=--release``,
+with no other job on the machine (its memory in use peaked at 31.9 GB of
+47 GB). It ended at 19:29 with exit 0 after 178 minutes::
+
+    SIGNOFF PASS wce: 30 passed; not applicable: lock, rebuilt, levels, faults
+    SIGNOFF PASS wce_s16: 30 passed; not applicable: lock, rebuilt, levels, faults
+    own checks of wce: PASS
+    SIGNOFF PARTIAL wce_density (not signed off): 0 passed; open: drc; ...
+    density rules of wce: exit 0
+    own checks of wce_s16: PASS
+    SIGNOFF PARTIAL wce_s16_density (not signed off): 0 passed; open: drc; ...
+    density rules of wce_s16: exit 0
+
+Both levels rebuilt run 83's files byte for byte (filled GDS f25f18a2...
+and 3acbd99d...), and every recorded figure equals run 87's (record 21 of
+21 items at each level). The density configurations left only TM2.c open.
+make fill-timing read run 83's figures (section 3). sim-lockstep ran 13
+runs, 16,866,176 cycles, with no mismatch, and its bad copies failed.
+
+=========================================  ===================  ===================
+Figure (run 91)                            wce                  wce_s16
+=========================================  ===================  ===================
+Setup / hold slack, sign-off (ns)          +1.1595 / +0.0727    +1.0876 / +0.0556
+Sign-off peak power (mW)                   43.036               42.319
+Shared peak figure, grid load (mW)         43.036, 53.795       43.036, 53.795
+Drop, current density at load, no fill     0.743%, 19.1%        0.872%, 19.5%
+Peak power with fill (mW), ratio           40.948, 1.0051       40.198, 1.0051
+Drop, current density at load, fill        0.747%, 19.2%        0.876%, 19.6%
+Power targets, peak / idle (mW)            39.01 / 2.79         not a target
+Clock nets with double spacing             1,930                2,083
+Mutants caught, whole / control draw       26 of 30 / 17 of 20  28 of 30 / 17 of 20
+Coverage, lines / branches                 99.27% / 98.27%      99.27% / 98.27%
+Bench runs in all                          106 s                114 s
+=========================================  ===================  ===================
+
+The survivors of the whole draw are wce_sram_cat.sv:28 and
+wce_shift.sv:384 at both levels, with wce_sram_line.sv:87 and
+wce_sched.sv:769 at wce. Those of the control draw are
+wce_sram_acc.sv:86, wce_mbist.sv:200 and wce_cent.sv:102 at both levels.
+The command set wce_sram_line.sv:87 (mutant 12) aside by its rule at
+wce_s16 and redrew it, and counted it as a survivor at wce, where release
+3.4's runs had set it aside. The equivalence check passed at both levels
+and, as before, leaves some compare points of u_pred.product to random
+cycles.
+
+The kit's extra DRC rules were not run on these GDS files (run 90 was
+stopped), so the stricter antenna deck (run 88) is the only deck run
+beyond the sign-off command's own on release 3.5's GDS.
+
+9. Density Windows (run 92)
+===========================
+
+scripts/density_lowest.py measured the 35 windows of 800 um, stepped by
+400 um, on run 91's filled GDS of each level. The lowest window on Metal1
+to Metal5 reads 27.46% (Metal4 at (2400, 1200) um) at wce and 26.22%
+(Metal3 at (2400, 800) um) at wce_s16, against 25%. Run 71 read 26.98%
+and 25.56% (Metal4) on release 3.4's GDS.
