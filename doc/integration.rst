@@ -12,29 +12,28 @@ Window Coaddition Engine: Integration Notes
 The window coaddition engine is handed to chip integration as a hard block
 in IHP SG13G2. The hand-off holds the GDS, a LEF abstract with the supply
 taps and blockages, a timing model with its parasitics and constraints,
-and the peak-power figure with its stimulus. Release 3.4 is current. It
-mends six faults of release 3.3's RTL (ID 0x57434504, interface
-specification, section 3.1) and lays out both levels anew with release
-3.3's flow, fill included. It comes in two levels from one RTL and one
+and the peak-power figure with its stimulus. Release 3.5 is current. It
+mends one fault of release 3.4's RTL (ID 0x57434505, interface
+specification, section 3.1) and lays out both levels anew, fill included.
+It comes in two levels from one RTL and one
 flow, wce with 12 star slots and wce_s16 with 16, which have the same
 ports, outline, signal pins, pin order and supply taps as release 2.1, so
 a chip takes either level without a change to its floorplan, grid or
 constraints (section 9). Section 8 gives what changes for the chip and
-release 3.4's main figures, and the other sections point to it rather than
+release 3.5's main figures, and the other sections point to it rather than
 repeat them.
 
 Unless a figure names another run, the figures of sections 1.3 to 10 are
-those of release 3.4's release run, run 73, made by ``make signoff`` in a
-clean clone of 30f2a06 (run record release_3_4). It ended in SIGNOFF PASS
-at both levels, and its layouts equal those of run 71 byte for byte. The
-final release run, run 75 in a clean clone of 892fb35, rebuilt the same
-layouts, gave the same sign-off figures and passed every own check. The
-sign-off command's figures and those of the project's own checks come from
-the same run, and the text names the check behind them. The lowest density
-windows were measured on run 71's GDS. Where the levels differ both are
-given. Figures that rest on the SRAMs' Liberty are marked as estimates. The
-ports are specified in the Window Coaddition Engine Interface, and the
-floorplan and clocking in the Window Coaddition Engine Specification.
+those of release 3.5's release run, run 91, made by ``make signoff`` in a
+clean clone of 193e605 (run record release_3_5). It ended in SIGNOFF PASS
+at both levels and passed every own check, and its layouts equal those of
+run 83 byte for byte. The sign-off command's figures and those of the
+project's own checks come from the same run, and the text names the check
+behind them. The lowest density windows were measured on run 91's GDS.
+Where the levels differ both are given. Figures that rest on the SRAMs'
+Liberty are marked as estimates. The ports are specified in the Window
+Coaddition Engine Interface, and the floorplan and clocking in the Window
+Coaddition Engine Specification.
 
 Earlier releases stand in their run records. Release 2.0 gated the
 registers' clocks, selected each SRAM only for a used access and added a
@@ -48,21 +47,21 @@ routes again.
 The footprint is frozen, so sections 1.1, 1.2 and 2.1 keep the figures of
 run 12, the layout of release 1.0. Release 1.1 is an ECO of that layout and
 kept them, release 2.0 was held to release 1.1's, and release 2.1 to
-release 2.0's. Both levels of release 3.4 are held to release 2.1 in two
+release 2.0's. Both levels of release 3.5 are held to release 2.1 in two
 ways. The first is sign-off's frozen check, which compares each level's
 final DEF with release 2.1's final DEF (49d13263...) on ports, outline,
 pins and pin order (section 9.2). It found 0 changes at both levels in
-run 73. The second is ``make check-views``, which compares each level's
+run 91. The second is ``make check-views``, which compares each level's
 hand-off LEF, pins and taps included, with the LEF that the same abstract
 script writes from release 2.1's layout, and found them equal on both
-levels' views of run 73 (section 7.3).
+levels' views of run 91 (section 7.3).
 
 1.1 Outline and layers
 ----------------------
 
 The die of run 12 is 2820 x 2185 um (6,161,700 um2) with its origin at the
 south-west corner. The core is 2780.16 x 2139.48 um and starts at (20.16,
-22.68) um. In run 73 signals are routed on Metal2 to Metal5 at both levels,
+22.68) um. In run 91 signals are routed on Metal2 to Metal5 at both levels,
 and the cells use Metal1. The power grid uses Metal1, Metal5 and TopMetal1.
 TopMetal2 is left to the chip.
 
@@ -127,44 +126,43 @@ fill is not in the hand-off SPEF as metal of its own: the slow and typical
 corners' SPEF and timing model were extracted with the fill as grounded
 metal, and the fast corner's without fill (section 7.1).
 
-The kit's density rules ran on each level's final GDS in run 73 (the
+The kit's density rules ran on each level's final GDS in run 91 (the
 density configurations of ``make signoff``), with the macros' own layouts
 merged and counted. Every rule on Activ to TopMetal1 passed, globally and
 in every 800 um window (35 windows stepped by 400 um). TopMetal2's global
 rule (TM2.c) is the one open item, and it is the chip's. Section 8.2 gives
 the global density of Activ, Metal1 to Metal5 and TopMetal1. GatPoly
-reads 23.90 % at wce and 23.52 % at wce_s16 against a minimum of 15 %, and
+reads 23.89 % at wce and 23.47 % at wce_s16 against a minimum of 15 %, and
 TopMetal2 reads 0.00 % at both levels.
 
 The kit's deck reports only the windows that break a rule. The lowest and
 highest window of each layer were measured by scripts/density_lowest.py on
-run 71's GDS, which run 73 rebuilt byte for byte, and are given in the next
-table.
+run 91's GDS and are given in the next table.
 
 ===========  ==========================  ============================
 Layer        wce lowest / highest (%)    wce_s16 lowest / highest (%)
 ===========  ==========================  ============================
-Activ        33.35 / 37.73               33.35 / 37.82
-GatPoly      19.25 / 27.35               19.07 / 27.30
-Metal1       39.30 / 54.46               39.31 / 54.34
-Metal2       28.56 / 50.48               27.27 / 50.18
-Metal3       28.42 / 51.87               26.91 / 51.66
-Metal4       26.98 / 52.15               25.56 / 52.07
-Metal5       31.00 / 49.85               29.34 / 49.40
-TopMetal1    45.91 / 47.18               45.59 / 46.98
+Activ        33.28 / 37.81               33.35 / 37.84
+GatPoly      19.15 / 27.26               19.05 / 27.22
+Metal1       39.28 / 54.46               39.19 / 54.33
+Metal2       28.98 / 50.44               27.30 / 50.53
+Metal3       28.62 / 51.65               26.22 / 52.06
+Metal4       27.46 / 52.04               26.42 / 52.04
+Metal5       31.14 / 49.05               29.83 / 49.56
+TopMetal1    45.92 / 47.35               45.92 / 47.35
 ===========  ==========================  ============================
 
 The east logic (x from 2000 um) holds the lowest windows on Metal2 to
 Metal5, which the thin bars and small squares of the fill stage raise
-above 25 %. The lowest of all is the Metal4 window centred at (2400, 1200)
-um, at 25.56 % in wce_s16, so the east edge has little margin left.
+above 25 %. The lowest of all is the Metal3 window centred at (2400, 800)
+um, at 26.22 % in wce_s16, so the east edge has little margin left.
 
 The stricter antenna deck, the kit's antenna rules counting a gate whose
 driver is joined to it only through a higher metal, found no marker on
-either level's filled GDS of release 3.4 (run 76, make antenna-strict),
-as on the earlier releases' GDS. The kit's extra DRC rules, the fill
-rules among them, found no error on the filled GDS of either level of
-release 3.4 (run 77, make full-drc-copy).
+either level's filled GDS of release 3.5 (run 88 on run 83's GDS, make
+antenna-strict), as on the earlier releases' GDS. The kit's extra DRC
+rules, the fill rules among them (make full-drc-copy), have not been run
+on release 3.5's GDS. They found no error on release 3.4's GDS (run 77).
 
 2 Power
 =======
@@ -178,7 +176,7 @@ tenths, half, seven tenths and nine tenths of the die width, so each VDD
 and VSS pair is centred on one of those points. Each tap is 8 um wide and
 10 um deep, from y 2175 to 2185 um. The taps of run 12 are listed below.
 Both levels' final layouts place them at the same points (check-views of
-run 73).
+run 91).
 
 ===  ==========  ==================  ==================
 Tap  Pair (um)   VDD x (um)          VSS x (um)
@@ -203,7 +201,7 @@ taps through TopVia2. The taps are the only place where the chip contacts
 the block's grid. A TopVia2 elsewhere over the block would land on its
 TopMetal1 straps, which the LEF blocks.
 
-The block draws nothing on TopMetal2. Neither level's GDS of run 73 holds a
+The block draws nothing on TopMetal2. Neither level's GDS of run 91 holds a
 TopMetal2 shape (check-tm2). The chip must keep Metal1 to TopMetal1 off the
 outline and may run TopMetal2 anywhere over it. Note that the two taps of a
 pair are 4 um apart. Where the chip's VDD and VSS straps over a pair run
@@ -220,13 +218,13 @@ the sign-off command's drop reading of the peak window to that load and
 holds the current density of every layer against the specification's 70%
 of the DC limit. Section 8.2 gives the VSS strap's current and the worst
 current density without fill. The next table gives the other figures of
-run 73 at that load, with fill at its upper bound from make fill-power.
+run 91 at that load, with fill at its upper bound from make fill-power.
 
 =========================================  ===================  ===================
-Figure (run 73, estimate)                  wce                  wce_s16
+Figure (run 91, estimate)                  wce                  wce_s16
 =========================================  ===================  ===================
-TopMetal1 strap under tap 2, VDD           13.45 mA             13.57 mA
-Worst current density, fill upper bound    21.7% (VSS Metal1)   21.6% (VDD Metal1)
+TopMetal1 strap under tap 2, VDD, no fill  13.39 mA             13.41 mA
+Worst current density, fill upper bound    19.2% (VSS Metal1)   19.6% (VSS Metal1)
 =========================================  ===================  ===================
 
 Releases 3.1 to 3.3 kept the same layouts, apart from release 3.3's fill,
@@ -254,38 +252,38 @@ levels the window writes the four sum macros of one set while the centroid
 unit reads the other four (Specification, section 16.3). The bench prints
 its bounds in the workload run (FIGURE peak_start_ns, peak_end_ns and
 peak_cycles), and the sign-off command reads the power in that window
-itself. In run 73 the window is the same at both levels, as section 8.2
+itself. In run 91 the window is the same at both levels, as section 8.2
 gives it.
 
 The activity comes from a zero-delay simulation of the final netlist, so
 glitch power is left out. Power is read with the extracted parasitics at
 the slow corner (1.08 V, 125 C). The SRAMs' share rests on their Liberty,
 so all figures below are estimates. The next table gives the sign-off
-command's reading of each level by group in run 73. The groups add up to
+command's reading of each level by group in run 91. The groups add up to
 the sign-off power of section 8.2.
 
 ===========================  ========  ============
-Group (run 73, estimate)     wce (mW)  wce_s16 (mW)
+Group (run 91, estimate)     wce (mW)  wce_s16 (mW)
 ===========================  ========  ============
-SRAM macros                  29.739    28.371
-Sequential cells             7.558     7.475
-Clock tree                   4.662     4.592
-Combinational cells          1.573     1.667
-All groups, internal         39.269    37.828
-All groups, switching        4.180     4.188
-All groups, leakage          0.084     0.090
+SRAM macros                  29.740    28.372
+Sequential cells             7.506     7.540
+Clock tree                   4.184     4.702
+Combinational cells          1.605     1.706
+All groups, internal         38.641    37.838
+All groups, switching        4.312     4.391
+All groups, leakage          0.083     0.091
 ===========================  ========  ============
 
 The shared peak figure is the higher of the two levels' sign-off readings,
-which in run 73 is that of wce (section 8.2). Both grids are checked at
+which in run 91 is that of wce (section 8.2). Both grids are checked at
 1.25 times it for static drop (2%) and current density (70% of the DC
 limit), which are the load of sections 2.2 and 2.4. Section 8.2 gives
-the rise of the shared figure from releases 3.1 to 3.3. At the new load
-the block draws 50.384 mA from its taps at 1.08 V (run 73, peak-power
-file), against 50.23 mA in releases 3.1 to 3.3 (run 49).
+the change of the shared figure from release 3.4. At the new load the
+block draws 49.810 mA from its taps at 1.08 V (run 91, peak-power file),
+against 50.384 mA in release 3.4 (run 73).
 
 At both levels the router's power engine reads less than the sign-off
-command in the same window, 2.3 mW at wce and 2.4 mW at wce_s16 in run 73,
+command in the same window, 2.3 mW at both levels in run 91,
 nearly all in the scan flops' internal power (peak-power file). Each flop's
 clock pin has seven internal-power groups with a ``when`` condition and one
 without. The Liberty format takes the group without a condition only in a
@@ -303,18 +301,18 @@ The file is headed by the shared figure and the level that sets it, with
 the level's own figure and stimulus beside it, so ``make signoff`` must run
 first. It refuses a sign-off run whose DEF differs from the final DEF, and
 a sign-off run of another window. Beside it the file gives the router's own
-power engine at each corner, as the next table gives for run 73
+power engine at each corner, as the next table gives for run 91
 (estimates).
 
 ==============  ========  ======  ======  ============  ======  ======
 Figure (mW)     wce slow  typ     fast    wce_s16 slow  typ     fast
 ==============  ========  ======  ======  ============  ======  ======
-Internal        36.758    46.954  59.919  35.286        45.037  57.499
-Switching       4.374     5.141   5.939   4.379         5.148   5.947
-Leakage         0.084     0.017   0.041   0.089         0.018   0.044
-Standard cells  11.467    14.005  16.909  11.373        13.892  16.785
-SRAM macros     29.749    38.106  48.989  28.381        36.311  46.704
-Total           41.216    52.111  65.898  39.754        50.203  63.489
+Internal        36.131    46.157  58.912  35.295        45.045  57.506
+Switching       4.527     5.344   6.202   4.606         5.400   6.217
+Leakage         0.083     0.017   0.041   0.091         0.019   0.044
+Standard cells  10.991    13.410  16.165  11.612        14.151  17.062
+SRAM macros     29.750    38.107  48.990  28.381        36.312  46.705
+Total           40.741    51.518  65.155  39.993        50.463  63.767
 ==============  ========  ======  ======  ============  ======  ======
 
 2.4 Static IR drop
@@ -326,22 +324,22 @@ sign-off computes each level's drop at that level's own reading of the peak
 window (section 8.2) with ideal supplies at the five taps of each rail,
 against a limit of 1.6%, which is 2% at 1.25 times that power. Static drop
 is linear in current, so the drop at the grid's load is the sign-off figure
-times the ratio of the two powers (1.2500 for wce, 1.2924 for wce_s16, make
-peak-power in run 73). Section 8.2 gives the drop of the worse rail at that
+times the ratio of the two powers (1.2500 for wce, 1.2712 for wce_s16, make
+peak-power in run 91). Section 8.2 gives the drop of the worse rail at that
 load, and both rails of both levels stay below 2% there. The rest of the
 2% is the chip's share, from its supply pads to the taps. The next table
-gives run 73's sign-off figures at each level's own power as percentages
+gives run 91's sign-off figures at each level's own power as percentages
 of 1.08 V. They rest on the peak power, so they are estimates.
 
 ============================  ================  ================
-Rail (run 73, estimate)       wce               wce_s16
+Rail (run 91, estimate)       wce               wce_s16
 ============================  ================  ================
-VDD at the level's own power  0.72% (7.74 mV)   0.62% (6.72 mV)
-VSS at the level's own power  0.54% (5.87 mV)   0.62% (6.68 mV)
+VDD at the level's own power  0.59% (6.42 mV)   0.69% (7.41 mV)
+VSS at the level's own power  0.58% (6.25 mV)   0.62% (6.66 mV)
 ============================  ================  ================
 
-With fill at its upper bound the drop at the grid's load reads 0.900% at
-wce and 0.808% at wce_s16 (make fill-power in run 73).
+With fill at its upper bound the drop at the grid's load reads 0.747% at
+wce and 0.876% at wce_s16 (make fill-power in run 91).
 
 3 Clocks
 ========
@@ -352,14 +350,14 @@ wce and 0.808% at wce_s16 (make fill-power in run 73).
 core_clk enters on the south edge at x 1185.60 um and lite_clk at x 1215.84
 um, both on Metal2 under the column channel. A trunk of buffers carries
 core_clk north up the channel to the centre of its tree. The clock gates,
-185 at wce and 205 at wce_s16 in run 73 (gate-groups), take the root clock
+185 at wce and 205 at wce_s16 in run 91 (gate-groups), take the root clock
 of their domain, and each drives a tree of its own, so no register lies
 behind more than one gate. At each level 23 of them are on lite_clk. The
 492 registers of lite_clk sit in the east region beside and above the
 catalog, apart from the eight of its reset synchronizers in the south
 strip. Delay buffers at the root of lite_clk, beside its pin, bring its
-mean arrival near that of core_clk (8 at wce and 9 at wce_s16, clock tree
-stage of run 73). The clocks of each mode are given below.
+mean arrival near that of core_clk (8 at wce and 7 at wce_s16, clock tree
+stage of run 91). The clocks of each mode are given below.
 
 =======  ========  ======================  ========================================
 Mode     Clock     Period                  Source
@@ -375,13 +373,13 @@ capture  lite_clk  40 ns (25 MHz)          Tester, in phase with core_clk
 3.2 Insertion delay
 -------------------
 
-The insertion delay from each clock port of run 73 is given in the next
+The insertion delay from each clock port of run 91 is given in the next
 table for balancing with the sensor receiver and the attitude processor.
 Earliest and latest are the late arrivals, with the 5% derate, at the first
 and last sink (check-clock-tree). core_clk has 7,208 sinks at wce and 8,360
 at wce_s16, of which 21 are macro clock pins, and lite_clk has 492 at both
 levels. Registers behind a clock gate count as sinks of their port's clock,
-and their arrival includes the gate. The spare flip-flops (76 at wce, 81 at
+and their arrival includes the gate. The spare flip-flops (73 at wce, 81 at
 wce_s16) have their clock tied low and are not sinks. The mean is the
 sign-off's mean arrival over the registers, taken midway between early and
 late arrival, and is the arrival from which the port budgets count (section
@@ -395,27 +393,27 @@ fill-timing).
 =======  =======  ========  =============  =========  ===========  =========
 Corner   Level    Clock     Earliest (ns)  Mean (ns)  Latest (ns)  Skew (ns)
 =======  =======  ========  =============  =========  ===========  =========
-slow     wce      core_clk  2.117          2.361      2.614        0.498
-slow     wce      lite_clk  2.488          2.401      2.553        0.065
-slow     wce_s16  core_clk  1.997          2.258      2.472        0.475
-slow     wce_s16  lite_clk  2.384          2.300      2.438        0.054
-typical  wce      core_clk  1.347          1.509      1.679        0.332
-typical  wce      lite_clk  1.557          1.505      1.601        0.044
-typical  wce_s16  core_clk  1.279          1.435      1.594        0.315
-typical  wce_s16  lite_clk  1.508          1.460      1.552        0.044
-fast     wce      core_clk  0.909          1.021      1.145        0.236
-fast     wce      lite_clk  1.046          1.012      1.077        0.032
-fast     wce_s16  core_clk  0.878          0.972      1.103        0.225
-fast     wce_s16  lite_clk  1.032          1.000      1.066        0.034
+slow     wce      core_clk  2.090          2.288      2.482        0.393
+slow     wce      lite_clk  2.418          2.361      2.525        0.107
+slow     wce_s16  core_clk  2.004          2.141      2.371        0.367
+slow     wce_s16  lite_clk  2.367          2.270      2.408        0.041
+typical  wce      core_clk  1.314          1.445      1.580        0.267
+typical  wce      lite_clk  1.488          1.456      1.558        0.070
+typical  wce_s16  core_clk  1.267          1.371      1.530        0.264
+typical  wce_s16  lite_clk  1.484          1.427      1.509        0.026
+fast     wce      core_clk  0.886          0.978      1.083        0.197
+fast     wce      lite_clk  0.984          0.962      1.038        0.054
+fast     wce_s16  core_clk  0.838          0.937      1.052        0.214
+fast     wce_s16  lite_clk  0.995          0.959      1.018        0.023
 =======  =======  ========  =============  =========  ===========  =========
 
 The specification caps the insertion delay at 3.0 ns and the skew at 0.6 ns
-at the slow corner. Over both clocks the slow corner spans 2.117 to 2.614
-ns at wce and 1.997 to 2.472 ns at wce_s16. At the slow corner the mean
-arrival of lite_clk lies after that of core_clk at both levels, within the
-tree stage's aim of 0.1 ns (Specification, section 10). At the fast corner
-the SRAMs are timed with their Liberty at -55 C, since the kit has none at
--40 C.
+at the slow corner. Over both clocks the slow corner spans 2.090 to 2.525
+ns at wce and 2.004 to 2.408 ns at wce_s16. At the slow corner the mean
+arrival of lite_clk lies after that of core_clk at both levels, by 0.073 ns
+at wce, within the tree stage's aim of 0.1 ns (Specification, section 10),
+and by 0.130 ns at wce_s16, beyond it. At the fast corner the SRAMs are
+timed with their Liberty at -55 C, since the kit has none at -40 C.
 
 3.3 Phase of lite_clk
 ---------------------
@@ -440,9 +438,9 @@ also holds the jitter. In scan shift and capture both ports carry the same
 The port budgets are the specification's, set per interface in the
 constraints of each mode. Each budget counts from the mean clock arrival at
 the block's registers. The sign-off sets it against the register nearest
-that mean and checks that the port registers lie close to it. In run 73 the
-port registers lie within 0.096 ns (wce) and 0.057 ns (wce_s16) of the mean
-for core_clk, and within 0.025 and 0.030 ns for lite_clk, at the slow
+that mean and checks that the port registers lie close to it. In run 91 the
+port registers lie within 0.076 ns (wce) and 0.087 ns (wce_s16) of the mean
+for core_clk, and within 0.058 and 0.012 ns for lite_clk, at the slow
 corner against 0.5 and 0.58 ns. The budgets of functional mode are given in
 the next table.
 
@@ -476,28 +474,28 @@ Derate, cells and nets        0.95 early, 1.05 late
 Clock uncertainty             0.3 ns setup, 50 ps hold
 ============================  ==============================================
 
-The worst port slack of each interface in run 73 is given below, for setup
+The worst port slack of each interface in run 91 is given below, for setup
 in functional mode at the slow corner and for hold at the fast corner. The
 figures come from the sign-off's endpoint table, which keeps the worst path
 into each register and output. Each is the lowest slack of the kept paths
 that start at an input of the interface or end at one of its outputs. The
 resets are bounded apart (section 5). In capture the lowest such setup
-slack is 20.638 ns at wce (pix_data[15]) and 20.474 ns at wce_s16
-(scan_out[5]).
+slack is 20.536 ns at wce (pix_data[11]) and 20.734 ns at wce_s16
+(cen_tready).
 
 ================  =======  ==========  ==============  =========  ===============
 Interface         Level    Setup (ns)  Port            Hold (ns)  Port
 ================  =======  ==========  ==============  =========  ===============
-Sensor stream in  wce      2.446       pix_data[15]    0.145      pix_data[1]
-Sensor stream in  wce_s16  2.341       pix_data[18]    0.121      pix_data[1]
-Centroid in       wce      1.607       cen_tready      0.500      cen_tready
-Centroid in       wce_s16  1.892       cen_tready      0.120      cen_tready
-Centroid out      wce      1.739       cen_tdata[1]    0.170      cen_tdata[49]
-Centroid out      wce_s16  2.073       cen_tdata[5]    0.169      cen_tdata[57]
-AXI4-Lite in      wce      7.977       lite_awvalid    0.105      lite_awaddr[8]
-AXI4-Lite in      wce_s16  7.744       lite_awvalid    0.104      lite_araddr[8]
-AXI4-Lite out     wce      8.483       lite_rdata[9]   0.283      lite_rdata[17]
-AXI4-Lite out     wce_s16  8.466       lite_rdata[9]   0.274      lite_bresp[0]
+Sensor stream in  wce      2.344       pix_data[11]    0.157      pix_eol
+Sensor stream in  wce_s16  2.905       pix_data[6]     0.158      pix_eol
+Centroid in       wce      2.019       cen_tready      0.187      cen_tready
+Centroid in       wce_s16  1.542       cen_tready      0.332      cen_tready
+Centroid out      wce      2.205       cen_tdata[5]    0.143      cen_tdata[54]
+Centroid out      wce_s16  1.881       cen_tdata[16]   0.155      cen_tdata[56]
+AXI4-Lite in      wce      7.615       lite_awvalid    0.110      lite_awaddr[6]
+AXI4-Lite in      wce_s16  7.851       lite_awvalid    0.132      lite_wstrb[1]
+AXI4-Lite out     wce      8.487       lite_rdata[25]  0.290      lite_rdata[30]
+AXI4-Lite out     wce_s16  8.363       lite_rresp[1]   0.262      lite_rdata[29]
 ================  =======  ==========  ==============  =========  ===============
 
 4.2 Hand-off constraints
@@ -571,9 +569,9 @@ ordered again within each run of one clock domain (specification, section
 15.4). Their lengths, the lockup latch and the scan ports stay as stitched,
 but the order is each level's own, so test patterns are made on the level's
 final netlist. The scan shift simulation passed through all eight chains of
-run 73's final netlists, in 11,797 shift cycles at wce and 12,949 at
+run 91's final netlists, in 11,797 shift cycles at wce and 12,949 at
 wce_s16 (sim-scan). The spare flip-flops join no chain. The chains of run
-73 are listed below.
+91 are listed below.
 
 =====  =========  =============  ============================================================
 Chain  wce flops  wce_s16 flops  Clocks
@@ -609,14 +607,14 @@ for each macro. Frames that arrive meanwhile are ignored. A readout that
 meets MBIST_START still sends every record, with the slots whose sums the
 BIST takes cut (VALID and the six flags at 0) and STATUS.BIST_CUT set
 (Interface, section 3.4), so the chip needs no rule on when BIST may start.
-On run 73's final netlists, memory BIST passed with fault-free macros in
+On run 91's final netlists, memory BIST passed with fault-free macros in
 20,520 cycles at both levels, and flagged each of the eleven macros alone
 when it was made faulty (sim-mbist-gate, sim-mbist-fault).
 
 6.3 Spare cells
 ---------------
 
-The spare cells (721 at wce and 793 at wce_s16 in run 73, 1.65% and 1.63%
+The spare cells (718 at wce and 795 at wce_s16 in run 91, 1.61% and 1.59%
 of the logic cells) and their tie cells sit in clusters (instances spare_*
 and tie_spare_*), with their inputs tied and their outputs open, so they
 serve no function. Mix, cluster rules and reach follow release 1.1
@@ -628,16 +626,16 @@ the flip-flops being sg13g2_dfrbp_1.
 ===========  ============  ======  ==========  ================  ======  ==========
 Region       wce clusters  spares  flip-flops  wce_s16 clusters  spares  flip-flops
 ===========  ============  ======  ==========  ================  ======  ==========
-East         21            427     41          21                492     47
-West         8             111     13          8                 112     13
-South strip  4             28      4           4                 28      4
-Sum array    18            155     18          17                161     17
-Total        51            721     76          50                793     81
+East         21            415     38          21                495     47
+West         8             112     13          8                 107     12
+South strip  4             28      4           3                 21      3
+Sum array    18            163     18          19                172     19
+Total        51            718     73          51                795     81
 ===========  ============  ======  ==========  ================  ======  ==========
 
 Every kind of spare reaches all logic clear of placement blockages within
-319.3 um at wce and 328.6 um at wce_s16, and the cells under the blockages
-within 572.3 and 548.2 um, against limits of 400 and 600 um
+314.7 um at wce and 306.7 um at wce_s16, and the cells under the blockages
+within 593.0 and 582.3 um, against limits of 400 and 600 um
 (check-spares). A later metal-only change reconnects them on Via1 to
 Metal5 alone and leaves the pins, taps and blockages of the LEF abstract as
 they are. The GDS, netlist and timing views of such a change are handed
@@ -687,9 +685,9 @@ over the outline. core_clk and lite_clk, the ports on which the constraints
 define clocks, are USE CLOCK, and every other signal pin is USE SIGNAL. The
 netlist with supplies leaves out the fill cells and keeps the antenna
 diodes. The peak-power file and its activity file are described in section
-2.3. ``make check-views`` passed on both levels' views of run 73. Every
-interface arc of the timing model agreed with the routed block within 5.94
-ps at wce and 4.39 ps at wce_s16 at every corner (410 arcs a corner). The
+2.3. ``make check-views`` passed on both levels' views of run 91. Every
+interface arc of the timing model agreed with the routed block within 4.22
+ps at wce and 4.11 ps at wce_s16 at every corner (410 arcs a corner). The
 footprint check found the size, the 223 signal pins, the 10 supply taps and
 the 6 obstructions equal to release 2.1's LEF at both levels. The read-back
 of the 6 SPEF files found every loaded net annotated whole. The corners of
@@ -705,7 +703,7 @@ fast    1.32 V, -40 C         1.32 V, -55 C         0.88                none
 
 From release 3.3 the GDS and the DEF of the views carry the fill, and the
 LEF of the filled layout equals that of the unfilled one byte for byte
-(make check-fill-lef in run 73). The extraction of the sign-off command
+(make check-fill-lef in run 91). The extraction of the sign-off command
 does not see fill, so the views take each corner's worse bound instead:
 fill as grounded metal at the slow and typical corners, for the chip's
 setup, and no fill at the fast corner, for its hold at the ports.
@@ -730,7 +728,7 @@ its own cell derates, for example with ``set_timing_derate -cell_delay
 -early 1.0`` and ``-late 1.0`` on the library cell, or the block's arcs
 are derated twice. A chip-level reading of a port through the model, with
 and without the chip's own derate on the cell, was not made on release
-3.4's views.
+3.5's views.
 
 7.3 Footprint
 -------------
@@ -749,7 +747,7 @@ both levels (sections 1 and 9.2).
 
 The comparison of the timing models with release 2.0's (``make
 check-views-release``) belonged to release 2.1's metal-only change. It
-does not apply to releases 3.0 to 3.4, whose base layers differ from
+does not apply to releases 3.0 to 3.5, whose base layers differ from
 release 2.0's, so the chip times each level with that level's own models.
 
 7.4 Caveats
@@ -769,21 +767,21 @@ The views leave the following to the chip.
   extraction rules by 1.12, 1.00 or 0.88. The kit's minimum, nominal and
   maximum rule sets for other flows are not used for the views. The peak-
   power file scales the same nominal rules by the ratio of those sets
-  measured on each level's layout in run 73 (1.1172 and 0.8845 at wce,
-  1.1171 and 0.8840 at wce_s16), beside the views' 1.12 and 0.88.
+  measured on each level's layout in run 91 (1.1173 and 0.8841 at wce,
+  1.1174 and 0.8840 at wce_s16), beside the views' 1.12 and 0.88.
 * The timing model covers functional mode alone. Scan shift and capture are
   handed off as constraints.
 * The fast corner takes the SRAMs' Liberty at -55 C, since the kit has none
   at -40 C.
 
-8 Release 3.4
+8 Release 3.5
 =============
 
 8.1 Changes for the chip
 ------------------------
 
-Release 3.4 changes the RTL at both levels, so both layouts are new: every
-cell, wire, via and fill shape may differ from release 3.3's. The outline,
+Release 3.5 changes the RTL at both levels, so both layouts are new: every
+cell, wire, via and fill shape may differ from release 3.4's. The outline,
 signal pins, pin order, taps, TopMetal1 straps and the LEF abstract's
 size, pins, taps and obstructions stay (sections 7.3 and 9.2). For the chip this means the following.
 
@@ -792,51 +790,54 @@ size, pins, taps and obstructions stay (sections 7.3 and 9.2). For the chip this
   timing and test patterns must be run again with them.
 * The chip's straps must be checked against the new shared peak figure
   (section 8.2).
-* Software reads ID 0x57434504 and sees the changes of revision 0x04
-  (interface specification, section 3.1): no event is lost, a core reset
-  late in a CAT_DATA_LO read leaves it OKAY with the entry's bits, a
-  register request right after a lite reset is held until the register
-  bank leaves reset and then stored, a CMD write while STATUS.CORE_RESET
-  reads 1 is answered with SLVERR, and a period that waits for its swap
-  when memory BIST starts sends cut records. A driver that waits for
-  MBIST_DONE after a core reset must check the CMD write's response.
+* Software reads ID 0x57434505 and sees the change of revision 0x05
+  (interface specification, section 3.1): a stream error on the pix_sof
+  beat that begins a period, which can only be that beat's own pix_eol,
+  sets the period's stream-error flag, so every record of that period has
+  STREAM set and VALID clear. Revision 0x04's changes stay: no event is
+  lost, a core reset late in a catalog access leaves it OKAY, a register
+  request right after a lite reset is held until the register bank leaves
+  reset, a CMD write while STATUS.CORE_RESET reads 1 is answered with
+  SLVERR, and a period that waits for its swap when memory BIST starts
+  sends cut records.
 * The chip's reset timing is unchanged: the resets' bounds in the hand-off
   constraints stay (section 5).
 
 8.2 Figures
 -----------
 
-The figures below are those of release 3.4's release runs (run 73, a
-clean clone of 30f2a06, and run 75, a clean clone of 892fb35, with equal
-figures), whose layouts equal run 71's byte for byte (GDS SHA-256
-4ba68534... at wce, 1be2c25b... at wce_s16), and of run 71 for the fill's
-bounds and the density. Power, drop and current rest on the SRAMs'
+The figures below are those of release 3.5's release run, run 91 in a
+clean clone of 193e605, whose layouts equal run 83's byte for byte (filled
+GDS SHA-256 f25f18a2... at wce and 3acbd99d... at wce_s16, filled DEF
+dcfe1413... and eff9f7af...). Power, drop and current rest on the SRAMs'
 Liberty, so they are estimates.
 
 =========================================  ===================  ===================
 Figure                                     wce                  wce_s16
 =========================================  ===================  ===================
-Sign-off power in the peak window (mW)     43.532               42.105
-Shared peak figure (mW)                    43.532               43.532
-Load of the grid check, 1.25 x (mW)        54.416               54.416
-Static drop at that load, no fill          0.896%               0.804%
-Current density at that load, no fill      21.6% (VSS Metal1)   21.5% (VDD Metal1)
-TopMetal1 strap under tap 2, VSS (mA)      13.35                13.47
-Setup slack func, sign-off (ns)            +1.103               +1.130
-Hold slack func, sign-off, fast (ns)       +0.047               +0.071
-Setup slack func with fill (ns)            +0.991               +1.038
-Hold with fill, lowest, fast (ns)          +0.042               +0.061
-Clock skew with fill (ns)                  0.550                0.524
-Clock insertion with fill (ns)             2.666                2.521
-Density, Activ / Metal1 to 5 / TopMetal1   35.66 / 39.87 to     35.93 / 39.50 to
-(%)                                        46.07 / 46.51        45.64 / 46.39
+Sign-off power in the peak window (mW)     43.036               42.319
+Shared peak figure (mW)                    43.036               43.036
+Load of the grid check, 1.25 x (mW)        53.795               53.795
+Static drop at that load, no fill          0.743%               0.872%
+Current density at that load, no fill      19.1% (VSS Metal1)   19.5% (VSS Metal1)
+TopMetal1 strap under tap 2, VSS (mA)      13.29                13.31
+Setup slack func, sign-off (ns)            +1.160               +1.088
+Hold slack func, sign-off, fast (ns)       +0.073               +0.056
+Setup slack func with fill (ns)            +1.003               +1.081
+Hold with fill, lowest, fast (ns)          +0.043               +0.020
+Clock skew with fill (ns)                  0.566                0.551
+Clock insertion with fill (ns)             2.655                2.555
+Density, Activ / Metal1 to 5 / TopMetal1   35.67 / 40.10 to     35.94 / 39.43 to
+(%)                                        46.11 / 46.78        45.49 / 46.78
 =========================================  ===================  ===================
 
 The peak window is the same 90 cycles as before (2,678,830 to 2,679,704
-ns), and the shared figure rises from 43.396 to 43.532 mW, so the grid's
-load rises from 54.245 to 54.416 mW. Fill is kept off 26 clock nets at wce
-and 31 at wce_s16 (specification, section 19.2), so the chip must not
-fill inside the outline below TopMetal2, as before.
+ns), and the shared figure falls from 43.532 mW in release 3.4 to 43.036
+mW, so the grid's load falls from 54.416 to 53.795 mW. No clock net is
+kept clear of fill at either level (specification, section 20.2), and the
+skew with fill reads 0.566 ns at wce and 0.551 ns at wce_s16 (make
+fill-timing). The chip still must not fill inside the outline below
+TopMetal2, which the LEF obstructs.
 
 8.3 Metal-Only Change of Release 3.1
 ------------------------------------
@@ -896,13 +897,13 @@ revision of either level moves one short wire or via for each bit that
 changes (specification, section 15.6). The chip then receives new metal
 and via masks and new views as above.
 
-9 Levels of Release 3.4
+9 Levels of Release 3.5
 =======================
 
 9.1 Choosing a level
 --------------------
 
-Release 3.4 is built in two levels from one RTL and one flow. They differ
+Release 3.5 is built in two levels from one RTL and one flow. They differ
 only in the number of star slots, and both take one beat in every cycle
 of core_clk. The next table gives what tells them apart.
 
@@ -912,7 +913,7 @@ Item                     wce                    wce_s16
 Star slots (N_STARS)     12                     16
 Records a period         12                     16
 CONFIG read value        0x0200100C             0x02001010
-ID read value            0x57434504             0x57434504
+ID read value            0x57434505             0x57434505
 Cell and module name     wce                    wce_s16
 Views                    build/wce/views        build/wce_s16/views
 Sign-off configuration   signoff/wce.toml       signoff/wce_s16.toml
@@ -970,8 +971,8 @@ The figure heads each level's peak-power file
 (build/LEVEL/views/LEVEL_peak_power.rpt), which gives the level's own
 figure and stimulus beside it. The chip should size its supply and its
 share of the drop from the shared figure in the peak-power file of the
-release, whichever level it takes. Release 3.4's figures are those of
-section 8.2, from make peak-power and check-current in run 73. They are
+release, whichever level it takes. Release 3.5's figures are those of
+section 8.2, from make peak-power and check-current in run 91. They are
 sign-off readings at the slow corner and rest on the SRAMs' Liberty
 energies, so they are estimates. The shared figure comes from wce, whose
 reading lies above that of wce_s16 in a window of the same length.
@@ -979,7 +980,7 @@ reading lies above that of wce_s16 in a window of the same length.
 9.4 Changes for the chip
 ------------------------
 
-Against release 3.3 a chip sees the changes of section 8.1. Against
+Against release 3.4 a chip sees the changes of section 8.1. Against
 release 2.1 it sees the following.
 
 * The floorplan, grid, TopMetal2 straps, pins and taps stay (section 9.2).
@@ -988,29 +989,30 @@ release 2.1 it sees the following.
   chip's GDS merge, DRC, LVS and timing must be run with the level's
   views.
 * Test patterns are made on the level's own netlist (section 6.1).
-* Software reads ID as 0x57434504 and CONFIG as the level's value. Every
+* Software reads ID as 0x57434505 and CONFIG as the level's value. Every
   other register and every port behaves as in release 2.1, apart from the
-  slot count and the changes of revision 0x04 (section 8.1).
+  slot count and the changes of revisions 0x04 and 0x05 (section 8.1).
 
 10 Open Items
 =============
 
 The open items of the block stand as follows.
 
-* In release run 73 the design's own bench caught 27 of 30 (90.0%, bar
-  85%) of the whole draw and 17 of 20 (85.0%, bar 70%) of the control draw
-  at both levels. The survivors of the whole draw are wce_sram_cat.sv:28
-  and wce_shift.sv:384 at both levels, with wce_sched.sv:769 at wce and
-  wce_sram_line.sv:87 at wce_s16. Those of the control draw are
+* In release run 91 the design's own bench caught 26 of 30 (86.7%, bar
+  85%) of the whole draw at wce and 28 of 30 (93.3%) at wce_s16, and 17 of
+  20 (85.0%, bar 70%) of the control draw at both levels. The survivors of
+  the whole draw are wce_sram_cat.sv:28 and wce_shift.sv:384 at both
+  levels, with wce_sram_line.sv:87 and wce_sched.sv:769 at wce. The
+  command set wce_sram_line.sv:87 aside by its rule at wce_s16 and counted
+  it as a survivor at wce. Those of the control draw are
   wce_sram_acc.sv:86, wce_mbist.sv:200 and wce_cent.sv:102 at both levels.
-  In release run 75 the command set wce_sram_line.sv:87 aside by its rule
-  at wce_s16, so 28 of 30 were caught there. On release 3.4's RTL the
-  survivor proofs left slot_key (wce_sched.sv:769) and read_done
-  (wce_sram_acc.sv:86) undecided and found form_b_4 (wce_shift.sv:384)
-  not equivalent at a sum macro's port A enable (run 79, run record
-  release_3_4), so every survivor stays listed.
+  On release 3.4's RTL the survivor proofs left slot_key
+  (wce_sched.sv:769) and read_done (wce_sram_acc.sv:86) undecided and
+  found form_b_4 (wce_shift.sv:384) not equivalent at a sum macro's port A
+  enable (run 79, run record release_3_4). They were not run on release
+  3.5's RTL, so every survivor stays listed.
 * The comparison of the final netlist with the RTL is not a full proof. In
-  run 73, 140 of 26,314 compare points at wce and 140 of 29,770 compare
+  run 91, 132 of 26,324 compare points at wce and 141 of 29,770 compare
   points at wce_s16 rest on 64 random runs of 20,000 cycles (bits of
   u_pred.product among them), which found no difference. The final netlist
   is proved equal to the synthesized netlist. Both comparisons hold scan_en
@@ -1020,15 +1022,16 @@ The open items of the block stand as follows.
   reading (section 2.3). The grid and the peak-power file use the higher
   figure.
 * From release 3.3 the block is filled and the kit's density rules pass
-  on Activ to TopMetal1 at both levels (run 73, section 1.3). TopMetal2's
+  on Activ to TopMetal1 at both levels (run 91, section 1.3). TopMetal2's
   global rule (TM2.c) is the chip's, which fills that layer over the
   block.
 * The sign-off command's extraction does not see fill, so the timing,
   power and views with fill rest on the project's own bounds (fill
   grounded, no fill). Section 8.2 gives the lowest hold margin and the
-  skew across them. The skew met 0.6 ns only with fill kept off the clock
-  nets that section 8.2 counts, chosen on the paths to the sinks that read
-  over 0.58 ns with fill everywhere (run record release_3_4, section 3).
+  skew across them. In release 3.5 no clock net is kept clear of fill,
+  since make clock-keep-out found no sink over 0.58 ns with fill
+  everywhere (specification, section 20.2). The skew with fill reads 0.566
+  ns at wce and 0.551 ns at wce_s16 (make fill-timing), against 0.6 ns.
 * A spare flip-flop that comes into use needs a leaf on its domain's root
   or under its group's gate, and the clock tree check must be run again
   (section 6.3).
