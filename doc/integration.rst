@@ -29,11 +29,11 @@ clean clone of 193e605 (run record release_3_5). It ended in SIGNOFF PASS
 at both levels and passed every own check, and its layouts equal those of
 run 83 byte for byte. The sign-off command's figures and those of the
 project's own checks come from the same run, and the text names the check
-behind them. The lowest density windows were measured on run 91's GDS.
-Where the levels differ both are given. Figures that rest on the SRAMs'
-Liberty are marked as estimates. The ports are specified in the Window
-Coaddition Engine Interface, and the floorplan and clocking in the Window
-Coaddition Engine Specification.
+behind them. The lowest density windows were measured on run 91's GDS
+(run 92). Where the levels differ both are given. Figures that rest on the
+SRAMs' Liberty are marked as estimates. The ports are specified in the
+Window Coaddition Engine Interface, and the floorplan and clocking in the
+Window Coaddition Engine Specification.
 
 Earlier releases stand in their run records. Release 2.0 gated the
 registers' clocks, selected each SRAM only for a used access and added a
@@ -137,7 +137,7 @@ TopMetal2 reads 0.00 % at both levels.
 
 The kit's deck reports only the windows that break a rule. The lowest and
 highest window of each layer were measured by scripts/density_lowest.py on
-run 91's GDS and are given in the next table.
+run 91's GDS (run 92) and are given in the next table.
 
 ===========  ==========================  ============================
 Layer        wce lowest / highest (%)    wce_s16 lowest / highest (%)
